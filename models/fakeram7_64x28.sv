@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_64x28.sv : behavioural model of the 64 x 28 macro
+// ============================================================================
+
+// Reads return the old word during a write. Read data is unknown after a
+// cycle without chip enable, as the kit's own models make it.
+module fakeram7_64x28 (
+  input  logic                 clk,
+  input  logic                 ce_in,
+  input  logic                 we_in,
+  input  logic [5:0]           addr_in,
+  input  logic [27:0]          wd_in,
+  output logic [27:0]          rd_out
+);
+
+  logic [27:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x128.sv : behavioural model of the 256 x 128 macro
+// ============================================================================
+
+// Reads return the old word during a write. Read data is unknown after a
+// cycle without chip enable, as the kit's own models make it.
+module fakeram_256x128 (
+  input  logic                 clk,
+  input  logic                 ce_in,
+  input  logic                 we_in,
+  input  logic [7:0]           addr_in,
+  input  logic [127:0]         wd_in,
+  output logic [127:0]         rd_out
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
