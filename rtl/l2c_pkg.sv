@@ -27,7 +27,7 @@ package l2c_pkg;
   localparam int FILL_CREDITS   = 8;     // bank fill queue
   localparam int RSP_CREDITS    = 8;     // top response queue, per bank
   localparam int MISS_CREDITS   = 8;     // top miss queue, per bank
-  localparam int WT_CREDITS     = 8;     // top write-through queue, per bank
+  localparam int WT_CREDITS     = 2;     // top write-through queue, per bank
   localparam int WR_CREDITS     = 8;     // walk write queue
 
   // --------------------------------------------------------------------------
@@ -101,7 +101,7 @@ package l2c_pkg;
   // SEC-DED over 70 covered bits: Hamming positions 1..77 less the powers of
   // two carry data, check bit 7 is overall parity
   // --------------------------------------------------------------------------
-  function automatic logic [REC_CHECK_W-1:0] ecc_encode(input logic [ECC_COVER_W-1:0] cover);
+  function automatic logic [REC_CHECK_W-1:0] ecc_encode(input logic [ECC_COVER_W-1:0] covered);
     logic [6:0] hamming;
     logic       overall;
     int         position;
@@ -111,7 +111,7 @@ package l2c_pkg;
     index    = 0;
     for (position = 1; position < 78; position++) begin
       if ((position & (position - 1)) != 0) begin
-        if (cover[index]) begin
+        if (covered[index]) begin
           hamming = hamming ^ position[6:0];
           overall = ~overall;
         end

@@ -1,0 +1,158 @@
+// ============================================================================
+// l2c_bank_pending.sv : lines sent to the walk and not yet closed
+// ============================================================================
+
+module l2c_bank_pending
+  import l2c_pkg::*;
+#(
+  parameter int ENTRIES = 32,
+  parameter int RESERVE = 4,
+  localparam int INDEX_W = $clog2(ENTRIES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Check and update in cycle 7
+  input  logic [21:0]          check_line,
+  output logic                 check_hit,
+  output logic [INDEX_W-1:0]    check_index,
+  output logic [INDEX_W-1:0]    free_index,
+  input  logic                 allocate,
+  input  logic                 allocate_cached,
+  input  logic [1:0]           allocate_way,
+  input  logic                 mark,
+  input  logic                 resend,
+  input  logic                 close,
+
+  // Cached way, settled in cycle 9
+  input  logic                 update,
+  input  logic [INDEX_W-1:0]    update_index,
+  input  logic                 update_cached,
+  input  logic [1:0]           update_way,
+
+  // Pending ways of one set, for the victim choice
+  input  logic [7:0]           query_set,
+  output logic [3:0]           query_ways,
+
+  output logic                 room
+);
+
+  // --------------------------------------------------------------------------
+  // Table
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_marked;
+  logic [ENTRIES-1:0] entry_reopen;
+  logic [ENTRIES-1:0] entry_cached;
+  logic [21:0]        entry_line [ENTRIES];
+  logic [1:0]         entry_way  [ENTRIES];
+  logic [INDEX_W:0]   used;
+
+  // --------------------------------------------------------------------------
+  // Match and free entry
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] match;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      match[index] = entry_valid[index] & (entry_line[index] == check_line);
+    end
+  end
+
+  always_comb begin
+    check_index = '0;
+    free_index  = '0;
+    for (int index = ENTRIES - 1; index >= 0; index--) begin
+      if (match[index]) begin
+        check_index = INDEX_W'(index);
+      end
+      if (!entry_valid[index]) begin
+        free_index = INDEX_W'(index);
+      end
+    end
+  end
+
+  assign check_hit = |match;
+
+  // --------------------------------------------------------------------------
+  // State bits
+  // --------------------------------------------------------------------------
+  // A close that finds the reopen bit keeps the line pending, because an
+  // access for it reached the walk after the marker and starts a new sequence.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid  <= '0;
+      entry_marked <= '0;
+      entry_reopen <= '0;
+    end else begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (allocate && free_index == INDEX_W'(index)) begin
+          entry_valid[index]  <= 1'b1;
+          entry_marked[index] <= 1'b0;
+          entry_reopen[index] <= 1'b0;
+        end else if (match[index]) begin
+          if (mark) begin
+            entry_marked[index] <= 1'b1;
+          end
+          if (resend && entry_marked[index]) begin
+            entry_reopen[index] <= 1'b1;
+          end
+          if (close) begin
+            if (entry_reopen[index]) begin
+              entry_marked[index] <= 1'b0;
+              entry_reopen[index] <= 1'b0;
+            end else begin
+              entry_valid[index] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Line and cached way
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (allocate && free_index == INDEX_W'(index)) begin
+        entry_line[index] <= check_line;
+      end
+      if (update && update_index == INDEX_W'(index)) begin
+        entry_cached[index] <= update_cached;
+        entry_way[index]    <= update_way;
+      end else if (allocate && free_index == INDEX_W'(index)) begin
+        entry_cached[index] <= allocate_cached;
+        entry_way[index]    <= allocate_way;
+      end
+    end
+  end
+
+  // Occupancy
+  logic release_entry;
+
+  assign release_entry = close & check_hit & !entry_reopen[check_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else if (allocate && !release_entry) begin
+      used <= used + 1'b1;
+    end else if (release_entry && !allocate) begin
+      used <= used - 1'b1;
+    end
+  end
+
+  assign room = (used <= (INDEX_W+1)'(ENTRIES - RESERVE));
+
+  // --------------------------------------------------------------------------
+  // Pending ways of a set
+  // --------------------------------------------------------------------------
+  always_comb begin
+    query_ways = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (entry_valid[index] && entry_cached[index] && entry_line[index][7:0] == query_set) begin
+        query_ways[entry_way[index]] = 1'b1;
+      end
+    end
+  end
+
+endmodule
