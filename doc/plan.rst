@@ -1,0 +1,714 @@
+===================================
+L2C Map Translator: Specification
+===================================
+
+1 Function
+==========
+
+The block ``l2c`` is one of the two map translators of the array controller.
+It turns a host logical block number (LBN) into chunk extents by looking the
+block up in a four-level radix map held in controller DRAM. The leaf lines of
+the map are cached on chip, and a miss walks the map over an AXI4 master. An
+UPDATE rewrites the extents of one window, writes the line through to DRAM and
+adds a record to a dirty-page journal.
+
+The block is built in ASAP7 at 850 MHz as a top level with two hardened
+partitions. Partition A (``l2c_bank``) is the map-page cache bank and is placed
+four times (``u_bank0`` to ``u_bank3``). Partition B (``l2c_walk``) is the walk
+engine (``u_walk``). The top holds request steering, the hazard tracker, the
+journal and the register port.
+
+The request and response words, the records, the map layout in DRAM, the
+register map, the AXI use and the port behaviour under reset are specified in
+*L2C Map Translator: Interface*. This document gives the design behind them.
+
+1.1 Address split
+-----------------
+
+The 28-bit LBN is split as below. The split follows from the tag macro, a
+256x64 part that leaves 16 bits for each of four ways, so the tag is 14 bits
+and the set index 8.
+
+==============  ============  ================================================
+Field           Bits          Use
+==============  ============  ================================================
+Block           ``[3:0]``     Block within the 16-block window of a line
+Bank            ``[5:4]``     Consecutive windows go to consecutive banks
+Set             ``[13:6]``    256 sets
+Tag             ``[27:14]``   Stored with a valid bit and a parity bit
+Root index      ``[27:22]``   Level 3 pointer
+Level 2 index   ``[21:16]``   Level 2 pointer
+Level 1 index   ``[15:10]``   Level 1 pointer
+Leaf line       ``[9:4]``     Line within the leaf node
+Leaf group      ``[27:6]``    Key of a walk, four lines in one 64-byte group
+==============  ============  ================================================
+
+A tag row of the 256x64 macro holds four 16-bit way fields
+``{parity, valid, tag[13:0]}`` with way 0 in bits [15:0]. The macro has no
+write mask, so every tag write writes the whole row.
+
+2 Units
+=======
+
+Each unit is one or more modules, one module per file. The units are listed
+below.
+
+=======  ===========  ==========================================================
+Level    Unit         Function
+=======  ===========  ==========================================================
+top      ingress      West skid buffer with a registered ``req_ready``, length
+                      clipped to the window, spine register
+top      hazard       16 in-flight UPDATEs with range and payload, compare and
+                      dispatch in one cycle
+top      steer        Bank select, four bank queues, 4 to 1 miss arbiter,
+                      waiter credits, fill path with UPDATE payloads attached
+top      merge        Four bank response queues to one east link, east skid
+                      buffer
+top      journal      Two 256x64 macros holding ping-pong batches of 256
+                      records, forwarding of every write-through
+top      regs         Register port on ``clk_reg``, handshake crossing, CSRs in
+                      the core domain, interrupt
+bank     lookup       Read of five macros, ECC check, tag compare, correction
+                      and way select, record select
+bank     rmw          One-cycle merge that splits and joins extents, forwarding
+                      chain
+bank     pending      Lines sent to the walk and not yet closed
+bank     fill         Tag check, victim choice, install, replay
+bank     sweep        Writes every tag row invalid after a core reset
+walk     miss table   ``MISS_ENTRIES`` walks of one leaf group each, CAM match
+                      and allocate in one cycle
+walk     waiters      128 parked waiters in two 64x28 macros, linked per walk
+                      in arrival order, and the allocation list
+walk     sequencer    Levels 3 to 0, one fetch a level unless the group is in
+                      flight, resident or its leaf address is known
+walk     fill buffer  32 slots of 64 bytes in two 128x64 macros
+walk     AXI master   Reads for fetches, writes for lines and journal batches,
+                      pending-write count by group
+=======  ===========  ==========================================================
+
+``MISS_ENTRIES`` defaults to 32 and may be set from 24 to 48 after trial
+synthesis. It is set as the default of ``l2c_walk``, because a hardened block is
+instantiated without a parameter override.
+
+3 Pipeline
+==========
+
+3.1 Hit path
+------------
+
+A LOOKUP that hits passes the 13 stages below, one cycle each, against the
+specification's limit of 14 cycles from the west edge to the east edge.
+
+=====  ==========  ======================================================
+Cycle  Where       Stage
+=====  ==========  ======================================================
+1      top         West port register
+2      top         Spine register at the centre
+3      top         Hazard compare and dispatch
+4      top, bank   Bank queue to the bank input register
+5      bank        Macro read, address registered at the bank input
+6      bank        Raw read data registered (576 bits)
+7      bank        Syndromes of eight records, tag compare of four ways,
+                   pending-line check
+8      bank        Correction and way select
+9      bank        Merge (UPDATE) or record select (LOOKUP), the
+                   forwarding point
+10     bank        Bank output register, write-back of a merged line
+11     top         Response merge
+12     top         Spine register toward the east
+13     top         East port register
+=====  ==========  ======================================================
+
+A bank starts one access a cycle. A write-back or an install takes the
+single-port macros for one cycle, and the access behind it waits that cycle.
+Every access passes the same stages, so the merge stage of one access sees the
+merged line of the access one cycle ahead.
+
+3.2 Forwarding chain
+--------------------
+
+The forwarding chain keeps each merged or installed line, with its tag row, set
+and way, from its merge until every access that read the macros before its
+write has passed stage 9. Each such access takes the newest matching entry at
+stage 9. Holding a line only from its merge to its write is not enough. With
+UPDATE U1, LOOKUP L and UPDATE U2 entering one cycle apart, U2 reads the macros
+in cycle 7, before U1 writes in cycle 10, and would merge into the old line.
+Installs are kept in the chain like merged lines, because a tag write replaces
+the whole row and two installs to one set would otherwise overwrite each other.
+
+3.3 Miss path
+-------------
+
+A miss, every access to a pending line and every UPDATE go to the walk. The
+cache holds no DRAM address, so every UPDATE parks once. The bank marks the line
+pending and sends a miss message with the line address, op, tag and either the
+LOOKUP's offset and length or the UPDATE's hazard slot. The top arbiter adds the
+bank number, and the walk stores the message as a 28-bit waiter record (op,
+tag, bank, offset and length or slot, hit bit and a 7-bit link).
+
+The walk answers with one sequence for each line. A sequence starts with the
+line (LINE), with only the line's DRAM address when the line is cached (ADDR),
+or with a status when no line exists (NOLINE). The waiters of the line follow
+as replays in arrival order. The top attaches each replayed UPDATE's offset,
+length, chunk and flags from its hazard slot. The bank runs the replays as
+accesses that never go back to the walk, and sends a MARKER through the miss
+path after the last one. The walk answers the marker with CLOSE, which ends the
+line's pending state.
+
+Every replayed UPDATE sends exactly one write-through to the journal, either
+the merged line with its DRAM address or a note that nothing was written. The
+journal forwards each one in order to the walk, which writes the line as a
+one-beat AXI burst, and adds a record naming the line and its address to the
+current batch.
+
+3.4 Partition interfaces
+------------------------
+
+Every partition port is registered inside the partition. Flow control between
+the partitions uses credits. The sender holds as many credits as the
+receiver's queue has entries, spends one a message, and regains one for each
+one-cycle credit pulse. The interfaces are listed below.
+
+==========  =============  =======  ==========================================
+Prefix      Direction      Credits  Notes
+==========  =============  =======  ==========================================
+``acc_``    top to bank    6        Returned only after the tag sweep
+``rsp_``    bank to top    8        Per bank, held by the bank
+``miss_``   bank to top    8        Per bank, held by the bank
+``miss_``   top to walk    none     Absorbed every cycle, ``miss_ready`` is a
+                                    level
+``fill_``   walk to bank   8        Per bank, held by the walk, relayed by the
+                                    top
+``wt_``     bank to top    8        Per bank, held by the bank
+``wr_``     top to walk    8        Held by the journal
+``wdone_``  walk to top    none     One pulse per line write or journal burst
+``cfg_``    top to walk    none     Static configuration from the registers
+==========  =============  =======  ==========================================
+
+A bank reserves its response, miss and write-through credits when an access
+enters its pipeline, so the pipeline never stalls part way. The top dispatches a
+request only while it holds a waiter credit. It holds 128, takes one at dispatch
+and returns it when the request's response leaves on the east link. Every
+request parks at most once, so the walk never holds more than 128 waiters.
+
+4 Walk engine
+=============
+
+4.1 Miss table and waiters
+--------------------------
+
+A miss-table entry is one walk of one leaf group (key ``lbn[27:6]``), so the
+four lines of a group share it, and the bank field of each waiter names its
+line. Match and allocate take one cycle, and the match bypasses the entry
+written in the cycle before, because ordering forbids a bubble.
+
+A miss that finds no free entry is parked on an allocation list. Its 22-bit
+group address is kept in a register store beside the list, since a waiter
+record has no room for it. Every arriving miss is compared with the listed
+addresses as well as with the entries, so accesses to one group stay in
+arrival order and a later access cannot allocate ahead of a listed one.
+
+4.2 Fill buffer and leaf addresses
+----------------------------------
+
+The fill buffer has 32 slots of 64 bytes in two 128x64 macros. Slot ``s`` beat
+``k`` is at word ``4s + k``, with the low 64 bits of each beat in ``u_fill0``
+and the high 64 bits in ``u_fill1``. Every fetch takes a slot before it is
+sent, so every R beat has landing space and ``axi_rready`` never waits. The
+AXI read ID of a fetch is its slot number.
+
+A walk that needs a group already in flight or resident waits on that slot or
+reads it, which coalesces walks to one node. An interior group stays resident
+after its walks have read it, until its slot is reallocated (least recently
+used first). A leaf group's slot is freed as soon as its lines are sent,
+because leaf data goes stale after a write-through.
+
+Recently used leaf node addresses are kept in a register table of 16 entries
+keyed by ``lbn[27:10]``, outside the fill buffer. With 32 fetches in flight,
+all 32 slots can hold leaf fetches while the table still gives a one-fetch
+miss. Without it, the three interior groups of a walk would need resident slots
+too. Even in the best case, where every miss shares the same three groups,
+29 slots remain and 380 / 29 gives 13.1 cycles a miss, above the 12 required.
+
+4.3 Throughput
+--------------
+
+The requirement is one miss per 12 cycles against a 380-cycle fetch. A miss
+whose leaf node address is known costs one fetch, so 380 / 12 = 31.7 fetches
+must be in flight, and the 32 slots and 32 entries give 11.9 cycles a miss. A
+cold walk makes up to four dependent fetches, so its latency is at least
+4 x 380 = 1,520 cycles, and with nothing resident the rate is
+4 x 380 / 32 = 47.5 cycles a miss. A cold sequential read of 32 windows reads
+8 leaf groups and 3 interior groups, 11 fetches in all. Above 32 walks, further
+walks wait for a free slot. Every UPDATE visits the walk once and needs no
+fetch when its leaf address is known.
+
+For hits, each bank starts one access a cycle and the west link accepts one
+request a cycle. The sustained rate of at least 0.9 hit LOOKUPs a cycle allows
+for write-backs and installs, which take a bank's macros for a cycle, and for
+uneven spread over the banks.
+
+5 Ordering rules
+================
+
+5.1 Rules
+---------
+
+The rules below decide the outcome wherever requests meet on one line. The
+resulting behaviour at the ports is given in *L2C Map Translator: Interface*,
+section 5. The testbench checks it against a reference model that applies
+requests in acceptance order, and the protocol models of section 14 check the
+rules themselves.
+
+1. A request that overlaps an in-flight UPDATE (same window, ranges that
+   intersect) is held at dispatch until that UPDATE has parked, which is when the
+   top's miss arbiter passes it toward the walk. Dispatch is in order, so the west
+   link stalls for those cycles.
+
+2. A bank keeps a line pending from the access that sends it to the walk until
+   the walk closes it, and sends every access to a pending line to the walk,
+   hit or miss. After the last replay of a sequence the bank sends a MARKER.
+   The walk answers it with CLOSE only when it holds no waiter for the line
+   that arrived before the marker, whether in an entry or on the allocation
+   list. If the bank sent another access for the line after its marker, it
+   notes this, the CLOSE leaves the line pending, and the walk serves those
+   accesses as a new sequence with its own marker. Every access that left the
+   bank before an install therefore replays before any later access hits.
+
+3. A request sees every UPDATE accepted before it and none accepted after it.
+   A LOOKUP accepted before an overlapping UPDATE returns the old mapping. Two
+   LOOKUPs to one line may complete in either order.
+
+4. A fill never installs a second copy of a line. If the tag is already
+   present, the fill data is dropped and the waiters replay against the cached
+   line. The victim choice (an LFSR) skips every way whose line is pending or
+   has a write in flight, so a pending line is never evicted. When all four
+   ways are pending, the line is not installed. Its replays run on the fill
+   data held in a register, and later waiters fetch the line again.
+
+5. The walk keeps a pending-write count for each leaf group. It counts up when
+   an UPDATE replay is sent and down at that UPDATE's line write response or
+   its note that nothing was written. A fetch of a leaf group waits until the
+   group's count is zero, and a line is never served from data fetched before
+   an UPDATE to it. A write error is logged with its line in the sticky
+   registers, raises ``reg_irq``, and later fetches of that line return
+   WALK_ERROR until software clears it.
+
+6. A hazard slot keeps its UPDATE's payload until the bank's response for it,
+   which is sent once the merge has written the line or refused it. A 17th
+   UPDATE waits for a free slot.
+
+7. No message that frees a structure waits behind one that needs it. Waiter
+   credits are taken at dispatch, so the walk absorbs every miss message in the
+   cycle it arrives. A miss that finds no free entry waits on the allocation
+   list (section 4.1). Fills, replays and close messages have priority into a
+   bank, and every fetch holds its landing slot before it is sent.
+
+5.2 Later review cases
+----------------------
+
+Six cases found later by reading the plan are listed as R1 to R6 in *L2C Map
+Translator: Design Review*, section 2. They are settled in the rules above as
+the table below shows.
+
+====  ==========================================================  ==============
+Case  Settlement                                                  Where
+====  ==========================================================  ==============
+R1    An access sent after the marker keeps the line pending      Rule 2
+R2    Fetches wait on a count per leaf group, not per line        Rule 5
+R3    Pending lines are never evicted, and a fill with no         Rule 4
+      victim runs its replays without installing
+R4    Forwarding reaches every access that read before the write  Section 3.2
+R5    Leaf node addresses kept outside the fill buffer            Section 4.2
+R6    Group address stored for every waiter on the allocation     Section 4.1
+      list
+====  ==========================================================  ==============
+
+6 Errors and statuses
+=====================
+
+The statuses and the cases that produce them are given in *L2C Map Translator:
+Interface*, sections 3.3 and 3.4. Within the bank, the two records of a line
+are checked with the access's tag. A single-bit error is corrected in the
+response and in any merge, and the macro is rewritten only when an UPDATE
+writes the line. A double-bit error, or a corrected tag that differs from the
+access's tag, ends every access to that line with ECC_ERROR, and an UPDATE then
+sends a note that nothing was written. Covering the tag with the record's check
+bits catches a tag upset in one or two bits and most lines read from a wrong
+DRAM address. A tag field whose parity fails does not hit and may be chosen as
+a victim.
+
+In the walk, a single-bit error in a pointer is corrected, and a double-bit
+error, a read error response or a misplaced ``axi_rlast`` ends the walk with
+WALK_ERROR for all its waiters. A write error response to a line write is
+passed to the top, which logs the first one in WERR_LINE. While that register
+is valid, the walk answers a fetch of that line with WALK_ERROR.
+
+7 Resets
+========
+
+Both resets are asserted asynchronously at the pins and released through
+two-flop synchronizers (``l2c_reset_sync``). Everything else resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+partitions receive the synchronized core reset. In test mode the pin drives the
+reset directly, so that shift and capture control every register's reset.
+
+A core reset alone (``rst_n``) empties the core. Requests in flight are dropped
+without a response, the registers return to their reset values, and the
+journal's unsent records are lost. ``rst_n`` is also the AXI port's ARESETn, so
+the fabric side resets with it and no stale beat or half burst survives.
+UPDATEs whose line writes had no response may be lost, which leaves each line in
+DRAM at the result of some prefix of its UPDATEs. After the release the banks
+write all 256 tag rows invalid and then return their initial access credits,
+and the walk builds its waiter free list and then raises ``miss_ready``.
+``req_ready`` stays low until both are done, about 260 cycles. The register
+port keeps running and withholds ``reg_ack`` until the core is out of reset.
+
+A register port reset alone (``rst_reg_n``) leaves the core running with its
+registers. It abandons an access in flight on the ``clk_reg`` side, and the
+handshake crossing returns to idle on both sides. No port accepts a transfer
+while the logic behind it is in reset. The port states in each case are given
+in *L2C Map Translator: Interface*, section 8.
+
+8 Memories
+==========
+
+The 26 macros are ASAP7 fakeram parts behind the wrappers ``l2c_sram_*``. The
+kit ships no behavioural model of the 128x64 and 64x28 parts, so the project
+writes them. The macros are listed below.
+
+===============  ==============  ======  =====  ============  ====  ===============
+Macro            Instances       Where   Count  Size (um)     mW    Use
+===============  ==============  ======  =====  ============  ====  ===============
+fakeram_256x128  u_data0 to 3    bank    16     16.72 x 84.0  4.0   Data ways
+fakeram_256x64   u_tags          bank    4      16.72 x 42.0  2.5   Tags
+fakeram_256x64   u_journal0, 1   top     2      16.72 x 42.0  2.5   Journal batches
+fakeram7_128x64  u_fill0, 1      walk    2      16.72 x 21.6  2.5   Fill buffer
+fakeram7_64x28   u_waiters0, 1   walk    2      14.63 x 6.0   1.0   Waiters
+===============  ==============  ======  =====  ============  ====  ===============
+
+A bank holds 6,320 um2 of macros and dissipates 18.5 mW in them. The walk holds
+898 um2 and 7 mW, and the top 1,404 um2 and 5 mW. The 26 macros take
+27,583 um2 and 86 mW in all. The powers are the specification's figures.
+
+Read data arrives 218 ps after the clock at the typical corner. The views are
+typical only, so timing derates the macros by 10%, which gives 240 ps at the
+slow corner. All figures that rest on these views are estimates.
+
+9 Clocks, modes and scan
+========================
+
+The block has two clocks, listed below.
+
+===========  ==================  =============================================
+Clock        Period              Domain
+===========  ==================  =============================================
+``clk``      1.176 ns (850 MHz)  All core logic, both partitions, every macro
+``clk_reg``  10 ns (100 MHz)     Register port and its half of the handshake,
+                                 asynchronous to ``clk``
+===========  ==================  =============================================
+
+The modes are listed below. In shift mode both clocks run at 10 ns.
+
+========  ===========  =============  ==============
+Mode      ``scan_en``  ``test_mode``  Clocks
+========  ===========  =============  ==============
+func      0            0              1.176, 10 ns
+shift     1            1              10, 10 ns
+========  ===========  =============  ==============
+
+Every clock gate is an ICG behind the wrapper ``l2c_clock_gate``, with its test
+enable on ``scan_en``. The register port crosses into the core through a
+four-phase handshake, with the request and acknowledge levels passed through
+two-flop synchronizers (``l2c_sync``) and the address and data held stable
+while they cross.
+
+The design has full scan in 25 chains of at most 2,000 flops each. Chains never
+mix clocks, so no lockup latch is needed. The chains are assigned as below.
+
+=============  ============  ========
+Chains         Level         Clock
+=============  ============  ========
+0 to 3         ``u_bank0``   clk
+4 to 7         ``u_bank1``   clk
+8 to 11        ``u_bank2``   clk
+12 to 15       ``u_bank3``   clk
+16 to 19       ``u_walk``    clk
+20 to 23       top           clk
+24             top           clk_reg
+=============  ============  ========
+
+10 Floorplan
+============
+
+10.1 Arrangement
+----------------
+
+Requests enter west, are steered at the centre and leave east, and DRAM
+traffic leaves south. The banks sit at the four corners with their ports at
+the inner corner, so all bank interfaces meet at one central junction. The
+request and response buses run along a horizontal spine channel, because the
+partitions own M1 to M6 and M7, the only top signal layer above them, is
+vertical.
+
+::
+
+     north: clocks, resets, scan, register port (centre)
+    +-----------------+---------------+-----------------+
+    | u_bank0  (R0)   | top: regs,    | u_bank1  (MY)   |
+    | macros west     | hazard, steer,| macros east     |
+    |        ports SE | merge, journal| ports SW        |
+    +=west pins====== spine channel ========= east pins=+
+    | u_bank2  (MX)   | u_walk        | u_bank3  (R180) |
+    | macros west     | ports north   | macros east     |
+    |        ports NE | AXI south     | ports NW        |
+    +-----------------+---------------+-----------------+
+     south: AXI (under u_walk)
+
+Inside a bank the five macros stand side by side along the outer edge, each
+with an escape channel of about 6 um and its pin edge toward the logic. The
+logic fills the inner part next to the ports. M5 and M6 over the macros carry
+the 1,200 read and write bits.
+
+10.2 Sizes
+----------
+
+The sizes follow from the macros and the utilisation targets. The inputs are
+first estimates and will be replaced by the areas of the first synthesis. The
+first estimate takes an average of 0.18 um2 a placed cell, with scan flops,
+taps and repair buffers included.
+
+======================  =========  ========  =========  ================
+Input (first estimate)  Bank       Walk      Top        Source
+======================  =========  ========  =========  ================
+Cells                   20,000     19,000    14,000     Estimate
+Cell area (um2)         3,600      3,420     2,520      0.18 um2 a cell
+Macro area (um2)        6,320      898       1,404      Section 8
+Target utilisation      52%        50%       none
+======================  =========  ========  =========  ================
+
+The partition height is set by the data macros, 84 um plus a 7 um margin above
+and below, which gives 98 um. The die height is two partition rows and the
+12 um spine, 2 x 98 + 12 = 208 um. A bank needs a core of
+(6,320 + 3,600) / 0.52 = 19,077 um2, or 194.7 um at 98 um, and is made 196 um
+wide. The top row holds two banks and the top centre region, and the bottom row
+two banks, ``u_walk`` and two 12 um channels. With the top centre region at
+110 um, the die is 2 x 196 + 110 = 502 um wide, 2.41 times its height, and
+``u_walk`` is 110 - 2 x 12 = 86 um wide. The resulting regions are listed below.
+
+====================  ============  ==========  ===========  ===========
+Region (first est.)   Size (um)     Area (um2)  Content      Utilisation
+====================  ============  ==========  ===========  ===========
+Die                   502 x 208     104,416     all          46%
+``l2c_bank``          196 x 98      19,208      9,920 um2    51.6%
+``l2c_walk``          86 x 98       8,428       4,318 um2    51.2%
+Top centre region     110 x 98      10,780      3,924 um2    36%
+Spine channel         502 x 12      6,024       registers
+Partition channels    12 wide
+====================  ============  ==========  ===========  ===========
+
+The top centre region is the top level's own placement area, not a channel. It
+is left at about a third, because every bank, walk and port bus meets in it.
+The specification's 12 um limit holds for every gap where two partitions face
+each other.
+
+Inside a bank the macro row is 5 x 16.72 + 5 x 6 = 113.6 um wide. That leaves
+82.4 x 98 um for the logic, which its 3,600 um2 of cells fill to 45%.
+
+After the first synthesis the widths are recomputed from the measured areas.
+The bank width is (macro area + cell area) / (0.52 x 98) and the walk width
+(macro area + cell area) / (0.50 x 98). The top centre region is as wide as
+``u_walk`` and its two channels, and the die width is the sum of one row. The
+ratio of the resized die is checked against about 2.4 before the outline is
+frozen.
+
+10.3 Pins
+---------
+
+The block pins by edge are listed below.
+
+======  =====  ===========================================  ====================
+Edge    Pins   Ports                                        Placement
+======  =====  ===========================================  ====================
+West    130    ``req_*``                                    Band 98 to 104.8 um,
+                                                            M4 and M6
+East    130    ``ext_*``                                    Band 98 to 104.8 um,
+                                                            M4 and M6
+South   392    ``axi_*``                                    Under ``u_walk``
+North   137    ``reg_*`` (81), clocks, resets, test (56)    Centre
+======  =====  ===========================================  ====================
+
+The west and east pins sit in the spine, which is top-level area. In the base
+revision the spine runs from 98 to 110 um and in the reduced revision from
+92.8 to 104.8 um. The pins must keep their coordinates, so they are placed only
+where both spines overlap, from 98 to 104.8 um. The band is 12 um less the
+5.2 um shift of the spine, 6.8 um. Spread over it, 130 pins come 52 nm apart.
+They alternate between M4 and M6, so each layer has a pin every 105 nm, which
+is 2.2 tracks of M4 (48 nm pitch) and 1.6 tracks of M6 (64 nm pitch). On M4
+alone the pins would sit on adjacent tracks, and M6 alone has only 106 tracks
+in the band.
+
+The 392 south pins lie within the 86 um of ``u_walk``, a pin every 219 nm or
+4.6 tracks of M5. The north pins are grouped at the centre of the north edge.
+
+A bank has 712 pins, 700 of them interface bits at its inner corner. The walk
+has 956, with its 392 AXI pins on its south edge, which lies on the die edge,
+and 564 on its north edge facing the spine.
+
+10.4 Spine and channels
+-----------------------
+
+The spine carries 130 request wires from the west pins to the centre and 130
+response wires from the centre to the east pins, with the port and spine
+registers and their repeaters. A 12 um channel has 250 M4 and 187 M6 tracks,
+437 horizontal tracks in all, so each half of the spine uses 30% of them for
+the buses. The channels between ``u_walk`` and the lower banks carry no bus and
+are 12 um wide.
+
+10.5 Reduced revision
+---------------------
+
+The reduced revision gives a strip of 5% of the die height, 10.4 um, across the
+whole north edge to the northern neighbour. The RTL stays frozen, and the
+netlist changes only by buffering and sizing. Each partition row loses 5.2 um,
+so the bank master and ``u_walk`` are 92.8 um tall and the spine moves down by
+5.2 um. ``u_walk`` keeps its south edge on the die edge, so the south pins keep
+their coordinates. The west and east pins keep theirs inside the common band,
+and the north pins move down with the edge in the same order. The macro margins
+above and below the data macros shrink to 4.4 um. The resulting regions are
+listed below.
+
+====================  ============  ==========  ===========  ===========
+Region (first est.)   Size (um)     Area (um2)  Content      Utilisation
+====================  ============  ==========  ===========  ===========
+Die                   502 x 197.6   99,195      all          48%
+``l2c_bank``          196 x 92.8    18,189      9,920 um2    54.5%
+``l2c_walk``          86 x 92.8     7,981       4,318 um2    54.1%
+Top centre region     110 x 92.8    10,208      3,924 um2    38%
+Spine channel         502 x 12      6,024       registers
+====================  ============  ==========  ===========  ===========
+
+Both partitions stay within the specification's limit of 56% for the reduced
+revision, and the channel widths do not change.
+
+11 Power
+========
+
+The top carries a mesh on M8 and M9 and straps on M7 that land on the
+partitions' M6 power pins. The partitions use M1 and M2 rails with M5 and M6
+straps, and the M5 straps cross the macros' M4 supply pins. The top is fed at
+flip-chip bumps on M9, 16 um pads with each rail's bumps 50 um apart in each
+direction. ``power.sources`` lists points along the M9 straps under each pad,
+not one point per bump.
+
+The specification's static IR-drop limit of 3% a rail is divided between the levels, because
+their drops add. The top takes 2.5% and each partition 0.5%. A partition's own
+drop from its M6 pins is small, while the top carries the current of every
+macro row over the longest distance. A bank's macros draw 18.5 mW from a row of
+113.6 x 84 um, about 1.9 W/mm2, which is the densest load on the grid. The
+macro powers are the specification's figures of section 8. The
+logic power comes from the activity of the sustained workload run.
+
+12 Timing plan
+==============
+
+12.1 Corners and margins
+------------------------
+
+Setup is checked at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps. The macros carry 10% on
+top of OCV because their views are typical only. At 1.176 ns a cycle holds
+about 55 FO4 delays at SS, so logic depth is not the limit. The macro read
+(240 ps derated), the spine runs of up to 250 um, the one-cycle merge with its
+forwarding mux and the two one-cycle decisions are. The hazard compare and the
+miss-table match both bypass the entry written in the previous cycle, because
+ordering forbids a bubble. Registers and clock buffers use LVT, and SLVT is
+used only where a path needs it, up to the specification's limit of 35% of
+cells.
+
+12.2 Port budgets
+-----------------
+
+The external delays at the block edges are the specification's. The time left
+inside the block, after 35 ps of setup uncertainty, is listed below.
+
+=======  ===========  ===========  =================================
+Edge     Clock        Outside      Inside
+=======  ===========  ===========  =================================
+West     clk          470 ps       671 ps to the west port register
+East     clk          590 ps       551 ps from the east port register
+South    clk          640 ps       501 ps to or from the walk
+North    clk_reg      4 ns         5.97 ns
+=======  ===========  ===========  =================================
+
+12.3 Partition boundaries
+-------------------------
+
+Every partition port is registered inside its partition, so a path that
+crosses a boundary runs from a flop in one level to a flop in the other. The
+1,176 ps cycle is split as below.
+
+==========================================  ========
+Part of a boundary path                     ps
+==========================================  ========
+Inside the partition                        476
+Of which setup uncertainty                  35
+Left for clock to output and the pin run    441
+Outside the partition (top)                 700
+Top flop clock to output and setup          75
+Top share of OCV, 5% of the path            35
+Left for the top's wire and repeaters       590
+==========================================  ========
+
+The longest top run between a partition pin and a top register is about
+250 um. An M6 wire of that length has about 3.0 kohm and 44 fF, which with two
+repeaters comes to about 150 ps at SS (estimate), well inside 590 ps. The
+AXI ports of ``u_walk`` take the 640 ps edge budget and 60 ps for the run from
+the die pin to the walk pin within the same 700 ps.
+
+12.4 Clock crossings
+--------------------
+
+The register handshake crosses between ``clk_reg`` and ``clk`` in both
+directions. Each crossing carries a maximum delay of one core period without
+clock latency, because the synchronizers give it two, and no hold check,
+because the receiving side samples only after a synchronizer has seen the
+level change. The reset pins are bounded the same way. Every timing exception
+has its reason written beside it in the constraints.
+
+13 Names bound by the specification's limits
+============================================
+
+The specification's limits, as configured for sign-off, refer to the names
+below, which must not change.
+
+=====================  ============================================================
+Kind                   Names
+=====================  ============================================================
+Levels                 ``l2c``, ``l2c_bank``, ``l2c_walk``
+Clocks                 ``clk``, ``clk_reg``
+Modes                  ``func``, ``shift``
+Port prefixes          ``req_``, ``ext_``, ``axi_``, ``reg_``
+Bench figures          ``hit_lookups_per_cycle`` (at least 0.9),
+                       ``hit_latency_cycles`` (at most 14)
+Macros                 ``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``,
+                       ``fakeram7_64x28``
+Variants               ``base``, ``reduced``
+=====================  ============================================================
+
+The specification's cell limits are twice the estimates, 40,000 for
+``l2c_bank``, 38,000 for ``l2c_walk`` and 28,000 for the top's own logic. Its
+IR-drop limits are 2.5% for ``l2c`` and 0.5% for each partition. The top routes to M7 with power on M9,
+and the partitions route and carry power up to M6.
+
+14 Protocol models
+==================
+
+The message protocol between the banks and the walk and the bank pipeline are
+model-checked in Murphi, in ``model/l2c_messages.m`` and
+``model/l2c_bank_pipeline.m``, at the smallest size at which requests collide.
+They check ownership (one copy of a line, a pending line never evicted), data
+(every response equals the sequential result), order (rule 3) and freedom from
+deadlock with every structure full. ``make model`` runs them outside CI. Their
+sizes, what they leave out and what they found are given in the chapter
+*L2C Map Translator: Protocol Models*.
