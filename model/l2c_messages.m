@@ -1,0 +1,875 @@
+-- ============================================================================
+-- l2c_messages.m : message protocol of bank, top and walk
+-- ============================================================================
+
+-- Lines 0 and 1 share leaf group 0 and one cache set. Line 2 is in group 1,
+-- whose interior pointer is invalid, so every walk for it ends in NOLINE.
+
+const
+  LINES        : 3;
+  GROUPS       : 2;
+  MAPPED_LINES : 2;
+  WAYS         : 1;
+  REQUESTS     : 2;
+  SLOTS        : 2;
+  ENTRIES      : 1;
+  VALUES       : 2;
+  ACC_DEPTH    : 1;
+  MISS_DEPTH   : 2;
+  FILL_DEPTH   : 2;
+  WT_DEPTH     : 1;
+  AXI_DEPTH    : 1;
+
+type
+  line_t    : 0..LINES-1;
+  group_t   : 0..GROUPS-1;
+  way_t     : 0..WAYS-1;
+  request_t : scalarset(REQUESTS);
+  slot_t    : scalarset(SLOTS);
+  value_t   : 0..VALUES-1;
+  op_t      : enum { LOOKUP, UPDATE };
+  status_t  : enum { HIT, UNMAPPED };
+
+  fill_kind_t : enum { LINE, ADDR, NOLINE, REPLAY, CLOSE };
+  walk_line_t : enum { WALK_IDLE, WALK_SENDING, WALK_AWAITING, WALK_CLOSING };
+
+  request_record : record
+    valid  : boolean;
+    op     : op_t;
+    line   : line_t;
+    status : status_t;
+    value  : value_t;
+    slot   : slot_t;
+  end;
+
+  slot_record : record
+    valid   : boolean;
+    parked  : boolean;
+    request : request_t;
+  end;
+
+  miss_message : record
+    marker  : boolean;
+    line    : line_t;
+    request : request_t;
+    hit     : boolean;
+  end;
+
+  fill_message : record
+    kind    : fill_kind_t;
+    line    : line_t;
+    value   : value_t;
+    request : request_t;
+    last    : boolean;
+  end;
+
+  write_message : record
+    none  : boolean;
+    line  : line_t;
+    value : value_t;
+  end;
+
+  way_record : record
+    valid : boolean;
+    line  : line_t;
+    value : value_t;
+  end;
+
+  waiter_record : record
+    line    : line_t;
+    request : request_t;
+    hit     : boolean;
+    listed  : boolean;
+  end;
+
+var
+  -- sequential reference and DRAM
+  reference : array [line_t] of value_t;
+  dram      : array [line_t] of value_t;
+
+  -- top
+  ready         : boolean;
+  reset_used    : boolean;
+  requests      : array [request_t] of request_record;
+  slots         : array [slot_t] of slot_record;
+  acc_queue     : array [0..ACC_DEPTH-1] of request_t;
+  acc_count     : 0..ACC_DEPTH;
+
+  -- bank
+  ways          : array [way_t] of way_record;
+  pending       : array [line_t] of boolean;
+  marker_sent   : array [line_t] of boolean;
+  late          : array [line_t] of boolean;
+  fill_active   : boolean;
+  fill_line     : line_t;
+  fill_noline   : boolean;
+  fill_held     : boolean;
+  held_value    : value_t;
+
+  -- channels
+  miss_queue    : array [0..MISS_DEPTH-1] of miss_message;
+  miss_count    : 0..MISS_DEPTH;
+  fill_queue    : array [0..FILL_DEPTH-1] of fill_message;
+  fill_count    : 0..FILL_DEPTH;
+  wt_queue      : array [0..WT_DEPTH-1] of write_message;
+  wt_count      : 0..WT_DEPTH;
+  axi_queue     : array [0..AXI_DEPTH-1] of write_message;
+  axi_count     : 0..AXI_DEPTH;
+
+  -- walk
+  waiters       : array [0..REQUESTS-1] of waiter_record;
+  waiter_count  : 0..REQUESTS;
+  entry         : array [group_t] of boolean;
+  reading       : array [group_t] of boolean;
+  write_count   : array [group_t] of 0..REQUESTS+WT_DEPTH+AXI_DEPTH;
+  walk_state    : array [line_t] of walk_line_t;
+  slot_value    : array [line_t] of value_t;
+  slot_valid    : array [line_t] of boolean;
+  dirty         : array [line_t] of boolean;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+function group_of(l : line_t) : group_t;
+begin
+  if l < MAPPED_LINES then return 0; else return 1; endif;
+end;
+
+function mapped(l : line_t) : boolean;
+begin
+  return l < MAPPED_LINES;
+end;
+
+function cached(l : line_t) : boolean;
+begin
+  return exists w : way_t do ways[w].valid & ways[w].line = l endexists;
+end;
+
+function way_of(l : line_t) : way_t;
+begin
+  for w : way_t do
+    if ways[w].valid & ways[w].line = l then return w; endif;
+  endfor;
+  error "line not cached";
+end;
+
+function entries_used() : 0..GROUPS;
+var n : 0..GROUPS;
+begin
+  n := 0;
+  for g : group_t do
+    if entry[g] then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function held_by_update(l : line_t) : boolean;
+begin
+  return exists s : slot_t do
+    slots[s].valid & !slots[s].parked & requests[slots[s].request].line = l
+  endexists;
+end;
+
+function waiting_for(l : line_t) : boolean;
+begin
+  return exists i : 0..REQUESTS-1 do i < waiter_count & waiters[i].line = l endexists;
+end;
+
+-- first waiter of a line in arrival order
+function first_waiter(l : line_t) : 0..REQUESTS-1;
+begin
+  for i : 0..REQUESTS-1 do
+    if i < waiter_count & waiters[i].line = l then return i; endif;
+  endfor;
+  error "no waiter";
+end;
+
+function listed_count() : 0..REQUESTS;
+var n : 0..REQUESTS;
+begin
+  n := 0;
+  for i : 0..REQUESTS-1 do
+    if i < waiter_count & waiters[i].listed then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function sequence_open() : boolean;
+begin
+  return exists l : line_t do walk_state[l] = WALK_SENDING endexists;
+end;
+
+function writes_queued(l : line_t) : boolean;
+begin
+  return (exists i : 0..WT_DEPTH-1 do i < wt_count & wt_queue[i].line = l endexists)
+       | (exists i : 0..AXI_DEPTH-1 do i < axi_count & axi_queue[i].line = l endexists);
+end;
+
+function update_open(l : line_t) : boolean;
+begin
+  return exists r : request_t do
+    requests[r].valid & requests[r].op = UPDATE & requests[r].line = l
+  endexists;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Channel procedures
+-- ----------------------------------------------------------------------------
+
+procedure send_miss(l : line_t; r : request_t; hit : boolean);
+begin
+  assert miss_count < MISS_DEPTH "miss queue overflow";
+  miss_queue[miss_count].marker := false;
+  miss_queue[miss_count].line := l;
+  miss_queue[miss_count].request := r;
+  miss_queue[miss_count].hit := hit;
+  miss_count := miss_count + 1;
+end;
+
+procedure send_marker(l : line_t; hit : boolean);
+begin
+  assert miss_count < MISS_DEPTH "miss queue overflow";
+  miss_queue[miss_count].marker := true;
+  miss_queue[miss_count].line := l;
+  undefine miss_queue[miss_count].request;
+  miss_queue[miss_count].hit := hit;
+  miss_count := miss_count + 1;
+end;
+
+procedure pop_miss();
+begin
+  for i : 0..MISS_DEPTH-1 do
+    if i + 1 < miss_count then miss_queue[i] := miss_queue[i+1]; endif;
+  endfor;
+  undefine miss_queue[miss_count-1];
+  miss_count := miss_count - 1;
+end;
+
+procedure send_fill(kind : fill_kind_t; l : line_t);
+begin
+  assert fill_count < FILL_DEPTH "fill queue overflow";
+  undefine fill_queue[fill_count];
+  fill_queue[fill_count].kind := kind;
+  fill_queue[fill_count].line := l;
+  fill_count := fill_count + 1;
+end;
+
+procedure pop_fill();
+begin
+  for i : 0..FILL_DEPTH-1 do
+    if i + 1 < fill_count then fill_queue[i] := fill_queue[i+1]; endif;
+  endfor;
+  undefine fill_queue[fill_count-1];
+  fill_count := fill_count - 1;
+end;
+
+procedure send_write(none : boolean; l : line_t; v : value_t);
+begin
+  assert wt_count < WT_DEPTH "write-through queue overflow";
+  wt_queue[wt_count].none := none;
+  wt_queue[wt_count].line := l;
+  if none then
+    undefine wt_queue[wt_count].value;
+  else
+    wt_queue[wt_count].value := v;
+  endif;
+  wt_count := wt_count + 1;
+end;
+
+procedure pop_write();
+begin
+  for i : 0..WT_DEPTH-1 do
+    if i + 1 < wt_count then wt_queue[i] := wt_queue[i+1]; endif;
+  endfor;
+  undefine wt_queue[wt_count-1];
+  wt_count := wt_count - 1;
+end;
+
+procedure pop_axi();
+begin
+  for i : 0..AXI_DEPTH-1 do
+    if i + 1 < axi_count then axi_queue[i] := axi_queue[i+1]; endif;
+  endfor;
+  undefine axi_queue[axi_count-1];
+  axi_count := axi_count - 1;
+end;
+
+procedure remove_waiter(k : 0..REQUESTS-1);
+begin
+  for i : 0..REQUESTS-1 do
+    if i >= k & i + 1 < waiter_count then waiters[i] := waiters[i+1]; endif;
+  endfor;
+  undefine waiters[waiter_count-1];
+  waiter_count := waiter_count - 1;
+end;
+
+-- Every response is compared with the reference value taken at issue.
+procedure respond(r : request_t; status : status_t; v : value_t);
+begin
+  assert requests[r].valid "response without a request";
+  assert requests[r].status = status "response status differs from issue order";
+  if status = HIT then
+    assert requests[r].value = v "response data differs from issue order";
+  endif;
+  if requests[r].op = UPDATE then
+    assert slots[requests[r].slot].valid & slots[requests[r].slot].request = r
+      "hazard slot freed before the merge";
+    undefine slots[requests[r].slot];
+    slots[requests[r].slot].valid := false;
+  endif;
+  undefine requests[r];
+  requests[r].valid := false;
+end;
+
+procedure clear_core();
+begin
+  for r : request_t do
+    undefine requests[r];
+    requests[r].valid := false;
+  endfor;
+  for s : slot_t do
+    undefine slots[s];
+    slots[s].valid := false;
+  endfor;
+  undefine acc_queue;
+  acc_count := 0;
+  for w : way_t do
+    undefine ways[w];
+    ways[w].valid := false;
+  endfor;
+  for l : line_t do
+    pending[l] := false;
+    marker_sent[l] := false;
+    late[l] := false;
+    walk_state[l] := WALK_IDLE;
+    undefine slot_value[l];
+    slot_valid[l] := false;
+    dirty[l] := false;
+  endfor;
+  fill_active := false;
+  undefine fill_line;
+  undefine fill_noline;
+  undefine fill_held;
+  undefine held_value;
+  undefine miss_queue;
+  miss_count := 0;
+  undefine fill_queue;
+  fill_count := 0;
+  undefine wt_queue;
+  wt_count := 0;
+  undefine axi_queue;
+  axi_count := 0;
+  undefine waiters;
+  waiter_count := 0;
+  for g : group_t do
+    entry[g] := false;
+    reading[g] := false;
+    write_count[g] := 0;
+  endfor;
+end;
+
+startstate
+begin
+  clear_core();
+  for l : line_t do
+    reference[l] := 0;
+    dram[l] := 0;
+  endfor;
+  ready := true;
+  reset_used := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- West link and issue
+-- ----------------------------------------------------------------------------
+
+procedure issue(r : request_t; op : op_t; l : line_t);
+begin
+  requests[r].valid := true;
+  requests[r].op := op;
+  requests[r].line := l;
+  if !mapped(l) then
+    requests[r].status := UNMAPPED;
+  else
+    requests[r].status := HIT;
+    if op = UPDATE then
+      reference[l] := (reference[l] + 1) % VALUES;
+    endif;
+    requests[r].value := reference[l];
+  endif;
+  acc_queue[acc_count] := r;
+  acc_count := acc_count + 1;
+end;
+
+-- Issue needs a waiter credit and a bank queue place. A request overlapping
+-- an UPDATE that has not parked is held (rule 1), and an UPDATE also needs a
+-- hazard slot (rule 6).
+ruleset r : request_t; l : line_t do
+  rule "issue lookup"
+    ready & !requests[r].valid & acc_count < ACC_DEPTH & !held_by_update(l)
+  ==>
+  begin
+    issue(r, LOOKUP, l);
+  end;
+end;
+
+ruleset r : request_t; s : slot_t; l : line_t do
+  rule "issue update"
+    ready & !requests[r].valid & acc_count < ACC_DEPTH & !held_by_update(l)
+    & !slots[s].valid
+  ==>
+  begin
+    issue(r, UPDATE, l);
+    requests[r].slot := s;
+    slots[s].valid := true;
+    slots[s].parked := false;
+    slots[s].request := r;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Bank: accesses
+-- ----------------------------------------------------------------------------
+
+-- Fills, replays and closes have priority into the bank (rule 7).
+rule "bank access"
+  acc_count > 0 & fill_count = 0
+  & (miss_count < MISS_DEPTH)
+==>
+var r : request_t;
+    l : line_t;
+begin
+  r := acc_queue[0];
+  l := requests[r].line;
+  for i : 0..ACC_DEPTH-1 do
+    if i + 1 < acc_count then acc_queue[i] := acc_queue[i+1]; endif;
+  endfor;
+  undefine acc_queue[acc_count-1];
+  acc_count := acc_count - 1;
+
+  if requests[r].op = LOOKUP & cached(l) & !pending[l] then
+    respond(r, HIT, ways[way_of(l)].value);
+  else
+    send_miss(l, r, cached(l));
+    pending[l] := true;
+    if marker_sent[l] then
+      late[l] := true;
+    endif;
+  endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Bank: fill sequences
+-- ----------------------------------------------------------------------------
+
+-- Victim choice skips pending lines (rule 4).
+ruleset w : way_t do
+  rule "bank installs line"
+    fill_count > 0 & fill_queue[0].kind = LINE & !cached(fill_queue[0].line)
+    & (!ways[w].valid | !pending[ways[w].line])
+  ==>
+  var l : line_t;
+  begin
+    l := fill_queue[0].line;
+    assert !fill_active "head inside a sequence";
+    assert pending[l] "fill for a line that is not pending";
+    ways[w].valid := true;
+    ways[w].line := l;
+    ways[w].value := fill_queue[0].value;
+    fill_active := true;
+    fill_line := l;
+    fill_noline := false;
+    fill_held := false;
+    pop_fill();
+  end;
+end;
+
+rule "bank keeps line out of the cache"
+  fill_count > 0 & fill_queue[0].kind = LINE & !cached(fill_queue[0].line)
+  & forall w : way_t do ways[w].valid & pending[ways[w].line] endforall
+==>
+begin
+  assert !fill_active "head inside a sequence";
+  assert pending[fill_queue[0].line] "fill for a line that is not pending";
+  fill_active := true;
+  fill_line := fill_queue[0].line;
+  fill_noline := false;
+  fill_held := true;
+  held_value := fill_queue[0].value;
+  pop_fill();
+end;
+
+rule "bank takes head"
+  fill_count > 0
+  & (fill_queue[0].kind = ADDR | fill_queue[0].kind = NOLINE
+     | (fill_queue[0].kind = LINE & cached(fill_queue[0].line)))
+==>
+var l : line_t;
+begin
+  l := fill_queue[0].line;
+  assert !fill_active "head inside a sequence";
+  assert pending[l] "fill for a line that is not pending";
+  if fill_queue[0].kind = ADDR then
+    assert cached(l) "address-only fill for a line that is not cached";
+  endif;
+  fill_active := true;
+  fill_line := l;
+  fill_noline := fill_queue[0].kind = NOLINE;
+  fill_held := false;
+  pop_fill();
+end;
+
+rule "bank replays"
+  fill_count > 0 & fill_queue[0].kind = REPLAY
+  & wt_count < WT_DEPTH & miss_count < MISS_DEPTH
+==>
+var r : request_t;
+    l : line_t;
+    v : value_t;
+begin
+  r := fill_queue[0].request;
+  l := fill_queue[0].line;
+  assert fill_active & fill_line = l "replay outside its sequence";
+  assert requests[r].valid & requests[r].line = l "replay of an unknown request";
+
+  if fill_noline then
+    if requests[r].op = UPDATE then
+      send_write(true, l, 0);
+    endif;
+    respond(r, UNMAPPED, 0);
+  else
+    if fill_held then
+      v := held_value;
+    else
+      v := ways[way_of(l)].value;
+    endif;
+    if requests[r].op = UPDATE then
+      v := (v + 1) % VALUES;
+      if fill_held then
+        held_value := v;
+      else
+        ways[way_of(l)].value := v;
+      endif;
+      send_write(false, l, v);
+    endif;
+    respond(r, HIT, v);
+  endif;
+
+  if fill_queue[0].last then
+    send_marker(l, cached(l));
+    marker_sent[l] := true;
+    late[l] := false;
+    fill_active := false;
+    undefine fill_line;
+    undefine fill_noline;
+    undefine fill_held;
+    undefine held_value;
+  endif;
+  pop_fill();
+end;
+
+-- A close leaves the line pending when an access went to the walk after the
+-- marker, because the walk serves that access as a new sequence.
+rule "bank closes"
+  fill_count > 0 & fill_queue[0].kind = CLOSE
+==>
+var l : line_t;
+begin
+  l := fill_queue[0].line;
+  assert !fill_active "close inside a sequence";
+  assert pending[l] & marker_sent[l] "close without a marker";
+  if !late[l] then
+    pending[l] := false;
+  endif;
+  marker_sent[l] := false;
+  late[l] := false;
+  pop_fill();
+end;
+
+-- ----------------------------------------------------------------------------
+-- Top arbiter and walk: miss path
+-- ----------------------------------------------------------------------------
+
+rule "walk takes access"
+  miss_count > 0 & !miss_queue[0].marker
+==>
+var l : line_t;
+    r : request_t;
+    g : group_t;
+begin
+  l := miss_queue[0].line;
+  r := miss_queue[0].request;
+  g := group_of(l);
+  assert waiter_count < REQUESTS "waiter records overflow";
+
+  if requests[r].op = UPDATE then
+    slots[requests[r].slot].parked := true;
+  endif;
+
+  waiters[waiter_count].line := l;
+  waiters[waiter_count].request := r;
+  waiters[waiter_count].hit := miss_queue[0].hit;
+
+  -- A miss of a group that has listed waiters is listed behind them, so one
+  -- group keeps its arrival order when an entry frees.
+  if entry[g] then
+    assert !exists i : 0..REQUESTS-1 do
+      i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g
+    endexists "listed waiter of a group that holds an entry";
+    waiters[waiter_count].listed := false;
+  elsif listed_count() = 0 & entries_used() < ENTRIES then
+    entry[g] := true;
+    waiters[waiter_count].listed := false;
+  else
+    waiters[waiter_count].listed := true;
+  endif;
+  waiter_count := waiter_count + 1;
+  pop_miss();
+end;
+
+rule "walk takes marker"
+  miss_count > 0 & miss_queue[0].marker
+==>
+var l : line_t;
+begin
+  l := miss_queue[0].line;
+  assert walk_state[l] = WALK_AWAITING "marker not expected";
+  if waiting_for(l) then
+    walk_state[l] := WALK_IDLE;
+  else
+    walk_state[l] := WALK_CLOSING;
+  endif;
+  pop_miss();
+end;
+
+function first_listed() : 0..REQUESTS-1;
+begin
+  for i : 0..REQUESTS-1 do
+    if i < waiter_count & waiters[i].listed then return i; endif;
+  endfor;
+  error "no listed waiter";
+end;
+
+rule "walk allocates from list"
+  listed_count() > 0 & entries_used() < ENTRIES
+==>
+var g : group_t;
+begin
+  g := group_of(waiters[first_listed()].line);
+  assert !entry[g] "second entry for one group";
+  entry[g] := true;
+  for i : 0..REQUESTS-1 do
+    if i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g then
+      waiters[i].listed := false;
+    endif;
+  endfor;
+end;
+
+rule "walk retires entry"
+  exists g : group_t do
+    entry[g] & !reading[g]
+    & forall l : line_t do
+        group_of(l) != g | (walk_state[l] = WALK_IDLE & !waiting_for(l))
+      endforall
+  endexists
+==>
+begin
+  for g : group_t do
+    if entry[g] & !reading[g]
+       & forall l : line_t do
+           group_of(l) != g | (walk_state[l] = WALK_IDLE & !waiting_for(l))
+         endforall then
+      entry[g] := false;
+      for l : line_t do
+        if group_of(l) = g then
+          slot_valid[l] := false;
+          undefine slot_value[l];
+          dirty[l] := false;
+        endif;
+      endfor;
+    endif;
+  endfor;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Walk: leaf fetch
+-- ----------------------------------------------------------------------------
+
+-- A leaf fetch waits until every write-through of its group has its response
+-- (rule 5).
+ruleset g : group_t do
+  rule "walk fetches group"
+    entry[g] & !reading[g] & write_count[g] = 0
+    & exists l : line_t do
+        group_of(l) = g & mapped(l) & walk_state[l] = WALK_IDLE & waiting_for(l)
+        & !waiters[first_waiter(l)].listed & !waiters[first_waiter(l)].hit
+        & !slot_valid[l]
+      endexists
+  ==>
+  begin
+    reading[g] := true;
+    for l : line_t do
+      if group_of(l) = g then dirty[l] := false; endif;
+    endfor;
+  end;
+
+  -- A line whose UPDATE replay left after the fetch was issued stays invalid,
+  -- because the fabric may have read it before the write-through landed.
+  rule "fabric returns group"
+    reading[g]
+  ==>
+  begin
+    for l : line_t do
+      if group_of(l) = g then
+        slot_value[l] := dram[l];
+        slot_valid[l] := !dirty[l];
+      endif;
+    endfor;
+    reading[g] := false;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Walk: sequences to the bank
+-- ----------------------------------------------------------------------------
+
+ruleset l : line_t do
+  rule "walk sends head"
+    walk_state[l] = WALK_IDLE & waiting_for(l) & !waiters[first_waiter(l)].listed
+    & !sequence_open() & fill_count < FILL_DEPTH
+    & (!mapped(l) | waiters[first_waiter(l)].hit | slot_valid[l])
+  ==>
+  begin
+    if !mapped(l) then
+      send_fill(NOLINE, l);
+    elsif waiters[first_waiter(l)].hit then
+      send_fill(ADDR, l);
+    else
+      send_fill(LINE, l);
+      fill_queue[fill_count-1].value := slot_value[l];
+    endif;
+    walk_state[l] := WALK_SENDING;
+  end;
+
+  -- The hazard slot payload is attached by the top on the way to the bank.
+  rule "walk sends replay"
+    walk_state[l] = WALK_SENDING & fill_count < FILL_DEPTH
+  ==>
+  var k : 0..REQUESTS-1;
+      r : request_t;
+  begin
+    k := first_waiter(l);
+    r := waiters[k].request;
+    assert requests[r].valid "replay of a finished request";
+    send_fill(REPLAY, l);
+    fill_queue[fill_count-1].request := r;
+    remove_waiter(k);
+    fill_queue[fill_count-1].last := !waiting_for(l);
+
+    if requests[r].op = UPDATE then
+      assert slots[requests[r].slot].valid "replayed UPDATE without a payload";
+      write_count[group_of(l)] := write_count[group_of(l)] + 1;
+      dirty[l] := true;
+      slot_valid[l] := false;
+    endif;
+
+    if !waiting_for(l) then
+      walk_state[l] := WALK_AWAITING;
+    endif;
+  end;
+
+  rule "walk sends close"
+    walk_state[l] = WALK_CLOSING & !sequence_open() & fill_count < FILL_DEPTH
+  ==>
+  begin
+    send_fill(CLOSE, l);
+    walk_state[l] := WALK_IDLE;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Write-throughs and write responses
+-- ----------------------------------------------------------------------------
+
+rule "walk takes write"
+  wt_count > 0 & (wt_queue[0].none | axi_count < AXI_DEPTH)
+==>
+var g : group_t;
+begin
+  g := group_of(wt_queue[0].line);
+  assert write_count[g] > 0 "write-through not counted";
+  if wt_queue[0].none then
+    write_count[g] := write_count[g] - 1;
+  else
+    axi_queue[axi_count] := wt_queue[0];
+    axi_count := axi_count + 1;
+  endif;
+  pop_write();
+end;
+
+rule "fabric writes line"
+  axi_count > 0
+==>
+var l : line_t;
+begin
+  l := axi_queue[0].line;
+  dram[l] := axi_queue[0].value;
+  write_count[group_of(l)] := write_count[group_of(l)] - 1;
+  pop_axi();
+end;
+
+-- ----------------------------------------------------------------------------
+-- Core reset
+-- ----------------------------------------------------------------------------
+
+-- Writes still queued are lost with their UPDATEs, so the reference restarts
+-- from DRAM. One reset is taken, which keeps the drain check below meaningful
+-- in every state after it.
+rule "core reset"
+  !reset_used
+==>
+begin
+  clear_core();
+  for l : line_t do
+    reference[l] := dram[l];
+  endfor;
+  ready := false;
+  reset_used := true;
+end;
+
+rule "sweep done"
+  !ready
+==>
+begin
+  ready := true;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "one copy of a line"
+  forall v : way_t do forall w : way_t do
+    v = w | !ways[v].valid | !ways[w].valid | ways[v].line != ways[w].line
+  endforall endforall;
+
+invariant "cache and DRAM agree when quiet"
+  forall l : line_t do
+    update_open(l) | writes_queued(l) | !mapped(l)
+    | (dram[l] = reference[l]
+       & (!cached(l) | ways[way_of(l)].value = reference[l]))
+  endforall;
+
+liveness "every request answered"
+  forall r : request_t do !requests[r].valid endforall;
+
+cover "waiter records full" waiter_count = REQUESTS;
+cover "allocation list used" listed_count() > 0;
+cover "fill queue full" fill_count = FILL_DEPTH;
+cover "miss queue full" miss_count = MISS_DEPTH;
+cover "write queues full" wt_count = WT_DEPTH & axi_count = AXI_DEPTH;
+cover "hazard slots full" forall s : slot_t do slots[s].valid endforall;
+cover "line kept out of the cache" fill_active & fill_held;
+cover "close leaves line pending" exists l : line_t do late[l] endexists;
+cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)] endexists;
