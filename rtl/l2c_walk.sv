@@ -89,4 +89,525 @@ module l2c_walk
   input  logic                 axi_rlast
 );
 
+  localparam int ENTRY_W = $clog2(MISS_ENTRIES);
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+  logic                 in_valid;
+  logic                 in_kind;
+  logic [1:0]           in_bank;
+  logic                 in_hit;
+  logic                 in_op;
+  logic [7:0]           in_tag;
+  logic [21:0]          in_group;
+  logic [3:0]           in_offset;
+  logic [3:0]           in_len;
+  logic [3:0]           in_slot;
+  logic [3:0]           credit_return;
+  logic                 wr_valid_q;
+  logic [1:0]           wr_kind_q;
+  logic [23:0]          wr_line_q;
+  logic [35:0]          wr_addr_q;
+  logic [127:0]         wr_data_q;
+  logic                 wr_last_q;
+  logic [30:0]          root;
+  logic [30:0]          root_previous;
+  logic                 werr_valid;
+  logic [23:0]          werr_line;
+  logic                 b_valid;
+  logic [1:0]           b_resp;
+  logic                 beat_valid;
+  logic [5:0]           beat_id;
+  logic [127:0]         beat_data;
+  logic [1:0]           beat_resp;
+  logic                 beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid      <= 1'b0;
+      credit_return <= '0;
+      wr_valid_q    <= 1'b0;
+      b_valid       <= 1'b0;
+      beat_valid    <= 1'b0;
+      root          <= '0;
+      root_previous <= '0;
+      werr_valid    <= 1'b0;
+      werr_line     <= '0;
+      b_resp        <= '0;
+    end else begin
+      in_valid      <= miss_valid;
+      credit_return <= fill_credit;
+      wr_valid_q    <= wr_valid;
+      b_valid       <= axi_bvalid;
+      beat_valid    <= axi_rvalid;
+      root          <= cfg_root;
+      root_previous <= root;
+      werr_valid    <= cfg_werr_valid;
+      werr_line     <= cfg_werr_line;
+      b_resp        <= axi_bresp;
+    end
+  end
+
+  // Message fields
+  always_ff @(posedge clk) begin
+    if (miss_valid) begin
+      in_kind   <= miss_kind;
+      in_bank   <= miss_bank;
+      in_hit    <= miss_hit;
+      in_op     <= miss_op;
+      in_tag    <= miss_tag;
+      in_group  <= miss_line[23:2];
+      in_offset <= miss_offset;
+      in_len    <= miss_len;
+      in_slot   <= miss_slot;
+    end
+    if (wr_valid) begin
+      wr_kind_q <= wr_kind;
+      wr_line_q <= wr_line;
+      wr_addr_q <= wr_addr;
+      wr_data_q <= wr_data;
+      wr_last_q <= wr_last;
+    end
+    if (axi_rvalid) begin
+      beat_id   <= axi_rid;
+      beat_data <= axi_rdata;
+      beat_resp <= axi_rresp;
+      beat_last <= axi_rlast;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Waiter records
+  // --------------------------------------------------------------------------
+  logic                 waiters_built;
+  logic [6:0]           record_index;
+  logic                 record_write;
+  logic [19:0]          record_data;
+  logic [24:0]          record_key;
+  logic                 record_read_valid;
+  logic [6:0]           record_read_index;
+  logic                 record_read_granted;
+  logic [19:0]          record_read_data;
+  logic                 record_release;
+  logic [6:0]           record_release_index;
+  logic                 append_valid;
+  logic [6:0]           append_index;
+  logic [6:0]           append_value;
+  logic                 relink_valid;
+  logic [6:0]           relink_index;
+  logic [6:0]           relink_value;
+  logic [6:0]           cursor;
+  logic [6:0]           cursor_link;
+  logic [24:0]          cursor_key;
+  logic [6:0]           send_cursor;
+  logic [6:0]           send_link;
+
+  l2c_walk_waiters u_waiters (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .built         (waiters_built),
+    .spare_index   (record_index),
+    .write_valid   (record_write),
+    .write_record  (record_data),
+    .write_key     (record_key),
+    .read_valid    (record_read_valid),
+    .read_index    (record_read_index),
+    .read_granted  (record_read_granted),
+    .read_record   (record_read_data),
+    .release_valid (record_release),
+    .release_index (record_release_index),
+    .append_valid  (append_valid),
+    .append_index  (append_index),
+    .append_value  (append_value),
+    .relink_valid  (relink_valid),
+    .relink_index  (relink_index),
+    .relink_value  (relink_value),
+    .cursor        (cursor),
+    .cursor_link   (cursor_link),
+    .cursor_key    (cursor_key),
+    .send_cursor   (send_cursor),
+    .send_link     (send_link)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_ready <= 1'b0;
+    end else begin
+      miss_ready <= waiters_built;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Miss table
+  // --------------------------------------------------------------------------
+  logic [MISS_ENTRIES-1:0] step_request;
+  logic                 step_busy;
+  logic                 step_load;
+  logic [ENTRY_W-1:0]   step_index;
+  logic [21:0]          step_group;
+  logic [1:0]           step_state;
+  logic [1:0]           step_level;
+  logic [30:0]          step_node;
+  logic                 set_leaf;
+  logic                 set_interior;
+  logic                 set_failed;
+  logic                 set_wait;
+  logic                 set_fetch;
+  logic [1:0]           set_level;
+  logic [30:0]          set_node;
+  logic [2:0]           set_status;
+  logic [4:0]           set_slot;
+  logic                 land_valid;
+  logic [4:0]           land_slot;
+  logic                 land_error;
+  logic                 release_valid;
+  logic [4:0]           release_slot;
+  logic                 send_idle;
+  logic [ENTRY_W-1:0]   send_entry;
+  logic [3:0]           bank_open;
+  logic                 hand_valid;
+  logic [ENTRY_W-1:0]   hand_entry;
+  logic [1:0]           hand_bank;
+  logic [2:0]           hand_kind;
+  logic [2:0]           hand_status;
+  logic [23:0]          hand_line;
+  logic [35:0]          hand_addr;
+  logic [4:0]           hand_slot;
+  logic [6:0]           hand_first;
+  logic [6:0]           hand_last;
+  logic                 send_relink_valid;
+  logic [6:0]           send_relink_index;
+  logic [6:0]           send_relink_value;
+  logic                 splice_valid;
+  logic                 splice_kept;
+  logic [6:0]           splice_head;
+  logic [6:0]           splice_tail;
+
+  l2c_walk_miss_table #(
+    .MISS_ENTRIES (MISS_ENTRIES)
+  ) u_miss_table (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .in_valid          (in_valid),
+    .in_kind           (in_kind),
+    .in_bank           (in_bank),
+    .in_hit            (in_hit),
+    .in_op             (in_op),
+    .in_tag            (in_tag),
+    .in_group          (in_group),
+    .in_offset         (in_offset),
+    .in_len            (in_len),
+    .in_slot           (in_slot),
+    .record_index      (record_index),
+    .record_write      (record_write),
+    .record_data       (record_data),
+    .record_key        (record_key),
+    .append_valid      (append_valid),
+    .append_index      (append_index),
+    .append_value      (append_value),
+    .relink_valid      (relink_valid),
+    .relink_index      (relink_index),
+    .relink_value      (relink_value),
+    .cursor            (cursor),
+    .cursor_link       (cursor_link),
+    .cursor_key        (cursor_key),
+    .step_request      (step_request),
+    .step_busy         (step_busy),
+    .step_load         (step_load),
+    .step_index        (step_index),
+    .step_group        (step_group),
+    .step_state        (step_state),
+    .step_level        (step_level),
+    .step_node         (step_node),
+    .set_leaf          (set_leaf),
+    .set_interior      (set_interior),
+    .set_failed        (set_failed),
+    .set_wait          (set_wait),
+    .set_fetch         (set_fetch),
+    .set_level         (set_level),
+    .set_node          (set_node),
+    .set_status        (set_status),
+    .set_slot          (set_slot),
+    .land_valid        (land_valid),
+    .land_slot         (land_slot),
+    .land_error        (land_error),
+    .release_valid     (release_valid),
+    .release_slot      (release_slot),
+    .send_idle         (send_idle),
+    .send_entry        (send_entry),
+    .bank_open         (bank_open),
+    .hand_valid        (hand_valid),
+    .hand_entry        (hand_entry),
+    .hand_bank         (hand_bank),
+    .hand_kind         (hand_kind),
+    .hand_status       (hand_status),
+    .hand_line         (hand_line),
+    .hand_addr         (hand_addr),
+    .hand_slot         (hand_slot),
+    .hand_first        (hand_first),
+    .hand_last         (hand_last),
+    .send_relink_valid (send_relink_valid),
+    .send_relink_index (send_relink_index),
+    .send_relink_value (send_relink_value),
+    .splice_valid      (splice_valid),
+    .splice_kept       (splice_kept),
+    .splice_head       (splice_head),
+    .splice_tail       (splice_tail),
+    .werr_valid        (werr_valid),
+    .werr_line         (werr_line)
+  );
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+  logic                 root_changed;
+  logic [16:0]          group_key;
+  logic                 lookup_hit;
+  logic [4:0]           lookup_slot;
+  logic [4:0]           check_slot;
+  logic                 check_live;
+  logic                 check_resident;
+  logic                 alloc_valid;
+  logic [4:0]           alloc_slot;
+  logic                 alloc_take;
+  logic                 alloc_leaf;
+  logic                 pointer_read_valid;
+  logic [4:0]           pointer_read_slot;
+  logic [1:0]           pointer_read_beat;
+  logic                 pointer_read_granted;
+  logic [127:0]         fill_read_data;
+  logic [21:0]          check_group;
+  logic                 check_busy;
+  logic                 ar_free;
+  logic                 ar_request;
+  logic [33:0]          ar_group;
+  logic [4:0]           ar_slot;
+
+  // Resident interior groups and leaf addresses belong to one map, so a new
+  // root drops them.
+  assign root_changed = (root != root_previous);
+
+  l2c_walk_sequencer #(
+    .MISS_ENTRIES (MISS_ENTRIES)
+  ) u_sequencer (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .root                 (root),
+    .flush                (root_changed),
+    .step_request         (step_request),
+    .step_busy            (step_busy),
+    .step_load            (step_load),
+    .step_index           (step_index),
+    .step_group           (step_group),
+    .step_state           (step_state),
+    .step_level           (step_level),
+    .step_node            (step_node),
+    .set_leaf             (set_leaf),
+    .set_interior         (set_interior),
+    .set_failed           (set_failed),
+    .set_wait             (set_wait),
+    .set_fetch            (set_fetch),
+    .set_level            (set_level),
+    .set_node             (set_node),
+    .set_status           (set_status),
+    .set_slot             (set_slot),
+    .group_key            (group_key),
+    .lookup_hit           (lookup_hit),
+    .lookup_slot          (lookup_slot),
+    .check_slot           (check_slot),
+    .check_live           (check_live),
+    .check_resident       (check_resident),
+    .alloc_valid          (alloc_valid),
+    .alloc_slot           (alloc_slot),
+    .alloc_take           (alloc_take),
+    .alloc_leaf           (alloc_leaf),
+    .pointer_read_valid   (pointer_read_valid),
+    .pointer_read_slot    (pointer_read_slot),
+    .pointer_read_beat    (pointer_read_beat),
+    .pointer_read_granted (pointer_read_granted),
+    .read_data            (fill_read_data),
+    .count_group          (check_group),
+    .count_busy           (check_busy),
+    .ar_free              (ar_free),
+    .ar_request           (ar_request),
+    .ar_group             (ar_group),
+    .ar_slot              (ar_slot)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fill buffer
+  // --------------------------------------------------------------------------
+  logic                 line_read_valid;
+  logic [4:0]           line_read_slot;
+  logic [1:0]           line_read_beat;
+  logic                 line_read_granted;
+
+  l2c_walk_fill_buffer u_fill_buffer (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .flush                (root_changed),
+    .lookup_key           (group_key),
+    .lookup_hit           (lookup_hit),
+    .lookup_slot          (lookup_slot),
+    .check_slot           (check_slot),
+    .check_live           (check_live),
+    .check_resident       (check_resident),
+    .alloc_valid          (alloc_valid),
+    .alloc_slot           (alloc_slot),
+    .alloc_take           (alloc_take),
+    .alloc_leaf           (alloc_leaf),
+    .release_valid        (release_valid),
+    .release_slot         (release_slot),
+    .beat_valid           (beat_valid),
+    .beat_id              (beat_id),
+    .beat_data            (beat_data),
+    .beat_resp            (beat_resp),
+    .beat_last            (beat_last),
+    .land_valid           (land_valid),
+    .land_slot            (land_slot),
+    .land_error           (land_error),
+    .line_read_valid      (line_read_valid),
+    .line_read_slot       (line_read_slot),
+    .line_read_beat       (line_read_beat),
+    .line_read_granted    (line_read_granted),
+    .pointer_read_valid   (pointer_read_valid),
+    .pointer_read_slot    (pointer_read_slot),
+    .pointer_read_beat    (pointer_read_beat),
+    .pointer_read_granted (pointer_read_granted),
+    .read_data            (fill_read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Sender
+  // --------------------------------------------------------------------------
+  logic                 count_accept;
+  logic                 count_increment;
+  logic [21:0]          count_group;
+
+  l2c_walk_sender #(
+    .MISS_ENTRIES (MISS_ENTRIES)
+  ) u_sender (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .idle                 (send_idle),
+    .busy_entry           (send_entry),
+    .bank_open            (bank_open),
+    .hand_valid           (hand_valid),
+    .hand_entry           (hand_entry),
+    .hand_bank            (hand_bank),
+    .hand_kind            (hand_kind),
+    .hand_status          (hand_status),
+    .hand_line            (hand_line),
+    .hand_addr            (hand_addr),
+    .hand_slot            (hand_slot),
+    .hand_first           (hand_first),
+    .hand_last            (hand_last),
+    .cursor               (send_cursor),
+    .cursor_link          (send_link),
+    .relink_valid         (send_relink_valid),
+    .relink_index         (send_relink_index),
+    .relink_value         (send_relink_value),
+    .splice_valid         (splice_valid),
+    .splice_kept          (splice_kept),
+    .splice_head          (splice_head),
+    .splice_tail          (splice_tail),
+    .record_read_valid    (record_read_valid),
+    .record_read_index    (record_read_index),
+    .record_read_granted  (record_read_granted),
+    .record_data          (record_read_data),
+    .record_release       (record_release),
+    .record_release_index (record_release_index),
+    .line_read_valid      (line_read_valid),
+    .line_read_slot       (line_read_slot),
+    .line_read_beat       (line_read_beat),
+    .line_read_granted    (line_read_granted),
+    .read_data            (fill_read_data),
+    .count_accept         (count_accept),
+    .count_increment      (count_increment),
+    .count_group          (count_group),
+    .credit_return        (credit_return),
+    .fill_valid           (fill_valid),
+    .fill_kind            (fill_kind),
+    .fill_last            (fill_last),
+    .fill_status          (fill_status),
+    .fill_line            (fill_line),
+    .fill_addr            (fill_addr),
+    .fill_data            (fill_data),
+    .fill_op              (fill_op),
+    .fill_tag             (fill_tag),
+    .fill_offset          (fill_offset),
+    .fill_len             (fill_len),
+    .fill_slot            (fill_slot)
+  );
+
+  // --------------------------------------------------------------------------
+  // Pending writes by group
+  // --------------------------------------------------------------------------
+  logic                 retire;
+  logic [21:0]          retire_group;
+
+  l2c_walk_write_count u_write_count (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .send_group   (count_group),
+    .accept       (count_accept),
+    .increment    (count_increment),
+    .retire       (retire),
+    .retire_group (retire_group),
+    .check_group  (check_group),
+    .check_busy   (check_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // AXI master
+  // --------------------------------------------------------------------------
+  l2c_walk_axi_master u_axi_master (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .ar_free      (ar_free),
+    .ar_request   (ar_request),
+    .ar_group     (ar_group),
+    .ar_slot      (ar_slot),
+    .wr_valid     (wr_valid_q),
+    .wr_kind      (wr_kind_q),
+    .wr_line      (wr_line_q),
+    .wr_addr      (wr_addr_q),
+    .wr_data      (wr_data_q),
+    .wr_last      (wr_last_q),
+    .wr_credit    (wr_credit),
+    .b_valid      (b_valid),
+    .b_resp       (b_resp),
+    .retire       (retire),
+    .retire_group (retire_group),
+    .wdone_valid  (wdone_valid),
+    .wdone_kind   (wdone_kind),
+    .wdone_error  (wdone_error),
+    .wdone_line   (wdone_line),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awid     (axi_awid),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wlast    (axi_wlast),
+    .axi_bready   (axi_bready),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_rready   (axi_rready)
+  );
+
+  assign scan_out = 4'd0;
+
 endmodule

@@ -1,0 +1,800 @@
+// ============================================================================
+// l2c_walk_miss_table.sv : miss entries, waiter lists and allocation list
+// ============================================================================
+
+module l2c_walk_miss_table
+  import l2c_pkg::*;
+#(
+  parameter  int MISS_ENTRIES = 32,
+  localparam int ENTRY_W      = $clog2(MISS_ENTRIES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // Miss messages, registered at the port
+  input  logic                 in_valid,
+  input  logic                 in_kind,
+  input  logic [1:0]           in_bank,
+  input  logic                 in_hit,
+  input  logic                 in_op,
+  input  logic [7:0]           in_tag,
+  input  logic [21:0]          in_group,
+  input  logic [3:0]           in_offset,
+  input  logic [3:0]           in_len,
+  input  logic [3:0]           in_slot,
+
+  // Waiter records, keys and links
+  input  logic [6:0]           record_index,
+  output logic                 record_write,
+  output logic [19:0]          record_data,
+  output logic [24:0]          record_key,
+  output logic                 append_valid,
+  output logic [6:0]           append_index,
+  output logic [6:0]           append_value,
+  output logic                 relink_valid,
+  output logic [6:0]           relink_index,
+  output logic [6:0]           relink_value,
+  output logic [6:0]           cursor,
+  input  logic [6:0]           cursor_link,
+  input  logic [24:0]          cursor_key,
+
+  // Sequencer
+  output logic [MISS_ENTRIES-1:0] step_request,
+  input  logic                 step_busy,
+  input  logic                 step_load,
+  input  logic [ENTRY_W-1:0]   step_index,
+  output logic [21:0]          step_group,
+  output logic [1:0]           step_state,
+  output logic [1:0]           step_level,
+  output logic [30:0]          step_node,
+  input  logic                 set_leaf,
+  input  logic                 set_interior,
+  input  logic                 set_failed,
+  input  logic                 set_wait,
+  input  logic                 set_fetch,
+  input  logic [1:0]           set_level,
+  input  logic [30:0]          set_node,
+  input  logic [2:0]           set_status,
+  input  logic [4:0]           set_slot,
+
+  // Fill buffer
+  input  logic                 land_valid,
+  input  logic [4:0]           land_slot,
+  input  logic                 land_error,
+  output logic                 release_valid,
+  output logic [4:0]           release_slot,
+
+  // Sender
+  input  logic                 send_idle,
+  input  logic [ENTRY_W-1:0]   send_entry,
+  input  logic [3:0]           bank_open,
+  output logic                 hand_valid,
+  output logic [ENTRY_W-1:0]   hand_entry,
+  output logic [1:0]           hand_bank,
+  output logic [2:0]           hand_kind,
+  output logic [2:0]           hand_status,
+  output logic [23:0]          hand_line,
+  output logic [35:0]          hand_addr,
+  output logic [4:0]           hand_slot,
+  output logic [6:0]           hand_first,
+  output logic [6:0]           hand_last,
+  input  logic                 send_relink_valid,
+  input  logic [6:0]           send_relink_index,
+  input  logic [6:0]           send_relink_value,
+  input  logic                 splice_valid,
+  input  logic                 splice_kept,
+  input  logic [6:0]           splice_head,
+  input  logic [6:0]           splice_tail,
+
+  // Logged write error
+  input  logic                 werr_valid,
+  input  logic [23:0]          werr_line
+);
+
+  // --------------------------------------------------------------------------
+  // Encodings
+  // --------------------------------------------------------------------------
+  localparam logic [1:0] WALK_LOOKUP   = 2'd0;
+  localparam logic [1:0] WALK_INTERIOR = 2'd1;
+  localparam logic [1:0] WALK_LEAF     = 2'd2;
+  localparam logic [1:0] WALK_FAILED   = 2'd3;
+
+  localparam logic [1:0] DATA_NONE     = 2'd0;
+  localparam logic [1:0] DATA_FETCH    = 2'd1;
+  localparam logic [1:0] DATA_HELD     = 2'd2;
+
+  localparam int N = MISS_ENTRIES;
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
+  logic [N-1:0]        entry_valid;
+  logic [N-1:0]        collecting;
+  logic [21:0]         entry_group [N];
+  logic [1:0]          walk_state [N];
+  logic [N-1:0]        slot_wait;
+  logic [4:0]          slot [N];
+  logic [1:0]          data_state [N];
+  logic [3:0]          fresh [N];
+  logic [3:0]          line_waiting [N];
+  logic [3:0]          line_all_hit [N];
+  logic [3:0]          line_open [N];
+  logic [3:0]          line_close [N];
+  logic [N-1:0]        list_valid;
+  logic [6:0]          list_head [N];
+  logic [6:0]          list_tail [N];
+
+  // Walk fields read through one shared port
+  logic [1:0]          walk_level [N];
+  logic [30:0]         node_address [N];
+  logic [N-1:0]        fail_error;
+
+  // Allocation list and its collecting walk
+  logic                list_nonempty;
+  logic [6:0]          alloc_head;
+  logic [6:0]          alloc_tail;
+  logic                collect_active;
+  logic [ENTRY_W-1:0]  collect_entry;
+  logic [21:0]         collect_group;
+  logic [6:0]          collect_cursor;
+  logic                moved_valid;
+  logic [6:0]          moved_tail;
+  logic                kept_valid;
+  logic [6:0]          kept_head;
+  logic [6:0]          kept_tail;
+  logic                previous_moved;
+
+  // Spare entry
+  logic                spare_valid;
+  logic [ENTRY_W-1:0]  spare_entry;
+  logic                candidate_found;
+  logic [ENTRY_W-1:0]  candidate_entry;
+
+  // Handoff stage
+  logic                hand_pending;
+  logic [ENTRY_W-1:0]  pick_entry_q;
+  logic [1:0]          pick_bank_q;
+  logic                pick_close_q;
+  logic                take;
+
+  // --------------------------------------------------------------------------
+  // Match of the arriving message
+  // --------------------------------------------------------------------------
+  logic [N-1:0]        match;
+  logic                match_any;
+  logic                match_collecting;
+  logic [ENTRY_W-1:0]  match_entry;
+  logic                in_access;
+  logic                in_marker;
+  logic                join_entry;
+  logic                to_list;
+  logic                allocate;
+  logic                collect_start;
+
+  assign in_access = in_valid && (in_kind == MISS_ACCESS);
+  assign in_marker = in_valid && (in_kind == MISS_MARKER);
+
+  always_comb begin
+    match_collecting = 1'b0;
+    match_entry      = '0;
+    for (int e = 0; e < N; e++) begin
+      match[e] = entry_valid[e] && (entry_group[e] == in_group);
+      if (match[e]) begin
+        match_collecting = collecting[e];
+        match_entry      = ENTRY_W'(e);
+      end
+    end
+  end
+
+  assign match_any     = |match;
+  assign join_entry    = in_access && match_any && !match_collecting;
+  assign to_list       = in_access && !join_entry
+                      && (list_nonempty || collect_active || !spare_valid || match_collecting);
+  assign allocate      = in_access && !join_entry && !to_list;
+  assign collect_start = !collect_active && list_nonempty && spare_valid;
+
+  assign record_write = in_access;
+  assign record_data  = {in_hit,
+                         (in_op == OP_UPDATE) ? 4'd0 : in_len,
+                         (in_op == OP_UPDATE) ? in_slot : in_offset,
+                         in_bank,
+                         in_op,
+                         in_tag};
+  assign record_key   = {in_group, in_bank, in_hit};
+
+  // --------------------------------------------------------------------------
+  // Arrival list append
+  // --------------------------------------------------------------------------
+  // A joining waiter whose entry the sender splices in this cycle goes
+  // behind the spliced records, and one whose entry is taken in this cycle
+  // starts the entry's new list.
+  logic [ENTRY_W-1:0]  target;
+  logic                target_taken;
+  logic                target_spliced;
+  logic                target_list_valid;
+  logic [6:0]          target_tail;
+  logic                target_restart;
+
+  assign target         = allocate ? spare_entry : match_entry;
+  assign target_taken   = take && !pick_close_q && (pick_entry_q == target);
+  assign target_spliced = splice_valid && splice_kept && (send_entry == target);
+
+  always_comb begin
+    target_list_valid = join_entry && !target_taken
+                     && (list_valid[target] || target_spliced);
+    target_tail       = list_valid[target] ? list_tail[target] : splice_tail;
+  end
+
+  assign target_restart = allocate || !line_waiting[target][in_bank]
+                       || (target_taken && (pick_bank_q == in_bank));
+
+  // --------------------------------------------------------------------------
+  // Collecting walk over the allocation list
+  // --------------------------------------------------------------------------
+  // The entry allocated for the list head takes every listed waiter of its
+  // group in one pass. Arrivals for that group are listed behind them until
+  // the pass ends, so no access overtakes a listed one. Each step writes at
+  // most one link: moved and kept waiters are chained again only after a gap.
+  // A step waits while the sender writes a link, which is rare.
+  logic                collect_step;
+  logic                sender_write;
+  logic                cursor_match;
+  logic                cursor_tail;
+  logic [1:0]          cursor_bank;
+  logic                cursor_hit;
+  logic                collect_end;
+  logic                kept_valid_next;
+  logic [6:0]          kept_head_next;
+  logic [6:0]          kept_tail_next;
+
+  assign sender_write = send_relink_valid
+                     || (splice_valid && splice_kept && list_valid[send_entry]);
+  assign collect_step = collect_active && !sender_write;
+  assign cursor_match = collect_step && (cursor_key[24:3] == collect_group);
+  assign cursor_bank  = cursor_key[2:1];
+  assign cursor_hit   = cursor_key[0];
+  assign cursor_tail  = (collect_cursor == alloc_tail);
+  assign collect_end  = collect_step && cursor_tail && !to_list;
+
+  always_comb begin
+    kept_valid_next = kept_valid;
+    kept_head_next  = kept_head;
+    kept_tail_next  = kept_tail;
+    if (collect_step && !cursor_match) begin
+      kept_valid_next = 1'b1;
+      kept_tail_next  = collect_cursor;
+      if (!kept_valid) begin
+        kept_head_next = collect_cursor;
+      end
+    end
+  end
+
+  assign cursor = collect_active ? collect_cursor : alloc_head;
+
+  // --------------------------------------------------------------------------
+  // Link writes
+  // --------------------------------------------------------------------------
+  logic [6:0] splice_next;
+
+  assign splice_next = list_head[send_entry];
+
+  always_comb begin
+    append_valid = 1'b0;
+    append_index = target_tail;
+    append_value = record_index;
+    if (to_list && list_nonempty) begin
+      append_valid = 1'b1;
+      append_index = alloc_tail;
+    end else if (target_list_valid) begin
+      append_valid = 1'b1;
+    end
+
+    relink_valid = sender_write;
+    relink_index = send_relink_index;
+    relink_value = send_relink_value;
+    if (splice_valid && sender_write) begin
+      relink_index = splice_tail;
+      relink_value = splice_next;
+    end else if (collect_step) begin
+      relink_index = cursor_match ? moved_tail : kept_tail;
+      relink_value = collect_cursor;
+      relink_valid = cursor_match ? (moved_valid && !previous_moved)
+                                  : (kept_valid && previous_moved);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Readiness of each line
+  // --------------------------------------------------------------------------
+  logic [3:0]          line_ready [N];
+  logic [3:0]          close_ready [N];
+  logic [N-1:0]        entry_ready;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      for (int b = 0; b < 4; b++) begin
+        close_ready[e][b] = entry_valid[e] && line_close[e][b] && bank_open[b];
+        line_ready[e][b]  = entry_valid[e] && !collecting[e] && line_waiting[e][b]
+                         && !line_open[e][b] && !line_close[e][b] && bank_open[b]
+                         && ((walk_state[e] == WALK_FAILED)
+                          || ((walk_state[e] == WALK_LEAF)
+                           && (line_all_hit[e][b]
+                            || ((data_state[e] == DATA_HELD) && fresh[e][b]))));
+      end
+      entry_ready[e] = |(line_ready[e] | close_ready[e])
+                    && !(!send_idle && (send_entry == ENTRY_W'(e)));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Handoff pick, registered, then take
+  // --------------------------------------------------------------------------
+  logic                pick_allowed;
+  logic                pick_found;
+  logic [N-1:0]        pick_above;
+  logic [N-1:0]        pick_masked;
+  logic [N-1:0]        pick_vector;
+  logic [N-1:0]        pick_lower;
+  logic [N-1:0]        pick_onehot;
+  logic [ENTRY_W-1:0]  pick_entry;
+  logic [3:0]          pick_lines;
+  logic [3:0]          pick_closes;
+  logic [2:0]          pick_either;
+  logic [1:0]          pick_bank;
+  logic                pick_close;
+  logic                still_ready;
+
+  assign pick_allowed = !hand_pending;
+  assign pick_found   = |entry_ready;
+
+  // Round robin from the entry after the last pick. The lowest ready entry
+  // is found as a one-hot vector from reduction trees, because a priority
+  // chain over the entries is too deep for one cycle behind the readiness.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      pick_above[e] = (ENTRY_W'(e) > pick_entry_q);
+    end
+    pick_masked = entry_ready & pick_above;
+    pick_vector = (|pick_masked) ? pick_masked : entry_ready;
+    for (int e = 0; e < N; e++) begin
+      pick_lower[e] = |(pick_vector & ((N'(1) << e) - N'(1)));
+    end
+    pick_onehot = pick_vector & ~pick_lower;
+  end
+
+  always_comb begin
+    pick_entry  = '0;
+    pick_lines  = '0;
+    pick_closes = '0;
+    for (int e = 0; e < N; e++) begin
+      pick_entry  = pick_entry | (pick_onehot[e] ? ENTRY_W'(e) : '0);
+      pick_lines  = pick_lines | (pick_onehot[e] ? line_ready[e] : 4'd0);
+      pick_closes = pick_closes | (pick_onehot[e] ? close_ready[e] : 4'd0);
+    end
+    pick_either = pick_lines[2:0] | pick_closes[2:0];
+    pick_bank   = pick_either[0] ? 2'd0
+                : pick_either[1] ? 2'd1
+                : pick_either[2] ? 2'd2
+                :                  2'd3;
+    pick_close  = pick_closes[pick_bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hand_pending <= 1'b0;
+      pick_entry_q <= '0;
+      pick_bank_q  <= '0;
+      pick_close_q <= 1'b0;
+    end else begin
+      if (pick_allowed && pick_found) begin
+        hand_pending <= 1'b1;
+        pick_entry_q <= pick_entry;
+        pick_bank_q  <= pick_bank;
+        pick_close_q <= pick_close;
+      end else if (hand_pending && (!still_ready || take)) begin
+        hand_pending <= 1'b0;
+      end
+    end
+  end
+
+  // The sequencer's load shares the read port with the take, and a waiter
+  // that arrived since the pick can take away an ADDR head, so the take
+  // checks the line again and drops the pick when it is no longer ready.
+  assign still_ready = pick_close_q ? close_ready[pick_entry_q][pick_bank_q]
+                                    : line_ready[pick_entry_q][pick_bank_q];
+  assign take        = hand_pending && still_ready && send_idle && !step_load;
+
+  // --------------------------------------------------------------------------
+  // Shared read port
+  // --------------------------------------------------------------------------
+  logic [ENTRY_W-1:0]  read_entry;
+  logic [21:0]         read_group;
+  logic [1:0]          read_state;
+  logic [30:0]         read_node;
+  logic                read_fail;
+
+  assign read_entry = step_load ? step_index : pick_entry_q;
+  assign read_group = entry_group[read_entry];
+  assign read_state = walk_state[read_entry];
+  assign read_node  = node_address[read_entry];
+  assign read_fail  = fail_error[read_entry];
+
+  assign step_group = read_group;
+  assign step_state = read_state;
+  assign step_level = walk_level[read_entry];
+  assign step_node  = read_node;
+
+  // --------------------------------------------------------------------------
+  // Handoff to the sender
+  // --------------------------------------------------------------------------
+  logic hand_werr;
+
+  assign hand_valid = take;
+  assign hand_entry = pick_entry_q;
+  assign hand_bank  = pick_bank_q;
+  assign hand_line  = {read_group, pick_bank_q};
+  assign hand_werr  = werr_valid && (werr_line == hand_line);
+  assign hand_addr  = {read_node[30:1], read_group[3:0], pick_bank_q};
+  assign hand_slot  = slot[pick_entry_q];
+  assign hand_first = list_head[pick_entry_q];
+  assign hand_last  = list_tail[pick_entry_q];
+
+  always_comb begin
+    hand_status = ST_HIT;
+    if (pick_close_q) begin
+      hand_kind = FILL_CLOSE;
+    end else if (read_state == WALK_FAILED) begin
+      hand_kind   = FILL_NOLINE;
+      hand_status = read_fail ? ST_WALK_ERROR : ST_UNMAPPED;
+    end else if (hand_werr) begin
+      hand_kind   = FILL_NOLINE;
+      hand_status = ST_WALK_ERROR;
+    end else if (line_all_hit[pick_entry_q][pick_bank_q]) begin
+      hand_kind = FILL_ADDR;
+    end else begin
+      hand_kind = FILL_LINE;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer requests, slot release and entry free
+  // --------------------------------------------------------------------------
+  logic [N-1:0]        releasable;
+  logic [N-1:0]        freeable;
+  logic                release_found;
+  logic [ENTRY_W-1:0]  release_entry;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      step_request[e] = entry_valid[e] && !collecting[e] && !slot_wait[e]
+                     && !(step_busy && (step_index == ENTRY_W'(e)))
+                     && ((walk_state[e] == WALK_LOOKUP)
+                      || (walk_state[e] == WALK_INTERIOR)
+                      || ((walk_state[e] == WALK_LEAF) && (data_state[e] == DATA_NONE)
+                       && |(line_waiting[e] & ~line_open[e] & ~line_all_hit[e])));
+      releasable[e]   = (data_state[e] == DATA_HELD)
+                     && !(|(fresh[e] & line_waiting[e] & ~line_open[e] & ~line_all_hit[e]))
+                     && !(!send_idle && (send_entry == ENTRY_W'(e)))
+                     && !(hand_pending && (pick_entry_q == ENTRY_W'(e)));
+      freeable[e]     = entry_valid[e] && !collecting[e] && !slot_wait[e]
+                     && (line_waiting[e] == 4'd0) && (line_open[e] == 4'd0)
+                     && (line_close[e] == 4'd0) && (data_state[e] == DATA_NONE)
+                     && !(step_busy && (step_index == ENTRY_W'(e)))
+                     && !(!send_idle && (send_entry == ENTRY_W'(e)))
+                     && !(hand_pending && (pick_entry_q == ENTRY_W'(e)))
+                     && !(join_entry && (match_entry == ENTRY_W'(e)));
+    end
+  end
+
+  always_comb begin
+    release_found = 1'b0;
+    release_entry = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (releasable[e]) begin
+        release_found = 1'b1;
+        release_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  assign release_valid = release_found;
+  assign release_slot  = slot[release_entry];
+
+  // --------------------------------------------------------------------------
+  // Spare entry
+  // --------------------------------------------------------------------------
+  always_comb begin
+    candidate_found = 1'b0;
+    candidate_entry = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (!entry_valid[e] && !(spare_valid && (spare_entry == ENTRY_W'(e)))) begin
+        candidate_found = 1'b1;
+        candidate_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_entry <= '0;
+    end else if (!spare_valid || allocate || collect_start) begin
+      spare_valid <= candidate_found;
+      spare_entry <= candidate_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocation list registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_nonempty  <= 1'b0;
+      alloc_head     <= '0;
+      alloc_tail     <= '0;
+      collect_active <= 1'b0;
+      collect_entry  <= '0;
+      collect_group  <= '0;
+      collect_cursor <= '0;
+      moved_valid    <= 1'b0;
+      moved_tail     <= '0;
+      kept_valid     <= 1'b0;
+      kept_head      <= '0;
+      kept_tail      <= '0;
+      previous_moved <= 1'b0;
+    end else begin
+
+      // Walk start
+      if (collect_start) begin
+        collect_active <= 1'b1;
+        collect_entry  <= spare_entry;
+        collect_group  <= cursor_key[24:3];
+        collect_cursor <= alloc_head;
+        moved_valid    <= 1'b0;
+        kept_valid     <= 1'b0;
+      end
+
+      // Walk step
+      if (collect_step) begin
+        previous_moved <= cursor_match;
+        kept_valid     <= kept_valid_next;
+        kept_head      <= kept_head_next;
+        kept_tail      <= kept_tail_next;
+        if (cursor_match) begin
+          moved_valid <= 1'b1;
+          moved_tail  <= collect_cursor;
+        end
+        if (collect_end) begin
+          collect_active <= 1'b0;
+        end else begin
+          collect_cursor <= cursor_tail ? record_index : cursor_link;
+        end
+      end
+
+      // List ends
+      if (to_list) begin
+        alloc_tail    <= record_index;
+        list_nonempty <= 1'b1;
+        if (!list_nonempty) begin
+          alloc_head <= record_index;
+        end
+      end else if (collect_end) begin
+        list_nonempty <= kept_valid_next;
+        alloc_head    <= kept_head_next;
+        alloc_tail    <= kept_tail_next;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry keys and walk fields, written on clock-gated rows
+  // --------------------------------------------------------------------------
+  logic [N-1:0] group_clock;
+  logic [N-1:0] walk_clock;
+  logic         walk_write;
+
+  assign walk_write = set_leaf || set_interior;
+
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic [21:0] group_row;
+    logic [1:0]  level_row;
+    logic [30:0] node_row;
+
+    l2c_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      ((allocate || collect_start) && (spare_entry == ENTRY_W'(e))),
+      .test_enable (scan_en),
+      .gclk        (group_clock[e])
+    );
+
+    always_ff @(posedge group_clock[e]) begin
+      group_row <= collect_start ? cursor_key[24:3] : in_group;
+    end
+
+    l2c_clock_gate u_walk_gate (
+      .clk         (clk),
+      .enable      (walk_write && (step_index == ENTRY_W'(e))),
+      .test_enable (scan_en),
+      .gclk        (walk_clock[e])
+    );
+
+    always_ff @(posedge walk_clock[e]) begin
+      node_row  <= set_node;
+      level_row <= set_level;
+    end
+
+    assign entry_group[e]  = group_row;
+    assign walk_level[e]   = level_row;
+    assign node_address[e] = node_row;
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry registers
+  // --------------------------------------------------------------------------
+  logic land_matches_wait;
+
+  assign land_matches_wait = land_valid && (land_slot == set_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      collecting  <= '0;
+      slot_wait   <= '0;
+      list_valid  <= '0;
+      for (int e = 0; e < N; e++) begin
+        walk_state[e]   <= WALK_LOOKUP;
+        data_state[e]   <= DATA_NONE;
+        line_waiting[e] <= '0;
+        line_open[e]    <= '0;
+        line_close[e]   <= '0;
+        fresh[e]        <= '0;
+      end
+    end else begin
+
+      // Entry allocation
+      if (allocate || collect_start) begin
+        entry_valid[spare_entry]  <= 1'b1;
+        collecting[spare_entry]   <= collect_start;
+        walk_state[spare_entry]   <= WALK_LOOKUP;
+        data_state[spare_entry]   <= DATA_NONE;
+        slot_wait[spare_entry]    <= 1'b0;
+        fresh[spare_entry]        <= '0;
+        line_waiting[spare_entry] <= '0;
+        line_all_hit[spare_entry] <= '1;
+        line_open[spare_entry]    <= '0;
+        line_close[spare_entry]   <= '0;
+        list_valid[spare_entry]   <= 1'b0;
+      end
+
+      // Sender takes a line and its entry list
+      if (take) begin
+        if (pick_close_q) begin
+          line_close[pick_entry_q][pick_bank_q] <= 1'b0;
+        end else begin
+          list_valid[pick_entry_q]                <= 1'b0;
+          line_open[pick_entry_q][pick_bank_q]    <= 1'b1;
+          line_waiting[pick_entry_q][pick_bank_q] <= 1'b0;
+          line_all_hit[pick_entry_q][pick_bank_q] <= 1'b1;
+          fresh[pick_entry_q][pick_bank_q]        <= 1'b0;
+        end
+      end
+
+      // Kept waiters go back in front of the entry list
+      if (splice_valid && splice_kept) begin
+        list_valid[send_entry] <= 1'b1;
+        list_head[send_entry]  <= splice_head;
+        if (!list_valid[send_entry]) begin
+          list_tail[send_entry] <= splice_tail;
+        end
+      end
+
+      // Arrival appended to an entry
+      if (allocate || join_entry) begin
+        list_valid[target] <= 1'b1;
+        list_tail[target]  <= record_index;
+        if (!target_list_valid) begin
+          list_head[target] <= record_index;
+        end
+        line_waiting[target][in_bank] <= 1'b1;
+        if (target_restart) begin
+          line_all_hit[target][in_bank] <= in_hit;
+        end else begin
+          line_all_hit[target][in_bank] <= line_all_hit[target][in_bank] && in_hit;
+        end
+      end
+
+      // Marker
+      if (in_marker && match_any && !match_collecting && line_open[match_entry][in_bank]) begin
+        line_open[match_entry][in_bank] <= 1'b0;
+        if (line_waiting[match_entry][in_bank]) begin
+          line_all_hit[match_entry][in_bank] <= in_hit;
+        end else begin
+          line_close[match_entry][in_bank] <= 1'b1;
+        end
+      end
+
+      // Collected waiter moved to its entry
+      if (cursor_match) begin
+        list_valid[collect_entry] <= 1'b1;
+        list_tail[collect_entry]  <= collect_cursor;
+        if (!moved_valid) begin
+          list_head[collect_entry] <= collect_cursor;
+        end
+        line_waiting[collect_entry][cursor_bank] <= 1'b1;
+        if (!line_waiting[collect_entry][cursor_bank]) begin
+          line_all_hit[collect_entry][cursor_bank] <= cursor_hit;
+        end else begin
+          line_all_hit[collect_entry][cursor_bank] <= line_all_hit[collect_entry][cursor_bank]
+                                                   && cursor_hit;
+        end
+      end
+      if (collect_end) begin
+        collecting[collect_entry] <= 1'b0;
+      end
+
+      // Sequencer results
+      if (set_leaf) begin
+        walk_state[step_index] <= WALK_LEAF;
+      end
+      if (set_interior) begin
+        walk_state[step_index] <= WALK_INTERIOR;
+      end
+      if (set_failed) begin
+        walk_state[step_index] <= WALK_FAILED;
+        fail_error[step_index] <= (set_status == ST_WALK_ERROR);
+      end
+      if (set_wait) begin
+        if (!land_matches_wait) begin
+          slot_wait[step_index] <= 1'b1;
+          slot[step_index]      <= set_slot;
+        end else if (land_error) begin
+          walk_state[step_index] <= WALK_FAILED;
+          fail_error[step_index] <= 1'b1;
+        end
+      end
+      if (set_fetch) begin
+        data_state[step_index]  <= DATA_FETCH;
+        slot[step_index]        <= set_slot;
+        fresh[step_index]       <= ~line_open[step_index];
+      end
+
+      // Fetch landed
+      if (land_valid) begin
+        for (int e = 0; e < N; e++) begin
+          if (slot[e] == land_slot) begin
+            if (slot_wait[e]) begin
+              slot_wait[e] <= 1'b0;
+              if (land_error) begin
+                walk_state[e] <= WALK_FAILED;
+                fail_error[e] <= 1'b1;
+              end
+            end
+            if (data_state[e] == DATA_FETCH) begin
+              if (land_error) begin
+                data_state[e] <= DATA_NONE;
+                walk_state[e] <= WALK_FAILED;
+                fail_error[e] <= 1'b1;
+              end else begin
+                data_state[e] <= DATA_HELD;
+              end
+            end
+          end
+        end
+      end
+
+      // Leaf slot released
+      if (release_found) begin
+        data_state[release_entry] <= DATA_NONE;
+      end
+
+      // Entry free
+      for (int e = 0; e < N; e++) begin
+        if (freeable[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,336 @@
+// ============================================================================
+// l2c_walk_sender.sv : fill sequences and close answers to the banks
+// ============================================================================
+
+module l2c_walk_sender
+  import l2c_pkg::*;
+#(
+  parameter  int MISS_ENTRIES = 32,
+  localparam int ENTRY_W      = $clog2(MISS_ENTRIES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // Handoff from the miss table
+  output logic                 idle,
+  output logic [ENTRY_W-1:0]   busy_entry,
+  output logic [3:0]           bank_open,
+  input  logic                 hand_valid,
+  input  logic [ENTRY_W-1:0]   hand_entry,
+  input  logic [1:0]           hand_bank,
+  input  logic [2:0]           hand_kind,
+  input  logic [2:0]           hand_status,
+  input  logic [23:0]          hand_line,
+  input  logic [35:0]          hand_addr,
+  input  logic [4:0]           hand_slot,
+  input  logic [6:0]           hand_first,
+  input  logic [6:0]           hand_last,
+
+  // Entry list walk
+  output logic [6:0]           cursor,
+  input  logic [6:0]           cursor_link,
+  output logic                 relink_valid,
+  output logic [6:0]           relink_index,
+  output logic [6:0]           relink_value,
+  output logic                 splice_valid,
+  output logic                 splice_kept,
+  output logic [6:0]           splice_head,
+  output logic [6:0]           splice_tail,
+
+  // Waiter records
+  output logic                 record_read_valid,
+  output logic [6:0]           record_read_index,
+  input  logic                 record_read_granted,
+  input  logic [19:0]          record_data,
+  output logic                 record_release,
+  output logic [6:0]           record_release_index,
+
+  // Leaf line from the fill buffer
+  output logic                 line_read_valid,
+  output logic [4:0]           line_read_slot,
+  output logic [1:0]           line_read_beat,
+  input  logic                 line_read_granted,
+  input  logic [127:0]         read_data,
+
+  // Pending writes of the group
+  input  logic                 count_accept,
+  output logic                 count_increment,
+  output logic [21:0]          count_group,
+
+  // Bank credits
+  input  logic [3:0]           credit_return,
+
+  // Fill port registers
+  output logic [3:0]           fill_valid,
+  output logic [2:0]           fill_kind,
+  output logic                 fill_last,
+  output logic [2:0]           fill_status,
+  output logic [23:0]          fill_line,
+  output logic [35:0]          fill_addr,
+  output logic [127:0]         fill_data,
+  output logic                 fill_op,
+  output logic [7:0]           fill_tag,
+  output logic [3:0]           fill_offset,
+  output logic [3:0]           fill_len,
+  output logic [3:0]           fill_slot
+);
+
+  // --------------------------------------------------------------------------
+  // Sequence registers
+  // --------------------------------------------------------------------------
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] HEAD = 3'd1;
+  localparam logic [2:0] READ = 3'd2;
+  localparam logic [2:0] LOOK = 3'd3;
+  localparam logic [2:0] LAST = 3'd4;
+
+  localparam int BANK_LSB = 9;
+  localparam int OP_BIT   = 8;
+
+  logic [2:0]          state;
+  logic [ENTRY_W-1:0]  entry;
+  logic [1:0]          bank;
+  logic [2:0]          kind;
+  logic [2:0]          status;
+  logic [23:0]         line;
+  logic [35:0]         address;
+  logic [4:0]          slot;
+  logic [6:0]          last;
+  logic [6:0]          next;
+  logic [3:0]          credits [4];
+  logic                credit_available;
+
+  // Waiter held back until the next one of the line, or the list end, shows
+  // whether it is the last replay
+  logic                held_valid;
+  logic [6:0]          held_index;
+  logic [19:0]         held;
+
+  // Waiters of other lines, chained again where replays left a gap
+  logic                kept_valid;
+  logic                kept_gap;
+  logic [6:0]          kept_head;
+  logic [6:0]          kept_tail;
+
+  assign idle             = (state == IDLE);
+  assign busy_entry       = entry;
+  assign credit_available = (credits[bank] != 4'd0);
+  assign cursor           = record_read_index;
+
+  for (genvar b = 0; b < 4; b++) begin : g_open
+    assign bank_open[b] = (credits[b] != 4'd0);
+  end
+
+  // --------------------------------------------------------------------------
+  // Walk of the taken list
+  // --------------------------------------------------------------------------
+  logic        head_send;
+  logic        head_read;
+  logic        credit_spare;
+  logic        look_match;
+  logic        look_end;
+  logic        look_final;
+  logic        final_send;
+  logic        replay_send;
+  logic        send;
+  logic        send_current;
+  logic [19:0] send_record;
+
+  // The first record is read together with the head when a second credit
+  // is left for its replay.
+  assign credit_spare      = (credits[bank] > 4'd1);
+  assign line_read_valid   = (state == HEAD) && (kind == FILL_LINE) && credit_available;
+  assign line_read_slot    = slot;
+  assign line_read_beat    = bank;
+  assign head_send         = (state == HEAD) && credit_available
+                           && ((kind != FILL_LINE) || line_read_granted);
+  assign head_read         = head_send && (kind != FILL_CLOSE) && credit_spare && count_accept;
+  assign record_read_valid = ((state == READ) && credit_available && count_accept) || head_read;
+
+  assign look_match   = (state == LOOK) && (record_data[BANK_LSB +: 2] == bank);
+  assign look_end     = (record_read_index == last);
+  assign look_final   = look_match && look_end && !held_valid;
+  assign final_send   = look_final || ((state == LAST) && credit_available && count_accept);
+  assign replay_send  = (look_match && held_valid) || final_send;
+  assign send         = head_send || replay_send;
+  assign send_current = look_final;
+  assign send_record  = send_current ? record_data : held;
+
+  assign record_release       = replay_send;
+  assign record_release_index = send_current ? record_read_index : held_index;
+
+  assign relink_valid = (state == LOOK) && !look_match && kept_valid && kept_gap;
+  assign relink_index = kept_tail;
+  assign relink_value = record_read_index;
+
+  assign splice_valid = final_send;
+  assign splice_kept  = kept_valid;
+  assign splice_head  = kept_head;
+  assign splice_tail  = kept_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (hand_valid) begin
+            state <= HEAD;
+          end
+        end
+        HEAD: begin
+          if (head_send) begin
+            if (kind == FILL_CLOSE) begin
+              state <= IDLE;
+            end else begin
+              state <= record_read_granted ? LOOK : READ;
+            end
+          end
+        end
+        READ: begin
+          if (record_read_granted) begin
+            state <= LOOK;
+          end
+        end
+        LOOK: begin
+          if (look_final) begin
+            state <= IDLE;
+          end else begin
+            state <= look_end ? LAST : READ;
+          end
+        end
+        default: begin
+          if (final_send) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (idle && hand_valid) begin
+      entry             <= hand_entry;
+      bank              <= hand_bank;
+      kind              <= hand_kind;
+      status            <= hand_status;
+      line              <= hand_line;
+      address           <= hand_addr;
+      slot              <= hand_slot;
+      last              <= hand_last;
+      record_read_index <= hand_first;
+      held_valid        <= 1'b0;
+      kept_valid        <= 1'b0;
+      kept_gap          <= 1'b0;
+    end
+
+    if (record_read_granted) begin
+      next <= cursor_link;
+    end
+
+    if (state == LOOK) begin
+      record_read_index <= next;
+      if (look_match) begin
+        held_valid <= 1'b1;
+        held_index <= record_read_index;
+        held       <= record_data;
+        kept_gap   <= kept_valid;
+      end else begin
+        kept_valid <= 1'b1;
+        kept_tail  <= record_read_index;
+        kept_gap   <= 1'b0;
+        if (!kept_valid) begin
+          kept_head <= record_read_index;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        credits[b] <= 4'(FILL_CREDITS);
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        credits[b] <= credits[b] + {3'd0, credit_return[b]}
+                    - {3'd0, send && (bank == 2'(b))};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Send stage
+  // --------------------------------------------------------------------------
+  logic        stage_valid;
+  logic [1:0]  stage_bank;
+  logic [2:0]  stage_kind;
+  logic        stage_last;
+  logic [19:0] stage_record;
+  logic        stage_clock;
+  logic        replay_update;
+
+  assign replay_update   = (send_record[OP_BIT] == OP_UPDATE);
+  assign count_increment = replay_send && replay_update;
+  assign count_group     = line[23:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      stage_bank   <= bank;
+      stage_kind   <= replay_send ? FILL_REPLAY : kind;
+      stage_last   <= final_send;
+      stage_record <= replay_send ? send_record : '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+  logic stage_lookup;
+  logic stage_update;
+
+  assign stage_lookup = (stage_kind == FILL_REPLAY) && (stage_record[OP_BIT] == OP_LOOKUP);
+  assign stage_update = (stage_kind == FILL_REPLAY) && (stage_record[OP_BIT] == OP_UPDATE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid <= stage_valid ? (4'd1 << stage_bank) : 4'd0;
+    end
+  end
+
+  l2c_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gclk        (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    fill_kind   <= stage_kind;
+    fill_last   <= stage_last;
+    fill_status <= status;
+    fill_line   <= line;
+    fill_addr   <= address;
+    fill_data   <= (stage_kind == FILL_LINE) ? read_data : '0;
+    fill_op     <= stage_update;
+    fill_tag    <= stage_record[7:0];
+    fill_offset <= stage_lookup ? stage_record[14:11] : '0;
+    fill_len    <= stage_lookup ? stage_record[18:15] : '0;
+    fill_slot   <= stage_update ? stage_record[14:11] : '0;
+  end
+
+endmodule

@@ -1,0 +1,180 @@
+// ============================================================================
+// l2c_walk_waiters.sv : parked waiter records, keys, links and free map
+// ============================================================================
+
+module l2c_walk_waiters (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // Arrival
+  output logic                 built,
+  output logic [6:0]           spare_index,
+  input  logic                 write_valid,
+  input  logic [19:0]          write_record,
+  input  logic [24:0]          write_key,
+
+  // Record read, data one cycle after the grant
+  input  logic                 read_valid,
+  input  logic [6:0]           read_index,
+  output logic                 read_granted,
+  output logic [19:0]          read_record,
+
+  // Record release
+  input  logic                 release_valid,
+  input  logic [6:0]           release_index,
+
+  // Link writes
+  input  logic                 append_valid,
+  input  logic [6:0]           append_index,
+  input  logic [6:0]           append_value,
+  input  logic                 relink_valid,
+  input  logic [6:0]           relink_index,
+  input  logic [6:0]           relink_value,
+
+  // Link and key reads
+  input  logic [6:0]           cursor,
+  output logic [6:0]           cursor_link,
+  output logic [24:0]          cursor_key,
+  input  logic [6:0]           send_cursor,
+  output logic [6:0]           send_link
+);
+
+  localparam int RECORDS = 128;
+  localparam int HALF    = 64;
+
+  // --------------------------------------------------------------------------
+  // Free map
+  // --------------------------------------------------------------------------
+  logic [RECORDS-1:0]  free;
+  logic [5:0]          lower_index;
+  logic                lower_found;
+  logic [5:0]          upper_index;
+  logic                upper_found;
+  logic                read_upper;
+  logic                write_upper;
+  logic                read_upper_q;
+
+  always_comb begin
+    lower_found = 1'b0;
+    lower_index = '0;
+    upper_found = 1'b0;
+    upper_index = '0;
+    for (int i = HALF - 1; i >= 0; i--) begin
+      if (free[i]) begin
+        lower_found = 1'b1;
+        lower_index = 6'(i);
+      end
+      if (free[HALF + i]) begin
+        upper_found = 1'b1;
+        upper_index = 6'(i);
+      end
+    end
+  end
+
+  // A write takes the macro that the read leaves idle when it can, because
+  // a clash holds the read for a cycle.
+  assign read_upper   = read_index[6];
+  assign write_upper  = read_valid ? (read_upper ? !lower_found : upper_found)
+                                   : !lower_found;
+  assign spare_index  = write_upper ? {1'b1, upper_index} : {1'b0, lower_index};
+  assign read_granted = read_valid && !(write_valid && (write_upper == read_upper));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free  <= '1;
+      built <= 1'b0;
+    end else begin
+      built <= 1'b1;
+      if (write_valid) begin
+        free[spare_index] <= 1'b0;
+      end
+      if (release_valid) begin
+        free[release_index] <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Record macros
+  // --------------------------------------------------------------------------
+  logic        write_lower_macro;
+  logic        write_upper_macro;
+  logic [27:0] read_data0;
+  logic [27:0] read_data1;
+
+  assign write_lower_macro = write_valid && !write_upper;
+  assign write_upper_macro = write_valid && write_upper;
+
+  l2c_sram_64x28 u_waiters0 (
+    .clk   (clk),
+    .ce    (write_lower_macro || (read_granted && !read_upper)),
+    .we    (write_lower_macro),
+    .addr  (write_lower_macro ? spare_index[5:0] : read_index[5:0]),
+    .wdata ({8'd0, write_record}),
+    .rdata (read_data0)
+  );
+
+  l2c_sram_64x28 u_waiters1 (
+    .clk   (clk),
+    .ce    (write_upper_macro || (read_granted && read_upper)),
+    .we    (write_upper_macro),
+    .addr  (write_upper_macro ? spare_index[5:0] : read_index[5:0]),
+    .wdata ({8'd0, write_record}),
+    .rdata (read_data1)
+  );
+
+  always_ff @(posedge clk) begin
+    if (read_granted) begin
+      read_upper_q <= read_upper;
+    end
+  end
+
+  assign read_record = read_upper_q ? read_data1[19:0] : read_data0[19:0];
+
+  // --------------------------------------------------------------------------
+  // Keys and links
+  // --------------------------------------------------------------------------
+  // The allocation list needs the group of every listed waiter, and a list
+  // append would need a read-modify-write of the tail record in the macro,
+  // so keys and links sit in flops.
+  logic [6:0]          link [RECORDS];
+  logic [24:0]         key [RECORDS];
+  logic [RECORDS-1:0]  key_clock;
+
+  for (genvar row = 0; row < RECORDS; row++) begin : g_row
+    logic relink_row;
+    logic append_row;
+
+    assign relink_row = relink_valid && (relink_index == 7'(row));
+    assign append_row = append_valid && (append_index == 7'(row));
+
+    always_ff @(posedge clk) begin
+      if (relink_row) begin
+        link[row] <= relink_value;
+      end else if (append_row) begin
+        link[row] <= append_value;
+      end
+    end
+
+    l2c_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (write_valid && (spare_index == 7'(row))),
+      .test_enable (scan_en),
+      .gclk        (key_clock[row])
+    );
+
+    logic [24:0] key_row;
+
+    always_ff @(posedge key_clock[row]) begin
+      key_row <= write_key;
+    end
+
+    assign key[row] = key_row;
+  end
+
+  assign cursor_link = link[cursor];
+  assign cursor_key  = key[cursor];
+  assign send_link   = link[send_cursor];
+
+endmodule
