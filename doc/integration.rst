@@ -79,7 +79,9 @@ request. The block never allocates nodes.
 The journal area holds two batches of 2,048 bytes. The block writes them in
 turn and does not wait for software, so a batch area is rewritten two batches
 later. Software copies a batch after its JOURNAL_DONE interrupt, and writes 1 to
-JOURNAL_FLUSH before a shutdown to write out a partly filled batch.
+JOURNAL_FLUSH before a shutdown to write out a partly filled batch. A flush is
+ignored while the current batch is empty or still busy, so software waits for
+STATUS[2:1] = 0 before it and for JOURNAL_DONE after it.
 
 4 Interrupt
 ===========
@@ -92,10 +94,12 @@ below.
 ==============  ================================================================
 Event           Handling
 ==============  ================================================================
-WRITE_ERROR     A line write got SLVERR or DECERR. WERR_LINE holds the first such
-                line, and misses on that line return WALK_ERROR. Software
-                restores the line in DRAM, then writes 1 to IRQ_STATUS[0], which
-                also clears WERR_LINE.
+WRITE_ERROR     A line write got a response other than OKAY. WERR_LINE holds the
+                first such line, and every access to it that goes to the walk,
+                each UPDATE included, returns WALK_ERROR. Software restores the
+                line in DRAM, then writes 1 to IRQ_STATUS[0], which also clears
+                WERR_LINE. An error response to a journal burst sets it too,
+                with WERR_LINE unchanged.
 JOURNAL_DONE    A batch has been written. JOURNAL_COUNT gives the number of
                 batches since the core reset. Batch 0 is written first, so an
                 odd count means batch 0 was written last.
@@ -108,7 +112,8 @@ The register port is a request/acknowledge port on ``clk_reg``. The master
 holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it sees
 ``reg_ack``, which is high for one cycle with ``reg_rdata`` and ``reg_err``.
 An access completes within 16 ``clk_reg`` cycles while both domains are out of
-reset. The port budget is 4 ns each way on ``clk_reg``, measured from the mean
+reset. An access still pending when a core reset starts is carried out after
+it. The port budget is 4 ns each way on ``clk_reg``, measured from the mean
 clock arrival at the block pins.
 
 6 AXI master
@@ -131,7 +136,9 @@ Reads are four-beat bursts of one 64-byte group, with IDs 0 to 31 and up to 32
 outstanding. Their data may return in any order across IDs and interleaved.
 ``axi_rready`` is held high, so the fabric never needs to buffer read data for
 the block. Writes use ID 0 only, as one-beat line writes and 16-beat journal
-bursts, and are expected to complete in order. The block relies on the write
+bursts, and are expected to complete in order. The block sends at most one AW
+and one W beat every two cycles, and up to 16 writes may wait for their
+responses, with ``axi_bready`` held high. The block relies on the write
 response of a line before it reads that line's group again, so the fabric must
 not acknowledge a write before it is visible to later reads. The port budget
 is 640 ps each way on ``clk``.

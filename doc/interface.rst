@@ -183,10 +183,12 @@ start ``s``, length minus one ``n``, chunk ``c`` and flags ``f``, they are
 For UNMAPPED, ``chunk`` and ``flags`` are 0 and ``left`` counts the unmapped
 blocks from ``lbn[3:0]`` up to the next extent or the window end, minus one.
 
-An UPDATE that completes (HIT, or UNMAPPED after a trim) returns exactly the
-response that a LOOKUP of ``lbn`` sent right after it would return. For
-OVERFLOW, ECC_ERROR and WALK_ERROR the fields ``left``, ``chunk`` and ``flags``
-are not defined, and a checker must ignore them.
+An UPDATE that ends with HIT or UNMAPPED returns exactly the response that a
+LOOKUP of ``lbn`` sent right after it would return. For HIT, ``left`` therefore
+runs to the end of the extent that holds ``lbn`` after the update, which may
+reach beyond the UPDATE's own range. An UPDATE whose window has no leaf node
+returns UNMAPPED with ``left`` = 15 - ``lbn[3:0]``. For OVERFLOW, ECC_ERROR and
+WALK_ERROR the fields ``left``, ``chunk`` and ``flags`` are 0.
 
 As an example, take a window holding blocks 0 to 7 at chunk 0x100 and blocks
 8 to 15 at chunk 0x200, both with flags 0x01. A LOOKUP of block 5 returns HIT
@@ -224,14 +226,17 @@ has a double-bit error, or in which a record's corrected tag bits differ from
 the access's tag ``lbn[27:14]``. A single-bit error in a record's data or check
 bits is corrected in the response and in any merge. The line in the cache is
 rewritten only by an UPDATE, and a line with an uncorrectable record stays
-cached until it is evicted.
+cached until it is evicted. A line read from DRAM with an uncorrectable record
+is not installed. The accesses that waited for it end with ECC_ERROR, and a
+later access reads it again.
 
 WALK_ERROR is returned to every access that was waiting on a walk that failed.
 A walk fails when a read beat returns ``axi_rresp`` other than OKAY, when
 ``axi_rlast`` is not on the fourth beat, or when a pointer has a double-bit
-error. It also fails for a miss to the line held in WERR_LINE while that
-register is valid (section 6.3). A failed walk installs nothing, and a later
-access to the line walks again.
+error. While WERR_LINE is valid (section 6.3), every access to the line held
+in it that goes to the walk ends with WALK_ERROR. These are the misses, the
+accesses to a pending line and every UPDATE. A failed walk installs nothing,
+and a later access to the line walks again.
 
 4 Map in DRAM
 =============
@@ -349,6 +354,9 @@ One set             A fill never evicts a line that is pending or has a write in
                     flight, and never installs a second copy of a line. When all
                     four ways are pending, the fill's waiters are served from
                     the fetched line without installing it. Only timing changes.
+Pending lines       A bank keeps up to 32 lines pending. New accesses to the
+                    bank wait while fewer than four entries are free. Only
+                    timing changes.
 One bank queue      Accesses to one bank enter its pipeline in acceptance order.
                     Fills and replays go ahead of new accesses.
 A pending line      Every access to a line that has been sent to the walk and
@@ -369,7 +377,9 @@ Journal batches     Records are written in the order of the write-throughs. With
                     both batches busy, write-throughs stop until one is free,
                     and UPDATEs stall behind them.
 AXI write ID 0      Every write uses ID 0 and is sent in journal order, so
-                    write responses return in that order.
+                    write responses return in that order. Journal bursts are
+                    never interleaved with line writes, and line writes waiting
+                    in the journal go first between bursts.
 AXI read IDs        Each read uses the ID of its fill-buffer slot, which is not
                     reused until the last beat of the read has arrived. Beats of
                     different IDs may return in any order and interleaved.
@@ -427,33 +437,38 @@ Addr     Name             Access  Reset       Bits
 6.3 Register behaviour
 ----------------------
 
-STATUS[0] is set once the banks have cleared their tags and the walk has built
-its waiter list after a core reset, which is also when ``req_ready`` can first
-rise. A batch is busy from the moment it is sent until all of its bursts have
+STATUS[0] is set once the banks have cleared their tags and returned their
+access credits and the walk has built its waiter list after a core reset, which
+is also when ``req_ready`` can first rise. A batch is busy from the moment it is sent until all of its bursts have
 their write responses. The counters wrap and are cleared only by a core reset.
 PARK_COUNT counts every access that a bank sends to the walk (misses, accesses
 to pending lines and UPDATEs), but not replays.
 
 ROOT and JOURNAL are static configuration. Software writes them after a core
 reset and before the first request, and changes them only while no request is
-in flight. The outcome of a change under traffic is not defined.
+in flight. The outcome of a change under traffic is not defined. A change of
+ROOT drops the interior nodes and leaf node addresses that the walk keeps, so
+the first misses after it walk from the root.
 
-``reg_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit. It is a level on
-``clk_reg`` and follows a change in the core domain within a few ``clk_reg``
-cycles. Writing 1 to an IRQ_STATUS bit clears it, and writing 0 has no effect.
+``reg_irq`` is high while some bit is set in both IRQ_STATUS and IRQ_ENABLE.
+It is a level on ``clk_reg`` and follows a change in the core domain within
+three ``clk_reg`` cycles. Writing 1 to an IRQ_STATUS bit clears it, and writing 0 has no effect.
 
-WRITE_ERROR is set when a line write-through gets ``axi_bresp`` SLVERR or
-DECERR. The first such line is held in WERR_LINE with its valid bit. Later
-errors while WERR_LINE is valid set nothing new. While WERR_LINE is valid, a
-miss to that line ends with WALK_ERROR, because DRAM may hold an old copy of it.
-Accesses served from the cached line are not affected. Clearing IRQ_STATUS[0]
-also clears WERR_LINE. An error response to a journal burst sets WRITE_ERROR
-and leaves WERR_LINE unchanged.
+WRITE_ERROR is set when a line write-through gets an ``axi_bresp`` other than
+OKAY. The first such line is held in WERR_LINE with its valid bit. Later
+errors while WERR_LINE is valid set nothing new. While WERR_LINE is valid,
+every access to that line that goes to the walk ends with WALK_ERROR (section
+3.4), because DRAM may hold an old copy of it. LOOKUPs that hit the cached line
+and find it not pending are not affected. Clearing IRQ_STATUS[0] also clears
+WERR_LINE. An error response to a journal burst also sets IRQ_STATUS[0] and
+leaves WERR_LINE unchanged.
 
 JOURNAL_DONE is set, and JOURNAL_COUNT is incremented, when every burst of a
 batch has its write response. Writing 1 to JOURNAL_FLUSH[0] sends the current
-batch at once, padded with zero records. A flush while the current batch is
-empty writes nothing.
+batch at once, padded with zero records. A flush is ignored when the current
+batch is empty, and also while the current batch is still busy from its
+previous use. Software that must be sure of a flush checks that
+STATUS[2:1] is 0 first.
 
 7 AXI use
 =========
@@ -476,7 +491,10 @@ Up to 32 reads are outstanding, one per fill-buffer slot. ``axi_rready`` is 1
 whenever the core is out of reset, so R beats are never held. The fabric may
 return the read data of different IDs in any order and interleaved. Line writes
 and journal bursts are sent in the order in which the journal passes them on.
-For one line this is the acceptance order of its UPDATEs.
+For one line this is the acceptance order of its UPDATEs. The block sends at
+most one AW and one W beat every two cycles, lets up to 16 writes wait for
+their responses, and holds ``axi_bready`` at 1 whenever the core is out of
+reset.
 
 7.2 Signals that are not ports
 ------------------------------
@@ -528,8 +546,9 @@ of each port.
 Port or state          During a core reset and after it
 =====================  ======================================================
 ``req_ready``          Low. It rises once every bank has cleared its 256 tag
-                       rows and the walk has built its waiter list, about 260
-                       cycles after the release and never later than 300.
+                       rows and returned its six initial access credits and the
+                       walk has built its waiter list, about 270 cycles after
+                       the release and never later than 300.
 ``ext_valid``          Low. Requests in flight are dropped without a response.
 AXI outputs            All valid and ready outputs low. The fabric resets with
                        ``rst_n``, so no transaction survives on either side.
@@ -541,9 +560,13 @@ DRAM                   Each line holds the result of some prefix, in acceptance
 Registers              Reset values of section 6.2. ROOT and JOURNAL must be
                        written again before the first request.
 Register port          Stays in operation. An access is not acknowledged while
-                       the core is in reset. It completes after the core leaves
-                       reset and acts on the reset register values.
-``reg_irq``            Falls, because IRQ_STATUS is cleared.
+                       the core is in reset, except one that the core had
+                       acknowledged just before it. It is carried out after the
+                       core leaves reset and acts on the reset register values.
+                       An access that the core had carried out but not yet
+                       acknowledged is carried out again.
+``reg_irq``            Falls within three ``clk_reg`` cycles, because IRQ_STATUS
+                       is cleared.
 =====================  ======================================================
 
 A request presented in the first cycle after the core reset ends is accepted
@@ -564,9 +587,12 @@ Port or state          During a register port reset and after it
                        been performed.
 ``reg_rdata``          0
 ``reg_err``            0
-``reg_irq``            Low, then follows IRQ_STATUS and IRQ_ENABLE again within
-                       a few ``clk_reg`` cycles of the release.
-Crossing               Returns to idle on both sides.
+``reg_irq``            Low, and 0 for two ``clk_reg`` cycles after the release
+                       inside the block, then follows IRQ_STATUS and IRQ_ENABLE
+                       again.
+Crossing               The register side returns to idle at once. The core side
+                       finishes an access in flight by itself and returns to
+                       idle.
 Core and registers     Unaffected. Requests, walks and AXI traffic continue.
 =====================  ======================================================
 
@@ -583,7 +609,7 @@ A request accepted at clock edge E0 (``req_valid`` and ``req_ready`` high) whose
 response is taken at edge E1 (``ext_valid`` and ``ext_ready`` high) has a
 latency of E1 - E0 cycles. A LOOKUP that hits, sent when no other request is in
 flight and with ``ext_ready`` high, has a latency of at most 14 cycles, the
-specification's limit. The pipeline is planned for 13.
+specification's limit. The pipeline takes 12.
 
 9.2 Throughput
 --------------
@@ -600,8 +626,10 @@ Figure                                   Value         Condition
 Requests accepted                        1 a cycle     Peak
 Hit LOOKUPs (``hit_lookups_per_cycle``)  at least 0.9  Sustained, four banks
 Hit latency (``hit_latency_cycles``)     at most 14    No other request in flight
-Misses                                   1 per 12      Interior groups resident
-                                         cycles        or leaf address known
+Misses                                   1 per 12      Leaf node address known
+                                         cycles
+Misses                                   1 per 26      Interior groups resident,
+                                         cycles        leaf address not known
 Fetches in flight                        32            380-cycle DRAM read
 Fetches for a cold walk                  up to 4       Nothing resident
 Cold random misses                       1 per 48      No interior group resident
@@ -617,5 +645,7 @@ A miss with its leaf node address known costs one 64-byte fetch, and 32
 fetches of 380 cycles in flight give one miss per 11.9 cycles. A cold walk
 reads up to four groups one after the other, so it takes at least four DRAM
 latencies, and 4 x 380 / 32 gives one miss per 47.5 cycles when nothing is
-resident. Every UPDATE visits the walk once, and it needs no fetch when its leaf
-node address is known.
+resident. A miss whose interior groups are resident but whose leaf node
+address is not known reads three pointers, and the walk then handles one such
+miss every 26 cycles. Every UPDATE visits the walk once, and it needs no fetch
+when its leaf node address is known.

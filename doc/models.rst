@@ -161,11 +161,12 @@ leave the behaviour open:
 * The walk sends CLOSE only when no waiter of the line arrived before the
   marker. Otherwise it starts a new sequence without a close.
 * A fill-buffer slot line that has had an UPDATE replay sent is stale until
-  the group is fetched again (case 5.2). This rule is not in the interface
-  specification and must be added there and to the walk.
+  the group is fetched again (case 5.2). This rule is given as rule 5 in
+  *L2C Map Translator: Specification*, section 5.1.
 * A waiter on the allocation list keeps its group address, and a new miss of
   a group with listed waiters is listed behind them (case 5.6).
-* The hold of a LOOKUP behind an unparked UPDATE (rule 1) was also removed
+* The hold of a LOOKUP behind an unparked UPDATE (rule 1 of *L2C Map
+  Translator: Specification*) was also removed
   from the message model as a trial. No check failed, because an overlapping
   LOOKUP goes to the same bank queue behind the UPDATE and then finds its
   line pending. The rule is kept, and the bench must still cover it.

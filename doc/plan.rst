@@ -44,8 +44,9 @@ Leaf group      ``[27:6]``    Key of a walk, four lines in one 64-byte group
 ==============  ============  ================================================
 
 A tag row of the 256x64 macro holds four 16-bit way fields
-``{parity, valid, tag[13:0]}`` with way 0 in bits [15:0]. The macro has no
-write mask, so every tag write writes the whole row.
+``{parity, valid, tag[13:0]}`` with way 0 in bits [15:0] and even parity over
+each field. The macro has no write mask, so every tag write writes the whole
+row.
 
 2 Units
 =======
@@ -53,38 +54,44 @@ write mask, so every tag write writes the whole row.
 Each unit is one or more modules, one module per file. The units are listed
 below.
 
-=======  ===========  ==========================================================
-Level    Unit         Function
-=======  ===========  ==========================================================
-top      ingress      West skid buffer with a registered ``req_ready``, length
-                      clipped to the window, spine register
-top      hazard       16 in-flight UPDATEs with range and payload, compare and
-                      dispatch in one cycle
-top      steer        Bank select, four bank queues, 4 to 1 miss arbiter,
-                      waiter credits, fill path with UPDATE payloads attached
-top      merge        Four bank response queues to one east link, east skid
-                      buffer
-top      journal      Two 256x64 macros holding ping-pong batches of 256
-                      records, forwarding of every write-through
-top      regs         Register port on ``clk_reg``, handshake crossing, CSRs in
-                      the core domain, interrupt
-bank     lookup       Read of five macros, ECC check, tag compare, correction
-                      and way select, record select
-bank     rmw          One-cycle merge that splits and joins extents, forwarding
-                      chain
-bank     pending      Lines sent to the walk and not yet closed
-bank     fill         Tag check, victim choice, install, replay
-bank     sweep        Writes every tag row invalid after a core reset
-walk     miss table   ``MISS_ENTRIES`` walks of one leaf group each, CAM match
-                      and allocate in one cycle
-walk     waiters      128 parked waiters in two 64x28 macros, linked per walk
-                      in arrival order, and the allocation list
-walk     sequencer    Levels 3 to 0, one fetch a level unless the group is in
-                      flight, resident or its leaf address is known
-walk     fill buffer  32 slots of 64 bytes in two 128x64 macros
-walk     AXI master   Reads for fetches, writes for lines and journal batches,
-                      pending-write count by group
-=======  ===========  ==========================================================
+=======  ============  =========================================================
+Level    Unit          Function
+=======  ============  =========================================================
+top      ingress       West skid buffer with a registered ``req_ready``, length
+                       clipped to the window, spine register
+top      hazard        16 in-flight UPDATEs with range and payload, compare and
+                       dispatch in one cycle
+top      steer         Bank select, access credits, waiter credits, 4 to 1 miss
+                       arbiter, fill path with UPDATE payloads attached
+top      merge         Four bank response queues to one east link, east skid
+                       buffer
+top      journal       Write-through queues, two 256x64 macros holding
+                       ping-pong batches of 256 records, batch sender
+top      regs          Register port on ``clk_reg``, handshake crossing, CSRs in
+                       the core domain, interrupt
+bank     queues        Access and fill queues, entry arbitration, output credits
+bank     lookup        Raw read register, tag compare and way select, ECC
+                       decode of the two records of the selected line
+bank     pending       32 lines sent to the walk and not yet closed, with a
+                       reopen bit each
+bank     chain         Forwarding chain of four merged or installed lines
+bank     rmw           Record select and one-cycle merge that splits and joins
+                       extents
+bank     fill          Head decision, victim choice, replay source, held line
+bank     sweep         Writes every tag row invalid after a core reset, then
+                       returns the initial access credits
+walk     miss table    ``MISS_ENTRIES`` walks of one leaf group each, match and
+                       allocate in one cycle, waiter lists, allocation list
+walk     waiters       128 waiter records in two 64x28 macros, links and group
+                       keys in flops
+walk     sequencer     One level step at a time for all entries, 16-entry
+                       table of leaf node addresses
+walk     fill buffer   32 slots of 64 bytes in two 128x64 macros, resident
+                       interior groups
+walk     sender        Fill sequences and CLOSE messages to the banks
+walk     write count   Pending write-throughs counted by leaf group, 8 groups
+walk     AXI master    Reads for fetches, writes for lines and journal bursts
+=======  ============  =========================================================
 
 ``MISS_ENTRIES`` defaults to 32 and may be set from 24 to 48 after trial
 synthesis. It is set as the default of ``l2c_walk``, because a hardened block is
@@ -96,45 +103,62 @@ instantiated without a parameter override.
 3.1 Hit path
 ------------
 
-A LOOKUP that hits passes the 13 stages below, one cycle each, against the
-specification's limit of 14 cycles from the west edge to the east edge.
+A LOOKUP that hits passes the 12 stages below. Each row is the cycle that ends
+with the register named, and the first ends with the edge at which the west
+link accepts the request. The east link can take the response at the edge
+after stage 12, so the latency is 12 cycles against the specification's limit
+of 14.
 
-=====  ==========  ======================================================
+=====  ==========  ==========================================================
 Cycle  Where       Stage
-=====  ==========  ======================================================
+=====  ==========  ==========================================================
 1      top         West port register
 2      top         Spine register at the centre
-3      top         Hazard compare and dispatch
-4      top, bank   Bank queue to the bank input register
-5      bank        Macro read, address registered at the bank input
+3      top         Hazard compare and dispatch to the access register
+4      top, bank   Bank input register
+5      bank        Macro read, address from the bank input register
 6      bank        Raw read data registered (576 bits)
-7      bank        Syndromes of eight records, tag compare of four ways,
-                   pending-line check
-8      bank        Correction and way select
-9      bank        Merge (UPDATE) or record select (LOOKUP), the
-                   forwarding point
-10     bank        Bank output register, write-back of a merged line
-11     top         Response merge
-12     top         Spine register toward the east
-13     top         East port register
-=====  ==========  ======================================================
+7      bank        Tag compare of four ways, way select, pending-line check
+8      bank        ECC decode and correction of the two records of the
+                   selected line
+9      bank        Merge (UPDATE) or record select (LOOKUP) at the
+                   forwarding point, into the bank output register
+10     top         Response queue, write-back of a merged line in the bank
+11     top         Response merge into the spine register toward the east
+12     top         East port register
+=====  ==========  ==========================================================
 
-A bank starts one access a cycle. A write-back or an install takes the
-single-port macros for one cycle, and the access behind it waits that cycle.
-Every access passes the same stages, so the merge stage of one access sees the
-merged line of the access one cycle ahead.
+The way is selected before the ECC decode, so only the two records of the hit
+line are decoded. A LOOKUP or a replay reads the tag macro and the four data
+macros. A plain UPDATE and a fill head read only the tag macro, because an
+UPDATE goes to the walk in any case and a head needs only the tag row.
+
+A bank starts one access a cycle. An access goes from the input register
+straight to the macros when the access queue is empty, and the queue holds
+accesses only while the bank is busy. Fills and replays go ahead of new
+accesses. A write-back or an install takes the single-port macros for one
+cycle, and the message behind it waits that cycle. A replay enters at least
+three cycles after its head, so that the head's way is known when the replay
+selects its way in cycle 7. Accesses may enter in the two cycles between.
 
 3.2 Forwarding chain
 --------------------
 
 The forwarding chain keeps each merged or installed line, with its tag row, set
-and way, from its merge until every access that read the macros before its
-write has passed stage 9. Each such access takes the newest matching entry at
-stage 9. Holding a line only from its merge to its write is not enough. With
-UPDATE U1, LOOKUP L and UPDATE U2 entering one cycle apart, U2 reads the macros
-in cycle 7, before U1 writes in cycle 10, and would merge into the old line.
+and way, for four cycles from its write in cycle 10. Every access that read
+the macros before that write passes cycle 9 within those four cycles and takes
+the newest matching entry there. Holding a line only from its merge to its
+write is not enough. With UPDATE U1, LOOKUP L and UPDATE U2 entering one cycle
+apart, U2 reads the macros before U1 writes and would merge into the old line.
 Installs are kept in the chain like merged lines, because a tag write replaces
 the whole row and two installs to one set would otherwise overwrite each other.
+
+The chain has four entries. Its set and way compares are made one cycle early
+against the entries as they will stand in the merge cycle, and are registered,
+to keep them out of the merge cycle. The tag rows of the chain serve every
+access, for the hit of a miss message and for the victim choice. Line data from
+the chain serves only replays, because a line with a merge in flight is
+pending and every other access to it goes to the walk.
 
 3.3 Miss path
 -------------
@@ -143,8 +167,14 @@ A miss, every access to a pending line and every UPDATE go to the walk. The
 cache holds no DRAM address, so every UPDATE parks once. The bank marks the line
 pending and sends a miss message with the line address, op, tag and either the
 LOOKUP's offset and length or the UPDATE's hazard slot. The top arbiter adds the
-bank number, and the walk stores the message as a 28-bit waiter record (op,
-tag, bank, offset and length or slot, hit bit and a 7-bit link).
+bank number. The walk stores the message as a 20-bit waiter record (tag, op,
+bank, offset and length or slot, hit bit) in the low bits of a 28-bit macro
+word, whose upper 8 bits are written as zero. The 7-bit link and a 25-bit key
+(group, bank and hit bit) of each record are kept in flops.
+
+The pending table of a bank has 32 entries, each with the line, its cached way
+and a reopen bit. New accesses are held while fewer than four entries are free,
+which covers the accesses already between the macro read and the pending check.
 
 The walk answers with one sequence for each line. A sequence starts with the
 line (LINE), with only the line's DRAM address when the line is cached (ADDR),
@@ -152,14 +182,25 @@ or with a status when no line exists (NOLINE). The waiters of the line follow
 as replays in arrival order. The top attaches each replayed UPDATE's offset,
 length, chunk and flags from its hazard slot. The bank runs the replays as
 accesses that never go back to the walk, and sends a MARKER through the miss
-path after the last one. The walk answers the marker with CLOSE, which ends the
-line's pending state.
+path after the last one. The marker's hit bit tells the walk whether the line
+is now cached. The walk answers the marker with CLOSE, which ends the line's
+pending state.
+
+A LINE head is installed unless the tag is already present, every way is
+pending, or a record of the line has a double-bit error or a tag that differs
+from the line's own. An install writes the corrected records with check bits
+computed again. A line that is not installed is held in a register for the
+replays of its sequence, and each merge updates that copy. The replays of a
+line with an uncorrectable record answer ECC_ERROR, and its marker has the hit
+bit 0.
 
 Every replayed UPDATE sends exactly one write-through to the journal, either
 the merged line with its DRAM address or a note that nothing was written. The
 journal forwards each one in order to the walk, which writes the line as a
 one-beat AXI burst, and adds a record naming the line and its address to the
-current batch.
+current batch. A full or flushed batch is sent to the walk as 16-beat bursts,
+each beat carrying its own address. Bursts are never interleaved with line
+writes on the ``wr_`` interface, and line writes go first between bursts.
 
 3.4 Partition interfaces
 ------------------------
@@ -179,7 +220,7 @@ Prefix      Direction      Credits  Notes
                                     level
 ``fill_``   walk to bank   8        Per bank, held by the walk, relayed by the
                                     top
-``wt_``     bank to top    8        Per bank, held by the bank
+``wt_``     bank to top    2        Per bank, held by the bank
 ``wr_``     top to walk    8        Held by the journal
 ``wdone_``  walk to top    none     One pulse per line write or journal burst
 ``cfg_``    top to walk    none     Static configuration from the registers
@@ -199,49 +240,97 @@ request parks at most once, so the walk never holds more than 128 waiters.
 
 A miss-table entry is one walk of one leaf group (key ``lbn[27:6]``), so the
 four lines of a group share it, and the bank field of each waiter names its
-line. Match and allocate take one cycle, and the match bypasses the entry
-written in the cycle before, because ordering forbids a bubble.
+line. Match and allocate take one cycle, and an entry allocated in one cycle is
+matched by the message of the next, so misses to one group never allocate two
+entries.
 
-A miss that finds no free entry is parked on an allocation list. Its 22-bit
-group address is kept in a register store beside the list, since a waiter
-record has no room for it. Every arriving miss is compared with the listed
-addresses as well as with the entries, so accesses to one group stay in
-arrival order and a later access cannot allocate ahead of a listed one.
+Each entry keeps one list of its waiters in arrival order, whatever their
+line. When a line is ready, the sender takes the entry's whole list, replays
+the waiters of that line in order, and puts the waiters of the other lines back
+at the front of the entry's list in their order. A miss that arrives while the
+sender holds the list starts a new list, which follows the returned waiters.
+The entry records for each line whether a waiter is waiting, whether a sequence
+is open, whether a close is owed, and whether every waiter since the last
+sequence found the line cached, in which case the sequence is ADDR.
 
-4.2 Fill buffer and leaf addresses
+A miss that cannot take an entry joins the allocation list, one list for all
+groups in arrival order. While that list is not empty, every miss without an
+entry is listed behind it, even when an entry is free. When an entry is free,
+it is allocated for the group of the list head and collects, in one pass along
+the list, every listed waiter of that group. A miss to that group that arrives
+during the pass is listed behind. The group of every waiter is kept in its key,
+so the pass needs no other store, and no access can allocate ahead of a listed
+one. The free list of waiter records is built in the first cycle after a core
+reset.
+
+4.2 Sequencer
+-------------
+
+One sequencer serves all entries, one step at a time. A step takes a load
+cycle, a probe cycle in which the fill-buffer lookup and the leaf address
+lookup are registered, and a decision cycle. A step that reads a pointer from
+a resident group adds a data cycle and a decode cycle, and waits while landing
+beats or line reads hold the fill-buffer macros. A miss whose leaf node address
+is known takes two steps (8 cycles with the idle cycle). A miss that finds its
+three interior groups resident but not its leaf address takes five steps
+(26 cycles).
+
+The leaf fetch of a group waits until the group has no pending write-through.
+The walk counts them in a table of eight groups, incremented when the sender
+sends an UPDATE replay and decremented at the line's write response or at the
+note that nothing was written. The sender holds its replays while a new group
+would need a row and fewer than two rows are free.
+
+4.3 Fill buffer and leaf addresses
 ----------------------------------
 
 The fill buffer has 32 slots of 64 bytes in two 128x64 macros. Slot ``s`` beat
 ``k`` is at word ``4s + k``, with the low 64 bits of each beat in ``u_fill0``
-and the high 64 bits in ``u_fill1``. Every fetch takes a slot before it is
-sent, so every R beat has landing space and ``axi_rready`` never waits. The
-AXI read ID of a fetch is its slot number.
+and the high 64 bits in ``u_fill1``. Beats are written in arrival order. Every
+fetch takes a slot before it is sent, so every R beat has landing space and
+``axi_rready`` never waits. The AXI read ID of a fetch is its slot number.
 
 A walk that needs a group already in flight or resident waits on that slot or
 reads it, which coalesces walks to one node. An interior group stays resident
-after its walks have read it, until its slot is reallocated (least recently
-used first). A leaf group's slot is freed as soon as its lines are sent,
-because leaf data goes stale after a write-through.
+after its walks have read it, until its slot is reallocated. A free slot is
+taken first, then a resident group whose recently-used bit is clear. The bit is
+set when the slot is filled or read, and all bits are cleared when no resident
+group is left with a clear bit.
+
+A leaf group's slot is freed once no waiting line can still use it, because
+leaf data goes stale after a write-through. The copy of a line in a leaf slot
+serves one sequence of that line only. A line whose sequence was open when the
+fetch was sent gets no copy, because UPDATEs of that sequence may have been
+sent after the fetch, and its next sequence fetches the group again.
 
 Recently used leaf node addresses are kept in a register table of 16 entries
-keyed by ``lbn[27:10]``, outside the fill buffer. With 32 fetches in flight,
-all 32 slots can hold leaf fetches while the table still gives a one-fetch
-miss. Without it, the three interior groups of a walk would need resident slots
-too. Even in the best case, where every miss shares the same three groups,
-29 slots remain and 380 / 29 gives 13.1 cycles a miss, above the 12 required.
+keyed by ``lbn[27:10]``, outside the fill buffer, and replaced in turn. With 32
+fetches in flight, all 32 slots can hold leaf fetches while the table still
+gives a one-fetch miss. Without it, the three interior groups of a walk would
+need resident slots too. Even in the best case, where every miss shares the
+same three groups, 29 slots remain and 380 / 29 gives 13.1 cycles a miss, above
+the 12 required. A change of ``cfg_root`` frees every resident interior group
+and clears the leaf address table, because both belong to one map.
 
-4.3 Throughput
+4.4 Throughput
 --------------
 
 The requirement is one miss per 12 cycles against a 380-cycle fetch. A miss
-whose leaf node address is known costs one fetch, so 380 / 12 = 31.7 fetches
-must be in flight, and the 32 slots and 32 entries give 11.9 cycles a miss. A
-cold walk makes up to four dependent fetches, so its latency is at least
+whose leaf node address is known costs one fetch and 8 sequencer cycles, so
+380 / 12 = 31.7 fetches must be in flight, and the 32 slots and 32 entries give
+11.9 cycles a miss. A miss whose leaf address is not in the table but whose
+interior groups are resident is limited by the sequencer to one per 26 cycles.
+A cold walk makes up to four dependent fetches, so its latency is at least
 4 x 380 = 1,520 cycles, and with nothing resident the rate is
 4 x 380 / 32 = 47.5 cycles a miss. A cold sequential read of 32 windows reads
 8 leaf groups and 3 interior groups, 11 fetches in all. Above 32 walks, further
 walks wait for a free slot. Every UPDATE visits the walk once and needs no
 fetch when its leaf address is known.
+
+The AXI master sends one AW and one W beat every two cycles at most, and up to
+16 writes may wait for their responses. A line write is one beat and each
+journal record half a beat, so the write path carries at most one UPDATE
+every three cycles.
 
 For hits, each bank starts one access a cycle and the west link accepts one
 request a cycle. The sustained rate of at least 0.9 hit LOOKUPs a cycle allows
@@ -283,20 +372,24 @@ rules themselves.
    present, the fill data is dropped and the waiters replay against the cached
    line. The victim choice (an LFSR) skips every way whose line is pending or
    has a write in flight, so a pending line is never evicted. When all four
-   ways are pending, the line is not installed. Its replays run on the fill
-   data held in a register, and later waiters fetch the line again.
+   ways are pending, or when the fetched line has an uncorrectable record,
+   the line is not installed. Its replays run on the fill data held in a
+   register, and later waiters fetch the line again.
 
-5. The walk keeps a pending-write count for each leaf group. It counts up when
-   an UPDATE replay is sent and down at that UPDATE's line write response or
-   its note that nothing was written. A fetch of a leaf group waits until the
-   group's count is zero, and a line is never served from data fetched before
-   an UPDATE to it. A write error is logged with its line in the sticky
-   registers, raises ``reg_irq``, and later fetches of that line return
-   WALK_ERROR until software clears it.
+5. The walk keeps a pending-write count for each leaf group with UPDATEs in
+   flight. It counts up when an UPDATE replay is sent and down at that
+   UPDATE's line write response or its note that nothing was written. A fetch
+   of a leaf group waits until the group's count is zero. A fetched copy of a
+   line serves one sequence only, and never a line whose sequence was open
+   when the fetch was sent, so a line is never served from data fetched before
+   an UPDATE to it. A line write error is logged with its line in the sticky
+   registers and raises ``reg_irq``. Until software clears it, every sequence
+   of that line, ADDR included, is sent as NOLINE with WALK_ERROR.
 
-6. A hazard slot keeps its UPDATE's payload until the bank's response for it,
-   which is sent once the merge has written the line or refused it. A 17th
-   UPDATE waits for a free slot.
+6. A hazard slot keeps its UPDATE's payload until the bank's response for it
+   reaches the top, which is after the merge has written the line or refused
+   it. The slot is freed in that cycle, before the response leaves on the east
+   link. A 17th UPDATE waits for a free slot.
 
 7. No message that frees a structure waits behind one that needs it. Waiter
    credits are taken at dispatch, so the walk absorbs every miss message in the
@@ -308,8 +401,9 @@ rules themselves.
 ----------------------
 
 Six cases found later by reading the plan are listed as R1 to R6 in *L2C Map
-Translator: Design Review*, section 2. They are settled in the rules above as
-the table below shows.
+Translator: Design Review*, section 2, and three cases found by the protocol
+models as M1 to M3. They are settled in the rules and sections above as the
+table below shows.
 
 ====  ==========================================================  ==============
 Case  Settlement                                                  Where
@@ -319,30 +413,37 @@ R2    Fetches wait on a count per leaf group, not per line        Rule 5
 R3    Pending lines are never evicted, and a fill with no         Rule 4
       victim runs its replays without installing
 R4    Forwarding reaches every access that read before the write  Section 3.2
-R5    Leaf node addresses kept outside the fill buffer            Section 4.2
+R5    Leaf node addresses kept outside the fill buffer            Section 4.3
 R6    Group address stored for every waiter on the allocation     Section 4.1
       list
+M1    A fetched copy of a line serves one sequence only           Rule 5
+M2    Installs stay in the chain until every earlier reader has   Section 3.2
+      merged, and replays wait for their head's way
+M3    One allocation list in arrival order, collected by group    Section 4.1
 ====  ==========================================================  ==============
 
 6 Errors and statuses
 =====================
 
 The statuses and the cases that produce them are given in *L2C Map Translator:
-Interface*, sections 3.3 and 3.4. Within the bank, the two records of a line
-are checked with the access's tag. A single-bit error is corrected in the
-response and in any merge, and the macro is rewritten only when an UPDATE
-writes the line. A double-bit error, or a corrected tag that differs from the
-access's tag, ends every access to that line with ECC_ERROR, and an UPDATE then
-sends a note that nothing was written. Covering the tag with the record's check
-bits catches a tag upset in one or two bits and most lines read from a wrong
-DRAM address. A tag field whose parity fails does not hit and may be chosen as
-a victim.
+Interface*, sections 3.3 and 3.4. Within the bank, the way is chosen first and
+the two records of that line are checked with the access's tag. A single-bit
+error is corrected in the response and in any merge, and the macro is rewritten
+only when an UPDATE writes the line. A double-bit error, or a corrected tag that
+differs from the access's tag, ends every access to that line with ECC_ERROR,
+and an UPDATE then sends a note that nothing was written. A fetched line with
+such a record is not installed (rule 4). Covering the tag with the record's
+check bits catches a tag upset in one or two bits and most lines read from a
+wrong DRAM address. A tag field whose parity fails does not hit and may be
+chosen as a victim. OVERFLOW, ECC_ERROR and WALK_ERROR responses carry 0 in
+their left, chunk and flags fields.
 
 In the walk, a single-bit error in a pointer is corrected, and a double-bit
 error, a read error response or a misplaced ``axi_rlast`` ends the walk with
 WALK_ERROR for all its waiters. A write error response to a line write is
 passed to the top, which logs the first one in WERR_LINE. While that register
-is valid, the walk answers a fetch of that line with WALK_ERROR.
+is valid, the walk answers every sequence of that line with NOLINE and
+WALK_ERROR. An error response to a journal burst sets WRITE_ERROR alone.
 
 7 Resets
 ========
@@ -354,21 +455,29 @@ partitions receive the synchronized core reset. In test mode the pin drives the
 reset directly, so that shift and capture control every register's reset.
 
 A core reset alone (``rst_n``) empties the core. Requests in flight are dropped
-without a response, the registers return to their reset values, and the
-journal's unsent records are lost. ``rst_n`` is also the AXI port's ARESETn, so
-the fabric side resets with it and no stale beat or half burst survives.
-UPDATEs whose line writes had no response may be lost, which leaves each line in
-DRAM at the result of some prefix of its UPDATEs. After the release the banks
-write all 256 tag rows invalid and then return their initial access credits,
-and the walk builds its waiter free list and then raises ``miss_ready``.
-``req_ready`` stays low until both are done, about 260 cycles. The register
-port keeps running and withholds ``reg_ack`` until the core is out of reset.
+without a response, every core register returns to its reset value, the CSRs
+included, and the journal's unsent records are lost. ``rst_n`` is also the AXI
+port's ARESETn, so the fabric side resets with it and no stale beat or half
+burst survives. UPDATEs whose line writes had no response may be lost, which
+leaves each line in DRAM at the result of some prefix of its UPDATEs. After the
+release the banks write all 256 tag rows invalid and then return their six
+initial access credits, and the walk builds its waiter free list and then
+raises ``miss_ready``. ``req_ready`` stays low until every bank has returned
+all its credits and ``miss_ready`` is high, about 270 cycles after the release.
+The core side of the register crossing is reset too. A register access pending
+during the core reset gets no ``reg_ack`` and is carried out after the reset.
+An access that the core had carried out but not yet acknowledged is carried
+out a second time.
 
 A register port reset alone (``rst_reg_n``) leaves the core running with its
-registers. It abandons an access in flight on the ``clk_reg`` side, and the
-handshake crossing returns to idle on both sides. No port accepts a transfer
-while the logic behind it is in reset. The port states in each case are given
-in *L2C Map Translator: Interface*, section 8.
+CSRs. It clears the register side of the handshake, and the core side finishes
+the handshake by itself once it sees the request fall. An access in flight is
+abandoned without ``reg_ack``, and a write in flight may or may not have taken
+effect. ``reg_irq`` passes through a synchronizer that is reset too, so it
+reads 0 for two ``clk_reg`` cycles after the release. No port accepts a
+transfer while the logic behind it is in reset, and ``req_ready``,
+``ext_valid`` and ``reg_ack`` are low during the reset of their side. The port
+states in each case are given in *L2C Map Translator: Interface*, section 8.
 
 8 Memories
 ==========
@@ -620,8 +729,9 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps. The macros carry 10% on
 top of OCV because their views are typical only. At 1.176 ns a cycle holds
 about 55 FO4 delays at SS, so logic depth is not the limit. The macro read
 (240 ps derated), the spine runs of up to 250 um, the one-cycle merge with its
-forwarding mux and the two one-cycle decisions are. The hazard compare and the
-miss-table match both bypass the entry written in the previous cycle, because
+forwarding mux and the two one-cycle decisions are. The hazard compare takes
+the UPDATE dispatched in the previous cycle from a copy of its fields, and the
+miss-table match sees an entry allocated in the previous cycle, because
 ordering forbids a bubble. Registers and clock buffers use LVT, and SLVT is
 used only where a path needs it, up to the specification's limit of 35% of
 cells.
@@ -710,5 +820,5 @@ model-checked in Murphi, in ``model/l2c_messages.m`` and
 They check ownership (one copy of a line, a pending line never evicted), data
 (every response equals the sequential result), order (rule 3) and freedom from
 deadlock with every structure full. ``make model`` runs them outside CI. Their
-sizes, what they leave out and what they found are given in the chapter
-*L2C Map Translator: Protocol Models*.
+sizes, what they leave out and what they found are given in *Protocol models*.
+Both models pass, each in under three minutes.

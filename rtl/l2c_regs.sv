@@ -83,6 +83,7 @@ module l2c_regs
   logic [31:0] request_count;
   logic [31:0] park_count;
   logic        write_error;
+  logic        journal_error;
   logic        clear_write_error;
   logic        clear_journal_done;
 
@@ -214,6 +215,7 @@ module l2c_regs
   // An event in the same cycle as its clear wins, so no error is lost. The
   // line of the first error stays until software clears WRITE_ERROR.
   assign write_error        = wdone_valid && wdone_kind == WR_LINE && wdone_error;
+  assign journal_error      = wdone_valid && wdone_kind == WR_JOURNAL && wdone_error;
   assign clear_write_error  = write_enable && word == ADDR_IRQ_STATUS && access_wdata[IRQ_WRITE_ERROR];
   assign clear_journal_done = write_enable && word == ADDR_IRQ_STATUS && access_wdata[IRQ_JOURNAL_DONE];
 
@@ -224,7 +226,7 @@ module l2c_regs
       cfg_werr_line  <= '0;
       irq_level      <= 1'b0;
     end else begin
-      irq_status[IRQ_WRITE_ERROR]  <= write_error || (irq_status[IRQ_WRITE_ERROR] && !clear_write_error);
+      irq_status[IRQ_WRITE_ERROR]  <= write_error || journal_error || (irq_status[IRQ_WRITE_ERROR] && !clear_write_error);
       irq_status[IRQ_JOURNAL_DONE] <= batch_written || (irq_status[IRQ_JOURNAL_DONE] && !clear_journal_done);
       cfg_werr_valid               <= write_error || (cfg_werr_valid && !clear_write_error);
       if (write_error && (!cfg_werr_valid || clear_write_error)) begin

@@ -66,8 +66,21 @@ module l2c_walk_axi_master
   // --------------------------------------------------------------------------
   assign ar_free    = !axi_arvalid;
   assign axi_arlen  = 8'd3;
-  assign axi_rready = 1'b1;
-  assign axi_bready = 1'b1;
+
+  // R and B beats always have landing space, so both readies rise with the
+  // first cycle out of reset and stay high.
+  logic response_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_ready <= 1'b0;
+    end else begin
+      response_ready <= 1'b1;
+    end
+  end
+
+  assign axi_rready = response_ready;
+  assign axi_bready = response_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
