@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile : synthesis, placement and checks of every level
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES  ?= 8
+VARIANT    ?= base
+
+PARTITIONS = l2c_bank l2c_walk
+LEVELS     = $(PARTITIONS) l2c
+
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on make's
+# command line. DFFHQx4 has no scan twin, and RVT is read only for the
+# ports' driver.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build FLOW_VARIANT=$(VARIANT) \
+            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE)
+results = build/results/asap7/$(1)/$(VARIANT)
+
+BANK_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+            fakeram_256x128.lef fakeram_256x64.lef
+
+.PHONY: all synth place early signoff ci ci-place early-netlist-l2c clean
+all: place
+
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+synth-%:
+	$(call orfs,$*) synth
+
+floorplan-%:
+	$(call orfs,$*) floorplan
+
+place-%:
+	$(call orfs,$*) place
+
+cts-%:
+	$(call orfs,$*) cts
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# Views come from the built tree, because before it the clock reaches the
+# flops over one unbuffered net, whose delay (3 ns in the walk) the view
+# would carry. Each corner is written in a session of its own, because with
+# several loaded every view gets the slow corner's clock to output.
+ABSTRACT_STAGE ?= 4_cts
+
+abstract-%:
+	for corner in slow typical fast; do \
+	  $(call orfs,$*) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=$$corner || exit 1; \
+	done
+
+views = $(call results,$(1))/$(1).lef
+
+$(call results,l2c_bank)/$(ABSTRACT_STAGE).odb:
+	$(call orfs,l2c_bank) $@
+
+$(call results,l2c_walk)/$(ABSTRACT_STAGE).odb:
+	$(call orfs,l2c_walk) $@
+
+$(call views,l2c_bank): $(call results,l2c_bank)/$(ABSTRACT_STAGE).odb
+	$(MAKE) abstract-l2c_bank
+
+$(call views,l2c_walk): $(call results,l2c_walk)/$(ABSTRACT_STAGE).odb
+	$(MAKE) abstract-l2c_walk
+
+ifneq ($(VARIANT),ci)
+synth-l2c floorplan-l2c place-l2c cts-l2c: $(call views,l2c_bank) $(call views,l2c_walk)
+endif
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+early: $(addprefix early-,$(LEVELS))
+
+early-%:
+	signoff run signoff/$*.toml --out build/signoff/$*.early \
+	  --early $(firstword $(wildcard $(call results,$*)/3_place.odb) $(call results,$*)/1_2_yosys.v)
+
+# The main partition through global placement, then its grid, macros,
+# supply pins and constraints.
+ci-place:
+	$(call orfs,l2c_bank) $(call results,l2c_bank)/3_3_place_gp.odb
+	DATABASE=$(call results,l2c_bank)/2_floorplan.odb openroad -exit -no_init \
+	  -log build/logs/asap7/l2c_bank/$(VARIANT)/grid_checks.log flow/lib/grid_checks.tcl
+	DATABASE=$(call results,l2c_bank)/3_3_place_gp.odb DEF=$(call results,l2c_bank)/3_3_place_gp.def \
+	  openroad -exit -no_init -log build/logs/asap7/l2c_bank/$(VARIANT)/placed_checks.log flow/lib/placed_checks.tcl
+	$(PYTHON_EXE) scripts/check_floorplan.py --level l2c_bank --variant $(VARIANT) --require-scan \
+	  --def $(call results,l2c_bank)/3_3_place_gp.def --settings flow/l2c_bank/config.mk \
+	  $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(BANK_LEFS))
+	signoff run signoff/l2c_bank.toml --out build/signoff/l2c_bank.early \
+	  --early $(call results,l2c_bank)/3_3_place_gp.odb
+
+# Every landing: the sources and the bench, the main partition through
+# global placement, each level's constraints early, and the own checks on
+# their bad inputs. The top's early netlist is synthesized with the
+# partitions as black boxes, so it needs no partition run.
+ci:
+	signoff run signoff/l2c.toml --only lock,design,bench --out build/signoff/l2c.ci
+	$(MAKE) ci-place
+	$(MAKE) synth-l2c_walk
+	signoff run signoff/l2c_walk.toml --out build/signoff/l2c_walk.early \
+	  --early $(call results,l2c_walk)/1_2_yosys.v
+	$(MAKE) early-netlist-l2c
+	signoff run signoff/l2c.toml --out build/signoff/l2c.early \
+	  --early build/results/asap7/l2c/ci/l2c_early.v
+	bash scripts/test_check_floorplan.sh
+	bash scripts/test_xcheck.sh
+	bash scripts/xcheck.sh
+
+# OpenSTA reads no parameters on a black-box instance, so the walk's
+# instance is written without them; the partition is built with its default.
+early-netlist-l2c:
+	$(call orfs,l2c) VARIANT=ci FLOW_VARIANT=ci build/results/asap7/l2c/ci/1_2_yosys.v
+	sed -E '/^  l2c_walk #\($$/,/^  \) u_walk \($$/c\  l2c_walk u_walk (' \
+	  build/results/asap7/l2c/ci/1_2_yosys.v > build/results/asap7/l2c/ci/l2c_early.v
+
+# Routing is not in the flow yet, so every level stops at placement.
+signoff: place early
+
+clean:
+	rm -rf build/results build/logs build/objects build/reports

@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk : translator top level settings
+# ============================================================================
+
+export DESIGN_NAME     = l2c
+export DESIGN_NICKNAME = l2c
+
+# Partition views come from their own runs of the same variant.
+PARTITION_VIEWS = build/results/asap7/$(1)/$(FLOW_VARIANT)/$(1)
+
+export MACRO_LIBS = $(KIT_LIB)/fakeram_256x64.lib
+export MACRO_LEFS = $(KIT_LEF)/fakeram_256x64.lef
+
+# The ci variant synthesizes the top alone for the early constraint check,
+# with each partition a black box of its RTL ports, so that it needs no
+# partition run.
+ifeq ($(FLOW_VARIANT),ci)
+export MACRO_LIBS += $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib $(KIT_LIB)/fakeram7_64x28.lib
+else
+export MACRO_LEFS += $(call PARTITION_VIEWS,l2c_bank).lef $(call PARTITION_VIEWS,l2c_walk).lef
+endif
+
+include flow/lib/common.mk
+
+ifeq ($(FLOW_VARIANT),ci)
+export SYNTH_BLACKBOXES = l2c_bank l2c_walk
+else
+export SLOW_LIB_FILES    += $(call PARTITION_VIEWS,l2c_bank)_slow.lib    $(call PARTITION_VIEWS,l2c_walk)_slow.lib
+export FAST_LIB_FILES    += $(call PARTITION_VIEWS,l2c_bank)_fast.lib    $(call PARTITION_VIEWS,l2c_walk)_fast.lib
+export TYPICAL_LIB_FILES += $(call PARTITION_VIEWS,l2c_bank)_typical.lib $(call PARTITION_VIEWS,l2c_walk)_typical.lib
+export ADDITIONAL_LIBS   += $(call PARTITION_VIEWS,l2c_bank)_slow.lib    $(call PARTITION_VIEWS,l2c_walk)_slow.lib
+endif
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The partitions come as views, so the files that only they use are left
+# out, and the top keeps the package, the clock gate and its journal's
+# memory wrapper.
+SHARED_FILES = rtl/l2c_pkg.sv rtl/l2c_clock_gate.sv rtl/l2c_sram_256x64.sv
+
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c "import json; \
+  files = lambda name: json.load(open(name))['files']; \
+  inner = set(files('designs/l2c_bank.json') + files('designs/l2c_walk.json')) - set('$(SHARED_FILES)'.split()); \
+  print(' '.join(f for f in files('design.json') if f not in inner))")
+ifeq ($(FLOW_VARIANT),ci)
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+endif
+export SDC_FILE      = constraints/l2c.sdc
+
+# ----------------------------------------------------------------------------
+# Scan chains, by clock and scan port index
+# ----------------------------------------------------------------------------
+export SCAN_CHAINS = clk:20,21,22,23 clk_reg:24
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Across: two banks (186.624 um), the walk (191.808 um) and two 12 um
+# channels. Up: two banks (116.1 um) and the 12 um spine. The core lies
+# 1.08 um inside the die on every side, which gives 2.40:1.
+export DIE_AREA  = 0 0 591.216 246.36
+export CORE_AREA = 1.08 1.08 590.136 245.28
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.50
+
+# Timing-driven placement stopped in its second repair pass on a port buffer
+# (RSZ-2008, wire step options empty), so the top places by wire length and
+# leaves repair to the resize step.
+export GPL_TIMING_DRIVEN = 0

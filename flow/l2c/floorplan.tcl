@@ -1,0 +1,91 @@
+# ============================================================================
+# floorplan.tcl : partitions, journal macros, spine and pin bands
+# ============================================================================
+
+source $::env(FLOW_LIB)/macros.tcl
+source $::env(FLOW_LIB)/pins.tcl
+
+lassign [core_outline] core_left core_bottom core_right core_top
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# The banks take the corners with their ports at the inner corner, and the
+# walk takes the bottom centre with its AXI pins on the south edge.
+set bank_master [[$block findInst u_bank0] getMaster]
+set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set walk_master [[$block findInst u_walk] getMaster]
+set walk_width  [ord::dbu_to_microns [$walk_master getWidth]]
+set walk_height [ord::dbu_to_microns [$walk_master getHeight]]
+
+set spine_bottom [expr {$core_bottom + $bank_height}]
+set spine_top    [expr {$core_top - $bank_height}]
+set east_column  [expr {$core_right - $bank_width}]
+set walk_left    [expr {($core_left + $core_right - $walk_width) / 2}]
+
+place_fixed_macro [$block findInst u_bank0] $core_left   $spine_top   R0
+place_fixed_macro [$block findInst u_bank1] $east_column $spine_top   MY
+place_fixed_macro [$block findInst u_bank2] $core_left   $core_bottom MX
+place_fixed_macro [$block findInst u_bank3] $east_column $core_bottom R180
+place_fixed_macro [$block findInst u_walk]  $walk_left   $core_bottom R0
+
+# ----------------------------------------------------------------------------
+# Journal macros
+# ----------------------------------------------------------------------------
+# Both journal batches stand against the north edge at the two sides of the
+# centre region, pins facing its middle, where the register port enters.
+# They abut the banks, because a narrower gap leaves row stubs that no
+# strap reaches.
+set journal      [macros_of fakeram_256x64]
+set centre_left  [expr {$core_left + $bank_width}]
+set centre_right $east_column
+set height       [ord::dbu_to_microns [[[lindex $journal 0] getMaster] getHeight]]
+set width        [ord::dbu_to_microns [[[lindex $journal 0] getMaster] getWidth]]
+
+place_fixed_macro [lindex $journal 0] $centre_left                      [expr {$core_top - $height}] MY
+place_fixed_macro [lindex $journal 1] [expr {$centre_right - $width}]   [expr {$core_top - $height}] R0
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# The channels between facing partitions carry only repeaters.
+set left_gap_start  [lindex [outline_of [$block findInst u_bank2]] 2]
+set left_gap_end    [lindex [outline_of [$block findInst u_walk]] 0]
+set right_gap_start [lindex [outline_of [$block findInst u_walk]] 2]
+set right_gap_end   [lindex [outline_of [$block findInst u_bank3]] 0]
+keep_out $left_gap_start  $core_bottom $left_gap_end  $spine_bottom 20
+keep_out $right_gap_start $core_bottom $right_gap_end $spine_bottom 20
+
+foreach macro $journal {
+  lassign [outline_of $macro] x1 y1 x2 y2
+  keep_out [expr {$x1 - 1.0}] [expr {$y1 - 1.0}] [expr {$x2 + 1.0}] $core_top
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# West and east links enter the spine below its upper 2.5% of the die
+# height, which the reduced outline gives up when its spine moves down.
+# The 130 pins of an edge alternate between M4 and M6, one track apart.
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set band_low   $spine_bottom
+set band_high  [expr {$spine_top - 0.025 * $die_height}]
+set band_step  [expr {($band_high - $band_low) / 130.0}]
+
+place_pin_row [ports_of req_*] west $band_low $band_step {M4 M6}
+place_pin_row [ports_of ext_*] east $band_low $band_step {M4 M6}
+
+# AXI pins stand straight under the walk's own AXI pins.
+foreach port [ports_of axi_*] {
+  set pin_box [[[$block findInst u_walk] findITerm $port] getBBox]
+  set x       [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  place_pin_row [list $port] south $x 0 M5
+}
+
+# Clocks, resets, test and the register port are centred on the north edge.
+set die_width  [ord::dbu_to_microns [[$block getDieArea] dx]]
+set north_pins [ports_of {clk clk_reg rst_n rst_reg_n scan_en test_mode scan_in* scan_out* reg_*}]
+set step       0.144
+place_pin_row $north_pins north [expr {($die_width - [llength $north_pins] * $step) / 2}] $step M5

@@ -1,0 +1,7 @@
+# ============================================================================
+# clock.tcl : cache bank clock tree settings
+# ============================================================================
+
+# The tree runs on M5, whose resistance is well under the platform's
+# average clock wire, so the estimate follows that layer.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,36 @@
+# ============================================================================
+# pdn.tcl : walk engine power grid, M1 to M6
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# The top lands its M7 straps on the M6 straps, so M6 carries the block pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# The M5 straps of the core grid cross the macros' M4 supply pins, and
+# this grid drops the vias where they meet.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x28} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid memories -layers {M4 M5}

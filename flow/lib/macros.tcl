@@ -1,0 +1,59 @@
+# ============================================================================
+# macros.tcl : place memory macros and their keep-outs
+# ============================================================================
+
+# Instances of one macro master, in name order
+proc macros_of {master} {
+  set by_name {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set by_name [$inst getName] $inst
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    lappend found [dict get $by_name $name]
+  }
+  return $found
+}
+
+# Put one macro with its lower left corner at x, y (um) in the given
+# orientation, and fix it there. The corner is snapped down onto the site
+# grid, so that a macro set against the top or right core edge stays inside.
+proc place_fixed_macro {inst x y orient} {
+  set site       [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set x_dbu [expr {int(floor([ord::microns_to_dbu $x] / double($site_width))) * $site_width}]
+  set y_dbu [expr {int(floor([ord::microns_to_dbu $y] / double($row_height))) * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus FIRM
+}
+
+# Keep standard cells out of a rectangle (um). A density above 0 leaves
+# room for the buffers that the macro pins need.
+proc keep_out {x1 y1 x2 y2 {density 0}} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  if {$density > 0} {
+    $blockage setSoft
+    $blockage setMaxDensity $density
+  }
+  return $blockage
+}
+
+# Outline of an instance in um: x1 y1 x2 y2
+proc outline_of {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+               [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Core area in um: x1 y1 x2 y2
+proc core_outline {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+               [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+}

@@ -1,0 +1,16 @@
+# ============================================================================
+# post_cts.tcl : port budgets against the built tree, then repair
+# ============================================================================
+
+# The port delays count from the mean clock arrival, which exists only
+# now, so the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,80 @@
+# ============================================================================
+# l2c_walk.toml : walk engine partition sign-off
+# ============================================================================
+
+include = "signoff/l2c_walk.limits.toml"
+design  = "designs/l2c_walk.json"
+
+[files]
+synth = "build/results/asap7/l2c_walk/base/1_2_yosys.v"
+odb   = "build/results/asap7/l2c_walk/base/6_final.odb"
+gds   = "build/results/asap7/l2c_walk/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/l2c_walk.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l2c_walk.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every partition port is registered on both sides. The top keeps 700 ps of
+# each cycle for its own flop and the run to the walk, or for the 640 ps AXI
+# budget and the short run from its south pins, and the walk keeps the rest.
+[[timing.port]]
+name       = ["scan_*", "test_mode"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# The top's bench runs the whole design, so the banks' macros need models.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after placement"
