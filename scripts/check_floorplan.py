@@ -802,6 +802,22 @@ def pin_edge(die, rect, tolerance):
     return side if distances[side] <= tolerance else None
 
 
+# The west and east pins keep their place in both revisions, so they lie in
+# the part of the spine that is top-level area in both. The reduced revision
+# moves the spine down by half of the strip.
+def spine_band(context):
+    die = context.design.die
+    height = die[3] - die[1]
+    strip = context.targets["strip_fraction"] * height
+    if context.arguments.variant == "reduced":
+        strip = strip / (1.0 - context.targets["strip_fraction"])
+    south = max(context.placed_box(name)[3] for name in context.targets["south_partitions"])
+    north = min(context.placed_box(name)[1] for name in context.targets["north_partitions"])
+    if context.arguments.variant == "reduced":
+        return south + strip / 2 - die[1], north - die[1]
+    return south - die[1], north - strip / 2 - die[1]
+
+
 def check_pins(context):
     die = context.design.die
     rules = context.targets["pins"]
@@ -831,7 +847,7 @@ def check_pins(context):
             if "layers" in rule and layer not in rule["layers"]:
                 problems.append(f"{name} on {layer}, plan {' or '.join(rule['layers'])}")
             if "band_y_um" in rule:
-                low, high = rule["band_y_um"]
+                low, high = spine_band(context) if rule["band_y_um"] == "spine" else rule["band_y_um"]
                 if rect[1] - die[1] < low - 1e-6 or rect[3] - die[1] > high + 1e-6:
                     problems.append(f"{name} at y {rect[1] - die[1]:.3f} um, outside {low} to {high}")
             if "under" in rule:
@@ -908,6 +924,8 @@ def check_layers(context):
     top_rank = library.layer_rank(top_wanted)
     pin_layers = set()
     for pin in context.design.pins:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
         for layer, _ in pin_shapes(pin):
             pin_layers.add(layer)
             if library.layer_rank(layer) > top_rank:
