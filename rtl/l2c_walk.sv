@@ -250,6 +250,7 @@ module l2c_walk
   logic [1:0]           step_state;
   logic [1:0]           step_level;
   logic [30:0]          step_node;
+  logic                 step_wanted;
   logic                 set_leaf;
   logic                 set_interior;
   logic                 set_failed;
@@ -322,6 +323,7 @@ module l2c_walk
     .step_state        (step_state),
     .step_level        (step_level),
     .step_node         (step_node),
+    .step_wanted       (step_wanted),
     .set_leaf          (set_leaf),
     .set_interior      (set_interior),
     .set_failed        (set_failed),
@@ -406,6 +408,7 @@ module l2c_walk
     .step_state           (step_state),
     .step_level           (step_level),
     .step_node            (step_node),
+    .step_wanted          (step_wanted),
     .set_leaf             (set_leaf),
     .set_interior         (set_interior),
     .set_failed           (set_failed),

@@ -48,6 +48,7 @@ module l2c_walk_miss_table
   output logic [1:0]           step_state,
   output logic [1:0]           step_level,
   output logic [30:0]          step_node,
+  output logic                 step_wanted,
   input  logic                 set_leaf,
   input  logic                 set_interior,
   input  logic                 set_failed,
@@ -135,15 +136,12 @@ module l2c_walk_miss_table
   logic [6:0]          alloc_head;
   logic [6:0]          alloc_tail;
   logic                collect_active;
-  logic [ENTRY_W-1:0]  collect_entry;
-  logic [21:0]         collect_group;
   logic [6:0]          collect_cursor;
-  logic                moved_valid;
-  logic [6:0]          moved_tail;
   logic                kept_valid;
   logic [6:0]          kept_head;
   logic [6:0]          kept_tail;
   logic                previous_moved;
+  logic [ENTRY_W-1:0]  previous_entry;
 
   // Spare entry
   logic                spare_valid;
@@ -232,14 +230,23 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   // Collecting walk over the allocation list
   // --------------------------------------------------------------------------
-  // The entry allocated for the list head takes every listed waiter of its
-  // group in one pass. Arrivals for that group are listed behind them until
-  // the pass ends, so no access overtakes a listed one. Each step writes at
-  // most one link: moved and kept waiters are chained again only after a gap.
-  // A step waits while the sender writes a link, which is rare.
+  // One pass along the list takes every listed waiter of each group that it
+  // allocates. Until the first waiter is kept, the pass allocates a spare
+  // entry for every new group it meets, so one pass drains as many groups as
+  // there are free entries. After that only groups already allocated in the
+  // pass are moved, because a kept waiter may belong to any later group.
+  // Arrivals for a collecting group are listed behind until the pass ends,
+  // so no access overtakes a listed one. Each step writes at most one link:
+  // moved and kept waiters are chained again only after a gap. A step waits
+  // while the sender writes a link, which is rare.
   logic                collect_step;
   logic                sender_write;
+  logic [N-1:0]        cursor_owner;
+  logic                cursor_owned;
+  logic [ENTRY_W-1:0]  cursor_entry;
+  logic                collect_new;
   logic                cursor_match;
+  logic [ENTRY_W-1:0]  move_entry;
   logic                cursor_tail;
   logic [1:0]          cursor_bank;
   logic                cursor_hit;
@@ -251,7 +258,21 @@ module l2c_walk_miss_table
   assign sender_write = send_relink_valid
                      || (splice_valid && splice_kept && list_valid[send_entry]);
   assign collect_step = collect_active && !sender_write;
-  assign cursor_match = collect_step && (cursor_key[24:3] == collect_group);
+
+  always_comb begin
+    cursor_entry = '0;
+    for (int e = 0; e < N; e++) begin
+      cursor_owner[e] = collecting[e] && (entry_group[e] == cursor_key[24:3]);
+      if (cursor_owner[e]) begin
+        cursor_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  assign cursor_owned = |cursor_owner;
+  assign collect_new  = collect_step && !cursor_owned && !kept_valid && spare_valid;
+  assign cursor_match = collect_step && (cursor_owned || collect_new);
+  assign move_entry   = cursor_owned ? cursor_entry : spare_entry;
   assign cursor_bank  = cursor_key[2:1];
   assign cursor_hit   = cursor_key[0];
   assign cursor_tail  = (collect_cursor == alloc_tail);
@@ -297,9 +318,10 @@ module l2c_walk_miss_table
       relink_index = splice_tail;
       relink_value = splice_next;
     end else if (collect_step) begin
-      relink_index = cursor_match ? moved_tail : kept_tail;
+      relink_index = cursor_match ? list_tail[cursor_entry] : kept_tail;
       relink_value = collect_cursor;
-      relink_valid = cursor_match ? (moved_valid && !previous_moved)
+      relink_valid = cursor_match ? (cursor_owned && !(previous_moved
+                                                    && (previous_entry == cursor_entry)))
                                   : (kept_valid && previous_moved);
     end
   end
@@ -425,6 +447,11 @@ module l2c_walk_miss_table
   assign step_level = walk_level[read_entry];
   assign step_node  = read_node;
 
+  // Leaf data wanted by the entry in its step
+  assign step_wanted = (data_state[step_index] == DATA_NONE)
+                    && |(line_waiting[step_index] & ~line_open[step_index]
+                       & ~line_all_hit[step_index]);
+
   // --------------------------------------------------------------------------
   // Handoff to the sender
   // --------------------------------------------------------------------------
@@ -465,15 +492,17 @@ module l2c_walk_miss_table
   logic                release_found;
   logic [ENTRY_W-1:0]  release_entry;
 
+  // An entry walks while its pass goes on, because the walk needs only its
+  // group. Its lines are sent and its leaf slot released after the pass.
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      step_request[e] = entry_valid[e] && !collecting[e] && !slot_wait[e]
+      step_request[e] = entry_valid[e] && !slot_wait[e]
                      && !(step_busy && (step_index == ENTRY_W'(e)))
                      && ((walk_state[e] == WALK_LOOKUP)
                       || (walk_state[e] == WALK_INTERIOR)
                       || ((walk_state[e] == WALK_LEAF) && (data_state[e] == DATA_NONE)
                        && |(line_waiting[e] & ~line_open[e] & ~line_all_hit[e])));
-      releasable[e]   = (data_state[e] == DATA_HELD)
+      releasable[e]   = (data_state[e] == DATA_HELD) && !collecting[e]
                      && !(|(fresh[e] & line_waiting[e] & ~line_open[e] & ~line_all_hit[e]))
                      && !(!send_idle && (send_entry == ENTRY_W'(e)))
                      && !(hand_pending && (pick_entry_q == ENTRY_W'(e)));
@@ -519,7 +548,7 @@ module l2c_walk_miss_table
     if (!rst_n) begin
       spare_valid <= 1'b0;
       spare_entry <= '0;
-    end else if (!spare_valid || allocate || collect_start) begin
+    end else if (!spare_valid || allocate || collect_new) begin
       spare_valid <= candidate_found;
       spare_entry <= candidate_entry;
     end
@@ -534,37 +563,28 @@ module l2c_walk_miss_table
       alloc_head     <= '0;
       alloc_tail     <= '0;
       collect_active <= 1'b0;
-      collect_entry  <= '0;
-      collect_group  <= '0;
       collect_cursor <= '0;
-      moved_valid    <= 1'b0;
-      moved_tail     <= '0;
       kept_valid     <= 1'b0;
       kept_head      <= '0;
       kept_tail      <= '0;
       previous_moved <= 1'b0;
+      previous_entry <= '0;
     end else begin
 
       // Walk start
       if (collect_start) begin
         collect_active <= 1'b1;
-        collect_entry  <= spare_entry;
-        collect_group  <= cursor_key[24:3];
         collect_cursor <= alloc_head;
-        moved_valid    <= 1'b0;
         kept_valid     <= 1'b0;
       end
 
       // Walk step
       if (collect_step) begin
         previous_moved <= cursor_match;
+        previous_entry <= move_entry;
         kept_valid     <= kept_valid_next;
         kept_head      <= kept_head_next;
         kept_tail      <= kept_tail_next;
-        if (cursor_match) begin
-          moved_valid <= 1'b1;
-          moved_tail  <= collect_cursor;
-        end
         if (collect_end) begin
           collect_active <= 1'b0;
         end else begin
@@ -603,13 +623,13 @@ module l2c_walk_miss_table
 
     l2c_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      ((allocate || collect_start) && (spare_entry == ENTRY_W'(e))),
+      .enable      ((allocate || collect_new) && (spare_entry == ENTRY_W'(e))),
       .test_enable (scan_en),
       .gclk        (group_clock[e])
     );
 
     always_ff @(posedge group_clock[e]) begin
-      group_row <= collect_start ? cursor_key[24:3] : in_group;
+      group_row <= collect_new ? cursor_key[24:3] : in_group;
     end
 
     l2c_clock_gate u_walk_gate (
@@ -653,9 +673,9 @@ module l2c_walk_miss_table
     end else begin
 
       // Entry allocation
-      if (allocate || collect_start) begin
+      if (allocate || collect_new) begin
         entry_valid[spare_entry]  <= 1'b1;
-        collecting[spare_entry]   <= collect_start;
+        collecting[spare_entry]   <= collect_new;
         walk_state[spare_entry]   <= WALK_LOOKUP;
         data_state[spare_entry]   <= DATA_NONE;
         slot_wait[spare_entry]    <= 1'b0;
@@ -716,21 +736,21 @@ module l2c_walk_miss_table
 
       // Collected waiter moved to its entry
       if (cursor_match) begin
-        list_valid[collect_entry] <= 1'b1;
-        list_tail[collect_entry]  <= collect_cursor;
-        if (!moved_valid) begin
-          list_head[collect_entry] <= collect_cursor;
+        list_valid[move_entry] <= 1'b1;
+        list_tail[move_entry]  <= collect_cursor;
+        if (collect_new) begin
+          list_head[move_entry] <= collect_cursor;
         end
-        line_waiting[collect_entry][cursor_bank] <= 1'b1;
-        if (!line_waiting[collect_entry][cursor_bank]) begin
-          line_all_hit[collect_entry][cursor_bank] <= cursor_hit;
+        line_waiting[move_entry][cursor_bank] <= 1'b1;
+        if (collect_new || !line_waiting[move_entry][cursor_bank]) begin
+          line_all_hit[move_entry][cursor_bank] <= cursor_hit;
         end else begin
-          line_all_hit[collect_entry][cursor_bank] <= line_all_hit[collect_entry][cursor_bank]
-                                                   && cursor_hit;
+          line_all_hit[move_entry][cursor_bank] <= line_all_hit[move_entry][cursor_bank]
+                                                && cursor_hit;
         end
       end
       if (collect_end) begin
-        collecting[collect_entry] <= 1'b0;
+        collecting <= '0;
       end
 
       // Sequencer results

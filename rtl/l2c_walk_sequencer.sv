@@ -23,6 +23,7 @@ module l2c_walk_sequencer
   input  logic [1:0]           step_state,
   input  logic [1:0]           step_level,
   input  logic [30:0]          step_node,
+  input  logic                 step_wanted,
   output logic                 set_leaf,
   output logic                 set_interior,
   output logic                 set_failed,
@@ -125,8 +126,10 @@ module l2c_walk_sequencer
     endcase
   end
 
-  assign group_address = (walk_state == WALK_LEAF) ? {node[30:1], group[3:0]}
-                                                   : {node, index[5:3]};
+  logic [29:0] leaf_node;
+
+  assign group_address = (walk_state == WALK_INTERIOR) ? {node, index[5:3]}
+                                                       : {leaf_node, group[3:0]};
   assign count_group   = group;
 
   // An interior group is named by its level and the LBN bits that lead to
@@ -190,6 +193,12 @@ module l2c_walk_sequencer
   // --------------------------------------------------------------------------
   logic fetch_interior;
   logic fetch_leaf;
+  logic leaf_known;
+
+  // A miss whose leaf node address is in the table fetches in its first
+  // step, so the sequencer spends one step on it.
+  assign leaf_known = (walk_state == WALK_LOOKUP) && leaf_hit_q && step_wanted;
+  assign leaf_node  = (walk_state == WALK_LOOKUP) ? leaf_address_q : node[30:1];
 
   // Both lookups are registered in PROBE. A group slot may land or fail
   // between PROBE and STEP, so its state is read again in STEP.
@@ -199,8 +208,8 @@ module l2c_walk_sequencer
 
   assign fetch_interior = (state == STEP) && (walk_state == WALK_INTERIOR) && !group_hit
                        && alloc_valid && ar_free;
-  assign fetch_leaf     = (state == STEP) && (walk_state == WALK_LEAF) && !count_busy
-                       && alloc_valid && ar_free;
+  assign fetch_leaf     = (state == STEP) && ((walk_state == WALK_LEAF) || leaf_known)
+                       && !count_busy && alloc_valid && ar_free;
 
   assign alloc_take = fetch_interior || fetch_leaf;
   assign alloc_leaf = fetch_leaf;
@@ -229,8 +238,9 @@ module l2c_walk_sequencer
       STEP: begin
         if (walk_state == WALK_LOOKUP) begin
           if (leaf_hit_q) begin
-            set_leaf = 1'b1;
-            set_node = {leaf_address_q, 1'b0};
+            set_leaf  = 1'b1;
+            set_node  = {leaf_address_q, 1'b0};
+            set_fetch = fetch_leaf;
           end else begin
             set_interior = 1'b1;
           end
