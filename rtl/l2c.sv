@@ -66,6 +66,12 @@ module l2c
   // Internal nets
   // --------------------------------------------------------------------------
   logic                 core_rst_n;
+  logic [5:0]           walk_awid;
+  logic [39:0]          walk_awaddr;
+  logic [7:0]           walk_awlen;
+  logic [5:0]           walk_arid;
+  logic [39:0]          walk_araddr;
+  logic [7:0]           walk_arlen;
   logic                 reg_rst_n;
   logic                 core_ready;
 
@@ -735,9 +741,9 @@ module l2c
     .cfg_werr_line  (cfg_werr_line),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
-    .axi_awid       (axi_awid),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awlen      (axi_awlen),
+    .axi_awid       (walk_awid),
+    .axi_awaddr     (walk_awaddr),
+    .axi_awlen      (walk_awlen),
     .axi_wvalid     (axi_wvalid),
     .axi_wready     (axi_wready),
     .axi_wdata      (axi_wdata),
@@ -748,9 +754,9 @@ module l2c
     .axi_bresp      (axi_bresp),
     .axi_arvalid    (axi_arvalid),
     .axi_arready    (axi_arready),
-    .axi_arid       (axi_arid),
-    .axi_araddr     (axi_araddr),
-    .axi_arlen      (axi_arlen),
+    .axi_arid       (walk_arid),
+    .axi_araddr     (walk_araddr),
+    .axi_arlen      (walk_arlen),
     .axi_rvalid     (axi_rvalid),
     .axi_rready     (axi_rready),
     .axi_rid        (axi_rid),
@@ -758,5 +764,18 @@ module l2c
     .axi_rresp      (axi_rresp),
     .axi_rlast      (axi_rlast)
   );
+
+  // --------------------------------------------------------------------------
+  // Fixed AXI fields
+  // --------------------------------------------------------------------------
+  // A partition's timing view carries no arc for an output that never
+  // changes, so the top drives the fixed fields itself: write ID 0, aligned
+  // addresses, bursts of at most 16 beats and 4-beat reads.
+  assign axi_awid   = 6'd0;
+  assign axi_awaddr = {walk_awaddr[39:4], 4'd0};
+  assign axi_awlen  = {4'd0, walk_awlen[3:0]};
+  assign axi_arid   = {1'b0, walk_arid[4:0]};
+  assign axi_araddr = {walk_araddr[39:6], 6'd0};
+  assign axi_arlen  = 8'd3;
 
 endmodule
