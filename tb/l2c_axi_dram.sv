@@ -1,0 +1,460 @@
+// ============================================================================
+// l2c_axi_dram.sv : AXI4 DRAM slave model for the testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module l2c_axi_dram (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Write address
+  input  logic                 axi_awvalid,
+  output logic                 axi_awready,
+  input  logic [5:0]           axi_awid,
+  input  logic [39:0]          axi_awaddr,
+  input  logic [7:0]           axi_awlen,
+
+  // Write data
+  input  logic                 axi_wvalid,
+  output logic                 axi_wready,
+  input  logic [127:0]         axi_wdata,
+  input  logic                 axi_wlast,
+
+  // Write response
+  output logic                 axi_bvalid,
+  input  logic                 axi_bready,
+  output logic [5:0]           axi_bid,
+  output logic [1:0]           axi_bresp,
+
+  // Read address
+  input  logic                 axi_arvalid,
+  output logic                 axi_arready,
+  input  logic [5:0]           axi_arid,
+  input  logic [39:0]          axi_araddr,
+  input  logic [7:0]           axi_arlen,
+
+  // Read data
+  output logic                 axi_rvalid,
+  input  logic                 axi_rready,
+  output logic [5:0]           axi_rid,
+  output logic [127:0]         axi_rdata,
+  output logic [1:0]           axi_rresp,
+  output logic                 axi_rlast
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // --------------------------------------------------------------------------
+  // Storage and settings
+  // --------------------------------------------------------------------------
+  // Memory is kept by 16-byte line (address[39:4]). A line never written
+  // reads as zero.
+  logic [127:0] memory [logic [35:0]];
+
+  int           read_latency        = 380;
+  int           read_jitter         = 0;
+  int           write_latency       = 24;
+  bit           interleave          = 1'b1;
+  bit           hold_b              = 1'b0;
+  int           stall_percent       = 0;
+  int           wready_period       = 1;
+  int unsigned  random_state        = 32'h1234_5679;
+
+  bit           read_error  [logic [33:0]];   // by group, address[39:6]
+  bit           rlast_error [logic [33:0]];   // burst cut short, rlast on beat 3
+  bit           write_error [logic [35:0]];   // by line, address[39:4]
+
+  // --------------------------------------------------------------------------
+  // Statistics and checks
+  // --------------------------------------------------------------------------
+  longint       cycle               = 0;
+  int           fetch_count         = 0;
+  int           in_flight           = 0;
+  int           peak_in_flight      = 0;
+  longint       first_fetch_cycle   = -1;
+  longint       last_beat_cycle     = -1;
+  int           line_write_count    = 0;
+  int           journal_burst_count = 0;
+  int           write_error_count   = 0;
+  int           protocol_errors     = 0;
+  string        first_protocol_error = "";
+
+  longint       fetch_done_cycle    [logic [33:0]];
+  bit           fetched_group       [logic [33:0]];
+  logic [167:0] line_write_log      [$];     // {address, data} of each line write
+  int           open_line_writes    [logic [33:0]];
+
+  // --------------------------------------------------------------------------
+  // Transactions in flight
+  // --------------------------------------------------------------------------
+  typedef struct {
+    int          serial;
+    logic [5:0]  id;
+    logic [39:0] address;
+    int          length;
+    int          beat;
+    longint      due;
+    bit          error;
+  } read_t;
+
+  typedef struct {
+    logic [5:0]  id;
+    logic [39:0] address;
+    int          length;
+  } write_address_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic         last;
+  } write_beat_t;
+
+  typedef struct {
+    logic [5:0]  id;
+    logic [1:0]  resp;
+    longint      due;
+    logic [33:0] group;
+    bit          line_write;
+  } write_response_t;
+
+  read_t             reads           [$];
+  write_address_t    write_addresses [$];
+  write_beat_t       write_beats     [$];
+  write_response_t   write_responses [$];
+  int                next_serial     = 0;
+  int                current_serial  = -1;
+
+  // Previous-cycle copies for the valid-hold checks
+  logic              last_arvalid    = 1'b0;
+  logic              last_arready    = 1'b0;
+  logic [53:0]       last_ar         = '0;
+  logic              last_awvalid    = 1'b0;
+  logic              last_awready    = 1'b0;
+  logic [53:0]       last_aw         = '0;
+  logic              last_wvalid     = 1'b0;
+  logic              last_wready     = 1'b0;
+  logic [128:0]      last_w          = '0;
+
+  // --------------------------------------------------------------------------
+  // Access from the testbench
+  // --------------------------------------------------------------------------
+  function automatic logic [127:0] read_line(input logic [39:0] address);
+    if (memory.exists(address[39:4])) begin
+      return memory[address[39:4]];
+    end
+    return '0;
+  endfunction
+
+  function automatic void write_line(input logic [39:0] address, input logic [127:0] data);
+    memory[address[39:4]] = data;
+  endfunction
+
+  function automatic void clear_statistics();
+    fetch_count       = 0;
+    peak_in_flight    = in_flight;
+    first_fetch_cycle = -1;
+    last_beat_cycle   = -1;
+  endfunction
+
+  function automatic bit idle();
+    return reads.size() == 0 && write_addresses.size() == 0 && write_beats.size() == 0 &&
+           write_responses.size() == 0 && !axi_rvalid && !axi_bvalid;
+  endfunction
+
+  function automatic void protocol_error(input string message);
+    protocol_errors++;
+    if (protocol_errors == 1) begin
+      first_protocol_error = message;
+    end
+    if (protocol_errors <= 10) begin
+      $display("ERROR %0t dram: %s", $time, message);
+    end
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit stall();
+    if (stall_percent == 0) begin
+      return 1'b0;
+    end
+    return (next_random() % 100) < stall_percent;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read data beat choice
+  // --------------------------------------------------------------------------
+  // Only the oldest read of each ID may send, as AXI requires. Without
+  // interleaving, a burst that has started finishes before another begins.
+  function automatic int choose_read();
+    int   eligible [$];
+    bit   seen_id  [logic [5:0]];
+    for (int i = 0; i < reads.size(); i++) begin
+      if (!interleave && reads[i].beat > 0) begin
+        return i;
+      end
+    end
+    for (int i = 0; i < reads.size(); i++) begin
+      if (!seen_id.exists(reads[i].id)) begin
+        seen_id[reads[i].id] = 1'b1;
+        if (reads[i].due <= cycle) begin
+          eligible.push_back(i);
+        end
+      end
+    end
+    if (eligible.size() == 0) begin
+      return -1;
+    end
+    return eligible[next_random() % eligible.size()];
+  endfunction
+
+  function automatic int find_read(input int serial);
+    for (int i = 0; i < reads.size(); i++) begin
+      if (reads[i].serial == serial) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Channel processes
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      reads.delete();
+      write_addresses.delete();
+      write_beats.delete();
+      write_responses.delete();
+      open_line_writes.delete();
+      line_write_log.delete();
+      fetched_group.delete();
+      in_flight      = 0;
+      current_serial = -1;
+      last_arvalid   = 1'b0;
+      last_awvalid   = 1'b0;
+      last_wvalid    = 1'b0;
+      axi_arready   <= 1'b0;
+      axi_awready   <= 1'b0;
+      axi_wready    <= 1'b0;
+      axi_rvalid    <= 1'b0;
+      axi_rid       <= '0;
+      axi_rdata     <= '0;
+      axi_rresp     <= '0;
+      axi_rlast     <= 1'b0;
+      axi_bvalid    <= 1'b0;
+      axi_bid       <= '0;
+      axi_bresp     <= '0;
+    end else begin
+      read_step();
+      write_step();
+    end
+  end
+
+  task automatic read_step();
+    int index;
+
+    // Address hold check
+    if (last_arvalid && !last_arready &&
+        (!axi_arvalid || last_ar != {axi_arid, axi_araddr, axi_arlen})) begin
+      protocol_error("read address changed or dropped before arready");
+    end
+    last_arvalid = axi_arvalid;
+    last_arready = axi_arready;
+    last_ar      = {axi_arid, axi_araddr, axi_arlen};
+
+    // Read address
+    if (axi_arvalid && axi_arready) begin
+      read_t request;
+      if (axi_arlen != 8'd3) begin
+        protocol_error($sformatf("arlen %0d, expected 3", axi_arlen));
+      end
+      if (axi_araddr[5:0] != 6'd0) begin
+        protocol_error($sformatf("read address %h not aligned to a group", axi_araddr));
+      end
+      if (axi_arid > 6'd31) begin
+        protocol_error($sformatf("read ID %0d above the 32 fill-buffer slots", axi_arid));
+      end
+      foreach (reads[i]) begin
+        if (reads[i].id == axi_arid) begin
+          protocol_error($sformatf("read ID %0d reused before its last beat", axi_arid));
+        end
+      end
+      if (open_line_writes.exists(axi_araddr[39:6]) && open_line_writes[axi_araddr[39:6]] > 0) begin
+        protocol_error($sformatf("fetch of group %h while a write-through to it is outstanding",
+                                 axi_araddr));
+      end
+      fetched_group[axi_araddr[39:6]] = 1'b1;
+      request.serial  = next_serial;
+      request.id      = axi_arid;
+      request.address = axi_araddr;
+      request.length  = rlast_error.exists(axi_araddr[39:6]) ? axi_arlen - 1 : axi_arlen;
+      request.beat    = 0;
+      request.due     = cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0);
+      request.error   = read_error.exists(axi_araddr[39:6]);
+      next_serial++;
+      reads.push_back(request);
+      fetch_count++;
+      in_flight++;
+      if (in_flight > peak_in_flight) begin
+        peak_in_flight = in_flight;
+      end
+      if (first_fetch_cycle < 0) begin
+        first_fetch_cycle = cycle;
+      end
+    end
+    axi_arready <= !stall();
+
+    // Read data taken
+    if (axi_rvalid && axi_rready) begin
+      index = find_read(current_serial);
+      reads[index].beat++;
+      last_beat_cycle = cycle;
+      if (reads[index].beat > reads[index].length) begin
+        fetch_done_cycle[reads[index].address[39:6]] = cycle;
+        reads.delete(index);
+        in_flight--;
+      end
+      current_serial = -1;
+    end
+
+    // Next read data beat
+    if (current_serial < 0) begin
+      index = choose_read();
+      if (index >= 0) begin
+        logic [39:0] beat_address;
+        beat_address   = reads[index].address + 40'(reads[index].beat * 16);
+        current_serial = reads[index].serial;
+        axi_rvalid    <= 1'b1;
+        axi_rid       <= reads[index].id;
+        axi_rdata     <= read_line(beat_address);
+        axi_rresp     <= reads[index].error ? RESP_SLVERR : RESP_OKAY;
+        axi_rlast     <= reads[index].beat == reads[index].length;
+      end else begin
+        axi_rvalid    <= 1'b0;
+        axi_rlast     <= 1'b0;
+      end
+    end
+  endtask
+
+  task automatic write_step();
+    // Address and data hold checks
+    if (last_awvalid && !last_awready &&
+        (!axi_awvalid || last_aw != {axi_awid, axi_awaddr, axi_awlen})) begin
+      protocol_error("write address changed or dropped before awready");
+    end
+    if (last_wvalid && !last_wready && (!axi_wvalid || last_w != {axi_wlast, axi_wdata})) begin
+      protocol_error("write data changed or dropped before wready");
+    end
+    last_awvalid = axi_awvalid;
+    last_awready = axi_awready;
+    last_aw      = {axi_awid, axi_awaddr, axi_awlen};
+    last_wvalid  = axi_wvalid;
+    last_wready  = axi_wready;
+    last_w       = {axi_wlast, axi_wdata};
+
+    // Write address
+    if (axi_awvalid && axi_awready) begin
+      write_address_t request;
+      request.id      = axi_awid;
+      request.address = axi_awaddr;
+      request.length  = axi_awlen;
+      if (axi_awid != 6'd0) begin
+        protocol_error($sformatf("write ID %0d, expected 0", axi_awid));
+      end
+      if (axi_awlen == 8'd0) begin
+        if (axi_awaddr[3:0] != 4'd0) begin
+          protocol_error($sformatf("line write address %h not aligned", axi_awaddr));
+        end
+        if (!open_line_writes.exists(axi_awaddr[39:6])) begin
+          open_line_writes[axi_awaddr[39:6]] = 0;
+        end
+        open_line_writes[axi_awaddr[39:6]]++;
+      end else if (axi_awlen == 8'd15) begin
+        if (axi_awaddr[7:0] != 8'd0) begin
+          protocol_error($sformatf("journal burst address %h not aligned", axi_awaddr));
+        end
+      end else begin
+        protocol_error($sformatf("awlen %0d, expected 0 or 15", axi_awlen));
+      end
+      write_addresses.push_back(request);
+    end
+    axi_awready <= !stall();
+
+    // Write data
+    if (axi_wvalid && axi_wready) begin
+      write_beat_t beat;
+      beat.data = axi_wdata;
+      beat.last = axi_wlast;
+      write_beats.push_back(beat);
+    end
+    axi_wready <= !stall() && (wready_period <= 1 || (cycle % wready_period) == 0);
+
+    // Complete bursts
+    while (write_addresses.size() > 0 && write_beats.size() > write_addresses[0].length) begin
+      write_address_t  request;
+      write_response_t response;
+      bit              failed;
+      logic [127:0]    first_beat;
+      request = write_addresses.pop_front();
+      failed  = 1'b0;
+      for (int b = 0; b <= request.length; b++) begin
+        if (write_error.exists(request.address[39:4] + 36'(b))) begin
+          failed = 1'b1;
+        end
+      end
+      first_beat = write_beats[0].data;
+      for (int b = 0; b <= request.length; b++) begin
+        write_beat_t beat;
+        beat = write_beats.pop_front();
+        if (beat.last != (b == request.length)) begin
+          protocol_error($sformatf("wlast on beat %0d of a burst of %0d", b, request.length + 1));
+        end
+        if (!failed) begin
+          memory[request.address[39:4] + 36'(b)] = beat.data;
+        end
+      end
+      if (request.length == 0) begin
+        line_write_count++;
+        line_write_log.push_back({request.address, first_beat});
+      end else begin
+        journal_burst_count++;
+      end
+      if (failed) begin
+        write_error_count++;
+      end
+      response.id         = request.id;
+      response.resp       = failed ? RESP_SLVERR : RESP_OKAY;
+      response.due        = cycle + write_latency;
+      response.group      = request.address[39:6];
+      response.line_write = request.length == 0;
+      write_responses.push_back(response);
+    end
+
+    // Write response
+    if (axi_bvalid && axi_bready) begin
+      write_response_t response;
+      response = write_responses.pop_front();
+      if (response.line_write) begin
+        open_line_writes[response.group]--;
+      end
+    end
+    if (!axi_bvalid || axi_bready) begin
+      if (write_responses.size() > 0 && !hold_b && write_responses[0].due <= cycle) begin
+        axi_bvalid <= 1'b1;
+        axi_bid    <= write_responses[0].id;
+        axi_bresp  <= write_responses[0].resp;
+      end else begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  endtask
+
+endmodule

@@ -1,0 +1,2265 @@
+// ============================================================================
+// l2c_tb.sv : self-checking testbench of the map translator
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module l2c_tb;
+
+  import l2c_pkg::*;
+  import l2c_ref_model::*;
+
+  // --------------------------------------------------------------------------
+  // Addresses and registers
+  // --------------------------------------------------------------------------
+  // The root sits at the reset value of ROOT, so that a request presented in
+  // the first cycle after a core reset walks the right tree.
+  localparam logic [39:0] ROOT_ADDRESS    = 40'h00_0000_0000;
+  localparam logic [39:0] ROOT_COPY       = 40'h00_0100_0000;
+  localparam logic [39:0] JOURNAL_ADDRESS = 40'h00_0800_0000;
+  localparam logic [39:0] NODE_BASE       = 40'h00_0020_0000;
+
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_STATUS        = 12'h004;
+  localparam logic [11:0] REG_ROOT_LO       = 12'h008;
+  localparam logic [11:0] REG_ROOT_HI       = 12'h00C;
+  localparam logic [11:0] REG_JOURNAL_LO    = 12'h010;
+  localparam logic [11:0] REG_JOURNAL_HI    = 12'h014;
+  localparam logic [11:0] REG_IRQ_STATUS    = 12'h018;
+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h01C;
+  localparam logic [11:0] REG_WERR_LINE     = 12'h020;
+  localparam logic [11:0] REG_JOURNAL_COUNT = 12'h024;
+  localparam logic [11:0] REG_JOURNAL_FLUSH = 12'h028;
+  localparam logic [11:0] REG_REQUEST_COUNT = 12'h030;
+  localparam logic [11:0] REG_PARK_COUNT    = 12'h034;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4C32_4301;
+  localparam int          SWEEP_CYCLES      = 256;
+  localparam int          JOURNAL_RECORDS   = 256;
+  localparam int          READY_CYCLES      = 300;
+  localparam int          REG_ACCESS_CYCLES = 16;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+  logic                 clk         = 1'b0;
+  logic                 clk_reg     = 1'b0;
+  logic                 rst_n       = 1'b0;
+  logic                 rst_reg_n   = 1'b0;
+  logic                 scan_en     = 1'b0;
+  logic                 test_mode   = 1'b0;
+  logic [24:0]          scan_in     = '0;
+  logic [24:0]          scan_out;
+
+  logic                 req_valid   = 1'b0;
+  logic                 req_ready;
+  logic [127:0]         req_data    = '0;
+
+  logic                 ext_valid;
+  logic                 ext_ready   = 1'b0;
+  logic [127:0]         ext_data;
+
+  logic                 axi_awvalid;
+  logic                 axi_awready;
+  logic [5:0]           axi_awid;
+  logic [39:0]          axi_awaddr;
+  logic [7:0]           axi_awlen;
+  logic                 axi_wvalid;
+  logic                 axi_wready;
+  logic [127:0]         axi_wdata;
+  logic                 axi_wlast;
+  logic                 axi_bvalid;
+  logic                 axi_bready;
+  logic [5:0]           axi_bid;
+  logic [1:0]           axi_bresp;
+  logic                 axi_arvalid;
+  logic                 axi_arready;
+  logic [5:0]           axi_arid;
+  logic [39:0]          axi_araddr;
+  logic [7:0]           axi_arlen;
+  logic                 axi_rvalid;
+  logic                 axi_rready;
+  logic [5:0]           axi_rid;
+  logic [127:0]         axi_rdata;
+  logic [1:0]           axi_rresp;
+  logic                 axi_rlast;
+
+  logic                 reg_req     = 1'b0;
+  logic                 reg_write   = 1'b0;
+  logic [11:0]          reg_addr    = '0;
+  logic [31:0]          reg_wdata   = '0;
+  logic                 reg_ack;
+  logic [31:0]          reg_rdata;
+  logic                 reg_err;
+  logic                 reg_irq;
+
+  // --------------------------------------------------------------------------
+  // Design and DRAM
+  // --------------------------------------------------------------------------
+  l2c dut (.*);
+
+  l2c_axi_dram dram (.*);
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+  string        test_name      = "workload";
+  real          period_ns      = 1.176;
+  int unsigned  seed           = 1;
+  int unsigned  random_state   = 32'h2545_F491;
+  longint       cycle_limit    = 400000;
+
+  map_model     model;
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The register clock starts at an odd phase so that its edges drift
+  // across the core clock.
+  initial begin
+    #3.337;
+    forever begin
+      #5.0;
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Random numbers
+  // --------------------------------------------------------------------------
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int count);
+    return int'(next_random() % count);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Result
+  // --------------------------------------------------------------------------
+  int     error_count  = 0;
+  string  first_error  = "";
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= 20) begin
+      $display("ERROR %0t: %s", $time, message);
+    end
+  endfunction
+
+  // Each case reports its own error count when the next one starts
+  string  case_name          = "";
+  int     case_errors_before = 0;
+
+  function automatic void case_start(input string name);
+    if (case_name != "") begin
+      $display("CASE %s: %0d errors", case_name, error_count - case_errors_before);
+    end
+    case_name          = name;
+    case_errors_before = error_count;
+    if (name != "") begin
+      $display("CASE %s", name);
+    end
+  endfunction
+
+  task automatic finish_run();
+    case_start("");
+    if (dram.protocol_errors > 0 && error_count == 0) begin
+      first_error = {"AXI: ", dram.first_protocol_error};
+    end
+    $display("RESULT test=%s errors=%0d axi_errors=%0d requests=%0d responses=%0d cycles=%0d",
+             test_name, error_count, dram.protocol_errors, total_accepted, total_responses, cycle);
+    if (error_count == 0 && dram.protocol_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic abort(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // West and east links
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [127:0] word;
+    int           gap;
+  } queued_request_t;
+
+  queued_request_t  send_queue      [$];
+  bit               presenting      = 1'b0;
+  logic [127:0]     presented_word  = '0;
+  bit               tag_busy        [256];
+  int               tag_cursor      = 0;
+  int               outstanding     = 0;
+  expectation_t     expected        [256];
+  longint           accept_cycle    [256];
+  longint           accept_history  [$];
+  longint           response_history[$];
+
+  longint           cycle           = 0;
+  int               total_accepted  = 0;
+  int               total_responses = 0;
+  int               accepted_since_reset = 0;
+  int               status_count    [8];
+  int               ext_stall_percent = 0;
+  longint           last_progress   = 0;
+
+  // Measurement window of lookups
+  bit               measuring       = 1'b0;
+  int               measured_count  = 0;
+  longint           measured_first  = -1;
+  longint           measured_last   = -1;
+  int               measured_max_latency = 0;
+  int               measured_not_hit = 0;
+
+  // Reset tracking for the port checks
+  bit               ready_seen          = 1'b0;
+  bit               reset_port_failed   = 1'b0;
+  int               core_reset_cycles   = 0;
+  longint           core_release_cycle  = -1000000;
+  logic             last_ext_valid      = 1'b0;
+  logic             last_ext_ready      = 1'b0;
+  logic [127:0]     last_ext_data       = '0;
+
+  function automatic logic [127:0] request_word(input logic op, input logic [27:0] lbn, input int length,
+                                                input logic [39:0] chunk, input logic [7:0] flags);
+    logic [127:0] word;
+    // Reserved bits, and the payload of a LOOKUP, carry noise
+    word                             = {next_random(), next_random(), next_random(), next_random()};
+    word[REQ_OP_BIT]                 = op;
+    word[REQ_LBN_LSB +: LBN_W]       = lbn;
+    word[REQ_LEN_LSB +: 4]           = 4'(length);
+    if (op == OP_UPDATE) begin
+      word[REQ_CHUNK_LSB +: CHUNK_W] = chunk;
+      word[REQ_FLAGS_LSB +: FLAGS_W] = flags;
+    end
+    return word;
+  endfunction
+
+  function automatic string show_response(input logic [127:0] word);
+    return $sformatf("tag %0d op %0d status %0d lbn %h left %0d chunk %h flags %h rsvd %h/%h",
+                     word[7:0], word[RSP_OP_BIT], word[RSP_STATUS_LSB +: 3], word[RSP_LBN_LSB +: LBN_W],
+                     word[RSP_LEFT_LSB +: 4], word[RSP_CHUNK_LSB +: CHUNK_W], word[RSP_FLAGS_LSB +: FLAGS_W],
+                     word[15:12], word[127:96]);
+  endfunction
+
+  function automatic int free_tag();
+    for (int i = 0; i < 256; i++) begin
+      int candidate;
+      candidate = (tag_cursor + i) % 256;
+      if (!tag_busy[candidate]) begin
+        tag_cursor = (candidate + 1) % 256;
+        return candidate;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each line write must carry the next image of its line
+  typedef struct {
+    logic [39:0]  address;
+    logic [127:0] data;
+  } line_image_t;
+
+  line_image_t      line_images     [$];
+
+  function automatic void check_line_write(input logic [167:0] entry);
+    logic [39:0]  address;
+    logic [127:0] data;
+    address = entry[167:128];
+    data    = entry[127:0];
+    foreach (line_images[i]) begin
+      if (line_images[i].address == address) begin
+        if (line_images[i].data !== data) begin
+          fail($sformatf("line write to %h carries %h, expected %h from the UPDATEs in acceptance order",
+                         address, data, line_images[i].data));
+        end
+        line_images.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("line write to %h that no UPDATE made", address));
+  endfunction
+
+  function automatic void accept_request(input logic [127:0] word);
+    int tag;
+    tag = word[REQ_TAG_LSB +: REQ_TAG_W];
+    expected[tag]     = model.apply(word);
+    accept_cycle[tag] = cycle;
+    if (expected[tag].wrote) begin
+      line_image_t image;
+      l2c_window   w;
+      w             = model.window(word[REQ_LBN_LSB + 4 +: LINE_W]);
+      image.address = w.address;
+      image.data    = model.encode(word[REQ_LBN_LSB + 4 +: LINE_W]);
+      line_images.push_back(image);
+    end
+    accept_history.push_back(cycle);
+    outstanding++;
+    total_accepted++;
+    accepted_since_reset++;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void take_response(input logic [127:0] word);
+    int           tag;
+    int           latency;
+    logic [2:0]   status;
+    expectation_t expectation;
+    bit           match;
+    tag    = word[RSP_TAG_LSB +: REQ_TAG_W];
+    status = word[RSP_STATUS_LSB +: 3];
+    total_responses++;
+    last_progress = cycle;
+    response_history.push_back(cycle);
+    if (!tag_busy[tag] || accept_cycle[tag] < 0) begin
+      fail($sformatf("response with no request outstanding: %s", show_response(word)));
+      return;
+    end
+    expectation = expected[tag];
+    match       = ((word ^ expectation.word) & expectation.mask) == '0;
+    if (!match && expectation.walk_error_allowed && status == ST_WALK_ERROR &&
+        word[15:0] == expectation.word[15:0] && word[RSP_LBN_LSB +: LBN_W] == expectation.word[RSP_LBN_LSB +: LBN_W]) begin
+      match = 1'b1;
+    end
+    if (!match) begin
+      fail($sformatf("response %s, expected %s", show_response(word), show_response(expectation.word)));
+    end
+    status_count[status]++;
+    latency = int'(cycle - accept_cycle[tag]);
+    if (measuring && word[RSP_OP_BIT] == OP_LOOKUP) begin
+      measured_count++;
+      if (measured_first < 0) begin
+        measured_first = cycle;
+      end
+      measured_last = cycle;
+      if (latency > measured_max_latency) begin
+        measured_max_latency = latency;
+      end
+      if (status != ST_HIT && status != ST_UNMAPPED) begin
+        measured_not_hit++;
+      end
+    end
+    tag_busy[tag]     = 1'b0;
+    accept_cycle[tag] = -1;
+    outstanding--;
+  endfunction
+
+  function automatic void link_step();
+    int tag;
+
+    // West acceptance
+    if (req_valid && req_ready) begin
+      if (core_reset_cycles > 0) begin
+        fail("request accepted while the core is in reset");
+      end
+      if (cycle - core_release_cycle < SWEEP_CYCLES) begin
+        fail($sformatf("request accepted %0d cycles after the core reset, before the tag sweep could end",
+                       cycle - core_release_cycle));
+      end
+      accept_request(req_data);
+      presenting = 1'b0;
+    end
+
+    // East response and its hold rule
+    if (ext_valid && ext_ready && core_reset_cycles == 0) begin
+      take_response(ext_data);
+    end
+    if (last_ext_valid && !last_ext_ready && core_reset_cycles == 0 &&
+        (!ext_valid || ext_data != last_ext_data)) begin
+      fail("ext_valid dropped or ext_data changed before ext_ready");
+    end
+    last_ext_valid = ext_valid;
+    last_ext_ready = ext_ready;
+    last_ext_data  = ext_data;
+
+    // Ports quiet in core reset, ready within its bound after it
+    if (core_reset_cycles >= 2 && !reset_port_failed &&
+        (req_ready || ext_valid || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready)) begin
+      reset_port_failed = 1'b1;
+      fail($sformatf("a core port is not at its reset value while the core is in reset: %b",
+                     {req_ready, ext_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready}));
+    end
+    if (core_reset_cycles == 0 && !ready_seen) begin
+      if (req_ready === 1'b1) begin
+        ready_seen = 1'b1;
+        $display("NOTE req_ready rose %0d cycles after the core reset", cycle - core_release_cycle);
+      end else if (cycle - core_release_cycle == READY_CYCLES + 1) begin
+        fail($sformatf("req_ready still low %0d cycles after the core reset", READY_CYCLES));
+      end
+    end
+    if (axi_rvalid && axi_rready !== 1'b1 && core_reset_cycles == 0 && ready_seen) begin
+      fail("axi_rready low with a read beat waiting");
+    end
+
+    // Line writes in the order of their UPDATEs
+    while (dram.line_write_log.size() > 0) begin
+      check_line_write(dram.line_write_log.pop_front());
+    end
+
+    // Next request
+    if (!presenting && send_queue.size() > 0) begin
+      if (send_queue[0].gap > 0) begin
+        send_queue[0].gap--;
+      end else begin
+        tag = free_tag();
+        if (tag >= 0) begin
+          queued_request_t entry;
+          entry                                    = send_queue.pop_front();
+          presented_word                           = entry.word;
+          presented_word[REQ_TAG_LSB +: REQ_TAG_W] = 8'(tag);
+          tag_busy[tag]                            = 1'b1;
+          accept_cycle[tag]                        = -1;
+          presenting                               = 1'b1;
+        end
+      end
+    end
+    req_valid <= presenting;
+    req_data  <= presented_word;
+    ext_ready <= ext_stall_percent == 0 || pick(100) >= ext_stall_percent;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (!rst_n) begin
+      core_reset_cycles++;
+    end else begin
+      if (core_reset_cycles > 0) begin
+        core_release_cycle = cycle;
+        ready_seen         = 1'b0;
+        reset_port_failed  = 1'b0;
+      end
+      core_reset_cycles = 0;
+    end
+    link_step();
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      abort($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+    end
+    if ((outstanding > 0 || presenting) && cycle - last_progress > 30000) begin
+      abort($sformatf("watchdog: no response for 30000 cycles with %0d requests outstanding", outstanding));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request helpers
+  // --------------------------------------------------------------------------
+  task automatic send(input logic op, input logic [27:0] lbn, input int length,
+                      input logic [39:0] chunk, input logic [7:0] flags, input int gap);
+    queued_request_t entry;
+    entry.word = request_word(op, lbn, length, chunk, flags);
+    entry.gap  = gap;
+    send_queue.push_back(entry);
+  endtask
+
+  task automatic lookup(input logic [27:0] lbn, input int length = 0, input int gap = 0);
+    send(OP_LOOKUP, lbn, length, '0, '0, gap);
+  endtask
+
+  task automatic update(input logic [27:0] lbn, input int length, input logic [39:0] chunk,
+                        input logic [7:0] flags, input int gap = 0);
+    send(OP_UPDATE, lbn, length, chunk, flags, gap);
+  endtask
+
+  function automatic logic [39:0] random_chunk();
+    return {8'h00, next_random()} & 40'hFF_FFFF_FF00;
+  endfunction
+
+  function automatic logic [7:0] random_flags();
+    return {7'(next_random()), 1'b1};
+  endfunction
+
+  task automatic random_update(input logic [27:0] line_lbn, input int gap = 0);
+    int start;
+    int length;
+    start  = pick(16);
+    length = pick(16 - start);
+    update({line_lbn[27:4], 4'(start)}, length, random_chunk(),
+           pick(5) == 0 ? 8'h00 : random_flags(), gap);
+  endtask
+
+  task automatic wait_responses(input int timeout = 20000);
+    longint start;
+    start = cycle;
+    while (send_queue.size() > 0 || presenting || outstanding > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        abort($sformatf("timeout: %0d requests queued, %0d outstanding after %0d cycles",
+                        send_queue.size(), outstanding, timeout));
+      end
+    end
+  endtask
+
+  // Write-throughs leave after their responses, so the DRAM must also go idle
+  task automatic wait_quiet(input int timeout = 20000);
+    longint start;
+    int     idle_cycles;
+    wait_responses(timeout);
+    start       = cycle;
+    idle_cycles = 0;
+    while (idle_cycles < 200) begin
+      @(posedge clk);
+      idle_cycles = (dram.idle() && !axi_awvalid && !axi_wvalid && !axi_arvalid) ? idle_cycles + 1 : 0;
+      if (cycle - start > timeout) begin
+        abort("timeout: the AXI port did not go idle");
+      end
+    end
+  endtask
+
+  task automatic wait_fetch(input logic [33:0] group, input int timeout = 5000);
+    longint start;
+    start = cycle;
+    while (!dram.fetch_done_cycle.exists(group)) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("group %h was never fetched", {group, 6'b0}));
+        return;
+      end
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic void start_measure();
+    measuring            = 1'b1;
+    measured_count       = 0;
+    measured_first       = -1;
+    measured_last        = -1;
+    measured_max_latency = 0;
+    measured_not_hit     = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+  // Register port inputs change 1 ns after the clk_reg edge
+  localparam real REG_DRIVE_NS = 1.0;
+
+  int   reg_timeout      = 600;
+  logic last_reg_ack     = 1'b0;
+  int   reg_reset_cycles = 0;
+  int   reg_run_cycles   = 0;
+
+  always @(posedge clk_reg) begin
+    reg_reset_cycles = rst_reg_n ? 0 : reg_reset_cycles + 1;
+    reg_run_cycles   = rst_reg_n ? reg_run_cycles + 1 : 0;
+    if (reg_reset_cycles >= 2 && (reg_ack !== 1'b0 || reg_rdata !== '0 || reg_err !== 1'b0 || reg_irq !== 1'b0)) begin
+      fail("a register port output is not at its reset value during the register port reset");
+    end
+    if (reg_ack === 1'b1 && (rst_reg_n || reg_reset_cycles >= 2)) begin
+      if (!reg_req) begin
+        fail($sformatf("reg_ack with no request (addr %h write %b, ack the cycle before %b)",
+                       reg_addr, reg_write, last_reg_ack));
+      end
+      if (last_reg_ack) begin
+        fail("reg_ack high for two cycles");
+      end
+      if (!rst_reg_n) begin
+        fail("reg_ack while the register port is in reset");
+      end
+    end
+    last_reg_ack = reg_ack === 1'b1;
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int waited;
+    bit bounded;
+    @(posedge clk_reg);
+    bounded    = rst_n && rst_reg_n && core_reset_cycles == 0 && cycle - core_release_cycle > 8 &&
+                 reg_run_cycles > 3;
+    #(REG_DRIVE_NS);
+    reg_req    = 1'b1;
+    reg_write  = write;
+    reg_addr   = address;
+    reg_wdata  = data;
+    waited     = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1 && reg_req) begin
+        break;
+      end
+      waited++;
+      if (waited > reg_timeout) begin
+        abort($sformatf("timeout: no reg_ack for %s of %h", write ? "write" : "read", address));
+      end
+    end
+    if (waited >= REG_ACCESS_CYCLES && bounded && rst_n && rst_reg_n) begin
+      fail($sformatf("register access to %h took %0d clk_reg cycles", address, waited + 1));
+    end
+    read_data = reg_rdata;
+    error     = reg_err;
+    #(REG_DRIVE_NS);
+    reg_req   = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    reg_access(1'b0, address, '0, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of register %h ended with reg_err", address));
+    end
+  endtask
+
+  task automatic reg_write_checked(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    logic        error;
+    reg_access(1'b1, address, value, ignored, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of register %h ended with reg_err", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value,
+                            input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %h read %h, expected %h under mask %h", address, data, value, mask));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [11:0] address, input logic [31:0] value = '1);
+    logic [31:0] data;
+    logic        error;
+    reg_access(write, address, value, data, error);
+    if (error !== 1'b1) begin
+      fail($sformatf("%s of %h did not end with reg_err", write ? "write" : "read", address));
+    end
+    if (data !== '0) begin
+      fail($sformatf("%s of %h with reg_err returned data %h", write ? "write" : "read", address, data));
+    end
+  endtask
+
+  task automatic configure();
+    reg_write_checked(REG_ROOT_LO, ROOT_ADDRESS[31:0]);
+    reg_write_checked(REG_ROOT_HI, {24'h0, ROOT_ADDRESS[39:32]});
+    reg_write_checked(REG_JOURNAL_LO, JOURNAL_ADDRESS[31:0]);
+    reg_write_checked(REG_JOURNAL_HI, {24'h0, JOURNAL_ADDRESS[39:32]});
+    reg_write_checked(REG_IRQ_ENABLE, 32'h3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Radix map in DRAM
+  // --------------------------------------------------------------------------
+  logic [39:0] next_node     = NODE_BASE;
+  logic [39:0] level2_nodes  [logic [5:0]];
+  logic [39:0] level1_nodes  [logic [11:0]];
+  logic [39:0] leaf_nodes    [logic [17:0]];
+
+  function automatic logic [27:0] lbn_at(input int level3, input int level2, input int level1,
+                                         input int index, input int offset = 0);
+    return {6'(level3), 6'(level2), 6'(level1), 6'(index), 4'(offset)};
+  endfunction
+
+  function automatic logic [23:0] line_of(input logic [27:0] lbn);
+    return lbn[27:4];
+  endfunction
+
+  function automatic logic [39:0] allocate_node(input int bytes);
+    logic [39:0] address;
+    address   = next_node;
+    next_node = next_node + 40'(bytes);
+    return address;
+  endfunction
+
+  function automatic logic [63:0] pointer_record(input logic [39:0] target, input bit valid);
+    logic [55:0] data;
+    data                = '0;
+    data[39:9]          = target[39:9];
+    data[PTR_VALID_BIT] = valid;
+    return {ecc_encode({14'b0, data}), data};
+  endfunction
+
+  // The block keeps fetched groups, so the map may change only where it has
+  // not read since the last core reset.
+  function automatic void poke_line(input logic [39:0] address, input logic [127:0] data);
+    if (dram.fetched_group.exists(address[39:6])) begin
+      fail($sformatf("testbench: DRAM group %h changed after the block fetched it", {address[39:6], 6'b0}));
+    end
+    dram.write_line(address, data);
+  endfunction
+
+  function automatic void write_record(input logic [39:0] node, input int index, input logic [63:0] record);
+    logic [39:0]  address;
+    logic [127:0] line;
+    address = node + 40'(index * 8);
+    line    = dram.read_line(address);
+    line[64 * (index % 2) +: 64] = record;
+    poke_line(address, line);
+  endfunction
+
+  function automatic logic [63:0] read_record(input logic [39:0] node, input int index);
+    logic [127:0] line;
+    line = dram.read_line(node + 40'(index * 8));
+    return line[64 * (index % 2) +: 64];
+  endfunction
+
+  function automatic void store_line(input logic [23:0] line);
+    l2c_window w;
+    w = model.window(line);
+    poke_line(w.address, model.encode(line));
+  endfunction
+
+  // Builds the path to a leaf node and fills its 64 lines with empty windows
+  function automatic logic [39:0] ensure_leaf(input logic [27:0] lbn);
+    logic [39:0] leaf;
+    l2c_window   w;
+    if (!level2_nodes.exists(lbn[27:22])) begin
+      level2_nodes[lbn[27:22]] = allocate_node(512);
+      write_record(ROOT_ADDRESS, lbn[27:22], pointer_record(level2_nodes[lbn[27:22]], 1'b1));
+    end
+    if (!level1_nodes.exists(lbn[27:16])) begin
+      level1_nodes[lbn[27:16]] = allocate_node(512);
+      write_record(level2_nodes[lbn[27:22]], lbn[21:16], pointer_record(level1_nodes[lbn[27:16]], 1'b1));
+    end
+    if (!leaf_nodes.exists(lbn[27:10])) begin
+      leaf = allocate_node(1024);
+      leaf_nodes[lbn[27:10]] = leaf;
+      write_record(level1_nodes[lbn[27:16]], lbn[15:10], pointer_record(leaf, 1'b1));
+      for (int i = 0; i < 64; i++) begin
+        w         = model.window({lbn[27:10], 6'(i)});
+        w.leaf    = 1'b1;
+        w.address = leaf + 40'(i * 16);
+        store_line({lbn[27:10], 6'(i)});
+      end
+    end
+    return leaf_nodes[lbn[27:10]];
+  endfunction
+
+  function automatic logic [33:0] group_of(input logic [27:0] lbn);
+    l2c_window w;
+    w = model.window(lbn[27:4]);
+    return w.address[39:6];
+  endfunction
+
+  // Zero, one or two extents at random
+  function automatic void fill_window(input logic [23:0] line);
+    int kind;
+    int first_end;
+    int second_start;
+    kind = pick(8);
+    model.place(line, 0, 15, '0, '0);
+    if (kind >= 1) begin
+      first_end = pick(14);
+      model.place(line, kind == 1 ? 0 : pick(first_end + 1), first_end, random_chunk(), random_flags());
+      if (kind >= 4) begin
+        second_start = first_end + 1 + pick(15 - first_end);
+        model.place(line, second_start, second_start + pick(16 - second_start), random_chunk(), random_flags());
+      end
+    end
+    store_line(line);
+  endfunction
+
+  // A leaf node is filled once, when it is made
+  function automatic void build_leaf(input logic [27:0] lbn, input bit random_content);
+    bit made;
+    made = !leaf_nodes.exists(lbn[27:10]);
+    void'(ensure_leaf(lbn));
+    if (random_content && made) begin
+      for (int i = 0; i < 64; i++) begin
+        fill_window({lbn[27:10], 6'(i)});
+      end
+    end
+  endfunction
+
+  // Two extents {0-7 at one chunk, 8-15 at another}
+  function automatic void split_window(input logic [23:0] line, input logic [39:0] first_chunk,
+                                       input logic [39:0] second_chunk);
+    model.place(line, 0, 15, '0, '0);
+    model.place(line, 0, 7, first_chunk, 8'h01);
+    model.place(line, 8, 15, second_chunk, 8'h01);
+    store_line(line);
+  endfunction
+
+  // Every written line in DRAM must equal the model's canonical line
+  function automatic void check_dram_lines();
+    int compared;
+    compared = 0;
+    foreach (model.windows[line]) begin
+      l2c_window w;
+      w = model.windows[line];
+      if (w.written && !w.skip_compare && w.fault == FAULT_NONE) begin
+        compared++;
+        if (dram.read_line(w.address) !== model.encode(line)) begin
+          fail($sformatf("DRAM line %h at %h holds %h, expected %h", line, w.address,
+                         dram.read_line(w.address), model.encode(line)));
+        end
+      end
+    end
+    $display("NOTE %0d written lines compared with DRAM", compared);
+  endfunction
+
+  // After a core reset the map is what reached DRAM
+  function automatic void reload_model();
+    foreach (model.windows[line]) begin
+      l2c_window w;
+      w = model.windows[line];
+      if (w.leaf && w.fault == FAULT_NONE) begin
+        model.load(line, w.address, dram.read_line(w.address));
+      end
+    end
+    model.journal_records.delete();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Journal check
+  // --------------------------------------------------------------------------
+  // Write-throughs of different lines may leave in any order, so a batch is
+  // compared as a multiset of records.
+  int journal_taken = 0;
+
+  function automatic void check_journal_batch(input int batch, input int records);
+    int          counts [logic [63:0]];
+    logic [63:0] record;
+    logic [39:0] base;
+    int          nonzero;
+    base    = JOURNAL_ADDRESS + 40'(batch * 2048);
+    nonzero = 0;
+    for (int i = 0; i < records; i++) begin
+      record = model.journal_records[journal_taken + i];
+      counts[record] = counts.exists(record) ? counts[record] + 1 : 1;
+    end
+    for (int i = 0; i < JOURNAL_RECORDS; i++) begin
+      record = read_record(base, i);
+      if (record != '0) begin
+        nonzero++;
+        if (!counts.exists(record) || counts[record] == 0) begin
+          fail($sformatf("journal batch %0d record %0d is %h, which no write-through made", batch, i, record));
+        end else begin
+          counts[record]--;
+        end
+      end
+    end
+    if (nonzero != records) begin
+      fail($sformatf("journal batch %0d holds %0d records, expected %0d", batch, nonzero, records));
+    end
+    journal_taken += records;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic start_up(input bit configured);
+    rst_n     = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n     = 1'b1;
+    rst_reg_n = 1'b1;
+    if (configured) begin
+      configure();
+    end
+  endtask
+
+  // Drops what the testbench had in flight; the request being presented, if
+  // any, stays on the link so that it meets the first cycle after reset.
+  function automatic void forget_traffic();
+    send_queue.delete();
+    for (int i = 0; i < 256; i++) begin
+      tag_busy[i]     = 1'b0;
+      accept_cycle[i] = -1;
+    end
+    if (presenting) begin
+      tag_busy[presented_word[7:0]] = 1'b1;
+    end
+    outstanding          = 0;
+    accepted_since_reset = 0;
+    while (dram.line_write_log.size() > 0) begin
+      check_line_write(dram.line_write_log.pop_front());
+    end
+    line_images.delete();
+  endfunction
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    forget_traffic();
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+    reload_model();
+    last_progress = cycle;
+  endtask
+
+  // Configuration is written during the reset. Its first access must wait
+  // for the core and then see the reset value of STATUS.
+  task automatic reset_with_request(input logic [27:0] lbn, input int hold, input bit slow_journal);
+    logic [31:0] value;
+    logic        error;
+    fork
+      begin
+        reg_timeout = 2000;
+        reg_access(1'b0, REG_STATUS, '0, value, error);
+        if (rst_n !== 1'b1 || core_reset_cycles > 0) begin
+          fail("reg_ack while the core was in reset");
+        end
+        if (value[0] !== 1'b0 || error !== 1'b0) begin
+          fail($sformatf("STATUS read %h just after the core reset, expected core not ready", value));
+        end
+        reg_timeout = 600;
+        configure();
+      end
+      begin
+        idle(hold);
+        if (slow_journal) begin
+          dram.wready_period = 1;
+        end
+        lookup(lbn);
+        idle(2);
+        release_core_reset();
+      end
+    join
+  endtask
+
+  task automatic wait_ready(input int timeout = 2000);
+    longint start;
+    start = cycle;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        abort("timeout: req_ready did not rise");
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fetch statistics
+  // --------------------------------------------------------------------------
+  task automatic print_fetches(input string name);
+    real per_fetch;
+    per_fetch = dram.fetch_count > 0 ?
+                real'(dram.last_beat_cycle - dram.first_fetch_cycle) / real'(dram.fetch_count) : 0.0;
+    $display("FETCH %s fetches %0d peak_in_flight %0d cycles_per_fetch %0.2f", name, dram.fetch_count,
+             dram.peak_in_flight, per_fetch);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: workload
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    logic [27:0] warm [$];
+    real         rate;
+
+    build_leaf(lbn_at(1, 2, 0, 0), 1'b1);
+    build_leaf(lbn_at(1, 2, 1, 0), 1'b1);
+    build_leaf(lbn_at(1, 2, 2, 0), 1'b1);
+    dram.read_jitter = 16;
+
+    // Warm 128 lines, 32 a bank
+    for (int level1 = 0; level1 < 2; level1++) begin
+      for (int index = 0; index < 64; index++) begin
+        warm.push_back(lbn_at(1, 2, level1, index));
+        lookup(lbn_at(1, 2, level1, index, pick(16)));
+      end
+    end
+    wait_responses();
+
+    // Latency without contention
+    start_measure();
+    for (int i = 0; i < 48; i++) begin
+      lookup(warm[pick(warm.size())] + 28'(pick(16)));
+      wait_responses();
+      idle(2);
+    end
+    measuring = 1'b0;
+    $display("FIGURE hit_latency_cycles %0d", measured_max_latency);
+    if (measured_not_hit > 0) begin
+      fail("warm lookups ended with an error status");
+    end
+
+    // Sustained hit lookups
+    start_measure();
+    for (int i = 0; i < 4000; i++) begin
+      lookup(warm[4 * pick(warm.size() / 4) + i % 4] + 28'(pick(16)), pick(16));
+    end
+    wait_responses();
+    measuring = 1'b0;
+    rate = real'(measured_count) / real'(measured_last - measured_first + 1);
+    $display("FIGURE hit_lookups_per_cycle %0.3f", rate);
+    $display("NOTE sustained lookups %0d over %0d cycles, longest latency %0d", measured_count,
+             measured_last - measured_first + 1, measured_max_latency);
+
+    // Mixed traffic with updates, misses and east back-pressure
+    ext_stall_percent = 10;
+    for (int i = 0; i < 1500; i++) begin
+      int choice;
+      choice = pick(100);
+      if (choice < 4) begin
+        random_update(warm[pick(warm.size())]);
+      end else if (choice < 8) begin
+        lookup(lbn_at(1, 2, 2, pick(64), pick(16)), pick(4));
+      end else begin
+        lookup(warm[pick(warm.size())] + 28'(pick(16)), pick(16));
+      end
+    end
+    wait_quiet();
+    ext_stall_percent = 0;
+    check_dram_lines();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: cold_seq
+  // --------------------------------------------------------------------------
+  task automatic run_cold_seq();
+    for (int level1 = 0; level1 < 4; level1++) begin
+      build_leaf(lbn_at(3, 0, level1, 0), 1'b1);
+    end
+
+    // 32 windows, eight leaf groups under one path
+    dram.clear_statistics();
+    for (int index = 0; index < 32; index++) begin
+      lookup(lbn_at(3, 0, 0, index));
+    end
+    wait_responses();
+    print_fetches("cold_seq_32");
+    if (dram.fetch_count != 11) begin
+      fail($sformatf("32 sequential windows took %0d fetches, expected 11", dram.fetch_count));
+    end
+
+    // 192 windows of three more leaf nodes
+    dram.clear_statistics();
+    for (int level1 = 1; level1 < 4; level1++) begin
+      for (int index = 0; index < 64; index++) begin
+        lookup(lbn_at(3, 0, level1, index, pick(16)));
+      end
+    end
+    wait_responses();
+    print_fetches("cold_seq_192");
+    if (dram.fetch_count > 60) begin
+      fail($sformatf("192 sequential windows took %0d fetches, more than 60", dram.fetch_count));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: cold_rand
+  // --------------------------------------------------------------------------
+  task automatic resident_misses(input int level3, input int count, input string name);
+    bit          used [int];
+    int          group;
+    real         per_fetch;
+
+    // One lookup a leaf node brings its interior groups in
+    for (int level1 = 8; level1 < 16; level1++) begin
+      build_leaf(lbn_at(level3, 1, level1, 0), 1'b1);
+      lookup(lbn_at(level3, 1, level1, 0));
+      used[(level1 - 8) * 16] = 1'b1;
+    end
+    wait_responses();
+
+    dram.clear_statistics();
+    for (int i = 0; i < count; i++) begin
+      do begin
+        group = pick(128);
+      end while (used.exists(group));
+      used[group] = 1'b1;
+      lookup(lbn_at(level3, 1, 8 + group / 16, (group % 16) * 4 + pick(4), pick(16)), pick(16));
+    end
+    wait_responses();
+    print_fetches(name);
+    per_fetch = real'(dram.last_beat_cycle - dram.first_fetch_cycle) / real'(dram.fetch_count);
+    if (dram.fetch_count > count) begin
+      fail($sformatf("%0d misses under resident interior groups took %0d fetches", count, dram.fetch_count));
+    end
+    // 96 fetches are three rounds of 32, so the ideal is about 12.3 cycles
+    if (per_fetch > 13.5) begin
+      fail($sformatf("%0.2f cycles a fetch with interior groups resident, above 13.5", per_fetch));
+    end
+  endtask
+
+  task automatic run_cold_rand();
+    logic [27:0] walks [$];
+    longint      start;
+    real         per_miss;
+
+    for (int level3 = 0; level3 < 64; level3++) begin
+      if (level3 != 5) begin
+        walks.push_back(lbn_at(level3, pick(64), pick(64), pick(64), pick(16)));
+        build_leaf(walks[walks.size() - 1], 1'b1);
+      end
+    end
+    plan_resident_misses(5);
+
+    resident_misses(5, 96, "cold_rand_resident");
+
+    // Cold walks, each through its own root pointer
+    dram.clear_statistics();
+    start = cycle;
+    foreach (walks[i]) begin
+      lookup(walks[i], pick(16));
+    end
+    wait_responses();
+    print_fetches("cold_rand_walks");
+    per_miss = real'(cycle - start) / 63.0;
+    $display("NOTE cold random misses: %0.1f cycles a miss", per_miss);
+    if (per_miss > 50.0) begin
+      fail($sformatf("cold random misses took %0.1f cycles each, above 50", per_miss));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Map plans
+  // --------------------------------------------------------------------------
+  // Every leaf that a run uses is made before its first request, because a
+  // pointer added later could sit in a group that the block holds resident.
+  function automatic void plan_install_sweep(input int level3, input int first, input int last);
+    for (int delay = first; delay <= last; delay++) begin
+      build_leaf(lbn_at(level3, 0, delay / 16, 0), 1'b1);
+    end
+  endfunction
+
+  function automatic void plan_fill_beside(input int level3, input int count);
+    for (int i = 0; i < 3; i++) begin
+      build_leaf(lbn_at(level3, 40 + i, 5, 9), 1'b1);
+    end
+    for (int delay = 0; delay < count; delay++) begin
+      build_leaf(lbn_at(level3, delay, 5, 9), 1'b1);
+    end
+  endfunction
+
+  function automatic void plan_same_set(input int level3, input int first, input int count, input int index);
+    for (int k = first; k < first + count; k++) begin
+      build_leaf(same_set(level3, k, index), 1'b1);
+    end
+  endfunction
+
+  function automatic void plan_resident_misses(input int level3);
+    for (int level1 = 8; level1 < 16; level1++) begin
+      build_leaf(lbn_at(level3, 1, level1, 0), 1'b1);
+    end
+  endfunction
+
+  // Lines in one set of one bank, each under its own leaf node
+  function automatic logic [27:0] same_set(input int level3, input int k, input int index);
+    return lbn_at(level3, k / 4, (k % 4) * 16 + 5, index);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ordering cases
+  // --------------------------------------------------------------------------
+  // Pairs of requests to one line at distances 1 to 6, each on its own line
+  task automatic pairs_at_distance(input int level1, input bit warm_first);
+    logic [27:0] base;
+    for (int distance = 1; distance <= 6; distance++) begin
+      base = lbn_at(7, 0, level1, distance * 4);
+      split_window(base[27:4], 40'h10_0000, 40'h20_0000);
+      split_window(base[27:4] + 24'd1, 40'h30_0000, 40'h40_0000);
+    end
+    if (warm_first) begin
+      for (int distance = 1; distance <= 6; distance++) begin
+        base = lbn_at(7, 0, level1, distance * 4);
+        lookup(base);
+        lookup(base + 28'h10);
+      end
+      wait_responses();
+    end
+    for (int distance = 1; distance <= 6; distance++) begin
+      base = lbn_at(7, 0, level1, distance * 4);
+      update(base, 7, 40'h50_0000 + 40'(distance * 256), 8'h01);
+      update(base + 28'd8, 7, 40'h60_0000 + 40'(distance * 256), 8'h03, distance - 1);
+      wait_responses();
+      update(base + 28'h14, 5, 40'h70_0000 + 40'(distance * 256), 8'h05);
+      lookup(base + 28'h16, 0, distance - 1);
+      lookup(base + 28'h1C, 0, 0);
+      wait_responses();
+      lookup(base + 28'h13, 0, 0);
+      update(base + 28'h12, 3, 40'h80_0000 + 40'(distance * 256), 8'h01, distance - 1);
+      lookup(base);
+      lookup(base + 28'd8);
+      lookup(base + 28'h13);
+      wait_responses();
+    end
+  endtask
+
+  // A lookup close to the install of a cold line, an update and a lookup behind it
+  task automatic lookup_around_install(input int level3, input int first, input int last);
+    logic [27:0] lbn;
+    logic [33:0] group;
+    for (int delay = first; delay <= last; delay++) begin
+      lbn = lbn_at(level3, 0, delay / 16, (delay % 16) * 4 + delay % 4);
+      build_leaf(lbn, 1'b1);
+      group = group_of(lbn);
+      lookup(lbn + 28'd3);
+      wait_fetch(group);
+      idle(delay);
+      lookup(lbn + 28'd5);
+      update(lbn + 28'd4, 3, 40'h0A_0000 + 40'(delay * 64), 8'h01);
+      lookup(lbn + 28'd5);
+      lookup(lbn + 28'd6, 0, 1);
+      wait_responses();
+    end
+  endtask
+
+  // A fill and an update to one set in adjacent cycles. The lines differ
+  // only in their level 2 index, which keeps set and bank.
+  task automatic fill_beside_update(input int level3, input int count);
+    logic [27:0] resident [3];
+    logic [27:0] cold;
+    logic [33:0] group;
+    for (int i = 0; i < 3; i++) begin
+      resident[i] = lbn_at(level3, 40 + i, 5, 9);
+      build_leaf(resident[i], 1'b1);
+      lookup(resident[i]);
+    end
+    wait_responses();
+    for (int delay = 0; delay < count; delay++) begin
+      cold = lbn_at(level3, delay, 5, 9);
+      build_leaf(cold, 1'b1);
+      group = group_of(cold);
+      lookup(cold + 28'(pick(16)));
+      wait_fetch(group);
+      idle(delay % 12);
+      random_update(resident[delay % 3]);
+      lookup(resident[(delay + 1) % 3] + 28'(pick(16)));
+      wait_responses();
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int offset = 0; offset < 16; offset += 5) begin
+        lookup(resident[i] + 28'(offset));
+      end
+    end
+    for (int delay = 0; delay < count; delay++) begin
+      lookup(lbn_at(level3, delay, 5, 9, pick(16)));
+    end
+    wait_quiet();
+  endtask
+
+  // Random traffic on a few lines of two sets, warm and cold mixed
+  task automatic random_ordering(input int level3, input int count);
+    logic [27:0] lines [$];
+    for (int i = 0; i < 4; i++) begin
+      build_leaf(lbn_at(level3, i, 3, 0), 1'b1);
+      lines.push_back(lbn_at(level3, i, 3, 12));
+      lines.push_back(lbn_at(level3, i, 3, 13));
+    end
+    for (int i = 0; i < 4; i++) begin
+      lookup(lines[i]);
+    end
+    wait_responses();
+    for (int i = 0; i < count; i++) begin
+      if (pick(3) == 0) begin
+        random_update(lines[pick(lines.size())], pick(4) == 0 ? pick(4) : 0);
+      end else begin
+        lookup(lines[pick(lines.size())] + 28'(pick(16)), pick(16), pick(4) == 0 ? pick(4) : 0);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_ordering();
+    build_leaf(lbn_at(7, 0, 0, 0), 1'b0);
+    build_leaf(lbn_at(7, 0, 1, 0), 1'b0);
+    plan_install_sweep(8, 0, 15);
+    plan_fill_beside(9, 12);
+    for (int i = 0; i < 4; i++) begin
+      build_leaf(lbn_at(10, i, 3, 0), 1'b1);
+    end
+    dram.read_jitter   = 8;
+    dram.stall_percent = 10;
+
+    case_start("ordering: update then update, update then lookup, warm lines");
+    pairs_at_distance(0, 1'b1);
+    case_start("ordering: the same pairs on cold lines");
+    pairs_at_distance(1, 1'b0);
+
+    case_start("ordering: lookup one cycle before an install, update after it");
+    lookup_around_install(8, 0, 15);
+
+    case_start("ordering: fill and update to one set in adjacent cycles");
+    fill_beside_update(9, 12);
+
+    case_start("ordering: random traffic on eight lines");
+    ext_stall_percent = 20;
+    random_ordering(10, 600);
+    ext_stall_percent = 0;
+    check_dram_lines();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Review cases
+  // --------------------------------------------------------------------------
+
+  task automatic evict_set(input int level3, input int first, input int count, input int index);
+    for (int k = first; k < first + count; k++) begin
+      build_leaf(same_set(level3, k, index), 1'b1);
+      lookup(same_set(level3, k, index) + 28'(pick(16)));
+    end
+    wait_responses();
+  endtask
+
+  task automatic case_o2();
+    logic [27:0] base;
+    base = lbn_at(20, 0, 0, 0);
+    build_leaf(base, 1'b1);
+    split_window(base[27:4], 40'h0C_0000, 40'h0F_0000);
+    lookup(base);
+    wait_responses();
+    update(base, 7, 40'h0D_0000, 8'h01);
+    update(base + 28'd8, 7, 40'h0E_0000, 8'h01);
+    wait_responses();
+    lookup(base);
+    lookup(base + 28'd8);
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
+  task automatic case_o4();
+    logic [27:0] base;
+    logic [27:0] warm [$];
+    longint      held;
+    base = lbn_at(21, 0, 0, 0);
+    build_leaf(base, 1'b1);
+    for (int index = 0; index < 32; index++) begin
+      warm.push_back(lbn_at(21, 0, 0, index));
+      lookup(lbn_at(21, 0, 0, index));
+    end
+    wait_responses();
+    accept_history.delete();
+    update(base + 28'd2, 4, 40'h11_0000, 8'h01);
+    lookup(base + 28'd3);
+    for (int i = 0; i < 200; i++) begin
+      if (i % 40 == 20) begin
+        random_update(warm[8 + pick(24)]);
+      end else begin
+        lookup(warm[pick(8)] + 28'(pick(16)));
+      end
+    end
+    wait_responses();
+    held = accept_history[1] - accept_history[0];
+    $display("NOTE O4: lookup behind an overlapping update held %0d cycles, 202 requests took %0d cycles",
+             held, accept_history[201] - accept_history[0]);
+    if (held > 64) begin
+      fail($sformatf("a lookup behind an update was held %0d cycles, longer than the update takes to park", held));
+    end
+    if (accept_history[201] - accept_history[0] > 600) begin
+      fail("the west link stalled for a walk behind updates");
+    end
+  endtask
+
+  task automatic case_l1(input int level3, input int count);
+    logic [27:0] line;
+    line = lbn_at(level3, 0, 0, 6);
+    build_leaf(line, 1'b1);
+    for (int i = 0; i < count; i++) begin
+      lookup(line + 28'(pick(16)), pick(16));
+    end
+    wait_responses();
+  endtask
+
+  task automatic case_l5();
+    logic [27:0]  line;
+    logic [127:0] bits;
+    l2c_window    w;
+    for (int k = 0; k < 2; k++) begin
+      line = lbn_at(22, k, 0, 1);
+      build_leaf(line, 1'b1);
+      w    = model.window(line[27:4]);
+      bits = model.encode(line[27:4]);
+      for (int r = 0; r < 2; r++) begin
+        logic [13:0] other_tag;
+        other_tag = line[27:14] ^ (k == 0 ? 14'h0001 : 14'h0204);
+        bits[64 * r +: 64] = l2c_ref_model::map_model::encode_record(other_tag, bits[64 * r +: 56]);
+      end
+      poke_line(w.address, bits);
+      w.fault = FAULT_ECC;
+      lookup(line + 28'd2);
+      update(line, 3, 40'h12_0000, 8'h01);
+      lookup(line + 28'd2);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic case_1(input int level3);
+    logic [27:0] line;
+    line = lbn_at(level3, 0, 0, 2);
+    build_leaf(line, 1'b1);
+    lookup(line);
+    wait_responses();
+    for (int delay = 0; delay < 24; delay++) begin
+      update(line + 28'd1, 2, 40'h13_0000 + 40'(delay * 16), 8'h01);
+      wait_responses();
+      idle(delay);
+      update(line + 28'd8, 4, 40'h14_0000 + 40'(delay * 16), 8'h01);
+      lookup(line + 28'd9);
+      lookup(line + 28'd1, 0, 1);
+      wait_responses();
+    end
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
+  task automatic case_2(input int level3);
+    logic [27:0] line0;
+    logic [27:0] line1;
+    line0 = same_set(level3, 0, 8);
+    line1 = line0 + 28'h10;
+    build_leaf(line0, 1'b1);
+    dram.hold_b = 1'b1;
+    update(line1 + 28'd2, 5, 40'h15_0000, 8'h01);
+    wait_responses();
+    evict_set(level3, 1, 12, 9);
+    lookup(line0 + 28'd3);
+    lookup(line1 + 28'd4);
+    idle(600);
+    dram.hold_b = 1'b0;
+    wait_quiet();
+    lookup(line1 + 28'd2);
+    lookup(line1 + 28'd7);
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
+  task automatic case_3(input int level3);
+    logic [27:0] lines [4];
+    logic [27:0] extra;
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = same_set(level3, k, 16);
+      build_leaf(lines[k], 1'b1);
+      lookup(lines[k]);
+    end
+    extra = same_set(level3, 4, 16);
+    build_leaf(extra, 1'b1);
+    lookup(extra + 28'h200);
+    wait_responses();
+
+    // A cold sibling in each group keeps the group's walk open, so the
+    // updates wait behind the fill of line E.
+    dram.read_jitter = 0;
+    lookup(extra + 28'd5);
+    for (int k = 0; k < 4; k++) begin
+      lookup(lines[k] + 28'h10);
+      update(lines[k] + 28'd1, 2, 40'h16_0000 + 40'(k * 256), 8'h01);
+    end
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      lookup(lines[k] + 28'd2);
+    end
+    lookup(extra + 28'd5);
+    wait_quiet();
+    dram.read_jitter = 8;
+    check_dram_lines();
+  endtask
+
+  task automatic case_4(input int level3);
+    logic [27:0] line;
+    for (int variant = 0; variant < 2; variant++) begin
+      line = lbn_at(level3, variant, 0, 3);
+      build_leaf(line, 1'b1);
+      update(line, 3, 40'h17_0000, 8'h01);
+      lookup(variant == 0 ? line + 28'd8 : line + 28'd2);
+      update(line + 28'd12, 3, 40'h18_0000, 8'h01);
+      wait_responses();
+      lookup(line);
+      lookup(line + 28'd12);
+      wait_responses();
+    end
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
+  function automatic void plan_case_6(input int level3);
+    for (int i = 0; i < 40; i++) begin
+      build_leaf(lbn_at(level3, 0, i, 0), 1'b1);
+    end
+    build_leaf(lbn_at(level3, 1, 0, 0), 1'b1);
+  endfunction
+
+  // 40 cold groups fill the miss table, then an update and an overlapping
+  // lookup to another new group
+  task automatic case_6(input int level3);
+    logic [27:0] line;
+    for (int i = 0; i < 40; i++) begin
+      line = lbn_at(level3, 0, i, 0);
+      build_leaf(line, 1'b1);
+      lookup(line + 28'(pick(16)));
+    end
+    line = lbn_at(level3, 1, 0, 4);
+    build_leaf(line, 1'b1);
+    update(line + 28'd2, 4, 40'h19_0000, 8'h01);
+    lookup(line + 28'd4);
+    lookup(line + 28'h12);
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
+  task automatic run_review();
+    dram.read_jitter = 8;
+    plan_install_sweep(30, 0, 7);
+    build_leaf(lbn_at(20, 0, 0, 0), 1'b1);
+    plan_fill_beside(31, 6);
+    build_leaf(lbn_at(21, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(32, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(33, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(22, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(22, 1, 0, 0), 1'b1);
+    plan_resident_misses(34);
+    build_leaf(lbn_at(35, 0, 0, 0), 1'b1);
+    plan_same_set(36, 0, 13, 8);
+    plan_same_set(37, 0, 5, 16);
+    build_leaf(lbn_at(38, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(38, 1, 0, 0), 1'b1);
+    plan_case_6(39);
+
+    case_start("O1: lookup one cycle before an install, update after it");
+    lookup_around_install(30, 0, 7);
+    case_start("O2: updates of both halves of {0-7 C, 8-15 F} one cycle apart");
+    case_o2();
+    case_start("O3: fill and update to one set in adjacent cycles");
+    fill_beside_update(31, 6);
+    case_start("O4: update then an overlapping lookup, hit traffic behind");
+    case_o4();
+    case_start("O5: 32 sequential cold windows");
+    build_leaf(lbn_at(32, 0, 0, 0), 1'b1);
+    dram.clear_statistics();
+    for (int index = 0; index < 32; index++) begin
+      lookup(lbn_at(32, 0, 0, index));
+    end
+    wait_responses();
+    print_fetches("O5");
+    if (dram.fetch_count > 11) begin
+      fail($sformatf("O5: 32 sequential windows took %0d fetches", dram.fetch_count));
+    end
+    case_start("L1: 200 lookups to one cold line");
+    case_l1(33, 200);
+    case_start("L5: check bits made with a tag one and two bits away");
+    case_l5();
+    case_start("B1 and review case 5: misses under resident interior groups");
+    dram.read_jitter = 0;
+    resident_misses(34, 64, "B1");
+    dram.read_jitter = 8;
+    case_start("1: update just behind the close marker, overlapping lookup behind it");
+    case_1(35);
+    case_start("2: fetch of a group with a write-through outstanding, line evicted");
+    case_2(36);
+    case_start("3: four pending lines in one set and a fill to that set");
+    case_3(37);
+    case_start("4: replays update, lookup, update to one line");
+    case_4(38);
+    case_start("6: update on a new group with the miss table full");
+    case_6(39);
+    case_start("");
+    $display("NOTE review cases L2 and L3 are in run reset_core, L4 in run errors");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_core
+  // --------------------------------------------------------------------------
+  task automatic run_reset_core();
+    logic [27:0] stale;
+    logic [27:0] first;
+    longint      accepted;
+
+    build_leaf(lbn_at(40, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(40, 0, 1, 0), 1'b1);
+    stale = lbn_at(40, 0, 0, 5);
+    first = lbn_at(40, 0, 1, 7);
+    lookup(stale);
+    for (int index = 0; index < 16; index++) begin
+      lookup(lbn_at(40, 0, 0, 8 + index));
+    end
+    wait_responses();
+
+    // A finished batch raises JOURNAL_DONE
+    for (int i = 0; i < 3; i++) begin
+      update(lbn_at(40, 0, 0, 8 + i), 15, 40'h20_0000 + 40'(i * 64), 8'h01);
+    end
+    wait_quiet();
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h1);
+    idle(400);
+    reg_expect(REG_IRQ_STATUS, 32'h2);
+    if (reg_irq !== 1'b1) begin
+      fail("reg_irq low with JOURNAL_DONE set and enabled");
+    end
+
+    // Cold reads, updates and a slowed journal burst in flight
+    dram.wready_period = 8;
+    for (int i = 0; i < 3; i++) begin
+      random_update(lbn_at(40, 0, 0, 12 + i));
+    end
+    wait_responses();
+    idle(100);
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h1);
+    for (int i = 0; i < 40; i++) begin
+      if (i % 4 == 0) begin
+        random_update(lbn_at(40, 0, 1, 16 + i));
+      end else begin
+        lookup(lbn_at(40, 0, 1, 16 + i, pick(16)));
+      end
+    end
+    idle(300);
+    if (dram.reads.size() == 0) begin
+      fail("no fetch was outstanding when the core reset began");
+    end
+    if (dram.write_beats.size() == 0 && !axi_wvalid) begin
+      $display("NOTE no journal burst was part way when the core reset began");
+    end
+    assert_core_reset();
+    idle(2);
+
+    // A line changed in DRAM during the reset must not come from the cache
+    model.place(stale[27:4], 0, 15, 40'h21_0000, 8'h07);
+    store_line(stale[27:4]);
+
+    reset_with_request(first + 28'd3, 60, 1'b1);
+    wait_responses();
+    accepted = accept_history[accept_history.size() - 1];
+    $display("NOTE first request after the core reset accepted %0d cycles after release",
+             accepted - core_release_cycle);
+    if (accepted - core_release_cycle > READY_CYCLES + 2) begin
+      fail("the request waiting at the core reset release was accepted late");
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    if (reg_irq !== 1'b0) begin
+      fail("reg_irq high after the core reset");
+    end
+
+    // Fresh traffic after reset
+    lookup(stale + 28'd4);
+    for (int i = 0; i < 40; i++) begin
+      if (i % 5 == 0) begin
+        random_update(lbn_at(40, 0, 1, 16 + i));
+      end else begin
+        lookup(lbn_at(40, 0, 1, 16 + i, pick(16)));
+      end
+    end
+    wait_quiet();
+    reg_expect(REG_REQUEST_COUNT, 32'(accepted_since_reset));
+    reg_expect(REG_JOURNAL_COUNT, 32'h0);
+    check_dram_lines();
+
+    // A second reset while idle, request waiting at release
+    assert_core_reset();
+    reset_with_request(first + 28'd9, 10, 1'b0);
+    wait_responses();
+    reg_expect(REG_REQUEST_COUNT, 32'h1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_reg
+  // --------------------------------------------------------------------------
+  task automatic run_reset_reg();
+    logic [27:0] lines [$];
+    logic [31:0] value;
+    logic        error;
+    int          acks;
+
+    build_leaf(lbn_at(41, 0, 0, 0), 1'b1);
+    for (int index = 0; index < 16; index++) begin
+      lines.push_back(lbn_at(41, 0, 0, index));
+    end
+
+    // Core traffic runs through the register reset
+    fork
+      begin
+        for (int i = 0; i < 3000; i++) begin
+          if (pick(20) == 0) begin
+            random_update(lines[pick(lines.size())]);
+          end else begin
+            lookup(lines[pick(lines.size())] + 28'(pick(16)), pick(16), pick(3));
+          end
+          if (i % 200 == 199) begin
+            wait_responses();
+          end
+        end
+      end
+      begin
+        reg_expect(REG_ID, ID_VALUE);
+
+        // Abandon a read in flight
+        @(posedge clk_reg);
+        #(REG_DRIVE_NS);
+        reg_req    = 1'b1;
+        reg_write  = 1'b0;
+        reg_addr   = REG_STATUS;
+        @(posedge clk_reg);
+        #1.3;
+        rst_reg_n  = 1'b0;
+        @(posedge clk_reg);
+        #(REG_DRIVE_NS);
+        reg_req    = 1'b0;
+        acks = 0;
+        repeat (20) begin
+          @(posedge clk_reg);
+          if (reg_ack === 1'b1) begin
+            acks++;
+          end
+        end
+        if (acks > 0) begin
+          fail("reg_ack during the register port reset");
+        end
+        #2.1;
+        rst_reg_n  = 1'b1;
+
+        // Access in the first cycle after the reset
+        reg_expect(REG_ROOT_LO, ROOT_ADDRESS[31:0]);
+        reg_expect(REG_ID, ID_VALUE);
+        reg_expect(REG_JOURNAL_LO, JOURNAL_ADDRESS[31:0]);
+        reg_access(1'b0, REG_STATUS, '0, value, error);
+
+        // Reset again at an ack-free moment, then a write
+        idle(50);
+        #0.9;
+        rst_reg_n = 1'b0;
+        idle(25);
+        rst_reg_n = 1'b1;
+        reg_write_checked(REG_IRQ_ENABLE, 32'h2);
+        reg_expect(REG_IRQ_ENABLE, 32'h2, 32'h3);
+        reg_write_checked(REG_IRQ_ENABLE, 32'h3);
+      end
+    join
+    wait_quiet();
+    reg_expect(REG_REQUEST_COUNT, 32'(accepted_since_reset));
+    check_dram_lines();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: errors
+  // --------------------------------------------------------------------------
+  task automatic run_errors();
+    logic [27:0]  line;
+    logic [127:0] bits;
+    l2c_window    w;
+    logic [27:0]  victim;
+    int           walk_errors;
+
+    dram.read_jitter = 8;
+    for (int level1 = 0; level1 < 4; level1++) begin
+      build_leaf(lbn_at(42, 0, level1, 0), 1'b1);
+    end
+    build_leaf(lbn_at(43, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(43, 1, 0, 0), 1'b1);
+    build_leaf(lbn_at(44, 0, 0, 0), 1'b1);
+    plan_same_set(45, 0, 13, 12);
+
+    // Single errors in data and check bits are corrected
+    case_start("errors: single-bit errors");
+    for (int k = 0; k < 6; k++) begin
+      line = lbn_at(42, 0, 0, 4 * k);
+      bits = dram.read_line(model.window(line[27:4]).address);
+      bits[k < 2 ? 3 + 20 * k : (k < 4 ? 64 + 30 * (k - 2) : 56 + 64 * (k - 4))] ^= 1'b1;
+      poke_line(model.window(line[27:4]).address, bits);
+      lookup(line + 28'(pick(16)));
+      if (k % 2 == 1) begin
+        random_update(line);
+      end
+      lookup(line + 28'(pick(16)));
+    end
+    wait_quiet();
+    check_dram_lines();
+
+    // Double errors in data and in check bits
+    case_start("errors: double-bit errors");
+    for (int k = 0; k < 4; k++) begin
+      line = lbn_at(42, 0, 1, 4 * k + 1);
+      w    = model.window(line[27:4]);
+      bits = dram.read_line(w.address);
+      case (k)
+        0: bits ^= 128'h11;
+        1: bits[64 +: 64] ^= 64'h0100_0000_0000_0100;
+        2: bits ^= {64'h0, 8'h03, 56'h0};
+        default: begin
+          bits[84] ^= 1'b1;
+          bits[104] ^= 1'b1;
+        end
+      endcase
+      poke_line(w.address, bits);
+      w.fault = FAULT_ECC;
+      lookup(line + 28'd1);
+      update(line + 28'd2, 3, 40'h30_0000, 8'h01);
+      lookup(line + 28'd3);
+    end
+    wait_quiet();
+
+    // Tag one and two bits away
+    case_start("errors: lines with check bits of another tag");
+    for (int k = 0; k < 2; k++) begin
+      line = lbn_at(42, 0, 1, 40 + 4 * k);
+      w    = model.window(line[27:4]);
+      bits = dram.read_line(w.address);
+      for (int r = 0; r < 2; r++) begin
+        bits[64 * r +: 64] = l2c_ref_model::map_model::encode_record(
+                               line[27:14] ^ (k == 0 ? 14'h0100 : 14'h0011), bits[64 * r +: 56]);
+      end
+      poke_line(w.address, bits);
+      w.fault = FAULT_ECC;
+      lookup(line + 28'd6);
+      update(line, 1, 40'h31_0000, 8'h01);
+    end
+    wait_quiet();
+
+    // A single pointer error is corrected, a double one fails the walk
+    case_start("errors: interior pointer errors");
+    build_leaf(lbn_at(43, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(43, 1, 0, 0), 1'b1);
+    write_record(level1_nodes[{6'd43, 6'd0}], 0, read_record(level1_nodes[{6'd43, 6'd0}], 0) ^ 64'h0000_0000_0000_1000);
+    write_record(level1_nodes[{6'd43, 6'd1}], 0, read_record(level1_nodes[{6'd43, 6'd1}], 0) ^ 64'h0000_0000_0000_3000);
+    for (int index = 0; index < 64; index++) begin
+      model.window(line_of(lbn_at(43, 1, 0, index))).fault = FAULT_WALK;
+    end
+    lookup(lbn_at(43, 0, 0, 7, 3));
+    lookup(lbn_at(43, 1, 0, 7, 3));
+    update(lbn_at(43, 1, 0, 8, 3), 2, 40'h32_0000, 8'h01);
+    lookup(lbn_at(43, 2, 0, 7, 3));
+    update(lbn_at(43, 2, 0, 8, 3), 2, 40'h32_0000, 8'h01);
+    wait_quiet();
+
+    // Overflow leaves the line alone
+    case_start("errors: overflow");
+    line = lbn_at(42, 0, 2, 3);
+    split_window(line[27:4], 40'h40_0000, 40'h50_0000);
+    lookup(line);
+    update(line + 28'd4, 1, 40'h60_0000, 8'h01);
+    lookup(line + 28'd4);
+    update(line + 28'd10, 0, '0, 8'h00);
+    update(line + 28'd2, 9, 40'h61_0000, 8'h01);
+    lookup(line + 28'd2);
+    wait_quiet();
+    if (model.overflow_count < 2) begin
+      fail("the overflow case did not overflow in the model");
+    end
+
+    // AXI read error on a leaf group and on an interior group
+    case_start("errors: read responses with SLVERR");
+    line = lbn_at(42, 0, 2, 20);
+    dram.read_error[group_of(line)] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      model.window(line[27:4] + 24'(i)).fault = FAULT_WALK;
+      lookup(line + 28'(16 * i + pick(16)));
+    end
+    update(line + 28'h11, 2, 40'h33_0000, 8'h01);
+    wait_quiet();
+    dram.read_error.delete(group_of(line));
+    for (int i = 0; i < 4; i++) begin
+      model.window(line[27:4] + 24'(i)).fault = FAULT_NONE;
+      lookup(line + 28'(16 * i + pick(16)));
+    end
+    build_leaf(lbn_at(44, 0, 0, 0), 1'b1);
+    dram.read_error[level1_nodes[{6'd44, 6'd0}][39:6]] = 1'b1;
+    for (int index = 0; index < 64; index++) begin
+      model.window(line_of(lbn_at(44, 0, 0, index))).fault = FAULT_WALK;
+    end
+    lookup(lbn_at(44, 0, 0, 9, 1));
+    wait_quiet();
+
+    // A burst cut short with rlast on the third beat
+    case_start("errors: rlast in the wrong place");
+    line = lbn_at(42, 0, 2, 28);
+    dram.rlast_error[group_of(line)] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      model.window(line[27:4] + 24'(i)).fault = FAULT_WALK;
+      lookup(line + 28'(16 * i + pick(16)));
+    end
+    wait_quiet();
+    dram.rlast_error.delete();
+    for (int i = 0; i < 4; i++) begin
+      model.window(line[27:4] + 24'(i)).fault = FAULT_NONE;
+      lookup(line + 28'(16 * i + pick(16)));
+      random_update(line + 28'(16 * i));
+    end
+    wait_quiet();
+
+    // Invalid root and level 2 pointers
+    case_start("errors: invalid root and level 2 pointers");
+    lookup(lbn_at(62, 3, 4, 5, 6));
+    update(lbn_at(62, 3, 4, 5, 6), 4, 40'h35_0000, 8'h01);
+    lookup(lbn_at(62, 3, 4, 5, 6));
+    wait_quiet();
+
+    // Write error on a write-through
+    case_start("errors: write-through with SLVERR");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
+    if (reg_irq !== 1'b0) begin
+      fail("reg_irq high before any error");
+    end
+    victim = same_set(45, 0, 12);
+    build_leaf(victim, 1'b1);
+    lookup(victim);
+    wait_responses();
+    dram.write_error[model.window(victim[27:4]).address[39:4]] = 1'b1;
+    update(victim, 15, 40'h34_0000, 8'h01);
+    wait_quiet();
+    model.window(victim[27:4]).skip_compare       = 1'b1;
+    model.window(victim[27:4]).walk_error_allowed = 1'b1;
+    idle(200);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    reg_expect(REG_WERR_LINE, {1'b1, 7'h0, victim[27:4]});
+    if (reg_irq !== 1'b1) begin
+      fail("reg_irq low after a write error with the interrupt enabled");
+    end
+    walk_errors = status_count[ST_WALK_ERROR];
+    evict_set(45, 1, 12, 12);
+    lookup(victim + 28'd4);
+    lookup(victim + 28'd9);
+    wait_responses();
+    $display("NOTE %0d of 2 lookups of the failed line ended with WALK_ERROR",
+             status_count[ST_WALK_ERROR] - walk_errors);
+    walk_errors = status_count[ST_WALK_ERROR];
+    update(victim + 28'd2, 1, 40'h36_0000, 8'h01);
+    wait_responses();
+    if (status_count[ST_WALK_ERROR] == walk_errors) begin
+      fail("an update of the line in WERR_LINE did not end with WALK_ERROR");
+    end
+
+    // Clearing the error
+    reg_write_checked(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
+    reg_expect(REG_WERR_LINE, 32'h0, 32'h8000_0000);
+    idle(50);
+    if (reg_irq !== 1'b0) begin
+      fail("reg_irq still high after IRQ_STATUS was cleared");
+    end
+    dram.write_error.delete();
+
+    // An error on a journal burst sets WRITE_ERROR only
+    case_start("errors: journal burst with SLVERR");
+    dram.write_error[JOURNAL_ADDRESS[39:4]] = 1'b1;
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h1);
+    idle(600);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    reg_expect(REG_WERR_LINE, 32'h0, 32'h8000_0000);
+    reg_write_checked(REG_IRQ_STATUS, 32'h3);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    dram.write_error.delete();
+    check_dram_lines();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: full
+  // --------------------------------------------------------------------------
+  task automatic run_full();
+    int          first_batch;
+    int          second_batch;
+
+    dram.read_jitter = 8;
+    build_leaf(lbn_at(50, 0, 0, 0), 1'b1);
+    for (int i = 0; i < 17; i++) begin
+      build_leaf(lbn_at(51, i, 0, 0), 1'b1);
+    end
+    build_leaf(lbn_at(52, 0, 0, 0), 1'b1);
+    for (int i = 0; i < 40; i++) begin
+      build_leaf(lbn_at(53, i % 8, i / 8, 0), 1'b1);
+    end
+    plan_case_6(54);
+
+    case_start("full: 200 lookups to one cold line");
+    case_l1(50, 200);
+
+    // 17 updates to cold lines, every hazard slot busy for a fetch. The
+    // west link may take a few words into its input buffer, but then it
+    // must stall until a slot frees.
+    case_start("full: 17 updates in flight");
+    accept_history.delete();
+    response_history.delete();
+    for (int i = 0; i < 17; i++) begin
+      update(lbn_at(51, i, 0, i, 2), 3, 40'h40_0000 + 40'(i * 64), 8'h01);
+    end
+    for (int i = 0; i < 8; i++) begin
+      lookup(lbn_at(50, 0, 0, 6, i));
+    end
+    idle(100);
+    reg_expect(REG_STATUS, {23'h0, 5'd16, 4'h0}, 32'h1F0);
+    wait_quiet();
+    begin
+      int early;
+      early = 0;
+      foreach (accept_history[i]) begin
+        if (accept_history[i] < response_history[0]) begin
+          early++;
+        end
+      end
+      $display("NOTE %0d of 25 requests accepted before the first update finished", early);
+      if (early >= 25) begin
+        fail("the west link took a 17th update and everything behind it with every hazard slot busy");
+      end
+    end
+    reg_expect(REG_STATUS, 32'h1, 32'h1F1);
+    check_dram_lines();
+
+    // Both journal batches busy with the B channel held
+    case_start("full: both journal batches busy");
+    build_leaf(lbn_at(52, 0, 0, 0), 1'b1);
+    for (int index = 0; index < 64; index++) begin
+      lookup(lbn_at(52, 0, 0, index));
+    end
+    wait_quiet();
+    dram.hold_b = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      random_update(lbn_at(52, 0, 0, i));
+    end
+    wait_responses();
+    idle(100);
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h1);
+    first_batch = model.journal_records.size();
+    for (int i = 0; i < 4; i++) begin
+      update(lbn_at(52, 0, 0, 8 + i), 15, random_chunk(), random_flags());
+    end
+    wait_responses();
+    idle(100);
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h1);
+    second_batch = model.journal_records.size() - first_batch;
+    idle(300);
+    reg_expect(REG_STATUS, 32'h6, 32'h6);
+    for (int i = 0; i < 40; i++) begin
+      if (i % 4 == 0) begin
+        random_update(lbn_at(52, 0, 0, 16 + i % 48));
+      end else begin
+        lookup(lbn_at(52, 0, 0, pick(64), pick(16)));
+      end
+    end
+    idle(400);
+    dram.hold_b = 1'b0;
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h0, 32'h6);
+    reg_expect(REG_JOURNAL_COUNT, 32'h2);
+    check_journal_batch(0, first_batch);
+    check_journal_batch(1, second_batch);
+    check_dram_lines();
+
+    // 40 distinct cold groups at once
+    case_start("full: miss table full");
+    for (int i = 0; i < 40; i++) begin
+      build_leaf(lbn_at(53, i % 8, i / 8, 0), 1'b1);
+    end
+    for (int i = 0; i < 40; i++) begin
+      lookup(lbn_at(53, i % 8, i / 8, 4 * pick(16) + pick(4), pick(16)), pick(16));
+      if (i % 8 == 3) begin
+        random_update(lbn_at(53, i % 8, i / 8, 1));
+      end
+    end
+    wait_quiet();
+    case_6(54);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: regs
+  // --------------------------------------------------------------------------
+  task automatic run_regs();
+    logic [27:0] base;
+
+    // Subtree 61 is reachable only through a copy of the root node
+    build_leaf(lbn_at(60, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(61, 0, 0, 0), 1'b1);
+    for (int i = 0; i < 32; i++) begin
+      poke_line(ROOT_COPY + 40'(i * 16), dram.read_line(ROOT_ADDRESS + 40'(i * 16)));
+    end
+    write_record(ROOT_ADDRESS, 61, pointer_record('0, 1'b0));
+
+    // Reset values and read-back
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    wait_ready();
+    idle(10);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h1);
+    reg_expect(REG_ROOT_LO, 32'h0);
+    reg_expect(REG_ROOT_HI, 32'h0);
+    reg_expect(REG_JOURNAL_LO, 32'h0);
+    reg_expect(REG_JOURNAL_HI, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_WERR_LINE, 32'h0);
+    reg_expect(REG_JOURNAL_COUNT, 32'h0);
+    reg_expect(REG_JOURNAL_FLUSH, 32'h0);
+    reg_expect(REG_REQUEST_COUNT, 32'h0);
+    reg_expect(REG_PARK_COUNT, 32'h0);
+    if (reg_irq !== 1'b0) begin
+      fail("reg_irq high after reset");
+    end
+    reg_write_checked(REG_ROOT_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_ROOT_LO, 32'hFFFF_FE00);
+    reg_write_checked(REG_ROOT_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_ROOT_HI, 32'h0000_00FF);
+    reg_write_checked(REG_JOURNAL_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_JOURNAL_LO, 32'hFFFF_F000);
+    reg_write_checked(REG_JOURNAL_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_JOURNAL_HI, 32'h0000_00FF);
+    reg_write_checked(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_0003);
+    reg_write_checked(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    configure();
+    reg_expect(REG_ROOT_LO, ROOT_ADDRESS[31:0]);
+    reg_expect(REG_ROOT_HI, {24'h0, ROOT_ADDRESS[39:32]});
+    reg_expect(REG_JOURNAL_LO, JOURNAL_ADDRESS[31:0]);
+    reg_expect(REG_JOURNAL_HI, {24'h0, JOURNAL_ADDRESS[39:32]});
+
+    // Bad addresses, misaligned accesses and writes to read-only registers
+    reg_expect_error(1'b0, 12'h02C);
+    reg_expect_error(1'b0, 12'h038);
+    reg_expect_error(1'b0, 12'h100);
+    reg_expect_error(1'b0, 12'hFFC);
+    reg_expect_error(1'b0, 12'h001);
+    reg_expect_error(1'b0, 12'h006);
+    reg_expect_error(1'b1, 12'h03C, 32'h1);
+    reg_expect_error(1'b1, 12'h009, 32'h0);
+    reg_expect_error(1'b1, 12'h01E, 32'h0);
+    reg_expect_error(1'b1, REG_ID, 32'h0);
+    reg_expect_error(1'b1, REG_STATUS, 32'h0);
+    reg_expect_error(1'b1, REG_WERR_LINE, 32'h8000_0001);
+    reg_expect_error(1'b1, REG_JOURNAL_COUNT, 32'h5);
+    reg_expect_error(1'b1, REG_REQUEST_COUNT, 32'h5);
+    reg_expect_error(1'b1, REG_PARK_COUNT, 32'h5);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_ROOT_LO, ROOT_ADDRESS[31:0]);
+    reg_expect(REG_IRQ_ENABLE, 32'h3);
+    reg_expect(REG_WERR_LINE, 32'h0, 32'h8000_0000);
+    reg_expect(REG_JOURNAL_COUNT, 32'h0);
+    reg_expect(REG_REQUEST_COUNT, 32'h0);
+
+    // Park count of a miss, a hit and an update
+    base = lbn_at(60, 0, 0, 0);
+    build_leaf(base, 1'b1);
+    lookup(base + 28'd3);
+    wait_responses();
+    reg_expect(REG_PARK_COUNT, 32'h1);
+    lookup(base + 28'd5);
+    wait_responses();
+    reg_expect(REG_PARK_COUNT, 32'h1);
+    update(base + 28'd2, 2, 40'h50_0000, 8'h01);
+    wait_quiet();
+    reg_expect(REG_PARK_COUNT, 32'h2);
+    reg_expect(REG_REQUEST_COUNT, 32'h3);
+
+    // A flushed batch, padded with zero records
+    for (int index = 0; index < 64; index++) begin
+      lookup(lbn_at(60, 0, 0, index));
+    end
+    wait_responses();
+    for (int i = 0; i < 4; i++) begin
+      random_update(lbn_at(60, 0, 0, 4 + i));
+    end
+    wait_quiet();
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h1);
+    idle(600);
+    reg_expect(REG_JOURNAL_COUNT, 32'h1);
+    check_journal_batch(0, model.journal_records.size());
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h3);
+    if (reg_irq !== 1'b1) begin
+      fail("reg_irq low with JOURNAL_DONE set and enabled");
+    end
+
+    // IRQ_STATUS bits written with 0 stay set
+    reg_write_checked(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h3);
+    reg_write_checked(REG_IRQ_ENABLE, 32'h1);
+    idle(40);
+    if (reg_irq !== 1'b0) begin
+      fail("reg_irq high with JOURNAL_DONE masked");
+    end
+    reg_write_checked(REG_IRQ_ENABLE, 32'h3);
+    reg_write_checked(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h3);
+    idle(40);
+    if (reg_irq !== 1'b0) begin
+      fail("reg_irq high after JOURNAL_DONE was cleared");
+    end
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h0);
+    idle(300);
+    reg_expect(REG_JOURNAL_COUNT, 32'h1);
+    reg_write_checked(REG_JOURNAL_FLUSH, 32'h1);
+    idle(300);
+    reg_expect(REG_JOURNAL_COUNT, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    if (dram.journal_burst_count != 8) begin
+      fail($sformatf("%0d journal bursts after one batch, expected 8", dram.journal_burst_count));
+    end
+
+    // A batch that fills by itself goes to the second half of the area.
+    // Whole-window updates never overflow, so each one adds a record.
+    for (int i = 0; i < JOURNAL_RECORDS; i++) begin
+      update(lbn_at(60, 0, 0, i % 64), 15, random_chunk(), random_flags());
+    end
+    wait_quiet();
+    reg_expect(REG_JOURNAL_COUNT, 32'h2);
+    check_journal_batch(1, JOURNAL_RECORDS);
+    reg_expect(REG_STATUS, 32'h1);
+    reg_expect(REG_REQUEST_COUNT, 32'(accepted_since_reset));
+    check_dram_lines();
+
+    // The walk takes its root from ROOT
+    reg_write_checked(REG_ROOT_LO, ROOT_COPY[31:0]);
+    reg_write_checked(REG_ROOT_HI, {24'h0, ROOT_COPY[39:32]});
+    for (int index = 0; index < 8; index++) begin
+      lookup(lbn_at(61, 0, 0, index * 5, pick(16)));
+    end
+    wait_responses();
+    reg_write_checked(REG_ROOT_LO, ROOT_ADDRESS[31:0]);
+    reg_write_checked(REG_ROOT_HI, {24'h0, ROOT_ADDRESS[39:32]});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state      = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    dram.random_state = random_state ^ 32'h5BD1_E995;
+    for (int i = 0; i < test_name.len(); i++) begin
+      random_state = random_state * 33 + test_name[i];
+    end
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    model = new();
+    for (int i = 0; i < 256; i++) begin
+      tag_busy[i]     = 1'b0;
+      accept_cycle[i] = -1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      status_count[i] = 0;
+    end
+
+    start_up(test_name != "regs");
+    case (test_name)
+      "workload":   run_workload();
+      "cold_seq":   run_cold_seq();
+      "cold_rand":  run_cold_rand();
+      "ordering":   run_ordering();
+      "review":     run_review();
+      "reset_core": run_reset_core();
+      "reset_reg":  run_reset_reg();
+      "errors":     run_errors();
+      "full":       run_full();
+      "regs":       run_regs();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    if (dram.protocol_errors > 0) begin
+      fail("AXI protocol errors");
+    end
+    finish_run();
+  end
+
+endmodule
