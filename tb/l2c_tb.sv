@@ -339,7 +339,8 @@ module l2c_tb;
     expectation = expected[tag];
     match       = ((word ^ expectation.word) & expectation.mask) == '0;
     if (!match && expectation.walk_error_allowed && status == ST_WALK_ERROR &&
-        word[15:0] == expectation.word[15:0] && word[RSP_LBN_LSB +: LBN_W] == expectation.word[RSP_LBN_LSB +: LBN_W]) begin
+        word[8:0] == expectation.word[8:0] && word[15:12] == '0 && word[127:44] == '0 &&
+        word[RSP_LBN_LSB +: LBN_W] == expectation.word[RSP_LBN_LSB +: LBN_W]) begin
       match = 1'b1;
     end
     if (!match) begin
@@ -465,7 +466,7 @@ module l2c_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Request helpers
+  // Requests and waits
   // --------------------------------------------------------------------------
   task automatic send(input logic op, input logic [27:0] lbn, input int length,
                       input logic [39:0] chunk, input logic [7:0] flags, input int gap);
@@ -681,10 +682,12 @@ module l2c_tb;
     return lbn[27:4];
   endfunction
 
+  // Nodes are aligned to their own size, so that bit 9 of a level 1 pointer
+  // is 0 as the map requires.
   function automatic logic [39:0] allocate_node(input int bytes);
     logic [39:0] address;
-    address   = next_node;
-    next_node = next_node + 40'(bytes);
+    address   = (next_node + 40'(bytes - 1)) & ~40'(bytes - 1);
+    next_node = address + 40'(bytes);
     return address;
   endfunction
 
