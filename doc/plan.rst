@@ -205,8 +205,11 @@ writes on the ``wr_`` interface, and line writes go first between bursts.
 3.4 Partition interfaces
 ------------------------
 
-Every partition port is registered inside the partition. Flow control between
-the partitions uses credits. The sender holds as many credits as the
+Every partition port is registered inside the partition, the core reset
+included. The walk's AXI valid and ready outputs are the only exception: each
+is its register ANDed with the walk's registered reset, so that they fall at
+the first edge of a core reset although the walk sees the reset a cycle late.
+Flow control between the partitions uses credits. The sender holds as many credits as the
 receiver's queue has entries, spends one a message, and regains one for each
 one-cycle credit pulse. The interfaces are listed below.
 
@@ -256,11 +259,14 @@ sequence found the line cached, in which case the sequence is ADDR.
 A miss that cannot take an entry joins the allocation list, one list for all
 groups in arrival order. While that list is not empty, every miss without an
 entry is listed behind it, even when an entry is free. When an entry is free,
-it is allocated for the group of the list head and collects, in one pass along
-the list, every listed waiter of that group. A miss to that group that arrives
-during the pass is listed behind. The group of every waiter is kept in its key,
-so the pass needs no other store, and no access can allocate ahead of a listed
-one. The free list of waiter records is built in the first cycle after a core
+a pass runs along the list. Until the pass meets the first waiter that must
+stay listed, it gives a free entry to each new group that it meets, and every
+waiter of a group that has an entry joins that entry. Order is kept because no
+waiter of such a group can have been left behind earlier in the list. A miss
+to a group that the pass has not reached is listed behind. The group of every
+waiter is kept in its key, so the pass needs no other store, and no access can
+allocate ahead of a listed one. Entries step through the sequencer while the
+pass runs, but release no leaf slot until it ends. The free list of waiter records is built in the first cycle after a core
 reset.
 
 4.2 Sequencer
@@ -271,7 +277,7 @@ cycle, a probe cycle in which the fill-buffer lookup and the leaf address
 lookup are registered, and a decision cycle. A step that reads a pointer from
 a resident group adds a data cycle and a decode cycle, and waits while landing
 beats or line reads hold the fill-buffer macros. A miss whose leaf node address
-is known takes two steps (8 cycles with the idle cycle). A miss that finds its
+is in the leaf table sends its fetch in its first step. A miss that finds its
 three interior groups resident but not its leaf address takes five steps
 (26 cycles).
 

@@ -92,6 +92,15 @@ module l2c_walk
   localparam int ENTRY_W = $clog2(MISS_ENTRIES);
 
   // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+  logic                 reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Input registers
   // --------------------------------------------------------------------------
   logic                 in_valid;
@@ -124,7 +133,7 @@ module l2c_walk
   logic                 beat_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_valid      <= 1'b0;
       credit_return <= '0;
       wr_valid_q    <= 1'b0;
@@ -205,7 +214,7 @@ module l2c_walk
 
   l2c_walk_waiters u_waiters (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .built         (waiters_built),
     .spare_index   (record_index),
@@ -232,7 +241,7 @@ module l2c_walk
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       miss_ready <= 1'b0;
     end else begin
       miss_ready <= waiters_built;
@@ -290,7 +299,7 @@ module l2c_walk
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_miss_table (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .in_valid          (in_valid),
     .in_kind           (in_kind),
@@ -396,7 +405,7 @@ module l2c_walk
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_sequencer (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .root                 (root),
     .flush                (root_changed),
@@ -451,7 +460,7 @@ module l2c_walk
 
   l2c_walk_fill_buffer u_fill_buffer (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .flush                (root_changed),
     .lookup_key           (group_key),
@@ -496,7 +505,7 @@ module l2c_walk
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_sender (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .idle                 (send_idle),
     .busy_entry           (send_entry),
@@ -557,7 +566,7 @@ module l2c_walk
 
   l2c_walk_write_count u_write_count (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .send_group   (count_group),
     .accept       (count_accept),
     .increment    (count_increment),
@@ -570,9 +579,15 @@ module l2c_walk
   // --------------------------------------------------------------------------
   // AXI master
   // --------------------------------------------------------------------------
+  logic                 master_awvalid;
+  logic                 master_wvalid;
+  logic                 master_bready;
+  logic                 master_arvalid;
+  logic                 master_rready;
+
   l2c_walk_axi_master u_axi_master (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .ar_free      (ar_free),
     .ar_request   (ar_request),
@@ -593,23 +608,31 @@ module l2c_walk
     .wdone_kind   (wdone_kind),
     .wdone_error  (wdone_error),
     .wdone_line   (wdone_line),
-    .axi_awvalid  (axi_awvalid),
+    .axi_awvalid  (master_awvalid),
     .axi_awready  (axi_awready),
     .axi_awid     (axi_awid),
     .axi_awaddr   (axi_awaddr),
     .axi_awlen    (axi_awlen),
-    .axi_wvalid   (axi_wvalid),
+    .axi_wvalid   (master_wvalid),
     .axi_wready   (axi_wready),
     .axi_wdata    (axi_wdata),
     .axi_wlast    (axi_wlast),
-    .axi_bready   (axi_bready),
-    .axi_arvalid  (axi_arvalid),
+    .axi_bready   (master_bready),
+    .axi_arvalid  (master_arvalid),
     .axi_arready  (axi_arready),
     .axi_arid     (axi_arid),
     .axi_araddr   (axi_araddr),
     .axi_arlen    (axi_arlen),
-    .axi_rready   (axi_rready)
+    .axi_rready   (master_rready)
   );
+
+  // AXI handshakes are gated with the reset register, because the master's
+  // own flops clear one cycle later and the port must be quiet in reset.
+  assign axi_awvalid = master_awvalid && reset_n;
+  assign axi_wvalid  = master_wvalid  && reset_n;
+  assign axi_bready  = master_bready  && reset_n;
+  assign axi_arvalid = master_arvalid && reset_n;
+  assign axi_rready  = master_rready  && reset_n;
 
   assign scan_out = 4'd0;
 

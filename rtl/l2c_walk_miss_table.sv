@@ -137,6 +137,8 @@ module l2c_walk_miss_table
   logic [6:0]          alloc_tail;
   logic                collect_active;
   logic [6:0]          collect_cursor;
+  logic                key_loaded;
+  logic [24:0]         cursor_key_q;
   logic                kept_valid;
   logic [6:0]          kept_head;
   logic [6:0]          kept_tail;
@@ -239,11 +241,14 @@ module l2c_walk_miss_table
   // so no access overtakes a listed one. Each step writes at most one link:
   // moved and kept waiters are chained again only after a gap. A step waits
   // while the sender writes a link, which is rare.
+  // The cursor's key is registered before its step, so every step takes two
+  // cycles. Keys of listed waiters never change, and links are read live.
   logic                collect_step;
   logic                sender_write;
   logic [N-1:0]        cursor_owner;
   logic                cursor_owned;
   logic [ENTRY_W-1:0]  cursor_entry;
+  logic [6:0]          owner_tail;
   logic                collect_new;
   logic                cursor_match;
   logic [ENTRY_W-1:0]  move_entry;
@@ -257,15 +262,19 @@ module l2c_walk_miss_table
 
   assign sender_write = send_relink_valid
                      || (splice_valid && splice_kept && list_valid[send_entry]);
-  assign collect_step = collect_active && !sender_write;
+  assign collect_step = collect_active && key_loaded && !sender_write;
 
+  // The owner's list tail is selected with the one-hot owner vector, not
+  // through the encoded entry, to keep the relink path short.
   always_comb begin
     cursor_entry = '0;
+    owner_tail   = '0;
     for (int e = 0; e < N; e++) begin
-      cursor_owner[e] = collecting[e] && (entry_group[e] == cursor_key[24:3]);
+      cursor_owner[e] = collecting[e] && (entry_group[e] == cursor_key_q[24:3]);
       if (cursor_owner[e]) begin
         cursor_entry = ENTRY_W'(e);
       end
+      owner_tail = owner_tail | (cursor_owner[e] ? list_tail[e] : 7'd0);
     end
   end
 
@@ -273,8 +282,8 @@ module l2c_walk_miss_table
   assign collect_new  = collect_step && !cursor_owned && !kept_valid && spare_valid;
   assign cursor_match = collect_step && (cursor_owned || collect_new);
   assign move_entry   = cursor_owned ? cursor_entry : spare_entry;
-  assign cursor_bank  = cursor_key[2:1];
-  assign cursor_hit   = cursor_key[0];
+  assign cursor_bank  = cursor_key_q[2:1];
+  assign cursor_hit   = cursor_key_q[0];
   assign cursor_tail  = (collect_cursor == alloc_tail);
   assign collect_end  = collect_step && cursor_tail && !to_list;
 
@@ -292,6 +301,21 @@ module l2c_walk_miss_table
   end
 
   assign cursor = collect_active ? collect_cursor : alloc_head;
+
+  // Cursor key register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_loaded <= 1'b0;
+    end else begin
+      key_loaded <= collect_start || (collect_active && !collect_step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (collect_start || (collect_active && !key_loaded)) begin
+      cursor_key_q <= cursor_key;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Link writes
@@ -318,7 +342,7 @@ module l2c_walk_miss_table
       relink_index = splice_tail;
       relink_value = splice_next;
     end else if (collect_step) begin
-      relink_index = cursor_match ? list_tail[cursor_entry] : kept_tail;
+      relink_index = cursor_match ? owner_tail : kept_tail;
       relink_value = collect_cursor;
       relink_valid = cursor_match ? (cursor_owned && !(previous_moved
                                                     && (previous_entry == cursor_entry)))
@@ -629,7 +653,7 @@ module l2c_walk_miss_table
     );
 
     always_ff @(posedge group_clock[e]) begin
-      group_row <= collect_new ? cursor_key[24:3] : in_group;
+      group_row <= collect_new ? cursor_key_q[24:3] : in_group;
     end
 
     l2c_clock_gate u_walk_gate (
