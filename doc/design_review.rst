@@ -148,19 +148,42 @@ M2    UPDATE U of B parks. The LINE fill of B   serious   Each written line stay
                                                           (sections 3.1 and 3.2).
 M3    The only entry is busy and LOOKUP A1      serious   One allocation list in arrival        Message model (passed),
       waits on the allocation list. When the              order. While it is in use every miss  bench runs review and full
-      entry frees, LOOKUP A2 of the same line             without an entry is listed, and the
-      takes it first. The waiters of A are                entry allocated for the list head
-      split and A's sequence never starts, or             collects every listed waiter of its
-      they replay out of order.                           group (section 4.1).
+      entry frees, LOOKUP A2 of the same line             without an entry is listed, and a
+      takes it first. The waiters of A are                pass along the list gives entries in
+      split and A's sequence never starts, or             list order, so every listed waiter
+      they replay out of order.                           joins its group's entry (section
+                                                          4.1).
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage
 ==========
 
 The message model and the pipeline model are the Murphi models in ``model/``.
-``make model`` runs both, and both have passed, each in under three minutes.
-The bench runs named above (workload, cold_seq, cold_rand, ordering, review,
-reset_core, reset_reg, errors, full and regs) are those of the top-level
-testbench, and their results are not recorded yet. The floorplan check script
-and the four-state Icarus run are the project's own scripts, and the IR check
-is part of sign-off. None of these has a recorded result yet.
+``make model`` runs both, and both passed, each in under three minutes, before
+the allocation-list pass of section 4.1 of the specification was changed to
+give entries to several groups in one pass. The models describe the earlier
+pass (one group a pass) and have not been run against the new one.
+
+The bench runs named above are those of the top-level testbench, run by
+``signoff run signoff/l2c.toml --only bench`` at commit ``8a38d54``. The table
+below gives their results.
+
+==========  ======  =================================================
+Run         Result  Note
+==========  ======  =================================================
+workload    pass    1.000 hit lookups a cycle, 12-cycle hit latency
+cold_seq    pass
+cold_rand   fail    18.6 cycles a fetch against 11.9 (rule of R5)
+ordering    pass
+review      fail    case B1, 17.5 cycles a fetch against 11.9
+reset_core  pass
+reset_reg   pass
+errors      pass
+full        pass
+regs        pass
+==========  ======  =================================================
+
+Every functional case of the tables above passed in its run. The failing runs
+fail on the miss rate alone, which the fix of R5 was meant to reach and does
+not yet. The floorplan check and the four-state Icarus run are the project's
+own scripts and pass in CI. The IR check is part of sign-off and has not run.

@@ -1,0 +1,129 @@
+========================
+L2C Map Translator: Runs
+========================
+
+1 Table of runs
+===============
+
+Each run below was made on this machine with the flow in ``flow/`` and the
+constraints in ``constraints/``. Timing is the flow's own report after detailed
+placement (``3_detailed_place.rpt``): setup at the slow corner (SS, 0.63 V,
+100 C) with placement parasitics and ideal clocks, 5% derates and the
+specification's 35 ps setup and 8 ps hold uncertainty. Hold is the count of
+hold violations at the fast corner. Overflow is the global placer's last
+reported overflow. No run has reached global routing, so no DRC count exists.
+Runs r01 to r04 were made from the working tree before the flow was first
+committed; their commit column names the RTL commit.
+
+=====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
+Run    Commit     Level     Stage     WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Cells, area
+=====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
+r01    9c29484    l2c_bank  placed    -5.9        -11          n/a     n/a       n/a    27,239 synth
+r02    9c29484    l2c_walk  placed    -258.8      -499,571     n/a     n/a       n/a    67,057 synth
+r03    58312c0    l2c       placed    -4,064      -6,221,351   n/a     n/a       n/a    39,333 placed, 81% util
+r04    9c29484    l2c_bank  cts       -29         n/a          -32 ps  n/a       n/a    +3,920 hold buffers
+r05    12d6988    l2c_bank  placed    +23.2       0            0       0.193     n/a    31,434 placed, 51.4% util
+r06    12d6988    l2c_walk  placed    -585.0      -1,448,012   1       0.194     n/a    71,602 placed, 51.5% util
+r07    2c6eb9e    l2c       placed    -3,938      -7,058,890   6,686   n/a       n/a    39,253 placed, 81% util
+=====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
+
+2 Records
+=========
+
+2.1 r02: the walk engine at 2.5 times its estimate
+--------------------------------------------------
+
+The first walk engine synthesized to 67,057 cells in the flow (92,249 in an
+earlier mapping with DFFHQx4), against the specification's estimate of 19,000
+and its limit of 38,000. Per module, in generic Yosys cells, the miss table took
+41,000 (about 1,250 an entry, from per-line list heads and tails read through
+several wide multiplexers), the waiters 18,700 (128 links and 128 group keys in
+flops) and the pending-write table 7,300.
+
+The miss table was rebuilt with one waiter list an entry instead of four, one
+shared read port on the entry table, 17-bit keys for resident interior groups
+and an 8-group pending-write table. That brought the walk to 49,736 cells in a
+plain LVT mapping (62,386 generic) and 68,154 in the flow with scan flops (run
+r06). The remaining size is the allocation list, which keeps a 22-bit group
+address for each of the 128 waiters because every waiter can be on it, and the
+links, which stay in flops because a list of 128 waiters on 128 lines would need
+up to 256 records with a preallocated tail.
+
+========================  ===========  ===========
+Figure                    r02          r06
+========================  ===========  ===========
+Synthesized cells         67,057       68,154
+Sequential area (um2)     n/a          3,686
+WNS (ps)                  -258.8       -585.0
+========================  ===========  ===========
+
+What was not done: no version of the walk has come near 19,000 cells, so the
+floorplan was resized to the measured area (section 10 of the specification).
+
+2.2 r03: the top timed against a walk view without a clock tree
+---------------------------------------------------------------
+
+The top placed at -4,064 ps. Its worst paths all ended at ``u_walk``, whose
+timing view had been written from the placed walk, before its clock tree. The
+view carries the walk's unbuffered clock net as about 3.3 ns of insertion
+delay, so every path into the walk read 3.3 ns late. The top's own paths met
+(+60 ps). Timing-driven global placement stopped in its second repair pass on a
+port buffer with RSZ-2008, so the top places by wire length (GPL_TIMING_DRIVEN
+= 0) and repair is left to the resize step.
+
+The flow's default view stage became ``4_cts`` (``ABSTRACT_STAGE`` in the
+Makefile). Run r07 used ``3_place`` views again, because the walk's clock tree
+had not converged (r04 and section 2.4), so its paths into the walk are still
+read against an ideal walk clock.
+
+2.3 r04: clock tree of the bank
+-------------------------------
+
+The bank's clock tree completed once its scan chains were grouped by clock
+gate, with 3,920 hold buffers (2.6% of area). Without the grouping it needed
+more than 6,500 and stopped with RSZ-0060. A fresh timing run afterwards read
+setup -29 ps and hold -32 ps at the fast corner, from about 90 ps of skew
+between gated and free branches. The logs of this run were not kept. It is the
+starting point for the clock work of the next pass.
+
+2.4 r05 to r07: placement at one commit
+---------------------------------------
+
+The bank placed with +23.2 ps of setup slack and no hold violation, at 51.4%
+utilization (the specification's target is 52%). Its worst path runs from the
+forwarding chain's set compare through the merge to ``rsp_chunk``.
+
+The walk missed by 585 ps. Its worst path runs in one cycle from
+``u_miss_table/collect_active`` through the allocation-list cursor, the
+128-entry key store read, the compare against the miss entries and back into
+the waiter link write enables, about 40 gate levels. A second group of paths
+starts at the partition input ``rst_n``, which the walk uses without a register.
+Both need RTL changes: register ``rst_n`` inside the walk and split the
+allocation-list pass over two cycles.
+
+2.5 r07: the top against placed partition views
+------------------------------------------------
+
+The top was placed at commit ``2c6eb9e`` with views of runs r05 and r06 written
+from their placed databases (``ABSTRACT_STAGE=3_place``). The flow's report reads
+-3,938 ps, and a separate OpenSTA session in the func mode, with the platform's
+wire RC and placement parasitics, splits the paths as below.
+
+=======================================  ==========  ====================================
+Paths                                    Slack (ps)  Worst endpoint
+=======================================  ==========  ====================================
+Top's own registers, clk                 +61.6       ``u_journal/wr_data[105]``
+Top's outputs                            +194.0      ``ext_valid``
+Crossings (set_max_delay)                +962.9      ``u_regs/u_crossing/reg_rdata[28]``
+Into partition pins                      -3,284.8    ``u_walk/axi_rvalid``
+Hold, top's own registers                -3,184.4    ``u_steer/u_fill/landed_addr[11]``
+=======================================  ==========  ====================================
+
+The partition views were written before any clock tree, so their clock pins
+carry the unbuffered internal clock and scan enable nets. The walk's view asks
+for its inputs 2,434 ps before the edge, and its outputs arrive about 3.2 ns
+late, which turns into the setup and hold figures on the partition side. The
+top's own logic meets the period at placement. The paths across partition
+boundaries can be judged only with views written after each partition's clock
+tree, which is the next step. The top's cells fill the centre region and the
+spine at 81% of the area left between the partitions.
