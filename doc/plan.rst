@@ -706,6 +706,35 @@ Spine channel         502 x 12      6,024       registers
 Both partitions stay within the specification's limit of 56% for the reduced
 revision, and the channel widths do not change.
 
+10.6 Floorplan after the first synthesis
+----------------------------------------
+
+The first synthesis measured far more cells than the first estimate, so the
+floorplan was resized from the measured areas with the method of section 10.2.
+The flow's settings (``flow/*/config.mk``) hold the sizes below, and the runs
+named are recorded in the runs table.
+
+====================  ===============  ============  ==================  ======
+Region                Size (um)        Cells placed  Utilisation         Run
+====================  ===============  ============  ==================  ======
+Die                   591.2 x 246.4    195,184       2.40 to 1           r07
+``l2c_bank``          186.6 x 116.1    31,434        51.4%               r05
+``l2c_walk``          191.8 x 116.1    70,195        50.9%               r08
+Top's own cells       between          39,253        81% of the area     r07
+                      partitions                     left to the top
+Spine channel         591.2 x 12       registers
+Partition channels    12.0 wide
+====================  ===============  ============  ==================  ======
+
+The banks keep their corners and orientations (R0, MY, MX, R180). The walk,
+whose area is about 2.5 times the first estimate, is as wide as a bank, and
+the top's own cells sit above it and along the spine. The spine lies at 117.18
+to 129.18 um. The reduced revision gives a strip of 5% of 246.36 um, 12.32 um,
+so each partition row loses 6.16 um and the west and east pins are placed in
+the band from 117.18 to 123.02 um (5.84 um), which is top-level area in both
+revisions. The 130 pins of each of those edges alternate between M4 and M6,
+65 to a layer, 90 nm apart on each. The reduced revision has not been built.
+
 11 Power
 ========
 

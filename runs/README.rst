@@ -25,6 +25,7 @@ r04    9c29484    l2c_bank  cts       -29         n/a          -32 ps  n/a      
 r05    12d6988    l2c_bank  placed    +23.2       0            0       0.193     n/a    31,434 placed, 51.4% util
 r06    12d6988    l2c_walk  placed    -585.0      -1,448,012   1       0.194     n/a    71,602 placed, 51.5% util
 r07    2c6eb9e    l2c       placed    -3,938      -7,058,890   6,686   n/a       n/a    39,253 placed, 81% util
+r08    2d04f5b    l2c_walk  placed    -40.2       -20,227      0       0.194     n/a    70,195 placed, 50.9% util
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 2 Records
@@ -127,3 +128,29 @@ top's own logic meets the period at placement. The paths across partition
 boundaries can be judged only with views written after each partition's clock
 tree, which is the next step. The top's cells fill the centre region and the
 spine at 81% of the area left between the partitions.
+
+2.6 r08: the walk after its reset register and the split pass
+--------------------------------------------------------------
+
+Run r06 showed two causes (section 2.4). The walk now registers ``rst_n`` once
+and uses that register everywhere inside, with its AXI valid and ready outputs
+gated by it so that they still fall at the first edge of a core reset. The
+allocation-list pass registers the cursor's key before the compare against the
+entries, so a step takes two cycles, and the relink takes the owner's list tail
+by its one-hot vector. The bench results were unchanged (eight of ten runs
+pass, review and cold_rand fail on the miss rate as before).
+
+=======================  ==========  ==========
+Figure                   r06         r08
+=======================  ==========  ==========
+WNS (ps)                 -585.0      -40.2
+TNS (ps)                 -1,448,012  -20,227
+Hold violations (FF)     1           0
+Placed instances         71,602      70,195
+Utilization              51.5%       50.9%
+=======================  ==========  ==========
+
+The worst path now runs from the registered miss message (``in_group``) to a
+waiter link (``u_waiters/link[74][4]``). The walk is within 5% of the period at
+placement. The free-map search of the waiter records is the next longest path
+in a mapping without placement (26 cell levels).

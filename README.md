@@ -21,9 +21,10 @@ The design is **not signed off**. This is the first full-size pass: the
 specification, the protocol models, the RTL of every unit, the testbench, the
 constraints, the floorplan and placement of every level exist. Clock trees,
 routing, GDS, power and IR drop, DRC and LVS, the reduced revision and the
-hand-off views do not exist yet. Placement figures come from runs r05 and r06
-at commit `12d6988` and r07 at commit `2c6eb9e` (runs/README.rst); bench
-figures from `signoff run signoff/l2c.toml --only bench` at commit `8a38d54`.
+hand-off views do not exist yet. Placement figures come from run r05 at
+commit `12d6988`, r07 at commit `2c6eb9e` and r08 at commit `2d04f5b`
+(runs/README.rst); bench figures from `signoff run signoff/l2c.toml --only
+bench` at commit `8a38d54`, repeated by the CI dry run at `4db1f0d`.
 
 The table below gives each target of the specification against the figure
 measured so far.
@@ -31,14 +32,14 @@ measured so far.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS after placement, `l2c_bank` | WNS no worse than -59 ps (5% of 1.176 ns) | +23.2 ps, TNS 0 | r05 | met |
-| Setup at SS after placement, `l2c_walk` | WNS no worse than -59 ps | -585 ps, TNS -1,448 ns | r06 | open |
+| Setup at SS after placement, `l2c_walk` | WNS no worse than -59 ps | -40.2 ps, TNS -20.2 ns | r08 | met |
 | Setup at SS after placement, `l2c` own paths | WNS no worse than -59 ps | +61.6 ps | r07 | met |
 | Setup across partition boundaries | 1.176 ns | not judged: partition views before clock tree | r07 | open |
-| Hold at FF after placement | 8 ps uncertainty | bank 0 violations; walk 1 | r05, r06 | placement only |
+| Hold at FF after placement | 8 ps uncertainty | bank 0 violations; walk 0 | r05, r08 | placement only |
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench workload | met |
 | Hit latency | at most 14 cycles | 12 | bench workload | met |
 | Miss rate, leaf node address known | one miss per 12 cycles (11.9 a fetch) | 17.5 to 18.6 cycles a fetch | bench review (B1), cold_rand | open |
-| Placed cells | about 113,000 | 4 x 31,434 + 71,602 + 39,253 = 196,591 | r05 to r07 | open |
+| Placed cells | about 113,000 | 4 x 31,434 + 70,195 + 39,253 = 195,184 | r05, r07, r08 | open |
 | SRAM macros | 26 | 26 | r05 to r07 | met |
 | Utilization, partition A | 52% | 51.4% | r05 | met |
 | Utilization, partition B | 50% | 51.5% | r06 | met |
@@ -54,22 +55,24 @@ measured so far.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 (doc/design_review.rst), the two Murphi models (`make model`, both pass), the
-RTL of every unit, eight of the ten bench runs, the placed timing of the bank
-and of the top's own logic, the early constraint check of every level, and the
+RTL of every unit, eight of the ten bench runs, the placed timing of the bank,
+the walk and the top's own logic, the early constraint check of every level,
+and the
 floorplan and four-state checks with their failing cases.
 
 Open, each with its figure:
 
 - Bench runs review (case B1) and cold_rand fail on the miss rate
   (tb/pending): 17.5 and 18.6 cycles a fetch against 11.9.
-- The walk misses placed timing by 585 ps. Its worst path is the
-  allocation-list pass (about 40 gate levels in one cycle), and its `rst_n`
-  input is used without a register.
+- Paths between the top and the partitions are not judged yet: the partition
+  views were written before any clock tree.
 - The walk is about 3.5 times its estimated size (68,154 synthesized cells
   against 19,000) and the top about 2.4 times (33,008 against 14,000), so the
-  block places about 197,000 cells against about 113,000, and the walk's and
+  block places about 195,000 cells against about 113,000, and the walk's and
   the top's scan chains exceed 2,000 flops with four chains each. The
-  floorplan was resized to the measured areas.
+  floorplan was resized to the measured areas. `MISS_ENTRIES` stays at 32
+  although 24 would come nearer the cell target (by about 3,400 cells),
+  because the specification's miss rate needs 32 fetches in flight.
 - Mutants and coverage are not in CI yet, because the bench does not pass
   whole.
 - Clock trees, routing, GDS, power and IR drop, DRC and LVS, the reduced
