@@ -46,36 +46,39 @@ place-%:
 cts-%:
 	$(call orfs,$*) cts
 
+route-%:
+	$(call orfs,$*) route
+
+final-%:
+	$(call orfs,$*) finish
+
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# Views come from the built tree, because before it the clock reaches the
-# flops over one unbuffered net, whose delay (3 ns in the walk) the view
-# would carry. Each corner is written in a session of its own, because with
-# several loaded every view gets the slow corner's clock to output.
-ABSTRACT_STAGE ?= 4_cts
-
+# Views come from the routed partition. Each corner is written in a session
+# of its own, because with several loaded every view gets the slow corner's
+# clock to output.
 abstract-%:
 	for corner in slow typical fast; do \
-	  $(call orfs,$*) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=$$corner || exit 1; \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
 	done
 
 views = $(call results,$(1))/$(1).lef
 
-$(call results,l2c_bank)/$(ABSTRACT_STAGE).odb:
-	$(call orfs,l2c_bank) $@
+$(call results,l2c_bank)/6_final.odb:
+	$(call orfs,l2c_bank) finish
 
-$(call results,l2c_walk)/$(ABSTRACT_STAGE).odb:
-	$(call orfs,l2c_walk) $@
+$(call results,l2c_walk)/6_final.odb:
+	$(call orfs,l2c_walk) finish
 
-$(call views,l2c_bank): $(call results,l2c_bank)/$(ABSTRACT_STAGE).odb
+$(call views,l2c_bank): $(call results,l2c_bank)/6_final.odb
 	$(MAKE) abstract-l2c_bank
 
-$(call views,l2c_walk): $(call results,l2c_walk)/$(ABSTRACT_STAGE).odb
+$(call views,l2c_walk): $(call results,l2c_walk)/6_final.odb
 	$(MAKE) abstract-l2c_walk
 
 ifneq ($(VARIANT),ci)
-synth-l2c floorplan-l2c place-l2c cts-l2c: $(call views,l2c_bank) $(call views,l2c_walk)
+synth-l2c floorplan-l2c place-l2c cts-l2c route-l2c final-l2c: $(call views,l2c_bank) $(call views,l2c_walk)
 endif
 
 # ----------------------------------------------------------------------------

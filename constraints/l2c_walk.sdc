@@ -34,7 +34,11 @@ if {$mode eq "shift"} {
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without a driver, because
+# write_timing_model would add the clock port's driver to every arc.
+if {![info exists ::env(VIEWS_WITHOUT_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 

@@ -75,6 +75,20 @@ export SETUP_SLACK_MARGIN     = 0
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# ASAP7's technology LEF has no antenna rules, so there is nothing for the
+# router's antenna repair to do.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The kit's SRAMs come as LEF abstracts with no layout.
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 0

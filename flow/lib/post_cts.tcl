@@ -1,11 +1,15 @@
 # ============================================================================
-# post_cts.tcl : port budgets against the built tree, then repair
+# post_cts.tcl : SRAM clocks, port budgets against the tree, then repair
 # ============================================================================
+
+source $::env(FLOW_LIB)/macro_clocks.tcl
+attach_macro_clocks
 
 # The port delays count from the mean clock arrival, which exists only
 # now, so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing_helper -setup
