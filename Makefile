@@ -23,7 +23,7 @@ results = build/results/asap7/$(1)/$(VARIANT)
 BANK_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
             fakeram_256x128.lef fakeram_256x64.lef
 
-.PHONY: all synth place early signoff ci ci-place early-netlist-l2c clean
+.PHONY: all synth place early signoff layout-checks ci ci-place early-netlist-l2c clean
 all: place
 
 include model/model.mk
@@ -128,8 +128,20 @@ early-netlist-l2c:
 	sed -E '/^  l2c_walk #\($$/,/^  \) u_walk \($$/c\  l2c_walk u_walk (' \
 	  build/results/asap7/l2c/ci/1_2_yosys.v > build/results/asap7/l2c/ci/l2c_early.v
 
-# Routing is not in the flow yet, so every level stops at placement.
-signoff: place early
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is built to GDS and then judged, the partitions first because
+# the top's check of its levels reads their runs. A failing level does not
+# stop the others, and make fails at the end.
+signoff: $(call results,l2c_bank)/6_final.odb $(call results,l2c_walk)/6_final.odb
+	$(MAKE) final-l2c
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) layout-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/results build/logs build/objects build/reports

@@ -2,7 +2,7 @@
 # l2c.toml : translator top level sign-off
 # ============================================================================
 
-include = "signoff/l2c.limits.toml"
+include = ["signoff/l2c.limits.toml", "signoff/l2c_power.toml"]
 design  = "design.json"
 
 [vars]

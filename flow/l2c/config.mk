@@ -29,6 +29,7 @@ export SLOW_LIB_FILES    += $(call PARTITION_VIEWS,l2c_bank)_slow.lib    $(call 
 export FAST_LIB_FILES    += $(call PARTITION_VIEWS,l2c_bank)_fast.lib    $(call PARTITION_VIEWS,l2c_walk)_fast.lib
 export TYPICAL_LIB_FILES += $(call PARTITION_VIEWS,l2c_bank)_typical.lib $(call PARTITION_VIEWS,l2c_walk)_typical.lib
 export ADDITIONAL_LIBS   += $(call PARTITION_VIEWS,l2c_bank)_slow.lib    $(call PARTITION_VIEWS,l2c_walk)_slow.lib
+export ADDITIONAL_GDS     = $(dir $(call PARTITION_VIEWS,l2c_bank))6_final.gds $(dir $(call PARTITION_VIEWS,l2c_walk))6_final.gds
 endif
 
 # ----------------------------------------------------------------------------
@@ -77,3 +78,11 @@ export PLACE_DENSITY = 0.50
 # (RSZ-2008, wire step options empty), so the top places by wire length and
 # leaves repair to the resize step.
 export GPL_TIMING_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the flow's own
+# drop analysis, and sign-off judges the drop from the bumps in any case.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

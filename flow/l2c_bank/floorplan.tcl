@@ -14,7 +14,12 @@ lassign [core_outline] core_left core_bottom core_right core_top
 # ----------------------------------------------------------------------------
 # Data ways 0 to 3 from the west edge, then the tag macro next to the logic.
 # Each is mirrored so that its pin edge faces east into a 6 um escape channel.
+# The macros step by a multiple of 0.432 um, the common pitch of the site
+# and the M3 and M5 tracks, so that every pin edge has the first one's
+# access points. A macro 0.04 um off that phase left eleven of its pins
+# without a route (DRT-0255).
 set channel 6.0
+set phase   0.432
 set x       $core_left
 set row     [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]]
 
@@ -22,7 +27,7 @@ foreach macro $row {
   set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
   set width  [ord::dbu_to_microns [[$macro getMaster] getWidth]]
   place_fixed_macro $macro $x [expr {$core_top - $height}] MY
-  set x [expr {$x + $width + $channel}]
+  set x [expr {$x + ceil(($width + $channel) / $phase) * $phase}]
 }
 
 # ----------------------------------------------------------------------------
