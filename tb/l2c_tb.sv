@@ -237,6 +237,7 @@ module l2c_tb;
   bit               reset_port_failed   = 1'b0;
   int               core_reset_cycles   = 0;
   longint           core_release_cycle  = -1000000;
+  longint           ready_delay         = -1;
   logic             last_ext_valid      = 1'b0;
   logic             last_ext_ready      = 1'b0;
   logic [127:0]     last_ext_data       = '0;
@@ -403,7 +404,8 @@ module l2c_tb;
     end
     if (core_reset_cycles == 0 && !ready_seen) begin
       if (req_ready === 1'b1) begin
-        ready_seen = 1'b1;
+        ready_seen  = 1'b1;
+        ready_delay = cycle - core_release_cycle;
         $display("NOTE req_ready rose %0d cycles after the core reset", cycle - core_release_cycle);
       end else if (cycle - core_release_cycle == READY_CYCLES + 1) begin
         fail($sformatf("req_ready still low %0d cycles after the core reset", READY_CYCLES));
@@ -1278,6 +1280,61 @@ module l2c_tb;
     wait_quiet();
   endtask
 
+  // Updates that continue an extent on its left or right are joined with
+  // it. The windows start empty, and each line gets its updates back to
+  // back so that later ones merge into forwarded lines.
+  task automatic joins_with_neighbours(input int level3);
+    logic [27:0] line [8];
+    logic [39:0] base;
+    for (int i = 0; i < 8; i++) begin
+      line[i] = lbn_at(level3, 0, 0, 48 + i);
+    end
+    base = 40'h9A_0000;
+
+    // Left neighbour is record 0, twice
+    update(line[0],          7, base,           8'h01);
+    update(line[0] + 28'd8,  3, base + 40'd8,   8'h01);
+    update(line[0] + 28'd12, 3, base + 40'd12,  8'h01);
+
+    // Right neighbour
+    update(line[1] + 28'd8,  7, base + 40'h100, 8'h03);
+    update(line[1] + 28'd4,  3, base + 40'hFC,  8'h03);
+
+    // Gap filled from both sides
+    update(line[2],          3, base + 40'h200, 8'h01);
+    update(line[2] + 28'd8,  3, base + 40'h208, 8'h01);
+    update(line[2] + 28'd4,  3, base + 40'h204, 8'h01);
+
+    // Left neighbour is record 1
+    update(line[3],          1, base + 40'h300, 8'h01);
+    update(line[3] + 28'd4,  1, base + 40'h400, 8'h01);
+    update(line[3] + 28'd6,  1, base + 40'h402, 8'h01);
+
+    // Right neighbour is record 1
+    update(line[4] + 28'd10, 5, base + 40'h500, 8'h01);
+    update(line[4] + 28'd2,  1, base + 40'h600, 8'h05);
+    update(line[4] + 28'd6,  3, base + 40'h4FC, 8'h01);
+
+    // Adjacent extents with other flags or another chunk
+    update(line[5],          7, base + 40'h700, 8'h01);
+    update(line[5] + 28'd8,  7, base + 40'h708, 8'h03);
+    update(line[6],          7, base + 40'h800, 8'h01);
+    update(line[6] + 28'd8,  3, base + 40'h809, 8'h01);
+
+    // Trim inside an extent, then map the hole again
+    update(line[7],         15, base + 40'h900, 8'h01);
+    update(line[7] + 28'd4,  3, '0,             8'h00);
+    update(line[7] + 28'd4,  3, base + 40'h904, 8'h01);
+    wait_responses();
+
+    for (int i = 0; i < 8; i++) begin
+      for (int offset = 0; offset < 16; offset += 3) begin
+        lookup(line[i] + 28'(offset));
+      end
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_ordering();
     build_leaf(lbn_at(7, 0, 0, 0), 1'b0);
     build_leaf(lbn_at(7, 0, 1, 0), 1'b0);
@@ -1299,6 +1356,9 @@ module l2c_tb;
 
     case_start("ordering: fill and update to one set in adjacent cycles");
     fill_beside_update(9, 12);
+
+    case_start("ordering: updates joined with a neighbour extent");
+    joins_with_neighbours(7);
 
     case_start("ordering: random traffic on eight lines");
     ext_stall_percent = 20;
@@ -1580,6 +1640,7 @@ module l2c_tb;
     logic [27:0] stale;
     logic [27:0] first;
     longint      accepted;
+    longint      functional_delay;
 
     build_leaf(lbn_at(40, 0, 0, 0), 1'b1);
     build_leaf(lbn_at(40, 0, 1, 0), 1'b1);
@@ -1664,6 +1725,27 @@ module l2c_tb;
     reset_with_request(first + 28'd9, 10, 1'b0);
     wait_responses();
     reg_expect(REG_REQUEST_COUNT, 32'h1);
+
+    // In test mode the pin releases the core without its two synchronizer
+    // stages, so req_ready rises exactly two cycles earlier.
+    functional_delay = ready_delay;
+    assert_core_reset();
+    test_mode = 1'b1;
+    idle(10);
+    release_core_reset();
+    wait_ready();
+    idle(2);
+    test_mode = 1'b0;
+    $display("NOTE req_ready %0d cycles after the release in test mode, %0d in functional mode",
+             ready_delay, functional_delay);
+    if (ready_delay != functional_delay - 2) begin
+      fail($sformatf("req_ready rose %0d cycles after a release in test mode, expected %0d",
+                     ready_delay, functional_delay - 2));
+    end
+    configure();
+    lookup(first + 28'd4);
+    lookup(stale + 28'd6);
+    wait_responses();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1762,6 +1844,10 @@ module l2c_tb;
     build_leaf(lbn_at(43, 1, 0, 0), 1'b1);
     build_leaf(lbn_at(44, 0, 0, 0), 1'b1);
     plan_same_set(45, 0, 13, 12);
+    for (int level2 = 0; level2 < 32; level2++) begin
+      build_leaf(lbn_at(46, level2, 0, 0), 1'b1);
+      build_leaf(lbn_at(46, level2, 1, 0), 1'b1);
+    end
 
     // Single errors in data and check bits are corrected
     case_start("errors: single-bit errors");
@@ -1898,6 +1984,29 @@ module l2c_tb;
     wait_quiet();
 
     // Write error on a write-through
+    // A second walk reaches the level 1 group of the first while it is in
+    // flight. Its delay is swept so that some of its steps meet the landing
+    // of that group, and every other group lands with SLVERR.
+    case_start("errors: walks that wait on a landing group");
+    dram.read_jitter = 0;
+    for (int level2 = 0; level2 < 32; level2++) begin
+      logic [27:0] first_walk;
+      logic [27:0] second_walk;
+      first_walk  = lbn_at(46, level2, 0, 5, pick(16));
+      second_walk = lbn_at(46, level2, 1, 9, pick(16));
+      if (level2 % 2 == 1) begin
+        dram.read_error[level1_nodes[{6'd46, 6'(level2)}][39:6]] = 1'b1;
+        model.window(first_walk[27:4]).fault  = FAULT_WALK;
+        model.window(second_walk[27:4]).fault = FAULT_WALK;
+      end
+      lookup(first_walk);
+      idle(366 + level2);
+      lookup(second_walk);
+      wait_responses();
+      dram.read_error.delete(level1_nodes[{6'd46, 6'(level2)}][39:6]);
+    end
+    dram.read_jitter = 8;
+
     case_start("errors: write-through with SLVERR");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
     if (reg_irq !== 1'b0) begin
@@ -1958,6 +2067,56 @@ module l2c_tb;
   // --------------------------------------------------------------------------
   // Run: full
   // --------------------------------------------------------------------------
+  // Four lines of one set go pending while a fifth line of that set is
+  // filled and updated
+  task automatic update_held_line(input int level3);
+    logic [27:0] lines [4];
+    logic [27:0] extra;
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = same_set(level3, k, 16);
+      lookup(lines[k]);
+    end
+    extra = same_set(level3, 4, 16);
+    lookup(extra + 28'h200);
+    wait_responses();
+
+    dram.read_jitter = 0;
+    lookup(extra + 28'd5);
+    update(extra + 28'd2, 3, 40'h1A_0000, 8'h01);
+    for (int k = 0; k < 4; k++) begin
+      lookup(lines[k] + 28'h10);
+      update(lines[k] + 28'd1, 2, 40'h1B_0000 + 40'(k * 256), 8'h01);
+    end
+    lookup(extra + 28'd3);
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      lookup(lines[k] + 28'd2);
+    end
+    lookup(extra + 28'd4);
+    update(extra + 28'd9, 1, 40'h1C_0000, 8'h01);
+    lookup(extra + 28'd9);
+    wait_quiet();
+    dram.read_jitter = 8;
+    check_dram_lines();
+  endtask
+
+  // Replays of three waiters a line while the east link is mostly stalled,
+  // so that the walk runs out of fill credits in the middle and at the end
+  // of its sequences
+  task automatic replays_without_credit(input int level3);
+    ext_stall_percent = 85;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        lookup(lbn_at(level3, 0, 0, 4 * i, pick(16)), pick(16));
+      end
+    end
+    random_update(lbn_at(level3, 0, 0, 4));
+    lookup(lbn_at(level3, 0, 0, 4, pick(16)));
+    wait_responses();
+    ext_stall_percent = 0;
+    wait_quiet();
+  endtask
+
   task automatic run_full();
     int          first_batch;
     int          second_batch;
@@ -1972,6 +2131,8 @@ module l2c_tb;
       build_leaf(lbn_at(53, i % 8, i / 8, 0), 1'b1);
     end
     plan_case_6(54);
+    plan_same_set(55, 0, 5, 16);
+    build_leaf(lbn_at(56, 0, 0, 0), 1'b1);
 
     case_start("full: 200 lookups to one cold line");
     case_l1(50, 200);
@@ -2060,6 +2221,11 @@ module l2c_tb;
     end
     wait_quiet();
     case_6(54);
+
+    case_start("full: four ways pending, update of a fifth line");
+    update_held_line(55);
+    case_start("full: replays with the east link mostly stalled");
+    replays_without_credit(56);
   endtask
 
   // --------------------------------------------------------------------------
