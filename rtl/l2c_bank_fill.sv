@@ -106,9 +106,16 @@ module l2c_bank_fill
   assign head_present = (line_head | addr_head) & present;
   assign head_way     = present ? present_way : victim;
 
+  // Write the victim's field through constant slices. Yosys writes an indexed
+  // store back as a part-select with a negative base, which Verilator reads
+  // as an unshifted value.
   always_comb begin
     install_tags = head_tags;
-    install_tags[victim*16 +: 16] = {^{1'b1, head_tag}, 1'b1, head_tag};
+    for (int way = 0; way < WAYS; way++) begin
+      if (victim == 2'(way)) begin
+        install_tags[way*16 +: 16] = {^{1'b1, head_tag}, 1'b1, head_tag};
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
