@@ -109,7 +109,7 @@ ci-place:
 # their bad inputs. The top's early netlist is synthesized with the
 # partitions as black boxes, so it needs no partition run.
 ci:
-	signoff run signoff/l2c.toml --only lock,design,bench --out build/signoff/l2c.ci
+	signoff run signoff/l2c.toml --only lock,design,bench,coverage --out build/signoff/l2c.ci
 	$(MAKE) ci-place
 	$(MAKE) synth-l2c_walk
 	signoff run signoff/l2c_walk.toml --out build/signoff/l2c_walk.early \

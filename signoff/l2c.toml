@@ -91,3 +91,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "l2c_bank_rmw"
+text   = ["range_last = (range_sum > 5'd15)"]
+reason = "the ingress clips every length to the window and replays carry the clipped length, so block plus length never passes 15"
