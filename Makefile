@@ -58,9 +58,12 @@ final-%:
 # Views come from the routed partition. Each corner is written in a session
 # of its own, because with several loaded every view gets the slow corner's
 # clock to output.
+VIEW_STAGE ?= 6_final
+
 abstract-%:
 	for corner in slow typical fast; do \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_STAGE=$(VIEW_STAGE) || exit 1; \
 	done
 
 views = $(call results,$(1))/$(1).lef

@@ -26,7 +26,7 @@ set row     [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]]
 foreach macro $row {
   set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
   set width  [ord::dbu_to_microns [[$macro getMaster] getWidth]]
-  place_fixed_macro $macro $x [expr {$core_top - $height}] MY
+  place_fixed_macro $macro $x [expr {$core_top - $height}] MY 1
   set x [expr {$x + ceil(($width + $channel) / $phase) * $phase}]
 }
 

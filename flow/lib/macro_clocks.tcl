@@ -72,7 +72,10 @@ proc attach_macro_clocks {} {
   if {![info exists ::macro_clock_pins]} {
     return
   }
+  # One SRAM a leaf: four SRAMs on one leaf clocked the last of them 250 ps
+  # after the flops.
   set block [ord::get_db_block]
+  set used  {}
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name net_name
     set iterm [[$block findInst $inst_name] findITerm clk]
@@ -80,6 +83,9 @@ proc attach_macro_clocks {} {
     set best [$block findNet $net_name]
     set best_distance inf
     foreach net [clock_leaf_nets $best] {
+      if {[lsearch -exact $used [$net getName]] >= 0} {
+        continue
+      }
       lassign [net_driver_xy $net] net_x net_y
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
       if {$distance < $best_distance} {
@@ -88,6 +94,7 @@ proc attach_macro_clocks {} {
       }
     }
     $iterm connect $best
+    lappend used [$best getName]
     puts "macro clocks: $inst_name/clk on [$best getName]"
   }
 }

@@ -17,15 +17,30 @@ proc macros_of {master} {
   return $found
 }
 
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 # Put one macro with its lower left corner at x, y (um) in the given
 # orientation, and fix it there. The corner is snapped down onto the site
 # grid, so that a macro set against the top or right core edge stays inside.
-proc place_fixed_macro {inst x y orient} {
+# With pins_on_tracks, y also lands on the M4 track pitch, because the
+# SRAMs' M4 pins sit on that pitch from their origin and the router left
+# an off-track pin unconnected (DRT-0206).
+proc place_fixed_macro {inst x y orient {pins_on_tracks 0}} {
   set site       [[lindex [[ord::get_db_block] getRows] 0] getSite]
   set site_width [$site getWidth]
   set row_height [$site getHeight]
+  set y_grid     $row_height
+  if {$pins_on_tracks} {
+    set pitch  [[[ord::get_db_tech] findLayer M4] getPitch]
+    set y_grid [expr {$row_height * $pitch / [gcd $row_height $pitch]}]
+  }
   set x_dbu [expr {int(floor([ord::microns_to_dbu $x] / double($site_width))) * $site_width}]
-  set y_dbu [expr {int(floor([ord::microns_to_dbu $y] / double($row_height))) * $row_height}]
+  set y_dbu [expr {int(floor([ord::microns_to_dbu $y] / double($y_grid))) * $y_grid}]
   $inst setOrient $orient
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM

@@ -8,7 +8,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+# VIEW_STAGE names an earlier database (4_cts), from which the top can
+# start before the partition is routed, with placement parasitics.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::env(VIEWS_WITHOUT_DRIVER) 1
@@ -16,7 +19,11 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
 set corner $::env(CORNERS)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # The model carries the tree's insertion delay in its arcs, so the source

@@ -1,0 +1,130 @@
+# ============================================================================
+# balance_gates.tcl : move clock gates to the tree net that levels their flops
+# ============================================================================
+
+# The tree builder counts a clock gate as a macro sink with no insertion
+# delay, so it clocks the gate as late as a register and the gated flops
+# come a whole gate and subtree after the free ones. At the top it also
+# pads the gates to the partitions' latency, which put gated flops 140 ps
+# after the partitions' flops at the fast corner. Each gate is moved to the
+# tree net whose arrival, plus the gate's own delay to its flops, comes
+# nearest the mean arrival of the free flops.
+
+proc clock_pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc is_register {master} {
+  return [regexp {^(SDF|DFF)} $master]
+}
+
+# Buffered nets below a clock net, never through a gate
+proc tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc register_clock_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_register [[$inst getMaster] getName]]} {
+        lappend pins $inst
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [clock_pin_arrival $inst CLK]}]
+  }
+  return [expr {$sum / max(1, [llength $registers])}]
+}
+
+proc balance_clock_gates {clock_port} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+
+  set root   [[$block findBTerm $clock_port] getNet]
+  set nets   [tree_nets $root]
+  set target [mean_arrival [register_clock_pins $nets]]
+  puts "balance gates: free flops at [format %.1f $target] ps"
+
+  # arrival at the output of each net's driver
+  set candidates {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend candidates [list $net [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise] $x $y]
+      }
+    }
+  }
+
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_in  [$inst findITerm CLK]
+    set gated     [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [$clock_in getNet] eq "NULL"} {
+      continue
+    }
+    set registers [register_clock_pins [tree_nets $gated]]
+    if {![llength $registers]} {
+      continue
+    }
+    set own_delay [expr {[mean_arrival $registers] - [clock_pin_arrival $inst CLK]}]
+    set wanted    [expr {$target - $own_delay}]
+    lassign [lrange [$clock_in getAvgXY] 1 2] x y
+
+    # a micron of wire is taken as worth 0.5 ps of arrival error
+    set best ""
+    set best_cost inf
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
+      set cost [expr {abs($arrival - $wanted) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    lappend moves [list $clock_in $best]
+  }
+
+  foreach move $moves {
+    lassign $move clock_in net
+    $clock_in disconnect
+    $clock_in connect $net
+  }
+  puts "balance gates: [llength $moves] clock gates moved"
+
+  estimate_parasitics -placement
+  puts "balance gates: free flops now at [format %.1f [mean_arrival [register_clock_pins [tree_nets $root]]]] ps"
+}
