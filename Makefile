@@ -132,6 +132,34 @@ early-netlist-l2c:
 	  build/results/asap7/l2c/ci/1_2_yosys.v > build/results/asap7/l2c/ci/l2c_early.v
 
 # ----------------------------------------------------------------------------
+# Own checks on the final layouts
+# ----------------------------------------------------------------------------
+# Floorplan targets, clock tree, SLVT share and chain lengths, shift through
+# every chain, and timing flat across the hierarchy from sign-off's netlists
+# and parasitics. A failing check does not stop the others.
+KIT_LEFS  = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
+LEFS_l2c_bank = $(KIT_LEFS) fakeram_256x128.lef fakeram_256x64.lef
+LEFS_l2c_walk = $(KIT_LEFS) fakeram7_128x64.lef fakeram7_64x28.lef
+LEFS_l2c      = $(KIT_LEFS) fakeram_256x64.lef
+
+layout-checks:
+	status=0; \
+	for level in $(LEVELS); do \
+	  results=$(call results,$$level); spef=build/signoff/$$level/parasitics; \
+	  scripts/layout_report.tcl $$results/6_final.odb --slow-spef $$spef/SS.spef --fast-spef $$spef/FF.spef || status=1; \
+	  scripts/scan_shift.sh $$level || status=1; \
+	done; \
+	for level in l2c_bank l2c_walk; do \
+	  $(PYTHON_EXE) scripts/check_floorplan.py --level $$level --require-scan --settings flow/$$level/config.mk \
+	    --def $(call results,$$level)/6_final.def $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(LEFS_l2c_bank) $(LEFS_l2c_walk)) || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/check_floorplan.py --level l2c --require-scan --settings flow/l2c/config.mk \
+	  --def $(call results,l2c)/6_final.def $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(LEFS_l2c)) \
+	  --lef $(call results,l2c_bank)/l2c_bank.lef --lef $(call results,l2c_walk)/l2c_walk.lef || status=1; \
+	scripts/flat_timing.tcl --signoff build/signoff || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level is built to GDS and then judged, the partitions first because

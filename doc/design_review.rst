@@ -94,8 +94,9 @@ B5    The top centre region was given as 50%    minor     The figure is correcte
 Six further cases were found later by reading the plan and the requirements
 (R1 to R6). Each held for the plan as it was written. Three more were found by
 the protocol models, where the first notes of the interface rules left a case
-open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6).
-Each case is settled in the specification, and the cases are listed below.
+open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
+three in the first pass to layout (P1 to P3). Each case is settled in the
+specification or stays open as stated, and the cases are listed below.
 
 ====  ========================================  ========  ====================================  ============================
 Id    Failing case                              Severity  Fix                                   Covered by
@@ -153,6 +154,32 @@ M3    The only entry is busy and LOOKUP A1      serious   One allocation list in
       split and A's sequence never starts, or             list order, so every listed waiter
       they replay out of order.                           joins its group's entry (section
                                                           4.1).
+P1    The bench passes on the RTL but fails     serious   The bank's fill stage writes the      Bench run ordering on the
+      run ordering on the RTL as Yosys reads              victim's tag field through constant   RTL and on that Yosys
+      it (for mutants): an indexed store is               slices, with the same logic.          output, both pass (run
+      written back as a part-select with a                                                      outside sign-off)
+      negative base, which Verilator reads
+      unshifted, so a fill installs an empty
+      tag row.
+P2    A burst of 64 misses with known leaf      serious   Open. A trial of the walk that        Bench runs review and
+      addresses, measured from the first read             spaces reads six cycles apart, lets   cold_rand (fail, listed in
+      to the last beat, cannot go below 13.9              the allocation-list pass go on past   tb/pending)
+      cycles a fetch with 32 entries, a                   a listed waiter, and sends close
+      380-cycle read and four beats a fetch.              answers before line sends measured
+      The design reaches 17.5, because                    15.5 and 14.8. The specification's
+      landing beats hold the fill-buffer                  11.9 needs more fetches in flight
+      macros from the sender, freed entries               than 32 entries give once beat and
+      wait for the end of an allocation-list              reuse time are counted.
+      pass, and close answers queue behind
+      line sends.
+P3    At the top, hold misses by up to 270 ps   serious   SRAMs take a leaf each, and after     Runs r11 onwards
+      on thousands of paths after the clock               the tree each clock gate moves to
+      tree, and repair stops at its buffer                the tree net that levels its flops
+      limit. The tree builder takes clock                 with the free ones
+      gates for macro sinks and pads them,                (flow/lib/balance_gates.tcl).
+      and the registers, to the partitions'
+      longest clock path, which was an SRAM
+      pin on a shared leaf.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage

@@ -154,3 +154,59 @@ The worst path now runs from the registered miss message (``in_group``) to a
 waiter link (``u_waiters/link[74][4]``). The walk is within 5% of the period at
 placement. The free-map search of the waiter records is the next longest path
 in a mapping without placement (26 cell levels).
+
+2.7 r09 and r10: the bank's first detailed routes
+-------------------------------------------------
+
+The bank went through its clock tree and global routing at commit ``c084266``
+with no overflow (18.9% of the routing resource used) and +0.24 ps of setup
+slack after repair. Detailed routing then stopped twice on the pins of one
+SRAM.
+
+In r09 the router found no path for eleven pins of ``u_data1`` (DRT-0255),
+all in one column of route boxes against its pin edge. The macros were set
+6 um apart and snapped to the site grid, so ``u_data1`` sat 0.04 um off the
+phase of ``u_data0`` on the M3 and M5 track grids, and its pin edge had other
+access points. The macros now step by a multiple of 0.432 um, the common pitch
+of the site, M3 and M5 (commit ``630ac90``).
+
+In r10 the first pass ended with one net open at a pin of ``u_tags``
+(DRT-0206). The SRAMs' M4 pins stand on the 0.048 um track pitch from their
+own origin, and the macro row's height had been snapped to the 0.27 um row
+grid only, which left every pin 0.012 or 0.036 um off its track. The macros'
+lower edges now land on 2.16 um, the common pitch of the rows and M4
+(commit ``9989cfa``).
+
+=========================  ==============  ==============
+Figure                     r09             r10
+=========================  ==============  ==============
+Hold buffers at the tree   3,442           574
+Setup after global route   +0.24 ps        n/a
+First-pass markers         n/a             9,983
+Stop                       DRT-0255        DRT-0206
+=========================  ==============  ==============
+
+2.8 r11: the top's clock tree against early views
+-------------------------------------------------
+
+A trial of the top at commit ``630ac90``, with views written from the
+partitions' clock-tree databases, stopped in hold repair after 8,283 buffers
+(RSZ-0060) with hold still at -200 ps. Two causes were read from its paths.
+
+The tree builder takes every clock gate for a macro sink with no insertion
+delay, and builds the gates, the partitions and the free registers as
+separate trees that it levels by padding. The bank's view gave a longest
+clock path of 540 ps (slow) against a shortest of 252 ps, because the flow had
+hung all four data SRAMs on one leaf, and the tree builder padded the top's
+registers to that longest path: the free registers arrived at 880 ps (slow),
+about 250 ps after the bank's own registers, and every bank-to-top path
+missed hold. The gated registers came a gate and a subtree later still.
+
+Each SRAM now takes a leaf of its own, which brought the bank's view to
+268 to 403 ps (slow). After the tree, each clock gate moves to the tree net
+whose arrival, with the gate's own delay to its registers, comes nearest the
+mean arrival of the free registers (``flow/lib/balance_gates.tcl``, commit
+``9989cfa``). The hold buffers of the bank's tree stage were 3,442, 574 and
+1,369 in r09, r10 and the first run with both changes, from about 3,300 failing
+endpoints each time, so that count follows small changes of placement more
+than it follows the tree. What the change buys is in the views.
