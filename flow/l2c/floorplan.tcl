@@ -25,11 +25,12 @@ set spine_top    [expr {$core_top - $bank_height}]
 set east_column  [expr {$core_right - $bank_width}]
 set walk_left    [expr {($core_left + $core_right - $walk_width) / 2}]
 
-place_fixed_macro [$block findInst u_bank0] $core_left   $spine_top   R0
-place_fixed_macro [$block findInst u_bank1] $east_column $spine_top   MY
-place_fixed_macro [$block findInst u_bank2] $core_left   $core_bottom MX
-place_fixed_macro [$block findInst u_bank3] $east_column $core_bottom R180
-place_fixed_macro [$block findInst u_walk]  $walk_left   $core_bottom R0
+# Each moves inward by less than a track pitch to put its pins on tracks.
+place_fixed_block [$block findInst u_bank0] $core_left   $spine_top   R0    1 -1
+place_fixed_block [$block findInst u_bank1] $east_column $spine_top   MY   -1 -1
+place_fixed_block [$block findInst u_bank2] $core_left   $core_bottom MX    1  1
+place_fixed_block [$block findInst u_bank3] $east_column $core_bottom R180 -1  1
+place_fixed_block [$block findInst u_walk]  $walk_left   $core_bottom R0    1  1
 
 # ----------------------------------------------------------------------------
 # Journal macros
@@ -44,8 +45,8 @@ set centre_right $east_column
 set height       [ord::dbu_to_microns [[[lindex $journal 0] getMaster] getHeight]]
 set width        [ord::dbu_to_microns [[[lindex $journal 0] getMaster] getWidth]]
 
-place_fixed_macro [lindex $journal 0] $centre_left                      [expr {$core_top - $height}] MY
-place_fixed_macro [lindex $journal 1] [expr {$centre_right - $width}]   [expr {$core_top - $height}] R0
+place_fixed_macro [lindex $journal 0] $centre_left                      [expr {$core_top - $height}] MY 1
+place_fixed_macro [lindex $journal 1] [expr {$centre_right - $width}]   [expr {$core_top - $height}] R0 1
 
 # ----------------------------------------------------------------------------
 # Keep-outs

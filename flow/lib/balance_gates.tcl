@@ -86,6 +86,7 @@ proc balance_clock_gates {clock_port} {
   }
 
   set moves {}
+  set taken [dict create]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -103,18 +104,24 @@ proc balance_clock_gates {clock_port} {
     set wanted    [expr {$target - $own_delay}]
     lassign [lrange [$clock_in getAvgXY] 1 2] x y
 
-    # a micron of wire is taken as worth 0.5 ps of arrival error
-    set best ""
+    # A micron of wire is taken as worth 0.5 ps of arrival error. Nets
+    # beyond 60 um, or with three gates moved onto them, are passed over,
+    # because the load they gain slows every register on them.
+    set best      [$clock_in getNet]
     set best_cost inf
     foreach candidate $candidates {
       lassign $candidate net arrival net_x net_y
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([$block getDbUnitsPerMicron])}]
+      if {$distance > 60 || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} {
+        continue
+      }
       set cost [expr {abs($arrival - $wanted) + 0.5 * $distance}]
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost
       }
     }
+    dict incr taken [$best getName]
     lappend moves [list $clock_in $best]
   }
 

@@ -72,3 +72,43 @@ proc core_outline {} {
   return [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
                [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
 }
+
+# Put a hardened partition with its lower left corner near x, y (um) in the
+# given orientation, and fix it there. Its pins stand on its own M4 and M5
+# tracks, so the corner moves by less than a pitch, toward x_toward and
+# y_toward (+1 or -1), until they land on the top's tracks. Off their
+# tracks the router found no access point for them (DRT-0073).
+proc place_fixed_block {inst x y orient x_toward y_toward} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set master [$inst getMaster]
+
+  set x_grid   [$block findTrackGrid [$tech findLayer M5]]
+  set y_grid   [$block findTrackGrid [$tech findLayer M4]]
+  set x_offset [lindex [$x_grid getGridX] 0]
+  set y_offset [lindex [$y_grid getGridY] 0]
+  set x_pitch  [expr {[lindex [$x_grid getGridX] 1] - $x_offset}]
+  set y_pitch  [expr {[lindex [$y_grid getGridY] 1] - $y_offset}]
+
+  # residue of the corner that puts the pins on the tracks
+  set x_residue 0
+  set y_residue 0
+  if {$orient in {MY R180}} {
+    set x_residue [expr {(2 * $x_offset - [$master getWidth]) % $x_pitch}]
+  }
+  if {$orient in {MX R180}} {
+    set y_residue [expr {(2 * $y_offset - [$master getHeight]) % $y_pitch}]
+  }
+
+  set x_dbu [ord::microns_to_dbu $x]
+  set y_dbu [ord::microns_to_dbu $y]
+  while {($x_dbu - $x_residue) % $x_pitch} {
+    incr x_dbu $x_toward
+  }
+  while {($y_dbu - $y_residue) % $y_pitch} {
+    incr y_dbu $y_toward
+  }
+  $inst setOrient $orient
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus FIRM
+}
