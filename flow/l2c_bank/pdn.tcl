@@ -30,7 +30,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ----------------------------------------------------------------------------
 # The M5 straps of the core grid cross the macros' M4 supply pins, and
-# this grid drops the vias where they meet.
+# this grid drops the vias where they meet. It keeps no halo, because the
+# rows of the channels between two macros reach the grid only through the
+# straps that cross them, and a 1 um halo cut the VSS strap out of one.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0 0 0 0}
 add_pdn_connect -grid memories -layers {M4 M5}
