@@ -86,3 +86,11 @@ export GPL_TIMING_DRIVEN = 0
 # drop analysis, and sign-off judges the drop from the bumps in any case.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# The spine and the channel heads beside it overflow global routing by
+# about 3,900 tracks (run r14). Routing goes on through the overflow, so
+# that the detailed route and sign-off report what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -85,6 +85,15 @@ foreach port [ports_of axi_*] {
   place_pin_row [list $port] south $x 0 M5
 }
 
+# Each AXI net stays one straight wire from its pin to the walk's, where
+# the walk's own port buffer takes it. The walk stands on the core's lower
+# edge with no rows under it, so a port or repair buffer could only go in
+# a channel beside the walk, and the nets to it and back, along the 1 um
+# strip under the walk, overflowed global routing by thousands.
+foreach port [ports_of axi_*] {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+
 # Clocks, resets, test and the register port are centred on the north edge.
 set die_width  [ord::dbu_to_microns [[$block getDieArea] dx]]
 set north_pins [ports_of {clk clk_reg rst_n rst_reg_n scan_en test_mode scan_in* scan_out* reg_*}]
