@@ -210,3 +210,95 @@ mean arrival of the free registers (``flow/lib/balance_gates.tcl``, commit
 1,369 in r09, r10 and the first run with both changes, from about 3,300 failing
 endpoints each time, so that count follows small changes of placement more
 than it follows the tree. What the change buys is in the views.
+
+2.9 r12: the bank's first complete route
+----------------------------------------
+
+With the macros on their track phase (commit ``9989cfa``), the bank routed in
+three passes with no marker left (11,171, then 1,273, then none), and then
+stopped in the flow's final drop analysis: VSS failed its connectivity check
+(PSM-0069) on 683 filler and row-end cells, all in the rows of the channels
+between two SRAMs. Those rows meet no other row, so they reach the grid only
+through the M5 straps that cross them, and the 1 um halo of the SRAM grid cut
+the one VSS strap that fell in the channel east of ``u_data0``. The SRAM grid
+now keeps no halo (commit ``e19a484``), which leaves every 6.2 um channel
+at least one VDD and one VSS strap of the 5.4 um pitch.
+
+=============================  ==============
+Figure (r12)                   Value
+=============================  ==============
+Setup after global route       -6.1 ps
+Hold buffers, tree and route   1,369 and 646
+Router markers by pass         11,171, 1,273, 0
+Stop                           PSM-0069 (VSS)
+=============================  ==============
+
+2.10 r13 and r14: the top's first global routes
+-----------------------------------------------
+
+The top was built at commit ``9989cfa`` against views written from the
+partitions' clock-tree databases (``make abstract-LEVEL VIEW_STAGE=4_cts``), so
+that it could start before the partitions were routed. Its tree now met the
+partitions: in the func mode the partition clock pins arrived at 336 to
+374 ps (slow) and the top's free registers at 762 ps, and hold repair finished
+with 5,029 buffers.
+
+In r13 global routing stopped on pin access: no access point for any pin of
+the five partitions (DRT-0073). The partitions' pins stand on their own M4 and
+M5 tracks, and the partitions had been snapped to the top's site grid, which
+is not a multiple of the 0.048 um track pitch. Each partition now moves inward
+by less than a pitch until its pins land on the top's tracks, with the
+mirroring of its orientation taken into account (commit ``8880e51``).
+
+In r14 global routing reported about 48,000 tracks of overflow, nearly all in
+cells of no capacity over the walk. The flow had buffered every AXI port, and
+the walk stands on the core's lower edge with no rows under it, so the port
+buffers went into the channels beside the walk, 100 um away, and each AXI net
+ran there and back along the 1 um strip under the walk. The AXI nets are now
+marked do-not-touch at the floorplan, so each stays one straight wire from its
+pin to the walk's pin, where the walk's own port buffer takes it
+(commit ``87cbe31``). The overflow then fell to about 3,900 tracks, in the
+spine and at the heads of the two channels beside the walk, where the
+west-to-east buses, the junction and the top's own cells meet in 12 um.
+Global routing of the top now goes on through that overflow
+(``-allow_congestion``), so that detailed routing shows what it leaves.
+
+==========================  ===========  ===========  ===========
+Figure                      r13          r14          r15
+==========================  ===========  ===========  ===========
+Hold buffers at the tree    5,029        5,029        10,937
+Global route overflow       n/a          ~48,000      ~3,900
+Stop                        DRT-0073     overflow     none
+==========================  ===========  ===========  ===========
+
+At the tree of r15, timed in the func mode with placement parasitics, the
+top's worst setup slack is -74 ps on the paths from ``scan_in`` into the
+banks' ``scan_in`` pins, which the func mode still times, and its worst hold
+slack is -85 ps on ``req_data`` into the west ingress skid registers.
+
+2.11 r16: the walk's detailed route, stopped
+--------------------------------------------
+
+The walk went through its clock tree and global routing at commit
+``c084266`` with no overflow (M2 51% used, M3 40%), and +0.18 ps of setup
+slack after repair. Detailed routing then converged slowly, and the run was
+stopped in its fourth pass, after two hours, to leave the machine to the bank
+and the top before the session ended. No routed database of the walk exists.
+
+=====  ==============  ==================
+Pass   Markers after   Time of the pass
+=====  ==============  ==================
+0      35,339          40 min
+1      8,953           50 min
+2      7,947           about 30 min
+3      4,422 at 90%    stopped at 24 min
+=====  ==============  ==================
+
+The cause is the walk's density of standard cells. Its core holds 10,549 um2
+of cells after the tree (53% of the core with its four small SRAMs, 51% of
+the area that they leave), where the bank's 4,702 um2 fill 32% outside its
+SRAMs, which route in three short passes. The walk's 73,000 cells are 3.7
+times the specification's estimate for it, and the floorplan kept its 50%
+utilization target by area, which counts the SRAMs. A walk that routes needs
+either fewer cells (its waiter links and group keys in flops are most of
+them, section 2.1) or a larger core, and either changes the top's outline.
