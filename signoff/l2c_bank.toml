@@ -78,3 +78,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["wt_kind[1]"]
+reason = "the bank sends line and no-write records only; the journal kind of the shared write format comes from the top's journal"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the bank has no reset synchronizer or clock that test mode controls, and its clock gates take scan_en; the port keeps the partitions' test port lists alike"
