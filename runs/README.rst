@@ -26,7 +26,23 @@ r05    12d6988    l2c_bank  placed    +23.2       0            0       0.193    
 r06    12d6988    l2c_walk  placed    -585.0      -1,448,012   1       0.194     n/a    71,602 placed, 51.5% util
 r07    2c6eb9e    l2c       placed    -3,938      -7,058,890   6,686   n/a       n/a    39,253 placed, 81% util
 r08    2d04f5b    l2c_walk  placed    -40.2       -20,227      0       0.194     n/a    70,195 placed, 50.9% util
+r09    c084266    l2c_bank  routed    +0.24 grt   n/a          n/a     0         stop   DRT-0255
+r10    630ac90    l2c_bank  routed    n/a         n/a          n/a     0         9,983  DRT-0206
+r11    630ac90    l2c       cts       n/a         n/a          -200    n/a       n/a    RSZ-0060, 8,283 hold bufs
+r12    9989cfa    l2c_bank  final     -6.1 grt    n/a          n/a     0         0      PSM-0069 (VSS)
+r13    9989cfa    l2c       grt       n/a         n/a          n/a     n/a       n/a    DRT-0073
+r14    8880e51    l2c       grt       n/a         n/a          n/a     ~48,000   n/a    AXI port buffers
+r15    87cbe31    l2c       grt       -74 func    -730         -85     ~3,900    n/a    10,937 hold bufs
+r16    c084266    l2c_walk  routed    +0.18 cts   n/a          n/a     0         4,422  stopped in pass 3
+r17    e19a484    l2c_bank  signoff   -26.5 func  -212         +9.9    0         0      GDS, LVS and DRC pass
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
+
+From r09 the stage column names the last stage reached, and timing is the
+flow's own figure at the stage named beside it (grt for global route, cts for
+the clock tree, func for the func mode, timed in a separate OpenSTA session
+with placement parasitics in r15 and by sign-off in r17). Hold from r09 is the worst hold slack in ps at the
+fast corner. Overflow from r09 is that of global routing, and DRC is the
+router's marker count where it stopped.
 
 2 Records
 =========
@@ -302,3 +318,49 @@ times the specification's estimate for it, and the floorplan kept its 50%
 utilization target by area, which counts the SRAMs. A walk that routes needs
 either fewer cells (its waiter links and group keys in flops are most of
 them, section 2.1) or a larger core, and either changes the top's outline.
+
+2.12 r17: the bank to GDS and through sign-off
+----------------------------------------------
+
+The bank was built at commit ``e19a484`` (SRAM grid without a halo) from the
+netlist synthesized at ``c084266``. Commit ``d77d66e`` later rewrote one indexed
+store of ``l2c_bank_fill.sv`` with the same logic, and sign-off's equivalence
+check passes between that RTL and this netlist. Detailed routing ended with no
+marker after six passes (10,949, then 1,302, then 944, then a few, then none),
+and the flow's final report read setup -25.6 ps (TNS -0.19 ns) and no hold
+violation. ``signoff run signoff/l2c_bank.toml --record`` (at commit ``2200a6d``) then ran every check in both
+modes; its lines are in ``r17/signoff.txt``, and the project's own checks on
+the routed bank in the other files of ``r17/``.
+
+=================================  ==============================================
+Figure (r17)                       Value
+=================================  ==============================================
+Setup, func, SS                    -26.5 ps, 22 of 13,309 endpoints, -0.21 ns
+Hold                               +9.9 ps
+Power (workload, TT)               37.4 mW, of which SRAMs 30.7 mW
+Static IR drop                     0.29% (limit 0.5%)
+Clock skew at registers            56.4 ps slow, 32.6 ps fast (own report)
+Mean insertion delay               330 ps slow, 188 ps fast
+SRAM clock pins                    369 to 449 ps slow
+SLVT share                         16.4% of 34,766 cells
+Scan chains                        4 x 1,583 flops, shift simulated on 6_final.v
+Utilization, routed                54.6% (floorplan target 50 to 54%)
+Passed                             LVS, DRC, routing, grid, IR, power, equiv,
+                                   crossings, clocks, constraints, coverage
+=================================  ==============================================
+
+Its verdict was SIGNOFF FAIL, with 22 checks passed and five failed. The
+five are now rows of ``tb/pending``, which the run had read before they were
+added. Setup misses on paths from
+the fill ports. Two scan outputs leave from a flop without a port buffer,
+because the chains are stitched after the flow buffers the ports, so the
+stitch script should add one. The gate-level runs from random starts see a
+core port away from its reset value 2,000 ns into reset, where the RTL run
+does not; it has not been traced yet. The bank's bench entry runs only the
+workload, which catches 11 of 30 mutants. The ``rtl`` check finds the
+netlist's next state different from the RTL's for 402 registers, one output
+and 40 SRAM inputs, while the equivalence check between the synthesized and
+final netlists passes; this has not been read yet either. The first run also
+failed ``structure`` on a constant journal-kind bit and the unread
+``test_mode``, which are now allowed with their reasons (commit ``2200a6d``),
+and ``record``, which the run with ``--record`` answers.
