@@ -287,6 +287,12 @@ Global route overflow       n/a          ~48,000      ~3,900
 Stop                        DRT-0073     overflow     none
 ==========================  ===========  ===========  ===========
 
+A further global route of the top with ``-allow_congestion`` (commit
+``87cbe31``) restarted its 30 overflow iterations each time it dropped the
+non-default rule of one more clock net (GRT-0273), had not ended after 80
+minutes, and was stopped at the end of the session. The top has therefore no
+routed database.
+
 At the tree of r15, timed in the func mode with placement parasitics, the
 top's worst setup slack is -74 ps on the paths from ``scan_in`` into the
 banks' ``scan_in`` pins, which the func mode still times, and its worst hold
@@ -351,7 +357,8 @@ Passed                             LVS, DRC, routing, grid, IR, power, equiv,
 
 Its verdict was SIGNOFF FAIL, with 22 checks passed and five failed. The
 five are now rows of ``tb/pending``, which the run had read before they were
-added. Setup misses on paths from
+added, and a second whole run at commit ``a3868cb`` ended SIGNOFF OPEN with 23
+checks passed and those five open (``r17/signoff_rerun.txt``). Setup misses on paths from
 the fill ports. Two scan outputs leave from a flop without a port buffer,
 because the chains are stitched after the flow buffers the ports, so the
 stitch script should add one. The gate-level runs from random starts see a

@@ -18,9 +18,11 @@ pin edges facing east into the escape channels, and the logic below them.
 
 The design is **not signed off**. This pass took the design from placement
 towards GDS. The bank reached GDS and a whole `signoff run` in both modes
-(run r17). The walk's detailed route was stopped unfinished (r16), and the
-top routed globally through an overflowed spine (r15), so neither has a GDS,
-and neither went through `signoff run`. The RTL is not frozen.
+(run r17), which ends SIGNOFF OPEN: 23 checks pass, among them LVS, DRC,
+routing, IR and equivalence, and five stay open (tb/pending). The walk's detailed route was stopped unfinished (r16), and the
+top's global route still overflowed the spine by about 3,900 tracks after 15
+of its overflow iterations (r15), so neither has a GDS, and neither went
+through `signoff run`. The RTL is not frozen.
 
 Figures come from the runs in runs/README.rst at the commits named there; the
 bench figures from `signoff run signoff/l2c.toml --only lock,design,bench,coverage`
@@ -37,7 +39,7 @@ measured so far.
 | Setup at SS after placement, `l2c_walk` | WNS no worse than -59 ps | -40.2 ps; +0.18 ps after the tree | r08, r16 | met at placement |
 | Routing, `l2c_walk` | no marker | 4,422 markers when stopped in pass 3 | r16 | open |
 | Setup and hold, `l2c`, after the tree, func mode | 0 | setup -74 ps (scan_in into the banks), hold -85 ps (req_data into the west ingress) | r15 | open |
-| Global routing, `l2c` | no overflow | about 3,900 tracks over in the spine | r15 | open |
+| Global routing, `l2c` | no overflow | about 3,900 tracks over in the spine after 15 overflow iterations | r15 | open |
 | Hit lookups per cycle | at least 0.9 | 1.000 | CI bench, workload | met |
 | Hit latency | at most 14 cycles | 12 | CI bench, workload | met |
 | Miss rate, leaf node address known | one miss per 12 cycles (11.9 a fetch) | 17.5 to 18.6 cycles a fetch | CI bench, review (B1) and cold_rand | open |
@@ -86,7 +88,8 @@ Open, each with its figure:
   against 32% in the bank, and it needs fewer cells or a larger core. It has
   no GDS and no `signoff run`.
 - `l2c`: global routing overflows by about 3,900 tracks in the 12 um spine and
-  at the heads of the channels beside the walk (r15), so the top has no GDS
+  at the heads of the channels beside the walk (r15), and a route that goes on
+  through the overflow did not end within the session, so the top has no GDS
   and no `signoff run`. Its tree, timed in the func mode, leaves setup -74 ps
   on `scan_in` into the banks and hold -85 ps on `req_data` into the west
   ingress.
