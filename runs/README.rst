@@ -289,7 +289,7 @@ Stop                        DRT-0073     overflow     none
 
 A further global route of the top with ``-allow_congestion`` (commit
 ``87cbe31``) restarted its 30 overflow iterations each time it dropped the
-non-default rule of one more clock net (GRT-0273), had not ended after 80
+non-default rule of one more clock net (GRT-0273), had not ended after 96
 minutes, and was stopped at the end of the session. The top has therefore no
 routed database.
 
