@@ -46,6 +46,9 @@ place-%:
 cts-%:
 	$(call orfs,$*) cts
 
+grt-%:
+	$(call orfs,$*) $(call results,$*)/5_1_grt.odb
+
 route-%:
 	$(call orfs,$*) route
 

@@ -90,7 +90,22 @@ export GND_NETS_VOLTAGES =
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# The spine and the channel heads beside it overflow global routing by
-# about 3,900 tracks (run r14). Routing goes on through the overflow, so
-# that the detailed route and sign-off report what is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Above M3 the top carries no cell pins, only long bus wires, so global
+# routing holds back less of those layers than the platform's 25%.
+export LAYER_ADJUSTMENTS = M4 0.10 M5 0.10 M6 0.10 M7 0.10
+
+# The trunks of clk and clk_reg keep their double spacing. The roots of the
+# 198 gated clocks (hazard slots, merge and journal queues) are at most
+# 56 um long, where the rule changes little, and each congested one made
+# global routing restart its overflow iterations (GRT-0273).
+export KEEP_CLOCK_NDR = clk clk_reg clknet_*_clk clknet_*_clk_regs
+
+# The spine and the channel heads beside it overflowed global routing by
+# about 3,900 tracks (run r15). Routing goes on through any overflow that is
+# left, so that the detailed route and sign-off report it.
+# Repair after global routing is left to the routed database. With the
+# overflow left in the spine, the incremental reroute after repair_design
+# had not ended after 45 minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose

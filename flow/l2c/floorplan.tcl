@@ -64,6 +64,38 @@ foreach macro $journal {
   keep_out [expr {$x1 - 1.0}] [expr {$y1 - 1.0}] [expr {$x2 + 1.0}] $core_top
 }
 
+# Where the banks' pin rows face the spine, their fill and miss buses and
+# the west and east links run side by side in 12 um. Top cells stay sparse
+# there and up to 6 um past each corner, so that their pins leave M2 to
+# those wires (the spine overflowed there in run r15).
+proc spine_pin_span {inst low high} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y   [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y > $low - 1.0 && $y < $high + 1.0} {
+      lappend xs [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+  }
+  set xs [lsort -real $xs]
+  return [list [lindex $xs 0] [lindex $xs end]]
+}
+
+set centre_x [expr {($core_left + $core_right) / 2}]
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  lassign [spine_pin_span [$block findInst $name] $spine_bottom $spine_top] x1 x2
+  if {$x2 < $centre_x} {
+    set x2 [expr {$x2 + 6.0}]
+  } else {
+    set x1 [expr {$x1 - 6.0}]
+  }
+  puts "spine keep-out beside $name: $x1 to $x2 um"
+  keep_out $x1 $spine_bottom $x2 $spine_top 20
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -39,4 +39,25 @@ export MAX_ROUTING_LAYER = M6
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.62
+# One site of padding on each side keeps the M1 pins of neighbouring cells
+# apart. Without it the router left 4,422 spacing and short markers on M2 to
+# M5 after four passes (run r16). The padded cells fill about 58% of the
+# free core, so the density target leaves little room for clusters.
+export PLACE_DENSITY                      = 0.64
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Setup repair after the tree works on the worst tenth of the failing
+# endpoints. Over all of them it spent more than 40 minutes on 1,709
+# endpoints without moving the worst slack (-29 ps, a miss-table clock gate
+# enable).
+export TNS_END_PERCENT = 10
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# M2 carries the cells' pin access, so global routing leaves more of it free.
+export LAYER_ADJUSTMENTS = M2 0.40 M3 0.30 M4 0.20 M5 0.20 M6 0.20

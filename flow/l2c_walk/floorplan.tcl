@@ -22,7 +22,7 @@ set gap         4.0
 set y           [expr {($core_bottom + $core_top - 2 * $height - $gap) / 2}]
 
 foreach macro $fill_macros {
-  place_fixed_macro $macro $core_left $y MY
+  place_fixed_macro $macro $core_left $y MY 1
   set y [expr {$y + $height + $gap}]
 }
 
@@ -36,7 +36,7 @@ set height        [ord::dbu_to_microns [[[lindex $waiter_macros 0] getMaster] ge
 set y             [expr {$core_top - 12.0 - $height}]
 
 foreach macro $waiter_macros {
-  place_fixed_macro $macro [expr {$core_right - $width}] $y R0
+  place_fixed_macro $macro [expr {$core_right - $width}] $y R0 1
   set y [expr {$y - $height - $gap}]
 }
 

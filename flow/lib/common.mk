@@ -77,7 +77,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/pre_route.tcl
 
 # ASAP7's technology LEF has no antenna rules, so there is nothing for the
 # router's antenna repair to do.
