@@ -44,8 +44,8 @@ module l2c_tb;
   // --------------------------------------------------------------------------
   logic                 clk         = 1'b0;
   logic                 clk_reg     = 1'b0;
-  logic                 rst_n       = 1'b0;
-  logic                 rst_reg_n   = 1'b0;
+  logic                 rst_n       = 1'b1;
+  logic                 rst_reg_n   = 1'b1;
   logic                 scan_en     = 1'b0;
   logic                 test_mode   = 1'b0;
   logic [24:0]          scan_in     = '0;
@@ -871,6 +871,13 @@ module l2c_tb;
   // Resets
   // --------------------------------------------------------------------------
   task automatic start_up(input bit configured);
+    // At power-up the resets fall just after time zero. A reset pin that is
+    // low from the start never clears a register that the simulator starts
+    // at a random value, because the model reacts to the falling edge where
+    // silicon reacts to the level.
+    if ($realtime == 0.0) begin
+      #0.1;
+    end
     rst_n     = 1'b0;
     rst_reg_n = 1'b0;
     repeat (20) @(posedge clk);
@@ -1335,6 +1342,65 @@ module l2c_tb;
     wait_quiet();
   endtask
 
+  // Joins with a neighbour whose start makes base + start carry out of the
+  // low five bits. The carry stops at bit 5 (with bit 6 clear, with bit 6
+  // set, or with every bit above set), at bit 18 or 19, or runs through
+  // bit 39. The last line of each base has a neighbour one carried bit
+  // away, which must stay a separate extent. Lines 48 to 55 of the leaf
+  // belong to another case and are skipped.
+  task automatic joins_across_carries(input int level3);
+    logic [39:0] bases [6];
+    logic [27:0] lines [$];
+    logic [27:0] line;
+    bases[0] = 40'h00_1234_561C;
+    bases[1] = 40'h00_1234_565C;
+    bases[2] = 40'h00_0003_FFFC;
+    bases[3] = 40'h7F_FFF7_FFFC;
+    bases[4] = 40'h7F_FFFF_FFDC;
+    bases[5] = 40'h7F_FFFF_FFFC;
+    for (int index = 26; index < 64; index++) begin
+      if (index < 48 || index > 55) begin
+        lines.push_back(lbn_at(level3, 0, 0, index));
+      end
+    end
+    foreach (bases[b]) begin
+      // Right neighbour in record 0
+      line = lines[5 * b];
+      update(line + 28'd8,  7, bases[b] + 40'd8, 8'h01);
+      update(line,          7, bases[b],         8'h01);
+
+      // Right neighbour in record 1
+      line = lines[5 * b + 1];
+      update(line,          1, 40'h33_0000,      8'h01);
+      update(line + 28'd8,  7, bases[b] + 40'd8, 8'h01);
+      update(line + 28'd2,  5, bases[b] + 40'd2, 8'h01);
+
+      // Left neighbour in record 1, starting at block 4
+      line = lines[5 * b + 2];
+      update(line,          1, 40'h34_0000,      8'h01);
+      update(line + 28'd4,  3, bases[b] + 40'd4, 8'h01);
+      update(line + 28'd8,  3, bases[b] + 40'd8, 8'h01);
+
+      // Left neighbour in record 0, starting at block 4
+      line = lines[5 * b + 3];
+      update(line + 28'd4,  3, bases[b] + 40'd4, 8'h01);
+      update(line + 28'd8,  7, bases[b] + 40'd8, 8'h01);
+
+      // Right neighbour off by one carried bit
+      line = lines[5 * b + 4];
+      update(line + 28'd8,  7, (bases[b] + 40'd8) ^ 40'h40, 8'h01);
+      update(line,          7, bases[b],                    8'h01);
+    end
+    wait_responses();
+
+    for (int i = 0; i < 5 * $size(bases); i++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        lookup(lines[i] + 28'(offset));
+      end
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_ordering();
     build_leaf(lbn_at(7, 0, 0, 0), 1'b0);
     build_leaf(lbn_at(7, 0, 1, 0), 1'b0);
@@ -1364,6 +1430,10 @@ module l2c_tb;
     ext_stall_percent = 20;
     random_ordering(10, 600);
     ext_stall_percent = 0;
+
+    case_start("ordering: joins whose chunk carries out of the low bits");
+    joins_across_carries(7);
+
     check_dram_lines();
   endtask
 
@@ -2117,6 +2187,122 @@ module l2c_tb;
     wait_quiet();
   endtask
 
+  // Tags of two sets of four ways, the second set the complement of the
+  // first. Their root indexes lie in groups that no other case of the run
+  // reads, so that the leaf nodes can be made when the case starts.
+  localparam logic [13:0] WAY_TAGS [8] = '{14'h2B1C, 14'h1E66, 14'h2561, 14'h1D53,
+                                           14'h14E3, 14'h2199, 14'h1A9E, 14'h22AC};
+
+  function automatic logic [27:0] way_line(input int tag_index, input int index);
+    return {WAY_TAGS[tag_index], tag_index < 4 ? 4'd10 : 4'd12, 6'(index + 4), 4'(pick(16))};
+  endfunction
+
+  // Eight lines of each set are installed one leaf node at a time into
+  // sets that no other case of the run uses, so that every tag bit is seen
+  // as 0 and as 1 in every way. Lookups and UPDATEs of resident lines with
+  // known leaf addresses must then read nothing.
+  task automatic tag_bits_in_every_way();
+    for (int tag_index = 0; tag_index < 8; tag_index++) begin
+      build_leaf(way_line(tag_index, 0), 1'b1);
+    end
+    for (int tag_index = 0; tag_index < 8; tag_index++) begin
+      for (int index = 0; index < 8; index++) begin
+        lookup(way_line(tag_index, index));
+      end
+      wait_responses();
+    end
+
+    dram.clear_statistics();
+    for (int tag_index = 0; tag_index < 8; tag_index++) begin
+      for (int index = 0; index < 8; index++) begin
+        lookup(way_line(tag_index, index), pick(16));
+      end
+    end
+    wait_responses();
+    if (dram.fetch_count != 0) begin
+      fail($sformatf("lookups of 64 resident lines made %0d fetches", dram.fetch_count));
+    end
+
+    for (int tag_index = 0; tag_index < 8; tag_index++) begin
+      for (int index = 0; index < 8; index++) begin
+        random_update(way_line(tag_index, index));
+      end
+    end
+    wait_quiet();
+    for (int tag_index = 0; tag_index < 8; tag_index++) begin
+      for (int index = 0; index < 8; index++) begin
+        lookup(way_line(tag_index, index));
+      end
+    end
+    wait_quiet();
+    if (dram.fetch_count != 0) begin
+      fail($sformatf("UPDATEs and lookups of 64 resident lines made %0d fetches", dram.fetch_count));
+    end
+    check_dram_lines();
+  endtask
+
+  // Bank 0 fills its pending table while the walk's miss table is full of
+  // walks, so that later misses wait in the allocation list. Entry 0
+  // holds line E, and the four ways of E's set go pending in entries 4 and
+  // 26 to 28 before E's line arrives, so E must not be installed. The first
+  // three of those UPDATEs have a lookup of block 0 behind them, outside
+  // their range, whose left count must still see the blocks that the UPDATE
+  // mapped. The last is followed by a miss to another set, which waits for
+  // a free entry while E's line arrives.
+  task automatic deep_pending_table(input int level3);
+    logic [27:0] fill_line;
+    logic [27:0] ways [4];
+
+    fill_line = lbn_at(level3 + 4, 0, 9, 4);
+    for (int k = 0; k < 4; k++) begin
+      ways[k] = lbn_at(level3 + k, 0, 9, 4);
+      build_leaf(ways[k], 1'b0);
+    end
+    build_leaf(fill_line, 1'b1);
+    for (int level1 = 0; level1 < 2; level1++) begin
+      build_leaf(lbn_at(level3 + 5, 0, 2 + level1, 0), 1'b1);
+      build_leaf(lbn_at(level3 + 6, 0, level1, 0), 1'b1);
+    end
+
+    // Resident ways, and the leaf address of line E in the leaf table
+    for (int k = 0; k < 4; k++) begin
+      lookup(ways[k] + 28'(pick(16)));
+      wait_responses();
+    end
+    lookup(fill_line + 28'h40);
+    wait_quiet();
+
+    // 28 cold walks of bank 1, then entries 0 to 3 take the last four
+    for (int i = 0; i < 28; i++) begin
+      lookup(lbn_at(level3 + 6, 0, i / 16, 4 * (i % 16) + 1, pick(16)));
+    end
+    idle(60);
+    lookup(fill_line + 28'(pick(16)));
+    for (int i = 0; i < 3; i++) begin
+      lookup(lbn_at(level3 + 5, 0, 2, 4 * i, pick(16)));
+    end
+    idle(20);
+
+    // Entry 4, then 21 cold lines, then entries 26 to 28
+    update(ways[0] + 28'd8, 7, random_chunk(), 8'h01);
+    lookup(ways[0]);
+    for (int i = 3; i < 24; i++) begin
+      lookup(lbn_at(level3 + 5, 0, 2 + i / 16, 4 * (i % 16), pick(16)));
+    end
+    for (int k = 1; k < 4; k++) begin
+      update(ways[k] + 28'd8, 7, random_chunk(), 8'h01);
+      lookup(k < 3 ? ways[k] : lbn_at(level3 + 5, 0, 3, 40));
+    end
+    wait_quiet();
+
+    for (int k = 0; k < 4; k++) begin
+      lookup(ways[k] + 28'(pick(16)));
+    end
+    lookup(fill_line + 28'(pick(16)));
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
   task automatic run_full();
     int          first_batch;
     int          second_batch;
@@ -2133,6 +2319,20 @@ module l2c_tb;
     plan_case_6(54);
     plan_same_set(55, 0, 5, 16);
     build_leaf(lbn_at(56, 0, 0, 0), 1'b1);
+
+    // The pending table starts empty here, so its entries are taken in
+    // order. The random streams are put back afterwards, so that the cases
+    // behind see the traffic that they were written for.
+    case_start("full: lookups behind UPDATEs with a bank's pending table nearly full");
+    begin
+      int unsigned saved_state;
+      int unsigned saved_dram_state;
+      saved_state      = random_state;
+      saved_dram_state = dram.random_state;
+      deep_pending_table(8);
+      random_state      = saved_state;
+      dram.random_state = saved_dram_state;
+    end
 
     case_start("full: 200 lookups to one cold line");
     case_l1(50, 200);
@@ -2226,6 +2426,8 @@ module l2c_tb;
     update_held_line(55);
     case_start("full: replays with the east link mostly stalled");
     replays_without_credit(56);
+    case_start("full: every tag bit in every way, resident lines read nothing");
+    tag_bits_in_every_way();
   endtask
 
   // --------------------------------------------------------------------------

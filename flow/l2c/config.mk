@@ -103,9 +103,10 @@ export KEEP_CLOCK_NDR = clk clk_reg clknet_*_clk clknet_*_clk_regs
 # The spine and the channel heads beside it overflowed global routing by
 # about 3,900 tracks (run r15). Routing goes on through any overflow that is
 # left, so that the detailed route and sign-off report it.
-# Repair after global routing is left to the routed database. With the
-# overflow left in the spine, the incremental reroute after repair_design
-# had not ended after 45 minutes.
+# Timing repair after global routing is left to the routed database. With
+# the overflow left at the banks' corners, the incremental reroute after
+# repair_design had not ended after 45 minutes (run r18).
+export PRE_GLOBAL_ROUTE_TCL   = flow/l2c/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
