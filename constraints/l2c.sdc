@@ -31,6 +31,11 @@ if {$mode eq "shift"} {
 } elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+
+  # The chains' inputs are held low with their enable. No register reads
+  # them while scan_en is 0, but the partitions' timing views carry their
+  # scan_in arcs without that condition.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # ----------------------------------------------------------------------------
