@@ -50,6 +50,25 @@ proc drive_port {name net} {
       odb::dbNet_destroy $old
     }
   }
+
+  # A port that the flow left unbuffered, because a tie held it, gets its
+  # own buffer beside the pin, so that no chain's last flop drives a port.
+  if {$sink eq $bterm} {
+    set block  [ord::get_db_block]
+    set label  [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${label}_port_buffer]
+    set pin    [odb::dbNet_create $block ${label}_port]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin
+    $bterm connect $pin
+    set box  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return
+  }
   $sink connect $net
 }
 
