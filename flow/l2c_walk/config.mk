@@ -61,3 +61,11 @@ export TNS_END_PERCENT = 10
 # ----------------------------------------------------------------------------
 # M2 carries the cells' pin access, so global routing leaves more of it free.
 export LAYER_ADJUSTMENTS = M2 0.40 M3 0.30 M4 0.20 M5 0.20 M6 0.20
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The router stops after three passes, so that the walk reaches GDS and
+# sign-off with its remaining markers listed. Uncapped, it had not ended
+# after four passes and two hours (runs r16 and r19).
+export DETAILED_ROUTE_END_ITERATION = 3
