@@ -35,6 +35,7 @@ r14    8880e51    l2c       grt       n/a         n/a          n/a     ~48,000  
 r15    87cbe31    l2c       grt       -74 func    -730         -85     ~3,900    n/a    10,937 hold bufs
 r16    c084266    l2c_walk  routed    +0.18 cts   n/a          n/a     0         4,422  stopped in pass 3
 r17    e19a484    l2c_bank  signoff   -26.5 func  -212         +9.9    0         0      GDS, LVS and DRC pass
+r18    6310ac7    l2c       grt       -172 func   -2,568       n/a     140       n/a    overflow at the banks' corners
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
@@ -371,3 +372,97 @@ final netlists passes; this has not been read yet either. The first run also
 failed ``structure`` on a constant journal-kind bit and the unread
 ``test_mode``, which are now allowed with their reasons (commit ``2200a6d``),
 and ``record``, which the run with ``--record`` answers.
+
+2.13 r18: the top's spine beside the banks' pin rows
+----------------------------------------------------
+
+The overflow of r15 stood in the 12 um spine where the banks' pin rows face
+it. Each bank brings its fill and miss buses (about 200 pins on 47 um of its
+spine edge) to the spine, and bank 0 and bank 2 face each other there, so
+both fill buses and the west request link cross the same 12 um to reach the
+centre region. Three changes went in at commit ``a14c089``:
+
+- keep-outs of 20% density in the spine over each bank's pin row and 6 um
+  past its corner (137.7 to 190.7 um and 400.5 to 453.5 um), so that top
+  cells leave M2 to the buses;
+- layer adjustments of 10% on M4 to M7 in place of the platform's 25%,
+  because the top has no cell pins above M3;
+- the double-spacing rule kept only on the trunks of ``clk`` and
+  ``clk_reg``. Global routing had restarted its overflow iterations each
+  time it dropped the rule from one congested gated clock root (GRT-0273),
+  and 196 such roots of at most 56 um exist.
+
+Global routing then ended in 5 minutes with 140 tracks of overflow, all in
+the gcells that straddle the west banks' corner (x 184 to 188 um) and a few
+at the east corner.
+
+=================================  ===========  ===========
+Figure                             r15          r18
+=================================  ===========  ===========
+Overflow after global routing      ~3,900       140
+Time of global routing             stopped      5 min
+Worst overflow of one edge         n/a          6 tracks
+=================================  ===========  ===========
+
+The incremental reroute after ``repair_design`` then ran 45 minutes without
+output and was stopped, and with repair skipped the reroute after power
+recovery stopped on GRT-0116, because only the first route gets
+``-allow_congestion``. The top now skips repair after global routing, and its
+incremental reroutes go on through the overflow (``flow/l2c/route.tcl``,
+commit ``6310ac7``). A trial that lowered the reserve of M2, M4 and M6 inside
+the spine with ``set_global_routing_region_adjustment`` made things worse
+(2,729 tracks over, with M4 and M6 reported at 44 million tracks), and was
+not kept.
+
+Timed in the func mode at SS with global-route parasitics and the
+partitions' views (an OpenSTA session of its own), 20 endpoints failed: the
+16 ``scan_in`` pins of the banks at up to -172 ps, because the views carry
+their scan input arcs without the enable's condition, and four journal read
+pointers at up to -87 ps. The func mode now holds ``scan_in`` low with
+``scan_en`` (commit ``11267d4``). Hold was read at SS only in that session
+and is left to sign-off.
+
+The top's detailed route then started from this global route with six
+threads beside the walk's (r19). It reported 18,557 markers after its first
+pass (17 minutes) and 5,336 at 90% of its second, when it was stopped to
+keep the machine's memory for the walk: the two routers together held 43 of
+the 47 GB, the top's 16 GB of it.
+
+2.14 r19: the walk with its SRAM pins on tracks and padded cells
+----------------------------------------------------------------
+
+In r16 the router reported that no pin of the walk's four SRAMs lay on its
+routing grid (DRT-0418, 203 pins), and 694 ``Rect Only`` markers on M4 stayed
+through every pass. The walk's floorplan had placed its SRAMs without the
+track phase that the bank's use. From commit ``a14c089`` they stand on the M4
+track phase, every cell carries one site of padding on each side in global
+and detailed placement (density target 0.64), and global routing keeps 40%
+of M2 and 30% of M3 in reserve for pin access.
+
+=================================  ===========  ===========
+Figure                             r16          r19
+=================================  ===========  ===========
+Setup after placement (ps)         -40.2 (r08)  -63.8
+Setup after the tree (ps)          +0.18        -24.2
+Global route overflow              0            0
+M2 and M3 use after global route   51%, 40%     63%, 46%
+Setup after global route (ps)      n/a          -4.0
+Markers after the first pass       35,339       26,938
+Time of the first pass             40 min       26 min
+Rect Only markers on M4            694          0
+=================================  ===========  ===========
+
+The setup repair after the tree worked through all of the 1,709 failing
+endpoints in its first attempt and had not moved the worst slack (-29 ps, on
+the enables of the miss table's clock gates) after 40 minutes; it was
+stopped, and the walk now repairs the worst tenth of them
+(``TNS_END_PERCENT`` = 10). The clock gates' enables are its worst paths,
+because each gate sits on the tree net that levels its registers with the
+free ones, and so sees the clock before them.
+
+The second pass of the detailed route stood at 14,898 markers at 70% after
+33 minutes. With two hours or more still ahead and the top waiting for the
+walk's GDS, the run was stopped, and the walk is now routed with a cap of
+three passes and 14 threads (``DETAILED_ROUTE_END_ITERATION``), so that it
+reaches GDS and sign-off with its markers counted.
+

@@ -110,3 +110,11 @@ export PRE_GLOBAL_ROUTE_TCL   = flow/l2c/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The router stops after four passes, so that the top reaches GDS and
+# sign-off in one session with its remaining markers listed. Its second pass
+# stood at 5,336 markers at 90% (run r18).
+export DETAILED_ROUTE_END_ITERATION = 4
