@@ -69,7 +69,14 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_walk",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cold_seq",
+      "+test=ordering",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=errors",
+      "+test=full",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",
