@@ -132,6 +132,14 @@ module l2c_bank
   access_t      acc_in;
   logic         fill_in_valid;
   fill_t        fill_in;
+  logic [2:0]   fill_in_kind;
+  logic         fill_in_last;
+  logic [2:0]   fill_in_status;
+  logic [23:0]  fill_in_line;
+  logic [35:0]  fill_in_addr;
+  logic         fill_in_is_line;
+  logic [127:0] fill_in_data;
+  logic [127:0] fill_in_fields;
   logic         rsp_credit_in;
   logic         miss_credit_in;
   logic         wt_credit_in;
@@ -160,15 +168,27 @@ module l2c_bank
     acc_in.chunk      <= acc_chunk;
     acc_in.flags      <= acc_flags;
     acc_in.slot       <= acc_slot;
-    fill_in.kind      <= fill_kind;
-    fill_in.last      <= fill_last;
-    fill_in.status    <= fill_status;
-    fill_in.line      <= fill_line;
-    fill_in.addr      <= fill_addr;
-    fill_in.body      <= (fill_kind == FILL_LINE)
-                         ? fill_data
-                         : 128'({fill_op, fill_tag, fill_offset, fill_len, fill_slot,
+    fill_in_kind        <= fill_kind;
+    fill_in_last        <= fill_last;
+    fill_in_status      <= fill_status;
+    fill_in_line        <= fill_line;
+    fill_in_addr        <= fill_addr;
+    fill_in_is_line     <= (fill_kind == FILL_LINE);
+    fill_in_data        <= fill_data;
+    fill_in_fields      <= 128'({fill_op, fill_tag, fill_offset, fill_len, fill_slot,
                                  fill_chunk, fill_flags});
+  end
+
+  // The body is chosen after the port register, so that the kind's decode
+  // and its fan-out to 128 selects stay off the port's input budget (the
+  // bank's setup misses of run r17 were all on that path).
+  always_comb begin
+    fill_in.kind   = fill_in_kind;
+    fill_in.last   = fill_in_last;
+    fill_in.status = fill_in_status;
+    fill_in.line   = fill_in_line;
+    fill_in.addr   = fill_in_addr;
+    fill_in.body   = fill_in_is_line ? fill_in_data : fill_in_fields;
   end
 
   // --------------------------------------------------------------------------

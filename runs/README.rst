@@ -36,6 +36,8 @@ r15    87cbe31    l2c       grt       -74 func    -730         -85     ~3,900   
 r16    c084266    l2c_walk  routed    +0.18 cts   n/a          n/a     0         4,422  stopped in pass 3
 r17    e19a484    l2c_bank  signoff   -26.5 func  -212         +9.9    0         0      GDS, LVS and DRC pass
 r18    6310ac7    l2c       grt       -172 func   -2,568       n/a     140       n/a    overflow at the banks' corners
+r19    a14c089    l2c_walk  routed    -4.0 grt    n/a          n/a     0         14,898 stopped in pass 2
+r20    5d7629d    l2c_walk  signoff   -25.6 func  -400         n/a     0         155    report lost, see 2.15
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
@@ -465,4 +467,44 @@ The second pass of the detailed route stood at 14,898 markers at 70% after
 walk's GDS, the run was stopped, and the walk is now routed with a cap of
 three passes and 14 threads (``DETAILED_ROUTE_END_ITERATION``), so that it
 reaches GDS and sign-off with its markers counted.
+
+2.15 r20: the walk to GDS with three passes of detailed routing
+---------------------------------------------------------------
+
+The walk's detailed route was started again from the global route of r19
+(placed at commit ``a14c089``), with the cap of commit ``5d7629d``, and it
+stopped after passes 0 to 3 (14 threads, 74
+minutes, about 29 GB at its peak). The markers fell from 26,938 to 4,137,
+3,266 and 155; of the 155, 60 were M2 end-of-line keep-outs and 25 shorts.
+The flow's final report read setup -25.6 ps (TNS -0.40 ns) at SS.
+
+A whole ``signoff run signoff/l2c_walk.toml`` then ran, and the machine was
+replaced before its ``report.json`` was written, so only the lines that it
+had printed were read; the build folder of this run is lost and its
+figures cannot be rebuilt without a new run. Those lines gave:
+
+=================================  ==============================================
+Figure (r20, printed lines)        Value
+=================================  ==============================================
+Setup, func, SS                    -25.6 ps, 63 of 25,789 endpoints, -0.40 ns,
+                                   from ``u_sequencer`` to ``u_miss_table``
+Logic cells                        62,503 (the specification's limit 57,000)
+Static IR drop                     VDD 1.35%, VSS 1.17% (limit 0.5%), highest
+                                   at the east edge of the waiter SRAMs
+LVS                                16 shorts, from the router's 155 markers
+DRC                                2 M4.S.1 in the sampled windows
+Coverage (workload run only)       88.8% of lines, 84.4% of branches
+Structure                          30 constant outputs (AXI address and length
+                                   bits that the walk never drives high) and
+                                   9 unread inputs (``axi_bid`` and others)
+Electrical                         no port buffer on ``scan_in[0]``,
+                                   ``scan_out[2]`` and ``scan_out[3]``
+Passed                             lock, placement, grid, design, crossings,
+                                   equiv, macros, parasitics, bench, corners,
+                                   gatesim, power, exceptions, clocks,
+                                   constrained, sdc
+=================================  ==============================================
+
+The scan outputs without a port buffer are those that the stitch script
+buffers from commit ``878a75a``, which came after r19's placement.
 

@@ -118,3 +118,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # sign-off in one session with its remaining markers listed. Its second pass
 # stood at 5,336 markers at 90% (run r18).
 export DETAILED_ROUTE_END_ITERATION = 4
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = flow/l2c/final_report.tcl
