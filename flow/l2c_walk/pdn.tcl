@@ -30,7 +30,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ----------------------------------------------------------------------------
 # The M5 straps of the core grid cross the macros' M4 supply pins, and
-# this grid drops the vias where they meet.
+# this grid drops the vias where they meet. It keeps no halo, as in the
+# bank: a 1 um halo cuts the straps short at each macro edge, and the walk's
+# highest static drop (1.35% in run r20) stood at the east edge of its
+# waiter SRAMs.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x28} \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0 0 0 0}
 add_pdn_connect -grid memories -layers {M4 M5}
