@@ -179,3 +179,24 @@ signoff: $(call results,l2c_bank)/6_final.odb $(call results,l2c_walk)/6_final.o
 
 clean:
 	rm -rf build/results build/logs build/objects build/reports
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# One round of setup and hold repair on the routed database of VARIANT, in
+# the eco variant, then taken on to GDS. ECO_SPEF_SLOW and ECO_SPEF_FAST
+# give the repair sign-off's parasitics in place of its own extraction.
+# The top's eco variant reads the partitions' eco views, so run the
+# partitions' ECO and abstract-% with VARIANT=eco before eco-l2c.
+ECO_VARIANT  = eco
+eco_results  = build/results/asap7/$(1)/$(ECO_VARIANT)
+
+eco-%:
+	@test -f $(call results,$*)/5_route.odb || \
+	  { echo "eco-$*: no routed database $(call results,$*)/5_route.odb, run route-$* first" >&2; exit 1; }
+	mkdir -p $(call eco_results,$*)
+	rm -f $(call eco_results,$*)/5_* $(call eco_results,$*)/6_*
+	cp $(call results,$*)/5_route.odb $(call results,$*)/5_route.sdc $(call eco_results,$*)/
+	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-gds

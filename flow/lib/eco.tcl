@@ -1,0 +1,303 @@
+# ============================================================================
+# eco.tcl : setup and hold repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+  error "eco: no routed database at $::env(RESULTS_DIR)/5_route.odb"
+}
+
+# Parasitics to a SPEF file
+proc extract_to {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+# Slack summary
+proc report_eco_slack {when} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts [format "eco: %s: setup %.1f ps worst, %d endpoints failing; hold %.1f ps worst, %d endpoints failing" \
+    $when [worst_slack -max] [sta::endpoint_violation_count max] \
+    [worst_slack -min] [sta::endpoint_violation_count min]]
+}
+
+# Repair past the buffer limit
+proc repair_within_limit {args} {
+  if {[catch {log_cmd repair_timing {*}$args} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: repair stopped at the buffer limit"
+  }
+}
+
+# Cell and net snapshots
+proc place_of {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# ----------------------------------------------------------------------------
+# Routed database and parasitics
+# ----------------------------------------------------------------------------
+# OpenRCX reorders the wires that it reads, and the router then finds pins
+# of those nets unreached (DRT-0206). The extraction before repair runs in
+# an OpenROAD of its own, this script again with ECO_EXTRACTION set.
+if {[info exists ::env(ECO_EXTRACTION)]} {
+  load_design 5_route.odb 5_route.sdc
+  extract_to $::env(ECO_EXTRACTION)
+  exit
+}
+
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Sign-off's parasitics by corner
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  set variable ECO_SPEF_[string toupper $corner]
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend spef_files $corner $::env($variable)
+  }
+}
+
+# The kit's rules hold one process corner, so one extraction serves every
+# timing corner.
+if {$spef_files eq ""} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  set ::env(ECO_EXTRACTION) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACTION)
+  foreach corner $::env(CORNERS) {
+    lappend spef_files $corner $spef
+  }
+} elseif {[llength $spef_files] != 2 * [llength $::env(CORNERS)]} {
+  error "eco: parasitics given for some corners of $::env(CORNERS), not all"
+}
+foreach {corner spef} $spef_files {
+  read_spef -corner $corner $spef
+}
+
+report_eco_slack before
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+remove_fillers
+
+# Cells and pins before repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [place_of $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [pins_of $net]
+  }
+}
+
+# Level's global routing settings
+source_step_tcl PRE GLOBAL_ROUTE
+
+# The incremental route starts before repair. The repair's own incremental
+# routing finds the global router without its grid otherwise, and its first
+# pin swap crashes there.
+global_route -start_incremental
+
+# Cell choice and padding
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Setup repair adds no buffer. Rebuffering builds its trees from global
+# routes, which a routed database lacks (RSZ-0075) or holds in part, where
+# the stage stops (RSZ-0074).
+set setup_args [list -setup -sequence vt_swap,sizeup,swap,sizedown -verbose]
+append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
+append_env_var setup_args TNS_END_PERCENT -repair_tns 1
+repair_within_limit {*}$setup_args
+
+# Hold repair
+set hold_args [list -hold -verbose]
+append_env_var hold_args SETUP_SLACK_MARGIN -setup_margin 1
+append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
+repair_within_limit {*}$hold_args
+
+report_eco_slack "after repair, changed nets estimated"
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+# Unchanged cells held in place
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Where the gaps between locked cells are too small for a new cell, the
+# placement runs again with every cell free, and neighbours move as little
+# as it takes.
+set placed [expr {![catch {log_cmd detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {!$placed} {
+  puts "eco: placement with unchanged cells locked failed ($message), placing again with all cells free"
+  log_cmd detailed_placement
+}
+check_placement -verbose
+
+# Cells the round changed
+set added 0
+set resized 0
+set moved 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne [place_of $inst]} {
+    incr moved
+  } else {
+    continue
+  }
+  dict set changed $name 1
+}
+# Cells removed
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The repair's incremental route has dropped the wires of the nets that it
+# changed, and this catches the rest, such as those of moved cells.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pins_of $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set dirty 1
+    }
+  }
+  if {$dirty} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+
+# Nets left to route
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+puts "eco: $unrouted nets to route, $rerouted of them cleared after placement"
+
+global_route -end_incremental
+
+# Router arguments as ORFS builds them
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1"
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+  lappend route_args -drc_report_iter_step 5
+}
+set route_args [concat [list \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log] \
+  $route_args]
+
+# The router can stop with DRT-1231, a pin without access, on a net that
+# kept its wires beside a cell that moved. Those nets lose their wires too
+# and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![string match *DRT-1231* $message] || $pins eq "" || $attempt == 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "eco: [[$iterm getNet] getName] loses its wires for the access to $pin"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
+
+if {![design_is_routed]} {
+  error "eco: design has unrouted nets"
+}
+
+# Markers left
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: detailed routing ended with $markers markers"
+
+# ----------------------------------------------------------------------------
+# Fill and result
+# ----------------------------------------------------------------------------
+# Fillers and supply pins
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The extraction comes after the result is written, because it reorders
+# the wires.
+extract_to $::env(RESULTS_DIR)/5_4_eco_after.spef
+
+# Slack after the round
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+report_eco_slack after
