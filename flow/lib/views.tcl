@@ -14,8 +14,11 @@ set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Before the tree the clock net is one unbuffered net, and a propagated
+# clock would put its delay into every arc, so placement views keep ideal
+# clocks.
 set ::env(VIEWS_WITHOUT_DRIVER) 1
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {![string match {[23]_*} $stage]}]
 source $::env(CONSTRAINTS_SDC)
 
 set corner $::env(CORNERS)
@@ -24,7 +27,9 @@ if {$stage eq "6_final"} {
 } else {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # The model carries the tree's insertion delay in its arcs, so the source
 # latency is left out.
