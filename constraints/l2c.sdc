@@ -112,6 +112,15 @@ if {$mode eq "shift"} {
   # synchronizers, so they get a bound in place of a budget.
   set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
   set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+
+  # The flow alone times the test controls. They change only in shift,
+  # which sign-off times at its own period, and the func mode holds them
+  # at 0, so the flow bounds them by the shift budget. Held to the core
+  # period, the scan enable's 10,000 loads kept setup repair after the tree
+  # at -564 ps through 1,200 of its iterations.
+  if {$mode eq "flow"} {
+    set_max_delay 5000 -from [get_ports {scan_en test_mode}]
+  }
 }
 
 # ----------------------------------------------------------------------------

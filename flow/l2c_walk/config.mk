@@ -62,6 +62,12 @@ export TNS_END_PERCENT = 10
 # M2 carries the cells' pin access, so global routing leaves more of it free.
 export LAYER_ADJUSTMENTS = M2 0.40 M3 0.30 M4 0.20 M5 0.20 M6 0.20
 
+# Repair after global routing is left to the ECO round on the routed
+# database. The setup repair after the tree took 111 minutes to reach
+# -0.9 ps, and the one after global routing started again from -29 ps on
+# 1,443 endpoints at the same pace.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
