@@ -89,7 +89,8 @@
       "+test=reset_reg",
       "+test=errors",
       "+test=full",
-      "+test=regs"
+      "+test=regs",
+      "+test=reopen"
     ]
   },
   "spec": "doc/plan.rst",

@@ -95,7 +95,7 @@ Six further cases were found later by reading the plan and the requirements
 (R1 to R6). Each held for the plan as it was written. Three more were found by
 the protocol models, where the first notes of the interface rules left a case
 open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
-three in the first pass to layout (P1 to P3). Each case is settled in the
+three in the first pass to layout (P1 to P3) and one from the bench after it (P4). Each case is settled in the
 specification or stays open as stated, and the cases are listed below.
 
 ====  ========================================  ========  ====================================  ============================
@@ -180,6 +180,16 @@ P3    At the top, hold misses by up to 270 ps   serious   SRAMs take a leaf each
       and the registers, to the partitions'
       longest clock path, which was an SRAM
       pin on a shared leaf.
+P4    A line stays pending after its walk has   serious   Open. The bank must drop the reopen   Bench run reopen (fails,
+      closed it. The bank sets a pending                  bit when the walk serves the waiters  listed in tb/pending)
+      entry's reopen bit on any access after              from before and after a marker in
+      its marker and clears it only on a                  one sequence, or the walk must send
+      close, while the walk sends no close for            the close that the bank counts. The
+      a marker whose waiters came both before             message model gets the rule first.
+      and after it and serves them in one new
+      sequence. The reopen bit then falls on
+      the next close, so later hits on the
+      line park and take 36 cycles.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage

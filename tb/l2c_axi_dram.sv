@@ -63,6 +63,7 @@ module l2c_axi_dram (
   int unsigned  random_state        = 32'h1234_5679;
 
   bit           read_error  [logic [33:0]];   // by group, address[39:6]
+  int           read_delay  [logic [33:0]];   // extra read latency by group
   bit           rlast_error [logic [33:0]];   // burst cut short, rlast on beat 3
   bit           write_error [logic [35:0]];   // by line, address[39:4]
 
@@ -297,7 +298,8 @@ module l2c_axi_dram (
       request.address = axi_araddr;
       request.length  = rlast_error.exists(axi_araddr[39:6]) ? axi_arlen - 1 : axi_arlen;
       request.beat    = 0;
-      request.due     = cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0);
+      request.due     = cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0)
+                      + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0);
       request.error   = read_error.exists(axi_araddr[39:6]);
       next_serial++;
       reads.push_back(request);

@@ -981,6 +981,8 @@ module l2c_tb;
   task automatic run_workload();
     logic [27:0] warm [$];
     real         rate;
+    logic [31:0] parks;
+    int unsigned saved_state;
 
     build_leaf(lbn_at(1, 2, 0, 0), 1'b1);
     build_leaf(lbn_at(1, 2, 1, 0), 1'b1);
@@ -996,6 +998,19 @@ module l2c_tb;
     end
     wait_responses();
 
+    // Once its walk has closed, a warm line hits in its bank and never goes
+    // to the walk again. The random stream is put back afterwards, so that
+    // the traffic behind stays the same.
+    saved_state = random_state;
+    idle(100);
+    reg_read(REG_PARK_COUNT, parks);
+    foreach (warm[i]) begin
+      lookup(warm[i] + 28'(i % 16));
+    end
+    wait_responses();
+    reg_expect(REG_PARK_COUNT, parks);
+    random_state = saved_state;
+
     // Latency without contention
     start_measure();
     for (int i = 0; i < 48; i++) begin
@@ -1007,6 +1022,9 @@ module l2c_tb;
     $display("FIGURE hit_latency_cycles %0d", measured_max_latency);
     if (measured_not_hit > 0) begin
       fail("warm lookups ended with an error status");
+    end
+    if (measured_max_latency > 14) begin
+      fail($sformatf("a hit lookup sent alone took %0d cycles, more than 14", measured_max_latency));
     end
 
     // Sustained hit lookups
@@ -1042,12 +1060,134 @@ module l2c_tb;
   // --------------------------------------------------------------------------
   // Run: cold_seq
   // --------------------------------------------------------------------------
+  // Sixteen leaf nodes under one level 2 node, each behind its own group
+  // of level 1 pointers
+  function automatic logic [27:0] table_line(input int node, input int index);
+    return lbn_at(4, node / 8, (node % 8) * 8, index);
+  endfunction
+
+  // The walk keeps sixteen leaf node addresses, so sixteen leaf nodes read
+  // once each are all known afterwards. 48 new groups of those nodes then
+  // keep a fetch in every slot of the fill buffer, which evicts every
+  // resident interior group, and a known leaf node still costs one fetch.
+  task automatic known_leaf_nodes();
+    for (int node = 0; node < 16; node++) begin
+      lookup(table_line(node, node % 4));
+    end
+    wait_responses();
+
+    dram.clear_statistics();
+    for (int group = 1; group < 4; group++) begin
+      for (int node = 0; node < 16; node++) begin
+        lookup(table_line(node, 4 * group + node % 4), pick(16));
+      end
+    end
+    wait_responses();
+    print_fetches("known_leaf_48");
+    if (dram.fetch_count != 48) begin
+      fail($sformatf("48 groups of known leaf nodes took %0d fetches, expected 48", dram.fetch_count));
+    end
+    if (dram.peak_in_flight != 32) begin
+      fail($sformatf("48 groups of known leaf nodes kept %0d fetches in flight at peak, expected 32",
+                     dram.peak_in_flight));
+    end
+
+    dram.clear_statistics();
+    for (int node = 0; node < 16; node++) begin
+      lookup(table_line(node, 16 + node % 4), pick(16));
+    end
+    wait_responses();
+    print_fetches("known_leaf_16");
+    if (dram.fetch_count != 16) begin
+      fail($sformatf("16 groups of known leaf nodes with no interior group resident took %0d fetches, expected 16",
+                     dram.fetch_count));
+    end
+  endtask
+
+  // A leaf group is read again once the write-throughs of its UPDATEs have
+  // their responses. The write responses are held so that four groups have
+  // write-throughs outstanding together.
+  task automatic fetch_after_write_throughs();
+    for (int group = 0; group < 4; group++) begin
+      lookup(lbn_at(5, 0, 0, 5 * group));
+    end
+    wait_responses();
+
+    dram.hold_b = 1'b1;
+    for (int group = 0; group < 4; group++) begin
+      update(lbn_at(5, 0, 0, 5 * group), 15, random_chunk(), random_flags());
+    end
+    wait_responses();
+    idle(100);
+    dram.hold_b = 1'b0;
+    wait_quiet();
+
+    dram.clear_statistics();
+    for (int group = 0; group < 4; group++) begin
+      lookup(lbn_at(5, 0, 0, 4 * group + (group + 1) % 4, pick(16)));
+    end
+    wait_responses();
+    if (dram.fetch_count != 4) begin
+      fail($sformatf("misses in four groups after their write-throughs took %0d fetches, expected 4",
+                     dram.fetch_count));
+    end
+    check_dram_lines();
+  endtask
+
+  // A line walked again right behind its close. Twenty-four cold lines of
+  // bank 0 stay pending, their leaf groups slowed in DRAM, while line X of
+  // the same bank is walked again at each step: an UPDATE of X, a lookup of
+  // X that meets the end of the UPDATE's sequence, and a second lookup 13
+  // cycles after the first. The first lookup comes one cycle later at each
+  // step, and both lie outside the UPDATE's range, so that neither is held
+  // at dispatch. Once the walk has closed everything, every line hits in
+  // its bank and goes to the walk no more.
+  function automatic logic [27:0] blocker_line(input int i);
+    return lbn_at(6, 0, i / 16, 4 * (i % 16));
+  endfunction
+
+  task automatic walked_again_behind_pending(input int steps);
+    logic [27:0] line;
+    logic [31:0] parks;
+    line = lbn_at(6, 1, 2, 0);
+    lookup(line);
+    wait_responses();
+
+    for (int i = 0; i < 24; i++) begin
+      dram.read_delay[group_of(blocker_line(i))] = 400 * steps;
+      lookup(blocker_line(i));
+    end
+    for (int step = 0; step < steps; step++) begin
+      update(line, 3, random_chunk(), random_flags(), step == 0 ? 0 : 200);
+      lookup(line + 28'd8, 0, 32 + step);
+      lookup(line + 28'd12, 0, 12);
+    end
+    wait_quiet();
+    dram.read_delay.delete();
+
+    reg_read(REG_PARK_COUNT, parks);
+    for (int i = 0; i < 24; i++) begin
+      lookup(blocker_line(i) + 28'(pick(16)));
+    end
+    lookup(line + 28'(pick(16)));
+    wait_responses();
+    reg_expect(REG_PARK_COUNT, parks);
+  endtask
+
   task automatic run_cold_seq();
     for (int level1 = 0; level1 < 4; level1++) begin
       build_leaf(lbn_at(3, 0, level1, 0), 1'b1);
     end
+    for (int node = 0; node < 16; node++) begin
+      build_leaf(table_line(node, 0), 1'b1);
+    end
+    build_leaf(lbn_at(5, 0, 0, 0), 1'b1);
+    build_leaf(blocker_line(0), 1'b1);
+    build_leaf(blocker_line(16), 1'b1);
+    build_leaf(lbn_at(6, 1, 2, 0), 1'b1);
 
     // 32 windows, eight leaf groups under one path
+    case_start("cold_seq: 32 sequential windows");
     dram.clear_statistics();
     for (int index = 0; index < 32; index++) begin
       lookup(lbn_at(3, 0, 0, index));
@@ -1059,6 +1199,7 @@ module l2c_tb;
     end
 
     // 192 windows of three more leaf nodes
+    case_start("cold_seq: 192 windows of three more leaf nodes");
     dram.clear_statistics();
     for (int level1 = 1; level1 < 4; level1++) begin
       for (int index = 0; index < 64; index++) begin
@@ -1070,6 +1211,13 @@ module l2c_tb;
     if (dram.fetch_count > 60) begin
       fail($sformatf("192 sequential windows took %0d fetches, more than 60", dram.fetch_count));
     end
+
+    case_start("cold_seq: sixteen known leaf nodes");
+    known_leaf_nodes();
+    case_start("cold_seq: groups read again after their write-throughs");
+    fetch_after_write_throughs();
+    case_start("cold_seq: a line walked again behind 24 pending lines of its bank");
+    walked_again_behind_pending(11);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2431,6 +2579,38 @@ module l2c_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: reopen
+  // --------------------------------------------------------------------------
+  // A stream of lookups of one cold line puts accesses on both sides of the
+  // markers of its sequences, so the line is walked again several times.
+  // Once the stream has ended and the walk has closed the line, the line is
+  // cached and not pending, so a lookup of it hits in its bank and never
+  // goes to the walk.
+  task automatic run_reopen();
+    logic [27:0] line;
+    logic [31:0] parks;
+
+    line = lbn_at(58, 0, 0, 9);
+    build_leaf(line, 1'b1);
+    dram.read_jitter = 8;
+
+    case_start("reopen: a stream of lookups of one cold line, then one lookup alone");
+    for (int i = 0; i < 300; i++) begin
+      lookup(line + 28'(pick(16)), pick(16), pick(3));
+    end
+    wait_quiet();
+    reg_read(REG_PARK_COUNT, parks);
+    start_measure();
+    lookup(line + 28'(pick(16)));
+    wait_responses();
+    measuring = 1'b0;
+    reg_expect(REG_PARK_COUNT, parks);
+    if (measured_max_latency > 14) begin
+      fail($sformatf("a lookup of the closed line took %0d cycles, more than 14", measured_max_latency));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: regs
   // --------------------------------------------------------------------------
   task automatic run_regs();
@@ -2624,6 +2804,7 @@ module l2c_tb;
       "errors":     run_errors();
       "full":       run_full();
       "regs":       run_regs();
+      "reopen":     run_reopen();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
