@@ -5,13 +5,17 @@
 include = ["signoff/l2c.limits.toml", "signoff/l2c_power.toml"]
 design  = "design.json"
 
+# Each level's routed database comes from its base flow, or from its ECO
+# round with -D variant=eco or -D partitions=eco.
 [vars]
-abstract = "build/results/asap7"
+abstract   = "build/results/asap7"
+variant    = "base"
+partitions = "base"
 
 [files]
 synth = "build/results/asap7/l2c/base/1_2_yosys.v"
-odb   = "build/results/asap7/l2c/base/6_final.odb"
-gds   = "build/results/asap7/l2c/base/6_final.gds"
+odb   = "build/results/asap7/l2c/$variant/6_final.odb"
+gds   = "build/results/asap7/l2c/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -29,15 +33,15 @@ sdc  = ["constraints/l2c.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "l2c_bank"
-lef  = "$abstract/l2c_bank/base/l2c_bank.lef"
-gds  = "$abstract/l2c_bank/base/6_final.gds"
-lib  = { slow = "$abstract/l2c_bank/base/l2c_bank_slow.lib", typical = "$abstract/l2c_bank/base/l2c_bank_typical.lib", fast = "$abstract/l2c_bank/base/l2c_bank_fast.lib" }
+lef  = "$abstract/l2c_bank/$partitions/l2c_bank.lef"
+gds  = "$abstract/l2c_bank/$partitions/6_final.gds"
+lib  = { slow = "$abstract/l2c_bank/$partitions/l2c_bank_slow.lib", typical = "$abstract/l2c_bank/$partitions/l2c_bank_typical.lib", fast = "$abstract/l2c_bank/$partitions/l2c_bank_fast.lib" }
 
 [[macro]]
 name = "l2c_walk"
-lef  = "$abstract/l2c_walk/base/l2c_walk.lef"
-gds  = "$abstract/l2c_walk/base/6_final.gds"
-lib  = { slow = "$abstract/l2c_walk/base/l2c_walk_slow.lib", typical = "$abstract/l2c_walk/base/l2c_walk_typical.lib", fast = "$abstract/l2c_walk/base/l2c_walk_fast.lib" }
+lef  = "$abstract/l2c_walk/$partitions/l2c_walk.lef"
+gds  = "$abstract/l2c_walk/$partitions/6_final.gds"
+lib  = { slow = "$abstract/l2c_walk/$partitions/l2c_walk_slow.lib", typical = "$abstract/l2c_walk/$partitions/l2c_walk_typical.lib", fast = "$abstract/l2c_walk/$partitions/l2c_walk_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Macros

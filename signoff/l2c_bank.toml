@@ -5,10 +5,15 @@
 include = "signoff/l2c_bank.limits.toml"
 design  = "designs/l2c_bank.json"
 
+# The routed database comes from the base flow, or from its ECO round
+# with -D variant=eco.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/results/asap7/l2c_bank/base/1_2_yosys.v"
-odb   = "build/results/asap7/l2c_bank/base/6_final.odb"
-gds   = "build/results/asap7/l2c_bank/base/6_final.gds"
+odb   = "build/results/asap7/l2c_bank/$variant/6_final.odb"
+gds   = "build/results/asap7/l2c_bank/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
