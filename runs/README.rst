@@ -38,11 +38,14 @@ r17    e19a484    l2c_bank  signoff   -26.5 func  -212         +9.9    0        
 r18    6310ac7    l2c       grt       -172 func   -2,568       n/a     140       n/a    overflow at the banks' corners
 r19    a14c089    l2c_walk  routed    -4.0 grt    n/a          n/a     0         14,898 stopped in pass 2
 r20    5d7629d    l2c_walk  signoff   -25.6 func  -400         n/a     0         155    report lost, see 2.15
+r21    a1b5fcb    l2c_bank  final     -23.7 fin   -47          n/a     0         0      fill port fix, see 2.16
+r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0         n/a    repair after the tree 111 min
+r23    d41bb81    l2c       routed    -56.7 cts   n/a          n/a     162       n/a    10,202 hold buffers
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
 flow's own figure at the stage named beside it (grt for global route, cts for
-the clock tree, func for the func mode, timed in a separate OpenSTA session
+the clock tree, fin for the flow's final report, func for the func mode, timed in a separate OpenSTA session
 with placement parasitics in r15 and by sign-off in r17). Hold from r09 is the worst hold slack in ps at the
 fast corner. Overflow from r09 is that of global routing, and DRC is the
 router's marker count where it stopped.
@@ -507,4 +510,47 @@ Passed                             lock, placement, grid, design, crossings,
 
 The scan outputs without a port buffer are those that the stitch script
 buffers from commit ``878a75a``, which came after r19's placement.
+
+2.16 r21: the bank rebuilt with its fill port body chosen after the register
+-----------------------------------------------------------------------------
+
+The machine's build folder was lost with r20, and every level was built
+again from a clean build folder. The bank's r17 misses were all on paths from
+``fill_kind`` to the 128 bits of the fill port's body register, where the
+kind's decode fans out to 128 selects within the port's input budget.
+Commit ``a1b5fcb`` registers the line data, the packed replay fields and the
+decoded kind side by side, and chooses the body after the register. The
+bench (``signoff run signoff/l2c_bank.toml --only bench``) passed on the new
+RTL before the build.
+
+The build ran with seven threads. Setup repair after the tree ended at
++0.26 ps and hold repair added 5,244 buffers, most of them on scan inputs.
+Global routing had no overflow, and its repair started from -61.5 ps. The
+detailed route took 98 minutes and seven passes (11,105 markers, then 1,244,
+913, 24, 5, 5 and none).
+
+=================================  ===========  ===========
+Figure                             r17          r21
+=================================  ===========  ===========
+Setup after the tree (ps)          n/a          +0.26
+Hold buffers after the tree        n/a          5,244
+Router markers, last pass          0            0
+Final setup, flow's report (ps)    -25.6        -23.7
+Final TNS, flow's report (ns)      -0.19        -0.05
+Worst path                         fill_kind    u_chain to u_rmw
+Instances (without fill)           n/a          38,710
+=================================  ===========  ===========
+
+The misses left are two endpoints on the path from the forwarding chain's
+cached entry to the read-modify-write merge (``u_chain/entry_cached`` to
+``u_rmw``), 23.7 ps short.
+
+An ECO round on the routed database (``make eco-l2c_bank``, commit
+``2d95edd``, three threads) then read -23.7 ps on two endpoints before repair
+and +3.4 ps estimated after it, with 86 cells resized and 282 hold buffers
+added to bring the worst hold from 4.0 ps to the 15 ps margin. Its detailed
+route stopped once on DRT-1231 at a scan enable pin, cleared that net's
+wires and started again, and was stopped 25 minutes later with 490 markers
+in its first pass, because the top's detailed route needed its memory. The
+ECO round has not completed on any level of the design.
 

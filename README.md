@@ -10,100 +10,89 @@ walk engine), with 26 SRAM macros in all.
 
 ![Cache bank after routing](doc/images/l2c_bank_routed.png)
 
-The picture shows the cache bank after detailed routing (run r17, drawn by
+The picture shows the cache bank after detailed routing (run r21, drawn by
 scripts/layout_picture.py): the five SRAMs along the north edge with their
 pin edges facing east into the escape channels, and the logic below them.
 
 ## Status
 
-The design is **not signed off**. This pass took the design from placement
-towards GDS. The bank reached GDS and a whole `signoff run` in both modes
-(run r17), which ends SIGNOFF OPEN: 23 checks pass, among them LVS, DRC,
-routing, IR and equivalence, and five stay open (tb/pending). The walk's detailed route was stopped unfinished (r16), and the
-top's global route still overflowed the spine by about 3,900 tracks after 15
-of its overflow iterations (r15), so neither has a GDS, and neither went
-through `signoff run`. The RTL is not frozen.
+The design is **not signed off**. The build folder of the earlier runs was
+lost with its machine, and every level was built again from an empty build
+folder at the commits named in runs/README.rst (runs r21 to r23). The bank
+was routed with no marker (r21). The walk and the top were in detailed
+routing when this status was written, and their figures below are the last
+that a run has given; the walk's come from r20, whose build folder is lost.
+The RTL is not frozen: review finding P4 (a line left pending after its walk
+has closed it) is an open RTL fault, found by the bench run `reopen`.
 
 Figures come from the runs in runs/README.rst at the commits named there; the
 bench figures from `signoff run signoff/l2c.toml --only lock,design,bench,coverage`
-in the CI dry run at commit `8e6bb5c`, which exited 0.
+in the CI dry run at commit `a1b5fcb`, which exited 0, and the mutant figures
+from `signoff run --only bench,coverage,mutants` at the bench of commit
+`b2653f4`.
 
 The table below gives each target of the specification against the figure
 measured so far.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -26.5 ps, 22 of 13,309 endpoints, -0.21 ns in all | r17 sign-off | open |
-| Hold at FF, `l2c_bank`, routed | 8 ps uncertainty | met | r17 sign-off | met |
-| LVS, equivalence, grid, crossings, clocks, constraints, `l2c_bank` | sign-off | pass | r17 sign-off | met |
-| Setup at SS after placement, `l2c_walk` | WNS no worse than -59 ps | -40.2 ps; +0.18 ps after the tree | r08, r16 | met at placement |
-| Routing, `l2c_walk` | no marker | 4,422 markers when stopped in pass 3 | r16 | open |
-| Setup and hold, `l2c`, after the tree, func mode | 0 | setup -74 ps (scan_in into the banks), hold -85 ps (req_data into the west ingress) | r15 | open |
-| Global routing, `l2c` | no overflow | about 3,900 tracks over in the spine after 15 overflow iterations | r15 | open |
+| Setup at SS, `l2c_bank`, routed | WNS at least 0 | -23.7 ps on 2 endpoints, -0.05 ns (flow's final report) | r21 | open |
+| Routing, `l2c_bank` | no marker | 0 markers after 7 passes | r21 | met |
+| Setup at SS, `l2c_walk`, routed, func mode | WNS at least 0 | -25.6 ps, 63 of 25,789 endpoints (sign-off) | r20 | open |
+| Routing, `l2c_walk` | no marker | 155 markers after 4 passes (cap) | r20 | open |
+| Logic cells, `l2c_walk` | at most 57,000 | 62,503 | r20 sign-off | open |
+| Static IR drop, `l2c_walk` | 0.5% | VDD 1.35%, VSS 1.17% | r20 sign-off | open |
+| Setup after the tree, `l2c`, flow mode | 0 | -56.7 ps on the banks' 16 scan_in pins, 18 endpoints | r23 | open |
+| Global routing, `l2c` | no overflow | 162 tracks over, at the banks' corners | r23 | open |
 | Hit lookups per cycle | at least 0.9 | 1.000 | CI bench, workload | met |
 | Hit latency | at most 14 cycles | 12 | CI bench, workload | met |
 | Miss rate, leaf node address known | one miss per 12 cycles (11.9 a fetch) | 17.5 to 18.6 cycles a fetch | CI bench, review (B1) and cold_rand | open |
-| Line and branch coverage | 90% | not counted while two runs fail; 99.8% and 99.3% over the other eight | CI bench; copy at 831f17d | open |
-| Placed cells | about 113,000 | 4 x 31,434 + 70,195 + 39,253 = 195,184 at placement | r05, r07, r08 | open |
-| SRAM macros | 26 | 26 | r05 to r15 | met |
-| Utilization, partition A | 52% | 51.4% placed, 54.6% routed | r05, r17 | open after routing |
-| Utilization, partition B | 50% | 51.5% placed | r06 | met at placement |
-| Outline | about 2.4 to 1 | 591.2 x 246.4 um, 2.40 to 1 | r07 | met |
-| Scan chains | 25, at most 2,000 flops each | bank 4 x 1,583 (shift simulated on the routed netlist); walk 4 x 3,168; top 4 x 2,357 and 84 | r17, placed netlists | open |
-| SLVT share | at most 35% of cells | bank 16.4% routed; top 27.2% placed | r17 layout report; placed top | met where measured |
-| Static IR drop | 2.5% top, 0.5% each partition | bank 0.29%; walk and top not run | r17 sign-off | met for the bank |
-| DRC | sign-off | bank clean (DRC, LVS, router markers); walk and top have no GDS | r17 sign-off | met for the bank |
+| Line and branch coverage, top | 90% | not counted while runs fail | CI bench | open |
+| Line and branch coverage, `l2c_walk` | 90% | 100% and 99.5% | mutant run at `b2653f4` | met |
+| Mutants, `l2c_walk` | 85% of all, 70% of control | 26 of 30, 15 of 20 | mutant run at `b2653f4` | met |
+| Mutants, `l2c_bank` | 85% of all, 70% of control | 23 of 30, 17 of 20 | mutant run at `b2653f4` | open |
+| SRAM macros | 26 | 26 | every run | met |
+| Outline | about 2.4 to 1 | 591.2 x 246.4 um, 2.40 to 1 | r07 onwards | met |
 | Reduced revision | re-closed at the same targets | not built | | open |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 (doc/design_review.rst), the two Murphi models (`make model`, both pass), the
-RTL of every unit, eight of the ten bench runs, the early constraint check of
-every level, and the floorplan and four-state checks with their failing cases.
-The flow now runs every level through the clock tree, routing and GDS:
-SRAM clock pins hang on a leaf each after the tree, clock gates move to the
-tree net that levels their registers (flow/lib/balance_gates.tcl), macros and
-partitions stand on their track phase, and partition views are written one
-corner a session without a port driver (flow/lib/views.tcl). The bank is
-routed with no marker and went through a whole `signoff run` in both modes
-(r17). The own layout scripts exist and were seen to fail on their bad inputs:
-scan shift through every chain, the layout report, flat timing, and the bump
-feed points of the top (signoff/l2c_power.toml, written by
-scripts/power_sources.tcl).
+RTL of every unit, the early constraint check of every level, the floorplan
+and four-state checks with their failing cases, and the walk's coverage and
+mutant bars. The flow takes every level through the clock tree, routing and
+GDS, writes partition views one corner a session (ideal clocks before the
+tree), and has an ECO stage on the routed database (`make eco-LEVEL`,
+flow/lib/eco.tcl) that has been run to GDS only on the kit's small `gcd`
+design. The bank routes with no marker (r21).
 
-Open, each with its figure:
+Open, each with its figure (the rows of tb/pending hold the sign-off misses):
 
-- `l2c_bank` sign-off (r17): setup in the func mode at SS misses by 26.5 ps
-  on 22 endpoints, from the fill ports; `scan_out[0]` and `scan_out[1]` leave
-  from a flop with no port buffer, because the chains are stitched after the
-  flow buffers the ports; its cells fill 54.6% of the core after routing
-  against the 50 to 54% band.Gate simulation from random starts sees a core
-  port away from its reset value in reset; the bank's bench entry runs only
-  the workload and catches 11 of 30 mutants; the `rtl` check finds 402
-  registers whose netlist next state differs from the RTL's. These two are
-  not yet read. All five are rows of tb/pending.
-- `l2c_walk`: detailed routing was stopped with 4,422 markers in its fourth
-  pass (r16). Its standard cells fill 51% of the area that its SRAMs leave,
-  against 32% in the bank, and it needs fewer cells or a larger core. It has
-  no GDS and no `signoff run`.
-- `l2c`: global routing overflows by about 3,900 tracks in the 12 um spine and
-  at the heads of the channels beside the walk (r15), and a route that goes on
-  through the overflow did not end within the session, so the top has no GDS
-  and no `signoff run`. Its tree, timed in the func mode, leaves setup -74 ps
-  on `scan_in` into the banks and hold -85 ps on `req_data` into the west
-  ingress.
-- Bench runs review (case B1) and cold_rand fail on the miss rate
-  (tb/pending): 17.5 and 18.6 cycles a fetch against 11.9. A trial of the walk
-  (review case P2) measured 15.5 and 14.8, and a burst of 64 fetches cannot go
-  below 13.9 with 32 entries, so the figure needs more fetches in flight.
-  Mutants cannot be counted, and coverage is counted only outside sign-off,
-  until both pass.
-- The walk (about 73,000 cells) and the top (about 44,000 with repair) are
-  far over their estimates, so the scan chains of the walk (4 x 3,168) and
-  the top (4 x 2,357) exceed 2,000 flops with the ports that the plan gives.
+- `l2c_bank`: setup misses by 23.7 ps on two endpoints from the forwarding
+  chain into the read-modify-write merge (r21). The ECO round read +3.4 ps
+  after its repair, but its route was stopped for memory before it ended.
+  23 of 30 mutants are caught; the seven survivors are described in
+  tb/pending.
+- `l2c_walk`: at r20 it missed setup by 25.6 ps, left 155 router markers
+  after the pass cap (16 shorts in LVS), had 62,503 logic cells against
+  57,000 and a static drop of 1.35% against 0.5%. Its SRAM grid has since
+  lost its halo, and the rebuild of r22 routes with repair after global
+  routing left to the ECO stage.
+- `l2c`: the first detailed route of the top runs in r23. Its global route
+  leaves 162 tracks of overflow at the banks' corners, and hold repair after
+  the tree added 10,202 buffers, most of them on scan shift paths.
+- Review finding P4: the bench run `reopen` fails, because a line stays
+  pending after its walk has closed it. The fix needs the message model's
+  marker and close rules first, and then new bank and walk layouts.
+- Bench runs review (case B1) and cold_rand fail on the miss rate: 17.5 and
+  18.6 cycles a fetch against 11.9. Coverage at the top is counted only once
+  every run passes.
+- The walk and the top are over their cell estimates, so the scan chains of
+  the walk and the top exceed 2,000 flops with the ports that the plan gives.
 - Flat timing across the hierarchy, the top's IR drop from the bumps, the
-  reduced revision, `make signoff` from a clean checkout, and RTL freeze.
+  reduced revision, `make signoff` from a clean checkout in one command, and
+  RTL freeze.
 
 ## Tools
 
@@ -123,7 +112,7 @@ make ci
 `signoff run signoff/l2c.toml --only lock,design,bench,coverage`, the bank
 through global placement with its floorplan, grid and supply checks, the early
 constraint check of every level, and the project's own checks on their bad
-inputs. Coverage stays open (tb/pending) while two bench runs fail.
+inputs. Coverage at the top stays open (tb/pending) while three bench runs fail.
 
 `make signoff` builds every level to GDS, runs `signoff run` at each level
 (partitions first) and then `make layout-checks`: the floorplan targets, clock
