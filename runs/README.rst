@@ -554,3 +554,50 @@ wires and started again, and was stopped 25 minutes later with 490 markers
 in its first pass, because the top's detailed route needed its memory. The
 ECO round has not completed on any level of the design.
 
+2.17 r22: the walk rebuilt, with repair after global routing left out
+---------------------------------------------------------------------
+
+The walk was built again with eight threads through the tree, with its SRAM
+grid now without a halo (commit ``7332413``), for the drop of r20 at the
+waiter SRAMs' east edge. Setup repair after the tree, over the worst tenth of
+1,741 failing endpoints, took 111 minutes (``Took 6648 seconds``) and ended at
+-0.94 ps with three endpoints failing; hold repair then added 2,481 buffers.
+The repair after global routing started again from -29.1 ps on 1,443
+endpoints and had reached -24.1 ps after 70 iterations at about the same
+pace, so it was stopped, and the walk now leaves repair after global routing
+to the ECO stage (commit ``d41bb81``). Global routing and the capped detailed
+route then ran with nine threads.
+
+2.18 r23: the top's first detailed route
+----------------------------------------
+
+The top was synthesized and placed against the bank's views from its tree
+(r21) and the walk's from its placement, because the walk's repair after the
+tree held the top back. The first placement view of the walk, with the clock
+propagated through the still unbuffered clock net, gave clock to output of
+1.4 to 4.1 ns, and placement views now keep ideal clocks (commit
+``f1edb26``). The top's tree was then built against the bank's final views
+and the walk's views from its tree.
+
+The first setup repair after the tree started at -1,623 ps on 9,840
+endpoints, with the banks' ``scan_en`` pins worst: repair after placement had
+driven the scan enable's 10,000 loads through a chain of 25 BUFx24 cells.
+From iteration 209 it stood at -564 ps on ``SE`` pins of the journal queues
+through 1,200 more iterations, and the stage was stopped. The flow's SDC now
+bounds ``scan_en`` and ``test_mode`` by the shift budget (5 ns), because only
+shift moves them and sign-off times that mode at its own period (commit
+``d41bb81``). The second repair found 18 failing endpoints and ended at
+-56.7 ps, on the banks' ``scan_in`` pins, whose views carry their arcs
+without the enable's condition (the func mode holds them low), and hold
+repair added 10,202 buffers. Global routing ended with 162 tracks of
+overflow, against 140 in r18.
+
+=================================  ===========  ===========
+Figure                             r18          r23
+=================================  ===========  ===========
+Setup after the tree (ps)          n/a          -56.7
+Failing endpoints after the tree   n/a          18
+Hold buffers after the tree        n/a          10,202
+Global route overflow (tracks)     140          162
+=================================  ===========  ===========
+
