@@ -39,7 +39,7 @@ r18    6310ac7    l2c       grt       -172 func   -2,568       n/a     140      
 r19    a14c089    l2c_walk  routed    -4.0 grt    n/a          n/a     0         14,898 stopped in pass 2
 r20    5d7629d    l2c_walk  signoff   -25.6 func  -400         n/a     0         155    report lost, see 2.15
 r21    a1b5fcb    l2c_bank  final     -23.7 fin   -47          n/a     0         0      fill port fix, see 2.16
-r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0         n/a    repair after the tree 111 min
+r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0         26,890 stopped in pass 1
 r23    d41bb81    l2c       routed    -56.7 cts   n/a          n/a     162       n/a    10,202 hold buffers
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
@@ -566,7 +566,14 @@ The repair after global routing started again from -29.1 ps on 1,443
 endpoints and had reached -24.1 ps after 70 iterations at about the same
 pace, so it was stopped, and the walk now leaves repair after global routing
 to the ECO stage (commit ``d41bb81``). Global routing and the capped detailed
-route then ran with nine threads.
+route then ran with nine threads, beside the top's detailed route with six.
+
+The first pass took 77 minutes (against 26 with fourteen threads alone in
+r20) and left 26,890 markers, and the second stood at 14,868 markers at 60%
+after 38 minutes. At that pace the two passes left would have taken about
+another 100 minutes, and the walk's GDS, views and sign-off would not have
+been reached in the session, so the route was stopped, and its memory (25 GB) and threads went to the bank's sign-off run
+and the top's route. The walk has no routed database from this build.
 
 2.18 r23: the top's first detailed route
 ----------------------------------------
