@@ -38,7 +38,7 @@ r17    e19a484    l2c_bank  signoff   -26.5 func  -212         +9.9    0        
 r18    6310ac7    l2c       grt       -172 func   -2,568       n/a     140       n/a    overflow at the banks' corners
 r19    a14c089    l2c_walk  routed    -4.0 grt    n/a          n/a     0         14,898 stopped in pass 2
 r20    5d7629d    l2c_walk  signoff   -25.6 func  -400         n/a     0         155    report lost, see 2.15
-r21    a1b5fcb    l2c_bank  final     -23.7 fin   -47          n/a     0         0      fill port fix, see 2.16
+r21    a1b5fcb    l2c_bank  signoff   -23.7 func  -47          +4.0    0         0      GDS, LVS and DRC pass
 r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0         26,890 stopped in pass 1
 r23    d41bb81    l2c       routed    -56.7 cts   n/a          n/a     162       n/a    10,202 hold buffers
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
@@ -544,6 +544,34 @@ Instances (without fill)           n/a          38,710
 The misses left are two endpoints on the path from the forwarding chain's
 cached entry to the read-modify-write merge (``u_chain/entry_cached`` to
 ``u_rmw``), 23.7 ps short.
+
+``signoff run signoff/l2c_bank.toml -j 8 --record`` then ran every check in
+both modes at commit ``9c1fac8`` (the layout's sources unchanged since
+``a1b5fcb``); its lines are in ``r21/signoff.txt`` and the flow's final report
+in ``r21/flow_finish.txt``. Its verdict was SIGNOFF FAIL with 23 checks
+passed. The one failed check, ``electrical``, failed only on the pending row
+for the scan outputs' port buffers, which the stitch script now adds (commit
+``878a75a``): every electrical item passed, and the row has since been
+removed. Three checks stay open with their rows of ``tb/pending``.
+
+=================================  ==================  ==================
+Figure (sign-off)                  r17                 r21
+=================================  ==================  ==================
+Setup, func, SS                    -26.5 ps, 22 ends   -23.7 ps, 2 ends
+TNS, func, SS                      -0.21 ns            -0.05 ns
+Hold                               +9.9 ps             +4.0 ps
+Power (workload, TT)               37.4 mW             37.5 mW
+Cell area                          5,039 um2           5,054 um2
+Electrical                         2 scan outputs      pass
+Mutants                            11 of 30            23 of 30
+RTL next-state check               402 registers       377 registers
+Passed                             22                  23 (24 without
+                                                       the stale row)
+=================================  ==================  ==================
+
+The second bank sign-off run of this build, started beside the two detailed
+routes, was stopped by a memory watchdog when the machine's free memory fell
+to 1.35 GB, and was started again once the walk's route had been stopped.
 
 An ECO round on the routed database (``make eco-l2c_bank``, commit
 ``2d95edd``, three threads) then read -23.7 ps on two endpoints before repair

@@ -1,15 +1,15 @@
 name,figure,value
 l2c_bank,bench_hit_latency_cycles,12
 l2c_bank,bench_hit_lookups_per_cycle,1
-l2c_bank,cell_area_um2,5038.96
+l2c_bank,cell_area_um2,5054.33
 l2c_bank,core_area_um2,21017.8
 l2c_bank,die_area_um2,21667
 l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,4
-l2c_bank,hold_slack_ns,0.009941
+l2c_bank,hold_slack_ns,0.003967
 l2c_bank,period_ns,1.176
-l2c_bank,power_mw,37.3835
-l2c_bank,setup_slack_ns,-0.026489
-l2c_bank,synth_cells,27234
-l2c_bank,timed_endpoints,27300
-l2c_bank,wire_length_um,226350
+l2c_bank,power_mw,37.5069
+l2c_bank,setup_slack_ns,-0.023734
+l2c_bank,synth_cells,27298
+l2c_bank,timed_endpoints,27580
+l2c_bank,wire_length_um,226560
