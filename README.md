@@ -19,9 +19,13 @@ pin edges facing east into the escape channels, and the logic below them.
 The design is **not signed off**. The build folder of the earlier runs was
 lost with its machine, and every level was built again from an empty build
 folder at the commits named in runs/README.rst (runs r21 to r23). The bank
-was routed with no marker (r21). The walk and the top were in detailed
-routing when this status was written, and their figures below are the last
-that a run has given; the walk's come from r20, whose build folder is lost.
+was routed with no marker and went through a whole `signoff run` in both
+modes (r21): 23 checks pass, among them LVS, DRC, routing, IR, equivalence
+and gate-level simulation, and setup (-23.7 ps on two endpoints), mutants
+and the RTL next-state check stay open. The walk's detailed route was
+stopped in its second pass for time (r22), so the walk has no GDS in this
+build, and its figures below come from r20, whose build folder is lost. The
+top's first detailed route ran in r23.
 The RTL is not frozen: review finding P4 (a line left pending after its walk
 has closed it) is an open RTL fault, found by the bench run `reopen`.
 
@@ -36,7 +40,9 @@ measured so far.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, `l2c_bank`, routed | WNS at least 0 | -23.7 ps on 2 endpoints, -0.05 ns (flow's final report) | r21 | open |
+| Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -23.7 ps on 2 of 13,449 endpoints, -0.05 ns | r21 sign-off | open |
+| Hold at FF, `l2c_bank` | 8 ps uncertainty | +4.0 ps | r21 sign-off | met |
+| LVS, DRC, IR, equivalence, gate simulation, `l2c_bank` | sign-off | pass | r21 sign-off | met |
 | Routing, `l2c_bank` | no marker | 0 markers after 7 passes | r21 | met |
 | Setup at SS, `l2c_walk`, routed, func mode | WNS at least 0 | -25.6 ps, 63 of 25,789 endpoints (sign-off) | r20 | open |
 | Routing, `l2c_walk` | no marker | 155 markers after 4 passes (cap) | r20 | open |
