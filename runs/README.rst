@@ -40,7 +40,7 @@ r19    a14c089    l2c_walk  routed    -4.0 grt    n/a          n/a     0        
 r20    5d7629d    l2c_walk  signoff   -25.6 func  -400         n/a     0         155    report lost, see 2.15
 r21    a1b5fcb    l2c_bank  signoff   -23.7 func  -47          +4.0    0         0      GDS, LVS and DRC pass
 r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0         26,890 stopped in pass 1
-r23    d41bb81    l2c       routed    -56.7 cts   n/a          n/a     162       n/a    10,202 hold buffers
+r23    d41bb81    l2c       final     -52.8 fin   -268         -22.7   162       399    no GDS (walk has none)
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
@@ -627,6 +627,15 @@ without the enable's condition (the func mode holds them low), and hold
 repair added 10,202 buffers. Global routing ended with 162 tracks of
 overflow, against 140 in r18.
 
+The detailed route ran with six threads, capped at five passes, and took
+146 minutes (18 GB at its peak), beside the walk's route for its first two
+passes. It left 18,430 markers after the first pass, then 3,641, 2,936, 545
+and 399. Of the 399, 155 are M2 end-of-line keep-outs, 95 shorts (9 of them
+against a partition's obstruction), 55 metal spacings and 49 cut spacings,
+and most lie at the banks' corners beside the spine (x 175 and 400 um, y 100
+to 150 um), where global routing overflowed, and below the journal SRAMs.
+The flow's final report (one extraction, both corners) then read:
+
 =================================  ===========  ===========
 Figure                             r18          r23
 =================================  ===========  ===========
@@ -634,5 +643,19 @@ Setup after the tree (ps)          n/a          -56.7
 Failing endpoints after the tree   n/a          18
 Hold buffers after the tree        n/a          10,202
 Global route overflow (tracks)     140          162
+Router markers, last pass          5,336 (cut)  399
+Final setup, SS (ps)               n/a          -52.8
+Final TNS, SS (ns)                 n/a          -0.27
+Final hold, FF (ps)                n/a          -22.7
+Instances (without fill)           n/a          50,944
 =================================  ===========  ===========
+
+The worst setup path runs from the east link's ``ext_ready`` (590 ps budget)
+to ``u_merge/waiter_return``, and the next from a journal queue's read
+pointer, as in r18. The hold miss is at the data pins of a journal SRAM,
+whose view asks 50 ps of hold. The top has no GDS, because its merge needs
+the walk's, and it has not been through ``signoff run``. The final report's
+lines are in ``r23/flow_finish.txt`` and the router's and the tree's in the
+other files of ``r23/``, and ``doc/images/l2c_routed.png`` shows the routed
+top with the partitions as their abstracts.
 
