@@ -25,7 +25,9 @@ and gate-level simulation, and setup (-23.7 ps on two endpoints), mutants
 and the RTL next-state check stay open. The walk's detailed route was
 stopped in its second pass for time (r22), so the walk has no GDS in this
 build, and its figures below come from r20, whose build folder is lost. The
-top's first detailed route ran in r23.
+top went through its first detailed route and final report (r23): 399
+router markers, setup -52.8 ps and hold -22.7 ps in the flow's report. It
+has no GDS, because its merge needs the walk's, and no `signoff run`.
 The RTL is not frozen: review finding P4 (a line left pending after its walk
 has closed it) is an open RTL fault, found by the bench run `reopen`.
 
@@ -48,8 +50,10 @@ measured so far.
 | Routing, `l2c_walk` | no marker | 155 markers after 4 passes (cap) | r20 | open |
 | Logic cells, `l2c_walk` | at most 57,000 | 62,503 | r20 sign-off | open |
 | Static IR drop, `l2c_walk` | 0.5% | VDD 1.35%, VSS 1.17% | r20 sign-off | open |
-| Setup after the tree, `l2c`, flow mode | 0 | -56.7 ps on the banks' 16 scan_in pins, 18 endpoints | r23 | open |
+| Setup at SS, `l2c`, routed | WNS at least 0 | -52.8 ps, -0.27 ns (flow's final report) | r23 | open |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | -22.7 ps at a journal SRAM (flow's final report) | r23 | open |
 | Global routing, `l2c` | no overflow | 162 tracks over, at the banks' corners | r23 | open |
+| Routing, `l2c` | no marker | 399 markers after 5 passes (cap) | r23 | open |
 | Hit lookups per cycle | at least 0.9 | 1.000 | CI bench, workload | met |
 | Hit latency | at most 14 cycles | 12 | CI bench, workload | met |
 | Miss rate, leaf node address known | one miss per 12 cycles (11.9 a fetch) | 17.5 to 18.6 cycles a fetch | CI bench, review (B1) and cold_rand | open |
@@ -76,8 +80,11 @@ design. The bank routes with no marker (r21).
 Open, each with its figure (the rows of tb/pending hold the sign-off misses):
 
 - `l2c_bank`: setup misses by 23.7 ps on two endpoints from the forwarding
-  chain into the read-modify-write merge (r21). The ECO round read +3.4 ps
-  after its repair, but its route was stopped for memory before it ended.
+  chain into the fill stage's clock gate enable and the read-modify-write
+  merge (r21 sign-off). The ECO round read +3.4 ps after its repair, but its
+  route has not ended within the session. The `rtl` check finds 377
+  registers whose next state differs, because the flow's synthesis keeps
+  the pending table's unpacked arrays as one wide word.
   23 of 30 mutants are caught; the seven survivors are described in
   tb/pending.
 - `l2c_walk`: at r20 it missed setup by 25.6 ps, left 155 router markers
@@ -85,9 +92,12 @@ Open, each with its figure (the rows of tb/pending hold the sign-off misses):
   57,000 and a static drop of 1.35% against 0.5%. Its SRAM grid has since
   lost its halo, and the rebuild of r22 routes with repair after global
   routing left to the ECO stage.
-- `l2c`: the first detailed route of the top runs in r23. Its global route
-  leaves 162 tracks of overflow at the banks' corners, and hold repair after
-  the tree added 10,202 buffers, most of them on scan shift paths.
+- `l2c`: the first detailed route of the top (r23) left 399 markers, most
+  at the banks' corners beside the spine where global routing overflows by
+  162 tracks; the flow's final report reads setup -52.8 ps (east link into
+  the merge) and hold -22.7 ps (a journal SRAM's data pins). Hold repair
+  after the tree added 10,202 buffers, most of them on scan shift paths. It
+  has no GDS while the walk has none, and no `signoff run`.
 - Review finding P4: the bench run `reopen` fails, because a line stays
   pending after its walk has closed it. The fix needs the message model's
   marker and close rules first, and then new bank and walk layouts.
