@@ -638,6 +638,39 @@ def check_utilization(context):
                     f"({macro_area:.0f} um2 macros, {cell_area:.0f} um2 cells and taps; target {low} to {high}%)")
 
 
+def check_top_utilization(context):
+    limit = context.targets["own_utilization_pct_max"]
+    core = context.core()
+    partitions = [name for name, component in context.design.components.items()
+                  if component["master"] in context.targets["partitions"]]
+    if not partitions:
+        return FAIL, "no partition instance found"
+    taken = 0.0
+    for name in partitions:
+        if context.design.components[name]["at"] is None:
+            return FAIL, f"{name} is not placed"
+        box = context.placed_box(name)
+        clipped = (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
+        if clipped[2] > clipped[0] and clipped[3] > clipped[1]:
+            taken += area(clipped)
+    own_area = area(core) - taken
+    macro_area = 0.0
+    cell_area = 0.0
+    for name, component in context.design.components.items():
+        if name in partitions:
+            continue
+        macro = context.library.macro(component["master"])
+        size = macro.size[0] * macro.size[1]
+        if macro.kind == "BLOCK":
+            macro_area += size
+        elif (macro.kind == "CORE" and macro.subkind != "SPACER") or macro.kind == "ENDCAP":
+            cell_area += size
+    percent = 100.0 * (macro_area + cell_area) / own_area
+    status = PASS if percent <= limit else FAIL
+    return status, (f"{percent:.1f}% of the top's own {own_area:.0f} um2 "
+                    f"({macro_area:.0f} um2 macros, {cell_area:.0f} um2 cells and taps; limit {limit}%)")
+
+
 # -----------------------------------------------------------------------------
 # Channels between partitions
 # -----------------------------------------------------------------------------
@@ -1066,7 +1099,8 @@ def check_scan(context):
 # Main
 # =============================================================================
 
-TOP_CHECKS = [("die", check_die), ("channels", check_channels), ("macros", check_macros),
+TOP_CHECKS = [("die", check_die), ("utilization", check_top_utilization), ("channels", check_channels),
+              ("macros", check_macros),
               ("pins", check_pins), ("layers", check_layers), ("scan", check_scan)]
 
 PARTITION_CHECKS = [("utilization", check_utilization), ("macros", check_macros),

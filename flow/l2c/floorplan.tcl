@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 # Partitions
 # ----------------------------------------------------------------------------
 # The banks take the corners with their ports at the inner corner, and the
-# walk takes the bottom centre with its AXI pins on the south edge.
+# walk takes the bottom centre with its AXI pins on the south edge. The top's
+# own area is the centre of the north row, the spine, and the bottom row on
+# both sides of the walk.
 set bank_master [[$block findInst u_bank0] getMaster]
 set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
@@ -51,13 +53,18 @@ place_fixed_macro [lindex $journal 1] [expr {$centre_right - $width}]   [expr {$
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# The channels between facing partitions carry only repeaters.
+# A channel between facing partitions carries only repeaters. The walk is
+# narrower than the top centre region, so the bottom row beside it is the
+# top's own area, and only a gap of channel width gets a keep-out.
 set left_gap_start  [lindex [outline_of [$block findInst u_bank2]] 2]
 set left_gap_end    [lindex [outline_of [$block findInst u_walk]] 0]
 set right_gap_start [lindex [outline_of [$block findInst u_walk]] 2]
 set right_gap_end   [lindex [outline_of [$block findInst u_bank3]] 0]
-keep_out $left_gap_start  $core_bottom $left_gap_end  $spine_bottom 20
-keep_out $right_gap_start $core_bottom $right_gap_end $spine_bottom 20
+foreach {gap_start gap_end} [list $left_gap_start $left_gap_end $right_gap_start $right_gap_end] {
+  if {$gap_end - $gap_start <= 12.0} {
+    keep_out $gap_start $core_bottom $gap_end $spine_bottom 20
+  }
+}
 
 foreach macro $journal {
   lassign [outline_of $macro] x1 y1 x2 y2
@@ -102,10 +109,15 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
 # West and east links enter the spine below its upper 2.5% of the die
 # height, which the reduced outline gives up when its spine moves down.
 # The 130 pins of an edge alternate between M4 and M6, one track apart.
-set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
-set band_low   $spine_bottom
-set band_high  [expr {$spine_top - 0.025 * $die_height}]
-set band_step  [expr {($band_high - $band_low) / 130.0}]
+# The band is taken from the banks as placed, and each end stays one M4
+# pitch inside it, because place_pin snaps a pin to the nearest track.
+set die_height  [ord::dbu_to_microns [[$block getDieArea] dy]]
+set south_edge  [expr {max([lindex [outline_of [$block findInst u_bank2]] 3], [lindex [outline_of [$block findInst u_bank3]] 3])}]
+set north_edge  [expr {min([lindex [outline_of [$block findInst u_bank0]] 1], [lindex [outline_of [$block findInst u_bank1]] 1])}]
+set track_pitch 0.048
+set band_low    [expr {$south_edge + $track_pitch}]
+set band_high   [expr {$north_edge - 0.025 * $die_height - $track_pitch}]
+set band_step   [expr {($band_high - $band_low) / 129.0}]
 
 place_pin_row [ports_of req_*] west $band_low $band_step {M4 M6}
 place_pin_row [ports_of ext_*] east $band_low $band_step {M4 M6}

@@ -1,23 +1,23 @@
 # =============================================================================
-# floorplan_bad_channel.def : 20 um channel west of the walk engine
+# floorplan_bad_channel.def : 20 um spine between the bank rows
 # =============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN l2c ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 501984 207900 ) ;
+DIEAREA ( 0 0 ) ( 501984 216000 ) ;
 
-ROW ROW_0 asap7sc7p5t 0 0 N DO 9296 BY 770 STEP 54 270 ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 9296 BY 800 STEP 54 270 ;
 
 COMPONENTS 7 ;
-- u_bank0 l2c_bank + FIXED ( 0 109900 ) N ;
-- u_bank1 l2c_bank + FIXED ( 305984 109900 ) FN ;
+- u_bank0 l2c_bank + FIXED ( 0 118000 ) N ;
+- u_bank1 l2c_bank + FIXED ( 305984 118000 ) FN ;
 - u_bank2 l2c_bank + FIXED ( 0 0 ) FS ;
 - u_bank3 l2c_bank + FIXED ( 305984 0 ) S ;
-- u_walk l2c_walk + FIXED ( 216000 0 ) N ;
-- u_journal/u_batch0/u_macro fakeram_256x64 + FIXED ( 230000 140000 ) N + HALO 2000 2000 2000 2000 ;
-- u_journal/u_batch1/u_macro fakeram_256x64 + FIXED ( 256000 140000 ) N + HALO 2000 2000 2000 2000 ;
+- u_walk l2c_walk + FIXED ( 208000 0 ) N ;
+- u_journal/u_batch0/u_macro fakeram_256x64 + FIXED ( 230000 148100 ) N + HALO 2000 2000 2000 2000 ;
+- u_journal/u_batch1/u_macro fakeram_256x64 + FIXED ( 256000 148100 ) N + HALO 2000 2000 2000 2000 ;
 END COMPONENTS
 
 PINS 21 ;
@@ -42,25 +42,25 @@ PINS 21 ;
 - axi_awvalid + NET axi_awvalid + DIRECTION OUTPUT + USE SIGNAL
   + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 240000 0 ) N ;
 - clk + NET clk + DIRECTION INPUT + USE CLOCK
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 240000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 240000 216000 ) N ;
 - clk_reg + NET clk_reg + DIRECTION INPUT + USE CLOCK
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 241000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 241000 216000 ) N ;
 - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 242000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 242000 216000 ) N ;
 - rst_reg_n + NET rst_reg_n + DIRECTION INPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 243000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 243000 216000 ) N ;
 - reg_req + NET reg_req + DIRECTION INPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 250000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 250000 216000 ) N ;
 - reg_ack + NET reg_ack + DIRECTION OUTPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 251000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 251000 216000 ) N ;
 - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 260000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 260000 216000 ) N ;
 - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 261000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 261000 216000 ) N ;
 - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 262000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 262000 216000 ) N ;
 - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 263000 207900 ) N ;
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 263000 216000 ) N ;
 - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER ;
 END PINS
 
