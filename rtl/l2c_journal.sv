@@ -61,6 +61,8 @@ module l2c_journal
   // Batches
   logic                     fill_batch;
   logic [8:0]               batch_count [2];
+  logic [1:0]               batch_add;
+  logic [1:0]               batch_clear;
   logic [1:0]               batch_queued;
   logic [8:0]               fill_count;
   logic                     close_batch;
@@ -168,16 +170,10 @@ module l2c_journal
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_batch     <= 1'b0;
-      batch_busy     <= '0;
-      batch_queued   <= '0;
-      batch_count[0] <= '0;
-      batch_count[1] <= '0;
+      fill_batch   <= 1'b0;
+      batch_busy   <= '0;
+      batch_queued <= '0;
     end else begin
-      if (forward_line) begin
-        batch_count[fill_batch] <= fill_count + 9'd1;
-      end
-
       if (close_batch) begin
         batch_busy[fill_batch]   <= 1'b1;
         batch_queued[fill_batch] <= 1'b1;
@@ -189,10 +185,29 @@ module l2c_journal
       end
 
       if (burst_done && done_bursts == 3'd7) begin
-        batch_busy[done_batch]  <= 1'b0;
-        batch_count[done_batch] <= '0;
+        batch_busy[done_batch] <= 1'b0;
       end
     end
+  end
+
+  // Record counts
+  for (genvar batch = 0; batch < 2; batch++) begin : g_batch
+    logic [8:0] count;
+
+    assign batch_add[batch]   = forward_line && (fill_batch == 1'(batch));
+    assign batch_clear[batch] = burst_done && (done_bursts == 3'd7) && (done_batch == 1'(batch));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (batch_clear[batch]) begin
+        count <= '0;
+      end else if (batch_add[batch]) begin
+        count <= count + 9'd1;
+      end
+    end
+
+    assign batch_count[batch] = count;
   end
 
   // --------------------------------------------------------------------------

@@ -108,7 +108,6 @@ module l2c_steer
 
   logic [1:0]   issue_bank;
   logic [3:0]   issue_mask;
-  logic [2:0]   acc_count [BANKS];
   logic [3:0]   bank_started;
   logic [7:0]   waiter_count;
 
@@ -149,19 +148,23 @@ module l2c_steer
   // A bank returns its initial credits only after its tag sweep, so the
   // counters start at zero and a full count marks the bank as started.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit
+    logic [2:0] acc_count;
+    logic       started;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        acc_count[bank]    <= '0;
-        bank_started[bank] <= 1'b0;
+        acc_count <= '0;
+        started   <= 1'b0;
       end else begin
-        acc_count[bank] <= acc_count[bank] + 3'(acc_credit[bank]) - 3'(issue_mask[bank]);
-        if (acc_count[bank] == 3'(ACC_CREDITS)) begin
-          bank_started[bank] <= 1'b1;
+        acc_count <= acc_count + 3'(acc_credit[bank]) - 3'(issue_mask[bank]);
+        if (acc_count == 3'(ACC_CREDITS)) begin
+          started <= 1'b1;
         end
       end
     end
 
-    assign bank_available[bank] = acc_count[bank] != '0;
+    assign bank_available[bank] = acc_count != '0;
+    assign bank_started[bank]   = started;
   end
 
   always_ff @(posedge clk) begin
