@@ -63,8 +63,8 @@ top      hazard        16 in-flight UPDATEs with range and payload, compare and
                        dispatch in one cycle
 top      steer         Bank select, access credits, waiter credits, 4 to 1 miss
                        arbiter, fill path with UPDATE payloads attached
-top      merge         Four bank response queues to one east link, east skid
-                       buffer
+top      merge         Four bank response queues to one east link, two east
+                       port slots behind a registered ``ext_ready``
 top      journal       Write-through queues, two 256x64 macros holding
                        ping-pong batches of 256 records, batch sender
 top      regs          Register port on ``clk_reg``, handshake crossing, CSRs in
@@ -125,8 +125,14 @@ Cycle  Where       Stage
                    forwarding point, into the bank output register
 10     top         Response queue, write-back of a merged line in the bank
 11     top         Response merge into the spine register toward the east
-12     top         East port register
+12     top         East port slot
 =====  ==========  ==========================================================
+
+The east port holds two slots and shows one of them. ``ext_ready`` goes into
+a single flop, which records whether the word at the port was taken at the
+last edge. The port then shows the other slot, and the slot that was taken
+counts as free in the same cycle, so the link still carries a word every
+cycle while the input keeps its 590 ps budget for one flop.
 
 The way is selected before the ECC decode, so only the two records of the hit
 line are decoded. A LOOKUP or a replay reads the tag macro and the four data

@@ -42,7 +42,18 @@ module l2c_merge
   logic                     spine_valid;
   logic [ENTRY_W-1:0]       spine_data;
   logic                     spine_free;
+
+  // East port slots
+  logic                     taken;
+  logic                     read_pointer;
+  logic                     write_pointer;
+  logic                     head;
+  logic [1:0]               slot_full;
+  logic [1:0]               slot_free;
+  logic [1:0]               slot_clock;
+  logic [ENTRY_W-1:0]       slot_data [2];
   logic                     east_ready;
+  logic                     east_write;
   logic [ENTRY_W-1:0]       east_data;
   logic                     east_op;
   logic [7:0]               east_tag;
@@ -131,21 +142,53 @@ module l2c_merge
   end
 
   // --------------------------------------------------------------------------
-  // East port register
+  // East port slots
   // --------------------------------------------------------------------------
-  l2c_ingress_skid #(
-    .WIDTH (ENTRY_W)
-  ) u_east (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .accept_enable (1'b1),
-    .in_valid      (spine_valid),
-    .in_ready      (east_ready),
-    .in_data       (spine_data),
-    .out_valid     (ext_valid),
-    .out_ready     (ext_ready),
-    .out_data      (east_data)
-  );
+  // ext_ready reaches one flop only (taken, the handshake of the last edge),
+  // because the 590 ps spent outside leaves too little of the cycle for the
+  // slot enables. A slot taken at the last edge counts as free in this
+  // cycle, and the port shows the other slot.
+  assign head = read_pointer ^ taken;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [ENTRY_W-1:0] stored;
+
+    assign slot_free[slot] = !slot_full[slot] || (taken && read_pointer == 1'(slot));
+
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (east_write && write_pointer == 1'(slot)),
+      .test_enable (scan_en),
+      .gclk        (slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      stored <= spine_data;
+    end
+
+    assign slot_data[slot] = stored;
+  end
+
+  assign east_ready = slot_free[write_pointer];
+  assign east_write = spine_valid && east_ready;
+  assign ext_valid  = !slot_free[head];
+  assign east_data  = slot_data[head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken         <= 1'b0;
+      read_pointer  <= 1'b0;
+      write_pointer <= 1'b0;
+      slot_full     <= '0;
+    end else begin
+      taken         <= ext_valid && ext_ready;
+      read_pointer  <= head;
+      write_pointer <= write_pointer ^ east_write;
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_full[slot] <= !slot_free[slot] || (east_write && write_pointer == 1'(slot));
+      end
+    end
+  end
 
   assign {east_op, east_tag, east_status, east_lbn, east_left, east_chunk, east_flags} = east_data;
 
@@ -163,12 +206,6 @@ module l2c_merge
   // --------------------------------------------------------------------------
   // Waiter credit return
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiter_return <= 1'b0;
-    end else begin
-      waiter_return <= ext_valid && ext_ready;
-    end
-  end
+  assign waiter_return = taken;
 
 endmodule
