@@ -223,13 +223,13 @@ one-cycle credit pulse. The interfaces are listed below.
 Prefix      Direction      Credits  Notes
 ==========  =============  =======  ==========================================
 ``acc_``    top to bank    6        Returned only after the tag sweep
-``rsp_``    bank to top    8        Per bank, held by the bank
-``miss_``   bank to top    8        Per bank, held by the bank
+``rsp_``    bank to top    4        Per bank, held by the bank
+``miss_``   bank to top    4        Per bank, held by the bank
 ``miss_``   top to walk    none     Absorbed every cycle, ``miss_ready`` is a
                                     level
 ``fill_``   walk to bank   8        Per bank, held by the walk, relayed by the
                                     top
-``wt_``     bank to top    2        Per bank, held by the bank
+``wt_``     bank to top    1        Per bank, held by the bank
 ``wr_``     top to walk    8        Held by the journal
 ``wdone_``  walk to top    none     One pulse per line write or journal burst
 ``cfg_``    top to walk    none     Static configuration from the registers
@@ -240,6 +240,47 @@ enters its pipeline, so the pipeline never stalls part way. The top dispatches a
 request only while it holds a waiter credit. It holds 128, takes one at dispatch
 and returns it when the request's response leaves on the east link. Every
 request parks at most once, so the walk never holds more than 128 waiters.
+
+3.5 Queue depths
+----------------
+
+Each queue of the top is as deep as the credits of its sender, because a
+bank may fill it while the east link or the walk takes nothing. A bank
+needs as many credits as the rate that it must sustain times the round trip
+of a credit. The round trips follow from the pipeline of section 3.1 and
+are listed below. A credit is taken at the issue in cycle 5 and can be taken
+again in the cycle named.
+
+==========  ==========================================================  =====
+Credit      Path of the credit                                          Again
+==========  ==========================================================  =====
+``rsp_``    Bank output register (9), top queue (10), earliest pop      14
+            (11), top credit register (12), bank input register (13)
+``miss_``   A hit returns it inside the bank in cycle 9                 10
+``miss_``   A message to the walk takes the path of a response, and     14
+            the walk takes one message a cycle
+``wt_``     Write-back (10), top queue (11), forward (12), top credit   15
+            register (13), bank input register (14)
+==========  ==========================================================  =====
+
+The east link carries one response a cycle for all four banks. Consecutive
+windows go to consecutive banks, so a stream of hits over a range of windows
+gives each bank a quarter of the link, which needs 0.25 x 9 = 2.25 credits.
+Four credits let one bank carry 4 / 9 = 0.44 responses a cycle, so the link
+keeps 0.9 hits a cycle while no bank carries more than 49% of them. Eight
+would let one bank carry 0.89 a cycle for twice the flops.
+
+Four miss credits let one bank start 0.8 hits a cycle, above the share that
+its response credits allow, and send 0.44 messages a cycle to the walk. The
+walk needs one miss every 12 cycles, and at most one UPDATE every three
+cycles can pass the write path of section 4.4, so either rate leaves room.
+
+One write-through credit gives a bank one replayed UPDATE every 10 cycles,
+and the four banks together 0.4 a cycle, above the write path's one every
+three cycles. UPDATEs to a single window pass at one every 10 cycles.
+
+The queues keep the complement of their words, because the kit's flops have
+only an inverted output, and a one-hot read pointer selects the head.
 
 4 Walk engine
 =============

@@ -46,6 +46,8 @@ module l2c_journal
   logic [3:0]               pop;
   logic                     grant_valid;
   logic [1:0]               grant_index;
+  logic [3:0]               grant;
+  logic [ENTRY_W-1:0]       granted_data;
   logic                     head_is_line;
   logic [23:0]              head_line;
   logic [35:0]              head_addr;
@@ -117,7 +119,7 @@ module l2c_journal
       .head_data  (head_data[bank])
     );
 
-    assign pop[bank] = forward && (grant_index == 2'(bank));
+    assign pop[bank] = forward && grant[bank];
   end
 
   always_ff @(posedge clk) begin
@@ -139,10 +141,18 @@ module l2c_journal
     .request     (head_valid),
     .advance     (forward),
     .grant_valid (grant_valid),
-    .grant_index (grant_index)
+    .grant_index (grant_index),
+    .grant       (grant)
   );
 
-  assign {head_is_line, head_line, head_addr, head_payload} = head_data[grant_index];
+  always_comb begin
+    granted_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      granted_data = granted_data | ({ENTRY_W{grant[bank]}} & head_data[bank]);
+    end
+  end
+
+  assign {head_is_line, head_line, head_addr, head_payload} = granted_data;
 
   assign forward      = grant_valid && wr_available && !burst_open && !batch_busy[fill_batch];
   assign forward_line = forward && head_is_line;

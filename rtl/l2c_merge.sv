@@ -38,6 +38,8 @@ module l2c_merge
   logic [3:0]               pop;
   logic                     grant_valid;
   logic [1:0]               grant_index;
+  logic [3:0]               grant;
+  logic [ENTRY_W-1:0]       granted_data;
   logic                     send;
   logic                     spine_valid;
   logic [ENTRY_W-1:0]       spine_data;
@@ -101,7 +103,7 @@ module l2c_merge
       .head_data  (head_data[bank])
     );
 
-    assign pop[bank] = send && (grant_index == 2'(bank));
+    assign pop[bank] = send && grant[bank];
   end
 
   always_ff @(posedge clk) begin
@@ -124,8 +126,16 @@ module l2c_merge
     .request     (head_valid),
     .advance     (spine_free),
     .grant_valid (grant_valid),
-    .grant_index (grant_index)
+    .grant_index (grant_index),
+    .grant       (grant)
   );
+
+  always_comb begin
+    granted_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      granted_data = granted_data | ({ENTRY_W{grant[bank]}} & head_data[bank]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,7 +147,7 @@ module l2c_merge
 
   always_ff @(posedge clk) begin
     if (send) begin
-      spine_data <= head_data[grant_index];
+      spine_data <= granted_data;
     end
   end
 

@@ -25,9 +25,9 @@ package l2c_pkg;
   // Credit depths of the registered partition interfaces
   localparam int ACC_CREDITS    = 6;     // bank access queue
   localparam int FILL_CREDITS   = 8;     // bank fill queue
-  localparam int RSP_CREDITS    = 8;     // top response queue, per bank
-  localparam int MISS_CREDITS   = 8;     // top miss queue, per bank
-  localparam int WT_CREDITS     = 2;     // top write-through queue, per bank
+  localparam int RSP_CREDITS    = 4;     // top response queue, per bank
+  localparam int MISS_CREDITS   = 4;     // top miss queue, per bank
+  localparam int WT_CREDITS     = 1;     // top write-through queue, per bank
   localparam int WR_CREDITS     = 8;     // walk write queue
 
   // --------------------------------------------------------------------------

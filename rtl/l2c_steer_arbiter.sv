@@ -9,7 +9,8 @@ module l2c_steer_arbiter (
   input  logic [3:0]           request,
   input  logic                 advance,
   output logic                 grant_valid,
-  output logic [1:0]           grant_index
+  output logic [1:0]           grant_index,
+  output logic [3:0]           grant
 );
 
   logic [1:0] first_choice;
@@ -32,6 +33,11 @@ module l2c_steer_arbiter (
   end
 
   assign grant_valid = found;
+
+  always_comb begin
+    grant              = '0;
+    grant[grant_index] = found;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -47,6 +47,8 @@ module l2c_steer_miss_arbiter
   logic [3:0]               pop;
   logic                     grant_valid;
   logic [1:0]               grant_index;
+  logic [3:0]               grant;
+  logic [ENTRY_W-1:0]       granted_data;
   logic                     send;
 
   // --------------------------------------------------------------------------
@@ -74,7 +76,7 @@ module l2c_steer_miss_arbiter
       .head_data  (head_data[bank])
     );
 
-    assign pop[bank] = send && (grant_index == 2'(bank));
+    assign pop[bank] = send && grant[bank];
   end
 
   // --------------------------------------------------------------------------
@@ -88,8 +90,16 @@ module l2c_steer_miss_arbiter
     .request     (head_valid),
     .advance     (walk_miss_ready),
     .grant_valid (grant_valid),
-    .grant_index (grant_index)
+    .grant_index (grant_index),
+    .grant       (grant)
   );
+
+  always_comb begin
+    granted_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      granted_data = granted_data | ({ENTRY_W{grant[bank]}} & head_data[bank]);
+    end
+  end
 
   assign send = grant_valid && walk_miss_ready;
 
@@ -126,7 +136,7 @@ module l2c_steer_miss_arbiter
        walk_miss_line,
        walk_miss_offset,
        walk_miss_len,
-       walk_miss_slot} <= head_data[grant_index];
+       walk_miss_slot} <= granted_data;
     end
   end
 
