@@ -241,6 +241,11 @@ request only while it holds a waiter credit. It holds 128, takes one at dispatch
 and returns it when the request's response leaves on the east link. Every
 request parks at most once, so the walk never holds more than 128 waiters.
 
+The top relays fills through one register. The walk's fill outputs are its
+own registers, so the hazard slot named by a replayed UPDATE is read in the
+cycle that the message arrives, and its payload enters the relay register
+with the message.
+
 3.5 Queue depths
 ----------------
 

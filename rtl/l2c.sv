@@ -236,6 +236,7 @@ module l2c
   l2c_ingress u_ingress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .core_ready       (core_ready),
     .req_valid        (req_valid),
     .req_ready        (req_ready),

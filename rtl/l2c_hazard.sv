@@ -73,6 +73,8 @@ module l2c_hazard
   logic [HAZARD_SLOTS-1:0] allocate_mask;
   logic [HAZARD_SLOTS-1:0] park_mask;
   logic [4:0]              active_count;
+  logic [3:0]              read_first;
+  logic [3:0]              read_last;
 
   assign request_line  = request_lbn[27:4];
   assign request_first = request_lbn[3:0];
@@ -188,28 +190,44 @@ module l2c_hazard
       .gclk        (slot_clock[slot])
     );
 
+    // The fields are held as their complement, because the kit's flops have
+    // only an inverted output, which the compare and read gates then take
+    // without an inverter.
     always_ff @(posedge slot_clock[slot]) begin
-      stored_line  <= recent_line;
-      stored_first <= recent_first;
-      stored_last  <= recent_last;
-      stored_chunk <= recent_chunk;
-      stored_flags <= recent_flags;
+      stored_line  <= ~recent_line;
+      stored_first <= ~recent_first;
+      stored_last  <= ~recent_last;
+      stored_chunk <= ~recent_chunk;
+      stored_flags <= ~recent_flags;
     end
 
-    assign slot_line[slot]  = stored_line;
-    assign slot_first[slot] = stored_first;
-    assign slot_last[slot]  = stored_last;
-    assign slot_chunk[slot] = stored_chunk;
-    assign slot_flags[slot] = stored_flags;
+    assign slot_line[slot]  = ~stored_line;
+    assign slot_first[slot] = ~stored_first;
+    assign slot_last[slot]  = ~stored_last;
+    assign slot_chunk[slot] = ~stored_chunk;
+    assign slot_flags[slot] = ~stored_flags;
   end
 
   // --------------------------------------------------------------------------
   // Payload read
   // --------------------------------------------------------------------------
-  assign payload_offset = slot_first[payload_slot];
-  assign payload_len    = slot_last[payload_slot] - slot_first[payload_slot];
-  assign payload_chunk  = slot_chunk[payload_slot];
-  assign payload_flags  = slot_flags[payload_slot];
+  always_comb begin
+    read_first    = '0;
+    read_last     = '0;
+    payload_chunk = '0;
+    payload_flags = '0;
+    for (int slot = 0; slot < HAZARD_SLOTS; slot++) begin
+      if (payload_slot == 4'(slot)) begin
+        read_first    = read_first    | slot_first[slot];
+        read_last     = read_last     | slot_last[slot];
+        payload_chunk = payload_chunk | slot_chunk[slot];
+        payload_flags = payload_flags | slot_flags[slot];
+      end
+    end
+  end
+
+  assign payload_offset = read_first;
+  assign payload_len    = read_last - read_first;
 
   // --------------------------------------------------------------------------
   // Occupancy

@@ -7,6 +7,7 @@ module l2c_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 core_ready,
 
   // West link
@@ -61,6 +62,7 @@ module l2c_ingress
   ) u_west (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .accept_enable (core_ready),
     .in_valid      (req_valid),
     .in_ready      (req_ready),
@@ -105,6 +107,7 @@ module l2c_ingress
   ) u_spine (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .accept_enable (1'b1),
     .in_valid      (west_valid),
     .in_ready      (west_ready),

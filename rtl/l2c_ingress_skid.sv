@@ -7,6 +7,7 @@ module l2c_ingress_skid #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 accept_enable,
 
   input  logic                 in_valid,
@@ -27,6 +28,8 @@ module l2c_ingress_skid #(
   logic             load_from_input;
   logic             load_from_skid;
   logic             load_skid;
+  logic             out_clock;
+  logic             skid_clock;
 
   // --------------------------------------------------------------------------
   // Next state
@@ -64,24 +67,37 @@ module l2c_ingress_skid #(
       in_ready   <= 1'b0;
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-      out_data   <= '0;
     end else begin
       in_ready   <= accept_enable && !skid_valid_next;
       out_valid  <= out_valid_next;
       skid_valid <= skid_valid_next;
-
-      if (load_from_skid) begin
-        out_data <= skid_data;
-      end else if (load_from_input) begin
-        out_data <= in_data;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_skid) begin
-      skid_data <= in_data;
+  l2c_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load_from_skid || load_from_input),
+    .test_enable (scan_en),
+    .gclk        (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= load_from_skid ? skid_data : in_data;
     end
+  end
+
+  l2c_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (load_skid),
+    .test_enable (scan_en),
+    .gclk        (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= in_data;
   end
 
 endmodule

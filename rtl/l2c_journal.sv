@@ -92,6 +92,8 @@ module l2c_journal
   logic [RECORD_W-1:0]      macro_rdata [2];
   logic                     beat_send;
   logic                     last_beat;
+  logic                     low_clock;
+  logic                     request_clock;
 
   // Completions
   logic                     done_batch;
@@ -231,13 +233,16 @@ module l2c_journal
     end
   end
 
+  // The record is the line and address that the write request register
+  // took at the same edge, so it is not held a second time.
   always_ff @(posedge clk) begin
     if (forward_line) begin
-      write_batch  <= fill_batch;
-      write_index  <= fill_count[7:0];
-      write_record <= {head_line, head_addr, 4'b0000};
+      write_batch <= fill_batch;
+      write_index <= fill_count[7:0];
     end
   end
+
+  assign write_record = {wr_line, wr_addr, 4'b0000};
 
   // --------------------------------------------------------------------------
   // Batch memories
@@ -332,10 +337,15 @@ module l2c_journal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (low_pending) begin
-      low_record <= pending_pad ? '0 : read_data;
-    end
+  l2c_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_pending),
+    .test_enable (scan_en),
+    .gclk        (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    low_record <= pending_pad ? '0 : read_data;
   end
 
   // --------------------------------------------------------------------------
@@ -349,14 +359,21 @@ module l2c_journal
     end
   end
 
-  always_ff @(posedge clk) begin
+  l2c_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (wr_spend),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (beat_send) begin
       wr_kind <= WR_JOURNAL;
       wr_line <= '0;
       wr_addr <= {journal_base, send_batch, send_beat};
       wr_data <= {pending_pad ? 64'd0 : read_data, low_record};
       wr_last <= send_beat[3:0] == 4'd15;
-    end else if (forward) begin
+    end else begin
       wr_kind <= head_is_line ? WR_LINE : WR_NONE;
       wr_line <= head_line;
       wr_addr <= head_addr;

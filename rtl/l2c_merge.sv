@@ -43,6 +43,7 @@ module l2c_merge
   logic                     send;
   logic                     spine_valid;
   logic [ENTRY_W-1:0]       spine_data;
+  logic                     spine_clock;
   logic                     spine_free;
 
   // East port slots
@@ -145,10 +146,15 @@ module l2c_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      spine_data <= granted_data;
-    end
+  l2c_clock_gate u_spine_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gclk        (spine_clock)
+  );
+
+  always_ff @(posedge spine_clock) begin
+    spine_data <= granted_data;
   end
 
   // --------------------------------------------------------------------------
@@ -172,11 +178,13 @@ module l2c_merge
       .gclk        (slot_clock[slot])
     );
 
+    // Held as the complement, so that the port multiplexer takes the
+    // flops' inverted outputs without an inverter.
     always_ff @(posedge slot_clock[slot]) begin
-      stored <= spine_data;
+      stored <= ~spine_data;
     end
 
-    assign slot_data[slot] = stored;
+    assign slot_data[slot] = ~stored;
   end
 
   assign east_ready = slot_free[write_pointer];

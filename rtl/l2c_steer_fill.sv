@@ -49,59 +49,16 @@ module l2c_steer_fill
   input  logic [3:0]           fill_credit
 );
 
-  logic [3:0]   landed_valid;
-  logic [2:0]   landed_kind;
-  logic         landed_last;
-  logic [2:0]   landed_status;
-  logic [23:0]  landed_line;
-  logic [35:0]  landed_addr;
-  logic [127:0] landed_data;
-  logic         landed_op;
-  logic [7:0]   landed_tag;
-  logic [3:0]   landed_offset;
-  logic [3:0]   landed_len;
-  logic [3:0]   landed_slot;
-  logic         landed_clock;
   logic         outgoing_clock;
   logic         update_replay;
 
   // --------------------------------------------------------------------------
-  // Walk side register
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      landed_valid <= '0;
-    end else begin
-      landed_valid <= walk_fill_valid;
-    end
-  end
-
-  l2c_clock_gate u_landed_gate (
-    .clk         (clk),
-    .enable      (|walk_fill_valid),
-    .test_enable (scan_en),
-    .gclk        (landed_clock)
-  );
-
-  always_ff @(posedge landed_clock) begin
-    landed_kind   <= walk_fill_kind;
-    landed_last   <= walk_fill_last;
-    landed_status <= walk_fill_status;
-    landed_line   <= walk_fill_line;
-    landed_addr   <= walk_fill_addr;
-    landed_data   <= walk_fill_data;
-    landed_op     <= walk_fill_op;
-    landed_tag    <= walk_fill_tag;
-    landed_offset <= walk_fill_offset;
-    landed_len    <= walk_fill_len;
-    landed_slot   <= walk_fill_slot;
-  end
-
-  // --------------------------------------------------------------------------
   // Payload of replayed UPDATEs
   // --------------------------------------------------------------------------
-  assign payload_slot  = landed_slot;
-  assign update_replay = (landed_kind == FILL_REPLAY) && (landed_op == OP_UPDATE);
+  // The walk's fill outputs are its own registers, so the slot read and the
+  // payload select share the cycle with the run from the walk's pins.
+  assign payload_slot  = walk_fill_slot;
+  assign update_replay = (walk_fill_kind == FILL_REPLAY) && (walk_fill_op == OP_UPDATE);
 
   // --------------------------------------------------------------------------
   // Bank side register
@@ -110,29 +67,29 @@ module l2c_steer_fill
     if (!rst_n) begin
       fill_valid <= '0;
     end else begin
-      fill_valid <= landed_valid;
+      fill_valid <= walk_fill_valid;
     end
   end
 
   l2c_clock_gate u_outgoing_gate (
     .clk         (clk),
-    .enable      (|landed_valid),
+    .enable      (|walk_fill_valid),
     .test_enable (scan_en),
     .gclk        (outgoing_clock)
   );
 
   always_ff @(posedge outgoing_clock) begin
-    fill_kind   <= landed_kind;
-    fill_last   <= landed_last;
-    fill_status <= landed_status;
-    fill_line   <= landed_line;
-    fill_addr   <= landed_addr;
-    fill_data   <= landed_data;
-    fill_op     <= landed_op;
-    fill_tag    <= landed_tag;
-    fill_slot   <= landed_slot;
-    fill_offset <= update_replay ? payload_offset : landed_offset;
-    fill_len    <= update_replay ? payload_len    : landed_len;
+    fill_kind   <= walk_fill_kind;
+    fill_last   <= walk_fill_last;
+    fill_status <= walk_fill_status;
+    fill_line   <= walk_fill_line;
+    fill_addr   <= walk_fill_addr;
+    fill_data   <= walk_fill_data;
+    fill_op     <= walk_fill_op;
+    fill_tag    <= walk_fill_tag;
+    fill_slot   <= walk_fill_slot;
+    fill_offset <= update_replay ? payload_offset : walk_fill_offset;
+    fill_len    <= update_replay ? payload_len    : walk_fill_len;
     fill_chunk  <= update_replay ? payload_chunk  : '0;
     fill_flags  <= update_replay ? payload_flags  : '0;
   end
