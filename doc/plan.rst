@@ -590,7 +590,7 @@ four-phase handshake, with the request and acknowledge levels passed through
 two-flop synchronizers (``l2c_sync``) and the address and data held stable
 while they cross.
 
-The design has full scan in 25 chains of at most 2,000 flops each. Chains never
+The design has full scan in 31 chains of at most 2,000 flops each. Chains never
 mix clocks, so no lockup latch is needed. The chains are assigned as below.
 
 =============  ============  ========
@@ -600,9 +600,9 @@ Chains         Level         Clock
 4 to 7         ``u_bank1``   clk
 8 to 11        ``u_bank2``   clk
 12 to 15       ``u_bank3``   clk
-16 to 19       ``u_walk``    clk
-20 to 23       top           clk
-24             top           clk_reg
+16 to 23       ``u_walk``    clk
+24 to 29       top           clk
+30             top           clk_reg
 =============  ============  ========
 
 10 Floorplan

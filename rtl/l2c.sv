@@ -12,8 +12,8 @@ module l2c
   input  logic                 rst_reg_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
-  input  logic [24:0]          scan_in,
-  output logic [24:0]          scan_out,
+  input  logic [30:0]          scan_in,
+  output logic [30:0]          scan_out,
 
   // West: request link
   input  logic                 req_valid,
@@ -700,7 +700,7 @@ module l2c
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[19:16]),
+    .scan_in        (scan_in[23:16]),
     .scan_out       (),
     .miss_valid     (walk_miss_valid),
     .miss_bank      (walk_miss_bank),
