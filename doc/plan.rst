@@ -510,7 +510,9 @@ Both resets are asserted asynchronously at the pins and released through
 two-flop synchronizers (``l2c_reset_sync``). Everything else resets
 synchronously, because no ASAP7 scan flop has an asynchronous reset. The
 partitions receive the synchronized core reset. In test mode the pin drives the
-reset directly, so that shift and capture control every register's reset.
+reset directly, so that shift and capture control every register's reset. The
+top's only internal resets are the outputs of its two synchronizers, and each
+selects its pin while ``test_mode`` is 1.
 
 A core reset alone (``rst_n``) empties the core. Requests in flight are dropped
 without a response, every core register returns to its reset value, the CSRs
