@@ -63,8 +63,8 @@ top      hazard        16 in-flight UPDATEs with range and payload, compare and
                        dispatch in one cycle
 top      steer         Bank select, access credits, waiter credits, 4 to 1 miss
                        arbiter, fill path with UPDATE payloads attached
-top      merge         Four bank response queues to one east link, east skid
-                       buffer
+top      merge         Four bank response queues to one east link, two east
+                       port slots behind a registered ``ext_ready``
 top      journal       Write-through queues, two 256x64 macros holding
                        ping-pong batches of 256 records, batch sender
 top      regs          Register port on ``clk_reg``, handshake crossing, CSRs in
@@ -125,8 +125,14 @@ Cycle  Where       Stage
                    forwarding point, into the bank output register
 10     top         Response queue, write-back of a merged line in the bank
 11     top         Response merge into the spine register toward the east
-12     top         East port register
+12     top         East port slot
 =====  ==========  ==========================================================
+
+The east port holds two slots and shows one of them. ``ext_ready`` goes into
+a single flop, which records whether the word at the port was taken at the
+last edge. The port then shows the other slot, and the slot that was taken
+counts as free in the same cycle, so the link still carries a word every
+cycle while the input keeps its 590 ps budget for one flop.
 
 The way is selected before the ECC decode, so only the two records of the hit
 line are decoded. A LOOKUP or a replay reads the tag macro and the four data
@@ -217,13 +223,13 @@ one-cycle credit pulse. The interfaces are listed below.
 Prefix      Direction      Credits  Notes
 ==========  =============  =======  ==========================================
 ``acc_``    top to bank    6        Returned only after the tag sweep
-``rsp_``    bank to top    8        Per bank, held by the bank
-``miss_``   bank to top    8        Per bank, held by the bank
+``rsp_``    bank to top    4        Per bank, held by the bank
+``miss_``   bank to top    4        Per bank, held by the bank
 ``miss_``   top to walk    none     Absorbed every cycle, ``miss_ready`` is a
                                     level
 ``fill_``   walk to bank   8        Per bank, held by the walk, relayed by the
                                     top
-``wt_``     bank to top    2        Per bank, held by the bank
+``wt_``     bank to top    1        Per bank, held by the bank
 ``wr_``     top to walk    8        Held by the journal
 ``wdone_``  walk to top    none     One pulse per line write or journal burst
 ``cfg_``    top to walk    none     Static configuration from the registers
@@ -234,6 +240,52 @@ enters its pipeline, so the pipeline never stalls part way. The top dispatches a
 request only while it holds a waiter credit. It holds 128, takes one at dispatch
 and returns it when the request's response leaves on the east link. Every
 request parks at most once, so the walk never holds more than 128 waiters.
+
+The top relays fills through one register. The walk's fill outputs are its
+own registers, so the hazard slot named by a replayed UPDATE is read in the
+cycle that the message arrives, and its payload enters the relay register
+with the message.
+
+3.5 Queue depths
+----------------
+
+Each queue of the top is as deep as the credits of its sender, because a
+bank may fill it while the east link or the walk takes nothing. A bank
+needs as many credits as the rate that it must sustain times the round trip
+of a credit. The round trips follow from the pipeline of section 3.1 and
+are listed below. A credit is taken at the issue in cycle 5 and can be taken
+again in the cycle named.
+
+==========  ==========================================================  =====
+Credit      Path of the credit                                          Again
+==========  ==========================================================  =====
+``rsp_``    Bank output register (9), top queue (10), earliest pop      14
+            (11), top credit register (12), bank input register (13)
+``miss_``   A hit returns it inside the bank in cycle 9                 10
+``miss_``   A message to the walk takes the path of a response, and     14
+            the walk takes one message a cycle
+``wt_``     Write-back (10), top queue (11), forward (12), top credit   15
+            register (13), bank input register (14)
+==========  ==========================================================  =====
+
+The east link carries one response a cycle for all four banks. Consecutive
+windows go to consecutive banks, so a stream of hits over a range of windows
+gives each bank a quarter of the link, which needs 0.25 x 9 = 2.25 credits.
+Four credits let one bank carry 4 / 9 = 0.44 responses a cycle, so the link
+keeps 0.9 hits a cycle while no bank carries more than 49% of them. Eight
+would let one bank carry 0.89 a cycle for twice the flops.
+
+Four miss credits let one bank start 0.8 hits a cycle, above the share that
+its response credits allow, and send 0.44 messages a cycle to the walk. The
+walk needs one miss every 12 cycles, and at most one UPDATE every three
+cycles can pass the write path of section 4.4, so either rate leaves room.
+
+One write-through credit gives a bank one replayed UPDATE every 10 cycles,
+and the four banks together 0.4 a cycle, above the write path's one every
+three cycles. UPDATEs to a single window pass at one every 10 cycles.
+
+The queues keep the complement of their words, because the kit's flops have
+only an inverted output, and a one-hot read pointer selects the head.
 
 4 Walk engine
 =============
@@ -458,7 +510,9 @@ Both resets are asserted asynchronously at the pins and released through
 two-flop synchronizers (``l2c_reset_sync``). Everything else resets
 synchronously, because no ASAP7 scan flop has an asynchronous reset. The
 partitions receive the synchronized core reset. In test mode the pin drives the
-reset directly, so that shift and capture control every register's reset.
+reset directly, so that shift and capture control every register's reset. The
+top's only internal resets are the outputs of its two synchronizers, and each
+selects its pin while ``test_mode`` is 1.
 
 A core reset alone (``rst_n``) empties the core. Requests in flight are dropped
 without a response, every core register returns to its reset value, the CSRs
@@ -538,7 +592,7 @@ four-phase handshake, with the request and acknowledge levels passed through
 two-flop synchronizers (``l2c_sync``) and the address and data held stable
 while they cross.
 
-The design has full scan in 25 chains of at most 2,000 flops each. Chains never
+The design has full scan in 31 chains of at most 2,000 flops each. Chains never
 mix clocks, so no lockup latch is needed. The chains are assigned as below.
 
 =============  ============  ========
@@ -548,9 +602,9 @@ Chains         Level         Clock
 4 to 7         ``u_bank1``   clk
 8 to 11        ``u_bank2``   clk
 12 to 15       ``u_bank3``   clk
-16 to 19       ``u_walk``    clk
-20 to 23       top           clk
-24             top           clk_reg
+16 to 23       ``u_walk``    clk
+24 to 29       top           clk
+30             top           clk_reg
 =============  ============  ========
 
 10 Floorplan

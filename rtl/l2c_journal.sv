@@ -46,6 +46,8 @@ module l2c_journal
   logic [3:0]               pop;
   logic                     grant_valid;
   logic [1:0]               grant_index;
+  logic [3:0]               grant;
+  logic [ENTRY_W-1:0]       granted_data;
   logic                     head_is_line;
   logic [23:0]              head_line;
   logic [35:0]              head_addr;
@@ -61,6 +63,8 @@ module l2c_journal
   // Batches
   logic                     fill_batch;
   logic [8:0]               batch_count [2];
+  logic [1:0]               batch_add;
+  logic [1:0]               batch_clear;
   logic [1:0]               batch_queued;
   logic [8:0]               fill_count;
   logic                     close_batch;
@@ -88,6 +92,8 @@ module l2c_journal
   logic [RECORD_W-1:0]      macro_rdata [2];
   logic                     beat_send;
   logic                     last_beat;
+  logic                     low_clock;
+  logic                     request_clock;
 
   // Completions
   logic                     done_batch;
@@ -115,7 +121,7 @@ module l2c_journal
       .head_data  (head_data[bank])
     );
 
-    assign pop[bank] = forward && (grant_index == 2'(bank));
+    assign pop[bank] = forward && grant[bank];
   end
 
   always_ff @(posedge clk) begin
@@ -137,10 +143,18 @@ module l2c_journal
     .request     (head_valid),
     .advance     (forward),
     .grant_valid (grant_valid),
-    .grant_index (grant_index)
+    .grant_index (grant_index),
+    .grant       (grant)
   );
 
-  assign {head_is_line, head_line, head_addr, head_payload} = head_data[grant_index];
+  always_comb begin
+    granted_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      granted_data = granted_data | ({ENTRY_W{grant[bank]}} & head_data[bank]);
+    end
+  end
+
+  assign {head_is_line, head_line, head_addr, head_payload} = granted_data;
 
   assign forward      = grant_valid && wr_available && !burst_open && !batch_busy[fill_batch];
   assign forward_line = forward && head_is_line;
@@ -168,16 +182,10 @@ module l2c_journal
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_batch     <= 1'b0;
-      batch_busy     <= '0;
-      batch_queued   <= '0;
-      batch_count[0] <= '0;
-      batch_count[1] <= '0;
+      fill_batch   <= 1'b0;
+      batch_busy   <= '0;
+      batch_queued <= '0;
     end else begin
-      if (forward_line) begin
-        batch_count[fill_batch] <= fill_count + 9'd1;
-      end
-
       if (close_batch) begin
         batch_busy[fill_batch]   <= 1'b1;
         batch_queued[fill_batch] <= 1'b1;
@@ -189,10 +197,29 @@ module l2c_journal
       end
 
       if (burst_done && done_bursts == 3'd7) begin
-        batch_busy[done_batch]  <= 1'b0;
-        batch_count[done_batch] <= '0;
+        batch_busy[done_batch] <= 1'b0;
       end
     end
+  end
+
+  // Record counts
+  for (genvar batch = 0; batch < 2; batch++) begin : g_batch
+    logic [8:0] count;
+
+    assign batch_add[batch]   = forward_line && (fill_batch == 1'(batch));
+    assign batch_clear[batch] = burst_done && (done_bursts == 3'd7) && (done_batch == 1'(batch));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (batch_clear[batch]) begin
+        count <= '0;
+      end else if (batch_add[batch]) begin
+        count <= count + 9'd1;
+      end
+    end
+
+    assign batch_count[batch] = count;
   end
 
   // --------------------------------------------------------------------------
@@ -206,13 +233,16 @@ module l2c_journal
     end
   end
 
+  // The record is the line and address that the write request register
+  // took at the same edge, so it is not held a second time.
   always_ff @(posedge clk) begin
     if (forward_line) begin
-      write_batch  <= fill_batch;
-      write_index  <= fill_count[7:0];
-      write_record <= {head_line, head_addr, 4'b0000};
+      write_batch <= fill_batch;
+      write_index <= fill_count[7:0];
     end
   end
+
+  assign write_record = {wr_line, wr_addr, 4'b0000};
 
   // --------------------------------------------------------------------------
   // Batch memories
@@ -307,10 +337,15 @@ module l2c_journal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (low_pending) begin
-      low_record <= pending_pad ? '0 : read_data;
-    end
+  l2c_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_pending),
+    .test_enable (scan_en),
+    .gclk        (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    low_record <= pending_pad ? '0 : read_data;
   end
 
   // --------------------------------------------------------------------------
@@ -324,14 +359,21 @@ module l2c_journal
     end
   end
 
-  always_ff @(posedge clk) begin
+  l2c_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (wr_spend),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (beat_send) begin
       wr_kind <= WR_JOURNAL;
       wr_line <= '0;
       wr_addr <= {journal_base, send_batch, send_beat};
       wr_data <= {pending_pad ? 64'd0 : read_data, low_record};
       wr_last <= send_beat[3:0] == 4'd15;
-    end else if (forward) begin
+    end else begin
       wr_kind <= head_is_line ? WR_LINE : WR_NONE;
       wr_line <= head_line;
       wr_addr <= head_addr;
