@@ -72,8 +72,8 @@ top      regs          Register port on ``clk_reg``, handshake crossing, CSRs in
 bank     queues        Access and fill queues, entry arbitration, output credits
 bank     lookup        Raw read register, tag compare and way select, ECC
                        decode of the two records of the selected line
-bank     pending       32 lines sent to the walk and not yet closed, with a
-                       reopen bit each
+bank     pending       32 lines sent to the walk and not yet closed, each
+                       with a reopen bit for accesses after its latest marker
 bank     chain         Forwarding chain of four merged or installed lines
 bank     rmw           Record select and one-cycle merge that splits and joins
                        extents
@@ -365,10 +365,18 @@ rules themselves.
    hit or miss. After the last replay of a sequence the bank sends a MARKER.
    The walk answers it with CLOSE only when it holds no waiter for the line
    that arrived before the marker, whether in an entry or on the allocation
-   list. If the bank sent another access for the line after its marker, it
-   notes this, the CLOSE leaves the line pending, and the walk serves those
-   accesses as a new sequence with its own marker. Every access that left the
-   bank before an install therefore replays before any later access hits.
+   list. Otherwise it serves those waiters, and any that arrived after the
+   marker, in one new sequence with its own marker. The line's reopen bit is
+   set by an access for the line sent after its latest marker, and every
+   marker clears it. A CLOSE that finds the bit set clears it and leaves the
+   line pending, because the walk serves that access in a new sequence. A
+   CLOSE that finds it clear ends the pending state. The walk starts no
+   sequence of a line while it owes a CLOSE of that line, so the CLOSE reaches
+   the bank before the next sequence's head. The miss path carries one message
+   a cycle, and the bank updates the bit in the order the messages are sent,
+   so a marker and an access never reach the bit in the same cycle. Every
+   access that left the bank before an install therefore replays before any
+   later access hits.
 
 3. A request sees every UPDATE accepted before it and none accepted after it.
    A LOOKUP accepted before an overlapping UPDATE returns the old mapping. Two

@@ -77,8 +77,10 @@ module l2c_bank_pending
   // --------------------------------------------------------------------------
   // State bits
   // --------------------------------------------------------------------------
-  // A close that finds the reopen bit keeps the line pending, because an
-  // access for it reached the walk after the marker and starts a new sequence.
+  // The reopen bit notes an access sent after the latest marker, so a new
+  // marker clears it. A close that finds it keeps the line pending, because
+  // the walk serves that access in a sequence of its own. Mark, resend and
+  // close come from the one message in cycle 7, so they never coincide.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid  <= '0;
@@ -93,6 +95,7 @@ module l2c_bank_pending
         end else if (match[index]) begin
           if (mark) begin
             entry_marked[index] <= 1'b1;
+            entry_reopen[index] <= 1'b0;
           end
           if (resend && entry_marked[index]) begin
             entry_reopen[index] <= 1'b1;
