@@ -44,7 +44,8 @@ module l2c_bank_lookup
   // way 0 and passes the same decoders as cached data.
   logic         raw_clock;
   logic [63:0]  raw_tags;
-  logic [127:0] raw_data [WAYS];
+  logic [127:0] read_data [WAYS];
+  logic [127:0] raw_data  [WAYS];
 
   l2c_clock_gate u_raw_gate (
     .clk         (clk),
@@ -53,12 +54,23 @@ module l2c_bank_lookup
     .gclk        (raw_clock)
   );
 
+  assign read_data[0] = read_fill ? fill_data : data0_rdata;
+  assign read_data[1] = data1_rdata;
+  assign read_data[2] = data2_rdata;
+  assign read_data[3] = data3_rdata;
+
   always_ff @(posedge raw_clock) begin
-    raw_tags    <= tag_rdata;
-    raw_data[0] <= read_fill ? fill_data : data0_rdata;
-    raw_data[1] <= data1_rdata;
-    raw_data[2] <= data2_rdata;
-    raw_data[3] <= data3_rdata;
+    raw_tags <= tag_rdata;
+  end
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_raw
+    logic [127:0] stored;
+
+    always_ff @(posedge raw_clock) begin
+      stored <= read_data[way];
+    end
+
+    assign raw_data[way] = stored;
   end
 
   // --------------------------------------------------------------------------

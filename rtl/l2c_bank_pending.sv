@@ -41,7 +41,6 @@ module l2c_bank_pending
   // Table
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0] entry_marked;
   logic [ENTRIES-1:0] entry_reopen;
   logic [ENTRIES-1:0] entry_cached;
   logic [21:0]        entry_line [ENTRIES];
@@ -75,58 +74,75 @@ module l2c_bank_pending
   assign check_hit = |match;
 
   // --------------------------------------------------------------------------
-  // State bits
+  // Entries
   // --------------------------------------------------------------------------
-  // The reopen bit notes an access sent after the latest marker, so a new
-  // marker clears it. A close that finds it keeps the line pending, because
-  // the walk serves that access in a sequence of its own. Mark, resend and
-  // close come from the one message in cycle 7, so they never coincide.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid  <= '0;
-      entry_marked <= '0;
-      entry_reopen <= '0;
-    end else begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        if (allocate && free_index == INDEX_W'(index)) begin
-          entry_valid[index]  <= 1'b1;
-          entry_marked[index] <= 1'b0;
-          entry_reopen[index] <= 1'b0;
-        end else if (match[index]) begin
-          if (mark) begin
-            entry_marked[index] <= 1'b1;
-            entry_reopen[index] <= 1'b0;
-          end
-          if (resend && entry_marked[index]) begin
-            entry_reopen[index] <= 1'b1;
-          end
-          if (close) begin
-            if (entry_reopen[index]) begin
-              entry_marked[index] <= 1'b0;
-              entry_reopen[index] <= 1'b0;
-            end else begin
-              entry_valid[index] <= 1'b0;
-            end
+  // Each entry is a register of its own name, so the netlist's flops pair
+  // with the RTL's by name in the equivalence check.
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic        allocate_here;
+    logic        update_here;
+    logic        valid;
+    logic        marked;
+    logic        reopen;
+    logic        cached;
+    logic [21:0] line;
+    logic [1:0]  way;
+
+    assign allocate_here = allocate & (free_index == INDEX_W'(index));
+    assign update_here   = update & (update_index == INDEX_W'(index));
+
+    // State bits
+    // The reopen bit notes an access sent after the latest marker, so a new
+    // marker clears it. A close that finds it keeps the line pending, because
+    // the walk serves that access in a sequence of its own. Mark, resend and
+    // close come from the one message in cycle 7, so they never coincide.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid  <= 1'b0;
+        marked <= 1'b0;
+        reopen <= 1'b0;
+      end else if (allocate_here) begin
+        valid  <= 1'b1;
+        marked <= 1'b0;
+        reopen <= 1'b0;
+      end else if (match[index]) begin
+        if (mark) begin
+          marked <= 1'b1;
+          reopen <= 1'b0;
+        end
+        if (resend && marked) begin
+          reopen <= 1'b1;
+        end
+        if (close) begin
+          if (reopen) begin
+            marked <= 1'b0;
+            reopen <= 1'b0;
+          end else begin
+            valid <= 1'b0;
           end
         end
       end
     end
-  end
 
-  // Line and cached way
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (allocate && free_index == INDEX_W'(index)) begin
-        entry_line[index] <= check_line;
+    // Line and cached way
+    always_ff @(posedge clk) begin
+      if (allocate_here) begin
+        line <= check_line;
       end
-      if (update && update_index == INDEX_W'(index)) begin
-        entry_cached[index] <= update_cached;
-        entry_way[index]    <= update_way;
-      end else if (allocate && free_index == INDEX_W'(index)) begin
-        entry_cached[index] <= allocate_cached;
-        entry_way[index]    <= allocate_way;
+      if (update_here) begin
+        cached <= update_cached;
+        way    <= update_way;
+      end else if (allocate_here) begin
+        cached <= allocate_cached;
+        way    <= allocate_way;
       end
     end
+
+    assign entry_valid[index]  = valid;
+    assign entry_reopen[index] = reopen;
+    assign entry_cached[index] = cached;
+    assign entry_line[index]   = line;
+    assign entry_way[index]    = way;
   end
 
   // Occupancy
