@@ -180,14 +180,14 @@ P3    At the top, hold misses by up to 270 ps   serious   SRAMs take a leaf each
       and the registers, to the partitions'
       longest clock path, which was an SRAM
       pin on a shared leaf.
-P4    A line stays pending after its walk has   serious   Open. The bank must drop the reopen   Bench run reopen (fails,
-      closed it. The bank sets a pending                  bit when the walk serves the waiters  listed in tb/pending)
-      entry's reopen bit on any access after              from before and after a marker in
-      its marker and clears it only on a                  one sequence, or the walk must send
-      close, while the walk sends no close for            the close that the bank counts. The
-      a marker whose waiters came both before             message model gets the rule first.
-      and after it and serves them in one new
-      sequence. The reopen bit then falls on
+P4    A line stays pending after its walk has   serious   The reopen bit records an access      Bench run reopen (passes
+      closed it. The bank sets a pending                  sent after the line's latest marker,  from dc44228); the message
+      entry's reopen bit on any access after              so sending a marker clears it, as     model's bank rules
+      its marker and clears it only on a                  the message model's bank already
+      close, while the walk sends no close for            did. The walk never starts a line's
+      a marker whose waiters came both before             next sequence while its CLOSE is
+      and after it and serves them in one new             owed, so a CLOSE always answers the
+      sequence. The reopen bit then falls on              latest marker (section 5.1, rule 2).
       the next close, so later hits on the
       line park and take 36 cycles.
 ====  ========================================  ========  ====================================  ============================
