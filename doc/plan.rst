@@ -615,6 +615,40 @@ Chains         Level         Clock
 30             top           clk_reg
 =============  ============  ========
 
+9.1 Clock budget
+----------------
+
+The core clock enters the top at its north pin, and one tree of the top
+drives its own flops, the journal macros and the clock pins of the five
+partitions. Each partition carries its own tree from that pin. The
+partitions' flops talk to the top's flops across registered interfaces, so
+the top's flops must reach their edge when the partitions' flops do, within
+the skew allowed below. The budget is given at SS. FF insertion delays are
+about 0.65 times these.
+
+=================================================  ===============  =============================
+Point                                              Budget at SS     Measured
+=================================================  ===============  =============================
+Top to each partition clock pin                    200 to 260 ps,   232 ps at ``u_bank0/clk`` and
+                                                   pins within      228 ps at ``u_bank2/clk`` (r23)
+                                                   40 ps
+Inside a partition, pin to flop or macro clock     230 to 420 ps    Bank 235 to 377 ps (r21 view),
+pin                                                                 walk 241 to 416 ps (r22 view)
+Top's own flops                                    450 to 650 ps    Up to 768 ps (r23)
+Skew between a top flop and a partition flop       at most 150 ps   Up to 300 ps (r23)
+on one interface
+=================================================  ===============  =============================
+
+The top's own flops are balanced to a partition pin's insertion plus the
+middle of the partitions' own range (about 320 ps). The tree builder takes
+each partition's insertion from its timing view (the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path``), so the views must come
+from the routed partitions, one corner at a time. At r23 the top was built
+against the walk's tree views and the bank's final views, and its own flops
+came out up to 118 ps over the budget, which added hold buffers across every
+interface. The next top run is built to this budget and checked by flat
+timing across the hierarchy.
+
 10 Floorplan
 ============
 
