@@ -51,7 +51,7 @@ clears every register.
 
 In test mode (``test_mode`` = 1) the reset pins drive the reset of every
 register directly. In scan shift both clocks run at 10 ns with ``scan_en`` and
-``test_mode`` at 1. Chains 0 to 23 shift on ``clk`` and chain 24 on
+``test_mode`` at 1. Chains 0 to 29 shift on ``clk`` and chain 30 on
 ``clk_reg``.
 
 3 Programming sequence
@@ -159,7 +159,7 @@ East    130    ``ext_*``                        590 ps      98 to 104.8 um,
                                                             M4 and M6
 South   392    ``axi_*``                        640 ps      Under ``u_walk``,
                                                             centre of the edge
-North   137    ``reg_*``, clocks, resets,       4 ns        Centre of the edge
+North   149    ``reg_*``, clocks, resets,       4 ns        Centre of the edge
                scan, ``test_mode``              (reg_*)
 ======  =====  ===============================  ==========  ==================
 
