@@ -746,7 +746,7 @@ West    130    ``req_*``                                    Band 98 to 104.8 um,
 East    130    ``ext_*``                                    Band 98 to 104.8 um,
                                                             M4 and M6
 South   392    ``axi_*``                                    Under ``u_walk``
-North   137    ``reg_*`` (81), clocks, resets, test (56)    Centre
+North   149    ``reg_*`` (81), clocks, resets, test (68)    Centre
 ======  =====  ===========================================  ====================
 
 The west and east pins sit in the spine, which is top-level area. In the base
