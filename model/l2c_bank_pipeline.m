@@ -432,7 +432,8 @@ ruleset l : line_t do
   ==>
   var entering : stage_record;
   begin
-    assert pending[l] & marker_sent[l] "close without a marker";
+    assert pending[l] "close finds its line freed";
+    assert marker_sent[l] "close without a marker";
     if !late[l] then
       pending[l] := false;
     endif;
@@ -460,6 +461,13 @@ invariant "cache and DRAM agree when quiet"
     update_open(l) | in_pipe(l)
     | (dram[l] = reference[l]
        & (!present(macro, l) | macro.data[way_of(macro, l)] = reference[l]))
+  endforall;
+
+-- A pending line with nothing left that could close it would make every
+-- later access to it park.
+invariant "pending line can still close"
+  forall l : line_t do
+    !pending[l] | in_pipe(l) | walk[l] != WALK_IDLE | waiting_for(l)
   endforall;
 
 liveness "every request answered"

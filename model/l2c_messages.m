@@ -2,12 +2,14 @@
 -- l2c_messages.m : message protocol of bank, top and walk
 -- ============================================================================
 
--- Lines 0 and 1 share leaf group 0 and one cache set. Line 2 is in group 1,
--- whose interior pointer is invalid, so every walk for it ends in NOLINE.
+-- The first SHARED_LINES lines share leaf group 0, and every later line has
+-- a group of its own. Lines from MAPPED_LINES on have an invalid interior
+-- pointer, so every walk for them ends in NOLINE. All lines share one set.
 
 const
   LINES        : 3;
-  GROUPS       : 2;
+  SHARED_LINES : 2;
+  GROUPS       : LINES - SHARED_LINES + 1;
   MAPPED_LINES : 2;
   WAYS         : 1;
   REQUESTS     : 2;
@@ -31,7 +33,7 @@ type
   status_t  : enum { HIT, UNMAPPED };
 
   fill_kind_t : enum { LINE, ADDR, NOLINE, REPLAY, CLOSE };
-  walk_line_t : enum { WALK_IDLE, WALK_SENDING, WALK_AWAITING, WALK_CLOSING };
+  walk_line_t : enum { WALK_IDLE, WALK_SENDING, WALK_AWAITING };
 
   request_record : record
     valid  : boolean;
@@ -80,6 +82,7 @@ type
     request : request_t;
     hit     : boolean;
     listed  : boolean;
+    kept    : boolean;
   end;
 
 var
@@ -120,9 +123,12 @@ var
   waiters       : array [0..REQUESTS-1] of waiter_record;
   waiter_count  : 0..REQUESTS;
   entry         : array [group_t] of boolean;
+  collecting    : array [group_t] of boolean;
+  pass_active   : boolean;
   reading       : array [group_t] of boolean;
   write_count   : array [group_t] of 0..REQUESTS+WT_DEPTH+AXI_DEPTH;
   walk_state    : array [line_t] of walk_line_t;
+  close_owed    : array [line_t] of boolean;
   slot_value    : array [line_t] of value_t;
   slot_valid    : array [line_t] of boolean;
   dirty         : array [line_t] of boolean;
@@ -133,7 +139,7 @@ var
 
 function group_of(l : line_t) : group_t;
 begin
-  if l < MAPPED_LINES then return 0; else return 1; endif;
+  if l < SHARED_LINES then return 0; else return l - SHARED_LINES + 1; endif;
 end;
 
 function mapped(l : line_t) : boolean;
@@ -198,6 +204,30 @@ end;
 function sequence_open() : boolean;
 begin
   return exists l : line_t do walk_state[l] = WALK_SENDING endexists;
+end;
+
+function pass_kept() : boolean;
+begin
+  return exists i : 0..REQUESTS-1 do i < waiter_count & waiters[i].kept endexists;
+end;
+
+function pass_next() : 0..REQUESTS;
+begin
+  for i : 0..REQUESTS-1 do
+    if i < waiter_count & waiters[i].listed & !waiters[i].kept then return i; endif;
+  endfor;
+  return REQUESTS;
+end;
+
+-- Anything still on its way that ends in a sequence or a close of the line
+function close_coming(l : line_t) : boolean;
+begin
+  return (fill_active & fill_line = l)
+       | walk_state[l] != WALK_IDLE
+       | close_owed[l]
+       | waiting_for(l)
+       | (exists i : 0..MISS_DEPTH-1 do i < miss_count & miss_queue[i].line = l endexists)
+       | (exists i : 0..FILL_DEPTH-1 do i < fill_count & fill_queue[i].line = l endexists);
 end;
 
 function writes_queued(l : line_t) : boolean;
@@ -343,6 +373,7 @@ begin
     marker_sent[l] := false;
     late[l] := false;
     walk_state[l] := WALK_IDLE;
+    close_owed[l] := false;
     undefine slot_value[l];
     slot_valid[l] := false;
     dirty[l] := false;
@@ -362,8 +393,10 @@ begin
   axi_count := 0;
   undefine waiters;
   waiter_count := 0;
+  pass_active := false;
   for g : group_t do
     entry[g] := false;
+    collecting[g] := false;
     reading[g] := false;
     write_count[g] := 0;
   endfor;
@@ -578,7 +611,8 @@ var l : line_t;
 begin
   l := fill_queue[0].line;
   assert !fill_active "close inside a sequence";
-  assert pending[l] & marker_sent[l] "close without a marker";
+  assert pending[l] "close finds its line freed";
+  assert marker_sent[l] "close without a marker";
   if !late[l] then
     pending[l] := false;
   endif;
@@ -611,14 +645,17 @@ begin
   waiters[waiter_count].request := r;
   waiters[waiter_count].hit := miss_queue[0].hit;
 
-  -- A miss of a group that has listed waiters is listed behind them, so one
-  -- group keeps its arrival order when an entry frees.
-  if entry[g] then
+  -- A miss is listed while the list holds anyone or a pass runs, unless its
+  -- group holds an entry from before the pass. A group that the running
+  -- pass has given an entry may still have waiters listed further on.
+  waiters[waiter_count].kept := false;
+  if entry[g] & !collecting[g] then
     assert !exists i : 0..REQUESTS-1 do
       i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g
     endexists "listed waiter of a group that holds an entry";
     waiters[waiter_count].listed := false;
-  elsif listed_count() = 0 & entries_used() < ENTRIES then
+  elsif listed_count() = 0 & !pass_active & entries_used() < ENTRIES then
+    assert !entry[g] "second entry for one group";
     entry[g] := true;
     waiters[waiter_count].listed := false;
   else
@@ -635,50 +672,66 @@ var l : line_t;
 begin
   l := miss_queue[0].line;
   assert walk_state[l] = WALK_AWAITING "marker not expected";
-  if waiting_for(l) then
-    walk_state[l] := WALK_IDLE;
-  else
-    walk_state[l] := WALK_CLOSING;
-  endif;
+  walk_state[l] := WALK_IDLE;
+  close_owed[l] := !waiting_for(l);
   pop_miss();
 end;
 
-function first_listed() : 0..REQUESTS-1;
-begin
-  for i : 0..REQUESTS-1 do
-    if i < waiter_count & waiters[i].listed then return i; endif;
-  endfor;
-  error "no listed waiter";
-end;
+-- ----------------------------------------------------------------------------
+-- Walk: allocation-list pass
+-- ----------------------------------------------------------------------------
 
-rule "walk allocates from list"
-  listed_count() > 0 & entries_used() < ENTRIES
+-- The pass starts with its first step and ends with its last, so an arrival
+-- after the last step finds no pass running. Once a waiter is kept, the pass
+-- gives no more entries, because a group further on may have a waiter
+-- behind the kept one.
+rule "walk pass step"
+  (pass_active | (listed_count() > 0 & entries_used() < ENTRIES))
+  & pass_next() < REQUESTS
 ==>
-var g : group_t;
+var i : 0..REQUESTS-1;
+    g : group_t;
 begin
-  g := group_of(waiters[first_listed()].line);
-  assert !entry[g] "second entry for one group";
-  entry[g] := true;
-  for i : 0..REQUESTS-1 do
-    if i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g then
-      waiters[i].listed := false;
-    endif;
-  endfor;
+  pass_active := true;
+  i := pass_next();
+  g := group_of(waiters[i].line);
+  if entry[g] then
+    assert collecting[g] "listed waiter of a group that holds an entry";
+    waiters[i].listed := false;
+  elsif !pass_kept() & entries_used() < ENTRIES then
+    entry[g] := true;
+    collecting[g] := true;
+    waiters[i].listed := false;
+  else
+    waiters[i].kept := true;
+  endif;
+
+  if pass_next() = REQUESTS then
+    for k : 0..REQUESTS-1 do
+      if k < waiter_count then waiters[k].kept := false; endif;
+    endfor;
+    for h : group_t do
+      collecting[h] := false;
+    endfor;
+    pass_active := false;
+  endif;
 end;
 
 rule "walk retires entry"
   exists g : group_t do
-    entry[g] & !reading[g]
+    entry[g] & !collecting[g] & !reading[g]
     & forall l : line_t do
-        group_of(l) != g | (walk_state[l] = WALK_IDLE & !waiting_for(l))
+        group_of(l) != g
+        | (walk_state[l] = WALK_IDLE & !close_owed[l] & !waiting_for(l))
       endforall
   endexists
 ==>
 begin
   for g : group_t do
-    if entry[g] & !reading[g]
+    if entry[g] & !collecting[g] & !reading[g]
        & forall l : line_t do
-           group_of(l) != g | (walk_state[l] = WALK_IDLE & !waiting_for(l))
+           group_of(l) != g
+           | (walk_state[l] = WALK_IDLE & !close_owed[l] & !waiting_for(l))
          endforall then
       entry[g] := false;
       for l : line_t do
@@ -702,7 +755,8 @@ ruleset g : group_t do
   rule "walk fetches group"
     entry[g] & !reading[g] & write_count[g] = 0
     & exists l : line_t do
-        group_of(l) = g & mapped(l) & walk_state[l] = WALK_IDLE & waiting_for(l)
+        group_of(l) = g & mapped(l) & walk_state[l] = WALK_IDLE & !close_owed[l]
+        & waiting_for(l)
         & !waiters[first_waiter(l)].listed & !waiters[first_waiter(l)].hit
         & !slot_valid[l]
       endexists
@@ -734,9 +788,12 @@ end;
 -- Walk: sequences to the bank
 -- ----------------------------------------------------------------------------
 
+-- A line whose close is owed starts nothing until the close is sent, and
+-- an entry given by a running pass sends nothing until the pass ends.
 ruleset l : line_t do
   rule "walk sends head"
-    walk_state[l] = WALK_IDLE & waiting_for(l) & !waiters[first_waiter(l)].listed
+    walk_state[l] = WALK_IDLE & !close_owed[l] & waiting_for(l)
+    & !waiters[first_waiter(l)].listed & !collecting[group_of(l)]
     & !sequence_open() & fill_count < FILL_DEPTH
     & (!mapped(l) | waiters[first_waiter(l)].hit | slot_valid[l])
   ==>
@@ -780,11 +837,11 @@ ruleset l : line_t do
   end;
 
   rule "walk sends close"
-    walk_state[l] = WALK_CLOSING & !sequence_open() & fill_count < FILL_DEPTH
+    close_owed[l] & !sequence_open() & fill_count < FILL_DEPTH
   ==>
   begin
     send_fill(CLOSE, l);
-    walk_state[l] := WALK_IDLE;
+    close_owed[l] := false;
   end;
 end;
 
@@ -861,6 +918,20 @@ invariant "cache and DRAM agree when quiet"
        & (!cached(l) | ways[way_of(l)].value = reference[l]))
   endforall;
 
+-- A pending line with nothing left that could close it would make every
+-- later access to it park.
+invariant "pending line can still close"
+  forall l : line_t do !pending[l] | close_coming(l) endforall;
+
+invariant "sequence open while its close is owed"
+  forall l : line_t do !close_owed[l] | walk_state[l] = WALK_IDLE endforall;
+
+invariant "waiter joined ahead of a listed one"
+  forall i : 0..REQUESTS-1 do forall j : 0..REQUESTS-1 do
+    !(i < j & j < waiter_count & waiters[i].listed & !waiters[j].listed
+      & group_of(waiters[i].line) = group_of(waiters[j].line))
+  endforall endforall;
+
 liveness "every request answered"
   forall r : request_t do !requests[r].valid endforall;
 
@@ -873,3 +944,14 @@ cover "hazard slots full" forall s : slot_t do slots[s].valid endforall;
 cover "line kept out of the cache" fill_active & fill_held;
 cover "close leaves line pending" exists l : line_t do late[l] endexists;
 cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)] endexists;
+
+-- Lines marked --list are cover points of the list configuration only,
+-- because the smaller configuration cannot reach them.
+--list cover "pass keeps a waiter" pass_kept();
+--list cover "pass gives entries to two groups"
+--list   exists g : group_t do exists h : group_t do
+--list     g < h & collecting[g] & collecting[h]
+--list   endexists endexists;
+--list cover "pass reaches its own group past a kept waiter"
+--list   pass_kept() & pass_next() < REQUESTS
+--list   & collecting[group_of(waiters[pass_next()].line)];

@@ -3,7 +3,7 @@
 # ============================================================================
 
 MODEL_DIR     := build/model
-MODEL_NAMES   := l2c_messages l2c_bank_pipeline
+MODEL_NAMES   := l2c_messages l2c_messages_list l2c_bank_pipeline
 MODEL_THREADS := 2
 
 MODEL_LOGS    := $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
@@ -11,9 +11,35 @@ MODEL_LOGS    := $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 .PHONY: model
 model: $(MODEL_LOGS)
 
-# Generate verifiers
-$(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/%.m
+# List configuration
+# Three groups of one line, two entries and three waiters, so that one pass
+# gives two entries and meets a waiter that stays listed. To fit the time,
+# it keeps one hazard slot, one value, single-entry miss and fill queues and
+# no core reset. Lines marked --list in the model become live here.
+$(MODEL_DIR)/l2c_messages_list.m: model/l2c_messages.m
 	mkdir -p $(MODEL_DIR)
+	sed -e 's/^\(  SHARED_LINES *:\).*/\1 1;/' \
+	    -e 's/^\(  MAPPED_LINES *:\).*/\1 1;/' \
+	    -e 's/^\(  REQUESTS *:\).*/\1 3;/' \
+	    -e 's/^\(  SLOTS *:\).*/\1 1;/' \
+	    -e 's/^\(  ENTRIES *:\).*/\1 2;/' \
+	    -e 's/^\(  VALUES *:\).*/\1 1;/' \
+	    -e 's/^\(  MISS_DEPTH *:\).*/\1 1;/' \
+	    -e 's/^\(  FILL_DEPTH *:\).*/\1 1;/' \
+	    -e 's/^  reset_used := false;/  reset_used := true;/' \
+	    -e '/^cover "line kept out of the cache"/d' \
+	    -e '/^cover "stale slot refetched"/d' \
+	    -e 's/^--list //' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c '^--list' $<) + 9 ))
+	! grep -q -e '^--list' -e 'line kept out of the cache' -e 'stale slot refetched' $@.tmp
+	mv $@.tmp $@
+
+# Generate verifiers
+$(MODEL_DIR)/%.c: model/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 # Compile verifiers
