@@ -20,6 +20,15 @@ write-through of a line is in flight, and that every request can still be
 answered from every reachable state. A message that arrives in a state that
 does not expect it is an error.
 
+Both models check the close of a pending line with two further properties. A
+pending line must always have something left that can close it, which is an
+open sequence, a marker or close on its way, a close owed by the walk, a waiter
+of the line in the walk (in an entry or on the allocation list) or a message of
+the line in a queue. A close must find its line still pending. The message
+model also checks that the walk never starts a sequence of a line while it owes
+that line a close, and that no waiter joins its group's entry while an earlier
+waiter of the group is still listed.
+
 2 Message model
 ---------------
 
@@ -27,33 +36,59 @@ The top issues LOOKUPs and UPDATEs with waiter credits and hazard slots, and
 holds a request behind an overlapping UPDATE that has not parked. The bank
 keeps pending lines, sends misses and close markers, runs LINE, ADDR and NOLINE
 sequences with their replays, and sends write-throughs. The walk keeps waiters
-in arrival order, the allocation list, one miss-table entry per group with its
-fill-buffer slot, the pending-write count per group and the close. Write-throughs
-reach DRAM through one in-order AXI write queue, and a core reset empties the
-core, loses every write still queued and restarts the sequential model from
-DRAM. Channels are FIFOs with the depths below.
+in arrival order, the allocation list and its pass, one miss-table entry per
+group with its fill-buffer slot, the pending-write count per group and the
+close that it owes each line. Write-throughs reach DRAM through one in-order
+AXI write queue, and a core reset empties the core, loses every write still
+queued and restarts the sequential model from DRAM. Channels are FIFOs with
+the depths below.
 
-The sizes below are the smallest at which every structure fills and requests
-collide.
+The allocation list follows *L2C Map Translator: Specification*, section 4.1,
+as it reads at commit ``6d5859d``.
+A miss whose group holds an entry from before the running pass joins that
+entry. Any other miss takes a free entry only when the list is empty and no
+pass runs, and is otherwise listed at the tail. A pass starts when the list
+holds a waiter and an entry is free, and takes one listed waiter a step in
+arrival order. A waiter whose group has an entry joins it. Until the first
+waiter stays listed, a waiter of a new group takes a free entry for its group.
+Every other waiter stays listed. The pass ends at its last listed waiter,
+including waiters listed while it runs. Entries given by the pass are fetched
+during the pass, but send no sequence and do not retire (and so release no
+leaf slot) until it ends.
 
-==================================  ====
-Item                                Size
-==================================  ====
-Lines (group 0, mapped)             2
-Lines (group 1, unmapped)           1
-Ways in the set                     1
-Requests and waiter records         2
-Hazard slots                        2
-Miss-table entries                  1
-Values of a line                    2
-Access queue depth                  1
-Miss and fill queue depth           2
-Write-through and AXI write depth   1
-==================================  ====
+The message model runs in two configurations, made from one file. The main
+configuration has the sizes below, the smallest at which every structure fills
+and requests collide. The list configuration is made from it by ``make model``
+and has three groups, two entries and three waiters, so that one pass gives
+entries to two groups and moves a waiter past one that stays listed. To stay
+within five minutes it keeps one hazard slot, one value of a line, single-entry
+miss and fill queues, one mapped line and no core reset.
+
+The sizes of the two configurations are given below.
+
+==================================  ====  ====
+Item                                Main  List
+==================================  ====  ====
+Lines (group 0, mapped)             2     1
+Lines in groups of their own        1     2
+Of which unmapped                   1     2
+Ways in the set                     1     1
+Requests and waiter records         2     3
+Hazard slots                        2     1
+Miss-table entries                  1     2
+Values of a line                    2     1
+Access queue depth                  1     1
+Miss and fill queue depth           2     1
+Write-through and AXI write depth   1     1
+Core resets in a trace              1     0
+==================================  ====  ====
 
 The two lines of group 0 stand in for two lines of one group in different
-banks, so they also share a set here. One reset is taken in each trace, because
-a reset that is always possible would satisfy the drain check in every state.
+banks, so they also share a set here. One reset is taken in each trace of the
+main configuration, because a reset that is always possible would satisfy the
+drain check in every state. With one value, the list configuration checks
+order through the list properties and the replay order rather than through
+data, which the main configuration covers.
 
 3 Pipeline model
 ----------------
@@ -76,28 +111,78 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured by ``make model`` with two verifier threads
-for each model, both models running at once.
+The results below were measured at commit ``830492c`` by the targets of
+``make model``, run one after the other with two verifier threads each. Time
+is the verifier's own figure, and the model's wall time with generation and
+compilation is given in brackets.
 
-===================  ==========  ===========  ========  ======
-Model                States      Rules fired  Time (s)  Errors
-===================  ==========  ===========  ========  ======
-l2c_messages         4,230,162   15,909,602   140       0
-l2c_bank_pipeline    4,781,425   11,393,826   154       0
-===================  ==========  ===========  ========  ======
+===================  ==========  ===========  ===============  ======
+Model                States      Rules fired  Time (s)         Errors
+===================  ==========  ===========  ===============  ======
+l2c_messages         4,245,746   15,959,138   259 (278)        0
+l2c_messages_list    1,633,518   5,496,950    137 (160)        0
+l2c_bank_pipeline    4,781,425   11,393,826   271 (289)        0
+===================  ==========  ===========  ===============  ======
+
+Before the checks of sections 1 and 2 and the pass were added, the same
+command at commit ``6d5859d`` gave 4,230,162 states in 228 s for the message
+model and 4,781,425 states in 247 s for the pipeline model. The machine was
+shared with other work in both runs, so the times are longer than those of
+an idle machine.
 
 Cover points show that the following were reached: every waiter record in use,
 the allocation list in use, full miss, fill, write-through and AXI queues, both
 hazard slots in use, a fill run without install, a close that leaves its line
 pending, a refetch of a stale slot line, two installs in flight and a replay
-two cycles behind a merge.
+two cycles behind a merge. In the list configuration they also show a pass
+that gives entries to two groups, a waiter that stays listed, and a pass that
+reaches a waiter of a group it gave an entry after a waiter stayed listed.
+
+Every check added with the rules of sections 2 and 6 was seen to fail on a
+copy of the model at commit ``830492c`` with the one change named below, run
+with one verifier thread so that the trace is the shortest. The copies are
+not kept. Trace length counts the rules fired after the start state.
+
+==================================  =============  ==========================================  =====
+Change                              Model          First failing check                         Rules
+==================================  =============  ==========================================  =====
+Late note cleared only by a close   l2c_messages   pending line can still close                23
+Late note cleared only by a close   pipeline       pending line can still close                23
+Line freed at its marker            l2c_messages   close finds its line freed                  10
+Head sent while a close is owed     l2c_messages   sequence open while its close is owed       12
+Same, without that invariant        l2c_messages   close finds its line freed                  20
+Arrival joins a pass entry          list           listed waiter of a group that holds an      28
+                                                   entry
+Pass stops at a kept waiter         list           listed waiter of a group that holds an      34
+                                                   entry
+Entries given after a kept waiter   list           waiter joined ahead of a listed one         33
+Arrivals never matched to entries   list           second entry for one group                  6
+==================================  =============  ==========================================  =====
+
+The first two rows are case 5.8, and rows six to eight are case 5.9. With the
+rules as committed, both models pass the same checks (first table).
+
+Two looser readings of the pass were explored on copies of the model at
+commit ``830492c``. Each verifier was stopped once every reachable state had
+been explored, so the invariants and assertions were checked but the drain
+check was not. The results are given below.
+
+=============  ===============================================  ==========  ======
+Configuration  Change                                           States      Errors
+=============  ===============================================  ==========  ======
+Main           Entries of a running pass send sequences, and a  7,685,557   0
+               line owed a close may start its group's fetch
+List           Entries of a running pass send sequences         6,062,090   0
+=============  ===============================================  ==========  ======
 
 5 Cases found
 -------------
 
-Each case below was found by removing one rule from a model. The sequences
-are short enough to become testbench cases. Lines are named A and B (one group,
-one set) and C (an unmapped group), and cycles count from the first read.
+Each case below was found by removing or changing one rule of a model. The
+sequences are short enough to become testbench cases. Lines are named A and B
+(one group, one set) and C (an unmapped group), and cycles count from the first
+read. In the list configuration, lines D and E are unmapped and each has a
+group of its own, and A is alone in its group.
 
 5.1 Access sent after the close marker
    UPDATE U of A parks, A is fetched and installed, and U replays as the last
@@ -152,6 +237,37 @@ one set) and C (an unmapped group), and cycles count from the first read.
    the cached line before U replays and returns the old value. Every access to
    a pending line must go to the walk.
 
+5.8 Late-access note kept across a marker
+   LOOKUP L1 of C goes to the walk, and LOOKUP L2 of C follows it. The walk
+   sends L1's NOLINE sequence before L2 arrives there, so L1's replay is the
+   last one, and the bank's marker M1 follows L2 on the miss path. LOOKUP L3
+   of C then reaches the bank and is noted as late. The walk
+   holds L2 when M1 arrives, so it sends no close and serves L2 and L3 in one
+   new sequence, whose marker M2 is answered with CLOSE. If the note is
+   cleared only by a close, it is still set when that close arrives, and C
+   stays pending with nothing left that could close it. Every later access to
+   C then parks. The bank must clear the note when it sends a marker, because
+   every access noted before that marker is served in the sequence that the
+   marker ends. The pipeline model reaches the same state with LOOKUPs of A
+   in 23 cycles. This is case P4 of *L2C Map Translator: Design Review*,
+   section 2.
+
+5.9 Allocation-list pass
+   Three trials in the list configuration each change one part of the pass.
+   If a miss joins an entry that the running pass has given its group, it
+   overtakes a waiter of the group that the pass has not yet reached. If the
+   pass stops at the first waiter that stays listed, a later waiter of a group
+   that the pass gave an entry is left on the list while its group holds an
+   entry. The next pass meets it there, and a miss of that group in between
+   would join the entry ahead of it. If the pass gives entries after a waiter has
+   stayed listed, a later waiter of the kept waiter's line takes an entry
+   freed during the pass and joins ahead of it. In the third trace LOOKUPs of
+   D and E hold both entries and a LOOKUP of A is listed. D closes and its
+   entry retires while a second LOOKUP of D is listed, and the pass gives A
+   the free entry. A third LOOKUP of D is listed, the pass keeps the second
+   because no entry is free, E's entry retires, and the third LOOKUP of D
+   takes it.
+
 6 Decisions
 -----------
 
@@ -160,16 +276,41 @@ leave the behaviour open:
 
 * The walk sends CLOSE only when no waiter of the line arrived before the
   marker. Otherwise it starts a new sequence without a close.
+* The bank clears its note of a late access when it sends a marker, and a
+  close frees the line unless an access was noted after that marker
+  (case 5.8).
+* The walk keeps the close that it owes a line as a bit of its own, and starts
+  no sequence of that line until the close has been sent, as the walk's
+  readiness of a line (``line_ready``) requires no close owed. Without that
+  wait, the owed close reaches the bank after the next sequence and frees the
+  line before that sequence's marker is answered, and the second close finds
+  the line freed.
 * A fill-buffer slot line that has had an UPDATE replay sent is stale until
   the group is fetched again (case 5.2). This rule is given as rule 5 in
   *L2C Map Translator: Specification*, section 5.1.
 * A waiter on the allocation list keeps its group address, and a new miss of
   a group with listed waiters is listed behind them (case 5.6).
+* A miss of a group that the running pass has given an entry is listed, not
+  joined to the entry. The specification names only a group that the pass has
+  not reached, and joining fails (case 5.9).
+* The pass goes on to the end of the list after a waiter stays listed, and
+  moves the waiters of groups that it has given entries. It gives no entry
+  after the first waiter stays listed. Each of the other choices fails
+  (case 5.9).
+* An entry given by a pass sends no sequence until the pass ends, as in the
+  walk, where a line is not ready while its entry is collecting. The
+  specification holds back only the release of leaf slots. The looser reading
+  was explored in both configurations (section 4) with no invariant or
+  assertion failure, but its drain check did not finish and is not claimed.
+* A line does not start its group's fetch while the walk owes it a close, as
+  in earlier revisions of the model. The walk's fetch request does not wait
+  for the close. Allowing it was part of the looser trial of the main
+  configuration.
 * The hold of a LOOKUP behind an unparked UPDATE (rule 1 of *L2C Map
-  Translator: Specification*) was also removed
-  from the message model as a trial. No check failed, because an overlapping
-  LOOKUP goes to the same bank queue behind the UPDATE and then finds its
-  line pending. The rule is kept, and the bench must still cover it.
+  Translator: Specification*) was also removed from the message model as a
+  trial. No check failed, because an overlapping LOOKUP goes to the same bank
+  queue behind the UPDATE and then finds its line pending. The rule is kept,
+  and the bench must still cover it.
 
 7 Limits of the models
 ----------------------
@@ -186,3 +327,13 @@ trip. Credits for the response, miss and write-through queues are taken as
 always available in the pipeline model. The fill-buffer budget (32 slots for
 fetches and resident interior groups) is a throughput question and is left to
 the bench.
+
+The pass is modelled one waiter a step. The walk's two cycles a step, its link
+writes, the wait while the sender writes a link and the one-cycle delay of its
+spare entry are left out, and any number of other events may fall between two
+steps. The list configuration leaves out core resets, data values, a second
+hazard slot, queue depths above one on the miss and fill paths, and refetches
+of a stale slot line, which the main configuration covers. Its one mapped line
+is never evicted, so its later sequences are ADDR. Passes that give more than
+two entries or meet more than three waiters are not reached in either
+configuration.
