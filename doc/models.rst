@@ -175,6 +175,23 @@ Main           Entries of a running pass send sequences, and a  7,685,557   0
 List           Entries of a running pass send sequences         6,062,090   0
 =============  ===============================================  ==========  ======
 
+Two other list rules were also run as trials on copies of the model at commit
+``830492c``. In the first, only the head of the list may take or join an
+entry, and every miss is listed while the list holds a waiter. If an entry
+cannot retire while a waiter of its group is listed, both configurations
+deadlock (18 rules in the main configuration and 27 in the list
+configuration). The head then waits for an entry that is held only for a
+listed waiter behind it. If an entry retires once no waiter of its group is
+joined to it, both configurations pass with the drain check (5,031,610 and
+2,820,421 states). In the second, a pass that has kept a waiter still gives a
+free entry to a new group with no waiter kept ahead of it, and any false hit
+of a filter of kept groups is a free choice. With three groups it reaches the
+same 1,633,518 states as the committed rule, because no entry can be given
+after a kept waiter, so it was run again with a fourth group (a fourth
+unmapped line). That run explored 11,820,301 states with no invariant or
+assertion failure and reached an entry given after a kept waiter. Its drain
+check was stopped at 480 s and is not claimed.
+
 5 Cases found
 -------------
 
@@ -294,9 +311,11 @@ leave the behaviour open:
   joined to the entry. The specification names only a group that the pass has
   not reached, and joining fails (case 5.9).
 * The pass goes on to the end of the list after a waiter stays listed, and
-  moves the waiters of groups that it has given entries. It gives no entry
-  after the first waiter stays listed. Each of the other choices fails
-  (case 5.9).
+  moves the waiters of groups that it has given entries. Stopping there fails
+  (case 5.9). As the specification states, it gives no entry after the first
+  waiter stays listed. Giving entries after that point to any group fails
+  (case 5.9), and giving them only to groups with no waiter kept ahead passed
+  as a trial (section 4).
 * An entry given by a pass sends no sequence until the pass ends, as in the
   walk, where a line is not ready while its entry is collecting. The
   specification holds back only the release of leaf slots. The looser reading
