@@ -211,6 +211,13 @@ begin
   return exists i : 0..REQUESTS-1 do i < waiter_count & waiters[i].kept endexists;
 end;
 
+function group_kept(g : group_t) : boolean;
+begin
+  return exists i : 0..REQUESTS-1 do
+    i < waiter_count & waiters[i].kept & group_of(waiters[i].line) = g
+  endexists;
+end;
+
 function pass_next() : 0..REQUESTS;
 begin
   for i : 0..REQUESTS-1 do
@@ -682,9 +689,11 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- The pass starts with its first step and ends with its last, so an arrival
--- after the last step finds no pass running. Once a waiter is kept, the pass
--- gives no more entries, because a group further on may have a waiter
--- behind the kept one.
+-- after the last step finds no pass running. A group with a waiter kept
+-- earlier in the pass gets no entry. The walk marks kept groups in a hashed
+-- filter, so any other group may also be refused once a waiter is kept
+-- (false_hit).
+ruleset false_hit : boolean do
 rule "walk pass step"
   (pass_active | (listed_count() > 0 & entries_used() < ENTRIES))
   & pass_next() < REQUESTS
@@ -698,7 +707,7 @@ begin
   if entry[g] then
     assert collecting[g] "listed waiter of a group that holds an entry";
     waiters[i].listed := false;
-  elsif !pass_kept() & entries_used() < ENTRIES then
+  elsif !group_kept(g) & !(false_hit & pass_kept()) & entries_used() < ENTRIES then
     entry[g] := true;
     collecting[g] := true;
     waiters[i].listed := false;
@@ -715,6 +724,7 @@ begin
     endfor;
     pass_active := false;
   endif;
+end;
 end;
 
 rule "walk retires entry"
@@ -945,8 +955,8 @@ cover "line kept out of the cache" fill_active & fill_held;
 cover "close leaves line pending" exists l : line_t do late[l] endexists;
 cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)] endexists;
 
--- Lines marked --list are cover points of the list configuration only,
--- because the smaller configuration cannot reach them.
+-- Lines marked --list belong to the list configuration only, because the
+-- smaller configuration cannot reach what they cover.
 --list cover "pass keeps a waiter" pass_kept();
 --list cover "pass gives entries to two groups"
 --list   exists g : group_t do exists h : group_t do
