@@ -41,54 +41,59 @@ group with its fill-buffer slot, the pending-write count per group and the
 close that it owes each line. Write-throughs reach DRAM through one in-order
 AXI write queue, and a core reset empties the core, loses every write still
 queued and restarts the sequential model from DRAM. Channels are FIFOs with
-the depths below.
+the depths given in the table of sizes below.
 
 The allocation list follows *L2C Map Translator: Specification*, section 4.1,
-as it reads at commit ``6d5859d``.
-A miss whose group holds an entry from before the running pass joins that
-entry. Any other miss takes a free entry only when the list is empty and no
-pass runs, and is otherwise listed at the tail. A pass starts when the list
-holds a waiter and an entry is free, and takes one listed waiter a step in
-arrival order. A waiter whose group has an entry joins it. Until the first
-waiter stays listed, a waiter of a new group takes a free entry for its group.
-Every other waiter stays listed. The pass ends at its last listed waiter,
-including waiters listed while it runs. Entries given by the pass are fetched
-during the pass, but send no sequence and do not retire (and so release no
-leaf slot) until it ends.
+as restated at commit ``4eea387``. A miss whose group holds an entry that is
+not collecting joins that entry. Any other miss takes a free entry only when
+the list is empty and no pass runs, and is otherwise listed at the tail. A
+pass starts when the list holds a waiter and an entry is free, and takes one
+listed waiter a step in arrival order. A waiter whose group has an entry
+joins it. A waiter of another group takes a free entry for its group unless a
+waiter of that group was kept earlier in the pass, and is otherwise kept. The
+walk marks kept groups in a hashed filter, so once any waiter is kept, a false
+match may keep a waiter of an unmarked group too, and the model leaves that
+choice free. The pass ends at its last listed waiter, including waiters listed
+while it runs. An entry given by the pass is collecting until the pass ends.
+It is fetched during the pass, but sends no line and does not retire (and so
+releases no leaf slot) until the pass ends.
 
-The message model runs in two configurations, made from one file. The main
+The message model runs in three configurations, made from one file. The main
 configuration has the sizes below, the smallest at which every structure fills
-and requests collide. The list configuration is made from it by ``make model``
-and has three groups, two entries and three waiters, so that one pass gives
-entries to two groups and moves a waiter past one that stays listed. To stay
-within five minutes it keeps one hazard slot, one value of a line, single-entry
-miss and fill queues, one mapped line and no core reset.
+and requests collide. The list and pass configurations are made from it by
+``make model`` and have two entries and three waiters, so that one pass gives
+entries to two groups and moves a waiter past one that it keeps. The list
+configuration has three groups, one of them mapped. The pass configuration has
+four groups, all unmapped, which is the smallest case in which a pass gives an
+entry after it has kept a waiter. To stay within five minutes both keep one
+hazard slot, one value of a line, single-entry miss and fill queues and no core
+reset.
 
-The sizes of the two configurations are given below.
+The sizes of the three configurations are given below.
 
-==================================  ====  ====
-Item                                Main  List
-==================================  ====  ====
-Lines (group 0, mapped)             2     1
-Lines in groups of their own        1     2
-Of which unmapped                   1     2
-Ways in the set                     1     1
-Requests and waiter records         2     3
-Hazard slots                        2     1
-Miss-table entries                  1     2
-Values of a line                    2     1
-Access queue depth                  1     1
-Miss and fill queue depth           2     1
-Write-through and AXI write depth   1     1
-Core resets in a trace              1     0
-==================================  ====  ====
+==================================  ====  ====  ====
+Item                                Main  List  Pass
+==================================  ====  ====  ====
+Lines in group 0                    2     1     1
+Lines in groups of their own        1     2     3
+Mapped lines                        2     1     0
+Ways in the set                     1     1     1
+Requests and waiter records         2     3     3
+Hazard slots                        2     1     1
+Miss-table entries                  1     2     2
+Values of a line                    2     1     1
+Access queue depth                  1     1     1
+Miss and fill queue depth           2     1     1
+Write-through and AXI write depth   1     1     1
+Core resets in a trace              1     0     0
+==================================  ====  ====  ====
 
 The two lines of group 0 stand in for two lines of one group in different
 banks, so they also share a set here. One reset is taken in each trace of the
 main configuration, because a reset that is always possible would satisfy the
-drain check in every state. With one value, the list configuration checks
-order through the list properties and the replay order rather than through
-data, which the main configuration covers.
+drain check in every state. With one value, the list and pass configurations
+check order through the list properties and the replay order rather than
+through data, which the main configuration covers.
 
 3 Pipeline model
 ----------------
@@ -111,37 +116,47 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured at commit ``830492c`` by the targets of
-``make model``, run one after the other with two verifier threads each. Time
-is the verifier's own figure, and the model's wall time with generation and
-compilation is given in brackets.
+The results below were measured at commit ``d6564fa`` by the targets of
+``make model``, run one after the other with two verifier threads each. The
+pipeline model has not changed since commit ``830492c``, where its figures
+were measured the same way. Time is the verifier's own figure, and the wall
+time with generation and compilation is given in brackets.
 
 ===================  ==========  ===========  ===============  ======
 Model                States      Rules fired  Time (s)         Errors
 ===================  ==========  ===========  ===============  ======
-l2c_messages         4,245,746   15,959,138   259 (278)        0
-l2c_messages_list    1,633,518   5,496,950    137 (160)        0
+l2c_messages         4,245,746   16,017,426   271 (290)        0
+l2c_messages_list    1,633,518   5,719,241    167 (190)        0
+l2c_messages_pass    1,967,589   6,546,448    167 (182)        0
 l2c_bank_pipeline    4,781,425   11,393,826   271 (289)        0
 ===================  ==========  ===========  ===============  ======
 
-Before the checks of sections 1 and 2 and the pass were added, the same
-command at commit ``6d5859d`` gave 4,230,162 states in 228 s for the message
-model and 4,781,425 states in 247 s for the pipeline model. The machine was
-shared with other work in both runs, so the times are longer than those of
-an idle machine.
+At commit ``830492c`` the message model followed the earlier text of section
+4.1, under which a pass gives no entry at all after it has kept a waiter, and
+had no pass configuration. Its main and list configurations passed with
+4,245,746 states in 259 s and 1,633,518 states in 137 s. Before the checks of sections 1 and 2 and the pass
+were added, the same command at commit ``6d5859d`` gave 4,230,162 states in
+228 s for the message model and 4,781,425 states in 247 s for the pipeline
+model. The machine was shared with other work in every run, so the times are
+longer than those of an idle machine.
 
 Cover points show that the following were reached: every waiter record in use,
 the allocation list in use, full miss, fill, write-through and AXI queues, both
 hazard slots in use, a fill run without install, a close that leaves its line
 pending, a refetch of a stale slot line, two installs in flight and a replay
-two cycles behind a merge. In the list configuration they also show a pass
-that gives entries to two groups, a waiter that stays listed, and a pass that
-reaches a waiter of a group it gave an entry after a waiter stayed listed.
+two cycles behind a merge. In the list and pass configurations they also show
+a pass that gives entries to two groups, a waiter that stays listed, and a
+pass that reaches a waiter of a group it gave an entry after a waiter stayed
+listed. A copy of the pass configuration with a flag for the event showed that
+a pass gives an entry after it has kept a waiter (3,931,055 states, no error,
+drain check not run).
 
 Every check added with the rules of sections 2 and 6 was seen to fail on a
-copy of the model at commit ``830492c`` with the one change named below, run
-with one verifier thread so that the trace is the shortest. The copies are
-not kept. Trace length counts the rules fired after the start state.
+copy of the model with the one change named below, run with one verifier
+thread so that the trace is the shortest. The copies are not kept. The first
+five rows were run at commit ``830492c``, whose close rules are unchanged
+since, and the rest at commit ``d6564fa``. Trace length counts the rules fired
+after the start state.
 
 ==================================  =============  ==========================================  =====
 Change                              Model          First failing check                         Rules
@@ -155,42 +170,21 @@ Arrival joins a pass entry          list           listed waiter of a group that
                                                    entry
 Pass stops at a kept waiter         list           listed waiter of a group that holds an      34
                                                    entry
-Entries given after a kept waiter   list           waiter joined ahead of a listed one         33
+Kept groups ignored by the pass     list           waiter joined ahead of a listed one         33
 Arrivals never matched to entries   list           second entry for one group                  6
 ==================================  =============  ==========================================  =====
 
 The first two rows are case 5.8, and rows six to eight are case 5.9. With the
-rules as committed, both models pass the same checks (first table).
+rules as committed, the models pass the same checks (first table).
 
-Two looser readings of the pass were explored on copies of the model at
-commit ``830492c``. Each verifier was stopped once every reachable state had
-been explored, so the invariants and assertions were checked but the drain
-check was not. The results are given below.
-
-=============  ===============================================  ==========  ======
-Configuration  Change                                           States      Errors
-=============  ===============================================  ==========  ======
-Main           Entries of a running pass send sequences, and a  7,685,557   0
-               line owed a close may start its group's fetch
-List           Entries of a running pass send sequences         6,062,090   0
-=============  ===============================================  ==========  ======
-
-Two other list rules were also run as trials on copies of the model at commit
-``830492c``. In the first, only the head of the list may take or join an
-entry, and every miss is listed while the list holds a waiter. If an entry
-cannot retire while a waiter of its group is listed, both configurations
-deadlock (18 rules in the main configuration and 27 in the list
-configuration). The head then waits for an entry that is held only for a
-listed waiter behind it. If an entry retires once no waiter of its group is
-joined to it, both configurations pass with the drain check (5,031,610 and
-2,820,421 states). In the second, a pass that has kept a waiter still gives a
-free entry to a new group with no waiter kept ahead of it, and any false hit
-of a filter of kept groups is a free choice. With three groups it reaches the
-same 1,633,518 states as the committed rule, because no entry can be given
-after a kept waiter, so it was run again with a fourth group (a fourth
-unmapped line). That run explored 11,820,301 states with no invariant or
-assertion failure and reached an entry given after a kept waiter. Its drain
-check was stopped at 480 s and is not claimed.
+A head-only list was also run as a trial on copies of the model at commit
+``830492c``. Only the head of the list may take or join an entry, and every
+miss is listed while the list holds a waiter. If an entry cannot retire while
+a waiter of its group is listed, both the main and the list configuration
+deadlock (18 and 27 rules). The head then waits for an entry that is held only
+for a listed waiter behind it. If an entry retires once no waiter of its group
+is joined to it, both configurations pass with the drain check (5,031,610 and
+2,820,421 states).
 
 5 Cases found
 -------------
@@ -276,20 +270,20 @@ group of its own, and A is alone in its group.
    pass stops at the first waiter that stays listed, a later waiter of a group
    that the pass gave an entry is left on the list while its group holds an
    entry. The next pass meets it there, and a miss of that group in between
-   would join the entry ahead of it. If the pass gives entries after a waiter has
-   stayed listed, a later waiter of the kept waiter's line takes an entry
-   freed during the pass and joins ahead of it. In the third trace LOOKUPs of
-   D and E hold both entries and a LOOKUP of A is listed. D closes and its
-   entry retires while a second LOOKUP of D is listed, and the pass gives A
-   the free entry. A third LOOKUP of D is listed, the pass keeps the second
-   because no entry is free, E's entry retires, and the third LOOKUP of D
-   takes it.
+   would join the entry ahead of it. If the pass gives entries after a waiter
+   has stayed listed without regard to the kept groups, a later waiter of the
+   kept waiter's line takes an entry freed during the pass and joins ahead of
+   it. In the third trace LOOKUPs of D and E hold both entries and a LOOKUP of
+   A is listed. D closes and its entry retires while a second LOOKUP of D is
+   listed, and the pass gives A the free entry. A third LOOKUP of D is listed,
+   the pass keeps the second because no entry is free, E's entry retires, and
+   the third LOOKUP of D takes it.
 
 6 Decisions
 -----------
 
-The interface rules were modelled as stated, with these choices where they
-leave the behaviour open:
+The interface rules were modelled as stated. The choices where they leave
+the behaviour open, and the trials of other choices, are listed below.
 
 * The walk sends CLOSE only when no waiter of the line arrived before the
   marker. Otherwise it starts a new sequence without a close.
@@ -307,24 +301,19 @@ leave the behaviour open:
   *L2C Map Translator: Specification*, section 5.1.
 * A waiter on the allocation list keeps its group address, and a new miss of
   a group with listed waiters is listed behind them (case 5.6).
-* A miss of a group that the running pass has given an entry is listed, not
-  joined to the entry. The specification names only a group that the pass has
-  not reached, and joining fails (case 5.9).
-* The pass goes on to the end of the list after a waiter stays listed, and
-  moves the waiters of groups that it has given entries. Stopping there fails
-  (case 5.9). As the specification states, it gives no entry after the first
-  waiter stays listed. Giving entries after that point to any group fails
-  (case 5.9), and giving them only to groups with no waiter kept ahead passed
-  as a trial (section 4).
-* An entry given by a pass sends no sequence until the pass ends, as in the
-  walk, where a line is not ready while its entry is collecting. The
-  specification holds back only the release of leaf slots. The looser reading
-  was explored in both configurations (section 4) with no invariant or
-  assertion failure, but its drain check did not finish and is not claimed.
+* Each part of the pass rule of section 4.1 is needed. A miss to a collecting
+  group must be listed, the pass must go on to the end of the list and move
+  the waiters of the groups that it has allocated, and a group with a kept
+  waiter must not be allocated in the same pass (case 5.9).
+* Before section 4.1 stated that a collecting entry sends no line, the model
+  was also explored at commit ``830492c`` with sequences allowed from entries
+  in a pass, in the rule of that time. The main configuration (7,685,557
+  states, with fetches also allowed while a close is owed) and the list
+  configuration (6,062,090 states) showed no invariant or assertion failure.
+  Their drain checks were stopped and are not claimed.
 * A line does not start its group's fetch while the walk owes it a close, as
   in earlier revisions of the model. The walk's fetch request does not wait
-  for the close. Allowing it was part of the looser trial of the main
-  configuration.
+  for the close, and only the trial above allowed it.
 * The hold of a LOOKUP behind an unparked UPDATE (rule 1 of *L2C Map
   Translator: Specification*) was also removed from the message model as a
   trial. No check failed, because an overlapping LOOKUP goes to the same bank
@@ -348,11 +337,12 @@ fetches and resident interior groups) is a throughput question and is left to
 the bench.
 
 The pass is modelled one waiter a step. The walk's two cycles a step, its link
-writes, the wait while the sender writes a link and the one-cycle delay of its
-spare entry are left out, and any number of other events may fall between two
-steps. The list configuration leaves out core resets, data values, a second
-hazard slot, queue depths above one on the miss and fill paths, and refetches
-of a stale slot line, which the main configuration covers. Its one mapped line
-is never evicted, so its later sequences are ADDR. Passes that give more than
-two entries or meet more than three waiters are not reached in either
-configuration.
+writes, its waits while a message arrives or the sender reads a record, and
+the one-cycle delay of its spare entry are left out, and any number of other events may fall between two
+steps. The list and pass configurations leave out core resets, data values, a
+second hazard slot, queue depths above one on the miss and fill paths, and
+refetches of a stale slot line, which the main configuration covers. The one
+mapped line of the list configuration is never evicted, so its later
+sequences are ADDR, and every sequence of the pass configuration is NOLINE.
+Passes that give more than two entries or meet more than three waiters are not
+reached in any configuration.
