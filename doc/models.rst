@@ -44,7 +44,7 @@ queued and restarts the sequential model from DRAM. Channels are FIFOs with
 the depths given in the table of sizes below.
 
 The allocation list follows *L2C Map Translator: Specification*, section 4.1,
-as restated at commit ``4eea387``. A miss whose group holds an entry that is
+as restated at commit ``a1bd897``. A miss whose group holds an entry that is
 not collecting joins that entry. Any other miss takes a free entry only when
 the list is empty and no pass runs, and is otherwise listed at the tail. A
 pass starts when the list holds a waiter and an entry is free, and takes one
