@@ -20,6 +20,15 @@ write-through of a line is in flight, and that every request can still be
 answered from every reachable state. A message that arrives in a state that
 does not expect it is an error.
 
+Both models check the close of a pending line with two further properties. A
+pending line must always have something left that can close it, which is an
+open sequence, a marker or close on its way, a close owed by the walk, a waiter
+of the line in the walk (in an entry or on the allocation list) or a message of
+the line in a queue. A close must find its line still pending. The message
+model also checks that the walk never starts a sequence of a line while it owes
+that line a close, and that no waiter joins its group's entry while an earlier
+waiter of the group is still listed.
+
 2 Message model
 ---------------
 
@@ -27,33 +36,64 @@ The top issues LOOKUPs and UPDATEs with waiter credits and hazard slots, and
 holds a request behind an overlapping UPDATE that has not parked. The bank
 keeps pending lines, sends misses and close markers, runs LINE, ADDR and NOLINE
 sequences with their replays, and sends write-throughs. The walk keeps waiters
-in arrival order, the allocation list, one miss-table entry per group with its
-fill-buffer slot, the pending-write count per group and the close. Write-throughs
-reach DRAM through one in-order AXI write queue, and a core reset empties the
-core, loses every write still queued and restarts the sequential model from
-DRAM. Channels are FIFOs with the depths below.
+in arrival order, the allocation list and its pass, one miss-table entry per
+group with its fill-buffer slot, the pending-write count per group and the
+close that it owes each line. Write-throughs reach DRAM through one in-order
+AXI write queue, and a core reset empties the core, loses every write still
+queued and restarts the sequential model from DRAM. Channels are FIFOs with
+the depths given in the table of sizes below.
 
-The sizes below are the smallest at which every structure fills and requests
-collide.
+The allocation list follows *L2C Map Translator: Specification*, section 4.1,
+as restated at commit ``a1bd897``. A miss whose group holds an entry that is
+not collecting joins that entry. Any other miss takes a free entry only when
+the list is empty and no pass runs, and is otherwise listed at the tail. A
+pass starts when the list holds a waiter and an entry is free, and takes one
+listed waiter a step in arrival order. A waiter whose group has an entry
+joins it. A waiter of another group takes a free entry for its group unless a
+waiter of that group was kept earlier in the pass, and is otherwise kept. The
+walk marks kept groups in a hashed filter, so once any waiter is kept, a false
+match may keep a waiter of an unmarked group too, and the model leaves that
+choice free. The pass ends at its last listed waiter, including waiters listed
+while it runs. An entry given by the pass is collecting until the pass ends.
+It is fetched during the pass, but sends no line and does not retire (and so
+releases no leaf slot) until the pass ends.
 
-==================================  ====
-Item                                Size
-==================================  ====
-Lines (group 0, mapped)             2
-Lines (group 1, unmapped)           1
-Ways in the set                     1
-Requests and waiter records         2
-Hazard slots                        2
-Miss-table entries                  1
-Values of a line                    2
-Access queue depth                  1
-Miss and fill queue depth           2
-Write-through and AXI write depth   1
-==================================  ====
+The message model runs in three configurations, made from one file. The main
+configuration has the sizes below, the smallest at which every structure fills
+and requests collide. The list and pass configurations are made from it by
+``make model`` and have two entries and three waiters, so that one pass gives
+entries to two groups and moves a waiter past one that it keeps. The list
+configuration has three groups, one of them mapped. The pass configuration has
+four groups, all unmapped, which is the smallest case in which a pass gives an
+entry after it has kept a waiter. To stay within five minutes both keep one
+hazard slot, one value of a line, single-entry miss and fill queues and no core
+reset.
+
+The sizes of the three configurations are given below.
+
+==================================  ====  ====  ====
+Item                                Main  List  Pass
+==================================  ====  ====  ====
+Lines in group 0                    2     1     1
+Lines in groups of their own        1     2     3
+Mapped lines                        2     1     0
+Ways in the set                     1     1     1
+Requests and waiter records         2     3     3
+Hazard slots                        2     1     1
+Miss-table entries                  1     2     2
+Values of a line                    2     1     1
+Access queue depth                  1     1     1
+Miss and fill queue depth           2     1     1
+Write-through and AXI write depth   1     1     1
+Core resets in a trace              1     0     0
+==================================  ====  ====  ====
 
 The two lines of group 0 stand in for two lines of one group in different
-banks, so they also share a set here. One reset is taken in each trace, because
-a reset that is always possible would satisfy the drain check in every state.
+banks, so they also share a set here. One reset is taken in each trace of the
+main configuration, because a reset that is always possible would satisfy the
+drain check in every state. With one value, the list and pass configurations
+check order through the list properties and the replay order rather than
+through data, which the main configuration covers.
 
 3 Pipeline model
 ----------------
@@ -76,28 +116,84 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured by ``make model`` with two verifier threads
-for each model, both models running at once.
+The results below were measured at commit ``d6564fa`` by the targets of
+``make model``, run one after the other with two verifier threads each. The
+pipeline model has not changed since commit ``830492c``, where its figures
+were measured the same way. Time is the verifier's own figure, and the wall
+time with generation and compilation is given in brackets.
 
-===================  ==========  ===========  ========  ======
-Model                States      Rules fired  Time (s)  Errors
-===================  ==========  ===========  ========  ======
-l2c_messages         4,230,162   15,909,602   140       0
-l2c_bank_pipeline    4,781,425   11,393,826   154       0
-===================  ==========  ===========  ========  ======
+===================  ==========  ===========  ===============  ======
+Model                States      Rules fired  Time (s)         Errors
+===================  ==========  ===========  ===============  ======
+l2c_messages         4,245,746   16,017,426   271 (290)        0
+l2c_messages_list    1,633,518   5,719,241    167 (190)        0
+l2c_messages_pass    1,967,589   6,546,448    167 (182)        0
+l2c_bank_pipeline    4,781,425   11,393,826   271 (289)        0
+===================  ==========  ===========  ===============  ======
+
+At commit ``830492c`` the message model followed the earlier text of section
+4.1, under which a pass gives no entry at all after it has kept a waiter, and
+had no pass configuration. Its main and list configurations passed with
+4,245,746 states in 259 s and 1,633,518 states in 137 s. Before the checks of sections 1 and 2 and the pass
+were added, the same command at commit ``6d5859d`` gave 4,230,162 states in
+228 s for the message model and 4,781,425 states in 247 s for the pipeline
+model. The machine was shared with other work in every run, so the times are
+longer than those of an idle machine.
 
 Cover points show that the following were reached: every waiter record in use,
 the allocation list in use, full miss, fill, write-through and AXI queues, both
 hazard slots in use, a fill run without install, a close that leaves its line
 pending, a refetch of a stale slot line, two installs in flight and a replay
-two cycles behind a merge.
+two cycles behind a merge. In the list and pass configurations they also show
+a pass that gives entries to two groups, a waiter that stays listed, and a
+pass that reaches a waiter of a group it gave an entry after a waiter stayed
+listed. A copy of the pass configuration with a flag for the event showed that
+a pass gives an entry after it has kept a waiter (3,931,055 states, no error,
+drain check not run).
+
+Every check added with the rules of sections 2 and 6 was seen to fail on a
+copy of the model with the one change named below, run with one verifier
+thread so that the trace is the shortest. The copies are not kept. The first
+five rows were run at commit ``830492c``, whose close rules are unchanged
+since, and the rest at commit ``d6564fa``. Trace length counts the rules fired
+after the start state.
+
+==================================  =============  ==========================================  =====
+Change                              Model          First failing check                         Rules
+==================================  =============  ==========================================  =====
+Late note cleared only by a close   l2c_messages   pending line can still close                23
+Late note cleared only by a close   pipeline       pending line can still close                23
+Line freed at its marker            l2c_messages   close finds its line freed                  10
+Head sent while a close is owed     l2c_messages   sequence open while its close is owed       12
+Same, without that invariant        l2c_messages   close finds its line freed                  20
+Arrival joins a pass entry          list           listed waiter of a group that holds an      28
+                                                   entry
+Pass stops at a kept waiter         list           listed waiter of a group that holds an      34
+                                                   entry
+Kept groups ignored by the pass     list           waiter joined ahead of a listed one         33
+Arrivals never matched to entries   list           second entry for one group                  6
+==================================  =============  ==========================================  =====
+
+The first two rows are case 5.8, and rows six to eight are case 5.9. With the
+rules as committed, the models pass the same checks (first table).
+
+A head-only list was also run as a trial on copies of the model at commit
+``830492c``. Only the head of the list may take or join an entry, and every
+miss is listed while the list holds a waiter. If an entry cannot retire while
+a waiter of its group is listed, both the main and the list configuration
+deadlock (18 and 27 rules). The head then waits for an entry that is held only
+for a listed waiter behind it. If an entry retires once no waiter of its group
+is joined to it, both configurations pass with the drain check (5,031,610 and
+2,820,421 states).
 
 5 Cases found
 -------------
 
-Each case below was found by removing one rule from a model. The sequences
-are short enough to become testbench cases. Lines are named A and B (one group,
-one set) and C (an unmapped group), and cycles count from the first read.
+Each case below was found by removing or changing one rule of a model. The
+sequences are short enough to become testbench cases. Lines are named A and B
+(one group, one set) and C (an unmapped group), and cycles count from the first
+read. In the list configuration, lines D and E are unmapped and each has a
+group of its own, and A is alone in its group.
 
 5.1 Access sent after the close marker
    UPDATE U of A parks, A is fetched and installed, and U replays as the last
@@ -152,24 +248,77 @@ one set) and C (an unmapped group), and cycles count from the first read.
    the cached line before U replays and returns the old value. Every access to
    a pending line must go to the walk.
 
+5.8 Late-access note kept across a marker
+   LOOKUP L1 of C goes to the walk, and LOOKUP L2 of C follows it. The walk
+   sends L1's NOLINE sequence before L2 arrives there, so L1's replay is the
+   last one, and the bank's marker M1 follows L2 on the miss path. LOOKUP L3
+   of C then reaches the bank and is noted as late. The walk
+   holds L2 when M1 arrives, so it sends no close and serves L2 and L3 in one
+   new sequence, whose marker M2 is answered with CLOSE. If the note is
+   cleared only by a close, it is still set when that close arrives, and C
+   stays pending with nothing left that could close it. Every later access to
+   C then parks. The bank must clear the note when it sends a marker, because
+   every access noted before that marker is served in the sequence that the
+   marker ends. The pipeline model reaches the same state with LOOKUPs of A
+   in 23 cycles. This is case P4 of *L2C Map Translator: Design Review*,
+   section 2.
+
+5.9 Allocation-list pass
+   Three trials in the list configuration each change one part of the pass.
+   If a miss joins an entry that the running pass has given its group, it
+   overtakes a waiter of the group that the pass has not yet reached. If the
+   pass stops at the first waiter that stays listed, a later waiter of a group
+   that the pass gave an entry is left on the list while its group holds an
+   entry. The next pass meets it there, and a miss of that group in between
+   would join the entry ahead of it. If the pass gives entries after a waiter
+   has stayed listed without regard to the kept groups, a later waiter of the
+   kept waiter's line takes an entry freed during the pass and joins ahead of
+   it. In the third trace LOOKUPs of D and E hold both entries and a LOOKUP of
+   A is listed. D closes and its entry retires while a second LOOKUP of D is
+   listed, and the pass gives A the free entry. A third LOOKUP of D is listed,
+   the pass keeps the second because no entry is free, E's entry retires, and
+   the third LOOKUP of D takes it.
+
 6 Decisions
 -----------
 
-The interface rules were modelled as stated, with these choices where they
-leave the behaviour open:
+The interface rules were modelled as stated. The choices where they leave
+the behaviour open, and the trials of other choices, are listed below.
 
 * The walk sends CLOSE only when no waiter of the line arrived before the
   marker. Otherwise it starts a new sequence without a close.
+* The bank clears its note of a late access when it sends a marker, and a
+  close frees the line unless an access was noted after that marker
+  (case 5.8).
+* The walk keeps the close that it owes a line as a bit of its own, and starts
+  no sequence of that line until the close has been sent, as the walk's
+  readiness of a line (``line_ready``) requires no close owed. Without that
+  wait, the owed close reaches the bank after the next sequence and frees the
+  line before that sequence's marker is answered, and the second close finds
+  the line freed.
 * A fill-buffer slot line that has had an UPDATE replay sent is stale until
   the group is fetched again (case 5.2). This rule is given as rule 5 in
   *L2C Map Translator: Specification*, section 5.1.
 * A waiter on the allocation list keeps its group address, and a new miss of
   a group with listed waiters is listed behind them (case 5.6).
+* Each part of the pass rule of section 4.1 is needed. A miss to a collecting
+  group must be listed, the pass must go on to the end of the list and move
+  the waiters of the groups that it has allocated, and a group with a kept
+  waiter must not be allocated in the same pass (case 5.9).
+* Before section 4.1 stated that a collecting entry sends no line, the model
+  was also explored at commit ``830492c`` with sequences allowed from entries
+  in a pass, in the rule of that time. The main configuration (7,685,557
+  states, with fetches also allowed while a close is owed) and the list
+  configuration (6,062,090 states) showed no invariant or assertion failure.
+  Their drain checks were stopped and are not claimed.
+* A line does not start its group's fetch while the walk owes it a close, as
+  in earlier revisions of the model. The walk's fetch request does not wait
+  for the close, and only the trial above allowed it.
 * The hold of a LOOKUP behind an unparked UPDATE (rule 1 of *L2C Map
-  Translator: Specification*) was also removed
-  from the message model as a trial. No check failed, because an overlapping
-  LOOKUP goes to the same bank queue behind the UPDATE and then finds its
-  line pending. The rule is kept, and the bench must still cover it.
+  Translator: Specification*) was also removed from the message model as a
+  trial. No check failed, because an overlapping LOOKUP goes to the same bank
+  queue behind the UPDATE and then finds its line pending. The rule is kept,
+  and the bench must still cover it.
 
 7 Limits of the models
 ----------------------
@@ -186,3 +335,14 @@ trip. Credits for the response, miss and write-through queues are taken as
 always available in the pipeline model. The fill-buffer budget (32 slots for
 fetches and resident interior groups) is a throughput question and is left to
 the bench.
+
+The pass is modelled one waiter a step. The walk's two cycles a step, its link
+writes, its waits while a message arrives or the sender reads a record, and
+the one-cycle delay of its spare entry are left out, and any number of other events may fall between two
+steps. The list and pass configurations leave out core resets, data values, a
+second hazard slot, queue depths above one on the miss and fill paths, and
+refetches of a stale slot line, which the main configuration covers. The one
+mapped line of the list configuration is never evicted, so its later
+sequences are ADDR, and every sequence of the pass configuration is NOLINE.
+Passes that give more than two entries or meet more than three waiters are not
+reached in any configuration.
