@@ -41,6 +41,7 @@ r20    5d7629d    l2c_walk  signoff   -25.6 func  -400         n/a     0        
 r21    a1b5fcb    l2c_bank  signoff   -23.7 func  -47          +4.0    0         0      GDS, LVS and DRC pass
 r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0         26,890 stopped in pass 1
 r23    d41bb81    l2c       final     -52.8 fin   -268         -22.7   162       399    no GDS (walk has none)
+r24    2d95edd    l2c_bank  eco       -24.5 fin   -99          +3.6    n/a       0      ECO on r21, 282 hold bufs
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
@@ -659,3 +660,32 @@ lines are in ``r23/flow_finish.txt`` and the router's and the tree's in the
 other files of ``r23/``, and ``doc/images/l2c_routed.png`` shows the routed
 top with the partitions as their abstracts.
 
+2.19 r24: the ECO stage on the bank's r21 database
+--------------------------------------------------
+
+The ECO stage (``make eco-l2c_bank`` at four threads, with sign-off's SS and
+FF parasitics of r21 given as ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST``) ran on
+the routed bank of r21 and reached GDS. Its repair resized 86 cells and
+added 282 hold buffers. The detailed route stopped once on DRT-1231 (a scan
+enable pin of the access queue without access), cleared that net's wires and
+ran again, and ended with no marker after passes of 1,473, 277 and 264
+markers, in about 75 minutes. Its own timing before and after read:
+
+=================================  ==============  ==============  ==============
+Figure                             Before (r21)    Repair estimate After routing
+=================================  ==============  ==============  ==============
+Setup, SS (ps)                     -23.7           +3.4            -24.5
+Failing setup endpoints            2               0               32
+Hold, FF (ps)                      +4.0            +15.0           +3.6
+=================================  ==============  ==============  ==============
+
+The repair judged the changed nets by placement estimates and repaired hold
+to the flow's 15 ps margin, where sign-off already passed at +4.0 ps. The
+282 hold buffers and the rerouted nets around them took back what the
+resizing had gained, and the worst path (``u_chain/entry_valid[0]`` to the
+clock gate of ``u_chain/g_entry[0]``) read -24.5 ps after extraction. The
+ECO now uses margins of its own, 20 ps for setup to leave room for the new
+wires and 4 ps for hold, since sign-off's hold already holds an 8 ps
+uncertainty. The r24 database was not taken through ``signoff run``, because
+the bank's RTL changed after r21 (``dc44228``) and the base flow was started
+again from it.

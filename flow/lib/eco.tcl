@@ -129,15 +129,20 @@ set_placement_padding -global \
 # Setup repair adds no buffer. Rebuffering builds its trees from global
 # routes, which a routed database lacks (RSZ-0075) or holds in part, where
 # the stage stops (RSZ-0074).
-set setup_args [list -setup -sequence vt_swap,sizeup,swap,sizedown -verbose]
-append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
+# The margins are the ECO's own. On r21's bank the flow's 15 ps hold margin
+# added 282 hold buffers where hold already passed, and the setup repair
+# estimated at +3.4 ps read -24.5 ps once the changed nets were routed
+# (run r24), so setup is repaired with room for the new wires and hold only
+# to a small margin.
+set eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
+set eco_hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 4}]
+
+set setup_args [list -setup -sequence vt_swap,sizeup,swap,sizedown -verbose -setup_margin $eco_setup_margin]
 append_env_var setup_args TNS_END_PERCENT -repair_tns 1
 repair_within_limit {*}$setup_args
 
 # Hold repair
-set hold_args [list -hold -verbose]
-append_env_var hold_args SETUP_SLACK_MARGIN -setup_margin 1
-append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
+set hold_args [list -hold -verbose -setup_margin 0 -hold_margin $eco_hold_margin]
 repair_within_limit {*}$hold_args
 
 report_eco_slack "after repair, changed nets estimated"
