@@ -96,6 +96,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "negative lockup latches where a scan chain passes from one clock gate's flops to another's"
+
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------

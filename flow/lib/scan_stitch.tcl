@@ -93,70 +93,184 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Centre of a port's pin, or of the core if the port is not placed
+proc port_centre {name} {
+  set block [ord::get_db_block]
+  set box   [[$block findBTerm $name] getBBox]
+  if {[$box xMax] <= [$box xMin] && [$box yMax] <= [$box yMin]} {
+    set box [$block getCoreArea]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Flops of one clock gate, each followed by the nearest one left. The
+# flops are kept in order of x, so that the search stops once the step in x
+# alone is longer than the best step found.
+proc nearest_order {flops centres start} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list {*}[dict get $centres $inst] $inst]
+  }
+  set left [lsort -integer -index 0 $keyed]
+  set xs   [lmap entry $left {lindex $entry 0}]
+  lassign $start here_x here_y
+
+  set order {}
+  while {[llength $left]} {
+    set at   [lsearch -sorted -integer -bisect $xs $here_x]
+    set best -1
+    set gap  Inf
+    for {set index [expr {$at + 1}]} {$index < [llength $left]} {incr index} {
+      lassign [lindex $left $index] x y
+      if {$x - $here_x >= $gap} {
+        break
+      }
+      set step [expr {$x - $here_x + abs($y - $here_y)}]
+      if {$step < $gap} {
+        set best $index
+        set gap  $step
+      }
+    }
+    for {set index $at} {$index >= 0} {incr index -1} {
+      lassign [lindex $left $index] x y
+      if {$here_x - $x >= $gap} {
+        break
+      }
+      set step [expr {$here_x - $x + abs($y - $here_y)}]
+      if {$step < $gap} {
+        set best $index
+        set gap  $step
+      }
+    }
+    lassign [lindex $left $best] here_x here_y inst
+    lappend order $inst
+    set left [lreplace $left $best $best]
+    set xs   [lreplace $xs $best $best]
+  }
+  return $order
+}
+
 # ----------------------------------------------------------------------------
 # Chains of this level
 # ----------------------------------------------------------------------------
 # SCAN_CHAINS pairs each clock with the scan port indices of its chains, as
-# in "clk:0,1,2,3". Flops are walked in bands 5.4 um tall, west to east and
-# back, and the walk is cut into chains of equal length.
+# in "clk:0,1,2,3". A clock's flops are shared evenly over its chains.
 #
-# The walk takes the flops of one clock gate together, in the order of
-# their mean place on it. Neighbours in a chain then share a branch of the
-# tree, because the skew between gated and free branches otherwise turns
-# every crossing of the chain into a hold repair.
-set band_height [ord::microns_to_dbu 5.4]
+# Flops behind one clock gate stay together, walked nearest first. From the
+# first scan input on, the group with the nearest flop comes next.
+# The groups' clocks arrive at different times after the tree is built
+# (gated and free branches are balanced only coarsely), so a negative
+# lockup latch on the leaving group's clock sits wherever a chain passes
+# from one group to the next. The latch passes the bit on at the falling
+# edge, which gives the step half a cycle of hold margin against the next
+# group's clock. Within a group the flops hang on one balanced tree and
+# need no latch.
+set chain_limit   2000
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockups       0
 
 foreach group $::env(SCAN_CHAINS) {
   lassign [split $group :] clock indices
   set indices [split $indices ,]
 
-  set keyed {}
+  set centres   {}
+  set by_branch {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    lassign [centre_of $inst] x y
-    set band [expr {$y / $band_height}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
-  }
-  set rank         0
-  set by_branch    {}
-  set branch_ranks {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    set inst   [lindex $entry 2]
-    set branch [[[$inst findITerm CLK] getNet] getName]
-    dict lappend by_branch    $branch $inst
-    dict lappend branch_ranks $branch [incr rank]
-  }
-  set branches {}
-  dict for {branch ranks} $branch_ranks {
-    lappend branches [list [expr {[tcl::mathop::+ {*}$ranks] / double([llength $ranks])}] $branch]
-  }
-  set flops {}
-  foreach entry [lsort -real -index 0 $branches] {
-    lappend flops {*}[dict get $by_branch [lindex $entry 1]]
+    dict set centres $inst [centre_of $inst]
+    dict lappend by_branch [[[$inst findITerm CLK] getNet] getName] $inst
   }
 
-  set count  [llength $indices]
-  set length [expr {([llength $flops] + $count - 1) / $count}]
+  set total [dict size $centres]
+  set count [llength $indices]
+  if {$count == 0} {
+    error "scan: clock $clock has $total scan flops and no chain"
+  }
+  set longest [expr {($total + $count - 1) / $count}]
+  if {$longest > $chain_limit} {
+    error "scan: $total flops on $clock over $count chains give $longest flops a chain, over the limit of $chain_limit"
+  }
+
+  # Groups in order of distance
+  set flops {}
+  set here  [port_centre "scan_in\[[lindex $indices 0]\]"]
+  while {[dict size $by_branch]} {
+    set nearest     ""
+    set nearest_gap Inf
+    dict for {branch members} $by_branch {
+      foreach inst $members {
+        set gap [distance $here [dict get $centres $inst]]
+        if {$gap < $nearest_gap} {
+          set nearest     $branch
+          set nearest_gap $gap
+        }
+      }
+    }
+    set ordered [nearest_order [dict get $by_branch $nearest] $centres $here]
+    lappend flops {*}$ordered
+    set here [dict get $centres [lindex $ordered end]]
+    dict unset by_branch $nearest
+  }
+
+  # Equal shares, the first chains one flop longer
+  set share [expr {$total / $count}]
+  set extra [expr {$total % $count}]
+  set first 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set index   [lindex $indices $chain]
-    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set length  [expr {$share + ($chain < $extra)}]
+    set members [lrange $flops $first [expr {$first + $length - 1}]]
+    incr first $length
     if {![llength $members]} {
       continue
     }
-    set net [port_net "scan_in\[$index\]"]
+    if {[string match *first_stage* [[lindex $members end] getName]]} {
+      error "scan: chain $index would end on the synchronizer stage [[lindex $members end] getName]"
+    }
+
+    set net      [port_net "scan_in\[$index\]"]
+    set point    [port_centre "scan_in\[$index\]"]
+    set wire     0
+    set latches  0
+    set previous ""
     foreach flop $members {
+      set clock_net [[$flop findITerm CLK] getNet]
+      if {$previous ne "" && $clock_net ne [[$previous findITerm CLK] getNet]} {
+        incr lockups
+        incr latches
+        set name  scan_lockup_${index}_$latches
+        set latch [odb::dbInst_create $block $lockup_master $name]
+        set held  [odb::dbNet_create $block ${name}_q]
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+        [$latch findITerm Q] connect $held
+        $latch setOrient [$previous getOrient]
+        $latch setLocation {*}[$previous getLocation]
+        $latch setPlacementStatus PLACED
+        set net $held
+      }
       [$flop findITerm SI] disconnect
       [$flop findITerm SI] connect $net
       set net [pin_net $flop QN]
+      set next [dict get $centres $flop]
+      set wire [expr {$wire + [distance $point $next]}]
+      set point $next
+      set previous $flop
     }
     drive_port "scan_out\[$index\]" $net
-    puts "Scan chain $index on $clock: [llength $members] flops"
+    set wire [expr {$wire + [distance $point [port_centre "scan_out\[$index\]"]]}]
+    puts [format "Scan chain %d on %s: %d flops, %d lockup latches, %.0f um of shift path" \
+      $index $clock [llength $members] $latches [ord::dbu_to_microns $wire]]
   }
 }
+puts "Scan lockup latches: $lockups"
 
 # ----------------------------------------------------------------------------
 # Partition chains
