@@ -79,6 +79,7 @@ fi
 # -----------------------------------------------------------------------------
 if ! iverilog -g2012 -s scan_shift_tb -o "$build/shift.vvp" -c "$build/sources.f" > "$build/compile.log" 2>&1; then
     grep -v "^.*: sorry: ifnone" "$build/compile.log" | head -20
+    python3 tests/scan/scan_chains.py check --out "$build"
     echo "SCAN SHIFT FAIL $level: the bench does not compile"
     exit 1
 fi

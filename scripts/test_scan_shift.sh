@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# test_scan_shift.sh : shift simulation on a broken and a good chain
+# test_scan_shift.sh : shift simulation on good and broken chains
 # =============================================================================
 set -u
 
@@ -49,6 +49,45 @@ if [ $status -eq 1 ] && printf '%s\n' "$output" | grep -q "chain 0 shift: mismat
 else
     printf '%s\n' "$output" | sed 's/^/         /'
     echo "WRONG    scan_broken_swap.sed: exit $status without the chain 0 faults"
+    failures=$((failures + 1))
+fi
+
+# -----------------------------------------------------------------------------
+# Joined chains
+# -----------------------------------------------------------------------------
+# Chain 0 runs on into chain 1, which puts both halves over the limit.
+mkdir -p "$build/joined"
+sed -f "$root/tests/cases/scan_joined_chains.sed" "$netlist" > "$build/joined/l2c_bank_joined.v"
+
+output=$("$root/scripts/scan_shift.sh" l2c_bank --netlist "$build/joined/l2c_bank_joined.v" --build "$build/joined" 2>&1)
+status=$?
+if [ $status -eq 1 ] && printf '%s\n' "$output" | grep -q "chain 0 holds [0-9]* flops, over the limit of 2000"; then
+    echo "ok       scan_joined_chains.sed fails on chain 0's length"
+else
+    printf '%s\n' "$output" | sed 's/^/         /'
+    echo "WRONG    scan_joined_chains.sed: exit $status without chain 0 over the limit"
+    failures=$((failures + 1))
+fi
+
+# -----------------------------------------------------------------------------
+# Stitch over the limit
+# -----------------------------------------------------------------------------
+# Three chains leave each over the limit, so the stitch stops before it
+# changes the placed database.
+if [ -f "$results/3_3_place_gp.odb" ]; then
+    output=$(cd "$root" && make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" \
+        DESIGN_CONFIG=tests/cases/scan_three_chains.mk WORK_HOME=build FLOW_VARIANT=base NUM_CORES=1 \
+        run RUN_SCRIPT="$root/tests/scan/restitch.tcl" RUN_LOG_NAME_STEM=scan_three_chains 2>&1)
+    status=$?
+else
+    output="no placed bank database $results/3_3_place_gp.odb"
+    status=0
+fi
+if [ $status -ne 0 ] && printf '%s\n' "$output" | grep -q "over the limit of 2000"; then
+    echo "ok       scan_three_chains.mk stops the stitch"
+else
+    printf '%s\n' "$output" | tail -5 | sed 's/^/         /'
+    echo "WRONG    scan_three_chains.mk: exit $status without the limit error"
     failures=$((failures + 1))
 fi
 

@@ -13,6 +13,7 @@ import sys
 CLOCK_PERIOD_NS = 10
 MARGIN_CYCLES   = 128
 SEED            = 2024
+CHAIN_LIMIT     = 2000
 
 # -----------------------------------------------------------------------------
 # Netlist reader
@@ -194,6 +195,10 @@ def is_buffer(cell):
     return cell.startswith(("BUF", "HB"))
 
 
+def is_lockup(cell):
+    return cell.startswith("DLL")
+
+
 def pin_bit_names(instance, pin, modules):
     bits = instance.connections[pin]
     if instance.cell in modules:
@@ -229,12 +234,13 @@ class Frame:
 
 
 def next_elements(frame, net, modules):
-    """Stops reached from a net through buffers, inverters, assigns and ports."""
+    """Stops reached from a net through buffers, inverters, lockup latches,
+    assigns and ports."""
     stops   = []
-    pending = [(frame, net, 0)]
+    pending = [(frame, net, 0, 0)]
     seen    = set()
     while pending:
-        frame, net, parity = pending.pop()
+        frame, net, parity, latches = pending.pop()
         key = (frame.path, net)
         if key in seen:
             continue
@@ -245,28 +251,32 @@ def next_elements(frame, net, modules):
 
         if net.startswith("scan_out") and net in module.port_bits("scan_out"):
             if frame.parent is None:
-                stops.append(("port", frame, net, parity))
+                stops.append(("port", frame, net, parity, latches))
             else:
                 parent = frame.parent
                 outer  = parent.module.pin_nets[frame.instance].get(net)
                 if outer is not None:
-                    pending.append((parent, outer, parity))
+                    pending.append((parent, outer, parity, latches))
 
         for left in module.assign_sinks.get(net, []):
-            pending.append((frame, left, parity))
+            pending.append((frame, left, parity, latches))
 
         for index, pin in module.sinks.get(net, []):
             instance = module.instances[index]
             cell     = instance.cell
             if is_flop(cell) and pin == "SI":
-                stops.append(("flop", frame, index, parity))
+                stops.append(("flop", frame, index, parity, latches))
             elif (is_buffer(cell) or is_inverter(cell)) and pin == "A":
                 output = module.pin_nets[index].get("Y")
                 if output is not None:
-                    pending.append((frame, output, parity ^ is_inverter(cell)))
+                    pending.append((frame, output, parity ^ is_inverter(cell), latches))
+            elif is_lockup(cell) and pin == "D":
+                output = module.pin_nets[index].get("Q")
+                if output is not None:
+                    pending.append((frame, output, parity, latches + 1))
             elif cell in modules and pin.startswith("scan_in"):
                 inner = Frame(modules[cell], f"{frame.path}{instance.name}/", frame, index)
-                pending.append((inner, pin, parity))
+                pending.append((inner, pin, parity, latches))
     return stops
 
 
@@ -288,7 +298,7 @@ def trace(top, modules):
     faults   = []
     for start in root.module.port_bits("scan_in"):
         index  = int(re.search(r"\[(\d+)\]", start).group(1)) if "[" in start else 0
-        chain  = {"index": index, "length": 0, "parity": 0, "end": None}
+        chain  = {"index": index, "length": 0, "latches": 0, "parity": 0, "end": None}
         frame, net, parity = root, start, 0
         while True:
             stops = next_elements(frame, net, modules)
@@ -299,8 +309,9 @@ def trace(top, modules):
                 names = [stop_name(stop) for stop in stops[:3]]
                 faults.append(f"chain {index} splits at net {frame.path}{net} into {', '.join(names)}")
                 break
-            kind, frame, where, step = stops[0]
+            kind, frame, where, step, latches = stops[0]
             parity ^= step
+            chain["latches"] += latches
             if kind == "port":
                 chain["end"] = where
                 break
@@ -318,6 +329,8 @@ def trace(top, modules):
         chain["parity"] = parity
         if chain["end"] is not None and chain["end"] != f"scan_out[{index}]":
             faults.append(f"chain {index} leaves on {chain['end']}")
+        if chain["length"] > CHAIN_LIMIT:
+            faults.append(f"chain {index} holds {chain['length']} flops, over the limit of {CHAIN_LIMIT}")
         chains.append(chain)
 
     flops    = all_flops(root, modules)
@@ -328,7 +341,7 @@ def trace(top, modules):
 
 
 def stop_name(stop):
-    kind, frame, where, parity = stop
+    kind, frame, where, parity, latches = stop
     if kind == "port":
         return where
     return frame.path + frame.module.instances[where].name
@@ -522,7 +535,7 @@ def check(arguments):
         faults.append(f"the simulation logged {len(seen_rows)} of {len(sent_rows)} cycles")
         seen_rows = []
 
-    print(f"{'chain':<7}{'flops':>7}  {'polarity':<10}{'simulation'}")
+    print(f"{'chain':<7}{'flops':>7}{'latches':>9}  {'polarity':<10}{'simulation'}")
     for chain in sorted(design["chains"], key=lambda chain: chain["index"]):
         column   = width - 1 - chain["index"]
         length   = chain["length"]
@@ -544,10 +557,10 @@ def check(arguments):
                     delay, flipped = found
                     result = f"mismatch, the pattern appears after {delay} cycles {'inverted' if flipped else 'true'}"
                 faults.append(f"chain {chain['index']} shift: {result}")
-        print(f"{chain['index']:<7}{length:>7}  {polarity:<10}{result}")
+        print(f"{chain['index']:<7}{length:>7}{chain['latches']:>9}  {polarity:<10}{result}")
 
     longest = max(chain["length"] for chain in design["chains"])
-    print(f"{design['flops']} scan flops, longest chain {longest}")
+    print(f"{len(design['chains'])} chains, {design['flops']} scan flops, longest chain {longest} (limit {CHAIN_LIMIT})")
     for fault in faults:
         print(f"fault    {fault}")
     if faults:
