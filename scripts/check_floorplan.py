@@ -956,6 +956,10 @@ def scan_cell(macro):
     return macro.kind == "CORE" and "SI" in macro.pins and "SE" in macro.pins
 
 
+def lockup_cell(macro):
+    return macro.kind == "CORE" and macro.name.startswith("DLL")
+
+
 def buffer_cell(macro):
     return (macro.kind == "CORE" and not scan_cell(macro)
             and len(signal_pins_of(macro, "INPUT")) == 1 and len(signal_pins_of(macro, "OUTPUT")) == 1)
@@ -971,7 +975,7 @@ def trace_chains(context):
         for connection in net["connections"]:
             net_of[connection] = name
 
-    # Next scan input, through buffers and inverters
+    # Next scan input, through buffers, inverters and lockup latches
     def next_stops(net_name):
         stops = []
         pending = [net_name]
@@ -989,6 +993,9 @@ def trace_chains(context):
                 macro = library.macro(design.components[component]["master"])
                 if scan_cell(macro) and pin == "SI":
                     stops.append(("flop", component))
+                elif lockup_cell(macro) and pin == "D":
+                    if (component, "Q") in net_of:
+                        pending.append(net_of[(component, "Q")])
                 elif buffer_cell(macro) and pin in signal_pins_of(macro, "INPUT"):
                     output = signal_pins_of(macro, "OUTPUT")[0]
                     if (component, output) in net_of:

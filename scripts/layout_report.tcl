@@ -206,9 +206,9 @@ if {$share > $slvt_limit_pct} {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Each chain is followed from its scan_in port through buffers, inverters
-# and flops to the port or partition that it reaches. A partition's own
-# flops are counted in its own report.
+# Each chain is followed from its scan_in port through buffers, inverters,
+# lockup latches and flops to the port or partition that it reaches. A
+# partition's own flops are counted in its own report.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -240,6 +240,8 @@ proc next_stops {net} {
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend stops [list flop $inst]
       } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        lappend pending [output_net $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend pending [output_net $inst]
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend stops [list partition "[$inst getName] $pin"]
