@@ -197,6 +197,13 @@ foreach group $::env(SCAN_CHAINS) {
   if {$longest > $chain_limit} {
     error "scan: $total flops on $clock over $count chains give $longest flops a chain, over the limit of $chain_limit"
   }
+  foreach index $indices {
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      if {[$block findBTerm $port] eq "NULL"} {
+        error "scan: chain $index on $clock has no port $port"
+      }
+    }
+  }
 
   # Groups in order of distance
   set flops {}
