@@ -283,7 +283,8 @@ puts "Scan lockup latches: $lockups"
 # Partition chains
 # ----------------------------------------------------------------------------
 # A partition's chain leaves on the top's scan_out of the same index as the
-# scan_in that feeds it.
+# scan_in that feeds it. It meets no top flop and no other partition on the
+# way, so it needs no lockup latch at the top.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
