@@ -19,20 +19,21 @@ proc output_net {inst pin} {
 }
 
 # Scan inputs, lockup latches and ports that a net reaches through buffers
-# and inverters
+# and inverters, each with the number of those passed
 proc next_stops {net} {
   set stops   {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
   set seen    {}
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net passed
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
     foreach port [$net getBTerms] {
       if {[$port getIoType] eq "OUTPUT" && [string match scan_out* [$port getName]]} {
-        lappend stops [list port $port]
+        lappend stops [list port $port $passed]
       }
     }
     foreach iterm [$net getITerms] {
@@ -41,9 +42,9 @@ proc next_stops {net} {
       set pin    [[$iterm getMTerm] getName]
       if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")
           || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
-        lappend stops [list inst $inst]
+        lappend stops [list inst $inst $passed]
       } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-        lappend pending [output_net $inst Y]
+        lappend pending [list [output_net $inst Y] [expr {$passed + 1}]]
       }
     }
   }
@@ -52,8 +53,9 @@ proc next_stops {net} {
 
 # Each step from a scan element to the next scan input, lockup latch or
 # port is counted from cell centre to cell centre.
-puts [format "%-7s %7s %8s %12s  %s" chain flops latches "wire (um)" end]
-set total_wire 0
+puts [format "%-7s %7s %8s %8s %12s  %s" chain flops latches buffers "wire (um)" end]
+set total_wire    0
+set total_buffers 0
 set longest    0
 set chains     0
 set ports      {}
@@ -68,6 +70,7 @@ foreach entry [lsort -integer -index 0 $ports] {
   set point   [centre_of $bterm]
   set flops   0
   set latches 0
+  set buffers 0
   set wire    0
   set end     ""
   while {$end eq ""} {
@@ -77,7 +80,8 @@ foreach entry [lsort -integer -index 0 $ports] {
       break
     }
     set next [lindex $stops 0]
-    lassign $next kind object
+    lassign $next kind object passed
+    incr buffers $passed
     set here  [centre_of $object]
     set wire  [expr {$wire + abs([lindex $here 0] - [lindex $point 0]) + abs([lindex $here 1] - [lindex $point 1])}]
     set point $here
@@ -99,6 +103,8 @@ foreach entry [lsort -integer -index 0 $ports] {
   incr chains
   set longest    [expr {max($longest, $flops)}]
   set total_wire [expr {$total_wire + $wire}]
-  puts [format "%-7d %7d %8d %12.1f  %s" $index $flops $latches [ord::dbu_to_microns $wire] $end]
+  incr total_buffers $buffers
+  puts [format "%-7d %7d %8d %8d %12.1f  %s" $index $flops $latches $buffers [ord::dbu_to_microns $wire] $end]
 }
-puts [format "%d chains, longest %d flops, shift path wire %.1f um" $chains $longest [ord::dbu_to_microns $total_wire]]
+puts [format "%d chains, longest %d flops, %d buffers and inverters, shift path wire %.1f um" \
+  $chains $longest $total_buffers [ord::dbu_to_microns $total_wire]]
