@@ -600,8 +600,14 @@ four-phase handshake, with the request and acknowledge levels passed through
 two-flop synchronizers (``l2c_sync``) and the address and data held stable
 while they cross.
 
-The design has full scan in 31 chains of at most 2,000 flops each. Chains never
-mix clocks, so no lockup latch is needed. The chains are assigned as below.
+The design has full scan in 31 chains of at most 2,000 flops each, and the
+stitch stops with an error if a chain would hold more. Chains never mix
+clocks. Within a chain the flops behind one clock gate stay together, in
+nearest-neighbour order from their placement, and a lockup latch (DLLx1,
+open while the clock is low) sits wherever the chain passes from one gate's
+flops to another's, whose clock arrivals can differ. A partition's chains run
+from its scan port to its scan port and meet no top flop, so they need no
+latch at the top. The chains are assigned as below.
 
 =============  ============  ========
 Chains         Level         Clock
