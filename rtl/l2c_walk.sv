@@ -11,8 +11,8 @@ module l2c_walk
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
-  input  logic [3:0]           scan_in,
-  output logic [3:0]           scan_out,
+  input  logic [7:0]           scan_in,
+  output logic [7:0]           scan_out,
 
   // Miss path from the top's arbiter
   input  logic                 miss_valid,
@@ -94,11 +94,19 @@ module l2c_walk
   // --------------------------------------------------------------------------
   // Reset register
   // --------------------------------------------------------------------------
+  // In test mode the pin drives every reset, so that shift and capture
+  // control them. The AXI handshake flops also clear on the pin itself, to
+  // be quiet from the first edge of a core reset.
+  logic                 reset_q;
   logic                 reset_n;
+  logic                 port_reset_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_q <= rst_n;
   end
+
+  assign reset_n      = test_mode ? rst_n : reset_q;
+  assign port_reset_n = rst_n && reset_n;
 
   // --------------------------------------------------------------------------
   // Input registers
@@ -579,15 +587,10 @@ module l2c_walk
   // --------------------------------------------------------------------------
   // AXI master
   // --------------------------------------------------------------------------
-  logic                 master_awvalid;
-  logic                 master_wvalid;
-  logic                 master_bready;
-  logic                 master_arvalid;
-  logic                 master_rready;
-
   l2c_walk_axi_master u_axi_master (
     .clk          (clk),
     .rst_n        (reset_n),
+    .port_rst_n   (port_reset_n),
     .scan_en      (scan_en),
     .ar_free      (ar_free),
     .ar_request   (ar_request),
@@ -608,32 +611,24 @@ module l2c_walk
     .wdone_kind   (wdone_kind),
     .wdone_error  (wdone_error),
     .wdone_line   (wdone_line),
-    .axi_awvalid  (master_awvalid),
+    .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awid     (axi_awid),
     .axi_awaddr   (axi_awaddr),
     .axi_awlen    (axi_awlen),
-    .axi_wvalid   (master_wvalid),
+    .axi_wvalid   (axi_wvalid),
     .axi_wready   (axi_wready),
     .axi_wdata    (axi_wdata),
     .axi_wlast    (axi_wlast),
-    .axi_bready   (master_bready),
-    .axi_arvalid  (master_arvalid),
+    .axi_bready   (axi_bready),
+    .axi_arvalid  (axi_arvalid),
     .axi_arready  (axi_arready),
     .axi_arid     (axi_arid),
     .axi_araddr   (axi_araddr),
     .axi_arlen    (axi_arlen),
-    .axi_rready   (master_rready)
+    .axi_rready   (axi_rready)
   );
 
-  // AXI handshakes are gated with the reset register, because the master's
-  // own flops clear one cycle later and the port must be quiet in reset.
-  assign axi_awvalid = master_awvalid && reset_n;
-  assign axi_wvalid  = master_wvalid  && reset_n;
-  assign axi_bready  = master_bready  && reset_n;
-  assign axi_arvalid = master_arvalid && reset_n;
-  assign axi_rready  = master_rready  && reset_n;
-
-  assign scan_out = 4'd0;
+  assign scan_out = 8'd0;
 
 endmodule

@@ -7,6 +7,7 @@ module l2c_walk_axi_master
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   // Fetch requests
@@ -72,7 +73,7 @@ module l2c_walk_axi_master
   logic response_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       response_ready <= 1'b0;
     end else begin
       response_ready <= 1'b1;
@@ -83,16 +84,22 @@ module l2c_walk_axi_master
   assign axi_bready = response_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       axi_arvalid <= 1'b0;
-      axi_arid    <= '0;
-      axi_araddr  <= '0;
     end else if (ar_request) begin
       axi_arvalid <= 1'b1;
-      axi_arid    <= {1'b0, ar_slot};
-      axi_araddr  <= {ar_group, 6'd0};
     end else if (axi_arready) begin
       axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_arid   <= '0;
+      axi_araddr <= '0;
+    end else if (ar_request) begin
+      axi_arid   <= {1'b0, ar_slot};
+      axi_araddr <= {ar_group, 6'd0};
     end
   end
 
@@ -175,11 +182,9 @@ module l2c_walk_axi_master
       address_sent <= 1'b0;
       in_burst     <= 1'b0;
       wr_credit    <= 1'b0;
-      axi_awvalid  <= 1'b0;
       axi_awid     <= '0;
       axi_awaddr   <= '0;
       axi_awlen    <= '0;
-      axi_wvalid   <= 1'b0;
       axi_wdata    <= '0;
       axi_wlast    <= 1'b0;
     end else begin
@@ -193,19 +198,13 @@ module l2c_walk_axi_master
       queue_count <= queue_count + (QUEUE_W + 1)'(wr_valid) - (QUEUE_W + 1)'(queue_pop);
 
       if (load_address) begin
-        axi_awvalid <= 1'b1;
-        axi_awaddr  <= {queue_addr[queue_read], 4'd0};
-        axi_awlen   <= (head_kind == WR_JOURNAL) ? 8'd15 : 8'd0;
-      end else if (axi_awready) begin
-        axi_awvalid <= 1'b0;
+        axi_awaddr <= {queue_addr[queue_read], 4'd0};
+        axi_awlen  <= (head_kind == WR_JOURNAL) ? 8'd15 : 8'd0;
       end
 
       if (load_data) begin
-        axi_wvalid <= 1'b1;
-        axi_wdata  <= queue_data[queue_read];
-        axi_wlast  <= (head_kind == WR_LINE) || queue_last[queue_read];
-      end else if (axi_wready) begin
-        axi_wvalid <= 1'b0;
+        axi_wdata <= queue_data[queue_read];
+        axi_wlast <= (head_kind == WR_LINE) || queue_last[queue_read];
       end
 
       if (load_data) begin
@@ -220,6 +219,25 @@ module l2c_walk_axi_master
     end
   end
 
+  // Handshake flops
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid  <= 1'b0;
+    end else begin
+      if (load_address) begin
+        axi_awvalid <= 1'b1;
+      end else if (axi_awready) begin
+        axi_awvalid <= 1'b0;
+      end
+      if (load_data) begin
+        axi_wvalid <= 1'b1;
+      end else if (axi_wready) begin
+        axi_wvalid <= 1'b0;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Write responses, in order on one ID
   // --------------------------------------------------------------------------
@@ -228,6 +246,27 @@ module l2c_walk_axi_master
   logic [RESPONSE_W-1:0] response_write;
   logic [RESPONSE_W-1:0] response_read;
 
+  for (genvar row = 0; row < RESPONSES; row++) begin : g_response
+    logic        response_clock;
+    logic        journal_row;
+    logic [23:0] line_row;
+
+    l2c_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (load_address && (response_write == RESPONSE_W'(row))),
+      .test_enable (scan_en),
+      .gclk        (response_clock)
+    );
+
+    always_ff @(posedge response_clock) begin
+      journal_row <= (head_kind == WR_JOURNAL);
+      line_row    <= queue_line[queue_read];
+    end
+
+    assign response_journal[row] = journal_row;
+    assign response_line[row]    = line_row;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_write <= '0;
@@ -235,9 +274,7 @@ module l2c_walk_axi_master
       response_count <= '0;
     end else begin
       if (load_address) begin
-        response_journal[response_write] <= (head_kind == WR_JOURNAL);
-        response_line[response_write] <= queue_line[queue_read];
-        response_write                <= response_write + 1'b1;
+        response_write <= response_write + 1'b1;
       end
       if (b_valid) begin
         response_read <= response_read + 1'b1;

@@ -153,19 +153,7 @@ module l2c_walk_fill_buffer (
     if (!rst_n) begin
       recently_used <= '0;
       slot_error    <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= SLOT_FREE;
-        slot_beat[s]  <= '0;
-      end
     end else begin
-      if (flush) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          if (slot_state[s] == SLOT_RESIDENT) begin
-            slot_state[s] <= SLOT_FREE;
-          end
-        end
-      end
-
       if (pointer_read_granted) begin
         recently_used[pointer_read_slot] <= 1'b1;
       end
@@ -175,29 +163,56 @@ module l2c_walk_fill_buffer (
           recently_used <= '0;
         end
         recently_used[alloc_slot] <= 1'b1;
-        slot_state[alloc_slot]    <= alloc_leaf ? SLOT_LEAF : SLOT_INTERIOR;
-        slot_beat[alloc_slot]     <= '0;
         slot_error[alloc_slot]    <= 1'b0;
       end
 
       if (beat_write) begin
-        slot_beat[beat_slot]  <= slot_beat[beat_slot] + 2'd1;
         slot_error[beat_slot] <= slot_error[beat_slot] || beat_bad;
-        if (beat_final) begin
-          if (slot_error[beat_slot] || beat_bad) begin
-            slot_state[beat_slot] <= SLOT_FREE;
-          end else if (slot_state[beat_slot] == SLOT_LEAF) begin
-            slot_state[beat_slot] <= SLOT_HELD;
-          end else begin
-            slot_state[beat_slot] <= SLOT_RESIDENT;
-          end
-        end
-      end
-
-      if (release_valid) begin
-        slot_state[release_slot] <= SLOT_FREE;
       end
     end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [2:0] state_q;
+    logic [1:0] beat_q;
+    logic       taken;
+    logic       landing;
+
+    assign taken   = alloc_take && (alloc_slot == 5'(s));
+    assign landing = beat_write && (beat_slot == 5'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state_q <= SLOT_FREE;
+        beat_q  <= '0;
+      end else begin
+        if (flush && (state_q == SLOT_RESIDENT)) begin
+          state_q <= SLOT_FREE;
+        end
+        if (taken) begin
+          state_q <= alloc_leaf ? SLOT_LEAF : SLOT_INTERIOR;
+          beat_q  <= '0;
+        end
+        if (landing) begin
+          beat_q <= beat_q + 2'd1;
+          if (beat_final) begin
+            if (slot_error[s] || beat_bad) begin
+              state_q <= SLOT_FREE;
+            end else if (state_q == SLOT_LEAF) begin
+              state_q <= SLOT_HELD;
+            end else begin
+              state_q <= SLOT_RESIDENT;
+            end
+          end
+        end
+        if (release_valid && (release_slot == 5'(s))) begin
+          state_q <= SLOT_FREE;
+        end
+      end
+    end
+
+    assign slot_state[s] = state_q;
+    assign slot_beat[s]  = beat_q;
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_tag

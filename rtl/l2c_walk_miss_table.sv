@@ -674,171 +674,248 @@ module l2c_walk_miss_table
   end
 
   // --------------------------------------------------------------------------
-  // Entry registers
+  // Entry registers, one set for each entry
   // --------------------------------------------------------------------------
   logic land_matches_wait;
 
   assign land_matches_wait = land_valid && (land_slot == set_slot);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      collecting  <= '0;
-      slot_wait   <= '0;
-      list_valid  <= '0;
-      for (int e = 0; e < N; e++) begin
-        walk_state[e]   <= WALK_LOOKUP;
-        data_state[e]   <= DATA_NONE;
-        line_waiting[e] <= '0;
-        line_open[e]    <= '0;
-        line_close[e]   <= '0;
-        fresh[e]        <= '0;
-      end
-    end else begin
+  for (genvar e = 0; e < N; e++) begin : g_state
+    logic       is_spare;
+    logic       is_pick;
+    logic       is_send;
+    logic       is_target;
+    logic       is_move;
+    logic       is_step;
+    logic       is_release;
+    logic       is_landing;
+    logic       valid_q;
+    logic       collecting_q;
+    logic       slot_wait_q;
+    logic       list_valid_q;
+    logic       fail_q;
+    logic [1:0] walk_q;
+    logic [1:0] data_q;
+    logic [4:0] slot_q;
+    logic [3:0] fresh_q;
+    logic [3:0] waiting_q;
+    logic [3:0] all_hit_q;
+    logic [3:0] open_q;
+    logic [3:0] close_q;
+    logic [6:0] head_q;
+    logic [6:0] tail_q;
 
-      // Entry allocation
-      if (allocate || collect_new) begin
-        entry_valid[spare_entry]  <= 1'b1;
-        collecting[spare_entry]   <= collect_new;
-        walk_state[spare_entry]   <= WALK_LOOKUP;
-        data_state[spare_entry]   <= DATA_NONE;
-        slot_wait[spare_entry]    <= 1'b0;
-        fresh[spare_entry]        <= '0;
-        line_waiting[spare_entry] <= '0;
-        line_all_hit[spare_entry] <= '1;
-        line_open[spare_entry]    <= '0;
-        line_close[spare_entry]   <= '0;
-        list_valid[spare_entry]   <= 1'b0;
-      end
+    assign is_spare   = (allocate || collect_new) && (spare_entry == ENTRY_W'(e));
+    assign is_pick    = take && (pick_entry_q == ENTRY_W'(e));
+    assign is_send    = splice_valid && splice_kept && (send_entry == ENTRY_W'(e));
+    assign is_target  = (allocate || join_entry) && (target == ENTRY_W'(e));
+    assign is_move    = cursor_match && (move_entry == ENTRY_W'(e));
+    assign is_step    = (step_index == ENTRY_W'(e));
+    assign is_release = release_found && (release_entry == ENTRY_W'(e));
+    assign is_landing = land_valid && (slot_q == land_slot);
 
-      // Sender takes a line and its entry list
-      if (take) begin
-        if (pick_close_q) begin
-          line_close[pick_entry_q][pick_bank_q] <= 1'b0;
-        end else begin
-          list_valid[pick_entry_q]                <= 1'b0;
-          line_open[pick_entry_q][pick_bank_q]    <= 1'b1;
-          line_waiting[pick_entry_q][pick_bank_q] <= 1'b0;
-          line_all_hit[pick_entry_q][pick_bank_q] <= 1'b1;
-          fresh[pick_entry_q][pick_bank_q]        <= 1'b0;
+    // Entry flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q      <= 1'b0;
+        collecting_q <= 1'b0;
+        slot_wait_q  <= 1'b0;
+        list_valid_q <= 1'b0;
+      end else begin
+        if (is_spare) begin
+          valid_q      <= 1'b1;
+          collecting_q <= collect_new;
+          slot_wait_q  <= 1'b0;
+          list_valid_q <= 1'b0;
         end
-      end
-
-      // Kept waiters go back in front of the entry list
-      if (splice_valid && splice_kept) begin
-        list_valid[send_entry] <= 1'b1;
-        list_head[send_entry]  <= splice_head;
-        if (!list_valid[send_entry]) begin
-          list_tail[send_entry] <= splice_tail;
+        if (is_pick && !pick_close_q) begin
+          list_valid_q <= 1'b0;
         end
-      end
-
-      // Arrival appended to an entry
-      if (allocate || join_entry) begin
-        list_valid[target] <= 1'b1;
-        list_tail[target]  <= record_index;
-        if (!target_list_valid) begin
-          list_head[target] <= record_index;
+        if (is_send || is_target || is_move) begin
+          list_valid_q <= 1'b1;
         end
-        line_waiting[target][in_bank] <= 1'b1;
-        if (target_restart) begin
-          line_all_hit[target][in_bank] <= in_hit;
-        end else begin
-          line_all_hit[target][in_bank] <= line_all_hit[target][in_bank] && in_hit;
+        if (collect_end) begin
+          collecting_q <= 1'b0;
         end
-      end
-
-      // Marker
-      if (in_marker && match_any && !match_collecting && line_open[match_entry][in_bank]) begin
-        line_open[match_entry][in_bank] <= 1'b0;
-        if (line_waiting[match_entry][in_bank]) begin
-          line_all_hit[match_entry][in_bank] <= in_hit;
-        end else begin
-          line_close[match_entry][in_bank] <= 1'b1;
+        if (set_wait && is_step && !land_matches_wait) begin
+          slot_wait_q <= 1'b1;
         end
-      end
-
-      // Collected waiter moved to its entry
-      if (cursor_match) begin
-        list_valid[move_entry] <= 1'b1;
-        list_tail[move_entry]  <= collect_cursor;
-        if (collect_new) begin
-          list_head[move_entry] <= collect_cursor;
+        if (is_landing && slot_wait_q) begin
+          slot_wait_q <= 1'b0;
         end
-        line_waiting[move_entry][cursor_bank] <= 1'b1;
-        if (collect_new || !line_waiting[move_entry][cursor_bank]) begin
-          line_all_hit[move_entry][cursor_bank] <= cursor_hit;
-        end else begin
-          line_all_hit[move_entry][cursor_bank] <= line_all_hit[move_entry][cursor_bank]
-                                                && cursor_hit;
-        end
-      end
-      if (collect_end) begin
-        collecting <= '0;
-      end
-
-      // Sequencer results
-      if (set_leaf) begin
-        walk_state[step_index] <= WALK_LEAF;
-      end
-      if (set_interior) begin
-        walk_state[step_index] <= WALK_INTERIOR;
-      end
-      if (set_failed) begin
-        walk_state[step_index] <= WALK_FAILED;
-        fail_error[step_index] <= (set_status == ST_WALK_ERROR);
-      end
-      if (set_wait) begin
-        if (!land_matches_wait) begin
-          slot_wait[step_index] <= 1'b1;
-          slot[step_index]      <= set_slot;
-        end else if (land_error) begin
-          walk_state[step_index] <= WALK_FAILED;
-          fail_error[step_index] <= 1'b1;
-        end
-      end
-      if (set_fetch) begin
-        data_state[step_index]  <= DATA_FETCH;
-        slot[step_index]        <= set_slot;
-        fresh[step_index]       <= ~line_open[step_index];
-      end
-
-      // Fetch landed
-      if (land_valid) begin
-        for (int e = 0; e < N; e++) begin
-          if (slot[e] == land_slot) begin
-            if (slot_wait[e]) begin
-              slot_wait[e] <= 1'b0;
-              if (land_error) begin
-                walk_state[e] <= WALK_FAILED;
-                fail_error[e] <= 1'b1;
-              end
-            end
-            if (data_state[e] == DATA_FETCH) begin
-              if (land_error) begin
-                data_state[e] <= DATA_NONE;
-                walk_state[e] <= WALK_FAILED;
-                fail_error[e] <= 1'b1;
-              end else begin
-                data_state[e] <= DATA_HELD;
-              end
-            end
-          end
-        end
-      end
-
-      // Leaf slot released
-      if (release_found) begin
-        data_state[release_entry] <= DATA_NONE;
-      end
-
-      // Entry free
-      for (int e = 0; e < N; e++) begin
         if (freeable[e]) begin
-          entry_valid[e] <= 1'b0;
+          valid_q <= 1'b0;
         end
       end
     end
+
+    // Walk and leaf data states
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk_q <= WALK_LOOKUP;
+        data_q <= DATA_NONE;
+      end else begin
+        if (is_spare) begin
+          walk_q <= WALK_LOOKUP;
+          data_q <= DATA_NONE;
+        end
+        if (is_step) begin
+          if (set_leaf) begin
+            walk_q <= WALK_LEAF;
+          end
+          if (set_interior) begin
+            walk_q <= WALK_INTERIOR;
+          end
+          if (set_failed) begin
+            walk_q <= WALK_FAILED;
+          end
+          if (set_wait && land_matches_wait && land_error) begin
+            walk_q <= WALK_FAILED;
+          end
+          if (set_fetch) begin
+            data_q <= DATA_FETCH;
+          end
+        end
+        if (is_landing) begin
+          if (slot_wait_q && land_error) begin
+            walk_q <= WALK_FAILED;
+          end
+          if (data_q == DATA_FETCH) begin
+            if (land_error) begin
+              data_q <= DATA_NONE;
+              walk_q <= WALK_FAILED;
+            end else begin
+              data_q <= DATA_HELD;
+            end
+          end
+        end
+        if (is_release) begin
+          data_q <= DATA_NONE;
+        end
+      end
+    end
+
+    // Failure status and slot
+    always_ff @(posedge clk) begin
+      if (is_step && set_failed) begin
+        fail_q <= (set_status == ST_WALK_ERROR);
+      end
+      if (is_step && set_wait && land_matches_wait && land_error) begin
+        fail_q <= 1'b1;
+      end
+      if (is_landing && land_error && (slot_wait_q || (data_q == DATA_FETCH))) begin
+        fail_q <= 1'b1;
+      end
+      if (is_step && ((set_wait && !land_matches_wait) || set_fetch)) begin
+        slot_q <= set_slot;
+      end
+    end
+
+    // Line states
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting_q <= '0;
+        open_q    <= '0;
+        close_q   <= '0;
+        fresh_q   <= '0;
+      end else begin
+        if (is_spare) begin
+          waiting_q <= '0;
+          open_q    <= '0;
+          close_q   <= '0;
+          fresh_q   <= '0;
+        end
+        if (is_pick) begin
+          if (pick_close_q) begin
+            close_q[pick_bank_q] <= 1'b0;
+          end else begin
+            open_q[pick_bank_q]    <= 1'b1;
+            waiting_q[pick_bank_q] <= 1'b0;
+            fresh_q[pick_bank_q]   <= 1'b0;
+          end
+        end
+        if (is_target) begin
+          waiting_q[in_bank] <= 1'b1;
+        end
+        if (in_marker && match[e] && !match_collecting && open_q[in_bank]) begin
+          open_q[in_bank] <= 1'b0;
+          if (!waiting_q[in_bank]) begin
+            close_q[in_bank] <= 1'b1;
+          end
+        end
+        if (is_move) begin
+          waiting_q[cursor_bank] <= 1'b1;
+        end
+        if (is_step && set_fetch) begin
+          fresh_q <= ~open_q;
+        end
+      end
+    end
+
+    // Whether every waiter since the last sequence found the line cached
+    always_ff @(posedge clk) begin
+      if (is_spare) begin
+        all_hit_q <= '1;
+      end
+      if (is_pick && !pick_close_q) begin
+        all_hit_q[pick_bank_q] <= 1'b1;
+      end
+      if (is_target) begin
+        if (target_restart) begin
+          all_hit_q[in_bank] <= in_hit;
+        end else begin
+          all_hit_q[in_bank] <= all_hit_q[in_bank] && in_hit;
+        end
+      end
+      if (in_marker && match[e] && !match_collecting && open_q[in_bank] && waiting_q[in_bank]) begin
+        all_hit_q[in_bank] <= in_hit;
+      end
+      if (is_move) begin
+        if (collect_new || !waiting_q[cursor_bank]) begin
+          all_hit_q[cursor_bank] <= cursor_hit;
+        end else begin
+          all_hit_q[cursor_bank] <= all_hit_q[cursor_bank] && cursor_hit;
+        end
+      end
+    end
+
+    // Waiter list ends
+    always_ff @(posedge clk) begin
+      if (is_send) begin
+        head_q <= splice_head;
+        if (!list_valid_q) begin
+          tail_q <= splice_tail;
+        end
+      end
+      if (is_target) begin
+        tail_q <= record_index;
+        if (!target_list_valid) begin
+          head_q <= record_index;
+        end
+      end
+      if (is_move) begin
+        tail_q <= collect_cursor;
+        if (collect_new) begin
+          head_q <= collect_cursor;
+        end
+      end
+    end
+
+    assign entry_valid[e]  = valid_q;
+    assign collecting[e]   = collecting_q;
+    assign slot_wait[e]    = slot_wait_q;
+    assign list_valid[e]   = list_valid_q;
+    assign fail_error[e]   = fail_q;
+    assign walk_state[e]   = walk_q;
+    assign data_state[e]   = data_q;
+    assign slot[e]         = slot_q;
+    assign fresh[e]        = fresh_q;
+    assign line_waiting[e] = waiting_q;
+    assign line_all_hit[e] = all_hit_q;
+    assign line_open[e]    = open_q;
+    assign line_close[e]   = close_q;
+    assign list_head[e]    = head_q;
+    assign list_tail[e]    = tail_q;
   end
 
 endmodule

@@ -250,17 +250,18 @@ module l2c_walk_sender
   // --------------------------------------------------------------------------
   // Credits
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        credits[b] <= 4'(FILL_CREDITS);
-      end
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        credits[b] <= credits[b] + {3'd0, credit_return[b]}
-                    - {3'd0, send && (bank == 2'(b))};
+  for (genvar b = 0; b < 4; b++) begin : g_credit
+    logic [3:0] count_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q <= 4'(FILL_CREDITS);
+      end else begin
+        count_q <= count_q + {3'd0, credit_return[b]} - {3'd0, send && (bank == 2'(b))};
       end
     end
+
+    assign credits[b] = count_q;
   end
 
   // --------------------------------------------------------------------------

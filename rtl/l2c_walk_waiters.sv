@@ -149,13 +149,17 @@ module l2c_walk_waiters (
     assign relink_row = relink_valid && (relink_index == 7'(row));
     assign append_row = append_valid && (append_index == 7'(row));
 
+    logic [6:0] link_row;
+
     always_ff @(posedge clk) begin
       if (relink_row) begin
-        link[row] <= relink_value;
+        link_row <= relink_value;
       end else if (append_row) begin
-        link[row] <= append_value;
+        link_row <= append_value;
       end
     end
+
+    assign link[row] = link_row;
 
     l2c_clock_gate u_key_gate (
       .clk         (clk),

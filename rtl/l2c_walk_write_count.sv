@@ -61,30 +61,46 @@ module l2c_walk_write_count #(
   // --------------------------------------------------------------------------
   // Counts
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        logic       up;
-        logic       down;
-        logic [7:0] next_count;
-        up         = increment && send_hit[i];
-        down       = retire && retire_hit[i];
-        next_count = count[i] + {7'd0, up} - {7'd0, down};
-        if (valid[i]) begin
-          count[i] <= next_count;
-          if (next_count == 8'd0) begin
-            valid[i] <= 1'b0;
-          end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_row
+    logic        valid_q;
+    logic [21:0] group_q;
+    logic [7:0]  count_q;
+    logic        up;
+    logic        down;
+    logic        claim;
+    logic [7:0]  next_count;
+
+    assign up         = increment && send_hit[i];
+    assign down       = retire && retire_hit[i];
+    assign claim      = increment && !(|send_hit) && spare_found && (spare == INDEX_W'(i));
+    assign next_count = count_q + {7'd0, up} - {7'd0, down};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        if (valid_q && (next_count == 8'd0)) begin
+          valid_q <= 1'b0;
+        end
+        if (claim) begin
+          valid_q <= 1'b1;
         end
       end
-      if (increment && !(|send_hit) && spare_found) begin
-        valid[spare] <= 1'b1;
-        group[spare] <= send_group;
-        count[spare] <= 8'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid_q) begin
+        count_q <= next_count;
+      end
+      if (claim) begin
+        group_q <= send_group;
+        count_q <= 8'd1;
       end
     end
+
+    assign valid[i] = valid_q;
+    assign group[i] = group_q;
+    assign count[i] = count_q;
   end
 
 endmodule
