@@ -166,32 +166,57 @@ module l2c_walk
     end
   end
 
-  // Message fields
-  always_ff @(posedge clk) begin
-    if (miss_valid) begin
-      in_kind   <= miss_kind;
-      in_bank   <= miss_bank;
-      in_hit    <= miss_hit;
-      in_op     <= miss_op;
-      in_tag    <= miss_tag;
-      in_group  <= miss_line[23:2];
-      in_offset <= miss_offset;
-      in_len    <= miss_len;
-      in_slot   <= miss_slot;
-    end
-    if (wr_valid) begin
-      wr_kind_q <= wr_kind;
-      wr_line_q <= wr_line;
-      wr_addr_q <= wr_addr;
-      wr_data_q <= wr_data;
-      wr_last_q <= wr_last;
-    end
-    if (axi_rvalid) begin
-      beat_id   <= axi_rid;
-      beat_data <= axi_rdata;
-      beat_resp <= axi_rresp;
-      beat_last <= axi_rlast;
-    end
+  // Message fields, on clocks gated by their valids
+  logic                 miss_clock;
+  logic                 wr_clock;
+  logic                 beat_clock;
+
+  l2c_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (miss_valid),
+    .test_enable (scan_en),
+    .gclk        (miss_clock)
+  );
+
+  l2c_clock_gate u_wr_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gclk        (wr_clock)
+  );
+
+  l2c_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (axi_rvalid),
+    .test_enable (scan_en),
+    .gclk        (beat_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
+    in_kind   <= miss_kind;
+    in_bank   <= miss_bank;
+    in_hit    <= miss_hit;
+    in_op     <= miss_op;
+    in_tag    <= miss_tag;
+    in_group  <= miss_line[23:2];
+    in_offset <= miss_offset;
+    in_len    <= miss_len;
+    in_slot   <= miss_slot;
+  end
+
+  always_ff @(posedge wr_clock) begin
+    wr_kind_q <= wr_kind;
+    wr_line_q <= wr_line;
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
+    wr_last_q <= wr_last;
+  end
+
+  always_ff @(posedge beat_clock) begin
+    beat_id   <= axi_rid;
+    beat_data <= axi_rdata;
+    beat_resp <= axi_rresp;
+    beat_last <= axi_rlast;
   end
 
   // --------------------------------------------------------------------------
@@ -201,7 +226,7 @@ module l2c_walk
   logic [6:0]           record_index;
   logic                 record_write;
   logic [19:0]          record_data;
-  logic [24:0]          record_key;
+  logic [21:0]          record_group;
   logic                 record_read_valid;
   logic [6:0]           record_read_index;
   logic                 record_read_granted;
@@ -216,36 +241,40 @@ module l2c_walk
   logic [6:0]           relink_value;
   logic [6:0]           cursor;
   logic [6:0]           cursor_link;
-  logic [24:0]          cursor_key;
-  logic [6:0]           send_cursor;
-  logic [6:0]           send_link;
+  logic                 key_read;
+  logic [6:0]           key_cursor;
+  logic                 key_granted;
+  logic [13:0]          cursor_group_high;
+  logic [7:0]           record_read_group;
 
   l2c_walk_waiters u_waiters (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .built         (waiters_built),
-    .spare_index   (record_index),
-    .write_valid   (record_write),
-    .write_record  (record_data),
-    .write_key     (record_key),
-    .read_valid    (record_read_valid),
-    .read_index    (record_read_index),
-    .read_granted  (record_read_granted),
-    .read_record   (record_read_data),
-    .release_valid (record_release),
-    .release_index (record_release_index),
-    .append_valid  (append_valid),
-    .append_index  (append_index),
-    .append_value  (append_value),
-    .relink_valid  (relink_valid),
-    .relink_index  (relink_index),
-    .relink_value  (relink_value),
-    .cursor        (cursor),
-    .cursor_link   (cursor_link),
-    .cursor_key    (cursor_key),
-    .send_cursor   (send_cursor),
-    .send_link     (send_link)
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .built             (waiters_built),
+    .spare_index       (record_index),
+    .write_valid       (record_write),
+    .write_record      (record_data),
+    .write_group       (record_group),
+    .read_valid        (record_read_valid),
+    .read_index        (record_read_index),
+    .read_granted      (record_read_granted),
+    .read_record       (record_read_data),
+    .read_group_low    (record_read_group),
+    .release_valid     (record_release),
+    .release_index     (record_release_index),
+    .append_valid      (append_valid),
+    .append_index      (append_index),
+    .append_value      (append_value),
+    .relink_valid      (relink_valid),
+    .relink_index      (relink_index),
+    .relink_value      (relink_value),
+    .cursor            (cursor),
+    .cursor_link       (cursor_link),
+    .key_read          (key_read),
+    .key_cursor        (key_cursor),
+    .key_granted       (key_granted),
+    .cursor_group_high (cursor_group_high)
   );
 
   always_ff @(posedge clk) begin
@@ -322,7 +351,7 @@ module l2c_walk
     .record_index      (record_index),
     .record_write      (record_write),
     .record_data       (record_data),
-    .record_key        (record_key),
+    .record_group      (record_group),
     .append_valid      (append_valid),
     .append_index      (append_index),
     .append_value      (append_value),
@@ -331,7 +360,13 @@ module l2c_walk
     .relink_value      (relink_value),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
-    .cursor_key        (cursor_key),
+    .link_busy         (record_read_valid),
+    .key_read          (key_read),
+    .key_cursor        (key_cursor),
+    .key_granted       (key_granted),
+    .cursor_group_high (cursor_group_high),
+    .word_record       (record_read_data),
+    .word_group_low    (record_read_group),
     .step_request      (step_request),
     .step_busy         (step_busy),
     .step_load         (step_load),
@@ -528,8 +563,7 @@ module l2c_walk
     .hand_slot            (hand_slot),
     .hand_first           (hand_first),
     .hand_last            (hand_last),
-    .cursor               (send_cursor),
-    .cursor_link          (send_link),
+    .cursor_link          (cursor_link),
     .relink_valid         (send_relink_valid),
     .relink_index         (send_relink_index),
     .relink_value         (send_relink_value),

@@ -10,14 +10,12 @@ module l2c_walk_leaf_table #(
   input  logic                 scan_en,
   input  logic                 flush,
 
-  // Lookup by lbn[27:10]
+  // Lookup by lbn[27:10], and insert under the same key after a level 1
+  // pointer
   input  logic [17:0]          lookup_key,
   output logic                 lookup_hit,
   output logic [29:0]          lookup_leaf,
-
-  // Insert after a level 1 pointer
   input  logic                 insert_valid,
-  input  logic [17:0]          insert_key,
   input  logic [29:0]          insert_leaf
 );
 
@@ -36,12 +34,14 @@ module l2c_walk_leaf_table #(
   // Lookup
   // --------------------------------------------------------------------------
   always_comb begin
-    lookup_hit  = 1'b0;
-    lookup_leaf = '0;
+    lookup_hit    = 1'b0;
+    lookup_leaf   = '0;
+    present_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (valid[i] && (key[i] == lookup_key)) begin
-        lookup_hit  = 1'b1;
-        lookup_leaf = leaf[i];
+        lookup_hit    = 1'b1;
+        lookup_leaf   = leaf[i];
+        present_index = INDEX_W'(i);
       end
     end
   end
@@ -49,16 +49,7 @@ module l2c_walk_leaf_table #(
   // --------------------------------------------------------------------------
   // Insert, replacing in turn
   // --------------------------------------------------------------------------
-  always_comb begin
-    present       = 1'b0;
-    present_index = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (valid[i] && (key[i] == insert_key)) begin
-        present       = 1'b1;
-        present_index = INDEX_W'(i);
-      end
-    end
-  end
+  assign present = lookup_hit;
 
   assign insert_index = present ? present_index : victim;
 
@@ -86,7 +77,7 @@ module l2c_walk_leaf_table #(
     logic [29:0] leaf_row;
 
     always_ff @(posedge row_clock[row]) begin
-      key_row  <= insert_key;
+      key_row  <= lookup_key;
       leaf_row <= insert_leaf;
     end
 

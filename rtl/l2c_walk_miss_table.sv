@@ -28,7 +28,7 @@ module l2c_walk_miss_table
   input  logic [6:0]           record_index,
   output logic                 record_write,
   output logic [19:0]          record_data,
-  output logic [24:0]          record_key,
+  output logic [21:0]          record_group,
   output logic                 append_valid,
   output logic [6:0]           append_index,
   output logic [6:0]           append_value,
@@ -37,7 +37,13 @@ module l2c_walk_miss_table
   output logic [6:0]           relink_value,
   output logic [6:0]           cursor,
   input  logic [6:0]           cursor_link,
-  input  logic [24:0]          cursor_key,
+  input  logic                 link_busy,
+  output logic                 key_read,
+  output logic [6:0]           key_cursor,
+  input  logic                 key_granted,
+  input  logic [13:0]          cursor_group_high,
+  input  logic [19:0]          word_record,
+  input  logic [7:0]           word_group_low,
 
   // Sequencer
   output logic [MISS_ENTRIES-1:0] step_request,
@@ -138,6 +144,7 @@ module l2c_walk_miss_table
   logic                collect_active;
   logic [6:0]          collect_cursor;
   logic                key_loaded;
+  logic                key_arriving;
   logic [24:0]         cursor_key_q;
   logic                kept_valid;
   logic [6:0]          kept_head;
@@ -175,11 +182,17 @@ module l2c_walk_miss_table
   assign in_access = in_valid && (in_kind == MISS_ACCESS);
   assign in_marker = in_valid && (in_kind == MISS_MARKER);
 
+  // The pass along the allocation list uses the same compare in cycles
+  // without a message.
+  logic [21:0]         compare_group;
+
+  assign compare_group = in_valid ? in_group : cursor_key_q[24:3];
+
   always_comb begin
     match_collecting = 1'b0;
     match_entry      = '0;
     for (int e = 0; e < N; e++) begin
-      match[e] = entry_valid[e] && (entry_group[e] == in_group);
+      match[e] = entry_valid[e] && (entry_group[e] == compare_group);
       if (match[e]) begin
         match_collecting = collecting[e];
         match_entry      = ENTRY_W'(e);
@@ -201,7 +214,7 @@ module l2c_walk_miss_table
                          in_bank,
                          in_op,
                          in_tag};
-  assign record_key   = {in_group, in_bank, in_hit};
+  assign record_group = in_group;
 
   // --------------------------------------------------------------------------
   // Arrival list append
@@ -233,16 +246,16 @@ module l2c_walk_miss_table
   // Collecting walk over the allocation list
   // --------------------------------------------------------------------------
   // One pass along the list takes every listed waiter of each group that it
-  // allocates. Until the first waiter is kept, the pass allocates a spare
-  // entry for every new group it meets, so one pass drains as many groups as
-  // there are free entries. After that only groups already allocated in the
-  // pass are moved, because a kept waiter may belong to any later group.
-  // Arrivals for a collecting group are listed behind until the pass ends,
-  // so no access overtakes a listed one. Each step writes at most one link:
-  // moved and kept waiters are chained again only after a gap. A step waits
-  // while the sender writes a link, which is rare.
-  // The cursor's key is registered before its step, so every step takes two
-  // cycles. Keys of listed waiters never change, and links are read live.
+  // allocates. The pass allocates a spare entry for every new group it
+  // meets unless a waiter kept earlier in the pass may belong to that group.
+  // Kept groups are marked in a filter of 64 bits by a hash of the group, so
+  // an entry freed during the pass serves the next group that surely has no
+  // waiter kept ahead of it. A false hit only keeps the waiter for the next
+  // pass. Arrivals for a collecting group are listed behind until the pass
+  // ends, so no access overtakes a listed one. Each step writes at most one
+  // link: moved and kept waiters are chained again only after a gap. A step
+  // waits while the sender reads or writes a link, and while a message takes
+  // the group compare. Keys of listed waiters never change.
   logic                collect_step;
   logic                sender_write;
   logic [N-1:0]        cursor_owner;
@@ -259,10 +272,13 @@ module l2c_walk_miss_table
   logic                kept_valid_next;
   logic [6:0]          kept_head_next;
   logic [6:0]          kept_tail_next;
+  logic [5:0]          cursor_hash;
+  logic [63:0]         kept_filter;
+  logic                cursor_filtered;
 
   assign sender_write = send_relink_valid
                      || (splice_valid && splice_kept && list_valid[send_entry]);
-  assign collect_step = collect_active && key_loaded && !sender_write;
+  assign collect_step = collect_active && key_loaded && !in_valid && !sender_write && !link_busy;
 
   // The owner's list tail is selected with the one-hot owner vector, not
   // through the encoded entry, to keep the relink path short.
@@ -270,7 +286,7 @@ module l2c_walk_miss_table
     cursor_entry = '0;
     owner_tail   = '0;
     for (int e = 0; e < N; e++) begin
-      cursor_owner[e] = collecting[e] && (entry_group[e] == cursor_key_q[24:3]);
+      cursor_owner[e] = collecting[e] && match[e];
       if (cursor_owner[e]) begin
         cursor_entry = ENTRY_W'(e);
       end
@@ -279,13 +295,16 @@ module l2c_walk_miss_table
   end
 
   assign cursor_owned = |cursor_owner;
-  assign collect_new  = collect_step && !cursor_owned && !kept_valid && spare_valid;
+  assign cursor_hash     = cursor_key_q[8:3] ^ cursor_key_q[14:9] ^ cursor_key_q[20:15]
+                         ^ {2'd0, cursor_key_q[24:21]};
+  assign cursor_filtered = kept_filter[cursor_hash];
+  assign collect_new     = collect_step && !cursor_owned && !cursor_filtered && spare_valid;
   assign cursor_match = collect_step && (cursor_owned || collect_new);
   assign move_entry   = cursor_owned ? cursor_entry : spare_entry;
   assign cursor_bank  = cursor_key_q[2:1];
   assign cursor_hit   = cursor_key_q[0];
   assign cursor_tail  = (collect_cursor == alloc_tail);
-  assign collect_end  = collect_step && cursor_tail && !to_list;
+  assign collect_end  = collect_step && cursor_tail;
 
   always_comb begin
     kept_valid_next = kept_valid;
@@ -300,20 +319,41 @@ module l2c_walk_miss_table
     end
   end
 
-  assign cursor = collect_active ? collect_cursor : alloc_head;
+  // Cursor key, its high group bits from flops at the read and the rest
+  // from the record word in the next cycle. A step reads the key of the
+  // next listed waiter, so a step takes two cycles.
+  assign cursor     = collect_active ? collect_cursor : alloc_head;
+  assign key_cursor = collect_step ? cursor_link : collect_cursor;
+  assign key_read   = collect_active
+                   && ((!key_loaded && !key_arriving) || (collect_step && !collect_end));
 
-  // Cursor key register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_loaded <= 1'b0;
+      key_loaded   <= 1'b0;
+      key_arriving <= 1'b0;
     end else begin
-      key_loaded <= collect_start || (collect_active && !collect_step);
+      key_arriving <= key_granted;
+      key_loaded   <= collect_active && !collect_end
+                   && (key_arriving || (key_loaded && !collect_step));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (collect_start || (collect_active && !key_loaded)) begin
-      cursor_key_q <= cursor_key;
+    if (key_granted) begin
+      cursor_key_q[24:11] <= cursor_group_high;
+    end
+    if (key_arriving) begin
+      cursor_key_q[10:3] <= word_group_low;
+      cursor_key_q[2:1]  <= word_record[10:9];
+      cursor_key_q[0]    <= word_record[19];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (collect_start) begin
+      kept_filter <= '0;
+    end else if (collect_step && !cursor_match) begin
+      kept_filter[cursor_hash] <= 1'b1;
     end
   end
 
@@ -612,7 +652,7 @@ module l2c_walk_miss_table
         if (collect_end) begin
           collect_active <= 1'b0;
         end else begin
-          collect_cursor <= cursor_tail ? record_index : cursor_link;
+          collect_cursor <= cursor_link;
         end
       end
 
@@ -637,8 +677,10 @@ module l2c_walk_miss_table
   logic [N-1:0] group_clock;
   logic [N-1:0] walk_clock;
   logic         walk_write;
+  logic [21:0]  new_group;
 
   assign walk_write = set_leaf || set_interior;
+  assign new_group  = collect_new ? cursor_key_q[24:3] : in_group;
 
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic [21:0] group_row;
@@ -653,7 +695,7 @@ module l2c_walk_miss_table
     );
 
     always_ff @(posedge group_clock[e]) begin
-      group_row <= collect_new ? cursor_key_q[24:3] : in_group;
+      group_row <= new_group;
     end
 
     l2c_clock_gate u_walk_gate (

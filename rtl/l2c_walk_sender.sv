@@ -27,8 +27,7 @@ module l2c_walk_sender
   input  logic [6:0]           hand_first,
   input  logic [6:0]           hand_last,
 
-  // Entry list walk
-  output logic [6:0]           cursor,
+  // Entry list walk, links read at the record read index
   input  logic [6:0]           cursor_link,
   output logic                 relink_valid,
   output logic [6:0]           relink_index,
@@ -116,7 +115,6 @@ module l2c_walk_sender
   assign idle             = (state == IDLE);
   assign busy_entry       = entry;
   assign credit_available = (credits[bank] != 4'd0);
-  assign cursor           = record_read_index;
 
   for (genvar b = 0; b < 4; b++) begin : g_open
     assign bank_open[b] = (credits[b] != 4'd0);

@@ -169,7 +169,6 @@ module l2c_walk_sequencer
     .lookup_hit   (leaf_hit),
     .lookup_leaf  (leaf_address),
     .insert_valid (leaf_insert),
-    .insert_key   (group[21:4]),
     .insert_leaf  (pointer_data[39:10])
   );
 
@@ -315,22 +314,48 @@ module l2c_walk_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PROBE) begin
-      probe_hit      <= lookup_hit;
-      probe_slot     <= lookup_slot;
-      leaf_hit_q     <= leaf_hit && !flush;
-      leaf_address_q <= leaf_address;
-    end
-    if (state == LOAD) begin
-      group      <= step_group;
-      walk_state <= step_state;
-      level      <= step_level;
-      node       <= step_node;
-    end
-    if (state == DATA) begin
-      pointer <= index[0] ? read_data[127:64] : read_data[63:0];
-    end
+  // Step registers, on clocks gated by their states
+  logic load_clock;
+  logic probe_clock;
+  logic data_clock;
+
+  l2c_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (state == LOAD),
+    .test_enable (scan_en),
+    .gclk        (load_clock)
+  );
+
+  l2c_clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (state == PROBE),
+    .test_enable (scan_en),
+    .gclk        (probe_clock)
+  );
+
+  l2c_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (state == DATA),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    group      <= step_group;
+    walk_state <= step_state;
+    level      <= step_level;
+    node       <= step_node;
+  end
+
+  always_ff @(posedge probe_clock) begin
+    probe_hit      <= lookup_hit;
+    probe_slot     <= lookup_slot;
+    leaf_hit_q     <= leaf_hit && !flush;
+    leaf_address_q <= leaf_address;
+  end
+
+  always_ff @(posedge data_clock) begin
+    pointer <= index[0] ? read_data[127:64] : read_data[63:0];
   end
 
 endmodule

@@ -12,13 +12,14 @@ module l2c_walk_waiters (
   output logic [6:0]           spare_index,
   input  logic                 write_valid,
   input  logic [19:0]          write_record,
-  input  logic [24:0]          write_key,
+  input  logic [21:0]          write_group,
 
   // Record read, data one cycle after the grant
   input  logic                 read_valid,
   input  logic [6:0]           read_index,
   output logic                 read_granted,
   output logic [19:0]          read_record,
+  output logic [7:0]           read_group_low,
 
   // Record release
   input  logic                 release_valid,
@@ -32,12 +33,14 @@ module l2c_walk_waiters (
   input  logic [6:0]           relink_index,
   input  logic [6:0]           relink_value,
 
-  // Link and key reads
+  // Link and key reads, the link port taken by a record read. A key read
+  // takes the macros only in a cycle without a write or a record read.
   input  logic [6:0]           cursor,
   output logic [6:0]           cursor_link,
-  output logic [24:0]          cursor_key,
-  input  logic [6:0]           send_cursor,
-  output logic [6:0]           send_link
+  input  logic                 key_read,
+  input  logic [6:0]           key_cursor,
+  output logic                 key_granted,
+  output logic [13:0]          cursor_group_high
 );
 
   localparam int RECORDS = 128;
@@ -98,49 +101,64 @@ module l2c_walk_waiters (
   // --------------------------------------------------------------------------
   // Record macros
   // --------------------------------------------------------------------------
+  // A word holds the record and the low eight bits of its waiter's group.
   logic        write_lower_macro;
   logic        write_upper_macro;
+  logic        read_lower_macro;
+  logic        read_upper_macro;
+  logic [5:0]  read_address;
+  logic [27:0] write_word;
   logic [27:0] read_data0;
   logic [27:0] read_data1;
+  logic [27:0] read_word;
 
+  assign key_granted       = key_read && !write_valid && !read_valid;
   assign write_lower_macro = write_valid && !write_upper;
   assign write_upper_macro = write_valid && write_upper;
+  assign read_lower_macro  = (read_granted && !read_upper) || (key_granted && !key_cursor[6]);
+  assign read_upper_macro  = (read_granted && read_upper) || (key_granted && key_cursor[6]);
+  assign read_address      = read_valid ? read_index[5:0] : key_cursor[5:0];
+  assign write_word        = {write_group[7:0], write_record};
 
   l2c_sram_64x28 u_waiters0 (
     .clk   (clk),
-    .ce    (write_lower_macro || (read_granted && !read_upper)),
+    .ce    (write_lower_macro || read_lower_macro),
     .we    (write_lower_macro),
-    .addr  (write_lower_macro ? spare_index[5:0] : read_index[5:0]),
-    .wdata ({8'd0, write_record}),
+    .addr  (write_lower_macro ? spare_index[5:0] : read_address),
+    .wdata (write_word),
     .rdata (read_data0)
   );
 
   l2c_sram_64x28 u_waiters1 (
     .clk   (clk),
-    .ce    (write_upper_macro || (read_granted && read_upper)),
+    .ce    (write_upper_macro || read_upper_macro),
     .we    (write_upper_macro),
-    .addr  (write_upper_macro ? spare_index[5:0] : read_index[5:0]),
-    .wdata ({8'd0, write_record}),
+    .addr  (write_upper_macro ? spare_index[5:0] : read_address),
+    .wdata (write_word),
     .rdata (read_data1)
   );
 
   always_ff @(posedge clk) begin
     if (read_granted) begin
       read_upper_q <= read_upper;
+    end else if (key_granted) begin
+      read_upper_q <= key_cursor[6];
     end
   end
 
-  assign read_record = read_upper_q ? read_data1[19:0] : read_data0[19:0];
+  assign read_word      = read_upper_q ? read_data1 : read_data0;
+  assign read_record    = read_word[19:0];
+  assign read_group_low = read_word[27:20];
 
   // --------------------------------------------------------------------------
   // Keys and links
   // --------------------------------------------------------------------------
-  // The allocation list needs the group of every listed waiter, and a list
-  // append would need a read-modify-write of the tail record in the macro,
-  // so keys and links sit in flops.
+  // The allocation list needs the group of every listed waiter, whose low
+  // bits fill the macro word. A list append would need a read-modify-write
+  // of the tail record in the macro, so links and the high group bits sit
+  // in flops.
   logic [6:0]          link [RECORDS];
-  logic [24:0]         key [RECORDS];
-  logic [RECORDS-1:0]  key_clock;
+  logic [13:0]         key [RECORDS];
 
   for (genvar row = 0; row < RECORDS; row++) begin : g_row
     logic relink_row;
@@ -149,36 +167,40 @@ module l2c_walk_waiters (
     assign relink_row = relink_valid && (relink_index == 7'(row));
     assign append_row = append_valid && (append_index == 7'(row));
 
+    logic       link_clock;
     logic [6:0] link_row;
 
-    always_ff @(posedge clk) begin
-      if (relink_row) begin
-        link_row <= relink_value;
-      end else if (append_row) begin
-        link_row <= append_value;
-      end
+    l2c_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (relink_row || append_row),
+      .test_enable (scan_en),
+      .gclk        (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      link_row <= relink_row ? relink_value : append_value;
     end
 
     assign link[row] = link_row;
+
+    logic        key_clock;
+    logic [13:0] key_row;
 
     l2c_clock_gate u_key_gate (
       .clk         (clk),
       .enable      (write_valid && (spare_index == 7'(row))),
       .test_enable (scan_en),
-      .gclk        (key_clock[row])
+      .gclk        (key_clock)
     );
 
-    logic [24:0] key_row;
-
-    always_ff @(posedge key_clock[row]) begin
-      key_row <= write_key;
+    always_ff @(posedge key_clock) begin
+      key_row <= write_group[21:8];
     end
 
     assign key[row] = key_row;
   end
 
-  assign cursor_link = link[cursor];
-  assign cursor_key  = key[cursor];
-  assign send_link   = link[send_cursor];
+  assign cursor_link = link[read_valid ? read_index : cursor];
+  assign cursor_group_high = key[key_cursor];
 
 endmodule
