@@ -82,8 +82,8 @@ bank     sweep         Writes every tag row invalid after a core reset, then
                        returns the initial access credits
 walk     miss table    ``MISS_ENTRIES`` walks of one leaf group each, match and
                        allocate in one cycle, waiter lists, allocation list
-walk     waiters       128 waiter records in two 64x28 macros, links and group
-                       keys in flops
+walk     waiters       128 waiter records with the low group bits in two 64x28
+                       macros, links and high group bits in flops
 walk     sequencer     One level step at a time for all entries, 16-entry
                        table of leaf node addresses
 walk     fill buffer   32 slots of 64 bytes in two 128x64 macros, resident
@@ -258,16 +258,35 @@ sequence found the line cached, in which case the sequence is ADDR.
 
 A miss that cannot take an entry joins the allocation list, one list for all
 groups in arrival order. While that list is not empty, every miss without an
-entry is listed behind it, even when an entry is free. When an entry is free,
-a pass runs along the list. Until the pass meets the first waiter that must
-stay listed, it gives a free entry to each new group that it meets, and every
-waiter of a group that has an entry joins that entry. Order is kept because no
-waiter of such a group can have been left behind earlier in the list. A miss
-to a group that the pass has not reached is listed behind. The group of every
-waiter is kept in its key, so the pass needs no other store, and no access can
-allocate ahead of a listed one. Entries step through the sequencer while the
-pass runs, but release no leaf slot until it ends. The free list of waiter records is built in the first cycle after a core
-reset.
+entry is listed behind it, even when an entry is free. A miss whose group has
+an entry that is not collecting joins that entry directly, because no waiter
+of its group can be listed.
+
+When an entry is free, a pass runs along the list from its head. It takes one
+waiter every two cycles, and waits while a message arrives or the sender reads
+a record. The pass gives a free entry to the group of each waiter that it meets,
+unless a waiter kept earlier in the same pass may belong to that group. Every
+later waiter of a group that the pass has allocated joins that group's entry,
+and every other waiter stays listed in its order. The pass marks the group of
+each waiter that it keeps in a filter of 64 bits, indexed by a hash of the
+group, and a marked group is not allocated again in that pass. A false match
+only keeps a waiter until the next pass. An entry allocated by the pass is
+collecting until the pass ends. Misses to a collecting group are listed behind,
+and a collecting entry sends no line, because waiters of its group may still be
+listed.
+
+The order of the waiters of one group, and so of one line, is kept for three
+reasons. A group is allocated only at its first listed waiter, since a group
+with a kept waiter ahead is marked. Every later listed waiter of the group
+reaches its entry in list order before the entry may send. New misses to the
+group are listed behind until then. A pass starts only when an entry is free
+and begins at the head of the list, so the oldest listed group receives an
+entry no later than the next pass, and no arriving miss allocates ahead of a
+listed one. The group of every waiter is kept with its record, the low eight
+bits in the record's macro word and the rest in flops, so the pass needs no
+other store. Entries step through the sequencer while the pass runs, but
+release no leaf slot until it ends. The free list of waiter records is built
+in the first cycle after a core reset.
 
 4.2 Sequencer
 -------------
@@ -321,17 +340,90 @@ and clears the leaf address table, because both belong to one map.
 4.4 Throughput
 --------------
 
-The requirement is one miss per 12 cycles against a 380-cycle fetch. A miss
-whose leaf node address is known costs one fetch and 8 sequencer cycles, so
-380 / 12 = 31.7 fetches must be in flight, and the 32 slots and 32 entries give
-11.9 cycles a miss. A miss whose leaf address is not in the table but whose
-interior groups are resident is limited by the sequencer to one per 26 cycles.
+The requirement is one miss per 12 cycles against a 380-cycle fetch, measured
+from the AR handshake to the last R beat. Each walk holds one entry and, while
+its fetch is in flight, one slot, so with 32 of each the interval between
+misses is the time that an entry is held divided by 32. The floor is
+380 / 32 = 11.9 cycles, which leaves about four cycles a miss for everything
+that holds the entry outside its fetch.
+
+The timeline of one miss whose leaf node address is known is listed below. It
+is entry 16 in case B1 of the review run (64 misses to distinct groups under
+resident interior groups), simulated before the changes of this revision with
+a probe of the walk's events (``+test=review``, commit 6d5859d). Cycles count
+from the arrival of the miss, which allocated its entry in the same cycle.
+
+=====  =========================================================================
+Cycle  Event
+=====  =========================================================================
+0      Miss arrives and allocates its entry
+50     Sequencer loads the entry, behind the steps of 31 other new entries
+53     AR handshake, the slot taken one cycle before
+434    First R beat
+437    Last R beat
+439    Slot landed, entry holds the leaf group
+548    Sender takes the line, after the fill-buffer macros have written the
+       landing beats of the other fetches and the sender has served the
+       sequences picked before it
+550    Head (LINE) and the single replay sent
+551    Leaf slot released
+566    Marker back from the bank
+626    Close taken, behind the sequences and closes of the other entries
+628    Entry free
+=====  =========================================================================
+
+In the same case the fill-buffer macros were busy in 392 of 2,671 cycles,
+296 of them beat writes. The 32 fetches of a burst are issued four cycles
+apart, one sequencer step each, so their beats land in about 128 consecutive
+cycles, and landing beats take the macros first. No line can be read back for
+a head in that time, so the entries are freed 26 to 221 cycles after their
+last beat (167 on average), and the run reads 17.5 cycles a fetch.
+
+The cycles that hold an entry outside its fetch in steady state, with misses
+spread out so that the macros and the sender are free, are listed below.
+
+========================================================  ======
+Part                                                      Cycles
+========================================================  ======
+Sequencer pick, load, probe and decision before the AR    4
+AR register to handshake                                  1
+Landing register and entry update after the last beat     2
+Pick register and take                                    2
+Line read from the macros and head                        2
+Replays, two cycles a waiter (one waiter)                 2
+Marker return through the fill path, bank and miss path   15
+Close pick, take and entry free                           4
+Total                                                     32
+========================================================  ======
+
+An entry is then held for 412 cycles, which gives 12.9 cycles a miss at best,
+above the requirement. Reaching 12.0 needs the entry and slot freed within
+about four cycles of the last beat. That in turn needs three changes, none of
+which is in this revision. The landing leaf beats must be passed to the fill
+path as they arrive instead of being read back from the macros. The close
+owed after a marker must be kept outside the entry, so that the entry is freed
+once its sequences are sent. The sequencer steps must overlap, so that a burst
+of misses is not issued four cycles apart.
+
+The allocation list is not the limit. In case B1 an entry freed during a pass
+is allocated again 10 cycles later on average, because a pass allocates the
+next group that has no kept waiter ahead of it (section 4.1). With the pass of
+this revision (commit a9da4d9) the run ``+test=cold_rand`` reads 18.0 cycles a
+fetch for 96 misses under resident interior groups, against 18.6 before, and
+case B1 stays at 17.5.
+
 A cold walk makes up to four dependent fetches, so its latency is at least
-4 x 380 = 1,520 cycles, and with nothing resident the rate is
-4 x 380 / 32 = 47.5 cycles a miss. A cold sequential read of 32 windows reads
-8 leaf groups and 3 interior groups, 11 fetches in all. Above 32 walks, further
-walks wait for a free slot. Every UPDATE visits the walk once and needs no
-fetch when its leaf address is known.
+4 x 380 = 1,520 cycles, and with nothing resident the rate would be
+4 x 380 / 32 = 47.5 cycles a miss. The run ``+test=cold_rand`` reads 82.1
+cycles a miss for 63 cold walks with one root pointer each. Its walks take
+2,345 cycles on average from allocation to free, because after each level's
+fetch lands, the 32 waiting walks are stepped one at a time, and a step that
+reads a pointer from a resident group takes six or seven cycles. Each level
+therefore adds up to about 220 cycles of queueing in the sequencer to its
+380-cycle fetch, and the 63 walks run in two waves of 32. A cold sequential
+read of 32 windows reads 8 leaf groups and 3 interior groups, 11 fetches in
+all. Above 32 walks, further walks wait for a free slot. Every UPDATE visits
+the walk once and needs no fetch when its leaf address is known.
 
 The AXI master sends one AW and one W beat every two cycles at most, and up to
 16 writes may wait for their responses. A line write is one beat and each
