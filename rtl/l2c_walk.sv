@@ -122,12 +122,6 @@ module l2c_walk
   logic [3:0]           in_len;
   logic [3:0]           in_slot;
   logic [3:0]           credit_return;
-  logic                 wr_valid_q;
-  logic [1:0]           wr_kind_q;
-  logic [23:0]          wr_line_q;
-  logic [35:0]          wr_addr_q;
-  logic [127:0]         wr_data_q;
-  logic                 wr_last_q;
   logic [30:0]          root;
   logic [30:0]          root_previous;
   logic                 werr_valid;
@@ -144,7 +138,6 @@ module l2c_walk
     if (!reset_n) begin
       in_valid      <= 1'b0;
       credit_return <= '0;
-      wr_valid_q    <= 1'b0;
       b_valid       <= 1'b0;
       beat_valid    <= 1'b0;
       root          <= '0;
@@ -155,7 +148,6 @@ module l2c_walk
     end else begin
       in_valid      <= miss_valid;
       credit_return <= fill_credit;
-      wr_valid_q    <= wr_valid;
       b_valid       <= axi_bvalid;
       beat_valid    <= axi_rvalid;
       root          <= cfg_root;
@@ -168,7 +160,6 @@ module l2c_walk
 
   // Message fields, on clocks gated by their valids
   logic                 miss_clock;
-  logic                 wr_clock;
   logic                 beat_clock;
 
   l2c_clock_gate u_miss_gate (
@@ -176,13 +167,6 @@ module l2c_walk
     .enable      (miss_valid),
     .test_enable (scan_en),
     .gclk        (miss_clock)
-  );
-
-  l2c_clock_gate u_wr_gate (
-    .clk         (clk),
-    .enable      (wr_valid),
-    .test_enable (scan_en),
-    .gclk        (wr_clock)
   );
 
   l2c_clock_gate u_beat_gate (
@@ -202,14 +186,6 @@ module l2c_walk
     in_offset <= miss_offset;
     in_len    <= miss_len;
     in_slot   <= miss_slot;
-  end
-
-  always_ff @(posedge wr_clock) begin
-    wr_kind_q <= wr_kind;
-    wr_line_q <= wr_line;
-    wr_addr_q <= wr_addr;
-    wr_data_q <= wr_data;
-    wr_last_q <= wr_last;
   end
 
   always_ff @(posedge beat_clock) begin
@@ -609,6 +585,7 @@ module l2c_walk
   l2c_walk_write_count u_write_count (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .send_group   (count_group),
     .accept       (count_accept),
     .increment    (count_increment),
@@ -630,12 +607,12 @@ module l2c_walk
     .ar_request   (ar_request),
     .ar_group     (ar_group),
     .ar_slot      (ar_slot),
-    .wr_valid     (wr_valid_q),
-    .wr_kind      (wr_kind_q),
-    .wr_line      (wr_line_q),
-    .wr_addr      (wr_addr_q),
-    .wr_data      (wr_data_q),
-    .wr_last      (wr_last_q),
+    .wr_valid     (wr_valid),
+    .wr_kind      (wr_kind),
+    .wr_line      (wr_line),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
+    .wr_last      (wr_last),
     .wr_credit    (wr_credit),
     .b_valid      (b_valid),
     .b_resp       (b_resp),

@@ -16,7 +16,7 @@ module l2c_walk_axi_master
   input  logic [33:0]          ar_group,
   input  logic [4:0]           ar_slot,
 
-  // Write requests, registered at the port
+  // Write requests from the port, registered in the queue rows
   input  logic                 wr_valid,
   input  logic [1:0]           wr_kind,
   input  logic [23:0]          wr_line,

@@ -837,7 +837,7 @@ module l2c_walk_miss_table
       end
     end
 
-    // Failure status and slot
+    // Failure status
     always_ff @(posedge clk) begin
       if (is_step && set_failed) begin
         fail_q <= (set_status == ST_WALK_ERROR);
@@ -848,9 +848,20 @@ module l2c_walk_miss_table
       if (is_landing && land_error && (slot_wait_q || (data_q == DATA_FETCH))) begin
         fail_q <= 1'b1;
       end
-      if (is_step && ((set_wait && !land_matches_wait) || set_fetch)) begin
-        slot_q <= set_slot;
-      end
+    end
+
+    // Slot, on a clock gated by its write
+    logic slot_clock;
+
+    l2c_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (is_step && ((set_wait && !land_matches_wait) || set_fetch)),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_q <= set_slot;
     end
 
     // Line states
@@ -921,25 +932,47 @@ module l2c_walk_miss_table
       end
     end
 
-    // Waiter list ends
-    always_ff @(posedge clk) begin
-      if (is_send) begin
+    // Waiter list ends, on clocks gated by their writes. A move overrides an
+    // arrival, and an arrival a splice.
+    logic head_write;
+    logic tail_write;
+    logic head_clock;
+    logic tail_clock;
+
+    assign head_write = is_send || (is_target && !target_list_valid) || (is_move && collect_new);
+    assign tail_write = (is_send && !list_valid_q) || is_target || is_move;
+
+    l2c_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_write),
+      .test_enable (scan_en),
+      .gclk        (head_clock)
+    );
+
+    l2c_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_write),
+      .test_enable (scan_en),
+      .gclk        (tail_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (is_move && collect_new) begin
+        head_q <= collect_cursor;
+      end else if (is_target && !target_list_valid) begin
+        head_q <= record_index;
+      end else begin
         head_q <= splice_head;
-        if (!list_valid_q) begin
-          tail_q <= splice_tail;
-        end
       end
-      if (is_target) begin
-        tail_q <= record_index;
-        if (!target_list_valid) begin
-          head_q <= record_index;
-        end
-      end
+    end
+
+    always_ff @(posedge tail_clock) begin
       if (is_move) begin
         tail_q <= collect_cursor;
-        if (collect_new) begin
-          head_q <= collect_cursor;
-        end
+      end else if (is_target) begin
+        tail_q <= record_index;
+      end else begin
+        tail_q <= splice_tail;
       end
     end
 

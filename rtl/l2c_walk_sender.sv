@@ -207,16 +207,43 @@ module l2c_walk_sender
     end
   end
 
+  // Sequence fields, on clocks gated by the handoff and by a matching
+  // record
+  logic hand_clock;
+  logic held_clock;
+
+  l2c_clock_gate u_hand_gate (
+    .clk         (clk),
+    .enable      (idle && hand_valid),
+    .test_enable (scan_en),
+    .gclk        (hand_clock)
+  );
+
+  l2c_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (look_match),
+    .test_enable (scan_en),
+    .gclk        (held_clock)
+  );
+
+  always_ff @(posedge hand_clock) begin
+    entry   <= hand_entry;
+    bank    <= hand_bank;
+    kind    <= hand_kind;
+    status  <= hand_status;
+    line    <= hand_line;
+    address <= hand_addr;
+    slot    <= hand_slot;
+    last    <= hand_last;
+  end
+
+  always_ff @(posedge held_clock) begin
+    held_index <= record_read_index;
+    held       <= record_data;
+  end
+
   always_ff @(posedge clk) begin
     if (idle && hand_valid) begin
-      entry             <= hand_entry;
-      bank              <= hand_bank;
-      kind              <= hand_kind;
-      status            <= hand_status;
-      line              <= hand_line;
-      address           <= hand_addr;
-      slot              <= hand_slot;
-      last              <= hand_last;
       record_read_index <= hand_first;
       held_valid        <= 1'b0;
       kept_valid        <= 1'b0;
@@ -231,8 +258,6 @@ module l2c_walk_sender
       record_read_index <= next;
       if (look_match) begin
         held_valid <= 1'b1;
-        held_index <= record_read_index;
-        held       <= record_data;
         kept_gap   <= kept_valid;
       end else begin
         kept_valid <= 1'b1;

@@ -7,6 +7,7 @@ module l2c_walk_write_count #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Replayed UPDATE sent
   input  logic [21:0]          send_group,
@@ -93,9 +94,21 @@ module l2c_walk_write_count #(
         count_q <= next_count;
       end
       if (claim) begin
-        group_q <= send_group;
         count_q <= 8'd1;
       end
+    end
+
+    logic group_clock;
+
+    l2c_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (claim),
+      .test_enable (scan_en),
+      .gclk        (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      group_q <= send_group;
     end
 
     assign valid[i] = valid_q;
