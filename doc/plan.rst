@@ -408,7 +408,7 @@ of misses is not issued four cycles apart.
 The allocation list is not the limit. In case B1 an entry freed during a pass
 is allocated again 10 cycles later on average, because a pass allocates the
 next group that has no kept waiter ahead of it (section 4.1). With the pass of
-this revision (commit a9da4d9) the run ``+test=cold_rand`` reads 18.0 cycles a
+this revision (commit ddd3022) the run ``+test=cold_rand`` reads 18.0 cycles a
 fetch for 96 misses under resident interior groups, against 18.6 before, and
 case B1 stays at 17.5.
 
