@@ -405,12 +405,17 @@ owed after a marker must be kept outside the entry, so that the entry is freed
 once its sequences are sent. The sequencer steps must overlap, so that a burst
 of misses is not issued four cycles apart.
 
-The allocation list is not the limit. In case B1 an entry freed during a pass
-is allocated again 10 cycles later on average, because a pass allocates the
-next group that has no kept waiter ahead of it (section 4.1). With the pass of
-this revision (commit ddd3022) the run ``+test=cold_rand`` reads 18.0 cycles a
-fetch for 96 misses under resident interior groups, against 18.6 before, and
-case B1 stays at 17.5.
+The allocation list shapes the steady state. A pass gives each entry freed
+during it to the next group with no kept waiter ahead (section 4.1), so in a
+steady run of 256 misses with known leaf node addresses an entry waited 13
+cycles from its free to its next allocation, against 16 with the earlier
+rule. The entries then walk in convoys, and their sequences and closes queue
+at the single sender and behind landing beats at the fill-buffer macros. An
+entry was held 598 cycles on average against 509, and the testbench's miss
+interval read 17.4 cycles a miss against 16.1 (``+test=cold_rand``, commits
+ddd3022 and 6d5859d). With the earlier rule and the other changes of this
+revision it read 18.3. The shorter lifetime of the budget above needs the
+three changes listed there.
 
 A cold walk makes up to four dependent fetches, so its latency is at least
 4 x 380 = 1,520 cycles, and with nothing resident the rate would be
