@@ -11,8 +11,8 @@ module l2c_walk
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
-  input  logic [3:0]           scan_in,
-  output logic [3:0]           scan_out,
+  input  logic [7:0]           scan_in,
+  output logic [7:0]           scan_out,
 
   // Miss path from the top's arbiter
   input  logic                 miss_valid,
@@ -94,11 +94,19 @@ module l2c_walk
   // --------------------------------------------------------------------------
   // Reset register
   // --------------------------------------------------------------------------
+  // In test mode the pin drives every reset, so that shift and capture
+  // control them. The AXI handshake flops also clear on the pin itself, to
+  // be quiet from the first edge of a core reset.
+  logic                 reset_q;
   logic                 reset_n;
+  logic                 port_reset_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_q <= rst_n;
   end
+
+  assign reset_n      = test_mode ? rst_n : reset_q;
+  assign port_reset_n = rst_n && reset_n;
 
   // --------------------------------------------------------------------------
   // Input registers
@@ -114,12 +122,6 @@ module l2c_walk
   logic [3:0]           in_len;
   logic [3:0]           in_slot;
   logic [3:0]           credit_return;
-  logic                 wr_valid_q;
-  logic [1:0]           wr_kind_q;
-  logic [23:0]          wr_line_q;
-  logic [35:0]          wr_addr_q;
-  logic [127:0]         wr_data_q;
-  logic                 wr_last_q;
   logic [30:0]          root;
   logic [30:0]          root_previous;
   logic                 werr_valid;
@@ -136,7 +138,6 @@ module l2c_walk
     if (!reset_n) begin
       in_valid      <= 1'b0;
       credit_return <= '0;
-      wr_valid_q    <= 1'b0;
       b_valid       <= 1'b0;
       beat_valid    <= 1'b0;
       root          <= '0;
@@ -147,7 +148,6 @@ module l2c_walk
     end else begin
       in_valid      <= miss_valid;
       credit_return <= fill_credit;
-      wr_valid_q    <= wr_valid;
       b_valid       <= axi_bvalid;
       beat_valid    <= axi_rvalid;
       root          <= cfg_root;
@@ -158,32 +158,41 @@ module l2c_walk
     end
   end
 
-  // Message fields
-  always_ff @(posedge clk) begin
-    if (miss_valid) begin
-      in_kind   <= miss_kind;
-      in_bank   <= miss_bank;
-      in_hit    <= miss_hit;
-      in_op     <= miss_op;
-      in_tag    <= miss_tag;
-      in_group  <= miss_line[23:2];
-      in_offset <= miss_offset;
-      in_len    <= miss_len;
-      in_slot   <= miss_slot;
-    end
-    if (wr_valid) begin
-      wr_kind_q <= wr_kind;
-      wr_line_q <= wr_line;
-      wr_addr_q <= wr_addr;
-      wr_data_q <= wr_data;
-      wr_last_q <= wr_last;
-    end
-    if (axi_rvalid) begin
-      beat_id   <= axi_rid;
-      beat_data <= axi_rdata;
-      beat_resp <= axi_rresp;
-      beat_last <= axi_rlast;
-    end
+  // Message fields, on clocks gated by their valids
+  logic                 miss_clock;
+  logic                 beat_clock;
+
+  l2c_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (miss_valid),
+    .test_enable (scan_en),
+    .gclk        (miss_clock)
+  );
+
+  l2c_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (axi_rvalid),
+    .test_enable (scan_en),
+    .gclk        (beat_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
+    in_kind   <= miss_kind;
+    in_bank   <= miss_bank;
+    in_hit    <= miss_hit;
+    in_op     <= miss_op;
+    in_tag    <= miss_tag;
+    in_group  <= miss_line[23:2];
+    in_offset <= miss_offset;
+    in_len    <= miss_len;
+    in_slot   <= miss_slot;
+  end
+
+  always_ff @(posedge beat_clock) begin
+    beat_id   <= axi_rid;
+    beat_data <= axi_rdata;
+    beat_resp <= axi_rresp;
+    beat_last <= axi_rlast;
   end
 
   // --------------------------------------------------------------------------
@@ -193,7 +202,7 @@ module l2c_walk
   logic [6:0]           record_index;
   logic                 record_write;
   logic [19:0]          record_data;
-  logic [24:0]          record_key;
+  logic [21:0]          record_group;
   logic                 record_read_valid;
   logic [6:0]           record_read_index;
   logic                 record_read_granted;
@@ -208,36 +217,40 @@ module l2c_walk
   logic [6:0]           relink_value;
   logic [6:0]           cursor;
   logic [6:0]           cursor_link;
-  logic [24:0]          cursor_key;
-  logic [6:0]           send_cursor;
-  logic [6:0]           send_link;
+  logic                 key_read;
+  logic [6:0]           key_cursor;
+  logic                 key_granted;
+  logic [13:0]          cursor_group_high;
+  logic [7:0]           record_read_group;
 
   l2c_walk_waiters u_waiters (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .built         (waiters_built),
-    .spare_index   (record_index),
-    .write_valid   (record_write),
-    .write_record  (record_data),
-    .write_key     (record_key),
-    .read_valid    (record_read_valid),
-    .read_index    (record_read_index),
-    .read_granted  (record_read_granted),
-    .read_record   (record_read_data),
-    .release_valid (record_release),
-    .release_index (record_release_index),
-    .append_valid  (append_valid),
-    .append_index  (append_index),
-    .append_value  (append_value),
-    .relink_valid  (relink_valid),
-    .relink_index  (relink_index),
-    .relink_value  (relink_value),
-    .cursor        (cursor),
-    .cursor_link   (cursor_link),
-    .cursor_key    (cursor_key),
-    .send_cursor   (send_cursor),
-    .send_link     (send_link)
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .built             (waiters_built),
+    .spare_index       (record_index),
+    .write_valid       (record_write),
+    .write_record      (record_data),
+    .write_group       (record_group),
+    .read_valid        (record_read_valid),
+    .read_index        (record_read_index),
+    .read_granted      (record_read_granted),
+    .read_record       (record_read_data),
+    .read_group_low    (record_read_group),
+    .release_valid     (record_release),
+    .release_index     (record_release_index),
+    .append_valid      (append_valid),
+    .append_index      (append_index),
+    .append_value      (append_value),
+    .relink_valid      (relink_valid),
+    .relink_index      (relink_index),
+    .relink_value      (relink_value),
+    .cursor            (cursor),
+    .cursor_link       (cursor_link),
+    .key_read          (key_read),
+    .key_cursor        (key_cursor),
+    .key_granted       (key_granted),
+    .cursor_group_high (cursor_group_high)
   );
 
   always_ff @(posedge clk) begin
@@ -314,7 +327,7 @@ module l2c_walk
     .record_index      (record_index),
     .record_write      (record_write),
     .record_data       (record_data),
-    .record_key        (record_key),
+    .record_group      (record_group),
     .append_valid      (append_valid),
     .append_index      (append_index),
     .append_value      (append_value),
@@ -323,7 +336,13 @@ module l2c_walk
     .relink_value      (relink_value),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
-    .cursor_key        (cursor_key),
+    .link_busy         (record_read_valid),
+    .key_read          (key_read),
+    .key_cursor        (key_cursor),
+    .key_granted       (key_granted),
+    .cursor_group_high (cursor_group_high),
+    .word_record       (record_read_data),
+    .word_group_low    (record_read_group),
     .step_request      (step_request),
     .step_busy         (step_busy),
     .step_load         (step_load),
@@ -520,8 +539,7 @@ module l2c_walk
     .hand_slot            (hand_slot),
     .hand_first           (hand_first),
     .hand_last            (hand_last),
-    .cursor               (send_cursor),
-    .cursor_link          (send_link),
+    .cursor_link          (cursor_link),
     .relink_valid         (send_relink_valid),
     .relink_index         (send_relink_index),
     .relink_value         (send_relink_value),
@@ -567,6 +585,7 @@ module l2c_walk
   l2c_walk_write_count u_write_count (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .send_group   (count_group),
     .accept       (count_accept),
     .increment    (count_increment),
@@ -579,26 +598,21 @@ module l2c_walk
   // --------------------------------------------------------------------------
   // AXI master
   // --------------------------------------------------------------------------
-  logic                 master_awvalid;
-  logic                 master_wvalid;
-  logic                 master_bready;
-  logic                 master_arvalid;
-  logic                 master_rready;
-
   l2c_walk_axi_master u_axi_master (
     .clk          (clk),
     .rst_n        (reset_n),
+    .port_rst_n   (port_reset_n),
     .scan_en      (scan_en),
     .ar_free      (ar_free),
     .ar_request   (ar_request),
     .ar_group     (ar_group),
     .ar_slot      (ar_slot),
-    .wr_valid     (wr_valid_q),
-    .wr_kind      (wr_kind_q),
-    .wr_line      (wr_line_q),
-    .wr_addr      (wr_addr_q),
-    .wr_data      (wr_data_q),
-    .wr_last      (wr_last_q),
+    .wr_valid     (wr_valid),
+    .wr_kind      (wr_kind),
+    .wr_line      (wr_line),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
+    .wr_last      (wr_last),
     .wr_credit    (wr_credit),
     .b_valid      (b_valid),
     .b_resp       (b_resp),
@@ -608,32 +622,24 @@ module l2c_walk
     .wdone_kind   (wdone_kind),
     .wdone_error  (wdone_error),
     .wdone_line   (wdone_line),
-    .axi_awvalid  (master_awvalid),
+    .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awid     (axi_awid),
     .axi_awaddr   (axi_awaddr),
     .axi_awlen    (axi_awlen),
-    .axi_wvalid   (master_wvalid),
+    .axi_wvalid   (axi_wvalid),
     .axi_wready   (axi_wready),
     .axi_wdata    (axi_wdata),
     .axi_wlast    (axi_wlast),
-    .axi_bready   (master_bready),
-    .axi_arvalid  (master_arvalid),
+    .axi_bready   (axi_bready),
+    .axi_arvalid  (axi_arvalid),
     .axi_arready  (axi_arready),
     .axi_arid     (axi_arid),
     .axi_araddr   (axi_araddr),
     .axi_arlen    (axi_arlen),
-    .axi_rready   (master_rready)
+    .axi_rready   (axi_rready)
   );
 
-  // AXI handshakes are gated with the reset register, because the master's
-  // own flops clear one cycle later and the port must be quiet in reset.
-  assign axi_awvalid = master_awvalid && reset_n;
-  assign axi_wvalid  = master_wvalid  && reset_n;
-  assign axi_bready  = master_bready  && reset_n;
-  assign axi_arvalid = master_arvalid && reset_n;
-  assign axi_rready  = master_rready  && reset_n;
-
-  assign scan_out = 4'd0;
+  assign scan_out = 8'd0;
 
 endmodule

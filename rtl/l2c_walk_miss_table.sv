@@ -28,7 +28,7 @@ module l2c_walk_miss_table
   input  logic [6:0]           record_index,
   output logic                 record_write,
   output logic [19:0]          record_data,
-  output logic [24:0]          record_key,
+  output logic [21:0]          record_group,
   output logic                 append_valid,
   output logic [6:0]           append_index,
   output logic [6:0]           append_value,
@@ -37,7 +37,13 @@ module l2c_walk_miss_table
   output logic [6:0]           relink_value,
   output logic [6:0]           cursor,
   input  logic [6:0]           cursor_link,
-  input  logic [24:0]          cursor_key,
+  input  logic                 link_busy,
+  output logic                 key_read,
+  output logic [6:0]           key_cursor,
+  input  logic                 key_granted,
+  input  logic [13:0]          cursor_group_high,
+  input  logic [19:0]          word_record,
+  input  logic [7:0]           word_group_low,
 
   // Sequencer
   output logic [MISS_ENTRIES-1:0] step_request,
@@ -138,6 +144,7 @@ module l2c_walk_miss_table
   logic                collect_active;
   logic [6:0]          collect_cursor;
   logic                key_loaded;
+  logic                key_arriving;
   logic [24:0]         cursor_key_q;
   logic                kept_valid;
   logic [6:0]          kept_head;
@@ -175,11 +182,17 @@ module l2c_walk_miss_table
   assign in_access = in_valid && (in_kind == MISS_ACCESS);
   assign in_marker = in_valid && (in_kind == MISS_MARKER);
 
+  // The pass along the allocation list uses the same compare in cycles
+  // without a message.
+  logic [21:0]         compare_group;
+
+  assign compare_group = in_valid ? in_group : cursor_key_q[24:3];
+
   always_comb begin
     match_collecting = 1'b0;
     match_entry      = '0;
     for (int e = 0; e < N; e++) begin
-      match[e] = entry_valid[e] && (entry_group[e] == in_group);
+      match[e] = entry_valid[e] && (entry_group[e] == compare_group);
       if (match[e]) begin
         match_collecting = collecting[e];
         match_entry      = ENTRY_W'(e);
@@ -201,7 +214,7 @@ module l2c_walk_miss_table
                          in_bank,
                          in_op,
                          in_tag};
-  assign record_key   = {in_group, in_bank, in_hit};
+  assign record_group = in_group;
 
   // --------------------------------------------------------------------------
   // Arrival list append
@@ -233,16 +246,16 @@ module l2c_walk_miss_table
   // Collecting walk over the allocation list
   // --------------------------------------------------------------------------
   // One pass along the list takes every listed waiter of each group that it
-  // allocates. Until the first waiter is kept, the pass allocates a spare
-  // entry for every new group it meets, so one pass drains as many groups as
-  // there are free entries. After that only groups already allocated in the
-  // pass are moved, because a kept waiter may belong to any later group.
-  // Arrivals for a collecting group are listed behind until the pass ends,
-  // so no access overtakes a listed one. Each step writes at most one link:
-  // moved and kept waiters are chained again only after a gap. A step waits
-  // while the sender writes a link, which is rare.
-  // The cursor's key is registered before its step, so every step takes two
-  // cycles. Keys of listed waiters never change, and links are read live.
+  // allocates. The pass allocates a spare entry for every new group it
+  // meets unless a waiter kept earlier in the pass may belong to that group.
+  // Kept groups are marked in a filter of 64 bits by a hash of the group, so
+  // an entry freed during the pass serves the next group that surely has no
+  // waiter kept ahead of it. A false hit only keeps the waiter for the next
+  // pass. Arrivals for a collecting group are listed behind until the pass
+  // ends, so no access overtakes a listed one. Each step writes at most one
+  // link: moved and kept waiters are chained again only after a gap. A step
+  // waits while the sender reads or writes a link, and while a message takes
+  // the group compare. Keys of listed waiters never change.
   logic                collect_step;
   logic                sender_write;
   logic [N-1:0]        cursor_owner;
@@ -259,10 +272,13 @@ module l2c_walk_miss_table
   logic                kept_valid_next;
   logic [6:0]          kept_head_next;
   logic [6:0]          kept_tail_next;
+  logic [5:0]          cursor_hash;
+  logic [63:0]         kept_filter;
+  logic                cursor_filtered;
 
   assign sender_write = send_relink_valid
                      || (splice_valid && splice_kept && list_valid[send_entry]);
-  assign collect_step = collect_active && key_loaded && !sender_write;
+  assign collect_step = collect_active && key_loaded && !in_valid && !sender_write && !link_busy;
 
   // The owner's list tail is selected with the one-hot owner vector, not
   // through the encoded entry, to keep the relink path short.
@@ -270,7 +286,7 @@ module l2c_walk_miss_table
     cursor_entry = '0;
     owner_tail   = '0;
     for (int e = 0; e < N; e++) begin
-      cursor_owner[e] = collecting[e] && (entry_group[e] == cursor_key_q[24:3]);
+      cursor_owner[e] = collecting[e] && match[e];
       if (cursor_owner[e]) begin
         cursor_entry = ENTRY_W'(e);
       end
@@ -279,13 +295,16 @@ module l2c_walk_miss_table
   end
 
   assign cursor_owned = |cursor_owner;
-  assign collect_new  = collect_step && !cursor_owned && !kept_valid && spare_valid;
+  assign cursor_hash     = cursor_key_q[8:3] ^ cursor_key_q[14:9] ^ cursor_key_q[20:15]
+                         ^ {2'd0, cursor_key_q[24:21]};
+  assign cursor_filtered = kept_filter[cursor_hash];
+  assign collect_new     = collect_step && !cursor_owned && !cursor_filtered && spare_valid;
   assign cursor_match = collect_step && (cursor_owned || collect_new);
   assign move_entry   = cursor_owned ? cursor_entry : spare_entry;
   assign cursor_bank  = cursor_key_q[2:1];
   assign cursor_hit   = cursor_key_q[0];
   assign cursor_tail  = (collect_cursor == alloc_tail);
-  assign collect_end  = collect_step && cursor_tail && !to_list;
+  assign collect_end  = collect_step && cursor_tail;
 
   always_comb begin
     kept_valid_next = kept_valid;
@@ -300,20 +319,41 @@ module l2c_walk_miss_table
     end
   end
 
-  assign cursor = collect_active ? collect_cursor : alloc_head;
+  // Cursor key, its high group bits from flops at the read and the rest
+  // from the record word in the next cycle. A step reads the key of the
+  // next listed waiter, so a step takes two cycles.
+  assign cursor     = collect_active ? collect_cursor : alloc_head;
+  assign key_cursor = collect_step ? cursor_link : collect_cursor;
+  assign key_read   = collect_active
+                   && ((!key_loaded && !key_arriving) || (collect_step && !collect_end));
 
-  // Cursor key register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_loaded <= 1'b0;
+      key_loaded   <= 1'b0;
+      key_arriving <= 1'b0;
     end else begin
-      key_loaded <= collect_start || (collect_active && !collect_step);
+      key_arriving <= key_granted;
+      key_loaded   <= collect_active && !collect_end
+                   && (key_arriving || (key_loaded && !collect_step));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (collect_start || (collect_active && !key_loaded)) begin
-      cursor_key_q <= cursor_key;
+    if (key_granted) begin
+      cursor_key_q[24:11] <= cursor_group_high;
+    end
+    if (key_arriving) begin
+      cursor_key_q[10:3] <= word_group_low;
+      cursor_key_q[2:1]  <= word_record[10:9];
+      cursor_key_q[0]    <= word_record[19];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (collect_start) begin
+      kept_filter <= '0;
+    end else if (collect_step && !cursor_match) begin
+      kept_filter[cursor_hash] <= 1'b1;
     end
   end
 
@@ -612,7 +652,7 @@ module l2c_walk_miss_table
         if (collect_end) begin
           collect_active <= 1'b0;
         end else begin
-          collect_cursor <= cursor_tail ? record_index : cursor_link;
+          collect_cursor <= cursor_link;
         end
       end
 
@@ -637,8 +677,10 @@ module l2c_walk_miss_table
   logic [N-1:0] group_clock;
   logic [N-1:0] walk_clock;
   logic         walk_write;
+  logic [21:0]  new_group;
 
   assign walk_write = set_leaf || set_interior;
+  assign new_group  = collect_new ? cursor_key_q[24:3] : in_group;
 
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic [21:0] group_row;
@@ -653,7 +695,7 @@ module l2c_walk_miss_table
     );
 
     always_ff @(posedge group_clock[e]) begin
-      group_row <= collect_new ? cursor_key_q[24:3] : in_group;
+      group_row <= new_group;
     end
 
     l2c_clock_gate u_walk_gate (
@@ -674,171 +716,281 @@ module l2c_walk_miss_table
   end
 
   // --------------------------------------------------------------------------
-  // Entry registers
+  // Entry registers, one set for each entry
   // --------------------------------------------------------------------------
   logic land_matches_wait;
 
   assign land_matches_wait = land_valid && (land_slot == set_slot);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      collecting  <= '0;
-      slot_wait   <= '0;
-      list_valid  <= '0;
-      for (int e = 0; e < N; e++) begin
-        walk_state[e]   <= WALK_LOOKUP;
-        data_state[e]   <= DATA_NONE;
-        line_waiting[e] <= '0;
-        line_open[e]    <= '0;
-        line_close[e]   <= '0;
-        fresh[e]        <= '0;
-      end
-    end else begin
+  for (genvar e = 0; e < N; e++) begin : g_state
+    logic       is_spare;
+    logic       is_pick;
+    logic       is_send;
+    logic       is_target;
+    logic       is_move;
+    logic       is_step;
+    logic       is_release;
+    logic       is_landing;
+    logic       valid_q;
+    logic       collecting_q;
+    logic       slot_wait_q;
+    logic       list_valid_q;
+    logic       fail_q;
+    logic [1:0] walk_q;
+    logic [1:0] data_q;
+    logic [4:0] slot_q;
+    logic [3:0] fresh_q;
+    logic [3:0] waiting_q;
+    logic [3:0] all_hit_q;
+    logic [3:0] open_q;
+    logic [3:0] close_q;
+    logic [6:0] head_q;
+    logic [6:0] tail_q;
 
-      // Entry allocation
-      if (allocate || collect_new) begin
-        entry_valid[spare_entry]  <= 1'b1;
-        collecting[spare_entry]   <= collect_new;
-        walk_state[spare_entry]   <= WALK_LOOKUP;
-        data_state[spare_entry]   <= DATA_NONE;
-        slot_wait[spare_entry]    <= 1'b0;
-        fresh[spare_entry]        <= '0;
-        line_waiting[spare_entry] <= '0;
-        line_all_hit[spare_entry] <= '1;
-        line_open[spare_entry]    <= '0;
-        line_close[spare_entry]   <= '0;
-        list_valid[spare_entry]   <= 1'b0;
-      end
+    assign is_spare   = (allocate || collect_new) && (spare_entry == ENTRY_W'(e));
+    assign is_pick    = take && (pick_entry_q == ENTRY_W'(e));
+    assign is_send    = splice_valid && splice_kept && (send_entry == ENTRY_W'(e));
+    assign is_target  = (allocate || join_entry) && (target == ENTRY_W'(e));
+    assign is_move    = cursor_match && (move_entry == ENTRY_W'(e));
+    assign is_step    = (step_index == ENTRY_W'(e));
+    assign is_release = release_found && (release_entry == ENTRY_W'(e));
+    assign is_landing = land_valid && (slot_q == land_slot);
 
-      // Sender takes a line and its entry list
-      if (take) begin
-        if (pick_close_q) begin
-          line_close[pick_entry_q][pick_bank_q] <= 1'b0;
-        end else begin
-          list_valid[pick_entry_q]                <= 1'b0;
-          line_open[pick_entry_q][pick_bank_q]    <= 1'b1;
-          line_waiting[pick_entry_q][pick_bank_q] <= 1'b0;
-          line_all_hit[pick_entry_q][pick_bank_q] <= 1'b1;
-          fresh[pick_entry_q][pick_bank_q]        <= 1'b0;
+    // Entry flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q      <= 1'b0;
+        collecting_q <= 1'b0;
+        slot_wait_q  <= 1'b0;
+        list_valid_q <= 1'b0;
+      end else begin
+        if (is_spare) begin
+          valid_q      <= 1'b1;
+          collecting_q <= collect_new;
+          slot_wait_q  <= 1'b0;
+          list_valid_q <= 1'b0;
         end
-      end
-
-      // Kept waiters go back in front of the entry list
-      if (splice_valid && splice_kept) begin
-        list_valid[send_entry] <= 1'b1;
-        list_head[send_entry]  <= splice_head;
-        if (!list_valid[send_entry]) begin
-          list_tail[send_entry] <= splice_tail;
+        if (is_pick && !pick_close_q) begin
+          list_valid_q <= 1'b0;
         end
-      end
-
-      // Arrival appended to an entry
-      if (allocate || join_entry) begin
-        list_valid[target] <= 1'b1;
-        list_tail[target]  <= record_index;
-        if (!target_list_valid) begin
-          list_head[target] <= record_index;
+        if (is_send || is_target || is_move) begin
+          list_valid_q <= 1'b1;
         end
-        line_waiting[target][in_bank] <= 1'b1;
-        if (target_restart) begin
-          line_all_hit[target][in_bank] <= in_hit;
-        end else begin
-          line_all_hit[target][in_bank] <= line_all_hit[target][in_bank] && in_hit;
+        if (collect_end) begin
+          collecting_q <= 1'b0;
         end
-      end
-
-      // Marker
-      if (in_marker && match_any && !match_collecting && line_open[match_entry][in_bank]) begin
-        line_open[match_entry][in_bank] <= 1'b0;
-        if (line_waiting[match_entry][in_bank]) begin
-          line_all_hit[match_entry][in_bank] <= in_hit;
-        end else begin
-          line_close[match_entry][in_bank] <= 1'b1;
+        if (set_wait && is_step && !land_matches_wait) begin
+          slot_wait_q <= 1'b1;
         end
-      end
-
-      // Collected waiter moved to its entry
-      if (cursor_match) begin
-        list_valid[move_entry] <= 1'b1;
-        list_tail[move_entry]  <= collect_cursor;
-        if (collect_new) begin
-          list_head[move_entry] <= collect_cursor;
+        if (is_landing && slot_wait_q) begin
+          slot_wait_q <= 1'b0;
         end
-        line_waiting[move_entry][cursor_bank] <= 1'b1;
-        if (collect_new || !line_waiting[move_entry][cursor_bank]) begin
-          line_all_hit[move_entry][cursor_bank] <= cursor_hit;
-        end else begin
-          line_all_hit[move_entry][cursor_bank] <= line_all_hit[move_entry][cursor_bank]
-                                                && cursor_hit;
-        end
-      end
-      if (collect_end) begin
-        collecting <= '0;
-      end
-
-      // Sequencer results
-      if (set_leaf) begin
-        walk_state[step_index] <= WALK_LEAF;
-      end
-      if (set_interior) begin
-        walk_state[step_index] <= WALK_INTERIOR;
-      end
-      if (set_failed) begin
-        walk_state[step_index] <= WALK_FAILED;
-        fail_error[step_index] <= (set_status == ST_WALK_ERROR);
-      end
-      if (set_wait) begin
-        if (!land_matches_wait) begin
-          slot_wait[step_index] <= 1'b1;
-          slot[step_index]      <= set_slot;
-        end else if (land_error) begin
-          walk_state[step_index] <= WALK_FAILED;
-          fail_error[step_index] <= 1'b1;
-        end
-      end
-      if (set_fetch) begin
-        data_state[step_index]  <= DATA_FETCH;
-        slot[step_index]        <= set_slot;
-        fresh[step_index]       <= ~line_open[step_index];
-      end
-
-      // Fetch landed
-      if (land_valid) begin
-        for (int e = 0; e < N; e++) begin
-          if (slot[e] == land_slot) begin
-            if (slot_wait[e]) begin
-              slot_wait[e] <= 1'b0;
-              if (land_error) begin
-                walk_state[e] <= WALK_FAILED;
-                fail_error[e] <= 1'b1;
-              end
-            end
-            if (data_state[e] == DATA_FETCH) begin
-              if (land_error) begin
-                data_state[e] <= DATA_NONE;
-                walk_state[e] <= WALK_FAILED;
-                fail_error[e] <= 1'b1;
-              end else begin
-                data_state[e] <= DATA_HELD;
-              end
-            end
-          end
-        end
-      end
-
-      // Leaf slot released
-      if (release_found) begin
-        data_state[release_entry] <= DATA_NONE;
-      end
-
-      // Entry free
-      for (int e = 0; e < N; e++) begin
         if (freeable[e]) begin
-          entry_valid[e] <= 1'b0;
+          valid_q <= 1'b0;
         end
       end
     end
+
+    // Walk and leaf data states
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk_q <= WALK_LOOKUP;
+        data_q <= DATA_NONE;
+      end else begin
+        if (is_spare) begin
+          walk_q <= WALK_LOOKUP;
+          data_q <= DATA_NONE;
+        end
+        if (is_step) begin
+          if (set_leaf) begin
+            walk_q <= WALK_LEAF;
+          end
+          if (set_interior) begin
+            walk_q <= WALK_INTERIOR;
+          end
+          if (set_failed) begin
+            walk_q <= WALK_FAILED;
+          end
+          if (set_wait && land_matches_wait && land_error) begin
+            walk_q <= WALK_FAILED;
+          end
+          if (set_fetch) begin
+            data_q <= DATA_FETCH;
+          end
+        end
+        if (is_landing) begin
+          if (slot_wait_q && land_error) begin
+            walk_q <= WALK_FAILED;
+          end
+          if (data_q == DATA_FETCH) begin
+            if (land_error) begin
+              data_q <= DATA_NONE;
+              walk_q <= WALK_FAILED;
+            end else begin
+              data_q <= DATA_HELD;
+            end
+          end
+        end
+        if (is_release) begin
+          data_q <= DATA_NONE;
+        end
+      end
+    end
+
+    // Failure status
+    always_ff @(posedge clk) begin
+      if (is_step && set_failed) begin
+        fail_q <= (set_status == ST_WALK_ERROR);
+      end
+      if (is_step && set_wait && land_matches_wait && land_error) begin
+        fail_q <= 1'b1;
+      end
+      if (is_landing && land_error && (slot_wait_q || (data_q == DATA_FETCH))) begin
+        fail_q <= 1'b1;
+      end
+    end
+
+    // Slot, on a clock gated by its write
+    logic slot_clock;
+
+    l2c_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (is_step && ((set_wait && !land_matches_wait) || set_fetch)),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_q <= set_slot;
+    end
+
+    // Line states
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting_q <= '0;
+        open_q    <= '0;
+        close_q   <= '0;
+        fresh_q   <= '0;
+      end else begin
+        if (is_spare) begin
+          waiting_q <= '0;
+          open_q    <= '0;
+          close_q   <= '0;
+          fresh_q   <= '0;
+        end
+        if (is_pick) begin
+          if (pick_close_q) begin
+            close_q[pick_bank_q] <= 1'b0;
+          end else begin
+            open_q[pick_bank_q]    <= 1'b1;
+            waiting_q[pick_bank_q] <= 1'b0;
+            fresh_q[pick_bank_q]   <= 1'b0;
+          end
+        end
+        if (is_target) begin
+          waiting_q[in_bank] <= 1'b1;
+        end
+        if (in_marker && match[e] && !match_collecting && open_q[in_bank]) begin
+          open_q[in_bank] <= 1'b0;
+          if (!waiting_q[in_bank]) begin
+            close_q[in_bank] <= 1'b1;
+          end
+        end
+        if (is_move) begin
+          waiting_q[cursor_bank] <= 1'b1;
+        end
+        if (is_step && set_fetch) begin
+          fresh_q <= ~open_q;
+        end
+      end
+    end
+
+    // Whether every waiter since the last sequence found the line cached
+    always_ff @(posedge clk) begin
+      if (is_spare) begin
+        all_hit_q <= '1;
+      end
+      if (is_pick && !pick_close_q) begin
+        all_hit_q[pick_bank_q] <= 1'b1;
+      end
+      if (is_target) begin
+        if (target_restart) begin
+          all_hit_q[in_bank] <= in_hit;
+        end else begin
+          all_hit_q[in_bank] <= all_hit_q[in_bank] && in_hit;
+        end
+      end
+      if (in_marker && match[e] && !match_collecting && open_q[in_bank] && waiting_q[in_bank]) begin
+        all_hit_q[in_bank] <= in_hit;
+      end
+      if (is_move) begin
+        if (collect_new || !waiting_q[cursor_bank]) begin
+          all_hit_q[cursor_bank] <= cursor_hit;
+        end else begin
+          all_hit_q[cursor_bank] <= all_hit_q[cursor_bank] && cursor_hit;
+        end
+      end
+    end
+
+    // Waiter list ends, on clocks gated by their writes. A move overrides an
+    // arrival, and an arrival a splice.
+    logic head_write;
+    logic tail_write;
+    logic head_clock;
+    logic tail_clock;
+
+    assign head_write = is_send || (is_target && !target_list_valid) || (is_move && collect_new);
+    assign tail_write = (is_send && !list_valid_q) || is_target || is_move;
+
+    l2c_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_write),
+      .test_enable (scan_en),
+      .gclk        (head_clock)
+    );
+
+    l2c_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_write),
+      .test_enable (scan_en),
+      .gclk        (tail_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (is_move && collect_new) begin
+        head_q <= collect_cursor;
+      end else if (is_target && !target_list_valid) begin
+        head_q <= record_index;
+      end else begin
+        head_q <= splice_head;
+      end
+    end
+
+    always_ff @(posedge tail_clock) begin
+      if (is_move) begin
+        tail_q <= collect_cursor;
+      end else if (is_target) begin
+        tail_q <= record_index;
+      end else begin
+        tail_q <= splice_tail;
+      end
+    end
+
+    assign entry_valid[e]  = valid_q;
+    assign collecting[e]   = collecting_q;
+    assign slot_wait[e]    = slot_wait_q;
+    assign list_valid[e]   = list_valid_q;
+    assign fail_error[e]   = fail_q;
+    assign walk_state[e]   = walk_q;
+    assign data_state[e]   = data_q;
+    assign slot[e]         = slot_q;
+    assign fresh[e]        = fresh_q;
+    assign line_waiting[e] = waiting_q;
+    assign line_all_hit[e] = all_hit_q;
+    assign line_open[e]    = open_q;
+    assign line_close[e]   = close_q;
+    assign list_head[e]    = head_q;
+    assign list_tail[e]    = tail_q;
   end
 
 endmodule

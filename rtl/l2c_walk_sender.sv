@@ -27,8 +27,7 @@ module l2c_walk_sender
   input  logic [6:0]           hand_first,
   input  logic [6:0]           hand_last,
 
-  // Entry list walk
-  output logic [6:0]           cursor,
+  // Entry list walk, links read at the record read index
   input  logic [6:0]           cursor_link,
   output logic                 relink_valid,
   output logic [6:0]           relink_index,
@@ -116,7 +115,6 @@ module l2c_walk_sender
   assign idle             = (state == IDLE);
   assign busy_entry       = entry;
   assign credit_available = (credits[bank] != 4'd0);
-  assign cursor           = record_read_index;
 
   for (genvar b = 0; b < 4; b++) begin : g_open
     assign bank_open[b] = (credits[b] != 4'd0);
@@ -209,16 +207,43 @@ module l2c_walk_sender
     end
   end
 
+  // Sequence fields, on clocks gated by the handoff and by a matching
+  // record
+  logic hand_clock;
+  logic held_clock;
+
+  l2c_clock_gate u_hand_gate (
+    .clk         (clk),
+    .enable      (idle && hand_valid),
+    .test_enable (scan_en),
+    .gclk        (hand_clock)
+  );
+
+  l2c_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (look_match),
+    .test_enable (scan_en),
+    .gclk        (held_clock)
+  );
+
+  always_ff @(posedge hand_clock) begin
+    entry   <= hand_entry;
+    bank    <= hand_bank;
+    kind    <= hand_kind;
+    status  <= hand_status;
+    line    <= hand_line;
+    address <= hand_addr;
+    slot    <= hand_slot;
+    last    <= hand_last;
+  end
+
+  always_ff @(posedge held_clock) begin
+    held_index <= record_read_index;
+    held       <= record_data;
+  end
+
   always_ff @(posedge clk) begin
     if (idle && hand_valid) begin
-      entry             <= hand_entry;
-      bank              <= hand_bank;
-      kind              <= hand_kind;
-      status            <= hand_status;
-      line              <= hand_line;
-      address           <= hand_addr;
-      slot              <= hand_slot;
-      last              <= hand_last;
       record_read_index <= hand_first;
       held_valid        <= 1'b0;
       kept_valid        <= 1'b0;
@@ -233,8 +258,6 @@ module l2c_walk_sender
       record_read_index <= next;
       if (look_match) begin
         held_valid <= 1'b1;
-        held_index <= record_read_index;
-        held       <= record_data;
         kept_gap   <= kept_valid;
       end else begin
         kept_valid <= 1'b1;
@@ -250,17 +273,18 @@ module l2c_walk_sender
   // --------------------------------------------------------------------------
   // Credits
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        credits[b] <= 4'(FILL_CREDITS);
-      end
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        credits[b] <= credits[b] + {3'd0, credit_return[b]}
-                    - {3'd0, send && (bank == 2'(b))};
+  for (genvar b = 0; b < 4; b++) begin : g_credit
+    logic [3:0] count_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q <= 4'(FILL_CREDITS);
+      end else begin
+        count_q <= count_q + {3'd0, credit_return[b]} - {3'd0, send && (bank == 2'(b))};
       end
     end
+
+    assign credits[b] = count_q;
   end
 
   // --------------------------------------------------------------------------
