@@ -24,11 +24,12 @@ export SCAN_CHAINS = clk:0,1,2,3,4,5,6,7
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The walk keeps the banks' height. Its core holds 898 um2 of macros and
-# about 9,960 um2 of cells and taps after scan and repair, 50% of its
-# 21,609 um2.
-export DIE_AREA  = 0 0 191.808 116.1
-export CORE_AREA = 1.08 1.08 190.728 115.02
+# The walk keeps the banks' height. Synthesis gave 7,560 um2 of cells at
+# 623645e, and the cells grew by 10% through scan and repair at r20, so the
+# core holds 898 um2 of macros and about 8,350 um2 of cells and taps, 50% of
+# 18,500 um2, which is 162.6 um at the core's 113.94 um height.
+export DIE_AREA  = 0 0 164.808 116.1
+export CORE_AREA = 1.08 1.08 163.728 115.02
 
 # ----------------------------------------------------------------------------
 # Routing layers
