@@ -649,3 +649,18 @@ resident. A miss whose interior groups are resident but whose leaf node
 address is not known reads three pointers, and the walk then handles one such
 miss every 26 cycles. Every UPDATE visits the walk once, and it needs no fetch
 when its leaf node address is known.
+
+9.3 Miss interval
+-----------------
+
+The bench figure ``miss_interval_cycles`` is measured at the AXI port on a
+stream of LOOKUPs that miss and whose leaf node addresses are known. The DRAM
+model behind the port never holds ``axi_arready`` low, keeps any number of
+reads in flight, and returns the last beat of every fetch exactly 380 cycles
+after its AR handshake. Runs that test ordering add a random delay of up to
+16 cycles to some fetches so that reads return out of order, and they do not
+measure this figure. The leaf fetches of the stream are counted from the
+first. The first 32 start together and fill the fill buffer, so they are left
+out. The figure is the number of cycles from the AR handshake of the 33rd leaf
+fetch to that of the 289th, divided by 256. It must not exceed the
+specification's limit of 12.0 cycles.

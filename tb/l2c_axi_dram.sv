@@ -53,10 +53,12 @@ module l2c_axi_dram (
   // reads as zero.
   logic [127:0] memory [logic [35:0]];
 
+  // A fetch's last beat is taken exactly read_latency edges after its AR
+  // handshake. Jitter and per-group delays are added on top, and only the
+  // cases that want reads out of order set them.
   int           read_latency        = 380;
   int           read_jitter         = 0;
   int           write_latency       = 24;
-  bit           interleave          = 1'b1;
   bit           hold_b              = 1'b0;
   int           stall_percent       = 0;
   int           wready_period       = 1;
@@ -96,9 +98,14 @@ module l2c_axi_dram (
     logic [39:0] address;
     int          length;
     int          beat;
-    longint      due;
     bit          error;
   } read_t;
+
+  // Planned read beats by the edge at which each is taken
+  typedef struct {
+    int          serial;
+    int          beat;
+  } read_beat_t;
 
   typedef struct {
     logic [5:0]  id;
@@ -123,8 +130,10 @@ module l2c_axi_dram (
   write_address_t    write_addresses [$];
   write_beat_t       write_beats     [$];
   write_response_t   write_responses [$];
+  read_beat_t        beat_plan       [longint];
   int                next_serial     = 0;
   int                current_serial  = -1;
+  longint            current_edge    = -1;
 
   // Previous-cycle copies for the valid-hold checks
   logic              last_arvalid    = 1'b0;
@@ -188,30 +197,32 @@ module l2c_axi_dram (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Read data beat choice
+  // Read beat plan
   // --------------------------------------------------------------------------
-  // Only the oldest read of each ID may send, as AXI requires. Without
-  // interleaving, a burst that has started finishes before another begins.
-  function automatic int choose_read();
-    int   eligible [$];
-    bit   seen_id  [logic [5:0]];
-    for (int i = 0; i < reads.size(); i++) begin
-      if (!interleave && reads[i].beat > 0) begin
-        return i;
+  // The last beat takes the edge that the latency gives, or the next free
+  // one when a delayed read collides. The earlier beats take the latest free
+  // edges before it, so reads of different IDs interleave on the R channel.
+  function automatic void plan_read(input int serial, input int length, input longint due);
+    longint     edge_index;
+    read_beat_t entry;
+    entry.serial = serial;
+    edge_index   = due;
+    while (beat_plan.exists(edge_index)) begin
+      edge_index++;
+    end
+    entry.beat = length;
+    beat_plan[edge_index] = entry;
+    for (int beat = length - 1; beat >= 0; beat--) begin
+      edge_index--;
+      while (beat_plan.exists(edge_index)) begin
+        edge_index--;
       end
-    end
-    for (int i = 0; i < reads.size(); i++) begin
-      if (!seen_id.exists(reads[i].id)) begin
-        seen_id[reads[i].id] = 1'b1;
-        if (reads[i].due <= cycle) begin
-          eligible.push_back(i);
-        end
+      if (edge_index <= cycle) begin
+        protocol_error("testbench: no free R edge for a read beat");
       end
+      entry.beat = beat;
+      beat_plan[edge_index] = entry;
     end
-    if (eligible.size() == 0) begin
-      return -1;
-    end
-    return eligible[next_random() % eligible.size()];
   endfunction
 
   function automatic int find_read(input int serial);
@@ -237,8 +248,10 @@ module l2c_axi_dram (
       open_line_writes.delete();
       line_write_log.delete();
       fetched_group.delete();
+      beat_plan.delete();
       in_flight      = 0;
       current_serial = -1;
+      current_edge   = -1;
       last_arvalid   = 1'b0;
       last_awvalid   = 1'b0;
       last_wvalid    = 1'b0;
@@ -298,9 +311,10 @@ module l2c_axi_dram (
       request.address = axi_araddr;
       request.length  = rlast_error.exists(axi_araddr[39:6]) ? axi_arlen - 1 : axi_arlen;
       request.beat    = 0;
-      request.due     = cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0)
-                      + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0);
       request.error   = read_error.exists(axi_araddr[39:6]);
+      plan_read(next_serial, request.length,
+                cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0)
+                + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0));
       next_serial++;
       reads.push_back(request);
       fetch_count++;
@@ -312,7 +326,7 @@ module l2c_axi_dram (
         first_fetch_cycle = cycle;
       end
     end
-    axi_arready <= !stall();
+    axi_arready <= 1'b1;
 
     // Read data taken
     if (axi_rvalid && axi_rready) begin
@@ -324,16 +338,22 @@ module l2c_axi_dram (
         reads.delete(index);
         in_flight--;
       end
+      beat_plan.delete(current_edge);
       current_serial = -1;
     end
 
-    // Next read data beat
+    // Beat planned for the next edge, or one held back by axi_rready
     if (current_serial < 0) begin
-      index = choose_read();
-      if (index >= 0) begin
+      longint next_edge;
+      if (beat_plan.first(next_edge) && next_edge <= cycle + 1) begin
         logic [39:0] beat_address;
+        index          = find_read(beat_plan[next_edge].serial);
+        if (reads[index].beat != beat_plan[next_edge].beat) begin
+          protocol_error("testbench: read beats planned out of order");
+        end
         beat_address   = reads[index].address + 40'(reads[index].beat * 16);
         current_serial = reads[index].serial;
+        current_edge   = next_edge;
         axi_rvalid    <= 1'b1;
         axi_rid       <= reads[index].id;
         axi_rdata     <= read_line(beat_address);

@@ -232,6 +232,18 @@ module l2c_tb;
   int               measured_max_latency = 0;
   int               measured_not_hit = 0;
 
+  // Leaf fetches at the AXI ports, for the miss interval
+  localparam int  MISS_WINDOW_START   = 32;
+  localparam int  MISS_WINDOW         = 256;
+  localparam real MISS_INTERVAL_LIMIT = 12.0;
+
+  bit               leaf_block      [logic [29:0]];
+  longint           fetch_issue     [64];
+  bit               counting_fetches = 1'b0;
+  longint           leaf_fetch_edges [$];
+  int               leaf_fetches_done = 0;
+  int               inexact_fetches = 0;
+
   // Reset tracking for the port checks
   bit               ready_seen          = 1'b0;
   bit               reset_port_failed   = 1'b0;
@@ -381,6 +393,20 @@ module l2c_tb;
       end
       accept_request(req_data);
       presenting = 1'b0;
+    end
+
+    // Leaf fetches, from the AR handshake to the last R beat
+    if (axi_arvalid && axi_arready) begin
+      fetch_issue[axi_arid] = cycle;
+      if (counting_fetches && leaf_block.exists(axi_araddr[39:10])) begin
+        leaf_fetch_edges.push_back(cycle);
+      end
+    end
+    if (axi_rvalid && axi_rready && axi_rlast && counting_fetches && leaf_fetch_edges.size() > 0) begin
+      leaf_fetches_done++;
+      if (cycle - fetch_issue[axi_rid] != longint'(dram.read_latency)) begin
+        inexact_fetches++;
+      end
     end
 
     // East response and its hold rule
@@ -746,6 +772,7 @@ module l2c_tb;
     if (!leaf_nodes.exists(lbn[27:10])) begin
       leaf = allocate_node(1024);
       leaf_nodes[lbn[27:10]] = leaf;
+      leaf_block[leaf[39:10]] = 1'b1;
       write_record(level1_nodes[lbn[27:16]], lbn[15:10], pointer_record(leaf, 1'b1));
       for (int i = 0; i < 64; i++) begin
         w         = model.window({lbn[27:10], 6'(i)});
@@ -973,6 +1000,42 @@ module l2c_tb;
                 real'(dram.last_beat_cycle - dram.first_fetch_cycle) / real'(dram.fetch_count) : 0.0;
     $display("FETCH %s fetches %0d peak_in_flight %0d cycles_per_fetch %0.2f", name, dram.fetch_count,
              dram.peak_in_flight, per_fetch);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Miss interval
+  // --------------------------------------------------------------------------
+  function automatic void start_fetch_count();
+    counting_fetches  = 1'b1;
+    leaf_fetches_done = 0;
+    inexact_fetches   = 0;
+    leaf_fetch_edges.delete();
+  endfunction
+
+  // Steady state is from the AR handshake of the 33rd leaf fetch to that of
+  // the 289th, so the first 32 fetches, which all start at once, are left out.
+  task automatic report_miss_interval(input string name);
+    real interval;
+    int  last;
+    last = MISS_WINDOW_START + MISS_WINDOW;
+    if (leaf_fetch_edges.size() <= last) begin
+      fail($sformatf("%s: %0d leaf fetches, fewer than the %0d that the miss interval needs",
+                     name, leaf_fetch_edges.size(), last + 1));
+      return;
+    end
+    interval = real'(leaf_fetch_edges[last] - leaf_fetch_edges[MISS_WINDOW_START]) / real'(MISS_WINDOW);
+    $display("FIGURE miss_interval_cycles %0.2f", interval);
+    $display("NOTE %s: %0d leaf fetches, %0d cycles from fetch %0d to fetch %0d", name,
+             leaf_fetch_edges.size(), leaf_fetch_edges[last] - leaf_fetch_edges[MISS_WINDOW_START],
+             MISS_WINDOW_START + 1, last + 1);
+    if (inexact_fetches > 0) begin
+      fail($sformatf("testbench: %0d of %0d leaf fetches did not take exactly %0d cycles", inexact_fetches,
+                     leaf_fetches_done, dram.read_latency));
+    end
+    if (interval > MISS_INTERVAL_LIMIT) begin
+      fail($sformatf("%s: %0.2f cycles a miss with known leaf node addresses, above %0.1f", name, interval,
+                     MISS_INTERVAL_LIMIT));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1223,37 +1286,48 @@ module l2c_tb;
   // --------------------------------------------------------------------------
   // Run: cold_rand
   // --------------------------------------------------------------------------
+  // Sixteen leaf nodes under one level 1 node, one lookup each, put all
+  // sixteen leaf node addresses in the walk's table. The misses behind
+  // visit the 256 groups of those nodes in one random order, each pass on
+  // another line of the group, so that every miss costs one leaf fetch.
+  // The line of a group moves with the group and the pass, which spreads
+  // the misses over the banks and keeps them off the lines looked up first.
   task automatic resident_misses(input int level3, input int count, input string name);
-    bit          used [int];
+    int          order [$];
     int          group;
-    real         per_fetch;
+    int          line;
 
-    // One lookup a leaf node brings its interior groups in
-    for (int level1 = 8; level1 < 16; level1++) begin
-      build_leaf(lbn_at(level3, 1, level1, 0), 1'b1);
-      lookup(lbn_at(level3, 1, level1, 0));
-      used[(level1 - 8) * 16] = 1'b1;
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      build_leaf(lbn_at(level3, 1, leaf, 0), 1'b1);
+      lookup(lbn_at(level3, 1, leaf, 0));
     end
     wait_responses();
+
+    for (int i = 0; i < 256; i++) begin
+      order.push_back(i);
+    end
+    for (int i = 255; i > 0; i--) begin
+      int other;
+      other        = pick(i + 1);
+      group        = order[i];
+      order[i]     = order[other];
+      order[other] = group;
+    end
 
     dram.clear_statistics();
+    start_fetch_count();
     for (int i = 0; i < count; i++) begin
-      do begin
-        group = pick(128);
-      end while (used.exists(group));
-      used[group] = 1'b1;
-      lookup(lbn_at(level3, 1, 8 + group / 16, (group % 16) * 4 + pick(4), pick(16)), pick(16));
+      group = order[i % 256];
+      line  = (group + i / 256 + 1) % 4;
+      lookup(lbn_at(level3, 1, group / 16, (group % 16) * 4 + line, pick(16)), pick(16));
     end
     wait_responses();
+    counting_fetches = 1'b0;
     print_fetches(name);
-    per_fetch = real'(dram.last_beat_cycle - dram.first_fetch_cycle) / real'(dram.fetch_count);
     if (dram.fetch_count > count) begin
-      fail($sformatf("%0d misses under resident interior groups took %0d fetches", count, dram.fetch_count));
+      fail($sformatf("%0d misses with known leaf node addresses took %0d fetches", count, dram.fetch_count));
     end
-    // 96 fetches are three rounds of 32, so the ideal is about 12.3 cycles
-    if (per_fetch > 13.5) begin
-      fail($sformatf("%0.2f cycles a fetch with interior groups resident, above 13.5", per_fetch));
-    end
+    report_miss_interval(name);
   endtask
 
   task automatic run_cold_rand();
@@ -1269,7 +1343,7 @@ module l2c_tb;
     end
     plan_resident_misses(5);
 
-    resident_misses(5, 96, "cold_rand_resident");
+    resident_misses(5, 320, "cold_rand_resident");
 
     // Cold walks, each through its own root pointer
     dram.clear_statistics();
@@ -1313,8 +1387,8 @@ module l2c_tb;
   endfunction
 
   function automatic void plan_resident_misses(input int level3);
-    for (int level1 = 8; level1 < 16; level1++) begin
-      build_leaf(lbn_at(level3, 1, level1, 0), 1'b1);
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      build_leaf(lbn_at(level3, 1, leaf, 0), 1'b1);
     end
   endfunction
 
@@ -1833,9 +1907,9 @@ module l2c_tb;
     case_l1(33, 200);
     case_start("L5: check bits made with a tag one and two bits away");
     case_l5();
-    case_start("B1 and review case 5: misses under resident interior groups");
+    case_start("B1 and review case 5: misses with known leaf node addresses");
     dram.read_jitter = 0;
-    resident_misses(34, 64, "B1");
+    resident_misses(34, 320, "B1");
     dram.read_jitter = 8;
     case_start("1: update just behind the close marker, overlapping lookup behind it");
     case_1(35);
