@@ -39,6 +39,9 @@ Port           Dir    Width  Clock    Description
 ``scan_out``   out    25     both     Scan chain outputs, in the same order
 =============  =====  =====  =======  ==================================================
 
+In functional mode ``scan_out`` carries the last flop of each chain and has no
+defined value.
+
 2.2 West request link
 ---------------------
 
@@ -57,7 +60,8 @@ Port           Dir    Width  Clock  Description
 
 Responses leave toward the chunk-store back end on the east edge. Once
 ``ext_valid`` is asserted, it stays asserted with ``ext_data`` stable until
-``ext_ready`` is sampled high.
+``ext_ready`` is sampled high. While ``ext_valid`` is low, ``ext_data`` holds
+the last word sent, or 0 if no word has been sent since the last core reset.
 
 =============  =====  =====  =====  ===========================================
 Port           Dir    Width  Clock  Description
@@ -102,11 +106,18 @@ Port             Dir    Width  Clock  Description
 ``axi_rlast``    in     1      clk    Last beat of a burst
 ===============  =====  =====  =====  ========================================
 
+While the valid output of the AW, W or AR channel is low, the other outputs of
+that channel hold the values of its last transfer, or 0 if the channel has
+made no transfer since the last core reset. ``axi_awid`` is always 0 and
+``axi_arlen`` always 3.
+
 2.5 North register port
 -----------------------
 
 The register port is a request/acknowledge port on ``clk_reg``. Its protocol is
-given in section 6.1.
+given in section 6.1. While ``reg_ack`` is low, ``reg_rdata`` and ``reg_err``
+hold the values of the last acknowledge, or 0 if no access has been
+acknowledged since the last register port reset.
 
 =============  =====  =====  =========  ======================================
 Port           Dir    Width  Clock      Description
@@ -270,6 +281,10 @@ mapped. The canonical line of a window is therefore fixed by its mapping: each
 extent is a maximal run of blocks whose chunks increase by one and whose flags
 are equal. An UPDATE whose result has more than two such runs ends with
 OVERFLOW.
+
+A line whose record0 is unmapped and whose record1 is mapped is not canonical,
+but the block reads it as the extent of record1. An UPDATE of such a line
+writes it back in canonical form.
 
 4.2 Pointer record
 ------------------
@@ -537,7 +552,8 @@ Bits        Field
 Both resets are asserted asynchronously and released through two-flop
 synchronizers. The clock of a domain must run while its reset is asserted, and
 a reset must be held low for at least four cycles of its clock. Outputs reach
-their reset values at the first clock edge after the assertion.
+their reset values at the first clock edge after the assertion, except the
+data outputs of the AXI port, which take one edge more.
 
 A core reset (``rst_n``) alone empties the core. The table below gives the state
 of each port.
@@ -552,6 +568,11 @@ Port or state          During a core reset and after it
 ``ext_valid``          Low. Requests in flight are dropped without a response.
 AXI outputs            All valid and ready outputs low. The fabric resets with
                        ``rst_n``, so no transaction survives on either side.
+                       The address, ID, length, data and last outputs are 0,
+                       except ``axi_arlen`` (3), and stay so until their
+                       channel's first transfer. ``axi_rready`` and
+                       ``axi_bready`` are 1 from the rise of ``req_ready``.
+``ext_data``           0 until the first response.
 Cache and walk         All lines invalid, all walks and waiters dropped.
 DRAM                   Each line holds the result of some prefix, in acceptance
                        order, of the UPDATEs to it. UPDATEs whose write-through
@@ -585,8 +606,8 @@ Port or state          During a register port reset and after it
 ``reg_ack``            Low. An access in flight is abandoned and never
                        acknowledged. A write in flight may or may not have
                        been performed.
-``reg_rdata``          0
-``reg_err``            0
+``reg_rdata``          0 until the first acknowledge after the release
+``reg_err``            0 until the first acknowledge after the release
 ``reg_irq``            Low, and 0 for two ``clk_reg`` cycles after the release
                        inside the block, then follows IRQ_STATUS and IRQ_ENABLE
                        again.
@@ -664,3 +685,26 @@ first. The first 32 start together and fill the fill buffer, so they are left
 out. The figure is the number of cycles from the AR handshake of the 33rd leaf
 fetch to that of the 289th, divided by 256. It must not exceed the
 specification's limit of 12.0 cycles.
+
+10 Partition ports
+==================
+
+Every output of ``l2c_bank`` is driven from a flop, which the bank's reset sets
+at the first clock edge of the reset. While a message's valid output is low,
+the other outputs of that message hold the values of the last message, or
+their reset values if the bank has sent none since its reset. The outputs are
+listed below.
+
+=============================================  ===========  =================
+Output                                         Reset value  While valid is low
+=============================================  ===========  =================
+``acc_credit``, ``fill_credit``                0            One-cycle pulses
+``rsp_valid``, ``miss_valid``, ``wt_valid``    0
+``rsp_op`` to ``rsp_slot``                     0            Held
+``miss_kind`` to ``miss_slot``                 0            Held
+``wt_kind``                                    1 (none)     Held
+``wt_line``, ``wt_addr``, ``wt_data``          0            Held
+=============================================  ===========  =================
+
+A bank returns its six initial access credits within 300 cycles of the
+release of its reset, and one more for each access that enters its pipeline.

@@ -254,6 +254,15 @@ module l2c_tb;
   logic             last_ext_ready      = 1'b0;
   logic [127:0]     last_ext_data       = '0;
 
+  // Data outputs of the AXI channels, for the hold and reset checks
+  logic [53:0]      last_aw             = '0;
+  logic [128:0]     last_w              = '0;
+  logic [53:0]      last_ar             = '0;
+  bit               reset_data_failed   = 1'b0;
+  bit               ext_hold_failed     = 1'b0;
+  bit               axi_hold_failed     = 1'b0;
+  bit               response_ready_failed = 1'b0;
+
   function automatic logic [127:0] request_word(input logic op, input logic [27:0] lbn, input int length,
                                                 input logic [39:0] chunk, input logic [7:0] flags);
     logic [127:0] word;
@@ -419,7 +428,37 @@ module l2c_tb;
     end
     last_ext_valid = ext_valid;
     last_ext_ready = ext_ready;
-    last_ext_data  = ext_data;
+
+    // Data outputs at their reset values by the second edge of a core
+    // reset, because the walk's AXI registers see the reset one edge late
+    if (core_reset_cycles >= 3 && !reset_data_failed &&
+        (ext_data !== '0 || {axi_awid, axi_awaddr, axi_awlen} !== '0 || {axi_wdata, axi_wlast} !== '0 ||
+         {axi_arid, axi_araddr} !== '0 || axi_arlen !== 8'd3)) begin
+      reset_data_failed = 1'b1;
+      fail("a data output of the east link or the AXI port is not at its reset value during the core reset");
+    end
+
+    // Data held while valid is low, from the last transfer or the reset
+    if (core_reset_cycles == 0) begin
+      if (!ext_valid && ext_data !== last_ext_data && !ext_hold_failed) begin
+        ext_hold_failed = 1'b1;
+        fail("ext_data changed while ext_valid was low");
+      end
+      if (!axi_hold_failed &&
+          ((!axi_awvalid && {axi_awid, axi_awaddr, axi_awlen} !== last_aw) ||
+           (!axi_wvalid && {axi_wlast, axi_wdata} !== last_w) ||
+           (!axi_arvalid && {axi_arid, axi_araddr, axi_arlen} !== last_ar))) begin
+        axi_hold_failed = 1'b1;
+        fail($sformatf("an AXI output changed while its valid was low (aw %b w %b ar %b)",
+                       !axi_awvalid && {axi_awid, axi_awaddr, axi_awlen} !== last_aw,
+                       !axi_wvalid && {axi_wlast, axi_wdata} !== last_w,
+                       !axi_arvalid && {axi_arid, axi_araddr, axi_arlen} !== last_ar));
+      end
+    end
+    last_ext_data = ext_data;
+    last_aw       = {axi_awid, axi_awaddr, axi_awlen};
+    last_w        = {axi_wlast, axi_wdata};
+    last_ar       = {axi_arid, axi_araddr, axi_arlen};
 
     // Ports quiet in core reset, ready within its bound after it
     if (core_reset_cycles >= 2 && !reset_port_failed &&
@@ -439,6 +478,11 @@ module l2c_tb;
     end
     if (axi_rvalid && axi_rready !== 1'b1 && core_reset_cycles == 0 && ready_seen) begin
       fail("axi_rready low with a read beat waiting");
+    end
+    if (core_reset_cycles == 0 && ready_seen && !response_ready_failed &&
+        (axi_rready !== 1'b1 || axi_bready !== 1'b1)) begin
+      response_ready_failed = 1'b1;
+      fail("axi_rready or axi_bready low out of reset");
     end
 
     // Line writes in the order of their UPDATEs
@@ -591,6 +635,8 @@ module l2c_tb;
 
   int   reg_timeout      = 600;
   logic last_reg_ack     = 1'b0;
+  logic [32:0] last_reg_result = '0;
+  bit   reg_hold_failed  = 1'b0;
   int   reg_reset_cycles = 0;
   int   reg_run_cycles   = 0;
 
@@ -612,7 +658,13 @@ module l2c_tb;
         fail("reg_ack while the register port is in reset");
       end
     end
-    last_reg_ack = reg_ack === 1'b1;
+    if (rst_reg_n && reg_reset_cycles == 0 && reg_ack !== 1'b1 && {reg_rdata, reg_err} !== last_reg_result &&
+        !reg_hold_failed) begin
+      reg_hold_failed = 1'b1;
+      fail("reg_rdata or reg_err changed while reg_ack was low");
+    end
+    last_reg_ack    = reg_ack === 1'b1;
+    last_reg_result = {reg_rdata, reg_err};
   end
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -1623,6 +1675,54 @@ module l2c_tb;
     wait_quiet();
   endtask
 
+  // Lines whose only mapped record is record 1 map blocks 3 to 6 at chunks
+  // with upper bits set. An UPDATE to the right of the extent, one that
+  // trims its tail, one that continues it and one that trims its head each
+  // write the line back in canonical form.
+  function automatic logic [27:0] record_one_line(input int level3, input int k);
+    return lbn_at(level3, 0, 0, 8 + k);
+  endfunction
+
+  function automatic logic [39:0] record_one_chunk(input int k);
+    return {8'h08 | 8'(k << 4) | (k % 2 == 1 ? 8'h80 : 8'h00), 32'hC0DE_0000 + 32'(k * 256)};
+  endfunction
+
+  function automatic void plan_record_one_lines(input int level3);
+    build_leaf(record_one_line(level3, 0), 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      logic [23:0]  line;
+      logic [127:0] bits;
+      l2c_window    w;
+      line = line_of(record_one_line(level3, k));
+      w    = model.window(line);
+      bits = {l2c_ref_model::map_model::encode_record(line[23:10], {8'h01, record_one_chunk(k), 4'd3, 4'd3}),
+              l2c_ref_model::map_model::encode_record(line[23:10], 56'h0)};
+      poke_line(w.address, bits);
+      model.load(line, w.address, bits);
+    end
+  endfunction
+
+  task automatic record_one_lines(input int level3);
+    logic [27:0] lbn;
+    logic [39:0] chunk;
+    for (int k = 0; k < 8; k++) begin
+      lbn   = record_one_line(level3, k);
+      chunk = record_one_chunk(k);
+      lookup(lbn + 28'd4);
+      lookup(lbn + 28'd1);
+      lookup(lbn + 28'd9);
+      case (k % 4)
+        0: update(lbn + 28'd9, 2, chunk ^ 40'h10_0000_0000, 8'h01);
+        1: update(lbn + 28'd5, 3, chunk ^ 40'h01_0000_0000, 8'h03);
+        2: update(lbn + 28'd7, 3, chunk + 40'd4, 8'h01);
+        default: update(lbn, 4, '0, 8'h00);
+      endcase
+      lookup(lbn + 28'd4);
+      lookup(lbn + 28'd10);
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_ordering();
     build_leaf(lbn_at(7, 0, 0, 0), 1'b0);
     build_leaf(lbn_at(7, 0, 1, 0), 1'b0);
@@ -1631,6 +1731,7 @@ module l2c_tb;
     for (int i = 0; i < 4; i++) begin
       build_leaf(lbn_at(10, i, 3, 0), 1'b1);
     end
+    plan_record_one_lines(11);
     dram.read_jitter   = 8;
     dram.stall_percent = 10;
 
@@ -1655,6 +1756,9 @@ module l2c_tb;
 
     case_start("ordering: joins whose chunk carries out of the low bits");
     joins_across_carries(7);
+
+    case_start("ordering: lines with only record 1 mapped");
+    record_one_lines(11);
 
     check_dram_lines();
   endtask
