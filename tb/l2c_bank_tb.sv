@@ -139,6 +139,9 @@ module l2c_bank_tb;
   bit           hold_failed     = 1'b0;
   int           acc_credits     = 0;
   int           fill_credits    = 0;
+  logic [95:0]  responses       [$];
+  logic [46:0]  misses          [$];
+  logic [189:0] write_throughs  [$];
 
   always @(posedge clk) begin
     logic [95:0]  rsp_now;
@@ -183,6 +186,20 @@ module l2c_bank_tb;
     if (rst_n && fill_credit === 1'b1) begin
       fill_credits++;
     end
+
+    // Messages are taken at once, and their credits go back in the next cycle
+    if (rst_n && rsp_valid === 1'b1) begin
+      responses.push_back(rsp_now);
+    end
+    if (rst_n && miss_valid === 1'b1) begin
+      misses.push_back(miss_now);
+    end
+    if (rst_n && wt_valid === 1'b1) begin
+      write_throughs.push_back(wt_now);
+    end
+    rsp_credit  <= rst_n && rsp_valid === 1'b1;
+    miss_credit <= rst_n && miss_valid === 1'b1;
+    wt_credit   <= rst_n && wt_valid === 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -233,21 +250,23 @@ module l2c_bank_tb;
     fill_valid  = 1'b0;
   endtask
 
-  task automatic pulse_credit(ref logic credit);
-    step();
-    credit = 1'b1;
-    step();
-    credit = 1'b0;
-  endtask
 
   // --------------------------------------------------------------------------
   // Messages out of the bank
   // --------------------------------------------------------------------------
   task automatic expect_miss(input logic kind, input logic hit, input logic op, input logic [7:0] tag,
                              input logic [27:0] lbn, input logic [3:0] len, input logic [3:0] slot);
-    int waited;
+    logic        seen_kind;
+    logic        seen_hit;
+    logic        seen_op;
+    logic [7:0]  seen_tag;
+    logic [23:0] seen_line;
+    logic [3:0]  seen_offset;
+    logic [3:0]  seen_len;
+    logic [3:0]  seen_slot;
+    int          waited;
     waited = 0;
-    while (miss_valid !== 1'b1) begin
+    while (misses.size() == 0) begin
       step();
       waited++;
       if (waited > 40) begin
@@ -255,18 +274,18 @@ module l2c_bank_tb;
         return;
       end
     end
+    {seen_kind, seen_hit, seen_op, seen_tag, seen_line, seen_offset, seen_len, seen_slot} = misses.pop_front();
     if (kind == MISS_MARKER) begin
-      if (miss_kind !== kind || miss_hit !== hit || miss_line !== lbn[27:4]) begin
-        fail($sformatf("marker kind %0d hit %0d line %h, expected hit %0d line %h", miss_kind, miss_hit,
-                       miss_line, hit, lbn[27:4]));
+      if (seen_kind !== kind || seen_hit !== hit || seen_line !== lbn[27:4]) begin
+        fail($sformatf("marker kind %0d hit %0d line %h, expected hit %0d line %h", seen_kind, seen_hit,
+                       seen_line, hit, lbn[27:4]));
       end
-    end else if ({miss_kind, miss_hit, miss_op, miss_tag, miss_line, miss_offset, miss_len} !==
-                 {kind, hit, op, tag, lbn, len} || (op == OP_UPDATE && miss_slot !== slot)) begin
+    end else if ({seen_kind, seen_hit, seen_op, seen_tag, seen_line, seen_offset, seen_len} !==
+                 {kind, hit, op, tag, lbn, len} || (op == OP_UPDATE && seen_slot !== slot)) begin
       fail($sformatf("miss kind %0d hit %0d op %0d tag %h line %h offset %0d len %0d slot %0d, expected %0d %0d %0d %h %h %0d %0d %0d",
-                     miss_kind, miss_hit, miss_op, miss_tag, miss_line, miss_offset, miss_len, miss_slot,
+                     seen_kind, seen_hit, seen_op, seen_tag, seen_line, seen_offset, seen_len, seen_slot,
                      kind, hit, op, tag, lbn[27:4], lbn[3:0], len, slot));
     end
-    pulse_credit(miss_credit);
   endtask
 
   function automatic logic [127:0] request(input logic op, input logic [7:0] tag, input logic [27:0] lbn,
@@ -285,10 +304,18 @@ module l2c_bank_tb;
 
   task automatic expect_response(input logic [127:0] word, input logic [3:0] slot);
     expectation_t expected;
+    logic         seen_op;
+    logic [7:0]   seen_tag;
+    logic [2:0]   seen_status;
+    logic [27:0]  seen_lbn;
+    logic [3:0]   seen_left;
+    logic [39:0]  seen_chunk;
+    logic [7:0]   seen_flags;
+    logic [3:0]   seen_slot;
     int           waited;
     expected = model.apply(word);
     waited   = 0;
-    while (rsp_valid !== 1'b1) begin
+    while (responses.size() == 0) begin
       step();
       waited++;
       if (waited > 40) begin
@@ -296,18 +323,41 @@ module l2c_bank_tb;
         return;
       end
     end
-    if ({rsp_op, rsp_tag, rsp_status, rsp_lbn, rsp_left, rsp_chunk, rsp_flags} !==
+    {seen_op, seen_tag, seen_status, seen_lbn, seen_left, seen_chunk, seen_flags, seen_slot} = responses.pop_front();
+    if ({seen_op, seen_tag, seen_status, seen_lbn, seen_left, seen_chunk, seen_flags} !==
         {expected.word[RSP_OP_BIT], expected.word[RSP_TAG_LSB +: REQ_TAG_W],
          expected.word[RSP_STATUS_LSB +: 3], expected.word[RSP_LBN_LSB +: LBN_W],
          expected.word[RSP_LEFT_LSB +: 4], expected.word[RSP_CHUNK_LSB +: CHUNK_W],
          expected.word[RSP_FLAGS_LSB +: FLAGS_W]} ||
-        (word[REQ_OP_BIT] == OP_UPDATE && rsp_slot !== slot)) begin
+        (word[REQ_OP_BIT] == OP_UPDATE && seen_slot !== slot)) begin
       fail($sformatf("response op %0d tag %h status %0d lbn %h left %0d chunk %h flags %h slot %0d, expected status %0d left %0d chunk %h flags %h",
-                     rsp_op, rsp_tag, rsp_status, rsp_lbn, rsp_left, rsp_chunk, rsp_flags, rsp_slot,
+                     seen_op, seen_tag, seen_status, seen_lbn, seen_left, seen_chunk, seen_flags, seen_slot,
                      expected.word[RSP_STATUS_LSB +: 3], expected.word[RSP_LEFT_LSB +: 4],
                      expected.word[RSP_CHUNK_LSB +: CHUNK_W], expected.word[RSP_FLAGS_LSB +: FLAGS_W]));
     end
-    pulse_credit(rsp_credit);
+  endtask
+
+  task automatic expect_write_through(input logic [23:0] line);
+    logic [1:0]   seen_kind;
+    logic [23:0]  seen_line;
+    logic [35:0]  seen_addr;
+    logic [127:0] seen_data;
+    int           waited;
+    waited = 0;
+    while (write_throughs.size() == 0) begin
+      step();
+      waited++;
+      if (waited > 40) begin
+        fail("no write-through within 40 cycles");
+        return;
+      end
+    end
+    {seen_kind, seen_line, seen_addr, seen_data} = write_throughs.pop_front();
+    if (seen_kind !== WR_LINE || seen_line !== line || seen_addr !== LINE_ADDRESS[39:4] ||
+        seen_data !== model.encode(line)) begin
+      fail($sformatf("write-through kind %0d line %h addr %h data %h, expected line %h data %h",
+                     seen_kind, seen_line, seen_addr, seen_data, line, model.encode(line)));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -355,10 +405,8 @@ module l2c_bank_tb;
     send_fill(FILL_LINE, 1'b0, line, model.encode(line), '0, '0, '0, '0, '0, '0, '0);
     repeat (3) step();
     send_fill(FILL_REPLAY, 1'b1, line, '0, OP_LOOKUP, 8'h3C, lbn[3:0], 4'd2, 4'd0, '0, '0);
-    fork
-      expect_response(request(OP_LOOKUP, 8'h3C, lbn, 4'd2, '0, '0), 4'd0);
-      expect_miss(MISS_MARKER, 1'b1, '0, '0, lbn, '0, '0);
-    join
+    expect_response(request(OP_LOOKUP, 8'h3C, lbn, 4'd2, '0, '0), 4'd0);
+    expect_miss(MISS_MARKER, 1'b1, '0, '0, lbn, '0, '0);
     send_fill(FILL_CLOSE, 1'b0, line, '0, '0, '0, '0, '0, '0, '0, '0);
     repeat (10) step();
 
@@ -373,25 +421,9 @@ module l2c_bank_tb;
     send_fill(FILL_ADDR, 1'b0, line, '0, '0, '0, '0, '0, '0, '0, '0);
     repeat (3) step();
     send_fill(FILL_REPLAY, 1'b1, line, '0, OP_UPDATE, 8'h3E, 4'd10, 4'd3, 4'd7, 40'h8A_1234_560A, 8'h01);
-    fork
-      expect_response(word, 4'd7);
-      expect_miss(MISS_MARKER, 1'b1, '0, '0, {line, 4'd0}, '0, '0);
-      begin
-        waited = 0;
-        while (wt_valid !== 1'b1 && waited < 40) begin
-          step();
-          waited++;
-        end
-        if (wt_valid !== 1'b1) begin
-          fail("no write-through within 40 cycles");
-        end else if (wt_kind !== WR_LINE || wt_line !== line || wt_addr !== LINE_ADDRESS[39:4] ||
-                     wt_data !== model.encode(line)) begin
-          fail($sformatf("write-through kind %0d line %h addr %h data %h, expected line %h data %h",
-                         wt_kind, wt_line, wt_addr, wt_data, line, model.encode(line)));
-        end
-        pulse_credit(wt_credit);
-      end
-    join
+    expect_response(word, 4'd7);
+    expect_write_through(line);
+    expect_miss(MISS_MARKER, 1'b1, '0, '0, {line, 4'd0}, '0, '0);
     send_fill(FILL_CLOSE, 1'b0, line, '0, '0, '0, '0, '0, '0, '0, '0);
     repeat (10) step();
 
@@ -404,6 +436,11 @@ module l2c_bank_tb;
     end
     if (acc_credits != ACC_CREDITS + 4) begin
       fail($sformatf("%0d access credits after 4 accesses, expected %0d", acc_credits, ACC_CREDITS + 4));
+    end
+
+    if (responses.size() != 0 || misses.size() != 0 || write_throughs.size() != 0) begin
+      fail($sformatf("%0d responses, %0d miss messages and %0d write-throughs that no access made",
+                     responses.size(), misses.size(), write_throughs.size()));
     end
 
     // A second reset
