@@ -382,19 +382,18 @@ module l2c_bank_tb;
     // Reset, tag sweep and the six initial access credits
     #0.1;
     rst_n = 1'b0;
-    repeat (8) @(posedge clk);
-    #(period_ns * 0.3);
+    repeat (8) step();
     rst_n = 1'b1;
     waited = 0;
     while (acc_credits < ACC_CREDITS) begin
-      @(posedge clk);
+      step();
       waited++;
       if (waited > READY_CYCLES) begin
         fail($sformatf("%0d access credits %0d cycles after the reset", acc_credits, READY_CYCLES));
         break;
       end
     end
-    repeat (20) @(posedge clk);
+    repeat (20) step();
     if (acc_credits != ACC_CREDITS) begin
       fail($sformatf("%0d initial access credits, expected %0d", acc_credits, ACC_CREDITS));
     end
@@ -430,7 +429,7 @@ module l2c_bank_tb;
     // The merged line is served from the macros
     send_access(OP_LOOKUP, 8'h3F, {line, 4'd4}, 4'd0, '0, '0, 4'd0);
     expect_response(request(OP_LOOKUP, 8'h3F, {line, 4'd4}, 4'd0, '0, '0), 4'd0);
-    repeat (20) @(posedge clk);
+    repeat (20) step();
     if (fill_credits != 6) begin
       fail($sformatf("%0d fill credits for 6 fill messages", fill_credits));
     end
@@ -445,10 +444,9 @@ module l2c_bank_tb;
 
     // A second reset
     rst_n = 1'b0;
-    repeat (8) @(posedge clk);
-    #(period_ns * 0.3);
+    repeat (8) step();
     rst_n = 1'b1;
-    repeat (300) @(posedge clk);
+    repeat (300) step();
     finish_run();
   end
 
