@@ -232,6 +232,18 @@ module l2c_tb;
   int               measured_max_latency = 0;
   int               measured_not_hit = 0;
 
+  // Leaf fetches at the AXI ports, for the miss interval
+  localparam int  MISS_WINDOW_START   = 32;
+  localparam int  MISS_WINDOW         = 256;
+  localparam real MISS_INTERVAL_LIMIT = 12.0;
+
+  bit               leaf_block      [logic [29:0]];
+  longint           fetch_issue     [64];
+  bit               counting_fetches = 1'b0;
+  longint           leaf_fetch_edges [$];
+  int               leaf_fetches_done = 0;
+  int               inexact_fetches = 0;
+
   // Reset tracking for the port checks
   bit               ready_seen          = 1'b0;
   bit               reset_port_failed   = 1'b0;
@@ -241,6 +253,15 @@ module l2c_tb;
   logic             last_ext_valid      = 1'b0;
   logic             last_ext_ready      = 1'b0;
   logic [127:0]     last_ext_data       = '0;
+
+  // Data outputs of the AXI channels, for the hold and reset checks
+  logic [53:0]      last_aw             = '0;
+  logic [128:0]     last_w              = '0;
+  logic [53:0]      last_ar             = '0;
+  bit               reset_data_failed   = 1'b0;
+  bit               ext_hold_failed     = 1'b0;
+  bit               axi_hold_failed     = 1'b0;
+  bit               response_ready_failed = 1'b0;
 
   function automatic logic [127:0] request_word(input logic op, input logic [27:0] lbn, input int length,
                                                 input logic [39:0] chunk, input logic [7:0] flags);
@@ -383,6 +404,20 @@ module l2c_tb;
       presenting = 1'b0;
     end
 
+    // Leaf fetches, from the AR handshake to the last R beat
+    if (axi_arvalid && axi_arready) begin
+      fetch_issue[axi_arid] = cycle;
+      if (counting_fetches && leaf_block.exists(axi_araddr[39:10])) begin
+        leaf_fetch_edges.push_back(cycle);
+      end
+    end
+    if (axi_rvalid && axi_rready && axi_rlast && counting_fetches && leaf_fetch_edges.size() > 0) begin
+      leaf_fetches_done++;
+      if (cycle - fetch_issue[axi_rid] != longint'(dram.read_latency)) begin
+        inexact_fetches++;
+      end
+    end
+
     // East response and its hold rule
     if (ext_valid && ext_ready && core_reset_cycles == 0) begin
       take_response(ext_data);
@@ -393,7 +428,37 @@ module l2c_tb;
     end
     last_ext_valid = ext_valid;
     last_ext_ready = ext_ready;
-    last_ext_data  = ext_data;
+
+    // Data outputs at their reset values by the second edge of a core
+    // reset, because the walk's AXI registers see the reset one edge late
+    if (core_reset_cycles >= 3 && !reset_data_failed &&
+        (ext_data !== '0 || {axi_awid, axi_awaddr, axi_awlen} !== '0 || {axi_wdata, axi_wlast} !== '0 ||
+         {axi_arid, axi_araddr} !== '0 || axi_arlen !== 8'd3)) begin
+      reset_data_failed = 1'b1;
+      fail("a data output of the east link or the AXI port is not at its reset value during the core reset");
+    end
+
+    // Data held while valid is low, from the last transfer or the reset
+    if (core_reset_cycles == 0) begin
+      if (!ext_valid && ext_data !== last_ext_data && !ext_hold_failed) begin
+        ext_hold_failed = 1'b1;
+        fail("ext_data changed while ext_valid was low");
+      end
+      if (!axi_hold_failed &&
+          ((!axi_awvalid && {axi_awid, axi_awaddr, axi_awlen} !== last_aw) ||
+           (!axi_wvalid && {axi_wlast, axi_wdata} !== last_w) ||
+           (!axi_arvalid && {axi_arid, axi_araddr, axi_arlen} !== last_ar))) begin
+        axi_hold_failed = 1'b1;
+        fail($sformatf("an AXI output changed while its valid was low (aw %b w %b ar %b)",
+                       !axi_awvalid && {axi_awid, axi_awaddr, axi_awlen} !== last_aw,
+                       !axi_wvalid && {axi_wlast, axi_wdata} !== last_w,
+                       !axi_arvalid && {axi_arid, axi_araddr, axi_arlen} !== last_ar));
+      end
+    end
+    last_ext_data = ext_data;
+    last_aw       = {axi_awid, axi_awaddr, axi_awlen};
+    last_w        = {axi_wlast, axi_wdata};
+    last_ar       = {axi_arid, axi_araddr, axi_arlen};
 
     // Ports quiet in core reset, ready within its bound after it
     if (core_reset_cycles >= 2 && !reset_port_failed &&
@@ -413,6 +478,11 @@ module l2c_tb;
     end
     if (axi_rvalid && axi_rready !== 1'b1 && core_reset_cycles == 0 && ready_seen) begin
       fail("axi_rready low with a read beat waiting");
+    end
+    if (core_reset_cycles == 0 && ready_seen && !response_ready_failed &&
+        (axi_rready !== 1'b1 || axi_bready !== 1'b1)) begin
+      response_ready_failed = 1'b1;
+      fail("axi_rready or axi_bready low out of reset");
     end
 
     // Line writes in the order of their UPDATEs
@@ -565,6 +635,8 @@ module l2c_tb;
 
   int   reg_timeout      = 600;
   logic last_reg_ack     = 1'b0;
+  logic [32:0] last_reg_result = '0;
+  bit   reg_hold_failed  = 1'b0;
   int   reg_reset_cycles = 0;
   int   reg_run_cycles   = 0;
 
@@ -586,7 +658,13 @@ module l2c_tb;
         fail("reg_ack while the register port is in reset");
       end
     end
-    last_reg_ack = reg_ack === 1'b1;
+    if (rst_reg_n && reg_reset_cycles == 0 && reg_ack !== 1'b1 && {reg_rdata, reg_err} !== last_reg_result &&
+        !reg_hold_failed) begin
+      reg_hold_failed = 1'b1;
+      fail("reg_rdata or reg_err changed while reg_ack was low");
+    end
+    last_reg_ack    = reg_ack === 1'b1;
+    last_reg_result = {reg_rdata, reg_err};
   end
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -746,6 +824,7 @@ module l2c_tb;
     if (!leaf_nodes.exists(lbn[27:10])) begin
       leaf = allocate_node(1024);
       leaf_nodes[lbn[27:10]] = leaf;
+      leaf_block[leaf[39:10]] = 1'b1;
       write_record(level1_nodes[lbn[27:16]], lbn[15:10], pointer_record(leaf, 1'b1));
       for (int i = 0; i < 64; i++) begin
         w         = model.window({lbn[27:10], 6'(i)});
@@ -973,6 +1052,42 @@ module l2c_tb;
                 real'(dram.last_beat_cycle - dram.first_fetch_cycle) / real'(dram.fetch_count) : 0.0;
     $display("FETCH %s fetches %0d peak_in_flight %0d cycles_per_fetch %0.2f", name, dram.fetch_count,
              dram.peak_in_flight, per_fetch);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Miss interval
+  // --------------------------------------------------------------------------
+  function automatic void start_fetch_count();
+    counting_fetches  = 1'b1;
+    leaf_fetches_done = 0;
+    inexact_fetches   = 0;
+    leaf_fetch_edges.delete();
+  endfunction
+
+  // Steady state is from the AR handshake of the 33rd leaf fetch to that of
+  // the 289th, so the first 32 fetches, which all start at once, are left out.
+  task automatic report_miss_interval(input string name);
+    real interval;
+    int  last;
+    last = MISS_WINDOW_START + MISS_WINDOW;
+    if (leaf_fetch_edges.size() <= last) begin
+      fail($sformatf("%s: %0d leaf fetches, fewer than the %0d that the miss interval needs",
+                     name, leaf_fetch_edges.size(), last + 1));
+      return;
+    end
+    interval = real'(leaf_fetch_edges[last] - leaf_fetch_edges[MISS_WINDOW_START]) / real'(MISS_WINDOW);
+    $display("FIGURE miss_interval_cycles %0.2f", interval);
+    $display("NOTE %s: %0d leaf fetches, %0d cycles from fetch %0d to fetch %0d", name,
+             leaf_fetch_edges.size(), leaf_fetch_edges[last] - leaf_fetch_edges[MISS_WINDOW_START],
+             MISS_WINDOW_START + 1, last + 1);
+    if (inexact_fetches > 0) begin
+      fail($sformatf("testbench: %0d of %0d leaf fetches did not take exactly %0d cycles", inexact_fetches,
+                     leaf_fetches_done, dram.read_latency));
+    end
+    if (interval > MISS_INTERVAL_LIMIT) begin
+      fail($sformatf("%s: %0.2f cycles a miss with known leaf node addresses, above %0.1f", name, interval,
+                     MISS_INTERVAL_LIMIT));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1223,37 +1338,48 @@ module l2c_tb;
   // --------------------------------------------------------------------------
   // Run: cold_rand
   // --------------------------------------------------------------------------
+  // Sixteen leaf nodes under one level 1 node, one lookup each, put all
+  // sixteen leaf node addresses in the walk's table. The misses behind
+  // visit the 256 groups of those nodes in one random order, each pass on
+  // another line of the group, so that every miss costs one leaf fetch.
+  // The line of a group moves with the group and the pass, which spreads
+  // the misses over the banks and keeps them off the lines looked up first.
   task automatic resident_misses(input int level3, input int count, input string name);
-    bit          used [int];
+    int          order [$];
     int          group;
-    real         per_fetch;
+    int          line;
 
-    // One lookup a leaf node brings its interior groups in
-    for (int level1 = 8; level1 < 16; level1++) begin
-      build_leaf(lbn_at(level3, 1, level1, 0), 1'b1);
-      lookup(lbn_at(level3, 1, level1, 0));
-      used[(level1 - 8) * 16] = 1'b1;
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      build_leaf(lbn_at(level3, 1, leaf, 0), 1'b1);
+      lookup(lbn_at(level3, 1, leaf, 0));
     end
     wait_responses();
+
+    for (int i = 0; i < 256; i++) begin
+      order.push_back(i);
+    end
+    for (int i = 255; i > 0; i--) begin
+      int other;
+      other        = pick(i + 1);
+      group        = order[i];
+      order[i]     = order[other];
+      order[other] = group;
+    end
 
     dram.clear_statistics();
+    start_fetch_count();
     for (int i = 0; i < count; i++) begin
-      do begin
-        group = pick(128);
-      end while (used.exists(group));
-      used[group] = 1'b1;
-      lookup(lbn_at(level3, 1, 8 + group / 16, (group % 16) * 4 + pick(4), pick(16)), pick(16));
+      group = order[i % 256];
+      line  = (group + i / 256 + 1) % 4;
+      lookup(lbn_at(level3, 1, group / 16, (group % 16) * 4 + line, pick(16)), pick(16));
     end
     wait_responses();
+    counting_fetches = 1'b0;
     print_fetches(name);
-    per_fetch = real'(dram.last_beat_cycle - dram.first_fetch_cycle) / real'(dram.fetch_count);
     if (dram.fetch_count > count) begin
-      fail($sformatf("%0d misses under resident interior groups took %0d fetches", count, dram.fetch_count));
+      fail($sformatf("%0d misses with known leaf node addresses took %0d fetches", count, dram.fetch_count));
     end
-    // 96 fetches are three rounds of 32, so the ideal is about 12.3 cycles
-    if (per_fetch > 13.5) begin
-      fail($sformatf("%0.2f cycles a fetch with interior groups resident, above 13.5", per_fetch));
-    end
+    report_miss_interval(name);
   endtask
 
   task automatic run_cold_rand();
@@ -1269,7 +1395,7 @@ module l2c_tb;
     end
     plan_resident_misses(5);
 
-    resident_misses(5, 96, "cold_rand_resident");
+    resident_misses(5, 320, "cold_rand_resident");
 
     // Cold walks, each through its own root pointer
     dram.clear_statistics();
@@ -1313,8 +1439,8 @@ module l2c_tb;
   endfunction
 
   function automatic void plan_resident_misses(input int level3);
-    for (int level1 = 8; level1 < 16; level1++) begin
-      build_leaf(lbn_at(level3, 1, level1, 0), 1'b1);
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      build_leaf(lbn_at(level3, 1, leaf, 0), 1'b1);
     end
   endfunction
 
@@ -1549,6 +1675,54 @@ module l2c_tb;
     wait_quiet();
   endtask
 
+  // Lines whose only mapped record is record 1 map blocks 3 to 6 at chunks
+  // with upper bits set. An UPDATE to the right of the extent, one that
+  // trims its tail, one that continues it and one that trims its head each
+  // write the line back in canonical form.
+  function automatic logic [27:0] record_one_line(input int level3, input int k);
+    return lbn_at(level3, 0, 0, 8 + k);
+  endfunction
+
+  function automatic logic [39:0] record_one_chunk(input int k);
+    return {8'h08 | 8'(k << 4) | (k % 2 == 1 ? 8'h80 : 8'h00), 32'hC0DE_0000 + 32'(k * 256)};
+  endfunction
+
+  function automatic void plan_record_one_lines(input int level3);
+    build_leaf(record_one_line(level3, 0), 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      logic [23:0]  line;
+      logic [127:0] bits;
+      l2c_window    w;
+      line = line_of(record_one_line(level3, k));
+      w    = model.window(line);
+      bits = {l2c_ref_model::map_model::encode_record(line[23:10], {8'h01, record_one_chunk(k), 4'd3, 4'd3}),
+              l2c_ref_model::map_model::encode_record(line[23:10], 56'h0)};
+      poke_line(w.address, bits);
+      model.load(line, w.address, bits);
+    end
+  endfunction
+
+  task automatic record_one_lines(input int level3);
+    logic [27:0] lbn;
+    logic [39:0] chunk;
+    for (int k = 0; k < 8; k++) begin
+      lbn   = record_one_line(level3, k);
+      chunk = record_one_chunk(k);
+      lookup(lbn + 28'd4);
+      lookup(lbn + 28'd1);
+      lookup(lbn + 28'd9);
+      case (k % 4)
+        0: update(lbn + 28'd9, 2, chunk ^ 40'h10_0000_0000, 8'h01);
+        1: update(lbn + 28'd5, 3, chunk ^ 40'h01_0000_0000, 8'h03);
+        2: update(lbn + 28'd7, 3, chunk + 40'd4, 8'h01);
+        default: update(lbn, 4, '0, 8'h00);
+      endcase
+      lookup(lbn + 28'd4);
+      lookup(lbn + 28'd10);
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_ordering();
     build_leaf(lbn_at(7, 0, 0, 0), 1'b0);
     build_leaf(lbn_at(7, 0, 1, 0), 1'b0);
@@ -1557,6 +1731,7 @@ module l2c_tb;
     for (int i = 0; i < 4; i++) begin
       build_leaf(lbn_at(10, i, 3, 0), 1'b1);
     end
+    plan_record_one_lines(11);
     dram.read_jitter   = 8;
     dram.stall_percent = 10;
 
@@ -1581,6 +1756,9 @@ module l2c_tb;
 
     case_start("ordering: joins whose chunk carries out of the low bits");
     joins_across_carries(7);
+
+    case_start("ordering: lines with only record 1 mapped");
+    record_one_lines(11);
 
     check_dram_lines();
   endtask
@@ -1833,9 +2011,9 @@ module l2c_tb;
     case_l1(33, 200);
     case_start("L5: check bits made with a tag one and two bits away");
     case_l5();
-    case_start("B1 and review case 5: misses under resident interior groups");
+    case_start("B1 and review case 5: misses with known leaf node addresses");
     dram.read_jitter = 0;
-    resident_misses(34, 64, "B1");
+    resident_misses(34, 320, "B1");
     dram.read_jitter = 8;
     case_start("1: update just behind the close marker, overlapping lookup behind it");
     case_1(35);
