@@ -16,6 +16,17 @@ odb   = "build/results/asap7/l2c_bank/$variant/6_final.odb"
 gds   = "build/results/asap7/l2c_bank/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Port bench
+# ----------------------------------------------------------------------------
+# The bank's own ports, driven directly: reset values and message fields
+# held while their valid is low, which the top's queues never show because
+# they load a bank output only on its valid.
+[[extra_bench]]
+top      = "l2c_bank_tb"
+files    = ["tb/l2c_ref_model.sv", "tb/l2c_bank_tb.sv"]
+plusargs = ["+test=ports"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
