@@ -934,6 +934,37 @@ the band from 117.18 to 123.02 um (5.84 um), which is top-level area in both
 revisions. The 130 pins of each of those edges alternate between M4 and M6,
 65 to a layer, 90 nm apart on each. The reduced revision has not been built.
 
+10.7 Floorplan after the second synthesis
+-----------------------------------------
+
+The second synthesis measured the sizes below (``scripts/cells_by_unit.py``
+on the flow's synthesis reports). The bank's outline does not change, and it
+keeps the die's height and therefore its 2.40 to 1 outline. The walk is
+narrowed to 50% of its new area.
+
+==============  ===============  ==============  =================================
+Level           Cells, commit    Outline (um)    Note
+==============  ===============  ==============  =================================
+``l2c_bank``    27,387, dc44228  186.6 x 116.1   Unchanged outline
+``l2c_walk``    56,454, 623645e  164.8 x 116.1   Was 191.8 um wide for 68,143 cells
+Top's own       17,246, 08f58bf  see below       Was 33,045 cells
+==============  ===============  ==============  =================================
+
+In the arrangement of section 10.6 the top's own area was the centre of the
+north row and the spine, and the walk filled the bottom row between the
+southern banks, so the top's area followed the walk's width. The walk now
+stands centred in the bottom row with the top's own area on both of its
+sides, 26.6 um wide each, so the top keeps the whole centre column whatever
+the walk's width. That area is given to the top because its congestion sits
+where the banks' port corners meet the spine (r23), and the bottom-row
+regions put top rows beside both southern corners, where the southern banks'
+fill, miss and response buses turn into the spine. The facing pairs across
+the spine stay 12 um apart. The top's own cells, taps and journal macros
+fill 21.1% of the top's own area at r23's placement (33,045 cells), measured
+by ``scripts/check_floorplan.py``, which holds the top to at most 60%. The
+81% recorded for r07 was the flow's design utilization, which counts the
+partitions as cells.
+
 11 Power
 ========
 
