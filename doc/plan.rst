@@ -937,17 +937,18 @@ revisions. The 130 pins of each of those edges alternate between M4 and M6,
 10.7 Floorplan after the second synthesis
 -----------------------------------------
 
-The second synthesis measured the sizes below (``scripts/cells_by_unit.py``
-on the flow's synthesis reports). The bank's outline does not change, and it
+The second synthesis measured the sizes below (the flow's synthesis reports,
+by unit with ``scripts/cells_by_unit.py``; the top synthesized with the
+partitions as black boxes). The bank's outline does not change, and it
 keeps the die's height and therefore its 2.40 to 1 outline. The walk is
 narrowed to 50% of its new area.
 
 ==============  ===============  ==============  =================================
 Level           Cells, commit    Outline (um)    Note
 ==============  ===============  ==============  =================================
-``l2c_bank``    27,387, dc44228  186.6 x 116.1   Unchanged outline
+``l2c_bank``    27,316, dc44228  186.6 x 116.1   Unchanged outline
 ``l2c_walk``    56,454, 623645e  164.8 x 116.1   Was 191.8 um wide for 68,143 cells
-Top's own       17,246, 08f58bf  see below       Was 33,045 cells
+Top's own       17,156, 08f58bf  see below       Was 33,045 cells
 ==============  ===============  ==============  =================================
 
 In the arrangement of section 10.6 the top's own area was the centre of the
