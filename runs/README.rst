@@ -42,6 +42,9 @@ r21    a1b5fcb    l2c_bank  signoff   -23.7 func  -47          +4.0    0        
 r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0         26,890 stopped in pass 1
 r23    d41bb81    l2c       final     -52.8 fin   -268         -22.7   162       399    no GDS (walk has none)
 r24    2d95edd    l2c_bank  eco       -24.5 fin   -99          +3.6    n/a       0      ECO on r21, 282 hold bufs
+r25    dc44228    l2c_bank  grt       -25.9 grt   -55          n/a     0         stop   stopped for the new stitch
+r26    b9330b9    l2c_bank  grt       -36.6 grt   -194         n/a     0         n/a    5,470 hold bufs after tree
+r27    623645e    l2c_walk  placed    -461.3      -412,738     n/a     0.193     n/a    stopped, new walk path
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
@@ -689,3 +692,42 @@ wires and 4 ps for hold, since sign-off's hold already holds an 8 ps
 uncertainty. The r24 database was not taken through ``signoff run``, because
 the bank's RTL changed after r21 (``dc44228``) and the base flow was started
 again from it.
+
+2.20 r25 to r27: the bank and the walk after the RTL round
+----------------------------------------------------------
+
+The RTL round changed the bank (the marker clears the reopen bit, review P4;
+the pending table and the raw read register as registers of their own
+names), the top (queue depths from the credit round trips, fewer credits in
+``l2c_pkg``, which the bank reads, and the east port's ready into one flop)
+and the walk (register tables as named entries, waiter group bits in the
+waiter macros, a new allocation-list pass on the miss table's own compare).
+Synthesis gave 27,316 cells for the bank, 56,454 for the walk (68,143
+before) and 17,156 for the top (33,045 before).
+
+Run r25 took the bank at ``dc44228`` through the tree (setup +0.4 ps after
+repair, 5,693 hold buffers) and global routing (-25.9 ps, TNS -55 ps), and
+was stopped in the first pass of detailed routing, because its chains had
+been stitched before the new stitch of ``b9330b9`` (chains of one clock gate
+together, lockup latches between gates) and a routed database must rebuild
+from committed files. Run r26 is the same bank with that stitch. It placed
+at 52% with -15.3 ps of setup on ideal clocks, ended the tree's repair at
++0.2 ps with 5,470 hold buffers (3.6% of the area, about 3,400 of them on the
+SRAMs' data and address pins, which ask 50 ps of hold), and read -36.6 ps
+(TNS -0.19 ns) after global routing. Every one of its worst paths, as in r21
+and r24, runs from the forwarding chain through the read-modify-write merge
+into the clock gate enable of the chain's first entry
+(``u_chain/g_entry[0].u_gate``): the merge's write decision is part of the
+push that opens that gate, and a clock gate's enable is due before the
+leaf clock arrives.
+
+Run r27 placed the new walk on its narrowed outline (164.8 x 116.1 um, 52%
+after placement, overflow 0.19) and read -461.3 ps (TNS -413 ns) with ideal
+clocks. The worst path runs from a landing beat's ID register through the
+fill buffer's busy logic and the sender's take decision to the waiter store's
+shared link read port, and on through the link and key multiplexers into
+the allocation pass's cursor register (``u_miss_table/cursor_key_q``). The
+sender and the pass now share that read port, so the pass's key depends on
+the sender's decision of the same cycle. The run was stopped in the tree's
+repair, because a path 461 ps over is a structure to change in the RTL and
+not a repair's work.
