@@ -16,99 +16,81 @@ pin edges facing east into the escape channels, and the logic below them.
 
 ## Status
 
-The design is **not signed off**. The build folder of the earlier runs was
-lost with its machine, and every level was built again from an empty build
-folder at the commits named in runs/README.rst (runs r21 to r23). The bank
-was routed with no marker and went through a whole `signoff run` in both
-modes (r21): 23 checks pass, among them LVS, DRC, routing, IR, equivalence
-and gate-level simulation, and setup (-23.7 ps on two endpoints), mutants
-and the RTL next-state check stay open. The walk's detailed route was
-stopped in its second pass for time (r22), so the walk has no GDS in this
-build, and its figures below come from r20, whose build folder is lost. The
-top went through its first detailed route and final report (r23): 399
-router markers, setup -52.8 ps and hold -22.7 ps in the flow's report. It
-has no GDS, because its merge needs the walk's, and no `signoff run`.
-The RTL is not frozen: review finding P4 (a line left pending after its walk
-has closed it) is an open RTL fault, found by the bench run `reopen`.
+The design is **not signed off**, and its RTL is not frozen. This revision
+holds the second RTL round: review finding P4 is fixed in the bank (run
+`reopen` passes), every register table is written as registers of their own
+names, the walk's reset follows its pin in test mode, the top's east port
+takes `ext_ready` into one flop, and the top and the walk were cut to
+17,156 and 56,454 synthesized cells (33,045 and 68,143 before). The chains
+hold at most 2,000 flops (31 chains at the top) with lockup latches between
+clock-gate groups. The miss interval, the locked goal of 12.0 cycles a miss,
+is not met (17.37 cycles a miss), and the walk's new allocation pass left a
+461 ps path at placement (r27), so the walk has no layout of this RTL.
 
-Figures come from the runs in runs/README.rst at the commits named there; the
-bench figures from `signoff run signoff/l2c.toml --only lock,design,bench,coverage`
-in the CI dry run at commit `a1b5fcb`, which exited 0, and the mutant figures
-from `signoff run --only bench,coverage,mutants` at the bench of commit
-`b2653f4`.
+Figures come from the runs of runs/README.rst at the commits named there,
+and the bench figures from `signoff run signoff/l2c.toml --only bench` at
+commit `08f58bf`. The build folder of r21 to r23 was replaced by the runs of
+this revision for the bank (r26) and the walk (r27), so the top's r23
+figures below are of the earlier RTL.
 
 The table below gives each target of the specification against the figure
 measured so far.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -23.7 ps on 2 of 13,449 endpoints, -0.05 ns | r21 sign-off | open |
-| Hold at FF, `l2c_bank` | 8 ps uncertainty | +4.0 ps | r21 sign-off | met |
-| LVS, DRC, IR, equivalence, gate simulation, `l2c_bank` | sign-off | pass | r21 sign-off | met |
-| Routing, `l2c_bank` | no marker | 0 markers after 7 passes | r21 | met |
-| Setup at SS, `l2c_walk`, routed, func mode | WNS at least 0 | -25.6 ps, 63 of 25,789 endpoints (sign-off) | r20 | open |
-| Routing, `l2c_walk` | no marker | 155 markers after 4 passes (cap) | r20 | open |
-| Logic cells, `l2c_walk` | at most 57,000 | 62,503 | r20 sign-off | open |
-| Static IR drop, `l2c_walk` | 0.5% | VDD 1.35%, VSS 1.17% | r20 sign-off | open |
-| Setup at SS, `l2c`, routed | WNS at least 0 | -52.8 ps, -0.27 ns (flow's final report) | r23 | open |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | -22.7 ps at a journal SRAM (flow's final report) | r23 | open |
-| Global routing, `l2c` | no overflow | 162 tracks over, at the banks' corners | r23 | open |
-| Routing, `l2c` | no marker | 399 markers after 5 passes (cap) | r23 | open |
-| Hit lookups per cycle | at least 0.9 | 1.000 | CI bench, workload | met |
-| Hit latency | at most 14 cycles | 12 | CI bench, workload | met |
-| Miss rate, leaf node address known | one miss per 12 cycles (11.9 a fetch) | 17.5 to 18.6 cycles a fetch | CI bench, review (B1) and cold_rand | open |
-| Line and branch coverage, top | 90% | not counted while runs fail | CI bench | open |
-| Line and branch coverage, `l2c_walk` | 90% | 100% and 99.5% | mutant run at `b2653f4` | met |
-| Mutants, `l2c_walk` | 85% of all, 70% of control | 26 of 30, 15 of 20 | mutant run at `b2653f4` | met |
-| Mutants, `l2c_bank` | 85% of all, 70% of control | 23 of 30, 17 of 20 | mutant run at `b2653f4` | open |
+| Setup at SS, `l2c_bank`, func mode | WNS at least 0 | -36.6 ps at global route (TNS -0.19 ns) | r26 | open |
+| Setup at SS, `l2c_bank`, routed (earlier RTL) | WNS at least 0 | -23.7 ps on 2 of 13,449 endpoints | r21 sign-off | open |
+| Hold at FF, `l2c_bank` (earlier RTL) | 8 ps uncertainty | +4.0 ps | r21 sign-off | met |
+| LVS, DRC, IR, equivalence, gate simulation, `l2c_bank` (earlier RTL) | sign-off | pass | r21 sign-off | met |
+| Setup at SS, `l2c_walk` | WNS at least 0 | -461 ps at placement, ideal clocks | r27 | open |
+| Logic cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 56,454 synthesized | r27 | open |
+| Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
+| Top's own utilization | at most 60% | 21.1% at r23's placement (33,045 cells) | r23, floorplan check | met |
+| Setup at SS, `l2c`, routed (earlier RTL) | WNS at least 0 | -52.8 ps (flow's final report) | r23 | open |
+| Hold at FF, `l2c`, routed (earlier RTL) | 8 ps uncertainty | -22.7 ps at a journal SRAM | r23 | open |
+| Routing, `l2c` (earlier RTL) | no marker | 399 markers after 5 passes (cap) | r23 | open |
+| Scan chains | at most 2,000 flops a chain | bank 4 of 1,600 flops (r26); walk 8 and top 7 chains planned | r26 | met on the bank |
+| Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload | met |
+| Hit latency | at most 14 cycles | 12 | bench, workload | met |
+| Miss interval, leaf node address known | at most 12.0 cycles a miss | 17.37 (B1) and 17.39 (cold_rand) | bench at `08f58bf` | open |
+| Line and branch coverage, top | 90% | not counted while runs fail | bench | open |
+| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 24 of 30 with the top bench, 27 with the bank's port bench | bench at `c283bc5` | met with the port bench |
+| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 20 of 30, 16 of 20 | walk at `ddd3022` | open |
+| Protocol models | no error | pass, with the P4 and pass checks | `make model` at `d6564fa` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1 | 591.2 x 246.4 um, 2.40 to 1 | r07 onwards | met |
 | Reduced revision | re-closed at the same targets | not built | | open |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
-(doc/design_review.rst), the two Murphi models (`make model`, both pass), the
-RTL of every unit, the early constraint check of every level, the floorplan
-and four-state checks with their failing cases, and the walk's coverage and
-mutant bars. The flow takes every level through the clock tree, routing and
-GDS, writes partition views one corner a session (ideal clocks before the
-tree), and has an ECO stage on the routed database (`make eco-LEVEL`,
-flow/lib/eco.tcl) that has been run to GDS only on the kit's small `gcd`
-design. The bank routes with no marker (r21).
+Closed: the specification (doc/plan.rst, with the clock budget of section 9.1
+and the floorplan of section 10.7), doc/interface.rst, the review table
+(doc/design_review.rst, P4 fixed), the Murphi models (`make model`, which now
+check that a pending line can always close and model the allocation pass),
+the early constraint check of every level, the floorplan check (now with the
+top's own utilization) and the four-state check with their failing cases,
+the scan stitch and shift check, and the bank's mutant bar with its port
+bench.
 
-Open, each with its figure (the rows of tb/pending hold the sign-off misses):
+Open, each with its figure (tb/pending holds the sign-off misses):
 
-- `l2c_bank`: setup misses by 23.7 ps on two endpoints from the forwarding
-  chain into the fill stage's clock gate enable and the read-modify-write
-  merge (r21 sign-off). The ECO round read +3.4 ps after its repair, but its
-  route has not ended within the session. The `rtl` check finds 377
-  registers whose next state differs, because the flow's synthesis keeps
-  the pending table's unpacked arrays as one wide word.
-  23 of 30 mutants are caught; the seven survivors are described in
-  tb/pending.
-- `l2c_walk`: at r20 it missed setup by 25.6 ps, left 155 router markers
-  after the pass cap (16 shorts in LVS), had 62,503 logic cells against
-  57,000 and a static drop of 1.35% against 0.5%. Its SRAM grid has since
-  lost its halo, and the rebuild of r22 routes with repair after global
-  routing left to the ECO stage.
-- `l2c`: the first detailed route of the top (r23) left 399 markers, most
-  at the banks' corners beside the spine where global routing overflows by
-  162 tracks; the flow's final report reads setup -52.8 ps (east link into
-  the merge) and hold -22.7 ps (a journal SRAM's data pins). Hold repair
-  after the tree added 10,202 buffers, most of them on scan shift paths. It
-  has no GDS while the walk has none, and no `signoff run`.
-- Review finding P4: the bench run `reopen` fails, because a line stays
-  pending after its walk has closed it. The fix needs the message model's
-  marker and close rules first, and then new bank and walk layouts.
-- Bench runs review (case B1) and cold_rand fail on the miss rate: 17.5 and
-  18.6 cycles a fetch against 11.9. Coverage at the top is counted only once
-  every run passes.
-- The walk and the top are over their cell estimates, so the scan chains of
-  the walk and the top exceed 2,000 flops with the ports that the plan gives.
+- Miss interval: 17.37 cycles a miss against 12.0. Plan section 4.4 gives
+  the 32 cycles that hold an entry outside its fetch and the three changes
+  that the goal needs (landing leaf beats passed straight to the fill path,
+  the close owed kept outside the entry, overlapped sequencer steps).
+- `l2c_walk`: 56,454 synthesized cells against the specification's 38,000;
+  a 461 ps path at placement through the link read port that the sender and
+  the allocation pass share (r27); 20 of 30 mutants.
+- `l2c_bank`: setup -36.6 ps at global route (r26), on the clock gate enable
+  of the forwarding chain's first entry through the merge's write decision.
+  The RTL change that takes the write decision off that enable is on the
+  branch of the next bank run and has not been laid out.
+- `l2c`: not rebuilt on this RTL; its clock budget (plan 9.1) is not yet
+  built to, and r23 put the top's own flops up to 118 ps past it.
 - Flat timing across the hierarchy, the top's IR drop from the bumps, the
-  reduced revision, `make signoff` from a clean checkout in one command, and
-  RTL freeze.
+  ECO stage on a level that reaches sign-off (r24 routed clean but lost its
+  repair), the reduced revision, hand-off views, `make signoff` from a clean
+  checkout in one command, and RTL freeze.
 
 ## Tools
 
@@ -128,7 +110,7 @@ make ci
 `signoff run signoff/l2c.toml --only lock,design,bench,coverage`, the bank
 through global placement with its floorplan, grid and supply checks, the early
 constraint check of every level, and the project's own checks on their bad
-inputs. Coverage at the top stays open (tb/pending) while three bench runs fail.
+inputs. Coverage at the top stays open (tb/pending) while two bench runs fail.
 
 `make signoff` builds every level to GDS, runs `signoff run` at each level
 (partitions first) and then `make layout-checks`: the floorplan targets, clock
@@ -147,7 +129,7 @@ and timing flat across the hierarchy (scripts/flat_timing.tcl).
 | constraints/ | SDC of each level, functional and shift modes |
 | flow/ | flow library (flow/lib) and per-level setup, floorplan, power grid and clock hooks |
 | signoff/ | sign-off configurations, the specification's locked limits, bump feed points |
-| scripts/ | own checks: floorplan, scan shift, layout report, flat timing, four-state simulation, bump points, layout picture |
+| scripts/ | own checks: floorplan, scan shift, layout report, flat timing, four-state simulation, bump points, layout picture, cells by unit |
 | tests/ | inputs of the own checks (tests/cases) and their helpers |
 | doc/ | specification, interface, design review, protocol models, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
