@@ -111,7 +111,9 @@ module l2c_walk_miss_table
   localparam logic [1:0] DATA_FETCH    = 2'd1;
   localparam logic [1:0] DATA_HELD     = 2'd2;
 
-  localparam int N = MISS_ENTRIES;
+  localparam int N     = MISS_ENTRIES;
+  localparam int ROWS  = 4;
+  localparam int ROW_W = $clog2(ROWS);
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -163,6 +165,8 @@ module l2c_walk_miss_table
   logic [ENTRY_W-1:0]  pick_entry_q;
   logic [1:0]          pick_bank_q;
   logic                pick_close_q;
+  logic                pick_row_q;
+  logic [ROW_W-1:0]    pick_row_index_q;
   logic                take;
 
   // --------------------------------------------------------------------------
@@ -414,6 +418,197 @@ module l2c_walk_miss_table
   end
 
   // --------------------------------------------------------------------------
+  // Close rows
+  // --------------------------------------------------------------------------
+  // An entry whose only state is open sequences and owed closes moves that
+  // state to a row keyed by its group and is freed, so that it does not wait
+  // for the marker's round trip. A row holds its lines' open and close bits
+  // and answers their markers. A miss for the group that goes to the
+  // allocation list marks its line as listed, so the marker is not closed
+  // ahead of it. The entry allocated for the group next takes the row's bits
+  // back, and a group never has both an entry and a row.
+  logic [ROWS-1:0]     row_valid;
+  logic [21:0]         row_group [ROWS];
+  logic [3:0]          row_open [ROWS];
+  logic [3:0]          row_close [ROWS];
+  logic [3:0]          row_listed [ROWS];
+  logic [3:0]          row_hit [ROWS];
+  logic [ROWS-1:0]     row_match;
+  logic [3:0]          row_close_ready [ROWS];
+  logic                row_found;
+  logic [ROW_W-1:0]    row_pick_index;
+  logic [1:0]          row_pick_bank;
+  logic                row_free_found;
+  logic [ROW_W-1:0]    row_free_index;
+  logic [N-1:0]        retirable;
+  logic                release_found;
+  logic [ENTRY_W-1:0]  release_entry;
+  logic [N-1:0]        retire_onehot;
+  logic                retire;
+  logic [21:0]         retire_group;
+  logic [3:0]          retire_open;
+  logic [3:0]          retire_close;
+  logic                inherit;
+  logic [3:0]          inherit_open;
+  logic [3:0]          inherit_close;
+  logic [3:0]          inherit_listed;
+  logic [3:0]          inherit_hit;
+  logic                entry_take;
+  logic                row_take;
+
+  assign row_take = take && pick_row_q;
+  assign inherit  = allocate || collect_new;
+
+  // Match, free row and close choice
+  always_comb begin
+    row_found      = 1'b0;
+    row_pick_index = '0;
+    row_pick_bank  = '0;
+    row_free_found = 1'b0;
+    row_free_index = '0;
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      row_match[r] = row_valid[r] && (row_group[r] == compare_group);
+      for (int b = 0; b < 4; b++) begin
+        row_close_ready[r][b] = row_valid[r] && row_close[r][b] && bank_open[b];
+      end
+      if (|row_close_ready[r]) begin
+        row_found      = 1'b1;
+        row_pick_index = ROW_W'(r);
+        row_pick_bank  = row_close_ready[r][0] ? 2'd0
+                       : row_close_ready[r][1] ? 2'd1
+                       : row_close_ready[r][2] ? 2'd2
+                       :                         2'd3;
+      end
+      if (!row_valid[r]) begin
+        row_free_found = 1'b1;
+        row_free_index = ROW_W'(r);
+      end
+    end
+  end
+
+  // Line states handed back to a new entry of the group. A close taken from
+  // the row in the same cycle is not handed back.
+  always_comb begin
+    inherit_open   = '0;
+    inherit_close  = '0;
+    inherit_listed = '0;
+    inherit_hit    = '1;
+    for (int r = 0; r < ROWS; r++) begin
+      if (row_match[r]) begin
+        inherit_open   = inherit_open | row_open[r];
+        inherit_close  = inherit_close | (row_close[r]
+                       & ~((row_take && (pick_row_index_q == ROW_W'(r))) ? (4'd1 << pick_bank_q) : 4'd0));
+        inherit_listed = inherit_listed | row_listed[r];
+        inherit_hit    = inherit_hit & (~row_listed[r] | row_hit[r]);
+      end
+    end
+  end
+
+  // Entries left with open or owed lines only
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      retirable[e] = entry_valid[e] && !collecting[e] && !slot_wait[e]
+                  && (line_waiting[e] == 4'd0) && (data_state[e] == DATA_NONE)
+                  && ((line_open[e] | line_close[e]) != 4'd0)
+                  && !(in_valid && match[e])
+                  && !(step_busy && (step_index == ENTRY_W'(e)))
+                  && !(!send_idle && (send_entry == ENTRY_W'(e)))
+                  && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
+    end
+    retire_onehot = retirable & (~retirable + N'(1));
+    retire        = (retirable != '0) && row_free_found;
+    retire_group  = '0;
+    retire_open   = '0;
+    retire_close  = '0;
+    for (int e = 0; e < N; e++) begin
+      retire_group = retire_group | (retire_onehot[e] ? entry_group[e] : 22'd0);
+      retire_open  = retire_open | (retire_onehot[e] ? line_open[e] : 4'd0);
+      retire_close = retire_close | (retire_onehot[e] ? line_close[e] : 4'd0);
+    end
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic       create;
+    logic       valid_q;
+    logic [3:0] open_q;
+    logic [3:0] close_q;
+    logic [3:0] listed_q;
+    logic [3:0] hit_q;
+    logic [3:0] open_next;
+    logic [3:0] close_next;
+    logic       group_clock;
+    logic [21:0] group_q;
+
+    assign create = retire && (row_free_index == ROW_W'(r));
+
+    always_comb begin
+      open_next  = open_q;
+      close_next = close_q;
+      if (in_marker && row_match[r] && open_q[in_bank]) begin
+        open_next[in_bank] = 1'b0;
+        if (!listed_q[in_bank]) begin
+          close_next[in_bank] = 1'b1;
+        end
+      end
+      if (row_take && (pick_row_index_q == ROW_W'(r))) begin
+        close_next[pick_bank_q] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q  <= 1'b0;
+        open_q   <= '0;
+        close_q  <= '0;
+        listed_q <= '0;
+      end else if (create) begin
+        valid_q  <= 1'b1;
+        open_q   <= retire_open;
+        close_q  <= retire_close;
+        listed_q <= '0;
+      end else if (valid_q) begin
+        open_q  <= open_next;
+        close_q <= close_next;
+        if (to_list && row_match[r]) begin
+          listed_q[in_bank] <= 1'b1;
+        end
+        if ((inherit && row_match[r]) || ((open_next | close_next) == 4'd0)) begin
+          valid_q <= 1'b0;
+        end
+      end
+    end
+
+    // Hit of the marker that found listed waiters, or of the first listed
+    // waiter
+    always_ff @(posedge clk) begin
+      if (to_list && row_match[r] && !listed_q[in_bank]) begin
+        hit_q[in_bank] <= 1'b1;
+      end
+      if (in_marker && row_match[r] && open_q[in_bank] && listed_q[in_bank]) begin
+        hit_q[in_bank] <= in_hit;
+      end
+    end
+
+    l2c_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (create),
+      .test_enable (scan_en),
+      .gclk        (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      group_q <= retire_group;
+    end
+
+    assign row_valid[r]  = valid_q;
+    assign row_group[r]  = group_q;
+    assign row_open[r]   = open_q;
+    assign row_close[r]  = close_q;
+    assign row_listed[r] = listed_q;
+    assign row_hit[r]    = hit_q;
+  end
+
+  // --------------------------------------------------------------------------
   // Handoff pick, registered, then take
   // --------------------------------------------------------------------------
   logic                pick_allowed;
@@ -430,9 +625,12 @@ module l2c_walk_miss_table
   logic [1:0]          pick_bank;
   logic                pick_close;
   logic                still_ready;
+  logic                pick_use_row;
+  logic                prefer_row;
 
   assign pick_allowed = !hand_pending;
   assign pick_found   = |entry_ready;
+  assign pick_use_row = row_found && (!pick_found || prefer_row);
 
   // Round robin from the entry after the last pick. The lowest ready entry
   // is found as a one-hot vector from reduction trees, because a priority
@@ -468,16 +666,28 @@ module l2c_walk_miss_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hand_pending <= 1'b0;
-      pick_entry_q <= '0;
-      pick_bank_q  <= '0;
-      pick_close_q <= 1'b0;
+      hand_pending     <= 1'b0;
+      pick_entry_q     <= '0;
+      pick_bank_q      <= '0;
+      pick_close_q     <= 1'b0;
+      pick_row_q       <= 1'b0;
+      pick_row_index_q <= '0;
+      prefer_row       <= 1'b0;
     end else begin
-      if (pick_allowed && pick_found) begin
+      if (pick_allowed && pick_use_row) begin
+        hand_pending     <= 1'b1;
+        pick_bank_q      <= row_pick_bank;
+        pick_close_q     <= 1'b1;
+        pick_row_q       <= 1'b1;
+        pick_row_index_q <= row_pick_index;
+        prefer_row       <= 1'b0;
+      end else if (pick_allowed && pick_found) begin
         hand_pending <= 1'b1;
         pick_entry_q <= pick_entry;
         pick_bank_q  <= pick_bank;
         pick_close_q <= pick_close;
+        pick_row_q   <= 1'b0;
+        prefer_row   <= 1'b1;
       end else if (hand_pending && (!still_ready || take)) begin
         hand_pending <= 1'b0;
       end
@@ -487,9 +697,11 @@ module l2c_walk_miss_table
   // The sequencer's load shares the read port with the take, and a waiter
   // that arrived since the pick can take away an ADDR head, so the take
   // checks the line again and drops the pick when it is no longer ready.
-  assign still_ready = pick_close_q ? close_ready[pick_entry_q][pick_bank_q]
-                                    : line_ready[pick_entry_q][pick_bank_q];
-  assign take        = hand_pending && still_ready && send_idle && !step_load;
+  assign still_ready = pick_row_q   ? row_close_ready[pick_row_index_q][pick_bank_q]
+                     : pick_close_q ? close_ready[pick_entry_q][pick_bank_q]
+                     :                line_ready[pick_entry_q][pick_bank_q];
+  assign take        = hand_pending && still_ready && send_idle && (pick_row_q || !step_load);
+  assign entry_take  = take && !pick_row_q;
 
   // --------------------------------------------------------------------------
   // Shared read port
@@ -524,7 +736,7 @@ module l2c_walk_miss_table
   assign hand_valid = take;
   assign hand_entry = pick_entry_q;
   assign hand_bank  = pick_bank_q;
-  assign hand_line  = {read_group, pick_bank_q};
+  assign hand_line  = {pick_row_q ? row_group[pick_row_index_q] : read_group, pick_bank_q};
   assign hand_werr  = werr_valid && (werr_line == hand_line);
   assign hand_addr  = {read_node[30:1], read_group[3:0], pick_bank_q};
   assign hand_slot  = slot[pick_entry_q];
@@ -553,8 +765,6 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   logic [N-1:0]        releasable;
   logic [N-1:0]        freeable;
-  logic                release_found;
-  logic [ENTRY_W-1:0]  release_entry;
 
   // An entry walks while its pass goes on, because the walk needs only its
   // group. Its lines are sent and its leaf slot released after the pass.
@@ -748,7 +958,7 @@ module l2c_walk_miss_table
     logic [6:0] tail_q;
 
     assign is_spare   = (allocate || collect_new) && (spare_entry == ENTRY_W'(e));
-    assign is_pick    = take && (pick_entry_q == ENTRY_W'(e));
+    assign is_pick    = entry_take && (pick_entry_q == ENTRY_W'(e));
     assign is_send    = splice_valid && splice_kept && (send_entry == ENTRY_W'(e));
     assign is_target  = (allocate || join_entry) && (target == ENTRY_W'(e));
     assign is_move    = cursor_match && (move_entry == ENTRY_W'(e));
@@ -785,7 +995,7 @@ module l2c_walk_miss_table
         if (is_landing && slot_wait_q) begin
           slot_wait_q <= 1'b0;
         end
-        if (freeable[e]) begin
+        if (freeable[e] || (retire && retire_onehot[e])) begin
           valid_q <= 1'b0;
         end
       end
@@ -873,9 +1083,9 @@ module l2c_walk_miss_table
         fresh_q   <= '0;
       end else begin
         if (is_spare) begin
-          waiting_q <= '0;
-          open_q    <= '0;
-          close_q   <= '0;
+          waiting_q <= inherit_listed;
+          open_q    <= inherit_open;
+          close_q   <= inherit_close;
           fresh_q   <= '0;
         end
         if (is_pick) begin
@@ -890,7 +1100,12 @@ module l2c_walk_miss_table
         if (is_target) begin
           waiting_q[in_bank] <= 1'b1;
         end
-        if (in_marker && match[e] && !match_collecting && open_q[in_bank]) begin
+        // A miss listed behind a collecting entry with the line still open
+        // counts as waiting, so that the marker is not closed ahead of it.
+        if (to_list && match[e] && collecting_q && open_q[in_bank]) begin
+          waiting_q[in_bank] <= 1'b1;
+        end
+        if (in_marker && match[e] && open_q[in_bank]) begin
           open_q[in_bank] <= 1'b0;
           if (!waiting_q[in_bank]) begin
             close_q[in_bank] <= 1'b1;
@@ -908,7 +1123,7 @@ module l2c_walk_miss_table
     // Whether every waiter since the last sequence found the line cached
     always_ff @(posedge clk) begin
       if (is_spare) begin
-        all_hit_q <= '1;
+        all_hit_q <= inherit_hit;
       end
       if (is_pick && !pick_close_q) begin
         all_hit_q[pick_bank_q] <= 1'b1;
@@ -920,11 +1135,13 @@ module l2c_walk_miss_table
           all_hit_q[in_bank] <= all_hit_q[in_bank] && in_hit;
         end
       end
-      if (in_marker && match[e] && !match_collecting && open_q[in_bank] && waiting_q[in_bank]) begin
+      if (in_marker && match[e] && open_q[in_bank] && waiting_q[in_bank]) begin
         all_hit_q[in_bank] <= in_hit;
       end
       if (is_move) begin
-        if (collect_new || !waiting_q[cursor_bank]) begin
+        if (collect_new) begin
+          all_hit_q[cursor_bank] <= cursor_hit && inherit_hit[cursor_bank];
+        end else if (!waiting_q[cursor_bank]) begin
           all_hit_q[cursor_bank] <= cursor_hit;
         end else begin
           all_hit_q[cursor_bank] <= all_hit_q[cursor_bank] && cursor_hit;

@@ -273,6 +273,8 @@ module l2c_walk_sequencer
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
+  // The next entry is picked in the last cycle of a step, so back-to-back
+  // steps take three cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -295,6 +297,9 @@ module l2c_walk_sequencer
           if (pointer_read_valid) begin
             slot  <= probe_slot;
             state <= pointer_read_granted ? DATA : READ;
+          end else if (pick_found) begin
+            entry <= pick_entry;
+            state <= LOAD;
           end else begin
             state <= IDLE;
           end
@@ -308,7 +313,12 @@ module l2c_walk_sequencer
           state <= DECODE;
         end
         default: begin
-          state <= IDLE;
+          if (pick_found) begin
+            entry <= pick_entry;
+            state <= LOAD;
+          end else begin
+            state <= IDLE;
+          end
         end
       endcase
     end
