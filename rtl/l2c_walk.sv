@@ -288,6 +288,7 @@ module l2c_walk
   logic                 release_valid;
   logic [4:0]           release_slot;
   logic                 send_idle;
+  logic                 send_head;
   logic [ENTRY_W-1:0]   send_entry;
   logic [3:0]           bank_open;
   logic                 hand_valid;
@@ -367,6 +368,7 @@ module l2c_walk
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .send_idle         (send_idle),
+    .send_head         (send_head),
     .send_entry        (send_entry),
     .bank_open         (bank_open),
     .hand_valid        (hand_valid),
@@ -527,6 +529,7 @@ module l2c_walk
     .rst_n                (reset_n),
     .scan_en              (scan_en),
     .idle                 (send_idle),
+    .head                 (send_head),
     .busy_entry           (send_entry),
     .bank_open            (bank_open),
     .hand_valid           (hand_valid),

@@ -134,17 +134,11 @@ module l2c_walk_fill_buffer (
   assign beat_final    = (slot_beat[beat_slot] == 2'd3) || beat_last;
   assign beat_bad      = (beat_resp != 2'b00) || (beat_last != (slot_beat[beat_slot] == 2'd3));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      land_valid <= 1'b0;
-      land_slot  <= '0;
-      land_error <= 1'b0;
-    end else begin
-      land_valid <= beat_write && beat_final;
-      land_slot  <= beat_slot;
-      land_error <= slot_error[beat_slot] || beat_bad;
-    end
-  end
+  // The landing goes to the miss table in the cycle of the last beat, so
+  // that its entry holds the group at the same edge as the slot.
+  assign land_valid = beat_write && beat_final;
+  assign land_slot  = beat_slot;
+  assign land_error = slot_error[beat_slot] || beat_bad;
 
   // --------------------------------------------------------------------------
   // Slot registers

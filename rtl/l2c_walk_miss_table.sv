@@ -74,6 +74,7 @@ module l2c_walk_miss_table
 
   // Sender
   input  logic                 send_idle,
+  input  logic                 send_head,
   input  logic [ENTRY_W-1:0]   send_entry,
   input  logic [3:0]           bank_open,
   output logic                 hand_valid,
@@ -508,11 +509,12 @@ module l2c_walk_miss_table
   always_comb begin
     for (int e = 0; e < N; e++) begin
       retirable[e] = entry_valid[e] && !collecting[e] && !slot_wait[e]
-                  && (line_waiting[e] == 4'd0) && (data_state[e] == DATA_NONE)
+                  && (line_waiting[e] == 4'd0)
+                  && ((data_state[e] == DATA_NONE) || (release_found && (release_entry == ENTRY_W'(e))))
                   && ((line_open[e] | line_close[e]) != 4'd0)
                   && !(in_valid && match[e])
                   && !(step_busy && (step_index == ENTRY_W'(e)))
-                  && !(!send_idle && (send_entry == ENTRY_W'(e)))
+                  && !(send_head && (send_entry == ENTRY_W'(e)))
                   && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
     end
     retire_onehot = retirable & (~retirable + N'(1));
@@ -778,7 +780,7 @@ module l2c_walk_miss_table
                        && |(line_waiting[e] & ~line_open[e] & ~line_all_hit[e])));
       releasable[e]   = (data_state[e] == DATA_HELD) && !collecting[e]
                      && !(|(fresh[e] & line_waiting[e] & ~line_open[e] & ~line_all_hit[e]))
-                     && !(!send_idle && (send_entry == ENTRY_W'(e)))
+                     && !(send_head && (send_entry == ENTRY_W'(e)))
                      && !(hand_pending && (pick_entry_q == ENTRY_W'(e)));
       freeable[e]     = entry_valid[e] && !collecting[e] && !slot_wait[e]
                      && (line_waiting[e] == 4'd0) && (line_open[e] == 4'd0)

@@ -14,6 +14,7 @@ module l2c_walk_sender
 
   // Handoff from the miss table
   output logic                 idle,
+  output logic                 head,
   output logic [ENTRY_W-1:0]   busy_entry,
   output logic [3:0]           bank_open,
   input  logic                 hand_valid,
@@ -113,6 +114,7 @@ module l2c_walk_sender
   logic [6:0]          kept_tail;
 
   assign idle             = (state == IDLE);
+  assign head             = (state == HEAD);
   assign busy_entry       = entry;
   assign credit_available = (credits[bank] != 4'd0);
 
