@@ -308,6 +308,21 @@ The entry records for each line whether a waiter is waiting, whether a sequence
 is open, whether a close is owed, and whether every waiter since the last
 sequence found the line cached, in which case the sequence is ADDR.
 
+An entry does not wait for the markers of its sequences. Once every waiting
+line has been sent and its leaf slot released, the entry moves its open and
+owed bits to one of four close rows, keyed by the group, and is freed in the
+same cycle. A row answers the markers of its lines by the rule of section 5.1,
+and its closes are picked in turn with the sequences and closes of the
+entries. A miss of the group that joins the allocation list marks its line in
+the row as listed, and a listed line counts as waiting when its marker
+arrives, so that no CLOSE is sent ahead of it. When the group next receives an
+entry, the row's bits move to that entry in the cycle of the allocation and
+the row is freed, so a group never holds both an entry and a row. A row is
+also freed when its last open sequence is closed. While all four rows are
+taken, an entry keeps its bits and is freed after its last CLOSE. A miss
+listed behind a collecting entry whose line is still open likewise counts as
+waiting for that line's marker.
+
 A miss that cannot take an entry joins the allocation list, one list for all
 groups in arrival order. While that list is not empty, every miss without an
 entry is listed behind it, even when an entry is free. A miss whose group has
@@ -345,12 +360,13 @@ in the first cycle after a core reset.
 
 One sequencer serves all entries, one step at a time. A step takes a load
 cycle, a probe cycle in which the fill-buffer lookup and the leaf address
-lookup are registered, and a decision cycle. A step that reads a pointer from
-a resident group adds a data cycle and a decode cycle, and waits while landing
-beats or line reads hold the fill-buffer macros. A miss whose leaf node address
-is in the leaf table sends its fetch in its first step. A miss that finds its
-three interior groups resident but not its leaf address takes five steps
-(26 cycles).
+lookup are registered, and a decision cycle. The next entry is picked in the
+decision cycle, so steps of different entries follow each other every three
+cycles. A step that reads a pointer from a resident group adds a data cycle
+and a decode cycle, and waits while landing beats or line reads hold the
+fill-buffer macros. A miss whose leaf node address is in the leaf table sends
+its fetch in its first step. A miss that finds its three interior groups
+resident but not its leaf address takes five steps (26 cycles).
 
 The leaf fetch of a group waits until the group has no pending write-through.
 The walk counts them in a table of eight groups, incremented when the sender
@@ -399,85 +415,55 @@ misses is the time that an entry is held divided by 32. The floor is
 380 / 32 = 11.9 cycles, which leaves about four cycles a miss for everything
 that holds the entry outside its fetch.
 
-The timeline of one miss whose leaf node address is known is listed below. It
-is entry 16 in case B1 of the review run (64 misses to distinct groups under
-resident interior groups), simulated before the changes of this revision with
-a probe of the walk's events (``+test=review``, commit 6d5859d). Cycles count
-from the arrival of the miss, which allocated its entry in the same cycle.
+An entry is freed as soon as its sequence has been sent and its leaf slot
+released, because the open sequence and the CLOSE owed after its marker are
+kept in a close row (section 4.1). The cycles that still hold an entry outside
+its fetch are listed below, for a miss with a known leaf node address and one
+waiter, taken from the allocation list while the pass runs, with the
+sequencer, the sender and the fill-buffer macros free.
 
-=====  =========================================================================
-Cycle  Event
-=====  =========================================================================
-0      Miss arrives and allocates its entry
-50     Sequencer loads the entry, behind the steps of 31 other new entries
-53     AR handshake, the slot taken one cycle before
-434    First R beat
-437    Last R beat
-439    Slot landed, entry holds the leaf group
-548    Sender takes the line, after the fill-buffer macros have written the
-       landing beats of the other fetches and the sender has served the
-       sequences picked before it
-550    Head (LINE) and the single replay sent
-551    Leaf slot released
-566    Marker back from the bank
-626    Close taken, behind the sequences and closes of the other entries
-628    Entry free
-=====  =========================================================================
+=========================================================  ======
+Part                                                       Cycles
+=========================================================  ======
+Spare entry register after the free                        1
+Pass step that gives the entry to the listed miss          2
+Sequencer pick, load, probe and decision                   4
+AR register to handshake                                   1
+Beat input register, landing and entry update              1
+Pick register and take                                     2
+Line read from the macros and head                         1
+Replay, slot release and entry free                        1
+Total                                                      13
+=========================================================  ======
 
-In the same case the fill-buffer macros were busy in 392 of 2,671 cycles,
-296 of them beat writes. The 32 fetches of a burst are issued four cycles
-apart, one sequencer step each, so their beats land in about 128 consecutive
-cycles, and landing beats take the macros first. No line can be read back for
-a head in that time, so the entries are freed 26 to 221 cycles after their
-last beat (167 on average), and the run reads 17.5 cycles a fetch.
+An entry is then held for 393 cycles, which gives 12.3 cycles a miss at best.
+The testbench's miss interval reads 12.57 cycles a miss in case B1 of
+``+test=review`` and 12.41 in ``+test=cold_rand`` (commit e86458b), so queueing
+at the sequencer, the pass and the sender adds four to nine cycles to an
+entry's life. Before the close rows an entry also waited for the marker's round trip
+and for its CLOSE behind the other entries' sequences, and the same runs read
+17.37 and 17.39 (commit 2df14e6).
 
-The cycles that hold an entry outside its fetch in steady state, with misses
-spread out so that the macros and the sender are free, are listed below.
-
-========================================================  ======
-Part                                                      Cycles
-========================================================  ======
-Sequencer pick, load, probe and decision before the AR    4
-AR register to handshake                                  1
-Landing register and entry update after the last beat     2
-Pick register and take                                    2
-Line read from the macros and head                        2
-Replays, two cycles a waiter (one waiter)                 2
-Marker return through the fill path, bank and miss path   15
-Close pick, take and entry free                           4
-Total                                                     32
-========================================================  ======
-
-An entry is then held for 412 cycles, which gives 12.9 cycles a miss at best,
-above the requirement. Reaching 12.0 needs the entry and slot freed within
-about four cycles of the last beat. That in turn needs three changes, none of
-which is in this revision. The landing leaf beats must be passed to the fill
-path as they arrive instead of being read back from the macros. The close
-owed after a marker must be kept outside the entry, so that the entry is freed
-once its sequences are sent. The sequencer steps must overlap, so that a burst
-of misses is not issued four cycles apart.
-
-The allocation list shapes the steady state. A pass gives each entry freed
-during it to the next group with no kept waiter ahead (section 4.1), so in a
-steady run of 256 misses with known leaf node addresses an entry waited 13
-cycles from its free to its next allocation, against 16 with the earlier
-rule. The entries then walk in convoys, and their sequences and closes queue
-at the single sender and behind landing beats at the fill-buffer macros. An
-entry was held 598 cycles on average against 509, and the testbench's miss
-interval read 17.4 cycles a miss against 16.1 (``+test=cold_rand``, commits
-ddd3022 and 6d5859d). With the earlier rule and the other changes of this
-revision it read 18.3. The shorter lifetime of the budget above needs the
-three changes listed there.
+Reaching 12.0 needs the entry held no more than four cycles outside its fetch,
+which the present design cannot give for two reasons. A listed miss is given
+an entry only after one is freed, and then takes eight cycles to its AR, so its
+leaf address lookup and its slot must be prepared while it is listed, and its
+AR must leave in the cycle that an entry and a slot are freed. The entry also
+waits five cycles after the last beat for its head, so the leaf line must be
+passed to the sender from the R data as the beats arrive, with the entry and
+slot freed at the landing and the head sent from the sender's own copy. The
+AXI master sends an AR at most every second cycle, which limits bursts but
+not the steady state.
 
 A cold walk makes up to four dependent fetches, so its latency is at least
 4 x 380 = 1,520 cycles, and with nothing resident the rate would be
-4 x 380 / 32 = 47.5 cycles a miss. The run ``+test=cold_rand`` reads 82.1
-cycles a miss for 63 cold walks with one root pointer each. Its walks take
-2,345 cycles on average from allocation to free, because after each level's
-fetch lands, the 32 waiting walks are stepped one at a time, and a step that
-reads a pointer from a resident group takes six or seven cycles. Each level
-therefore adds up to about 220 cycles of queueing in the sequencer to its
-380-cycle fetch, and the 63 walks run in two waves of 32. A cold sequential
+4 x 380 / 32 = 47.5 cycles a miss. The run ``+test=cold_rand`` reads 73.6
+cycles a miss for 63 cold walks with one root pointer each (commit e86458b,
+against 86.2 at commit 2df14e6). After each level's fetch lands, the 32
+waiting walks are stepped one at a time, and a step that reads a pointer from
+a resident group takes six or seven cycles. Each level therefore adds up to
+about 200 cycles of queueing in the sequencer to its 380-cycle fetch, and the
+63 walks run in two waves of 32. A cold sequential
 read of 32 windows reads 8 leaf groups and 3 interior groups, 11 fetches in
 all. Above 32 walks, further walks wait for a free slot. Every UPDATE visits
 the walk once and needs no fetch when its leaf address is known.
