@@ -10,7 +10,7 @@ walk engine), with 26 SRAM macros in all.
 
 ![Cache bank after routing](doc/images/l2c_bank_routed.png)
 
-The picture shows the cache bank after detailed routing (run r21, drawn by
+The picture shows the cache bank after detailed routing (run r26, drawn by
 scripts/layout_picture.py): the five SRAMs along the north edge with their
 pin edges facing east into the escape channels, and the logic below them.
 
