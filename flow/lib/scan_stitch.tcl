@@ -72,6 +72,34 @@ proc drive_port {name net} {
   $sink connect $net
 }
 
+# Net that a chain starts from: the output of the port's input buffer. A
+# port that the flow left unbuffered, because nothing read it before the
+# stitch, gets its own buffer beside the pin, so that no port meets a flop
+# directly (r26 left scan_in[1] on a flop's SI pin).
+proc receive_port {name} {
+  set block [ord::get_db_block]
+  set net   [port_net $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+
+  set label  [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${label}_port_buffer]
+  set inner  [odb::dbNet_create $block ${label}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box  [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
+}
+
 # Port that drives a net, directly or through the input buffer that
 # placement added
 proc feeding_port {net} {
@@ -242,7 +270,7 @@ foreach group $::env(SCAN_CHAINS) {
       error "scan: chain $index would end on the synchronizer stage [[lindex $members end] getName]"
     }
 
-    set net      [port_net "scan_in\[$index\]"]
+    set net      [receive_port "scan_in\[$index\]"]
     set point    [port_centre "scan_in\[$index\]"]
     set wire     0
     set latches  0
