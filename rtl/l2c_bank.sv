@@ -586,6 +586,7 @@ module l2c_bank
   logic [7:0]   s9_set;
   logic [13:0]  s9_tag;
   logic         chain_push;
+  logic         chain_push_possible;
   logic         chain_push_cached;
   logic [1:0]   chain_push_way;
   logic [63:0]  chain_push_tags;
@@ -610,6 +611,7 @@ module l2c_bank
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .push           (chain_push),
+    .push_possible  (chain_push_possible),
     .push_cached    (chain_push_cached),
     .push_tag_write (install),
     .push_set       (s9_set),
@@ -752,11 +754,12 @@ module l2c_bank
   assign held_write  = merge_write & replay_held;
 
   // Chain entry of a merged or installed line
-  assign chain_push         = install | merge_write;
-  assign chain_push_cached  = install | (merge_write & replay_cached);
-  assign chain_push_way     = install ? install_way : replay_way;
-  assign chain_push_tags    = install ? install_tags : newest_tags;
-  assign chain_push_records = install ? line_records : merged;
+  assign chain_push          = install | merge_write;
+  assign chain_push_possible = install | s9_replay;
+  assign chain_push_cached   = install | (merge_write & replay_cached);
+  assign chain_push_way      = install ? install_way : replay_way;
+  assign chain_push_tags     = install ? install_tags : newest_tags;
+  assign chain_push_records  = install ? line_records : merged;
 
   // Cached way of a line made pending two cycles ago, or filled now
   always_comb begin

@@ -13,6 +13,7 @@ module l2c_bank_chain
 
   // New line from the merge stage
   input  logic                 push,
+  input  logic                 push_possible,
   input  logic                 push_cached,
   input  logic                 push_tag_write,
   input  logic [7:0]           push_set,
@@ -65,7 +66,12 @@ module l2c_bank_chain
     end
   end
 
-  assign load = {entry_valid[DEPTH-2:0] & entry_cached[DEPTH-2:0], push};
+  // The first entry loads on any replay or install, a superset of push that
+  // leaves the merge's write decision off its clock gate enable (that
+  // enable missed setup by 23.7 to 36.6 ps in runs r21, r24 and r26). An
+  // entry loaded without a push stays invalid, and its old contents have
+  // moved on to the second entry at the same edge.
+  assign load = {entry_valid[DEPTH-2:0] & entry_cached[DEPTH-2:0], push_possible};
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     l2c_clock_gate u_gate (
