@@ -658,6 +658,7 @@ module l2c_bank
   logic [111:0] held_records;
   logic         held_bad;
   logic         held_write;
+  logic         held_write_possible;
   logic [111:0] merged;
 
   // A line allocated in this cycle with a hit is pending too
@@ -667,30 +668,31 @@ module l2c_bank
   assign s9_head       = s9_valid & s9_op.head;
 
   l2c_bank_fill u_fill (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .head_valid    (s9_head),
-    .head_kind     (s9_op.kind),
-    .head_status   (s9_op.status),
-    .head_tag      (s9_tag),
-    .head_tags     (newest_tags),
-    .head_records  (line_records),
-    .head_bad      (line_bad),
-    .blocked_ways  (blocked_ways),
-    .install       (install),
-    .install_way   (install_way),
-    .install_tags  (install_tags),
-    .head_present  (head_present),
-    .head_way      (head_way),
-    .replay_cached (replay_cached),
-    .replay_held   (replay_held),
-    .replay_way    (replay_way),
-    .replay_status (replay_status),
-    .held_records  (held_records),
-    .held_bad      (held_bad),
-    .held_write    (held_write),
-    .held_merged   (merged)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .head_valid          (s9_head),
+    .head_kind           (s9_op.kind),
+    .head_status         (s9_op.status),
+    .head_tag            (s9_tag),
+    .head_tags           (newest_tags),
+    .head_records        (line_records),
+    .head_bad            (line_bad),
+    .blocked_ways        (blocked_ways),
+    .install             (install),
+    .install_way         (install_way),
+    .install_tags        (install_tags),
+    .head_present        (head_present),
+    .head_way            (head_way),
+    .replay_cached       (replay_cached),
+    .replay_held         (replay_held),
+    .replay_way          (replay_way),
+    .replay_status       (replay_status),
+    .held_records        (held_records),
+    .held_bad            (held_bad),
+    .held_write          (held_write),
+    .held_write_possible (held_write_possible),
+    .held_merged         (merged)
   );
 
   // --------------------------------------------------------------------------
@@ -751,7 +753,8 @@ module l2c_bank
   );
 
   assign merge_write = s9_replay & rmw_write & !replay_status_only;
-  assign held_write  = merge_write & replay_held;
+  assign held_write          = merge_write & replay_held;
+  assign held_write_possible = s9_replay & replay_held;
 
   // Chain entry of a merged or installed line
   assign chain_push          = install | merge_write;

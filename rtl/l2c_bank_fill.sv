@@ -32,6 +32,7 @@ module l2c_bank_fill
   output logic [111:0]         held_records,
   output logic                 held_bad,
   input  logic                 held_write,
+  input  logic                 held_write_possible,
   input  logic [111:0]         held_merged
 );
 
@@ -139,7 +140,11 @@ module l2c_bank_fill
   logic        held_clock;
   logic        held_load;
 
-  assign held_load = line_head | held_write;
+  // The gate opens on every replay of a held line, a superset of the write,
+  // so that the merge's write decision stays off its enable (that enable
+  // missed setup by 33.8 ps at r26 sign-off). Without a write or a head the
+  // register reloads its own value.
+  assign held_load = line_head | held_write_possible;
 
   l2c_clock_gate u_held_gate (
     .clk         (clk),
@@ -149,8 +154,13 @@ module l2c_bank_fill
   );
 
   always_ff @(posedge held_clock) begin
-    held_records <= held_write ? held_merged : head_records;
-    held_bad     <= held_write ? 1'b0 : head_bad;
+    if (held_write) begin
+      held_records <= held_merged;
+      held_bad     <= 1'b0;
+    end else if (line_head) begin
+      held_records <= head_records;
+      held_bad     <= head_bad;
+    end
   end
 
 endmodule
