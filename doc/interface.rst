@@ -35,8 +35,8 @@ Port           Dir    Width  Clock    Description
 ``rst_reg_n``  in     1      async    Register port reset, active low
 ``scan_en``    in     1      static   Scan shift enable, 0 in functional mode
 ``test_mode``  in     1      static   Test mode, 0 in functional mode
-``scan_in``    in     25     both     Scan chain inputs, chains 0 to 23 on ``clk``, chain 24 on ``clk_reg``
-``scan_out``   out    25     both     Scan chain outputs, in the same order
+``scan_in``    in     31     both     Scan chain inputs, chains 0 to 29 on ``clk``, chain 30 on ``clk_reg``
+``scan_out``   out    31     both     Scan chain outputs, in the same order
 =============  =====  =====  =======  ==================================================
 
 In functional mode ``scan_out`` carries the last flop of each chain and has no

@@ -48,8 +48,8 @@ module l2c_tb;
   logic                 rst_reg_n   = 1'b1;
   logic                 scan_en     = 1'b0;
   logic                 test_mode   = 1'b0;
-  logic [24:0]          scan_in     = '0;
-  logic [24:0]          scan_out;
+  logic [30:0]          scan_in     = '0;
+  logic [30:0]          scan_out;
 
   logic                 req_valid   = 1'b0;
   logic                 req_ready;
