@@ -163,8 +163,9 @@ module l2c_merge
   // ext_ready reaches one flop only (taken, the handshake of the last edge),
   // because the 590 ps spent outside leaves too little of the cycle for the
   // slot enables. A slot taken at the last edge counts as free in this
-  // cycle, and the port shows the other slot.
-  assign head = read_pointer ^ taken;
+  // cycle. The port moves to the other slot only once that slot holds a
+  // word, so ext_data keeps its last word while ext_valid is low.
+  assign head = read_pointer ^ (slot_free[read_pointer] && slot_full[!read_pointer]);
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [ENTRY_W-1:0] stored;
@@ -173,15 +174,20 @@ module l2c_merge
 
     l2c_clock_gate u_gate (
       .clk         (clk),
-      .enable      (east_write && write_pointer == 1'(slot)),
+      .enable      ((east_write && write_pointer == 1'(slot)) || !rst_n),
       .test_enable (scan_en),
       .gclk        (slot_clock[slot])
     );
 
     // Held as the complement, so that the port multiplexer takes the
-    // flops' inverted outputs without an inverter.
+    // flops' inverted outputs without an inverter. A core reset clears both
+    // slots, which is ext_data's reset value.
     always_ff @(posedge slot_clock[slot]) begin
-      stored <= ~spine_data;
+      if (!rst_n) begin
+        stored <= '1;
+      end else begin
+        stored <= ~spine_data;
+      end
     end
 
     assign slot_data[slot] = ~stored;
