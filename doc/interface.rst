@@ -301,7 +301,8 @@ Bits        Field       Meaning
 [63:56]     check       SEC-DED check bits, tag part of the cover 0
 ==========  ==========  ===============================================
 
-A single-bit error in a pointer is corrected. A double-bit error fails the walk.
+A single-bit error in a pointer, in its data or check bits, is corrected. A
+double-bit error fails the walk.
 
 4.3 Check bits
 --------------
@@ -504,12 +505,17 @@ Journal burst    write    0      16      256 B     32 journal records
 
 Up to 32 reads are outstanding, one per fill-buffer slot. ``axi_rready`` is 1
 whenever the core is out of reset, so R beats are never held. The fabric may
-return the read data of different IDs in any order and interleaved. Line writes
-and journal bursts are sent in the order in which the journal passes them on.
-For one line this is the acceptance order of its UPDATEs. The block sends at
-most one AW and one W beat every two cycles, lets up to 16 writes wait for
-their responses, and holds ``axi_bready`` at 1 whenever the core is out of
-reset.
+return the read data of different IDs in any order and interleaved. An R beat
+with an ID of 32 or above, which no read uses, is ignored. Line writes and
+journal bursts are sent in the order in which the journal passes them on. For
+one line this is the acceptance order of its UPDATEs. The block sends at most
+one AW and one W beat every two cycles, lets up to 16 writes wait for their
+responses, and holds ``axi_bready`` at 1 whenever the core is out of reset.
+
+The line writes that wait for their responses belong to at most seven leaf
+groups. The walk holds the replays of an UPDATE to an eighth group until every
+write-through of one of the seven has its response, and every fill and replay
+behind them waits too.
 
 7.2 Signals that are not ports
 ------------------------------

@@ -62,6 +62,7 @@ module l2c_axi_dram (
   bit           hold_b              = 1'b0;
   int           stall_percent       = 0;
   int           wready_period       = 1;
+  int           stray_beats         = 0;
   int unsigned  random_state        = 32'h1234_5679;
 
   bit           read_error  [logic [33:0]];   // by group, address[39:6]
@@ -81,6 +82,9 @@ module l2c_axi_dram (
   int           line_write_count    = 0;
   int           journal_burst_count = 0;
   int           write_error_count   = 0;
+  int           writes_waiting      = 0;
+  int           peak_writes_waiting = 0;
+  int           peak_write_groups   = 0;
   int           protocol_errors     = 0;
   string        first_protocol_error = "";
 
@@ -133,6 +137,7 @@ module l2c_axi_dram (
   read_beat_t        beat_plan       [longint];
   int                next_serial     = 0;
   int                current_serial  = -1;
+  bit                stray_current   = 1'b0;
   longint            current_edge    = -1;
 
   // Previous-cycle copies for the valid-hold checks
@@ -161,8 +166,10 @@ module l2c_axi_dram (
   endfunction
 
   function automatic void clear_statistics();
-    fetch_count       = 0;
-    peak_in_flight    = in_flight;
+    fetch_count         = 0;
+    peak_in_flight      = in_flight;
+    peak_writes_waiting = writes_waiting;
+    peak_write_groups   = write_groups();
     first_fetch_cycle = -1;
     last_beat_cycle   = -1;
   endfunction
@@ -187,6 +194,18 @@ module l2c_axi_dram (
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     return random_state;
+  endfunction
+
+  // Groups with a line write sent and its response not yet taken
+  function automatic int write_groups();
+    int groups;
+    groups = 0;
+    foreach (open_line_writes[group]) begin
+      if (open_line_writes[group] > 0) begin
+        groups++;
+      end
+    end
+    return groups;
   endfunction
 
   function automatic bit stall();
@@ -250,7 +269,9 @@ module l2c_axi_dram (
       fetched_group.delete();
       beat_plan.delete();
       in_flight      = 0;
+      writes_waiting = 0;
       current_serial = -1;
+      stray_current  = 1'b0;
       current_edge   = -1;
       last_arvalid   = 1'b0;
       last_awvalid   = 1'b0;
@@ -329,7 +350,9 @@ module l2c_axi_dram (
     axi_arready <= 1'b1;
 
     // Read data taken
-    if (axi_rvalid && axi_rready) begin
+    if (axi_rvalid && axi_rready && stray_current) begin
+      stray_current = 1'b0;
+    end else if (axi_rvalid && axi_rready) begin
       index = find_read(current_serial);
       reads[index].beat++;
       last_beat_cycle = cycle;
@@ -359,12 +382,26 @@ module l2c_axi_dram (
         axi_rdata     <= read_line(beat_address);
         axi_rresp     <= reads[index].error ? RESP_SLVERR : RESP_OKAY;
         axi_rlast     <= reads[index].beat == reads[index].length;
+      end else if (stray_beats > 0 && reads.size() > 0 && !stray_current) begin
+        stray_beat();
       end else begin
         axi_rvalid    <= 1'b0;
         axi_rlast     <= 1'b0;
       end
     end
   endtask
+
+  // A beat on an edge that no read has planned, with an ID above the 32
+  // slots whose low bits name a read in flight
+  function automatic void stray_beat();
+    stray_beats--;
+    stray_current = 1'b1;
+    axi_rvalid   <= 1'b1;
+    axi_rid      <= {1'b1, reads[next_random() % reads.size()].id[4:0]};
+    axi_rdata    <= {next_random(), next_random(), next_random(), next_random()};
+    axi_rresp    <= RESP_OKAY;
+    axi_rlast    <= next_random() % 2 == 0;
+  endfunction
 
   task automatic write_step();
     // Address and data hold checks
@@ -399,6 +436,9 @@ module l2c_axi_dram (
           open_line_writes[axi_awaddr[39:6]] = 0;
         end
         open_line_writes[axi_awaddr[39:6]]++;
+        if (write_groups() > peak_write_groups) begin
+          peak_write_groups = write_groups();
+        end
       end else if (axi_awlen == 8'd15) begin
         if (axi_awaddr[7:0] != 8'd0) begin
           protocol_error($sformatf("journal burst address %h not aligned", axi_awaddr));
@@ -407,6 +447,13 @@ module l2c_axi_dram (
         protocol_error($sformatf("awlen %0d, expected 0 or 15", axi_awlen));
       end
       write_addresses.push_back(request);
+      writes_waiting++;
+      if (writes_waiting > peak_writes_waiting) begin
+        peak_writes_waiting = writes_waiting;
+      end
+      if (writes_waiting > 16) begin
+        protocol_error($sformatf("%0d writes waiting for their responses, more than 16", writes_waiting));
+      end
     end
     axi_awready <= !stall();
 
@@ -464,6 +511,7 @@ module l2c_axi_dram (
     if (axi_bvalid && axi_bready) begin
       write_response_t response;
       response = write_responses.pop_front();
+      writes_waiting--;
       if (response.line_write) begin
         open_line_writes[response.group]--;
       end

@@ -1249,6 +1249,53 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
+  // Twelve groups of one leaf node take write-throughs with the write
+  // responses held. Whole-window UPDATEs never overflow, so each one writes
+  // its line. Six groups first get three UPDATEs each, which fills the
+  // AXI port's 16 waiting writes, then every group gets one more and a
+  // lookup of a cold line. A new group needs two free rows of the walk's
+  // eight, so no more than seven groups have line writes waiting, and no
+  // group is read while one of its write-throughs waits.
+  task automatic write_throughs_of_twelve_groups();
+    for (int group = 0; group < 12; group++) begin
+      for (int line = 0; line < 4; line += 2) begin
+        lookup(lbn_at(7, 0, 0, 4 * group + line, pick(16)));
+      end
+    end
+    wait_quiet();
+
+    dram.hold_b = 1'b1;
+    dram.clear_statistics();
+    for (int round = 0; round < 3; round++) begin
+      for (int group = 0; group < 6; group++) begin
+        update(lbn_at(7, 0, 0, 4 * group + 2 * (round % 2)), 15, random_chunk(), random_flags());
+      end
+    end
+    idle(300);
+    for (int group = 0; group < 12; group++) begin
+      update(lbn_at(7, 0, 0, 4 * group + 2), 15, random_chunk(), random_flags());
+      lookup(lbn_at(7, 0, 0, 4 * group + 1 + 2 * (group % 2), pick(16)));
+    end
+    idle(600);
+    if (dram.peak_writes_waiting != 16) begin
+      fail($sformatf("%0d writes waited for their responses at peak with the responses held, expected 16",
+                     dram.peak_writes_waiting));
+    end
+    dram.hold_b = 1'b0;
+    wait_quiet();
+    $display("NOTE line writes of %0d groups waited at once, %0d writes at peak", dram.peak_write_groups,
+             dram.peak_writes_waiting);
+    if (dram.peak_write_groups > 7) begin
+      fail($sformatf("%0d groups had line writes waiting at once, more than 7", dram.peak_write_groups));
+    end
+
+    for (int group = 0; group < 12; group++) begin
+      lookup(lbn_at(7, 0, 0, 4 * group + 3 - 2 * (group % 2), pick(16)));
+    end
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
   // A line walked again right behind its close. Twenty-four cold lines of
   // bank 0 stay pending, their leaf groups slowed in DRAM, while line X of
   // the same bank is walked again at each step: an UPDATE of X, a lookup of
@@ -1300,6 +1347,7 @@ module l2c_tb;
     build_leaf(blocker_line(0), 1'b1);
     build_leaf(blocker_line(16), 1'b1);
     build_leaf(lbn_at(6, 1, 2, 0), 1'b1);
+    build_leaf(lbn_at(7, 0, 0, 0), 1'b1);
 
     // 32 windows, eight leaf groups under one path
     case_start("cold_seq: 32 sequential windows");
@@ -1333,6 +1381,8 @@ module l2c_tb;
     fetch_after_write_throughs();
     case_start("cold_seq: a line walked again behind 24 pending lines of its bank");
     walked_again_behind_pending(11);
+    case_start("cold_seq: write-throughs of twelve groups with the write responses held");
+    write_throughs_of_twelve_groups();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2245,6 +2295,18 @@ module l2c_tb;
       build_leaf(lbn_at(46, level2, 1, 0), 1'b1);
     end
 
+    // Single errors in pointer check bits: check bits 0 and 6 of a root
+    // and a level 2 pointer, and the overall parity bit of a level 1 pointer
+    for (int level2 = 0; level2 < 3; level2++) begin
+      build_leaf(lbn_at(47, level2, 0, 0), 1'b1);
+    end
+    write_record(ROOT_ADDRESS, 47, read_record(ROOT_ADDRESS, 47) ^ 64'h0100_0000_0000_0000);
+    write_record(level2_nodes[6'd47], 1, read_record(level2_nodes[6'd47], 1) ^ 64'h4000_0000_0000_0000);
+    write_record(level1_nodes[{6'd47, 6'd2}], 0, read_record(level1_nodes[{6'd47, 6'd2}], 0) ^ 64'h8000_0000_0000_0000);
+    for (int i = 0; i < 16; i++) begin
+      build_leaf(lbn_at(48, 0, i, 0), 1'b1);
+    end
+
     // Single errors in data and check bits are corrected
     case_start("errors: single-bit errors");
     for (int k = 0; k < 6; k++) begin
@@ -2316,6 +2378,26 @@ module l2c_tb;
     lookup(lbn_at(43, 2, 0, 7, 3));
     update(lbn_at(43, 2, 0, 8, 3), 2, 40'h32_0000, 8'h01);
     wait_quiet();
+
+    case_start("errors: pointer check-bit errors");
+    for (int level2 = 0; level2 < 3; level2++) begin
+      lookup(lbn_at(47, level2, 0, 5, pick(16)));
+      update(lbn_at(47, level2, 0, 6, 2), 5, random_chunk(), random_flags());
+    end
+    wait_quiet();
+
+    // Read beats with IDs above the 32 slots, between the beats of
+    // sixteen cold walks
+    case_start("errors: read beats with IDs of no read in flight");
+    dram.stray_beats = 40;
+    for (int i = 0; i < 16; i++) begin
+      lookup(lbn_at(48, 0, i, pick(64), pick(16)));
+    end
+    wait_quiet();
+    if (dram.stray_beats != 0) begin
+      fail($sformatf("testbench: %0d stray read beats were never sent", dram.stray_beats));
+    end
+    dram.stray_beats = 0;
 
     // Overflow leaves the line alone
     case_start("errors: overflow");
@@ -2629,6 +2711,76 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
+  // Thirteen walks slowed in DRAM hold most of entries 0 to 13 while random
+  // lookups and UPDATEs on the four lines of 20 groups run on the others.
+  // Two lines then take a stream of lookups each. Three rounds over 48 more
+  // groups, on three lines of each, keep the allocation list full for
+  // several fetches, so that its passes give out every entry from 14 to 31
+  // and move later waiters to them. A stream of UPDATEs of single blocks
+  // meets them.
+  function automatic logic [27:0] slow_line(input int level3, input int i);
+    return lbn_at(level3, 1, i / 8, 8 * (i % 8));
+  endfunction
+
+  function automatic logic [27:0] busy_line(input int level3, input int group, input int line);
+    return lbn_at(level3, 0, group / 16, 4 * (group % 16) + line);
+  endfunction
+
+  function automatic void plan_high_entries(input int level3);
+    for (int i = 0; i < 2; i++) begin
+      build_leaf(slow_line(level3, 8 * i), 1'b1);
+    end
+    for (int i = 0; i < 5; i++) begin
+      build_leaf(busy_line(level3, 16 * i, 0), 1'b1);
+    end
+  endfunction
+
+  task automatic high_entries(input int level3);
+    for (int group = 0; group < 20; group += 2) begin
+      lookup(busy_line(level3, group, group % 4), pick(16));
+    end
+    for (int group = 32; group < 80; group += 16) begin
+      lookup(busy_line(level3, group, 0), pick(16));
+    end
+    lookup(slow_line(level3, 0) + 28'h40);
+    lookup(slow_line(level3, 8) + 28'h40);
+    wait_quiet();
+
+    for (int i = 0; i < 13; i++) begin
+      dram.read_delay[group_of(slow_line(level3, i + 1))] = 9000;
+      lookup(slow_line(level3, i + 1) + 28'(pick(16)), pick(16));
+    end
+    idle(40);
+    for (int i = 0; i < 500; i++) begin
+      logic [27:0] line;
+      line = busy_line(level3, pick(20), pick(4));
+      if (pick(3) == 0) begin
+        random_update(line, pick(4) == 0 ? pick(8) : 0);
+      end else begin
+        lookup(line + 28'(pick(16)), pick(16), pick(4) == 0 ? pick(8) : 0);
+      end
+    end
+    for (int i = 0; i < 120; i++) begin
+      lookup(busy_line(level3, 20 + i % 2, 1) + 28'(pick(16)), pick(16), pick(3));
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int group = 0; group < 48; group++) begin
+        if (round == 1 && group % 3 == 0) begin
+          update(busy_line(level3, 32 + group, (group + round) % 4), 15, random_chunk(), random_flags());
+        end else begin
+          lookup(busy_line(level3, 32 + group, (group + round) % 4) + 28'(pick(16)), pick(16));
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      update(busy_line(level3, 22, 2) + 28'(i), 0, random_chunk(), random_flags(), pick(12));
+    end
+    wait_responses(30000);
+    dram.read_delay.delete();
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
   task automatic run_full();
     int          first_batch;
     int          second_batch;
@@ -2645,6 +2797,7 @@ module l2c_tb;
     plan_case_6(54);
     plan_same_set(55, 0, 5, 16);
     build_leaf(lbn_at(56, 0, 0, 0), 1'b1);
+    plan_high_entries(57);
 
     // The pending table starts empty here, so its entries are taken in
     // order. The random streams are put back afterwards, so that the cases
@@ -2747,6 +2900,9 @@ module l2c_tb;
     end
     wait_quiet();
     case_6(54);
+
+    case_start("full: traffic on high entries behind thirteen slow walks");
+    high_entries(57);
 
     case_start("full: four ways pending, update of a fifth line");
     update_held_line(55);
