@@ -20,42 +20,53 @@ The design is **not signed off**, and its RTL is not frozen. This revision
 holds the second RTL round: review finding P4 is fixed in the bank (run
 `reopen` passes), every register table is written as registers of their own
 names, the walk's reset follows its pin in test mode, the top's east port
-takes `ext_ready` into one flop, and the top and the walk were cut to
-17,156 and 56,454 synthesized cells (33,045 and 68,143 before). The chains
-hold at most 2,000 flops (31 chains at the top) with lockup latches between
-clock-gate groups. The miss interval, the locked goal of 12.0 cycles a miss,
-is not met (17.37 cycles a miss), and the walk's new allocation pass left a
-461 ps path at placement (r27), so the walk has no layout of this RTL.
+takes `ext_ready` into one flop, the top was cut from 33,045 to 17,156
+synthesized cells, and the walk frees an entry once only its closes are owed
+(four close rows), which took the miss interval from 17.4 to 12.4 and 12.6
+cycles a miss against the locked goal of 12.0. The chains hold at most 2,000
+flops (31 chains at the top) with lockup latches between clock-gate groups.
+
+The bank was rebuilt on this RTL and went through a whole `signoff run`
+(r26): 23 checks pass, among them the rtl check, equivalence, LVS, DRC,
+routing, IR, gate-level simulation and mutants, and setup (-33.8 ps) and one
+electrical item (a scan input without a port buffer) stay open. Both have
+changes on main that were made after r26 and have not been laid out: the two
+clock gate enables of r26's worst paths no longer wait on the merge's write
+decision (commit `f654be2`), and every scan input gets a port buffer
+(`215485e`). The walk of this RTL has not been laid out: its first
+placement (r27, before the close rows) read -461 ps through a link read
+port that the sender and the allocation pass share. The top was not rebuilt
+on this RTL; its figures are r23's.
 
 Figures come from the runs of runs/README.rst at the commits named there,
-and the bench figures from `signoff run signoff/l2c.toml --only bench` at
-commit `08f58bf`. The build folder of r21 to r23 was replaced by the runs of
-this revision for the bank (r26) and the walk (r27), so the top's r23
-figures below are of the earlier RTL.
+the bench figures from `signoff run signoff/l2c.toml --only bench` at
+`a282362`, and the mutant figures from the runs named in the table.
 
 The table below gives each target of the specification against the figure
 measured so far.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, `l2c_bank`, func mode | WNS at least 0 | -36.6 ps at global route (TNS -0.19 ns) | r26 | open |
-| Setup at SS, `l2c_bank`, routed (earlier RTL) | WNS at least 0 | -23.7 ps on 2 of 13,449 endpoints | r21 sign-off | open |
-| Hold at FF, `l2c_bank` (earlier RTL) | 8 ps uncertainty | +4.0 ps | r21 sign-off | met |
-| LVS, DRC, IR, equivalence, gate simulation, `l2c_bank` (earlier RTL) | sign-off | pass | r21 sign-off | met |
-| Setup at SS, `l2c_walk` | WNS at least 0 | -461 ps at placement, ideal clocks | r27 | open |
-| Logic cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 56,454 synthesized | r27 | open |
+| Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -33.8 ps on 84 of 13,472 endpoints, -0.69 ns | r26 sign-off | open |
+| Hold at FF, `l2c_bank` | 8 ps uncertainty | met | r26 sign-off | met |
+| LVS, DRC, routing, IR, equivalence, rtl, gate simulation, `l2c_bank` | sign-off | pass | r26 sign-off | met |
+| Electrical, `l2c_bank` | sign-off | scan_in[1] without a port buffer | r26 sign-off | open |
+| Power, `l2c_bank` | reported | 37.5 mW | r26 sign-off | |
+| Setup at SS, `l2c_walk` | WNS at least 0 | -461 ps at placement, ideal clocks, RTL before the close rows | r27 | open |
+| Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 59,769 synthesized | `5b5a423` | open |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement (33,045 cells) | r23, floorplan check | met |
 | Setup at SS, `l2c`, routed (earlier RTL) | WNS at least 0 | -52.8 ps (flow's final report) | r23 | open |
 | Hold at FF, `l2c`, routed (earlier RTL) | 8 ps uncertainty | -22.7 ps at a journal SRAM | r23 | open |
 | Routing, `l2c` (earlier RTL) | no marker | 399 markers after 5 passes (cap) | r23 | open |
-| Scan chains | at most 2,000 flops a chain | bank 4 of 1,600 flops (r26); walk 8 and top 7 chains planned | r26 | met on the bank |
+| Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r26); walk 8 and top 7 chains set | r26 | met on the bank |
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload | met |
 | Hit latency | at most 14 cycles | 12 | bench, workload | met |
-| Miss interval, leaf node address known | at most 12.0 cycles a miss | 17.37 (B1) and 17.39 (cold_rand) | bench at `08f58bf` | open |
+| Miss interval, leaf node address known | at most 12.0 cycles a miss | 12.57 (B1) and 12.41 (cold_rand) | bench at `a282362` | open |
+| Cold walk | 47.5 cycles a miss (plan) | 73.6 | bench, cold_rand | open |
 | Line and branch coverage, top | 90% | not counted while runs fail | bench | open |
-| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 24 of 30 with the top bench, 27 with the bank's port bench | bench at `c283bc5` | met with the port bench |
-| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 20 of 30, 16 of 20 | walk at `ddd3022` | open |
+| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | pass with the bank's port bench (76.7% by the top bench alone) | r26 sign-off | met |
+| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | bench at `aac2c4c` | open |
 | Protocol models | no error | pass, with the P4 and pass checks | `make model` at `d6564fa` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1 | 591.2 x 246.4 um, 2.40 to 1 | r07 onwards | met |
@@ -69,28 +80,27 @@ and the floorplan of section 10.7), doc/interface.rst, the review table
 check that a pending line can always close and model the allocation pass),
 the early constraint check of every level, the floorplan check (now with the
 top's own utilization) and the four-state check with their failing cases,
-the scan stitch and shift check, and the bank's mutant bar with its port
-bench.
+the scan stitch and shift check, and the bank's rtl check and mutant bar.
 
 Open, each with its figure (tb/pending holds the sign-off misses):
 
-- Miss interval: 17.37 cycles a miss against 12.0. Plan section 4.4 gives
-  the 32 cycles that hold an entry outside its fetch and the three changes
-  that the goal needs (landing leaf beats passed straight to the fill path,
-  the close owed kept outside the entry, overlapped sequencer steps).
-- `l2c_walk`: 56,454 synthesized cells against the specification's 38,000;
-  a 461 ps path at placement through the link read port that the sender and
-  the allocation pass share (r27); 20 of 30 mutants.
-- `l2c_bank`: setup -36.6 ps at global route (r26), on the clock gate enable
-  of the forwarding chain's first entry through the merge's write decision.
-  The RTL change that takes the write decision off that enable is on the
-  branch of the next bank run and has not been laid out.
+- Miss interval: 12.57 and 12.41 cycles a miss against 12.0. Plan section
+  4.4 gives the 13 cycles that still hold an entry outside its fetch: the AR
+  of a listed miss waits 8 cycles for a freed entry and slot, and the entry
+  is freed 5 cycles after the last beat. The Murphi models do not yet cover
+  the close rows.
+- `l2c_walk`: 59,769 synthesized cells against the specification's 38,000
+  (sign-off's bar 57,000); the path of r27 through the shared link read port;
+  22 of 30 mutants.
+- `l2c_bank`: setup -33.8 ps at r26 sign-off (the two gate enables are
+  changed on main, the merge's data paths at -16.5 ps are left to the ECO
+  stage), and the scan input's port buffer (fixed in the stitch).
 - `l2c`: not rebuilt on this RTL; its clock budget (plan 9.1) is not yet
   built to, and r23 put the top's own flops up to 118 ps past it.
 - Flat timing across the hierarchy, the top's IR drop from the bumps, the
-  ECO stage on a level that reaches sign-off (r24 routed clean but lost its
-  repair), the reduced revision, hand-off views, `make signoff` from a clean
-  checkout in one command, and RTL freeze.
+  ECO stage on a level through sign-off, the reduced revision, hand-off
+  views, `make signoff` from a clean checkout in one command, and RTL
+  freeze.
 
 ## Tools
 
