@@ -48,10 +48,10 @@ measured so far.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -33.8 ps on 84 of 13,472 endpoints, -0.69 ns | r26 sign-off | open |
-| Hold at FF, `l2c_bank` | 8 ps uncertainty | met | r26 sign-off | met |
+| Hold at FF, `l2c_bank` | 8 ps uncertainty | +12.0 ps | r26 sign-off | met |
 | LVS, DRC, routing, IR, equivalence, rtl, gate simulation, `l2c_bank` | sign-off | pass | r26 sign-off | met |
 | Electrical, `l2c_bank` | sign-off | scan_in[1] without a port buffer | r26 sign-off | open |
-| Power, `l2c_bank` | reported | 37.5 mW | r26 sign-off | |
+| Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r26 sign-off | met |
 | Setup at SS, `l2c_walk` | WNS at least 0 | -461 ps at placement, ideal clocks, RTL before the close rows | r27 | open |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 59,769 synthesized | `5b5a423` | open |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
