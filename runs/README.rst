@@ -43,7 +43,7 @@ r22    d41bb81    l2c_walk  routed    -0.9 cts    n/a          n/a     0        
 r23    d41bb81    l2c       final     -52.8 fin   -268         -22.7   162       399    no GDS (walk has none)
 r24    2d95edd    l2c_bank  eco       -24.5 fin   -99          +3.6    n/a       0      ECO on r21, 282 hold bufs
 r25    dc44228    l2c_bank  grt       -25.9 grt   -55          n/a     0         stop   stopped for the new stitch
-r26    b9330b9    l2c_bank  grt       -36.6 grt   -194         n/a     0         n/a    5,470 hold bufs after tree
+r26    b9330b9    l2c_bank  signoff   -33.8 func  -691         +12.0   0         0      23 pass, electrical fails
 r27    623645e    l2c_walk  placed    -461.3      -412,738     n/a     0.193     n/a    stopped, new walk path
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
@@ -731,3 +731,35 @@ sender and the pass now share that read port, so the pass's key depends on
 the sender's decision of the same cycle. The run was stopped in the tree's
 repair, because a path 461 ps over is a structure to change in the RTL and
 not a repair's work.
+
+The bank of r26 then routed with no marker in seven passes (10,724, 1,361,
+709, 25, 2, 2 and 0 markers, 57 minutes at eight threads) and went through
+a whole ``signoff run signoff/l2c_bank.toml -j 8 --record``. Its lines are in
+``r26/signoff.txt``, with the flow's final report and the router's passes
+beside them.
+
+=================================  ==============  ==============
+Figure                             r21             r26
+=================================  ==============  ==============
+Setup, SS, func (ps)               -23.7           -33.8
+Failing setup endpoints            2               84
+Hold, FF (ps)                      +4.0            +12.0
+Static IR drop                     pass            0.29%
+Placed cells                       n/a             34,867
+Checks passed                      23              23
+=================================  ==============  ==============
+
+The rtl check now passes, since every entry of the pending table is a
+register of its own name, and the mutants pass with the bank's port bench
+(76.7% by the top bench alone, which is what a release counts). Electrical
+fails on one item: chain 1 starts at ``scan_in[1]`` on a flop's SI pin with
+no buffer between, because the stitch used the port's net as it found it and
+only the other three inputs met hold buffers. The stitch now gives every scan
+input a buffer of its own beside the pin (``215485e``, checked on a bank
+placement with the shift simulation). The worst setup paths end at the clock
+gate enables of the held line (-33.8 ps) and of the chain's first entry
+(-29.9 ps), and then at the held line's and the chain head's data pins
+(-16.5 ps), all from the forwarding chain through the merge. Both gates now
+open on a superset of the write (``f654be2``), so that the merge's write
+decision leaves their enables, and the data paths are left to the ECO stage.
+Neither change has been laid out.
