@@ -933,9 +933,49 @@ narrowed to 50% of its new area.
 Level           Cells, commit    Outline (um)    Note
 ==============  ===============  ==============  =================================
 ``l2c_bank``    27,316, dc44228  186.6 x 116.1   Unchanged outline
-``l2c_walk``    56,454, 623645e  164.8 x 116.1   Was 191.8 um wide for 68,143 cells
+``l2c_walk``    56,454, 623645e  164.8 x 116.1   Was 191.8 um wide for 68,143 cells;
+                                                 59,248 at 5b5a423
 Top's own       17,156, 08f58bf  see below       Was 33,045 cells
 ==============  ===============  ==============  =================================
+
+The walk's cells by unit at commit 5b5a423 are listed below, as
+``scripts/cells_by_unit.py`` counts them from the synthesis report (59,769
+library cells; the report's own total, 59,248, leaves some out). The walk is
+over the specification's planned 38,000 and over sign-off's bar of 57,000,
+so this table stands as its measured size until the structures named in it
+are changed.
+
+==================  ======  ======  ======  ===========================================
+Unit                Flops   Gates   Cells   Structure that costs the cells
+==================  ======  ======  ======  ===========================================
+Miss table          3,606   164     28,810  32 entries of about 105 state bits, each
+                                            written from three to five places, 32-to-1
+                                            read multiplexers, four close rows
+Waiters             2,818   256     12,784  128 upper group keys and links in flops,
+                                            with two read and two write ports
+AXI master          2,190   24      7,107   Eight 191-bit write queue rows, sized by
+                                            the journal's eight credits
+Fill buffer         768     32      3,746   32 slot tags and states
+Sequencer           959     19      3,632   Leaf address table of 16 entries, ECC
+Write count         248     8       1,666   Eight rows of pending write-throughs
+Sender              405     3       1,320   Pick and replay registers
+Walk's own          282     0       702     Port registers
+==================  ======  ======  ======  ===========================================
+
+The top's own cells by unit at commit 08f58bf are listed below (17,246 by the
+script, 17,156 in the report). Its queues are as deep as the credit round
+trips of section 3.5 and hold the complement of their words.
+
+==================  ======  ======  ======
+Unit                Flops   Gates   Cells
+==================  ======  ======  ======
+Merge               1,808   19      4,045
+Journal             1,085   6       3,528
+Hazard              1,402   16      3,315
+Steer               1,250   17      3,059
+Register port       357     0       1,934
+Ingress             371     4       1,283
+==================  ======  ======  ======
 
 In the arrangement of section 10.6 the top's own area was the centre of the
 north row and the spine, and the walk filled the bottom row between the
