@@ -45,6 +45,7 @@ r24    2d95edd    l2c_bank  eco       -24.5 fin   -99          +3.6    n/a      
 r25    dc44228    l2c_bank  grt       -25.9 grt   -55          n/a     0         stop   stopped for the new stitch
 r26    b9330b9    l2c_bank  signoff   -33.8 func  -691         +12.0   0         0      23 pass, electrical fails
 r27    623645e    l2c_walk  placed    -461.3      -412,738     n/a     0.193     n/a    stopped, new walk path
+r28    215485e    l2c_bank  eco       -35.4 eco   -112         +11.7   n/a       0      ECO on r26, 88 resized
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
@@ -763,3 +764,28 @@ gate enables of the held line (-33.8 ps) and of the chain's first entry
 open on a superset of the write (``f654be2``), so that the merge's write
 decision leaves their enables, and the data paths are left to the ECO stage.
 Neither change has been laid out.
+
+2.21 r28: the ECO stage on the bank's r26 database
+--------------------------------------------------
+
+The ECO stage ran on r26 with its own margins (20 ps for setup, 4 ps for
+hold; ``make eco-l2c_bank`` at six threads, with r26's sign-off parasitics of
+SS and FF). Hold already passed, so it added no buffer, and it resized 88
+cells. The changed nets routed with no marker after passes of 1,466, 259,
+235 and on to 0 markers, and the round reached GDS in about 45 minutes.
+
+=================================  ==============  ==============  ==============
+Figure                             Before (r26)    Repair estimate After routing
+=================================  ==============  ==============  ==============
+Setup, SS (ps)                     -33.8           +20.0           -35.4
+Failing setup endpoints            84              0               19
+TNS, SS (ps)                       -691            0               -112
+Hold, FF (ps)                      +11.6           +11.6           +11.7
+=================================  ==============  ==============  ==============
+
+Sizing took the merge's data paths in, and 65 of the 84 failing endpoints
+with them, but not the two clock gate enables. The gate's enable is due
+before the gate's own clock, so the path needs its logic shortened, which is
+the RTL change of ``f654be2``. The estimate of +20 ps became -35.4 ps once the
+resized cells' nets were routed, which shows that the estimate at the gates'
+enables is not to be trusted by 55 ps.
