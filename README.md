@@ -48,6 +48,7 @@ measured so far.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -33.8 ps on 84 of 13,472 endpoints, -0.69 ns | r26 sign-off | open |
+| Setup at SS, `l2c_bank`, after the ECO stage | WNS at least 0 | -35.4 ps on 19 endpoints, -0.11 ns (ECO's own extraction) | r28 | open |
 | Hold at FF, `l2c_bank` | 8 ps uncertainty | +12.0 ps | r26 sign-off | met |
 | LVS, DRC, routing, IR, equivalence, rtl, gate simulation, `l2c_bank` | sign-off | pass | r26 sign-off | met |
 | Electrical, `l2c_bank` | sign-off | scan_in[1] without a port buffer | r26 sign-off | open |
@@ -92,15 +93,16 @@ Open, each with its figure (tb/pending holds the sign-off misses):
 - `l2c_walk`: 59,769 synthesized cells against the specification's 38,000
   (sign-off's bar 57,000); the path of r27 through the shared link read port;
   22 of 30 mutants.
-- `l2c_bank`: setup -33.8 ps at r26 sign-off (the two gate enables are
-  changed on main, the merge's data paths at -16.5 ps are left to the ECO
-  stage), and the scan input's port buffer (fixed in the stitch).
+- `l2c_bank`: setup -33.8 ps at r26 sign-off, and the scan input's port
+  buffer (fixed in the stitch). The ECO stage on r26 (r28: 88 cells resized,
+  no buffer, routed with no marker) took TNS from -0.69 to -0.11 ns and the
+  failing endpoints from 84 to 19, but not the two clock gate enables
+  (-35.4 ps), which the RTL change of `f654be2` addresses.
 - `l2c`: not rebuilt on this RTL; its clock budget (plan 9.1) is not yet
   built to, and r23 put the top's own flops up to 118 ps past it.
 - Flat timing across the hierarchy, the top's IR drop from the bumps, the
-  ECO stage on a level through sign-off, the reduced revision, hand-off
-  views, `make signoff` from a clean checkout in one command, and RTL
-  freeze.
+  reduced revision, hand-off views, `make signoff` from a clean checkout in
+  one command, and RTL freeze.
 
 ## Tools
 
