@@ -45,7 +45,7 @@ r24    2d95edd    l2c_bank  eco       -24.5 fin   -99          +3.6    n/a      
 r25    dc44228    l2c_bank  grt       -25.9 grt   -55          n/a     0         stop   stopped for the new stitch
 r26    b9330b9    l2c_bank  signoff   -33.8 func  -691         +12.0   0         0      23 pass, electrical fails
 r27    623645e    l2c_walk  placed    -461.3      -412,738     n/a     0.193     n/a    stopped, new walk path
-r28    215485e    l2c_bank  eco       -35.4 eco   -112         +11.7   n/a       0      ECO on r26, 88 resized
+r28    215485e    l2c_bank  signoff   -35.4 func  -112         +11.4   n/a       0      ECO on r26, SIGNOFF OPEN
 =====  =========  ========  ========  ==========  ===========  ======  ========  =====  ===========
 
 From r09 the stage column names the last stage reached, and timing is the
@@ -789,3 +789,12 @@ before the gate's own clock, so the path needs its logic shortened, which is
 the RTL change of ``f654be2``. The estimate of +20 ps became -35.4 ps once the
 resized cells' nets were routed, which shows that the estimate at the gates'
 enables is not to be trusted by 55 ps.
+
+The ECO's database then went through a whole ``signoff run
+signoff/l2c_bank.toml -D variant=eco -j 6`` from a checkout at ``215485e``,
+whose bank RTL is that of r26 (``r28/signoff.txt``). It read SIGNOFF OPEN
+with 25 checks passed, equivalence with the synthesized netlist among them,
+and only the two pending rows open: setup -35.4 ps on 19 endpoints
+(-0.11 ns in all, from ``u_chain/set_equal[1]`` to the held line's gate
+enable) and the scan input without a port buffer. Hold read +11.4 ps and
+the static drop 0.29%.

@@ -48,7 +48,7 @@ measured so far.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -33.8 ps on 84 of 13,472 endpoints, -0.69 ns | r26 sign-off | open |
-| Setup at SS, `l2c_bank`, after the ECO stage | WNS at least 0 | -35.4 ps on 19 endpoints, -0.11 ns (ECO's own extraction) | r28 | open |
+| Setup at SS, `l2c_bank`, after the ECO stage | WNS at least 0 | -35.4 ps on 19 endpoints, -0.11 ns; SIGNOFF OPEN with 25 checks passed | r28 sign-off | open |
 | Hold at FF, `l2c_bank` | 8 ps uncertainty | +12.0 ps | r26 sign-off | met |
 | LVS, DRC, routing, IR, equivalence, rtl, gate simulation, `l2c_bank` | sign-off | pass | r26 sign-off | met |
 | Electrical, `l2c_bank` | sign-off | scan_in[1] without a port buffer | r26 sign-off | open |
