@@ -41,3 +41,11 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The SDC already carries the 8 ps hold uncertainty. The margin on top covers
+# the 4 to 6 ps by which hold inside a partition reads worse in flat timing,
+# and no more: at 15 ps r24 added 282 buffers where hold already passed.
+export HOLD_SLACK_MARGIN = 8

@@ -17,6 +17,10 @@ balance_clock_gates clk
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# SRAMs 70 ps ahead of their earliest launching register at SS, about
+# 45 ps at FF, which covers most of their 50 ps hold
+balance_macro_clocks clk 70
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 
