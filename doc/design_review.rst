@@ -95,7 +95,10 @@ Six further cases were found later by reading the plan and the requirements
 (R1 to R6). Each held for the plan as it was written. Three more were found by
 the protocol models, where the first notes of the interface rules left a case
 open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
-three in the first pass to layout (P1 to P3) and one from the bench after it (P4). Each case is settled in the
+three in the first pass to layout (P1 to P3) and one from the bench after it (P4).
+Five more (S1 to S5) were found by working the fetch path's cases through a
+draft change for the miss interval, which took the fill-buffer slot at the
+first R beat and raised the entry count, and the draft was withdrawn. Each case is settled in the
 specification or stays open as stated, and the cases are listed below.
 
 ====  ========================================  ========  ====================================  ============================
@@ -190,6 +193,40 @@ P4    A line stays pending after its walk has   serious   The reopen bit records
       sequence. The reopen bit then falls on              latest marker (section 5.1, rule 2).
       the next close, so later hits on the
       line park and take 36 cycles.
+S1    A draft of the fetch path took the fill   serious   The slot is taken before the AR, as   Fetch model, failing
+      buffer slot at the first R beat and had             before, and a wait on axi_rready      configuration s1; bench
+      35 entries. The fabric interleaves the              may depend only on work that never    runs review and cold_rand
+      first beats of 32 fetches, each taking a            waits on an R beat (section 4.3).
+      slot, then presents a 33rd first beat.
+      axi_rready falls, the held beat blocks
+      the other beats of the 32 half-landed
+      fetches, and no slot is ever freed.
+S2    In the same draft a first beat takes      serious   Only the sequencer takes slots, as    Fetch model check of a
+      resident slot 7 between a walk's probe              before.                               replaced group; bench run
+      that found its level 1 group there and                                                    with interior groups under
+      the walk's read, so the walk reads the                                                    reallocation pressure
+      new data as its pointer and an UPDATE's
+      line is written over another node's
+      line in DRAM.
+S3    In the same draft walks 2 to 8 of a cold  serious   An in-flight interior group keeps     Fetch model, failing
+      sequential read are stepped before the              its slot from the AR, as before.      configuration s3; bench
+      root fetch's first beat and find no slot                                                  run cold_seq fetch count
+      to wait on, so each sends its own fetch:
+      32 fetches instead of 11, and several
+      slots with one tag.
+S4    A leaf fetch's first beat returns         serious   No read ID is reused before its last  Fetch model, failing
+      SLVERR, the entry is freed, and its                 beat, an error burst included, and    configuration s4; bench
+      reused ID goes out while beats 2 to 4               ``MISS_ENTRIES`` stays 32.            run errors
+      are due, so they land as the new fetch's
+      first three. IDs of 32 and above would
+      also fall outside the slot numbers.
+S5    The bench's miss interval, measured from  serious   ``MISS_ENTRIES`` stays 32, and the    Bench runs review and
+      fetch 33 over 256 fetches, covers whole             cycles outside the fetch are cut at   cold_rand, figure
+      rounds only at 32 entries: at 35 it                 their two causes (a listed miss's AR  ``miss_interval_cycles``
+      reads 12.38 against a true 11.49, and               prepared while listed, entry and
+      raising the entry count to reach 12.0               slot freed at the last beat).
+      would add about 4,500 cells, past the
+      walk's cell bar.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage
