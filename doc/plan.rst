@@ -230,7 +230,7 @@ Prefix      Direction      Credits  Notes
 ``fill_``   walk to bank   8        Per bank, held by the walk, relayed by the
                                     top
 ``wt_``     bank to top    1        Per bank, held by the bank
-``wr_``     top to walk    8        Held by the journal
+``wr_``     top to walk    2        Held by the journal (section 4.4)
 ``wdone_``  walk to top    none     One pulse per line write or journal burst
 ``cfg_``    top to walk    none     Static configuration from the registers
 ==========  =============  =======  ==========================================
@@ -472,6 +472,36 @@ The AXI master sends one AW and one W beat every two cycles at most, and up to
 16 writes may wait for their responses. A line write is one beat and each
 journal record half a beat, so the write path carries at most one UPDATE
 every three cycles.
+
+The write queue of the AXI master has one row for each ``wr_`` credit, and a
+row is freed when its request moves to the AW and W registers. The round trip
+of a credit is given below, from the cycle in which the journal spends it.
+
+=====  ====================================================================
+Cycle  Step
+=====  ====================================================================
+0      The journal spends the credit and loads its request register
+1      The walk writes the request into a queue row
+2      The request moves to the AW and W registers and frees its row
+3      The walk's credit register pulses and the journal counts the credit
+4      The journal can spend the credit again
+=====  ====================================================================
+
+The W register takes a beat every second cycle, so a four-cycle round trip
+needs 0.5 x 4 = 2 credits, and the queue has two rows of 191 bits. A request
+spent in cycle 4 reaches the head of the queue in cycle 6, when the W register
+takes its next beat, and after ``axi_wready`` has stalled the two full rows
+drain at the W register's own rate. Two credits carry 0.5 requests a cycle
+whatever their kind. A line write with its half journal beat is 1.5 requests
+and 1.5 beats, and a note that nothing was written is one request and no
+beat, so every mix of them passes at least one UPDATE every three cycles.
+Further rows would only hold requests that the W register cannot take yet.
+
+The response table has 16 rows, one for each write that may wait for its
+response. Each row keeps the line and whether the write is a journal burst,
+for the pending-write count and the completion. At one line write every two
+cycles, 16 rows avoid a stall while responses return within 32 cycles of
+their AW.
 
 For hits, each bank starts one access a cycle and the west link accepts one
 request a cycle. The sustained rate of at least 0.9 hit LOOKUPs a cycle allows

@@ -28,7 +28,7 @@ package l2c_pkg;
   localparam int RSP_CREDITS    = 4;     // top response queue, per bank
   localparam int MISS_CREDITS   = 4;     // top miss queue, per bank
   localparam int WT_CREDITS     = 1;     // top write-through queue, per bank
-  localparam int WR_CREDITS     = 8;     // walk write queue
+  localparam int WR_CREDITS     = 2;     // walk write queue
 
   // --------------------------------------------------------------------------
   // Operations and statuses

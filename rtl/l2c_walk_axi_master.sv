@@ -106,6 +106,8 @@ module l2c_walk_axi_master
   // --------------------------------------------------------------------------
   // Write queue
   // --------------------------------------------------------------------------
+  // Two rows are enough because a credit comes back four cycles after the
+  // journal spends it and the W register takes a beat every second cycle.
   logic [1:0]          queue_kind [WR_CREDITS];
   logic [23:0]         queue_line [WR_CREDITS];
   logic [35:0]         queue_addr [WR_CREDITS];
