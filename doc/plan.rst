@@ -496,6 +496,8 @@ whatever their kind. A line write with its half journal beat is 1.5 requests
 and 1.5 beats, and a note that nothing was written is one request and no
 beat, so every mix of them passes at least one UPDATE every three cycles.
 Further rows would only hold requests that the W register cannot take yet.
+They would free the banks' write-through credits sooner during a burst of
+line writes, but they would not raise the rate.
 
 The response table has 16 rows, one for each write that may wait for its
 response. Each row keeps the line and whether the write is a journal burst,

@@ -108,22 +108,14 @@ module l2c_walk_axi_master
   // --------------------------------------------------------------------------
   // Two rows are enough because a credit comes back four cycles after the
   // journal spends it and the W register takes a beat every second cycle.
-  logic [1:0]          queue_kind [WR_CREDITS];
-  logic [23:0]         queue_line [WR_CREDITS];
-  logic [35:0]         queue_addr [WR_CREDITS];
-  logic [127:0]        queue_data [WR_CREDITS];
-  logic                queue_last [WR_CREDITS];
+  localparam int ROW_W = 2 + 24 + 36 + 128 + 1;
+
+  logic [ROW_W-1:0]      queue_row [WR_CREDITS];
   logic [WR_CREDITS-1:0] queue_clock;
-  logic [QUEUE_W-1:0]  queue_write;
-  logic [QUEUE_W-1:0]  queue_read;
-  logic [QUEUE_W:0]    queue_count;
-  logic                queue_pop;
-  logic [1:0]          head_kind;
-  logic                head_needs_address;
-  logic                address_sent;
-  logic                in_burst;
-  logic                load_address;
-  logic                load_data;
+  logic [QUEUE_W-1:0]    queue_write;
+  logic [WR_CREDITS-1:0] read_select;
+  logic [QUEUE_W:0]      queue_count;
+  logic                  queue_pop;
 
   for (genvar row = 0; row < WR_CREDITS; row++) begin : g_queue
     l2c_clock_gate u_row_gate (
@@ -133,34 +125,61 @@ module l2c_walk_axi_master
       .gclk        (queue_clock[row])
     );
 
-    logic [1:0]   kind_row;
-    logic [23:0]  line_row;
-    logic [35:0]  addr_row;
-    logic [127:0] data_row;
-    logic         last_row;
+    logic [ROW_W-1:0] stored;
 
     always_ff @(posedge queue_clock[row]) begin
-      kind_row <= wr_kind;
-      line_row <= wr_line;
-      addr_row <= wr_addr;
-      data_row <= wr_data;
-      last_row <= wr_last;
+      stored <= {wr_kind, wr_line, wr_addr, wr_data, wr_last};
     end
 
-    assign queue_kind[row] = kind_row;
-    assign queue_line[row] = line_row;
-    assign queue_addr[row] = addr_row;
-    assign queue_data[row] = data_row;
-    assign queue_last[row] = last_row;
+    assign queue_row[row] = stored;
   end
+
+  // Head of the queue
+  // The head is formed as its complement, which the AW, W and response
+  // registers keep. The kit's flops have only an inverted output, so their
+  // ports and readers then need no inverter. The select is low in reset,
+  // which loads those registers with all ones.
+  logic [WR_CREDITS-1:0] head_select;
+  logic [ROW_W-1:0]      head_complement;
+  logic [1:0]            head_kind_complement;
+  logic [23:0]           head_line_complement;
+  logic [35:0]           head_address_complement;
+  logic [127:0]          head_data_complement;
+  logic                  head_last_complement;
+  logic [1:0]            head_kind;
+  logic [23:0]           head_line;
+  logic                  head_last;
+
+  for (genvar row = 0; row < WR_CREDITS; row++) begin : g_head_select
+    assign head_select[row] = rst_n && read_select[row];
+  end
+
+  always_comb begin
+    head_complement = '1;
+    for (int row = 0; row < WR_CREDITS; row++) begin
+      head_complement = head_complement & ~({ROW_W{head_select[row]}} & queue_row[row]);
+    end
+  end
+
+  assign {head_kind_complement, head_line_complement, head_address_complement,
+          head_data_complement, head_last_complement} = head_complement;
+
+  assign head_kind = ~head_kind_complement;
+  assign head_line = ~head_line_complement;
+  assign head_last = ~head_last_complement;
 
   // --------------------------------------------------------------------------
   // Write address and data
   // --------------------------------------------------------------------------
-  logic [RESPONSE_W:0] response_count;
-  logic                response_full;
+  logic                  head_needs_address;
+  logic                  address_sent;
+  logic                  in_burst;
+  logic                  load_address;
+  logic                  load_data;
+  logic                  none_pop;
+  logic [RESPONSE_W:0]   response_count;
+  logic                  response_full;
 
-  assign head_kind          = queue_kind[queue_read];
   assign head_needs_address = (head_kind == WR_LINE) || ((head_kind == WR_JOURNAL) && !in_burst);
   assign response_full      = (response_count == (RESPONSE_W + 1)'(RESPONSES));
 
@@ -169,45 +188,30 @@ module l2c_walk_axi_master
   assign load_data    = (queue_count != '0) && (head_kind != WR_NONE)
                      && (!head_needs_address || address_sent || load_address)
                      && !axi_wvalid;
+
   // A WR_NONE leaves the queue only in a cycle without a write response,
   // so the group count retires one group a cycle.
-  logic none_pop;
-
   assign none_pop  = (queue_count != '0) && (head_kind == WR_NONE) && !b_valid;
   assign queue_pop = load_data || none_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write  <= '0;
-      queue_read   <= '0;
+      read_select  <= WR_CREDITS'(1);
       queue_count  <= '0;
       address_sent <= 1'b0;
       in_burst     <= 1'b0;
       wr_credit    <= 1'b0;
       axi_awid     <= '0;
-      axi_awaddr   <= '0;
-      axi_awlen    <= '0;
-      axi_wdata    <= '0;
-      axi_wlast    <= 1'b0;
     end else begin
       wr_credit <= queue_pop;
       if (wr_valid) begin
         queue_write <= queue_write + 1'b1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 1'b1;
+        read_select <= {read_select[WR_CREDITS-2:0], read_select[WR_CREDITS-1]};
       end
       queue_count <= queue_count + (QUEUE_W + 1)'(wr_valid) - (QUEUE_W + 1)'(queue_pop);
-
-      if (load_address) begin
-        axi_awaddr <= {queue_addr[queue_read], 4'd0};
-        axi_awlen  <= (head_kind == WR_JOURNAL) ? 8'd15 : 8'd0;
-      end
-
-      if (load_data) begin
-        axi_wdata <= queue_data[queue_read];
-        axi_wlast <= (head_kind == WR_LINE) || queue_last[queue_read];
-      end
 
       if (load_data) begin
         address_sent <= 1'b0;
@@ -216,10 +220,49 @@ module l2c_walk_axi_master
       end
 
       if (load_data && (head_kind == WR_JOURNAL)) begin
-        in_burst <= !queue_last[queue_read];
+        in_burst <= !head_last;
       end
     end
   end
+
+  // Address and data registers, clocked for a load or the reset
+  logic         address_clock;
+  logic         data_clock;
+  logic [35:0]  address_complement;
+  logic         length_complement;
+  logic [127:0] data_complement;
+  logic         last_complement;
+
+  l2c_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (load_address || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (address_clock)
+  );
+
+  l2c_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load_data || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  // The head reads as a line write in reset, so length and last take the
+  // reset directly.
+  always_ff @(posedge address_clock) begin
+    address_complement <= head_address_complement;
+    length_complement  <= !rst_n || (head_kind != WR_JOURNAL);
+  end
+
+  always_ff @(posedge data_clock) begin
+    data_complement <= head_data_complement;
+    last_complement <= !rst_n || ((head_kind != WR_LINE) && !head_last);
+  end
+
+  assign axi_awaddr = {~address_complement, 4'd0};
+  assign axi_awlen  = {4'd0, {4{~length_complement}}};
+  assign axi_wdata  = ~data_complement;
+  assign axi_wlast  = ~last_complement;
 
   // Handshake flops
   always_ff @(posedge clk) begin
@@ -243,15 +286,19 @@ module l2c_walk_axi_master
   // --------------------------------------------------------------------------
   // Write responses, in order on one ID
   // --------------------------------------------------------------------------
-  logic                response_journal [RESPONSES];
-  logic [23:0]         response_line [RESPONSES];
+  // Rows keep the complement of the journal bit and the line, and are read
+  // through a select that is low in reset.
+  logic [24:0]           response_row [RESPONSES];
+  logic [RESPONSES-1:0]  response_select;
+  logic [24:0]           response_head;
+  logic                  response_journal;
+  logic [23:0]           response_line;
   logic [RESPONSE_W-1:0] response_write;
   logic [RESPONSE_W-1:0] response_read;
 
   for (genvar row = 0; row < RESPONSES; row++) begin : g_response
     logic        response_clock;
-    logic        journal_row;
-    logic [23:0] line_row;
+    logic [24:0] stored;
 
     l2c_clock_gate u_row_gate (
       .clk         (clk),
@@ -261,13 +308,21 @@ module l2c_walk_axi_master
     );
 
     always_ff @(posedge response_clock) begin
-      journal_row <= (head_kind == WR_JOURNAL);
-      line_row    <= queue_line[queue_read];
+      stored <= {head_kind != WR_JOURNAL, head_line_complement};
     end
 
-    assign response_journal[row] = journal_row;
-    assign response_line[row]    = line_row;
+    assign response_row[row]    = ~stored;
+    assign response_select[row] = rst_n && (response_read == RESPONSE_W'(row));
   end
+
+  always_comb begin
+    response_head = '0;
+    for (int row = 0; row < RESPONSES; row++) begin
+      response_head = response_head | ({25{response_select[row]}} & response_row[row]);
+    end
+  end
+
+  assign {response_journal, response_line} = response_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,22 +341,36 @@ module l2c_walk_axi_master
     end
   end
 
-  assign retire       = b_valid ? !response_journal[response_read] : none_pop;
-  assign retire_group = b_valid ? response_line[response_read][23:2]
-                                : queue_line[queue_read][23:2];
+  assign retire       = b_valid ? !response_journal : none_pop;
+  assign retire_group = b_valid ? response_line[23:2] : head_line[23:2];
+
+  // Completion registers
+  logic        done_clock;
+  logic [23:0] done_line_complement;
+
+  l2c_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (b_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
+    done_line_complement <= ~response_line;
+  end
+
+  assign wdone_line = ~done_line_complement;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wdone_valid <= 1'b0;
       wdone_kind  <= '0;
       wdone_error <= 1'b0;
-      wdone_line  <= '0;
     end else begin
       wdone_valid <= b_valid;
       if (b_valid) begin
-        wdone_kind  <= response_journal[response_read] ? WR_JOURNAL : WR_LINE;
+        wdone_kind  <= response_journal ? WR_JOURNAL : WR_LINE;
         wdone_error <= (b_resp != 2'b00);
-        wdone_line  <= response_line[response_read];
       end
     end
   end
