@@ -501,9 +501,10 @@ line writes, but they would not raise the rate.
 
 The response table has 16 rows, one for each write that may wait for its
 response. Each row keeps the line and whether the write is a journal burst,
-for the pending-write count and the completion. At one line write every two
-cycles, 16 rows avoid a stall while responses return within 32 cycles of
-their AW.
+for the pending-write count and the completion. A row is taken when the AW
+register is loaded and freed in the cycle after the write response, so at one
+line write every two cycles the 16 rows keep the AW channel busy while each
+response arrives within 29 cycles of its AW handshake.
 
 For hits, each bank starts one access a cycle and the west link accepts one
 request a cycle. The sustained rate of at least 0.9 hit LOOKUPs a cycle allows

@@ -112,7 +112,7 @@ module l2c_walk_axi_master
 
   logic [ROW_W-1:0]      queue_row [WR_CREDITS];
   logic [WR_CREDITS-1:0] queue_clock;
-  logic [QUEUE_W-1:0]    queue_write;
+  logic [WR_CREDITS-1:0] write_select;
   logic [WR_CREDITS-1:0] read_select;
   logic [QUEUE_W:0]      queue_count;
   logic                  queue_pop;
@@ -120,7 +120,7 @@ module l2c_walk_axi_master
   for (genvar row = 0; row < WR_CREDITS; row++) begin : g_queue
     l2c_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (wr_valid && (queue_write == QUEUE_W'(row))),
+      .enable      (wr_valid && write_select[row]),
       .test_enable (scan_en),
       .gclk        (queue_clock[row])
     );
@@ -196,7 +196,7 @@ module l2c_walk_axi_master
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write  <= '0;
+      write_select <= WR_CREDITS'(1);
       read_select  <= WR_CREDITS'(1);
       queue_count  <= '0;
       address_sent <= 1'b0;
@@ -206,10 +206,10 @@ module l2c_walk_axi_master
     end else begin
       wr_credit <= queue_pop;
       if (wr_valid) begin
-        queue_write <= queue_write + 1'b1;
+        write_select <= (write_select << 1) | (write_select >> (WR_CREDITS - 1));
       end
       if (queue_pop) begin
-        read_select <= {read_select[WR_CREDITS-2:0], read_select[WR_CREDITS-1]};
+        read_select <= (read_select << 1) | (read_select >> (WR_CREDITS - 1));
       end
       queue_count <= queue_count + (QUEUE_W + 1)'(wr_valid) - (QUEUE_W + 1)'(queue_pop);
 
