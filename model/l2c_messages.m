@@ -5,6 +5,9 @@
 -- The first SHARED_LINES lines share leaf group 0, and every later line has
 -- a group of its own. Lines from MAPPED_LINES on have an invalid interior
 -- pointer, so every walk for them ends in NOLINE. All lines share one set.
+-- ROWS close rows take the open and owed lines of a freed entry. With none,
+-- every entry keeps its lines until its last close, as when all rows are
+-- taken.
 
 const
   LINES        : 3;
@@ -15,6 +18,7 @@ const
   REQUESTS     : 2;
   SLOTS        : 2;
   ENTRIES      : 1;
+  ROWS         : 0;
   VALUES       : 2;
   ACC_DEPTH    : 1;
   MISS_DEPTH   : 2;
@@ -129,6 +133,8 @@ var
   write_count   : array [group_t] of 0..REQUESTS+WT_DEPTH+AXI_DEPTH;
   walk_state    : array [line_t] of walk_line_t;
   close_owed    : array [line_t] of boolean;
+  row           : array [group_t] of boolean;
+  counted       : array [line_t] of boolean;
   slot_value    : array [line_t] of value_t;
   slot_valid    : array [line_t] of boolean;
   dirty         : array [line_t] of boolean;
@@ -168,6 +174,24 @@ begin
     if entry[g] then n := n + 1; endif;
   endfor;
   return n;
+end;
+
+function rows_used() : 0..GROUPS;
+var n : 0..GROUPS;
+begin
+  n := 0;
+  for g : group_t do
+    if row[g] then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- open or owed lines of a group
+function group_open(g : group_t) : boolean;
+begin
+  return exists l : line_t do
+    group_of(l) = g & (walk_state[l] != WALK_IDLE | close_owed[l])
+  endexists;
 end;
 
 function held_by_update(l : line_t) : boolean;
@@ -332,6 +356,26 @@ begin
   axi_count := axi_count - 1;
 end;
 
+-- A close row is freed with its last open or owed line, and its listed
+-- marks go with it.
+procedure settle_row(g : group_t);
+begin
+  if row[g] & !group_open(g) then
+    row[g] := false;
+    for l : line_t do
+      if group_of(l) = g then counted[l] := false; endif;
+    endfor;
+  endif;
+end;
+
+-- A new entry takes back the bits of its group's row.
+procedure give_entry(g : group_t);
+begin
+  assert !entry[g] "second entry for one group";
+  entry[g] := true;
+  row[g] := false;
+end;
+
 procedure remove_waiter(k : 0..REQUESTS-1);
 begin
   for i : 0..REQUESTS-1 do
@@ -381,6 +425,7 @@ begin
     late[l] := false;
     walk_state[l] := WALK_IDLE;
     close_owed[l] := false;
+    counted[l] := false;
     undefine slot_value[l];
     slot_valid[l] := false;
     dirty[l] := false;
@@ -403,6 +448,7 @@ begin
   pass_active := false;
   for g : group_t do
     entry[g] := false;
+    row[g] := false;
     collecting[g] := false;
     reading[g] := false;
     write_count[g] := 0;
@@ -661,12 +707,18 @@ begin
       i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g
     endexists "listed waiter of a group that holds an entry";
     waiters[waiter_count].listed := false;
+    if walk_state[l] != WALK_SENDING then counted[l] := true; endif;
   elsif listed_count() = 0 & !pass_active & entries_used() < ENTRIES then
-    assert !entry[g] "second entry for one group";
-    entry[g] := true;
+    give_entry(g);
     waiters[waiter_count].listed := false;
+    counted[l] := true;
   else
     waiters[waiter_count].listed := true;
+    -- A listed line of a row, or an open line of a collecting entry, counts
+    -- as waiting when its marker arrives.
+    if row[g] | (entry[g] & walk_state[l] = WALK_AWAITING) then
+      counted[l] := true;
+    endif;
   endif;
   waiter_count := waiter_count + 1;
   pop_miss();
@@ -678,9 +730,12 @@ rule "walk takes marker"
 var l : line_t;
 begin
   l := miss_queue[0].line;
+  assert entry[group_of(l)] | row[group_of(l)] "marker finds neither entry nor row";
   assert walk_state[l] = WALK_AWAITING "marker not expected";
+  assert counted[l] = waiting_for(l) "close decided against the waiters";
   walk_state[l] := WALK_IDLE;
-  close_owed[l] := !waiting_for(l);
+  close_owed[l] := !counted[l];
+  settle_row(group_of(l));
   pop_miss();
 end;
 
@@ -707,10 +762,12 @@ begin
   if entry[g] then
     assert collecting[g] "listed waiter of a group that holds an entry";
     waiters[i].listed := false;
+    counted[waiters[i].line] := true;
   elsif !group_kept(g) & !(false_hit & pass_kept()) & entries_used() < ENTRIES then
-    entry[g] := true;
+    give_entry(g);
     collecting[g] := true;
     waiters[i].listed := false;
+    counted[waiters[i].line] := true;
   else
     waiters[i].kept := true;
   endif;
@@ -753,6 +810,31 @@ begin
       endfor;
     endif;
   endfor;
+end;
+
+-- An entry left with only open sequences and owed closes hands them to a
+-- close row and is freed. With every row taken it keeps them until its last
+-- close.
+ruleset g : group_t do
+  rule "walk moves entry to a close row"
+    entry[g] & !collecting[g] & !reading[g] & group_open(g) & rows_used() < ROWS
+    & forall l : line_t do
+        group_of(l) != g | (walk_state[l] != WALK_SENDING & !waiting_for(l))
+      endforall
+  ==>
+  begin
+    assert !exists l : line_t do group_of(l) = g & counted[l] endexists
+      "row takes a counted line";
+    entry[g] := false;
+    row[g] := true;
+    for l : line_t do
+      if group_of(l) = g then
+        slot_valid[l] := false;
+        undefine slot_value[l];
+        dirty[l] := false;
+      endif;
+    endfor;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -808,6 +890,8 @@ ruleset l : line_t do
     & (!mapped(l) | waiters[first_waiter(l)].hit | slot_valid[l])
   ==>
   begin
+    assert entry[group_of(l)] "sequence of a group without an entry";
+    counted[l] := false;
     if !mapped(l) then
       send_fill(NOLINE, l);
     elsif waiters[first_waiter(l)].hit then
@@ -852,6 +936,7 @@ ruleset l : line_t do
   begin
     send_fill(CLOSE, l);
     close_owed[l] := false;
+    settle_row(group_of(l));
   end;
 end;
 
@@ -942,6 +1027,17 @@ invariant "waiter joined ahead of a listed one"
       & group_of(waiters[i].line) = group_of(waiters[j].line))
   endforall endforall;
 
+invariant "group holds an entry and a row"
+  forall g : group_t do !(entry[g] & row[g]) endforall;
+
+invariant "open line without an entry or a row"
+  forall l : line_t do
+    (walk_state[l] = WALK_IDLE & !close_owed[l]) | entry[group_of(l)] | row[group_of(l)]
+  endforall;
+
+invariant "counted line without a waiter"
+  forall l : line_t do !counted[l] | waiting_for(l) endforall;
+
 liveness "every request answered"
   forall r : request_t do !requests[r].valid endforall;
 
@@ -954,6 +1050,19 @@ cover "hazard slots full" forall s : slot_t do slots[s].valid endforall;
 cover "line kept out of the cache" fill_active & fill_held;
 cover "close leaves line pending" exists l : line_t do late[l] endexists;
 cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)] endexists;
+
+-- Lines marked --rows belong to the rows configuration, the only one with
+-- a close row.
+--rows cover "close row used" rows_used() > 0;
+--rows cover "close rows full with an open entry"
+--rows   rows_used() = ROWS
+--rows   & exists g : group_t do entry[g] & !collecting[g] & group_open(g) endexists;
+--rows cover "row bits handed to a pass entry"
+--rows   exists g : group_t do collecting[g] & group_open(g) endexists;
+--rows cover "listed line of a row awaits its marker"
+--rows   exists l : line_t do
+--rows     row[group_of(l)] & counted[l] & walk_state[l] = WALK_AWAITING
+--rows   endexists;
 
 -- Lines marked --list belong to the list configuration only, because the
 -- smaller configuration cannot reach what they cover.

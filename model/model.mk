@@ -3,13 +3,20 @@
 # ============================================================================
 
 MODEL_DIR     := build/model
-MODEL_NAMES   := l2c_messages l2c_messages_list l2c_messages_pass l2c_bank_pipeline
+MODEL_NAMES   := l2c_messages l2c_messages_list l2c_messages_pass l2c_messages_rows \
+                 l2c_bank_pipeline l2c_walk_fetch
+FAIL_NAMES    := l2c_messages_row_unlisted \
+                 l2c_walk_fetch_s1 l2c_walk_fetch_s2 l2c_walk_fetch_s3 l2c_walk_fetch_s4 \
+                 l2c_walk_fetch_copy
 MODEL_THREADS := 2
 
 MODEL_LOGS    := $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
+FAIL_LOGS     := $(FAIL_NAMES:%=$(MODEL_DIR)/%.log)
 
-.PHONY: model
-model: $(MODEL_LOGS)
+.PHONY: model model-pass model-fail
+model: model-pass model-fail
+model-pass: $(MODEL_LOGS)
+model-fail: $(FAIL_LOGS)
 
 # List configurations
 # Both have three waiters and two entries, one hazard slot, one value,
@@ -46,7 +53,82 @@ $(MODEL_DIR)/l2c_messages_pass.m: model/l2c_messages.m
 	    -e 'write queues full' $@.tmp
 	mv $@.tmp $@
 
+# Rows configuration
+# The main configuration's lines and groups with one entry, one close row
+# and three waiters, so that a line of a row is listed before its marker.
+# It keeps the list configurations' cuts. Lines marked --rows become live.
+ROWS_EDITS := -e 's/^\(  ROWS *:\).*/\1 1;/' \
+              -e 's/^\(  REQUESTS *:\).*/\1 3;/' \
+              -e 's/^\(  SLOTS *:\).*/\1 1;/' \
+              -e 's/^\(  VALUES *:\).*/\1 1;/' \
+              -e 's/^\(  MISS_DEPTH *:\).*/\1 1;/' \
+              -e 's/^\(  FILL_DEPTH *:\).*/\1 1;/' \
+              -e 's/^  reset_used := false;/  reset_used := true;/' \
+              -e '/^cover "line kept out of the cache"/d' \
+              -e '/^cover "stale slot refetched"/d' \
+              -e 's/^--rows //'
+
+$(MODEL_DIR)/l2c_messages_rows.m: model/l2c_messages.m
+	mkdir -p $(MODEL_DIR)
+	sed $(ROWS_EDITS) $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c '^--rows' $<) + 7 ))
+	! grep -q -e '^--rows' -e 'line kept out of the cache' -e 'stale slot refetched' $@.tmp
+	mv $@.tmp $@
+
+# Failing configurations
+# Each changes one rule and must fail with the message named. The message
+# model's trials also drop the direct check of the close decision, so that
+# the ordering checks find the fault.
+FAIL_EXPECT_l2c_messages_row_unlisted      := fill for a line that is not pending
+FAIL_EXPECT_l2c_walk_fetch_s1              := deadlock
+FAIL_EXPECT_l2c_walk_fetch_s2              := walk reads a slot replaced after its probe
+FAIL_EXPECT_l2c_walk_fetch_s3              := group fetched twice while in flight
+FAIL_EXPECT_l2c_walk_fetch_s4              := read ID reused before the last beat of its burst
+FAIL_EXPECT_l2c_walk_fetch_copy            := sender copies a line overwritten by the next fetch
+
+COUNTED_LINE := ^    if row\[g\] | (entry\[g\] & walk_state\[l\] = WALK_AWAITING) then$$
+
+$(MODEL_DIR)/l2c_messages_row_unlisted.m: $(MODEL_DIR)/l2c_messages_rows.m
+	sed -e 's/$(COUNTED_LINE)/    if entry[g] \& walk_state[l] = WALK_AWAITING then/' \
+	    -e '/close decided against the waiters/d' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
+	mv $@.tmp $@
+
+# S1 needs more read IDs than slots, so it has one slot and two IDs, and
+# every miss knows its leaf address.
+$(MODEL_DIR)/l2c_walk_fetch_s1.m: model/l2c_walk_fetch.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^\(  SLOT_AT_FIRST_BEAT *:\).*/\1 true;/' \
+	    -e 's/^\(  INTERIOR_WALKS *:\).*/\1 false;/' \
+	    -e 's/^\(  SLOTS *:\).*/\1 1;/' \
+	    -e 's/^\(  IDS *:\).*/\1 2;/' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') -eq 4
+	mv $@.tmp $@
+
+fetch_trial = sed -e 's/^\(  $(1) *:\).*/\1 true;/' $(2) > $(3).tmp && \
+              test $$(diff $(2) $(3).tmp | grep -c '^>') -eq 1 && mv $(3).tmp $(3)
+
+$(MODEL_DIR)/l2c_walk_fetch_s2.m: model/l2c_walk_fetch.m
+	mkdir -p $(MODEL_DIR)
+	$(call fetch_trial,PASS_TAKES_RESIDENT,$<,$@)
+
+$(MODEL_DIR)/l2c_walk_fetch_s3.m: model/l2c_walk_fetch.m
+	mkdir -p $(MODEL_DIR)
+	$(call fetch_trial,INTERIOR_KEY_AT_END,$<,$@)
+
+$(MODEL_DIR)/l2c_walk_fetch_s4.m: model/l2c_walk_fetch.m
+	mkdir -p $(MODEL_DIR)
+	$(call fetch_trial,FREE_AT_ERROR,$<,$@)
+
+$(MODEL_DIR)/l2c_walk_fetch_copy.m: model/l2c_walk_fetch.m
+	mkdir -p $(MODEL_DIR)
+	$(call fetch_trial,FREE_BEFORE_COPY,$<,$@)
+
 # Generate verifiers
+# Failing configurations run on one thread, so that the trace is the
+# shortest.
+$(FAIL_NAMES:%=$(MODEL_DIR)/%.c): MODEL_THREADS := 1
+
 $(MODEL_DIR)/%.c: model/%.m
 	mkdir -p $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
@@ -55,7 +137,7 @@ $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 # Compile verifiers
-$(MODEL_NAMES:%=$(MODEL_DIR)/%): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+$(MODEL_NAMES:%=$(MODEL_DIR)/%) $(FAIL_NAMES:%=$(MODEL_DIR)/%): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
 # Run verifiers
@@ -65,3 +147,11 @@ $(MODEL_LOGS): $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 	grep -q "No error found" $@.run
 	mv $@.run $@
 	grep -E "states,|cover" $@
+
+# A failing configuration passes when its verifier fails with the expected
+# message.
+$(FAIL_LOGS): $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
+	! $< > $@.run 2>&1
+	grep -F "$(FAIL_EXPECT_$*)" $@.run || { tail -n 40 $@.run ; exit 1 ; }
+	mv $@.run $@
+	grep -E "[0-9] states, [0-9]+ rules fired" $@
