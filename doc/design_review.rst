@@ -96,7 +96,10 @@ Six further cases were found later by reading the plan and the requirements
 the protocol models, where the first notes of the interface rules left a case
 open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
 three in the first pass to layout (P1 to P3) and one from the bench after it (P4). Each case is settled in the
-specification or stays open as stated, and the cases are listed below.
+specification or stays open as stated. The models later showed, each with a
+failing configuration, the rule that the close rows need (M4, case 5.10) and
+the rules that the walk's fetch path needs (S1 to S5, section 8). The cases
+are listed below.
 
 ====  ========================================  ========  ====================================  ============================
 Id    Failing case                              Severity  Fix                                   Covered by
@@ -190,6 +193,42 @@ P4    A line stays pending after its walk has   serious   The reopen bit records
       sequence. The reopen bit then falls on              latest marker (section 5.1, rule 2).
       the next close, so later hits on the
       line park and take 36 cycles.
+M4    A line's entry moves to a close row       serious   A miss of the group that is listed    Message model, rows
+      while its marker is on its way. A LOOKUP            marks its line in the row, and the    configuration (passed);
+      of the line reaches the walk before the             row answers a marked line's marker    failing configuration
+      marker and is listed, because another               without a CLOSE (section 4.1).        row_unlisted
+      group holds the only entry. A row that
+      answers the marker with CLOSE frees the
+      line in the bank, and the listed
+      LOOKUP's sequence later finds it not
+      pending.
+S1    Fetches take their slot at the first R    serious   Every fetch takes its slot before     Fetch model (passed);
+      beat. Two fetches are in flight with one            its AR, and the read ID is the slot   failing configuration s1
+      free slot, and the first beat of the                number (section 4.3).
+      second is presented while the first has
+      three beats to come. ``axi_rready``
+      waits for a slot that only those beats
+      can free.
+S2    A walk probes a resident interior group   serious   The pass takes only a free slot, and  Fetch model (passed);
+      and decides to read it. The pass gives a            never between the sequencer's probe   failing configuration s2
+      listed miss an entry and, finding no                and decision.
+      free slot, replaces that group with the
+      miss's leaf fetch before the read.
+S3    Two walks need one interior group. The    serious   An interior group keeps its slot      Fetch model (passed);
+      second probes before the first beat of              from the AR, and a walk that finds    failing configuration s3
+      the first walk's fetch and, not finding             it in flight waits on it.
+      the group, fetches it again into a
+      second slot.
+S4    A leaf fetch gets SLVERR on its first     serious   A slot and its read ID are freed at   Fetch model (passed);
+      beat and its slot is freed at once. The             the last beat of the burst, an error  failing configuration s4
+      next fetch takes the slot and sends its             burst included.
+      AR with the same ID while three beats of
+      the failed burst are still to come.
+S5    The entry and slot are freed at the last  serious   The slot stays taken until the line   Fetch model (passed);
+      beat while the line, in an earlier beat,            has been copied to the sender, or     failing configuration copy
+      is still to be copied from the macros.              the next fetch's first beat waits
+      The next fetch takes the slot and its               for that copy.
+      first beat overwrites the line.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage

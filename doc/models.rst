@@ -5,12 +5,14 @@ Protocol models
 --------
 
 The ordering and replay rules between the banks, the top and the walk engine
-are checked by two Murphi models in ``model/``. ``l2c_messages.m`` models the
+are checked by three Murphi models in ``model/``. ``l2c_messages.m`` models the
 messages between the partitions, one message at a time. ``l2c_bank_pipeline.m``
-models one bank cycle by cycle from the macro read to the write-back. Both are
-built with Rumur and run by ``make model``, which fails on any error. Data is
-abstract: a line holds a small counter, and every UPDATE adds one to it, so a
-merge on a stale line gives a wrong value.
+models one bank cycle by cycle from the macro read to the write-back.
+``l2c_walk_fetch.m`` models the walk's fetches, from the fill-buffer slot and
+the AXI read ID to the R beats and the sender's copy of the line (section 8).
+All are built with Rumur and run by ``make model``, which fails on any error.
+Data is abstract: a line holds a small counter, and every UPDATE adds one to
+it, so a merge on a stale line gives a wrong value.
 
 Every response is compared with a sequential model that applies the requests
 in issue order (the bank input order in the pipeline model). Both models also
@@ -27,7 +29,9 @@ of the line in the walk (in an entry or on the allocation list) or a message of
 the line in a queue. A close must find its line still pending. The message
 model also checks that the walk never starts a sequence of a line while it owes
 that line a close, and that no waiter joins its group's entry while an earlier
-waiter of the group is still listed.
+waiter of the group is still listed. It checks the walk's answer to each
+marker against the waiters that it holds when the marker arrives, and that a
+group never holds an entry and a close row at once.
 
 2 Message model
 ---------------
@@ -58,7 +62,22 @@ while it runs. An entry given by the pass is collecting until the pass ends.
 It is fetched during the pass, but sends no line and does not retire (and so
 releases no leaf slot) until the pass ends.
 
-The message model runs in three configurations, made from one file. The main
+The close rows follow section 4.1 of the specification as committed at
+``5b5a423``. An entry that is not collecting or fetching, whose lines have no
+waiter and no sequence being sent, and which still has an open sequence or an
+owed close, moves them to a free row of its group and is freed. With every
+row taken it keeps them and is freed after its last close. A miss of the
+group that is listed marks its line in the row, and a row answers a marker
+with CLOSE unless the line is marked. A row is freed with its last open or
+owed line, and its marks go with it. An entry given to the group, directly or
+by a pass, takes back the row's lines and marks. As in the RTL, the answer to
+a marker is taken from one bit a line, the waiting bit of an entry
+(``line_waiting``) or the listed bit of a row (``row_listed``), which become
+one another when the lines move. An entry sets the bit when a waiter joins,
+when a pass moves a waiter to it, and when a miss of an open line is listed
+behind it while it collects, and clears it when the line's sequence starts.
+
+The message model runs in four configurations, made from one file. The main
 configuration has the sizes below, the smallest at which every structure fills
 and requests collide. The list and pass configurations are made from it by
 ``make model`` and have two entries and three waiters, so that one pass gives
@@ -69,24 +88,35 @@ entry after it has kept a waiter. To stay within five minutes both keep one
 hazard slot, one value of a line, single-entry miss and fill queues and no core
 reset.
 
-The sizes of the three configurations are given below.
+The main, list and pass configurations have no close row, so every entry
+keeps its lines until its last close, which is the case of section 4.1 in
+which all four rows are taken. The rows configuration has one row, one entry
+and three waiters, with the lines and groups of the main configuration and
+the cuts of the list configuration. A line of a row is listed before its
+marker only with three requests in flight (the replay whose marker is on its
+way, the miss that holds the only entry and the listed miss). One entry and
+one row for two groups reach both a row and the full case, in which one
+group's entry keeps its lines while the other group holds the row.
 
-==================================  ====  ====  ====
-Item                                Main  List  Pass
-==================================  ====  ====  ====
-Lines in group 0                    2     1     1
-Lines in groups of their own        1     2     3
-Mapped lines                        2     1     0
-Ways in the set                     1     1     1
-Requests and waiter records         2     3     3
-Hazard slots                        2     1     1
-Miss-table entries                  1     2     2
-Values of a line                    2     1     1
-Access queue depth                  1     1     1
-Miss and fill queue depth           2     1     1
-Write-through and AXI write depth   1     1     1
-Core resets in a trace              1     0     0
-==================================  ====  ====  ====
+The sizes of the four configurations are given below.
+
+==================================  ====  ====  ====  ====
+Item                                Main  List  Pass  Rows
+==================================  ====  ====  ====  ====
+Lines in group 0                    2     1     1     2
+Lines in groups of their own        1     2     3     1
+Mapped lines                        2     1     0     2
+Ways in the set                     1     1     1     1
+Requests and waiter records         2     3     3     3
+Hazard slots                        2     1     1     1
+Miss-table entries                  1     2     2     1
+Close rows                          0     0     0     1
+Values of a line                    2     1     1     1
+Access queue depth                  1     1     1     1
+Miss and fill queue depth           2     1     1     1
+Write-through and AXI write depth   1     1     1     1
+Core resets in a trace              1     0     0     0
+==================================  ====  ====  ====  ====
 
 The two lines of group 0 stand in for two lines of one group in different
 banks, so they also share a set here. One reset is taken in each trace of the
@@ -116,20 +146,45 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured at commit ``d6564fa`` by the targets of
-``make model``, run one after the other with two verifier threads each. The
-pipeline model has not changed since commit ``830492c``, where its figures
-were measured the same way. Time is the verifier's own figure, and the wall
-time with generation and compilation is given in brackets.
+The results below were measured at commit ``6ff81b4`` by the targets of
+``make model``, run one after the other with two verifier threads each. Time
+is the verifier's own figure, and the wall time with generation and
+compilation is given in brackets. The machine was shared with other work.
 
 ===================  ==========  ===========  ===============  ======
 Model                States      Rules fired  Time (s)         Errors
 ===================  ==========  ===========  ===============  ======
-l2c_messages         4,245,746   16,017,426   271 (290)        0
-l2c_messages_list    1,633,518   5,719,241    167 (190)        0
-l2c_messages_pass    1,967,589   6,546,448    167 (182)        0
-l2c_bank_pipeline    4,781,425   11,393,826   271 (289)        0
+l2c_messages         4,245,746   16,017,426   225 (236)        0
+l2c_messages_list    1,633,518   5,719,241    127 (139)        0
+l2c_messages_pass    1,967,589   6,546,448    153 (164)        0
+l2c_messages_rows    2,651,774   9,146,825    189 (208)        0
+l2c_bank_pipeline    4,781,425   11,393,826   239 (251)        0
+l2c_walk_fetch       1,411,596   10,750,380   92 (100)         0
 ===================  ==========  ===========  ===============  ======
+
+The failing configurations of the same run each failed on the check named in
+the table below, with one verifier thread, in 102 s of wall time for all six.
+
+=============================  ==========================================  =====  =======
+Configuration                  First failing check                         Rules  States
+=============================  ==========================================  =====  =======
+l2c_messages_row_unlisted      fill for a line that is not pending         28     312,013
+l2c_walk_fetch_s1              deadlock                                    8      750
+l2c_walk_fetch_s2              walk reads a slot replaced after its probe  26     222,994
+l2c_walk_fetch_s3              group fetched twice while in flight         6      700
+l2c_walk_fetch_s4              read ID reused before the last beat of its  6      974
+                               burst
+l2c_walk_fetch_copy            sender copies a line overwritten by the     15     26,560
+                               next fetch
+=============================  ==========================================  =====  =======
+
+Without a close row the main configuration has the same states as at commit
+``d6564fa``. A copy of it with one close row
+(the model of commit ``6ff81b4`` with ``ROWS`` set to 1) ran past five
+minutes. With its core reset it explored 15,369,543 states in 520 s and found
+no error other than an unreached cover, and without the reset it was stopped
+in its liveness check after 7,670,000 states and about 300 s. Close rows are
+therefore checked in the rows configuration.
 
 At commit ``830492c`` the message model followed the earlier text of section
 4.1, under which a pass gives no entry at all after it has kept a waiter, and
@@ -150,6 +205,15 @@ pass that reaches a waiter of a group it gave an entry after a waiter stayed
 listed. A copy of the pass configuration with a flag for the event showed that
 a pass gives an entry after it has kept a waiter (3,931,055 states, no error,
 drain check not run).
+
+In the rows configuration the covers also show a close row in use, a full
+row with an entry that keeps its open lines, a row's lines handed to an entry
+given by a pass, and a listed line of a row whose marker is still to come. In
+the fetch model they show an error burst in flight, a walk that waits on an
+interior fetch, a listed miss behind full entries, a resident group replaced
+while a walk needs it, a line copied from the macros after its entry was
+freed while another fetch is in flight, and a pass fetch while a pointer read
+is pending.
 
 Every check added with the rules of sections 2 and 6 was seen to fail on a
 copy of the model with the one change named below, run with one verifier
@@ -279,6 +343,19 @@ group of its own, and A is alone in its group.
    the pass keeps the second because no entry is free, E's entry retires, and
    the third LOOKUP of D takes it.
 
+5.10 Listed line of a close row
+   In the rows configuration, LOOKUP L1 of A takes the only entry, and
+   LOOKUP L2 of C is listed. LOOKUP L3 of A reaches the bank while A is
+   pending. The walk sends L1's replay, A's entry moves to the row, and the
+   pass gives C the entry. L3 then reaches the walk and is listed, ahead of
+   A's marker. If the row does not mark L3's line, it answers the marker with
+   CLOSE, which ends A's pending state because L3 left the bank before the
+   marker. C is served, its entry moves to the row, and the next pass gives A
+   an entry for L3, whose LINE head finds A not pending (28 rules). With the
+   mark, the marker is answered without a CLOSE and L3 is served in a new
+   sequence. This is case M4 of *L2C Map Translator: Design Review*, section
+   2, and the failing configuration ``row_unlisted`` of ``make model``.
+
 6 Decisions
 -----------
 
@@ -314,6 +391,16 @@ the behaviour open, and the trials of other choices, are listed below.
 * A line does not start its group's fetch while the walk owes it a close, as
   in earlier revisions of the model. The walk's fetch request does not wait
   for the close, and only the trial above allowed it.
+* The walk's answer to a marker is taken from one bit a line, as in the RTL,
+  and not from the list of waiters. The model asserts at every marker that
+  the bit agrees with the waiters that the walk holds. The failing
+  configuration drops that assertion, so that the ordering checks are the
+  ones that fail.
+* An entry moves to its close row only once the last replay of each of its
+  sequences has been sent, and a waiter that arrives while a sequence is
+  being sent joins that sequence, as in the rest of the model.
+* The main, list and pass configurations keep no close row (section 2), so
+  they check the case in which every row is taken.
 * The hold of a LOOKUP behind an unparked UPDATE (rule 1 of *L2C Map
   Translator: Specification*) was also removed from the message model as a
   trial. No check failed, because an overlapping LOOKUP goes to the same bank
@@ -346,3 +433,153 @@ mapped line of the list configuration is never evicted, so its later
 sequences are ADDR, and every sequence of the pass configuration is NOLINE.
 Passes that give more than two entries or meet more than three waiters are not
 reached in any configuration.
+
+The rows configuration has one row and one entry, so two rows are never held
+at once. The rule for a miss listed behind a collecting entry whose line is
+still open is modelled but never reached. It needs the pass to go on past the
+step that gives the entry, and so five requests in flight at once (the
+replay whose marker is still to come, the miss that holds the only entry,
+two listed misses and the arrival) and a miss queue of two, which is beyond
+the five-minute budget. A copy of the rows configuration with four requests
+and all lines unmapped did not reach it either (2,096,814 states, 120 s). The
+rule is left to the testbench. In the walk's miss-interval change the entry
+moves to its row when the sender takes its last sequence, while that
+sequence's replays are still being sent, and a leaf fetch may be sent by the
+pass while the line owes a close. The model moves an entry only after its
+replays have been sent and starts no fetch for a line that is owed a close,
+so neither order is checked.
+
+8 Fetch model
+-------------
+
+``l2c_walk_fetch.m`` follows the rules of the walk's change for the miss
+interval (section 4.4 of the specification). Each miss is the walk of one
+leaf group. A miss whose leaf node address is known fetches its leaf group at
+once, and any other miss first reads its pointer from the one interior
+group. A miss is listed while every entry is taken. Only the sequencer and
+the allocation pass take slots, and the AXI read ID of a fetch is its slot
+number.
+
+The rules modelled are listed below.
+
+* The sequencer probes the fill buffer, decides in the next cycle, and reads
+  a pointer from a resident group after its decision. It takes a free slot
+  first, then a resident group. An interior group keeps its slot from its AR,
+  and a walk that finds it in flight waits on that slot. The decision checks
+  the probed slot again, because its last beat may land in between.
+* A pass step that gives a listed miss an entry also sends its leaf fetch when
+  the leaf address is known and a slot is free. It takes no slot between the
+  sequencer's probe and decision, but may take one between the decision and
+  the pointer read.
+* The fabric may present the next beat of any outstanding read ID, in any
+  order and after any delay, and any beat may carry SLVERR. A burst is always
+  four beats, and a beat stays on the channel until it is taken.
+* Every beat is taken when it is presented. At the last beat an interior
+  group becomes resident, or its slot is freed and its walks fail when a beat
+  had an error. A leaf fetch with an error frees its slot at the last beat
+  and its walk sends NOLINE.
+* At the last beat of a good leaf fetch an idle sender may take the line's
+  sequence, and the entry is freed. When the line is the burst's last beat it
+  is copied from the beat and the slot is freed at once. Otherwise the slot
+  stays taken until the line is copied from the macros, in a step with no
+  beat on the channel. Any other landing keeps the data in the slot until the
+  sender reads the line and releases the slot.
+
+The checks are listed below.
+
+=====================================  ====================================================
+Property                               Check
+=====================================  ====================================================
+``axi_rready`` never waits             Every presented beat is taken at once. Every miss
+                                       can still be answered from every reachable state,
+                                       and no state is without a rule to fire.
+No read ID reused too early            Every AR finds no beat of its ID still to come or
+                                       on the channel, error bursts included.
+No slot replaced under a walk          A pointer read, and a decision to wait on a slot,
+                                       find the group that the probe found.
+A group in flight is fetched once      Every AR finds no slot in flight for its group, and
+                                       no two slots hold one group.
+No line overwritten before its copy    The sender's copy finds no beat of a later fetch
+                                       landed on its line.
+=====================================  ====================================================
+
+The model has three misses, two entries, two slots (so two read IDs), one
+interior group, three leaf groups and four beats a burst. Two walks then share
+the interior group, a third miss is listed behind full entries, and a pass
+that finds no free slot meets a resident group.
+
+Five failing configurations change one rule each, as listed below, and
+``make model`` requires each to fail on its check (section 4). They run with
+one verifier thread, so the trace is the shortest.
+
+=================  ==========================================================
+Configuration      Change
+=================  ==========================================================
+``s1``             Slot taken at the first R beat, with one slot and two
+                   read IDs
+``s2``             Pass takes a resident group when no slot is free
+``s3``             In-flight interior group found only once it lands
+``s4``             Slot and ID of a failed leaf fetch freed at its first
+                   error beat
+``copy``           Slot freed at the last beat before its line is copied,
+                   with no wait
+=================  ==========================================================
+
+The traces give the cases below.
+
+8.1 Slot taken at the first beat (S1)
+   Two leaf fetches are sent with read IDs 0 and 1 and one free slot. The
+   first beat of ID 0 takes the slot, and the first beat of ID 1 is presented
+   next and waits for a slot. The three remaining beats of ID 0 are behind it,
+   so the slot is never freed.
+
+8.2 Resident group replaced by the pass (S2)
+   Miss A walks the interior group into slot 0, and miss B fetches its leaf
+   group into slot 1. A's step probes the interior group, now resident, and
+   decides to read it. B's leaf lands with its line in beat 0, the sender
+   takes B's sequence and slot 1 stays taken for the copy. The pass gives
+   listed miss C the freed entry and, with no slot free, takes slot 0 for
+   C's leaf fetch. A's pointer read then reads C's slot.
+
+8.3 Interior group fetched twice (S3)
+   Misses A and B both need the interior group. A's step fetches it into slot
+   0. B's step probes before the first beat and, finding no slot, fetches the
+   group into slot 1.
+
+8.4 Read ID reused after an error (S4)
+   A's leaf fetch gets SLVERR on its first beat, and its slot and ID are
+   freed. B's leaf fetch takes the slot and sends its AR with ID 0 while three
+   beats of A's burst are still to come.
+
+8.5 Line overwritten before its copy
+   A's leaf lands with its line in beat 0 and the sender takes its sequence.
+   If the slot were freed then, B's fetch could take it, and B's first beat
+   would be written over A's line before the sender copies it. The slot
+   therefore stays taken until the copy. A first beat that waited for the
+   copy would serve as well, because the copy waits only for a step without
+   a beat, which the waiting beat gives.
+
+The walk's rules left some choices open, and the model takes those below.
+
+* A walk whose interior fetch ends in an error fails and sends NOLINE, and
+  the slot is freed at the burst's last beat.
+* The pass may take a slot at any point of a sequencer step except between
+  the probe and the decision. A first version of the model let it take one
+  there. An interior fetch ended in an error and freed its slot, the pass
+  took the slot for a leaf fetch, and a walk whose probe had found the
+  interior group in flight then waited on the leaf fetch. The decision must
+  therefore see that the slot now holds a leaf fetch (the RTL's
+  ``check_live`` does), or the pass must keep out of that cycle.
+* The sender's line register is given to a line only at its last beat, and
+  no beat waits on the sender or the copy. The copy waits for a step with no
+  beat on the channel, so no cycle of waits passes through an R beat.
+
+The model leaves out the AR channel's own flow control, the leaf address
+table and its misses, more than one interior level, the pending-write count,
+``cfg_root`` changes and the sender's sequences and closes, which are taken to
+finish. A resident group that a walk waits on is never taken, because it is
+in flight while the walk waits. The conditions of the handoff at the last
+beat other than an idle sender (one waiting line, a fresh copy, a free close
+row, no message in the cycle) are a free choice, as is the beat that holds
+the line. Steps are atomic except the sequencer's probe, decision and pointer
+read, so races within one cycle are not modelled.
