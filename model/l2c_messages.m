@@ -25,6 +25,7 @@ const
   FILL_DEPTH   : 2;
   WT_DEPTH     : 1;
   AXI_DEPTH    : 1;
+  UPDATES      : true;
 
 type
   line_t    : 0..LINES-1;
@@ -503,7 +504,7 @@ end;
 ruleset r : request_t; s : slot_t; l : line_t do
   rule "issue update"
     ready & !requests[r].valid & acc_count < ACC_DEPTH & !held_by_update(l)
-    & !slots[s].valid
+    & !slots[s].valid & UPDATES
   ==>
   begin
     issue(r, UPDATE, l);
@@ -1063,6 +1064,16 @@ cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)
 --rows   exists l : line_t do
 --rows     row[group_of(l)] & counted[l] & walk_state[l] = WALK_AWAITING
 --rows   endexists;
+
+-- Lines marked --collect belong to the collect configuration, in which a
+-- miss of an open line is listed behind a collecting entry.
+--collect cover "listed line of a collecting entry awaits its marker"
+--collect   exists l : line_t do
+--collect     collecting[group_of(l)] & counted[l] & walk_state[l] = WALK_AWAITING
+--collect     & exists i : 0..REQUESTS-1 do
+--collect         i < waiter_count & waiters[i].listed & waiters[i].line = l
+--collect       endexists
+--collect   endexists;
 
 -- Lines marked --list belong to the list configuration only, because the
 -- smaller configuration cannot reach what they cover.

@@ -4,8 +4,8 @@
 
 MODEL_DIR     := build/model
 MODEL_NAMES   := l2c_messages l2c_messages_list l2c_messages_pass l2c_messages_rows \
-                 l2c_bank_pipeline l2c_walk_fetch
-FAIL_NAMES    := l2c_messages_row_unlisted \
+                 l2c_messages_collect l2c_bank_pipeline l2c_walk_fetch
+FAIL_NAMES    := l2c_messages_row_unlisted l2c_messages_collect_uncounted \
                  l2c_walk_fetch_s1 l2c_walk_fetch_s2 l2c_walk_fetch_s3 l2c_walk_fetch_s4 \
                  l2c_walk_fetch_copy
 MODEL_THREADS := 2
@@ -75,11 +75,44 @@ $(MODEL_DIR)/l2c_messages_rows.m: model/l2c_messages.m
 	! grep -q -e '^--rows' -e 'line kept out of the cache' -e 'stale slot refetched' $@.tmp
 	mv $@.tmp $@
 
+# Collect configuration
+# A miss of an open line is listed behind a collecting entry only when the
+# bank has sent four misses ahead of the line's marker: the one whose group
+# holds the only entry, two listed misses of the other line, and the miss
+# itself. So it has five requests, a miss queue of four and two rows, and
+# LOOKUPs of unmapped lines only. Lines marked --rows and --collect become
+# live, except the full-row cover, which two rows for two groups never
+# reach.
+COLLECT_EDITS := -e 's/^\(  ROWS *:\).*/\1 2;/' \
+                 -e 's/^\(  REQUESTS *:\).*/\1 5;/' \
+                 -e 's/^\(  MAPPED_LINES *:\).*/\1 0;/' \
+                 -e 's/^\(  SLOTS *:\).*/\1 1;/' \
+                 -e 's/^\(  VALUES *:\).*/\1 1;/' \
+                 -e 's/^\(  MISS_DEPTH *:\).*/\1 4;/' \
+                 -e 's/^\(  FILL_DEPTH *:\).*/\1 1;/' \
+                 -e 's/^\(  UPDATES *:\).*/\1 false;/' \
+                 -e 's/^  reset_used := false;/  reset_used := true;/' \
+                 -e '/^cover "line kept out of the cache"/d' \
+                 -e '/^cover "stale slot refetched"/d' \
+                 -e '/^cover "write queues full"/d' \
+                 -e '/^cover "hazard slots full"/d' \
+                 -e '/^--rows cover "close rows full with an open entry"/,+2d' \
+                 -e 's/^--rows //' \
+                 -e 's/^--collect //'
+
+$(MODEL_DIR)/l2c_messages_collect.m: model/l2c_messages.m
+	mkdir -p $(MODEL_DIR)
+	sed $(COLLECT_EDITS) $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c -e '^--rows' -e '^--collect' $<) - 3 + 9 ))
+	! grep -q -e '^--rows' -e '^--collect' -e 'close rows full' $@.tmp
+	mv $@.tmp $@
+
 # Failing configurations
 # Each changes one rule and must fail with the message named. The message
 # model's trials also drop the direct check of the close decision, so that
 # the ordering checks find the fault.
 FAIL_EXPECT_l2c_messages_row_unlisted      := fill for a line that is not pending
+FAIL_EXPECT_l2c_messages_collect_uncounted := fill for a line that is not pending
 FAIL_EXPECT_l2c_walk_fetch_s1              := deadlock
 FAIL_EXPECT_l2c_walk_fetch_s2              := walk reads a slot replaced after its probe
 FAIL_EXPECT_l2c_walk_fetch_s3              := group fetched twice while in flight
@@ -90,6 +123,12 @@ COUNTED_LINE := ^    if row\[g\] | (entry\[g\] & walk_state\[l\] = WALK_AWAITING
 
 $(MODEL_DIR)/l2c_messages_row_unlisted.m: $(MODEL_DIR)/l2c_messages_rows.m
 	sed -e 's/$(COUNTED_LINE)/    if entry[g] \& walk_state[l] = WALK_AWAITING then/' \
+	    -e '/close decided against the waiters/d' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
+	mv $@.tmp $@
+
+$(MODEL_DIR)/l2c_messages_collect_uncounted.m: $(MODEL_DIR)/l2c_messages_collect.m
+	sed -e 's/$(COUNTED_LINE)/    if row[g] then/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
 	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
 	mv $@.tmp $@
