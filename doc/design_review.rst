@@ -97,7 +97,8 @@ the protocol models, where the first notes of the interface rules left a case
 open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
 three in the first pass to layout (P1 to P3) and one from the bench after it (P4). Each case is settled in the
 specification or stays open as stated. The models later showed, each with a
-failing configuration, the rule that the close rows need (M4, case 5.10) and
+failing configuration, the rules that the close rows need (M4 and M5, cases
+5.10 and 5.11) and
 the rules that the walk's fetch path needs (S1 to S5, section 8). The cases
 are listed below.
 
@@ -202,6 +203,16 @@ M4    A line's entry moves to a close row       serious   A miss of the group th
       line in the bank, and the listed
       LOOKUP's sequence later finds it not
       pending.
+M5    A group's entry is given by a pass while  serious   A miss of an open line listed behind  Message model, collect
+      its line A still has an open sequence,              a collecting entry counts as waiting  configuration (passed);
+      and the pass goes on to a second listed             for the line's marker (section 4.1).  failing configuration
+      miss of the group. A LOOKUP of A arrives                                                  collect_uncounted
+      before A's marker and is listed behind
+      the collecting entry. If it does not
+      count as waiting, the marker is answered
+      with CLOSE, which frees A in the bank,
+      and the LOOKUP's sequence later finds A
+      not pending.
 S1    Fetches take their slot at the first R    serious   Every fetch takes its slot before     Fetch model (passed);
       beat. Two fetches are in flight with one            its AR, and the read ID is the slot   failing configuration s1
       free slot, and the first beat of the                number (section 4.3).

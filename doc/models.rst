@@ -77,7 +77,7 @@ one another when the lines move. An entry sets the bit when a waiter joins,
 when a pass moves a waiter to it, and when a miss of an open line is listed
 behind it while it collects, and clears it when the line's sequence starts.
 
-The message model runs in four configurations, made from one file. The main
+The message model runs in five configurations, made from one file. The main
 configuration has the sizes below, the smallest at which every structure fills
 and requests collide. The list and pass configurations are made from it by
 ``make model`` and have two entries and three waiters, so that one pass gives
@@ -98,25 +98,35 @@ way, the miss that holds the only entry and the listed miss). One entry and
 one row for two groups reach both a row and the full case, in which one
 group's entry keeps its lines while the other group holds the row.
 
-The sizes of the four configurations are given below.
+The collect configuration lists a miss of an open line behind a collecting
+entry. That happens only when the bank has sent four misses ahead of the
+line's marker: one of the other group, which takes the only entry, two of the
+other line of the group, which are listed, and the miss itself, which
+arrives while the pass that gives its group an entry goes on to the second
+listed miss. The configuration therefore has five requests, a miss queue of
+four and two rows, and only LOOKUPs of unmapped lines, to fit the time.
 
-==================================  ====  ====  ====  ====
-Item                                Main  List  Pass  Rows
-==================================  ====  ====  ====  ====
-Lines in group 0                    2     1     1     2
-Lines in groups of their own        1     2     3     1
-Mapped lines                        2     1     0     2
-Ways in the set                     1     1     1     1
-Requests and waiter records         2     3     3     3
-Hazard slots                        2     1     1     1
-Miss-table entries                  1     2     2     1
-Close rows                          0     0     0     1
-Values of a line                    2     1     1     1
-Access queue depth                  1     1     1     1
-Miss and fill queue depth           2     1     1     1
-Write-through and AXI write depth   1     1     1     1
-Core resets in a trace              1     0     0     0
-==================================  ====  ====  ====  ====
+The sizes of the five configurations are given below.
+
+==================================  ====  ====  ====  ====  =======
+Item                                Main  List  Pass  Rows  Collect
+==================================  ====  ====  ====  ====  =======
+Lines in group 0                    2     1     1     2     2
+Lines in groups of their own        1     2     3     1     1
+Mapped lines                        2     1     0     2     0
+Ways in the set                     1     1     1     1     1
+Requests and waiter records         2     3     3     3     5
+UPDATEs                             yes   yes   yes   yes   no
+Hazard slots                        2     1     1     1     1
+Miss-table entries                  1     2     2     1     1
+Close rows                          0     0     0     1     2
+Values of a line                    2     1     1     1     1
+Access queue depth                  1     1     1     1     1
+Miss queue depth                    2     1     1     1     4
+Fill queue depth                    2     1     1     1     1
+Write-through and AXI write depth   1     1     1     1     1
+Core resets in a trace              1     0     0     0     0
+==================================  ====  ====  ====  ====  =======
 
 The two lines of group 0 stand in for two lines of one group in different
 banks, so they also share a set here. One reset is taken in each trace of the
@@ -146,37 +156,41 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured at commit ``6ff81b4`` by the targets of
+The results below were measured at commit ``b584be1`` by the targets of
 ``make model``, run one after the other with two verifier threads each. Time
 is the verifier's own figure, and the wall time with generation and
-compilation is given in brackets. The machine was shared with other work.
+compilation is given in brackets. The machine was shared with other work and
+had a load of about 18 on its 15 cores.
 
-===================  ==========  ===========  ===============  ======
-Model                States      Rules fired  Time (s)         Errors
-===================  ==========  ===========  ===============  ======
-l2c_messages         4,245,746   16,017,426   225 (236)        0
-l2c_messages_list    1,633,518   5,719,241    127 (139)        0
-l2c_messages_pass    1,967,589   6,546,448    153 (164)        0
-l2c_messages_rows    2,651,774   9,146,825    189 (208)        0
-l2c_bank_pipeline    4,781,425   11,393,826   239 (251)        0
-l2c_walk_fetch       1,411,596   10,750,380   92 (100)         0
-===================  ==========  ===========  ===============  ======
+====================  ==========  ===========  ===============  ======
+Model                 States      Rules fired  Time (s)         Errors
+====================  ==========  ===========  ===============  ======
+l2c_messages          4,245,746   16,017,426   250 (271)        0
+l2c_messages_list     1,633,518   5,719,241    140 (153)        0
+l2c_messages_pass     1,967,589   6,546,448    170 (184)        0
+l2c_messages_rows     2,651,774   9,146,825    205 (218)        0
+l2c_messages_collect  2,094,546   7,267,802    238 (252)        0
+l2c_bank_pipeline     4,781,425   11,393,826   265 (283)        0
+l2c_walk_fetch        1,411,596   10,750,380   96 (102)         0
+====================  ==========  ===========  ===============  ======
 
 The failing configurations of the same run each failed on the check named in
-the table below, with one verifier thread, in 102 s of wall time for all six.
+the table below, with one verifier thread, in 190 s of wall time for all
+seven.
 
-=============================  ==========================================  =====  =======
-Configuration                  First failing check                         Rules  States
-=============================  ==========================================  =====  =======
-l2c_messages_row_unlisted      fill for a line that is not pending         28     312,013
-l2c_walk_fetch_s1              deadlock                                    8      750
-l2c_walk_fetch_s2              walk reads a slot replaced after its probe  26     222,994
-l2c_walk_fetch_s3              group fetched twice while in flight         6      700
-l2c_walk_fetch_s4              read ID reused before the last beat of its  6      974
-                               burst
-l2c_walk_fetch_copy            sender copies a line overwritten by the     15     26,560
-                               next fetch
-=============================  ==========================================  =====  =======
+==============================  ==========================================  =====  =========
+Configuration                   First failing check                         Rules  States
+==============================  ==========================================  =====  =========
+l2c_messages_row_unlisted       fill for a line that is not pending         28     312,013
+l2c_messages_collect_uncounted  fill for a line that is not pending         33     1,073,967
+l2c_walk_fetch_s1               deadlock                                    8      750
+l2c_walk_fetch_s2               walk reads a slot replaced after its probe  26     222,994
+l2c_walk_fetch_s3               group fetched twice while in flight         6      700
+l2c_walk_fetch_s4               read ID reused before the last beat of its  6      974
+                                burst
+l2c_walk_fetch_copy             sender copies a line overwritten by the     15     26,560
+                                next fetch
+==============================  ==========================================  =====  =========
 
 Without a close row the main configuration has the same states as at commit
 ``d6564fa``. A copy of it with one close row
@@ -209,6 +223,9 @@ drain check not run).
 In the rows configuration the covers also show a close row in use, a full
 row with an entry that keeps its open lines, a row's lines handed to an entry
 given by a pass, and a listed line of a row whose marker is still to come. In
+the collect configuration they also show a listed line of a collecting entry
+whose marker is still to come, and the trace of case 5.11 holds two rows at
+once. In
 the fetch model they show an error burst in flight, a walk that waits on an
 interior fetch, a listed miss behind full entries, a resident group replaced
 while a walk needs it, a line copied from the macros after its entry was
@@ -356,6 +373,21 @@ group of its own, and A is alone in its group.
    sequence. This is case M4 of *L2C Map Translator: Design Review*, section
    2, and the failing configuration ``row_unlisted`` of ``make model``.
 
+5.11 Miss listed behind a collecting entry
+   In the collect configuration, A and B are the two lines of one group and C
+   has a group of its own. LOOKUPs L1 of A, L2 of C, L3 and L4 of B and L5 of
+   A pass the bank in that order. The walk takes L1, sends A's sequence, and
+   A's entry moves to a row. L2 takes the free entry, L3 and L4 are listed and
+   marked in A's row, and C's sequence is sent and its entry moves to the
+   second row. The pass gives the group the entry at L3, taking back A's open
+   line, and L5 arrives before the pass reaches L4. L5 is listed behind the
+   collecting entry, and A's marker then arrives. If L5 does not count as
+   waiting, the marker is answered with CLOSE, which ends A's pending state
+   because L5 left the bank before the marker, and L5's NOLINE head later
+   finds A not pending (33 rules). This is case M5 of *L2C Map Translator:
+   Design Review*, section 2, and the failing configuration
+   ``collect_uncounted``.
+
 6 Decisions
 -----------
 
@@ -434,20 +466,14 @@ sequences are ADDR, and every sequence of the pass configuration is NOLINE.
 Passes that give more than two entries or meet more than three waiters are not
 reached in any configuration.
 
-The rows configuration has one row and one entry, so two rows are never held
-at once. The rule for a miss listed behind a collecting entry whose line is
-still open is modelled but never reached. It needs the pass to go on past the
-step that gives the entry, and so five requests in flight at once (the
-replay whose marker is still to come, the miss that holds the only entry,
-two listed misses and the arrival) and a miss queue of two, which is beyond
-the five-minute budget. A copy of the rows configuration with four requests
-and all lines unmapped did not reach it either (2,096,814 states, 120 s). The
-rule is left to the testbench. In the walk's miss-interval change the entry
-moves to its row when the sender takes its last sequence, while that
-sequence's replays are still being sent, and a leaf fetch may be sent by the
-pass while the line owes a close. The model moves an entry only after its
-replays have been sent and starts no fetch for a line that is owed a close,
-so neither order is checked.
+Close rows are left out of the main configuration (section 2). Two rows are
+held at once only in the collect configuration, which has no UPDATE, no data
+and no cached line. In the walk's miss-interval change an entry moves to its
+row when the sender takes its last sequence, while that sequence's replays
+are still being sent, and the pass may send a leaf fetch for a line that is
+owed a close. The model moves an entry only after its replays have been sent
+and starts no fetch for a line that is owed a close, so neither order is
+checked.
 
 8 Fetch model
 -------------
