@@ -15,14 +15,15 @@ Data is abstract: a line holds a small counter, and every UPDATE adds one to
 it, so a merge on a stale line gives a wrong value.
 
 Every response is compared with a sequential model that applies the requests
-in issue order (the bank input order in the pipeline model). Both models also
-check that a line has one copy in the set, that no pending line is evicted,
+in issue order (the bank input order in the pipeline model). The message and
+pipeline models also check that a line has one copy in the set, that no pending line is evicted,
 that DRAM and the cache agree with the sequential model whenever no UPDATE or
 write-through of a line is in flight, and that every request can still be
 answered from every reachable state. A message that arrives in a state that
 does not expect it is an error.
 
-Both models check the close of a pending line with two further properties. A
+The message and pipeline models check the close of a pending line with two
+further properties. A
 pending line must always have something left that can close it, which is an
 open sequence, a marker or close on its way, a close owed by the walk, a waiter
 of the line in the walk (in an entry or on the allocation list) or a message of
@@ -99,12 +100,13 @@ one row for two groups reach both a row and the full case, in which one
 group's entry keeps its lines while the other group holds the row.
 
 The collect configuration lists a miss of an open line behind a collecting
-entry. That happens only when the bank has sent four misses ahead of the
-line's marker: one of the other group, which takes the only entry, two of the
-other line of the group, which are listed, and the miss itself, which
-arrives while the pass that gives its group an entry goes on to the second
-listed miss. The configuration therefore has five requests, a miss queue of
-four and two rows, and only LOOKUPs of unmapped lines, to fit the time.
+entry. That needs four misses to pass the bank ahead of the line's marker:
+one of the other group, which takes the only entry, two of the other line of
+the group, which are listed, and the miss itself, which arrives while the
+pass that gives its group an entry goes on to the second listed miss. The
+configuration therefore has five requests, a miss queue of four and two
+rows, and only LOOKUPs of unmapped lines, to fit the time. A copy with a miss
+queue of two did not reach the case (898,604 states).
 
 The sizes of the five configurations are given below.
 
@@ -368,7 +370,7 @@ group of its own, and A is alone in its group.
    A's marker. If the row does not mark L3's line, it answers the marker with
    CLOSE, which ends A's pending state because L3 left the bank before the
    marker. C is served, its entry moves to the row, and the next pass gives A
-   an entry for L3, whose LINE head finds A not pending (28 rules). With the
+   an entry for L3, whose ADDR head finds A not pending (28 rules). With the
    mark, the marker is answered without a CLOSE and L3 is served in a new
    sequence. This is case M4 of *L2C Map Translator: Design Review*, section
    2, and the failing configuration ``row_unlisted`` of ``make model``.
@@ -426,8 +428,8 @@ the behaviour open, and the trials of other choices, are listed below.
 * The walk's answer to a marker is taken from one bit a line, as in the RTL,
   and not from the list of waiters. The model asserts at every marker that
   the bit agrees with the waiters that the walk holds. The failing
-  configuration drops that assertion, so that the ordering checks are the
-  ones that fail.
+  configurations ``row_unlisted`` and ``collect_uncounted`` drop that
+  assertion, so that the ordering checks are the ones that fail.
 * An entry moves to its close row only once the last replay of each of its
   sequences has been sent, and a waiter that arrives while a sequence is
   being sent joins that sequence, as in the rest of the model.
