@@ -424,7 +424,11 @@ the behaviour open, and the trials of other choices, are listed below.
   Their drain checks were stopped and are not claimed.
 * A line does not start its group's fetch while the walk owes it a close, as
   in earlier revisions of the model. The walk's fetch request does not wait
-  for the close, and only the trial above allowed it.
+  for the close, and the pass's fetch of the miss-interval change waits only
+  for the line to have no open sequence. Copies of the main and rows
+  configurations of commit ``b584be1`` that let the fetch start while a
+  close is owed passed with the drain check (4,356,018 states in 380 s and
+  2,714,100 states in 274 s, one verifier thread each).
 * The walk's answer to a marker is taken from one bit a line, as in the RTL,
   and not from the list of waiters. The model asserts at every marker that
   the bit agrees with the waiters that the walk holds. The failing
@@ -473,9 +477,9 @@ held at once only in the collect configuration, which has no UPDATE, no data
 and no cached line. In the walk's miss-interval change an entry moves to its
 row when the sender takes its last sequence, while that sequence's replays
 are still being sent, and the pass may send a leaf fetch for a line that is
-owed a close. The model moves an entry only after its replays have been sent
-and starts no fetch for a line that is owed a close, so neither order is
-checked.
+owed a close. The model moves an entry only after its replays have been sent,
+so the first order is not checked, and ``make model`` starts no fetch for a
+line that is owed a close, which only the copies of section 6 allowed.
 
 8 Fetch model
 -------------
