@@ -78,7 +78,7 @@ one another when the lines move. An entry sets the bit when a waiter joins,
 when a pass moves a waiter to it, and when a miss of an open line is listed
 behind it while it collects, and clears it when the line's sequence starts.
 
-The message model runs in five configurations, made from one file. The main
+The message model runs in six configurations, made from one file. The main
 configuration has the sizes below, the smallest at which every structure fills
 and requests collide. The list and pass configurations are made from it by
 ``make model`` and have two entries and three waiters, so that one pass gives
@@ -99,6 +99,18 @@ way, the miss that holds the only entry and the listed miss). One entry and
 one row for two groups reach both a row and the full case, in which one
 group's entry keeps its lines while the other group holds the row.
 
+In every configuration but one, a waiter that arrives while its line's
+sequence is being sent joins that sequence, and an entry moves to its row
+only once its sequences have been sent. In the sender configuration, as in
+the walk, the sender takes a line's waiters at its head, a later waiter sets
+the line's waiting bit and waits for the next sequence, and an entry may
+move to its row while its last sequence is still being sent, as the
+miss-interval change of section 4.4 does when the sender takes it. It has the
+requests and lines of the main configuration with one row, one hazard slot,
+one value of a line, single-entry miss and fill queues and no core reset. A
+copy with two values ran past the budget and passed (5,277,338 states in
+340 s with two verifier threads).
+
 The collect configuration lists a miss of an open line behind a collecting
 entry. That needs four misses to pass the bank ahead of the line's marker:
 one of the other group, which takes the only entry, two of the other line of
@@ -108,27 +120,27 @@ configuration therefore has five requests, a miss queue of four and two
 rows, and only LOOKUPs of unmapped lines, to fit the time. A copy with a miss
 queue of two did not reach the case (898,604 states).
 
-The sizes of the five configurations are given below.
+The sizes of the six configurations are given below.
 
-==================================  ====  ====  ====  ====  =======
-Item                                Main  List  Pass  Rows  Collect
-==================================  ====  ====  ====  ====  =======
-Lines in group 0                    2     1     1     2     2
-Lines in groups of their own        1     2     3     1     1
-Mapped lines                        2     1     0     2     0
-Ways in the set                     1     1     1     1     1
-Requests and waiter records         2     3     3     3     5
-UPDATEs                             yes   yes   yes   yes   no
-Hazard slots                        2     1     1     1     1
-Miss-table entries                  1     2     2     1     1
-Close rows                          0     0     0     1     2
-Values of a line                    2     1     1     1     1
-Access queue depth                  1     1     1     1     1
-Miss queue depth                    2     1     1     1     4
-Fill queue depth                    2     1     1     1     1
-Write-through and AXI write depth   1     1     1     1     1
-Core resets in a trace              1     0     0     0     0
-==================================  ====  ====  ====  ====  =======
+==================================  ====  ====  ====  ====  ======  =======
+Item                                Main  List  Pass  Rows  Sender  Collect
+==================================  ====  ====  ====  ====  ======  =======
+Lines in group 0                    2     1     1     2     2       2
+Lines in groups of their own        1     2     3     1     1       1
+Mapped lines                        2     1     0     2     2       0
+Ways in the set                     1     1     1     1     1       1
+Requests and waiter records         2     3     3     3     2       5
+UPDATEs                             yes   yes   yes   yes   yes     no
+Hazard slots                        2     1     1     1     1       1
+Miss-table entries                  1     2     2     1     1       1
+Close rows                          0     0     0     1     1       2
+Values of a line                    2     1     1     1     1       1
+Access queue depth                  1     1     1     1     1       1
+Miss queue depth                    2     1     1     1     1       4
+Fill queue depth                    2     1     1     1     1       1
+Write-through and AXI write depth   1     1     1     1     1       1
+Core resets in a trace              1     0     0     0     0       0
+==================================  ====  ====  ====  ====  ======  =======
 
 The two lines of group 0 stand in for two lines of one group in different
 banks, so they also share a set here. One reset is taken in each trace of the
@@ -434,9 +446,12 @@ the behaviour open, and the trials of other choices, are listed below.
   the bit agrees with the waiters that the walk holds. The failing
   configurations ``row_unlisted`` and ``collect_uncounted`` drop that
   assertion, so that the ordering checks are the ones that fail.
-* An entry moves to its close row only once the last replay of each of its
-  sequences has been sent, and a waiter that arrives while a sequence is
-  being sent joins that sequence, as in the rest of the model.
+* Outside the sender configuration an entry moves to its close row only once
+  the last replay of each of its sequences has been sent, and a waiter that
+  arrives while a sequence is being sent joins that sequence. A copy of the
+  rows configuration of commit ``b584be1`` with the sender configuration's
+  rule (``SENDER_LIST``) passed with the drain check, 7,098,663 states in
+  606 s with two verifier threads, which is past the budget.
 * The main, list and pass configurations keep no close row (section 2), so
   they check the case in which every row is taken.
 * The hold of a LOOKUP behind an unparked UPDATE (rule 1 of *L2C Map
@@ -477,8 +492,8 @@ held at once only in the collect configuration, which has no UPDATE, no data
 and no cached line. In the walk's miss-interval change an entry moves to its
 row when the sender takes its last sequence, while that sequence's replays
 are still being sent, and the pass may send a leaf fetch for a line that is
-owed a close. The model moves an entry only after its replays have been sent,
-so the first order is not checked, and ``make model`` starts no fetch for a
+owed a close. Only the sender configuration lets an entry move while its
+sequence is sent, with two requests, and ``make model`` starts no fetch for a
 line that is owed a close, which only the copies of section 6 allowed.
 
 8 Fetch model

@@ -5,6 +5,11 @@
 -- The first SHARED_LINES lines share leaf group 0, and every later line has
 -- a group of its own. Lines from MAPPED_LINES on have an invalid interior
 -- pointer, so every walk for them ends in NOLINE. All lines share one set.
+-- With SENDER_LIST the sender takes a line's waiters at its head, a later
+-- waiter waits for the next sequence, and an entry may move to its row
+-- while its last sequence is being sent. Otherwise a waiter that arrives
+-- during a sequence joins it.
+--
 -- ROWS close rows take the open and owed lines of a freed entry. With none,
 -- every entry keeps its lines until its last close, as when all rows are
 -- taken.
@@ -26,6 +31,7 @@ const
   WT_DEPTH     : 1;
   AXI_DEPTH    : 1;
   UPDATES      : true;
+  SENDER_LIST  : false;
 
 type
   line_t    : 0..LINES-1;
@@ -88,6 +94,7 @@ type
     hit     : boolean;
     listed  : boolean;
     kept    : boolean;
+    taken   : boolean;
   end;
 
 var
@@ -214,6 +221,21 @@ begin
     if i < waiter_count & waiters[i].line = l then return i; endif;
   endfor;
   error "no waiter";
+end;
+
+-- waiters of a line taken by the sender, or all of them without SENDER_LIST
+function taken_for(l : line_t) : boolean;
+begin
+  return exists i : 0..REQUESTS-1 do
+    i < waiter_count & waiters[i].line = l & (waiters[i].taken | !SENDER_LIST)
+  endexists;
+end;
+
+function untaken_for(l : line_t) : boolean;
+begin
+  return exists i : 0..REQUESTS-1 do
+    i < waiter_count & waiters[i].line = l & !waiters[i].taken
+  endexists;
 end;
 
 function listed_count() : 0..REQUESTS;
@@ -703,12 +725,13 @@ begin
   -- group holds an entry from before the pass. A group that the running
   -- pass has given an entry may still have waiters listed further on.
   waiters[waiter_count].kept := false;
+  waiters[waiter_count].taken := false;
   if entry[g] & !collecting[g] then
     assert !exists i : 0..REQUESTS-1 do
       i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g
     endexists "listed waiter of a group that holds an entry";
     waiters[waiter_count].listed := false;
-    if walk_state[l] != WALK_SENDING then counted[l] := true; endif;
+    if walk_state[l] != WALK_SENDING | SENDER_LIST then counted[l] := true; endif;
   elsif listed_count() = 0 & !pass_active & entries_used() < ENTRIES then
     give_entry(g);
     waiters[waiter_count].listed := false;
@@ -820,7 +843,8 @@ ruleset g : group_t do
   rule "walk moves entry to a close row"
     entry[g] & !collecting[g] & !reading[g] & group_open(g) & rows_used() < ROWS
     & forall l : line_t do
-        group_of(l) != g | (walk_state[l] != WALK_SENDING & !waiting_for(l))
+        group_of(l) != g
+        | ((walk_state[l] != WALK_SENDING | SENDER_LIST) & !untaken_for(l))
       endforall
   ==>
   begin
@@ -893,6 +917,14 @@ ruleset l : line_t do
   begin
     assert entry[group_of(l)] "sequence of a group without an entry";
     counted[l] := false;
+    if SENDER_LIST then
+      for i : 0..REQUESTS-1 do
+        if i < waiter_count & waiters[i].line = l then
+          assert !waiters[i].listed "listed waiter taken by the sender";
+          waiters[i].taken := true;
+        endif;
+      endfor;
+    endif;
     if !mapped(l) then
       send_fill(NOLINE, l);
     elsif waiters[first_waiter(l)].hit then
@@ -916,8 +948,9 @@ ruleset l : line_t do
     assert requests[r].valid "replay of a finished request";
     send_fill(REPLAY, l);
     fill_queue[fill_count-1].request := r;
+    assert waiters[k].taken | !SENDER_LIST "replay of a waiter not taken";
     remove_waiter(k);
-    fill_queue[fill_count-1].last := !waiting_for(l);
+    fill_queue[fill_count-1].last := !taken_for(l);
 
     if requests[r].op = UPDATE then
       assert slots[requests[r].slot].valid "replayed UPDATE without a payload";
@@ -926,7 +959,7 @@ ruleset l : line_t do
       slot_valid[l] := false;
     endif;
 
-    if !waiting_for(l) then
+    if !taken_for(l) then
       walk_state[l] := WALK_AWAITING;
     endif;
   end;
@@ -1064,6 +1097,11 @@ cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)
 --rows   exists l : line_t do
 --rows     row[group_of(l)] & counted[l] & walk_state[l] = WALK_AWAITING
 --rows   endexists;
+
+-- Lines marked --sender belong to the sender configuration, in which an
+-- entry moves to its row while its last sequence is being sent.
+--sender cover "row holds a line being sent"
+--sender   exists l : line_t do row[group_of(l)] & walk_state[l] = WALK_SENDING endexists;
 
 -- Lines marked --collect belong to the collect configuration, in which a
 -- miss of an open line is listed behind a collecting entry.

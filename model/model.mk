@@ -4,8 +4,9 @@
 
 MODEL_DIR     := build/model
 MODEL_NAMES   := l2c_messages l2c_messages_list l2c_messages_pass l2c_messages_rows \
-                 l2c_messages_collect l2c_bank_pipeline l2c_walk_fetch
+                 l2c_messages_sender l2c_messages_collect l2c_bank_pipeline l2c_walk_fetch
 FAIL_NAMES    := l2c_messages_row_unlisted l2c_messages_collect_uncounted \
+                 l2c_messages_sender_uncounted \
                  l2c_walk_fetch_s1 l2c_walk_fetch_s2 l2c_walk_fetch_s3 l2c_walk_fetch_s4 \
                  l2c_walk_fetch_copy
 MODEL_THREADS := 2
@@ -75,6 +76,32 @@ $(MODEL_DIR)/l2c_messages_rows.m: model/l2c_messages.m
 	! grep -q -e '^--rows' -e 'line kept out of the cache' -e 'stale slot refetched' $@.tmp
 	mv $@.tmp $@
 
+# Sender configuration
+# The main configuration's requests and lines with one close row, where the
+# sender takes a line's waiters at its head and an entry may move to its row
+# while that sequence is still being sent. It has one hazard slot, one value,
+# single-entry miss and fill queues and no core reset, to fit the time. Lines
+# marked --rows and --sender become live, except the cover of a listed line
+# of a row, which needs three requests.
+SENDER_EDITS := -e 's/^\(  ROWS *:\).*/\1 1;/' \
+                -e 's/^\(  SENDER_LIST *:\).*/\1 true;/' \
+                -e 's/^\(  SLOTS *:\).*/\1 1;/' \
+                -e 's/^\(  VALUES *:\).*/\1 1;/' \
+                -e 's/^\(  MISS_DEPTH *:\).*/\1 1;/' \
+                -e 's/^\(  FILL_DEPTH *:\).*/\1 1;/' \
+                -e 's/^  reset_used := false;/  reset_used := true;/' \
+                -e '/^cover "line kept out of the cache"/d' \
+                -e '/^--rows cover "listed line of a row awaits its marker"/,+3d' \
+                -e 's/^--rows //' \
+                -e 's/^--sender //'
+
+$(MODEL_DIR)/l2c_messages_sender.m: model/l2c_messages.m
+	mkdir -p $(MODEL_DIR)
+	sed $(SENDER_EDITS) $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c -e '^--rows' -e '^--sender' $<) - 4 + 7 ))
+	! grep -q -e '^--rows' -e '^--sender' -e '^cover "listed line of a row' $@.tmp
+	mv $@.tmp $@
+
 # Collect configuration
 # A miss of an open line is listed behind a collecting entry only when the
 # bank has sent four misses ahead of the line's marker: the one whose group
@@ -113,6 +140,7 @@ $(MODEL_DIR)/l2c_messages_collect.m: model/l2c_messages.m
 # the ordering checks find the fault.
 FAIL_EXPECT_l2c_messages_row_unlisted      := fill for a line that is not pending
 FAIL_EXPECT_l2c_messages_collect_uncounted := fill for a line that is not pending
+FAIL_EXPECT_l2c_messages_sender_uncounted  := fill for a line that is not pending
 FAIL_EXPECT_l2c_walk_fetch_s1              := deadlock
 FAIL_EXPECT_l2c_walk_fetch_s2              := walk reads a slot replaced after its probe
 FAIL_EXPECT_l2c_walk_fetch_s3              := group fetched twice while in flight
@@ -129,6 +157,13 @@ $(MODEL_DIR)/l2c_messages_row_unlisted.m: $(MODEL_DIR)/l2c_messages_rows.m
 
 $(MODEL_DIR)/l2c_messages_collect_uncounted.m: $(MODEL_DIR)/l2c_messages_collect.m
 	sed -e 's/$(COUNTED_LINE)/    if row[g] then/' \
+	    -e '/close decided against the waiters/d' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
+	mv $@.tmp $@
+
+# A waiter that joins while its line is being sent is not counted.
+$(MODEL_DIR)/l2c_messages_sender_uncounted.m: $(MODEL_DIR)/l2c_messages_sender.m
+	sed -e 's/^\(    if walk_state\[l\] != WALK_SENDING\) | SENDER_LIST then/\1 then/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
 	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
 	mv $@.tmp $@
