@@ -97,8 +97,8 @@ the protocol models, where the first notes of the interface rules left a case
 open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
 three in the first pass to layout (P1 to P3) and one from the bench after it (P4). Each case is settled in the
 specification or stays open as stated. The models later showed, each with a
-failing configuration, the rules that the close rows need (M4 and M5, cases
-5.10 and 5.11) and
+failing configuration, the rules that the close rows and the sender need (M4
+to M6, cases 5.10 to 5.12) and
 the rules that the walk's fetch path needs (S1 to S5, section 8). The cases
 are listed below.
 
@@ -213,6 +213,14 @@ M5    A group's entry is given by a pass while  serious   A miss of an open line
       with CLOSE, which frees A in the bank,
       and the LOOKUP's sequence later finds A
       not pending.
+M6    The sender takes a line's waiters at its  serious   A waiter that joins while the sender  Message model, sender
+      head, and a second LOOKUP of the line               holds its line's list sets the        configuration (passed);
+      joins the entry just after. The marker              line's waiting bit, so the marker     failing configuration
+      of the first sequence arrives, and if               starts a new sequence (section 4.1).  sender_uncounted
+      the late waiter left no mark the walk
+      answers it with CLOSE, which frees the
+      line in the bank, and the second
+      LOOKUP's sequence finds it not pending.
 S1    Fetches take their slot at the first R    serious   Every fetch takes its slot before     Fetch model (passed);
       beat. Two fetches are in flight with one            its AR, and the read ID is the slot   failing configuration s1
       free slot, and the first beat of the                number (section 4.3).

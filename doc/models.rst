@@ -170,33 +170,36 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured at commit ``b584be1`` by the targets of
+The results below were measured at commit ``5256257`` by the targets of
 ``make model``, run one after the other with two verifier threads each. Time
 is the verifier's own figure, and the wall time with generation and
 compilation is given in brackets. The machine was shared with other work and
-had a load of about 18 on its 15 cores.
+had a load of about 22 on its 15 cores, so the pipeline model came within
+25 s of the five-minute budget.
 
 ====================  ==========  ===========  ===============  ======
 Model                 States      Rules fired  Time (s)         Errors
 ====================  ==========  ===========  ===============  ======
-l2c_messages          4,245,746   16,017,426   250 (271)        0
-l2c_messages_list     1,633,518   5,719,241    140 (153)        0
-l2c_messages_pass     1,967,589   6,546,448    170 (184)        0
-l2c_messages_rows     2,651,774   9,146,825    205 (218)        0
-l2c_messages_collect  2,094,546   7,267,802    238 (252)        0
-l2c_bank_pipeline     4,781,425   11,393,826   265 (283)        0
-l2c_walk_fetch        1,411,596   10,750,380   96 (102)         0
+l2c_messages          4,245,746   16,017,426   223 (236)        0
+l2c_messages_list     1,633,518   5,719,241    123 (136)        0
+l2c_messages_pass     1,967,589   6,546,448    150 (163)        0
+l2c_messages_rows     2,651,774   9,146,825    185 (197)        0
+l2c_messages_sender   928,006     3,116,675    52 (65)          0
+l2c_messages_collect  2,094,546   7,267,802    236 (248)        0
+l2c_bank_pipeline     4,781,425   11,393,826   277 (290)        0
+l2c_walk_fetch        1,411,596   10,750,380   96 (105)         0
 ====================  ==========  ===========  ===============  ======
 
 The failing configurations of the same run each failed on the check named in
-the table below, with one verifier thread, in 190 s of wall time for all
-seven.
+the table below, with one verifier thread, in 187 s of wall time for all
+eight.
 
 ==============================  ==========================================  =====  =========
 Configuration                   First failing check                         Rules  States
 ==============================  ==========================================  =====  =========
 l2c_messages_row_unlisted       fill for a line that is not pending         28     312,013
 l2c_messages_collect_uncounted  fill for a line that is not pending         33     1,073,967
+l2c_messages_sender_uncounted   fill for a line that is not pending         15     6,735
 l2c_walk_fetch_s1               deadlock                                    8      750
 l2c_walk_fetch_s2               walk reads a slot replaced after its probe  26     222,994
 l2c_walk_fetch_s3               group fetched twice while in flight         6      700
@@ -234,17 +237,17 @@ listed. A copy of the pass configuration with a flag for the event showed that
 a pass gives an entry after it has kept a waiter (3,931,055 states, no error,
 drain check not run).
 
-In the rows configuration the covers also show a close row in use, a full
-row with an entry that keeps its open lines, a row's lines handed to an entry
-given by a pass, and a listed line of a row whose marker is still to come. In
-the collect configuration they also show a listed line of a collecting entry
-whose marker is still to come, and the trace of case 5.11 holds two rows at
-once. In
-the fetch model they show an error burst in flight, a walk that waits on an
-interior fetch, a listed miss behind full entries, a resident group replaced
-while a walk needs it, a line copied from the macros after its entry was
-freed while another fetch is in flight, and a pass fetch while a pointer read
-is pending.
+In the rows configuration the covers also show a close row in use, a full row
+with an entry that keeps its open lines, a row's lines handed to an entry given
+by a pass, and a listed line of a row whose marker is still to come. In the
+sender configuration they show a row that holds a line whose sequence is still
+being sent. In the collect configuration they also show a listed line of a
+collecting entry whose marker is still to come, and the trace of case 5.11
+holds two rows at once. In the fetch model they show an error burst in flight,
+a walk that waits on an interior fetch, a listed miss behind full entries, a
+resident group replaced while a walk needs it, a line copied from the macros
+after its entry was freed while another fetch is in flight, and a pass fetch
+while a pointer read is pending.
 
 Every check added with the rules of sections 2 and 6 was seen to fail on a
 copy of the model with the one change named below, run with one verifier
@@ -402,6 +405,15 @@ group of its own, and A is alone in its group.
    Design Review*, section 2, and the failing configuration
    ``collect_uncounted``.
 
+5.12 Waiter that joins after the head
+   In the sender configuration, LOOKUPs L1 and L2 of C pass the bank. The
+   walk takes L1 and sends C's head, which takes L1 alone, and L2 then joins
+   the entry. L1's replay and C's marker follow. If L2 does not set the
+   line's waiting bit, the marker is answered with CLOSE, which ends C's
+   pending state, and L2's head then finds C not pending (15 rules). This is
+   case M6 of *L2C Map Translator: Design Review*, section 2, and the failing
+   configuration ``sender_uncounted``.
+
 6 Decisions
 -----------
 
@@ -438,7 +450,7 @@ the behaviour open, and the trials of other choices, are listed below.
   in earlier revisions of the model. The walk's fetch request does not wait
   for the close, and the pass's fetch of the miss-interval change waits only
   for the line to have no open sequence. Copies of the main and rows
-  configurations of commit ``b584be1`` that let the fetch start while a
+  configurations of commit ``6ff81b4`` that let the fetch start while a
   close is owed passed with the drain check (4,356,018 states in 380 s and
   2,714,100 states in 274 s, one verifier thread each).
 * The walk's answer to a marker is taken from one bit a line, as in the RTL,
@@ -449,7 +461,7 @@ the behaviour open, and the trials of other choices, are listed below.
 * Outside the sender configuration an entry moves to its close row only once
   the last replay of each of its sequences has been sent, and a waiter that
   arrives while a sequence is being sent joins that sequence. A copy of the
-  rows configuration of commit ``b584be1`` with the sender configuration's
+  rows configuration of commit ``5256257`` with the sender configuration's
   rule (``SENDER_LIST``) passed with the drain check, 7,098,663 states in
   606 s with two verifier threads, which is past the budget.
 * The main, list and pass configurations keep no close row (section 2), so

@@ -103,11 +103,11 @@ $(MODEL_DIR)/l2c_messages_sender.m: model/l2c_messages.m
 	mv $@.tmp $@
 
 # Collect configuration
-# A miss of an open line is listed behind a collecting entry only when the
-# bank has sent four misses ahead of the line's marker: the one whose group
-# holds the only entry, two listed misses of the other line, and the miss
-# itself. So it has five requests, a miss queue of four and two rows, and
-# LOOKUPs of unmapped lines only. Lines marked --rows and --collect become
+# A miss of an open line is listed behind a collecting entry once the bank
+# has sent four misses ahead of the line's marker: the one whose group holds
+# the only entry, two listed misses of the other line, and the miss itself.
+# So it has five requests, a miss queue of four and two rows, and LOOKUPs of
+# unmapped lines only. Lines marked --rows and --collect become
 # live, except the full-row cover, which two rows for two groups never
 # reach.
 COLLECT_EDITS := -e 's/^\(  ROWS *:\).*/\1 2;/' \
