@@ -36,7 +36,8 @@ type
   miss_state_t : enum { IDLE, LISTED, WALK, WAIT, LEAF, FETCH, DATA, SEND };
   slot_state_t : enum { FREE, INFLIGHT, RESIDENT, HELD, COPY };
   probe_t      : enum { PROBE_NONE, PROBE_RESIDENT, PROBE_INFLIGHT, READING };
-  sender_t     : enum { SENDER_IDLE, SENDER_COPY, SENDER_BUSY };
+  sender_t     : enum { SENDER_IDLE, SENDER_HEAD, SENDER_BUSY };
+  copy_t       : enum { COPY_FREE, COPY_PENDING, COPY_FULL };
 
   miss_record : record
     state  : miss_state_t;
@@ -72,11 +73,19 @@ var
   step_probe : probe_t;
   step_slot  : slot_t;
 
-  -- sender and its line register
+  -- sender, its landed-sequence register and its copy register
   sender      : sender_t;
   sender_miss : miss_t;
+  sender_read : boolean;
   sender_slot : slot_t;
-  sender_line : line_t;
+  landed      : boolean;
+  landed_miss : miss_t;
+  landed_read : boolean;
+  landed_slot : slot_t;
+  copy        : copy_t;
+  copy_miss   : miss_t;
+  copy_slot   : slot_t;
+  copy_line   : line_t;
   copy_fetch  : boolean;
 
 -- ----------------------------------------------------------------------------
@@ -423,33 +432,44 @@ begin
   endfor;
 end;
 
--- At the last beat of a good leaf fetch an idle sender may take the line's
--- sequence, and the entry is freed. The line comes from the R beat when it
--- is the last beat, and otherwise from the macros once no beat lands, so the
--- slot stays taken until then. Any other landing keeps the data in the slot
--- for the entry.
+-- At the last beat of a good leaf fetch the line's sequence may go to the
+-- sender's landed register when it is empty, and the entry is freed. With
+-- the copy register free the line is copied into it, from the R beat when
+-- it is the last beat, and otherwise from the macros once no beat lands, so
+-- the slot stays taken until then. With the copy register busy the slot
+-- stays taken until the sender reads the line at its head. Any other landing
+-- keeps the data in the slot for the entry.
 procedure land_leaf(m : miss_t; s : slot_t; handoff : boolean; line : line_t);
 begin
   if slots[s].slverr then
     free_slot(s);
     fail_miss(m);
-  elsif handoff & sender = SENDER_IDLE then
+  elsif handoff & !landed then
     misses[m].state := SEND;
     undefine misses[m].id;
-    sender_miss := m;
-    sender_line := line;
-    if line = BEATS - 1 then
-      sender := SENDER_BUSY;
-      free_slot(s);
-    else
-      sender := SENDER_COPY;
-      sender_slot := s;
-      copy_fetch := false;
-      if FREE_BEFORE_COPY then
+    landed := true;
+    landed_miss := m;
+    if copy = COPY_FREE then
+      landed_read := false;
+      copy_miss := m;
+      if line = BEATS - 1 then
+        copy := COPY_FULL;
         free_slot(s);
       else
-        slots[s].state := COPY;
+        copy := COPY_PENDING;
+        copy_slot := s;
+        copy_line := line;
+        copy_fetch := false;
+        if FREE_BEFORE_COPY then
+          free_slot(s);
+        else
+          slots[s].state := COPY;
+        endif;
       endif;
+    else
+      landed_read := true;
+      landed_slot := s;
+      slots[s].state := COPY;
     endif;
   else
     misses[m].state := DATA;
@@ -465,7 +485,7 @@ begin
   assert r_last = (slots[s].beats + 1 = BEATS) "last flag out of place";
 
   -- A fetch into the slot of a line not yet copied overwrites it.
-  if sender = SENDER_COPY & sender_slot = s & slots[s].beats >= sender_line then
+  if copy = COPY_PENDING & copy_slot = s & slots[s].beats >= copy_line then
     copy_fetch := true;
   endif;
 
@@ -530,26 +550,64 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- The copy from the macros takes a cycle in which no beat lands.
-rule "sender copies line"
-  sender = SENDER_COPY & !r_valid
+rule "copy register reads line"
+  copy = COPY_PENDING & !r_valid
 ==>
 begin
   assert !copy_fetch "sender copies a line overwritten by the next fetch";
   if !FREE_BEFORE_COPY then
-    assert slots[sender_slot].state = COPY "copied slot not held";
-    free_slot(sender_slot);
+    assert slots[copy_slot].state = COPY "copied slot not held";
+    free_slot(copy_slot);
   endif;
-  sender := SENDER_BUSY;
-  undefine sender_slot;
-  undefine sender_line;
+  copy := COPY_FULL;
+  undefine copy_slot;
+  undefine copy_line;
   copy_fetch := false;
+end;
+
+-- The landed sequence starts before any other pick, and its head waits for
+-- its line.
+rule "sender starts landed sequence"
+  sender = SENDER_IDLE & landed
+==>
+begin
+  sender := SENDER_HEAD;
+  sender_miss := landed_miss;
+  sender_read := landed_read;
+  if landed_read then sender_slot := landed_slot; endif;
+  landed := false;
+  undefine landed_miss;
+  undefine landed_read;
+  undefine landed_slot;
+end;
+
+rule "sender sends head from the copy register"
+  sender = SENDER_HEAD & !sender_read & copy = COPY_FULL
+==>
+begin
+  assert copy_miss = sender_miss "copy register holds another line";
+  copy := COPY_FREE;
+  undefine copy_miss;
+  sender := SENDER_BUSY;
+  undefine sender_read;
+end;
+
+rule "sender sends head from the slot"
+  sender = SENDER_HEAD & sender_read & !r_valid
+==>
+begin
+  assert slots[sender_slot].state = COPY "kept slot not held";
+  free_slot(sender_slot);
+  sender := SENDER_BUSY;
+  undefine sender_read;
+  undefine sender_slot;
 end;
 
 -- An entry that kept its data is picked, reads its line from the macros,
 -- releases its slot and is freed. A failed walk sends NOLINE.
 ruleset m : miss_t do
   rule "sender takes entry"
-    sender = SENDER_IDLE & misses[m].state = DATA & !r_valid
+    sender = SENDER_IDLE & !landed & misses[m].state = DATA & !r_valid
   ==>
   begin
     if !misses[m].failed then
@@ -603,8 +661,16 @@ begin
   undefine step_slot;
   sender := SENDER_IDLE;
   undefine sender_miss;
+  undefine sender_read;
   undefine sender_slot;
-  undefine sender_line;
+  landed := false;
+  undefine landed_miss;
+  undefine landed_read;
+  undefine landed_slot;
+  copy := COPY_FREE;
+  undefine copy_miss;
+  undefine copy_slot;
+  undefine copy_line;
   copy_fetch := false;
 end;
 
@@ -636,7 +702,9 @@ cover "resident group replaced"
   & !exists s : slot_t do slots[s].state = RESIDENT endexists
   & exists m : miss_t do misses[m].state = WAIT | misses[m].state = WALK endexists;
 cover "line copied from the macros after the entry is freed"
-  sender = SENDER_COPY & exists s : slot_t do slots[s].state = INFLIGHT endexists;
+  copy = COPY_PENDING & exists s : slot_t do slots[s].state = INFLIGHT endexists;
+cover "line kept in its slot for the head while the copy register is busy"
+  landed & landed_read;
 cover "sequencer between probe and read while a pass fetches"
   step_busy & step_probe = READING
   & exists m : miss_t do misses[m].state = FETCH & misses[m].known endexists;
