@@ -171,7 +171,8 @@ values of a line.
 ---------
 
 The results below were measured at commit ``5256257`` by the targets of
-``make model``, run one after the other with two verifier threads each. Time
+``make model``, run one after the other with two verifier threads each, and
+those of the fetch model at commit ``b846375``, where its sender was revised. Time
 is the verifier's own figure, and the wall time with generation and
 compilation is given in brackets. The machine was shared with other work and
 had a load of about 22 on its 15 cores, so the pipeline model came within
@@ -187,7 +188,7 @@ l2c_messages_rows     2,651,774   9,146,825    185 (197)        0
 l2c_messages_sender   928,006     3,116,675    52 (65)          0
 l2c_messages_collect  2,094,546   7,267,802    236 (248)        0
 l2c_bank_pipeline     4,781,425   11,393,826   277 (290)        0
-l2c_walk_fetch        1,411,596   10,750,380   96 (105)         0
+l2c_walk_fetch        2,067,531   14,998,461   165 (179)        0
 ====================  ==========  ===========  ===============  ======
 
 The failing configurations of the same run each failed on the check named in
@@ -201,11 +202,11 @@ l2c_messages_row_unlisted       fill for a line that is not pending         28  
 l2c_messages_collect_uncounted  fill for a line that is not pending         33     1,073,967
 l2c_messages_sender_uncounted   fill for a line that is not pending         15     6,735
 l2c_walk_fetch_s1               deadlock                                    8      750
-l2c_walk_fetch_s2               walk reads a slot replaced after its probe  26     222,994
+l2c_walk_fetch_s2               walk reads a slot replaced after its probe  26     276,147
 l2c_walk_fetch_s3               group fetched twice while in flight         6      700
 l2c_walk_fetch_s4               read ID reused before the last beat of its  6      974
                                 burst
-l2c_walk_fetch_copy             sender copies a line overwritten by the     15     26,560
+l2c_walk_fetch_copy             sender copies a line overwritten by the     15     29,169
                                 next fetch
 ==============================  ==========================================  =====  =========
 
@@ -246,8 +247,9 @@ collecting entry whose marker is still to come, and the trace of case 5.11
 holds two rows at once. In the fetch model they show an error burst in flight,
 a walk that waits on an interior fetch, a listed miss behind full entries, a
 resident group replaced while a walk needs it, a line copied from the macros
-after its entry was freed while another fetch is in flight, and a pass fetch
-while a pointer read is pending.
+after its entry was freed while another fetch is in flight, a line kept in its
+slot for its head while the copy register is busy, and a pass fetch while a
+pointer read is pending.
 
 Every check added with the rules of sections 2 and 6 was seen to fail on a
 copy of the model with the one change named below, run with one verifier
@@ -537,12 +539,16 @@ The rules modelled are listed below.
   group becomes resident, or its slot is freed and its walks fail when a beat
   had an error. A leaf fetch with an error frees its slot at the last beat
   and its walk sends NOLINE.
-* At the last beat of a good leaf fetch an idle sender may take the line's
-  sequence, and the entry is freed. When the line is the burst's last beat it
-  is copied from the beat and the slot is freed at once. Otherwise the slot
-  stays taken until the line is copied from the macros, in a step with no
-  beat on the channel. Any other landing keeps the data in the slot until the
-  sender reads the line and releases the slot.
+* At the last beat of a good leaf fetch the line's sequence may go to the
+  sender's landed register when that is empty, even while the sender is
+  busy, and the entry is freed. With the copy register free the line is
+  copied into it, from the beat when it is the burst's last beat, and the
+  slot is freed at once, or otherwise from the macros in a step with no beat
+  on the channel, and the slot is freed then. With the copy register busy
+  the slot stays taken until the sender reads the line at the sequence's
+  head. A landed sequence starts before any other, and its head waits for its
+  line. Any other landing keeps the data in the slot until the sender reads
+  the line and releases the slot.
 
 The checks are listed below.
 
@@ -611,8 +617,9 @@ The traces give the cases below.
    beats of A's burst are still to come.
 
 8.5 Line overwritten before its copy
-   A's leaf lands with its line in beat 0 and the sender takes its sequence.
-   If the slot were freed then, B's fetch could take it, and B's first beat
+   A's leaf lands with its line in beat 0, its sequence goes to the landed
+   register, and the copy register waits for the line. If the slot were freed
+   then, B's fetch could take it, and B's first beat
    would be written over A's line before the sender copies it. The slot
    therefore stays taken until the copy. A first beat that waited for the
    copy would serve as well, because the copy waits only for a step without
@@ -629,16 +636,19 @@ The walk's rules left some choices open, and the model takes those below.
   interior group in flight then waited on the leaf fetch. The decision must
   therefore see that the slot now holds a leaf fetch (the RTL's
   ``check_live`` does), or the pass must keep out of that cycle.
-* The sender's line register is given to a line only at its last beat, and
-  no beat waits on the sender or the copy. The copy waits for a step with no
-  beat on the channel, so no cycle of waits passes through an R beat.
+* No beat waits on the sender, its landed register or its copy register.
+  The copy, and a head that reads its line from a kept slot, wait only for a
+  step with no beat on the channel, so no cycle of waits passes through an R
+  beat.
 
-The model leaves out the AR channel's own flow control, the leaf address
-table and its misses, more than one interior level, the pending-write count,
+The model leaves out the AR channel's own flow control, the five-cycle
+spacing of leaf fetches, the pass's wait at a prepared waiter, the
+sequencer's own use of the leaf address table and write counts, the leaf
+address table and its misses, more than one interior level, the pending-write count,
 ``cfg_root`` changes and the sender's sequences and closes, which are taken to
 finish. A resident group that a walk waits on is never taken, because it is
 in flight while the walk waits. The conditions of the handoff at the last
-beat other than an idle sender (one waiting line, a fresh copy, a free close
-row, no message in the cycle) are a free choice, as is the beat that holds
-the line. Steps are atomic except the sequencer's probe, decision and pointer
+beat other than an empty landed register (one waiting line, a fresh copy, a
+free close row, no message in the cycle) are a free choice, as is the beat
+that holds the line. Steps are atomic except the sequencer's probe, decision and pointer
 read, so races within one cycle are not modelled.
