@@ -95,11 +95,14 @@ Six further cases were found later by reading the plan and the requirements
 (R1 to R6). Each held for the plan as it was written. Three more were found by
 the protocol models, where the first notes of the interface rules left a case
 open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
-three in the first pass to layout (P1 to P3) and one from the bench after it (P4).
-Five more (S1 to S5) were found by working the fetch path's cases through a
-draft change for the miss interval, which took the fill-buffer slot at the
-first R beat and raised the entry count, and the draft was withdrawn. Each case is settled in the
-specification or stays open as stated, and the cases are listed below.
+three in the first pass to layout (P1 to P3) and one from the bench after it (P4). Each case is settled in the
+specification or stays open as stated. The models later showed, each with a
+failing configuration, the rules that the close rows and the sender need (M4
+to M6, cases 5.10 to 5.12) and the rules that the walk's fetch path needs (S1
+to S4 and S6, section 8). S1 to S5 were first found by working the fetch
+path's cases through a draft change for the miss interval, which took the
+fill-buffer slot at the first R beat and raised the entry count, and the
+draft was withdrawn. The cases are listed below.
 
 ====  ========================================  ========  ====================================  ============================
 Id    Failing case                              Severity  Fix                                   Covered by
@@ -193,33 +196,55 @@ P4    A line stays pending after its walk has   serious   The reopen bit records
       sequence. The reopen bit then falls on              latest marker (section 5.1, rule 2).
       the next close, so later hits on the
       line park and take 36 cycles.
-S1    A draft of the fetch path took the fill   serious   The slot is taken before the AR, as   Fetch model, failing
-      buffer slot at the first R beat and had             before, and a wait on axi_rready      configuration s1; bench
-      35 entries. The fabric interleaves the              may depend only on work that never    runs review and cold_rand
-      first beats of 32 fetches, each taking a            waits on an R beat (section 4.3).
-      slot, then presents a 33rd first beat.
-      axi_rready falls, the held beat blocks
-      the other beats of the 32 half-landed
-      fetches, and no slot is ever freed.
-S2    In the same draft a first beat takes      serious   Only the sequencer takes slots, as    Fetch model check of a
-      resident slot 7 between a walk's probe              before.                               replaced group; bench run
-      that found its level 1 group there and                                                    with interior groups under
-      the walk's read, so the walk reads the                                                    reallocation pressure
-      new data as its pointer and an UPDATE's
-      line is written over another node's
-      line in DRAM.
-S3    In the same draft walks 2 to 8 of a cold  serious   An in-flight interior group keeps     Fetch model, failing
-      sequential read are stepped before the              its slot from the AR, as before.      configuration s3; bench
-      root fetch's first beat and find no slot                                                  run cold_seq fetch count
-      to wait on, so each sends its own fetch:
-      32 fetches instead of 11, and several
-      slots with one tag.
-S4    A leaf fetch's first beat returns         serious   No read ID is reused before its last  Fetch model, failing
-      SLVERR, the entry is freed, and its                 beat, an error burst included, and    configuration s4; bench
-      reused ID goes out while beats 2 to 4               ``MISS_ENTRIES`` stays 32.            run errors
-      are due, so they land as the new fetch's
-      first three. IDs of 32 and above would
-      also fall outside the slot numbers.
+M4    A line's entry moves to a close row       serious   A miss of the group that is listed    Message model, rows
+      while its marker is on its way. A LOOKUP            marks its line in the row, and the    configuration (passed);
+      of the line reaches the walk before the             row answers a marked line's marker    failing configuration
+      marker and is listed, because another               without a CLOSE (section 4.1).        row_unlisted
+      group holds the only entry. A row that
+      answers the marker with CLOSE frees the
+      line in the bank, and the listed
+      LOOKUP's sequence later finds it not
+      pending.
+M5    A group's entry is given by a pass while  serious   A miss of an open line listed behind  Message model, collect
+      its line A still has an open sequence,              a collecting entry counts as waiting  configuration (passed);
+      and the pass goes on to a second listed             for the line's marker (section 4.1).  failing configuration
+      miss of the group. A LOOKUP of A arrives                                                  collect_uncounted
+      before A's marker and is listed behind
+      the collecting entry. If it does not
+      count as waiting, the marker is answered
+      with CLOSE, which frees A in the bank,
+      and the LOOKUP's sequence later finds A
+      not pending.
+M6    The sender takes a line's waiters at its  serious   A waiter that joins while the sender  Message model, sender
+      head, and a second LOOKUP of the line               holds its line's list sets the        configuration (passed);
+      joins the entry just after. The marker              line's waiting bit, so the marker     failing configuration
+      of the first sequence arrives, and if               starts a new sequence (section 4.1).  sender_uncounted
+      the late waiter left no mark the walk
+      answers it with CLOSE, which frees the
+      line in the bank, and the second
+      LOOKUP's sequence finds it not pending.
+S1    Fetches take their slot at the first R    serious   Every fetch takes its slot before     Fetch model (passed);
+      beat. Two fetches are in flight with one            its AR, and the read ID is the slot   failing configuration s1
+      free slot, and the first beat of the                number (section 4.3).
+      second is presented while the first has
+      three beats to come. ``axi_rready``
+      waits for a slot that only those beats
+      can free.
+S2    A walk probes a resident interior group   serious   The pass takes only a free slot, and  Fetch model (passed);
+      and decides to read it. The pass gives a            never between the sequencer's probe   failing configuration s2
+      listed miss an entry and, finding no                and decision.
+      free slot, replaces that group with the
+      miss's leaf fetch before the read.
+S3    Two walks need one interior group. The    serious   An interior group keeps its slot      Fetch model (passed);
+      second probes before the first beat of              from the AR, and a walk that finds    failing configuration s3
+      the first walk's fetch and, not finding             it in flight waits on it.
+      the group, fetches it again into a
+      second slot.
+S4    A leaf fetch gets SLVERR on its first     serious   A slot and its read ID are freed at   Fetch model (passed);
+      beat and its slot is freed at once. The             the last beat of the burst, an error  failing configuration s4
+      next fetch takes the slot and sends its             burst included.
+      AR with the same ID while three beats of
+      the failed burst are still to come.
 S5    The bench's miss interval, measured from  serious   ``MISS_ENTRIES`` stays 32, and the    Bench runs review and
       fetch 33 over 256 fetches, covers whole             cycles outside the fetch are cut at   cold_rand, figure
       rounds only at 32 entries: at 35 it                 their two causes (a listed miss's AR  ``miss_interval_cycles``
@@ -227,6 +252,11 @@ S5    The bench's miss interval, measured from  serious   ``MISS_ENTRIES`` stays
       raising the entry count to reach 12.0               slot freed at the last beat).
       would add about 4,500 cells, past the
       walk's cell bar.
+S6    The entry and slot are freed at the last  serious   The slot stays taken until the line   Fetch model (passed);
+      beat while the line, in an earlier beat,            has been copied to the sender, or     failing configuration copy
+      is still to be copied from the macros.              the next fetch's first beat waits
+      The next fetch takes the slot and its               for that copy.
+      first beat overwrites the line.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage
