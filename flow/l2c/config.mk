@@ -80,6 +80,13 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# After the tree the top's flops are brought to the clock budget against
+# the partitions' pins, and the journal SRAMs are clocked ahead of them.
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 # The platform gives M8 and M9 no resistance, which stops the flow's own

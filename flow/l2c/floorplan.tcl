@@ -138,8 +138,10 @@ foreach port [ports_of axi_*] {
   [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
 
-# Clocks, resets, test and the register port are centred on the north edge.
+# Clocks, resets, test and the register port are centred on the north edge,
+# six M5 tracks apart. Three tracks apart, the router left 123 markers at
+# the die edge (run r23), where each pin's via up to M6 met its neighbour's.
 set die_width  [ord::dbu_to_microns [[$block getDieArea] dx]]
 set north_pins [ports_of {clk clk_reg rst_n rst_reg_n scan_en test_mode scan_in* scan_out* reg_*}]
-set step       0.144
+set step       0.288
 place_pin_row $north_pins north [expr {($die_width - [llength $north_pins] * $step) / 2}] $step M5
