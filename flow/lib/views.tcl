@@ -29,6 +29,7 @@ set corner $::env(CORNERS)
 # tree away from the partition's. The view gets a root buffer at the pin
 # and the middle of the planned pin-to-flop range as ideal latency
 # (320 ps at SS, scaled for the other corners as the bank's tree scales).
+set view_roots {}
 if {!$::clock_tree_built} {
   set block [ord::get_db_block]
   foreach clock [all_clocks] {
@@ -44,6 +45,7 @@ if {!$::clock_tree_built} {
       set box [$bterm getBBox]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
+      lappend view_roots [list $bterm $buffer $outer $inner]
     }
   }
   set planned_latency [expr {320 * [dict get {slow 1.0 typical 0.8 fast 0.65} $corner]}]
@@ -81,6 +83,16 @@ if {!$::clock_tree_built} {
   set file [open $model w]
   puts -nonewline $file $text
   close $file
+}
+
+# The root buffers go before the abstract, whose obstructions they would
+# otherwise stretch over the pins at the edge (DRT-0073 at the top).
+foreach root $view_roots {
+  lassign $root bterm buffer outer inner
+  $bterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $outer
+  $bterm connect $inner
 }
 
 if {$corner eq "slow"} {
