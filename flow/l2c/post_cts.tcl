@@ -46,9 +46,12 @@ remove_unloaded_clock_buffers
 # ----------------------------------------------------------------------------
 # Each SRAM asks 50 ps of hold on its data and address pins, which its own
 # flops meet only with hold buffers when both share one arrival. Its clock
-# pin goes on the tree net that clocks it this much earlier.
-set sram_lead 60
-attach_macro_clocks_early clk [expr {$target - $sram_lead}] slow
+# pin goes on the tree net that clocks it 40 ps ahead of the top's flops at
+# FF, where hold is judged. Its clock wire is long, and wire delay does not
+# scale with the corner, so a lead set at SS was gone at FF (run t1).
+set sram_lead 40
+lassign [latency_range [top_flop_clock_pins] clk fast] count first fast_mean last
+attach_macro_clocks_early clk [expr {$fast_mean - $sram_lead}] fast
 
 # The gates and the SRAMs moved onto the register tree load it, so the
 # trunk is set again once they are in place.
