@@ -835,7 +835,8 @@ West    130    ``req_*``                                    Band 98 to 104.8 um,
 East    130    ``ext_*``                                    Band 98 to 104.8 um,
                                                             M4 and M6
 South   392    ``axi_*``                                    Under ``u_walk``
-North   149    ``reg_*`` (81), clocks, resets, test (68)    Centre
+North   149    ``reg_*`` (81), clocks, resets, test (68)    Centre, M5, 0.288 um
+                                                            apart
 ======  =====  ===========================================  ====================
 
 The west and east pins sit in the spine, which is top-level area. In the base
@@ -849,7 +850,10 @@ alone the pins would sit on adjacent tracks, and M6 alone has only 106 tracks
 in the band.
 
 The 392 south pins lie within the 86 um of ``u_walk``, a pin every 219 nm or
-4.6 tracks of M5. The north pins are grouped at the centre of the north edge.
+4.6 tracks of M5. The north pins are grouped at the centre of the north edge,
+six M5 tracks apart, 42.9 um in all. At three tracks apart the router's vias
+from the pins up to M6 met their neighbours' at the die edge, which left 123
+of r23's 399 markers there.
 
 A bank has 712 pins, 700 of them interface bits at its inner corner. The walk
 has 956, with its 392 AXI pins on its south edge, which lies on the die edge,
