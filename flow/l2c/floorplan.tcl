@@ -105,9 +105,10 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
 
 # The buses of both banks of a side leave the spine past its corner, where
 # global routing still overflowed by one track on about 40 edges, each
-# shared with buffers and clock leaves placed in the spine (run t1). No
-# top cell stands in the spine from 6 um inside the banks' last pin to
-# 12 um past their corner.
+# shared with buffers and clock leaves placed in the spine (run t1). Top
+# cells fill at most 1% of the spine from 6 um inside the banks' last pin
+# to 12 um past their corner. A hard keep-out there would hold the spine's
+# tap and row-end cells, which detailed placement then rejects (DPL-0033).
 foreach {name side} {u_bank0 west u_bank1 east} {
   lassign [spine_pin_span [$block findInst $name] $spine_bottom $spine_top] x1 x2
   lassign [outline_of [$block findInst $name]] left bottom right top
@@ -119,7 +120,7 @@ foreach {name side} {u_bank0 west u_bank1 east} {
     set hard_to   [expr {$x1 + 6.0}]
   }
   puts "spine corner kept clear on the $side: $hard_from to $hard_to um"
-  keep_out $hard_from $spine_bottom $hard_to $spine_top
+  keep_out $hard_from $spine_bottom $hard_to $spine_top 1
 }
 
 # ----------------------------------------------------------------------------
