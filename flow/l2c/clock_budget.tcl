@@ -468,8 +468,10 @@ proc net_arrival {net port corner {skip ""}} {
 # The tree builder pads each partition pin so that the pin's arrival and
 # the insertion delay of the partition's view come out equal, which put the
 # walk's pin 50 ps after the banks'. The budget holds the pins themselves
-# together, so a pin that comes late moves up its own path to the net
-# that brings it nearest the target.
+# together, so a pin that comes late tries the four nets above it whose
+# arrival comes nearest the target, and stays on the one that it measures
+# best on, if that gains 5 ps. The wire to a net higher up is long, so each
+# try is measured.
 proc level_partition_pins {port target corner} {
   set block [ord::get_db_block]
   foreach pin [partition_clock_pins] {
@@ -480,17 +482,27 @@ proc level_partition_pins {port target corner} {
     if {$now - $target < 15} {
       continue
     }
-    set best ""
-    set best_miss [expr {$now - $target}]
+    set home [$iterm getNet]
+    set tries {}
     foreach net [lrange [clock_ancestors $iterm] 0 end-1] {
       set arrival [net_arrival $net $port $corner $iterm]
-      if {$arrival ne "" && abs($arrival - $target) < $best_miss} {
-        set best $net
-        set best_miss [expr {abs($arrival - $target)}]
+      if {$arrival ne "" && $arrival < $now - 5} {
+        lappend tries [list $net [expr {abs($arrival - $target)}]]
       }
     }
-    if {$best eq ""} {
-      continue
+    set best      $home
+    set best_miss [expr {abs($now - $target) - 5}]
+    foreach try [lrange [lsort -real -index 1 $tries] 0 3] {
+      set net [lindex $try 0]
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      update_arrivals
+      set measured [pin_latency $pin $port $corner]
+      if {abs($measured - $target) < $best_miss} {
+        set best      $net
+        set best_miss [expr {abs($measured - $target)}]
+      }
     }
     $iterm disconnect
     $iterm connect $best
