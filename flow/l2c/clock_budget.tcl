@@ -359,7 +359,10 @@ proc balance_clock_units {port target corner} {
   }
 
   set moves {}
-  set taken [dict create]
+  set taken [partition_pin_nets]
+  dict for {name value} $taken {
+    dict set taken $name 3
+  }
   foreach unit $units {
     lassign $unit input own_net registers
     set pins [lmap inst $registers {get_pins [$inst getName]/CLK}]
@@ -512,6 +515,21 @@ proc level_partition_pins {port target corner} {
   }
 }
 
+# Nets on the way from the port to a partition pin. Nothing else moves
+# onto them, because a load added there moves the partition's pin (t3: the
+# banks' pins from 232 and 253 ps to 346 and 360 ps).
+proc partition_pin_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [partition_clock_pins] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm clk]
+    foreach net [clock_ancestors $iterm] {
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+
 # ----------------------------------------------------------------------------
 # Journal SRAM clocks
 # ----------------------------------------------------------------------------
@@ -526,8 +544,12 @@ proc attach_macro_clocks_early {port target corner} {
   set root  [[$block findBTerm $port] getNet]
 
   update_arrivals
+  set protected [partition_pin_nets]
   set candidates {}
   foreach net [tree_nets $root] {
+    if {[dict exists $protected [$net getName]]} {
+      continue
+    }
     set driver ""
     set load   ""
     foreach iterm [$net getITerms] {
