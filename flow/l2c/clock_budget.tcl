@@ -471,10 +471,11 @@ proc net_arrival {net port corner {skip ""}} {
 # The tree builder pads each partition pin so that the pin's arrival and
 # the insertion delay of the partition's view come out equal, which put the
 # walk's pin 50 ps after the banks'. The budget holds the pins themselves
-# together, so a pin that comes late tries the four nets above it whose
-# arrival comes nearest the target, and stays on the one that it measures
-# best on, if that gains 5 ps. The wire to a net higher up is long, so each
-# try is measured.
+# together, so a pin that comes late tries the four nets above it, on no
+# other partition pin's way, whose arrival comes nearest the target, and
+# stays on the one that it measures best on, if that gains 5 ps. A net
+# shared with another pin is left alone, because the wire that a moved pin
+# brings to it moves the other pin as well (t4: bank 1 from 253 to 361 ps).
 proc level_partition_pins {port target corner} {
   set block [ord::get_db_block]
   foreach pin [partition_clock_pins] {
@@ -485,9 +486,22 @@ proc level_partition_pins {port target corner} {
     if {$now - $target < 15} {
       continue
     }
+    set others [dict create]
+    foreach other [partition_clock_pins] {
+      if {$other eq $pin} {
+        continue
+      }
+      set other_iterm [[$block findInst [get_full_name [get_cells -of_objects $other]]] findITerm clk]
+      foreach net [clock_ancestors $other_iterm] {
+        dict set others [$net getName] 1
+      }
+    }
     set home [$iterm getNet]
     set tries {}
     foreach net [lrange [clock_ancestors $iterm] 0 end-1] {
+      if {[dict exists $others [$net getName]]} {
+        continue
+      }
       set arrival [net_arrival $net $port $corner $iterm]
       if {$arrival ne "" && $arrival < $now - 5} {
         lappend tries [list $net [expr {abs($arrival - $target)}]]

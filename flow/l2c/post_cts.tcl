@@ -17,9 +17,7 @@ report_clock_budget "after the tree builder"
 # ----------------------------------------------------------------------------
 # Partition pins together
 # ----------------------------------------------------------------------------
-# Twice, because a pin that moves loads the nets of the others
 set pin_target 230
-level_partition_pins clk $pin_target slow
 level_partition_pins clk $pin_target slow
 
 # ----------------------------------------------------------------------------
