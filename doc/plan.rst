@@ -718,25 +718,45 @@ about 0.65 times these.
 =================================================  ===============  =============================
 Point                                              Budget at SS     Measured
 =================================================  ===============  =============================
-Top to each partition clock pin                    200 to 260 ps,   232 ps at ``u_bank0/clk`` and
-                                                   pins within      228 ps at ``u_bank2/clk`` (r23)
+Top to each partition clock pin                    200 to 260 ps,   253 to 284 ps, within 32 ps
+                                                   pins within      (t5)
                                                    40 ps
-Inside a partition, pin to flop or macro clock     230 to 420 ps    Bank 235 to 377 ps (r21 view),
-pin                                                                 walk 241 to 416 ps (r22 view)
-Top's own flops                                    450 to 650 ps    Up to 768 ps (r23)
-Skew between a top flop and a partition flop       at most 150 ps   Up to 300 ps (r23)
-on one interface
+Inside a partition, pin to flop or macro clock     230 to 420 ps    Bank 227 to 354 ps (r26 view),
+pin                                                                 walk 320 ps planned (r27
+                                                                    placed view)
+Top's own flops                                    450 to 650 ps    555 to 639 ps (t5)
+Journal SRAM clock pins, ahead of the top's flops  about 40 ps      293 to 299 ps against a mean
+at FF                                                               of 344 ps (t5)
+Skew between a top flop and a partition flop       at most 150 ps   Up to 159 ps, 109 ps at FF
+on one interface                                                    (t5)
 =================================================  ===============  =============================
 
-The top's own flops are balanced to a partition pin's insertion plus the
-middle of the partitions' own range (about 320 ps). The tree builder takes
-each partition's insertion from its timing view (the clock pin's
-``min_clock_tree_path`` and ``max_clock_tree_path``), so the views must come
-from the routed partitions, one corner at a time. At r23 the top was built
-against the walk's tree views and the bank's final views, and its own flops
-came out up to 118 ps over the budget, which added hold buffers across every
-interface. The next top run is built to this budget and checked by flat
-timing across the hierarchy.
+The figures of t5 are the flow's clock budget report after the tree, with
+placement parasitics (``make cts-l2c``). The top's own flops are brought to the
+mean arrival of the partitions' flops, each partition pin's arrival plus the
+middle of the range in its view, 566 ps at t5. The tree builder does not reach
+this by itself. It pads each partition pin until the pin's arrival and the
+insertion delay of the view add up alike, which put the walk's pin 47 ps after
+the banks', and it pads the top's registers and clock gates with chains of
+delay buffers, which at r23 put the top's flops 150 to 200 ps after the
+partitions' flops. The flow therefore sets the budget after the tree
+(``flow/l2c/post_cts.tcl``). A partition pin more than 15 ps past 230 ps moves
+up its own clock path, onto a net that no other partition pin uses, and nothing
+else moves onto the nets of a pin's way. The register tree is fed from the
+point of its delay chain that brings the free flops to the target, and each
+leaf buffer and clock gate moves to the tree net whose arrival, with its own
+delay to its flops, meets the target. Each journal SRAM is clocked about 40 ps
+ahead of the top's flops at FF, so that its data and address pins, which ask 50
+ps of hold, need no hold buffers.
+
+The banks' pins lie about 230 um of wire from the north clock pin, and the
+clock port's driver adds 60 to 70 ps at SS, so two of them arrive 23 ps past
+the budget, and the skew on bank 1's interface is 9 ps over it. Gated queues of
+the merge, journal and hazard units could not be brought as early as the target
+asks within 120 um of their gates. A placed partition's view states the planned
+320 ps (SS) as its insertion, because its clock is still one unbuffered net
+(``VIEW_STAGE`` before ``4_cts``), and the top must be built again against the
+routed partitions' views before sign-off.
 
 10 Floorplan
 ============
@@ -868,6 +888,22 @@ registers and their repeaters. A 12 um channel has 250 M4 and 187 M6 tracks,
 437 horizontal tracks in all, so each half of the spine uses 30% of them for
 the buses. The channels between ``u_walk`` and the lower banks carry no bus and
 are 12 um wide.
+
+The buses of the two banks of a side leave the spine together past the banks'
+corner, where the spine opens into the top's own area. Top cells are kept
+sparse there, so that their pins and short nets leave the horizontal tracks
+to the buses. Over each bank's row of spine pins and 6 um past it they fill
+at most 20% of the spine, and from 6 um inside the last bank pin to 12 um
+past the corner at most 1%. The table below gives global routing's overflow
+at the corners.
+
+=====  ======================================  ===================
+Run    Spine at the corners                    Overflow (tracks)
+=====  ======================================  ===================
+r23    20% over the pin rows, walk 191.8 um    162
+t1     20% over the pin rows, walk 164.8 um    44
+t2     and 1% at the corners                   0
+=====  ======================================  ===================
 
 10.5 Reduced revision
 ---------------------
