@@ -2,12 +2,12 @@
 # clock_budget.tcl : top level clock arrivals against the clock budget
 # ============================================================================
 
-# Clock latency of a pin in ps, midway between early and late. The
-# arrivals must be up to date (update_arrivals).
+# Arrivals brought up to date after a change to the tree
 proc update_arrivals {} {
   sta::worst_slack_cmd max
 }
 
+# Clock latency of a pin in ps, midway between early and late
 proc pin_latency {pin clock corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $times $clock $corner]} {
@@ -26,8 +26,8 @@ proc partition_clock_pins {} {
   return $pins
 }
 
-# Mean arrival of the partitions' own flops: each clock pin's arrival and
-# the middle of the partition's pin-to-flop range from its view
+# Mean arrival of the partitions' own flops, each clock pin's arrival plus
+# the middle of the partition's pin-to-flop range in its view
 proc partition_flop_arrival {clock corner} {
   update_arrivals
   set sum 0.0
