@@ -903,7 +903,11 @@ Run    Spine at the corners                    Overflow (tracks)
 r23    20% over the pin rows, walk 191.8 um    162
 t1     20% over the pin rows, walk 164.8 um    44
 t2     and 1% at the corners                   0
+t5     as t2, with t5's clock tree             17, at the east corner
 =====  ======================================  ===================
+
+The corners stay at the edge of their capacity, so the overflow follows the
+clock tree and the repair buffers that global routing meets there.
 
 10.5 Reduced revision
 ---------------------
