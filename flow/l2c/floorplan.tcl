@@ -103,6 +103,26 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   keep_out $x1 $spine_bottom $x2 $spine_top 20
 }
 
+# The buses of both banks of a side leave the spine past its corner, where
+# global routing still overflowed by one track on about 40 edges, each
+# shared with buffers and clock leaves placed in the spine (run t1). Top
+# cells fill at most 1% of the spine from 6 um inside the banks' last pin
+# to 12 um past their corner. A hard keep-out there would hold the spine's
+# tap and row-end cells, which detailed placement then rejects (DPL-0033).
+foreach {name side} {u_bank0 west u_bank1 east} {
+  lassign [spine_pin_span [$block findInst $name] $spine_bottom $spine_top] x1 x2
+  lassign [outline_of [$block findInst $name]] left bottom right top
+  if {$side eq "west"} {
+    set hard_from [expr {$x2 - 6.0}]
+    set hard_to   [expr {$right + 12.0}]
+  } else {
+    set hard_from [expr {$left - 12.0}]
+    set hard_to   [expr {$x1 + 6.0}]
+  }
+  puts "spine corner kept clear on the $side: $hard_from to $hard_to um"
+  keep_out $hard_from $spine_bottom $hard_to $spine_top 1
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -138,8 +158,10 @@ foreach port [ports_of axi_*] {
   [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
 
-# Clocks, resets, test and the register port are centred on the north edge.
+# Clocks, resets, test and the register port are centred on the north edge,
+# six M5 tracks apart. Three tracks apart, the router left 123 markers at
+# the die edge (run r23), where each pin's via up to M6 met its neighbour's.
 set die_width  [ord::dbu_to_microns [[$block getDieArea] dx]]
 set north_pins [ports_of {clk clk_reg rst_n rst_reg_n scan_en test_mode scan_in* scan_out* reg_*}]
-set step       0.144
+set step       0.288
 place_pin_row $north_pins north [expr {($die_width - [llength $north_pins] * $step) / 2}] $step M5
