@@ -752,22 +752,22 @@ about 0.65 times these.
 Point                                              Budget at SS     Measured
 =================================================  ===============  =============================
 Top to each partition clock pin                    200 to 260 ps,   253 to 284 ps, within 32 ps
-                                                   pins within      (t5)
+                                                   pins within      (r35)
                                                    40 ps
 Inside a partition, pin to flop or macro clock     230 to 420 ps    Bank 227 to 354 ps (r26 view),
 pin                                                                 walk 320 ps planned (r27
                                                                     placed view)
-Top's own flops                                    450 to 650 ps    555 to 639 ps (t5)
+Top's own flops                                    450 to 650 ps    555 to 639 ps (r35)
 Journal SRAM clock pins, ahead of the top's flops  about 40 ps      293 to 299 ps against a mean
-at FF                                                               of 344 ps (t5)
+at FF                                                               of 344 ps (r35)
 Skew between a top flop and a partition flop       at most 150 ps   Up to 159 ps, 109 ps at FF
-on one interface                                                    (t5)
+on one interface                                                    (r35)
 =================================================  ===============  =============================
 
-The figures of t5 are the flow's clock budget report after the tree, with
+The figures of r35 are the flow's clock budget report after the tree, with
 placement parasitics (``make cts-l2c``). The top's own flops are brought to the
 mean arrival of the partitions' flops, each partition pin's arrival plus the
-middle of the range in its view, 566 ps at t5. The tree builder does not reach
+middle of the range in its view, 566 ps at r35. The tree builder does not reach
 this by itself. It pads each partition pin until the pin's arrival and the
 insertion delay of the view add up alike, which put the walk's pin 47 ps after
 the banks', and it pads the top's registers and clock gates with chains of
@@ -934,9 +934,9 @@ at the corners.
 Run    Spine at the corners                    Overflow (tracks)
 =====  ======================================  ===================
 r23    20% over the pin rows, walk 191.8 um    162
-t1     20% over the pin rows, walk 164.8 um    44
-t2     and 1% at the corners                   0
-t5     as t2, with t5's clock tree             17, at the east corner
+r31    20% over the pin rows, walk 164.8 um    44
+r32    and 1% at the corners                   0
+r35    as r32, with r35's clock tree            17, at the east corner
 =====  ======================================  ===================
 
 The corners stay at the edge of their capacity, so the overflow follows the

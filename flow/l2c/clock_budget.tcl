@@ -475,7 +475,7 @@ proc net_arrival {net port corner {skip ""}} {
 # other partition pin's way, whose arrival comes nearest the target, and
 # stays on the one that it measures best on, if that gains 5 ps. A net
 # shared with another pin is left alone, because the wire that a moved pin
-# brings to it moves the other pin as well (t4: bank 1 from 253 to 361 ps).
+# brings to it moves the other pin as well (r34: bank 1 from 253 to 361 ps).
 proc level_partition_pins {port target corner} {
   set block [ord::get_db_block]
   foreach pin [partition_clock_pins] {
@@ -530,7 +530,7 @@ proc level_partition_pins {port target corner} {
 }
 
 # Nets on the way from the port to a partition pin. Nothing else moves
-# onto them, because a load added there moves the partition's pin (t3: the
+# onto them, because a load added there moves the partition's pin (r33: the
 # banks' pins from 232 and 253 ps to 346 and 360 ps).
 proc partition_pin_nets {} {
   set block [ord::get_db_block]

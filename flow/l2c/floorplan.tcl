@@ -105,7 +105,7 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
 
 # The buses of both banks of a side leave the spine past its corner, where
 # global routing still overflowed by one track on about 40 edges, each
-# shared with buffers and clock leaves placed in the spine (run t1). Top
+# shared with buffers and clock leaves placed in the spine (run r31). Top
 # cells fill at most 1% of the spine from 6 um inside the banks' last pin
 # to 12 um past their corner. A hard keep-out there would hold the spine's
 # tap and row-end cells, which detailed placement then rejects (DPL-0033).

@@ -48,7 +48,7 @@ remove_unloaded_clock_buffers
 # flops meet only with hold buffers when both share one arrival. Its clock
 # pin goes on the tree net that clocks it 40 ps ahead of the top's flops at
 # FF, where hold is judged. Its clock wire is long, and wire delay does not
-# scale with the corner, so a lead set at SS was gone at FF (run t1).
+# scale with the corner, so a lead set at SS was gone at FF (run r31).
 set sram_lead 40
 lassign [latency_range [top_flop_clock_pins] clk fast] count first fast_mean last
 attach_macro_clocks_early clk [expr {$fast_mean - $sram_lead}] fast
