@@ -90,7 +90,8 @@
       "+test=errors",
       "+test=full",
       "+test=regs",
-      "+test=reopen"
+      "+test=reopen",
+      "+test=resident"
     ]
   },
   "spec": "doc/plan.rst",

@@ -76,7 +76,8 @@
       "+test=reset_reg",
       "+test=errors",
       "+test=full",
-      "+test=regs"
+      "+test=regs",
+      "+test=resident"
     ]
   },
   "spec": "doc/plan.rst",

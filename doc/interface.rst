@@ -506,7 +506,13 @@ Journal burst    write    0      16      256 B     32 journal records
 Up to 32 reads are outstanding, one per fill-buffer slot. ``axi_rready`` is 1
 whenever the core is out of reset, so R beats are never held. The fabric may
 return the read data of different IDs in any order and interleaved. An R beat
-with an ID of 32 or above, which no read uses, is ignored. Line writes and
+with an ID of 32 or above, which no read uses, is ignored.
+
+A read ID is used again only after the last beat of its previous burst has
+been taken, also when an earlier beat of that burst returned an error and its
+walk has already failed. The block reads only the root node and nodes named by
+valid pointers, and it never reads an interior group while an earlier read of
+that group is outstanding. Line writes and
 journal bursts are sent in the order in which the journal passes them on. For
 one line this is the acceptance order of its UPDATEs. The block sends at most
 one AW and one W beat every two cycles, lets up to 16 writes wait for their

@@ -63,11 +63,14 @@ module l2c_axi_dram (
   int           stall_percent       = 0;
   int           wready_period       = 1;
   int           stray_beats         = 0;
+  int           random_hold         = 0;
   int unsigned  random_state        = 32'h1234_5679;
 
   bit           read_error  [logic [33:0]];   // by group, address[39:6]
   int           read_delay  [logic [33:0]];   // extra read latency by group
   bit           rlast_error [logic [33:0]];   // burst cut short, rlast on beat 3
+  bit           first_error [logic [33:0]];   // SLVERR on the first beat only
+  int           beat_hold   [logic [33:0]];   // cycles between the first beat and the rest
   bit           write_error [logic [35:0]];   // by line, address[39:4]
 
   // --------------------------------------------------------------------------
@@ -87,6 +90,9 @@ module l2c_axi_dram (
   int           peak_write_groups   = 0;
   int           protocol_errors     = 0;
   string        first_protocol_error = "";
+  int           duplicate_fetches   = 0;
+  string        first_duplicate     = "";
+  logic [33:0]  duplicate_groups    [$];
 
   longint       fetch_done_cycle    [logic [33:0]];
   bit           fetched_group       [logic [33:0]];
@@ -103,6 +109,7 @@ module l2c_axi_dram (
     int          length;
     int          beat;
     bit          error;
+    bit          first_error;
   } read_t;
 
   // Planned read beats by the edge at which each is taken
@@ -167,6 +174,8 @@ module l2c_axi_dram (
 
   function automatic void clear_statistics();
     fetch_count         = 0;
+    duplicate_fetches   = 0;
+    duplicate_groups.delete();
     peak_in_flight      = in_flight;
     peak_writes_waiting = writes_waiting;
     peak_write_groups   = write_groups();
@@ -221,26 +230,46 @@ module l2c_axi_dram (
   // The last beat takes the edge that the latency gives, or the next free
   // one when a delayed read collides. The earlier beats take the latest free
   // edges before it, so reads of different IDs interleave on the R channel.
-  function automatic void plan_read(input int serial, input int length, input longint due);
+  // A held read takes its first beat hold cycles ahead of the rest. A short
+  // latency that leaves no free edge before the last beat moves the whole
+  // read to the first free edges after it.
+  function automatic void plan_read(input int serial, input int length, input longint due, input int hold);
+    longint     edges [];
     longint     edge_index;
+    bit         fits;
     read_beat_t entry;
-    entry.serial = serial;
-    edge_index   = due;
+    edges      = new[length + 1];
+    edge_index = due + hold;
     while (beat_plan.exists(edge_index)) begin
       edge_index++;
     end
-    entry.beat = length;
-    beat_plan[edge_index] = entry;
+    edges[length] = edge_index;
+    fits          = 1'b1;
     for (int beat = length - 1; beat >= 0; beat--) begin
       edge_index--;
-      while (beat_plan.exists(edge_index)) begin
+      if (beat == 0) begin
+        edge_index -= hold;
+      end
+      while (beat_plan.exists(edge_index) && edge_index > cycle) begin
         edge_index--;
       end
-      if (edge_index <= cycle) begin
-        protocol_error("testbench: no free R edge for a read beat");
+      fits        = fits && edge_index > cycle;
+      edges[beat] = edge_index;
+    end
+    if (!fits) begin
+      edge_index = edges[length];
+      for (int beat = 0; beat <= length; beat++) begin
+        edge_index += (beat == 1) ? hold + 1 : 1;
+        while (beat_plan.exists(edge_index)) begin
+          edge_index++;
+        end
+        edges[beat] = edge_index;
       end
+    end
+    entry.serial = serial;
+    for (int beat = 0; beat <= length; beat++) begin
       entry.beat = beat;
-      beat_plan[edge_index] = entry;
+      beat_plan[edges[beat]] = entry;
     end
   endfunction
 
@@ -322,20 +351,33 @@ module l2c_axi_dram (
           protocol_error($sformatf("read ID %0d reused before its last beat", axi_arid));
         end
       end
+      foreach (reads[i]) begin
+        if (reads[i].address[39:6] == axi_araddr[39:6]) begin
+          duplicate_fetches++;
+          duplicate_groups.push_back(axi_araddr[39:6]);
+          if (duplicate_fetches == 1) begin
+            first_duplicate = $sformatf("group %h fetched on ID %0d while ID %0d still reads it", axi_araddr,
+                                        axi_arid, reads[i].id);
+          end
+        end
+      end
       if (open_line_writes.exists(axi_araddr[39:6]) && open_line_writes[axi_araddr[39:6]] > 0) begin
         protocol_error($sformatf("fetch of group %h while a write-through to it is outstanding",
                                  axi_araddr));
       end
       fetched_group[axi_araddr[39:6]] = 1'b1;
-      request.serial  = next_serial;
-      request.id      = axi_arid;
-      request.address = axi_araddr;
-      request.length  = rlast_error.exists(axi_araddr[39:6]) ? axi_arlen - 1 : axi_arlen;
-      request.beat    = 0;
-      request.error   = read_error.exists(axi_araddr[39:6]);
+      request.serial      = next_serial;
+      request.id          = axi_arid;
+      request.address     = axi_araddr;
+      request.length      = rlast_error.exists(axi_araddr[39:6]) ? axi_arlen - 1 : axi_arlen;
+      request.beat        = 0;
+      request.error       = read_error.exists(axi_araddr[39:6]);
+      request.first_error = first_error.exists(axi_araddr[39:6]);
       plan_read(next_serial, request.length,
                 cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0)
-                + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0));
+                + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0),
+                beat_hold.exists(axi_araddr[39:6]) ? beat_hold[axi_araddr[39:6]] :
+                (random_hold > 0 ? int'(next_random() % (random_hold + 1)) : 0));
       next_serial++;
       reads.push_back(request);
       fetch_count++;
@@ -380,7 +422,8 @@ module l2c_axi_dram (
         axi_rvalid    <= 1'b1;
         axi_rid       <= reads[index].id;
         axi_rdata     <= read_line(beat_address);
-        axi_rresp     <= reads[index].error ? RESP_SLVERR : RESP_OKAY;
+        axi_rresp     <= (reads[index].error || (reads[index].first_error && reads[index].beat == 0)) ?
+                         RESP_SLVERR : RESP_OKAY;
         axi_rlast     <= reads[index].beat == reads[index].length;
       end else if (stray_beats > 0 && reads.size() > 0 && !stray_current) begin
         stray_beat();

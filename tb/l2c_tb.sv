@@ -404,9 +404,13 @@ module l2c_tb;
       presenting = 1'b0;
     end
 
-    // Leaf fetches, from the AR handshake to the last R beat
+    // Leaf fetches, from the AR handshake to the last R beat. A fetch
+    // outside every node means that a pointer was read from the wrong data.
     if (axi_arvalid && axi_arready) begin
       fetch_issue[axi_arid] = cycle;
+      if (core_reset_cycles == 0 && !map_node.exists(axi_araddr[39:9])) begin
+        fail($sformatf("fetch of %h, where the map has no node", axi_araddr));
+      end
       if (counting_fetches && leaf_block.exists(axi_araddr[39:10])) begin
         leaf_fetch_edges.push_back(cycle);
       end
@@ -752,6 +756,7 @@ module l2c_tb;
   logic [39:0] level2_nodes  [logic [5:0]];
   logic [39:0] level1_nodes  [logic [11:0]];
   logic [39:0] leaf_nodes    [logic [17:0]];
+  bit          map_node      [logic [30:0]];
 
   function automatic logic [27:0] lbn_at(input int level3, input int level2, input int level1,
                                          input int index, input int offset = 0);
@@ -768,6 +773,9 @@ module l2c_tb;
     logic [39:0] address;
     address   = (next_node + 40'(bytes - 1)) & ~40'(bytes - 1);
     next_node = address + 40'(bytes);
+    for (int offset = 0; offset < bytes; offset += 512) begin
+      map_node[address[39:9] + 31'(offset / 512)] = 1'b1;
+    end
     return address;
   endfunction
 
@@ -1296,57 +1304,120 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
-  // A line walked again right behind its close. Twenty-four cold lines of
-  // bank 0 stay pending, their leaf groups slowed in DRAM, while line X of
-  // the same bank is walked again at each step: an UPDATE of X, a lookup of
-  // X that meets the end of the UPDATE's sequence, and a second lookup 13
-  // cycles after the first. The first lookup comes one cycle later at each
-  // step, and both lie outside the UPDATE's range, so that neither is held
-  // at dispatch. Once the walk has closed everything, every line hits in
-  // its bank and goes to the walk no more.
-  function automatic logic [27:0] blocker_line(input int i);
-    return lbn_at(6, 0, i / 16, 4 * (i % 16));
+  // A line walked again right behind its close. Cold lines of bank 0 stay
+  // pending, their leaf groups slowed in DRAM, so that line X of the same
+  // bank takes the pending entry after theirs. X is walked again at each
+  // step: an UPDATE of blocks 12 to 15, a lookup of X that meets the end of
+  // the UPDATE's sequence, and a second lookup 13 cycles after the first.
+  // The first lookup comes one cycle later at each step. Both lie outside
+  // the UPDATE's range, so neither is held at dispatch, but the UPDATEs
+  // alternately split and join the extent that holds them, so each must
+  // see the UPDATE ahead of it. Once the walk has closed everything, every
+  // line hits in its bank and goes to the walk no more.
+  localparam logic [39:0] WALKED_AGAIN_CHUNK = 40'h00_5A00_0000;
+
+  function automatic logic [27:0] blocker_line(input int call, input int i);
+    return lbn_at(6, 0, 2 * call + i / 16, 4 * (i % 16));
   endfunction
 
-  task automatic walked_again_behind_pending(input int steps);
+  function automatic logic [27:0] walked_again_line(input int call);
+    return lbn_at(6, 1, 2 + call, 0);
+  endfunction
+
+  function automatic void plan_walked_again(input int call);
+    logic [23:0] line;
+    build_leaf(blocker_line(call, 0), 1'b1);
+    build_leaf(blocker_line(call, 16), 1'b1);
+    build_leaf(walked_again_line(call), 1'b1);
+    line = line_of(walked_again_line(call));
+    model.place(line, 0, 15, WALKED_AGAIN_CHUNK, 8'h01);
+    store_line(line);
+  endfunction
+
+  task automatic walked_again_behind_pending(input int call, input int blockers, input int steps);
     logic [27:0] line;
     logic [31:0] parks;
-    line = lbn_at(6, 1, 2, 0);
+    line = walked_again_line(call);
     lookup(line);
     wait_responses();
 
-    for (int i = 0; i < 24; i++) begin
-      dram.read_delay[group_of(blocker_line(i))] = 400 * steps;
-      lookup(blocker_line(i));
+    for (int i = 0; i < blockers; i++) begin
+      dram.read_delay[group_of(blocker_line(call, i))] = 400 * steps;
+      lookup(blocker_line(call, i));
     end
     for (int step = 0; step < steps; step++) begin
-      update(line, 3, random_chunk(), random_flags(), step == 0 ? 0 : 200);
+      update(line + 28'd12, 3, step % 2 == 0 ? random_chunk() : WALKED_AGAIN_CHUNK + 40'd12, 8'h01,
+             step == 0 ? 0 : 200);
       lookup(line + 28'd8, 0, 32 + step);
-      lookup(line + 28'd12, 0, 12);
+      lookup(line + 28'd4, 0, 12);
     end
     wait_quiet();
     dram.read_delay.delete();
 
     reg_read(REG_PARK_COUNT, parks);
-    for (int i = 0; i < 24; i++) begin
-      lookup(blocker_line(i) + 28'(pick(16)));
+    for (int i = 0; i < blockers; i++) begin
+      lookup(blocker_line(call, i) + 28'(pick(16)));
     end
     lookup(line + 28'(pick(16)));
     wait_responses();
     reg_expect(REG_PARK_COUNT, parks);
   endtask
 
+  // Review case S3. Walks 2 to 8 of a cold sequential read are stepped
+  // before the root group lands and must wait on its slot. Each read of 32
+  // windows goes under a root group of its own, with the read latency
+  // swept so that the root, level 2 and level 1 groups land at different
+  // points of those steps, and with the last three beats of every read
+  // held back in every second read.
+  localparam int COLD_ROOT_READS = 6;
+  localparam int COLD_ROOT_LATENCY [COLD_ROOT_READS] = '{6, 12, 20, 30, 44, 64};
+
+  function automatic logic [27:0] cold_root_line(input int read, input int index);
+    return lbn_at(8 * (read + 1), 0, 0, index);
+  endfunction
+
+  task automatic check_sequential_fetches(input string name);
+    print_fetches(name);
+    if (dram.fetch_count != 11) begin
+      fail($sformatf("%s: 32 sequential windows took %0d fetches, expected 11", name, dram.fetch_count));
+    end
+    if (dram.duplicate_fetches > 0) begin
+      fail($sformatf("%s: %0d fetches of a group already in flight, first %s", name, dram.duplicate_fetches,
+                     dram.first_duplicate));
+    end
+  endtask
+
+  task automatic cold_sequential_roots();
+    for (int read = 0; read < COLD_ROOT_READS; read++) begin
+      dram.read_latency = COLD_ROOT_LATENCY[read];
+      if (read % 2 == 1) begin
+        dram.beat_hold[{ROOT_ADDRESS[39:9], 3'(read + 1)}] = 3 * COLD_ROOT_LATENCY[read];
+      end
+      dram.clear_statistics();
+      for (int index = 0; index < 32; index++) begin
+        lookup(cold_root_line(read, index));
+      end
+      wait_responses();
+      check_sequential_fetches($sformatf("cold_seq_root_%0d", COLD_ROOT_LATENCY[read]));
+    end
+    dram.read_latency = 380;
+    dram.beat_hold.delete();
+  endtask
+
   task automatic run_cold_seq();
     for (int level1 = 0; level1 < 4; level1++) begin
       build_leaf(lbn_at(3, 0, level1, 0), 1'b1);
+    end
+    for (int read = 0; read < COLD_ROOT_READS; read++) begin
+      build_leaf(cold_root_line(read, 0), 1'b1);
     end
     for (int node = 0; node < 16; node++) begin
       build_leaf(table_line(node, 0), 1'b1);
     end
     build_leaf(lbn_at(5, 0, 0, 0), 1'b1);
-    build_leaf(blocker_line(0), 1'b1);
-    build_leaf(blocker_line(16), 1'b1);
-    build_leaf(lbn_at(6, 1, 2, 0), 1'b1);
+    for (int call = 0; call < 3; call++) begin
+      plan_walked_again(call);
+    end
     build_leaf(lbn_at(7, 0, 0, 0), 1'b1);
 
     // 32 windows, eight leaf groups under one path
@@ -1356,10 +1427,10 @@ module l2c_tb;
       lookup(lbn_at(3, 0, 0, index));
     end
     wait_responses();
-    print_fetches("cold_seq_32");
-    if (dram.fetch_count != 11) begin
-      fail($sformatf("32 sequential windows took %0d fetches, expected 11", dram.fetch_count));
-    end
+    check_sequential_fetches("cold_seq_32");
+
+    case_start("cold_seq: S3, 32 windows under cold root groups at six read latencies");
+    cold_sequential_roots();
 
     // 192 windows of three more leaf nodes
     case_start("cold_seq: 192 windows of three more leaf nodes");
@@ -1380,7 +1451,10 @@ module l2c_tb;
     case_start("cold_seq: groups read again after their write-throughs");
     fetch_after_write_throughs();
     case_start("cold_seq: a line walked again behind 24 pending lines of its bank");
-    walked_again_behind_pending(11);
+    walked_again_behind_pending(0, 24, 11);
+    case_start("cold_seq: the same behind 8 and 25 pending lines");
+    walked_again_behind_pending(1, 8, 11);
+    walked_again_behind_pending(2, 25, 11);
     case_start("cold_seq: write-throughs of twelve groups with the write responses held");
     write_throughs_of_twelve_groups();
   endtask
@@ -2080,6 +2154,61 @@ module l2c_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: resident
+  // --------------------------------------------------------------------------
+  // Review case S2. 64 leaf nodes hang from 32 level 1 nodes under four
+  // level 2 nodes, so the walks need 97 interior groups, three times the
+  // fill buffer, and once the free slots are gone every fetch takes the
+  // slot of a resident group. The leaf table keeps 16 of the 64 leaf node
+  // addresses, so most walks read a pointer from a resident level 1 group.
+  // Spread read latencies and held beats land first beats at every point
+  // of a step. Every response is compared with the model, and a pointer
+  // read from the wrong data sends a fetch outside the map.
+  function automatic logic [27:0] resident_leaf(input int leaf);
+    return lbn_at(12 + leaf % 4, 8 * ((leaf / 4) % 8), 8 * (leaf / 32), 0);
+  endfunction
+
+  task automatic resident_traffic(input int count, input string name);
+    logic [27:0] line;
+    dram.clear_statistics();
+    for (int i = 0; i < count; i++) begin
+      line = resident_leaf(pick(64)) + 28'(16 * pick(64));
+      if (pick(8) == 0) begin
+        random_update(line, pick(4));
+      end else begin
+        lookup(line + 28'(pick(16)), pick(16), pick(4) == 0 ? pick(6) : 0);
+      end
+    end
+    wait_quiet(100000);
+    print_fetches(name);
+    foreach (dram.duplicate_groups[i]) begin
+      if (!leaf_block.exists(dram.duplicate_groups[i][33:4])) begin
+        fail($sformatf("%s: interior group %h fetched while a fetch of it was in flight", name,
+                       {dram.duplicate_groups[i], 6'b0}));
+      end
+    end
+  endtask
+
+  task automatic run_resident();
+    for (int leaf = 0; leaf < 64; leaf++) begin
+      build_leaf(resident_leaf(leaf), 1'b1);
+    end
+
+    case_start("resident: S2, walks through 97 interior groups at short read latencies");
+    dram.read_latency = 12;
+    dram.read_jitter  = 40;
+    dram.random_hold  = 24;
+    resident_traffic(500, "resident_short");
+
+    case_start("resident: S2, the same walks behind full-length reads");
+    dram.read_latency = 380;
+    dram.read_jitter  = 24;
+    resident_traffic(200, "resident_long");
+    dram.random_hold  = 0;
+    check_dram_lines();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: reset_core
   // --------------------------------------------------------------------------
   task automatic run_reset_core();
@@ -2275,6 +2404,44 @@ module l2c_tb;
   // --------------------------------------------------------------------------
   // Run: errors
   // --------------------------------------------------------------------------
+  // Review case S4. Sixteen leaf node addresses are made known, then 96
+  // misses on groups of those nodes keep every slot of the fill buffer
+  // busy. Six leaf fetches return SLVERR on their first beat and the other
+  // three beats 150 cycles later, between the beats of other reads. A slot
+  // freed at the error would be taken by a waiting miss while its beats are
+  // still due, which the DRAM model reports as a read ID used twice.
+  function automatic logic [27:0] error_group_line(input int level3, input int group);
+    return lbn_at(level3, 0, group % 16, 4 * (1 + group / 16) + group % 4);
+  endfunction
+
+  task automatic first_beat_errors(input int level3);
+    logic [27:0] line;
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      lookup(lbn_at(level3, 0, leaf, 0));
+    end
+    wait_responses();
+
+    for (int group = 0; group < 96; group++) begin
+      line = error_group_line(level3, group);
+      if (group % 16 == 5) begin
+        dram.first_error[group_of(line)] = 1'b1;
+        dram.beat_hold[group_of(line)]   = 150;
+        model.window(line[27:4]).fault   = FAULT_WALK;
+      end
+      lookup(line + 28'(pick(16)), pick(16));
+    end
+    wait_quiet();
+
+    dram.first_error.delete();
+    dram.beat_hold.delete();
+    for (int group = 5; group < 96; group += 16) begin
+      line = error_group_line(level3, group);
+      model.window(line[27:4]).fault = FAULT_NONE;
+      lookup(line + 28'(pick(16)));
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_errors();
     logic [27:0]  line;
     logic [127:0] bits;
@@ -2305,6 +2472,7 @@ module l2c_tb;
     write_record(level1_nodes[{6'd47, 6'd2}], 0, read_record(level1_nodes[{6'd47, 6'd2}], 0) ^ 64'h8000_0000_0000_0000);
     for (int i = 0; i < 16; i++) begin
       build_leaf(lbn_at(48, 0, i, 0), 1'b1);
+      build_leaf(lbn_at(49, 0, i, 0), 1'b1);
     end
 
     // Single errors in data and check bits are corrected
@@ -2453,6 +2621,9 @@ module l2c_tb;
       random_update(line + 28'(16 * i));
     end
     wait_quiet();
+
+    case_start("errors: S4, SLVERR on the first beat of leaf fetches under full load");
+    first_beat_errors(49);
 
     // Invalid root and level 2 pointers
     case_start("errors: invalid root and level 2 pointers");
@@ -2781,6 +2952,50 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
+  // Every close row taken. 48 groups under three known leaf nodes take a
+  // lookup on three of their lines and an UPDATE on the fourth, so that
+  // the lines of every group are in all four banks. Their fetches land
+  // close together while the east link is mostly stalled, so markers come
+  // back slowly, the four close rows fill, and entries keep their owed
+  // closes until a row is free or their last CLOSE is sent. Once the walk
+  // has closed everything, every line hits in its bank and goes to the
+  // walk no more.
+  function automatic logic [27:0] closing_line(input int level3, input int group, input int line);
+    return lbn_at(level3, 0, group / 16, 4 * (group % 16) + line);
+  endfunction
+
+  task automatic closes_with_rows_taken(input int level3);
+    logic [31:0] parks;
+    for (int leaf = 0; leaf < 3; leaf++) begin
+      lookup(closing_line(level3, 16 * leaf, 0));
+    end
+    wait_responses();
+
+    ext_stall_percent = 90;
+    for (int group = 0; group < 48; group++) begin
+      for (int line = 0; line < 4; line++) begin
+        if (line == group % 4) begin
+          random_update(closing_line(level3, group, line));
+        end else begin
+          lookup(closing_line(level3, group, line) + 28'(pick(16)), pick(16));
+        end
+      end
+    end
+    wait_responses(30000);
+    ext_stall_percent = 0;
+    wait_quiet();
+
+    reg_read(REG_PARK_COUNT, parks);
+    for (int group = 0; group < 48; group++) begin
+      for (int line = 0; line < 4; line++) begin
+        lookup(closing_line(level3, group, line) + 28'(pick(16)));
+      end
+    end
+    wait_responses();
+    reg_expect(REG_PARK_COUNT, parks);
+    check_dram_lines();
+  endtask
+
   task automatic run_full();
     int          first_batch;
     int          second_batch;
@@ -2798,6 +3013,9 @@ module l2c_tb;
     plan_same_set(55, 0, 5, 16);
     build_leaf(lbn_at(56, 0, 0, 0), 1'b1);
     plan_high_entries(57);
+    for (int leaf = 0; leaf < 3; leaf++) begin
+      build_leaf(lbn_at(59, 0, leaf, 0), 1'b1);
+    end
 
     // The pending table starts empty here, so its entries are taken in
     // order. The random streams are put back afterwards, so that the cases
@@ -2903,6 +3121,9 @@ module l2c_tb;
 
     case_start("full: traffic on high entries behind thirteen slow walks");
     high_entries(57);
+
+    case_start("full: every close row taken, 48 groups closing behind a stalled east link");
+    closes_with_rows_taken(59);
 
     case_start("full: four ways pending, update of a fifth line");
     update_held_line(55);
@@ -3118,6 +3339,8 @@ module l2c_tb;
       random_state = 1;
     end
     model = new();
+    map_node[ROOT_ADDRESS[39:9]] = 1'b1;
+    map_node[ROOT_COPY[39:9]]    = 1'b1;
     for (int i = 0; i < 256; i++) begin
       tag_busy[i]     = 1'b0;
       accept_cycle[i] = -1;
@@ -3139,6 +3362,7 @@ module l2c_tb;
       "full":       run_full();
       "regs":       run_regs();
       "reopen":     run_reopen();
+      "resident":   run_resident();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
