@@ -1308,12 +1308,16 @@ module l2c_tb;
   // pending, their leaf groups slowed in DRAM, so that line X of the same
   // bank takes the pending entry after theirs. X is walked again at each
   // step: an UPDATE of blocks 12 to 15, a lookup of X that meets the end of
-  // the UPDATE's sequence, and a second lookup 13 cycles after the first.
-  // The first lookup comes one cycle later at each step. Both lie outside
-  // the UPDATE's range, so neither is held at dispatch, but the UPDATEs
-  // alternately split and join the extent that holds them, so each must
-  // see the UPDATE ahead of it. Once the walk has closed everything, every
-  // line hits in its bank and goes to the walk no more.
+  // the UPDATE's sequence, a second UPDATE of blocks 12 to 15 one cycle
+  // behind it, and a last lookup 8 to 16 cycles later. The first lookup
+  // comes one cycle later at each step. The lookups lie outside the
+  // UPDATEs' range, so none is held at dispatch, but the two UPDATEs of a
+  // step split and join the extent that holds them, so each lookup must
+  // see the UPDATE ahead of it. When the marker of the first sequence has
+  // gone before the second UPDATE arrives, the line must stay pending
+  // through the close, or the last lookup answers from the old line. Once
+  // the walk has closed everything, every line hits in its bank and goes
+  // to the walk no more.
   localparam logic [39:0] WALKED_AGAIN_CHUNK = 40'h00_5A00_0000;
 
   function automatic logic [27:0] blocker_line(input int call, input int i);
@@ -1346,10 +1350,10 @@ module l2c_tb;
       lookup(blocker_line(call, i));
     end
     for (int step = 0; step < steps; step++) begin
-      update(line + 28'd12, 3, step % 2 == 0 ? random_chunk() : WALKED_AGAIN_CHUNK + 40'd12, 8'h01,
-             step == 0 ? 0 : 200);
+      update(line + 28'd12, 3, random_chunk(), 8'h01, step == 0 ? 0 : 200);
       lookup(line + 28'd8, 0, 32 + step);
-      lookup(line + 28'd4, 0, 12);
+      update(line + 28'd12, 3, WALKED_AGAIN_CHUNK + 40'd12, 8'h01, 1);
+      lookup(line + 28'd4 + 28'(step % 4), 0, 8 + 4 * (step % 3));
     end
     wait_quiet();
     dram.read_delay.delete();
@@ -2952,12 +2956,15 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
-  // Every close row taken. 48 groups under three known leaf nodes take a
-  // lookup on three of their lines and an UPDATE on the fourth, so that
-  // the lines of every group are in all four banks. Their fetches land
-  // close together while the east link is mostly stalled, so markers come
-  // back slowly, the four close rows fill, and entries keep their owed
-  // closes until a row is free or their last CLOSE is sent. Once the walk
+  // Every close row taken. The four lines of 48 groups under three leaf
+  // nodes, one line in each bank, are made resident. With the east link
+  // stalled for 90% of cycles, each line then takes an UPDATE of the whole
+  // window, so the groups' sequences and markers queue behind the
+  // responses, the four close rows fill, and entries keep their owed
+  // closes until a row is free or their last CLOSE is sent. Two rounds of
+  // lookups of the lines follow in random order through the drain, many
+  // of them while their line is pending with the UPDATE not yet replayed,
+  // so a line closed early would answer from its old copy. Once the walk
   // has closed everything, every line hits in its bank and goes to the
   // walk no more.
   function automatic logic [27:0] closing_line(input int level3, input int group, input int line);
@@ -2966,19 +2973,32 @@ module l2c_tb;
 
   task automatic closes_with_rows_taken(input int level3);
     logic [31:0] parks;
-    for (int leaf = 0; leaf < 3; leaf++) begin
-      lookup(closing_line(level3, 16 * leaf, 0));
+    int          order [$];
+    for (int group = 0; group < 48; group++) begin
+      for (int line = 0; line < 4; line++) begin
+        lookup(closing_line(level3, group, line) + 28'(pick(16)), pick(16));
+        order.push_back(4 * group + line);
+      end
     end
-    wait_responses();
+    wait_quiet();
 
     ext_stall_percent = 90;
     for (int group = 0; group < 48; group++) begin
       for (int line = 0; line < 4; line++) begin
-        if (line == group % 4) begin
-          random_update(closing_line(level3, group, line));
-        end else begin
-          lookup(closing_line(level3, group, line) + 28'(pick(16)), pick(16));
-        end
+        update(closing_line(level3, group, line), 15, random_chunk(), random_flags());
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 191; i > 0; i--) begin
+        int other;
+        int kept;
+        other        = pick(i + 1);
+        kept         = order[i];
+        order[i]     = order[other];
+        order[other] = kept;
+      end
+      foreach (order[i]) begin
+        lookup(closing_line(level3, order[i] / 4, order[i] % 4) + 28'(pick(16)), 0, pick(8));
       end
     end
     wait_responses(30000);
