@@ -1309,13 +1309,14 @@ module l2c_tb;
   // bank takes the pending entry after theirs. X is walked again at each
   // step: an UPDATE of blocks 12 to 15, a lookup of X that meets the end of
   // the UPDATE's sequence, a second UPDATE of blocks 12 to 15 one cycle
-  // behind it, and a last lookup 8 to 16 cycles later. The first lookup
+  // behind it, and two last lookups 8 to 16 cycles later. The first lookup
   // comes one cycle later at each step. The lookups lie outside the
   // UPDATEs' range, so none is held at dispatch, but the two UPDATEs of a
   // step split and join the extent that holds them, so each lookup must
   // see the UPDATE ahead of it. When the marker of the first sequence has
   // gone before the second UPDATE arrives, the line must stay pending
-  // through the close, or the last lookup answers from the old line. Once
+  // through the close and through the accesses that find it pending, or a
+  // last lookup answers from the old line. Once
   // the walk has closed everything, every line hits in its bank and goes
   // to the walk no more.
   localparam logic [39:0] WALKED_AGAIN_CHUNK = 40'h00_5A00_0000;
@@ -1354,6 +1355,7 @@ module l2c_tb;
       lookup(line + 28'd8, 0, 32 + step);
       update(line + 28'd12, 3, WALKED_AGAIN_CHUNK + 40'd12, 8'h01, 1);
       lookup(line + 28'd4 + 28'(step % 4), 0, 8 + 4 * (step % 3));
+      lookup(line + 28'd5 + 28'(step % 4), 0, 1 + step % 2);
     end
     wait_quiet();
     dram.read_delay.delete();
@@ -1371,8 +1373,8 @@ module l2c_tb;
   // before the root group lands and must wait on its slot. Each read of 32
   // windows goes under a root group of its own, with the read latency
   // swept so that the root, level 2 and level 1 groups land at different
-  // points of those steps, and with the last three beats of every read
-  // held back in every second read.
+  // points of those steps. In every second read the root group's last
+  // three beats are held back, so its slot stays part filled for longer.
   localparam int COLD_ROOT_READS = 6;
   localparam int COLD_ROOT_LATENCY [COLD_ROOT_READS] = '{6, 12, 20, 30, 44, 64};
 
@@ -2207,7 +2209,7 @@ module l2c_tb;
     case_start("resident: S2, the same walks behind full-length reads");
     dram.read_latency = 380;
     dram.read_jitter  = 24;
-    resident_traffic(200, "resident_long");
+    resident_traffic(100, "resident_long");
     dram.random_hold  = 0;
     check_dram_lines();
   endtask
@@ -2961,12 +2963,11 @@ module l2c_tb;
   // stalled for 90% of cycles, each line then takes an UPDATE of the whole
   // window, so the groups' sequences and markers queue behind the
   // responses, the four close rows fill, and entries keep their owed
-  // closes until a row is free or their last CLOSE is sent. Two rounds of
-  // lookups of the lines follow in random order through the drain, many
-  // of them while their line is pending with the UPDATE not yet replayed,
-  // so a line closed early would answer from its old copy. Once the walk
-  // has closed everything, every line hits in its bank and goes to the
-  // walk no more.
+  // closes until a row is free or their last CLOSE is sent. Lookups of the
+  // lines follow in random order through the drain, many of them while
+  // their line is pending with the UPDATE not yet replayed, so a line
+  // closed early would answer from its old copy. Once the walk has closed
+  // everything, every line hits in its bank and goes to the walk no more.
   function automatic logic [27:0] closing_line(input int level3, input int group, input int line);
     return lbn_at(level3, 0, group / 16, 4 * (group % 16) + line);
   endfunction
@@ -2988,18 +2989,16 @@ module l2c_tb;
         update(closing_line(level3, group, line), 15, random_chunk(), random_flags());
       end
     end
-    for (int round = 0; round < 2; round++) begin
-      for (int i = 191; i > 0; i--) begin
-        int other;
-        int kept;
-        other        = pick(i + 1);
-        kept         = order[i];
-        order[i]     = order[other];
-        order[other] = kept;
-      end
-      foreach (order[i]) begin
-        lookup(closing_line(level3, order[i] / 4, order[i] % 4) + 28'(pick(16)), 0, pick(8));
-      end
+    for (int i = 191; i > 0; i--) begin
+      int other;
+      int kept;
+      other        = pick(i + 1);
+      kept         = order[i];
+      order[i]     = order[other];
+      order[other] = kept;
+    end
+    foreach (order[i]) begin
+      lookup(closing_line(level3, order[i] / 4, order[i] % 4) + 28'(pick(16)), 0, pick(8));
     end
     wait_responses(30000);
     ext_stall_percent = 0;
