@@ -1,15 +1,15 @@
 name,figure,value
 l2c_bank,bench_hit_latency_cycles,12
 l2c_bank,bench_hit_lookups_per_cycle,1
-l2c_bank,cell_area_um2,5062.82
+l2c_bank,cell_area_um2,4782.05
 l2c_bank,core_area_um2,21017.8
 l2c_bank,die_area_um2,21667
 l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,4
-l2c_bank,hold_slack_ns,0.011983
+l2c_bank,hold_slack_ns,0.005891
 l2c_bank,period_ns,1.176
-l2c_bank,power_mw,37.4731
-l2c_bank,setup_slack_ns,-0.033802
-l2c_bank,synth_cells,27311
+l2c_bank,power_mw,37.4667
+l2c_bank,setup_slack_ns,-0.023514
+l2c_bank,synth_cells,27695
 l2c_bank,timed_endpoints,27626
-l2c_bank,wire_length_um,222494
+l2c_bank,wire_length_um,218786
