@@ -200,3 +200,51 @@ eco-%:
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view of a level comes from the database that sign-off judged in
+# VARIANT and from sign-off's own parasitics and netlist. Each corner's
+# Liberty and each mode's SDC is written in a session of its own. The views
+# land in build/handoff/VARIANT, and the manifest in handoff/VARIANT with
+# copies of the LEF, Liberty and SDC. HANDOFF_RUNS and HANDOFF_COMMITS name
+# each level's run and its commit (l2c_bank=r26 ...) for the manifest.
+.PHONY: handoff
+
+HANDOFF_CORNERS = slow:SS typical:TT fast:FF
+HANDOFF_MODES   = func shift
+HANDOFF_RUNS    ?=
+HANDOFF_COMMITS ?=
+
+signoff_out = build/signoff/$(1)$(if $(filter reduced,$(VARIANT)),-reduced)
+handoff_dir = $(CURDIR)/build/handoff/$(VARIANT)/$(1)
+handoff_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/handoff.tcl \
+                HANDOFF_DATABASE=$(CURDIR)/$(call results,$(1))/6_final.odb HANDOFF_DIR=$(call handoff_dir,$(1))
+
+handoff: $(addprefix handoff-,$(LEVELS))
+	$(PYTHON_EXE) scripts/handoff_manifest.py --variant $(VARIANT) --views build/handoff/$(VARIANT) \
+	  --out handoff/$(VARIANT) --runs '$(HANDOFF_RUNS)' --commits '$(HANDOFF_COMMITS)' \
+	  $(foreach level,$(LEVELS),--level $(level):$(call results,$(level)):$(call signoff_out,$(level)))
+ifeq ($(VARIANT),reduced)
+	$(PYTHON_EXE) scripts/compare_pins.py --base build/results/asap7/l2c/base/6_final.def \
+	  --revision $(call results,l2c)/6_final.def --strip-fraction 0.05 --table handoff/reduced/l2c_pins.csv
+endif
+
+handoff-%:
+	@test -f $(call results,$*)/6_final.odb || { echo "handoff-$*: no database $(call results,$*)/6_final.odb" >&2; exit 1; }
+	@test -f $(call signoff_out,$*)/parasitics/SS.spef || { echo "handoff-$*: no sign-off parasitics in $(call signoff_out,$*)" >&2; exit 1; }
+	rm -rf $(call handoff_dir,$*)
+	mkdir -p $(call handoff_dir,$*)
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(CURDIR)/$(call signoff_out,$*)/parasitics/$${pair##*:}.spef; \
+	  $(call handoff_run,$*) RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner HANDOFF_SPEF=$$spef || exit 1; \
+	  cp $$spef $(call handoff_dir,$*)/$*_$$corner.spef; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_run,$*) RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow HANDOFF_MODE=$$mode \
+	    HANDOFF_SPEF=$(CURDIR)/$(call signoff_out,$*)/parasitics/SS.spef || exit 1; \
+	done
+	cp $(call results,$*)/6_final.gds $(call handoff_dir,$*)/$*.gds
+	cp $(call signoff_out,$*)/layout/final.v $(call handoff_dir,$*)/$*.v
+
