@@ -210,7 +210,7 @@ eco-%:
 # land in build/handoff/VARIANT, and the manifest in handoff/VARIANT with
 # copies of the LEF, Liberty and SDC. HANDOFF_RUNS and HANDOFF_COMMITS name
 # each level's run and its commit (l2c_bank=r26 ...) for the manifest.
-.PHONY: handoff
+.PHONY: handoff release
 
 HANDOFF_CORNERS = slow:SS typical:TT fast:FF
 HANDOFF_MODES   = func shift
@@ -248,3 +248,24 @@ handoff-%:
 	cp $(call results,$*)/6_final.gds $(call handoff_dir,$*)/$*.gds
 	cp $(call signoff_out,$*)/layout/final.v $(call handoff_dir,$*)/$*.v
 
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# The base is built and judged by the signoff target, then the reduced
+# revision is built on it, and every level of both is judged against the
+# release bars, the partitions first. Each run writes to the folder where
+# the top's check of its levels looks. A failing run does not stop the
+# others, and make fails at the end.
+release:
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) final-l2c VARIANT=reduced || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --release --out build/signoff/$$level || status=1; \
+	done; \
+	for level in $(PARTITIONS); do \
+	  signoff run signoff/$${level}_reduced.toml -D variant=reduced --release --out build/signoff/$$level-reduced || status=1; \
+	done; \
+	signoff run signoff/l2c_reduced.toml -D variant=reduced -D partitions=reduced --release \
+	  --out build/signoff/l2c-reduced || status=1; \
+	exit $$status
