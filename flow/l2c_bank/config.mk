@@ -41,3 +41,14 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
+
+# ----------------------------------------------------------------------------
+# Reduced revision
+# ----------------------------------------------------------------------------
+# The strip along the top's north edge takes 6.16 um from each partition
+# row. The core keeps the base core's area, 10.8 um wider, so that the
+# frozen netlist meets the base's density.
+ifeq ($(FLOW_VARIANT),reduced)
+export DIE_AREA  = 0 0 197.424 109.94
+export CORE_AREA = 1.08 1.08 196.344 108.86
+endif
