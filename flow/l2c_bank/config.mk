@@ -51,4 +51,10 @@ export PLACE_DENSITY = 0.62
 ifeq ($(FLOW_VARIANT),reduced)
 export DIE_AREA  = 0 0 197.424 109.94
 export CORE_AREA = 1.08 1.08 196.344 108.86
+
+# The chains are stitched in the closed base's order, read from its final
+# database, so that the netlist differs from it only by sizing and
+# buffering. Give BASE_DATABASE the eco variant's if the base closed there.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
+export BASE_DATABASE        ?= build/results/asap7/l2c_bank/base/6_final.odb
 endif
