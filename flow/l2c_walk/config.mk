@@ -76,3 +76,22 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # sign-off with its remaining markers listed. Uncapped, it had not ended
 # after four passes and two hours (runs r16 and r19).
 export DETAILED_ROUTE_END_ITERATION = 3
+
+# ----------------------------------------------------------------------------
+# Reduced revision
+# ----------------------------------------------------------------------------
+# The walk loses 6.16 um of height. The present netlist fills 54.7% of a
+# core of the base's area at global placement, which leaves too little for
+# the tree and repair below 56%, so it grows by 19.008 um to 51.8%. The
+# growth is an even number of 0.432 um steps, so that its centred AXI pins
+# keep their tracks, straight under the top's unmoved south pins.
+ifeq ($(FLOW_VARIANT),reduced)
+export DIE_AREA  = 0 0 183.816 109.94
+export CORE_AREA = 1.08 1.08 182.736 108.86
+
+# The chains are stitched in the closed base's order, read from its final
+# database, so that the netlist differs from it only by sizing and
+# buffering. Give BASE_DATABASE the eco variant's if the base closed there.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
+export BASE_DATABASE        ?= build/results/asap7/l2c_walk/base/6_final.odb
+endif
