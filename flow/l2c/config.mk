@@ -123,3 +123,21 @@ export DETAILED_ROUTE_END_ITERATION = 4
 # Final report
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = flow/l2c/final_report.tcl
+
+# ----------------------------------------------------------------------------
+# Reduced revision
+# ----------------------------------------------------------------------------
+# The northern neighbour takes 5% of the base height, 12.32 um, across the
+# north edge. Both partition rows lose 6.16 um and the spine moves down by
+# as much. The pins and the chains' order are copied from the base
+# revision's final database, so that the pins keep their places and the
+# netlist differs only by sizing and buffering. The core ends on its 859th
+# row, 1.03 um below the die edge. With 858 rows the northern banks stood
+# 0.24 um lower, beside the top pins of the base's west and east band.
+ifeq ($(FLOW_VARIANT),reduced)
+export DIE_AREA              = 0 0 591.216 234.04
+export CORE_AREA             = 1.08 1.08 590.136 233.01
+export FOOTPRINT_TCL         = $(DESIGN_DIR)/floorplan_reduced.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
+export BASE_DATABASE        ?= build/results/asap7/l2c/base/6_final.odb
+endif
