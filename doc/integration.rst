@@ -5,199 +5,263 @@ L2C Map Translator: Integration Notes
 1 Block
 =======
 
-The block ``l2c`` is a hard macro of 502 x 208 um (first estimate) in ASAP7 at
-850 MHz. It takes map requests from the host command front end on its west
-edge, returns extents to the chunk-store back end on its east edge, and reads
-and writes controller DRAM through a 128-bit AXI4 master on its south edge.
-Software reaches it through a register port on the north edge. Two revisions
-are delivered. The base revision serves the first full-chip trial, and the
-reduced revision, which gives a 10.4 um strip across the north edge to the
-northern neighbour, is the one taped out.
+The block ``l2c`` is a hard macro in ASAP7 at 850 MHz with one supply pair
+(VDD, VSS). It takes map requests on its west edge, returns extents on its east
+edge, reads and writes controller DRAM through a 128-bit AXI4 master on its
+south edge, and is set up by software through a register port on its north
+edge. It contains two hardened partitions, ``l2c_bank`` (placed four times)
+and ``l2c_walk``, and 26 SRAM macros. The ports, words, registers, AXI use and
+reset behaviour are specified in *L2C Map Translator: Interface*.
 
-The ports, words, registers and behaviour are specified in *L2C Map
-Translator: Interface*. This note covers what the chip must provide and what
-it receives.
+Two revisions are delivered, and their outlines are listed below. The reduced
+revision gives a strip across the north edge to the northern neighbour
+(section 3).
 
-2 Clocks and resets
+=========  ====================  ==========  ==================================
+Revision   Outline (um)          Area (um2)  State
+=========  ====================  ==========  ==================================
+base       591.216 x 246.36      145,652     Bank routed (r26), walk and top not
+                                             laid out on the present RTL
+reduced    591.216 x 234.04      138,368     Every level placed on the
+                                             present RTL, not routed
+=========  ====================  ==========  ==================================
+
+The block routes its signals on M2 to M7 and carries its power mesh on M8 and
+M9.
+
+2 Pins
+======
+
+Every pin group has one edge, listed below. Coordinates are from the block's
+lower left corner to the pins' lower left corners, as the base floorplan
+placed them on the present RTL. Every input is timed with a
+BUFx4_ASAP7_75t_R driver and every output with a 10 fF load.
+
+======  =====  ===============================  ======  ==============================
+Edge    Pins   Ports                            Layers  Position
+======  =====  ===============================  ======  ==============================
+West    130    ``req_*``                        M4, M6  y from 117.216 to 122.816 um
+East    130    ``ext_*``                        M4, M6  y from 117.216 to 122.816 um
+South   392    ``axi_*``                        M5      x from 276.816 to 314.352 um,
+                                                        under ``u_walk``
+North   149    ``reg_*`` (81), clocks, resets,  M5      x from 284.88 to 306.192 um,
+               ``scan_*``, ``test_mode`` (68)           0.144 um apart
+======  =====  ===============================  ======  ==============================
+
+The west and east pins alternate between M4 and M6, 65 to a layer and about
+90 nm apart on each, inside the band from 117.18 to 123.02 um. The band is
+top-level area in both revisions (section 3), so the request and extent links of the chip keep the same coordinates in
+both. Each south pin stands straight under the walk's own AXI pin and is one
+wire to it. The north pins are in dictionary order of their names, from
+``clk`` at the west end to ``test_mode`` at the east end.
+
+The AXI signals that the block does not have are tied off in the fabric to
+the AXI specification's defaults: AWSIZE and ARSIZE 0b100, AWBURST and ARBURST
+0b01 (INCR), and WSTRB all ones.
+
+3 Reduced revision
+==================
+
+In the reduced revision the northern neighbour takes 5% of the base height,
+12.32 um, across the whole north edge. The RTL is frozen, and the netlist of
+each level differs from the signed-off base only by sizing and buffering,
+which sign-off checks against the base database (``signoff/*_reduced.toml``).
+Function, registers, ports and timing targets are those of the base.
+
+The changes are listed below.
+
+======================  ==================================================
+Item                    Reduced revision
+======================  ==================================================
+Outline                 12.32 um lower, same width and south edge
+North pins              12.32 um lower, same x, layer and order
+West, east, south pins  Same coordinates and layers
+Bumps                   Same positions (section 6)
+Partitions              6.16 um lower, bank 10.8 um and walk 19.0 um wider
+Spine                   6.16 um lower, 111.05 to 123.02 um
+======================  ==================================================
+
+The chip floorplan must therefore move only the abutment and the routes on the
+north edge. ``scripts/compare_pins.py`` compares the two revisions' final DEFs
+and fails on any other pin difference, and ``make handoff VARIANT=reduced``
+writes its table of every pin (``handoff/reduced/l2c_pins.csv``). Neither the
+reduced revision's final DEF nor that table exists yet.
+
+4 Clocks and resets
 ===================
 
-The block needs the clocks and resets below.
+The clocks and resets are listed below.
 
 =============  ===========  ==================================================
 Pin            Kind         Requirement
 =============  ===========  ==================================================
 ``clk``        clock        850 MHz (1.176 ns), also the AXI fabric's ACLK
 ``clk_reg``    clock        100 MHz (10 ns), asynchronous to ``clk``
-``rst_n``      reset        Active low, asynchronous assertion. Also ARESETn of
-                            the AXI port
-``rst_reg_n``  reset        Active low, asynchronous assertion
-``scan_en``    test         0 in functional mode
-``test_mode``  test         0 in functional mode
+``rst_n``      reset        Active low, asserted asynchronously, also ARESETn
+                            of the AXI port
+``rst_reg_n``  reset        Active low, asserted asynchronously
 =============  ===========  ==================================================
 
-The AXI port runs on ``clk``. ``rst_n`` is its ARESETn, so the fabric side of
-that port must be reset whenever ``rst_n`` is asserted, as the AXI
-specification requires. A core reset with transactions outstanding is safe only
-when the fabric drops them too, because stale read beats or half a write burst
-would otherwise reach the block after the reset.
+Each reset is released inside the block through a two-flop synchronizer, so
+the chip need not synchronize it. A reset must be held low for at least four
+cycles of its clock while the clock runs. The fabric side of the AXI port must
+be reset whenever ``rst_n`` is asserted, because stale read beats or half a
+write burst would otherwise reach the block after the reset. ``req_ready``
+rises about 270 cycles after ``rst_n`` is released, once the tag sweep is
+done.
 
-Each reset is released through a two-flop synchronizer inside the block, so the
-chip need not synchronize it. Each reset must be held low for at least four
-cycles of its clock, and the clock must run during that time. After ``rst_n``
-is released, ``req_ready`` rises within 300 cycles, once the tag sweep is done.
-The two resets are independent. A register port reset leaves the core and its
-registers running, and a core reset leaves the register port running but
-clears every register.
+The core clock enters at its north pin, and one tree of the top drives the
+top's own flops, the journal macros and the clock pins of the five partitions,
+each of which carries its own tree. The clock budget at SS is listed below
+(FF insertion delays are about 0.65 times these).
 
-In test mode (``test_mode`` = 1) the reset pins drive the reset of every
-register directly. In scan shift both clocks run at 10 ns with ``scan_en`` and
-``test_mode`` at 1. Chains 0 to 29 shift on ``clk`` and chain 30 on
-``clk_reg``.
+============================================  ===============  ================
+Point                                         Budget at SS     Measured
+============================================  ===============  ================
+``clk`` pin to each partition clock pin       200 to 260 ps,   232 and 228 ps
+                                              within 40 ps     (r23)
+Partition clock pin to its flops and macros   230 to 420 ps    Bank 235 to
+                                                               377 ps (r21),
+                                                               walk 241 to
+                                                               416 ps (r22)
+Pin to the top's own flops                    450 to 650 ps    Up to 768 ps
+                                                               (r23)
+Skew between a top flop and a partition flop  at most 150 ps   Up to 300 ps
+on one interface                                               (r23)
+============================================  ===============  ================
 
-3 Programming sequence
-======================
+The top has not been rebuilt to this budget (section 9). The port budgets of
+section 5 count from the mean clock arrival at the block's port registers,
+450 to 650 ps after the ``clk`` pin at SS by this budget, so the fabric's
+registers on ``clk`` should be clocked at that arrival, or the difference
+taken from the budget.
 
-The registers sit in the core domain and return to their reset values after
-every core reset, so they are programmed again after each one. The sequence
-below must finish before the first request is sent.
+5 Port budgets
+==============
 
-====  ===================  ====================================================
-Step  Register             Action
-====  ===================  ====================================================
-1     STATUS               Read until bit 0 (core ready) is 1
-2     ROOT_LO, ROOT_HI     Write the root node address, 512-byte aligned
-3     JOURNAL_LO,          Write the journal area address, 4 KB aligned
-      JOURNAL_HI
-4     IRQ_ENABLE           Write 0x3 to enable both interrupts
-====  ===================  ====================================================
+The external delays that the block allows at its pins are listed below. Each
+is counted from the mean clock arrival at the block's port registers, for
+input and output alike, in functional mode.
 
-ROOT and JOURNAL may be changed later only while no request is in flight. The
-map itself (root, interior nodes with valid pointers and their check bits, and
-leaf lines in canonical form) is built in DRAM by software before the first
-request. The block never allocates nodes.
+======  ===============  ============  ================================
+Edge    Ports            Clock         External delay, input and output
+======  ===============  ============  ================================
+West    ``req_*``        ``clk``       470 ps
+East    ``ext_*``        ``clk``       590 ps
+South   ``axi_*``        ``clk``       640 ps
+North   ``reg_*``        ``clk_reg``   4 ns
+North   ``scan_*``,      both          Half a period
+        ``test_mode``
+======  ===============  ============  ================================
 
-The journal area holds two batches of 2,048 bytes. The block writes them in
-turn and does not wait for software, so a batch area is rewritten two batches
-later. Software copies a batch after its JOURNAL_DONE interrupt, and writes 1 to
-JOURNAL_FLUSH before a shutdown to write out a partly filled batch. A flush is
-ignored while the current batch is empty or still busy, so software waits for
-STATUS[2:1] = 0 before it and for JOURNAL_DONE after it.
+In scan shift every port has half of the 10 ns period. The register port
+completes an access within 16 ``clk_reg`` cycles while both domains are out of
+reset.
 
-4 Interrupt
-===========
+6 Power and bumps
+=================
 
-``reg_irq`` is an active-high level, registered on ``clk_reg``. It is high
-while an enabled bit of IRQ_STATUS is set, and falls a few ``clk_reg`` cycles
-after software clears the bit by writing 1 to it. The two events are listed
-below.
+The block has one supply pair, VDD and VSS, fed at flip-chip bumps on its M9 mesh.
+The bumps are 16 um pads, and each rail's bumps are 50 um apart in x and y,
+with the two rails offset by half a pitch both ways. Each bump lands on the M9
+strap of its rail under it. The bump plan is listed below.
 
-==============  ================================================================
-Event           Handling
-==============  ================================================================
-WRITE_ERROR     A line write got a response other than OKAY. WERR_LINE holds the
-                first such line, and every access to it that goes to the walk,
-                each UPDATE included, returns WALK_ERROR. Software restores the
-                line in DRAM, then writes 1 to IRQ_STATUS[0], which also clears
-                WERR_LINE. An error response to a journal burst sets it too,
-                with WERR_LINE unchanged.
-JOURNAL_DONE    A batch has been written. JOURNAL_COUNT gives the number of
-                batches since the core reset. Batch 0 is written first, so an
-                odd count means batch 0 was written last.
-==============  ================================================================
+=====  ======  ==================================  ======================
+Rail   Bumps   Bump centres x (um)                 Bump centres y (um)
+=====  ======  ==================================  ======================
+VDD    60      8, 58, ... 558 (12 columns)         25, 75, ... 225 (5 rows)
+VSS    48      33, 83, ... 583 (12 columns)        50, 100, 150, 200
+=====  ======  ==================================  ======================
 
-5 Register port
-===============
+The same bumps serve the reduced revision, because the highest VDD row ends
+at 233 um, inside its 234.04 um outline. The specification's static drop limit
+of 3% a rail is split as 2.5% in the top, measured from these bumps, and 0.5%
+in each partition. The bank's own drop is 0.29% (r26 sign-off). The top's drop
+from the bumps has not been measured on a routed top (section 9).
 
-The register port is a request/acknowledge port on ``clk_reg``. The master
-holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it sees
-``reg_ack``, which is high for one cycle with ``reg_rdata`` and ``reg_err``.
-An access completes within 16 ``clk_reg`` cycles while both domains are out of
-reset. An access still pending when a core reset starts is carried out after
-it. The port budget is 4 ns each way on ``clk_reg``, measured from the mean
-clock arrival at the block pins.
+7 Scan and test mode
+====================
 
-6 AXI master
-============
+The block has full scan in 31 chains of at most 2,000 flops, each from its own
+``scan_in`` bit to the same ``scan_out`` bit. The chains are listed below with
+their lengths as stitched at global placement on the present RTL (the bank
+and walk in the reduced variant, the top in the base).
 
-The AXI4 master has 128-bit data, 40-bit addresses and 6-bit IDs. The signals
-that the block does not have are tied off in the fabric to the values below,
-which are the defaults that the AXI specification gives for absent signals.
+=============  ============  ============  =================================
+Chains         Level         Clock         Flops
+=============  ============  ============  =================================
+0 to 15        banks, four   ``clk``       1,600 a chain
+               each
+16 to 23       ``u_walk``    ``clk``       1,409 or 1,410 a chain
+24 to 29       top           ``clk``       1,030 or 1,031 a chain
+30             top           ``clk_reg``   84
+=============  ============  ============  =================================
 
-=====================  ==========================================
-Signal                 Value
-=====================  ==========================================
-AWSIZE, ARSIZE         0b100 (16 bytes, the full width)
-AWBURST, ARBURST       0b01 (INCR)
-WSTRB                  All ones
-Other absent signals   The AXI specification's defaults
-=====================  ==========================================
+The reduced revision keeps every chain in the base's order with the same
+lockup latches, so the base's scan patterns serve both revisions.
 
-Reads are four-beat bursts of one 64-byte group, with IDs 0 to 31 and up to 32
-outstanding. Their data may return in any order across IDs and interleaved.
-``axi_rready`` is held high, so the fabric never needs to buffer read data for
-the block. Writes use ID 0 only, as one-beat line writes and 16-beat journal
-bursts, and are expected to complete in order. The block sends at most one AW
-and one W beat every two cycles, and up to 16 writes may wait for their
-responses, with ``axi_bready`` held high. The block relies on the write
-response of a line before it reads that line's group again, so the fabric must
-not acknowledge a write before it is visible to later reads. The port budget
-is 640 ps each way on ``clk``.
+The modes are listed below. In shift both clocks run at 10 ns. A DLLx1 lockup
+latch sits wherever a chain passes from one clock gate's flops to another's.
+In test mode each reset pin drives its domain's reset directly, so that shift
+and capture control every register's reset.
 
-7 Pins
-======
-
-Every pin group has one edge, listed below. West and east pins are placed only
-in the band from 98 to 104.8 um above the south edge, which is inside the top
-level's spine in both revisions.
-
-======  =====  ===============================  ==========  ==================
-Edge    Pins   Ports                            Budget      Position
-======  =====  ===============================  ==========  ==================
-West    130    ``req_*``                        470 ps      98 to 104.8 um,
-                                                            M4 and M6
-East    130    ``ext_*``                        590 ps      98 to 104.8 um,
-                                                            M4 and M6
-South   392    ``axi_*``                        640 ps      Under ``u_walk``,
-                                                            centre of the edge
-North   149    ``reg_*``, clocks, resets,       4 ns        Centre of the edge
-               scan, ``test_mode``              (reg_*)
-======  =====  ===============================  ==========  ==================
-
-Every input is timed with a BUFx4 driver and every output with a 10 fF load.
-The budgets are external delays from the mean clock arrival at the block pins.
+========  ===========  =============  ==============
+Mode      ``scan_en``  ``test_mode``  Clocks
+========  ===========  =============  ==============
+func      0            0              1.176, 10 ns
+shift     1            1              10, 10 ns
+========  ===========  =============  ==============
 
 8 Hand-off views
 ================
 
-Each revision is delivered with the views below, for the block and for both
-partitions. The two revisions come with a comparison of their pin coordinates.
+``make handoff VARIANT=base`` or ``VARIANT=reduced`` writes the views below
+for the block and both partitions from the databases that sign-off judged and
+from sign-off's parasitics. Each corner's Liberty and each mode's SDC is
+written in a session of its own. The LEF, Liberty and SDC files are committed
+under ``handoff/base`` and ``handoff/reduced`` with a manifest
+(``manifest.csv``) that names every view with its generator, run, commit,
+sign-off verdict and SHA-256 checksum. The GDS, netlist and SPEF are rebuilt
+by the target under ``build/handoff``.
 
-==============  =====================================================
+==============  =============================================================
 View            Content
-==============  =====================================================
-GDS             Layout
+==============  =============================================================
+GDS             Layout, the flow's final GDS
 LEF             Abstract with pins and obstructions
-Liberty         Timing model at the slow and fast corners
-Netlist         Gate-level Verilog
-SPEF            Extracted parasitics
-SDC             Constraints by mode (func, shift)
-==============  =====================================================
+Liberty         Timing model at the slow, typical and fast corners
+Netlist         Gate-level Verilog as sign-off exported it
+SPEF            Sign-off's parasitics, one file a corner
+SDC             Constraints of the func and shift modes
+==============  =============================================================
 
-The macro timing rests on typical-only SRAM views derated by 10%, so the
-timing in the Liberty models is an estimate at that point.
+On ASAP7 the three corners share one set of extraction rules, so the three
+SPEF files are equal. The macro timing rests on typical-only SRAM views
+derated by 10%, so the Liberty models are estimates at that point. So far only
+the bank's r26 views have been written (``handoff/base``), and r26 is not
+signed off.
 
-9 Reduced revision
-==================
+9 Open items
+============
 
-In the reduced revision the northern neighbour takes a strip of 5% of the block
-height, 10.4 um, across the whole north edge. The block becomes 502 x 197.6 um
-(first estimate). The RTL is frozen, and the netlist differs from the base
-revision only by buffering and sizing, so function, registers and timing
-targets are the same.
+The design is not signed off and its RTL is not frozen. The open items are
+listed below with their latest figures.
 
-The west, east and south pins keep their coordinates and layers, because the
-base pin plan already keeps them clear of the strip. The north pins move down
-with the edge by 10.4 um and keep their order and x positions. Inside, the
-partitions are 5.2 um shorter and the spine moves down by 5.2 um. The chip
-floorplan must therefore move only the abutment and the routes on the north
-edge.
+- Miss interval: 12.57 and 12.41 cycles a miss (runs review B1 and
+  cold_rand) against 12.0, and cold walks at 73.6 cycles a miss against the
+  plan's 47.5.
+- ``l2c_walk``: 59,769 synthesized cells against the specification's 38,000
+  (sign-off's bar 57,000), 22 of 30 mutants caught, and not routed on the
+  present RTL (its last timed placement, r27 on earlier RTL, read -461 ps).
+- ``l2c_bank``: setup -33.8 ps at r26 sign-off (-35.4 ps after the ECO stage,
+  r28), and a scan input without a port buffer. Both have fixes on the present
+  RTL and stitch that are not yet laid out.
+- ``l2c``: not rebuilt on the present RTL. Its last run (r23, earlier RTL)
+  read -52.8 ps setup, -22.7 ps hold and 399 routing markers, and its own
+  flops were up to 118 ps past the clock budget of section 4.
+- Line and branch coverage at the top is not counted while two bench runs
+  fail.
+- Not yet built: flat timing across the hierarchy on routed levels, the top's
+  IR drop from the bumps, the reduced revision beyond global placement, the
+  hand-off views of the walk and the top, a signed-off base for
+  ``make release``, and the RTL freeze.
