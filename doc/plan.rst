@@ -992,6 +992,117 @@ by ``scripts/check_floorplan.py``, which holds the top to at most 60%. The
 81% recorded for r07 was the flow's design utilization, which counts the
 partitions as cells.
 
+10.8 Reduced revision after the second synthesis
+------------------------------------------------
+
+The reduced revision starts from the outline of section 10.7. The northern
+neighbour takes 5% of the 246.36 um die height, 12.32 um, across the whole
+north edge, so the die becomes 591.216 x 234.04 um with the same width, south
+edge and 1.08 um core margin. Each partition row gives up half of the strip,
+6.16 um, and the spine moves down by as much, from 117.18 to 129.18 um to
+111.02 to 123.02 um.
+
+The RTL is frozen, so every level's netlist may differ from the closed base
+only by sizing and buffering, and a partition that only lost height would
+reach a higher utilization with the same cells. Each partition is therefore
+widened until its rows cover at least the base core's area. The width grows
+in steps of 0.432 um, the common pitch of the site and of the M3 and M5
+tracks. The walk's AXI pins are centred on its south edge, so the walk grows
+by an even number of steps, which keeps them on the same M5 tracks, straight
+under the top's unmoved south pins. A reduced core of 107.78 um holds 399 rows
+of 0.27 um (107.73 um).
+
+At the base core's area the present walk (59,769 synthesized cells at
+5b5a423) filled 54.7% of its core at global placement, and the bank's cells
+have grown by about three points from there to routing (section 10.9), which
+would end the walk above the specification's 56%. The walk is therefore
+widened to about 52% at global placement. The sizes are listed below.
+
+==============  ================  ===========  ================  ===========  =====
+Level           Base die (um)     Base rows    Reduced die (um)  Reduced      Steps
+                                  (um2)                          rows (um2)
+==============  ================  ===========  ================  ===========  =====
+``l2c_bank``    186.624 x 116.1   21,018       197.424 x 109.94  21,036       25
+``l2c_walk``    164.808 x 116.1   18,532       183.816 x 109.94  19,570       44
+``l2c``         591.216 x 246.36               591.216 x 234.04
+==============  ================  ===========  ================  ===========  =====
+
+The two southern banks then leave 193.208 um of the bottom row to the walk,
+which stands centred with a gap of about 5.2 um to each of them, within the
+specification's 12 um for channels, so each gap gets the channel keep-out and
+the top's own cells of the bottom row move to the spine and the top row. The
+pairs that face each other across the spine stay 12 um apart. The top's own
+area, the core less the partitions, falls from 37,969 to 29,586 um2 as
+``scripts/check_floorplan.py`` counts it.
+
+The reduced top's core ends on its 859th row, 1.03 um below the die edge.
+With the 1.08 um margin of the base it would hold 858 rows, and the northern
+banks, which stand on the core's top edge, would come 0.24 um lower and face
+the top pins of the west and east band.
+
+The west and east pins keep the band of section 10.6, 117.18 to 123.02 um,
+which is the upper part of the reduced spine. The reduced floorplan
+(``flow/l2c/floorplan_reduced.tcl``) copies every west, east and south pin
+from the base's final database with its layer and shape, and every north pin
+with its x and layer onto the lowered edge. A band derived again from the
+shorter partitions would move each pin by the track snap of the partitions'
+corners. ``scripts/compare_pins.py`` checks the result on both revisions'
+DEFs.
+
+The bump plan of section 11 does not change. The highest VDD row is centred
+at 225 um and its pads end at 233 um, inside the reduced die, so every feed
+point of ``signoff/l2c_power.toml`` lies on the same M9 strap in both
+revisions.
+
+The reduced flow synthesizes the frozen RTL again, which gives the base's
+netlist, but a scan chain stitched again by location would change the scan
+input of almost every flop. The reduced variant therefore stitches each
+chain in the order that it has in the closed base's final database
+(``flow/lib/scan_order.tcl``), traced from its ``scan_in`` port through
+buffers and lockup latches to its ``scan_out`` port, with the base's lockup
+latches under their own names. Each level's reduced sign-off configuration
+(``signoff/*_reduced.toml``) includes the base configuration with its locked
+limits, is run with ``-D variant=reduced``, and holds a ``[frozen]`` section
+that keeps the ports, the logic and the pin order of the closed base's final
+database.
+
+10.9 Reduced floorplans on the present netlists
+-----------------------------------------------
+
+The reduced floorplans were built on the RTL of commit fdb205a through global
+placement with two threads (the flow's floorplan and ``3_3_place_gp`` steps
+with ``FLOW_VARIANT=reduced``) and held to ``scripts/check_floorplan.py
+--variant reduced``. The top used the partitions' views written from their
+placements (``make abstract-%`` with ``VIEW_STAGE=3_3_place_gp``), and its base
+was built the same way for the pins and chains to copy and compare. No
+reduced level has been routed. The results are listed below.
+
+============  =================  ============  ===============================
+Level         Core (um)          Utilization   Chains and checks
+============  =================  ============  ===============================
+``l2c_bank``  195.26 x 107.73    51.6%         4 of 1,600 flops, every check
+                                               passes
+``l2c_walk``  181.66 x 107.73    51.8%         8 of at most 1,410 flops, every
+                                               check passes
+``l2c``       589.06 x 231.93    16.6% own     7 of at most 1,031 flops,
+                                               spine 11.98 um, every check
+                                               passes
+============  =================  ============  ===============================
+
+The first reduced walk, at the base core's area (172.15 um wide), read 54.7%.
+The bank's cells and taps took 4,542 um2 at global placement and 5,178 um2
+routed at r26 (54.7% of the base core), about three points of growth, which
+the first walk could not have taken below 56%.
+
+Synthesis in the reduced variant gave the base's netlists byte for byte.
+Stitched again by location, the reduced bank differed from a base placement
+of the same netlist in the scan input of 6,113 flops (``signoff run
+--only frozen``, item logic). With the chains copied in the base order, the
+bank and the top pass ports, logic and pin order against base placements of
+the same netlists. The top's pins item, which the configuration leaves out,
+lists exactly the 149 north pins, 12.32 um lower. ``scripts/compare_pins.py`` passes on the
+two tops at floorplan and at global placement, with 652 west, east and south
+pins in place.
 11 Power
 ========
 
