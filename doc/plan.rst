@@ -1092,7 +1092,11 @@ Level         Core (um)          Utilization   Chains and checks
 The first reduced walk, at the base core's area (172.15 um wide), read 54.7%.
 The bank's cells and taps took 4,542 um2 at global placement and 5,178 um2
 routed at r26 (54.7% of the base core), about three points of growth, which
-the first walk could not have taken below 56%.
+the first walk could not have taken below 56%. Taken on through the clock
+tree and its repair, the reduced bank reads 54.3% (5,112 um2 of cells and
+taps, with 4,810 hold buffers), and the flow's report after the tree reads
+-162.6 ps of setup, against -163.4 ps for a base build of the same commit at
+that stage.
 
 Synthesis in the reduced variant gave the base's netlists byte for byte.
 Stitched again by location, the reduced bank differed from a base placement
