@@ -247,21 +247,22 @@ signed off.
 The design is not signed off and its RTL is not frozen. The open items are
 listed below with their latest figures.
 
-- Miss interval: 12.57 and 12.41 cycles a miss (runs review B1 and
-  cold_rand) against 12.0, and cold walks at 73.6 cycles a miss against the
+- The miss interval is 12.57 and 12.41 cycles a miss (runs review B1 and
+  cold_rand) against 12.0, and cold walks take 73.6 cycles a miss against the
   plan's 47.5.
-- ``l2c_walk``: 59,769 synthesized cells against the specification's 38,000
-  (sign-off's bar 57,000), 22 of 30 mutants caught, and not routed on the
-  present RTL (its last timed placement, r27 on earlier RTL, read -461 ps).
-- ``l2c_bank``: setup -33.8 ps at r26 sign-off (-35.4 ps after the ECO stage,
-  r28), and a scan input without a port buffer. Both have fixes on the present
-  RTL and stitch that are not yet laid out.
-- ``l2c``: not rebuilt on the present RTL. Its last run (r23, earlier RTL)
-  read -52.8 ps setup, -22.7 ps hold and 399 routing markers, and its own
-  flops were up to 118 ps past the clock budget of section 4.
+- ``l2c_walk`` has 59,769 synthesized cells against the specification's
+  38,000 (sign-off's bar 57,000), its benches catch 22 of 30 mutants, and it
+  is not routed on the present RTL (its last timed placement, r27 on earlier
+  RTL, read -461 ps).
+- ``l2c_bank`` missed setup by 33.8 ps at r26 sign-off (35.4 ps after the ECO
+  stage, r28), and one scan input had no port buffer. Both have fixes in the
+  present RTL and stitch that are not yet laid out.
+- ``l2c`` has not been rebuilt on the present RTL. Its last run (r23, earlier
+  RTL) read -52.8 ps setup, -22.7 ps hold and 399 routing markers, and its
+  own flops were up to 118 ps past the clock budget of section 4.
 - Line and branch coverage at the top is not counted while two bench runs
   fail.
-- Not yet built: flat timing across the hierarchy on routed levels, the top's
-  IR drop from the bumps, the reduced revision beyond global placement, the
-  hand-off views of the walk and the top, a signed-off base for
+- Not yet built are flat timing across the hierarchy on routed levels, the
+  top's IR drop from the bumps, the reduced revision beyond global placement,
+  the hand-off views of the walk and the top, a signed-off base for
   ``make release``, and the RTL freeze.
