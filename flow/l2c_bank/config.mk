@@ -49,3 +49,20 @@ export PLACE_DENSITY = 0.62
 # the 4 to 6 ps by which hold inside a partition reads worse in flat timing,
 # and no more: at 15 ps r24 added 282 buffers where hold already passed.
 export HOLD_SLACK_MARGIN = 8
+
+# ----------------------------------------------------------------------------
+# Reduced revision
+# ----------------------------------------------------------------------------
+# The strip along the top's north edge takes 6.16 um from each partition
+# row. The core keeps the base core's area, 10.8 um wider, so that the
+# frozen netlist meets the base's density.
+ifeq ($(FLOW_VARIANT),reduced)
+export DIE_AREA  = 0 0 197.424 109.94
+export CORE_AREA = 1.08 1.08 196.344 108.86
+
+# The chains are stitched in the closed base's order, read from its final
+# database, so that the netlist differs from it only by sizing and
+# buffering. Give BASE_DATABASE the eco variant's if the base closed there.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
+export BASE_DATABASE        ?= build/results/asap7/l2c_bank/base/6_final.odb
+endif
