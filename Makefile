@@ -124,6 +124,7 @@ ci:
 	signoff run signoff/l2c.toml --out build/signoff/l2c.early \
 	  --early build/results/asap7/l2c/ci/l2c_early.v
 	bash scripts/test_check_floorplan.sh
+	bash scripts/test_compare_pins.sh
 	bash scripts/test_xcheck.sh
 	bash scripts/xcheck.sh
 
