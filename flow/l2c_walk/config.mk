@@ -60,8 +60,12 @@ export TNS_END_PERCENT = 10
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# M2 carries the cells' pin access, so global routing leaves more of it free.
-export LAYER_ADJUSTMENTS = M2 0.40 M3 0.30 M4 0.20 M5 0.20 M6 0.20
+# M2 carries the cells' pin access and M3 and M4 the via stacks of the
+# grid, so global routing holds back more of them and sends the longer wires
+# to M5 and M6. With 40% held back on M2 and 20% on M4, global routing found
+# no overflow while the router left 18,000 markers on M2 after its first pass
+# (run r22).
+export LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.40 M5 0.25 M6 0.15
 
 # Repair after global routing is left to the ECO round on the routed
 # database. The setup repair after the tree took 111 minutes to reach
