@@ -992,6 +992,42 @@ by ``scripts/check_floorplan.py``, which holds the top to at most 60%. The
 81% recorded for r07 was the flow's design utilization, which counts the
 partitions as cells.
 
+10.8 Routing layers and power grid of the walk
+----------------------------------------------
+
+The walk's cells fill 59% of its core after the clock tree (run w1), where
+the bank's logic region is filled to about a third. The kit's cells are
+reached on M2, so in the walk M2 is mostly taken by pin access and by the
+via stacks of the grid, which also cut M3 and M4 at every strap. Global
+routing therefore holds back more of the lower layers than the platform's
+flat 25%, and sends the longer wires to M5 and M6. The shares held back and
+the use that global routing then reports, as a share of every track of the
+layer, are listed below.
+
+=====  ===========  ===============  ===============
+Layer  Held back    Use, run r22     Use, run w1
+=====  ===========  ===============  ===============
+M2     65%          35%              23%
+M3     50%          32%              32%
+M4     40%          34%              38%
+M5     25%          10%              31%
+M6     15%          12%              31%
+=====  ===========  ===============  ===============
+
+With the earlier shares (40% of M2, 30% of M3, 20% of M4 to M6) global routing
+of r22 found no overflow, and the router then left 18,202 of its 26,890
+markers of the first pass on M2. With the shares above global routing first
+overflows over the miss table, whose read multiplexers give the densest
+horizontal demand, and clears it by moving wires upward. The router then met
+20% fewer markers than in r22 at the same point of its first pass, and the
+slice that holds the miss table remained the slowest (run w1).
+
+The walk's core grid has M5 straps at 2.7 um, half the bank's pitch, with
+M6 straps at 5.4 um. A cell's current reaches the M6 pins through its M1 and
+M2 rails, the via stack from M2 to M5 and the M5 strap. The walk's cells are
+packed nearly twice as densely as the bank's, and its drop is set by the
+rails between stacks and by the current of each stack, not by the SRAMs.
+
 11 Power
 ========
 

@@ -17,11 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top lands its M7 straps on the M6 straps, so M6 carries the block pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
+# The M5 straps stand at half the bank's pitch. The walk's cells are packed
+# nearly twice as densely as the bank's, and its drop is set by the rails
+# between the M2 to M5 via stacks and by the current through each stack.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps stand at half the bank's pitch. The rails between the via
-# stacks and the current through each stack set the walk's drop, because its
-# cells are packed twice as densely as the bank's.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
