@@ -52,7 +52,37 @@ Markers at 30% to 50% of pass 0    5,833            4,665
 Markers after pass 0               26,890           not reached
 =================================  ===============  ===============
 
-4 What failed or was not checked
+4 Static drop
+=============
+
+Run r20 read 1.35% on VDD and 1.17% on VSS, against the specification's
+0.5% for a partition, with the highest drop at the waiter SRAMs' east edge.
+The SRAM grid has had no halo since, and was not measured again. OpenROAD's
+``analyze_power_grid`` on a placed walk (TT, default activity, no tree)
+then put the worst drop under the densest flops and clock gates, in the
+miss table and beside the AXI pins on the south edge, and not at the SRAMs.
+It came from the M1 and M2 rails between the via stacks and from the
+current of each stack. Halving the M6 pitch took off less than a fifth of
+it, a wider M5 strap about a quarter, and halving the M5 pitch more than
+half, so the M5 pitch was halved. The figures below are that tool's, not
+sign-off's, on the same placement with the grid built again.
+
+==============================  ===============  ===============
+Worst drop, analyze_power_grid  M5 at 5.4 um     M5 at 2.7 um
+==============================  ===============  ===============
+r27 placement, VDD              18.3 mV (2.6%)   8.3 mV
+w1 placement, VDD               16.8 mV          8.3 mV
+w1 placement, VSS               18.7 mV          8.9 mV
+==============================  ===============  ===============
+
+Sign-off could not measure the drop of w1. Its database was taken from
+global routing to ``6_final.odb`` without detailed routing (variant
+``irgrid``), and ``signoff run signoff/l2c_walk.toml --only ir,grid``
+passed ``grid`` (7 of 7 items) and stopped ``ir`` because extraction found
+no routed net, so the workload's power was never computed
+(``signoff_ir.txt``).
+
+5 What failed or was not checked
 ================================
 
 The detailed route of w1 ran at four threads and was ended by a kill
@@ -63,3 +93,8 @@ which holds the miss table, had been running for over 20 minutes. No
 marker count by type exists for w1, and no routed database. The first pass
 is about 2.2 times slower at four threads than r22's at nine, so at four
 threads the first pass alone would take close to three hours.
+
+The static drop has no sign-off figure after the change, and the tool's
+figure at the default activity is not the workload's power, so whether the
+walk now meets 0.5% is open. Setup repair after the tree was left out, and
+the global-route timing of this run (-792 ps) says nothing of the flow.
