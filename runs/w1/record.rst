@@ -88,8 +88,8 @@ no routed net, so the workload's power was never computed
 The detailed route of w1 ran at four threads and was ended by a kill
 signal from outside the flow 62 minutes into its first pass, at 17.6 GB,
 while the machine's free memory was low. It had passed 50% with 4,665
-markers, 20% fewer than r22 at the same point, and the slice after 50%,
-which holds the miss table, had been running for over 20 minutes. No
+markers, 20% fewer than r22 at the same point, and had spent over 20
+minutes on the slice after 50% without a new count. No
 marker count by type exists for w1, and no routed database. The first pass
 is about 2.2 times slower at four threads than r22's at nine, so at four
 threads the first pass alone would take close to three hours.
