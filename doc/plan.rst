@@ -1017,10 +1017,10 @@ M6     15%          12%              31%
 With the earlier shares (40% of M2, 30% of M3, 20% of M4 to M6) global routing
 of r22 found no overflow, and the router then left 18,202 of its 26,890
 markers of the first pass on M2. With the shares above global routing first
-overflows over the miss table, whose read multiplexers give the densest
-horizontal demand, and clears it by moving wires upward. The router then met
-20% fewer markers than in r22 at the same point of its first pass (run w1,
-which was ended halfway through that pass).
+overflows over the miss table, whose own nets fill the congested gcells, and
+clears it by moving wires upward. The router then met 20% fewer markers than
+in r22 at the same point of its first pass (run w1, which was ended halfway
+through that pass).
 
 The walk's core grid has M5 straps at 2.7 um, half the bank's pitch, with
 M6 straps at 5.4 um. A cell's current reaches the M6 pins through its M1 and
