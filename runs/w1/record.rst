@@ -34,7 +34,7 @@ an access point for all 203 of them, and for every cell pin.
 Global routing now holds back 65% of M2, 50% of M3, 40% of M4, 25% of M5 and
 15% of M6. With these shares it overflowed first over the miss table (x 57
 to 77 um, y 22 to 54 um, 485 gcells after five rounds), whose own nets fill
-the congested gcells, and cleared it in 30 rounds by moving wires to M5 and
+the congested gcells, and cleared it in 29 rounds by moving wires to M5 and
 M6. Cells there were already spread by the placer to 27% to 40%, so the
 demand is wire and not pin density.
 
