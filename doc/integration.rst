@@ -260,6 +260,8 @@ listed below with their latest figures.
 - ``l2c`` has not been rebuilt on the present RTL. Its last run (r23, earlier
   RTL) read -52.8 ps setup, -22.7 ps hold and 399 routing markers, and its
   own flops were up to 118 ps past the clock budget of section 4.
+- The reduced walk reads 56.1% after its clock tree and repair on the present
+  netlist, over the specification's 56%, and 51.8% at global placement.
 - Line and branch coverage at the top is not counted while two bench runs
   fail.
 - Not yet built are flat timing across the hierarchy on routed levels, the

@@ -1083,7 +1083,8 @@ Level         Core (um)          Utilization   Chains and checks
 ``l2c_bank``  195.26 x 107.73    51.6%         4 of 1,600 flops, every check
                                                passes
 ``l2c_walk``  181.66 x 107.73    51.8%         8 of at most 1,410 flops, every
-                                               check passes
+                                               check passes (56.1% after its
+                                               tree, see below)
 ``l2c``       589.06 x 231.93    16.6% own     7 of at most 1,031 flops,
                                                spine 11.98 um, every check
                                                passes
@@ -1097,6 +1098,16 @@ tree and its repair, the reduced bank reads 54.3% (5,112 um2 of cells and
 taps, with 4,810 hold buffers), and the flow's report after the tree reads
 -162.6 ps of setup, against -163.4 ps for a base build of the same commit at
 that stage.
+
+The reduced walk does not yet meet the limit. Taken on through its clock
+tree and repair, it reads 56.1% (10,082 um2 of cells and taps, with 2,567 hold
+buffers and 4.3 points of growth from global placement), and the flow's
+report after the tree reads -421.4 ps of setup. The present walk is also above
+sign-off's bar of 57,000 synthesized cells, and at that bar its cells would
+fill about 53.7% of the same core after the tree. Holding the present netlist
+below 56% would instead take a walk about 191.6 um wide, which leaves less
+than 1 um to each southern bank. The walk's width stands until its netlist is
+frozen.
 
 Synthesis in the reduced variant gave the base's netlists byte for byte.
 Stitched again by location, the reduced bank differed from a base placement
