@@ -1105,9 +1105,10 @@ buffers and 4.3 points of growth from global placement), and the flow's
 report after the tree reads -421.4 ps of setup. The present walk is also above
 sign-off's bar of 57,000 synthesized cells, and at that bar its cells would
 fill about 53.7% of the same core after the tree. Holding the present netlist
-below 56% would instead take a walk about 191.6 um wide, which leaves less
-than 1 um to each southern bank. The walk's width stands until its netlist is
-frozen.
+at about 55.3% after the tree, with room for the bank's 0.4 points of growth
+from its tree to routing, would instead take a walk 186.408 um wide (25 steps
+a side), which leaves about 3.4 um to each southern bank. The walk's width
+stands until its netlist is frozen.
 
 Synthesis in the reduced variant gave the base's netlists byte for byte.
 Stitched again by location, the reduced bank differed from a base placement
