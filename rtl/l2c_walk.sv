@@ -203,7 +203,9 @@ module l2c_walk
   logic                 record_write;
   logic [19:0]          record_data;
   logic [21:0]          record_group;
+  logic                 record_window;
   logic                 record_read_valid;
+  logic                 link_sender;
   logic [6:0]           record_read_index;
   logic                 record_read_granted;
   logic [19:0]          record_read_data;
@@ -232,6 +234,7 @@ module l2c_walk
     .write_valid       (record_write),
     .write_record      (record_data),
     .write_group       (record_group),
+    .read_window       (record_window),
     .read_valid        (record_read_valid),
     .read_index        (record_read_index),
     .read_granted      (record_read_granted),
@@ -245,6 +248,7 @@ module l2c_walk
     .relink_valid      (relink_valid),
     .relink_index      (relink_index),
     .relink_value      (relink_value),
+    .link_sender       (link_sender),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
     .key_read          (key_read),
@@ -337,7 +341,7 @@ module l2c_walk
     .relink_value      (relink_value),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
-    .link_busy         (record_read_valid),
+    .link_busy         (link_sender),
     .key_read          (key_read),
     .key_cursor        (key_cursor),
     .key_granted       (key_granted),
@@ -542,6 +546,7 @@ module l2c_walk
     .hand_slot            (hand_slot),
     .hand_first           (hand_first),
     .hand_last            (hand_last),
+    .link_owner           (link_sender),
     .cursor_link          (cursor_link),
     .relink_valid         (send_relink_valid),
     .relink_index         (send_relink_index),
@@ -550,6 +555,7 @@ module l2c_walk
     .splice_kept          (splice_kept),
     .splice_head          (splice_head),
     .splice_tail          (splice_tail),
+    .record_window        (record_window),
     .record_read_valid    (record_read_valid),
     .record_read_index    (record_read_index),
     .record_read_granted  (record_read_granted),

@@ -230,17 +230,19 @@ module l2c_walk_fill_buffer (
   // Macros, slot s beat k at address 4s+k
   // --------------------------------------------------------------------------
   // Landing beats take the macros first, because axi_rready never drops.
+  // Reads yield to every registered beat, a stray one included, to keep the
+  // slot state out of the grants.
   logic [6:0]  macro_address;
   logic        macro_enable;
   logic [63:0] read_low;
   logic [63:0] read_high;
 
-  assign line_read_granted    = line_read_valid && !beat_write;
-  assign pointer_read_granted = pointer_read_valid && !beat_write && !line_read_valid;
+  assign line_read_granted    = line_read_valid && !beat_valid;
+  assign pointer_read_granted = pointer_read_valid && !beat_valid && !line_read_valid;
   assign macro_enable         = beat_write || line_read_granted || pointer_read_granted;
 
   always_comb begin
-    if (beat_write) begin
+    if (beat_valid) begin
       macro_address = {beat_slot, slot_beat[beat_slot]};
     end else if (line_read_valid) begin
       macro_address = {line_read_slot, line_read_beat};

@@ -28,7 +28,9 @@ module l2c_walk_sender
   input  logic [6:0]           hand_first,
   input  logic [6:0]           hand_last,
 
-  // Entry list walk, links read at the record read index
+  // Entry list walk, the link of the record read taken in the cycle after
+  // its read
+  output logic                 link_owner,
   input  logic [6:0]           cursor_link,
   output logic                 relink_valid,
   output logic [6:0]           relink_index,
@@ -39,6 +41,7 @@ module l2c_walk_sender
   output logic [6:0]           splice_tail,
 
   // Waiter records
+  output logic                 record_window,
   output logic                 record_read_valid,
   output logic [6:0]           record_read_index,
   input  logic                 record_read_granted,
@@ -97,7 +100,6 @@ module l2c_walk_sender
   logic [35:0]         address;
   logic [4:0]          slot;
   logic [6:0]          last;
-  logic [6:0]          next;
   logic [3:0]          credits [4];
   logic                credit_available;
 
@@ -147,6 +149,8 @@ module l2c_walk_sender
                            && ((kind != FILL_LINE) || line_read_granted);
   assign head_read         = head_send && (kind != FILL_CLOSE) && credit_spare && count_accept;
   assign record_read_valid = ((state == READ) && credit_available && count_accept) || head_read;
+  assign record_window     = (state == HEAD) || (state == READ);
+  assign link_owner        = (state == LOOK);
 
   assign look_match   = (state == LOOK) && (record_data[BANK_LSB +: 2] == bank);
   assign look_end     = (record_read_index == last);
@@ -252,12 +256,8 @@ module l2c_walk_sender
       kept_gap          <= 1'b0;
     end
 
-    if (record_read_granted) begin
-      next <= cursor_link;
-    end
-
     if (state == LOOK) begin
-      record_read_index <= next;
+      record_read_index <= cursor_link;
       if (look_match) begin
         held_valid <= 1'b1;
         kept_gap   <= kept_valid;

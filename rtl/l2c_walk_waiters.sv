@@ -14,7 +14,9 @@ module l2c_walk_waiters (
   input  logic [19:0]          write_record,
   input  logic [21:0]          write_group,
 
-  // Record read, data one cycle after the grant
+  // Record read, data one cycle after the grant. The sender may read only
+  // in cycles that it marks from its own state registers.
+  input  logic                 read_window,
   input  logic                 read_valid,
   input  logic [6:0]           read_index,
   output logic                 read_granted,
@@ -33,8 +35,10 @@ module l2c_walk_waiters (
   input  logic [6:0]           relink_index,
   input  logic [6:0]           relink_value,
 
-  // Link and key reads, the link port taken by a record read. A key read
-  // takes the macros only in a cycle without a write or a record read.
+  // Link and key reads. The sender owns the link port in the cycle after its
+  // record read, and a key read takes the macros only outside the sender's
+  // read window and without a write.
+  input  logic                 link_sender,
   input  logic [6:0]           cursor,
   output logic [6:0]           cursor_link,
   input  logic                 key_read,
@@ -78,8 +82,8 @@ module l2c_walk_waiters (
   // A write takes the macro that the read leaves idle when it can, because
   // a clash holds the read for a cycle.
   assign read_upper   = read_index[6];
-  assign write_upper  = read_valid ? (read_upper ? !lower_found : upper_found)
-                                   : !lower_found;
+  assign write_upper  = read_window ? (read_upper ? !lower_found : upper_found)
+                                    : !lower_found;
   assign spare_index  = write_upper ? {1'b1, upper_index} : {1'b0, lower_index};
   assign read_granted = read_valid && !(write_valid && (write_upper == read_upper));
 
@@ -112,12 +116,14 @@ module l2c_walk_waiters (
   logic [27:0] read_data1;
   logic [27:0] read_word;
 
-  assign key_granted       = key_read && !write_valid && !read_valid;
+  // The sender's macro is read through its whole window, so that its late
+  // request reaches no macro pin.
+  assign key_granted       = key_read && !write_valid && !read_window;
   assign write_lower_macro = write_valid && !write_upper;
   assign write_upper_macro = write_valid && write_upper;
-  assign read_lower_macro  = (read_granted && !read_upper) || (key_granted && !key_cursor[6]);
-  assign read_upper_macro  = (read_granted && read_upper) || (key_granted && key_cursor[6]);
-  assign read_address      = read_valid ? read_index[5:0] : key_cursor[5:0];
+  assign read_lower_macro  = (read_window && !read_upper) || (key_granted && !key_cursor[6]);
+  assign read_upper_macro  = (read_window && read_upper) || (key_granted && key_cursor[6]);
+  assign read_address      = read_window ? read_index[5:0] : key_cursor[5:0];
   assign write_word        = {write_group[7:0], write_record};
 
   l2c_sram_64x28 u_waiters0 (
@@ -200,7 +206,7 @@ module l2c_walk_waiters (
     assign key[row] = key_row;
   end
 
-  assign cursor_link = link[read_valid ? read_index : cursor];
+  assign cursor_link = link[link_sender ? read_index : cursor];
   assign cursor_group_high = key[key_cursor];
 
 endmodule
