@@ -289,9 +289,20 @@ module l2c_walk
   logic                 land_valid;
   logic [4:0]           land_slot;
   logic                 land_error;
+  logic                 land_last;
+  logic                 land_clean;
+  logic                 copy_valid;
+  logic [1:0]           copy_bank;
+  logic                 copy_ready;
+  logic [127:0]         copy_data;
+  logic                 hand_copy;
   logic                 release_valid;
   logic [4:0]           release_slot;
   logic                 send_idle;
+  logic                 send_room;
+  logic                 copy_room;
+  logic                 hand_landed;
+  logic                 line_release;
   logic                 send_head;
   logic [ENTRY_W-1:0]   send_entry;
   logic [3:0]           bank_open;
@@ -308,8 +319,22 @@ module l2c_walk
   logic                 send_relink_valid;
   logic [6:0]           send_relink_index;
   logic [6:0]           send_relink_value;
+  logic                 step_deciding;
+  logic [17:0]          prepare_key;
+  logic [21:0]          prepare_group;
+  logic                 prepare_hit;
+  logic [29:0]          prepare_leaf;
+  logic                 prepare_busy;
+  logic                 pass_fetch;
+  logic [33:0]          pass_fetch_group;
+  logic                 root_changed;
+  logic                 alloc_valid;
+  logic [4:0]           alloc_slot;
+  logic                 ar_free;
+  logic                 leaf_free;
   logic                 splice_valid;
   logic                 splice_kept;
+  logic                 splice_hold;
   logic [6:0]           splice_head;
   logic [6:0]           splice_tail;
 
@@ -366,12 +391,31 @@ module l2c_walk
     .set_node          (set_node),
     .set_status        (set_status),
     .set_slot          (set_slot),
+    .step_deciding     (step_deciding),
+    .prepare_key       (prepare_key),
+    .prepare_group     (prepare_group),
+    .prepare_hit       (prepare_hit),
+    .prepare_leaf      (prepare_leaf),
+    .prepare_busy      (prepare_busy),
+    .flush             (root_changed),
+    .alloc_valid       (alloc_valid),
+    .alloc_slot        (alloc_slot),
+    .ar_free           (ar_free),
+    .leaf_free         (leaf_free),
+    .pass_fetch        (pass_fetch),
+    .pass_fetch_group  (pass_fetch_group),
     .land_valid        (land_valid),
     .land_slot         (land_slot),
     .land_error        (land_error),
+    .land_last         (land_last),
+    .land_clean        (land_clean),
+    .copy_valid        (copy_valid),
+    .copy_bank         (copy_bank),
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .send_idle         (send_idle),
+    .send_room         (send_room),
+    .copy_room         (copy_room),
     .send_head         (send_head),
     .send_entry        (send_entry),
     .bank_open         (bank_open),
@@ -385,6 +429,8 @@ module l2c_walk
     .hand_slot         (hand_slot),
     .hand_first        (hand_first),
     .hand_last         (hand_last),
+    .hand_landed       (hand_landed),
+    .hand_copy         (hand_copy),
     .send_relink_valid (send_relink_valid),
     .send_relink_index (send_relink_index),
     .send_relink_value (send_relink_value),
@@ -392,6 +438,7 @@ module l2c_walk
     .splice_kept       (splice_kept),
     .splice_head       (splice_head),
     .splice_tail       (splice_tail),
+    .splice_hold       (splice_hold),
     .werr_valid        (werr_valid),
     .werr_line         (werr_line)
   );
@@ -399,15 +446,14 @@ module l2c_walk
   // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
-  logic                 root_changed;
   logic [16:0]          group_key;
   logic                 lookup_hit;
   logic [4:0]           lookup_slot;
   logic [4:0]           check_slot;
   logic                 check_live;
   logic                 check_resident;
-  logic                 alloc_valid;
-  logic [4:0]           alloc_slot;
+  logic                 step_take;
+  logic                 step_take_leaf;
   logic                 alloc_take;
   logic                 alloc_leaf;
   logic                 pointer_read_valid;
@@ -415,9 +461,11 @@ module l2c_walk
   logic [1:0]           pointer_read_beat;
   logic                 pointer_read_granted;
   logic [127:0]         fill_read_data;
+  logic [21:0]          step_check_group;
   logic [21:0]          check_group;
   logic                 check_busy;
-  logic                 ar_free;
+  logic                 step_ar;
+  logic [33:0]          step_ar_group;
   logic                 ar_request;
   logic [33:0]          ar_group;
   logic [4:0]           ar_slot;
@@ -434,6 +482,7 @@ module l2c_walk
     .scan_en              (scan_en),
     .root                 (root),
     .flush                (root_changed),
+    .land_last            (land_last),
     .step_request         (step_request),
     .step_busy            (step_busy),
     .step_load            (step_load),
@@ -452,6 +501,10 @@ module l2c_walk
     .set_node             (set_node),
     .set_status           (set_status),
     .set_slot             (set_slot),
+    .step_deciding        (step_deciding),
+    .prepare_key          (prepare_key),
+    .prepare_hit          (prepare_hit),
+    .prepare_leaf         (prepare_leaf),
     .group_key            (group_key),
     .lookup_hit           (lookup_hit),
     .lookup_slot          (lookup_slot),
@@ -460,20 +513,48 @@ module l2c_walk
     .check_resident       (check_resident),
     .alloc_valid          (alloc_valid),
     .alloc_slot           (alloc_slot),
-    .alloc_take           (alloc_take),
-    .alloc_leaf           (alloc_leaf),
+    .alloc_take           (step_take),
+    .alloc_leaf           (step_take_leaf),
     .pointer_read_valid   (pointer_read_valid),
     .pointer_read_slot    (pointer_read_slot),
     .pointer_read_beat    (pointer_read_beat),
     .pointer_read_granted (pointer_read_granted),
     .read_data            (fill_read_data),
-    .count_group          (check_group),
+    .count_group          (step_check_group),
     .count_busy           (check_busy),
     .ar_free              (ar_free),
-    .ar_request           (ar_request),
-    .ar_group             (ar_group),
+    .leaf_free            (leaf_free),
+    .ar_request           (step_ar),
+    .ar_group             (step_ar_group),
     .ar_slot              (ar_slot)
   );
+
+  // Leaf fetches are spaced to the sender's pace, because fetches that leave
+  // together land together, and their sequences then queue at the sender
+  // and hold their entries. The spacing covers the three fill messages of a
+  // one-waiter sequence and its close, with a cycle of slack.
+  localparam int LEAF_SPACING = 5;
+
+  logic [2:0] leaf_wait;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      leaf_wait <= '0;
+    end else if (alloc_take && alloc_leaf) begin
+      leaf_wait <= 3'(LEAF_SPACING - 1);
+    end else if (leaf_wait != '0) begin
+      leaf_wait <= leaf_wait - 3'd1;
+    end
+  end
+
+  assign leaf_free = (leaf_wait == '0);
+
+  // Fetches from the sequencer's decision and from the allocation pass never
+  // meet, because the pass does not fetch in a decision cycle.
+  assign alloc_take = step_take || pass_fetch;
+  assign alloc_leaf = step_take_leaf || pass_fetch;
+  assign ar_request = step_ar || pass_fetch;
+  assign ar_group   = pass_fetch ? pass_fetch_group : step_ar_group;
 
   // --------------------------------------------------------------------------
   // Fill buffer
@@ -508,10 +589,17 @@ module l2c_walk
     .land_valid           (land_valid),
     .land_slot            (land_slot),
     .land_error           (land_error),
+    .land_last            (land_last),
+    .land_clean           (land_clean),
+    .copy_valid           (copy_valid),
+    .copy_bank            (copy_bank),
+    .copy_ready           (copy_ready),
+    .copy_data            (copy_data),
     .line_read_valid      (line_read_valid),
     .line_read_slot       (line_read_slot),
     .line_read_beat       (line_read_beat),
     .line_read_granted    (line_read_granted),
+    .line_release         (line_release),
     .pointer_read_valid   (pointer_read_valid),
     .pointer_read_slot    (pointer_read_slot),
     .pointer_read_beat    (pointer_read_beat),
@@ -533,6 +621,8 @@ module l2c_walk
     .rst_n                (reset_n),
     .scan_en              (scan_en),
     .idle                 (send_idle),
+    .landed_room          (send_room),
+    .copy_room            (copy_room),
     .head                 (send_head),
     .busy_entry           (send_entry),
     .bank_open            (bank_open),
@@ -546,6 +636,8 @@ module l2c_walk
     .hand_slot            (hand_slot),
     .hand_first           (hand_first),
     .hand_last            (hand_last),
+    .hand_landed          (hand_landed),
+    .hand_copy            (hand_copy),
     .link_owner           (link_sender),
     .cursor_link          (cursor_link),
     .relink_valid         (send_relink_valid),
@@ -555,6 +647,7 @@ module l2c_walk
     .splice_kept          (splice_kept),
     .splice_head          (splice_head),
     .splice_tail          (splice_tail),
+    .splice_hold          (splice_hold),
     .record_window        (record_window),
     .record_read_valid    (record_read_valid),
     .record_read_index    (record_read_index),
@@ -566,7 +659,10 @@ module l2c_walk
     .line_read_slot       (line_read_slot),
     .line_read_beat       (line_read_beat),
     .line_read_granted    (line_read_granted),
+    .line_release         (line_release),
     .read_data            (fill_read_data),
+    .copy_ready           (copy_ready),
+    .copy_data            (copy_data),
     .count_accept         (count_accept),
     .count_increment      (count_increment),
     .count_group          (count_group),
@@ -603,6 +699,11 @@ module l2c_walk
     .check_group  (check_group),
     .check_busy   (check_busy)
   );
+
+  // The pass's cursor checks its group's pending writes in the cycles that
+  // the sequencer's decision leaves free.
+  assign check_group  = step_deciding ? step_check_group : prepare_group;
+  assign prepare_busy = check_busy || step_deciding;
 
   // --------------------------------------------------------------------------
   // AXI master

@@ -35,12 +35,21 @@ module l2c_walk_fill_buffer (
   output logic                 land_valid,
   output logic [4:0]           land_slot,
   output logic                 land_error,
+  output logic                 land_last,
+  output logic                 land_clean,
+
+  // Line copy for a sequence handed over at the last beat
+  input  logic                 copy_valid,
+  input  logic [1:0]           copy_bank,
+  output logic                 copy_ready,
+  output logic [127:0]         copy_data,
 
   // Reads, data one cycle after the grant
   input  logic                 line_read_valid,
   input  logic [4:0]           line_read_slot,
   input  logic [1:0]           line_read_beat,
   output logic                 line_read_granted,
+  input  logic                 line_release,
   input  logic                 pointer_read_valid,
   input  logic [4:0]           pointer_read_slot,
   input  logic [1:0]           pointer_read_beat,
@@ -139,6 +148,61 @@ module l2c_walk_fill_buffer (
   assign land_valid = beat_write && beat_final;
   assign land_slot  = beat_slot;
   assign land_error = slot_error[beat_slot] || beat_bad;
+  assign land_last  = beat_valid && beat_last;
+  assign land_clean = land_last && !beat_id[5] && (beat_resp == 2'b00)
+                   && (slot_state[beat_slot] == SLOT_LEAF) && (slot_beat[beat_slot] == 2'd3)
+                   && !slot_error[beat_slot];
+
+  // --------------------------------------------------------------------------
+  // Line copy
+  // --------------------------------------------------------------------------
+  // The handed-over line is the R beat itself when it is the last one, and
+  // is otherwise read back in the first cycle without a landing beat. The
+  // slot is free once the line has left it.
+  logic        copy_pending;
+  logic        copy_arriving;
+  logic [4:0]  copy_slot;
+  logic [1:0]  copy_beat;
+  logic        copy_granted;
+  logic        copy_direct;
+
+  assign copy_direct  = copy_valid && (copy_bank == 2'd3);
+  assign copy_granted = copy_pending && !beat_valid;
+  assign copy_ready   = !copy_pending && !copy_arriving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_pending  <= 1'b0;
+      copy_arriving <= 1'b0;
+    end else begin
+      copy_arriving <= copy_granted;
+      if (copy_valid && !copy_direct) begin
+        copy_pending <= 1'b1;
+      end else if (copy_granted) begin
+        copy_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_valid) begin
+      copy_slot <= beat_slot;
+      copy_beat <= copy_bank;
+    end
+  end
+
+  logic copy_clock;
+
+  l2c_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_direct || copy_arriving),
+    .test_enable (scan_en),
+    .gclk        (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    copy_data <= copy_arriving ? read_data : beat_data;
+  end
 
   // --------------------------------------------------------------------------
   // Slot registers
@@ -190,7 +254,7 @@ module l2c_walk_fill_buffer (
         if (landing) begin
           beat_q <= beat_q + 2'd1;
           if (beat_final) begin
-            if (slot_error[s] || beat_bad) begin
+            if (slot_error[s] || beat_bad || copy_direct) begin
               state_q <= SLOT_FREE;
             end else if (state_q == SLOT_LEAF) begin
               state_q <= SLOT_HELD;
@@ -198,6 +262,10 @@ module l2c_walk_fill_buffer (
               state_q <= SLOT_RESIDENT;
             end
           end
+        end
+        if ((copy_granted && (copy_slot == 5'(s)))
+            || (line_release && (line_read_slot == 5'(s)))) begin
+          state_q <= SLOT_FREE;
         end
         if (release_valid && (release_slot == 5'(s))) begin
           state_q <= SLOT_FREE;
@@ -237,13 +305,17 @@ module l2c_walk_fill_buffer (
   logic [63:0] read_low;
   logic [63:0] read_high;
 
-  assign line_read_granted    = line_read_valid && !beat_valid;
-  assign pointer_read_granted = pointer_read_valid && !beat_valid && !line_read_valid;
-  assign macro_enable         = beat_write || line_read_granted || pointer_read_granted;
+  assign line_read_granted    = line_read_valid && !beat_valid && !copy_pending;
+  assign pointer_read_granted = pointer_read_valid && !beat_valid && !copy_pending
+                             && !line_read_valid;
+  assign macro_enable         = beat_write || copy_granted || line_read_granted
+                             || pointer_read_granted;
 
   always_comb begin
     if (beat_valid) begin
       macro_address = {beat_slot, slot_beat[beat_slot]};
+    end else if (copy_pending) begin
+      macro_address = {copy_slot, copy_beat};
     end else if (line_read_valid) begin
       macro_address = {line_read_slot, line_read_beat};
     end else begin

@@ -64,16 +64,38 @@ module l2c_walk_miss_table
   input  logic [30:0]          set_node,
   input  logic [2:0]           set_status,
   input  logic [4:0]           set_slot,
+  input  logic                 step_deciding,
+
+  // Fetch of the listed miss at the pass's cursor, with its leaf node address
+  // and pending-write check looked up when its key arrives
+  output logic [17:0]          prepare_key,
+  output logic [21:0]          prepare_group,
+  input  logic                 prepare_hit,
+  input  logic [29:0]          prepare_leaf,
+  input  logic                 prepare_busy,
+  input  logic                 flush,
+  input  logic                 alloc_valid,
+  input  logic [4:0]           alloc_slot,
+  input  logic                 ar_free,
+  input  logic                 leaf_free,
+  output logic                 pass_fetch,
+  output logic [33:0]          pass_fetch_group,
 
   // Fill buffer
   input  logic                 land_valid,
   input  logic [4:0]           land_slot,
   input  logic                 land_error,
+  input  logic                 land_last,
+  input  logic                 land_clean,
+  output logic                 copy_valid,
+  output logic [1:0]           copy_bank,
   output logic                 release_valid,
   output logic [4:0]           release_slot,
 
   // Sender
   input  logic                 send_idle,
+  input  logic                 send_room,
+  input  logic                 copy_room,
   input  logic                 send_head,
   input  logic [ENTRY_W-1:0]   send_entry,
   input  logic [3:0]           bank_open,
@@ -87,6 +109,8 @@ module l2c_walk_miss_table
   output logic [4:0]           hand_slot,
   output logic [6:0]           hand_first,
   output logic [6:0]           hand_last,
+  output logic                 hand_landed,
+  output logic                 hand_copy,
   input  logic                 send_relink_valid,
   input  logic [6:0]           send_relink_index,
   input  logic [6:0]           send_relink_value,
@@ -94,6 +118,7 @@ module l2c_walk_miss_table
   input  logic                 splice_kept,
   input  logic [6:0]           splice_head,
   input  logic [6:0]           splice_tail,
+  output logic                 splice_hold,
 
   // Logged write error
   input  logic                 werr_valid,
@@ -113,7 +138,7 @@ module l2c_walk_miss_table
   localparam logic [1:0] DATA_HELD     = 2'd2;
 
   localparam int N     = MISS_ENTRIES;
-  localparam int ROWS  = 4;
+  localparam int ROWS  = 8;
   localparam int ROW_W = $clog2(ROWS);
 
   // --------------------------------------------------------------------------
@@ -224,25 +249,26 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   // Arrival list append
   // --------------------------------------------------------------------------
-  // A joining waiter whose entry the sender splices in this cycle goes
-  // behind the spliced records, and one whose entry is taken in this cycle
-  // starts the entry's new list.
+  // A joining waiter whose entry is taken in this cycle starts the entry's
+  // new list. The sender splices kept waiters back only in cycles without a
+  // message or a pass step, so that every list end written in a cycle takes
+  // the same value.
   logic [ENTRY_W-1:0]  target;
   logic                target_taken;
-  logic                target_spliced;
   logic                target_list_valid;
   logic [6:0]          target_tail;
   logic                target_restart;
+  logic [6:0]          head_value;
+  logic [6:0]          tail_value;
 
-  assign target         = allocate ? spare_entry : match_entry;
-  assign target_taken   = take && !pick_close_q && (pick_entry_q == target);
-  assign target_spliced = splice_valid && splice_kept && (send_entry == target);
+  assign target            = allocate ? spare_entry : match_entry;
+  assign target_taken      = take && !pick_close_q && (pick_entry_q == target);
+  assign target_list_valid = join_entry && !target_taken && list_valid[target];
+  assign target_tail       = list_tail[target];
 
-  always_comb begin
-    target_list_valid = join_entry && !target_taken
-                     && (list_valid[target] || target_spliced);
-    target_tail       = list_valid[target] ? list_tail[target] : splice_tail;
-  end
+  assign splice_hold = in_valid || (collect_active && key_loaded && !link_busy);
+  assign head_value  = collect_step ? collect_cursor : in_access ? record_index : splice_head;
+  assign tail_value  = collect_step ? collect_cursor : in_access ? record_index : splice_tail;
 
   assign target_restart = allocate || !line_waiting[target][in_bank]
                        || (target_taken && (pick_bank_q == in_bank));
@@ -261,7 +287,10 @@ module l2c_walk_miss_table
   // link: moved and kept waiters are chained again only after a gap. A step
   // waits while the sender reads or writes a link, and while a message takes
   // the group compare. Keys of listed waiters never change.
+  logic                collect_ready;
   logic                collect_step;
+  logic                pass_ready;
+  logic                pass_wait;
   logic                sender_write;
   logic [N-1:0]        cursor_owner;
   logic                cursor_owned;
@@ -283,7 +312,8 @@ module l2c_walk_miss_table
 
   assign sender_write = send_relink_valid
                      || (splice_valid && splice_kept && list_valid[send_entry]);
-  assign collect_step = collect_active && key_loaded && !in_valid && !sender_write && !link_busy;
+  assign collect_ready = collect_active && key_loaded && !in_valid && !sender_write && !link_busy;
+  assign collect_step  = collect_ready && !pass_wait;
 
   // The owner's list tail is selected with the one-hot owner vector, not
   // through the encoded entry, to keep the relink path short.
@@ -351,6 +381,32 @@ module l2c_walk_miss_table
       cursor_key_q[10:3] <= word_group_low;
       cursor_key_q[2:1]  <= word_record[10:9];
       cursor_key_q[0]    <= word_record[19];
+    end
+  end
+
+  // Leaf node address and pending writes of the cursor's group, looked up
+  // with the key's low bits as they leave the macro
+  logic        prepared_hit;
+  logic        prepared_busy;
+  logic [29:0] prepared_leaf;
+
+  assign prepare_key   = {cursor_key_q[24:11], word_group_low[7:4]};
+  assign prepare_group = {cursor_key_q[24:11], word_group_low};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepared_hit <= 1'b0;
+    end else if (key_arriving) begin
+      prepared_hit <= prepare_hit && !flush;
+    end else if (flush) begin
+      prepared_hit <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_arriving) begin
+      prepared_busy <= prepare_busy;
+      prepared_leaf <= prepare_leaf;
     end
   end
 
@@ -460,6 +516,22 @@ module l2c_walk_miss_table
   assign row_take = take && pick_row_q;
   assign inherit  = allocate || collect_new;
 
+  // A group that the pass allocates fetches in the same cycle when its line
+  // needs the leaf data and a slot and the read channel are free. The
+  // sequencer writes entries and takes slots only in its decision and
+  // decode cycles.
+  // The pass waits at such a waiter while the read channel, the leaf
+  // spacing or the sequencer's decision holds the fetch for a cycle or
+  // a few, rather than give the entry to the sequencer.
+  assign pass_ready       = prepared_hit && !prepared_busy
+                         && !inherit_open[cursor_bank]
+                         && !(cursor_hit && inherit_hit[cursor_bank])
+                         && alloc_valid;
+  assign pass_wait        = collect_ready && !cursor_owned && !cursor_filtered && spare_valid
+                         && pass_ready && !(ar_free && leaf_free && !step_deciding);
+  assign pass_fetch       = collect_new && pass_ready && ar_free && leaf_free && !step_deciding;
+  assign pass_fetch_group = {prepared_leaf, cursor_key_q[6:3]};
+
   // Match, free row and close choice
   always_comb begin
     row_found      = 1'b0;
@@ -517,10 +589,10 @@ module l2c_walk_miss_table
                   && !(send_head && (send_entry == ENTRY_W'(e)))
                   && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
     end
-    retire_onehot = retirable & (~retirable + N'(1));
-    retire        = (retirable != '0) && row_free_found;
+    retire_onehot = handoff ? landing_ready : (retirable & (~retirable + N'(1)));
+    retire        = handoff || ((retirable != '0) && row_free_found);
     retire_group  = '0;
-    retire_open   = '0;
+    retire_open   = handoff ? (4'd1 << landing_bank) : 4'd0;
     retire_close  = '0;
     for (int e = 0; e < N; e++) begin
       retire_group = retire_group | (retire_onehot[e] ? entry_group[e] : 22'd0);
@@ -528,6 +600,46 @@ module l2c_walk_miss_table
       retire_close = retire_close | (retire_onehot[e] ? line_close[e] : 4'd0);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Handoff at the last beat
+  // --------------------------------------------------------------------------
+  // A landing entry whose only waiting line is served by this fetch gives
+  // that line's sequence to the sender and its other lines to a close row
+  // in the cycle of the last beat, and is freed. The line itself reaches
+  // the sender's copy from the R beat or from the macros, so its slot is
+  // freed as well. A take of a picked entry waits in a last-beat cycle,
+  // because the landing entry then owns the read port.
+  logic [N-1:0]        landing_ready;
+  logic [ENTRY_W-1:0]  landing_entry;
+  logic [3:0]          landing_lines;
+  logic [1:0]          landing_bank;
+  logic                handoff;
+
+  always_comb begin
+    landing_entry = '0;
+    landing_lines = '0;
+    for (int e = 0; e < N; e++) begin
+      landing_ready[e] = (slot[e] == land_slot) && (data_state[e] == DATA_FETCH)
+                      && !collecting[e]
+                      && ((line_waiting[e] & (line_waiting[e] - 4'd1)) == 4'd0)
+                      && ((line_waiting[e] & (line_open[e] | line_close[e] | line_all_hit[e]
+                                              | ~fresh[e])) == 4'd0)
+                      && !(in_valid && match[e])
+                      && !(step_busy && (step_index == ENTRY_W'(e)))
+                      && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
+      landing_entry = landing_entry | (landing_ready[e] ? ENTRY_W'(e) : '0);
+      landing_lines = landing_lines | (landing_ready[e] ? line_waiting[e] : 4'd0);
+    end
+    landing_bank = landing_lines[0] ? 2'd0
+                 : landing_lines[1] ? 2'd1
+                 : landing_lines[2] ? 2'd2
+                 :                    2'd3;
+  end
+
+  assign handoff    = land_clean && (landing_lines != 4'd0) && send_room && row_free_found;
+  assign copy_valid = handoff && copy_room;
+  assign copy_bank  = landing_bank;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic       create;
@@ -702,7 +814,8 @@ module l2c_walk_miss_table
   assign still_ready = pick_row_q   ? row_close_ready[pick_row_index_q][pick_bank_q]
                      : pick_close_q ? close_ready[pick_entry_q][pick_bank_q]
                      :                line_ready[pick_entry_q][pick_bank_q];
-  assign take        = hand_pending && still_ready && send_idle && (pick_row_q || !step_load);
+  assign take        = hand_pending && still_ready && send_idle && (pick_row_q || !step_load)
+                    && !land_last;
   assign entry_take  = take && !pick_row_q;
 
   // --------------------------------------------------------------------------
@@ -714,7 +827,10 @@ module l2c_walk_miss_table
   logic [30:0]         read_node;
   logic                read_fail;
 
-  assign read_entry = step_load ? step_index : pick_entry_q;
+  logic [ENTRY_W-1:0]  take_entry;
+
+  assign take_entry = land_last ? landing_entry : pick_entry_q;
+  assign read_entry = step_load ? step_index : take_entry;
   assign read_group = entry_group[read_entry];
   assign read_state = walk_state[read_entry];
   assign read_node  = node_address[read_entry];
@@ -735,19 +851,26 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   logic hand_werr;
 
-  assign hand_valid = take;
-  assign hand_entry = pick_entry_q;
-  assign hand_bank  = pick_bank_q;
-  assign hand_line  = {pick_row_q ? row_group[pick_row_index_q] : read_group, pick_bank_q};
+  assign hand_valid = take || handoff;
+  assign hand_landed = land_last;
+  assign hand_copy   = land_last && copy_room;
+  assign hand_entry = take_entry;
+  assign hand_bank  = land_last ? landing_bank : pick_bank_q;
+  assign hand_line  = {(pick_row_q && !land_last) ? row_group[pick_row_index_q] : read_group, hand_bank};
   assign hand_werr  = werr_valid && (werr_line == hand_line);
-  assign hand_addr  = {read_node[30:1], read_group[3:0], pick_bank_q};
-  assign hand_slot  = slot[pick_entry_q];
-  assign hand_first = list_head[pick_entry_q];
-  assign hand_last  = list_tail[pick_entry_q];
+  assign hand_addr  = {read_node[30:1], read_group[3:0], hand_bank};
+  assign hand_slot  = slot[take_entry];
+  assign hand_first = list_head[take_entry];
+  assign hand_last  = list_tail[take_entry];
 
   always_comb begin
     hand_status = ST_HIT;
-    if (pick_close_q) begin
+    if (land_last) begin
+      hand_kind = hand_werr ? FILL_NOLINE : FILL_LINE;
+      if (hand_werr) begin
+        hand_status = ST_WALK_ERROR;
+      end
+    end else if (pick_close_q) begin
       hand_kind = FILL_CLOSE;
     end else if (read_state == WALK_FAILED) begin
       hand_kind   = FILL_NOLINE;
@@ -825,8 +948,8 @@ module l2c_walk_miss_table
       spare_valid <= 1'b0;
       spare_entry <= '0;
     end else if (!spare_valid || allocate || collect_new) begin
-      spare_valid <= candidate_found;
-      spare_entry <= candidate_entry;
+      spare_valid <= candidate_found || handoff;
+      spare_entry <= candidate_found ? candidate_entry : landing_entry;
     end
   end
 
@@ -889,9 +1012,13 @@ module l2c_walk_miss_table
   logic [N-1:0] group_clock;
   logic [N-1:0] walk_clock;
   logic         walk_write;
+  logic [30:0]  walk_node;
+  logic [4:0]   fetch_slot;
   logic [21:0]  new_group;
 
   assign walk_write = set_leaf || set_interior;
+  assign walk_node  = pass_fetch ? {prepared_leaf, 1'b0} : set_node;
+  assign fetch_slot = pass_fetch ? alloc_slot : set_slot;
   assign new_group  = collect_new ? cursor_key_q[24:3] : in_group;
 
   for (genvar e = 0; e < N; e++) begin : g_entry
@@ -910,15 +1037,21 @@ module l2c_walk_miss_table
       group_row <= new_group;
     end
 
+    logic is_step_write;
+    logic is_pass_fetch;
+
+    assign is_step_write = walk_write && (step_index == ENTRY_W'(e));
+    assign is_pass_fetch = pass_fetch && (spare_entry == ENTRY_W'(e));
+
     l2c_clock_gate u_walk_gate (
       .clk         (clk),
-      .enable      (walk_write && (step_index == ENTRY_W'(e))),
+      .enable      (is_step_write || is_pass_fetch),
       .test_enable (scan_en),
       .gclk        (walk_clock[e])
     );
 
     always_ff @(posedge walk_clock[e]) begin
-      node_row  <= set_node;
+      node_row  <= walk_node;
       level_row <= set_level;
     end
 
@@ -936,6 +1069,7 @@ module l2c_walk_miss_table
 
   for (genvar e = 0; e < N; e++) begin : g_state
     logic       is_spare;
+    logic       is_fetched;
     logic       is_pick;
     logic       is_send;
     logic       is_target;
@@ -960,6 +1094,7 @@ module l2c_walk_miss_table
     logic [6:0] tail_q;
 
     assign is_spare   = (allocate || collect_new) && (spare_entry == ENTRY_W'(e));
+    assign is_fetched = pass_fetch && (spare_entry == ENTRY_W'(e));
     assign is_pick    = entry_take && (pick_entry_q == ENTRY_W'(e));
     assign is_send    = splice_valid && splice_kept && (send_entry == ENTRY_W'(e));
     assign is_target  = (allocate || join_entry) && (target == ENTRY_W'(e));
@@ -1010,8 +1145,8 @@ module l2c_walk_miss_table
         data_q <= DATA_NONE;
       end else begin
         if (is_spare) begin
-          walk_q <= WALK_LOOKUP;
-          data_q <= DATA_NONE;
+          walk_q <= is_fetched ? WALK_LEAF : WALK_LOOKUP;
+          data_q <= is_fetched ? DATA_FETCH : DATA_NONE;
         end
         if (is_step) begin
           if (set_leaf) begin
@@ -1043,7 +1178,7 @@ module l2c_walk_miss_table
             end
           end
         end
-        if (is_release) begin
+        if (is_release || (handoff && landing_ready[e])) begin
           data_q <= DATA_NONE;
         end
       end
@@ -1067,13 +1202,13 @@ module l2c_walk_miss_table
 
     l2c_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (is_step && ((set_wait && !land_matches_wait) || set_fetch)),
+      .enable      ((is_step && ((set_wait && !land_matches_wait) || set_fetch)) || is_fetched),
       .test_enable (scan_en),
       .gclk        (slot_clock)
     );
 
     always_ff @(posedge slot_clock) begin
-      slot_q <= set_slot;
+      slot_q <= fetch_slot;
     end
 
     // Line states
@@ -1088,7 +1223,7 @@ module l2c_walk_miss_table
           waiting_q <= inherit_listed;
           open_q    <= inherit_open;
           close_q   <= inherit_close;
-          fresh_q   <= '0;
+          fresh_q   <= is_fetched ? ~inherit_open : 4'd0;
         end
         if (is_pick) begin
           if (pick_close_q) begin
@@ -1151,8 +1286,7 @@ module l2c_walk_miss_table
       end
     end
 
-    // Waiter list ends, on clocks gated by their writes. A move overrides an
-    // arrival, and an arrival a splice.
+    // Waiter list ends, on clocks gated by their writes
     logic head_write;
     logic tail_write;
     logic head_clock;
@@ -1176,23 +1310,11 @@ module l2c_walk_miss_table
     );
 
     always_ff @(posedge head_clock) begin
-      if (is_move && collect_new) begin
-        head_q <= collect_cursor;
-      end else if (is_target && !target_list_valid) begin
-        head_q <= record_index;
-      end else begin
-        head_q <= splice_head;
-      end
+      head_q <= head_value;
     end
 
     always_ff @(posedge tail_clock) begin
-      if (is_move) begin
-        tail_q <= collect_cursor;
-      end else if (is_target) begin
-        tail_q <= record_index;
-      end else begin
-        tail_q <= splice_tail;
-      end
+      tail_q <= tail_value;
     end
 
     assign entry_valid[e]  = valid_q;

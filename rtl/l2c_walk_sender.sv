@@ -12,9 +12,12 @@ module l2c_walk_sender
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // Handoff from the miss table
+  // Handoff from the miss table. A sequence handed over at a last beat is
+  // held in a register of its own while the sender is busy.
   output logic                 idle,
   output logic                 head,
+  output logic                 landed_room,
+  output logic                 copy_room,
   output logic [ENTRY_W-1:0]   busy_entry,
   output logic [3:0]           bank_open,
   input  logic                 hand_valid,
@@ -27,6 +30,8 @@ module l2c_walk_sender
   input  logic [4:0]           hand_slot,
   input  logic [6:0]           hand_first,
   input  logic [6:0]           hand_last,
+  input  logic                 hand_landed,
+  input  logic                 hand_copy,
 
   // Entry list walk, the link of the record read taken in the cycle after
   // its read
@@ -39,6 +44,7 @@ module l2c_walk_sender
   output logic                 splice_kept,
   output logic [6:0]           splice_head,
   output logic [6:0]           splice_tail,
+  input  logic                 splice_hold,
 
   // Waiter records
   output logic                 record_window,
@@ -54,7 +60,10 @@ module l2c_walk_sender
   output logic [4:0]           line_read_slot,
   output logic [1:0]           line_read_beat,
   input  logic                 line_read_granted,
+  output logic                 line_release,
   input  logic [127:0]         read_data,
+  input  logic                 copy_ready,
+  input  logic [127:0]         copy_data,
 
   // Pending writes of the group
   input  logic                 count_accept,
@@ -100,6 +109,8 @@ module l2c_walk_sender
   logic [35:0]         address;
   logic [4:0]          slot;
   logic [6:0]          last;
+  logic                copied;
+  logic                owned;
   logic [3:0]          credits [4];
   logic                credit_available;
 
@@ -115,7 +126,65 @@ module l2c_walk_sender
   logic [6:0]          kept_head;
   logic [6:0]          kept_tail;
 
-  assign idle             = (state == IDLE);
+  // --------------------------------------------------------------------------
+  // Sequence start, from the handoff or the held landed sequence
+  // --------------------------------------------------------------------------
+  logic                landed_valid;
+  logic [ENTRY_W-1:0]  landed_entry;
+  logic [1:0]          landed_bank;
+  logic [2:0]          landed_kind;
+  logic [2:0]          landed_status;
+  logic [23:0]         landed_line;
+  logic [35:0]         landed_addr;
+  logic [6:0]          landed_first;
+  logic [6:0]          landed_last;
+  logic                landed_copy;
+  logic [4:0]          landed_slot;
+  logic                landed_clock;
+  logic                state_idle;
+  logic                start;
+  logic                landed_store;
+
+  assign state_idle   = (state == IDLE);
+  assign start        = state_idle && (landed_valid || hand_valid);
+  assign landed_store = hand_valid && hand_landed && !(state_idle && !landed_valid);
+
+  // The line copy serves one landed sequence at a time. A sequence handed
+  // over without it reads its line from its slot and frees the slot.
+  assign landed_room = !landed_valid;
+  assign copy_room   = !(landed_valid && landed_copy) && !((state == HEAD) && copied) && copy_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed_valid <= 1'b0;
+    end else if (landed_store) begin
+      landed_valid <= 1'b1;
+    end else if (state_idle) begin
+      landed_valid <= 1'b0;
+    end
+  end
+
+  l2c_clock_gate u_landed_gate (
+    .clk         (clk),
+    .enable      (landed_store),
+    .test_enable (scan_en),
+    .gclk        (landed_clock)
+  );
+
+  always_ff @(posedge landed_clock) begin
+    landed_entry  <= hand_entry;
+    landed_bank   <= hand_bank;
+    landed_kind   <= hand_kind;
+    landed_status <= hand_status;
+    landed_line   <= hand_line;
+    landed_addr   <= hand_addr;
+    landed_first  <= hand_first;
+    landed_last   <= hand_last;
+    landed_copy   <= hand_copy;
+    landed_slot   <= hand_slot;
+  end
+
+  assign idle             = state_idle && !landed_valid;
   assign head             = (state == HEAD);
   assign busy_entry       = entry;
   assign credit_available = (credits[bank] != 4'd0);
@@ -133,6 +202,7 @@ module l2c_walk_sender
   logic        look_match;
   logic        look_end;
   logic        look_final;
+  logic        splice_wait;
   logic        final_send;
   logic        replay_send;
   logic        send;
@@ -142,11 +212,12 @@ module l2c_walk_sender
   // The first record is read together with the head when a second credit
   // is left for its replay.
   assign credit_spare      = (credits[bank] > 4'd1);
-  assign line_read_valid   = (state == HEAD) && (kind == FILL_LINE) && credit_available;
+  assign line_read_valid   = (state == HEAD) && (kind == FILL_LINE) && !copied && credit_available;
   assign line_read_slot    = slot;
+  assign line_release      = head_send && owned;
   assign line_read_beat    = bank;
   assign head_send         = (state == HEAD) && credit_available
-                           && ((kind != FILL_LINE) || line_read_granted);
+                           && (copied ? copy_ready : ((kind != FILL_LINE) || line_read_granted));
   assign head_read         = head_send && (kind != FILL_CLOSE) && credit_spare && count_accept;
   assign record_read_valid = ((state == READ) && credit_available && count_accept) || head_read;
   assign record_window     = (state == HEAD) || (state == READ);
@@ -154,8 +225,12 @@ module l2c_walk_sender
 
   assign look_match   = (state == LOOK) && (record_data[BANK_LSB +: 2] == bank);
   assign look_end     = (record_read_index == last);
-  assign look_final   = look_match && look_end && !held_valid;
-  assign final_send   = look_final || ((state == LAST) && credit_available && count_accept);
+  // A last replay that puts kept waiters back waits while the miss table
+  // writes list ends for another reason.
+  assign splice_wait  = kept_valid && splice_hold;
+  assign look_final   = look_match && look_end && !held_valid && !splice_wait;
+  assign final_send   = look_final
+                     || ((state == LAST) && credit_available && count_accept && !splice_wait);
   assign replay_send  = (look_match && held_valid) || final_send;
   assign send         = head_send || replay_send;
   assign send_current = look_final;
@@ -179,7 +254,7 @@ module l2c_walk_sender
     end else begin
       case (state)
         IDLE: begin
-          if (hand_valid) begin
+          if (start) begin
             state <= HEAD;
           end
         end
@@ -220,7 +295,7 @@ module l2c_walk_sender
 
   l2c_clock_gate u_hand_gate (
     .clk         (clk),
-    .enable      (idle && hand_valid),
+    .enable      (start),
     .test_enable (scan_en),
     .gclk        (hand_clock)
   );
@@ -233,14 +308,29 @@ module l2c_walk_sender
   );
 
   always_ff @(posedge hand_clock) begin
-    entry   <= hand_entry;
-    bank    <= hand_bank;
-    kind    <= hand_kind;
-    status  <= hand_status;
-    line    <= hand_line;
-    address <= hand_addr;
-    slot    <= hand_slot;
-    last    <= hand_last;
+    if (landed_valid) begin
+      entry   <= landed_entry;
+      bank    <= landed_bank;
+      kind    <= landed_kind;
+      status  <= landed_status;
+      line    <= landed_line;
+      address <= landed_addr;
+      last    <= landed_last;
+      slot    <= landed_slot;
+      copied  <= landed_copy;
+      owned   <= !landed_copy;
+    end else begin
+      entry   <= hand_entry;
+      bank    <= hand_bank;
+      kind    <= hand_kind;
+      status  <= hand_status;
+      line    <= hand_line;
+      address <= hand_addr;
+      last    <= hand_last;
+      slot    <= hand_slot;
+      copied  <= hand_copy;
+      owned   <= hand_landed && !hand_copy;
+    end
   end
 
   always_ff @(posedge held_clock) begin
@@ -249,8 +339,8 @@ module l2c_walk_sender
   end
 
   always_ff @(posedge clk) begin
-    if (idle && hand_valid) begin
-      record_read_index <= hand_first;
+    if (start) begin
+      record_read_index <= landed_valid ? landed_first : hand_first;
       held_valid        <= 1'b0;
       kept_valid        <= 1'b0;
       kept_gap          <= 1'b0;
@@ -297,6 +387,7 @@ module l2c_walk_sender
   logic [2:0]  stage_kind;
   logic        stage_last;
   logic [19:0] stage_record;
+  logic        stage_copy;
   logic        stage_clock;
   logic        replay_update;
 
@@ -318,6 +409,7 @@ module l2c_walk_sender
       stage_kind   <= replay_send ? FILL_REPLAY : kind;
       stage_last   <= final_send;
       stage_record <= replay_send ? send_record : '0;
+      stage_copy   <= copied;
     end
   end
 
@@ -351,7 +443,7 @@ module l2c_walk_sender
     fill_status <= status;
     fill_line   <= line;
     fill_addr   <= address;
-    fill_data   <= (stage_kind == FILL_LINE) ? read_data : '0;
+    fill_data   <= (stage_kind != FILL_LINE) ? '0 : stage_copy ? copy_data : read_data;
     fill_op     <= stage_update;
     fill_tag    <= stage_record[7:0];
     fill_offset <= stage_lookup ? stage_record[14:11] : '0;

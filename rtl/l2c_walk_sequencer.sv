@@ -13,6 +13,7 @@ module l2c_walk_sequencer
   input  logic                 scan_en,
   input  logic [30:0]          root,
   input  logic                 flush,
+  input  logic                 land_last,
 
   // Miss table
   input  logic [MISS_ENTRIES-1:0] step_request,
@@ -33,6 +34,13 @@ module l2c_walk_sequencer
   output logic [30:0]          set_node,
   output logic [2:0]           set_status,
   output logic [4:0]           set_slot,
+  output logic                 step_deciding,
+
+  // Leaf node address of the listed miss at the allocation pass's cursor,
+  // looked up in the cycles that the step's probe leaves free
+  input  logic [17:0]          prepare_key,
+  output logic                 prepare_hit,
+  output logic [29:0]          prepare_leaf,
 
   // Fill buffer
   output logic [16:0]          group_key,
@@ -57,6 +65,7 @@ module l2c_walk_sequencer
 
   // Read address channel
   input  logic                 ar_free,
+  input  logic                 leaf_free,
   output logic                 ar_request,
   output logic [33:0]          ar_group,
   output logic [4:0]           ar_slot
@@ -111,8 +120,11 @@ module l2c_walk_sequencer
     end
   end
 
-  assign step_busy  = (state != IDLE);
-  assign step_load  = (state == LOAD);
+  assign step_busy     = (state != IDLE);
+  assign step_deciding = (state == STEP) || (state == DECODE);
+  // A load waits in a last-beat cycle, when a landing entry owns the miss
+  // table's read port.
+  assign step_load  = (state == LOAD) && !land_last;
   assign step_index = entry;
 
   // --------------------------------------------------------------------------
@@ -160,17 +172,26 @@ module l2c_walk_sequencer
   logic        group_resident;
   logic        leaf_insert;
 
+  // The step owns the table's lookup in its probe, and in its decode, where
+  // an insert finds its row by the same lookup.
+  logic leaf_own;
+
+  assign leaf_own = (state == PROBE) || (state == DECODE);
+
   l2c_walk_leaf_table u_leaf_table (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .flush        (flush),
-    .lookup_key   (group[21:4]),
+    .lookup_key   (leaf_own ? group[21:4] : prepare_key),
     .lookup_hit   (leaf_hit),
     .lookup_leaf  (leaf_address),
     .insert_valid (leaf_insert),
     .insert_leaf  (pointer_data[39:10])
   );
+
+  assign prepare_hit  = leaf_hit && !leaf_own;
+  assign prepare_leaf = leaf_address;
 
   // --------------------------------------------------------------------------
   // Pointer check
@@ -208,7 +229,7 @@ module l2c_walk_sequencer
   assign fetch_interior = (state == STEP) && (walk_state == WALK_INTERIOR) && !group_hit
                        && alloc_valid && ar_free;
   assign fetch_leaf     = (state == STEP) && ((walk_state == WALK_LEAF) || leaf_known)
-                       && !count_busy && alloc_valid && ar_free;
+                       && !count_busy && alloc_valid && ar_free && leaf_free;
 
   assign alloc_take = fetch_interior || fetch_leaf;
   assign alloc_leaf = fetch_leaf;
@@ -288,7 +309,9 @@ module l2c_walk_sequencer
           end
         end
         LOAD: begin
-          state <= PROBE;
+          if (!land_last) begin
+            state <= PROBE;
+          end
         end
         PROBE: begin
           state <= STEP;
@@ -331,7 +354,7 @@ module l2c_walk_sequencer
 
   l2c_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (state == LOAD),
+    .enable      (step_load),
     .test_enable (scan_en),
     .gclk        (load_clock)
   );

@@ -36,8 +36,8 @@ module l2c_walk_waiters (
   input  logic [6:0]           relink_value,
 
   // Link and key reads. The sender owns the link port in the cycle after its
-  // record read, and a key read takes the macros only outside the sender's
-  // read window and without a write.
+  // record read, and a key read takes a macro only outside the sender's read
+  // window and without a write to that macro.
   input  logic                 link_sender,
   input  logic [6:0]           cursor,
   output logic [6:0]           cursor_link,
@@ -118,7 +118,8 @@ module l2c_walk_waiters (
 
   // The sender's macro is read through its whole window, so that its late
   // request reaches no macro pin.
-  assign key_granted       = key_read && !write_valid && !read_window;
+  assign key_granted       = key_read && !read_window
+                          && !(write_valid && (write_upper == key_cursor[6]));
   assign write_lower_macro = write_valid && !write_upper;
   assign write_upper_macro = write_valid && write_upper;
   assign read_lower_macro  = (read_window && !read_upper) || (key_granted && !key_cursor[6]);
