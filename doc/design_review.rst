@@ -95,7 +95,8 @@ Six further cases were found later by reading the plan and the requirements
 (R1 to R6). Each held for the plan as it was written. Three more were found by
 the protocol models, where the first notes of the interface rules left a case
 open (M1 to M3, from *Protocol models*, section 5, cases 5.2, 5.4 and 5.6), and
-three in the first pass to layout (P1 to P3) and one from the bench after it (P4). Each case is settled in the
+three in the first pass to layout (P1 to P3), one from the bench after it (P4) and two from the walk's
+placement and miss rate (P5 and P6). Each case is settled in the
 specification or stays open as stated, and the cases are listed below.
 
 ====  ========================================  ========  ====================================  ============================
@@ -190,6 +191,20 @@ P4    A line stays pending after its walk has   serious   The reopen bit records
       sequence. The reopen bit then falls on              latest marker (section 5.1, rule 2).
       the next close, so later hits on the
       line park and take 36 cycles.
+P5    Run r27 placed the walk at -461 ps. The   serious   The sender reads a record's link in   Placement of the walk alone
+      allocation pass's cursor key was read               the cycle after the record, through   after the change, bench runs
+      through the waiter store's link port,               the link port that its state then     review and cold_rand
+      which the sender's record read took in              owns, and marks its read window from
+      the same cycle, so the key depended on              its state registers. Key reads are
+      the sender's head decision and through              made outside that window (section
+      it on a landing beat's ID.                          4.1).
+P6    The first 32 fetches of a miss stream     minor     Leaf fetches leave at least five      Bench runs review (B1) and
+      leave together and land together 380                cycles apart, and an entry whose one  cold_rand (12.12 cycles a
+      cycles later. Their lines, replays and              line its fetch serves is freed at     miss, listed in tb/pending)
+      closes queue at the sender, whose                   the last beat, with its sequence
+      entries are then held, and the stream               held by the sender (sections 4.1,
+      stays in waves of 32 at 12.3 to 12.5                4.3 and 4.4).
+      cycles a miss.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage

@@ -310,7 +310,7 @@ sequence found the line cached, in which case the sequence is ADDR.
 
 An entry does not wait for the markers of its sequences. Once every waiting
 line has been sent and its leaf slot released, the entry moves its open and
-owed bits to one of four close rows, keyed by the group, and is freed in the
+owed bits to one of eight close rows, keyed by the group, and is freed in the
 same cycle. A row answers the markers of its lines by the rule of section 5.1,
 and its closes are picked in turn with the sequences and closes of the
 entries. A miss of the group that joins the allocation list marks its line in
@@ -322,6 +322,26 @@ also freed when its last open sequence is closed. While all four rows are
 taken, an entry keeps its bits and is freed after its last CLOSE. A miss
 listed behind a collecting entry whose line is still open likewise counts as
 waiting for that line's marker.
+
+An entry whose only waiting line is served by its leaf fetch is handed over
+at the fetch's last beat. In that cycle the line's sequence goes to the
+sender, the entry's open and owed bits go to a free close row with the
+handed line counted as open, and the entry is freed and becomes the spare
+entry. The hand-over needs the conditions below, and an entry that misses
+any of them is sent and freed as described above.
+
+* The entry is not collecting, and every beat of the fetch arrived without
+  an error.
+* Exactly one line is waiting, and it is fresh (section 4.3), has no open
+  sequence, no owed CLOSE and is not to be sent as ADDR.
+* No message of the group arrives in that cycle and no take of the entry is
+  pending.
+* The sender's landed-sequence register is empty and a close row is free.
+
+A miss of the group that arrives after the hand-over finds no entry and is
+treated as any miss without one. The entry that the group receives next
+inherits the row, so the handed line is not fresh for its fetch and waits
+for its marker.
 
 A miss that cannot take an entry joins the allocation list, one list for all
 groups in arrival order. While that list is not empty, every miss without an
@@ -351,7 +371,22 @@ and begins at the head of the list, so the oldest listed group receives an
 entry no later than the next pass, and no arriving miss allocates ahead of a
 listed one. The group of every waiter is kept with its record, the low eight
 bits in the record's macro word and the rest in flops, so the pass needs no
-other store. Entries step through the sequencer while the pass runs, but
+other store.
+
+A listed miss is prepared while the pass's cursor is on it. As its key
+arrives from the macro, its group's leaf node address is read from the leaf
+address table and its pending-write count from the count table, in cycles
+that the sequencer's probe, decision and decode leave free. A pass step that
+gives an entry to a prepared miss also takes a slot and sends the leaf fetch,
+when a slot and the read address channel are free, the leaf fetch spacing of
+section 4.4 allows it, the sequencer is not in its decision or decode cycle,
+and the miss's line has no open sequence and is not a hit. The step marks as
+fresh every line of the entry without an open sequence. While only the
+channel, the spacing or the sequencer holds such a fetch, the pass waits at
+the miss for those few cycles. Every other allocation is stepped by the
+sequencer as before. The count is read as the key arrives, and a replay of
+the group sent after that belongs to a line with an open sequence, which the
+fetch does not serve. Entries step through the sequencer while the pass runs, but
 release no leaf slot until it ends. The free list of waiter records is built
 in the first cycle after a core reset.
 
@@ -379,9 +414,29 @@ would need a row and fewer than two rows are free.
 
 The fill buffer has 32 slots of 64 bytes in two 128x64 macros. Slot ``s`` beat
 ``k`` is at word ``4s + k``, with the low 64 bits of each beat in ``u_fill0``
-and the high 64 bits in ``u_fill1``. Beats are written in arrival order. Every
-fetch takes a slot before it is sent, so every R beat has landing space and
-``axi_rready`` never waits. The AXI read ID of a fetch is its slot number.
+and the high 64 bits in ``u_fill1``. Beats are written in arrival order, and
+reads of the macros yield to every landing beat. The AXI read ID of a fetch
+is its slot number. The rules below keep ``axi_rready`` at 1 and every read
+ID unique.
+
+* Every fetch takes its slot before its AR is sent, and an interior group
+  keeps its slot from the AR, so every R beat has landing space.
+* Slots are taken only by the sequencer's decision and by the allocation
+  pass (section 4.1), never both in one cycle.
+* A slot is freed at its last beat at the earliest, an error burst
+  included, so no read ID is reused before the last beat of its read.
+* Nothing that an R beat waits for waits on an R beat. Beats wait for
+  nothing, and the line copy below waits only for a cycle without a beat.
+
+The line of a sequence handed over at the last beat (section 4.1) is copied
+into the sender's line register. When it is the fourth beat, it is taken
+from the R beat and the slot is freed in the same cycle. Otherwise it is
+read back in the first cycle without a landing beat, and the slot is freed
+in that cycle. The register serves one sequence at a time. A hand-over that
+finds it in use keeps the slot, and the sender reads the line from the slot
+with the head and frees the slot in that cycle. The sender holds one handed
+sequence in a register of its own while it is busy and starts it before any
+other pick.
 
 A walk that needs a group already in flight or resident waits on that slot or
 reads it, which coalesces walks to one node. An interior group stays resident
@@ -415,55 +470,60 @@ misses is the time that an entry is held divided by 32. The floor is
 380 / 32 = 11.9 cycles, which leaves about four cycles a miss for everything
 that holds the entry outside its fetch.
 
-An entry is freed as soon as its sequence has been sent and its leaf slot
-released, because the open sequence and the CLOSE owed after its marker are
-kept in a close row (section 4.1). The cycles that still hold an entry outside
-its fetch are listed below, for a miss with a known leaf node address and one
-waiter, taken from the allocation list while the pass runs, with the
-sequencer, the sender and the fill-buffer macros free.
+An entry whose one waiting line is served by its fetch is freed at the last
+beat and becomes the spare entry in that cycle (section 4.1), and a miss that
+the pass gives it to sends its fetch in the same step. The cycles that still
+hold an entry outside its fetch are listed below, for a miss with a known
+leaf node address and one waiter, taken from the allocation list with the
+pass's cursor on it, and with the sender's landed-sequence register empty.
 
 =========================================================  ======
 Part                                                       Cycles
 =========================================================  ======
-Spare entry register after the free                        1
-Pass step that gives the entry to the listed miss          2
-Sequencer pick, load, probe and decision                   4
+Beat input register, landing and hand-over                 1
+Pass step that gives the spare entry and sends the fetch   1
 AR register to handshake                                   1
-Beat input register, landing and entry update              1
-Pick register and take                                     2
-Line read from the macros and head                         1
-Replay, slot release and entry free                        1
-Total                                                      13
+Total                                                      3
 =========================================================  ======
 
-An entry is then held for 393 cycles, which gives 12.3 cycles a miss at best.
-The testbench's miss interval reads 12.57 cycles a miss in case B1 of
-``+test=review`` and 12.41 in ``+test=cold_rand`` (commit e86458b), so queueing
-at the sequencer, the pass and the sender adds four to nine cycles to an
-entry's life. Before the close rows an entry also waited for the marker's round trip
-and for its CLOSE behind the other entries' sequences, and the same runs read
-17.37 and 17.39 (commit 2df14e6).
+A slot is freed in the cycle of the hand-over when the line is the fourth
+beat and one cycle later otherwise, so with every slot busy the fetch may
+wait that cycle too. An entry is then held for 383 or 384 cycles, which
+gives 11.97 to 12.0 cycles a miss, with no cycle to spare for queueing.
 
-Reaching 12.0 needs the entry held no more than four cycles outside its fetch,
-which the present design cannot give for two reasons. A listed miss is given
-an entry only after one is freed, and then takes eight cycles to its AR, so its
-leaf address lookup and its slot must be prepared while it is listed, and its
-AR must leave in the cycle that an entry and a slot are freed. The entry also
-waits five cycles after the last beat for its head, so the leaf line must be
-passed to the sender from the R data as the beats arrive, with the entry and
-slot freed at the landing and the head sent from the sender's own copy. The
-AXI master sends an AR at most every second cycle, which limits bursts but
-not the steady state.
+Fetches that leave in one burst land in one burst, 380 cycles later, and
+the first 32 of a stream leave together. At two cycles a fetch, the sender
+could not send each landed line, its replay and the CLOSE that follows its
+marker as fast as they landed, and the entries that waited for it kept the
+stream in waves of 32. Leaf fetches are therefore spaced at least five
+cycles apart, which covers those three fill messages and a cycle of slack.
+Interior fetches are not spaced.
+
+The testbench's miss interval reads 12.12 cycles a miss in case B1 of
+``+test=review`` and 12.12 in ``+test=cold_rand`` (commit ac18527), against
+12.57 and 12.41 before the hand-over (commit 5b5a423), so an entry is held
+about 388 cycles. Every landing in case B1 was handed over. The four cycles
+above the table are queueing at the allocation pass. A freed entry waits 3.3
+cycles on average as the spare before the pass gives it away, because the
+pass examines one listed miss every two cycles and a step also waits while
+a message takes the group compare or the sender owns the link port. About
+one allocation in ten also finds no free slot and is stepped by the
+sequencer. Reaching 12.0 needs the next listed miss held ready with its
+entry's state, so that it takes the entry in the cycle of the hand-over
+whatever the cursor is doing. That register would have to collect the
+later waiters of its group like an entry, and it is not built.
 
 A cold walk makes up to four dependent fetches, so its latency is at least
 4 x 380 = 1,520 cycles, and with nothing resident the rate would be
-4 x 380 / 32 = 47.5 cycles a miss. The run ``+test=cold_rand`` reads 73.6
-cycles a miss for 63 cold walks with one root pointer each (commit e86458b,
-against 86.2 at commit 2df14e6). After each level's fetch lands, the 32
-waiting walks are stepped one at a time, and a step that reads a pointer from
-a resident group takes six or seven cycles. Each level therefore adds up to
-about 200 cycles of queueing in the sequencer to its 380-cycle fetch, and the
-63 walks run in two waves of 32. A cold sequential
+4 x 380 / 32 = 47.5 cycles a miss. The run ``+test=cold_rand`` reads 75.8
+cycles a miss for 63 cold walks with one root pointer each (commit ac18527,
+against 73.6 at commit e86458b), and the testbench's bound is 50. After each
+level's fetch lands, the 32 waiting walks are stepped one at a time, and a
+step that reads a pointer from a resident group takes six or seven cycles.
+Each level therefore adds up to about 200 cycles of queueing in the
+sequencer to its 380-cycle fetch, and the 63 walks run in two waves of 32.
+The leaf fetch spacing stretches the last level of a wave to at least 160
+cycles, which accounts for the rise. A cold sequential
 read of 32 windows reads 8 leaf groups and 3 interior groups, 11 fetches in
 all. Above 32 walks, further walks wait for a free slot. Every UPDATE visits
 the walk once and needs no fetch when its leaf address is known.
