@@ -312,7 +312,9 @@ module l2c_walk_miss_table
 
   assign sender_write = send_relink_valid
                      || (splice_valid && splice_kept && list_valid[send_entry]);
-  assign collect_ready = collect_active && key_loaded && !in_valid && !sender_write && !link_busy;
+  // The sender writes a link only in its LOOK cycle, when it owns the link
+  // port, or in a splice, which waits while the pass is ready to step.
+  assign collect_ready = collect_active && key_loaded && !in_valid && !link_busy;
   assign collect_step  = collect_ready && !pass_wait;
 
   // The owner's list tail is selected with the one-hot owner vector, not
@@ -356,9 +358,10 @@ module l2c_walk_miss_table
 
   // Cursor key, its high group bits from flops at the read and the rest
   // from the record word in the next cycle. A step reads the key of the
-  // next listed waiter, so a step takes two cycles.
+  // next listed waiter, so a step takes two cycles. Once the key is loaded,
+  // the only key read is the step's, so the address follows the link.
   assign cursor     = collect_active ? collect_cursor : alloc_head;
-  assign key_cursor = collect_step ? cursor_link : collect_cursor;
+  assign key_cursor = key_loaded ? cursor_link : collect_cursor;
   assign key_read   = collect_active
                    && ((!key_loaded && !key_arriving) || (collect_step && !collect_end));
 
@@ -610,6 +613,7 @@ module l2c_walk_miss_table
   // the sender's copy from the R beat or from the macros, so its slot is
   // freed as well. A take of a picked entry waits in a last-beat cycle,
   // because the landing entry then owns the read port.
+  logic [N-1:0]        landing_slot;
   logic [N-1:0]        landing_ready;
   logic [ENTRY_W-1:0]  landing_entry;
   logic [3:0]          landing_lines;
@@ -620,16 +624,16 @@ module l2c_walk_miss_table
     landing_entry = '0;
     landing_lines = '0;
     for (int e = 0; e < N; e++) begin
-      landing_ready[e] = (slot[e] == land_slot) && (data_state[e] == DATA_FETCH)
-                      && !collecting[e]
+      landing_slot[e]  = (slot[e] == land_slot) && (data_state[e] == DATA_FETCH);
+      landing_ready[e] = landing_slot[e] && !collecting[e] && (line_waiting[e] != 4'd0)
                       && ((line_waiting[e] & (line_waiting[e] - 4'd1)) == 4'd0)
                       && ((line_waiting[e] & (line_open[e] | line_close[e] | line_all_hit[e]
                                               | ~fresh[e])) == 4'd0)
                       && !(in_valid && match[e])
                       && !(step_busy && (step_index == ENTRY_W'(e)))
                       && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
-      landing_entry = landing_entry | (landing_ready[e] ? ENTRY_W'(e) : '0);
-      landing_lines = landing_lines | (landing_ready[e] ? line_waiting[e] : 4'd0);
+      landing_entry = landing_entry | (landing_slot[e] ? ENTRY_W'(e) : '0);
+      landing_lines = landing_lines | (landing_slot[e] ? line_waiting[e] : 4'd0);
     end
     landing_bank = landing_lines[0] ? 2'd0
                  : landing_lines[1] ? 2'd1
@@ -637,7 +641,9 @@ module l2c_walk_miss_table
                  :                    2'd3;
   end
 
-  assign handoff    = land_clean && (landing_lines != 4'd0) && send_room && row_free_found;
+  // The entry and its lines come from the slot match alone, which names at
+  // most one entry, and its readiness only enables the hand-over.
+  assign handoff    = land_clean && |landing_ready && send_room && row_free_found;
   assign copy_valid = handoff && copy_room;
   assign copy_bank  = landing_bank;
 
