@@ -211,12 +211,11 @@ module l2c_walk
   logic [19:0]          record_read_data;
   logic                 record_release;
   logic [6:0]           record_release_index;
-  logic                 append_valid;
-  logic [6:0]           append_index;
-  logic [6:0]           append_value;
-  logic                 relink_valid;
-  logic [6:0]           relink_index;
-  logic [6:0]           relink_value;
+  logic                 link_valid;
+  logic [6:0]           link_index;
+  logic [6:0]           link_value;
+  logic                 link_append;
+  logic                 send_relink_pending;
   logic [6:0]           cursor;
   logic [6:0]           cursor_link;
   logic                 key_read;
@@ -242,12 +241,9 @@ module l2c_walk
     .read_group_low    (record_read_group),
     .release_valid     (record_release),
     .release_index     (record_release_index),
-    .append_valid      (append_valid),
-    .append_index      (append_index),
-    .append_value      (append_value),
-    .relink_valid      (relink_valid),
-    .relink_index      (relink_index),
-    .relink_value      (relink_value),
+    .link_valid        (link_valid),
+    .link_index        (link_index),
+    .link_value        (link_value),
     .link_sender       (link_sender),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
@@ -358,12 +354,9 @@ module l2c_walk
     .record_write      (record_write),
     .record_data       (record_data),
     .record_group      (record_group),
-    .append_valid      (append_valid),
-    .append_index      (append_index),
-    .append_value      (append_value),
-    .relink_valid      (relink_valid),
-    .relink_index      (relink_index),
-    .relink_value      (relink_value),
+    .link_valid        (link_valid),
+    .link_index        (link_index),
+    .link_value        (link_value),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
     .link_busy         (link_sender),
@@ -434,6 +427,8 @@ module l2c_walk
     .send_relink_valid (send_relink_valid),
     .send_relink_index (send_relink_index),
     .send_relink_value (send_relink_value),
+    .send_relink_pending (send_relink_pending),
+    .link_append       (link_append),
     .splice_valid      (splice_valid),
     .splice_kept       (splice_kept),
     .splice_head       (splice_head),
@@ -643,6 +638,8 @@ module l2c_walk
     .relink_valid         (send_relink_valid),
     .relink_index         (send_relink_index),
     .relink_value         (send_relink_value),
+    .relink_pending       (send_relink_pending),
+    .link_append          (link_append),
     .splice_valid         (splice_valid),
     .splice_kept          (splice_kept),
     .splice_head          (splice_head),

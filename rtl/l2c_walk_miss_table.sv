@@ -29,12 +29,9 @@ module l2c_walk_miss_table
   output logic                 record_write,
   output logic [19:0]          record_data,
   output logic [21:0]          record_group,
-  output logic                 append_valid,
-  output logic [6:0]           append_index,
-  output logic [6:0]           append_value,
-  output logic                 relink_valid,
-  output logic [6:0]           relink_index,
-  output logic [6:0]           relink_value,
+  output logic                 link_valid,
+  output logic [6:0]           link_index,
+  output logic [6:0]           link_value,
   output logic [6:0]           cursor,
   input  logic [6:0]           cursor_link,
   input  logic                 link_busy,
@@ -114,6 +111,8 @@ module l2c_walk_miss_table
   input  logic                 send_relink_valid,
   input  logic [6:0]           send_relink_index,
   input  logic [6:0]           send_relink_value,
+  input  logic                 send_relink_pending,
+  output logic                 link_append,
   input  logic                 splice_valid,
   input  logic                 splice_kept,
   input  logic [6:0]           splice_head,
@@ -314,7 +313,8 @@ module l2c_walk_miss_table
                      || (splice_valid && splice_kept && list_valid[send_entry]);
   // The sender writes a link only in its LOOK cycle, when it owns the link
   // port, or in a splice, which waits while the pass is ready to step.
-  assign collect_ready = collect_active && key_loaded && !in_valid && !link_busy;
+  assign collect_ready = collect_active && key_loaded && !in_valid && !link_busy
+                      && !send_relink_pending;
   assign collect_step  = collect_ready && !pass_wait;
 
   // The owner's list tail is selected with the one-hot owner vector, not
@@ -424,7 +424,22 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   // Link writes
   // --------------------------------------------------------------------------
+  // An arrival's append, the sender's relink or splice, and the pass's
+  // relink never fall in one cycle: the sender holds its writes in a cycle
+  // with an arriving miss, and the pass steps only without a message or a
+  // held sender write.
+  logic       append_valid;
+  logic [6:0] append_index;
+  logic [6:0] append_value;
+  logic       relink_valid;
+  logic [6:0] relink_index;
+  logic [6:0] relink_value;
   logic [6:0] splice_next;
+
+  assign link_append = in_access;
+  assign link_valid  = append_valid || relink_valid;
+  assign link_index  = append_valid ? append_index : relink_index;
+  assign link_value  = append_valid ? append_value : relink_value;
 
   assign splice_next = list_head[send_entry];
 
@@ -580,7 +595,21 @@ module l2c_walk_miss_table
     end
   end
 
-  // Entries left with open or owed lines only
+  // Entries left with open or owed lines only. The entry to retire is
+  // chosen a cycle ahead and retires if it still can, which keeps the
+  // choice out of the cycle that writes the row. In a last-beat cycle the
+  // row takes the landing entry instead.
+  logic [N-1:0] retire_choice;
+  logic         retire_normal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_choice <= '0;
+    end else begin
+      retire_choice <= retirable & (~retirable + N'(1));
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < N; e++) begin
       retirable[e] = entry_valid[e] && !collecting[e] && !slot_wait[e]
@@ -592,8 +621,9 @@ module l2c_walk_miss_table
                   && !(send_head && (send_entry == ENTRY_W'(e)))
                   && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
     end
-    retire_onehot = handoff ? landing_ready : (retirable & (~retirable + N'(1)));
-    retire        = handoff || ((retirable != '0) && row_free_found);
+    retire_onehot = land_last ? landing_slot : retire_choice;
+    retire_normal = !land_last && ((retire_choice & retirable) != '0) && row_free_found;
+    retire        = handoff || retire_normal;
     retire_group  = '0;
     retire_open   = handoff ? (4'd1 << landing_bank) : 4'd0;
     retire_close  = '0;
@@ -649,6 +679,7 @@ module l2c_walk_miss_table
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic       create;
+    logic       load;
     logic       valid_q;
     logic [3:0] open_q;
     logic [3:0] close_q;
@@ -660,6 +691,7 @@ module l2c_walk_miss_table
     logic [21:0] group_q;
 
     assign create = retire && (row_free_index == ROW_W'(r));
+    assign load   = (land_last || retire_normal) && (row_free_index == ROW_W'(r));
 
     always_comb begin
       open_next  = open_q;
@@ -709,9 +741,11 @@ module l2c_walk_miss_table
       end
     end
 
+    // The group is loaded into the free row in every last-beat cycle, so
+    // that the hand-over's late decision reaches only the row's valid bit.
     l2c_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (create),
+      .enable      (load),
       .test_enable (scan_en),
       .gclk        (group_clock)
     );

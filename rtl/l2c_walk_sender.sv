@@ -40,6 +40,8 @@ module l2c_walk_sender
   output logic                 relink_valid,
   output logic [6:0]           relink_index,
   output logic [6:0]           relink_value,
+  output logic                 relink_pending,
+  input  logic                 link_append,
   output logic                 splice_valid,
   output logic                 splice_kept,
   output logic [6:0]           splice_head,
@@ -218,8 +220,10 @@ module l2c_walk_sender
   assign line_read_beat    = bank;
   assign head_send         = (state == HEAD) && credit_available
                            && (copied ? copy_ready : ((kind != FILL_LINE) || line_read_granted));
-  assign head_read         = head_send && (kind != FILL_CLOSE) && credit_spare && count_accept;
-  assign record_read_valid = ((state == READ) && credit_available && count_accept) || head_read;
+  assign head_read         = head_send && (kind != FILL_CLOSE) && credit_spare && count_accept
+                           && !pend_valid;
+  assign record_read_valid = ((state == READ) && credit_available && count_accept && !pend_valid)
+                           || head_read;
   assign record_window     = (state == HEAD) || (state == READ);
   assign link_owner        = (state == LOOK);
 
@@ -227,7 +231,7 @@ module l2c_walk_sender
   assign look_end     = (record_read_index == last);
   // A last replay that puts kept waiters back waits while the miss table
   // writes list ends for another reason.
-  assign splice_wait  = kept_valid && splice_hold;
+  assign splice_wait  = kept_valid && (splice_hold || pend_valid);
   assign look_final   = look_match && look_end && !held_valid && !splice_wait;
   assign final_send   = look_final
                      || ((state == LAST) && credit_available && count_accept && !splice_wait);
@@ -239,9 +243,36 @@ module l2c_walk_sender
   assign record_release       = replay_send;
   assign record_release_index = send_current ? record_read_index : held_index;
 
-  assign relink_valid = (state == LOOK) && !look_match && kept_valid && kept_gap;
-  assign relink_index = kept_tail;
-  assign relink_value = record_read_index;
+  // The waiter store has one link write a cycle and an arriving miss takes
+  // it, so a relink of kept waiters in that cycle waits in a register, and
+  // the sender reads no record and splices nothing until it is written.
+  logic       look_relink;
+  logic       pend_valid;
+  logic [6:0] pend_index;
+  logic [6:0] pend_value;
+
+  assign look_relink    = (state == LOOK) && !look_match && kept_valid && kept_gap;
+  assign relink_valid   = (look_relink || pend_valid) && !link_append;
+  assign relink_index   = pend_valid ? pend_index : kept_tail;
+  assign relink_value   = pend_valid ? pend_value : record_read_index;
+  assign relink_pending = pend_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+    end else if (look_relink && link_append) begin
+      pend_valid <= 1'b1;
+    end else if (!link_append) begin
+      pend_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_relink && link_append) begin
+      pend_index <= kept_tail;
+      pend_value <= record_read_index;
+    end
+  end
 
   assign splice_valid = final_send;
   assign splice_kept  = kept_valid;

@@ -27,13 +27,10 @@ module l2c_walk_waiters (
   input  logic                 release_valid,
   input  logic [6:0]           release_index,
 
-  // Link writes
-  input  logic                 append_valid,
-  input  logic [6:0]           append_index,
-  input  logic [6:0]           append_value,
-  input  logic                 relink_valid,
-  input  logic [6:0]           relink_index,
-  input  logic [6:0]           relink_value,
+  // Link write, one a cycle
+  input  logic                 link_valid,
+  input  logic [6:0]           link_index,
+  input  logic [6:0]           link_value,
 
   // Link and key reads. The sender owns the link port in the cycle after its
   // record read, and a key read takes a macro only outside the sender's read
@@ -168,24 +165,21 @@ module l2c_walk_waiters (
   logic [13:0]         key [RECORDS];
 
   for (genvar row = 0; row < RECORDS; row++) begin : g_row
-    logic relink_row;
-    logic append_row;
-
-    assign relink_row = relink_valid && (relink_index == 7'(row));
-    assign append_row = append_valid && (append_index == 7'(row));
-
+    logic       link_write;
     logic       link_clock;
     logic [6:0] link_row;
 
+    assign link_write = link_valid && (link_index == 7'(row));
+
     l2c_clock_gate u_link_gate (
       .clk         (clk),
-      .enable      (relink_row || append_row),
+      .enable      (link_write),
       .test_enable (scan_en),
       .gclk        (link_clock)
     );
 
     always_ff @(posedge link_clock) begin
-      link_row <= relink_row ? relink_value : append_value;
+      link_row <= link_value;
     end
 
     assign link[row] = link_row;
