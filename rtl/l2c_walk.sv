@@ -300,7 +300,7 @@ module l2c_walk
   logic                 hand_landed;
   logic                 line_release;
   logic                 send_head;
-  logic [ENTRY_W-1:0]   send_entry;
+  logic [MISS_ENTRIES-1:0] send_entry;
   logic [3:0]           bank_open;
   logic                 hand_valid;
   logic [ENTRY_W-1:0]   hand_entry;

@@ -94,7 +94,7 @@ module l2c_walk_miss_table
   input  logic                 send_room,
   input  logic                 copy_room,
   input  logic                 send_head,
-  input  logic [ENTRY_W-1:0]   send_entry,
+  input  logic [MISS_ENTRIES-1:0] send_entry,
   input  logic [3:0]           bank_open,
   output logic                 hand_valid,
   output logic [ENTRY_W-1:0]   hand_entry,
@@ -310,11 +310,11 @@ module l2c_walk_miss_table
   logic                cursor_filtered;
 
   assign sender_write = send_relink_valid
-                     || (splice_valid && splice_kept && list_valid[send_entry]);
+                     || (splice_valid && splice_kept && ((list_valid & send_entry) != '0));
   // The sender writes a link only in its LOOK cycle, when it owns the link
   // port, or in a splice, which waits while the pass is ready to step.
-  assign collect_ready = collect_active && key_loaded && !in_valid && !link_busy
-                      && !send_relink_pending;
+  assign collect_ready = collect_active && key_loaded && next_link_valid && !in_valid
+                      && !link_busy && !send_relink_pending;
   assign collect_step  = collect_ready && !pass_wait;
 
   // The owner's list tail is selected with the one-hot owner vector, not
@@ -358,10 +358,32 @@ module l2c_walk_miss_table
 
   // Cursor key, its high group bits from flops at the read and the rest
   // from the record word in the next cycle. A step reads the key of the
-  // next listed waiter, so a step takes two cycles. Once the key is loaded,
-  // the only key read is the step's, so the address follows the link.
-  assign cursor     = collect_active ? collect_cursor : alloc_head;
-  assign key_cursor = key_loaded ? cursor_link : collect_cursor;
+  // next listed waiter, so a step takes two cycles. The cursor's link is
+  // held in a register, written through by a link write to the cursor, so
+  // that a step's key address passes one link multiplexer, not two.
+  logic [6:0] next_link;
+  logic       next_link_valid;
+  logic       next_link_write;
+
+  assign cursor          = collect_active ? collect_cursor : alloc_head;
+  assign key_cursor      = key_loaded ? next_link : collect_cursor;
+  assign next_link_write = link_valid && (link_index == collect_cursor);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || collect_start || collect_step) begin
+      next_link_valid <= 1'b0;
+    end else if (collect_active && (next_link_write || !link_busy)) begin
+      next_link_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_link_write) begin
+      next_link <= link_value;
+    end else if (!link_busy) begin
+      next_link <= cursor_link;
+    end
+  end
   assign key_read   = collect_active
                    && ((!key_loaded && !key_arriving) || (collect_step && !collect_end));
 
@@ -441,7 +463,12 @@ module l2c_walk_miss_table
   assign link_index  = append_valid ? append_index : relink_index;
   assign link_value  = append_valid ? append_value : relink_value;
 
-  assign splice_next = list_head[send_entry];
+  always_comb begin
+    splice_next = '0;
+    for (int e = 0; e < N; e++) begin
+      splice_next = splice_next | (send_entry[e] ? list_head[e] : 7'd0);
+    end
+  end
 
   always_comb begin
     append_valid = 1'b0;
@@ -488,7 +515,7 @@ module l2c_walk_miss_table
                             || ((data_state[e] == DATA_HELD) && fresh[e][b]))));
       end
       entry_ready[e] = |(line_ready[e] | close_ready[e])
-                    && !(!send_idle && (send_entry == ENTRY_W'(e)));
+                    && !(!send_idle && send_entry[e]);
     end
   end
 
@@ -618,7 +645,7 @@ module l2c_walk_miss_table
                   && ((line_open[e] | line_close[e]) != 4'd0)
                   && !(in_valid && match[e])
                   && !(step_busy && (step_index == ENTRY_W'(e)))
-                  && !(send_head && (send_entry == ENTRY_W'(e)))
+                  && !(send_head && send_entry[e])
                   && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
     end
     retire_onehot = land_last ? landing_slot : retire_choice;
@@ -943,13 +970,13 @@ module l2c_walk_miss_table
                        && |(line_waiting[e] & ~line_open[e] & ~line_all_hit[e])));
       releasable[e]   = (data_state[e] == DATA_HELD) && !collecting[e]
                      && !(|(fresh[e] & line_waiting[e] & ~line_open[e] & ~line_all_hit[e]))
-                     && !(send_head && (send_entry == ENTRY_W'(e)))
+                     && !(send_head && send_entry[e])
                      && !(hand_pending && (pick_entry_q == ENTRY_W'(e)));
       freeable[e]     = entry_valid[e] && !collecting[e] && !slot_wait[e]
                      && (line_waiting[e] == 4'd0) && (line_open[e] == 4'd0)
                      && (line_close[e] == 4'd0) && (data_state[e] == DATA_NONE)
                      && !(step_busy && (step_index == ENTRY_W'(e)))
-                     && !(!send_idle && (send_entry == ENTRY_W'(e)))
+                     && !(!send_idle && send_entry[e])
                      && !(hand_pending && (pick_entry_q == ENTRY_W'(e)))
                      && !(join_entry && (match_entry == ENTRY_W'(e)));
     end
@@ -1027,7 +1054,7 @@ module l2c_walk_miss_table
         if (collect_end) begin
           collect_active <= 1'b0;
         end else begin
-          collect_cursor <= cursor_link;
+          collect_cursor <= next_link;
         end
       end
 
@@ -1136,7 +1163,7 @@ module l2c_walk_miss_table
     assign is_spare   = (allocate || collect_new) && (spare_entry == ENTRY_W'(e));
     assign is_fetched = pass_fetch && (spare_entry == ENTRY_W'(e));
     assign is_pick    = entry_take && (pick_entry_q == ENTRY_W'(e));
-    assign is_send    = splice_valid && splice_kept && (send_entry == ENTRY_W'(e));
+    assign is_send    = splice_valid && splice_kept && send_entry[e];
     assign is_target  = (allocate || join_entry) && (target == ENTRY_W'(e));
     assign is_move    = cursor_match && (move_entry == ENTRY_W'(e));
     assign is_step    = (step_index == ENTRY_W'(e));

@@ -18,7 +18,7 @@ module l2c_walk_sender
   output logic                 head,
   output logic                 landed_room,
   output logic                 copy_room,
-  output logic [ENTRY_W-1:0]   busy_entry,
+  output logic [MISS_ENTRIES-1:0] busy_entry,
   output logic [3:0]           bank_open,
   input  logic                 hand_valid,
   input  logic [ENTRY_W-1:0]   hand_entry,
@@ -103,7 +103,7 @@ module l2c_walk_sender
   localparam int OP_BIT   = 8;
 
   logic [2:0]          state;
-  logic [ENTRY_W-1:0]  entry;
+  logic [MISS_ENTRIES-1:0] entry;
   logic [1:0]          bank;
   logic [2:0]          kind;
   logic [2:0]          status;
@@ -132,7 +132,6 @@ module l2c_walk_sender
   // Sequence start, from the handoff or the held landed sequence
   // --------------------------------------------------------------------------
   logic                landed_valid;
-  logic [ENTRY_W-1:0]  landed_entry;
   logic [1:0]          landed_bank;
   logic [2:0]          landed_kind;
   logic [2:0]          landed_status;
@@ -174,7 +173,6 @@ module l2c_walk_sender
   );
 
   always_ff @(posedge landed_clock) begin
-    landed_entry  <= hand_entry;
     landed_bank   <= hand_bank;
     landed_kind   <= hand_kind;
     landed_status <= hand_status;
@@ -340,7 +338,7 @@ module l2c_walk_sender
 
   always_ff @(posedge hand_clock) begin
     if (landed_valid) begin
-      entry   <= landed_entry;
+      entry   <= '0;
       bank    <= landed_bank;
       kind    <= landed_kind;
       status  <= landed_status;
@@ -351,7 +349,7 @@ module l2c_walk_sender
       copied  <= landed_copy;
       owned   <= !landed_copy;
     end else begin
-      entry   <= hand_entry;
+      entry   <= hand_landed ? '0 : (MISS_ENTRIES'(1) << hand_entry);
       bank    <= hand_bank;
       kind    <= hand_kind;
       status  <= hand_status;
