@@ -347,6 +347,8 @@ module l2c_walk
     .in_op             (in_op),
     .in_tag            (in_tag),
     .in_group          (in_group),
+    .port_valid        (miss_valid),
+    .port_group        (miss_line[23:2]),
     .in_offset         (in_offset),
     .in_len            (in_len),
     .in_slot           (in_slot),

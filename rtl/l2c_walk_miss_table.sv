@@ -20,6 +20,8 @@ module l2c_walk_miss_table
   input  logic                 in_op,
   input  logic [7:0]           in_tag,
   input  logic [21:0]          in_group,
+  input  logic                 port_valid,
+  input  logic [21:0]          port_group,
   input  logic [3:0]           in_offset,
   input  logic [3:0]           in_len,
   input  logic [3:0]           in_slot,
@@ -212,10 +214,19 @@ module l2c_walk_miss_table
   assign in_marker = in_valid && (in_kind == MISS_MARKER);
 
   // The pass along the allocation list uses the same compare in cycles
-  // without a message.
+  // without a message. The compared group has a register of its own,
+  // loaded from the port or with the cursor key's next value, so that no
+  // select sits in front of the compare.
   logic [21:0]         compare_group;
+  logic [13:0]         cursor_next_high;
+  logic [7:0]          cursor_next_low;
 
-  assign compare_group = in_valid ? in_group : cursor_key_q[24:3];
+  assign cursor_next_high = key_granted ? cursor_group_high : cursor_key_q[24:11];
+  assign cursor_next_low  = key_arriving ? word_group_low : cursor_key_q[10:3];
+
+  always_ff @(posedge clk) begin
+    compare_group <= port_valid ? port_group : {cursor_next_high, cursor_next_low};
+  end
 
   always_comb begin
     match_collecting = 1'b0;
@@ -460,8 +471,8 @@ module l2c_walk_miss_table
 
   assign link_append = in_access;
   assign link_valid  = append_valid || relink_valid;
-  assign link_index  = append_valid ? append_index : relink_index;
-  assign link_value  = append_valid ? append_value : relink_value;
+  assign link_index  = in_access ? append_index : relink_index;
+  assign link_value  = in_access ? append_value : relink_value;
 
   always_comb begin
     splice_next = '0;
