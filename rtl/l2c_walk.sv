@@ -203,18 +203,19 @@ module l2c_walk
   logic                 record_write;
   logic [19:0]          record_data;
   logic [21:0]          record_group;
+  logic                 record_window;
   logic                 record_read_valid;
+  logic                 link_sender;
   logic [6:0]           record_read_index;
   logic                 record_read_granted;
   logic [19:0]          record_read_data;
   logic                 record_release;
   logic [6:0]           record_release_index;
-  logic                 append_valid;
-  logic [6:0]           append_index;
-  logic [6:0]           append_value;
-  logic                 relink_valid;
-  logic [6:0]           relink_index;
-  logic [6:0]           relink_value;
+  logic                 link_valid;
+  logic [6:0]           link_index;
+  logic [6:0]           link_value;
+  logic                 link_append;
+  logic                 send_relink_pending;
   logic [6:0]           cursor;
   logic [6:0]           cursor_link;
   logic                 key_read;
@@ -232,6 +233,7 @@ module l2c_walk
     .write_valid       (record_write),
     .write_record      (record_data),
     .write_group       (record_group),
+    .read_window       (record_window),
     .read_valid        (record_read_valid),
     .read_index        (record_read_index),
     .read_granted      (record_read_granted),
@@ -239,12 +241,10 @@ module l2c_walk
     .read_group_low    (record_read_group),
     .release_valid     (record_release),
     .release_index     (record_release_index),
-    .append_valid      (append_valid),
-    .append_index      (append_index),
-    .append_value      (append_value),
-    .relink_valid      (relink_valid),
-    .relink_index      (relink_index),
-    .relink_value      (relink_value),
+    .link_valid        (link_valid),
+    .link_index        (link_index),
+    .link_value        (link_value),
+    .link_sender       (link_sender),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
     .key_read          (key_read),
@@ -285,11 +285,22 @@ module l2c_walk
   logic                 land_valid;
   logic [4:0]           land_slot;
   logic                 land_error;
+  logic                 land_last;
+  logic                 land_clean;
+  logic                 copy_valid;
+  logic [1:0]           copy_bank;
+  logic                 copy_ready;
+  logic [127:0]         copy_data;
+  logic                 hand_copy;
   logic                 release_valid;
   logic [4:0]           release_slot;
   logic                 send_idle;
+  logic                 send_room;
+  logic                 copy_room;
+  logic                 hand_landed;
+  logic                 line_release;
   logic                 send_head;
-  logic [ENTRY_W-1:0]   send_entry;
+  logic [MISS_ENTRIES-1:0] send_entry;
   logic [3:0]           bank_open;
   logic                 hand_valid;
   logic [ENTRY_W-1:0]   hand_entry;
@@ -304,8 +315,22 @@ module l2c_walk
   logic                 send_relink_valid;
   logic [6:0]           send_relink_index;
   logic [6:0]           send_relink_value;
+  logic                 step_deciding;
+  logic [17:0]          prepare_key;
+  logic [21:0]          prepare_group;
+  logic                 prepare_hit;
+  logic [29:0]          prepare_leaf;
+  logic                 prepare_busy;
+  logic                 pass_fetch;
+  logic [33:0]          pass_fetch_group;
+  logic                 root_changed;
+  logic                 alloc_valid;
+  logic [4:0]           alloc_slot;
+  logic                 ar_free;
+  logic                 leaf_free;
   logic                 splice_valid;
   logic                 splice_kept;
+  logic                 splice_hold;
   logic [6:0]           splice_head;
   logic [6:0]           splice_tail;
 
@@ -322,6 +347,8 @@ module l2c_walk
     .in_op             (in_op),
     .in_tag            (in_tag),
     .in_group          (in_group),
+    .port_valid        (miss_valid),
+    .port_group        (miss_line[23:2]),
     .in_offset         (in_offset),
     .in_len            (in_len),
     .in_slot           (in_slot),
@@ -329,15 +356,12 @@ module l2c_walk
     .record_write      (record_write),
     .record_data       (record_data),
     .record_group      (record_group),
-    .append_valid      (append_valid),
-    .append_index      (append_index),
-    .append_value      (append_value),
-    .relink_valid      (relink_valid),
-    .relink_index      (relink_index),
-    .relink_value      (relink_value),
+    .link_valid        (link_valid),
+    .link_index        (link_index),
+    .link_value        (link_value),
     .cursor            (cursor),
     .cursor_link       (cursor_link),
-    .link_busy         (record_read_valid),
+    .link_busy         (link_sender),
     .key_read          (key_read),
     .key_cursor        (key_cursor),
     .key_granted       (key_granted),
@@ -362,12 +386,31 @@ module l2c_walk
     .set_node          (set_node),
     .set_status        (set_status),
     .set_slot          (set_slot),
+    .step_deciding     (step_deciding),
+    .prepare_key       (prepare_key),
+    .prepare_group     (prepare_group),
+    .prepare_hit       (prepare_hit),
+    .prepare_leaf      (prepare_leaf),
+    .prepare_busy      (prepare_busy),
+    .flush             (root_changed),
+    .alloc_valid       (alloc_valid),
+    .alloc_slot        (alloc_slot),
+    .ar_free           (ar_free),
+    .leaf_free         (leaf_free),
+    .pass_fetch        (pass_fetch),
+    .pass_fetch_group  (pass_fetch_group),
     .land_valid        (land_valid),
     .land_slot         (land_slot),
     .land_error        (land_error),
+    .land_last         (land_last),
+    .land_clean        (land_clean),
+    .copy_valid        (copy_valid),
+    .copy_bank         (copy_bank),
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .send_idle         (send_idle),
+    .send_room         (send_room),
+    .copy_room         (copy_room),
     .send_head         (send_head),
     .send_entry        (send_entry),
     .bank_open         (bank_open),
@@ -381,13 +424,18 @@ module l2c_walk
     .hand_slot         (hand_slot),
     .hand_first        (hand_first),
     .hand_last         (hand_last),
+    .hand_landed       (hand_landed),
+    .hand_copy         (hand_copy),
     .send_relink_valid (send_relink_valid),
     .send_relink_index (send_relink_index),
     .send_relink_value (send_relink_value),
+    .send_relink_pending (send_relink_pending),
+    .link_append       (link_append),
     .splice_valid      (splice_valid),
     .splice_kept       (splice_kept),
     .splice_head       (splice_head),
     .splice_tail       (splice_tail),
+    .splice_hold       (splice_hold),
     .werr_valid        (werr_valid),
     .werr_line         (werr_line)
   );
@@ -395,15 +443,14 @@ module l2c_walk
   // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
-  logic                 root_changed;
   logic [16:0]          group_key;
   logic                 lookup_hit;
   logic [4:0]           lookup_slot;
   logic [4:0]           check_slot;
   logic                 check_live;
   logic                 check_resident;
-  logic                 alloc_valid;
-  logic [4:0]           alloc_slot;
+  logic                 step_take;
+  logic                 step_take_leaf;
   logic                 alloc_take;
   logic                 alloc_leaf;
   logic                 pointer_read_valid;
@@ -411,9 +458,11 @@ module l2c_walk
   logic [1:0]           pointer_read_beat;
   logic                 pointer_read_granted;
   logic [127:0]         fill_read_data;
+  logic [21:0]          step_check_group;
   logic [21:0]          check_group;
   logic                 check_busy;
-  logic                 ar_free;
+  logic                 step_ar;
+  logic [33:0]          step_ar_group;
   logic                 ar_request;
   logic [33:0]          ar_group;
   logic [4:0]           ar_slot;
@@ -430,6 +479,7 @@ module l2c_walk
     .scan_en              (scan_en),
     .root                 (root),
     .flush                (root_changed),
+    .land_last            (land_last),
     .step_request         (step_request),
     .step_busy            (step_busy),
     .step_load            (step_load),
@@ -448,6 +498,10 @@ module l2c_walk
     .set_node             (set_node),
     .set_status           (set_status),
     .set_slot             (set_slot),
+    .step_deciding        (step_deciding),
+    .prepare_key          (prepare_key),
+    .prepare_hit          (prepare_hit),
+    .prepare_leaf         (prepare_leaf),
     .group_key            (group_key),
     .lookup_hit           (lookup_hit),
     .lookup_slot          (lookup_slot),
@@ -456,20 +510,48 @@ module l2c_walk
     .check_resident       (check_resident),
     .alloc_valid          (alloc_valid),
     .alloc_slot           (alloc_slot),
-    .alloc_take           (alloc_take),
-    .alloc_leaf           (alloc_leaf),
+    .alloc_take           (step_take),
+    .alloc_leaf           (step_take_leaf),
     .pointer_read_valid   (pointer_read_valid),
     .pointer_read_slot    (pointer_read_slot),
     .pointer_read_beat    (pointer_read_beat),
     .pointer_read_granted (pointer_read_granted),
     .read_data            (fill_read_data),
-    .count_group          (check_group),
+    .count_group          (step_check_group),
     .count_busy           (check_busy),
     .ar_free              (ar_free),
-    .ar_request           (ar_request),
-    .ar_group             (ar_group),
+    .leaf_free            (leaf_free),
+    .ar_request           (step_ar),
+    .ar_group             (step_ar_group),
     .ar_slot              (ar_slot)
   );
+
+  // Leaf fetches are spaced to the sender's pace, because fetches that leave
+  // together land together, and their sequences then queue at the sender
+  // and hold their entries. The spacing covers the three fill messages of a
+  // one-waiter sequence and its close, with a cycle of slack.
+  localparam int LEAF_SPACING = 5;
+
+  logic [2:0] leaf_wait;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      leaf_wait <= '0;
+    end else if (alloc_take && alloc_leaf) begin
+      leaf_wait <= 3'(LEAF_SPACING - 1);
+    end else if (leaf_wait != '0) begin
+      leaf_wait <= leaf_wait - 3'd1;
+    end
+  end
+
+  assign leaf_free = (leaf_wait == '0);
+
+  // Fetches from the sequencer's decision and from the allocation pass never
+  // meet, because the pass does not fetch in a decision cycle.
+  assign alloc_take = step_take || pass_fetch;
+  assign alloc_leaf = step_take_leaf || pass_fetch;
+  assign ar_request = step_ar || pass_fetch;
+  assign ar_group   = pass_fetch ? pass_fetch_group : step_ar_group;
 
   // --------------------------------------------------------------------------
   // Fill buffer
@@ -504,10 +586,17 @@ module l2c_walk
     .land_valid           (land_valid),
     .land_slot            (land_slot),
     .land_error           (land_error),
+    .land_last            (land_last),
+    .land_clean           (land_clean),
+    .copy_valid           (copy_valid),
+    .copy_bank            (copy_bank),
+    .copy_ready           (copy_ready),
+    .copy_data            (copy_data),
     .line_read_valid      (line_read_valid),
     .line_read_slot       (line_read_slot),
     .line_read_beat       (line_read_beat),
     .line_read_granted    (line_read_granted),
+    .line_release         (line_release),
     .pointer_read_valid   (pointer_read_valid),
     .pointer_read_slot    (pointer_read_slot),
     .pointer_read_beat    (pointer_read_beat),
@@ -529,6 +618,8 @@ module l2c_walk
     .rst_n                (reset_n),
     .scan_en              (scan_en),
     .idle                 (send_idle),
+    .landed_room          (send_room),
+    .copy_room            (copy_room),
     .head                 (send_head),
     .busy_entry           (send_entry),
     .bank_open            (bank_open),
@@ -542,14 +633,21 @@ module l2c_walk
     .hand_slot            (hand_slot),
     .hand_first           (hand_first),
     .hand_last            (hand_last),
+    .hand_landed          (hand_landed),
+    .hand_copy            (hand_copy),
+    .link_owner           (link_sender),
     .cursor_link          (cursor_link),
     .relink_valid         (send_relink_valid),
     .relink_index         (send_relink_index),
     .relink_value         (send_relink_value),
+    .relink_pending       (send_relink_pending),
+    .link_append          (link_append),
     .splice_valid         (splice_valid),
     .splice_kept          (splice_kept),
     .splice_head          (splice_head),
     .splice_tail          (splice_tail),
+    .splice_hold          (splice_hold),
+    .record_window        (record_window),
     .record_read_valid    (record_read_valid),
     .record_read_index    (record_read_index),
     .record_read_granted  (record_read_granted),
@@ -560,7 +658,10 @@ module l2c_walk
     .line_read_slot       (line_read_slot),
     .line_read_beat       (line_read_beat),
     .line_read_granted    (line_read_granted),
+    .line_release         (line_release),
     .read_data            (fill_read_data),
+    .copy_ready           (copy_ready),
+    .copy_data            (copy_data),
     .count_accept         (count_accept),
     .count_increment      (count_increment),
     .count_group          (count_group),
@@ -597,6 +698,11 @@ module l2c_walk
     .check_group  (check_group),
     .check_busy   (check_busy)
   );
+
+  // The pass's cursor checks its group's pending writes in the cycles that
+  // the sequencer's decision leaves free.
+  assign check_group  = step_deciding ? step_check_group : prepare_group;
+  assign prepare_busy = check_busy || step_deciding;
 
   // --------------------------------------------------------------------------
   // AXI master

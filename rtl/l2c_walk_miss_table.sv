@@ -20,6 +20,8 @@ module l2c_walk_miss_table
   input  logic                 in_op,
   input  logic [7:0]           in_tag,
   input  logic [21:0]          in_group,
+  input  logic                 port_valid,
+  input  logic [21:0]          port_group,
   input  logic [3:0]           in_offset,
   input  logic [3:0]           in_len,
   input  logic [3:0]           in_slot,
@@ -29,12 +31,9 @@ module l2c_walk_miss_table
   output logic                 record_write,
   output logic [19:0]          record_data,
   output logic [21:0]          record_group,
-  output logic                 append_valid,
-  output logic [6:0]           append_index,
-  output logic [6:0]           append_value,
-  output logic                 relink_valid,
-  output logic [6:0]           relink_index,
-  output logic [6:0]           relink_value,
+  output logic                 link_valid,
+  output logic [6:0]           link_index,
+  output logic [6:0]           link_value,
   output logic [6:0]           cursor,
   input  logic [6:0]           cursor_link,
   input  logic                 link_busy,
@@ -64,18 +63,40 @@ module l2c_walk_miss_table
   input  logic [30:0]          set_node,
   input  logic [2:0]           set_status,
   input  logic [4:0]           set_slot,
+  input  logic                 step_deciding,
+
+  // Fetch of the listed miss at the pass's cursor, with its leaf node address
+  // and pending-write check looked up when its key arrives
+  output logic [17:0]          prepare_key,
+  output logic [21:0]          prepare_group,
+  input  logic                 prepare_hit,
+  input  logic [29:0]          prepare_leaf,
+  input  logic                 prepare_busy,
+  input  logic                 flush,
+  input  logic                 alloc_valid,
+  input  logic [4:0]           alloc_slot,
+  input  logic                 ar_free,
+  input  logic                 leaf_free,
+  output logic                 pass_fetch,
+  output logic [33:0]          pass_fetch_group,
 
   // Fill buffer
   input  logic                 land_valid,
   input  logic [4:0]           land_slot,
   input  logic                 land_error,
+  input  logic                 land_last,
+  input  logic                 land_clean,
+  output logic                 copy_valid,
+  output logic [1:0]           copy_bank,
   output logic                 release_valid,
   output logic [4:0]           release_slot,
 
   // Sender
   input  logic                 send_idle,
+  input  logic                 send_room,
+  input  logic                 copy_room,
   input  logic                 send_head,
-  input  logic [ENTRY_W-1:0]   send_entry,
+  input  logic [MISS_ENTRIES-1:0] send_entry,
   input  logic [3:0]           bank_open,
   output logic                 hand_valid,
   output logic [ENTRY_W-1:0]   hand_entry,
@@ -87,13 +108,18 @@ module l2c_walk_miss_table
   output logic [4:0]           hand_slot,
   output logic [6:0]           hand_first,
   output logic [6:0]           hand_last,
+  output logic                 hand_landed,
+  output logic                 hand_copy,
   input  logic                 send_relink_valid,
   input  logic [6:0]           send_relink_index,
   input  logic [6:0]           send_relink_value,
+  input  logic                 send_relink_pending,
+  output logic                 link_append,
   input  logic                 splice_valid,
   input  logic                 splice_kept,
   input  logic [6:0]           splice_head,
   input  logic [6:0]           splice_tail,
+  output logic                 splice_hold,
 
   // Logged write error
   input  logic                 werr_valid,
@@ -113,7 +139,7 @@ module l2c_walk_miss_table
   localparam logic [1:0] DATA_HELD     = 2'd2;
 
   localparam int N     = MISS_ENTRIES;
-  localparam int ROWS  = 4;
+  localparam int ROWS  = 8;
   localparam int ROW_W = $clog2(ROWS);
 
   // --------------------------------------------------------------------------
@@ -188,10 +214,19 @@ module l2c_walk_miss_table
   assign in_marker = in_valid && (in_kind == MISS_MARKER);
 
   // The pass along the allocation list uses the same compare in cycles
-  // without a message.
+  // without a message. The compared group has a register of its own,
+  // loaded from the port or with the cursor key's next value, so that no
+  // select sits in front of the compare.
   logic [21:0]         compare_group;
+  logic [13:0]         cursor_next_high;
+  logic [7:0]          cursor_next_low;
 
-  assign compare_group = in_valid ? in_group : cursor_key_q[24:3];
+  assign cursor_next_high = key_granted ? cursor_group_high : cursor_key_q[24:11];
+  assign cursor_next_low  = key_arriving ? word_group_low : cursor_key_q[10:3];
+
+  always_ff @(posedge clk) begin
+    compare_group <= port_valid ? port_group : {cursor_next_high, cursor_next_low};
+  end
 
   always_comb begin
     match_collecting = 1'b0;
@@ -224,25 +259,26 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   // Arrival list append
   // --------------------------------------------------------------------------
-  // A joining waiter whose entry the sender splices in this cycle goes
-  // behind the spliced records, and one whose entry is taken in this cycle
-  // starts the entry's new list.
+  // A joining waiter whose entry is taken in this cycle starts the entry's
+  // new list. The sender splices kept waiters back only in cycles without a
+  // message or a pass step, so that every list end written in a cycle takes
+  // the same value.
   logic [ENTRY_W-1:0]  target;
   logic                target_taken;
-  logic                target_spliced;
   logic                target_list_valid;
   logic [6:0]          target_tail;
   logic                target_restart;
+  logic [6:0]          head_value;
+  logic [6:0]          tail_value;
 
-  assign target         = allocate ? spare_entry : match_entry;
-  assign target_taken   = take && !pick_close_q && (pick_entry_q == target);
-  assign target_spliced = splice_valid && splice_kept && (send_entry == target);
+  assign target            = allocate ? spare_entry : match_entry;
+  assign target_taken      = take && !pick_close_q && (pick_entry_q == target);
+  assign target_list_valid = join_entry && !target_taken && list_valid[target];
+  assign target_tail       = list_tail[target];
 
-  always_comb begin
-    target_list_valid = join_entry && !target_taken
-                     && (list_valid[target] || target_spliced);
-    target_tail       = list_valid[target] ? list_tail[target] : splice_tail;
-  end
+  assign splice_hold = in_valid || (collect_active && key_loaded && !link_busy);
+  assign head_value  = collect_step ? collect_cursor : in_access ? record_index : splice_head;
+  assign tail_value  = collect_step ? collect_cursor : in_access ? record_index : splice_tail;
 
   assign target_restart = allocate || !line_waiting[target][in_bank]
                        || (target_taken && (pick_bank_q == in_bank));
@@ -261,7 +297,10 @@ module l2c_walk_miss_table
   // link: moved and kept waiters are chained again only after a gap. A step
   // waits while the sender reads or writes a link, and while a message takes
   // the group compare. Keys of listed waiters never change.
+  logic                collect_ready;
   logic                collect_step;
+  logic                pass_ready;
+  logic                pass_wait;
   logic                sender_write;
   logic [N-1:0]        cursor_owner;
   logic                cursor_owned;
@@ -282,8 +321,12 @@ module l2c_walk_miss_table
   logic                cursor_filtered;
 
   assign sender_write = send_relink_valid
-                     || (splice_valid && splice_kept && list_valid[send_entry]);
-  assign collect_step = collect_active && key_loaded && !in_valid && !sender_write && !link_busy;
+                     || (splice_valid && splice_kept && ((list_valid & send_entry) != '0));
+  // The sender writes a link only in its LOOK cycle, when it owns the link
+  // port, or in a splice, which waits while the pass is ready to step.
+  assign collect_ready = collect_active && key_loaded && next_link_valid && !in_valid
+                      && !link_busy && !send_relink_pending;
+  assign collect_step  = collect_ready && !pass_wait;
 
   // The owner's list tail is selected with the one-hot owner vector, not
   // through the encoded entry, to keep the relink path short.
@@ -326,9 +369,32 @@ module l2c_walk_miss_table
 
   // Cursor key, its high group bits from flops at the read and the rest
   // from the record word in the next cycle. A step reads the key of the
-  // next listed waiter, so a step takes two cycles.
-  assign cursor     = collect_active ? collect_cursor : alloc_head;
-  assign key_cursor = collect_step ? cursor_link : collect_cursor;
+  // next listed waiter, so a step takes two cycles. The cursor's link is
+  // held in a register, written through by a link write to the cursor, so
+  // that a step's key address passes one link multiplexer, not two.
+  logic [6:0] next_link;
+  logic       next_link_valid;
+  logic       next_link_write;
+
+  assign cursor          = collect_active ? collect_cursor : alloc_head;
+  assign key_cursor      = key_loaded ? next_link : collect_cursor;
+  assign next_link_write = link_valid && (link_index == collect_cursor);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || collect_start || collect_step) begin
+      next_link_valid <= 1'b0;
+    end else if (collect_active && (next_link_write || !link_busy)) begin
+      next_link_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_link_write) begin
+      next_link <= link_value;
+    end else if (!link_busy) begin
+      next_link <= cursor_link;
+    end
+  end
   assign key_read   = collect_active
                    && ((!key_loaded && !key_arriving) || (collect_step && !collect_end));
 
@@ -354,6 +420,32 @@ module l2c_walk_miss_table
     end
   end
 
+  // Leaf node address and pending writes of the cursor's group, looked up
+  // with the key's low bits as they leave the macro
+  logic        prepared_hit;
+  logic        prepared_busy;
+  logic [29:0] prepared_leaf;
+
+  assign prepare_key   = {cursor_key_q[24:11], word_group_low[7:4]};
+  assign prepare_group = {cursor_key_q[24:11], word_group_low};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepared_hit <= 1'b0;
+    end else if (key_arriving) begin
+      prepared_hit <= prepare_hit && !flush;
+    end else if (flush) begin
+      prepared_hit <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_arriving) begin
+      prepared_busy <= prepare_busy;
+      prepared_leaf <= prepare_leaf;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (collect_start) begin
       kept_filter <= '0;
@@ -365,9 +457,29 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   // Link writes
   // --------------------------------------------------------------------------
+  // An arrival's append, the sender's relink or splice, and the pass's
+  // relink never fall in one cycle: the sender holds its writes in a cycle
+  // with an arriving miss, and the pass steps only without a message or a
+  // held sender write.
+  logic       append_valid;
+  logic [6:0] append_index;
+  logic [6:0] append_value;
+  logic       relink_valid;
+  logic [6:0] relink_index;
+  logic [6:0] relink_value;
   logic [6:0] splice_next;
 
-  assign splice_next = list_head[send_entry];
+  assign link_append = in_access;
+  assign link_valid  = append_valid || relink_valid;
+  assign link_index  = in_access ? append_index : relink_index;
+  assign link_value  = in_access ? append_value : relink_value;
+
+  always_comb begin
+    splice_next = '0;
+    for (int e = 0; e < N; e++) begin
+      splice_next = splice_next | (send_entry[e] ? list_head[e] : 7'd0);
+    end
+  end
 
   always_comb begin
     append_valid = 1'b0;
@@ -414,7 +526,7 @@ module l2c_walk_miss_table
                             || ((data_state[e] == DATA_HELD) && fresh[e][b]))));
       end
       entry_ready[e] = |(line_ready[e] | close_ready[e])
-                    && !(!send_idle && (send_entry == ENTRY_W'(e)));
+                    && !(!send_idle && send_entry[e]);
     end
   end
 
@@ -459,6 +571,22 @@ module l2c_walk_miss_table
 
   assign row_take = take && pick_row_q;
   assign inherit  = allocate || collect_new;
+
+  // A group that the pass allocates fetches in the same cycle when its line
+  // needs the leaf data and a slot and the read channel are free. The
+  // sequencer writes entries and takes slots only in its decision and
+  // decode cycles.
+  // The pass waits at such a waiter while the read channel, the leaf
+  // spacing or the sequencer's decision holds the fetch for a cycle or
+  // a few, rather than give the entry to the sequencer.
+  assign pass_ready       = prepared_hit && !prepared_busy
+                         && !inherit_open[cursor_bank]
+                         && !(cursor_hit && inherit_hit[cursor_bank])
+                         && alloc_valid;
+  assign pass_wait        = collect_ready && !cursor_owned && !cursor_filtered && spare_valid
+                         && pass_ready && !(ar_free && leaf_free && !step_deciding);
+  assign pass_fetch       = collect_new && pass_ready && ar_free && leaf_free && !step_deciding;
+  assign pass_fetch_group = {prepared_leaf, cursor_key_q[6:3]};
 
   // Match, free row and close choice
   always_comb begin
@@ -505,7 +633,21 @@ module l2c_walk_miss_table
     end
   end
 
-  // Entries left with open or owed lines only
+  // Entries left with open or owed lines only. The entry to retire is
+  // chosen a cycle ahead and retires if it still can, which keeps the
+  // choice out of the cycle that writes the row. In a last-beat cycle the
+  // row takes the landing entry instead.
+  logic [N-1:0] retire_choice;
+  logic         retire_normal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_choice <= '0;
+    end else begin
+      retire_choice <= retirable & (~retirable + N'(1));
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < N; e++) begin
       retirable[e] = entry_valid[e] && !collecting[e] && !slot_wait[e]
@@ -514,13 +656,14 @@ module l2c_walk_miss_table
                   && ((line_open[e] | line_close[e]) != 4'd0)
                   && !(in_valid && match[e])
                   && !(step_busy && (step_index == ENTRY_W'(e)))
-                  && !(send_head && (send_entry == ENTRY_W'(e)))
+                  && !(send_head && send_entry[e])
                   && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
     end
-    retire_onehot = retirable & (~retirable + N'(1));
-    retire        = (retirable != '0) && row_free_found;
+    retire_onehot = land_last ? landing_slot : retire_choice;
+    retire_normal = !land_last && ((retire_choice & retirable) != '0) && row_free_found;
+    retire        = handoff || retire_normal;
     retire_group  = '0;
-    retire_open   = '0;
+    retire_open   = handoff ? (4'd1 << landing_bank) : 4'd0;
     retire_close  = '0;
     for (int e = 0; e < N; e++) begin
       retire_group = retire_group | (retire_onehot[e] ? entry_group[e] : 22'd0);
@@ -529,8 +672,52 @@ module l2c_walk_miss_table
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Handoff at the last beat
+  // --------------------------------------------------------------------------
+  // A landing entry whose only waiting line is served by this fetch gives
+  // that line's sequence to the sender and its other lines to a close row
+  // in the cycle of the last beat, and is freed. The line itself reaches
+  // the sender's copy from the R beat or from the macros, so its slot is
+  // freed as well. A take of a picked entry waits in a last-beat cycle,
+  // because the landing entry then owns the read port.
+  logic [N-1:0]        landing_slot;
+  logic [N-1:0]        landing_ready;
+  logic [ENTRY_W-1:0]  landing_entry;
+  logic [3:0]          landing_lines;
+  logic [1:0]          landing_bank;
+  logic                handoff;
+
+  always_comb begin
+    landing_entry = '0;
+    landing_lines = '0;
+    for (int e = 0; e < N; e++) begin
+      landing_slot[e]  = (slot[e] == land_slot) && (data_state[e] == DATA_FETCH);
+      landing_ready[e] = landing_slot[e] && !collecting[e] && (line_waiting[e] != 4'd0)
+                      && ((line_waiting[e] & (line_waiting[e] - 4'd1)) == 4'd0)
+                      && ((line_waiting[e] & (line_open[e] | line_close[e] | line_all_hit[e]
+                                              | ~fresh[e])) == 4'd0)
+                      && !(in_valid && match[e])
+                      && !(step_busy && (step_index == ENTRY_W'(e)))
+                      && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
+      landing_entry = landing_entry | (landing_slot[e] ? ENTRY_W'(e) : '0);
+      landing_lines = landing_lines | (landing_slot[e] ? line_waiting[e] : 4'd0);
+    end
+    landing_bank = landing_lines[0] ? 2'd0
+                 : landing_lines[1] ? 2'd1
+                 : landing_lines[2] ? 2'd2
+                 :                    2'd3;
+  end
+
+  // The entry and its lines come from the slot match alone, which names at
+  // most one entry, and its readiness only enables the hand-over.
+  assign handoff    = land_clean && |landing_ready && send_room && row_free_found;
+  assign copy_valid = handoff && copy_room;
+  assign copy_bank  = landing_bank;
+
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic       create;
+    logic       load;
     logic       valid_q;
     logic [3:0] open_q;
     logic [3:0] close_q;
@@ -542,6 +729,7 @@ module l2c_walk_miss_table
     logic [21:0] group_q;
 
     assign create = retire && (row_free_index == ROW_W'(r));
+    assign load   = (land_last || retire_normal) && (row_free_index == ROW_W'(r));
 
     always_comb begin
       open_next  = open_q;
@@ -591,9 +779,11 @@ module l2c_walk_miss_table
       end
     end
 
+    // The group is loaded into the free row in every last-beat cycle, so
+    // that the hand-over's late decision reaches only the row's valid bit.
     l2c_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (create),
+      .enable      (load),
       .test_enable (scan_en),
       .gclk        (group_clock)
     );
@@ -702,7 +892,8 @@ module l2c_walk_miss_table
   assign still_ready = pick_row_q   ? row_close_ready[pick_row_index_q][pick_bank_q]
                      : pick_close_q ? close_ready[pick_entry_q][pick_bank_q]
                      :                line_ready[pick_entry_q][pick_bank_q];
-  assign take        = hand_pending && still_ready && send_idle && (pick_row_q || !step_load);
+  assign take        = hand_pending && still_ready && send_idle && (pick_row_q || !step_load)
+                    && !land_last;
   assign entry_take  = take && !pick_row_q;
 
   // --------------------------------------------------------------------------
@@ -714,7 +905,10 @@ module l2c_walk_miss_table
   logic [30:0]         read_node;
   logic                read_fail;
 
-  assign read_entry = step_load ? step_index : pick_entry_q;
+  logic [ENTRY_W-1:0]  take_entry;
+
+  assign take_entry = land_last ? landing_entry : pick_entry_q;
+  assign read_entry = step_load ? step_index : take_entry;
   assign read_group = entry_group[read_entry];
   assign read_state = walk_state[read_entry];
   assign read_node  = node_address[read_entry];
@@ -735,19 +929,26 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   logic hand_werr;
 
-  assign hand_valid = take;
-  assign hand_entry = pick_entry_q;
-  assign hand_bank  = pick_bank_q;
-  assign hand_line  = {pick_row_q ? row_group[pick_row_index_q] : read_group, pick_bank_q};
+  assign hand_valid = take || handoff;
+  assign hand_landed = land_last;
+  assign hand_copy   = land_last && copy_room;
+  assign hand_entry = take_entry;
+  assign hand_bank  = land_last ? landing_bank : pick_bank_q;
+  assign hand_line  = {(pick_row_q && !land_last) ? row_group[pick_row_index_q] : read_group, hand_bank};
   assign hand_werr  = werr_valid && (werr_line == hand_line);
-  assign hand_addr  = {read_node[30:1], read_group[3:0], pick_bank_q};
-  assign hand_slot  = slot[pick_entry_q];
-  assign hand_first = list_head[pick_entry_q];
-  assign hand_last  = list_tail[pick_entry_q];
+  assign hand_addr  = {read_node[30:1], read_group[3:0], hand_bank};
+  assign hand_slot  = slot[take_entry];
+  assign hand_first = list_head[take_entry];
+  assign hand_last  = list_tail[take_entry];
 
   always_comb begin
     hand_status = ST_HIT;
-    if (pick_close_q) begin
+    if (land_last) begin
+      hand_kind = hand_werr ? FILL_NOLINE : FILL_LINE;
+      if (hand_werr) begin
+        hand_status = ST_WALK_ERROR;
+      end
+    end else if (pick_close_q) begin
       hand_kind = FILL_CLOSE;
     end else if (read_state == WALK_FAILED) begin
       hand_kind   = FILL_NOLINE;
@@ -780,13 +981,13 @@ module l2c_walk_miss_table
                        && |(line_waiting[e] & ~line_open[e] & ~line_all_hit[e])));
       releasable[e]   = (data_state[e] == DATA_HELD) && !collecting[e]
                      && !(|(fresh[e] & line_waiting[e] & ~line_open[e] & ~line_all_hit[e]))
-                     && !(send_head && (send_entry == ENTRY_W'(e)))
+                     && !(send_head && send_entry[e])
                      && !(hand_pending && (pick_entry_q == ENTRY_W'(e)));
       freeable[e]     = entry_valid[e] && !collecting[e] && !slot_wait[e]
                      && (line_waiting[e] == 4'd0) && (line_open[e] == 4'd0)
                      && (line_close[e] == 4'd0) && (data_state[e] == DATA_NONE)
                      && !(step_busy && (step_index == ENTRY_W'(e)))
-                     && !(!send_idle && (send_entry == ENTRY_W'(e)))
+                     && !(!send_idle && send_entry[e])
                      && !(hand_pending && (pick_entry_q == ENTRY_W'(e)))
                      && !(join_entry && (match_entry == ENTRY_W'(e)));
     end
@@ -825,8 +1026,8 @@ module l2c_walk_miss_table
       spare_valid <= 1'b0;
       spare_entry <= '0;
     end else if (!spare_valid || allocate || collect_new) begin
-      spare_valid <= candidate_found;
-      spare_entry <= candidate_entry;
+      spare_valid <= candidate_found || handoff;
+      spare_entry <= candidate_found ? candidate_entry : landing_entry;
     end
   end
 
@@ -864,7 +1065,7 @@ module l2c_walk_miss_table
         if (collect_end) begin
           collect_active <= 1'b0;
         end else begin
-          collect_cursor <= cursor_link;
+          collect_cursor <= next_link;
         end
       end
 
@@ -889,9 +1090,13 @@ module l2c_walk_miss_table
   logic [N-1:0] group_clock;
   logic [N-1:0] walk_clock;
   logic         walk_write;
+  logic [30:0]  walk_node;
+  logic [4:0]   fetch_slot;
   logic [21:0]  new_group;
 
   assign walk_write = set_leaf || set_interior;
+  assign walk_node  = pass_fetch ? {prepared_leaf, 1'b0} : set_node;
+  assign fetch_slot = pass_fetch ? alloc_slot : set_slot;
   assign new_group  = collect_new ? cursor_key_q[24:3] : in_group;
 
   for (genvar e = 0; e < N; e++) begin : g_entry
@@ -910,15 +1115,21 @@ module l2c_walk_miss_table
       group_row <= new_group;
     end
 
+    logic is_step_write;
+    logic is_pass_fetch;
+
+    assign is_step_write = walk_write && (step_index == ENTRY_W'(e));
+    assign is_pass_fetch = pass_fetch && (spare_entry == ENTRY_W'(e));
+
     l2c_clock_gate u_walk_gate (
       .clk         (clk),
-      .enable      (walk_write && (step_index == ENTRY_W'(e))),
+      .enable      (is_step_write || is_pass_fetch),
       .test_enable (scan_en),
       .gclk        (walk_clock[e])
     );
 
     always_ff @(posedge walk_clock[e]) begin
-      node_row  <= set_node;
+      node_row  <= walk_node;
       level_row <= set_level;
     end
 
@@ -936,6 +1147,7 @@ module l2c_walk_miss_table
 
   for (genvar e = 0; e < N; e++) begin : g_state
     logic       is_spare;
+    logic       is_fetched;
     logic       is_pick;
     logic       is_send;
     logic       is_target;
@@ -960,8 +1172,9 @@ module l2c_walk_miss_table
     logic [6:0] tail_q;
 
     assign is_spare   = (allocate || collect_new) && (spare_entry == ENTRY_W'(e));
+    assign is_fetched = pass_fetch && (spare_entry == ENTRY_W'(e));
     assign is_pick    = entry_take && (pick_entry_q == ENTRY_W'(e));
-    assign is_send    = splice_valid && splice_kept && (send_entry == ENTRY_W'(e));
+    assign is_send    = splice_valid && splice_kept && send_entry[e];
     assign is_target  = (allocate || join_entry) && (target == ENTRY_W'(e));
     assign is_move    = cursor_match && (move_entry == ENTRY_W'(e));
     assign is_step    = (step_index == ENTRY_W'(e));
@@ -1010,8 +1223,8 @@ module l2c_walk_miss_table
         data_q <= DATA_NONE;
       end else begin
         if (is_spare) begin
-          walk_q <= WALK_LOOKUP;
-          data_q <= DATA_NONE;
+          walk_q <= is_fetched ? WALK_LEAF : WALK_LOOKUP;
+          data_q <= is_fetched ? DATA_FETCH : DATA_NONE;
         end
         if (is_step) begin
           if (set_leaf) begin
@@ -1043,7 +1256,7 @@ module l2c_walk_miss_table
             end
           end
         end
-        if (is_release) begin
+        if (is_release || (handoff && landing_ready[e])) begin
           data_q <= DATA_NONE;
         end
       end
@@ -1067,13 +1280,13 @@ module l2c_walk_miss_table
 
     l2c_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (is_step && ((set_wait && !land_matches_wait) || set_fetch)),
+      .enable      ((is_step && ((set_wait && !land_matches_wait) || set_fetch)) || is_fetched),
       .test_enable (scan_en),
       .gclk        (slot_clock)
     );
 
     always_ff @(posedge slot_clock) begin
-      slot_q <= set_slot;
+      slot_q <= fetch_slot;
     end
 
     // Line states
@@ -1088,7 +1301,7 @@ module l2c_walk_miss_table
           waiting_q <= inherit_listed;
           open_q    <= inherit_open;
           close_q   <= inherit_close;
-          fresh_q   <= '0;
+          fresh_q   <= is_fetched ? ~inherit_open : 4'd0;
         end
         if (is_pick) begin
           if (pick_close_q) begin
@@ -1151,8 +1364,7 @@ module l2c_walk_miss_table
       end
     end
 
-    // Waiter list ends, on clocks gated by their writes. A move overrides an
-    // arrival, and an arrival a splice.
+    // Waiter list ends, on clocks gated by their writes
     logic head_write;
     logic tail_write;
     logic head_clock;
@@ -1176,23 +1388,11 @@ module l2c_walk_miss_table
     );
 
     always_ff @(posedge head_clock) begin
-      if (is_move && collect_new) begin
-        head_q <= collect_cursor;
-      end else if (is_target && !target_list_valid) begin
-        head_q <= record_index;
-      end else begin
-        head_q <= splice_head;
-      end
+      head_q <= head_value;
     end
 
     always_ff @(posedge tail_clock) begin
-      if (is_move) begin
-        tail_q <= collect_cursor;
-      end else if (is_target) begin
-        tail_q <= record_index;
-      end else begin
-        tail_q <= splice_tail;
-      end
+      tail_q <= tail_value;
     end
 
     assign entry_valid[e]  = valid_q;

@@ -12,10 +12,13 @@ module l2c_walk_sender
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // Handoff from the miss table
+  // Handoff from the miss table. A sequence handed over at a last beat is
+  // held in a register of its own while the sender is busy.
   output logic                 idle,
   output logic                 head,
-  output logic [ENTRY_W-1:0]   busy_entry,
+  output logic                 landed_room,
+  output logic                 copy_room,
+  output logic [MISS_ENTRIES-1:0] busy_entry,
   output logic [3:0]           bank_open,
   input  logic                 hand_valid,
   input  logic [ENTRY_W-1:0]   hand_entry,
@@ -27,18 +30,26 @@ module l2c_walk_sender
   input  logic [4:0]           hand_slot,
   input  logic [6:0]           hand_first,
   input  logic [6:0]           hand_last,
+  input  logic                 hand_landed,
+  input  logic                 hand_copy,
 
-  // Entry list walk, links read at the record read index
+  // Entry list walk, the link of the record read taken in the cycle after
+  // its read
+  output logic                 link_owner,
   input  logic [6:0]           cursor_link,
   output logic                 relink_valid,
   output logic [6:0]           relink_index,
   output logic [6:0]           relink_value,
+  output logic                 relink_pending,
+  input  logic                 link_append,
   output logic                 splice_valid,
   output logic                 splice_kept,
   output logic [6:0]           splice_head,
   output logic [6:0]           splice_tail,
+  input  logic                 splice_hold,
 
   // Waiter records
+  output logic                 record_window,
   output logic                 record_read_valid,
   output logic [6:0]           record_read_index,
   input  logic                 record_read_granted,
@@ -51,7 +62,10 @@ module l2c_walk_sender
   output logic [4:0]           line_read_slot,
   output logic [1:0]           line_read_beat,
   input  logic                 line_read_granted,
+  output logic                 line_release,
   input  logic [127:0]         read_data,
+  input  logic                 copy_ready,
+  input  logic [127:0]         copy_data,
 
   // Pending writes of the group
   input  logic                 count_accept,
@@ -89,7 +103,7 @@ module l2c_walk_sender
   localparam int OP_BIT   = 8;
 
   logic [2:0]          state;
-  logic [ENTRY_W-1:0]  entry;
+  logic [MISS_ENTRIES-1:0] entry;
   logic [1:0]          bank;
   logic [2:0]          kind;
   logic [2:0]          status;
@@ -97,7 +111,8 @@ module l2c_walk_sender
   logic [35:0]         address;
   logic [4:0]          slot;
   logic [6:0]          last;
-  logic [6:0]          next;
+  logic                copied;
+  logic                owned;
   logic [3:0]          credits [4];
   logic                credit_available;
 
@@ -113,7 +128,63 @@ module l2c_walk_sender
   logic [6:0]          kept_head;
   logic [6:0]          kept_tail;
 
-  assign idle             = (state == IDLE);
+  // --------------------------------------------------------------------------
+  // Sequence start, from the handoff or the held landed sequence
+  // --------------------------------------------------------------------------
+  logic                landed_valid;
+  logic [1:0]          landed_bank;
+  logic [2:0]          landed_kind;
+  logic [2:0]          landed_status;
+  logic [23:0]         landed_line;
+  logic [35:0]         landed_addr;
+  logic [6:0]          landed_first;
+  logic [6:0]          landed_last;
+  logic                landed_copy;
+  logic [4:0]          landed_slot;
+  logic                landed_clock;
+  logic                state_idle;
+  logic                start;
+  logic                landed_store;
+
+  assign state_idle   = (state == IDLE);
+  assign start        = state_idle && (landed_valid || hand_valid);
+  assign landed_store = hand_valid && hand_landed && !(state_idle && !landed_valid);
+
+  // The line copy serves one landed sequence at a time. A sequence handed
+  // over without it reads its line from its slot and frees the slot.
+  assign landed_room = !landed_valid;
+  assign copy_room   = !(landed_valid && landed_copy) && !((state == HEAD) && copied) && copy_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed_valid <= 1'b0;
+    end else if (landed_store) begin
+      landed_valid <= 1'b1;
+    end else if (state_idle) begin
+      landed_valid <= 1'b0;
+    end
+  end
+
+  l2c_clock_gate u_landed_gate (
+    .clk         (clk),
+    .enable      (landed_store),
+    .test_enable (scan_en),
+    .gclk        (landed_clock)
+  );
+
+  always_ff @(posedge landed_clock) begin
+    landed_bank   <= hand_bank;
+    landed_kind   <= hand_kind;
+    landed_status <= hand_status;
+    landed_line   <= hand_line;
+    landed_addr   <= hand_addr;
+    landed_first  <= hand_first;
+    landed_last   <= hand_last;
+    landed_copy   <= hand_copy;
+    landed_slot   <= hand_slot;
+  end
+
+  assign idle             = state_idle && !landed_valid;
   assign head             = (state == HEAD);
   assign busy_entry       = entry;
   assign credit_available = (credits[bank] != 4'd0);
@@ -131,6 +202,7 @@ module l2c_walk_sender
   logic        look_match;
   logic        look_end;
   logic        look_final;
+  logic        splice_wait;
   logic        final_send;
   logic        replay_send;
   logic        send;
@@ -140,18 +212,27 @@ module l2c_walk_sender
   // The first record is read together with the head when a second credit
   // is left for its replay.
   assign credit_spare      = (credits[bank] > 4'd1);
-  assign line_read_valid   = (state == HEAD) && (kind == FILL_LINE) && credit_available;
+  assign line_read_valid   = (state == HEAD) && (kind == FILL_LINE) && !copied && credit_available;
   assign line_read_slot    = slot;
+  assign line_release      = head_send && owned;
   assign line_read_beat    = bank;
   assign head_send         = (state == HEAD) && credit_available
-                           && ((kind != FILL_LINE) || line_read_granted);
-  assign head_read         = head_send && (kind != FILL_CLOSE) && credit_spare && count_accept;
-  assign record_read_valid = ((state == READ) && credit_available && count_accept) || head_read;
+                           && (copied ? copy_ready : ((kind != FILL_LINE) || line_read_granted));
+  assign head_read         = head_send && (kind != FILL_CLOSE) && credit_spare && count_accept
+                           && !pend_valid;
+  assign record_read_valid = ((state == READ) && credit_available && count_accept && !pend_valid)
+                           || head_read;
+  assign record_window     = (state == HEAD) || (state == READ);
+  assign link_owner        = (state == LOOK);
 
   assign look_match   = (state == LOOK) && (record_data[BANK_LSB +: 2] == bank);
   assign look_end     = (record_read_index == last);
-  assign look_final   = look_match && look_end && !held_valid;
-  assign final_send   = look_final || ((state == LAST) && credit_available && count_accept);
+  // A last replay that puts kept waiters back waits while the miss table
+  // writes list ends for another reason.
+  assign splice_wait  = kept_valid && (splice_hold || pend_valid);
+  assign look_final   = look_match && look_end && !held_valid && !splice_wait;
+  assign final_send   = look_final
+                     || ((state == LAST) && credit_available && count_accept && !splice_wait);
   assign replay_send  = (look_match && held_valid) || final_send;
   assign send         = head_send || replay_send;
   assign send_current = look_final;
@@ -160,9 +241,36 @@ module l2c_walk_sender
   assign record_release       = replay_send;
   assign record_release_index = send_current ? record_read_index : held_index;
 
-  assign relink_valid = (state == LOOK) && !look_match && kept_valid && kept_gap;
-  assign relink_index = kept_tail;
-  assign relink_value = record_read_index;
+  // The waiter store has one link write a cycle and an arriving miss takes
+  // it, so a relink of kept waiters in that cycle waits in a register, and
+  // the sender reads no record and splices nothing until it is written.
+  logic       look_relink;
+  logic       pend_valid;
+  logic [6:0] pend_index;
+  logic [6:0] pend_value;
+
+  assign look_relink    = (state == LOOK) && !look_match && kept_valid && kept_gap;
+  assign relink_valid   = (look_relink || pend_valid) && !link_append;
+  assign relink_index   = pend_valid ? pend_index : kept_tail;
+  assign relink_value   = pend_valid ? pend_value : record_read_index;
+  assign relink_pending = pend_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+    end else if (look_relink && link_append) begin
+      pend_valid <= 1'b1;
+    end else if (!link_append) begin
+      pend_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_relink && link_append) begin
+      pend_index <= kept_tail;
+      pend_value <= record_read_index;
+    end
+  end
 
   assign splice_valid = final_send;
   assign splice_kept  = kept_valid;
@@ -175,7 +283,7 @@ module l2c_walk_sender
     end else begin
       case (state)
         IDLE: begin
-          if (hand_valid) begin
+          if (start) begin
             state <= HEAD;
           end
         end
@@ -216,7 +324,7 @@ module l2c_walk_sender
 
   l2c_clock_gate u_hand_gate (
     .clk         (clk),
-    .enable      (idle && hand_valid),
+    .enable      (start),
     .test_enable (scan_en),
     .gclk        (hand_clock)
   );
@@ -229,14 +337,29 @@ module l2c_walk_sender
   );
 
   always_ff @(posedge hand_clock) begin
-    entry   <= hand_entry;
-    bank    <= hand_bank;
-    kind    <= hand_kind;
-    status  <= hand_status;
-    line    <= hand_line;
-    address <= hand_addr;
-    slot    <= hand_slot;
-    last    <= hand_last;
+    if (landed_valid) begin
+      entry   <= '0;
+      bank    <= landed_bank;
+      kind    <= landed_kind;
+      status  <= landed_status;
+      line    <= landed_line;
+      address <= landed_addr;
+      last    <= landed_last;
+      slot    <= landed_slot;
+      copied  <= landed_copy;
+      owned   <= !landed_copy;
+    end else begin
+      entry   <= hand_landed ? '0 : (MISS_ENTRIES'(1) << hand_entry);
+      bank    <= hand_bank;
+      kind    <= hand_kind;
+      status  <= hand_status;
+      line    <= hand_line;
+      address <= hand_addr;
+      last    <= hand_last;
+      slot    <= hand_slot;
+      copied  <= hand_copy;
+      owned   <= hand_landed && !hand_copy;
+    end
   end
 
   always_ff @(posedge held_clock) begin
@@ -245,19 +368,15 @@ module l2c_walk_sender
   end
 
   always_ff @(posedge clk) begin
-    if (idle && hand_valid) begin
-      record_read_index <= hand_first;
+    if (start) begin
+      record_read_index <= landed_valid ? landed_first : hand_first;
       held_valid        <= 1'b0;
       kept_valid        <= 1'b0;
       kept_gap          <= 1'b0;
     end
 
-    if (record_read_granted) begin
-      next <= cursor_link;
-    end
-
     if (state == LOOK) begin
-      record_read_index <= next;
+      record_read_index <= cursor_link;
       if (look_match) begin
         held_valid <= 1'b1;
         kept_gap   <= kept_valid;
@@ -297,6 +416,7 @@ module l2c_walk_sender
   logic [2:0]  stage_kind;
   logic        stage_last;
   logic [19:0] stage_record;
+  logic        stage_copy;
   logic        stage_clock;
   logic        replay_update;
 
@@ -318,6 +438,7 @@ module l2c_walk_sender
       stage_kind   <= replay_send ? FILL_REPLAY : kind;
       stage_last   <= final_send;
       stage_record <= replay_send ? send_record : '0;
+      stage_copy   <= copied;
     end
   end
 
@@ -351,7 +472,7 @@ module l2c_walk_sender
     fill_status <= status;
     fill_line   <= line;
     fill_addr   <= address;
-    fill_data   <= (stage_kind == FILL_LINE) ? read_data : '0;
+    fill_data   <= (stage_kind != FILL_LINE) ? '0 : stage_copy ? copy_data : read_data;
     fill_op     <= stage_update;
     fill_tag    <= stage_record[7:0];
     fill_offset <= stage_lookup ? stage_record[14:11] : '0;
