@@ -10,99 +10,96 @@ walk engine), with 26 SRAM macros in all.
 
 ![Cache bank after routing](doc/images/l2c_bank_routed.png)
 
-The picture shows the cache bank after detailed routing (run r26, drawn by
+The picture shows the cache bank after detailed routing (run r29, drawn by
 scripts/layout_picture.py): the five SRAMs along the north edge with their
 pin edges facing east into the escape channels, and the logic below them.
 
 ## Status
 
-The design is **not signed off**, and its RTL is not frozen. This revision
-holds the second RTL round: review finding P4 is fixed in the bank (run
-`reopen` passes), every register table is written as registers of their own
-names, the walk's reset follows its pin in test mode, the top's east port
-takes `ext_ready` into one flop, the top was cut from 33,045 to 17,156
-synthesized cells, and the walk frees an entry once only its closes are owed
-(four close rows), which took the miss interval from 17.4 to 12.4 and 12.6
-cycles a miss against the locked goal of 12.0. The chains hold at most 2,000
-flops (31 chains at the top) with lockup latches between clock-gate groups.
+The design is **not signed off**. STATUS_FREEZE
 
-The bank was rebuilt on this RTL and went through a whole `signoff run`
-(r26): 23 checks pass, among them the rtl check, equivalence, LVS, DRC,
-routing, IR, gate-level simulation and mutants, and setup (-33.8 ps) and one
-electrical item (a scan input without a port buffer) stay open. Both have
-changes on main that were made after r26 and have not been laid out: the two
-clock gate enables of r26's worst paths no longer wait on the merge's write
-decision (commit `f654be2`), and every scan input gets a port buffer
-(`215485e`). The walk of this RTL has not been laid out: its first
-placement (r27, before the close rows) read -461 ps through a link read
-port that the sender and the allocation pass share. The top was not rebuilt
-on this RTL; its figures are r23's.
+The bank was rebuilt from synthesis on its final RTL (run r29) with each
+SRAM clock led by the tree ahead of the registers that drive it, which took
+its hold buffers from 5,871 to 1,714, and went through a whole `signoff run`
+with 25 checks passed and setup open at -23.5 ps. STATUS_ECO The walk's last
+RTL round took the miss interval from 12.57 and 12.41 to 12.12 and 12.12
+cycles a miss (specification 12.0, third attempt, listed with its cause in
+plan section 4.4) and the walk's size to WALK_CELLS synthesized cells. The top
+was taken to global routing against placed partition views with its clock
+tree built to the budget of plan section 9.1 (r35), and the walk's layer
+reserves and grid were reworked at global routing (r36). The reduced
+revision's floorplans, pin comparison, sign-off configurations and the
+hand-off and release targets are written and checked on the present
+netlists; no reduced level is routed.
 
 Figures come from the runs of runs/README.rst at the commits named there,
-the bench figures from `signoff run signoff/l2c.toml --only bench` at
-`a282362`, and the mutant figures from the runs named in the table.
+the bench figures from `signoff run signoff/l2c.toml --only bench` at the
+commits named in the table.
 
 The table below gives each target of the specification against the figure
 measured so far.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -33.8 ps on 84 of 13,472 endpoints, -0.69 ns | r26 sign-off | open |
-| Setup at SS, `l2c_bank`, after the ECO stage | WNS at least 0 | -35.4 ps on 19 endpoints, -0.11 ns; SIGNOFF OPEN with 25 checks passed | r28 sign-off | open |
-| Hold at FF, `l2c_bank` | 8 ps uncertainty | +12.0 ps | r26 sign-off | met |
-| LVS, DRC, routing, IR, equivalence, rtl, gate simulation, `l2c_bank` | sign-off | pass | r26 sign-off | met |
-| Electrical, `l2c_bank` | sign-off | scan_in[1] without a port buffer | r26 sign-off | open |
-| Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r26 sign-off | met |
-| Setup at SS, `l2c_walk` | WNS at least 0 | -461 ps at placement, ideal clocks, RTL before the close rows | r27 | open |
-| Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 59,769 synthesized | `5b5a423` | open |
+| Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -23.5 ps on 17 of 13,472 endpoints, -82 ps in all | r29 sign-off | open |
+ECO_ROW| Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r29 sign-off | met |
+| Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
+| LVS, DRC, routing, IR, equivalence, rtl, electrical, gate simulation, clocks, crossings, `l2c_bank` | sign-off | pass | r29 sign-off | met |
+| Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
+| Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
+| Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) | WALK_PLACE | WALK_PLACE_RUN | WALK_PLACE_STATE |
+| Routing, `l2c_walk` | no marker | global routing without overflow; detailed route stopped in its first pass (4,665 markers at half the pass) | r36 | open |
+| Static IR drop, `l2c_walk` | at most 0.5% | 1.35% at r20; not remeasured by sign-off since the grid change | r20 | open |
+| Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | WALK_CELLS synthesized | `WALK_COMMIT` | WALK_CELL_STATE |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
-| Top's own utilization | at most 60% | 21.1% at r23's placement (33,045 cells) | r23, floorplan check | met |
-| Setup at SS, `l2c`, routed (earlier RTL) | WNS at least 0 | -52.8 ps (flow's final report) | r23 | open |
-| Hold at FF, `l2c`, routed (earlier RTL) | 8 ps uncertainty | -22.7 ps at a journal SRAM | r23 | open |
-| Routing, `l2c` (earlier RTL) | no marker | 399 markers after 5 passes (cap) | r23 | open |
-| Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r26); walk 8 and top 7 chains set | r26 | met on the bank |
+| Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
+| Setup at SS, `l2c`, global route, placed walk views | WNS at least 0 | -136.9 ps (flow's report), `scan_in[9]` into `u_bank2` in the flow mode | r35 | open |
+| Hold at FF, `l2c`, global route | 8 ps uncertainty | -47.4 ps; 2,930 hold buffers (10,202 at r23) | r35 | open |
+| Routing, `l2c` | no marker | global routing 17 tracks over at the east corner (0 in r32); detailed route not run since r23 (399 markers) | r35 | open |
+| Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps | r35 | open |
+| Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r29); walk 8 and top 7 chains set | r29 | met on the bank |
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload | met |
 | Hit latency | at most 14 cycles | 12 | bench, workload | met |
-| Miss interval, leaf node address known | at most 12.0 cycles a miss | 12.57 (B1) and 12.41 (cold_rand) | bench at `a282362` | open |
-| Cold walk | 47.5 cycles a miss (plan) | 73.6 | bench, cold_rand | open |
-| Line and branch coverage, top | 90% | not counted while runs fail | bench | open |
-| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | pass with the bank's port bench (76.7% by the top bench alone) | r26 sign-off | met |
-| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | bench at `aac2c4c` | open |
-| Protocol models | no error | pass, with the P4 and pass checks | `make model` at `d6564fa` | met |
+| Miss interval, leaf node address known | at most 12.0 cycles a miss | 12.12 (B1) and 12.12 (cold_rand) | bench at `736366a` | open |
+| Cold walk | 47.5 cycles a miss (plan) | 75.8 | bench at `736366a`, cold_rand | open |
+| Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
+| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 86.7% and 90% with the bank's port bench; 24 of 30 by the top bench alone | r29 sign-off, bench at `76cdbdb` | met with the port bench |
+| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 | bench at `736366a` | open |
+| Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
-| Outline | about 2.4 to 1 | 591.2 x 246.4 um, 2.40 to 1 | r07 onwards | met |
-| Reduced revision | re-closed at the same targets | not built | | open |
+| Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
+| Reduced revision | re-closed at the same targets | floorplans checked at placement; bank 54.3% and walk 56.1% after the tree (limit 56%); not routed | plan 10.9 | open |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | `make handoff` written and run on the bank of r26 only | | open |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, with the clock budget of section 9.1
-and the floorplan of section 10.7), doc/interface.rst, the review table
-(doc/design_review.rst, P4 fixed), the Murphi models (`make model`, which now
-check that a pending line can always close and model the allocation pass),
-the early constraint check of every level, the floorplan check (now with the
-top's own utilization) and the four-state check with their failing cases,
-the scan stitch and shift check, and the bank's rtl check and mutant bar.
+Closed: the specification (doc/plan.rst), doc/interface.rst, the review
+table (doc/design_review.rst, with the fetch path's cases S1 to S6 and the
+models' cases M4 to M6), the Murphi models (`make model`: message, pipeline
+and fetch models, and failing configurations that each rule's check is seen
+to catch), the early constraint check of every level, the floorplan check,
+the pin comparison of the two revisions (scripts/compare_pins.py) and the
+four-state check with their failing cases, the scan stitch and shift check,
+the bank's layout on its final RTL (r29), and the bank's rtl check, electrical
+check and mutant bar with its port bench.
 
 Open, each with its figure (tb/pending holds the sign-off misses):
 
-- Miss interval: 12.57 and 12.41 cycles a miss against 12.0. Plan section
-  4.4 gives the 13 cycles that still hold an entry outside its fetch: the AR
-  of a listed miss waits 8 cycles for a freed entry and slot, and the entry
-  is freed 5 cycles after the last beat. The Murphi models do not yet cover
-  the close rows.
-- `l2c_walk`: 59,769 synthesized cells against the specification's 38,000
-  (sign-off's bar 57,000); the path of r27 through the shared link read port;
-  22 of 30 mutants.
-- `l2c_bank`: setup -33.8 ps at r26 sign-off, and the scan input's port
-  buffer (fixed in the stitch). The ECO stage on r26 (r28: 88 cells resized,
-  no buffer, routed with no marker) took TNS from -0.69 to -0.11 ns and the
-  failing endpoints from 84 to 19, but not the two clock gate enables
-  (-35.4 ps), which the RTL change of `f654be2` addresses.
-- `l2c`: not rebuilt on this RTL; its clock budget (plan 9.1) is not yet
-  built to, and r23 put the top's own flops up to 118 ps past it.
-- Flat timing across the hierarchy, the top's IR drop from the bumps, the
-  reduced revision, hand-off views, `make signoff` from a clean checkout in
-  one command, and RTL freeze.
+- Miss interval: 12.12 and 12.12 cycles a miss against 12.0 after three
+  attempts. An entry is held about 388 cycles against the 383 or 384 that
+  plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
+  average before the allocation pass gives it away.
+- `l2c_bank`: OPEN_BANK
+- `l2c_walk`: OPEN_WALK
+- `l2c`: routed views of both partitions, a detailed route, hold at global
+  routing (979 violations at r35, from the fill port's gated tree detours and
+  AXI inputs into the walk's placed view), two bank pins 24 ps over the clock
+  budget and 9 ps of interface skew over 150 ps, 17 tracks of overflow.
+- Reduced revision: routed at no level; the reduced walk reads 56.1% after
+  its tree on the present netlist.
+- Flat timing across the hierarchy, the top's IR drop from the bumps, hand-off
+  views of every level, `make signoff` from a clean checkout in one command,
+  mutants and coverage of every level in CI, and release 1.0.
 
 ## Tools
 
