@@ -1099,6 +1099,13 @@ Sender              405     3       1,320   Pick and replay registers
 Walk's own          282     0       702     Port registers
 ==================  ======  ======  ======  ===========================================
 
+At the frozen RTL (commit ``a0f6d0e``) the walk synthesizes to 53,507
+cells by the same script, under sign-off's bar of 57,000. The write queue
+fell to two rows (AXI master 2,118 cells), the waiter store to one link write
+a cycle (10,384), and the fill buffer and sender grew with the hand-over at
+the last beat (4,466 and 2,076). The miss table stays at 28,254 and is the
+part of the walk that still stands over the specification's planned size.
+
 The top's own cells by unit at commit 08f58bf are listed below (17,246 by the
 script, 17,156 in the report). Its queues are as deep as the credit round
 trips of section 3.5 and hold the complement of their words.
@@ -1292,6 +1299,36 @@ M6 straps at 5.4 um. A cell's current reaches the M6 pins through its M1 and
 M2 rails, the via stack from M2 to M5 and the M5 strap. The walk's cells are
 packed nearly twice as densely as the bank's, and its drop is set by the
 rails between stacks and by the current of each stack, not by the SRAMs.
+
+10.11 Frozen outline
+--------------------
+
+The RTL is frozen at commit ``a0f6d0e``, where the walk's last round passes
+every bench run but ``+test=review`` and ``+test=cold_rand``, whose miss
+interval (12.12 cycles a miss against 12.0) is listed with its cause in
+section 4.4. The walk placed on its own at that commit reads -53.0 ps in the
+func mode at SS with scan flops, clock gates, OCV and uncertainty (placement
+parasitics), within 5% of the period. The outline below is frozen with it,
+as the top's floorplan places the partitions (lower left corner and
+orientation, read from the top's floorplan database of run r35).
+
+===============  ==================  =====================  ===========
+Object           Size (um)           Lower left (um)        Orientation
+===============  ==================  =====================  ===========
+Die              591.216 x 246.36    0, 0
+``u_bank0``      186.624 x 116.1     1.104, 129.024         R0
+``u_bank1``      186.624 x 116.1     403.464, 129.024       MY
+``u_bank2``      186.624 x 116.1     1.104, 1.092           MX
+``u_bank3``      186.624 x 116.1     403.464, 1.092         R180
+``u_walk``       164.808 x 116.1     213.216, 1.104         R0
+===============  ==================  =====================  ===========
+
+The spine between the two rows is 11.832 um, within the 12 um limit for
+facing partitions. The west and east pins stand in the band from 117.216 to
+122.816 um, which lies in the spine of both revisions. The AXI pins are on
+the south edge under ``u_walk``, and
+the clocks, resets, scan and register port on the north edge. The die area
+is 145,652 um2 against the specification's 145,700 um2.
 
 11 Power
 ========
