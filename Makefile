@@ -110,12 +110,14 @@ ci-place:
 	signoff run signoff/l2c_bank.toml --out build/signoff/l2c_bank.early \
 	  --early $(call results,l2c_bank)/3_3_place_gp.odb
 
-# Every landing: the sources and the bench, the main partition through
-# global placement, each level's constraints early, and the own checks on
-# their bad inputs. The top's early netlist is synthesized with the
+# Every landing: the sources, the bench, coverage and mutants of every level
+# (from RTL freeze on), the main partition through global placement, each
+# level's constraints early, and the own checks on their bad inputs. The top's early netlist is synthesized with the
 # partitions as black boxes, so it needs no partition run.
 ci:
-	signoff run signoff/l2c.toml --only lock,design,bench,coverage --out build/signoff/l2c.ci
+	signoff run signoff/l2c.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/l2c.ci
+	signoff run signoff/l2c_bank.toml --only mutants -j $(NUM_CORES) --out build/signoff/l2c_bank.mutants
+	signoff run signoff/l2c_walk.toml --only mutants -j $(NUM_CORES) --out build/signoff/l2c_walk.mutants
 	$(MAKE) ci-place
 	$(MAKE) synth-l2c_walk
 	signoff run signoff/l2c_walk.toml --out build/signoff/l2c_walk.early \
