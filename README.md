@@ -16,7 +16,10 @@ pin edges facing east into the escape channels, and the logic below them.
 
 ## Status
 
-The design is **not signed off**. STATUS_FREEZE
+The design is **not signed off**. The RTL is frozen at commit `a0f6d0e`, where the walk's last round
+passes every bench run but the two that measure the miss interval, and the
+walk placed on its own reads -53.0 ps in the func mode at SS (run r37),
+within 5% of the period. The frozen outline is in plan section 10.11.
 
 The bank was rebuilt from synthesis on its final RTL (run r29) with each
 SRAM clock led by the tree ahead of the registers that drive it, which took
@@ -24,7 +27,7 @@ its hold buffers from 5,871 to 1,714, and went through a whole `signoff run`
 with 25 checks passed and setup open at -23.5 ps. STATUS_ECO The walk's last
 RTL round took the miss interval from 12.57 and 12.41 to 12.12 and 12.12
 cycles a miss (specification 12.0, third attempt, listed with its cause in
-plan section 4.4) and the walk's size to WALK_CELLS synthesized cells. The top
+plan section 4.4) and the walk's size to 53,507 synthesized cells. The top
 was taken to global routing against placed partition views with its clock
 tree built to the budget of plan section 9.1 (r35), and the walk's layer
 reserves and grid were reworked at global routing (r36). The reduced
@@ -47,10 +50,10 @@ ECO_ROW| Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r29 sign-off | me
 | LVS, DRC, routing, IR, equivalence, rtl, electrical, gate simulation, clocks, crossings, `l2c_bank` | sign-off | pass | r29 sign-off | met |
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
-| Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) | WALK_PLACE | WALK_PLACE_RUN | WALK_PLACE_STATE |
+| Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Routing, `l2c_walk` | no marker | global routing without overflow; detailed route stopped in its first pass (4,665 markers at half the pass) | r36 | open |
 | Static IR drop, `l2c_walk` | at most 0.5% | 1.35% at r20; not remeasured by sign-off since the grid change | r20 | open |
-| Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | WALK_CELLS synthesized | `WALK_COMMIT` | WALK_CELL_STATE |
+| Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,507 synthesized | `a0f6d0e` | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
 | Setup at SS, `l2c`, global route, placed walk views | WNS at least 0 | -136.9 ps (flow's report), `scan_in[9]` into `u_bank2` in the flow mode | r35 | open |
@@ -90,7 +93,11 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away.
 - `l2c_bank`: OPEN_BANK
-- `l2c_walk`: OPEN_WALK
+- `l2c_walk`: the frozen RTL is placed only (r37); its tree, route, GDS and
+  sign-off, the route's convergence under the new layer reserves (r36 was
+  stopped in its first pass) and the static drop under sign-off after the
+  grid change; 22 of 30 mutants; 53,507 cells against the specification's
+  planned 38,000.
 - `l2c`: routed views of both partitions, a detailed route, hold at global
   routing (979 violations at r35, from the fill port's gated tree detours and
   AXI inputs into the walk's placed view), two bank pins 24 ps over the clock
@@ -116,16 +123,24 @@ make ci
 ```
 
 `.ci/run` installs the packages that it uses and calls it. It runs
-`signoff run signoff/l2c.toml --only lock,design,bench,coverage`, the bank
+`signoff run signoff/l2c.toml --only lock,design,bench,coverage,mutants`, the
+mutants of the bank and the walk with their own configurations, the bank
 through global placement with its floorplan, grid and supply checks, the early
 constraint check of every level, and the project's own checks on their bad
-inputs. Coverage at the top stays open (tb/pending) while two bench runs fail.
+inputs (floorplan, pin comparison, four-state simulation). Coverage and
+mutants at the top stay open (tb/pending) while two bench runs fail.
 
 `make signoff` builds every level to GDS, runs `signoff run` at each level
 (partitions first) and then `make layout-checks`: the floorplan targets, clock
 skew and insertion delay, SLVT share and scan chain lengths
 (scripts/layout_report.tcl), shift through every chain (scripts/scan_shift.sh)
 and timing flat across the hierarchy (scripts/flat_timing.tcl).
+
+`make handoff` writes the GDS, LEF, Liberty of each corner, netlist, SPEF and
+SDC of each mode of every level from the databases that sign-off judged, with
+a manifest in handoff/VARIANT, and `make release` runs `signoff run
+--release` at every level of both revisions after `make signoff`. The reduced
+revision is built with `VARIANT=reduced` and judged by signoff/*_reduced.toml.
 
 ## Layout of the repository
 
