@@ -24,8 +24,9 @@ within 5% of the period. The frozen outline is in plan section 10.11.
 The bank was rebuilt from synthesis on its final RTL (run r29) with each
 SRAM clock led by the tree ahead of the registers that drive it, which took
 its hold buffers from 5,871 to 1,714, and went through a whole `signoff run`
-with 25 checks passed and setup open at -23.5 ps. The ECO stage on r29 (run r30) resized 30 cells by its estimate; its
-routed result and sign-off are not yet recorded. The walk's last
+with 25 checks passed and setup open at -23.5 ps. The ECO stage on r29 (run r30) resized 30 cells for +20.1 ps by its
+estimate, but its router's retry after a pin without access ended at 222
+markers, so r29 stays the bank's best database. The walk's last
 RTL round took the miss interval from 12.57 and 12.41 to 12.12 and 12.12
 cycles a miss (specification 12.0, third attempt, listed with its cause in
 plan section 4.4) and the walk's size to 53,507 synthesized cells. The top
@@ -46,6 +47,7 @@ measured so far.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -23.5 ps on 17 of 13,472 endpoints, -82 ps in all | r29 sign-off | open |
+| Setup at SS, `l2c_bank`, after the ECO stage | WNS at least 0 | -6.5 ps (flow's report) with 222 router markers | r30 | open |
 | Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r29 sign-off | met |
 | Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
 | LVS, DRC, routing, IR, equivalence, rtl, electrical, gate simulation, clocks, crossings, `l2c_bank` | sign-off | pass | r29 sign-off | met |
@@ -93,9 +95,12 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   attempts. An entry is held about 388 cycles against the 383 or 384 that
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away.
-- `l2c_bank`: setup -23.5 ps on 17 endpoints at r29 (the ECO stage's routed
-  result is not yet recorded), and hold buffers 214 over the aim of 1,500,
-  most on input port registers whose minimum input delay is 0 ps.
+- `l2c_bank`: setup -23.5 ps on 17 endpoints at r29, from `rst_n` and the
+  forwarding chain's match into the pending table, the chain head and the
+  held line; the ECO stage's route on r29 failed (r30, 222 markers, clock
+  nets against the M1 and M2 rails after a DRT-1231 retry); hold buffers 214
+  over the aim of 1,500, most on input port registers whose minimum input
+  delay is 0 ps.
 - `l2c_walk`: the frozen RTL is placed only (r37); its tree, route, GDS and
   sign-off, the route's convergence under the new layer reserves (r36 was
   stopped in its first pass) and the static drop under sign-off after the
