@@ -277,32 +277,36 @@ S6    The entry and slot are freed at the last  serious   The slot stays taken u
 3 Coverage
 ==========
 
-The message model and the pipeline model are the Murphi models in ``model/``.
-``make model`` runs both, and both passed, each in under three minutes, before
-the allocation-list pass of section 4.1 of the specification was changed to
-give entries to several groups in one pass. The models describe the earlier
-pass (one group a pass) and have not been run against the new one.
+The message model, the pipeline model and the fetch model are the Murphi
+models in ``model/``. ``make model`` runs every configuration, and each passed
+in under five minutes at commits ``5256257`` and ``b846375``, with the
+failing configurations named in the table failing on their check
+(*Protocol models*, section 4).
 
 The bench runs named above are those of the top-level testbench, run by
-``signoff run signoff/l2c.toml --only bench`` at commit ``8a38d54``. The table
-below gives their results.
+``signoff run signoff/l2c.toml --only bench`` at commit ``2c521c5``, whose RTL
+is the frozen RTL of ``a0f6d0e``. The table below gives their results.
 
 ==========  ======  =================================================
 Run         Result  Note
 ==========  ======  =================================================
 workload    pass    1.000 hit lookups a cycle, 12-cycle hit latency
-cold_seq    pass
-cold_rand   fail    18.6 cycles a fetch against 11.9 (rule of R5)
+cold_seq    pass    11 fetches for 32 windows, no group fetched twice
+cold_rand   fail    12.12 cycles a miss against 12.0, cold walks 75.8
 ordering    pass
-review      fail    case B1, 17.5 cycles a fetch against 11.9
+review      fail    case B1, 12.12 cycles a miss against 12.0
 reset_core  pass
 reset_reg   pass
-errors      pass
-full        pass
+errors      pass    SLVERR on first beats, no read ID reused early
+full        pass    every close row taken
 regs        pass
+reopen      pass
+resident    pass    interior groups under reallocation pressure
 ==========  ======  =================================================
 
-Every functional case of the tables above passed in its run. The failing runs
-fail on the miss rate alone, which the fix of R5 was meant to reach and does
-not yet. The floorplan check and the four-state Icarus run are the project's
-own scripts and pass in CI. The IR check is part of sign-off and has not run.
+Every functional case of the tables above passed in its run. The failing
+runs fail on the miss interval alone (section 4.4 of the specification gives
+its cause). The runs took 51 s of Verilator time together, over the 40 s
+that keeps gate simulation and mutants short. The floorplan check, the pin
+comparison and the four-state Icarus run are the project's own scripts and
+pass in CI. The IR check is part of sign-off and passed on the bank (r29).

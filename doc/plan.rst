@@ -1444,11 +1444,14 @@ and the partitions route and carry power up to M6.
 14 Protocol models
 ==================
 
-The message protocol between the banks and the walk and the bank pipeline are
-model-checked in Murphi, in ``model/l2c_messages.m`` and
-``model/l2c_bank_pipeline.m``, at the smallest size at which requests collide.
+The message protocol between the banks and the walk, the bank pipeline and
+the walk's fetch path are model-checked in Murphi, in
+``model/l2c_messages.m``, ``model/l2c_bank_pipeline.m`` and
+``model/l2c_walk_fetch.m``, at the smallest size at which requests collide.
 They check ownership (one copy of a line, a pending line never evicted), data
 (every response equals the sequential result), order (rule 3) and freedom from
-deadlock with every structure full. ``make model`` runs them outside CI. Their
-sizes, what they leave out and what they found are given in *Protocol models*.
-Both models pass, each in under three minutes.
+deadlock with every structure full, and also the close rows of section 4.1
+and the slot and read-ID rules of section 4.3. ``make model`` runs them
+outside CI, together with failing configurations that must fail on their
+check. Their sizes, what they leave out and what they found are given in
+*Protocol models*. Every model passes, each in under five minutes.
