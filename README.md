@@ -16,26 +16,27 @@ pin edges facing east into the escape channels, and the logic below them.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `a0f6d0e`, where the walk's last round
-passes every bench run but the two that measure the miss interval, and the
-walk placed on its own reads -53.0 ps in the func mode at SS (run r37),
-within 5% of the period. The frozen outline is in plan section 10.11.
+The design is **not signed off**. The RTL is frozen at commit `a0f6d0e`, where
+the walk's last round passes every bench run but the two that measure the miss
+interval, and the walk placed on its own reads -53.0 ps in the func mode at SS
+(run r37), within 5% of the period. The frozen outline is in plan section
+10.11.
 
-The bank was rebuilt from synthesis on its final RTL (run r29) with each
-SRAM clock led by the tree ahead of the registers that drive it, which took
-its hold buffers from 5,871 to 1,714, and went through a whole `signoff run`
-with 25 checks passed and setup open at -23.5 ps. The ECO stage on r29 (run r30) resized 30 cells for +20.1 ps by its
-estimate, but its router's retry after a pin without access ended at 222
-markers, so r29 stays the bank's best database. The walk's last
-RTL round took the miss interval from 12.57 and 12.41 to 12.12 and 12.12
-cycles a miss (specification 12.0, third attempt, listed with its cause in
-plan section 4.4) and the walk's size to 53,507 synthesized cells. The top
-was taken to global routing against placed partition views with its clock
-tree built to the budget of plan section 9.1 (r35), and the walk's layer
-reserves and grid were reworked at global routing (r36). The reduced
-revision's floorplans, pin comparison, sign-off configurations and the
-hand-off and release targets are written and checked on the present
-netlists; no reduced level is routed.
+The bank was rebuilt from synthesis on its final RTL (run r29) with each SRAM
+clock led by the tree ahead of the registers that drive it, which took its
+hold buffers from 5,871 to 1,714, and went through a whole `signoff run` with
+25 checks passed and setup open at -23.5 ps. The ECO stage on r29 (run r30)
+resized 30 cells for +20.1 ps by its estimate, but its router's retry after a
+pin without access ended at 222 markers, so r29 stays the bank's best
+database. The walk's last RTL round took the miss interval from 12.57 and
+12.41 to 12.12 and 12.12 cycles a miss (specification 12.0, third attempt,
+listed with its cause in plan section 4.4) and the walk's size to 53,507
+synthesized cells. The top was taken to global routing against placed
+partition views with its clock tree built to the budget of plan section 9.1
+(r35), and the walk's layer reserves and grid were reworked at global routing
+(r36). The reduced revision's floorplans, pin comparison, sign-off
+configurations and the hand-off and release targets are written and checked on
+the present netlists; no reduced level is routed.
 
 Figures come from the runs of runs/README.rst at the commits named there,
 the bench figures from `signoff run signoff/l2c.toml --only bench` at the
