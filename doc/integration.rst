@@ -20,8 +20,8 @@ revision gives a strip across the north edge to the northern neighbour
 =========  ====================  ==========  ==================================
 Revision   Outline (um)          Area (um2)  State
 =========  ====================  ==========  ==================================
-base       591.216 x 246.36      145,652     Bank routed (r26), walk and top not
-                                             laid out on the present RTL
+base       591.216 x 246.36      145,652     Bank routed (r29), walk placed
+                                             (r37), top to global routing
 reduced    591.216 x 234.04      138,368     Every level placed on the
                                              present RTL, not routed
 =========  ====================  ==========  ==================================
@@ -176,7 +176,7 @@ VSS    48      33, 83, ... 583 (12 columns)        50, 100, 150, 200
 The same bumps serve the reduced revision, because the highest VDD row ends
 at 233 um, inside its 234.04 um outline. The specification's static drop limit
 of 3% a rail is split as 2.5% in the top, measured from these bumps, and 0.5%
-in each partition. The bank's own drop is 0.29% (r26 sign-off). The top's drop
+in each partition. The bank's own drop is 0.29% (r29 sign-off). The top's drop
 from the bumps has not been measured on a routed top (section 9).
 
 7 Scan and test mode
@@ -237,34 +237,33 @@ SDC             Constraints of the func and shift modes
 
 On ASAP7 the three corners share one set of extraction rules, so the three
 SPEF files are equal. The macro timing rests on typical-only SRAM views
-derated by 10%, so the Liberty models are estimates at that point. So far only
-the bank's r26 views have been written (``handoff/base``), and r26 is not
-signed off.
+derated by 10%, so the Liberty models are estimates at that point.
+``make handoff`` has been run on the bank's r26 database only, as a check of
+the target, and no views are committed yet, because no level is signed off.
 
 9 Open items
 ============
 
-The design is not signed off and its RTL is not frozen. The open items are
-listed below with their latest figures.
+The design is not signed off. The RTL is frozen at commit ``a0f6d0e``. The
+open items are listed below with their latest figures.
 
-- The miss interval is 12.57 and 12.41 cycles a miss (runs review B1 and
-  cold_rand) against 12.0, and cold walks take 73.6 cycles a miss against the
-  plan's 47.5.
-- ``l2c_walk`` has 59,769 synthesized cells against the specification's
+- The miss interval is 12.12 cycles a miss in both runs that measure it
+  (review B1 and cold_rand) against 12.0, and cold walks take 75.8 cycles a
+  miss against the plan's 47.5.
+- ``l2c_walk`` has 53,507 synthesized cells against the specification's
   38,000 (sign-off's bar 57,000), its benches catch 22 of 30 mutants, and it
-  is not routed on the present RTL (its last timed placement, r27 on earlier
-  RTL, read -461 ps).
-- ``l2c_bank`` missed setup by 33.8 ps at r26 sign-off (35.4 ps after the ECO
-  stage, r28), and one scan input had no port buffer. Both have fixes in the
-  present RTL and stitch that are not yet laid out.
-- ``l2c`` has not been rebuilt on the present RTL. Its last run (r23, earlier
-  RTL) read -52.8 ps setup, -22.7 ps hold and 399 routing markers, and its
-  own flops were up to 118 ps past the clock budget of section 4.
+  is placed on the frozen RTL only (r37, -53.0 ps in the func mode at SS).
+- ``l2c_bank`` misses setup by 23.5 ps on 17 endpoints at r29 sign-off (the
+  reset tree from ``rst_n`` and the forwarding chain's data pins), and its
+  ECO round (r30) did not route clean. Its outline and pins are final.
+- ``l2c`` reached global routing against placed partition views (r35):
+  setup -136.9 ps and hold -47.4 ps there, 17 tracks of overflow, partition
+  clock pins 253 to 284 ps against 200 to 260 ps and 159 ps of interface
+  skew against 150 ps. It has no detailed route on the present RTL.
 - The reduced walk reads 56.1% after its clock tree and repair on the present
   netlist, over the specification's 56%, and 51.8% at global placement.
-- Line and branch coverage at the top is not counted while two bench runs
-  fail.
+- Line and branch coverage and mutants at the top are not counted while two
+  bench runs fail.
 - Not yet built are flat timing across the hierarchy on routed levels, the
   top's IR drop from the bumps, the reduced revision beyond global placement,
-  the hand-off views of the walk and the top, a signed-off base for
-  ``make release``, and the RTL freeze.
+  the hand-off views of a signed-off database and ``make release``.
