@@ -25,16 +25,17 @@ interval, and the walk placed on its own reads -53.0 ps in the func mode at SS
 The bank was rebuilt from synthesis on its final RTL (run r29) with each SRAM
 clock led by the tree ahead of the registers that drive it, which took its
 hold buffers from 5,871 to 1,714, and went through a whole `signoff run` with
-25 checks passed and setup open at -23.5 ps. The ECO stage on r29 (run r30)
-resized 30 cells for +20.1 ps by its estimate, but its router's retry after a
-pin without access ended at 222 markers, so r29 stays the bank's best
-database. The walk's last RTL round took the miss interval from 12.57 and
-12.41 to 12.12 and 12.12 cycles a miss (specification 12.0, third attempt,
-listed with its cause in plan section 4.4) and the walk's size to 53,507
-synthesized cells. The top was taken to global routing against placed
-partition views with its clock tree built to the budget of plan section 9.1
-(r35), and the walk's layer reserves and grid were reworked at global routing
-(r36). The reduced revision's floorplans, pin comparison, sign-off
+25 checks passed and setup open at -23.5 ps; judged again at the closing
+commit it reads SIGNOFF OPEN, 26 checks passed and only setup open. The ECO
+stage on r29 (run r30) resized 30 cells for +20.1 ps by its estimate, but its
+router's retry after a pin without access ended at 222 markers, so r29 stays
+the bank's best database. The walk's last RTL round took the miss interval
+from 12.57 and 12.41 to 12.12 and 12.12 cycles a miss (specification 12.0,
+third attempt, listed with its cause in plan section 4.4) and the walk's size
+to 53,507 synthesized cells. The top was taken to global routing against
+placed partition views with its clock tree built to the budget of plan section
+9.1 (r35), and the walk's layer reserves and grid were reworked at global
+routing (r36). The reduced revision's floorplans, pin comparison, sign-off
 configurations and the hand-off and release targets are written and checked on
 the present netlists; no reduced level is routed.
 
@@ -51,7 +52,7 @@ measured so far.
 | Setup at SS, `l2c_bank`, after the ECO stage | WNS at least 0 | -6.5 ps (flow's report) with 222 router markers | r30 | open |
 | Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r29 sign-off | met |
 | Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
-| LVS, DRC, routing, IR, equivalence, rtl, electrical, gate simulation, clocks, crossings, `l2c_bank` | sign-off | pass | r29 sign-off | met |
+| LVS, DRC, routing, IR, equivalence, rtl, electrical, gate simulation, clocks, crossings, `l2c_bank` | sign-off | pass; SIGNOFF OPEN with 26 checks passed | r29 sign-off at `7472443` | met |
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
@@ -70,7 +71,7 @@ measured so far.
 | Miss interval, leaf node address known | at most 12.0 cycles a miss | 12.12 (B1) and 12.12 (cold_rand) | bench at `736366a` | open |
 | Cold walk | 47.5 cycles a miss (plan) | 75.8 | bench at `736366a`, cold_rand | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
-| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 86.7% and 90% with the bank's port bench; 24 of 30 by the top bench alone | r29 sign-off, bench at `76cdbdb` | met with the port bench |
+| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
 | Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 | bench at `736366a` | open |
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
