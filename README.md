@@ -103,7 +103,7 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   nets against the M1 and M2 rails after a DRT-1231 retry); hold buffers 214
   over the aim of 1,500, most on input port registers whose minimum input
   delay is 0 ps.
-- `l2c_walk`: the frozen RTL is placed only (r37); its tree, route, GDS and
+- `l2c_walk`: the frozen RTL is placed only (r37, its tree r38 stopped); its tree, route, GDS and
   sign-off, the route's convergence under the new layer reserves (r36 was
   stopped in its first pass) and the static drop under sign-off after the
   grid change; 22 of 30 mutants; 53,507 cells against the specification's
@@ -116,7 +116,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   its tree on the present netlist.
 - Flat timing across the hierarchy, the top's IR drop from the bumps, hand-off
   views of every level, `make signoff` from a clean checkout in one command,
-  mutants and coverage of every level in CI, and release 1.0.
+  and release 1.0. The walk's flow SDC leaves the test controls free, so its
+  tree's repair works on paths from `rst_n` through the test-mode reset
+  select that the func mode does not have (r38, stopped).
 
 ## Tools
 
