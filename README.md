@@ -103,11 +103,11 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   nets against the M1 and M2 rails after a DRT-1231 retry); hold buffers 214
   over the aim of 1,500, most on input port registers whose minimum input
   delay is 0 ps.
-- `l2c_walk`: the frozen RTL is placed only (r37, its tree r38 stopped); its tree, route, GDS and
-  sign-off, the route's convergence under the new layer reserves (r36 was
-  stopped in its first pass) and the static drop under sign-off after the
-  grid change; 22 of 30 mutants; 53,507 cells against the specification's
-  planned 38,000.
+- `l2c_walk`: the frozen RTL is placed only (r37, its tree r38 stopped); its
+  tree, route, GDS and sign-off, the route's convergence under the new layer
+  reserves (r36 was stopped in its first pass) and the static drop under sign-
+  off after the grid change; 22 of 30 mutants; 53,507 cells against the
+  specification's planned 38,000.
 - `l2c`: routed views of both partitions, a detailed route, hold at global
   routing (979 violations at r35, from the fill port's gated tree detours and
   AXI inputs into the walk's placed view), two bank pins 24 ps over the clock
