@@ -105,8 +105,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   delay is 0 ps.
 - `l2c_walk`: the frozen RTL is placed only (r37, its tree r38 stopped); its
   tree, route, GDS and sign-off, the route's convergence under the new layer
-  reserves (r36 was stopped in its first pass) and the static drop under sign-
-  off after the grid change; 22 of 30 mutants; 53,507 cells against the
+  reserves (r36 was stopped in its first pass) and the static drop under
+  sign-off after the grid change; 22 of 30 mutants; 53,507 cells against the
   specification's planned 38,000.
 - `l2c`: routed views of both partitions, a detailed route, hold at global
   routing (979 violations at r35, from the fill port's gated tree detours and
