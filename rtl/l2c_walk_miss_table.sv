@@ -276,6 +276,7 @@ module l2c_walk_miss_table
   assign target_list_valid = join_entry && !target_taken && list_valid[target];
   assign target_tail       = list_tail[target];
 
+  logic                collect_step;
   assign splice_hold = in_valid || (collect_active && key_loaded && !link_busy);
   assign head_value  = collect_step ? collect_cursor : in_access ? record_index : splice_head;
   assign tail_value  = collect_step ? collect_cursor : in_access ? record_index : splice_tail;
@@ -298,7 +299,6 @@ module l2c_walk_miss_table
   // waits while the sender reads or writes a link, and while a message takes
   // the group compare. Keys of listed waiters never change.
   logic                collect_ready;
-  logic                collect_step;
   logic                pass_ready;
   logic                pass_wait;
   logic                sender_write;
@@ -320,6 +320,7 @@ module l2c_walk_miss_table
   logic [63:0]         kept_filter;
   logic                cursor_filtered;
 
+  logic       next_link_valid;
   assign sender_write = send_relink_valid
                      || (splice_valid && splice_kept && ((list_valid & send_entry) != '0));
   // The sender writes a link only in its LOOK cycle, when it owns the link
@@ -373,7 +374,6 @@ module l2c_walk_miss_table
   // held in a register, written through by a link write to the cursor, so
   // that a step's key address passes one link multiplexer, not two.
   logic [6:0] next_link;
-  logic       next_link_valid;
   logic       next_link_write;
 
   assign cursor          = collect_active ? collect_cursor : alloc_head;
@@ -648,6 +648,9 @@ module l2c_walk_miss_table
     end
   end
 
+  logic [N-1:0]        landing_slot;
+  logic                handoff;
+  logic [1:0]          landing_bank;
   always_comb begin
     for (int e = 0; e < N; e++) begin
       retirable[e] = entry_valid[e] && !collecting[e] && !slot_wait[e]
@@ -681,12 +684,9 @@ module l2c_walk_miss_table
   // the sender's copy from the R beat or from the macros, so its slot is
   // freed as well. A take of a picked entry waits in a last-beat cycle,
   // because the landing entry then owns the read port.
-  logic [N-1:0]        landing_slot;
   logic [N-1:0]        landing_ready;
   logic [ENTRY_W-1:0]  landing_entry;
   logic [3:0]          landing_lines;
-  logic [1:0]          landing_bank;
-  logic                handoff;
 
   always_comb begin
     landing_entry = '0;

@@ -211,6 +211,7 @@ module l2c_walk_sender
 
   // The first record is read together with the head when a second credit
   // is left for its replay.
+  logic       pend_valid;
   assign credit_spare      = (credits[bank] > 4'd1);
   assign line_read_valid   = (state == HEAD) && (kind == FILL_LINE) && !copied && credit_available;
   assign line_read_slot    = slot;
@@ -245,7 +246,6 @@ module l2c_walk_sender
   // it, so a relink of kept waiters in that cycle waits in a register, and
   // the sender reads no record and splices nothing until it is written.
   logic       look_relink;
-  logic       pend_valid;
   logic [6:0] pend_index;
   logic [6:0] pend_value;
 
