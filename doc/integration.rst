@@ -244,7 +244,8 @@ the target, and no views are committed yet, because no level is signed off.
 9 Open items
 ============
 
-The design is not signed off. The RTL is frozen at commit ``a0f6d0e``. The
+The design is not signed off. The RTL is frozen at commit ``9f14b10``, whose
+logic is that of ``a0f6d0e``. The
 open items are listed below with their latest figures.
 
 - The miss interval is 12.12 cycles a miss in both runs that measure it

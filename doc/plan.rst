@@ -1303,10 +1303,12 @@ rails between stacks and by the current of each stack, not by the SRAMs.
 10.11 Frozen outline
 --------------------
 
-The RTL is frozen at commit ``a0f6d0e``, where the walk's last round passes
+The RTL is frozen at commit ``9f14b10``, whose logic is that of ``a0f6d0e``
+(six declarations were moved ahead of their use so that the four-state
+check's Icarus build reads them). There the walk's last round passes
 every bench run but ``+test=review`` and ``+test=cold_rand``, whose miss
 interval (12.12 cycles a miss against 12.0) is listed with its cause in
-section 4.4. The walk placed on its own at that commit reads -53.0 ps in the
+section 4.4. The walk placed on its own at ``a0f6d0e`` reads -53.0 ps in the
 func mode at SS with scan flops, clock gates, OCV and uncertainty (placement
 parasitics), within 5% of the period. The outline below is frozen with it,
 as the top's floorplan places the partitions (lower left corner and

@@ -16,11 +16,12 @@ pin edges facing east into the escape channels, and the logic below them.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `a0f6d0e`, where
-the walk's last round passes every bench run but the two that measure the miss
-interval, and the walk placed on its own reads -53.0 ps in the func mode at SS
-(run r37), within 5% of the period. The frozen outline is in plan section
-10.11.
+The design is **not signed off**. The RTL is frozen at commit `9f14b10` (the
+logic of `a0f6d0e`, with six declarations moved ahead of their use so that
+Icarus reads them), where the walk's last round passes every bench run but the
+two that measure the miss interval, and the walk placed on its own reads -53.0
+ps in the func mode at SS (run r37), within 5% of the period. The frozen
+outline is in plan section 10.11.
 
 The bank was rebuilt from synthesis on its final RTL (run r29) with each SRAM
 clock led by the tree ahead of the registers that drive it, which took its
