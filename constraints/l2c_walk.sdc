@@ -21,14 +21,23 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # Hold the test controls at their mode's value so that each mode times
 # only its own paths (scan shift through the chains, or the function). The
-# flow reads this file without a mode and leaves them free, so that repair
-# buffers the scan enable and sees the shift paths' hold as well.
+# flow reads this file without a mode and leaves the scan enable free, so
+# that repair buffers it and sees the shift paths' hold as well.
+#
+# In the flow, test_mode is held at 0 as in the func mode. It selects only
+# the resets: with it free, rst_n reaches every register through the
+# test-mode reset select at the core period. The func mode has no such
+# path, since it holds test_mode at 0, and the shift mode times it at its own
+# period of 10 ns with 5 ns of input budget. Left free, the setup repair
+# after the tree stayed at -240 ps on 5,262 such endpoints (run r38).
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} elseif {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
+} else {
   set_case_analysis 0 [get_ports test_mode]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -70,6 +79,13 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$outside -min 0   $test_inputs
   set_output_delay {*}$outside -max 588 $test_outputs
   set_output_delay {*}$outside -min 0   $test_outputs
+}
+
+# The flow alone times the scan enable. It changes only in shift, which
+# sign-off times at its own period, and the func mode holds it at 0, so the
+# flow bounds it by the shift budget, as the top's flow does.
+if {$mode eq "flow"} {
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

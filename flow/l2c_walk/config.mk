@@ -76,10 +76,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router stops after three passes, so that the walk reaches GDS and
-# sign-off with its remaining markers listed. Uncapped, it had not ended
-# after four passes and two hours (runs r16 and r19).
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router runs to its own end. Runs r16 and r19 capped it at three
+# passes, when it had not ended after four passes and two hours with M2
+# crowded; the layer reserves above now hold M2 back (run r36).
 
 # ----------------------------------------------------------------------------
 # Reduced revision
