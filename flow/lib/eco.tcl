@@ -40,6 +40,34 @@ proc place_of {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Two masters share a footprint when their size and every pin's shapes
+# agree, as the threshold-voltage flavors of one ASAP7 cell do.
+proc same_footprint {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  if {[llength [$a getMTerms]] != [llength [$b getMTerms]]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [shapes_of $mterm] ne [shapes_of $other]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc shapes_of {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
 proc pins_of {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -51,6 +79,17 @@ proc pins_of {net} {
   return [lsort $pins]
 }
 
+proc wires_of {inst} {
+  set wires {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend wires [$net getName] [expr {[$net getWire] ne "NULL"}]
+    }
+  }
+  return $wires
+}
+
 # ----------------------------------------------------------------------------
 # Routed database and parasitics
 # ----------------------------------------------------------------------------
@@ -60,6 +99,41 @@ proc pins_of {net} {
 if {[info exists ::env(ECO_EXTRACTION)]} {
   load_design 5_route.odb 5_route.sdc
   extract_to $::env(ECO_EXTRACTION)
+  exit
+}
+
+# A round of threshold-voltage swaps alone is applied in an OpenROAD of its
+# own that reads only the database: in the session that timed it, the global
+# router watches the database and each swap marks its nets for rerouting.
+# The flavors of one ASAP7 cell share their footprint and pins, so the
+# swapped cells keep their wires.
+if {[info exists ::env(ECO_SWAPS)]} {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swaps [open $::env(ECO_SWAPS)]
+  set count 0
+  foreach line [split [read $swaps] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$db findMaster $master] eq "NULL"} {
+      error "eco: swap of $name to $master names no cell or master"
+    }
+    set wires_before [wires_of $inst]
+    if {![$inst swapMaster [$db findMaster $master]]} {
+      error "eco: $name could not take $master"
+    }
+    if {[wires_of $inst] ne $wires_before} {
+      error "eco: $name lost wires in its swap to $master"
+    }
+    incr count
+  }
+  close $swaps
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "eco: $count cells swapped in the routed database"
   exit
 }
 
@@ -137,15 +211,60 @@ set_placement_padding -global \
 set eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set eco_hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 4}]
 
-set setup_args [list -setup -sequence vt_swap,sizeup,swap,sizedown -verbose -setup_margin $eco_setup_margin]
+# ECO_SEQUENCE narrows the setup repair's moves. With vt_swap alone every
+# change keeps its cell's footprint, so no wire is touched, no hold buffer
+# is added and the round ends after the swaps.
+set eco_sequence [expr {[env_var_exists_and_non_empty ECO_SEQUENCE] ? $::env(ECO_SEQUENCE) : "vt_swap,sizeup,swap,sizedown"}]
+set swaps_only [expr {$eco_sequence eq "vt_swap"}]
+set setup_args [list -setup -sequence $eco_sequence -verbose -setup_margin $eco_setup_margin]
 append_env_var setup_args TNS_END_PERCENT -repair_tns 1
 repair_within_limit {*}$setup_args
 
 # Hold repair
-set hold_args [list -hold -verbose -setup_margin 0 -hold_margin $eco_hold_margin]
-repair_within_limit {*}$hold_args
+if {!$swaps_only} {
+  set hold_args [list -hold -verbose -setup_margin 0 -hold_margin $eco_hold_margin]
+  repair_within_limit {*}$hold_args
+}
 
 report_eco_slack "after repair, changed nets estimated"
+
+# A round of swaps alone: the swaps are written out, applied to the routed
+# database by a session of their own, and the result is timed with its new
+# extraction. Fillers and wires stay as they were.
+if {$swaps_only} {
+  set db [ord::get_db]
+  set swaps_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+  set swaps [open $swaps_file w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      error "eco: a round of swaps added $name"
+    }
+    set before [lindex [dict get $cells_before $name] 0]
+    set after [[$inst getMaster] getName]
+    if {$before ne $after} {
+      if {![same_footprint [$db findMaster $before] [$inst getMaster]]} {
+        error "eco: $name went from $before to $after, whose footprints differ"
+      }
+      puts $swaps [list $name $after]
+      incr count
+    }
+  }
+  close $swaps
+  puts "eco: $count cells swapped within their footprint"
+  set ::env(ECO_SWAPS) $swaps_file
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_SWAPS)
+  set ::env(ECO_EXTRACTION) $::env(RESULTS_DIR)/5_4_eco_after.spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACTION)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  }
+  report_eco_slack after
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
