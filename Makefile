@@ -17,8 +17,15 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build FLOW_VARIANT=$(VARIANT) \
-            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE)
+            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE) \
+            PARTITION_VARIANT=$(PARTITION_VARIANT)
 results = build/results/asap7/$(1)/$(VARIANT)
+
+# Every partition closes in the ECO round on its routed database, in a
+# variant of its own, and the top reads the partitions' views from there.
+ECO_VARIANT       = $(if $(filter base,$(VARIANT)),eco,$(VARIANT)_eco)
+PARTITION_VARIANT ?= $(ECO_VARIANT)
+eco_results       = build/results/asap7/$(1)/$(ECO_VARIANT)
 
 BANK_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
             fakeram_256x128.lef fakeram_256x64.lef
@@ -69,7 +76,7 @@ abstract-%:
 	    CORNERS=$$corner VIEW_STAGE=$(VIEW_STAGE) || exit 1; \
 	done
 
-views = $(call results,$(1))/$(1).lef
+views = $(call eco_results,$(1))/$(1).lef
 
 $(call results,l2c_bank)/6_final.odb:
 	$(call orfs,l2c_bank) finish
@@ -77,11 +84,17 @@ $(call results,l2c_bank)/6_final.odb:
 $(call results,l2c_walk)/6_final.odb:
 	$(call orfs,l2c_walk) finish
 
-$(call views,l2c_bank): $(call results,l2c_bank)/6_final.odb
-	$(MAKE) abstract-l2c_bank
+$(call eco_results,l2c_bank)/6_final.odb: $(call results,l2c_bank)/6_final.odb
+	$(MAKE) close-l2c_bank
 
-$(call views,l2c_walk): $(call results,l2c_walk)/6_final.odb
-	$(MAKE) abstract-l2c_walk
+$(call eco_results,l2c_walk)/6_final.odb: $(call results,l2c_walk)/6_final.odb
+	$(MAKE) close-l2c_walk
+
+$(call views,l2c_bank): $(call eco_results,l2c_bank)/6_final.odb
+	$(MAKE) abstract-l2c_bank VARIANT=$(ECO_VARIANT)
+
+$(call views,l2c_walk): $(call eco_results,l2c_walk)/6_final.odb
+	$(MAKE) abstract-l2c_walk VARIANT=$(ECO_VARIANT)
 
 ifneq ($(VARIANT),ci)
 synth-l2c floorplan-l2c place-l2c cts-l2c route-l2c final-l2c: $(call views,l2c_bank) $(call views,l2c_walk)
@@ -151,32 +164,38 @@ LEFS_l2c      = $(KIT_LEFS) fakeram_256x64.lef
 layout-checks:
 	status=0; \
 	for level in $(LEVELS); do \
-	  results=$(call results,$$level); spef=build/signoff/$$level/parasitics; \
+	  results=$(call eco_results,$$level); spef=$(call signoff_out,$$level)/parasitics; \
 	  scripts/layout_report.tcl $$results/6_final.odb --slow-spef $$spef/SS.spef --fast-spef $$spef/FF.spef || status=1; \
-	  scripts/scan_shift.sh $$level || status=1; \
+	  scripts/scan_shift.sh $$level --variant $(ECO_VARIANT) || status=1; \
 	done; \
 	for level in l2c_bank l2c_walk; do \
 	  $(PYTHON_EXE) scripts/check_floorplan.py --level $$level --require-scan --settings flow/$$level/config.mk \
-	    --def $(call results,$$level)/6_final.def $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(LEFS_l2c_bank) $(LEFS_l2c_walk)) || status=1; \
+	    --def $(call eco_results,$$level)/6_final.def $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(LEFS_l2c_bank) $(LEFS_l2c_walk)) || status=1; \
 	done; \
 	$(PYTHON_EXE) scripts/check_floorplan.py --level l2c --require-scan --settings flow/l2c/config.mk \
-	  --def $(call results,l2c)/6_final.def $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(LEFS_l2c)) \
-	  --lef $(call results,l2c_bank)/l2c_bank.lef --lef $(call results,l2c_walk)/l2c_walk.lef || status=1; \
+	  --def $(call eco_results,l2c)/6_final.def $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(LEFS_l2c)) \
+	  --lef $(call views,l2c_bank) --lef $(call views,l2c_walk) || status=1; \
 	scripts/flat_timing.tcl --signoff build/signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is built to GDS and then judged, the partitions first because
-# the top's check of its levels reads their runs. A failing level does not
-# stop the others, and make fails at the end.
-signoff: $(call results,l2c_bank)/6_final.odb $(call results,l2c_walk)/6_final.odb
+# Every level is built to GDS, closed by its ECO round and then judged, the
+# partitions first because the top's check of its levels reads their runs.
+# A failing level does not stop the others, and make fails at the end.
+# VARIANT=reduced builds and judges the reduced revision the same way.
+SIGNOFF_FLAGS ?=
+signoff: $(call eco_results,l2c_bank)/6_final.odb $(call eco_results,l2c_walk)/6_final.odb
 	$(MAKE) final-l2c
+	$(MAKE) close-l2c
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	for level in $(PARTITIONS); do \
+	  signoff run $(call signoff_config,$$level) -D variant=$(ECO_VARIANT) $(SIGNOFF_FLAGS) \
+	    --out $(call signoff_out,$$level) || status=1; \
 	done; \
+	signoff run $(call signoff_config,l2c) $(call signoff_vars,l2c,$(ECO_VARIANT)) $(SIGNOFF_FLAGS) \
+	  --out $(call signoff_out,l2c) || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	exit $$status
 
@@ -191,8 +210,24 @@ clean:
 # give the repair sign-off's parasitics in place of its own extraction.
 # The top's eco variant reads the partitions' eco views, so run the
 # partitions' ECO and abstract-% with VARIANT=eco before eco-l2c.
-ECO_VARIANT  = eco
-eco_results  = build/results/asap7/$(1)/$(ECO_VARIANT)
+#
+# close-LEVEL is the round that make signoff runs: sign-off's own parasitics
+# of the routed database, then the ECO with each level's moves. The bank's
+# round is threshold-voltage swaps alone, which keep every wire (run r39).
+ECO_SEQUENCE_l2c_bank = vt_swap
+ECO_SEQUENCE_l2c_walk = vt_swap,sizeup,swap,sizedown
+ECO_SEQUENCE_l2c      = vt_swap,sizeup,swap,sizedown
+
+signoff_config = signoff/$(1)$(if $(filter reduced,$(VARIANT)),_reduced).toml
+signoff_vars   = -D variant=$(2) $(if $(filter l2c,$(1)),-D partitions=$(PARTITION_VARIANT))
+routed_out     = build/signoff/$(1).$(VARIANT)-routed
+
+close-%:
+	signoff run $(call signoff_config,$*) $(call signoff_vars,$*,$(VARIANT)) \
+	  --only parasitics -j $(NUM_CORES) --out $(call routed_out,$*)
+	$(MAKE) eco-$* ECO_SEQUENCE=$(ECO_SEQUENCE_$*) \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(call routed_out,$*)/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(call routed_out,$*)/parasitics/FF.spef
 
 eco-%:
 	@test -f $(call results,$*)/5_route.odb || \
@@ -223,19 +258,19 @@ HANDOFF_COMMITS ?=
 signoff_out = build/signoff/$(1)$(if $(filter reduced,$(VARIANT)),-reduced)
 handoff_dir = $(CURDIR)/build/handoff/$(VARIANT)/$(1)
 handoff_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/handoff.tcl \
-                HANDOFF_DATABASE=$(CURDIR)/$(call results,$(1))/6_final.odb HANDOFF_DIR=$(call handoff_dir,$(1))
+                HANDOFF_DATABASE=$(CURDIR)/$(call eco_results,$(1))/6_final.odb HANDOFF_DIR=$(call handoff_dir,$(1))
 
 handoff: $(addprefix handoff-,$(LEVELS))
 	$(PYTHON_EXE) scripts/handoff_manifest.py --variant $(VARIANT) --views build/handoff/$(VARIANT) \
 	  --out handoff/$(VARIANT) --runs '$(HANDOFF_RUNS)' --commits '$(HANDOFF_COMMITS)' \
-	  $(foreach level,$(LEVELS),--level $(level):$(call results,$(level)):$(call signoff_out,$(level)))
+	  $(foreach level,$(LEVELS),--level $(level):$(call eco_results,$(level)):$(call signoff_out,$(level)))
 ifeq ($(VARIANT),reduced)
-	$(PYTHON_EXE) scripts/compare_pins.py --base build/results/asap7/l2c/base/6_final.def \
-	  --revision $(call results,l2c)/6_final.def --strip-fraction 0.05 --table handoff/reduced/l2c_pins.csv
+	$(PYTHON_EXE) scripts/compare_pins.py --base build/results/asap7/l2c/eco/6_final.def \
+	  --revision $(call eco_results,l2c)/6_final.def --strip-fraction 0.05 --table handoff/reduced/l2c_pins.csv
 endif
 
 handoff-%:
-	@test -f $(call results,$*)/6_final.odb || { echo "handoff-$*: no database $(call results,$*)/6_final.odb" >&2; exit 1; }
+	@test -f $(call eco_results,$*)/6_final.odb || { echo "handoff-$*: no database $(call eco_results,$*)/6_final.odb" >&2; exit 1; }
 	@test -f $(call signoff_out,$*)/parasitics/SS.spef || { echo "handoff-$*: no sign-off parasitics in $(call signoff_out,$*)" >&2; exit 1; }
 	rm -rf $(call handoff_dir,$*)
 	mkdir -p $(call handoff_dir,$*)
@@ -248,27 +283,17 @@ handoff-%:
 	  $(call handoff_run,$*) RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow HANDOFF_MODE=$$mode \
 	    HANDOFF_SPEF=$(CURDIR)/$(call signoff_out,$*)/parasitics/SS.spef || exit 1; \
 	done
-	cp $(call results,$*)/6_final.gds $(call handoff_dir,$*)/$*.gds
+	cp $(call eco_results,$*)/6_final.gds $(call handoff_dir,$*)/$*.gds
 	cp $(call signoff_out,$*)/layout/final.v $(call handoff_dir,$*)/$*.v
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-# The base is built and judged by the signoff target, then the reduced
-# revision is built on it, and every level of both is judged against the
-# release bars, the partitions first. Each run writes to the folder where
-# the top's check of its levels looks. A failing run does not stop the
-# others, and make fails at the end.
+# Both revisions built, closed and judged against the release bars, the base
+# first because the reduced revision's chains and frozen netlist come from
+# it. A failing revision does not stop the other, and make fails at the end.
 release:
 	status=0; \
-	$(MAKE) signoff || status=1; \
-	$(MAKE) final-l2c VARIANT=reduced || status=1; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --release --out build/signoff/$$level || status=1; \
-	done; \
-	for level in $(PARTITIONS); do \
-	  signoff run signoff/$${level}_reduced.toml -D variant=reduced --release --out build/signoff/$$level-reduced || status=1; \
-	done; \
-	signoff run signoff/l2c_reduced.toml -D variant=reduced -D partitions=reduced --release \
-	  --out build/signoff/l2c-reduced || status=1; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) signoff VARIANT=reduced SIGNOFF_FLAGS=--release || status=1; \
 	exit $$status

@@ -10,7 +10,7 @@ name    = "l2c-reduced"
 
 # The base revision's signed-off variant, eco if it closed after its ECO round
 [vars]
-closed = "base"
+closed = "eco"
 
 # ----------------------------------------------------------------------------
 # Frozen netlist

@@ -57,6 +57,15 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # enable).
 export TNS_END_PERCENT = 10
 
+# The gates are levelled to the free flops, which put their clock pins a
+# gate and a subtree ahead of the flops that launch their enables: the tree
+# of r40 started repair at -224.8 ps on 4,310 endpoints, the worst at the
+# miss table's slot gates and the waiters' link gates, which read -8.6 and
+# -21.8 ps at placement with ideal clocks (r37). Gates whose enable binds
+# move later where their flops' paths allow (flow/lib/balance_gates.tcl),
+# keeping 10 ps of hold at the gated flops.
+export GATE_SKEW_HOLD_MARGIN = 10
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------

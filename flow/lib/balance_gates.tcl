@@ -135,3 +135,116 @@ proc balance_clock_gates {clock_port} {
   estimate_parasitics -placement
   puts "balance gates: free flops now at [format %.1f [mean_arrival [register_clock_pins [tree_nets $root]]]] ps"
 }
+
+# ----------------------------------------------------------------------------
+# Useful skew at clock gates
+# ----------------------------------------------------------------------------
+# Levelled as above, a gate's clock pin comes its own delay (gate and
+# subtree) before the free flops, and its enable, launched by free flops,
+# loses that delay and the derate on it. Where the enable is the worse of
+# the two, the gate moves later by half the difference between the gated
+# flops' worst outgoing slack and the enable's slack: the enable gains what
+# the gated flops' outgoing paths give, and their incoming paths gain as
+# well. The move is bounded by the gated flops' incoming hold slack less a
+# margin, so that it adds no hold buffer, and by the gate's own delay, which
+# returns it at most to where the tree builder put it.
+
+proc pin_slack {pin kind} {
+  set slack [get_property [get_pins $pin] slack_$kind]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc skew_clock_gates {clock_port hold_margin} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+
+  set root [[$block findBTerm $clock_port] getNet]
+  set candidates {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend candidates [list $net [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise] $x $y]
+      }
+    }
+  }
+
+  set moves {}
+  set taken [dict create]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_in [$inst findITerm CLK]
+    set gated    [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [$clock_in getNet] eq "NULL"} {
+      continue
+    }
+    set registers [register_clock_pins [tree_nets $gated]]
+    if {![llength $registers]} {
+      continue
+    }
+    incr gates
+    set enable [pin_slack [$inst getName]/ENA max]
+    set outgoing 1e9
+    set incoming_hold 1e9
+    foreach register $registers {
+      set name [$register getName]
+      foreach pin {QN Q} {
+        if {[$register findITerm $pin] ne "NULL"} {
+          set outgoing [expr {min($outgoing, [pin_slack $name/$pin max])}]
+        }
+      }
+      set incoming_hold [expr {min($incoming_hold, [pin_slack $name/D min])}]
+    }
+    if {$enable >= $outgoing || $enable >= 0} {
+      continue
+    }
+    set own_delay [expr {[mean_arrival $registers] - [clock_pin_arrival $inst CLK]}]
+    set shift [expr {min(($outgoing - $enable) / 2.0, $incoming_hold - $hold_margin, $own_delay)}]
+    if {$shift < 5} {
+      continue
+    }
+    set wanted [expr {[clock_pin_arrival $inst CLK] + $shift}]
+    lassign [lrange [$clock_in getAvgXY] 1 2] x y
+
+    # The same cost as the levelling above
+    set best      [$clock_in getNet]
+    set best_cost inf
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([$block getDbUnitsPerMicron])}]
+      if {$distance > 60 || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} {
+        continue
+      }
+      if {$arrival > $wanted + 5} {
+        continue
+      }
+      set cost [expr {abs($arrival - $wanted) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq [$clock_in getNet]} {
+      continue
+    }
+    dict incr taken [$best getName]
+    lappend moves [list $clock_in $best [format "%s enable %.1f, outgoing %.1f, hold %.1f, later by %.1f ps" \
+      [$inst getName] $enable $outgoing $incoming_hold $shift]]
+  }
+
+  foreach move $moves {
+    lassign $move clock_in net note
+    puts "skew gates: $note"
+    $clock_in disconnect
+    $clock_in connect $net
+  }
+  puts "skew gates: [llength $moves] of $gates clock gates moved later"
+  estimate_parasitics -placement
+}

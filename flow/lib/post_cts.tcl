@@ -17,9 +17,19 @@ balance_clock_gates clk
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# Useful skew at the clock gates whose enables bind, where the level asks
+if {[env_var_exists_and_non_empty GATE_SKEW_HOLD_MARGIN]} {
+  skew_clock_gates clk $::env(GATE_SKEW_HOLD_MARGIN)
+  source $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # SRAMs 70 ps ahead of their earliest launching register at SS, about
 # 45 ps at FF, which covers most of their 50 ps hold
 balance_macro_clocks clk 70
+
+# The tree before repair, kept for analysis
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 estimate_parasitics -placement
 repair_timing_helper -setup
