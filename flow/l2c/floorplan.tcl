@@ -40,15 +40,21 @@ place_fixed_block [$block findInst u_walk]  $walk_left   $core_bottom R0    1  1
 # Both journal batches stand against the north edge at the two sides of the
 # centre region, pins facing its middle, where the register port enters.
 # They abut the banks, because a narrower gap leaves row stubs that no
-# strap reaches.
-set journal      [macros_of fakeram_256x64]
-set centre_left  [expr {$core_left + $bank_width}]
-set centre_right $east_column
-set height       [ord::dbu_to_microns [[[lindex $journal 0] getMaster] getHeight]]
-set width        [ord::dbu_to_microns [[[lindex $journal 0] getMaster] getWidth]]
+# strap reaches. The banks stand where their track snap put them, up to
+# 48 nm inside the nominal column, so each macro is set from the bank's
+# placed edge and rounded away from it onto the site grid. From the
+# nominal column both overlapped a bank by 24 and 4 nm (run r35).
+set journal     [macros_of fakeram_256x64]
+set height      [ord::dbu_to_microns [[[lindex $journal 0] getMaster] getHeight]]
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set west_edge   [[[$block findInst u_bank0] getBBox] xMax]
+set east_edge   [expr {[[[$block findInst u_bank1] getBBox] xMin] - [[[lindex $journal 0] getMaster] getWidth]}]
+set journal_top [expr {$core_top - $height}]
 
-place_fixed_macro [lindex $journal 0] $centre_left                      [expr {$core_top - $height}] MY 1
-place_fixed_macro [lindex $journal 1] [expr {$centre_right - $width}]   [expr {$core_top - $height}] R0 1
+set west_journal [ord::dbu_to_microns [expr {($west_edge + $site_width - 1) / $site_width * $site_width}]]
+set east_journal [ord::dbu_to_microns [expr {$east_edge / $site_width * $site_width}]]
+place_fixed_macro [lindex $journal 0] $west_journal $journal_top MY 1
+place_fixed_macro [lindex $journal 1] $east_journal $journal_top R0 1
 
 # ----------------------------------------------------------------------------
 # Keep-outs
