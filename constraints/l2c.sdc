@@ -113,13 +113,18 @@ if {$mode eq "shift"} {
   set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
   set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
-  # The flow alone times the test controls. They change only in shift,
-  # which sign-off times at its own period, and the func mode holds them
-  # at 0, so the flow bounds them by the shift budget. Held to the core
-  # period, the scan enable's 10,000 loads kept setup repair after the tree
-  # at -564 ps through 1,200 of its iterations.
+  # The flow alone times the test controls and the chains' inputs. They
+  # change only in shift, which sign-off times at its own period, and the
+  # func mode holds them at 0, so the flow bounds them by the shift budget.
+  # Every path from a scan input ends on a scan flop's SI pin or on a
+  # partition's scan input, whose view carries its SI arcs with the enable
+  # free. With the input delay of 588 ps inside the bound, the flow is
+  # stricter than the shift mode. Held to the core period, the scan
+  # enable's 10,000 loads kept setup repair after the tree at -564 ps
+  # through 1,200 of its iterations, and scan_in[9] into u_bank2 read
+  # -136.9 ps at global routing (run r35).
   if {$mode eq "flow"} {
-    set_max_delay 5000 -from [get_ports {scan_en test_mode}]
+    set_max_delay 5000 -from $core_test_inputs
   }
 }
 
