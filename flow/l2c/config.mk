@@ -86,6 +86,11 @@ export GPL_TIMING_DRIVEN = 0
 # the partitions' pins, and the journal SRAMs are clocked ahead of them.
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
+# The SDC holds 8 ps of hold uncertainty, and the margin on top of it is
+# that of the bank. At 15 ps the repair padded about 2,000 shift links that
+# held by 8 to 15 ps before it (run r35).
+export HOLD_SLACK_MARGIN = 8
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
