@@ -5,8 +5,11 @@
 export DESIGN_NAME     = l2c
 export DESIGN_NICKNAME = l2c
 
-# Partition views come from their own runs of the same variant.
-PARTITION_VIEWS = build/results/asap7/$(1)/$(FLOW_VARIANT)/$(1)
+# Partition views come from the partitions' closed databases, the variant
+# that the Makefile passes (eco for the base, reduced_eco for the reduced
+# revision), or from the partitions' runs of the same variant without it.
+PARTITION_VARIANT ?= $(FLOW_VARIANT)
+PARTITION_VIEWS = build/results/asap7/$(1)/$(PARTITION_VARIANT)/$(1)
 
 export MACRO_LIBS = $(KIT_LIB)/fakeram_256x64.lib
 export MACRO_LEFS = $(KIT_LEF)/fakeram_256x64.lef

@@ -146,8 +146,10 @@ proc balance_clock_gates {clock_port} {
 # flops' worst outgoing slack and the enable's slack: the enable gains what
 # the gated flops' outgoing paths give, and their incoming paths gain as
 # well. The move is bounded by the gated flops' incoming hold slack less a
-# margin, so that it adds no hold buffer, and by the gate's own delay, which
-# returns it at most to where the tree builder put it.
+# margin, so that it adds no hold buffer, and stops once the enable would
+# have 30 ps. A gate stays where it is unless a tree net within 60 um comes
+# nearer the wanted arrival; the walk's link gates sat 177 ps ahead of the
+# flops launching their enables (run r41).
 
 proc pin_slack {pin kind} {
   set slack [get_property [get_pins $pin] slack_$kind]
@@ -205,21 +207,20 @@ proc skew_clock_gates {clock_port hold_margin} {
     if {$enable >= $outgoing || $enable >= 0} {
       continue
     }
-    set own_delay [expr {[mean_arrival $registers] - [clock_pin_arrival $inst CLK]}]
-    set shift [expr {min(($outgoing - $enable) / 2.0, $incoming_hold - $hold_margin, $own_delay)}]
+    set shift [expr {min(($outgoing - $enable) / 2.0, $incoming_hold - $hold_margin, 30 - $enable)}]
     if {$shift < 5} {
       continue
     }
     set wanted [expr {[clock_pin_arrival $inst CLK] + $shift}]
     lassign [lrange [$clock_in getAvgXY] 1 2] x y
 
-    # The same cost as the levelling above
+    # The same cost as the levelling above, from the gate's present net
     set best      [$clock_in getNet]
-    set best_cost inf
+    set best_cost $shift
     foreach candidate $candidates {
       lassign $candidate net arrival net_x net_y
       set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([$block getDbUnitsPerMicron])}]
-      if {$distance > 60 || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} {
+      if {$distance > 60 || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 6} {
         continue
       }
       if {$arrival > $wanted + 5} {
@@ -235,8 +236,8 @@ proc skew_clock_gates {clock_port hold_margin} {
       continue
     }
     dict incr taken [$best getName]
-    lappend moves [list $clock_in $best [format "%s enable %.1f, outgoing %.1f, hold %.1f, later by %.1f ps" \
-      [$inst getName] $enable $outgoing $incoming_hold $shift]]
+    lappend moves [list $clock_in $best [format "%s enable %.1f, outgoing %.1f, hold %.1f, wanted %.1f ps later, to %s" \
+      [$inst getName] $enable $outgoing $incoming_hold $shift [$best getName]]]
   }
 
   foreach move $moves {
