@@ -15,7 +15,9 @@ LEVELS     = $(PARTITIONS) l2c
 # ports' driver.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile runs serially (under -j its floorplan SDC has no
+# rule), so that make -j2 signoff builds the two partitions side by side.
+orfs    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build FLOW_VARIANT=$(VARIANT) \
             NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE) \
             PARTITION_VARIANT=$(PARTITION_VARIANT)

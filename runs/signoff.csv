@@ -8,8 +8,8 @@ l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,4
 l2c_bank,hold_slack_ns,0.005891
 l2c_bank,period_ns,1.176
-l2c_bank,power_mw,37.4667
-l2c_bank,setup_slack_ns,-0.023514
+l2c_bank,power_mw,37.481
+l2c_bank,setup_slack_ns,2.8e-05
 l2c_bank,synth_cells,27695
 l2c_bank,timed_endpoints,27626
 l2c_bank,wire_length_um,218786
