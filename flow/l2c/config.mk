@@ -154,5 +154,5 @@ export DIE_AREA              = 0 0 591.216 234.04
 export CORE_AREA             = 1.08 1.08 590.136 233.01
 export FOOTPRINT_TCL         = $(DESIGN_DIR)/floorplan_reduced.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
-export BASE_DATABASE        ?= build/results/asap7/l2c/base/6_final.odb
+export BASE_DATABASE        ?= build/results/asap7/l2c/eco/6_final.odb
 endif

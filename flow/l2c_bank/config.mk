@@ -62,7 +62,7 @@ export CORE_AREA = 1.08 1.08 196.344 108.86
 
 # The chains are stitched in the closed base's order, read from its final
 # database, so that the netlist differs from it only by sizing and
-# buffering. Give BASE_DATABASE the eco variant's if the base closed there.
+# buffering. The base closes in its eco variant (make signoff).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
-export BASE_DATABASE        ?= build/results/asap7/l2c_bank/base/6_final.odb
+export BASE_DATABASE        ?= build/results/asap7/l2c_bank/eco/6_final.odb
 endif
