@@ -23,14 +23,16 @@ two that measure the miss interval, and the walk placed on its own reads -53.0
 ps in the func mode at SS (run r37), within 5% of the period. The frozen
 outline is in plan section 10.11.
 
-The bank was rebuilt from synthesis on its final RTL (run r29) with each SRAM
-clock led by the tree ahead of the registers that drive it, which took its
-hold buffers from 5,871 to 1,714, and went through a whole `signoff run` with
-25 checks passed and setup open at -23.5 ps; judged again at the closing
-commit it reads SIGNOFF OPEN, 26 checks passed and only setup open. The ECO
-stage on r29 (run r30) resized 30 cells for +20.1 ps by its estimate, but its
-router's retry after a pin without access ended at 222 markers, so r29 stays
-the bank's best database. The walk's last RTL round took the miss interval
+The bank is signed off: run r42, a `make -j2 signoff` from a fresh clone of
+`7795efd` on an empty build folder, rebuilt it from synthesis exactly as r29
+(1,563 and 151 hold buffers, no router marker) and closed it in its ECO
+round with 35 threshold-voltage swaps that touch no wire, and
+`signoff run signoff/l2c_bank.toml -D variant=eco` on that database read
+SIGNOFF PASS with 26 checks passed (setup +0.03 ps at SS, hold +5.9 ps at
+FF). The same run stopped at the walk's global route with 148 tracks of
+overflow after the tree's repair (runs section 2.28), so the walk and the
+top were not routed and the run is not the whole `make signoff`.
+The walk's last RTL round took the miss interval
 from 12.57 and 12.41 to 12.12 and 12.12 cycles a miss (specification 12.0,
 third attempt, listed with its cause in plan section 4.4) and the walk's size
 to 53,507 synthesized cells. The top was taken to global routing against
@@ -49,11 +51,10 @@ measured so far.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, `l2c_bank`, routed, func mode | WNS at least 0 | -23.5 ps on 17 of 13,472 endpoints, -82 ps in all | r29 sign-off | open |
-| Setup at SS, `l2c_bank`, after the ECO stage | WNS at least 0 | -6.5 ps (flow's report) with 222 router markers | r30 | open |
-| Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r29 sign-off | met |
+| Setup at SS, `l2c_bank`, func mode | WNS at least 0 | +0.03 ps after 35 swaps (r29 routed: -23.5 ps) | r42 sign-off | met |
+| Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r42 sign-off | met |
 | Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
-| LVS, DRC, routing, IR, equivalence, rtl, electrical, gate simulation, clocks, crossings, `l2c_bank` | sign-off | pass; SIGNOFF OPEN with 26 checks passed | r29 sign-off at `7472443` | met |
+| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (lock N/A in the clone) | r42 sign-off at `7795efd` | met |
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
@@ -77,7 +78,7 @@ measured so far.
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
-| Reduced revision | re-closed at the same targets | floorplans checked at placement; bank 54.3% and walk 56.1% after the tree (limit 56%); not routed | plan 10.9 | open |
+| Reduced revision | re-closed at the same targets | bank routed with no marker at 53% (r43, finish and sign-off not reached); walk 56.1% after the tree (limit 56%), not routed | r43 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | `make handoff` written and run on the bank of r26 only | | open |
 
 ## What is closed and what is open
@@ -98,12 +99,13 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   attempts. An entry is held about 388 cycles against the 383 or 384 that
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away.
-- `l2c_bank`: setup -23.5 ps on 17 endpoints at r29, from `rst_n` and the
-  forwarding chain's match into the pending table, the chain head and the
-  held line; the ECO stage's route on r29 failed (r30, 222 markers, clock
-  nets against the M1 and M2 rails after a DRT-1231 retry); hold buffers 214
-  over the aim of 1,500, most on input port registers whose minimum input
-  delay is 0 ps.
+- `l2c_bank`: signed off (r42); hold buffers 214 over the aim of 1,500,
+  most on input port registers whose minimum input delay is 0 ps.
+- `l2c_walk` at r42: setup repair after the tree ended at -2.3 ps in the
+  flow's view with 1,005 hold buffers, and global routing then stopped with
+  148 tracks of overflow in the middle of the south pin band. A route of
+  the tree before repair gave no overflow at 55.8% use, against 58.4%
+  after it, so the repair's buffers tip the band over (runs section 2.28).
 - `l2c_walk`: the frozen RTL is placed only (r37, its tree r38 stopped); its
   tree, route, GDS and sign-off, the route's convergence under the new layer
   reserves (r36 was stopped in its first pass) and the static drop under
