@@ -66,6 +66,11 @@ export TNS_END_PERCENT = 10
 # keeping 10 ps of hold at the gated flops.
 export GATE_SKEW_HOLD_MARGIN = 10
 
+# Hold is repaired to 8 ps, as at the bank and the top. At the common 15 ps
+# the tree's repair added 1,005 hold buffers in run r42, and with them the
+# walk went from no overflow to 148 tracks of overflow at global routing.
+export HOLD_SLACK_MARGIN = 8
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------

@@ -67,3 +67,13 @@ place_pin_row $north_pins north $start $step M5
 set south_pins [ports_of axi_*]
 set start      [expr {($die_width - [llength $south_pins] * $step) / 2}]
 place_pin_row $south_pins south $start $step M5
+
+# The AXI band's 397 pins stand two M5 tracks apart, and every wire to
+# them turns down through M4 and M2 within a few microns of the edge. In
+# run r42 the placed walk routed globally with no overflow, but once the
+# tree's repair had put its buffers beside those pins, 78 of the 124
+# overflowing regions lay at x 60 to 80 um, y 0 to 20 um. The cells under
+# the band and 12 um north of it are held to 40% so that the wires have
+# room to turn.
+set band_end [expr {$start + [llength $south_pins] * $step}]
+keep_out [expr {$start - 4.0}] $core_bottom [expr {$band_end + 4.0}] [expr {$core_bottom + 12.0}] 40
