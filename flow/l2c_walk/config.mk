@@ -81,6 +81,14 @@ export HOLD_SLACK_MARGIN = 8
 # (run r22).
 export LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.40 M5 0.25 M6 0.15
 
+# Only the trunk of clk keeps the tree's double spacing. The tree gave the
+# rule to 1,039 nets, most of them the roots below the miss table's and the
+# waiters' 511 clock gates, which crowd the middle of the core: run r44
+# ended global routing with 31 tracks of overflow there, and a probe of the
+# same tree with the rule on the trunk's 4 nets alone routed with none at
+# 53.7% use, in 3 minutes against 19.
+export KEEP_CLOCK_NDR = clk clknet_*_clk
+
 # Repair after global routing is left to the ECO round on the routed
 # database. The setup repair after the tree took 111 minutes to reach
 # -0.9 ps, and the one after global routing started again from -29 ps on
