@@ -77,7 +77,8 @@
       "+test=errors",
       "+test=full",
       "+test=regs",
-      "+test=resident"
+      "+test=resident",
+      "+test=entries"
     ]
   },
   "spec": "doc/plan.rst",

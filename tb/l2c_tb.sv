@@ -3015,6 +3015,96 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
+  // Close answers on every miss entry. Each of 32 groups under two leaf
+  // nodes has three lines cached and one cold. The cold line's fetch is
+  // slowed in DRAM past the last group, so its entry stays valid and the
+  // next group takes the next entry. While the fetch waits, each cached
+  // line takes two UPDATEs with lookups of their blocks behind them. A
+  // close sent ahead of its line's replays would let a lookup read the old
+  // line, and a close lost leaves the line pending, so a later lookup of
+  // it parks.
+  function automatic logic [27:0] entry_line(input int level3, input int group, input int bank);
+    return lbn_at(level3, 0, group / 16, 4 * (group % 16) + bank);
+  endfunction
+
+  // Bank 1 takes the cold lines of most groups, and bank 3 of every fourth,
+  // so that neither pending table runs out of room
+  function automatic int cold_bank(input int group);
+    return (group % 4 == 1) ? 3 : 1;
+  endfunction
+
+  function automatic void plan_entry_closes(input int level3);
+    build_leaf(entry_line(level3, 0, 0), 1'b1);
+    build_leaf(entry_line(level3, 16, 0), 1'b1);
+  endfunction
+
+  task automatic wait_outstanding(input int count, input int timeout = 5000);
+    longint start;
+    start = cycle;
+    while (send_queue.size() > 0 || presenting || outstanding > count) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        abort($sformatf("timeout: %0d requests outstanding after %0d cycles, expected %0d", outstanding,
+                        timeout, count));
+      end
+    end
+  endtask
+
+  task automatic closes_on_every_entry(input int level3);
+    logic [31:0] parks;
+    int          cold;
+    int          last;
+
+    for (int group = 0; group < 32; group++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank != cold_bank(group)) begin
+          lookup(entry_line(level3, group, bank) + 28'(pick(16)));
+        end
+      end
+    end
+    wait_quiet();
+
+    for (int group = 0; group < 32; group++) begin
+      dram.read_delay[group_of(entry_line(level3, group, 0))] = 9000;
+    end
+    for (int group = 0; group < 32; group++) begin
+      cold = cold_bank(group);
+      last = (cold == 3) ? 2 : 3;
+      lookup(entry_line(level3, group, cold) + 28'(pick(16)));
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank != cold) begin
+          update(entry_line(level3, group, bank) + 28'd8, 7, random_chunk(), random_flags());
+          for (int i = 0; i < ((bank == last) ? 12 : 3); i++) begin
+            lookup(entry_line(level3, group, bank) + 28'(8 + pick(8)), 0, pick(4));
+          end
+          update(entry_line(level3, group, bank) + 28'd12, 3, random_chunk(), random_flags(), pick(8));
+          lookup(entry_line(level3, group, bank) + 28'(12 + pick(4)), 0, pick(4));
+        end
+      end
+      wait_outstanding(group + 1);
+      idle(40);
+    end
+    wait_responses();
+    dram.read_delay.delete();
+    wait_quiet();
+
+    reg_read(REG_PARK_COUNT, parks);
+    for (int group = 0; group < 32; group++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        lookup(entry_line(level3, group, bank) + 28'(pick(16)));
+      end
+    end
+    wait_responses();
+    reg_expect(REG_PARK_COUNT, parks);
+    check_dram_lines();
+  endtask
+
+  task automatic run_entries();
+    plan_entry_closes(62);
+    case_start("entries: close answers on every miss entry");
+    closes_on_every_entry(62);
+  endtask
+
   task automatic run_full();
     int          first_batch;
     int          second_batch;
@@ -3382,6 +3472,7 @@ module l2c_tb;
       "regs":       run_regs();
       "reopen":     run_reopen();
       "resident":   run_resident();
+      "entries":    run_entries();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
