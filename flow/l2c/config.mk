@@ -129,10 +129,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router stops after four passes, so that the top reaches GDS and
-# sign-off in one session with its remaining markers listed. Its second pass
-# stood at 5,336 markers at 90% (run r18).
-export DETAILED_ROUTE_END_ITERATION = 4
+# The router runs to its own end. Against the partitions' present views it
+# went from 12,586 markers to 4 in five passes (run r48), where the cap of
+# four extra passes, set when r18's second pass stood at 5,336, left those
+# 4 M3 spacing markers beside the grid's via stacks.
 
 # ----------------------------------------------------------------------------
 # Final report
