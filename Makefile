@@ -216,9 +216,12 @@ clean:
 # close-LEVEL is the round that make signoff runs: sign-off's own parasitics
 # of the routed database, then the ECO with each level's moves. The bank's
 # round is threshold-voltage swaps alone, which keep every wire (run r39).
-ECO_SEQUENCE_l2c_bank = vt_swap
-ECO_SEQUENCE_l2c_walk = vt_swap,sizeup,swap,sizedown
-ECO_SEQUENCE_l2c      = vt_swap,sizeup,swap,sizedown
+# The reduced bank's round repairs hold as well: its swaps left one scan
+# input 1.9 ps short of hold at FF (run r45), which no swap can mend.
+ECO_FULL              = vt_swap,sizeup,swap,sizedown
+ECO_SEQUENCE_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL),vt_swap)
+ECO_SEQUENCE_l2c_walk = $(ECO_FULL)
+ECO_SEQUENCE_l2c      = $(ECO_FULL)
 
 signoff_config = signoff/$(1)$(if $(filter reduced,$(VARIANT)),_reduced).toml
 signoff_vars   = -D variant=$(2) $(if $(filter l2c,$(1)),-D partitions=$(PARTITION_VARIANT))

@@ -119,4 +119,12 @@ export CORE_AREA = 1.08 1.08 182.736 108.86
 # buffering. The base closes in its eco variant (make signoff).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
 export BASE_DATABASE        ?= build/results/asap7/l2c_walk/eco/6_final.odb
+
+# The wider core puts the register tree's leaves up to 75 ps later than the
+# base's at the fill buffer, while the gates' branch arrives as before, so
+# the miss table's head gate enables read -177 to -250 ps before the skew
+# step. At 10 ps of kept hold each gate could move 48 ps at most, and the
+# tree's setup repair held at -125.3 ps (run r46). The gates may take 40 ps
+# of their flops' hold, which the tree's hold repair then restores.
+export GATE_SKEW_HOLD_MARGIN = -40
 endif
