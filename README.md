@@ -23,24 +23,40 @@ two that measure the miss interval, and the walk placed on its own reads -53.0
 ps in the func mode at SS (run r37), within 5% of the period. The frozen
 outline is in plan section 10.11.
 
-The bank is signed off: run r42, a `make -j2 signoff` from a fresh clone of
-`7795efd` on an empty build folder, rebuilt it from synthesis exactly as r29
-(1,563 and 151 hold buffers, no router marker) and closed it in its ECO
-round with 35 threshold-voltage swaps that touch no wire, and
-`signoff run signoff/l2c_bank.toml -D variant=eco` on that database read
-SIGNOFF PASS with 26 checks passed (setup +0.03 ps at SS, hold +5.9 ps at
-FF). The same run stopped at the walk's global route with 148 tracks of
-overflow after the tree's repair (runs section 2.28), so the walk and the
-top were not routed and the run is not the whole `make signoff`.
-The walk's last RTL round took the miss interval
-from 12.57 and 12.41 to 12.12 and 12.12 cycles a miss (specification 12.0,
-third attempt, listed with its cause in plan section 4.4) and the walk's size
-to 53,507 synthesized cells. The top was taken to global routing against
-placed partition views with its clock tree built to the budget of plan section
-9.1 (r35), and the walk's layer reserves and grid were reworked at global
-routing (r36). The reduced revision's floorplans, pin comparison, sign-off
-configurations and the hand-off and release targets are written and checked on
-the present netlists; no reduced level is routed.
+The bank is signed off. Run r44, a `make -j2 signoff` from a fresh clone of
+`3a3f045` beside the checkout, rebuilt it from synthesis exactly as r29 and
+r42 (1,563 and 151 hold buffers, no router marker, 35 threshold-voltage swaps
+in its ECO round), and `signoff run signoff/l2c_bank.toml -D variant=eco`
+on that database read SIGNOFF PASS with 28 checks passed, the lock check
+included (setup +0.03 ps at SS, hold +5.9 ps at FF, runs section 2.30).
+
+The walk is routed. Run r47, the same command from a fresh clone of
+`0e26b84`, took it through its tree (-6.1 ps in the flow's view, 855 hold
+buffers at the 8 ps margin), a global route with no overflow (53.7% use) and
+a detailed route that ended with no marker. Three fixes got it there: the
+hold margin of the bank and the top, a 40% placement density under the south
+AXI pin band (r44: 148 to 31 tracks of overflow), and the tree's
+double-spacing rule kept on the trunk of `clk` alone (a probe of r44's tree:
+31 tracks to none). Its ECO round, its sign-off and the top were running in
+r47 when these figures were taken, and r47's detailed route of the walk had
+once been killed for want of memory while a side run routed the top, so it
+is not yet the whole `make signoff` in one command (runs section 2.33).
+
+The top, routed against r44's closed bank and a view of r44's walk after
+its tree (r48), had no global-route overflow and ended its capped detailed
+route with 4 M3 spacing markers beside the grid; its router now runs to its
+own end. The walk's last RTL round took the miss interval from 12.57 and
+12.41 to 12.12 and 12.12 cycles a miss (specification 12.0, third attempt,
+listed with its cause in plan section 4.4) and the walk's size to 53,507
+synthesized cells.
+
+In the reduced revision, the bank is routed with no marker and read SIGNOFF
+FAIL at r45, with one scan input 1.9 ps short of hold at FF and three checks
+that did not find the base netlist; its ECO round now repairs hold. The
+reduced walk's tree repair held at -112.8 ps (r49), because the register
+branch of the tree reaches the fill buffer 75 ps later across the reduced
+core's extra 19 um of width; its outline is the next change. The reduced
+top is not built.
 
 Figures come from the runs of runs/README.rst at the commits named there,
 the bench figures from `signoff run signoff/l2c.toml --only bench` at the
@@ -51,21 +67,21 @@ measured so far.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, `l2c_bank`, func mode | WNS at least 0 | +0.03 ps after 35 swaps (r29 routed: -23.5 ps) | r42 sign-off | met |
-| Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r42 sign-off | met |
+| Setup at SS, `l2c_bank`, func mode | WNS at least 0 | +0.03 ps after 35 swaps (routed: -23.5 ps) | r44 sign-off | met |
+| Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r44 sign-off | met |
 | Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
-| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (lock N/A in the clone) | r42 sign-off at `7795efd` | met |
+| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock included | r44 sign-off at `3a3f045` | met |
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Routing, `l2c_walk` | no marker | global routing without overflow; detailed route stopped in its first pass (4,665 markers at half the pass) | r36 | open |
+| Routing, `l2c_walk` | no marker | global route with no overflow at 53.7% use; detailed route ended with no marker (18,395, 2,439, 1,718, 28, 2, 2, 0) | r47 | met before the ECO round |
 | Static IR drop, `l2c_walk` | at most 0.5% | 1.35% at r20; not remeasured by sign-off since the grid change | r20 | open |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,507 synthesized | `a0f6d0e` | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
-| Setup at SS, `l2c`, global route, placed walk views | WNS at least 0 | -136.9 ps (flow's report), `scan_in[9]` into `u_bank2` in the flow mode | r35 | open |
-| Hold at FF, `l2c`, global route | 8 ps uncertainty | -47.4 ps; 2,930 hold buffers (10,202 at r23) | r35 | open |
-| Routing, `l2c` | no marker | global routing 17 tracks over at the east corner (0 in r32); detailed route not run since r23 (399 markers) | r35 | open |
+| Setup at SS, `l2c`, global route, walk view after its tree | WNS at least 0 | -50.7 ps (flow's report); +2.6 ps after the tree's repair | r48 | open |
+| Hold at FF, `l2c`, after the tree | 8 ps uncertainty | -27.3 ps at the walk's `axi_rdata[2]` pin; 1,572 hold buffers (10,202 at r23) | r48 | open |
+| Routing, `l2c` | no marker | global route with no overflow; 4 M3 spacing markers when the router's cap stopped it (cap since removed) | r48 | open |
 | Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps | r35 | open |
 | Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r29); walk 8 and top 7 chains set | r29 | met on the bank |
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload | met |
@@ -74,11 +90,11 @@ measured so far.
 | Cold walk | 47.5 cycles a miss (plan) | 75.8 | bench at `736366a`, cold_rand | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
 | Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
-| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 | bench at `736366a` | open |
+| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 24 of 30, 16 of 20 (run `entries` added; survivor 10 proved equivalent by tests/proofs/ecc_syndrome_equiv.sh, which signoff still counts) | bench at `826d2d0` | open |
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
-| Reduced revision | re-closed at the same targets | bank routed with no marker at 53% (r43, finish and sign-off not reached); walk 56.1% after the tree (limit 56%), not routed | r43 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF FAIL (hold -1.9 ps at one scan input, setup +16.4 ps, frozen check passed); walk's tree repair held at -112.8 ps; top not built | r45, r49 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | `make handoff` written and run on the bank of r26 only | | open |
 
 ## What is closed and what is open
