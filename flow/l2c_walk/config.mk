@@ -105,14 +105,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Reduced revision
 # ----------------------------------------------------------------------------
-# The walk loses 6.16 um of height. The present netlist fills 54.7% of a
-# core of the base's area at global placement, which leaves too little for
-# the tree and repair below 56%, so it grows by 19.008 um to 51.8%. The
-# growth is an even number of 0.432 um steps, so that its centred AXI pins
-# keep their tracks, straight under the top's unmoved south pins.
+# The walk loses 6.16 um of height and grows by 8.64 um, 20 steps of
+# 0.432 um, so that its centred AXI pins keep their tracks straight under
+# the top's unmoved south pins. The base's tree left 9,984 um2 of cells
+# (run r44), 54.1% of the reduced core against the revision's 56%. A growth
+# of 19.008 um (runs r46 and r49) put the register branch of the tree 75 ps
+# later at the fill buffer than the gates' branch, and the tree's repair
+# held at -112.8 ps.
 ifeq ($(FLOW_VARIANT),reduced)
-export DIE_AREA  = 0 0 183.816 109.94
-export CORE_AREA = 1.08 1.08 182.736 108.86
+export DIE_AREA  = 0 0 173.448 109.94
+export CORE_AREA = 1.08 1.08 172.368 108.86
 
 # The chains are stitched in the closed base's order, read from its final
 # database, so that the netlist differs from it only by sizing and
@@ -120,11 +122,9 @@ export CORE_AREA = 1.08 1.08 182.736 108.86
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
 export BASE_DATABASE        ?= build/results/asap7/l2c_walk/eco/6_final.odb
 
-# The wider core puts the register tree's leaves up to 75 ps later than the
-# base's at the fill buffer, while the gates' branch arrives as before, so
-# the miss table's head gate enables read -177 to -250 ps before the skew
-# step. At 10 ps of kept hold each gate could move 48 ps at most, and the
-# tree's setup repair held at -125.3 ps (run r46). The gates may take 40 ps
-# of their flops' hold, which the tree's hold repair then restores.
+# The gates may take 40 ps of their flops' hold, which the tree's hold
+# repair then restores. At 10 ps of kept hold each of the miss table's head
+# gates could move 48 ps at most, and the tree's repair held at -125.3 ps
+# (run r46, with 40 ps: -112.8 ps in r49).
 export GATE_SKEW_HOLD_MARGIN = -40
 endif
