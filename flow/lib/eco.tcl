@@ -378,13 +378,14 @@ set route_args [concat [list \
 
 # The router can stop with DRT-1231, a pin without access, on a net that
 # kept its wires beside a cell that moved. Those nets lose their wires too
-# and the route runs again.
+# and the route runs again, up to six times: on the reduced bank each of
+# three rounds found a new such pin (run r45).
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $message] || $pins eq "" || $attempt == 3} {
+  if {![string match *DRT-1231* $message] || $pins eq "" || $attempt == 6} {
     error $message
   }
   foreach {line pin} $pins {
