@@ -40,9 +40,9 @@ double-spacing rule kept on the trunk of `clk` alone (a probe of r44's tree:
 31 tracks to none). Under sign-off's extraction the routed walk read
 -195.5 ps of setup at SS and -31.6 ps of hold at FF, from weak cells on
 long routed nets and 79 ps of routed skew between leaves of the tree, and
-its ECO round estimated -13.0 ps and +4.0 ps before its reroute. Its routed
-ECO figure, its sign-off and the top were still running in r47 when these
-figures were taken, and r47's detailed route of the walk had
+its ECO round, estimated at -13.0 ps, read -112.1 ps and +2.4 ps once its
+4,206 changed nets were routed with no marker. The walk's sign-off and the
+top were still running in r47 when these figures were taken, and r47's detailed route of the walk had
 once been killed for want of memory while a side run routed the top, so it
 is not yet the whole `make signoff` in one command (runs section 2.33).
 
@@ -79,8 +79,8 @@ measured so far.
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | -195.5 ps under sign-off's extraction, 1,830 endpoints; ECO round estimated -13.0 ps before its reroute | r47 | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -31.6 ps, 231 endpoints; ECO round estimated +4.0 ps | r47 | open |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | -195.5 ps under sign-off's extraction, 1,830 endpoints; -112.1 ps on 999 after the ECO round's reroute (estimated -13.0 ps) | r47 | open |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -31.6 ps, 231 endpoints; +2.4 ps after the ECO round | r47 | met in the flow's view, sign-off not read |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.7% use; detailed route ended with no marker (18,395, 2,439, 1,718, 28, 2, 2, 0) | r47 | met before the ECO round |
 | Static IR drop, `l2c_walk` | at most 0.5% | 1.35% at r20; not remeasured by sign-off since the grid change | r20 | open |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,507 synthesized | `a0f6d0e` | under the bar, over the plan |
