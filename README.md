@@ -14,6 +14,14 @@ The picture shows the cache bank after detailed routing (run r29, drawn by
 scripts/layout_picture.py): the five SRAMs along the north edge with their
 pin edges facing east into the escape channels, and the logic below them.
 
+![Walk engine after its ECO round](doc/images/l2c_walk_routed.png)
+
+The second picture shows the walk engine of run r47 after its ECO round
+and reroute (drawn by the same script from `6_final.def` of the eco
+variant): the fill buffer's two SRAMs on the west edge facing east, the
+waiter store's two on the east edge, and the 40% density region under the
+south AXI pin band.
+
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `9f14b10` (the
