@@ -68,7 +68,8 @@ that did not find the base netlist; its ECO round now repairs hold. The
 reduced walk's tree repair held at -112.8 ps (r49), because the register
 branch of the tree reached the fill buffer 75 ps later across the reduced
 core's extra 19 um of width. On a core grown by 8.64 um instead (r50) its
-repair started from the base's figure and was still running. The reduced
+repair ended at -15.6 ps in the flow's view, at 54% of the core; that run
+was stopped ahead of routing. The reduced
 top is not built.
 
 Figures come from the runs of runs/README.rst at the commits named there,
