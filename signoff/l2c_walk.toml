@@ -88,3 +88,35 @@ reason = "scan flops and chains are stitched after placement"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "negative lockup latches where a scan chain passes from one clock gate's flops to another's"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]",
+          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arid[5]"]
+reason = "every fetch reads one 64-byte group as a burst of four 16-byte beats, and its ID is the fill buffer slot, 0 to 31"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+          "axi_awid[0]", "axi_awid[1]", "axi_awid[2]", "axi_awid[3]", "axi_awid[4]", "axi_awid[5]",
+          "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "writes start on a 16-byte beat, use write ID 0 so that their responses return in order, and are at most 16 beats long"
+
+[[allow]]
+what   = "constant_output"
+names  = ["wdone_kind[0]"]
+reason = "the walk reports done only for line and journal writes, whose kinds (0 and 2) have bit 0 clear"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid[0]", "axi_bid[1]", "axi_bid[2]", "axi_bid[3]", "axi_bid[4]", "axi_bid[5]"]
+reason = "every write uses ID 0, so a response's ID carries nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["miss_line[0]", "miss_line[1]"]
+reason = "a walk is keyed by the 64-byte group of four lines, so the line within the group is not read"
