@@ -38,7 +38,7 @@ in its ECO round), and `signoff run signoff/l2c_bank.toml -D variant=eco`
 on that database read SIGNOFF PASS with 28 checks passed, the lock check
 included (setup +0.03 ps at SS, hold +5.9 ps at FF, runs section 2.30).
 
-The walk is routed. Run r47, the same command from a fresh clone of
+The walk and the top are routed with no marker but not signed off. Run r47, the same command from a fresh clone of
 `0e26b84`, took it through its tree (-6.1 ps in the flow's view, 855 hold
 buffers at the 8 ps margin), a global route with no overflow (53.7% use) and
 a detailed route that ended with no marker. Three fixes got it there: the
@@ -49,8 +49,13 @@ double-spacing rule kept on the trunk of `clk` alone (a probe of r44's tree:
 -195.5 ps of setup at SS and -31.6 ps of hold at FF, from weak cells on
 long routed nets and 79 ps of routed skew between leaves of the tree, and
 its ECO round, estimated at -13.0 ps, read -112.1 ps and +2.4 ps once its
-4,206 changed nets were routed with no marker. The walk's sign-off and the
-top were still running in r47 when these figures were taken, and r47's detailed route of the walk had
+4,206 changed nets were routed with no marker. Its sign-off read SIGNOFF
+FAIL with 22 checks passed: setup, 101 slew misses in the miss table, an IR
+drop of 0.76% at the waiter store's SRAMs, and 38 constant or unread ports
+since listed with their causes. The top, routed against both closed
+partitions, ended its detailed route with no marker and read -11.5 ps of
+setup and -36.9 ps of hold under sign-off's extraction before its ECO
+round, which was running in r47 when these figures were taken, and r47's detailed route of the walk had
 once been killed for want of memory while a side run routed the top, so it
 is not yet the whole `make signoff` in one command (runs section 2.33).
 
@@ -89,15 +94,16 @@ measured so far.
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Setup at SS, `l2c_walk`, routed | WNS at least 0 | -195.5 ps under sign-off's extraction, 1,830 endpoints; -112.1 ps on 999 after the ECO round's reroute (estimated -13.0 ps) | r47 | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -31.6 ps, 231 endpoints; +2.4 ps after the ECO round | r47 | met in the flow's view, sign-off not read |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | +2.4 ps after the ECO round (-31.6 ps before it) | r47 sign-off | met |
+| Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed: slack (setup), electrical (101 pins over the slew limit in the miss table), ir, structure (since fixed in signoff/l2c_walk.toml), record | r47 sign-off at `0e26b84` | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.7% use; detailed route ended with no marker (18,395, 2,439, 1,718, 28, 2, 2, 0) | r47 | met before the ECO round |
-| Static IR drop, `l2c_walk` | at most 0.5% | 1.35% at r20; not remeasured by sign-off since the grid change | r20 | open |
+| Static IR drop, `l2c_walk` | at most 0.5% | 0.76% on VDD and 0.75% on VSS at the waiter store's SRAMs (1.35% at r20) | r47 sign-off | open |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,507 synthesized | `a0f6d0e` | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
-| Setup at SS, `l2c`, global route, walk view after its tree | WNS at least 0 | -50.7 ps (flow's report); +2.6 ps after the tree's repair | r48 | open |
-| Hold at FF, `l2c`, after the tree | 8 ps uncertainty | -27.3 ps at the walk's `axi_rdata[2]` pin; 1,572 hold buffers (10,202 at r23) | r48 | open |
-| Routing, `l2c` | no marker | global route with no overflow; 4 M3 spacing markers when the router's cap stopped it (cap since removed) | r48 | open |
+| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | -11.5 ps on 5 endpoints before its ECO round | r47 | open |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | -36.9 ps on 746 endpoints before its ECO round, which added 866 cells; 1,192 hold buffers after the tree | r47 | open |
+| Routing, `l2c` | no marker | no global-route overflow; detailed route ended with no marker before the ECO round | r47 | met before the ECO round |
 | Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps | r35 | open |
 | Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r29); walk 8 and top 7 chains set | r29 | met on the bank |
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload | met |
@@ -106,7 +112,7 @@ measured so far.
 | Cold walk | 47.5 cycles a miss (plan) | 75.8 | bench at `736366a`, cold_rand | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
 | Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
-| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 24 of 30, 16 of 20 (run `entries` added; survivor 10 proved equivalent by tests/proofs/ecc_syndrome_equiv.sh, which signoff still counts) | bench at `826d2d0` | open |
+| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 24 of 30 (80% against 85%), 1 more proved equivalent by signoff | r47 sign-off, bench of `826d2d0` | open |
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
