@@ -38,26 +38,30 @@ in its ECO round), and `signoff run signoff/l2c_bank.toml -D variant=eco`
 on that database read SIGNOFF PASS with 28 checks passed, the lock check
 included (setup +0.03 ps at SS, hold +5.9 ps at FF, runs section 2.30).
 
-The walk and the top are routed with no marker but not signed off. Run r47, the same command from a fresh clone of
-`0e26b84`, took it through its tree (-6.1 ps in the flow's view, 855 hold
-buffers at the 8 ps margin), a global route with no overflow (53.7% use) and
-a detailed route that ended with no marker. Three fixes got it there: the
-hold margin of the bank and the top, a 40% placement density under the south
-AXI pin band (r44: 148 to 31 tracks of overflow), and the tree's
-double-spacing rule kept on the trunk of `clk` alone (a probe of r44's tree:
-31 tracks to none). Under sign-off's extraction the routed walk read
--195.5 ps of setup at SS and -31.6 ps of hold at FF, from weak cells on
-long routed nets and 79 ps of routed skew between leaves of the tree, and
-its ECO round, estimated at -13.0 ps, read -112.1 ps and +2.4 ps once its
-4,206 changed nets were routed with no marker. Its sign-off read SIGNOFF
-FAIL with 22 checks passed: setup, 101 slew misses in the miss table, an IR
-drop of 0.76% at the waiter store's SRAMs, and 38 constant or unread ports
-since listed with their causes. The top, routed against both closed
-partitions, ended its detailed route with no marker and read -11.5 ps of
-setup and -36.9 ps of hold under sign-off's extraction before its ECO
-round, which was running in r47 when these figures were taken, and r47's detailed route of the walk had
-once been killed for want of memory while a side run routed the top, so it
-is not yet the whole `make signoff` in one command (runs section 2.33).
+The walk and the top are routed with no marker but not signed off. Run r47,
+the same command from a fresh clone of `0e26b84`, took the walk through its
+tree (-6.1 ps in the flow's view, 855 hold buffers at the 8 ps margin), a
+global route with no overflow (53.7% use) and a detailed route that ended
+with no marker. Three fixes got it there: the hold margin of the bank and
+the top, a 40% placement density under the south AXI pin band (r44: 148 to
+31 tracks of overflow), and the tree's double-spacing rule kept on the trunk
+of `clk` alone (a probe of r44's tree: 31 tracks to none).
+
+Under sign-off's extraction the routed walk read -195.5 ps of setup at SS
+and -31.6 ps of hold at FF, from weak cells on long routed nets and 79 ps of
+routed skew between leaves of the tree. Its ECO round, estimated at -13.0
+ps, read -112.1 ps and +2.4 ps once its 4,206 changed nets were routed with
+no marker. Its sign-off read SIGNOFF FAIL with 22 checks passed. It failed
+on setup, on 101 slew misses in the miss table, on an IR drop of 0.76% at
+the waiter store's SRAMs, and on 38 constant or unread ports, which are now
+listed with their causes.
+
+The top, routed against both closed partitions, ended its detailed route
+with no marker. Under sign-off's extraction it read -11.5 ps of setup and
+-36.9 ps of hold before its ECO round, which was still running when these
+figures were taken. The walk's detailed route in r47 was killed once for
+want of memory while a side run routed the top, so r47 is not yet the whole
+`make signoff` in one command (runs section 2.33).
 
 The top, routed against r44's closed bank and a view of r44's walk after
 its tree (r48), had no global-route overflow and ended its capped detailed
@@ -74,8 +78,7 @@ reduced walk's tree repair held at -112.8 ps (r49), because the register
 branch of the tree reached the fill buffer 75 ps later across the reduced
 core's extra 19 um of width. On a core grown by 8.64 um instead (r50) its
 repair ended at -15.6 ps in the flow's view, at 54% of the core; that run
-was stopped ahead of routing. The reduced
-top is not built.
+was stopped ahead of routing. The reduced top is not built.
 
 Figures come from the runs of runs/README.rst at the commits named there,
 the bench figures from `signoff run signoff/l2c.toml --only bench` at the
