@@ -22,6 +22,13 @@ variant): the fill buffer's two SRAMs on the west edge facing east, the
 waiter store's two on the east edge, and the 40% density region under the
 south AXI pin band.
 
+![Top after detailed routing](doc/images/l2c_routed_r47.png)
+
+The third picture shows the top of run r47 after detailed routing, before
+its ECO round, with the partitions drawn as their abstracts: the four banks
+in two rows, the walk at the bottom centre, the journal SRAMs and the spine
+between the rows.
+
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `9f14b10` (the
