@@ -65,9 +65,14 @@ listed with their causes.
 
 The top, routed against both closed partitions, ended its detailed route
 with no marker. Under sign-off's extraction it read -11.5 ps of setup and
--36.9 ps of hold before its ECO round, which was still running when these
-figures were taken. The walk's detailed route in r47 was killed once for
-want of memory while a side run routed the top, so r47 is not yet the whole
+-36.9 ps of hold, and its ECO round stopped after its reroute on a
+connectivity error at the `clk_reg` trunk (DRT-0206), which ended `make
+signoff`. A sign-off of the routed top before the round failed on hold
+(-43.4 ps at FF on 731 endpoints), slew, 363 unbuffered ports, IR (4.62%
+at `u_bank2`), 105 constant or unread ports and 55 unlisted crossings; its
+DRC, LVS and levels checks had not ended (runs section 2.36). The walk's
+detailed route in r47 was killed once for want of memory while a side run
+routed the top, so r47, 4 h 41 min over its two commands, is not the whole
 `make signoff` in one command (runs section 2.33).
 
 The top, routed against r44's closed bank and a view of r44's walk after
@@ -112,7 +117,9 @@ measured so far.
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
 | Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | -11.5 ps on 5 endpoints before its ECO round | r47 | open |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | -36.9 ps on 746 endpoints before its ECO round, which added 866 cells; 1,192 hold buffers after the tree | r47 | open |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | -43.4 ps on 731 endpoints at FF (sign-off, before the ECO round, which stopped on DRT-0206) | r47 sign-off | open |
+| Static IR drop, `l2c` | at most 2.5% from the bumps | 4.62% on VDD, 4.35% on VSS at `u_bank2` | r47 sign-off | open |
+| Whole sign-off, `l2c` | SIGNOFF PASS | not ended; failed so far: slack, electrical (slew, 363 unbuffered ports), ir, structure, crossings, gatesim (miss interval runs) | r47 sign-off, base variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; detailed route ended with no marker before the ECO round | r47 | met before the ECO round |
 | Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps | r35 | open |
 | Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r29); walk 8 and top 7 chains set | r29 | met on the bank |
