@@ -154,29 +154,25 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   attempts. An entry is held about 388 cycles against the 383 or 384 that
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away.
-- `l2c_bank`: signed off (r42); hold buffers 214 over the aim of 1,500,
-  most on input port registers whose minimum input delay is 0 ps.
-- `l2c_walk` at r42: setup repair after the tree ended at -2.3 ps in the
-  flow's view with 1,005 hold buffers, and global routing then stopped with
-  148 tracks of overflow in the middle of the south pin band. A route of
-  the tree before repair gave no overflow at 55.8% use, against 58.4%
-  after it, so the repair's buffers tip the band over (runs section 2.28).
-- `l2c_walk`: the frozen RTL is placed only (r37, its tree r38 stopped); its
-  tree, route, GDS and sign-off, the route's convergence under the new layer
-  reserves (r36 was stopped in its first pass) and the static drop under
-  sign-off after the grid change; 22 of 30 mutants; 53,507 cells against the
-  specification's planned 38,000.
-- `l2c`: routed views of both partitions, a detailed route, hold at global
-  routing (979 violations at r35, from the fill port's gated tree detours and
-  AXI inputs into the walk's placed view), two bank pins 24 ps over the clock
-  budget and 9 ps of interface skew over 150 ps, 17 tracks of overflow.
-- Reduced revision: routed at no level; the reduced walk reads 56.1% after
-  its tree on the present netlist.
-- Flat timing across the hierarchy, the top's IR drop from the bumps, hand-off
-  views of every level, `make signoff` from a clean checkout in one command,
-  and release 1.0. The walk's flow SDC leaves the test controls free, so its
-  tree's repair works on paths from `rst_n` through the test-mode reset
-  select that the func mode does not have (r38, stopped).
+- `l2c_bank`: signed off (r44, repeated by r47); hold buffers 214 over the
+  aim of 1,500, most on input port registers whose minimum input delay is
+  0 ps.
+- `l2c_walk` (r47): setup -112.1 ps at SS after its ECO round, from weak
+  cells on long routed nets and 79 ps of routed skew between leaves of the
+  register tree, which the ECO's estimate (-13.0 ps) did not foresee; 101
+  pins over the slew limit in the miss table; IR 0.76% at the waiter
+  store's SRAMs; 24 of 30 mutants; 53,507 cells against the specification's
+  planned 38,000.
+- `l2c` (r47): the ECO round's DRT-0206 at the `clk_reg` trunk; hold -43.4
+  ps at FF on 731 endpoints before it; slew in the journal; 363 ports with
+  no port buffer; IR 4.62% from the bumps at `u_bank2`; constant and unread
+  ports of the top and the partitions' constant outputs at the top's
+  crossings, not yet listed; flat timing and the layout checks not run.
+- Reduced revision: the bank's hold miss of 1.9 ps at one scan input (r45),
+  whose hold round stopped on pins without access; the walk's tree repair
+  at -15.6 ps on the narrower core (r50), not routed; the top not built.
+- Hand-off views of every level, `make signoff` from a clean checkout in one
+  command within 6 hours, and release 1.0.
 
 ## Tools
 
