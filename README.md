@@ -69,8 +69,8 @@ with no marker. Under sign-off's extraction it read -11.5 ps of setup and
 connectivity error at the `clk_reg` trunk (DRT-0206), which ended `make
 signoff`. A sign-off of the routed top before the round failed on hold
 (-43.4 ps at FF on 731 endpoints), slew, 363 unbuffered ports, IR (4.62%
-at `u_bank2`), 105 constant or unread ports and 55 unlisted crossings; its
-DRC, LVS and levels checks had not ended (runs section 2.36). The walk's
+at `u_bank2`), 105 constant or unread ports and 55 unlisted crossings, and
+passed LVS; its DRC and levels checks had not ended (runs section 2.36). The walk's
 detailed route in r47 was killed once for want of memory while a side run
 routed the top, so r47, 4 h 41 min over its two commands, is not the whole
 `make signoff` in one command (runs section 2.33).
