@@ -137,6 +137,63 @@ if {[info exists ::env(ECO_SWAPS)]} {
   exit
 }
 
+# ----------------------------------------------------------------------------
+# Detailed route, in a session of its own
+# ----------------------------------------------------------------------------
+# ECO_ROUTE names the placed database with its global routes, and
+# ECO_CLEAR the nets whose wires are cleared first. The routed, filled
+# database is written to 5_route.odb.
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_db $::env(ECO_ROUTE)
+  set block [ord::get_db_block]
+  foreach name $::env(ECO_CLEAR) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to clear"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: $name loses its wires"
+    }
+  }
+
+  # Router arguments as ORFS builds them
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append route_args " -verbose 1"
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+  } else {
+    lappend route_args -drc_report_iter_step 5
+  }
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args
+
+  if {![design_is_routed]} {
+    error "eco: design has unrouted nets"
+  }
+
+  # Markers left
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  puts "eco: detailed routing ended with $markers markers"
+
+  # Fillers and supply pins
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -355,71 +412,56 @@ puts "eco: $unrouted nets to route, $rerouted of them cleared after placement"
 
 global_route -end_incremental
 
-# Router arguments as ORFS builds them
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append route_args " -verbose 1"
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-} else {
-  lappend route_args -drc_report_iter_step 5
-}
-set route_args [concat [list \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log] \
-  $route_args]
+# The route runs in an OpenROAD of its own, from the placed database that
+# this session writes, so that each attempt starts from the same wires. In
+# run r47 a second attempt in the session whose first had stopped on
+# DRT-1231 ended with the clk_reg trunk broken (DRT-0206).
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # The router can stop with DRT-1231, a pin without access, on a net that
-# kept its wires beside a cell that moved. Those nets lose their wires too
-# and the route runs again, up to six times: on the reduced bank each of
-# three rounds found a new such pin (run r45).
+# kept its wires beside a cell that moved, or with DRT-0206 on a net whose
+# kept wires it broke. Those nets lose their wires as well and the route
+# starts again from the placed database, up to six times: on the reduced
+# bank each of three rounds found a new such pin (run r45).
+set cleared {}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]} {
+  set ::env(ECO_ROUTE) $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  set ::env(ECO_CLEAR) $cleared
+  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] \
+                       |& tee $route_log >@ stdout} message]
+  unset ::env(ECO_ROUTE) ::env(ECO_CLEAR)
+  if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $message] || $pins eq "" || $attempt == 6} {
-    error $message
-  }
-  foreach {line pin} $pins {
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  set nets {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "eco: [[$iterm getNet] getName] loses its wires for the access to $pin"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
     }
   }
+  foreach {line net} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+    lappend nets $net
+  }
+  set nets [lsort -unique $nets]
+  set new [lmap net $nets {expr {$net in $cleared ? [continue] : $net}}]
+  if {$new eq "" || $attempt == 6} {
+    error "eco: detailed route attempt $attempt failed: $message"
+  }
+  puts "eco: route attempt $attempt stopped; [join $new {, }] lose their wires for the next"
+  lappend cleared {*}$new
 }
-
-if {![design_is_routed]} {
-  error "eco: design has unrouted nets"
-}
-
-# Markers left
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-puts "eco: detailed routing ended with $markers markers"
-
-# ----------------------------------------------------------------------------
-# Fill and result
-# ----------------------------------------------------------------------------
-# Fillers and supply pins
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/5_route.odb
 
 # The extraction comes after the result is written, because it reorders
-# the wires.
-extract_to $::env(RESULTS_DIR)/5_4_eco_after.spef
+# the wires. This session keeps the netlist that was routed, without the
+# fillers, and times it with the new extraction.
+set ::env(ECO_EXTRACTION) $::env(RESULTS_DIR)/5_4_eco_after.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACTION)
 
 # Slack after the round
 foreach corner $::env(CORNERS) {
