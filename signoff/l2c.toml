@@ -87,6 +87,11 @@ scheme = "qualified"
 from   = ["u_regs.u_crossing.held_write", "u_regs.u_crossing.held_addr", "u_regs.u_crossing.held_wdata", "u_regs.u_crossing.result_rdata", "u_regs.u_crossing.result_err"]
 reason = "the command and the read result are held still by their sender until the synchronized handshake level tells the receiver to capture them"
 
+[[crossing]]
+scheme = "static"
+from   = ["u_bank*.wt_kind", "u_walk.wdone_kind[0]"]
+reason = "constant outputs of the partitions, tied in their netlists and listed under [[allow]] there: a bank writes only line and no-write records, so wt_kind[1] is 0, and the walk reports done only for kinds 0 and 2, so wdone_kind[0] is 0; their timing views carry no arc, so they read as asynchronous"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -100,6 +105,54 @@ reason = "scan flops and chains are stitched after placement"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "negative lockup latches where a scan chain passes from one clock gate's flops to another's"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]",
+          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arid[5]"]
+reason = "every fetch reads one 64-byte group as a burst of four 16-byte beats, and its ID is the fill buffer slot, 0 to 31"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+          "axi_awid[0]", "axi_awid[1]", "axi_awid[2]", "axi_awid[3]", "axi_awid[4]", "axi_awid[5]",
+          "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "writes start on a 16-byte beat, use write ID 0 so that their responses return in order, and are at most 16 beats long"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ext_data[12]", "ext_data[13]", "ext_data[14]", "ext_data[15]",
+          "ext_data[96]", "ext_data[97]", "ext_data[98]", "ext_data[99]",
+          "ext_data[100]", "ext_data[101]", "ext_data[102]", "ext_data[103]",
+          "ext_data[104]", "ext_data[105]", "ext_data[106]", "ext_data[107]",
+          "ext_data[108]", "ext_data[109]", "ext_data[110]", "ext_data[111]",
+          "ext_data[112]", "ext_data[113]", "ext_data[114]", "ext_data[115]",
+          "ext_data[116]", "ext_data[117]", "ext_data[118]", "ext_data[119]",
+          "ext_data[120]", "ext_data[121]", "ext_data[122]", "ext_data[123]",
+          "ext_data[124]", "ext_data[125]", "ext_data[126]", "ext_data[127]"]
+reason = "the zero fields of the response word, bits 15 to 12 and 127 to 96"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[9]", "req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]",
+          "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]",
+          "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]",
+          "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]",
+          "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]",
+          "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]",
+          "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]",
+          "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]",
+          "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "the reserved fields of the request word, bits 15 to 9 and 127 to 96, are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]"]
+reason = "no register holds bit 8: ROOT_LO starts at bit 9, JOURNAL_LO at bit 12, and the other writable fields end at bit 7"
 
 # ----------------------------------------------------------------------------
 # Coverage
