@@ -142,6 +142,7 @@ ci:
 	  --early build/results/asap7/l2c/ci/l2c_early.v
 	bash scripts/test_check_floorplan.sh
 	bash scripts/test_compare_pins.sh
+	bash scripts/test_check_partition_ports.sh
 	bash scripts/test_xcheck.sh
 	bash scripts/xcheck.sh
 
@@ -156,8 +157,9 @@ early-netlist-l2c:
 # Own checks on the final layouts
 # ----------------------------------------------------------------------------
 # Floorplan targets, clock tree, SLVT share and chain lengths, shift through
-# every chain, and timing flat across the hierarchy from sign-off's netlists
-# and parasitics. A failing check does not stop the others.
+# every chain, the top's ports that the partitions buffer, and timing flat
+# across the hierarchy from sign-off's netlists and parasitics. A failing
+# check does not stop the others.
 KIT_LEFS  = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
 LEFS_l2c_bank = $(KIT_LEFS) fakeram_256x128.lef fakeram_256x64.lef
 LEFS_l2c_walk = $(KIT_LEFS) fakeram7_128x64.lef fakeram7_64x28.lef
@@ -177,6 +179,8 @@ layout-checks:
 	$(PYTHON_EXE) scripts/check_floorplan.py --level l2c --require-scan --settings flow/l2c/config.mk \
 	  --def $(call eco_results,l2c)/6_final.def $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,$(LEFS_l2c)) \
 	  --lef $(call views,l2c_bank) --lef $(call views,l2c_walk) || status=1; \
+	$(PYTHON_EXE) scripts/check_partition_ports.py --top $(call signoff_out,l2c)/layout/final.v --clock clk --clock clk_reg \
+	  $(foreach level,$(PARTITIONS),--partition $(level)=$(call signoff_out,$(level))/layout/final.v) || status=1; \
 	scripts/flat_timing.tcl --signoff build/signoff || status=1; \
 	exit $$status
 
