@@ -245,6 +245,8 @@ eco-%:
 	rm -f $(call eco_results,$*)/5_* $(call eco_results,$*)/6_*
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_route.sdc $(call eco_results,$*)/
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  ECO_DRIVER=1
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 

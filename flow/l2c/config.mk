@@ -118,11 +118,18 @@ export KEEP_CLOCK_NDR = clk clk_reg clknet_*_clk clknet_*_clk_regs
 # The spine and the channel heads beside it overflowed global routing by
 # about 3,900 tracks (run r15). Routing goes on through any overflow that is
 # left, so that the detailed route and sign-off report it.
-# Timing repair after global routing is left to the routed database. With
-# the overflow left at the banks' corners, the incremental reroute after
-# repair_design had not ended after 45 minutes (run r18).
-export PRE_GLOBAL_ROUTE_TCL   = flow/l2c/route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/l2c/route.tcl
+
+# Slew, setup and hold are repaired again with the global routes. The tree's
+# repair estimates clock wires at M5's resistance along straight lines: r47's
+# top ended that repair 5.2 ps short of hold on one endpoint, and read
+# -29.5 ps on 608 endpoints with its global routes and -36.9 ps on 746
+# under sign-off's extraction. On that tree the repair with global routes
+# added 517 hold buffers and mended 267 slew misses in 15 minutes, and met
+# hold to its 8 ps margin (run r54). The global route of r47 left no
+# overflow at the banks' corners, where overflow had stopped the
+# incremental reroute in r18.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 

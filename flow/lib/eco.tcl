@@ -99,6 +99,13 @@ proc wires_of {inst} {
 if {[info exists ::env(ECO_EXTRACTION)]} {
   load_design 5_route.odb 5_route.sdc
   extract_to $::env(ECO_EXTRACTION)
+  if {[info exists ::env(ECO_REPORT)]} {
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_EXTRACTION)
+    }
+    report_eco_slack after
+  }
   exit
 }
 
@@ -173,8 +180,24 @@ if {[info exists ::env(ECO_ROUTE)]} {
   } else {
     lappend route_args -drc_report_iter_step 5
   }
-  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args
+  # The nets behind a stop go to a file for the next attempt
+  if {[catch {tee -variable route_log [list log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args]} message]} {
+    set nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    foreach {line net} [regexp -all -inline {checkConnectivity break, net (\S+)} $route_log] {
+      lappend nets $net
+    }
+    set file [open $::env(ECO_STOPS) w]
+    puts $file [join [lsort -unique $nets] "\n"]
+    close $file
+    error $message
+  }
 
   if {![design_is_routed]} {
     error "eco: design has unrouted nets"
@@ -191,6 +214,63 @@ if {[info exists ::env(ECO_ROUTE)]} {
   check_placement
   global_connect
   write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Route attempts and the result's timing
+# ----------------------------------------------------------------------------
+# The repair session writes the placed database and ends, so that its
+# memory is free for the router. ECO_DRIVER then runs each attempt in an
+# OpenROAD of its own from that database, so that each starts from the same
+# wires: in run r47 a second attempt in the session whose first had stopped
+# on DRT-1231 ended with the clk_reg trunk broken (DRT-0206). The router can
+# stop with DRT-1231, a pin without access, on a net that kept its wires
+# beside a cell that moved, or with DRT-0206 on a net whose kept wires it
+# broke. Those nets lose their wires as well and the route starts again, up
+# to six times: on the reduced bank each of three rounds found a new such
+# pin (run r45).
+if {[info exists ::env(ECO_DRIVER)]} {
+  set placed $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  if {![file exists $placed]} {
+    puts "eco: no placed database, the round changed no wire"
+    exit
+  }
+  set stops $::env(RESULTS_DIR)/5_4_eco_stops.txt
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $stops
+    set ::env(ECO_ROUTE) $placed
+    set ::env(ECO_CLEAR) $cleared
+    set ::env(ECO_STOPS) $stops
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] \
+                         >@ stdout 2>@ stderr} message]
+    unset ::env(ECO_ROUTE) ::env(ECO_CLEAR) ::env(ECO_STOPS)
+    if {!$failed} {
+      break
+    }
+    set new {}
+    if {[file exists $stops]} {
+      set file [open $stops]
+      foreach net [split [string trim [read $file]] "\n"] {
+        if {$net ne "" && $net ni $cleared} {
+          lappend new $net
+        }
+      }
+      close $file
+    }
+    if {$new eq "" || $attempt == 6} {
+      error "eco: detailed route attempt $attempt failed: $message"
+    }
+    puts "eco: route attempt $attempt stopped; [join $new {, }] lose their wires for the next"
+    lappend cleared {*}$new
+  }
+
+  # The extraction comes after the result is written, because it reorders
+  # the wires.
+  set ::env(ECO_EXTRACTION) $::env(RESULTS_DIR)/5_4_eco_after.spef
+  set ::env(ECO_REPORT) 1
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   exit
 }
 
@@ -412,59 +492,5 @@ puts "eco: $unrouted nets to route, $rerouted of them cleared after placement"
 
 global_route -end_incremental
 
-# The route runs in an OpenROAD of its own, from the placed database that
-# this session writes, so that each attempt starts from the same wires. In
-# run r47 a second attempt in the session whose first had stopped on
-# DRT-1231 ended with the clk_reg trunk broken (DRT-0206).
+# The route and the result's timing follow in the ECO_DRIVER session.
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-
-# The router can stop with DRT-1231, a pin without access, on a net that
-# kept its wires beside a cell that moved, or with DRT-0206 on a net whose
-# kept wires it broke. Those nets lose their wires as well and the route
-# starts again from the placed database, up to six times: on the reduced
-# bank each of three rounds found a new such pin (run r45).
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  set ::env(ECO_ROUTE) $::env(RESULTS_DIR)/5_4_eco_placed.odb
-  set ::env(ECO_CLEAR) $cleared
-  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
-  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] \
-                       |& tee $route_log >@ stdout} message]
-  unset ::env(ECO_ROUTE) ::env(ECO_CLEAR)
-  if {!$failed} {
-    break
-  }
-  set log [open $route_log]
-  set text [read $log]
-  close $log
-  set nets {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  foreach {line net} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
-    lappend nets $net
-  }
-  set nets [lsort -unique $nets]
-  set new [lmap net $nets {expr {$net in $cleared ? [continue] : $net}}]
-  if {$new eq "" || $attempt == 6} {
-    error "eco: detailed route attempt $attempt failed: $message"
-  }
-  puts "eco: route attempt $attempt stopped; [join $new {, }] lose their wires for the next"
-  lappend cleared {*}$new
-}
-
-# The extraction comes after the result is written, because it reorders
-# the wires. This session keeps the netlist that was routed, without the
-# fillers, and times it with the new extraction.
-set ::env(ECO_EXTRACTION) $::env(RESULTS_DIR)/5_4_eco_after.spef
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
-unset ::env(ECO_EXTRACTION)
-
-# Slack after the round
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-}
-report_eco_slack after
