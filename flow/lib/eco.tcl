@@ -480,6 +480,18 @@ foreach net [$block getNets] {
   }
 }
 
+# The router broke the kept wires of the clk_reg trunk, which keeps the
+# tree's double spacing, in two runs of the top's round (r47 and r51, the
+# second from a fresh session), so every net with a non-default rule is
+# routed again whole.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+    puts "eco: [$net getName] keeps its rule and is routed again whole"
+  }
+}
+
 # Nets left to route
 set unrouted 0
 foreach net [$block getNets] {
