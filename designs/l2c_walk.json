@@ -78,7 +78,8 @@
       "+test=full",
       "+test=regs",
       "+test=resident",
-      "+test=entries"
+      "+test=entries",
+      "+test=replacement"
     ]
   },
   "spec": "doc/plan.rst",

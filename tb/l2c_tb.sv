@@ -817,10 +817,8 @@ module l2c_tb;
     poke_line(w.address, model.encode(line));
   endfunction
 
-  // Builds the path to a leaf node and fills its 64 lines with empty windows
-  function automatic logic [39:0] ensure_leaf(input logic [27:0] lbn);
-    logic [39:0] leaf;
-    l2c_window   w;
+  // Builds the path to a level 1 node, whose pointers all start invalid
+  function automatic logic [39:0] ensure_level1(input logic [27:0] lbn);
     if (!level2_nodes.exists(lbn[27:22])) begin
       level2_nodes[lbn[27:22]] = allocate_node(512);
       write_record(ROOT_ADDRESS, lbn[27:22], pointer_record(level2_nodes[lbn[27:22]], 1'b1));
@@ -829,6 +827,14 @@ module l2c_tb;
       level1_nodes[lbn[27:16]] = allocate_node(512);
       write_record(level2_nodes[lbn[27:22]], lbn[21:16], pointer_record(level1_nodes[lbn[27:16]], 1'b1));
     end
+    return level1_nodes[lbn[27:16]];
+  endfunction
+
+  // Builds the path to a leaf node and fills its 64 lines with empty windows
+  function automatic logic [39:0] ensure_leaf(input logic [27:0] lbn);
+    logic [39:0] leaf;
+    l2c_window   w;
+    void'(ensure_level1(lbn));
     if (!leaf_nodes.exists(lbn[27:10])) begin
       leaf = allocate_node(1024);
       leaf_nodes[lbn[27:10]] = leaf;
@@ -3275,6 +3281,72 @@ module l2c_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: replacement
+  // --------------------------------------------------------------------------
+  // Walks one at a time under one root group and one level 2 group, through
+  // 31 level 1 groups whose pointers are all invalid but the first of group
+  // 0. A walk of an unmapped line reads the root group, the level 2 group
+  // and its level 1 group and fetches no leaf, so its fetch count tells
+  // which of them were resident.
+  localparam int REPLACEMENT_ROOT = 44;
+
+  function automatic logic [27:0] replacement_line(input int group, input int pointer = 1, input int index = 0);
+    return lbn_at(REPLACEMENT_ROOT, group / 8, 8 * (group % 8) + pointer, index, pick(16));
+  endfunction
+
+  task automatic walk_fetches(input logic [27:0] lbn, input int fetches, input string name);
+    dram.clear_statistics();
+    lookup(lbn);
+    wait_responses();
+    if (dram.fetch_count != fetches) begin
+      fail($sformatf("%s: the walk of %h took %0d fetches, expected %0d", name, lbn, dram.fetch_count,
+                     fetches));
+    end
+  endtask
+
+  // After the walks through groups 1 to 21, group 0 is the only resident
+  // group with a clear bit, because group 1's fetch found none clear and
+  // every other group has been filled or read since. A walk through group
+  // 0 sets it, so group 22's fetch clears them all. Walks through groups 0
+  // to 20 after group 28's fetch leave group 21 the only one clear, with
+  // one slot free. A leaf fetch and group 29's fetch take the free slot,
+  // so group 30's fetch must replace group 21.
+  task automatic replace_not_recently_used();
+    walk_fetches(replacement_line(0, 0), 4, "group 0 and its leaf");
+    for (int group = 1; group < 22; group++) begin
+      walk_fetches(replacement_line(group), 1, "filling");
+    end
+    walk_fetches(replacement_line(0), 0, "group 0 again");
+    for (int group = 22; group < 29; group++) begin
+      walk_fetches(replacement_line(group), 1, "filling after the clear");
+    end
+    for (int group = 0; group < 21; group++) begin
+      walk_fetches(replacement_line(group, 1 + pick(7)), 0, "groups read again");
+    end
+
+    walk_fetches(replacement_line(0, 0, 4), 1, "known leaf in the free slot");
+    walk_fetches(replacement_line(29), 1, "group 29 in the free slot");
+    walk_fetches(replacement_line(30), 1, "group 30 replacing group 21");
+    for (int group = 0; group < 31; group++) begin
+      if (group != 21) begin
+        walk_fetches(replacement_line(group, 1 + pick(7)), 0, "groups kept");
+      end
+    end
+    walk_fetches(replacement_line(21), 1, "group 21 replaced");
+  endtask
+
+  task automatic run_replacement();
+    build_leaf(replacement_line(0, 0), 1'b1);
+    for (int group = 1; group < 31; group++) begin
+      void'(ensure_level1(replacement_line(group)));
+    end
+    dram.read_latency = 20;
+
+    case_start("replacement: a fetch replaces the resident group not read since the bits cleared");
+    replace_not_recently_used();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: regs
   // --------------------------------------------------------------------------
   task automatic run_regs();
@@ -3460,20 +3532,21 @@ module l2c_tb;
 
     start_up(test_name != "regs");
     case (test_name)
-      "workload":   run_workload();
-      "cold_seq":   run_cold_seq();
-      "cold_rand":  run_cold_rand();
-      "ordering":   run_ordering();
-      "review":     run_review();
-      "reset_core": run_reset_core();
-      "reset_reg":  run_reset_reg();
-      "errors":     run_errors();
-      "full":       run_full();
-      "regs":       run_regs();
-      "reopen":     run_reopen();
-      "resident":   run_resident();
-      "entries":    run_entries();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    run_workload();
+      "cold_seq":    run_cold_seq();
+      "cold_rand":   run_cold_rand();
+      "ordering":    run_ordering();
+      "review":      run_review();
+      "reset_core":  run_reset_core();
+      "reset_reg":   run_reset_reg();
+      "errors":      run_errors();
+      "full":        run_full();
+      "regs":        run_regs();
+      "reopen":      run_reopen();
+      "resident":    run_resident();
+      "entries":     run_entries();
+      "replacement": run_replacement();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
     if (dram.protocol_errors > 0) begin
