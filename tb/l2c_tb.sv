@@ -3347,6 +3347,65 @@ module l2c_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: rows
+  // --------------------------------------------------------------------------
+  // Fetches that land while every close row is taken. The lines of 48
+  // groups take an UPDATE each behind a stalled east link, as in the case
+  // of the full run, so that their markers come back slowly and the close
+  // rows stay taken. Cold groups of another leaf node, whose address the
+  // walk knows, are looked up in that drain, so that their fetches land in
+  // it. Once the walk has closed everything, every line hits in its bank
+  // and goes to the walk no more.
+  task automatic fetches_with_rows_taken(input int level3);
+    logic [31:0] parks;
+    int          cold;
+
+    for (int group = 0; group < 48; group++) begin
+      for (int line = 0; line < 4; line++) begin
+        lookup(closing_line(level3, group, line) + 28'(pick(16)), pick(16));
+      end
+    end
+    lookup(lbn_at(level3, 0, 3, 0) + 28'(pick(16)));
+    wait_quiet();
+
+    // UPDATEs go line by line, so that the hazard slots hold 16 groups at
+    // once and more groups than rows wait for their markers.
+    ext_stall_percent = 90;
+    cold = 1;
+    for (int line = 0; line < 4; line++) begin
+      for (int group = 0; group < 48; group++) begin
+        update(closing_line(level3, group, line), 15, random_chunk(), random_flags());
+        if ((48 * line + group) % 13 == 4) begin
+          lookup(lbn_at(level3, 0, 3, 4 * cold + pick(4)) + 28'(pick(16)));
+          cold++;
+        end
+      end
+    end
+    wait_responses(30000);
+    ext_stall_percent = 0;
+    wait_quiet();
+
+    reg_read(REG_PARK_COUNT, parks);
+    for (int group = 0; group < 48; group++) begin
+      for (int line = 0; line < 4; line++) begin
+        lookup(closing_line(level3, group, line) + 28'(pick(16)));
+      end
+    end
+    wait_responses();
+    reg_expect(REG_PARK_COUNT, parks);
+    check_dram_lines();
+  endtask
+
+  task automatic run_rows();
+    for (int leaf = 0; leaf < 4; leaf++) begin
+      build_leaf(lbn_at(40, 0, leaf, 0), 1'b1);
+    end
+
+    case_start("rows: fetches that land while every close row is taken");
+    fetches_with_rows_taken(40);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: regs
   // --------------------------------------------------------------------------
   task automatic run_regs();
@@ -3546,6 +3605,7 @@ module l2c_tb;
       "resident":    run_resident();
       "entries":     run_entries();
       "replacement": run_replacement();
+      "rows":        run_rows();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
