@@ -79,7 +79,8 @@
       "+test=regs",
       "+test=resident",
       "+test=entries",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=rows"
     ]
   },
   "spec": "doc/plan.rst",
