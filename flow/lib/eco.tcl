@@ -153,6 +153,17 @@ if {[info exists ::env(ECO_SWAPS)]} {
 if {[info exists ::env(ECO_ROUTE)]} {
   read_db $::env(ECO_ROUTE)
   set block [ord::get_db_block]
+  if {$::env(ECO_CLEAR) eq "*"} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: every net loses its wires ($cleared), and the global routes stay"
+    set ::env(ECO_CLEAR) {}
+  }
   foreach name $::env(ECO_CLEAR) {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -228,20 +239,29 @@ if {[info exists ::env(ECO_ROUTE)]} {
 # stop with DRT-1231, a pin without access, on a net that kept its wires
 # beside a cell that moved, or with DRT-0206 on a net whose kept wires it
 # broke. Those nets lose their wires as well and the route starts again, up
-# to six times: on the reduced bank each of three rounds found a new such
-# pin (run r45).
+# to six times. On the reduced bank each of three rounds found a new such
+# pin (runs r45 and r55), so from the third cleared net on every wire is
+# cleared and the route runs whole on the global routes.
 if {[info exists ::env(ECO_DRIVER)]} {
   set placed $::env(RESULTS_DIR)/5_4_eco_placed.odb
   if {![file exists $placed]} {
     puts "eco: no placed database, the round changed no wire"
     exit
   }
-  set stops $::env(RESULTS_DIR)/5_4_eco_stops.txt
+  # Nets cleared by earlier attempts, kept so that a stopped driver can be
+  # started again where it left off
+  set stops   $::env(RESULTS_DIR)/5_4_eco_stops.txt
+  set listing $::env(RESULTS_DIR)/5_4_eco_cleared.txt
   set cleared {}
+  if {[file exists $listing]} {
+    set file [open $listing]
+    set cleared [split [string trim [read $file]] "\n"]
+    close $file
+  }
   for {set attempt 1} {1} {incr attempt} {
     file delete $stops
     set ::env(ECO_ROUTE) $placed
-    set ::env(ECO_CLEAR) $cleared
+    set ::env(ECO_CLEAR) [expr {[llength $cleared] >= 3 ? "*" : $cleared}]
     set ::env(ECO_STOPS) $stops
     set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] \
                          >@ stdout 2>@ stderr} message]
@@ -264,6 +284,9 @@ if {[info exists ::env(ECO_DRIVER)]} {
     }
     puts "eco: route attempt $attempt stopped; [join $new {, }] lose their wires for the next"
     lappend cleared {*}$new
+    set file [open $listing w]
+    puts $file [join $cleared "\n"]
+    close $file
   }
 
   # The extraction comes after the result is written, because it reorders
