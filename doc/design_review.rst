@@ -103,7 +103,9 @@ to M6, cases 5.10 to 5.12) and the rules that the walk's fetch path needs (S1
 to S4 and S6, section 8). S1 to S5 were first found by working the fetch
 path's cases through a draft change for the miss interval, which took the
 fill-buffer slot at the first R beat and raised the entry count, and the
-draft was withdrawn. The cases are listed below.
+draft was withdrawn. P7 was found after RTL freeze by a bench run written
+to catch surviving mutants, and its fix is the one change to the frozen RTL.
+The cases are listed below.
 
 ====  ========================================  ========  ====================================  ============================
 Id    Failing case                              Severity  Fix                                   Covered by
@@ -272,6 +274,14 @@ S6    The entry and slot are freed at the last  serious   The slot stays taken u
       is still to be copied from the macros.              the next fetch's first beat waits
       The next fetch takes the slot and its               for that copy.
       first beat overwrites the line.
+P7    Every close row is taken and a fetch    serious   A row's group register is loaded     Bench run rows (failed on
+      lands. The group register of the free               only while a row is free              the RTL of ``9f14b10``,
+      row is loaded at every last beat, and               (section 4.1).                        passes with the fix)
+      with no row free the index names row 0,
+      so row 0's group is overwritten by the
+      landing entry's. Row 0's markers then
+      match no row, and its lines are never
+      closed in their bank.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage

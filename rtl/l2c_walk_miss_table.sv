@@ -729,7 +729,7 @@ module l2c_walk_miss_table
     logic [21:0] group_q;
 
     assign create = retire && (row_free_index == ROW_W'(r));
-    assign load   = (land_last || retire_normal) && (row_free_index == ROW_W'(r));
+    assign load   = (land_last || retire_normal) && row_free_found && (row_free_index == ROW_W'(r));
 
     always_comb begin
       open_next  = open_q;
@@ -781,6 +781,7 @@ module l2c_walk_miss_table
 
     // The group is loaded into the free row in every last-beat cycle, so
     // that the hand-over's late decision reaches only the row's valid bit.
+    // With no row free the index names row 0, which holds a live group.
     l2c_clock_gate u_row_gate (
       .clk         (clk),
       .enable      (load),
