@@ -1305,7 +1305,10 @@ rails between stacks and by the current of each stack, not by the SRAMs.
 
 The RTL is frozen at commit ``9f14b10``, whose logic is that of ``a0f6d0e``
 (six declarations were moved ahead of their use so that the four-state
-check's Icarus build reads them). There the walk's last round passes
+check's Icarus build reads them). One change to the frozen RTL followed, at
+``c2f6232``: a close row's group register of the walk's miss table loads
+only while a row is free (design review case P7, found by bench run
+``+test=rows``). There the walk's last round passes
 every bench run but ``+test=review`` and ``+test=cold_rand``, whose miss
 interval (12.12 cycles a miss against 12.0) is listed with its cause in
 section 4.4. The walk placed on its own at ``a0f6d0e`` reads -53.0 ps in the
