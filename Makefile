@@ -187,23 +187,40 @@ layout-checks:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is built to GDS, closed by its ECO round and then judged, the
-# partitions first because the top's check of its levels reads their runs.
-# A failing level does not stop the others, and make fails at the end.
-# VARIANT=reduced builds and judges the reduced revision the same way.
+# Every level is built to GDS, closed by its ECO round and judged as soon as
+# it is closed, so that under make -j2 a partition's sign-off runs beside
+# the next level's build (the bank's took 57 minutes at r47). The top is
+# judged after the partitions, because its check of its levels reads their
+# runs. Each run's exit status is kept, a failing level does not stop the
+# others, and make fails at the end. VARIANT=reduced builds and judges the
+# reduced revision the same way.
 SIGNOFF_FLAGS ?=
-signoff: $(call eco_results,l2c_bank)/6_final.odb $(call eco_results,l2c_walk)/6_final.odb
-	$(MAKE) final-l2c
-	$(MAKE) close-l2c
+SIGNOFF_JOBS  ?= 4
+judged = build/signoff/$(1)$(if $(filter reduced,$(VARIANT)),-reduced).status
+
+signoff: $(foreach level,$(LEVELS),$(call judged,$(level)))
 	status=0; \
-	for level in $(PARTITIONS); do \
-	  signoff run $(call signoff_config,$$level) -D variant=$(ECO_VARIANT) $(SIGNOFF_FLAGS) \
-	    --out $(call signoff_out,$$level) || status=1; \
+	for file in $^; do \
+	  test "$$(cat $$file)" = 0 || { echo "signoff: $$file holds exit $$(cat $$file)"; status=1; }; \
 	done; \
-	signoff run $(call signoff_config,l2c) $(call signoff_vars,l2c,$(ECO_VARIANT)) $(SIGNOFF_FLAGS) \
-	  --out $(call signoff_out,l2c) || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	exit $$status
+
+$(call eco_results,l2c)/6_final.odb: $(call views,l2c_bank) $(call views,l2c_walk)
+	$(MAKE) final-l2c
+	$(MAKE) close-l2c
+
+$(call judged,l2c_bank): LEVEL = l2c_bank
+$(call judged,l2c_walk): LEVEL = l2c_walk
+$(call judged,l2c):      LEVEL = l2c
+$(call judged,l2c_bank): $(call eco_results,l2c_bank)/6_final.odb
+$(call judged,l2c_walk): $(call eco_results,l2c_walk)/6_final.odb
+$(call judged,l2c):      $(call eco_results,l2c)/6_final.odb $(call judged,l2c_bank) $(call judged,l2c_walk)
+
+$(foreach level,$(LEVELS),$(call judged,$(level))):
+	mkdir -p build/signoff
+	signoff run $(call signoff_config,$(LEVEL)) $(call signoff_vars,$(LEVEL),$(ECO_VARIANT)) $(SIGNOFF_FLAGS) \
+	  -j $(SIGNOFF_JOBS) --out $(call signoff_out,$(LEVEL)); echo $$? > $@
 
 clean:
 	rm -rf build/results build/logs build/objects build/reports
