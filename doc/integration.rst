@@ -176,8 +176,11 @@ VSS    48      33, 83, ... 583 (12 columns)        50, 100, 150, 200
 The same bumps serve the reduced revision, because the highest VDD row ends
 at 233 um, inside its 234.04 um outline. The specification's static drop limit
 of 3% a rail is split as 2.5% in the top, measured from these bumps, and 0.5%
-in each partition. The bank's own drop is 0.29% (r29 sign-off). The top's drop
-from the bumps has not been measured on a routed top (section 9).
+in each partition. The bank's own drop is 0.29% (r29 sign-off). On the routed
+top of run r47 the drop from the bumps was 4.62%, and with the present grid
+(M7 straps at 5.4 um, M8 at 6.25 um and M9 at 12.5 um pitch) a probe of the
+same database reads 1.64% on VDD and 1.79% on VSS. No top has yet been
+routed with that grid (section 9).
 
 7 Scan and test mode
 ====================
@@ -245,26 +248,24 @@ the target, and no views are committed yet, because no level is signed off.
 ============
 
 The design is not signed off. The RTL is frozen at commit ``9f14b10``, whose
-logic is that of ``a0f6d0e``. The
-open items are listed below with their latest figures.
+logic is that of ``a0f6d0e``, with one later fix to the walk's close rows at
+``c2f6232``. The open items are listed below with their latest figures.
 
 - The miss interval is 12.12 cycles a miss in both runs that measure it
   (review B1 and cold_rand) against 12.0, and cold walks take 75.8 cycles a
   miss against the plan's 47.5.
-- ``l2c_walk`` has 53,507 synthesized cells against the specification's
-  38,000 (sign-off's bar 57,000), its benches catch 22 of 30 mutants, and it
-  is placed on the frozen RTL only (r37, -53.0 ps in the func mode at SS).
-- ``l2c_bank`` misses setup by 23.5 ps on 17 endpoints at r29 sign-off (the
-  reset tree from ``rst_n`` and the forwarding chain's data pins), and its
-  ECO round (r30) did not route clean. Its outline and pins are final.
-- ``l2c`` reached global routing against placed partition views (r35):
-  setup -136.9 ps and hold -47.4 ps there, 17 tracks of overflow, partition
-  clock pins 253 to 284 ps against 200 to 260 ps and 159 ps of interface
-  skew against 150 ps. It has no detailed route on the present RTL.
-- The reduced walk reads 56.1% after its clock tree and repair on the present
-  netlist, over the specification's 56%, and 51.8% at global placement.
+- ``l2c_bank`` is signed off (r44 at ``3a3f045``, SIGNOFF PASS). Its outline,
+  pins and views are final.
+- ``l2c_walk`` misses setup by 112.1 ps at SS after its ECO round (r47),
+  misses the slew limit at 101 pins, and has 25 of 30 mutants caught. Its
+  drop is 0.37% on a probe with the present grid. It has 53,507 synthesized
+  cells against the specification's 38,000 (sign-off's bar 57,000).
+- ``l2c`` misses hold by 15.1 ps at FF on 34 endpoints after its ECO round,
+  output setup by 9.2 ps on two ``ext_data`` bits and reset removal in
+  shift mode by 68.3 ps (r51), with 463 slew misses in the journal.
+- The reduced revision's bank is routed with one hold miss of 1.9 ps at a
+  scan input, its walk is through its clock tree and its top is not built.
 - Line and branch coverage and mutants at the top are not counted while two
   bench runs fail.
 - Not yet built are flat timing across the hierarchy on routed levels, the
-  top's IR drop from the bumps, the reduced revision beyond global placement,
-  the hand-off views of a signed-off database and ``make release``.
+  hand-off views of a signed-off database and ``make release``.
