@@ -241,8 +241,10 @@ SDC             Constraints of the func and shift modes
 On ASAP7 the three corners share one set of extraction rules, so the three
 SPEF files are equal. The macro timing rests on typical-only SRAM views
 derated by 10%, so the Liberty models are estimates at that point.
-``make handoff`` has been run on the bank's r26 database only, as a check of
-the target, and no views are committed yet, because no level is signed off.
+The bank's views of the base revision are committed under ``handoff/base``
+from run r56 (commit ``24ce5f8``), whose database sign-off judged SIGNOFF
+PASS. The walk's and the top's views will follow their sign-off, and the
+reduced revision's views its own.
 
 9 Open items
 ============
