@@ -120,7 +120,7 @@ measured so far.
 | Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | output setup -9.2 ps on 2 endpoints (`ext_data[24]`) after the ECO round (-11.5 ps before) | r51 sign-off | open |
 | Hold at FF, `l2c`, routed | 8 ps uncertainty | -15.1 ps on 34 endpoints after the ECO round's 866 buffers (-43.4 ps on 731 before); reset removal in shift -68.3 ps | r51 sign-off | open |
 | Static IR drop, `l2c` | at most 2.5% from the bumps | 4.62% on VDD, 4.35% on VSS at `u_bank2` (r47 sign-off); 1.64% and 1.79% with the new grid, on a probe of r47's database | r47, probe `grid1` at `ca1a775` | open until routed |
-| Whole sign-off, `l2c` | SIGNOFF PASS | failed so far: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs); passed structure, crossings, equiv, routing, clocks, sdc | r51 sign-off, eco variant | open |
+| Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
 | Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps | r35 | open |
 | Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r29); walk 8 and top 7 chains set | r29 | met on the bank |
@@ -167,8 +167,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
 - `l2c` (r51): hold -15.1 ps at FF on 34 endpoints, output setup -9.2 ps,
   reset removal in shift -68.3 ps; 463 slew misses in the journal; IR 4.62%
   (1.79% with the new grid on a probe, not routed); the port check's tool
-  row; DRC of the routed top not yet ended in any run; flat timing and the
-  layout checks not run.
+  row; flat timing and the layout checks not run (DRC and LVS passed on
+  r51).
 - Reduced revision: the bank's hold round stopped (r55); the walk's tree at
   -15.6 ps on the narrower core (r50), not routed; the top not built.
 - Hand-off views of every level, `make signoff` from a clean checkout in one
