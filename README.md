@@ -90,8 +90,10 @@ In the reduced revision, the bank's ECO round with hold repair (r55) was
 stopped on its fourth route attempt, each having found a new pin without
 access, to keep memory for r56; the route driver now routes whole after the
 third such pin. The reduced walk's tree repair ended at -15.6 ps in the
-flow's view on a core grown by 8.64 um (r50), not routed. The reduced top is
-not built.
+flow's view on a core grown by 8.64 um (r50), not routed. The reduced top,
+placed against views of those two (r57), passes the floorplan check: die
+591.22 x 234.04 um, channels at most 11.98 um, and 652 pins kept and 149
+north pins moved with the edge.
 
 Figures come from the runs of runs/README.rst at the commits named there,
 the bench figures from `signoff run signoff/l2c.toml --only bench` at the
@@ -134,7 +136,7 @@ measured so far.
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
-| Reduced revision | re-closed at the same targets | bank SIGNOFF FAIL (hold -1.9 ps at one scan input, setup +16.4 ps, frozen check passed), its hold round stopped on its fourth route attempt (r55); walk's tree repair at -15.6 ps in the flow's view (r50), not routed; top not built | r45, r50, r55 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF FAIL (hold -1.9 ps at one scan input, setup +16.4 ps, frozen check passed), its hold round stopped on its fourth route attempt (r55); walk's tree repair at -15.6 ps in the flow's view (r50), not routed; top placed against their views, floorplan check passed | r45, r50, r55, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | `make handoff` written and run on the bank of r26 only | | open |
 
 ## What is closed and what is open
@@ -170,7 +172,7 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   row; flat timing and the layout checks not run (DRC and LVS passed on
   r51).
 - Reduced revision: the bank's hold round stopped (r55); the walk's tree at
-  -15.6 ps on the narrower core (r50), not routed; the top not built.
+  -15.6 ps on its reduced core (r50), not routed; the top placed only (r57).
 - Hand-off views of every level, `make signoff` from a clean checkout in one
   command within 6 hours, and release 1.0.
 
