@@ -46,19 +46,22 @@ signoff/l2c_bank.toml -D variant=eco` on that database read SIGNOFF PASS with
 28 checks passed, the lock check included (setup +0.03 ps at SS, hold +5.9
 ps at FF, runs section 2.30). Runs r47 and r56 rebuilt the same bank.
 
-The walk is routed with no marker but not signed off (r47, runs section
-2.33). Under sign-off's extraction it read -195.5 ps of setup at SS and -31.6
-ps of hold at FF, and -112.1 ps and +2.4 ps after its ECO round. Its setup is
-bound by the length of its routed nets: on its worst path the arrival rose
-by 247 ps from the tree's estimate to the global routes, while the skew
-between the two leaves was 75 ps in both. Repair with global routes (r52)
-reached -39.4 ps in its own estimate and -143.7 ps once its changed nets
-were routed globally, so the estimates of changed nets are about 100 ps too
-kind at this density, and the walk's flow does not use that step (runs
-section 2.39). Its IR drop of 0.76% at the waiter store's SRAMs reads 0.37%
-with the new grid over those SRAMs on a probe of r47's database, not yet
-routed. It has 101 slew misses in the miss table, and its benches catch 25
-of 30 mutants against 26.
+The walk is routed with no marker but not signed off. In run r56, a fresh
+clone of `24ce5f8` whose walk differs from r47's only in the grid over the
+waiter store's SRAMs, it read -277.9 ps of setup at SS and -25.0 ps of hold
+at FF under sign-off's extraction, and -109.0 ps on 496 endpoints and +3.6
+ps after its ECO round (r47: -195.5 ps before and -112.1 ps after). Its
+setup is bound by one cone of the miss table, the group compare of 32
+entries and 8 close rows reduced into every entry's `all_hit_q`, about 20
+cells across the table, and by the length of its routed nets: r56's
+placement differs from r47's by 0.05% of wire length and its global route
+read 97 ps worse. Repair with global routes (r52) reached -39.4 ps in its
+own estimate and -143.7 ps once its changed nets were routed globally, so
+the estimates of changed nets are about 100 ps too kind at this density,
+and the walk's flow does not use that step (runs sections 2.39 and 2.44).
+Its IR drop of 0.76% at the waiter store's SRAMs (r47) reads 0.37% with the
+new grid on a probe of r47's database. It has 99 slew misses at SS, most
+in the miss table, and its benches catch 25 of 30 mutants against 26.
 
 The top is routed against both closed partitions. Its ECO round now routes:
 on r47's database it added 866 hold buffers and ended with no marker on its
@@ -88,8 +91,11 @@ judges each level as soon as it is closed, beside the next level's build.
 
 In the reduced revision, the bank's ECO round with hold repair (r55) was
 stopped on its fourth route attempt, each having found a new pin without
-access, to keep memory for r56; the route driver now routes whole after the
-third such pin. The reduced walk's tree repair ended at -15.6 ps in the
+access, and started again it routed whole with no marker, at -13.2 ps of
+setup and +4.1 ps of hold in its own extraction. A round of 118
+threshold-voltage swaps on that database (r58) read +15.2 ps and +4.1 ps,
+and its sign-off is in runs/README.rst. The reduced walk's tree repair
+ended at -15.6 ps in the
 flow's view on a core grown by 8.64 um (r50), not routed. The reduced top,
 placed against views of those two (r57), passes the floorplan check: die
 591.22 x 234.04 um, channels at most 11.98 um, and 652 pins kept and 149
@@ -111,8 +117,8 @@ measured so far.
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | -195.5 ps under sign-off's extraction, 1,830 endpoints; -112.1 ps on 999 after the ECO round's reroute (estimated -13.0 ps) | r47 | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | +2.4 ps after the ECO round (-31.6 ps before it) | r47 sign-off | met |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | -277.9 ps under sign-off's extraction, 1,552 endpoints; -109.0 ps on 496 after the ECO round's reroute (r47: -195.5 ps and -112.1 ps) | r56 sign-off | open |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | +3.6 ps after the ECO round (-25.0 ps before it) | r56 sign-off | met |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed: slack (setup), electrical (101 pins over the slew limit in the miss table), ir, structure (since fixed in signoff/l2c_walk.toml), record | r47 sign-off at `0e26b84` | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.7% use; detailed route ended with no marker (18,395, 2,439, 1,718, 28, 2, 2, 0) | r47 | met before the ECO round |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.76% on VDD and 0.75% on VSS at the waiter store's SRAMs (r47 sign-off); 0.28% and 0.37% with the new grid over those SRAMs, on a probe of r47's database | r47, probe `grid1` at `d33c252` | open until routed |
