@@ -59,9 +59,12 @@ read 97 ps worse. Repair with global routes (r52) reached -39.4 ps in its
 own estimate and -143.7 ps once its changed nets were routed globally, so
 the estimates of changed nets are about 100 ps too kind at this density,
 and the walk's flow does not use that step (runs sections 2.39 and 2.44).
-Its IR drop of 0.76% at the waiter store's SRAMs (r47) reads 0.37% with the
-new grid on a probe of r47's database. It has 99 slew misses at SS, most
-in the miss table, and its benches catch 25 of 30 mutants against 26.
+With the new grid over the waiter store's SRAMs its IR drop is 0.37% (r47:
+0.76%). Its sign-off read SIGNOFF FAIL with 23 checks passed, DRC, LVS and
+gate-level simulation among them, and failed on setup, on 99 slew misses at
+SS, on two port registers of the waiter store clocked 69.6 ps from the mean
+against 58.8 ps, and on record; its benches catch 25 of 30 mutants against
+26.
 
 The top is routed against both closed partitions. Its ECO round now routes:
 on r47's database it added 866 hold buffers and ended with no marker on its
@@ -119,9 +122,9 @@ measured so far.
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Setup at SS, `l2c_walk`, routed | WNS at least 0 | -277.9 ps under sign-off's extraction, 1,552 endpoints; -109.0 ps on 496 after the ECO round's reroute (r47: -195.5 ps and -112.1 ps) | r56 sign-off | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | +3.6 ps after the ECO round (-25.0 ps before it) | r56 sign-off | met |
-| Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed: slack (setup), electrical (101 pins over the slew limit in the miss table), ir, structure (since fixed in signoff/l2c_walk.toml), record | r47 sign-off at `0e26b84` | open |
-| Routing, `l2c_walk` | no marker | global route with no overflow at 53.7% use; detailed route ended with no marker (18,395, 2,439, 1,718, 28, 2, 2, 0) | r47 | met before the ECO round |
-| Static IR drop, `l2c_walk` | at most 0.5% | 0.76% on VDD and 0.75% on VSS at the waiter store's SRAMs (r47 sign-off); 0.28% and 0.37% with the new grid over those SRAMs, on a probe of r47's database | r47, probe `grid1` at `d33c252` | open until routed |
+| Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, ir, structure, DRC, LVS and gate-level simulation among them; failed: slack (setup), clocks (2 port registers 69.6 ps from the mean against 58.8 ps), electrical (99 pins over the slew limit at SS), record (no row); mutants open | r56 sign-off at `24ce5f8` (RTL of `9f14b10`) | open |
+| Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
+| Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,507 synthesized | `a0f6d0e` | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
@@ -168,8 +171,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   delay is 0 ps.
 - `l2c_walk` (r47): setup -112.1 ps at SS after its ECO round, bound by
   routed net lengths that the estimates before routing leave out (runs
-  section 2.39); 101 pins over the slew limit in the miss table; IR 0.76%
-  (0.37% with the new grid on a probe, not routed); 25 of 30 mutants;
+  section 2.39); 99 pins over the slew limit; port skew at two waiter
+  registers; 25 of 30 mutants;
   53,507 cells against the specification's planned 38,000; not yet rebuilt
   with the close-row fix of `c2f6232`.
 - `l2c` (r51): hold -15.1 ps at FF on 34 endpoints, output setup -9.2 ps,
