@@ -97,7 +97,11 @@ stopped on its fourth route attempt, each having found a new pin without
 access, and started again it routed whole with no marker, at -13.2 ps of
 setup and +4.1 ps of hold in its own extraction. A round of 118
 threshold-voltage swaps on that database (r58) read +15.2 ps and +4.1 ps,
-and its sign-off is in runs/README.rst. The reduced walk's tree repair
+and `signoff run signoff/l2c_bank_reduced.toml -D variant=reduced_eco_eco`
+on it read SIGNOFF PASS with 28 checks passed, the frozen check against
+r56's closed bank and the lock among them, so the reduced bank is signed
+off. `make signoff VARIANT=reduced` runs one ECO round, and the second,
+swaps alone, is run by hand for now (runs section 2.45). The reduced walk's tree repair
 ended at -15.6 ps in the
 flow's view on a core grown by 8.64 um (r50), not routed. The reduced top,
 placed against views of those two (r57), passes the floorplan check: die
@@ -145,7 +149,7 @@ measured so far.
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
-| Reduced revision | re-closed at the same targets | bank SIGNOFF FAIL (hold -1.9 ps at one scan input, setup +16.4 ps, frozen check passed), its hold round stopped on its fourth route attempt (r55); walk's tree repair at -15.6 ps in the flow's view (r50), not routed; top placed against their views, floorplan check passed | r45, r50, r55, r57 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk's tree repair at -15.6 ps in the flow's view (r50), not routed; top placed against their views, floorplan check passed | r58 sign-off, r50, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | `make handoff` written and run on the bank of r26 only | | open |
 
 ## What is closed and what is open
@@ -180,7 +184,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   (1.79% with the new grid on a probe, not routed); the port check's tool
   row; flat timing and the layout checks not run (DRC and LVS passed on
   r51).
-- Reduced revision: the bank's hold round stopped (r55); the walk's tree at
+- Reduced revision: the bank signed off (r58), its second ECO round not yet
+  in `make signoff`; the walk's tree at
   -15.6 ps on its reduced core (r50), not routed; the top placed only (r57).
 - Hand-off views of every level, `make signoff` from a clean checkout in one
   command within 6 hours, and release 1.0.
