@@ -243,8 +243,9 @@ SPEF files are equal. The macro timing rests on typical-only SRAM views
 derated by 10%, so the Liberty models are estimates at that point.
 The bank's views of the base revision are committed under ``handoff/base``
 from run r56 (commit ``24ce5f8``), whose database sign-off judged SIGNOFF
-PASS. The walk's and the top's views will follow their sign-off, and the
-reduced revision's views its own.
+PASS. The reduced bank's views are committed under ``handoff/reduced`` from run
+r58, whose database sign-off judged SIGNOFF PASS. The walk's and the top's
+views of each revision will follow their sign-off.
 
 9 Open items
 ============
