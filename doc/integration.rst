@@ -266,9 +266,9 @@ logic is that of ``a0f6d0e``, with one later fix to the walk's close rows at
 - ``l2c`` misses hold by 15.1 ps at FF on 34 endpoints after its ECO round,
   output setup by 9.2 ps on two ``ext_data`` bits and reset removal in
   shift mode by 68.3 ps (r51), with 463 slew misses in the journal.
-- The reduced revision's bank is routed with one hold miss of 1.9 ps at a
-  scan input, its walk is through its clock tree and its top is not built.
+- The reduced revision's bank is signed off (r58), its walk is through its
+  clock tree, and its top is placed against their views (r57).
 - Line and branch coverage and mutants at the top are not counted while two
   bench runs fail.
 - Not yet built are flat timing across the hierarchy on routed levels, the
-  hand-off views of a signed-off database and ``make release``.
+  hand-off views of the walk and the top, and ``make release``.
