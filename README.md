@@ -66,22 +66,25 @@ SS, on two port registers of the waiter store clocked 69.6 ps from the mean
 against 58.8 ps, and on record; its benches catch 25 of 30 mutants against
 26.
 
-The top is routed against both closed partitions. Its ECO round now routes:
-on r47's database it added 866 hold buffers and ended with no marker on its
-third route attempt (r51), after the router had broken the `clk_reg` trunk's
-kept wires, which the round now routes whole. Its sign-off then read hold
--15.1 ps at FF on 34 endpoints (-43.4 ps on 731 before the round), output
-setup -9.2 ps on 2, reset removal in shift -68.3 ps, 463 slew misses in the
-journal, and IR 4.62% from the bumps; structure, crossings, equivalence,
-routing, clocks and the SDC checks passed (runs section 2.41). The new top
-grid (M7 at 5.4 um, M8 at 6.25 um, M9 at 12.5 um) reads 1.79% on a probe of
-that database, against 2.5%. The 363 AXI ports that run straight to the
-walk's pins, where the walk buffers them, read as unbuffered in sign-off's
-port check, which does not look inside a partition: this is a tool row in
-tb/pending, and scripts/check_partition_ports.py stands in (357 buffered in
-the walk, 6 read by no cell, none failing on r47's netlists). The top's flow
-now repairs slew, setup and hold with its global routes as well (r54: 517
-hold buffers, hold met to its 8 ps margin).
+The top is routed against both closed partitions. In run r56, with the
+new top grid (M7 at 5.4 um, M8 at 6.25 um, M9 at 12.5 um) and repair with
+its global routes, its ECO round added 269 hold buffers and routed in one
+attempt with no marker, and its sign-off, taken without DRC and the bench's
+checks, read setup met at every corner (+31.2 ps at SS), hold -10.9 ps at
+FF on 136 endpoints, the worst at the walk's AXI read data pins, whose
+nets keep no buffer of the top's, reset removal -113.1 ps and hold -33.5 ps
+in shift mode from `rst_n`, 364 slew misses in the steer unit's fill
+logic, and IR 1.64% on VDD and 1.79% on VSS from the bumps (r47: 4.62%),
+which passes. Structure, crossings, equivalence, routing, power, clocks,
+the SDC checks and the corners passed (runs section 2.44). On r47's
+database the ECO round had routed on its third attempt (r51), after the
+router broke the `clk_reg` trunk's kept wires, which the round now routes
+whole, and that top's full sign-off passed DRC and LVS. The 363 AXI ports
+that run straight to the walk's pins, where the walk buffers them, read as
+unbuffered in sign-off's port check, which does not look inside a
+partition: this is a tool row in tb/pending, and
+scripts/check_partition_ports.py stands in (357 buffered in the walk, 6
+read by no cell, none failing on r47's netlists).
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. Run r53 was killed for memory, with side runs beside its walk's
@@ -132,9 +135,9 @@ measured so far.
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,507 synthesized | `a0f6d0e` | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
-| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | output setup -9.2 ps on 2 endpoints (`ext_data[24]`) after the ECO round (-11.5 ps before) | r51 sign-off | open |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | -15.1 ps on 34 endpoints after the ECO round's 866 buffers (-43.4 ps on 731 before); reset removal in shift -68.3 ps | r51 sign-off | open |
-| Static IR drop, `l2c` | at most 2.5% from the bumps | 4.62% on VDD, 4.35% on VSS at `u_bank2` (r47 sign-off); 1.64% and 1.79% with the new grid, on a probe of r47's database | r47, probe `grid1` at `ca1a775` | open until routed |
+| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | met at every corner and mode, +31.2 ps at SS after the ECO round | r56 sign-off | met |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | -10.9 ps on 136 endpoints at the walk's AXI read data pins after the ECO round (r51: -15.1 ps on 34); in shift mode reset removal -113.1 ps and hold -33.5 ps from `rst_n` | r56 sign-off | open |
+| Static IR drop, `l2c` | at most 2.5% from the bumps | 1.64% on VDD and 1.79% on VSS with the new grid, routed (r47: 4.62%) | r56 sign-off | met |
 | Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
 | Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps | r35 | open |
@@ -179,10 +182,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   registers; 25 of 30 mutants;
   53,507 cells against the specification's planned 38,000; not yet rebuilt
   with the close-row fix of `c2f6232`.
-- `l2c` (r51): hold -15.1 ps at FF on 34 endpoints, output setup -9.2 ps,
-  reset removal in shift -68.3 ps; 463 slew misses in the journal; IR 4.62%
-  (1.79% with the new grid on a probe, not routed); the port check's tool
-  row; flat timing and the layout checks not run (DRC and LVS passed on
+- `l2c` (r56): hold -10.9 ps at FF on 136 endpoints at the walk's AXI read
+  data pins, reset removal -113.1 ps and hold -33.5 ps in shift mode from
+  `rst_n`; 364 slew misses; the port check's tool row; flat timing and the layout checks not run (DRC and LVS passed on
   r51).
 - Reduced revision: the bank signed off (r58), its second ECO round not yet
   in `make signoff`; the walk's tree at
