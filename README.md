@@ -184,8 +184,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   with the close-row fix of `c2f6232`.
 - `l2c` (r56): hold -10.9 ps at FF on 136 endpoints at the walk's AXI read
   data pins, reset removal -113.1 ps and hold -33.5 ps in shift mode from
-  `rst_n`; 364 slew misses; the port check's tool row; flat timing and the layout checks not run (DRC and LVS passed on
-  r51).
+  `rst_n`; 364 slew misses; the port check's tool row; flat timing and the
+  layout checks not run (DRC and LVS passed on r51).
 - Reduced revision: the bank signed off (r58), its second ECO round not yet
   in `make signoff`; the walk's tree at
   -15.6 ps on its reduced core (r50), not routed; the top placed only (r57).
