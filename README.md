@@ -75,8 +75,9 @@ FF on 136 endpoints, the worst at the walk's AXI read data pins, whose
 nets keep no buffer of the top's, reset removal -113.1 ps and hold -33.5 ps
 in shift mode from `rst_n`, 364 slew misses in the steer unit's fill
 logic, and IR 1.64% on VDD and 1.79% on VSS from the bumps (r47: 4.62%),
-which passes. Structure, crossings, equivalence, routing, power, clocks,
-the SDC checks and the corners passed (runs section 2.44). On r47's
+which passes. Structure, crossings, equivalence, LVS, routing, power,
+clocks, the SDC checks and the corners passed, 20 checks in all (runs
+section 2.44). On r47's
 database the ECO round had routed on its third attempt (r51), after the
 router broke the `clk_reg` trunk's kept wires, which the round now routes
 whole, and that top's full sign-off passed DRC and LVS. The 363 AXI ports
