@@ -194,8 +194,9 @@ layout-checks:
 # runs. Each run's exit status is kept, a failing level does not stop the
 # others, and make fails at the end. VARIANT=reduced builds and judges the
 # reduced revision the same way.
-SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS    ?=
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_TOP_JOBS ?= 12
 judged = build/signoff/$(1)$(if $(filter reduced,$(VARIANT)),-reduced).status
 
 signoff: $(foreach level,$(LEVELS),$(call judged,$(level)))
@@ -210,9 +211,14 @@ $(call eco_results,l2c)/6_final.odb: $(call views,l2c_bank) $(call views,l2c_wal
 	$(MAKE) final-l2c
 	$(MAKE) close-l2c
 
+# The top's DRC alone took 96 minutes at 4 jobs (r51), and the top is
+# judged last, with the machine to itself.
 $(call judged,l2c_bank): LEVEL = l2c_bank
 $(call judged,l2c_walk): LEVEL = l2c_walk
 $(call judged,l2c):      LEVEL = l2c
+$(call judged,l2c_bank): JOBS = $(SIGNOFF_JOBS)
+$(call judged,l2c_walk): JOBS = $(SIGNOFF_JOBS)
+$(call judged,l2c):      JOBS = $(SIGNOFF_TOP_JOBS)
 $(call judged,l2c_bank): $(call eco_results,l2c_bank)/6_final.odb
 $(call judged,l2c_walk): $(call eco_results,l2c_walk)/6_final.odb
 $(call judged,l2c):      $(call eco_results,l2c)/6_final.odb $(call judged,l2c_bank) $(call judged,l2c_walk)
@@ -220,7 +226,7 @@ $(call judged,l2c):      $(call eco_results,l2c)/6_final.odb $(call judged,l2c_b
 $(foreach level,$(LEVELS),$(call judged,$(level))):
 	mkdir -p build/signoff
 	signoff run $(call signoff_config,$(LEVEL)) $(call signoff_vars,$(LEVEL),$(ECO_VARIANT)) $(SIGNOFF_FLAGS) \
-	  -j $(SIGNOFF_JOBS) --out $(call signoff_out,$(LEVEL)); echo $$? > $@
+	  -j $(JOBS) --out $(call signoff_out,$(LEVEL)); echo $$? > $@
 
 clean:
 	rm -rf build/results build/logs build/objects build/reports
