@@ -89,12 +89,13 @@ read by no cell, none failing on r47's netlists).
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. Run r53 was killed for memory, with side runs beside its walk's
-detailed route (runs section 2.38). Run r56, a fresh clone of
-`24ce5f8` started at 05:14 UTC on the day of this commit, builds the walk of
-`9f14b10`, before the fix above, and its figures are in runs/README.rst as
-they come. Its sign-off runs came at the end, one after another, which puts
-the whole command past 6 hours on this machine, so `make signoff` now
-judges each level as soon as it is closed, beside the next level's build.
+detailed route (runs section 2.38). Run r56, a fresh clone of `24ce5f8`,
+built and closed every level to GDS in 4 h 14 min; its walk is that of
+`9f14b10`, before the close-row fix. Its sign-off runs came at the end, one
+after another, and the walk's and the top's could not end within the
+session, so the figures above come from sign-offs of its databases taken by
+hand beside it. `make signoff` now judges each level as soon as it is
+closed, beside the next level's build, and the top with 12 jobs.
 
 In the reduced revision, the bank's ECO round with hold repair (r55) was
 stopped on its fourth route attempt, each having found a new pin without
