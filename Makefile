@@ -240,15 +240,24 @@ clean:
 # The top's eco variant reads the partitions' eco views, so run the
 # partitions' ECO and abstract-% with VARIANT=eco before eco-l2c.
 #
-# close-LEVEL is the round that make signoff runs: sign-off's own parasitics
-# of the routed database, then the ECO with each level's moves. The bank's
-# round is threshold-voltage swaps alone, which keep every wire (run r39).
-# The reduced bank's round repairs hold as well: its swaps left one scan
-# input 1.9 ps short of hold at FF (run r45), which no swap can mend.
-ECO_FULL              = vt_swap,sizeup,swap,sizedown
-ECO_SEQUENCE_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL),vt_swap)
-ECO_SEQUENCE_l2c_walk = $(ECO_FULL)
-ECO_SEQUENCE_l2c      = $(ECO_FULL)
+# close-LEVEL is what make signoff runs: sign-off's own parasitics of the
+# routed database, then the ECO with each level's rounds. ECO_ROUNDS lists
+# each round's moves, and a later round starts from the routed result of
+# the one before and its extraction. The bank's round is threshold-voltage
+# swaps alone, which keep every wire (run r39). The reduced bank's first
+# round repairs hold as well, since its swaps left one scan input 1.9 ps
+# short of hold at FF (run r45), and its routed result read -13.2 ps of
+# setup, which a second round of swaps took to +15.2 ps (runs r55 and r58).
+# The walk's round read 57 ps worse once routed than its estimate (run r56),
+# so it repairs to a wider margin and takes a second round on its own
+# routed result.
+ECO_FULL            = vt_swap,sizeup,swap,sizedown
+ECO_ROUNDS_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL) vt_swap,vt_swap)
+ECO_ROUNDS_l2c_walk = $(ECO_FULL) $(ECO_FULL)
+ECO_ROUNDS_l2c      = $(ECO_FULL)
+ECO_MARGIN_l2c_bank =
+ECO_MARGIN_l2c_walk = 60
+ECO_MARGIN_l2c      =
 
 signoff_config = signoff/$(1)$(if $(filter reduced,$(VARIANT)),_reduced).toml
 signoff_vars   = -D variant=$(2) $(if $(filter l2c,$(1)),-D partitions=$(PARTITION_VARIANT))
@@ -257,7 +266,7 @@ routed_out     = build/signoff/$(1).$(VARIANT)-routed
 close-%:
 	signoff run $(call signoff_config,$*) $(call signoff_vars,$*,$(VARIANT)) \
 	  --only parasitics -j $(NUM_CORES) --out $(call routed_out,$*)
-	$(MAKE) eco-$* ECO_SEQUENCE=$(ECO_SEQUENCE_$*) \
+	$(MAKE) eco-$* ECO_ROUNDS='$(ECO_ROUNDS_$*)' ECO_SETUP_MARGIN=$(ECO_MARGIN_$*) \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(call routed_out,$*)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(call routed_out,$*)/parasitics/FF.spef
 
@@ -267,9 +276,19 @@ eco-%:
 	mkdir -p $(call eco_results,$*)
 	rm -f $(call eco_results,$*)/5_* $(call eco_results,$*)/6_*
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_route.sdc $(call eco_results,$*)/
-	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
-	  ECO_DRIVER=1
+	round=0; slow=$(ECO_SPEF_SLOW); fast=$(ECO_SPEF_FAST); \
+	for sequence in $(or $(ECO_ROUNDS),$(ECO_SEQUENCE),$(ECO_FULL)); do \
+	  round=$$((round + 1)); dir=$(call eco_results,$*); \
+	  if [ $$round -gt 1 ]; then \
+	    mv $$dir/5_4_eco_after.spef $$dir/5_4_eco_round$$((round - 1)).spef; \
+	    slow=$(CURDIR)/$$dir/5_4_eco_round$$((round - 1)).spef; fast=$$slow; \
+	  fi; \
+	  rm -f $$dir/5_4_eco_placed.odb $$dir/5_4_eco_cleared.txt $$dir/5_4_eco_stops.txt; \
+	  $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    ECO_SEQUENCE=$$sequence ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || exit 1; \
+	  $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round \
+	    ECO_DRIVER=1 || exit 1; \
+	done
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 

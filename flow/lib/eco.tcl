@@ -105,6 +105,8 @@ if {[info exists ::env(ECO_EXTRACTION)]} {
       read_spef -corner $corner $::env(ECO_EXTRACTION)
     }
     report_eco_slack after
+    puts [format "eco: after: %d slew and %d capacitance violators" \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   }
   exit
 }
@@ -360,6 +362,29 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# ECO_SEQUENCE narrows the setup repair's moves. With vt_swap alone every
+# change keeps its cell's footprint, so no wire is touched, no hold buffer
+# is added and the round ends after the swaps.
+set eco_sequence [expr {[env_var_exists_and_non_empty ECO_SEQUENCE] ? $::env(ECO_SEQUENCE) : "vt_swap,sizeup,swap,sizedown"}]
+set swaps_only [expr {$eco_sequence eq "vt_swap"}]
+
+# Slew and capacitance
+# The flow's repair read placement estimates, and the routed nets of the
+# walk (99 pins at SS, run r56) and of the top (364) then broke sign-off's
+# 320 ps slew limit. The margins leave room for the wires that this round
+# changes.
+if {!$swaps_only} {
+  set eco_slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 15}]
+  set eco_cap_margin  [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : 15}]
+  set slew_before [sta::max_slew_violation_count]
+  set cap_before  [sta::max_capacitance_violation_count]
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt
+  log_cmd repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_electrical_after.rpt
+  puts [format "eco: slew and capacitance: %d and %d violators before repair, %d and %d after" \
+    $slew_before $cap_before [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 # Setup repair adds no buffer. Rebuffering builds its trees from global
 # routes, which a routed database lacks (RSZ-0075) or holds in part, where
 # the stage stops (RSZ-0074).
@@ -371,11 +396,6 @@ set_placement_padding -global \
 set eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set eco_hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 4}]
 
-# ECO_SEQUENCE narrows the setup repair's moves. With vt_swap alone every
-# change keeps its cell's footprint, so no wire is touched, no hold buffer
-# is added and the round ends after the swaps.
-set eco_sequence [expr {[env_var_exists_and_non_empty ECO_SEQUENCE] ? $::env(ECO_SEQUENCE) : "vt_swap,sizeup,swap,sizedown"}]
-set swaps_only [expr {$eco_sequence eq "vt_swap"}]
 set setup_args [list -setup -sequence $eco_sequence -verbose -setup_margin $eco_setup_margin]
 append_env_var setup_args TNS_END_PERCENT -repair_tns 1
 repair_within_limit {*}$setup_args
