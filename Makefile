@@ -98,6 +98,14 @@ $(call views,l2c_bank): $(call eco_results,l2c_bank)/6_final.odb
 $(call views,l2c_walk): $(call eco_results,l2c_walk)/6_final.odb
 	$(MAKE) abstract-l2c_walk VARIANT=$(ECO_VARIANT)
 
+# The reduced revision stitches its chains in the closed base's order, so
+# each level waits for the base's closed database (make signoff first).
+ifeq ($(VARIANT),reduced)
+$(call results,l2c_bank)/6_final.odb: build/results/asap7/l2c_bank/eco/6_final.odb
+$(call results,l2c_walk)/6_final.odb: build/results/asap7/l2c_walk/eco/6_final.odb
+synth-l2c floorplan-l2c place-l2c cts-l2c route-l2c final-l2c: build/results/asap7/l2c/eco/6_final.odb
+endif
+
 ifneq ($(VARIANT),ci)
 synth-l2c floorplan-l2c place-l2c cts-l2c route-l2c final-l2c: $(call views,l2c_bank) $(call views,l2c_walk)
 endif
