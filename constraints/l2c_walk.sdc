@@ -75,6 +75,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 700 $data_outputs
   set_output_delay {*}$outside -min 0   $data_outputs
 
+  # The top's AXI ports reach these pins over wires with no buffer of the
+  # top's own, and the top times them against its own flops, which it
+  # aims at the middle of the walk's tree range rather than at the walk's
+  # mean arrival. That put them 10.9 ps short of hold at FF in run r56,
+  # where the walk alone met hold by 3.6 ps, so the walk holds them 25 ps
+  # ahead of its mean.
+  set_input_delay  {*}$outside -min -25 [get_ports -filter "direction == input" axi_*]
+
   set_input_delay  {*}$outside -max 588 $test_inputs
   set_input_delay  {*}$outside -min 0   $test_inputs
   set_output_delay {*}$outside -max 588 $test_outputs
