@@ -87,6 +87,26 @@ partition: this is a tool row in tb/pending, and
 scripts/check_partition_ports.py stands in (357 buffered in the walk, 6
 read by no cell, none failing on r47's netlists).
 
+The machine was replaced between sessions and every build folder was
+lost, so every level is being rebuilt from committed files. Run r59, a
+`make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh clone of
+`f185b6e` started at 12:38 UTC, rebuilt the bank exactly (35 swaps) and its
+`make signoff` judged it SIGNOFF PASS with 27 checks passed, setup +0.028
+ps and hold +5.891 ps, the figures of r56 (runs section 2.46). Its walk
+routed globally with no overflow at -174.1 ps, on the same group compare,
+and its walk ECO round and top had not ended when this was written. Run
+r60 registered the miss table's group compares a cycle ahead: the walk's
+bench passed, but the cone moved to the compares' own inputs (-191.2 ps at
+the start of the tree's repair, against -161.8 ps), so the change was not
+committed (runs section 2.47). This is the second of three attempts at the
+walk's setup. The third is in the Makefile and has not run yet: the walk's
+ECO takes two rounds, the second from the first's routed result and
+extraction, and repairs to 60 ps, since r56's round read 57 ps worse once
+routed than its estimate. Every round that may buffer now repairs slew and
+capacitance first (the walk's 99 and the top's 364 slew misses), and the
+walk holds its AXI inputs 25 ps ahead of its mean arrival for the top's
+hold at those pins. None of these three changes has been run.
+
 No `make signoff` from a clean checkout has yet run to its end in one
 command. Run r53 was killed for memory, with side runs beside its walk's
 detailed route (runs section 2.38). Run r56, a fresh clone of `24ce5f8`,
@@ -105,8 +125,10 @@ threshold-voltage swaps on that database (r58) read +15.2 ps and +4.1 ps,
 and `signoff run signoff/l2c_bank_reduced.toml -D variant=reduced_eco_eco`
 on it read SIGNOFF PASS with 28 checks passed, the frozen check against
 r56's closed bank and the lock among them, so the reduced bank is signed
-off. `make signoff VARIANT=reduced` runs one ECO round, and the second,
-swaps alone, is run by hand for now (runs section 2.45). The reduced walk's tree repair
+off. `make signoff VARIANT=reduced` now runs both rounds, the second from the
+first's routed result, and waits for the base's closed databases, whose
+chain order the revision keeps; this has not yet run end to end, and the
+reduced bank's views in handoff/reduced come from r58 (runs section 2.45). The reduced walk's tree repair
 ended at -15.6 ps in the
 flow's view on a core grown by 8.64 um (r50), not routed. The reduced top,
 placed against views of those two (r57), passes the floorplan check: die
@@ -125,11 +147,11 @@ measured so far.
 | Setup at SS, `l2c_bank`, func mode | WNS at least 0 | +0.03 ps after 35 swaps (routed: -23.5 ps) | r44 sign-off | met |
 | Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r44 sign-off | met |
 | Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
-| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock included | r44 sign-off at `3a3f045` | met |
+| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock included; again in r59's `make signoff` (27 passed, record not applicable to a recording run) | r44 sign-off at `3a3f045`, r59 at `f185b6e` | met |
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | -277.9 ps under sign-off's extraction, 1,552 endpoints; -109.0 ps on 496 after the ECO round's reroute (r47: -195.5 ps and -112.1 ps) | r56 sign-off | open |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | -277.9 ps under sign-off's extraction, 1,552 endpoints; -109.0 ps on 496 after the ECO round's reroute (r47: -195.5 ps and -112.1 ps); -174.1 ps at global routing and -171.1 ps under sign-off's extraction before the ECO round in r59 | r56 sign-off, r59 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | +3.6 ps after the ECO round (-25.0 ps before it) | r56 sign-off | met |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, ir, structure, DRC, LVS and gate-level simulation among them; failed: slack (setup), clocks (2 port registers 69.6 ps from the mean against 58.8 ps), electrical (99 pins over the slew limit at SS), record (no row); mutants open | r56 sign-off at `24ce5f8` (RTL of `9f14b10`) | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
