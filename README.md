@@ -105,7 +105,7 @@ extraction, and repairs to 60 ps, since r56's round read 57 ps worse once
 routed than its estimate. Every round that may buffer now repairs slew and
 capacitance first (the walk's 99 and the top's 364 slew misses), and the
 walk holds its AXI inputs 25 ps ahead of its mean arrival for the top's
-hold at those pins. None of these three changes has been run.
+hold at those pins. Of these, only the slew repair has run, in the first round of r61 on r59's walk (54 violators to none in its estimate), which was stopped for memory before routing (runs section 2.48).
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. Run r53 was killed for memory, with side runs beside its walk's
