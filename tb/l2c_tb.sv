@@ -3056,6 +3056,28 @@ module l2c_tb;
     end
   endtask
 
+  // Waits until every request to the group is answered but those of one
+  // line, whose fetch is held back
+  task automatic wait_group(input logic [27:0] lbn, input int held_bank, input int timeout = 5000);
+    longint start;
+    bit     busy;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      busy = send_queue.size() > 0 || presenting;
+      for (int tag = 0; tag < 256; tag++) begin
+        if (tag_busy[tag] && accept_cycle[tag] >= 0
+            && expected[tag].word[RSP_LBN_LSB + 6 +: 22] == lbn[27:6]
+            && expected[tag].word[RSP_LBN_LSB + 4 +: 2] != 2'(held_bank)) begin
+          busy = 1'b1;
+        end
+      end
+      if (cycle - start > timeout) begin
+        abort($sformatf("timeout: requests to group %h outstanding after %0d cycles", lbn[27:6], timeout));
+      end
+    end while (busy);
+  endtask
+
   task automatic closes_on_every_entry(input int level3);
     logic [31:0] parks;
     int          cold;
@@ -3089,6 +3111,44 @@ module l2c_tb;
       end
       wait_outstanding(group + 1);
       idle(40);
+    end
+
+    // Closes behind long sequences, while the slow fetches still hold the
+    // entries. Lines 0 and 2 of every group are cached, and line 3 of every
+    // even group.
+    for (int group = 0; group < 32; group++) begin
+      if (group % 2 == 0) begin
+        // Line 3 takes an UPDATE with lines 0 and 2 right behind it, and
+        // four lookups of the cold line follow. Line 0's sequence walks
+        // those waiters, so line 3's marker closes line 3 while line 2's
+        // UPDATE is still listed. A close of line 2 sent then would end its
+        // pending state ahead of the replay, and the lookups of line 2
+        // behind would read the line without the UPDATE.
+        update(entry_line(level3, group, 3) + 28'd4, 3, 40'h34_0000 + 40'(group), 8'h01);
+        update(entry_line(level3, group, 0) + 28'd4, 3, 40'h35_0000 + 40'(group), 8'h01);
+        update(entry_line(level3, group, 2), 15, 40'h36_0000 + 40'(group * 16), 8'h01);
+        for (int i = 0; i < 4; i++) begin
+          lookup(entry_line(level3, group, 1) + 28'(i));
+        end
+        for (int i = 0; i < 24; i++) begin
+          lookup(entry_line(level3, group, 2) + 28'(4 + i % 4), 0, (i == 0) ? 0 : 4);
+        end
+      end else begin
+        // Lines 0 and 2 take UPDATEs behind one of line 3 of the group
+        // below, whose lookups then wait for its marker. Their long sequence
+        // holds the sender while both markers come back, so the entry owes
+        // two closes at once, and the close of line 0, sent first, must
+        // leave line 2's owed.
+        update(entry_line(level3, group - 1, 3), 3, 40'h30_0000 + 40'(group), 8'h01);
+        update(entry_line(level3, group, 0) + 28'd4, 3, 40'h31_0000 + 40'(group), 8'h01);
+        update(entry_line(level3, group, 2) + 28'd4, 3, 40'h32_0000 + 40'(group), 8'h01);
+        for (int i = 0; i < 20; i++) begin
+          lookup(entry_line(level3, group - 1, 3) + 28'(i % 4));
+        end
+        wait_group(entry_line(level3, group - 1, 0), cold_bank(group - 1));
+      end
+      wait_group(entry_line(level3, group, 0), cold_bank(group));
+      idle(60);
     end
     wait_responses();
     dram.read_delay.delete();
