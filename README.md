@@ -63,8 +63,11 @@ With the new grid over the waiter store's SRAMs its IR drop is 0.37% (r47:
 0.76%). Its sign-off read SIGNOFF FAIL with 23 checks passed, DRC, LVS and
 gate-level simulation among them, and failed on setup, on 99 slew misses at
 SS, on two port registers of the waiter store clocked 69.6 ps from the mean
-against 58.8 ps, and on record; its benches catch 25 of 30 mutants against
-26.
+against 58.8 ps, and on record; its benches caught 25 of 30 mutants against
+26 at r56. Run entries now also makes entries owe two closes at once and
+closes a line while another line's update waits, and the walk's mutants
+check (`signoff run signoff/l2c_walk.toml --only mutants`, bench of
+`dabcb11`) catches 27 of 30 and 16 of 20 in control logic, both bars met.
 
 The top is routed against both closed partitions. In run r56, with the
 new top grid (M7 at 5.4 um, M8 at 6.25 um, M9 at 12.5 um) and repair with
