@@ -109,9 +109,23 @@ if {$mode eq "shift"} {
   set_output_delay {*}$register_outside -min 0    $register_test_outputs
 
   # The resets are asserted asynchronously and released through two-flop
-  # synchronizers, so they get a bound in place of a budget.
+  # synchronizers, so they get a bound in place of a budget, and in the
+  # func mode no hold or removal check.
   set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
-  set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+  if {$mode eq "func"} {
+    set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+  } else {
+    # The shift mode times the resets as inputs that change at the mean
+    # arrival (min 0), and reads removal at the synchronizers' first stage
+    # and hold at the scan flops' reset muxes (r56: -113.1 ps and -33.5 ps
+    # at SS). The flow holds them to the same early budget, so that its
+    # hold repair sees those paths. Their setup stays under the bound,
+    # which replaces the clocked check that the late budget of 0 gives.
+    set_input_delay {*}$core_outside     -max 0 [get_ports rst_n]
+    set_input_delay {*}$core_outside     -min 0 [get_ports rst_n]
+    set_input_delay {*}$register_outside -max 0 [get_ports rst_reg_n]
+    set_input_delay {*}$register_outside -min 0 [get_ports rst_reg_n]
+  }
 
   # The flow alone times the test controls and the chains' inputs. They
   # change only in shift, which sign-off times at its own period, and the
