@@ -202,7 +202,6 @@ module l2c_walk_miss_table
   logic [N-1:0]        match;
   logic                match_any;
   logic                match_collecting;
-  logic [ENTRY_W-1:0]  match_entry;
   logic                in_access;
   logic                in_marker;
   logic                join_entry;
@@ -230,12 +229,10 @@ module l2c_walk_miss_table
 
   always_comb begin
     match_collecting = 1'b0;
-    match_entry      = '0;
     for (int e = 0; e < N; e++) begin
       match[e] = entry_valid[e] && (entry_group[e] == compare_group);
       if (match[e]) begin
         match_collecting = collecting[e];
-        match_entry      = ENTRY_W'(e);
       end
     end
   end
@@ -263,26 +260,52 @@ module l2c_walk_miss_table
   // new list. The sender splices kept waiters back only in cycles without a
   // message or a pass step, so that every list end written in a cycle takes
   // the same value.
-  logic [ENTRY_W-1:0]  target;
   logic                target_taken;
   logic                target_list_valid;
   logic [6:0]          target_tail;
-  logic                target_restart;
   logic [6:0]          head_value;
   logic [6:0]          tail_value;
 
-  assign target            = allocate ? spare_entry : match_entry;
-  assign target_taken      = take && !pick_close_q && (pick_entry_q == target);
-  assign target_list_valid = join_entry && !target_taken && list_valid[target];
-  assign target_tail       = list_tail[target];
+  // The selects by target take its one-hot form, so that no encoded
+  // index lies between the group compare and the selected entry's state:
+  // match_sel marks the highest matching entry, whose collecting flag
+  // match_collecting gives (entry 0 where none matches), spare_sel the spare entry, pick_sel the picked
+  // entry, and target_sel the target.
+  logic [N-1:0]        match_sel;
+  logic [N-1:0]        spare_sel;
+  logic [N-1:0]        pick_sel;
+  logic [N-1:0]        target_sel;
+
+  logic                higher;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      higher = 1'b0;
+      for (int h = e + 1; h < N; h++) begin
+        higher = higher | match[h];
+      end
+      match_sel[e]  = (e == 0) ? !higher : (match[e] && !higher);
+      spare_sel[e]  = (spare_entry == ENTRY_W'(e));
+      pick_sel[e]   = (pick_entry_q == ENTRY_W'(e));
+      target_sel[e] = allocate ? spare_sel[e] : match_sel[e];
+    end
+  end
+
+  always_comb begin
+    target_tail = '0;
+    for (int e = 0; e < N; e++) begin
+      target_tail = target_tail | (target_sel[e] ? list_tail[e] : 7'd0);
+    end
+  end
+
+  assign target_taken      = take && !pick_close_q && ((target_sel & pick_sel) != '0);
+  assign target_list_valid = join_entry && !target_taken && ((target_sel & list_valid) != '0);
 
   logic                collect_step;
   assign splice_hold = in_valid || (collect_active && key_loaded && !link_busy);
   assign head_value  = collect_step ? collect_cursor : in_access ? record_index : splice_head;
   assign tail_value  = collect_step ? collect_cursor : in_access ? record_index : splice_tail;
 
-  assign target_restart = allocate || !line_waiting[target][in_bank]
-                       || (target_taken && (pick_bank_q == in_bank));
 
   // --------------------------------------------------------------------------
   // Collecting walk over the allocation list
@@ -990,7 +1013,7 @@ module l2c_walk_miss_table
                      && !(step_busy && (step_index == ENTRY_W'(e)))
                      && !(!send_idle && send_entry[e])
                      && !(hand_pending && (pick_entry_q == ENTRY_W'(e)))
-                     && !(join_entry && (match_entry == ENTRY_W'(e)));
+                     && !(join_entry && match_sel[e]);
     end
   end
 
@@ -1176,7 +1199,18 @@ module l2c_walk_miss_table
     assign is_fetched = pass_fetch && (spare_entry == ENTRY_W'(e));
     assign is_pick    = entry_take && (pick_entry_q == ENTRY_W'(e));
     assign is_send    = splice_valid && splice_kept && send_entry[e];
-    assign is_target  = (allocate || join_entry) && (target == ENTRY_W'(e));
+    assign is_target  = (allocate || join_entry) && target_sel[e];
+
+    // Where this entry is the target, the target's list, line and pick
+    // state are this entry's own.
+    logic target_restart;
+    logic own_list_valid;
+    logic own_taken;
+
+    assign own_taken      = take && !pick_close_q && pick_sel[e];
+    assign own_list_valid = join_entry && !own_taken && list_valid_q;
+    assign target_restart = allocate || !waiting_q[in_bank]
+                         || (own_taken && (pick_bank_q == in_bank));
     assign is_move    = cursor_match && (move_entry == ENTRY_W'(e));
     assign is_step    = (step_index == ENTRY_W'(e));
     assign is_release = release_found && (release_entry == ENTRY_W'(e));
@@ -1371,7 +1405,7 @@ module l2c_walk_miss_table
     logic head_clock;
     logic tail_clock;
 
-    assign head_write = is_send || (is_target && !target_list_valid) || (is_move && collect_new);
+    assign head_write = is_send || (is_target && !own_list_valid) || (is_move && collect_new);
     assign tail_write = (is_send && !list_valid_q) || is_target || is_move;
 
     l2c_clock_gate u_head_gate (
