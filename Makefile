@@ -17,9 +17,15 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 # The flow's own Makefile runs serially (under -j its floorplan SDC has no
 # rule), so that make -j2 signoff builds the two partitions side by side.
+# A run repeats exactly only at the same thread count, so each level's is
+# fixed: the walk builds at WALK_CORES beside the bank at NUM_CORES (14
+# threads on this machine's 15 cores), and its closed database of run r63
+# was built at 6.
+WALK_CORES ?= 6
+cores   = $(if $(filter l2c_walk,$(1)),$(WALK_CORES),$(NUM_CORES))
 orfs    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build FLOW_VARIANT=$(VARIANT) \
-            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE) \
+            NUM_CORES=$(call cores,$(1)) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE) \
             PARTITION_VARIANT=$(PARTITION_VARIANT)
 results = build/results/asap7/$(1)/$(VARIANT)
 
