@@ -239,6 +239,7 @@ module l2c_tb;
 
   bit               leaf_block      [logic [29:0]];
   longint           fetch_issue     [64];
+  int               group_fetches   [logic [33:0]];
   bit               counting_fetches = 1'b0;
   longint           leaf_fetch_edges [$];
   int               leaf_fetches_done = 0;
@@ -388,6 +389,10 @@ module l2c_tb;
     outstanding--;
   endfunction
 
+  function automatic int fetches_of(input logic [33:0] group);
+    return group_fetches.exists(group) ? group_fetches[group] : 0;
+  endfunction
+
   function automatic void link_step();
     int tag;
 
@@ -408,6 +413,7 @@ module l2c_tb;
     // outside every node means that a pointer was read from the wrong data.
     if (axi_arvalid && axi_arready) begin
       fetch_issue[axi_arid] = cycle;
+      group_fetches[axi_araddr[39:6]] = fetches_of(axi_araddr[39:6]) + 1;
       if (core_reset_cycles == 0 && !map_node.exists(axi_araddr[39:9])) begin
         fail($sformatf("fetch of %h, where the map has no node", axi_araddr));
       end
@@ -3165,10 +3171,93 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
+  // An UPDATE of a cached line needs only the line's address, so the walk
+  // answers it with ADDR and fetches nothing, also on an entry whose last
+  // use handed a line of the same bank over at its fetch's last beat. Each
+  // step hands over a cold line of bank 3 from leaf node 0 or 1, holds the
+  // next entry with a slow fetch from node 2 or 3, and then sends the
+  // UPDATE, which takes the entry just handed over, because a free entry is
+  // given out lowest first. The steps reach the entries in turn and leave
+  // 31 slow fetches, so a last cold line must find the 32nd entry free.
+  // UPDATEs of eight handed lines then find no free entry, and the
+  // allocation pass gives them entries, again with no fetch.
+  function automatic logic [27:0] handed_line(input int level3, input int step);
+    return lbn_at(level3, 0, step / 16, 4 * (step % 16) + 3);
+  endfunction
+
+  function automatic logic [27:0] holding_line(input int level3, input int step);
+    return lbn_at(level3, 0, 2 + step / 16, 4 * (step % 16) + 1 + step % 2);
+  endfunction
+
+  function automatic void plan_handed_hits(input int level3);
+    for (int node = 0; node < 4; node++) begin
+      build_leaf(lbn_at(level3, 0, node, 0), 1'b1);
+    end
+  endfunction
+
+  function automatic void expect_no_fetch(input logic [27:0] lbn, input int earlier, input string name);
+    if (fetches_of(group_of(lbn)) != earlier) begin
+      fail($sformatf("%s: the UPDATE of cached line %h fetched its group %0d times, expected none", name,
+                     line_of(lbn), fetches_of(group_of(lbn)) - earlier));
+    end
+  endfunction
+
+  task automatic hits_on_handed_entries(input int level3);
+    logic [27:0] cached;
+    int          earlier [8];
+
+    // Leaf nodes known, and the first UPDATE's line cached
+    for (int node = 0; node < 4; node++) begin
+      lookup(lbn_at(level3, 0, node, 60));
+    end
+    lookup(lbn_at(level3, 0, 3, 63));
+    wait_quiet();
+
+    dram.read_latency = 40;
+    dram.clear_statistics();
+    for (int step = 0; step < 31; step++) begin
+      dram.read_delay[group_of(holding_line(level3, step))] = 7000;
+    end
+    cached = lbn_at(level3, 0, 3, 63);
+    for (int step = 0; step < 31; step++) begin
+      lookup(handed_line(level3, step) + 28'(pick(16)));
+      wait_outstanding(step);
+      lookup(holding_line(level3, step) + 28'(pick(16)));
+      earlier[0] = fetches_of(group_of(cached));
+      update(cached + 28'(pick(8)), 7, random_chunk(), random_flags(), 12);
+      wait_outstanding(step + 1);
+      expect_no_fetch(cached, earlier[0], $sformatf("step %0d", step));
+      cached = handed_line(level3, step);
+    end
+    lookup(handed_line(level3, 31) + 28'(pick(16)));
+    wait_outstanding(31);
+    if (dram.peak_in_flight != 32) begin
+      fail($sformatf("31 slow fetches and a cold line kept %0d fetches in flight at peak, expected 32",
+                     dram.peak_in_flight));
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      earlier[i] = fetches_of(group_of(handed_line(level3, 24 + i)));
+      update(handed_line(level3, 24 + i) + 28'(pick(8)), 7, random_chunk(), random_flags());
+    end
+    wait_outstanding(31);
+    for (int i = 0; i < 8; i++) begin
+      expect_no_fetch(handed_line(level3, 24 + i), earlier[i], "listed");
+    end
+    wait_responses();
+    dram.read_delay.delete();
+    dram.read_latency = 380;
+    wait_quiet();
+    check_dram_lines();
+  endtask
+
   task automatic run_entries();
     plan_entry_closes(62);
+    plan_handed_hits(61);
     case_start("entries: close answers on every miss entry");
     closes_on_every_entry(62);
+    case_start("entries: hit misses on entries freed by hand-overs");
+    hits_on_handed_entries(61);
   endtask
 
   task automatic run_full();
