@@ -3189,9 +3189,10 @@ module l2c_tb;
     return lbn_at(level3, 0, 2 + step / 16, 4 * (step % 16) + 1 + step % 2);
   endfunction
 
+  // Empty windows, so that the case before keeps its random stimulus
   function automatic void plan_handed_hits(input int level3);
     for (int node = 0; node < 4; node++) begin
-      build_leaf(lbn_at(level3, 0, node, 0), 1'b1);
+      build_leaf(lbn_at(level3, 0, node, 0), 1'b0);
     end
   endfunction
 
