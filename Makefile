@@ -272,6 +272,7 @@ ECO_ROUNDS_l2c      = $(ECO_FULL)
 ECO_MARGIN_l2c_bank =
 ECO_MARGIN_l2c_walk = 60
 ECO_MARGIN_l2c      =
+ECO_REPAIR_DESIGN_l2c = 0
 
 signoff_config = signoff/$(1)$(if $(filter reduced,$(VARIANT)),_reduced).toml
 signoff_vars   = -D variant=$(2) $(if $(filter l2c,$(1)),-D partitions=$(PARTITION_VARIANT))
@@ -280,7 +281,7 @@ routed_out     = build/signoff/$(1).$(VARIANT)-routed
 close-%:
 	signoff run $(call signoff_config,$*) $(call signoff_vars,$*,$(VARIANT)) \
 	  --only parasitics -j $(NUM_CORES) --out $(call routed_out,$*)
-	$(MAKE) eco-$* ECO_ROUNDS='$(ECO_ROUNDS_$*)' ECO_SETUP_MARGIN=$(ECO_MARGIN_$*) \
+	$(MAKE) eco-$* ECO_ROUNDS='$(ECO_ROUNDS_$*)' ECO_SETUP_MARGIN=$(ECO_MARGIN_$*) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN_$*) \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(call routed_out,$*)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(call routed_out,$*)/parasitics/FF.spef
 

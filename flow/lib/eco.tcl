@@ -372,8 +372,12 @@ set swaps_only [expr {$eco_sequence eq "vt_swap"}]
 # The flow's repair read placement estimates, and the routed nets of the
 # walk (99 pins at SS, run r56) and of the top (364) then broke sign-off's
 # 320 ps slew limit. The margins leave room for the wires that this round
-# changes.
-if {!$swaps_only} {
+# changes. At the top the repair rebuffered 379 nets and resized 277 cells
+# (run r64), and the round's reroute then took some spine nets on detours
+# five times their length (fill_addr[20]: 1,497 um against 287 um, -2.28
+# ns), so the top's rounds leave it out (ECO_REPAIR_DESIGN = 0).
+set eco_repair_design [expr {![env_var_exists_and_non_empty ECO_REPAIR_DESIGN] || $::env(ECO_REPAIR_DESIGN)}]
+if {!$swaps_only && $eco_repair_design} {
   set eco_slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 15}]
   set eco_cap_margin  [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : 15}]
   set slew_before [sta::max_slew_violation_count]
