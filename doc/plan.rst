@@ -1308,7 +1308,12 @@ The RTL is frozen at commit ``9f14b10``, whose logic is that of ``a0f6d0e``
 check's Icarus build reads them). One change to the frozen RTL followed, at
 ``c2f6232``: a close row's group register of the walk's miss table loads
 only while a row is free (design review case P7, found by bench run
-``+test=rows``). There the walk's last round passes
+``+test=rows``). A timing restructure of the same table followed at
+``52ff25e``: its selects by the target entry take the entry's one-hot flag
+instead of its encoded index, which global routing showed to lie in the
+walk's worst cone (runs section 2.50). No register changed, and
+``tests/proofs/miss_table_onehot_equiv.sh`` proves the table equal to the
+one before. There the walk's last round passes
 every bench run but ``+test=review`` and ``+test=cold_rand``, whose miss
 interval (12.12 cycles a miss against 12.0) is listed with its cause in
 section 4.4. The walk placed on its own at ``a0f6d0e`` reads -53.0 ps in the

@@ -33,110 +33,71 @@ the bottom centre, the journal SRAMs and the spine between the rows.
 
 The design is **not signed off**. The RTL is frozen at commit `9f14b10` (the
 logic of `a0f6d0e`, with six declarations moved ahead of their use so that
-Icarus reads them), with one later fix at `c2f6232`: a close row's group
-register in the walk's miss table now loads only while a row is free
-(design review case P7). Bench run `rows`, written to catch surviving
-mutants, found it; it failed on `9f14b10` and passes with the fix, with the
-walk's 15 bench items. The frozen outline is in plan section 10.11.
+Icarus reads them), with two later changes, both in the walk's miss table.
+At `c2f6232` a close row's group register loads only while a row is free
+(design review case P7, found by bench run `rows`). At `52ff25e` the
+table's selects by the target entry take the entry's one-hot flag instead
+of its encoded index, a timing restructure whose cause is the walk's worst
+global-route path (runs section 2.50). No register changed with it, and
+tests/proofs/miss_table_onehot_equiv.sh proves the table equal to the one
+before. The frozen outline is in plan section 10.11.
 
-The bank is signed off. Run r44, a `make -j2 signoff` from a fresh clone of
-`3a3f045`, rebuilt it from synthesis (1,563 and 151 hold buffers, no router
-marker, 35 threshold-voltage swaps in its ECO round), and `signoff run
-signoff/l2c_bank.toml -D variant=eco` on that database read SIGNOFF PASS with
-28 checks passed, the lock check included (setup +0.03 ps at SS, hold +5.9
-ps at FF, runs section 2.30). Runs r47 and r56 rebuilt the same bank.
+The bank is signed off. Run r62, a `make -j2 signoff` from a fresh clone of
+`97b1baf` with an empty build folder, rebuilt it exactly (35 threshold-voltage
+swaps in its ECO round) and judged it SIGNOFF PASS with 27 checks passed
+(record not applicable to a recording run), setup +0.028 ps at SS and hold
++5.891 ps at FF, the figures of r44, r56 and r59 (runs section 2.49).
 
-The walk is routed with no marker but not signed off. In run r56, a fresh
-clone of `24ce5f8` whose walk differs from r47's only in the grid over the
-waiter store's SRAMs, it read -277.9 ps of setup at SS and -25.0 ps of hold
-at FF under sign-off's extraction, and -109.0 ps on 496 endpoints and +3.6
-ps after its ECO round (r47: -195.5 ps before and -112.1 ps after). Its
-setup is bound by one cone of the miss table, the group compare of 32
-entries and 8 close rows reduced into every entry's `all_hit_q`, about 20
-cells across the table, and by the length of its routed nets: r56's
-placement differs from r47's by 0.05% of wire length and its global route
-read 97 ps worse. Repair with global routes (r52) reached -39.4 ps in its
-own estimate and -143.7 ps once its changed nets were routed globally, so
-the estimates of changed nets are about 100 ps too kind at this density,
-and the walk's flow does not use that step (runs sections 2.39 and 2.44).
-With the new grid over the waiter store's SRAMs its IR drop is 0.37% (r47:
-0.76%). Its sign-off read SIGNOFF FAIL with 23 checks passed, DRC, LVS and
-gate-level simulation among them, and failed on setup, on 99 slew misses at
-SS, on two port registers of the waiter store clocked 69.6 ps from the mean
-against 58.8 ps, and on record; its benches caught 25 of 30 mutants against
-26 at r56. Run entries now also makes entries owe two closes at once and
-closes a line while another line's update waits, and the walk's mutants
-check (`signoff run signoff/l2c_walk.toml --only mutants`, bench of
-`dabcb11`) catches 27 of 30 and 16 of 20 in control logic, both bars met.
+The walk is being closed on the new miss table (run r63, a clone of
+`52ff25e` at six threads), and is not yet signed off. Its tree's setup repair ended at +0.4 ps (r62 on the RTL before: -29.6 ps
+on 41 endpoints), and global routing at -88.9 ps and -10,353 ps in all
+with no overflow (r62: -197.9 ps and -130,659 ps), so the group compare's
+cone no longer leads. Its detailed route ended with no marker, and
+sign-off's parasitics read -118.8 ps on 663 endpoints and -10.3 ps of hold
+before its ECO rounds (r59 on the RTL before: -171.1 ps on 2,484).
+Its first ECO round, repairing to the walk's 60 ps margin, reached +19.0
+ps of setup and +4.0 ps of hold in its estimate after 85 minutes, most of
+them held at +20 ps by the sender's status register; its reroute and the
+second round had not ended when this was written (runs section 2.50).
+On the new table its mutants were caught at 26 of 30 and 16 of 20 in
+control logic, and at 27 of 30 and 17 of 20 once run `entries` gained hit
+misses on entries freed by hand-overs (bench of `606c6f1`), both bars met
+(`signoff run signoff/l2c_walk.toml --only mutants`,
+runs/r63/l2c_walk_mutants*.txt). The survivors are listed with the open
+items below. The last whole sign-off of a walk is r56's on the RTL before the two changes: SIGNOFF FAIL on setup
+(-109.0 ps after one ECO round), 99 slew misses, two port registers 69.6 ps
+from the mean against 58.8 ps, and record.
 
-The top is routed against both closed partitions. In run r56, with the
-new top grid (M7 at 5.4 um, M8 at 6.25 um, M9 at 12.5 um) and repair with
-its global routes, its ECO round added 269 hold buffers and routed in one
-attempt with no marker, and its sign-off, taken without DRC and the bench's
-checks, read setup met at every corner (+31.2 ps at SS), hold -10.9 ps at
-FF on 136 endpoints, the worst at the walk's AXI read data pins, whose
-nets keep no buffer of the top's, reset removal -113.1 ps and hold -33.5 ps
-in shift mode from `rst_n`, 364 slew misses in the steer unit's fill
-logic, and IR 1.64% on VDD and 1.79% on VSS from the bumps (r47: 4.62%),
-which passes. Structure, crossings, equivalence, LVS, routing, power,
-clocks, the SDC checks and the corners passed, 20 checks in all (runs
-section 2.44). On r47's
-database the ECO round had routed on its third attempt (r51), after the
-router broke the `clk_reg` trunk's kept wires, which the round now routes
-whole, and that top's full sign-off passed DRC and LVS. The 363 AXI ports
-that run straight to the walk's pins, where the walk buffers them, read as
-unbuffered in sign-off's port check, which does not look inside a
-partition: this is a tool row in tb/pending, and
-scripts/check_partition_ports.py stands in (357 buffered in the walk, 6
-read by no cell, none failing on r47's netlists).
-
-The machine was replaced between sessions and every build folder was
-lost, so every level is being rebuilt from committed files. Run r59, a
-`make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh clone of
-`f185b6e` started at 12:38 UTC, rebuilt the bank exactly (35 swaps) and its
-`make signoff` judged it SIGNOFF PASS with 27 checks passed, setup +0.028
-ps and hold +5.891 ps, the figures of r56 (runs section 2.46). Its walk
-routed globally with no overflow at -174.1 ps, on the same group compare,
-and its walk ECO round and top had not ended when this was written. Run
-r60 registered the miss table's group compares a cycle ahead: the walk's
-bench passed, but the cone moved to the compares' own inputs (-191.2 ps at
-the start of the tree's repair, against -161.8 ps), so the change was not
-committed (runs section 2.47). This is the second of three attempts at the
-walk's setup. The third is in the Makefile and has not run yet: the walk's
-ECO takes two rounds, the second from the first's routed result and
-extraction, and repairs to 60 ps, since r56's round read 57 ps worse once
-routed than its estimate. Every round that may buffer now repairs slew and
-capacitance first (the walk's 99 and the top's 364 slew misses), and the
-walk holds its AXI inputs 25 ps ahead of its mean arrival for the top's
-hold at those pins. Of these, only the slew repair has run, in the first round of r61 on r59's walk (54 violators to none in its estimate), which was stopped for memory before routing (runs section 2.48).
+The top has no database on the closed partitions of this RTL yet. Run r64
+took the top of `5180505` to its ECO round against the bank's views and
+views of r62's walk from its tree (runs section 2.51). The flow now times
+`rst_n` and `rst_reg_n` as sign-off's shift mode does, and its hold repair
+mended r56's shift-mode misses at their cause: removal at the reset
+synchronizer's first stage reads +80.0 ps at SS (r56: -113.1 ps), and
+neither those paths nor the walk's AXI read data pins (r56: -10.9 ps)
+appear among the worst hold paths. The ECO round, with the slew repair that
+`4e79edd` gave every round, rebuffered 379 of the top's nets, and its reroute
+took spine nets on detours five times their length, which read -2.28 ns of
+setup; the top's rounds now leave that repair out (`027aa07`), as r56's
+did. Hold at the request port's inputs (-22.9 ps on 146 endpoints at FF)
+and 158 slew misses are open on r64.
 
 No `make signoff` from a clean checkout has yet run to its end in one
-command. Run r53 was killed for memory, with side runs beside its walk's
-detailed route (runs section 2.38). Run r56, a fresh clone of `24ce5f8`,
-built and closed every level to GDS in 4 h 14 min; its walk is that of
-`9f14b10`, before the close-row fix. Its sign-off runs came at the end, one
-after another, and the walk's and the top's could not end within the
-session, so the figures above come from sign-offs of its databases taken by
-hand beside it. `make signoff` now judges each level as soon as it is
-closed, beside the next level's build, and the top with 12 jobs.
+command. In r62 the bank was closed 65 minutes after the start and the
+walk reached global routing in 53 minutes, but its walk was stopped after
+its detailed route once r63 had shown the new miss table to cut the cone.
+The walk now builds at a fixed 6 threads beside the bank at 8
+(`WALK_CORES` in the Makefile), so that the run repeats r63's walk exactly.
 
-In the reduced revision, the bank's ECO round with hold repair (r55) was
-stopped on its fourth route attempt, each having found a new pin without
-access, and started again it routed whole with no marker, at -13.2 ps of
-setup and +4.1 ps of hold in its own extraction. A round of 118
-threshold-voltage swaps on that database (r58) read +15.2 ps and +4.1 ps,
-and `signoff run signoff/l2c_bank_reduced.toml -D variant=reduced_eco_eco`
-on it read SIGNOFF PASS with 28 checks passed, the frozen check against
-r56's closed bank and the lock among them, so the reduced bank is signed
-off. `make signoff VARIANT=reduced` now runs both rounds, the second from the
-first's routed result, and waits for the base's closed databases, whose
-chain order the revision keeps; this has not yet run end to end, and the
-reduced bank's views in handoff/reduced come from r58 (runs section 2.45). The reduced walk's tree repair
-ended at -15.6 ps in the
-flow's view on a core grown by 8.64 um (r50), not routed. The reduced top,
-placed against views of those two (r57), passes the floorplan check: die
-591.22 x 234.04 um, channels at most 11.98 um, and 652 pins kept and 149
-north pins moved with the edge.
+In the reduced revision, the bank is signed off on the base's unchanged
+RTL (r58: SIGNOFF PASS with 28 checks passed, the frozen check against the
+closed base bank and the lock among them, setup +15.2 ps, hold +4.1 ps;
+its views are in handoff/reduced). The reduced walk must be built again on
+the new miss table, since its frozen check compares it with the closed
+base walk, and the reduced top after it; neither has been built on this
+RTL. The reduced top, placed against earlier views (r57), passes the
+floorplan check: die 591.22 x 234.04 um, channels at most 11.98 um, and
+652 pins kept and 149 north pins moved with the edge.
 
 Figures come from the runs of runs/README.rst at the commits named there,
 the bench figures from `signoff run signoff/l2c.toml --only bench` at the
@@ -150,20 +111,20 @@ measured so far.
 | Setup at SS, `l2c_bank`, func mode | WNS at least 0 | +0.03 ps after 35 swaps (routed: -23.5 ps) | r44 sign-off | met |
 | Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r44 sign-off | met |
 | Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
-| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock included; again in r59's `make signoff` (27 passed, record not applicable to a recording run) | r44 sign-off at `3a3f045`, r59 at `f185b6e` | met |
+| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock included; again in `make signoff` of r59 and r62 (27 passed, record not applicable to a recording run), setup +0.028 ps, hold +5.891 ps | r44 sign-off at `3a3f045`, r62 at `97b1baf` | met |
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | -277.9 ps under sign-off's extraction, 1,552 endpoints; -109.0 ps on 496 after the ECO round's reroute (r47: -195.5 ps and -112.1 ps); -174.1 ps at global routing and -171.1 ps under sign-off's extraction before the ECO round in r59 | r56 sign-off, r59 | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | +3.6 ps after the ECO round (-25.0 ps before it) | r56 sign-off | met |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | one-hot miss table (r63): -88.9 ps at global routing, -118.8 ps on 663 endpoints under sign-off's extraction before the ECO rounds, +19.0 ps in the first round's estimate, routed figure not yet read; RTL before (r56): -109.0 ps on 496 after one ECO round | r63, r56 sign-off | open |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, +4.0 ps in the first round's estimate (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, ir, structure, DRC, LVS and gate-level simulation among them; failed: slack (setup), clocks (2 port registers 69.6 ps from the mean against 58.8 ps), electrical (99 pins over the slew limit at SS), record (no row); mutants open | r56 sign-off at `24ce5f8` (RTL of `9f14b10`) | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
-| Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,507 synthesized | `a0f6d0e` | under the bar, over the plan |
+| Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,271 synthesized (53,495 before the one-hot selects) | `52ff25e`, r63 | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
 | Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | met at every corner and mode, +31.2 ps at SS after the ECO round | r56 sign-off | met |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | -10.9 ps on 136 endpoints at the walk's AXI read data pins after the ECO round (r51: -15.1 ps on 34); in shift mode reset removal -113.1 ps and hold -33.5 ps from `rst_n` | r56 sign-off | open |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | r64 (walk views from its tree): -22.9 ps on 146 endpoints at the request port's inputs; shift-mode removal from `rst_n` +80.0 ps at SS (r56: -113.1 ps) and the walk's AXI pins out of the hold report (r56: -10.9 ps) | r64 side sign-off, r56 | open |
 | Static IR drop, `l2c` | at most 2.5% from the bumps | 1.64% on VDD and 1.79% on VSS with the new grid, routed (r47: 4.62%) | r56 sign-off | met |
 | Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
@@ -175,7 +136,7 @@ measured so far.
 | Cold walk | 47.5 cycles a miss (plan) | 75.8 | bench at `736366a`, cold_rand | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
 | Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
-| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 25 of 30 (16 of 20 control) on the walk of `3a3f045` with the bench of `a8bed8b` | walk_mutants2 | open |
+| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 27 of 30 (17 of 20 control) on the one-hot miss table with the bench of `606c6f1` | signoff --only mutants | met |
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
@@ -200,24 +161,34 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   attempts. An entry is held about 388 cycles against the 383 or 384 that
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away.
-- `l2c_bank`: signed off (r44, repeated by r47 and r56); hold buffers 214
-  over the aim of 1,500, most on input port registers whose minimum input
-  delay is 0 ps.
-- `l2c_walk` (r47): setup -112.1 ps at SS after its ECO round, bound by
-  routed net lengths that the estimates before routing leave out (runs
-  section 2.39); 99 pins over the slew limit; port skew at two waiter
-  registers; 25 of 30 mutants;
-  53,507 cells against the specification's planned 38,000; not yet rebuilt
-  with the close-row fix of `c2f6232`.
-- `l2c` (r56): hold -10.9 ps at FF on 136 endpoints at the walk's AXI read
-  data pins, reset removal -113.1 ps and hold -33.5 ps in shift mode from
-  `rst_n`; 364 slew misses; the port check's tool row; flat timing and the
-  layout checks not run (DRC and LVS passed on r51).
-- Reduced revision: the bank signed off (r58), its second ECO round not yet
-  in `make signoff`; the walk's tree at
-  -15.6 ps on its reduced core (r50), not routed; the top placed only (r57).
-- Hand-off views of every level, `make signoff` from a clean checkout in one
-  command within 6 hours, and release 1.0.
+- `l2c_bank`: signed off (r44, repeated by r47, r56, r59 and r62); hold
+  buffers 214 over the aim of 1,500, most on input port registers whose
+  minimum input delay is 0 ps.
+- `l2c_walk` (r63, one-hot miss table): its two ECO rounds, routed
+  figure and sign-off not yet read. Its first round's setup repair spent 85
+  minutes, most of them held at +20 ps by the sender's status register
+  (from a landing beat's ID through the miss table's slot match), short of
+  its 60 ps margin. The two port registers of r56's port-skew miss (69.6
+  ps against 58.8 ps) and its 99 slew misses are not yet judged on this
+  RTL. 53,271 cells against the specification's planned 38,000. Mutant
+  survivors: 3 (a clock inverted at one waiter row's link gate, a write
+  half a cycle early that no zero-delay simulation tells apart), 5 (row 7
+  of the write count, which no sequence can claim), 10 (proved equivalent,
+  tests/proofs/ecc_syndrome_equiv.sh), 92 (a pass delay of up to four
+  cycles that no bench check bounds), 98 (equivalent while at most one
+  valid entry matches a group, which the allocation rules keep) and 103 (a
+  leaked entry, not yet reached by any run).
+- `l2c` (r64, on views of r62's walk from its tree): hold -22.9 ps at FF
+  on 146 endpoints at the request port's inputs; 158 slew and 81
+  capacitance misses, most in the steer unit's fill logic, after an ECO
+  round whose slew repair is now left out of the top's rounds; the port
+  check's tool row; flat timing and the layout checks not run on this RTL
+  (DRC and LVS passed on r51). The top's hold buffers were 2,031 against
+  the plan's hundreds.
+- Reduced revision: the bank signed off (r58); the walk and the top to be
+  built again on the one-hot miss table.
+- Hand-off views of the walk and the top, `make signoff` from a clean
+  checkout in one command within 6 hours, and release 1.0.
 
 ## Tools
 
