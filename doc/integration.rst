@@ -251,23 +251,26 @@ views of each revision will follow their sign-off.
 ============
 
 The design is not signed off. The RTL is frozen at commit ``9f14b10``, whose
-logic is that of ``a0f6d0e``, with one later fix to the walk's close rows at
-``c2f6232``. The open items are listed below with their latest figures.
+logic is that of ``a0f6d0e``, with a fix to the walk's close rows at
+``c2f6232`` and a timing restructure of the walk's miss table at ``52ff25e``
+(one-hot selects by the target entry, proved equal to the table before).
+The open items are listed below with their latest figures.
 
 - The miss interval is 12.12 cycles a miss in both runs that measure it
   (review B1 and cold_rand) against 12.0, and cold walks take 75.8 cycles a
   miss against the plan's 47.5.
-- ``l2c_bank`` is signed off (r44 at ``3a3f045``, SIGNOFF PASS). Its outline,
-  pins and views are final.
-- ``l2c_walk`` misses setup by 112.1 ps at SS after its ECO round (r47),
-  misses the slew limit at 101 pins, and has 25 of 30 mutants caught. Its
-  drop is 0.37% on a probe with the present grid. It has 53,507 synthesized
-  cells against the specification's 38,000 (sign-off's bar 57,000).
-- ``l2c`` misses hold by 15.1 ps at FF on 34 endpoints after its ECO round,
-  output setup by 9.2 ps on two ``ext_data`` bits and reset removal in
-  shift mode by 68.3 ps (r51), with 463 slew misses in the journal.
-- The reduced revision's bank is signed off (r58), its walk is through its
-  clock tree, and its top is placed against their views (r57).
+- ``l2c_bank`` is signed off (r44 at ``3a3f045``, SIGNOFF PASS, and again
+  in r62). Its outline, pins and views are final.
+- ``l2c_walk`` on the new miss table (r63) reads -118.8 ps of setup at SS
+  under sign-off's parasitics after routing and before its ECO rounds,
+  which are not yet finished, and catches 27 of 30 mutants. Its pins and
+  outline are unchanged. It has 53,271 synthesized cells against the
+  specification's 38,000 (sign-off's bar 57,000).
+- ``l2c`` on views of an earlier walk (r64) misses hold by 22.9 ps at FF
+  on 146 endpoints at the request port's inputs and the slew limit at 158
+  pins; its reset removal in shift mode is met (+80.0 ps at SS).
+- The reduced revision's bank is signed off (r58); its walk and top are
+  to be built again on the new miss table.
 - Line and branch coverage and mutants at the top are not counted while two
   bench runs fail.
 - Not yet built are flat timing across the hierarchy on routed levels, the
