@@ -57,8 +57,12 @@ sign-off's parasitics read -118.8 ps on 663 endpoints and -10.3 ps of hold
 before its ECO rounds (r59 on the RTL before: -171.1 ps on 2,484).
 Its first ECO round, repairing to the walk's 60 ps margin, reached +19.0
 ps of setup and +4.0 ps of hold in its estimate after 85 minutes, most of
-them held at +20 ps by the sender's status register; its reroute and the
-second round had not ended when this was written (runs section 2.50).
+them held at +20 ps by the sender's status register. Routed with no
+marker, the round read -28.0 ps on 4 endpoints (-53.4 ps in all), -3.6 ps
+of hold on 2, and no slew or capacitance violator in its own extraction
+(r56 after one round on the RTL before: -109.0 ps on 496). The second
+round and the sign-off of the first round's database had not ended when
+this was written (runs section 2.50).
 On the new table its mutants were caught at 26 of 30 and 16 of 20 in
 control logic, and at 27 of 30 and 17 of 20 once run `entries` gained hit
 misses on entries freed by hand-overs (bench of `606c6f1`), both bars met
@@ -115,8 +119,8 @@ measured so far.
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | one-hot miss table (r63): -88.9 ps at global routing, -118.8 ps on 663 endpoints under sign-off's extraction before the ECO rounds, +19.0 ps in the first round's estimate, routed figure not yet read; RTL before (r56): -109.0 ps on 496 after one ECO round | r63, r56 sign-off | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, +4.0 ps in the first round's estimate (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | one-hot miss table (r63): -88.9 ps at global routing, -118.8 ps on 663 endpoints under sign-off's extraction before the ECO rounds, -28.0 ps on 4 after the first round's reroute (its own extraction), second round not ended; RTL before (r56): -109.0 ps on 496 after one ECO round | r63, r56 sign-off | open |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, -3.6 ps on 2 after the first round's reroute (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, ir, structure, DRC, LVS and gate-level simulation among them; failed: slack (setup), clocks (2 port registers 69.6 ps from the mean against 58.8 ps), electrical (99 pins over the slew limit at SS), record (no row); mutants open | r56 sign-off at `24ce5f8` (RTL of `9f14b10`) | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
@@ -164,8 +168,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
 - `l2c_bank`: signed off (r44, repeated by r47, r56, r59 and r62); hold
   buffers 214 over the aim of 1,500, most on input port registers whose
   minimum input delay is 0 ps.
-- `l2c_walk` (r63, one-hot miss table): its two ECO rounds, routed
-  figure and sign-off not yet read. Its first round's setup repair spent 85
+- `l2c_walk` (r63, one-hot miss table): -28.0 ps of setup on 4 endpoints
+  and -3.6 ps of hold on 2 after its first ECO round, its second round and
+  its sign-off not yet read. Its first round's setup repair spent 85
   minutes, most of them held at +20 ps by the sender's status register
   (from a landing beat's ID through the miss table's slot match), short of
   its 60 ps margin. The two port registers of r56's port-skew miss (69.6
