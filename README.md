@@ -16,8 +16,8 @@ pin edges facing east into the escape channels, and the logic below them.
 
 ![Walk engine after its ECO round](doc/images/l2c_walk_routed.png)
 
-The second picture shows the walk engine of run r56 after its ECO round
-and reroute (drawn by the same script from `6_final.def` of the eco
+The second picture shows the walk engine of run r63 after its first ECO
+round and reroute (drawn by the same script from `6_final.def` of its eco1
 variant): the fill buffer's two SRAMs on the west edge facing east, the
 waiter store's two on the east edge, and the 40% density region under the
 south AXI pin band.
