@@ -60,11 +60,14 @@ ps of setup and +4.0 ps of hold in its estimate after 85 minutes, most of
 them held at +20 ps by the sender's status register. Routed with no
 marker, the round read -28.0 ps on 4 endpoints (-53.4 ps in all), -3.6 ps
 of hold on 2, and no slew or capacitance violator (r56 after one round on
-the RTL before: -109.0 ps on 496). Sign-off of that database passed the
-slew and capacitance limits, hold, LVS, routing, the bench, coverage,
-power and equivalence, and failed setup by the same 28.0 ps on 4
+the RTL before: -109.0 ps on 496). Sign-off of that database read SIGNOFF FAIL
+with 25 checks passed, the slew and capacitance limits, hold, LVS, DRC,
+routing, IR, the bench, coverage, mutants, gate-level simulation and
+equivalence among them. It failed setup by the same 28.0 ps on 4
 endpoints, from a landing beat's ID register to the sender's message
-kind. The second round read -17.1 ps on 2 endpoints and +4.1 ps of hold
+kind, port skew at two waiter link registers (90.8 ps after the mean
+against 58.8 ps), clock slew at two scan lockup latches (82.8 ps at TT
+against 60 ps), and record. The second round read -17.1 ps on 2 endpoints and +4.1 ps of hold
 once routed, on the same path (runs section 2.50); its sign-off had not
 ended when this was written.
 On the new table its mutants were caught at 26 of 30 and 16 of 20 in
@@ -125,7 +128,7 @@ measured so far.
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Setup at SS, `l2c_walk`, routed | WNS at least 0 | one-hot miss table (r63): -88.9 ps at global routing, -118.8 ps on 663 endpoints under sign-off's extraction before the ECO rounds, -28.0 ps on 4 after the first round (sign-off of its database), -17.1 ps on 2 after the second round's reroute (its own extraction); RTL before (r56): -109.0 ps on 496 after one ECO round | r63, r56 sign-off | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
-| Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, ir, structure, DRC, LVS and gate-level simulation among them; failed: slack (setup), clocks (2 port registers 69.6 ps from the mean against 58.8 ps), electrical (99 pins over the slew limit at SS), record (no row); mutants open | r56 sign-off at `24ce5f8` (RTL of `9f14b10`) | open |
+| Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -28.0 ps on 4), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches), record (row of r56) | r63 first ECO round (variant eco1) at `52ff25e` | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,271 synthesized (53,495 before the one-hot selects) | `52ff25e`, r63 | under the bar, over the plan |
@@ -181,8 +184,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   minutes, most of them held at +20 ps by the sender's status register
   (from a landing beat's ID through the miss table's slot match), short of
   its 60 ps margin. The slew misses are gone (none in sign-off of the first
-  round's database); port skew at the waiter registers is not yet read on
-  this RTL. 53,271 cells against the specification's planned 38,000. Mutant
+  round's database). Port skew at two waiter link registers, 90.8 ps
+  after the mean against 58.8 ps (r56: 69.6 ps), and clock slew at two
+  scan lockup latches, 82.8 ps at TT against 60 ps, fail. 53,271 cells against the specification's planned 38,000. Mutant
   survivors: 3 (a clock inverted at one waiter row's link gate, a write
   half a cycle early that no zero-delay simulation tells apart), 5 (row 7
   of the write count, which no sequence can claim), 10 (proved equivalent,
