@@ -29,15 +29,15 @@ l2c_bank-reduced,timed_endpoints,27626
 l2c_bank-reduced,wire_length_um,256119
 l2c_walk,bench_hit_latency_cycles,12
 l2c_walk,bench_hit_lookups_per_cycle,1
-l2c_walk,cell_area_um2,9130.59
+l2c_walk,cell_area_um2,9180.97
 l2c_walk,core_area_um2,18532.1
 l2c_walk,die_area_um2,19134.2
 l2c_walk,excepted_endpoints,0
 l2c_walk,exceptions,4
-l2c_walk,hold_slack_ns,0.003575
+l2c_walk,hold_slack_ns,0.004057
 l2c_walk,period_ns,1.176
-l2c_walk,power_mw,24.7108
-l2c_walk,setup_slack_ns,-0.109028
-l2c_walk,synth_cells,52979
+l2c_walk,power_mw,24.7417
+l2c_walk,setup_slack_ns,-0.017075
+l2c_walk,synth_cells,53267
 l2c_walk,timed_endpoints,45994
-l2c_walk,wire_length_um,541830
+l2c_walk,wire_length_um,528281

@@ -68,8 +68,9 @@ endpoints, from a landing beat's ID register to the sender's message
 kind, port skew at two waiter link registers (90.8 ps after the mean
 against 58.8 ps), clock slew at two scan lockup latches (82.8 ps at TT
 against 60 ps), and record. The second round read -17.1 ps on 2 endpoints and +4.1 ps of hold
-once routed, on the same path (runs section 2.50); its sign-off had not
-ended when this was written.
+once routed, on the same path, and its sign-off (r65, the judging that
+`make signoff` runs) read SIGNOFF FAIL with 25 checks passed, failing
+setup (-17.1 ps on 2) and clocks as above (runs section 2.50).
 On the new table its mutants were caught at 26 of 30 and 16 of 20 in
 control logic, and at 27 of 30 and 17 of 20 once run `entries` gained hit
 misses on entries freed by hand-overs (bench of `606c6f1`), both bars met
@@ -128,7 +129,7 @@ measured so far.
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Setup at SS, `l2c_walk`, routed | WNS at least 0 | one-hot miss table (r63): -88.9 ps at global routing, -118.8 ps on 663 endpoints under sign-off's extraction before the ECO rounds, -28.0 ps on 4 after the first round (sign-off of its database), -17.1 ps on 2 after the second round's reroute (its own extraction); RTL before (r56): -109.0 ps on 496 after one ECO round | r63, r56 sign-off | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
-| Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -28.0 ps on 4), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches), record (row of r56) | r63 first ECO round (variant eco1) at `52ff25e` | open |
+| Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,271 synthesized (53,495 before the one-hot selects) | `52ff25e`, r63 | under the bar, over the plan |
