@@ -92,7 +92,13 @@ appear among the worst hold paths. The ECO round, with the slew repair that
 took spine nets on detours five times their length, which read -2.28 ns of
 setup; the top's rounds now leave that repair out (`027aa07`), as r56's
 did. Hold at the request port's inputs (-22.9 ps on 146 endpoints at FF)
-and 158 slew misses are open on r64.
+and 158 slew misses are open on r64. Run r66 took the top of `280ea2a`
+against r63's routed walk (before its ECO rounds) through an ECO round
+without that repair (runs section 2.52): setup between registers is met
+at every corner and mode and the clocks check passes, and it fails output
+setup at `scan_out[3]` by 32.7 ps (launched inside `u_bank0`), hold at
+the request port's inputs by 14.7 ps on 42 endpoints at FF, and the slew
+limit at 364 pins at SS, most at the inputs of hold buffers.
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. In r62 the bank was closed 65 minutes after the start and the
@@ -136,7 +142,7 @@ measured so far.
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
 | Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | met at every corner and mode, +31.2 ps at SS after the ECO round | r56 sign-off | met |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | r64 (walk views from its tree): -22.9 ps on 146 endpoints at the request port's inputs; shift-mode removal from `rst_n` +80.0 ps at SS (r56: -113.1 ps) and the walk's AXI pins out of the hold report (r56: -10.9 ps) | r64 side sign-off, r56 | open |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | r66 (on r63's routed walk before its ECO): -14.7 ps on 42 endpoints at the request port's inputs; shift-mode removal from `rst_n` met (r64: +80.0 ps at SS, r56: -113.1 ps) and no miss at the walk's AXI pins (r56: -10.9 ps) | r66 and r64 side sign-offs, r56 | open |
 | Static IR drop, `l2c` | at most 2.5% from the bumps | 1.64% on VDD and 1.79% on VSS with the new grid, routed (r47: 4.62%) | r56 sign-off | met |
 | Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
@@ -195,13 +201,14 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   cycles that no bench check bounds), 98 (equivalent while at most one
   valid entry matches a group, which the allocation rules keep) and 103 (a
   leaked entry, not yet reached by any run).
-- `l2c` (r64, on views of r62's walk from its tree): hold -22.9 ps at FF
-  on 146 endpoints at the request port's inputs; 158 slew and 81
-  capacitance misses, most in the steer unit's fill logic, after an ECO
-  round whose slew repair is now left out of the top's rounds; the port
-  check's tool row; flat timing and the layout checks not run on this RTL
-  (DRC and LVS passed on r51). The top's hold buffers were 2,031 against
-  the plan's hundreds.
+- `l2c` (r66, on views of r63's routed walk before its ECO): hold -14.7
+  ps at FF on 42 endpoints at the request port's inputs; output setup
+  -32.7 ps at `scan_out[3]`; 364 slew misses at SS, most at hold buffers'
+  inputs; the port check's tool row; flat timing and the layout checks not
+  run on this RTL (DRC and LVS passed on r51). The top's hold buffers were
+  1,830 after global routing and 337 more cells in its ECO round, against
+  the plan's hundreds. The top has not been built on the walk's closed
+  database.
 - Reduced revision: the bank signed off (r58); the walk and the top to be
   built again on the one-hot miss table.
 - Hand-off views of the walk and the top, `make signoff` from a clean
