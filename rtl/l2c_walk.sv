@@ -188,6 +188,12 @@ module l2c_walk
     in_slot   <= miss_slot;
   end
 
+  // The slot of the ID that the beat register holds after this edge, for
+  // the miss table's landing match of the next cycle
+  logic [4:0]           land_slot_next;
+
+  assign land_slot_next = axi_rvalid ? axi_rid[4:0] : beat_id[4:0];
+
   always_ff @(posedge beat_clock) begin
     beat_id   <= axi_rid;
     beat_data <= axi_rdata;
@@ -401,6 +407,7 @@ module l2c_walk
     .pass_fetch_group  (pass_fetch_group),
     .land_valid        (land_valid),
     .land_slot         (land_slot),
+    .land_slot_next    (land_slot_next),
     .land_error        (land_error),
     .land_last         (land_last),
     .land_clean        (land_clean),

@@ -83,6 +83,7 @@ module l2c_walk_miss_table
   // Fill buffer
   input  logic                 land_valid,
   input  logic [4:0]           land_slot,
+  input  logic [4:0]           land_slot_next,
   input  logic                 land_error,
   input  logic                 land_last,
   input  logic                 land_clean,
@@ -672,6 +673,7 @@ module l2c_walk_miss_table
   end
 
   logic [N-1:0]        landing_slot;
+  logic [N-1:0]        land_match;
   logic                handoff;
   logic [1:0]          landing_bank;
   always_comb begin
@@ -715,7 +717,7 @@ module l2c_walk_miss_table
     landing_entry = '0;
     landing_lines = '0;
     for (int e = 0; e < N; e++) begin
-      landing_slot[e]  = (slot[e] == land_slot) && (data_state[e] == DATA_FETCH);
+      landing_slot[e]  = land_match[e] && (data_state[e] == DATA_FETCH);
       landing_ready[e] = landing_slot[e] && !collecting[e] && (line_waiting[e] != 4'd0)
                       && ((line_waiting[e] & (line_waiting[e] - 4'd1)) == 4'd0)
                       && ((line_waiting[e] & (line_open[e] | line_close[e] | line_all_hit[e]
@@ -1166,8 +1168,10 @@ module l2c_walk_miss_table
   // Entry registers, one set for each entry
   // --------------------------------------------------------------------------
   logic land_matches_wait;
+  logic fetch_slot_lands;
 
   assign land_matches_wait = land_valid && (land_slot == set_slot);
+  assign fetch_slot_lands  = (fetch_slot == land_slot_next);
 
   for (genvar e = 0; e < N; e++) begin : g_state
     logic       is_spare;
@@ -1214,7 +1218,7 @@ module l2c_walk_miss_table
     assign is_move    = cursor_match && (move_entry == ENTRY_W'(e));
     assign is_step    = (step_index == ENTRY_W'(e));
     assign is_release = release_found && (release_entry == ENTRY_W'(e));
-    assign is_landing = land_valid && (slot_q == land_slot);
+    assign is_landing = land_valid && land_match[e];
 
     // Entry flags
     always_ff @(posedge clk) begin
@@ -1312,10 +1316,13 @@ module l2c_walk_miss_table
 
     // Slot, on a clock gated by its write
     logic slot_clock;
+    logic slot_write;
+
+    assign slot_write = (is_step && ((set_wait && !land_matches_wait) || set_fetch)) || is_fetched;
 
     l2c_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((is_step && ((set_wait && !land_matches_wait) || set_fetch)) || is_fetched),
+      .enable      (slot_write),
       .test_enable (scan_en),
       .gclk        (slot_clock)
     );
@@ -1323,6 +1330,21 @@ module l2c_walk_miss_table
     always_ff @(posedge slot_clock) begin
       slot_q <= fetch_slot;
     end
+
+    // Slot match with the landing beat, a cycle ahead. The register takes
+    // the compare of this entry's slot as it stands after the edge with the
+    // slot of the ID that the beat register takes at the same edge, so that
+    // it equals (slot_q == land_slot) in every cycle. The landing cycle then
+    // starts from this register instead of the beat ID's compare, which
+    // opened the walk's worst path, beat_id to the sender's status through
+    // the landing entry's selects (run r65, -17.1 ps at SS).
+    logic land_match_q;
+
+    always_ff @(posedge clk) begin
+      land_match_q <= slot_write ? fetch_slot_lands : (slot_q == land_slot_next);
+    end
+
+    assign land_match[e] = land_match_q;
 
     // Line states
     always_ff @(posedge clk) begin

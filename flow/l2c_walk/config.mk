@@ -21,6 +21,13 @@ export SDC_FILE      = constraints/l2c_walk.sdc
 # ----------------------------------------------------------------------------
 export SCAN_CHAINS = clk:0,1,2,3,4,5,6,7
 
+# Each chain starts and ends on a flop of the free clock, since its first
+# and last flops are port registers that sign-off holds within 5% of the
+# period of the mean arrival. Run r63 ended chain 3 and began chain 4 on a
+# waiter link row whose gate hung on the register branch's leaf level,
+# 90.8 ps after the mean at SS (run r65).
+export SCAN_PORT_FLOPS = free
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -65,6 +72,15 @@ export TNS_END_PERCENT = 10
 # move later where their flops' paths allow (flow/lib/balance_gates.tcl),
 # keeping 10 ps of hold at the gated flops.
 export GATE_SKEW_HOLD_MARGIN = 10
+
+# A register or latch clock pin that its leaf reaches with more than 55 ps
+# of estimated slew, or from more than 50 um, gets a buffer of its own
+# beside it (flow/lib/clock_sinks.tcl). In run r63 a scan lockup latch and
+# the flop before it sat 76 um from their leaf buffer and read 82.8 ps at
+# TT against sign-off's 60 ps (run r65); on r63's tree the rule buffers 11
+# pins in 5 groups and the worst estimate goes from 60.7 to 50.5 ps.
+export CLOCK_SINK_SLEW     = 55
+export CLOCK_SINK_DISTANCE = 50
 
 # Hold is repaired to 8 ps, as at the bank and the top. At the common 15 ps
 # the tree's repair added 1,005 hold buffers in run r42, and with them the

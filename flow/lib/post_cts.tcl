@@ -5,6 +5,7 @@
 source $::env(FLOW_LIB)/macro_clocks.tcl
 source $::env(FLOW_LIB)/balance_gates.tcl
 source $::env(FLOW_LIB)/repair.tcl
+source $::env(FLOW_LIB)/clock_sinks.tcl
 attach_macro_clocks
 
 # The port delays count from the mean clock arrival, which exists only
@@ -27,6 +28,13 @@ if {[env_var_exists_and_non_empty GATE_SKEW_HOLD_MARGIN]} {
 # SRAMs 70 ps ahead of their earliest launching register at SS, about
 # 45 ps at FF, which covers most of their 50 ps hold
 balance_macro_clocks clk 70
+
+# A local buffer for register clock pins that their leaf reaches with too
+# slow an edge or from too far, where the level asks
+# (flow/lib/clock_sinks.tcl)
+if {[env_var_exists_and_non_empty CLOCK_SINK_SLEW]} {
+  repair_clock_sinks $::env(CLOCK_SINK_SLEW) $::env(CLOCK_SINK_DISTANCE) BUFx4_ASAP7_75t_L
+}
 
 # The tree before repair, kept for analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

@@ -233,6 +233,64 @@ foreach group $::env(SCAN_CHAINS) {
     }
   }
 
+  # Where the level asks (SCAN_PORT_FLOPS = free), each chain starts and
+  # ends on a flop of the free clock, the nearest one to its scan_in and to
+  # its scan_out, because a chain's first and last flops are port registers,
+  # which sign-off holds within 5% of the period of the mean clock arrival.
+  # A gated group's flops may sit outside that window after the tree:
+  # run r63's walk put the link row that ended chain 3 and began chain 4 at
+  # 467 ps against a mean of 376 ps at SS (run r65, check clocks).
+  set heads {}
+  set tails {}
+  if {[info exists ::env(SCAN_PORT_FLOPS)] && $::env(SCAN_PORT_FLOPS) eq "free"} {
+    set free {}
+    dict for {branch members} $by_branch {
+      set driver ""
+      foreach iterm [[$block findNet $branch] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      if {![string match ICG* $driver]} {
+        foreach inst $members {
+          if {![string match *first_stage* [$inst getName]]} {
+            lappend free $inst
+          }
+        }
+      }
+    }
+    if {[llength $free] < 2 * [llength $indices]} {
+      error "scan: clock $clock has [llength $free] free flops for the ends of [llength $indices] chains"
+    }
+    foreach index $indices {
+      foreach {end port} [list heads "scan_in\[$index\]" tails "scan_out\[$index\]"] {
+        set point [port_centre $port]
+        set best  ""
+        set gap   Inf
+        foreach inst $free {
+          set step [distance $point [dict get $centres $inst]]
+          if {$step < $gap} {
+            set best $inst
+            set gap  $step
+          }
+        }
+        dict set $end $index $best
+        set at   [lsearch -exact $free $best]
+        set free [lreplace $free $at $at]
+        set branch [[[$best findITerm CLK] getNet] getName]
+        set left   [dict get $by_branch $branch]
+        set at     [lsearch -exact $left $best]
+        dict set by_branch $branch [lreplace $left $at $at]
+      }
+    }
+    dict for {branch members} $by_branch {
+      if {![llength $members]} {
+        dict unset by_branch $branch
+      }
+    }
+    puts "Scan chain ends on $clock: [dict size $heads] chains start and end on flops of the free clock"
+  }
+
   # Groups in order of distance
   set flops {}
   set here  [port_centre "scan_in\[[lindex $indices 0]\]"]
@@ -255,14 +313,18 @@ foreach group $::env(SCAN_CHAINS) {
   }
 
   # Equal shares, the first chains one flop longer
-  set share [expr {$total / $count}]
-  set extra [expr {$total % $count}]
+  set inner [llength $flops]
+  set share [expr {$inner / $count}]
+  set extra [expr {$inner % $count}]
   set first 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set index   [lindex $indices $chain]
     set length  [expr {$share + ($chain < $extra)}]
     set members [lrange $flops $first [expr {$first + $length - 1}]]
     incr first $length
+    if {[dict exists $heads $index]} {
+      set members [concat [list [dict get $heads $index]] $members [list [dict get $tails $index]]]
+    }
     if {![llength $members]} {
       continue
     }
