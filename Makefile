@@ -273,6 +273,13 @@ ECO_MARGIN_l2c_bank =
 ECO_MARGIN_l2c_walk = 60
 ECO_MARGIN_l2c      =
 ECO_REPAIR_DESIGN_l2c = 0
+# The walk's and the top's rounds read the project's SDC again at the mean
+# clock arrival on sign-off's parasitics (flow/lib/eco.tcl). The top's hold
+# repair keeps 15 ps: r66's round read 18.7 ps worse once routed than its
+# estimate at the req_data inputs, 9.4 ps of it from the reference pin.
+ECO_SOURCE_SDC_l2c      = 1
+ECO_SOURCE_SDC_l2c_walk = 1
+ECO_HOLD_MARGIN_l2c     = 15
 
 signoff_config = signoff/$(1)$(if $(filter reduced,$(VARIANT)),_reduced).toml
 signoff_vars   = -D variant=$(2) $(if $(filter l2c,$(1)),-D partitions=$(PARTITION_VARIANT))
@@ -282,6 +289,7 @@ close-%:
 	signoff run $(call signoff_config,$*) $(call signoff_vars,$*,$(VARIANT)) \
 	  --only parasitics -j $(NUM_CORES) --out $(call routed_out,$*)
 	$(MAKE) eco-$* ECO_ROUNDS='$(ECO_ROUNDS_$*)' ECO_SETUP_MARGIN=$(ECO_MARGIN_$*) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN_$*) \
+	  ECO_SOURCE_SDC=$(ECO_SOURCE_SDC_$*) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$*) \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(call routed_out,$*)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(call routed_out,$*)/parasitics/FF.spef
 

@@ -82,6 +82,16 @@ export PLACE_DENSITY = 0.50
 # leaves repair to the resize step.
 export GPL_TIMING_DRIVEN = 0
 
+# Slew and capacitance are repaired with margins, and long nets get
+# repeaters after the placement repair (flow/l2c/resize.tcl): the routed
+# slews of r66 read a median 1.29 and a 90th percentile of 1.89 times their
+# placement estimates on the 364 pins over the limit at SS, and a 40%
+# margin covers about 80% of them. ECO_REPAIR_DESIGN stays off at the top
+# (see the Makefile).
+export SLEW_MARGIN     = 40
+export CAP_MARGIN      = 20
+export POST_RESIZE_TCL = $(DESIGN_DIR)/resize.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

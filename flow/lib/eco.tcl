@@ -25,6 +25,28 @@ proc report_eco_slack {when} {
     [worst_slack -min] [sta::endpoint_violation_count min]]
 }
 
+# Port budgets count from the mean clock arrival, which the written SDC of
+# the routed database holds as the reference pin that the flow picked with
+# its own estimates. Where the level asks (ECO_SOURCE_SDC), the project's
+# SDC is read again with the tree marked as built, so that the pin is
+# picked on sign-off's parasitics as sign-off picks it, and the parasitics
+# are read again after it (its set_load). In run r66 the top's round held
+# the inputs to u_merge/g_queue[3].u_queue/g_entry[2].stored[60]'s clock,
+# 9.4 ps after sign-off's reference at FF, and its hold repair, estimated
+# at +4.0 ps, read -14.7 ps at the req_data inputs once routed.
+proc read_mean_sdc {spef_files} {
+  if {![env_var_exists_and_non_empty ECO_SOURCE_SDC] || !$::env(ECO_SOURCE_SDC)} {
+    return
+  }
+  set ::clock_tree_built 1
+  source $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  foreach {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+  puts "eco: the project's SDC read again at this layout's mean clock arrival"
+}
+
 # Repair past the buffer limit
 proc repair_within_limit {args} {
   if {[catch {log_cmd repair_timing {*}$args} message]} {
@@ -101,9 +123,12 @@ if {[info exists ::env(ECO_EXTRACTION)]} {
   extract_to $::env(ECO_EXTRACTION)
   if {[info exists ::env(ECO_REPORT)]} {
     set_propagated_clock [all_clocks]
+    set spef_files {}
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $::env(ECO_EXTRACTION)
+      lappend spef_files $corner $::env(ECO_EXTRACTION)
     }
+    read_mean_sdc $spef_files
     report_eco_slack after
     puts [format "eco: after: %d slew and %d capacitance violators" \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -329,6 +354,8 @@ foreach {corner spef} $spef_files {
   read_spef -corner $corner $spef
 }
 
+read_mean_sdc $spef_files
+
 report_eco_slack before
 
 # ----------------------------------------------------------------------------
@@ -443,9 +470,12 @@ if {$swaps_only} {
   set ::env(ECO_EXTRACTION) $::env(RESULTS_DIR)/5_4_eco_after.spef
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_EXTRACTION)
+  set spef_files {}
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+    lappend spef_files $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
   }
+  read_mean_sdc $spef_files
   report_eco_slack after
   exit
 }
