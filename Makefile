@@ -264,7 +264,8 @@ clean:
 # setup, which a second round of swaps took to +15.2 ps (runs r55 and r58).
 # The walk's round read 57 ps worse once routed than its estimate (run r56),
 # so it repairs to a wider margin and takes a second round on its own
-# routed result.
+# routed result. A round whose routed result meets setup and hold in its
+# own extraction ends the rounds.
 ECO_FULL            = vt_swap,sizeup,swap,sizedown
 ECO_ROUNDS_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL) vt_swap,vt_swap)
 ECO_ROUNDS_l2c_walk = $(ECO_FULL) $(ECO_FULL)
@@ -311,6 +312,10 @@ eco-%:
 	    ECO_SEQUENCE=$$sequence ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || exit 1; \
 	  $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round \
 	    ECO_DRIVER=1 || exit 1; \
+	  if grep -q 'eco: after: setup [0-9.]* ps worst, 0 endpoints failing; hold [0-9.]* ps worst, 0 endpoints failing' \
+	       build/logs/asap7/$*/$(ECO_VARIANT)/5_4_eco_route_$$round.log; then \
+	    echo "eco-$*: round $$round meets setup and hold once routed, the later rounds are left out"; break; \
+	  fi; \
 	done
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-gds

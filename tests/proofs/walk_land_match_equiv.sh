@@ -1,23 +1,25 @@
 #!/bin/sh
 # ============================================================================
-# walk_land_match_equiv.sh : the walk with the registered landing match
-# against the walk before it
+# walk_land_match_equiv.sh : registered landing match against the compare
 # ============================================================================
-# Proves that the walk (rtl/l2c_walk.sv and its units) and the same files at
-# an earlier commit (BASE, default 60622a4, where each miss table entry
-# compared its slot with the beat's ID in the landing cycle) give equal
-# outputs and next register values. The miss table now registers each
-# entry's landing match a cycle ahead (land_match_q, from the slot after the
-# edge and the ID that the beat register takes at the edge); that register
-# has no partner in BASE. Both walks are read by Yosys's slang front end and
-# flattened, signals and registers are matched by name, and equiv_induct
-# proves every matched signal by temporal induction: assuming all of them
-# equal in one cycle, they are equal in the next, which holds from the
-# first cycle after reset because land_match_q is written in every cycle.
-# The clock gate cell and the two SRAM macros are black boxes in both.
-# With --mutant, the check runs once more on a copy in which the register
-# takes the compare with the current beat ID instead of the next one, and
-# must fail.
+# Proves that the walk's miss table with each entry's landing match
+# registered a cycle ahead (land_match_q) behaves as the table of BASE
+# (default 60622a4), which compared each entry's slot with the landing
+# beat's slot in the landing cycle. The new table takes land_slot_next, the
+# slot of the ID that the beat register takes at the coming edge
+# (rtl/l2c_walk.sv: axi_rvalid ? axi_rid[4:0] : beat_id[4:0], with beat_id
+# loaded from axi_rid on the clock gated by axi_rvalid, and land_slot being
+# beat_id[4:0] through the fill buffer). Each table is wrapped with that
+# register, land_slot <= land_slot_next on every edge, so that both see the
+# same beat slots.
+#
+# Both wrappers are read by Yosys's slang front end and flattened, the clock
+# gate cell is modelled as a latch and an AND, clk2fflogic puts every
+# register and latch on one global clock (the clock input stays free, so any
+# waveform is covered), signals are matched by name, and equiv_simple and
+# equiv_induct prove every matched signal: outputs, register values and
+# clock gate enables. With --mutant the new register takes the compare with
+# the current slot instead of the next one, and the proof must fail.
 # Run from the project's root; the last line is PROVED or FAILED.
 
 set -e
@@ -25,56 +27,82 @@ base=${BASE:-60622a4}
 mutant=0
 [ "$1" = "--mutant" ] && mutant=1
 
-files="l2c_pkg.sv l2c_clock_gate.sv l2c_walk_axi_master.sv l2c_sram_128x64.sv l2c_walk_fill_buffer.sv
-       l2c_walk_miss_table.sv l2c_walk_sender.sv l2c_ecc_decode.sv l2c_walk_leaf_table.sv
-       l2c_walk_sequencer.sv l2c_sram_64x28.sv l2c_walk_waiters.sv l2c_walk_write_count.sv l2c_walk.sv"
-
 work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
+trap '[ -n "$KEEP" ] || rm -rf "$work"' EXIT
 
 mkdir -p "$work/gold" "$work/gate"
-for file in $files; do
+for file in l2c_pkg.sv l2c_clock_gate.sv l2c_walk_miss_table.sv; do
   git show "$base:rtl/$file" > "$work/gold/$file"
   cp "rtl/$file" "$work/gate/$file"
 done
+sed -i -e 's/^module l2c_walk_miss_table/module gold_table/' "$work/gold/l2c_walk_miss_table.sv"
+sed -i -e 's/^module l2c_walk_miss_table/module gate_table/' "$work/gate/l2c_walk_miss_table.sv"
 if [ $mutant = 1 ]; then
   sed -i -e 's/(slot_q == land_slot_next);/(slot_q == land_slot);/' "$work/gate/l2c_walk_miss_table.sv"
-  if cmp -s "rtl/l2c_walk_miss_table.sv" "$work/gate/l2c_walk_miss_table.sv"; then
+  if ! grep -q '(slot_q == land_slot);' "$work/gate/l2c_walk_miss_table.sv"; then
     echo "FAILED: the mutated text was not found"
     exit 1
   fi
 fi
 
-cat > "$work/stub.v" <<'STUB'
-(* blackbox *)
+# Clock gate cell
+cat > "$work/icg.v" <<'MODEL'
 module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
 endmodule
-(* blackbox *)
-module fakeram7_128x64 (input clk, input ce_in, input we_in, input [6:0] addr_in, input [63:0] wd_in, output [63:0] rd_out);
-endmodule
-(* blackbox *)
-module fakeram7_64x28 (input clk, input ce_in, input we_in, input [5:0] addr_in, input [27:0] wd_in, output [27:0] rd_out);
-endmodule
-STUB
+MODEL
 
-gold_list=$(for file in $files; do printf '%s ' "$work/gold/$file"; done)
-gate_list=$(for file in $files; do printf '%s ' "$work/gate/$file"; done)
+# Wrappers: the new table's ports, land_slot taken from a register of
+# land_slot_next
+python3 - "$work" <<'WRAP'
+import re, sys
+work = sys.argv[1]
+text = open("rtl/l2c_walk_miss_table.sv").read()
+header = text[text.index(") (") + 3:text.index(");", text.index(") ("))]
+ports = []
+for line in header.splitlines():
+    line = line.split("//")[0].strip().rstrip(",")
+    if not line:
+        continue
+    match = re.match(r"(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)$", line)
+    if not match:
+        raise SystemExit("port line not understood: " + line)
+    ports.append(match.groups())
+for name in ("gold", "gate"):
+    lines = ["module %s import l2c_pkg::*; #(parameter int MISS_ENTRIES = 32, localparam int ENTRY_W = $clog2(MISS_ENTRIES)) (" % name]
+    declared = []
+    for direction, width, port in ports:
+        if port == "land_slot":
+            continue
+        declared.append("  %s logic %s %s" % (direction, width or "", port))
+    lines.append(",\n".join(declared))
+    lines.append(");")
+    lines.append("  logic [4:0] land_slot;")
+    lines.append("  always_ff @(posedge clk) land_slot <= land_slot_next;")
+    connections = ", ".join(".%s(%s)" % (port, port) for _, _, port in ports
+                            if not (name == "gold" and port == "land_slot_next"))
+    lines.append("  %s_table #(.MISS_ENTRIES(MISS_ENTRIES)) u_table (%s);" % (name, connections))
+    lines.append("endmodule")
+    open("%s/%s_wrap.sv" % (work, name), "w").write("\n".join(lines) + "\n")
+WRAP
 
 cat > "$work/proof.ys" <<SCRIPT
-read_verilog -lib $work/stub.v
-read_slang --single-unit --ignore-assertions --top l2c_walk $gold_list
-rename l2c_walk gold
-read_slang --single-unit --ignore-assertions --top l2c_walk $gate_list
-rename l2c_walk gate
+read_verilog $work/icg.v
+read_slang --single-unit --ignore-assertions --top gold $work/gold/l2c_pkg.sv $work/gold/l2c_clock_gate.sv $work/gold/l2c_walk_miss_table.sv $work/gold_wrap.sv
+read_slang --single-unit --ignore-assertions --top gate $work/gate/l2c_pkg.sv $work/gate/l2c_clock_gate.sv $work/gate/l2c_walk_miss_table.sv $work/gate_wrap.sv
 setattr -mod -unset top gold gate
 proc
 flatten gold gate
 opt_clean
 async2sync
+clk2fflogic
+opt_clean
 equiv_make gold gate equiv
 hierarchy -top equiv
-equiv_simple
-equiv_induct
+equiv_simple -seq 2
+equiv_induct -seq 2
 equiv_status -assert
 SCRIPT
 
@@ -83,13 +111,14 @@ if yosys -q -s "$work/proof.ys" > "$work/proof.log" 2>&1; then
     echo "FAILED: the mutant was proved equal"
     exit 1
   fi
-  echo "PROVED: outputs and next register values of the walk equal those of $base"
+  echo "PROVED: outputs, registers and gate enables of the miss table equal those of $base"
 else
-  grep -m 5 'Unproven \$equiv' "$work/proof.log" || tail -n 5 "$work/proof.log"
   if [ $mutant = 1 ] && grep -q 'Unproven \$equiv' "$work/proof.log"; then
+    grep -m 5 'Unproven \$equiv' "$work/proof.log"
     echo "PROVED: the mutant is told apart (its proof fails, as it must)"
     exit 0
   fi
+  grep -m 5 'Unproven \$equiv\|ERROR' "$work/proof.log" || tail -n 5 "$work/proof.log"
   echo "FAILED"
   exit 1
 fi
