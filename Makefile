@@ -276,11 +276,13 @@ ECO_MARGIN_l2c      =
 ECO_REPAIR_DESIGN_l2c = 0
 # The walk's and the top's rounds read the project's SDC again at the mean
 # clock arrival on sign-off's parasitics (flow/lib/eco.tcl). The top's hold
-# repair keeps 15 ps: r66's round read 18.7 ps worse once routed than its
-# estimate at the req_data inputs, 9.4 ps of it from the reference pin.
+# repair keeps 8 ps: r66's round read 18.7 ps worse once routed than its
+# estimate at the req_data inputs, 9.4 ps of it from the reference pin, and
+# at 15 ps r68's round found 2,672 endpoints under the margin and added
+# 2,731 hold buffers, which its reroute took 5,943 nets to carry.
 ECO_SOURCE_SDC_l2c      = 1
 ECO_SOURCE_SDC_l2c_walk = 1
-ECO_HOLD_MARGIN_l2c     = 15
+ECO_HOLD_MARGIN_l2c     = 8
 
 signoff_config = signoff/$(1)$(if $(filter reduced,$(VARIANT)),_reduced).toml
 signoff_vars   = -D variant=$(2) $(if $(filter l2c,$(1)),-D partitions=$(PARTITION_VARIANT))

@@ -11,15 +11,20 @@
 # loaded from axi_rid on the clock gated by axi_rvalid, and land_slot being
 # beat_id[4:0] through the fill buffer). Each table is wrapped with that
 # register, land_slot <= land_slot_next on every edge, so that both see the
-# same beat slots.
+# same beat slots. Both run in the functional mode (scan_en low): with
+# scan_en high the RTL's clock gates load every register on each edge,
+# which the netlist's scan flops replace by the shift path.
 #
-# Both wrappers are read by Yosys's slang front end and flattened, the clock
-# gate cell is modelled as a latch and an AND, clk2fflogic puts every
-# register and latch on one global clock (the clock input stays free, so any
-# waveform is covered), signals are matched by name, and equiv_simple and
-# equiv_induct prove every matched signal: outputs, register values and
-# clock gate enables. With --mutant the new register takes the compare with
-# the current slot instead of the next one, and the proof must fail.
+# The tables are read by Yosys's slang front end, the wrappers by its
+# Verilog front end, and both are flattened. The clock gate cell is modelled
+# as a latch and an AND, clk2fflogic puts every register and latch on one
+# global clock, on which the wrappers toggle clk at every step, signals are
+# matched by name, and equiv_simple and equiv_induct prove every matched
+# signal: outputs, register values and clock gate enables. The induction
+# spans four steps, two clock cycles, so that it always holds an edge at
+# which land_match_q is written. Takes about 50 minutes. With --mutant the
+# new register takes the compare with the current slot instead of the next
+# one, and the proof must fail.
 # Run from the project's root; the last line is PROVED or FAILED.
 
 set -e
@@ -71,28 +76,33 @@ for line in header.splitlines():
         raise SystemExit("port line not understood: " + line)
     ports.append(match.groups())
 for name in ("gold", "gate"):
-    lines = ["module %s import l2c_pkg::*; #(parameter int MISS_ENTRIES = 32, localparam int ENTRY_W = $clog2(MISS_ENTRIES)) (" % name]
+    lines = ["module %s #(parameter integer MISS_ENTRIES = 32, parameter integer ENTRY_W = $clog2(MISS_ENTRIES)) (" % name]
     declared = []
     for direction, width, port in ports:
-        if port == "land_slot":
+        if port in ("land_slot", "scan_en", "clk"):
             continue
-        declared.append("  %s logic %s %s" % (direction, width or "", port))
+        declared.append("  %s wire %s %s" % (direction, width or "", port))
     lines.append(",\n".join(declared))
     lines.append(");")
-    lines.append("  logic [4:0] land_slot;")
-    lines.append("  always_ff @(posedge clk) land_slot <= land_slot_next;")
-    connections = ", ".join(".%s(%s)" % (port, port) for _, _, port in ports
+    lines.append("  reg clk;")
+    lines.append("  always @($global_clock) clk <= !clk;")
+    lines.append("  reg [4:0] land_slot;")
+    lines.append("  always @(posedge clk) land_slot <= land_slot_next;")
+    connections = ", ".join(".%s(%s)" % (port, "1'b0" if port == "scan_en" else port)
+                            for _, _, port in ports
                             if not (name == "gold" and port == "land_slot_next"))
-    lines.append("  %s_table #(.MISS_ENTRIES(MISS_ENTRIES)) u_table (%s);" % (name, connections))
+    lines.append("  %s_table u_table (%s);" % (name, connections))
     lines.append("endmodule")
     open("%s/%s_wrap.sv" % (work, name), "w").write("\n".join(lines) + "\n")
 WRAP
 
 cat > "$work/proof.ys" <<SCRIPT
 read_verilog $work/icg.v
-read_slang --single-unit --ignore-assertions --top gold $work/gold/l2c_pkg.sv $work/gold/l2c_clock_gate.sv $work/gold/l2c_walk_miss_table.sv $work/gold_wrap.sv
-read_slang --single-unit --ignore-assertions --top gate $work/gate/l2c_pkg.sv $work/gate/l2c_clock_gate.sv $work/gate/l2c_walk_miss_table.sv $work/gate_wrap.sv
-setattr -mod -unset top gold gate
+read_slang --single-unit --ignore-assertions --top gold_table $work/gold/l2c_pkg.sv $work/gold/l2c_clock_gate.sv $work/gold/l2c_walk_miss_table.sv
+read_slang --single-unit --ignore-assertions --top gate_table $work/gate/l2c_pkg.sv $work/gate/l2c_clock_gate.sv $work/gate/l2c_walk_miss_table.sv
+read_verilog -formal -sv $work/gold_wrap.sv $work/gate_wrap.sv
+setattr -mod -unset top gold_table gate_table
+hierarchy -check
 proc
 flatten gold gate
 opt_clean
@@ -101,8 +111,9 @@ clk2fflogic
 opt_clean
 equiv_make gold gate equiv
 hierarchy -top equiv
-equiv_simple -seq 2
-equiv_induct -seq 2
+equiv_simple -seq 4
+equiv_induct -seq 4
+tee -q -o $work/status.txt equiv_status
 equiv_status -assert
 SCRIPT
 
@@ -113,12 +124,12 @@ if yosys -q -s "$work/proof.ys" > "$work/proof.log" 2>&1; then
   fi
   echo "PROVED: outputs, registers and gate enables of the miss table equal those of $base"
 else
-  if [ $mutant = 1 ] && grep -q 'Unproven \$equiv' "$work/proof.log"; then
-    grep -m 5 'Unproven \$equiv' "$work/proof.log"
+  if [ $mutant = 1 ] && grep -q 'Unproven' "$work/status.txt" 2>/dev/null; then
+    grep -m 5 'Unproven' "$work/status.txt"
     echo "PROVED: the mutant is told apart (its proof fails, as it must)"
     exit 0
   fi
-  grep -m 5 'Unproven \$equiv\|ERROR' "$work/proof.log" || tail -n 5 "$work/proof.log"
+  grep -m 10 'Unproven' "$work/status.txt" 2>/dev/null || tail -n 5 "$work/proof.log"
   echo "FAILED"
   exit 1
 fi
