@@ -104,6 +104,12 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 # held by 8 to 15 ps before it (run r35).
 export HOLD_SLACK_MARGIN = 8
 
+# Register clock pins with more than 55 ps of estimated slew, or more than
+# 50 um from their leaf, get a buffer of their own: r68 left four journal
+# queue flops at 60.5 ps at TT against sign-off's 60 ps.
+export CLOCK_SINK_SLEW     = 55
+export CLOCK_SINK_DISTANCE = 50
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 source $::env(FLOW_LIB)/macro_clocks.tcl
 source $::env(FLOW_LIB)/balance_gates.tcl
 source $::env(FLOW_LIB)/repair.tcl
+source $::env(FLOW_LIB)/clock_sinks.tcl
 source [file join [file dirname [info script]] clock_budget.tcl]
 
 set ::clock_tree_built 1
@@ -62,6 +63,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_budget "after the budget"
 report_hold_causes
+
+# A local buffer for register clock pins that their leaf reaches with too
+# slow an edge or from too far (flow/lib/clock_sinks.tcl)
+if {[env_var_exists_and_non_empty CLOCK_SINK_SLEW]} {
+  repair_clock_sinks $::env(CLOCK_SINK_SLEW) $::env(CLOCK_SINK_DISTANCE) BUFx4_ASAP7_75t_L
+}
 
 # ----------------------------------------------------------------------------
 # Repair
