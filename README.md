@@ -48,57 +48,42 @@ swaps in its ECO round) and judged it SIGNOFF PASS with 27 checks passed
 (record not applicable to a recording run), setup +0.028 ps at SS and hold
 +5.891 ps at FF, the figures of r44, r56 and r59 (runs section 2.49).
 
-The walk is being closed on the new miss table (run r63, a clone of
-`52ff25e` at six threads), and is not yet signed off. Its tree's setup repair ended at +0.4 ps (r62 on the RTL before: -29.6 ps
-on 41 endpoints), and global routing at -88.9 ps and -10,353 ps in all
-with no overflow (r62: -197.9 ps and -130,659 ps), so the group compare's
-cone no longer leads. Its detailed route ended with no marker, and
-sign-off's parasitics read -118.8 ps on 663 endpoints and -10.3 ps of hold
-before its ECO rounds (r59 on the RTL before: -171.1 ps on 2,484).
-Its first ECO round, repairing to the walk's 60 ps margin, reached +19.0
-ps of setup and +4.0 ps of hold in its estimate after 85 minutes, most of
-them held at +20 ps by the sender's status register. Routed with no
-marker, the round read -28.0 ps on 4 endpoints (-53.4 ps in all), -3.6 ps
-of hold on 2, and no slew or capacitance violator (r56 after one round on
-the RTL before: -109.0 ps on 496). Sign-off of that database read SIGNOFF FAIL
-with 25 checks passed, the slew and capacitance limits, hold, LVS, DRC,
+The walk is not signed off. Its last judged database is r63's after two
+ECO rounds (r65, the judging that `make signoff` runs): SIGNOFF FAIL with
+25 checks passed, the slew and capacitance limits, hold, LVS, DRC,
 routing, IR, the bench, coverage, mutants, gate-level simulation and
-equivalence among them. It failed setup by the same 28.0 ps on 4
-endpoints, from a landing beat's ID register to the sender's message
-kind, port skew at two waiter link registers (90.8 ps after the mean
-against 58.8 ps), clock slew at two scan lockup latches (82.8 ps at TT
-against 60 ps), and record. The second round read -17.1 ps on 2 endpoints and +4.1 ps of hold
-once routed, on the same path, and its sign-off (r65, the judging that
-`make signoff` runs) read SIGNOFF FAIL with 25 checks passed, failing
-setup (-17.1 ps on 2) and clocks as above (runs section 2.50).
-On the new table its mutants were caught at 26 of 30 and 16 of 20 in
-control logic, and at 27 of 30 and 17 of 20 once run `entries` gained hit
-misses on entries freed by hand-overs (bench of `606c6f1`), both bars met
-(`signoff run signoff/l2c_walk.toml --only mutants`,
-runs/r63/l2c_walk_mutants*.txt). The survivors are listed with the open
-items below. The last whole sign-off of a walk is r56's on the RTL before the two changes: SIGNOFF FAIL on setup
-(-109.0 ps after one ECO round), 99 slew misses, two port registers 69.6 ps
-from the mean against 58.8 ps, and record.
+equivalence among them, failing setup (-17.1 ps on 2 endpoints, from a
+landing beat's ID register to the sender's status), port skew at two
+waiter link registers (90.8 ps after the mean against 58.8 ps) and clock
+slew at two scan lockup latches (82.8 ps at TT against 60 ps). At `52ef2cc`
+each miss table entry registers its landing slot match a cycle ahead
+(tests/proofs/walk_land_match_equiv.sh proves the table equal to the one
+before in the functional mode), each scan chain starts and ends on a flop
+of the free clock, and register clock pins that the tree reaches late or
+from far get a buffer of their own (runs section 2.53). Run r67 builds
+that walk (a clone of `52ef2cc`, brought to `691fafc` before its ECO
+stage): it routed with no marker and read -125.1 ps on 1,084 endpoints
+under sign-off's parasitics before its ECO rounds (r63: -118.8 ps on 663),
+no longer from the beat ID but from the miss table's head and tail gate
+enables, the sender's kind through the landing entry's selects, and the
+fill buffer's tag gate enables. Its first round's setup repair took 90
+minutes to reach +3.8 ps of its 60 ps margin in its estimate.
 
-The top has no database on the closed partitions of this RTL yet. Run r64
-took the top of `5180505` to its ECO round against the bank's views and
-views of r62's walk from its tree (runs section 2.51). The flow now times
-`rst_n` and `rst_reg_n` as sign-off's shift mode does, and its hold repair
-mended r56's shift-mode misses at their cause: removal at the reset
-synchronizer's first stage reads +80.0 ps at SS (r56: -113.1 ps), and
-neither those paths nor the walk's AXI read data pins (r56: -10.9 ps)
-appear among the worst hold paths. The ECO round, with the slew repair that
-`4e79edd` gave every round, rebuffered 379 of the top's nets, and its reroute
-took spine nets on detours five times their length, which read -2.28 ns of
-setup; the top's rounds now leave that repair out (`027aa07`), as r56's
-did. Hold at the request port's inputs (-22.9 ps on 146 endpoints at FF)
-and 158 slew misses are open on r64. Run r66 took the top of `280ea2a`
-against r63's routed walk (before its ECO rounds) through an ECO round
-without that repair (runs section 2.52): setup between registers is met
-at every corner and mode and the clocks check passes, and it fails output
-setup at `scan_out[3]` by 32.7 ps (launched inside `u_bank0`), hold at
-the request port's inputs by 14.7 ps on 42 endpoints at FF, and the slew
-limit at 364 pins at SS, most at the inputs of hold buffers.
+The top is not signed off. Run r68 took the top of `ce6f16d` against
+r63's closed walk and the bank's committed views through its ECO round
+(runs section 2.54). The round now reads the project's SDC again at the
+routed mean clock arrival, as sign-off does, and the flow repairs slew
+with a 40% margin and puts repeaters on long nets. `signoff run
+signoff/l2c.toml --only slack,electrical,clocks` read hold met at every
+corner and mode (+4.7 ps; r66: -14.7 ps at the request port's inputs),
+output setup met (r66: -32.7 ps at `scan_out[3]`), one slew miss at SS
+(r66: 364), and setup -2.1 ps on one endpoint, clock pin slew 60.5 ps at
+TT on four journal flops against 60 ps, and the port check's tool row.
+Its hold buffers were 5,285 (739 after the tree, 1,815 after global
+routing and 2,731 in the ECO round at a 15 ps margin, now 8 ps), against
+the plan's hundreds. Run r69 takes the top of `e783bc5` against r67's
+routed walk. The top has not been built on a closed walk of the present
+RTL.
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. In r62 the bank was closed 65 minutes after the start and the
@@ -133,7 +118,7 @@ measured so far.
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | one-hot miss table (r63): -88.9 ps at global routing, -118.8 ps on 663 endpoints under sign-off's extraction before the ECO rounds, -28.0 ps on 4 after the first round (sign-off of its database), -17.1 ps on 2 after the second round's reroute (its own extraction); RTL before (r56): -109.0 ps on 496 after one ECO round | r63, r56 sign-off | open |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, +3.8 ps estimated after the first round's repair (its routed figure pending); one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r67, r63, r65 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
@@ -141,8 +126,8 @@ measured so far.
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,271 synthesized (53,495 before the one-hot selects) | `52ff25e`, r63 | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
-| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | met at every corner and mode, +31.2 ps at SS after the ECO round | r56 sign-off | met |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | r66 (on r63's routed walk before its ECO): -14.7 ps on 42 endpoints at the request port's inputs; shift-mode removal from `rst_n` met (r64: +80.0 ps at SS, r56: -113.1 ps) and no miss at the walk's AXI pins (r56: -10.9 ps) | r66 and r64 side sign-offs, r56 | open |
+| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | -2.1 ps on 1 endpoint (u_hazard to u_ingress's spine) after the ECO round on r63's closed walk; output setup met (r66: -32.7 ps at `scan_out[3]`) | r68 side sign-off | open |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | +4.7 ps, met at every corner and mode (r66: -14.7 ps on 42 at the request port's inputs); hold buffers 5,285 against the plan's hundreds | r68 side sign-off | met on r68, buffers open |
 | Static IR drop, `l2c` | at most 2.5% from the bumps | 1.64% on VDD and 1.79% on VSS with the new grid, routed (r47: 4.62%) | r56 sign-off | met |
 | Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
@@ -182,33 +167,37 @@ Open, each with its figure (tb/pending holds the sign-off misses):
 - `l2c_bank`: signed off (r44, repeated by r47, r56, r59 and r62); hold
   buffers 214 over the aim of 1,500, most on input port registers whose
   minimum input delay is 0 ps.
-- `l2c_walk` (r63, one-hot miss table): -17.1 ps of setup on 2 endpoints
-  after its second ECO round (-28.0 ps on 4 under sign-off after the
-  first), on the path from a landing beat's ID register through the miss
-  table's slot match into the sender's status and kind registers, which
-  the rounds' sizing does not hold once the path is routed again (the
-  second round's estimate read +50.9 ps). Its first round's setup repair spent 85
-  minutes, most of them held at +20 ps by the sender's status register
-  (from a landing beat's ID through the miss table's slot match), short of
-  its 60 ps margin. The slew misses are gone (none in sign-off of the first
-  round's database). Port skew at two waiter link registers, 90.8 ps
-  after the mean against 58.8 ps (r56: 69.6 ps), and clock slew at two
-  scan lockup latches, 82.8 ps at TT against 60 ps, fail. 53,271 cells against the specification's planned 38,000. Mutant
-  survivors: 3 (a clock inverted at one waiter row's link gate, a write
-  half a cycle early that no zero-delay simulation tells apart), 5 (row 7
-  of the write count, which no sequence can claim), 10 (proved equivalent,
-  tests/proofs/ecc_syndrome_equiv.sh), 92 (a pass delay of up to four
-  cycles that no bench check bounds), 98 (equivalent while at most one
-  valid entry matches a group, which the allocation rules keep) and 103 (a
-  leaked entry, not yet reached by any run).
-- `l2c` (r66, on views of r63's routed walk before its ECO): hold -14.7
-  ps at FF on 42 endpoints at the request port's inputs; output setup
-  -32.7 ps at `scan_out[3]`; 364 slew misses at SS, most at hold buffers'
-  inputs; the port check's tool row; flat timing and the layout checks not
-  run on this RTL (DRC and LVS passed on r51). The top's hold buffers were
-  1,830 after global routing and 337 more cells in its ECO round, against
-  the plan's hundreds. The top has not been built on the walk's closed
-  database.
+- `l2c_walk`: not signed off. r65 (r63's database after two ECO rounds)
+  failed setup by 17.1 ps on 2 endpoints from a landing beat's ID, port
+  skew at two waiter link registers (90.8 ps against 58.8 ps) and clock
+  slew at two scan lockup latches (82.8 ps at TT against 60 ps). r67 (the
+  registered landing match, chain ends on the free clock, clock sink
+  buffers) read -125.1 ps on 1,084 endpoints routed before its ECO, led by
+  the miss table's head and tail gate enables, the sender's kind and
+  status through the landing entry's selects and the fill buffer's tag
+  gate enables (from the group compare register, 160 ps after the gate's
+  clock), and its first round's setup repair held at -32.8 ps on a tag
+  gate for most of its 90 minutes. The walk's ECO setup repair is the
+  longest stage of `make signoff`. 53,271 cells against the
+  specification's planned 38,000. Mutant survivors (27 of 30 and 17 of 20
+  in control logic, both bars met): 3 (a clock inverted at one waiter
+  row's link gate, a write half a cycle early that no zero-delay
+  simulation tells apart), 5 (row 7 of the write count, which no sequence
+  can claim), 10 (proved equivalent, tests/proofs/ecc_syndrome_equiv.sh),
+  92 (a pass delay of up to four cycles that no specified figure bounds
+  beyond the miss interval, which the RTL already misses), 98 (equivalent
+  while at most one valid entry matches a group, which the allocation
+  rules keep) and 103 (in the mutated netlist only entry 18 is never freed
+  by that path; a case that needs all 32 fetches in flight at the end of
+  runs `full` and `rows` did not catch it, so that entry is not freed
+  there by that path, and the case was not kept).
+- `l2c` (r68, on r63's closed walk): setup -2.1 ps on one endpoint at SS,
+  one slew miss at SS (`u_ingress/request_accepted`), clock pin slew 60.5
+  ps at TT on four journal flops (the clock sink repair now runs at the
+  top), the port check's tool row, and 5,285 hold buffers against the
+  plan's hundreds; flat timing and the layout checks not run on this RTL
+  (DRC and LVS passed on r51). The top has not been built on a closed walk
+  of the present RTL.
 - Reduced revision: the bank signed off (r58); the walk and the top to be
   built again on the one-hot miss table.
 - Hand-off views of the walk and the top, `make signoff` from a clean
