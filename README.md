@@ -22,12 +22,13 @@ variant): the fill buffer's two SRAMs on the west edge facing east, the
 waiter store's two on the east edge, and the 40% density region under the
 south AXI pin band.
 
-![Top after its ECO round](doc/images/l2c_routed_r51.png)
+![Top after its ECO round](doc/images/l2c_routed_r68.png)
 
-The third picture shows the top of run r51 after its ECO round and reroute
+The third picture shows the top of run r68 after its ECO round and reroute
 (drawn by the same script from `6_final.def` of the eco variant), with the
 partitions drawn as their abstracts: the four banks in two rows, the walk at
-the bottom centre, the journal SRAMs and the spine between the rows.
+the bottom centre, the journal SRAMs and the spine between the rows, and the
+channels beside the walk holding the repeaters of the long nets.
 
 ## Status
 
