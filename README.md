@@ -68,7 +68,10 @@ under sign-off's parasitics before its ECO rounds (r63: -118.8 ps on 663),
 no longer from the beat ID but from the miss table's head and tail gate
 enables, the sender's kind through the landing entry's selects, and the
 fill buffer's tag gate enables. Its first round's setup repair took 90
-minutes to reach +3.8 ps of its 60 ps margin in its estimate.
+minutes to reach +3.6 ps of its 60 ps margin in its estimate, and its
+reroute read -37.1 ps on 171 endpoints, +2.6 ps of hold and 13 slew
+violators (r63's first round: -28.0 ps on 4). Its second round and its
+sign-off had not ended at this commit.
 
 The top is not signed off. Run r68 took the top of `ce6f16d` against
 r63's closed walk and the bank's committed views through its ECO round
@@ -82,9 +85,12 @@ output setup met (r66: -32.7 ps at `scan_out[3]`), one slew miss at SS
 TT on four journal flops against 60 ps, and the port check's tool row.
 Its hold buffers were 5,285 (739 after the tree, 1,815 after global
 routing and 2,731 in the ECO round at a 15 ps margin, now 8 ps), against
-the plan's hundreds. Run r69 takes the top of `e783bc5` against r67's
-routed walk. The top has not been built on a closed walk of the present
-RTL.
+the plan's hundreds. Run r69, the top of `e783bc5` against r67's routed
+walk, had its tree spread the banks' clock pins from 270 to 493 ps
+against the budget's 230 ps, which cost 3,727 hold buffers after the tree,
+and its ECO round's sizing estimated -28.3 ps on 29 endpoints (runs
+section 2.55); its reroute and side sign-off had not ended at this
+commit. The top has not been built on a closed walk of the present RTL.
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. In r62 the bank was closed 65 minutes after the start and the
