@@ -88,9 +88,10 @@ routing and 2,731 in the ECO round at a 15 ps margin, now 8 ps), against
 the plan's hundreds. Run r69, the top of `e783bc5` against r67's routed
 walk, had its tree spread the banks' clock pins from 270 to 493 ps
 against the budget's 230 ps, which cost 3,727 hold buffers after the tree,
-and its ECO round's sizing estimated -28.3 ps on 29 endpoints (runs
-section 2.55); its reroute and side sign-off had not ended at this
-commit. The top has not been built on a closed walk of the present RTL.
+and its side sign-off after the ECO round read setup and hold met between
+registers (+2.7 ps of hold), no slew miss, output setup -21.5 ps at
+`scan_out[1]` (from `u_bank0`), port skew 69.0 ps at one journal flop
+and clock pin slew 64.1 ps at TT on 20 journal flops (runs section 2.55). The top has not been built on a closed walk of the present RTL.
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. In r62 the bank was closed 65 minutes after the start and the
