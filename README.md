@@ -70,8 +70,10 @@ enables, the sender's kind through the landing entry's selects, and the
 fill buffer's tag gate enables. Its first round's setup repair took 90
 minutes to reach +3.6 ps of its 60 ps margin in its estimate, and its
 reroute read -37.1 ps on 171 endpoints, +2.6 ps of hold and 13 slew
-violators (r63's first round: -28.0 ps on 4). Its second round and its
-sign-off had not ended at this commit.
+violators (r63's first round: -28.0 ps on 4). Its second round read
+-82.0 ps on 808 endpoints once routed (estimate -6.9 ps on 2), so a round
+on a walk this far from closure loses more in its reroute than it gains;
+its sign-off had not ended at this commit.
 
 The top is not signed off. Run r68 took the top of `ce6f16d` against
 r63's closed walk and the bank's committed views through its ECO round
