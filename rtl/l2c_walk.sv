@@ -171,7 +171,7 @@ module l2c_walk
 
   l2c_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (axi_rvalid),
+    .enable      (axi_rvalid || !reset_n),
     .test_enable (scan_en),
     .gclk        (beat_clock)
   );
@@ -194,8 +194,14 @@ module l2c_walk
 
   assign land_slot_next = axi_rvalid ? axi_rid[4:0] : beat_id[4:0];
 
+  // The beat ID has a reset, because the miss table's landing match
+  // compares every entry's slot with it from the first cycle.
   always_ff @(posedge beat_clock) begin
-    beat_id   <= axi_rid;
+    if (!reset_n) begin
+      beat_id <= '0;
+    end else begin
+      beat_id <= axi_rid;
+    end
     beat_data <= axi_rdata;
     beat_resp <= axi_rresp;
     beat_last <= axi_rlast;
@@ -284,6 +290,7 @@ module l2c_walk
   logic                 set_failed;
   logic                 set_wait;
   logic                 set_fetch;
+  logic                 set_hold;
   logic [1:0]           set_level;
   logic [30:0]          set_node;
   logic [2:0]           set_status;
@@ -388,6 +395,7 @@ module l2c_walk
     .set_failed        (set_failed),
     .set_wait          (set_wait),
     .set_fetch         (set_fetch),
+    .set_hold          (set_hold),
     .set_level         (set_level),
     .set_node          (set_node),
     .set_status        (set_status),
@@ -501,6 +509,7 @@ module l2c_walk
     .set_failed           (set_failed),
     .set_wait             (set_wait),
     .set_fetch            (set_fetch),
+    .set_hold             (set_hold),
     .set_level            (set_level),
     .set_node             (set_node),
     .set_status           (set_status),

@@ -59,6 +59,7 @@ module l2c_walk_miss_table
   input  logic                 set_failed,
   input  logic                 set_wait,
   input  logic                 set_fetch,
+  input  logic                 set_hold,
   input  logic [1:0]           set_level,
   input  logic [30:0]          set_node,
   input  logic [2:0]           set_status,
@@ -166,6 +167,9 @@ module l2c_walk_miss_table
   logic [1:0]          walk_level [N];
   logic [30:0]         node_address [N];
   logic [N-1:0]        fail_error;
+  logic [N-1:0]        failed;
+  logic [N-1:0]        fetch_hold;
+  logic [3:0]          line_listed [N];
 
   // Allocation list and its collecting walk
   logic                list_nonempty;
@@ -202,7 +206,7 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   logic [N-1:0]        match;
   logic                match_any;
-  logic                match_collecting;
+  logic                match_closed;
   logic                in_access;
   logic                in_marker;
   logic                join_entry;
@@ -228,20 +232,24 @@ module l2c_walk_miss_table
     compare_group <= port_valid ? port_group : {cursor_next_high, cursor_next_low};
   end
 
+  // A miss joins the entry of its group unless that entry is collecting or
+  // its walk has failed. A miss for a failed walk is listed, so that it
+  // walks again once the failed entry has sent its waiters and is freed,
+  // however long new misses of the group keep coming.
   always_comb begin
-    match_collecting = 1'b0;
+    match_closed = 1'b0;
     for (int e = 0; e < N; e++) begin
       match[e] = entry_valid[e] && (entry_group[e] == compare_group);
       if (match[e]) begin
-        match_collecting = collecting[e];
+        match_closed = collecting[e] || failed[e];
       end
     end
   end
 
   assign match_any     = |match;
-  assign join_entry    = in_access && match_any && !match_collecting;
+  assign join_entry    = in_access && match_any && !match_closed;
   assign to_list       = in_access && !join_entry
-                      && (list_nonempty || collect_active || !spare_valid || match_collecting);
+                      && (list_nonempty || collect_active || !spare_valid || match_closed);
   assign allocate      = in_access && !join_entry && !to_list;
   assign collect_start = !collect_active && list_nonempty && spare_valid;
 
@@ -270,7 +278,7 @@ module l2c_walk_miss_table
   // The selects by target take its one-hot form, so that no encoded
   // index lies between the group compare and the selected entry's state:
   // match_sel marks the highest matching entry, whose collecting flag
-  // match_collecting gives (entry 0 where none matches), spare_sel the spare entry, pick_sel the picked
+  // match_closed gives (entry 0 where none matches), spare_sel the spare entry, pick_sel the picked
   // entry, and target_sel the target.
   logic [N-1:0]        match_sel;
   logic [N-1:0]        spare_sel;
@@ -321,7 +329,9 @@ module l2c_walk_miss_table
   // ends, so no access overtakes a listed one. Each step writes at most one
   // link: moved and kept waiters are chained again only after a gap. A step
   // waits while the sender reads or writes a link, and while a message takes
-  // the group compare. Keys of listed waiters never change.
+  // the group compare. Keys of listed waiters never change. A waiter whose
+  // group still has a failed entry is kept, and marks the filter, until
+  // that entry is freed.
   logic                collect_ready;
   logic                pass_ready;
   logic                pass_wait;
@@ -359,7 +369,7 @@ module l2c_walk_miss_table
     cursor_entry = '0;
     owner_tail   = '0;
     for (int e = 0; e < N; e++) begin
-      cursor_owner[e] = collecting[e] && match[e];
+      cursor_owner[e] = collecting[e] && match[e] && !failed[e];
       if (cursor_owner[e]) begin
         cursor_entry = ENTRY_W'(e);
       end
@@ -371,7 +381,7 @@ module l2c_walk_miss_table
   assign cursor_hash     = cursor_key_q[8:3] ^ cursor_key_q[14:9] ^ cursor_key_q[20:15]
                          ^ {2'd0, cursor_key_q[24:21]};
   assign cursor_filtered = kept_filter[cursor_hash];
-  assign collect_new     = collect_step && !cursor_owned && !cursor_filtered && spare_valid;
+  assign collect_new     = collect_step && !match_any && !cursor_filtered && spare_valid;
   assign cursor_match = collect_step && (cursor_owned || collect_new);
   assign move_entry   = cursor_owned ? cursor_entry : spare_entry;
   assign cursor_bank  = cursor_key_q[2:1];
@@ -534,6 +544,9 @@ module l2c_walk_miss_table
   // --------------------------------------------------------------------------
   // Readiness of each line
   // --------------------------------------------------------------------------
+  // An entry whose leaf fetch the group's pending write-throughs hold back
+  // sends no sequence until the fetch is sent. Its UPDATE replays would
+  // otherwise keep the count above zero for as long as they come.
   logic [3:0]          line_ready [N];
   logic [3:0]          close_ready [N];
   logic [N-1:0]        entry_ready;
@@ -545,7 +558,7 @@ module l2c_walk_miss_table
         line_ready[e][b]  = entry_valid[e] && !collecting[e] && line_waiting[e][b]
                          && !line_open[e][b] && !line_close[e][b] && bank_open[b]
                          && ((walk_state[e] == WALK_FAILED)
-                          || ((walk_state[e] == WALK_LEAF)
+                          || ((walk_state[e] == WALK_LEAF) && !fetch_hold[e]
                            && (line_all_hit[e][b]
                             || ((data_state[e] == DATA_HELD) && fresh[e][b]))));
       end
@@ -585,6 +598,7 @@ module l2c_walk_miss_table
   logic [21:0]         retire_group;
   logic [3:0]          retire_open;
   logic [3:0]          retire_close;
+  logic [3:0]          retire_listed;
   logic                inherit;
   logic [3:0]          inherit_open;
   logic [3:0]          inherit_close;
@@ -607,7 +621,7 @@ module l2c_walk_miss_table
                          && !inherit_open[cursor_bank]
                          && !(cursor_hit && inherit_hit[cursor_bank])
                          && alloc_valid;
-  assign pass_wait        = collect_ready && !cursor_owned && !cursor_filtered && spare_valid
+  assign pass_wait        = collect_ready && !match_any && !cursor_filtered && spare_valid
                          && pass_ready && !(ar_free && leaf_free && !step_deciding);
   assign pass_fetch       = collect_new && pass_ready && ar_free && leaf_free && !step_deciding;
   assign pass_fetch_group = {prepared_leaf, cursor_key_q[6:3]};
@@ -693,10 +707,12 @@ module l2c_walk_miss_table
     retire_group  = '0;
     retire_open   = handoff ? (4'd1 << landing_bank) : 4'd0;
     retire_close  = '0;
+    retire_listed = '0;
     for (int e = 0; e < N; e++) begin
-      retire_group = retire_group | (retire_onehot[e] ? entry_group[e] : 22'd0);
-      retire_open  = retire_open | (retire_onehot[e] ? line_open[e] : 4'd0);
-      retire_close = retire_close | (retire_onehot[e] ? line_close[e] : 4'd0);
+      retire_group  = retire_group | (retire_onehot[e] ? entry_group[e] : 22'd0);
+      retire_open   = retire_open | (retire_onehot[e] ? line_open[e] : 4'd0);
+      retire_close  = retire_close | (retire_onehot[e] ? line_close[e] : 4'd0);
+      retire_listed = retire_listed | (retire_onehot[e] ? line_listed[e] : 4'd0);
     end
   end
 
@@ -708,7 +724,9 @@ module l2c_walk_miss_table
   // in the cycle of the last beat, and is freed. The line itself reaches
   // the sender's copy from the R beat or from the macros, so its slot is
   // freed as well. A take of a picked entry waits in a last-beat cycle,
-  // because the landing entry then owns the read port.
+  // because the landing entry then owns the read port. An entry whose list
+  // the sender holds is not handed over, because the sender puts the
+  // waiters of its other lines back into that entry.
   logic [N-1:0]        landing_ready;
   logic [ENTRY_W-1:0]  landing_entry;
   logic [3:0]          landing_lines;
@@ -724,7 +742,8 @@ module l2c_walk_miss_table
                                               | ~fresh[e])) == 4'd0)
                       && !(in_valid && match[e])
                       && !(step_busy && (step_index == ENTRY_W'(e)))
-                      && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)));
+                      && !(hand_pending && !pick_row_q && (pick_entry_q == ENTRY_W'(e)))
+                      && !(!send_idle && send_entry[e]);
       landing_entry = landing_entry | (landing_slot[e] ? ENTRY_W'(e) : '0);
       landing_lines = landing_lines | (landing_slot[e] ? line_waiting[e] : 4'd0);
     end
@@ -780,7 +799,7 @@ module l2c_walk_miss_table
         valid_q  <= 1'b1;
         open_q   <= retire_open;
         close_q  <= retire_close;
-        listed_q <= '0;
+        listed_q <= retire_listed;
       end else if (valid_q) begin
         open_q  <= open_next;
         close_q <= close_next;
@@ -796,6 +815,9 @@ module l2c_walk_miss_table
     // Hit of the marker that found listed waiters, or of the first listed
     // waiter
     always_ff @(posedge clk) begin
+      if (create) begin
+        hit_q <= '1;
+      end
       if (to_list && row_match[r] && !listed_q[in_bank]) begin
         hit_q[in_bank] <= 1'b1;
       end
@@ -1187,6 +1209,7 @@ module l2c_walk_miss_table
     logic       collecting_q;
     logic       slot_wait_q;
     logic       list_valid_q;
+    logic       hold_q;
     logic       fail_q;
     logic [1:0] walk_q;
     logic [1:0] data_q;
@@ -1196,6 +1219,7 @@ module l2c_walk_miss_table
     logic [3:0] all_hit_q;
     logic [3:0] open_q;
     logic [3:0] close_q;
+    logic [3:0] listed_q;
     logic [6:0] head_q;
     logic [6:0] tail_q;
 
@@ -1301,6 +1325,17 @@ module l2c_walk_miss_table
       end
     end
 
+    // Leaf fetch held by the group's pending writes
+    always_ff @(posedge clk) begin
+      if (!rst_n || is_spare) begin
+        hold_q <= 1'b0;
+      end else if (is_step && set_hold) begin
+        hold_q <= 1'b1;
+      end else if (is_step && set_fetch) begin
+        hold_q <= 1'b0;
+      end
+    end
+
     // Failure status
     always_ff @(posedge clk) begin
       if (is_step && set_failed) begin
@@ -1322,13 +1357,17 @@ module l2c_walk_miss_table
 
     l2c_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (slot_write),
+      .enable      (slot_write || !rst_n),
       .test_enable (scan_en),
       .gclk        (slot_clock)
     );
 
     always_ff @(posedge slot_clock) begin
-      slot_q <= fetch_slot;
+      if (!rst_n) begin
+        slot_q <= '0;
+      end else begin
+        slot_q <= fetch_slot;
+      end
     end
 
     // Slot match with the landing beat, a cycle ahead. The register takes
@@ -1337,11 +1376,16 @@ module l2c_walk_miss_table
     // it equals (slot_q == land_slot) in every cycle. The landing cycle then
     // starts from this register instead of the beat ID's compare, which
     // opened the walk's worst path, beat_id to the sender's status through
-    // the landing entry's selects (run r65, -17.1 ps at SS).
+    // the landing entry's selects (run r65, -17.1 ps at SS). The slot and
+    // the beat ID both reset to 0, so the match resets to 1.
     logic land_match_q;
 
     always_ff @(posedge clk) begin
-      land_match_q <= slot_write ? fetch_slot_lands : (slot_q == land_slot_next);
+      if (!rst_n) begin
+        land_match_q <= 1'b1;
+      end else begin
+        land_match_q <= slot_write ? fetch_slot_lands : (slot_q == land_slot_next);
+      end
     end
 
     assign land_match[e] = land_match_q;
@@ -1372,14 +1416,9 @@ module l2c_walk_miss_table
         if (is_target) begin
           waiting_q[in_bank] <= 1'b1;
         end
-        // A miss listed behind a collecting entry with the line still open
-        // counts as waiting, so that the marker is not closed ahead of it.
-        if (to_list && match[e] && collecting_q && open_q[in_bank]) begin
-          waiting_q[in_bank] <= 1'b1;
-        end
         if (in_marker && match[e] && open_q[in_bank]) begin
           open_q[in_bank] <= 1'b0;
-          if (!waiting_q[in_bank]) begin
+          if (!waiting_q[in_bank] && !listed_q[in_bank]) begin
             close_q[in_bank] <= 1'b1;
           end
         end
@@ -1389,6 +1428,18 @@ module l2c_walk_miss_table
         if (is_step && set_fetch) begin
           fresh_q <= ~open_q;
         end
+      end
+    end
+
+    // A miss listed behind a collecting or failed entry with the line still
+    // open holds back the CLOSE of that line's marker. The bits of a failed
+    // entry stay until it is freed or move to its close row, because its
+    // listed misses are served by the group's next entry.
+    always_ff @(posedge clk) begin
+      if (!rst_n || is_spare || (collect_end && !failed[e])) begin
+        listed_q <= '0;
+      end else if (to_list && match[e] && open_q[in_bank]) begin
+        listed_q[in_bank] <= 1'b1;
       end
     end
 
@@ -1407,13 +1458,13 @@ module l2c_walk_miss_table
           all_hit_q[in_bank] <= all_hit_q[in_bank] && in_hit;
         end
       end
-      if (in_marker && match[e] && open_q[in_bank] && waiting_q[in_bank]) begin
+      if (in_marker && match[e] && open_q[in_bank] && (waiting_q[in_bank] || listed_q[in_bank])) begin
         all_hit_q[in_bank] <= in_hit;
       end
       if (is_move) begin
         if (collect_new) begin
           all_hit_q[cursor_bank] <= cursor_hit && inherit_hit[cursor_bank];
-        end else if (!waiting_q[cursor_bank]) begin
+        end else if (!waiting_q[cursor_bank] && !listed_q[cursor_bank]) begin
           all_hit_q[cursor_bank] <= cursor_hit;
         end else begin
           all_hit_q[cursor_bank] <= all_hit_q[cursor_bank] && cursor_hit;
@@ -1457,6 +1508,9 @@ module l2c_walk_miss_table
     assign slot_wait[e]    = slot_wait_q;
     assign list_valid[e]   = list_valid_q;
     assign fail_error[e]   = fail_q;
+    assign failed[e]       = (walk_q == WALK_FAILED);
+    assign fetch_hold[e]   = hold_q;
+    assign line_listed[e]  = listed_q;
     assign walk_state[e]   = walk_q;
     assign data_state[e]   = data_q;
     assign slot[e]         = slot_q;

@@ -30,6 +30,7 @@ module l2c_walk_sequencer
   output logic                 set_failed,
   output logic                 set_wait,
   output logic                 set_fetch,
+  output logic                 set_hold,
   output logic [1:0]           set_level,
   output logic [30:0]          set_node,
   output logic [2:0]           set_status,
@@ -230,6 +231,10 @@ module l2c_walk_sequencer
                        && alloc_valid && ar_free;
   assign fetch_leaf     = (state == STEP) && ((walk_state == WALK_LEAF) || leaf_known)
                        && !count_busy && alloc_valid && ar_free && leaf_free;
+
+  // A leaf fetch held back by the group's pending writes marks its entry,
+  // which then sends no sequence until the fetch goes.
+  assign set_hold = (state == STEP) && ((walk_state == WALK_LEAF) || leaf_known) && count_busy;
 
   assign alloc_take = fetch_interior || fetch_leaf;
   assign alloc_leaf = fetch_leaf;
