@@ -31,12 +31,13 @@ export SCAN_PORT_FLOPS = free
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The walk keeps the banks' height. Synthesis gave 7,560 um2 of cells at
-# 623645e, and the cells grew by 10% through scan and repair at r20, so the
-# core holds 898 um2 of macros and about 8,350 um2 of cells and taps, 50% of
-# 18,500 um2, which is 162.6 um at the core's 113.94 um height.
-export DIE_AREA  = 0 0 164.808 116.1
-export CORE_AREA = 1.08 1.08 163.728 115.02
+# The walk keeps the banks' height and fills the bottom row between the
+# southern banks to within 12 um of each. The tree of r44 left 9,984 um2 of
+# cells, which with the 898 um2 of macros fill 50% of this core's
+# 21,682 um2. The width is the earlier 164.808 um grown by 64 steps of
+# 0.432 um, an even number, so the centred AXI pins keep their M5 tracks.
+export DIE_AREA  = 0 0 192.456 116.1
+export CORE_AREA = 1.08 1.08 191.376 115.02
 
 # ----------------------------------------------------------------------------
 # Routing layers
