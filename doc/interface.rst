@@ -246,8 +246,12 @@ A walk fails when a read beat returns ``axi_rresp`` other than OKAY, when
 ``axi_rlast`` is not on the fourth beat, or when a pointer has a double-bit
 error. While WERR_LINE is valid (section 6.3), every access to the line held
 in it that goes to the walk ends with WALK_ERROR. These are the misses, the
-accesses to a pending line and every UPDATE. A failed walk installs nothing,
-and a later access to the line walks again.
+accesses to a pending line and every UPDATE. A failed walk installs nothing.
+An access accepted after the beat that fails a walk walks again, unless its
+line is held in WERR_LINE. A walk that fails on a pointer with a double-bit
+error fails when the walk engine decodes the pointer, within 512 cycles of
+the pointer's beat, and an access accepted in that time may also end with
+WALK_ERROR.
 
 4 Map in DRAM
 =============

@@ -320,8 +320,10 @@ entry, the row's bits move to that entry in the cycle of the allocation and
 the row is freed, so a group never holds both an entry and a row. A row is
 also freed when its last open sequence is closed. While all four rows are
 taken, an entry keeps its bits and is freed after its last CLOSE. A miss
-listed behind a collecting entry whose line is still open likewise counts as
-waiting for that line's marker.
+listed behind a collecting or failed entry whose line is still open marks the
+line as listed in that entry, and a listed line likewise counts as waiting
+when its marker arrives. A collecting entry clears these bits when its pass
+ends, and a failed entry hands them to its close row.
 
 An entry whose only waiting line is served by its leaf fetch is handed over
 at the fetch's last beat. In that cycle the line's sequence goes to the
@@ -334,8 +336,8 @@ any of them is sent and freed as described above.
   an error.
 * Exactly one line is waiting, and it is fresh (section 4.3), has no open
   sequence, no owed CLOSE and is not to be sent as ADDR.
-* No message of the group arrives in that cycle and no take of the entry is
-  pending.
+* No message of the group arrives in that cycle, no take of the entry is
+  pending, and the sender does not hold the entry's list.
 * The sender's landed-sequence register is empty and a close row is free.
 
 A miss of the group that arrives after the hand-over finds no entry and is
@@ -346,8 +348,16 @@ for its marker.
 A miss that cannot take an entry joins the allocation list, one list for all
 groups in arrival order. While that list is not empty, every miss without an
 entry is listed behind it, even when an entry is free. A miss whose group has
-an entry that is not collecting joins that entry directly, because no waiter
-of its group can be listed.
+an entry that is neither collecting nor failed joins that entry directly,
+because no waiter of its group can be listed.
+
+A miss whose group's walk has failed is listed as well. The failed entry sends
+its own waiters as NOLINE and is then freed or moved to a close row like any
+other entry, and every pass keeps the group's listed waiters, marking the
+filter, until then. The group's next entry walks again. An access that reached
+the table before the walk failed ends with the walk's status, and every later
+one walks again, however long the sender takes over the failed entry's
+sequences.
 
 When an entry is free, a pass runs along the list from its head. It takes one
 waiter every two cycles, and waits while a message arrives or the sender reads
@@ -403,11 +413,22 @@ fill-buffer macros. A miss whose leaf node address is in the leaf table sends
 its fetch in its first step. A miss that finds its three interior groups
 resident but not its leaf address takes five steps (26 cycles).
 
+Entries are stepped in turn, so a walk whose group has landed is stepped
+within 32 steps. A step takes at most five cycles and the waits for the
+macros, and leaf fetches are spaced five cycles apart, so at least one cycle
+in five is free of landing beats. A walk that fails on a pointer with a
+double-bit error therefore fails within 512 cycles of that pointer's beat.
+This bound is derived here and was not measured under the worst load.
+
 The leaf fetch of a group waits until the group has no pending write-through.
 The walk counts them in a table of eight groups, incremented when the sender
 sends an UPDATE replay and decremented at the line's write response or at the
 note that nothing was written. The sender holds its replays while a new group
-would need a row and fewer than two rows are free.
+would need a row and fewer than two rows are free. A step that finds the
+group's count above zero marks the entry, and a marked entry sends no
+sequence of any of its lines until its fetch is sent. Its CLOSEs are still
+sent. No further UPDATE replay of the group is then sent, so the fetch waits
+at most for the write responses of the replays already sent.
 
 4.3 Fill buffer and leaf addresses
 ----------------------------------
@@ -621,7 +642,8 @@ rules themselves.
 5. The walk keeps a pending-write count for each leaf group with UPDATEs in
    flight. It counts up when an UPDATE replay is sent and down at that
    UPDATE's line write response or its note that nothing was written. A fetch
-   of a leaf group waits until the group's count is zero. A fetched copy of a
+   of a leaf group waits until the group's count is zero, and while it waits
+   the group's entry sends no sequence (section 4.2). A fetched copy of a
    line serves one sequence only, and never a line whose sequence was open
    when the fetch was sent, so a line is never served from data fetched before
    an UPDATE to it. A line write error is logged with its line in the sticky
