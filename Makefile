@@ -265,7 +265,10 @@ clean:
 # The walk's round read 57 ps worse once routed than its estimate (run r56),
 # so it repairs to a wider margin and takes a second round on its own
 # routed result. A round whose routed result meets setup and hold in its
-# own extraction ends the rounds.
+# own extraction ends the rounds. A round whose routed setup is worse than
+# the round before it also ends them, and the earlier round's database is
+# kept: r67's second round read -82.0 ps once routed against its first
+# round's -37.1 ps.
 ECO_FULL            = vt_swap,sizeup,swap,sizedown
 ECO_ROUNDS_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL) vt_swap,vt_swap)
 ECO_ROUNDS_l2c_walk = $(ECO_FULL) $(ECO_FULL)
@@ -302,11 +305,12 @@ eco-%:
 	mkdir -p $(call eco_results,$*)
 	rm -f $(call eco_results,$*)/5_* $(call eco_results,$*)/6_*
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_route.sdc $(call eco_results,$*)/
-	round=0; slow=$(ECO_SPEF_SLOW); fast=$(ECO_SPEF_FAST); \
+	round=0; slow=$(ECO_SPEF_SLOW); fast=$(ECO_SPEF_FAST); best=; \
 	for sequence in $(or $(ECO_ROUNDS),$(ECO_SEQUENCE),$(ECO_FULL)); do \
 	  round=$$((round + 1)); dir=$(call eco_results,$*); \
 	  if [ $$round -gt 1 ]; then \
 	    mv $$dir/5_4_eco_after.spef $$dir/5_4_eco_round$$((round - 1)).spef; \
+	    cp $$dir/5_route.odb $$dir/5_route_round$$((round - 1)).odb; \
 	    slow=$(CURDIR)/$$dir/5_4_eco_round$$((round - 1)).spef; fast=$$slow; \
 	  fi; \
 	  rm -f $$dir/5_4_eco_placed.odb $$dir/5_4_eco_cleared.txt $$dir/5_4_eco_stops.txt; \
@@ -314,10 +318,17 @@ eco-%:
 	    ECO_SEQUENCE=$$sequence ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || exit 1; \
 	  $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round \
 	    ECO_DRIVER=1 || exit 1; \
-	  if grep -q 'eco: after: setup [0-9.]* ps worst, 0 endpoints failing; hold [0-9.]* ps worst, 0 endpoints failing' \
-	       build/logs/asap7/$*/$(ECO_VARIANT)/5_4_eco_route_$$round.log; then \
+	  log=build/logs/asap7/$*/$(ECO_VARIANT)/5_4_eco_route_$$round.log; \
+	  if grep -q 'eco: after: setup [0-9.]* ps worst, 0 endpoints failing; hold [0-9.]* ps worst, 0 endpoints failing' $$log; then \
 	    echo "eco-$*: round $$round meets setup and hold once routed, the later rounds are left out"; break; \
 	  fi; \
+	  setup=$$(sed -n 's/^eco: after: setup \(-*[0-9.]*\) ps worst.*/\1/p' $$log | tail -1); \
+	  test -n "$$setup" || { echo "eco-$*: no routed setup figure in $$log" >&2; exit 1; }; \
+	  if [ -n "$$best" ] && awk "BEGIN { exit !($$setup < $$best) }"; then \
+	    cp $$dir/5_route_round$$((round - 1)).odb $$dir/5_route.odb; \
+	    echo "eco-$*: round $$round reads $$setup ps routed against $$best ps before it, so the database of round $$((round - 1)) is kept"; break; \
+	  fi; \
+	  best=$$setup; \
 	done
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-gds
