@@ -929,11 +929,13 @@ Inside a bank the macro row is 5 x 16.72 + 5 x 6 = 113.6 um wide. That leaves
 82.4 x 98 um for the logic, which its 3,600 um2 of cells fill to 45%.
 
 After the first synthesis the widths are recomputed from the measured areas.
-The bank width is (macro area + cell area) / (0.52 x 98) and the walk width
-(macro area + cell area) / (0.50 x 98). The top centre region is as wide as
-``u_walk`` and its two channels, and the die width is the sum of one row. The
-ratio of the resized die is checked against about 2.4 before the outline is
-frozen.
+The bank width is (macro area + cell area) / (0.52 x 98). The walk must fill
+the bottom row between the southern banks less two channels of at most
+12 um, so its width follows from the banks' and the die's, and its
+utilization is checked against 50% (section 10.11). The top centre region is
+as wide as ``u_walk`` and its two channels, and the die width is the sum of
+one row. The ratio of the resized die is checked against about 2.4 before the
+outline is frozen.
 
 10.3 Pins
 ---------
@@ -979,8 +981,9 @@ The spine carries 130 request wires from the west pins to the centre and 130
 response wires from the centre to the east pins, with the port and spine
 registers and their repeaters. A 12 um channel has 250 M4 and 187 M6 tracks,
 437 horizontal tracks in all, so each half of the spine uses 30% of them for
-the buses. The channels between ``u_walk`` and the lower banks carry no bus and
-are 12 um wide.
+the buses. The channels between ``u_walk`` and the southern banks are
+11.664 um (west) and 11.616 um (east) wide and carry no bus. They carry the
+repeaters of the long nets, and top cells fill at most 20% of them.
 
 The buses of the two banks of a side leave the spine together past the banks'
 corner, where the spine opens into the top's own area. Top cells are kept
@@ -1234,25 +1237,22 @@ Level         Core (um)          Utilization   Chains and checks
                                                passes
 ============  =================  ============  ===============================
 
-The first reduced walk, at the base core's area (172.15 um wide), read 54.7%.
 The bank's cells and taps took 4,542 um2 at global placement and 5,178 um2
-routed at r26 (54.7% of the base core), about three points of growth, which
-the first walk could not have taken below 56%. Taken on through the clock
-tree and its repair, the reduced bank reads 54.3% (5,112 um2 of cells and
+routed at r26 (54.7% of the base core), about three points of growth.
+Taken on through the clock tree and its repair, the reduced bank reads 54.3% (5,112 um2 of cells and
 taps, with 4,810 hold buffers), and the flow's report after the tree reads
 -162.6 ps of setup, against -163.4 ps for a base build of the same commit at
 that stage.
 
-The reduced walk does not yet meet the limit. Taken on through its clock
-tree and repair, it reads 56.1% (10,082 um2 of cells and taps, with 2,567 hold
-buffers and 4.3 points of growth from global placement), and the flow's
-report after the tree reads -421.4 ps of setup. The present walk is also above
-sign-off's bar of 57,000 synthesized cells, and at that bar its cells would
-fill about 53.7% of the same core after the tree. Holding the present netlist
-at about 55.3% after the tree, with room for the bank's 0.4 points of growth
-from its tree to routing, would instead take a walk 186.408 um wide (25 steps
-a side), which leaves about 3.4 um to each southern bank. The walk's width
-stands until its netlist is frozen.
+The reduced walk is 183.816 x 109.94 um, 20 steps of 0.432 um narrower than
+the base walk, so that its AXI pins stay on the base's tracks. It leaves
+5.184 um to ``u_bank2`` and 5.136 um to ``u_bank3`` (section 10.11). On the
+netlist of fdb205a, which was above sign-off's bar of 57,000 synthesized
+cells, it read 56.1% after its clock tree and repair (10,082 um2 of cells and
+taps, with 2,567 hold buffers and 4.3 points of growth from global
+placement), and the flow's report after the tree read -421.4 ps of setup.
+The cells of the frozen netlist's routed base walk (9,181 um2, run r63) would
+fill about 52% of the same core.
 
 Synthesis in the reduced variant gave the base's netlists byte for byte.
 Stitched again by location, the reduced bank differed from a base placement
@@ -1318,9 +1318,16 @@ every bench run but ``+test=review`` and ``+test=cold_rand``, whose miss
 interval (12.12 cycles a miss against 12.0) is listed with its cause in
 section 4.4. The walk placed on its own at ``a0f6d0e`` reads -53.0 ps in the
 func mode at SS with scan flops, clock gates, OCV and uncertainty (placement
-parasitics), within 5% of the period. The outline below is frozen with it,
-as the top's floorplan places the partitions (lower left corner and
-orientation, read from the top's floorplan database of run r35).
+parasitics), within 5% of the period.
+
+The banks take the corners and the walk is centred between the southern
+banks, each moved inward by less than a track pitch so that its pins land
+on the top's tracks (``flow/l2c/floorplan.tcl``). The top's rows end at
+590.112 um, a whole number of sites from the core's left edge, and the walk
+is centred on them. The base outline is listed below. The banks' corners
+were read from the top's floorplan database of run r35. The walk's corner is
+computed by the same rules, because no top has yet been floorplanned with
+the 192.456 um walk.
 
 ===============  ==================  =====================  ===========
 Object           Size (um)           Lower left (um)        Orientation
@@ -1330,15 +1337,49 @@ Die              591.216 x 246.36    0, 0
 ``u_bank1``      186.624 x 116.1     403.464, 129.024       MY
 ``u_bank2``      186.624 x 116.1     1.104, 1.092           MX
 ``u_bank3``      186.624 x 116.1     403.464, 1.092         R180
-``u_walk``       164.808 x 116.1     213.216, 1.104         R0
+``u_walk``       192.456 x 116.1     199.392, 1.104         R0
 ===============  ==================  =====================  ===========
 
-The spine between the two rows is 11.832 um, within the 12 um limit for
-facing partitions. The west and east pins stand in the band from 117.216 to
-122.816 um, which lies in the spine of both revisions. The AXI pins are on
-the south edge under ``u_walk``, and
-the clocks, resets, scan and register port on the north edge. The die area
-is 145,652 um2 against the specification's 145,700 um2.
+The reduced outline, computed by the same rules, is listed below.
+
+===============  ==================  =====================  ===========
+Object           Size (um)           Lower left (um)        Orientation
+===============  ==================  =====================  ===========
+Die              591.216 x 234.04    0, 0
+``u_bank0``      197.424 x 109.94    1.104, 123.024         R0
+``u_bank1``      197.424 x 109.94    392.664, 123.024       MY
+``u_bank2``      197.424 x 109.94    1.104, 1.108           MX
+``u_bank3``      197.424 x 109.94    392.664, 1.108         R180
+``u_walk``       183.816 x 109.94    203.712, 1.104         R0
+===============  ==================  =====================  ===========
+
+The gaps between facing partitions are listed below. The specification's
+12 um limit holds for each of them, and only the top centre region between
+the northern banks is the top's own area.
+
+==============================  =========  ============
+Gap                             Base (um)  Reduced (um)
+==============================  =========  ============
+Spine, north to south banks     11.832     11.976
+``u_bank2`` to ``u_walk``       11.664     5.184
+``u_walk`` to ``u_bank3``       11.616     5.136
+==============================  =========  ============
+
+The walk's width is set by the channels. It moves in steps of 0.432 um, the
+common pitch of the site and of the M5 tracks, and by an even number of them,
+so that its centred AXI pins keep their M5 tracks under the top's south pins.
+At 192.456 um both channels are within 12 um, and two steps narrower the
+western one would be 12.096 um. The walk's core is 190.296 x 113.94 um (21,682
+um2). The routed walk of run r63 held 9,181 um2 of cells (sign-off's figure,
+without taps) and 898 um2 of SRAMs, which with the taps fill about 47% of that
+core, below the 50% target and the floorplan check's 48%. In the reduced
+revision the same cells would fill about 52% of the 181.656 x 107.73 um core,
+against the limit of 56%.
+
+The west and east pins stand in the band from 117.216 to 122.816 um, which
+lies in the spine of both revisions. The AXI pins are on the south edge under
+``u_walk``, and the clocks, resets, scan and register port on the north edge.
+The die area is 145,652 um2 against the specification's 145,700 um2.
 
 11 Power
 ========

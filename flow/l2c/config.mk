@@ -60,8 +60,9 @@ export SCAN_CHAINS = clk:24,25,26,27,28,29 clk_reg:30
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Across: two banks (186.624 um), the walk (191.808 um) and two 12 um
-# channels. Up: two banks (116.1 um) and the 12 um spine. The core lies
+# Across: two banks (186.624 um), the walk (192.456 um) and the two
+# channels beside it, which the partitions' track snap leaves at 11.664 and
+# 11.616 um. Up: two banks (116.1 um) and the 12 um spine. The core lies
 # 1.08 um inside the die on every side, which gives 2.40:1.
 export DIE_AREA  = 0 0 591.216 246.36
 export CORE_AREA = 1.08 1.08 590.136 245.28

@@ -12,9 +12,9 @@ set block [ord::get_db_block]
 # Partitions
 # ----------------------------------------------------------------------------
 # The banks take the corners with their ports at the inner corner, and the
-# walk takes the bottom centre with its AXI pins on the south edge. The top's
-# own area is the centre of the north row, the spine, and the bottom row on
-# both sides of the walk.
+# walk takes the bottom centre with its AXI pins on the south edge, a
+# channel of at most 12 um from each southern bank. The top's own area is
+# the centre of the north row and the spine.
 set bank_master [[$block findInst u_bank0] getMaster]
 set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
@@ -59,9 +59,9 @@ place_fixed_macro [lindex $journal 1] $east_journal $journal_top R0 1
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# A channel between facing partitions carries only repeaters. The walk is
-# narrower than the top centre region, so the bottom row beside it is the
-# top's own area, and only a gap of channel width gets a keep-out.
+# The channels beside the walk are left to repeaters, with top cells at
+# most 20% of them. A gap wider than a channel would be top area, so it
+# gets no keep-out, and the floorplan check fails it.
 set left_gap_start  [lindex [outline_of [$block findInst u_bank2]] 2]
 set left_gap_end    [lindex [outline_of [$block findInst u_walk]] 0]
 set right_gap_start [lindex [outline_of [$block findInst u_walk]] 2]

@@ -31,12 +31,16 @@ export SCAN_PORT_FLOPS = free
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The walk keeps the banks' height. Synthesis gave 7,560 um2 of cells at
-# 623645e, and the cells grew by 10% through scan and repair at r20, so the
-# core holds 898 um2 of macros and about 8,350 um2 of cells and taps, 50% of
-# 18,500 um2, which is 162.6 um at the core's 113.94 um height.
-export DIE_AREA  = 0 0 164.808 116.1
-export CORE_AREA = 1.08 1.08 163.728 115.02
+# The walk keeps the banks' height, and the channels to the southern banks
+# set its width. The width moves in steps of 0.432 um, the common pitch of
+# the site and of the M5 tracks, and by an even number of them, so that the
+# centred AXI pins keep their tracks under the top's south pins. 192.456 um
+# is the narrowest such width that holds both channels within 12 um (11.664
+# and 11.616 um as the top places it). The routed walk of run r63 held
+# 9,181 um2 of cells beside 898 um2 of SRAMs, which with the taps fill about
+# 47% of this 190.296 x 113.94 um core, under the floorplan check's 48%.
+export DIE_AREA  = 0 0 192.456 116.1
+export CORE_AREA = 1.08 1.08 191.376 115.02
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -121,16 +125,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Reduced revision
 # ----------------------------------------------------------------------------
-# The walk loses 6.16 um of height and grows by 8.64 um, 20 steps of
-# 0.432 um, so that its centred AXI pins keep their tracks straight under
-# the top's unmoved south pins. The base's tree left 9,984 um2 of cells
-# (run r44), 54.1% of the reduced core against the revision's 56%. A growth
-# of 19.008 um (runs r46 and r49) put the register branch of the tree 75 ps
-# later at the fill buffer than the gates' branch, and the tree's repair
-# held at -112.8 ps.
+# The walk loses 6.16 um of height and is 20 steps narrower than the base,
+# 10 on each side, so that its AXI pins stay under the top's unmoved south
+# pins. It leaves 5.184 and 5.136 um to the wider reduced banks. The cells
+# of r63's routed walk would fill about 52% of its 181.656 x 107.73 um core
+# against the revision's 56%. At this width runs r46 and r49 put the
+# register branch of the tree 75 ps later at the fill buffer than the
+# gates' branch, and the tree's repair held at -112.8 ps.
 ifeq ($(FLOW_VARIANT),reduced)
-export DIE_AREA  = 0 0 173.448 109.94
-export CORE_AREA = 1.08 1.08 172.368 108.86
+export DIE_AREA  = 0 0 183.816 109.94
+export CORE_AREA = 1.08 1.08 182.736 108.86
 
 # The chains are stitched in the closed base's order, read from its final
 # database, so that the netlist differs from it only by sizing and

@@ -152,7 +152,7 @@ measured so far.
 | Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 27 of 30 (17 of 20 control) on the one-hot miss table with the bench of `606c6f1` | signoff --only mutants | met |
 | Protocol models | no error | pass, with the close rows and the fetch path's slot and read-ID rules | `make model` at `b846375` | met |
 | SRAM macros | 26 | 26 | every run | met |
-| Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
+| Outline | about 2.4 to 1, die area at most 145,700 um2, channels between partitions at most 12 um | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2, spine 11.83 um; the 192.456 um walk leaves channels of 11.66 and 11.62 um by the floorplan's rules (plan section 10.11), not yet built, where the built tops up to r69 had about 25.5 um beside the 164.808 um walk | r07 onwards, floorplan rules | die met, channels open |
 | Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk's tree repair at -15.6 ps in the flow's view (r50), not routed; top placed against their views, floorplan check passed | r58 sign-off, r50, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | the bank's of both revisions committed with their manifests (handoff/base, handoff/reduced); the walk's and the top's not written, as neither is signed off | r56, r58 | open |
 
