@@ -8,14 +8,14 @@ DIVIDERCHAR "/" ;
 MACRO l2c_bank
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 196.000 BY 98.000 ;
+  SIZE 186.624 BY 116.100 ;
   SYMMETRY X Y ;
   PIN acc_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-      RECT 195.952 20.000 196.000 20.024 ;
+      RECT 186.576 20.000 186.624 20.024 ;
     END
   END acc_valid
   PIN clk
@@ -31,14 +31,14 @@ END l2c_bank
 MACRO l2c_walk
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 86.000 BY 98.000 ;
+  SIZE 192.456 BY 116.100 ;
   SYMMETRY X Y ;
   PIN miss_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 40.000 97.952 40.024 98.000 ;
+      RECT 40.000 116.052 40.024 116.100 ;
     END
   END miss_valid
   PIN axi_arvalid

@@ -8,14 +8,14 @@ DIVIDERCHAR "/" ;
 MACRO l2c_bank
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 196.000 BY 92.800 ;
+  SIZE 197.424 BY 109.940 ;
   SYMMETRY X Y ;
   PIN acc_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-      RECT 195.952 20.000 196.000 20.024 ;
+      RECT 197.376 20.000 197.424 20.024 ;
     END
   END acc_valid
   PIN clk
@@ -31,14 +31,14 @@ END l2c_bank
 MACRO l2c_walk
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 86.000 BY 92.800 ;
+  SIZE 183.816 BY 109.940 ;
   SYMMETRY X Y ;
   PIN miss_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 40.000 92.752 40.024 92.800 ;
+      RECT 40.000 109.892 40.024 109.940 ;
     END
   END miss_valid
   PIN axi_arvalid
