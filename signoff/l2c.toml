@@ -89,7 +89,7 @@ reason = "the command and the read result are held still by their sender until t
 
 [[crossing]]
 scheme = "static"
-from   = ["u_bank*.wt_kind", "u_walk.wdone_kind[0]"]
+from   = ["u_bank*.wt_kind[1]", "u_walk.wdone_kind[0]"]
 reason = "constant outputs of the partitions, tied in their netlists and listed under [[allow]] there: a bank writes only line and no-write records, so wt_kind[1] is 0, and the walk reports done only for kinds 0 and 2, so wdone_kind[0] is 0; their timing views carry no arc, so they read as asynchronous"
 
 # ----------------------------------------------------------------------------
