@@ -239,10 +239,8 @@ module l2c_walk_miss_table
   always_comb begin
     match_closed = 1'b0;
     for (int e = 0; e < N; e++) begin
-      match[e] = entry_valid[e] && (entry_group[e] == compare_group);
-      if (match[e]) begin
-        match_closed = collecting[e] || failed[e];
-      end
+      match[e]     = entry_valid[e] && (entry_group[e] == compare_group);
+      match_closed = match_closed | (match[e] && (collecting[e] || failed[e]));
     end
   end
 
@@ -277,9 +275,9 @@ module l2c_walk_miss_table
 
   // The selects by target take its one-hot form, so that no encoded
   // index lies between the group compare and the selected entry's state:
-  // match_sel marks the highest matching entry, whose collecting flag
-  // match_closed gives (entry 0 where none matches), spare_sel the spare entry, pick_sel the picked
-  // entry, and target_sel the target.
+  // match_sel marks the highest matching entry (entry 0 where none
+  // matches), spare_sel the spare entry, pick_sel the picked entry, and
+  // target_sel the target.
   logic [N-1:0]        match_sel;
   logic [N-1:0]        spare_sel;
   logic [N-1:0]        pick_sel;
@@ -945,27 +943,51 @@ module l2c_walk_miss_table
   assign entry_take  = take && !pick_row_q;
 
   // --------------------------------------------------------------------------
-  // Shared read port
+  // Entry reads
   // --------------------------------------------------------------------------
+  // The landing entry's fields are selected by its one-hot slot match, not
+  // through its encoded index, because that select feeds the sender's kind
+  // and status in the last-beat cycle (run r67, -125.0 ps routed).
   logic [ENTRY_W-1:0]  read_entry;
   logic [21:0]         read_group;
   logic [1:0]          read_state;
   logic [30:0]         read_node;
   logic                read_fail;
+  logic [21:0]         landing_group;
+  logic [30:0]         landing_node;
+  logic [4:0]          landing_slot_number;
+  logic [6:0]          landing_first;
+  logic [6:0]          landing_last;
 
   logic [ENTRY_W-1:0]  take_entry;
 
   assign take_entry = land_last ? landing_entry : pick_entry_q;
-  assign read_entry = step_load ? step_index : take_entry;
-  assign read_group = entry_group[read_entry];
+  assign read_entry = step_load ? step_index : pick_entry_q;
+
+  always_comb begin
+    landing_group       = '0;
+    landing_node        = '0;
+    landing_slot_number = '0;
+    landing_first       = '0;
+    landing_last        = '0;
+    for (int e = 0; e < N; e++) begin
+      landing_group       = landing_group | (landing_slot[e] ? entry_group[e] : 22'd0);
+      landing_node        = landing_node | (landing_slot[e] ? node_address[e] : 31'd0);
+      landing_slot_number = landing_slot_number | (landing_slot[e] ? slot[e] : 5'd0);
+      landing_first       = landing_first | (landing_slot[e] ? list_head[e] : 7'd0);
+      landing_last        = landing_last | (landing_slot[e] ? list_tail[e] : 7'd0);
+    end
+  end
+
+  assign read_group = land_last ? landing_group : entry_group[read_entry];
   assign read_state = walk_state[read_entry];
-  assign read_node  = node_address[read_entry];
+  assign read_node  = land_last ? landing_node : node_address[read_entry];
   assign read_fail  = fail_error[read_entry];
 
-  assign step_group = read_group;
-  assign step_state = read_state;
-  assign step_level = walk_level[read_entry];
-  assign step_node  = read_node;
+  assign step_group = entry_group[step_index];
+  assign step_state = walk_state[step_index];
+  assign step_level = walk_level[step_index];
+  assign step_node  = node_address[step_index];
 
   // Leaf data wanted by the entry in its step
   assign step_wanted = (data_state[step_index] == DATA_NONE)
@@ -985,9 +1007,9 @@ module l2c_walk_miss_table
   assign hand_line  = {(pick_row_q && !land_last) ? row_group[pick_row_index_q] : read_group, hand_bank};
   assign hand_werr  = werr_valid && (werr_line == hand_line);
   assign hand_addr  = {read_node[30:1], read_group[3:0], hand_bank};
-  assign hand_slot  = slot[take_entry];
-  assign hand_first = list_head[take_entry];
-  assign hand_last  = list_tail[take_entry];
+  assign hand_slot  = land_last ? landing_slot_number : slot[pick_entry_q];
+  assign hand_first = land_last ? landing_first : list_head[pick_entry_q];
+  assign hand_last  = land_last ? landing_last : list_tail[pick_entry_q];
 
   always_comb begin
     hand_status = ST_HIT;
