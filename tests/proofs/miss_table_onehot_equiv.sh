@@ -2,20 +2,21 @@
 # ============================================================================
 # miss_table_onehot_equiv.sh : the walk's miss table against an earlier one
 # ============================================================================
-# Proves that rtl/l2c_walk_miss_table.sv and the same file at an earlier
-# commit (BASE, default 97b1baf, before the one-hot selects by target) give
-# equal outputs and next register values. Both are read by Yosys's slang
+# Proves that rtl/l2c_walk_miss_table.sv at REVISION (default 52ff25e, the
+# one-hot selects by target) and the same file at an earlier commit (BASE,
+# default 97b1baf, before them) give equal outputs and next register values. Both are read by Yosys's slang
 # front end, signals and registers are matched by name, and equiv_simple
 # proves every matched signal from its cone back to matched signals, which
 # covers each register's next value and each clock gate's enable. The
 # clock gate cell is a black box in both. With --mutant, the check runs once more on a copy of the
-# current file in which entry 0's one-hot match flag also needs a match,
+# file at REVISION in which entry 0's one-hot match flag also needs a match,
 # which changes the append index when nothing matches, and must fail.
 # Run from the project's root; the last line is PROVED or FAILED.
 # Takes about 4 minutes.
 
 set -e
 base=${BASE:-97b1baf}
+revision=${REVISION:-52ff25e}
 mutant=0
 [ "$1" = "--mutant" ] && mutant=1
 
@@ -25,7 +26,7 @@ trap 'rm -rf "$work"' EXIT
 mkdir -p "$work/gold" "$work/gate"
 for file in l2c_pkg.sv l2c_clock_gate.sv l2c_walk_miss_table.sv; do
   git show "$base:rtl/$file" > "$work/gold/$file"
-  cp "rtl/$file" "$work/gate/$file"
+  git show "$revision:rtl/$file" > "$work/gate/$file"
 done
 if [ $mutant = 1 ]; then
   sed -i -e 's/(e == 0) ? !higher :/(e == 0) ? (match[e] \&\& !higher) :/' "$work/gate/l2c_walk_miss_table.sv"

@@ -2,8 +2,9 @@
 # ============================================================================
 # walk_land_match_equiv.sh : registered landing match against the compare
 # ============================================================================
-# Proves that the walk's miss table with each entry's landing match
-# registered a cycle ahead (land_match_q) behaves as the table of BASE
+# Proves that the walk's miss table of REVISION (default 52ef2cc), with each
+# entry's landing match registered a cycle ahead (land_match_q), behaves as
+# the table of BASE
 # (default 60622a4), which compared each entry's slot with the landing
 # beat's slot in the landing cycle. The new table takes land_slot_next, the
 # slot of the ID that the beat register takes at the coming edge
@@ -29,6 +30,7 @@
 
 set -e
 base=${BASE:-60622a4}
+revision=${REVISION:-52ef2cc}
 mutant=0
 [ "$1" = "--mutant" ] && mutant=1
 
@@ -38,7 +40,7 @@ trap '[ -n "$KEEP" ] || rm -rf "$work"' EXIT
 mkdir -p "$work/gold" "$work/gate"
 for file in l2c_pkg.sv l2c_clock_gate.sv l2c_walk_miss_table.sv; do
   git show "$base:rtl/$file" > "$work/gold/$file"
-  cp "rtl/$file" "$work/gate/$file"
+  git show "$revision:rtl/$file" > "$work/gate/$file"
 done
 sed -i -e 's/^module l2c_walk_miss_table/module gold_table/' "$work/gold/l2c_walk_miss_table.sv"
 sed -i -e 's/^module l2c_walk_miss_table/module gate_table/' "$work/gate/l2c_walk_miss_table.sv"
