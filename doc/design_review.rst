@@ -104,8 +104,9 @@ to S4 and S6, section 8). S1 to S5 were first found by working the fetch
 path's cases through a draft change for the miss interval, which took the
 fill-buffer slot at the first R beat and raised the entry count, and the
 draft was withdrawn. P7 was found after RTL freeze by a bench run written
-to catch surviving mutants, and its fix is the one change to the frozen RTL.
-The cases are listed below.
+to catch surviving mutants. P8 to P10 were found after freeze by
+verification at the block's ports, and P11 by a four-state simulation of
+the synthesized netlist. The cases are listed below.
 
 ====  ========================================  ========  ====================================  ============================
 Id    Failing case                              Severity  Fix                                   Covered by
@@ -274,7 +275,7 @@ S6    The entry and slot are freed at the last  serious   The slot stays taken u
       is still to be copied from the macros.              the next fetch's first beat waits
       The next fetch takes the slot and its               for that copy.
       first beat overwrites the line.
-P7    Every close row is taken and a fetch    serious   A row's group register is loaded     Bench run rows (failed on
+P7    Every close row is taken and a fetch      serious   A row's group register is loaded      Bench run rows (failed on
       lands. The group register of the free               only while a row is free              the RTL of ``9f14b10``,
       row is loaded at every last beat, and               (section 4.1).                        passes with the fix)
       with no row free the index names row 0,
@@ -282,6 +283,33 @@ P7    Every close row is taken and a fetch    serious   A row's group register i
       landing entry's. Row 0's markers then
       match no row, and its lines are never
       closed in their bank.
+P8    A fetch lands its last beat while the     serious   An entry is handed over only while    Bench run handover (failed
+      sender holds the entry's list for an                the sender does not hold its list     on the RTL of ``1df7ac3``,
+      ADDR sequence of another line, and only             (section 4.1).                        passes with the fix);
+      the fetched line waits. The entry is                                                      message model
+      handed over and freed, and the sender
+      then splices its kept waiter into the
+      freed entry (lost) or into the entry
+      after it was given to another group
+      (answered with another window's line).
+P9    A walk fails while accesses to its        serious   A miss of a failed walk is listed     Bench run fail_retry
+      group keep coming. Each joins the                   and walks again once the failed       (failed on the RTL of
+      failed entry, which is never freed, so              entry is freed. Interface 3.4 bounds  ``1df7ac3``, passes with the
+      every later access ends with                        the accesses that may still end with  fix)
+      WALK_ERROR.                                         WALK_ERROR.
+P10   UPDATEs of one line of a leaf group       serious   An entry whose leaf fetch the count   Bench run write_stall
+      come faster than their write                        holds back sends no sequence until    (failed on the RTL of
+      responses. Each replay raises the                   the fetch is sent (rule 5).           ``1df7ac3``, passes with the
+      group's pending-write count before it                                                     fix)
+      falls, and a miss on another line of
+      the group waits for its fetch without
+      bound.
+P11   The netlist starts with every register    moderate  The beat ID, each entry's slot and    Four-state check on the
+      unknown. A free miss-table entry's slot             its registered landing match are      netlist (failed on the RTL
+      and landing match have no reset, and                reset.                                of ``1df7ac3``, passes with
+      from the first read beat the netlist                                                      the fix)
+      carries them into req_ready and the
+      AXI valids.
 ====  ========================================  ========  ====================================  ============================
 
 3 Coverage
