@@ -43,14 +43,20 @@ fi
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-# The long scheduling functions are split, or the compiler takes most of an
-# hour on one file.
 mkdir -p "$build"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         --timescale 1ns/1ps --x-initial unique --x-assign unique \
         --output-groups 2 --output-split-cfuncs 1000 \
         --top-module l2c_tb -o bench --Mdir "$build/obj" "${sources[@]}" \
         > "$build/build.log" 2>&1; then
+    tail -20 "$build/build.log"
+    echo "COLD WALK FAIL: the bench does not translate"
+    exit 1
+fi
+
+# The bench's initial blocks come out as one file of tens of megabytes, on
+# which -Os takes most of an hour, so the model is built at -O0.
+if ! make -C "$build/obj" -f Vl2c_tb.mk -j 2 OPT_FAST=-O0 >> "$build/build.log" 2>&1; then
     tail -20 "$build/build.log"
     echo "COLD WALK FAIL: the bench does not build"
     exit 1
