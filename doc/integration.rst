@@ -257,8 +257,11 @@ logic is that of ``a0f6d0e``, with a fix to the walk's close rows at
 The open items are listed below with their latest figures.
 
 - The miss interval is 12.12 cycles a miss in both runs that measure it
-  (review B1 and cold_rand) against 12.0, and cold walks take 75.8 cycles a
-  miss against the plan's 47.5.
+  (review B1 and cold_rand) against 12.0. Runs of 63 cold walks, one under
+  each of 63 root pointers with nothing resident, take 67.0 to 75.8 cycles a
+  miss from the first acceptance to the last response against the plan's
+  47.5, over 16 random sets of paths (cold_rand with seeds 1 to 16,
+  ``scripts/cold_walk_spread.sh`` at ``287096a``).
 - ``l2c_bank`` is signed off (r44 at ``3a3f045``, SIGNOFF PASS, and again
   in r62). Its outline, pins and views are final.
 - ``l2c_walk`` on the new miss table (r63) reads -118.8 ps of setup at SS

@@ -90,7 +90,7 @@ Port             Dir    Width  Clock  Description
 ``axi_wdata``    out    128    clk    Write data
 ``axi_wlast``    out    1      clk    Last beat of a burst
 ``axi_bvalid``   in     1      clk    Write response valid
-``axi_bready``   out    1      clk    Write response ready
+``axi_bready``   out    1      clk    Write response ready (section 8.1)
 ``axi_bid``      in     6      clk    Write response ID
 ``axi_bresp``    in     2      clk    Write response status
 ``axi_arvalid``  out    1      clk    Read address valid
@@ -99,7 +99,7 @@ Port             Dir    Width  Clock  Description
 ``axi_araddr``   out    40     clk    Read byte address, 64-byte aligned
 ``axi_arlen``    out    8      clk    Beats minus one, always 3
 ``axi_rvalid``   in     1      clk    Read data valid
-``axi_rready``   out    1      clk    Read data ready, 1 whenever out of reset
+``axi_rready``   out    1      clk    Read data ready (section 8.1)
 ``axi_rid``      in     6      clk    Read data ID
 ``axi_rdata``    in     128    clk    Read data
 ``axi_rresp``    in     2      clk    Read response status
@@ -160,9 +160,9 @@ window end. The chunk and flags fields of a LOOKUP are ignored, and its range
 matters only for the hazard hold of section 5.2.
 
 An UPDATE with ``flags[0]`` = 1 maps block ``lbn + i`` to chunk ``chunk + i``
-with the given flags, for every block ``i`` of its range. An UPDATE with
-``flags[0]`` = 0 unmaps (trims) its range, and its chunk and other flag bits
-are ignored. Blocks of the window outside the range keep their mapping.
+modulo 2^40 with the given flags, for every block ``i`` of its range. An UPDATE
+with ``flags[0]`` = 0 unmaps (trims) its range, and its chunk and other flag
+bits are ignored. Blocks of the window outside the range keep their mapping.
 
 The tag is not interpreted. The host keeps the tags of outstanding requests
 distinct if it needs to match responses, because responses may leave in any
@@ -190,7 +190,8 @@ Bits        Field       Meaning
 The response describes block ``lbn`` only, whatever the request's length. For
 HIT the fields are taken from the extent that holds ``lbn[3:0]``. With extent
 start ``s``, length minus one ``n``, chunk ``c`` and flags ``f``, they are
-``chunk = c + (lbn[3:0] - s)``, ``left = s + n - lbn[3:0]`` and ``flags = f``.
+``chunk = c + (lbn[3:0] - s)`` modulo 2^40, ``left = s + n - lbn[3:0]`` and
+``flags = f``.
 For UNMAPPED, ``chunk`` and ``flags`` are 0 and ``left`` counts the unmapped
 blocks from ``lbn[3:0]`` up to the next extent or the window end, minus one.
 
@@ -278,9 +279,9 @@ that record1 never starts right after record0 ends with its chunk continuing
 record0's and with equal flags. An unmapped record has all 56 data bits zero.
 An all-zero line with check bits computed for its tag is a window with nothing
 mapped. The canonical line of a window is therefore fixed by its mapping: each
-extent is a maximal run of blocks whose chunks increase by one and whose flags
-are equal. An UPDATE whose result has more than two such runs ends with
-OVERFLOW.
+extent is a maximal run of blocks whose chunks increase by one modulo 2^40 and
+whose flags are equal. An UPDATE whose result has more than two such runs ends
+with OVERFLOW.
 
 A line whose record0 is unmapped and whose record1 is mapped is not canonical,
 but the block reads it as the extent of record1. An UPDATE of such a line
@@ -399,8 +400,11 @@ AXI write ID 0      Every write uses ID 0 and is sent in journal order, so
 AXI read IDs        Each read uses the ID of its fill-buffer slot, which is not
                     reused until the last beat of the read has arrived. Beats of
                     different IDs may return in any order and interleaved.
-Reads after writes  A leaf group is not read while an UPDATE to any of its lines
-                    has been replayed and its write-through has no response.
+Reads after writes  The AR of a leaf group's read is raised only after the walk
+                    has found no UPDATE to any of the group's lines replayed
+                    with its write-through still without a response. A line
+                    written while the read waits for ``axi_arready`` is not
+                    served from that read.
 ==================  ============================================================
 
 6 Register port and registers
@@ -461,10 +465,13 @@ PARK_COUNT counts every access that a bank sends to the walk (misses, accesses
 to pending lines and UPDATEs), but not replays.
 
 ROOT and JOURNAL are static configuration. Software writes them after a core
-reset and before the first request, and changes them only while no request is
-in flight. The outcome of a change under traffic is not defined. A change of
-ROOT drops the interior nodes and leaf node addresses that the walk keeps, so
-the first misses after it walk from the root.
+reset and before the first request is accepted, and changes them only while no
+request is in flight. The outcome of a change under traffic is not defined. A
+change of ROOT drops the interior nodes and leaf node addresses that the walk
+keeps, so the first misses after it walk from the root. It keeps the cached
+lines, so software that points ROOT at a map with other lines resets the core
+first. Software flushes the journal and waits until STATUS[2:1] is 0 before it
+changes JOURNAL, and the batch alternation continues across the change.
 
 ``reg_irq`` is high while some bit is set in both IRQ_STATUS and IRQ_ENABLE.
 It is a level on ``clk_reg`` and follows a change in the core domain within
@@ -476,8 +483,8 @@ errors while WERR_LINE is valid set nothing new. While WERR_LINE is valid,
 every access to that line that goes to the walk ends with WALK_ERROR (section
 3.4), because DRAM may hold an old copy of it. LOOKUPs that hit the cached line
 and find it not pending are not affected. Clearing IRQ_STATUS[0] also clears
-WERR_LINE. An error response to a journal burst also sets IRQ_STATUS[0] and
-leaves WERR_LINE unchanged.
+WERR_LINE[31], and bits [23:0] keep their value. An error response to a journal
+burst also sets IRQ_STATUS[0] and leaves WERR_LINE unchanged.
 
 JOURNAL_DONE is set, and JOURNAL_COUNT is incremented, when every burst of a
 batch has its write response. Writing 1 to JOURNAL_FLUSH[0] sends the current
@@ -503,20 +510,23 @@ Line write       write    0      1       16 B      One line, check bits included
 Journal burst    write    0      16      256 B     32 journal records
 ===============  =======  =====  ======  ========  ===============================
 
-Up to 32 reads are outstanding, one per fill-buffer slot. ``axi_rready`` is 1
-whenever the core is out of reset, so R beats are never held. The fabric may
-return the read data of different IDs in any order and interleaved. An R beat
-with an ID of 32 or above, which no read uses, is ignored.
+Up to 32 reads are outstanding, one per fill-buffer slot. From their rise
+after a core reset (section 8.1), ``axi_rready`` and ``axi_bready`` stay 1, so
+R beats and write responses are never held. The fabric may return the read
+data of different IDs in any order and interleaved. An R beat with an ID of 32
+or above, which no read uses, is ignored.
 
 A read ID is used again only after the last beat of its previous burst has
 been taken, also when an earlier beat of that burst returned an error and its
-walk has already failed. The block reads only the root node and nodes named by
-valid pointers, and it never reads an interior group while an earlier read of
-that group is outstanding. Line writes and
-journal bursts are sent in the order in which the journal passes them on. For
+walk has already failed. The last beat of a burst is the one with
+``axi_rlast``, or the fourth when ``axi_rlast`` is missing there, and the
+fabric sends no beat of that burst after it. The block reads only the root node
+and nodes named by valid pointers, and it never reads an interior group while
+an earlier read of that group is outstanding. Line writes and journal bursts
+are sent in the order in which the journal passes them on. For
 one line this is the acceptance order of its UPDATEs. The block sends at most
-one AW and one W beat every two cycles, lets up to 16 writes wait for their
-responses, and holds ``axi_bready`` at 1 whenever the core is out of reset.
+one AW and one W beat every two cycles and lets up to 16 writes wait for
+their responses.
 
 The line writes that wait for their responses belong to at most seven leaf
 groups. The walk holds the replays of an UPDATE to an eighth group until every
@@ -583,7 +593,9 @@ AXI outputs            All valid and ready outputs low. The fabric resets with
                        The address, ID, length, data and last outputs are 0,
                        except ``axi_arlen`` (3), and stay so until their
                        channel's first transfer. ``axi_rready`` and
-                       ``axi_bready`` are 1 from the rise of ``req_ready``.
+                       ``axi_bready`` rise after the release of ``rst_n``, no
+                       later than ``req_ready``, and stay 1 until the next
+                       core reset.
 ``ext_data``           0 until the first response.
 Cache and walk         All lines invalid, all walks and waiters dropped.
 DRAM                   Each line holds the result of some prefix, in acceptance
@@ -591,7 +603,7 @@ DRAM                   Each line holds the result of some prefix, in acceptance
                        had no response may be lost. The unsent journal batch is
                        lost, and a batch being written may be partly written.
 Registers              Reset values of section 6.2. ROOT and JOURNAL must be
-                       written again before the first request.
+                       written again before the first request is accepted.
 Register port          Stays in operation. An access is not acknowledged while
                        the core is in reset, except one that the core had
                        acknowledged just before it. It is carried out after the
@@ -720,3 +732,22 @@ Output                                         Reset value  While valid is low
 
 A bank returns its six initial access credits within 300 cycles of the
 release of its reset, and one more for each access that enters its pipeline.
+
+The message fields at the ports of ``l2c_walk`` are coded as below.
+
+=============================================  ==============================================
+Port                                           Coding
+=============================================  ==============================================
+``miss_kind``                                  0 access, 1 marker
+``fill_kind``                                  0 LINE, 1 ADDR, 2 NOLINE, 3 REPLAY, 4 CLOSE
+``fill_status``                                Status code of section 3.3
+``fill_last``                                  1 on the last replay of a sequence
+``wr_kind``                                    0 line write, 1 UPDATE that wrote nothing,
+                                               2 journal beat
+``wdone_kind``                                 0 line write, 2 journal burst. A kind 1
+                                               request gives no pulse.
+``fill_addr``, ``wr_addr``                     Byte address [39:4]
+``cfg_root``                                   Root node address [39:9]
+``miss_line``, ``fill_line``, ``wr_line``      ``lbn[27:4]``
+``wdone_line``, ``cfg_werr_line``              ``lbn[27:4]``
+=============================================  ==============================================

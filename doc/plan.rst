@@ -515,18 +515,22 @@ later waiters of its group like an entry, and it is not built.
 
 A cold walk makes up to four dependent fetches, so its latency is at least
 4 x 380 = 1,520 cycles, and with nothing resident the rate would be
-4 x 380 / 32 = 47.5 cycles a miss. The run ``+test=cold_rand`` reads 75.8
-cycles a miss for 63 cold walks with one root pointer each (commit ac18527,
-against 73.6 at commit e86458b), and the testbench's bound is 50. After each
-level's fetch lands, the 32 waiting walks are stepped one at a time, and a
-step that reads a pointer from a resident group takes six or seven cycles.
-Each level therefore adds up to about 200 cycles of queueing in the
-sequencer to its 380-cycle fetch, and the 63 walks run in two waves of 32.
-The leaf fetch spacing stretches the last level of a wave to at least 160
-cycles, which accounts for the rise. A cold sequential
-read of 32 windows reads 8 leaf groups and 3 interior groups, 11 fetches in
-all. Above 32 walks, further walks wait for a free slot. Every UPDATE visits
-the walk once and needs no fetch when its leaf address is known.
+4 x 380 / 32 = 47.5 cycles a miss. Runs of 63 cold walks, one under each of
+63 root pointers with nothing resident and the last beat of every fetch
+returned 380 cycles after its AR, take 67.0 to 75.8 cycles a miss from the
+first acceptance to the last response. These are the 16 random sets of paths
+of ``+test=cold_rand`` with ``+seed=1`` to ``+seed=16``, run by
+``scripts/cold_walk_spread.sh`` at commit ``287096a``, and the testbench's
+bound is 50. Runs with more fetches read the higher figures (198 fetches at
+67.0, 216 at 75.8). After each level's fetch lands, the 32 waiting walks are
+stepped one at a time, and a step that reads a pointer from a resident group
+takes six or seven cycles. Each level therefore adds up to about 200 cycles of
+queueing in the sequencer to its 380-cycle fetch, and the 63 walks run in two
+waves of 32. The leaf fetch spacing stretches the last level of a wave to at
+least 160 cycles. A cold sequential read of 32 windows reads 8 leaf groups and
+3 interior groups, 11 fetches in all. Above 32 walks, further walks wait for a
+free slot. Every UPDATE visits the walk once and needs no fetch when its leaf
+address is known.
 
 The AXI master sends one AW and one W beat every two cycles at most, and up to
 16 writes may wait for their responses. A line write is one beat and each

@@ -146,7 +146,7 @@ measured so far.
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload | met |
 | Hit latency | at most 14 cycles | 12 | bench, workload | met |
 | Miss interval, leaf node address known | at most 12.0 cycles a miss | 12.12 (B1) and 12.12 (cold_rand) | bench at `736366a` | open |
-| Cold walk | 47.5 cycles a miss (plan) | 75.8 | bench at `736366a`, cold_rand | open |
+| Cold walk, 63 walks under 63 root pointers, nothing resident | 47.5 cycles a miss (plan) | 67.0 to 75.8 cycles a miss from the first acceptance to the last response, over 16 random sets of paths | cold_rand with seeds 1 to 16, scripts/cold_walk_spread.sh at `287096a` | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
 | Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
 | Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 27 of 30 (17 of 20 control) on the one-hot miss table with the bench of `606c6f1` | signoff --only mutants | met |
@@ -260,7 +260,7 @@ revision is built with `VARIANT=reduced` and judged by signoff/*_reduced.toml.
 | constraints/ | SDC of each level, functional and shift modes |
 | flow/ | flow library (flow/lib) and per-level setup, floorplan, power grid and clock hooks |
 | signoff/ | sign-off configurations, the specification's locked limits, bump feed points |
-| scripts/ | own checks: floorplan, scan shift, layout report, flat timing, four-state simulation, bump points, layout picture, cells by unit |
+| scripts/ | own checks: floorplan, scan shift, layout report, flat timing, four-state simulation, bump points, layout picture, cells by unit, cold walk spread |
 | tests/ | inputs of the own checks (tests/cases) and their helpers |
 | doc/ | specification, interface, design review, protocol models, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
