@@ -59,6 +59,7 @@ module l2c_axi_dram (
   int           read_latency        = 380;
   int           read_jitter         = 0;
   int           write_latency       = 24;
+  int           write_jitter        = 0;
   bit           hold_b              = 1'b0;
   int           stall_percent       = 0;
   int           wready_period       = 1;
@@ -70,6 +71,7 @@ module l2c_axi_dram (
   int           read_delay  [logic [33:0]];   // extra read latency by group
   bit           rlast_error [logic [33:0]];   // burst cut short, rlast on beat 3
   bit           first_error [logic [33:0]];   // SLVERR on the first beat only
+  bit           next_error  [logic [33:0]];   // the same, on the group's next fetch alone
   int           beat_hold   [logic [33:0]];   // cycles between the first beat and the rest
   bit           write_error [logic [35:0]];   // by line, address[39:4]
 
@@ -372,7 +374,8 @@ module l2c_axi_dram (
       request.length      = rlast_error.exists(axi_araddr[39:6]) ? axi_arlen - 1 : axi_arlen;
       request.beat        = 0;
       request.error       = read_error.exists(axi_araddr[39:6]);
-      request.first_error = first_error.exists(axi_araddr[39:6]);
+      request.first_error = first_error.exists(axi_araddr[39:6]) || next_error.exists(axi_araddr[39:6]);
+      next_error.delete(axi_araddr[39:6]);
       plan_read(next_serial, request.length,
                 cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0)
                 + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0),
@@ -544,7 +547,7 @@ module l2c_axi_dram (
       end
       response.id         = request.id;
       response.resp       = failed ? RESP_SLVERR : RESP_OKAY;
-      response.due        = cycle + write_latency;
+      response.due        = cycle + write_latency + (write_jitter > 0 ? next_random() % (write_jitter + 1) : 0);
       response.group      = request.address[39:6];
       response.line_write = request.length == 0;
       write_responses.push_back(response);

@@ -224,6 +224,17 @@ module l2c_tb;
   int               ext_stall_percent = 0;
   longint           last_progress   = 0;
 
+  // Outcomes settled after a stream, for traffic in which a failed walk may
+  // or may not fail a request. Requests are kept in acceptance order and
+  // compared with the model once every response is in.
+  bit               settle_later    = 1'b0;
+  bit               settle_tag      [256];
+  int               settle_index    [256];
+  logic [127:0]     settle_request  [$];
+  longint           settle_accepted [$];
+  logic [127:0]     settle_response [$];
+  bit               settle_answered [$];
+
   // Measurement window of lookups
   bit               measuring       = 1'b0;
   int               measured_count  = 0;
@@ -239,6 +250,9 @@ module l2c_tb;
 
   bit               leaf_block      [logic [29:0]];
   longint           fetch_issue     [64];
+  logic [33:0]      fetch_group     [64];
+  longint           error_beat      [logic [33:0]];
+  longint           last_beat       [logic [33:0]];
   int               group_fetches   [logic [33:0]];
   bit               counting_fetches = 1'b0;
   longint           leaf_fetch_edges [$];
@@ -324,18 +338,35 @@ module l2c_tb;
     fail($sformatf("line write to %h that no UPDATE made", address));
   endfunction
 
+  function automatic void keep_line_image(input logic [127:0] word);
+    line_image_t image;
+    l2c_window   w;
+    w             = model.window(word[REQ_LBN_LSB + 4 +: LINE_W]);
+    image.address = w.address;
+    image.data    = model.encode(word[REQ_LBN_LSB + 4 +: LINE_W]);
+    line_images.push_back(image);
+  endfunction
+
   function automatic void accept_request(input logic [127:0] word);
     int tag;
     tag = word[REQ_TAG_LSB +: REQ_TAG_W];
-    expected[tag]     = model.apply(word);
     accept_cycle[tag] = cycle;
-    if (expected[tag].wrote) begin
-      line_image_t image;
-      l2c_window   w;
-      w             = model.window(word[REQ_LBN_LSB + 4 +: LINE_W]);
-      image.address = w.address;
-      image.data    = model.encode(word[REQ_LBN_LSB + 4 +: LINE_W]);
-      line_images.push_back(image);
+    settle_tag[tag]   = settle_later;
+    if (settle_later) begin
+      settle_index[tag] = settle_request.size();
+      settle_request.push_back(word);
+      settle_accepted.push_back(cycle);
+      settle_response.push_back('0);
+      settle_answered.push_back(1'b0);
+      expected[tag].word = '0;
+      expected[tag].word[RSP_TAG_LSB +: REQ_TAG_W] = 8'(tag);
+      expected[tag].word[RSP_OP_BIT]              = word[REQ_OP_BIT];
+      expected[tag].word[RSP_LBN_LSB +: LBN_W]    = word[REQ_LBN_LSB +: LBN_W];
+    end else begin
+      expected[tag] = model.apply(word);
+    end
+    if (!settle_later && expected[tag].wrote) begin
+      keep_line_image(word);
     end
     accept_history.push_back(cycle);
     outstanding++;
@@ -357,6 +388,15 @@ module l2c_tb;
     response_history.push_back(cycle);
     if (!tag_busy[tag] || accept_cycle[tag] < 0) begin
       fail($sformatf("response with no request outstanding: %s", show_response(word)));
+      return;
+    end
+    if (settle_tag[tag]) begin
+      settle_response[settle_index[tag]] = word;
+      settle_answered[settle_index[tag]] = 1'b1;
+      status_count[status]++;
+      tag_busy[tag]     = 1'b0;
+      accept_cycle[tag] = -1;
+      outstanding--;
       return;
     end
     expectation = expected[tag];
@@ -413,12 +453,21 @@ module l2c_tb;
     // outside every node means that a pointer was read from the wrong data.
     if (axi_arvalid && axi_arready) begin
       fetch_issue[axi_arid] = cycle;
+      fetch_group[axi_arid] = axi_araddr[39:6];
       group_fetches[axi_araddr[39:6]] = fetches_of(axi_araddr[39:6]) + 1;
       if (core_reset_cycles == 0 && !map_node.exists(axi_araddr[39:9])) begin
         fail($sformatf("fetch of %h, where the map has no node", axi_araddr));
       end
       if (counting_fetches && leaf_block.exists(axi_araddr[39:10])) begin
         leaf_fetch_edges.push_back(cycle);
+      end
+    end
+    if (axi_rvalid && axi_rready && axi_rid < 6'd32) begin
+      if (axi_rresp != 2'b00 && !error_beat.exists(fetch_group[axi_rid])) begin
+        error_beat[fetch_group[axi_rid]] = cycle;
+      end
+      if (axi_rlast) begin
+        last_beat[fetch_group[axi_rid]] = cycle;
       end
     end
     if (axi_rvalid && axi_rready && axi_rlast && counting_fetches && leaf_fetch_edges.size() > 0) begin
@@ -495,8 +544,8 @@ module l2c_tb;
       fail("axi_rready or axi_bready low out of reset");
     end
 
-    // Line writes in the order of their UPDATEs
-    while (dram.line_write_log.size() > 0) begin
+    // Line writes in the order of their UPDATEs, once their outcomes are known
+    while (!settle_later && dram.line_write_log.size() > 0) begin
       check_line_write(dram.line_write_log.pop_front());
     end
 
@@ -592,6 +641,31 @@ module l2c_tb;
       if (cycle - start > timeout) begin
         abort($sformatf("timeout: %0d requests queued, %0d outstanding after %0d cycles",
                         send_queue.size(), outstanding, timeout));
+      end
+    end
+  endtask
+
+  // A request still unanswered at the timeout is reported and dropped, so
+  // that the run goes on to its next step
+  task automatic wait_answered(input int timeout, input string name);
+    longint start;
+    start = cycle;
+    while (send_queue.size() > 0 || presenting || outstanding > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        for (int tag = 0; tag < 256; tag++) begin
+          if (tag_busy[tag] && accept_cycle[tag] >= 0) begin
+            fail($sformatf("%s: request accepted at cycle %0d not answered after %0d cycles: %s", name,
+                           accept_cycle[tag], cycle - accept_cycle[tag], show_response(expected[tag].word)));
+            tag_busy[tag]     = 1'b0;
+            accept_cycle[tag] = -1;
+            outstanding--;
+          end
+        end
+        if (send_queue.size() > 0 || presenting) begin
+          abort($sformatf("%s: timeout with %0d requests not yet accepted", name, send_queue.size() + presenting));
+        end
+        return;
       end
     end
   endtask
@@ -3556,6 +3630,405 @@ module l2c_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: handover
+  // --------------------------------------------------------------------------
+  // Line a of a leaf group is cached and not pending, and line b of the
+  // same group is cold in bank 2 with its leaf node address known. A LOOKUP
+  // of b sends the group's fetch, three UPDATEs of a are served by ADDR
+  // sequences of the group's entry while it is out, and a second LOOKUP of
+  // b arrives before its last beat. The first step is the case as found
+  // (lines 0x41fd10 and 0x41fd12), and the others sweep the spacings and
+  // the read latency. Every request must be answered once, for its own
+  // window and in acceptance order, and every line write of a must carry
+  // the UPDATEs in acceptance order.
+  localparam int HANDOVER_STEPS = 48;
+
+  int handover_misses = 0;
+
+  function automatic logic [27:0] handover_line(input int step, input int bank);
+    return lbn_at(16, 31, 52 + (step + 4) / 16, 4 * ((step + 4) % 16) + bank);
+  endfunction
+
+  task automatic handover_step(input int step, input int latency, input int to_updates, input int spacing,
+                               input int spacing_last, input int to_second, input int offsets [5]);
+    logic [27:0] a;
+    logic [27:0] b;
+    logic [33:0] group;
+    longint      first;
+    int          errors;
+    string       name;
+
+    a     = handover_line(step, 0);
+    b     = handover_line(step, 2);
+    group = group_of(b);
+    name  = $sformatf("handover step %0d (latency %0d, UPDATEs at +%0d +%0d +%0d, second LOOKUP at +%0d)", step,
+                      latency, to_updates, to_updates + spacing, to_updates + spacing + spacing_last,
+                      to_updates + spacing + spacing_last + to_second);
+    lookup(a + 28'(pick(16)));
+    wait_quiet();
+
+    dram.read_latency = latency;
+    errors = error_count;
+    first  = accept_history.size();
+    lookup(b + 28'(offsets[0]));
+    for (int i = 0; i < 3; i++) begin
+      update(a + 28'(offsets[1 + i]), 15 - offsets[1 + i], random_chunk(), random_flags(),
+             (i == 0 ? to_updates : (i == 1 ? spacing : spacing_last)) - 1);
+    end
+    lookup(b + 28'(offsets[4]), 0, to_second - 1);
+    wait_answered(2000, name);
+    wait_quiet();
+    if (step == 0) begin
+      $display("NOTE %s: first LOOKUP of b accepted at cycle %0d, fetch AR at +%0d, last beat at +%0d", name,
+               accept_history[first], fetch_issue_of(group) - accept_history[first],
+               last_beat[group] - accept_history[first]);
+    end
+    if (error_count != errors) begin
+      handover_misses++;
+      $display("NOTE %s failed", name);
+    end
+  endtask
+
+  function automatic longint fetch_issue_of(input logic [33:0] group);
+    for (int id = 0; id < 32; id++) begin
+      if (fetch_group[id] == group) begin
+        return fetch_issue[id];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic handover_sweep();
+    int offsets [5];
+    for (int step = 0; step < HANDOVER_STEPS; step++) begin
+      build_leaf(handover_line(step, 0), 1'b1);
+    end
+    offsets = '{12, 9, 8, 5, 11};
+    handover_step(0, 31, 9, 3, 3, 13, offsets);
+    for (int step = 1; step < HANDOVER_STEPS; step++) begin
+      for (int i = 0; i < 5; i++) begin
+        offsets[i] = pick(16);
+      end
+      handover_step(step, 24 + pick(17), 4 + pick(14), 1 + pick(5), 1 + pick(5), 1 + pick(30), offsets);
+    end
+    dram.read_latency = 380;
+    $display("NOTE handover: %0d of %0d steps failed", handover_misses, HANDOVER_STEPS);
+    check_dram_lines();
+  endtask
+
+  // Six lines of one set and bank, each under its own leaf node, and the
+  // other three lines of each one's leaf group take bursts of 24 random
+  // requests. The six share four ways, so their LOOKUPs keep fetching
+  // groups whose other lines are cached. Half the requests come in runs
+  // of a LOOKUP of one of the six, UPDATEs of a line of its group and a
+  // second LOOKUP. Read latency, beat holds, write responses and both
+  // links stall at random.
+  task automatic handover_random(input int level3, input int bursts);
+    logic [27:0] lines [$];
+
+    for (int k = 0; k < 6; k++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        lines.push_back(same_set(level3, k, 8 + bank));
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      lookup(lines[4 * k + 1] + 28'(pick(16)));
+    end
+    wait_quiet();
+
+    dram.read_jitter   = 24;
+    dram.random_hold   = 8;
+    dram.stall_percent = 10;
+    dram.write_jitter  = 60;
+    ext_stall_percent  = 20;
+    for (int burst = 0; burst < bursts; burst++) begin
+      dram.read_latency = 20 + pick(60);
+      for (int i = 0; i < 24; i++) begin
+        int choice;
+        choice = pick(20);
+        if (choice < 4 && i < 19) begin
+          int k;
+          int sibling;
+          int count;
+          k       = pick(6);
+          sibling = 1 + pick(3);
+          count   = 1 + pick(3);
+          lookup(lines[4 * k] + 28'(pick(16)), pick(16), pick(3));
+          for (int j = 0; j < count; j++) begin
+            random_update(lines[4 * k + sibling], pick(6));
+          end
+          lookup(lines[4 * k] + 28'(pick(16)), 0, pick(24));
+          i += count + 1;
+        end else if (choice < 9) begin
+          lookup(lines[4 * pick(6)] + 28'(pick(16)), pick(16), pick(3));
+        end else if (choice < 15) begin
+          random_update(lines[4 * pick(6) + 1 + pick(3)], pick(3));
+        end else if (choice < 18) begin
+          lookup(lines[4 * pick(6) + 1 + pick(3)] + 28'(pick(16)), pick(16), pick(3));
+        end else begin
+          random_update(lines[4 * pick(6)], pick(3));
+        end
+      end
+      wait_answered(8000, $sformatf("handover burst %0d", burst));
+    end
+    ext_stall_percent  = 0;
+    wait_quiet();
+    dram.read_latency  = 380;
+    dram.read_jitter   = 0;
+    dram.random_hold   = 0;
+    dram.stall_percent = 0;
+    dram.write_jitter  = 0;
+    check_dram_lines();
+  endtask
+
+  task automatic run_handover();
+    plan_same_set(17, 0, 6, 8);
+
+    case_start("handover: fetch handed over at its last beat while ADDR sequences of the group are sent");
+    handover_sweep();
+    case_start("handover: six lines of one set and bank in flight, random fabric delays");
+    handover_random(17, 100);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: fail_retry
+  // --------------------------------------------------------------------------
+  // Leaf group G of a known leaf node has its four lines cold. They take
+  // LOOKUPs and UPDATEs (three in ten) at random offsets and lengths, one
+  // every 1 to 4 cycles for 3000 cycles, and the first fetch of G returns
+  // SLVERR on its first beat. A request accepted up to fail_window cycles
+  // after that beat may end with WALK_ERROR and change nothing, and every
+  // later one must walk again and end with its normal response. In the
+  // second form, UPDATEs of cached lines in eight other groups go ahead
+  // with the write responses 800 cycles late, so that the walk's sender
+  // waits on its write count from about the failing beat on.
+  localparam int FAIL_STREAM_CYCLES = 3000;
+
+  task automatic failed_walk_stream(input int level3, input bit hold_writes, input int fail_window);
+    logic [27:0] group_line;
+    logic [33:0] group;
+    logic [27:0] line;
+    longint      start;
+    longint      failed_at;
+    longint      last_error;
+    int          walk_errors;
+    int          late_successes;
+    int          late_errors;
+    string       name;
+
+    name       = hold_writes ? "fail_retry, writes held" : "fail_retry";
+    group_line = lbn_at(level3, 0, 0, 4);
+    group      = group_of(group_line);
+    lookup(lbn_at(level3, 0, 0, 60, pick(16)));
+    if (hold_writes) begin
+      for (int k = 0; k < 8; k++) begin
+        lookup(lbn_at(level3, 0, 1, 4 * k, pick(16)));
+      end
+    end
+    wait_quiet();
+
+    // The stream starts behind the UPDATEs of eight other groups, whose
+    // replays take seven count rows and hold the sender on the eighth.
+    dram.read_latency      = 60;
+    dram.next_error[group] = 1'b1;
+    if (hold_writes) begin
+      dram.write_latency = 800;
+      for (int k = 0; k < 8; k++) begin
+        update(lbn_at(level3, 0, 1, 4 * k), 15, random_chunk(), random_flags());
+      end
+    end
+    while (send_queue.size() > 0 || presenting) begin
+      @(posedge clk);
+    end
+
+    // Stream, settled once every response is in
+    settle_later = 1'b1;
+    start        = cycle;
+    while (cycle - start < FAIL_STREAM_CYCLES) begin
+      line = group_line + 28'(16 * pick(4));
+      if (pick(10) < 3) begin
+        random_update(line, pick(4));
+      end else begin
+        lookup(line + 28'(pick(16)), pick(16), pick(4));
+      end
+      while (send_queue.size() > 0) begin
+        @(posedge clk);
+      end
+    end
+    wait_answered(20000, name);
+
+    failed_at = error_beat.exists(group) ? error_beat[group] : -1;
+    if (failed_at < 0) begin
+      fail($sformatf("%s: no fetch of group %h returned SLVERR", name, {group, 6'b0}));
+      failed_at = cycle;
+    end
+    walk_errors    = 0;
+    late_successes = 0;
+    late_errors    = 0;
+    last_error     = -1000000;
+    settle_later   = 1'b0;
+    foreach (settle_request[i]) begin
+      logic [127:0] request;
+      logic [127:0] word;
+      logic [127:0] form;
+      expectation_t expectation;
+      request = settle_request[i];
+      word    = settle_response[i];
+      if (!settle_answered[i]) begin
+        continue;
+      end
+      form                                   = '0;
+      form[RSP_TAG_LSB +: REQ_TAG_W]          = request[REQ_TAG_LSB +: REQ_TAG_W];
+      form[RSP_OP_BIT]                       = request[REQ_OP_BIT];
+      form[RSP_LBN_LSB +: LBN_W]             = request[REQ_LBN_LSB +: LBN_W];
+      if (word[RSP_STATUS_LSB +: 3] == ST_WALK_ERROR) begin
+        form[RSP_STATUS_LSB +: 3] = ST_WALK_ERROR;
+        walk_errors++;
+        if (word !== form) begin
+          fail($sformatf("%s: WALK_ERROR response %s, expected %s", name, show_response(word), show_response(form)));
+        end
+        if (settle_accepted[i] - failed_at > last_error) begin
+          last_error = settle_accepted[i] - failed_at;
+        end
+        if (settle_accepted[i] > failed_at + fail_window) begin
+          late_errors++;
+          if (late_errors <= 5) begin
+            fail($sformatf("%s: request accepted %0d cycles after the failing beat ended with WALK_ERROR %s",
+                           name, settle_accepted[i] - failed_at,
+                           $sformatf("(window %0d): %s", fail_window, show_response(word))));
+          end
+        end
+        continue;
+      end
+      expectation = model.apply(request);
+      if (((word ^ expectation.word) & expectation.mask) != '0) begin
+        fail($sformatf("%s: response %s, expected %s", name, show_response(word), show_response(expectation.word)));
+      end
+      if (expectation.wrote) begin
+        keep_line_image(request);
+      end
+      if (settle_accepted[i] > failed_at) begin
+        late_successes++;
+      end
+    end
+    $display("NOTE %s: %0d requests, failing beat at cycle %0d, %0d WALK_ERROR", name, settle_request.size(),
+             failed_at, walk_errors);
+    $display("NOTE %s: the latest WALK_ERROR accepted %0d cycles after the beat, %0d accepted after it ended normally",
+             name, last_error, late_successes);
+    if (late_errors > 0) begin
+      $display("NOTE %s: %0d requests accepted more than %0d cycles after the failing beat ended with WALK_ERROR",
+               name, late_errors, fail_window);
+    end
+    settle_request.delete();
+    settle_accepted.delete();
+    settle_response.delete();
+    settle_answered.delete();
+
+    wait_quiet(60000);
+    dram.read_latency  = 380;
+    dram.write_latency = 24;
+    check_dram_lines();
+  endtask
+
+  task automatic run_fail_retry();
+    int fail_window;
+    if (!$value$plusargs("fail_window=%d", fail_window)) begin
+      fail_window = 64;
+    end
+    build_leaf(lbn_at(18, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(19, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(19, 0, 1, 0), 1'b1);
+
+    case_start("fail_retry: a stream to a leaf group whose first fetch fails");
+    failed_walk_stream(18, 1'b0, fail_window);
+    case_start("fail_retry: the same with the sender waiting on its write count");
+    failed_walk_stream(19, 1'b1, fail_window);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: write_stall
+  // --------------------------------------------------------------------------
+  // Line a of a leaf group is cached and not pending, and line b of the
+  // same group is cold with its leaf node address known. UPDATEs of the
+  // whole window a, each of which writes its line, come faster than their
+  // write responses, and a LOOKUP of b follows the fifth. The LOOKUP must
+  // be answered within stall_bound cycles, however many UPDATEs of a follow.
+  task automatic write_stall(input int level3, input int count, input int period, input int write_latency,
+                             input int bound, input string name);
+    logic [27:0] a;
+    logic [27:0] b;
+    logic [27:0] b_lbn;
+    longint      clock;
+    longint      accepted;
+    longint      answered;
+    int          updates_since;
+    int          b_gap;
+
+    a = lbn_at(level3, 0, 0, 8);
+    b = lbn_at(level3, 0, 0, 10);
+    lookup(a + 28'(pick(16)));
+    wait_quiet();
+
+    dram.write_latency = write_latency;
+    b_lbn = b + 28'(pick(16));
+    b_gap = period / 2 - 1;
+    for (int i = 0; i < count; i++) begin
+      update(a, 15, random_chunk(), pick(4) == 0 ? 8'h00 : random_flags(),
+             i == 0 ? 0 : (i == 5 ? period - b_gap - 2 : period - 1));
+      if (i == 4) begin
+        lookup(b_lbn, 0, b_gap);
+      end
+    end
+
+    // The LOOKUP's latency, from its acceptance to its response
+    clock         = 0;
+    accepted      = -1;
+    answered      = -1;
+    updates_since = 0;
+    while (send_queue.size() > 0 || presenting || outstanding > 0) begin
+      @(posedge clk);
+      clock++;
+      if (req_valid && req_ready) begin
+        if (req_data[REQ_OP_BIT] == OP_LOOKUP && req_data[REQ_LBN_LSB +: LBN_W] == b_lbn) begin
+          accepted = clock;
+        end else if (accepted >= 0 && answered < 0) begin
+          updates_since++;
+        end
+      end
+      if (ext_valid && ext_ready && ext_data[RSP_OP_BIT] == OP_LOOKUP &&
+          ext_data[RSP_LBN_LSB +: LBN_W] == b_lbn) begin
+        answered = clock;
+      end
+      if (accepted >= 0 && answered < 0 && clock - accepted == bound + 1) begin
+        fail($sformatf("%s: the LOOKUP of b is not answered %0d cycles after its acceptance, %s", name, bound,
+                       $sformatf("with %0d UPDATEs of a accepted since", updates_since)));
+      end
+      if (clock > longint'(count) * period + 30000) begin
+        abort($sformatf("%s: timeout with %0d requests outstanding", name, outstanding));
+      end
+    end
+    $display("NOTE %s: the LOOKUP of b answered %0d cycles after its acceptance, %0d UPDATEs of a accepted %s", name,
+             answered - accepted, updates_since, $sformatf("meanwhile (bound %0d)", bound));
+    wait_quiet();
+    dram.write_latency = 24;
+    check_dram_lines();
+  endtask
+
+  task automatic run_write_stall();
+    int bound;
+    if (!$value$plusargs("stall_bound=%d", bound)) begin
+      bound = 2000;
+    end
+    build_leaf(lbn_at(23, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(24, 0, 0, 0), 1'b1);
+
+    case_start("write_stall: a fetch behind 400 UPDATEs of line a, one every 150 cycles, writes answered after 300");
+    write_stall(23, 400, 150, 300, bound, "write_stall");
+    case_start("write_stall: the same with one UPDATE every 10 cycles, writes answered after 60");
+    write_stall(24, 400, 10, 60, bound, "write_stall, fast");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: regs
   // --------------------------------------------------------------------------
   task automatic run_regs();
@@ -3734,6 +4207,7 @@ module l2c_tb;
     for (int i = 0; i < 256; i++) begin
       tag_busy[i]     = 1'b0;
       accept_cycle[i] = -1;
+      settle_tag[i]   = 1'b0;
     end
     for (int i = 0; i < 8; i++) begin
       status_count[i] = 0;
@@ -3756,6 +4230,9 @@ module l2c_tb;
       "entries":     run_entries();
       "replacement": run_replacement();
       "rows":        run_rows();
+      "handover":    run_handover();
+      "fail_retry":  run_fail_retry();
+      "write_stall": run_write_stall();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
