@@ -91,7 +91,10 @@
       "+test=full",
       "+test=regs",
       "+test=reopen",
-      "+test=resident"
+      "+test=resident",
+      "+test=handover",
+      "+test=fail_retry",
+      "+test=write_stall"
     ]
   },
   "spec": "doc/plan.rst",

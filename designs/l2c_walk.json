@@ -80,7 +80,10 @@
       "+test=resident",
       "+test=entries",
       "+test=replacement",
-      "+test=rows"
+      "+test=rows",
+      "+test=handover",
+      "+test=fail_retry",
+      "+test=write_stall"
     ]
   },
   "spec": "doc/plan.rst",
