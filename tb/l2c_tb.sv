@@ -3913,7 +3913,7 @@ module l2c_tb;
     end
     $display("NOTE %s: %0d requests, failing beat at cycle %0d, %0d WALK_ERROR", name, settle_request.size(),
              failed_at, walk_errors);
-    $display("NOTE %s: the latest WALK_ERROR accepted %0d cycles after the beat, %0d accepted after it ended normally",
+    $display("NOTE %s: the latest WALK_ERROR accepted at %0d cycles from the beat, %0d accepted after it ended normally",
              name, last_error, late_successes);
     if (late_errors > 0) begin
       $display("NOTE %s: %0d requests accepted more than %0d cycles after the failing beat ended with WALK_ERROR",
