@@ -83,18 +83,15 @@
       "+test=workload",
       "+test=cold_seq",
       "+test=cold_rand",
-      "+test=ordering",
+      "+test=ordering +then=handover",
       "+test=review",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=errors",
-      "+test=full",
+      "+test=errors +then=fail_retry",
+      "+test=full +then=write_stall",
       "+test=regs",
       "+test=reopen",
-      "+test=resident",
-      "+test=handover",
-      "+test=fail_retry",
-      "+test=write_stall"
+      "+test=resident"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,19 +71,16 @@
     "plusargs": [
       "+test=workload",
       "+test=cold_seq",
-      "+test=ordering",
+      "+test=ordering +then=handover",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=errors",
-      "+test=full",
+      "+test=errors +then=fail_retry",
+      "+test=full +then=write_stall",
       "+test=regs",
       "+test=resident",
       "+test=entries",
       "+test=replacement",
-      "+test=rows",
-      "+test=handover",
-      "+test=fail_retry",
-      "+test=write_stall"
+      "+test=rows"
     ]
   },
   "spec": "doc/plan.rst",
