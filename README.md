@@ -235,6 +235,17 @@ constraint check of every level, and the project's own checks on their bad
 inputs (floorplan, pin comparison, partition ports, four-state simulation). Coverage and
 mutants at the top stay open (tb/pending) while two bench runs fail.
 
+The four-state check (scripts/xcheck.sh) synthesizes l2c to Yosys's generic
+cells, with the SRAM macros and the clock gate kept as the models of the RTL,
+and simulates the netlist beside the RTL in Icarus with every register
+unknown at the start. Both get the same inputs: reset, configuration, a walk
+of a small map with line writes and a journal batch, then three sequences of
+random traffic with a core reset and a register port reset each at random
+points. The check fails if a control output of either is unknown after
+reset, or if a netlist output differs from a known RTL output. The netlist
+shows what the RTL hides, because an unknown `if` condition in RTL takes its
+`else` branch. `--rtl` runs the RTL alone.
+
 `make signoff` builds every level to GDS, runs `signoff run` at each level as
 soon as it is closed (the top after the partitions) and then `make
 layout-checks`: the floorplan targets, clock skew and insertion delay, SLVT
