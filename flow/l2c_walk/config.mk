@@ -56,6 +56,16 @@ export MAX_ROUTING_LAYER = M6
 # M5 after four passes (run r16). The padded cells fill about 58% of the
 # free core, so the density target leaves little room for clusters.
 export PLACE_DENSITY                      = 0.64
+
+# Global placement runs without its routability mode. On the 192.456 um
+# core that mode inflated cells and went back to its snapshot 29 times, and
+# the placement of a9f1044 read -1,045.9 ps (TNS -575 ns) after the
+# placement repair, with the pick of the miss table's handoff spread over
+# the core (run r71). Without it the same netlist read -13.8 ps (TNS
+# -0.63 ns, run r73), and the same core with the netlist of 1df7ac3, or the
+# old 164.808 um core with this netlist, read -17.9 and -65.0 ps with the
+# mode on (run r72).
+export GPL_ROUTABILITY_DRIVEN             = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
