@@ -1453,15 +1453,31 @@ module l2c_walk_miss_table
       end
     end
 
-    // A miss listed behind a collecting or failed entry with the line still
-    // open holds back the CLOSE of that line's marker. The bits of a failed
-    // entry stay until it is freed or move to its close row, because its
-    // listed misses are served by the group's next entry.
+    // A miss listed behind a collecting entry with the line open, or behind
+    // a failed entry with the line open or still to be sent, holds back the
+    // CLOSE of that line's marker, and so does a waiter that a pass keeps
+    // for a failed entry. A waiter moved in takes over as waiting. The bits
+    // of a failed entry stay until it is freed or move to its close row,
+    // because its listed misses are served by the group's next entry.
+    logic keep_for_failed;
+
+    assign keep_for_failed = collect_step && !cursor_match && match[e] && failed[e]
+                          && (open_q[cursor_bank] || waiting_q[cursor_bank]);
+
     always_ff @(posedge clk) begin
       if (!rst_n || is_spare || (collect_end && !failed[e])) begin
         listed_q <= '0;
-      end else if (to_list && match[e] && open_q[in_bank]) begin
-        listed_q[in_bank] <= 1'b1;
+      end else begin
+        if (is_move) begin
+          listed_q[cursor_bank] <= 1'b0;
+        end
+        if (to_list && match[e]
+            && (open_q[in_bank] || (failed[e] && waiting_q[in_bank]))) begin
+          listed_q[in_bank] <= 1'b1;
+        end
+        if (keep_for_failed) begin
+          listed_q[cursor_bank] <= 1'b1;
+        end
       end
     end
 
