@@ -320,10 +320,13 @@ entry, the row's bits move to that entry in the cycle of the allocation and
 the row is freed, so a group never holds both an entry and a row. A row is
 also freed when its last open sequence is closed. While all four rows are
 taken, an entry keeps its bits and is freed after its last CLOSE. A miss
-listed behind a collecting or failed entry whose line is still open marks the
-line as listed in that entry, and a listed line likewise counts as waiting
-when its marker arrives. A collecting entry clears these bits when its pass
-ends, and a failed entry hands them to its close row.
+listed behind a collecting entry whose line is open, or behind a failed entry
+whose line is open or still to be sent, marks the line as listed in that
+entry, and so does a waiter that a pass keeps for a failed entry. A listed
+line likewise counts as waiting when its marker arrives. A waiter that a
+pass moves into the entry clears the bit, since its waiting bit takes over.
+A collecting entry clears these bits when its pass ends, and a failed entry
+keeps them until it is freed or hands them to its close row.
 
 An entry whose only waiting line is served by its leaf fetch is handed over
 at the fetch's last beat. In that cycle the line's sequence goes to the
