@@ -13,6 +13,17 @@
 -- ROWS close rows take the open and owed lines of a freed entry. With none,
 -- every entry keeps its lines until its last close, as when all rows are
 -- taken.
+--
+-- FULL_MARKS marks a line of a failed entry as listed for every miss listed
+-- or kept behind it while the line is open or still to be sent, and a waiter
+-- that the pass moves into an entry takes the mark off its line. Without it
+-- the mark follows the walk, which sets it only at a miss's arrival and only
+-- for an open line, and clears it only with the entry.
+--
+-- HANDOVER lets a fetch's last beat hand its line's sequence to the
+-- sender's landed register and free the entry, and needs SENDER_LIST and a
+-- row. FETCH_ERRORS lets a leaf fetch fail, and needs a single value, because
+-- the reference applies an UPDATE at issue.
 
 const
   LINES        : 3;
@@ -32,6 +43,9 @@ const
   AXI_DEPTH    : 1;
   UPDATES      : true;
   SENDER_LIST  : false;
+  HANDOVER     : false;
+  FETCH_ERRORS : false;
+  FULL_MARKS   : false;
 
 type
   line_t    : 0..LINES-1;
@@ -41,18 +55,19 @@ type
   slot_t    : scalarset(SLOTS);
   value_t   : 0..VALUES-1;
   op_t      : enum { LOOKUP, UPDATE };
-  status_t  : enum { HIT, UNMAPPED };
+  status_t  : enum { HIT, UNMAPPED, WALK_ERROR };
 
   fill_kind_t : enum { LINE, ADDR, NOLINE, REPLAY, CLOSE };
-  walk_line_t : enum { WALK_IDLE, WALK_SENDING, WALK_AWAITING };
+  walk_line_t : enum { WALK_IDLE, WALK_LANDED, WALK_SENDING, WALK_AWAITING };
 
   request_record : record
-    valid  : boolean;
-    op     : op_t;
-    line   : line_t;
-    status : status_t;
-    value  : value_t;
-    slot   : slot_t;
+    valid   : boolean;
+    op      : op_t;
+    line    : line_t;
+    status  : status_t;
+    value   : value_t;
+    slot    : slot_t;
+    exposed : boolean;
   end;
 
   slot_record : record
@@ -74,6 +89,7 @@ type
     value   : value_t;
     request : request_t;
     last    : boolean;
+    fault   : boolean;
   end;
 
   write_message : record
@@ -95,6 +111,7 @@ type
     listed  : boolean;
     kept    : boolean;
     taken   : boolean;
+    held    : boolean;
   end;
 
 var
@@ -118,6 +135,7 @@ var
   fill_active   : boolean;
   fill_line     : line_t;
   fill_noline   : boolean;
+  fill_error    : boolean;
   fill_held     : boolean;
   held_value    : value_t;
 
@@ -143,9 +161,15 @@ var
   close_owed    : array [line_t] of boolean;
   row           : array [group_t] of boolean;
   counted       : array [line_t] of boolean;
+  marked        : array [line_t] of boolean;
   slot_value    : array [line_t] of value_t;
   slot_valid    : array [line_t] of boolean;
   dirty         : array [line_t] of boolean;
+  failed        : array [group_t] of boolean;
+  fetch_held    : array [group_t] of boolean;
+  held_replays  : array [group_t] of 0..REQUESTS;
+  list_held     : boolean;
+  landed_value  : value_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -159,6 +183,12 @@ end;
 function mapped(l : line_t) : boolean;
 begin
   return l < MAPPED_LINES;
+end;
+
+-- The lines of a group are all mapped or all unmapped.
+function group_mapped(g : group_t) : boolean;
+begin
+  return exists l : line_t do group_of(l) = g & mapped(l) endexists;
 end;
 
 function cached(l : line_t) : boolean;
@@ -223,18 +253,63 @@ begin
   error "no waiter";
 end;
 
--- waiters of a line taken by the sender, or all of them without SENDER_LIST
-function taken_for(l : line_t) : boolean;
+-- waiters of a line in its entry, as opposed to listed ones
+function joined_for(l : line_t) : boolean;
 begin
   return exists i : 0..REQUESTS-1 do
-    i < waiter_count & waiters[i].line = l & (waiters[i].taken | !SENDER_LIST)
+    i < waiter_count & waiters[i].line = l & !waiters[i].listed
   endexists;
+end;
+
+-- waiters of a line taken by the sender, or all joined ones without
+-- SENDER_LIST
+function replay_due(i : 0..REQUESTS-1; l : line_t) : boolean;
+begin
+  return i < waiter_count & waiters[i].line = l & !waiters[i].listed
+       & (waiters[i].taken | !SENDER_LIST);
+end;
+
+function taken_for(l : line_t) : boolean;
+begin
+  return exists i : 0..REQUESTS-1 do replay_due(i, l) endexists;
+end;
+
+function first_replay(l : line_t) : 0..REQUESTS-1;
+begin
+  for i : 0..REQUESTS-1 do
+    if replay_due(i, l) then return i; endif;
+  endfor;
+  error "no waiter to replay";
 end;
 
 function untaken_for(l : line_t) : boolean;
 begin
   return exists i : 0..REQUESTS-1 do
-    i < waiter_count & waiters[i].line = l & !waiters[i].taken
+    i < waiter_count & waiters[i].line = l & !waiters[i].listed & !waiters[i].taken
+  endexists;
+end;
+
+-- The sender holds an entry's list from the head of a sequence it took to
+-- the last replay, which puts the waiters of other lines back.
+function holds_list(g : group_t) : boolean;
+begin
+  return list_held
+       & exists l : line_t do group_of(l) = g & walk_state[l] = WALK_SENDING endexists;
+end;
+
+function landed() : boolean;
+begin
+  return exists l : line_t do walk_state[l] = WALK_LANDED endexists;
+end;
+
+-- a line that the group's leaf fetch would serve
+function fetch_wanted(g : group_t) : boolean;
+begin
+  return exists l : line_t do
+    group_of(l) = g & mapped(l) & walk_state[l] = WALK_IDLE & !close_owed[l]
+    & waiting_for(l)
+    & !waiters[first_waiter(l)].listed & !waiters[first_waiter(l)].hit
+    & !slot_valid[l]
   endexists;
 end;
 
@@ -399,6 +474,22 @@ begin
   row[g] := false;
 end;
 
+procedure free_entry(g : group_t);
+begin
+  entry[g] := false;
+  failed[g] := false;
+  fetch_held[g] := false;
+  held_replays[g] := 0;
+  for l : line_t do
+    if group_of(l) = g then
+      marked[l] := false;
+      slot_valid[l] := false;
+      undefine slot_value[l];
+      dirty[l] := false;
+    endif;
+  endfor;
+end;
+
 procedure remove_waiter(k : 0..REQUESTS-1);
 begin
   for i : 0..REQUESTS-1 do
@@ -408,11 +499,16 @@ begin
   waiter_count := waiter_count - 1;
 end;
 
--- Every response is compared with the reference value taken at issue.
+-- Every response is compared with the reference value taken at issue. Only
+-- a request accepted before a failed fetch of its group may end in error.
 procedure respond(r : request_t; status : status_t; v : value_t);
 begin
   assert requests[r].valid "response without a request";
-  assert requests[r].status = status "response status differs from issue order";
+  if status = WALK_ERROR then
+    assert requests[r].exposed "access accepted after its walk failed ends in error";
+  else
+    assert requests[r].status = status "response status differs from issue order";
+  endif;
   if status = HIT then
     assert requests[r].value = v "response data differs from issue order";
   endif;
@@ -449,6 +545,7 @@ begin
     walk_state[l] := WALK_IDLE;
     close_owed[l] := false;
     counted[l] := false;
+    marked[l] := false;
     undefine slot_value[l];
     slot_valid[l] := false;
     dirty[l] := false;
@@ -456,6 +553,7 @@ begin
   fill_active := false;
   undefine fill_line;
   undefine fill_noline;
+  undefine fill_error;
   undefine fill_held;
   undefine held_value;
   undefine miss_queue;
@@ -469,12 +567,17 @@ begin
   undefine waiters;
   waiter_count := 0;
   pass_active := false;
+  list_held := false;
+  undefine landed_value;
   for g : group_t do
     entry[g] := false;
     row[g] := false;
     collecting[g] := false;
     reading[g] := false;
     write_count[g] := 0;
+    failed[g] := false;
+    fetch_held[g] := false;
+    held_replays[g] := 0;
   endfor;
 end;
 
@@ -487,6 +590,8 @@ begin
   endfor;
   ready := true;
   reset_used := false;
+  assert !FETCH_ERRORS | VALUES = 1 "fetch errors need a single value";
+  assert !HANDOVER | (SENDER_LIST & ROWS > 0) "hand-over needs the sender's list and a row";
 end;
 
 -- ----------------------------------------------------------------------------
@@ -498,6 +603,7 @@ begin
   requests[r].valid := true;
   requests[r].op := op;
   requests[r].line := l;
+  requests[r].exposed := false;
   if !mapped(l) then
     requests[r].status := UNMAPPED;
   else
@@ -589,6 +695,7 @@ ruleset w : way_t do
     fill_active := true;
     fill_line := l;
     fill_noline := false;
+    fill_error := false;
     fill_held := false;
     pop_fill();
   end;
@@ -604,6 +711,7 @@ begin
   fill_active := true;
   fill_line := fill_queue[0].line;
   fill_noline := false;
+  fill_error := false;
   fill_held := true;
   held_value := fill_queue[0].value;
   pop_fill();
@@ -625,6 +733,7 @@ begin
   fill_active := true;
   fill_line := l;
   fill_noline := fill_queue[0].kind = NOLINE;
+  fill_error := fill_queue[0].kind = NOLINE & fill_queue[0].fault;
   fill_held := false;
   pop_fill();
 end;
@@ -646,7 +755,11 @@ begin
     if requests[r].op = UPDATE then
       send_write(true, l, 0);
     endif;
-    respond(r, UNMAPPED, 0);
+    if fill_error then
+      respond(r, WALK_ERROR, 0);
+    else
+      respond(r, UNMAPPED, 0);
+    endif;
   else
     if fill_held then
       v := held_value;
@@ -672,6 +785,7 @@ begin
     fill_active := false;
     undefine fill_line;
     undefine fill_noline;
+    undefine fill_error;
     undefine fill_held;
     undefine held_value;
   endif;
@@ -723,25 +837,32 @@ begin
 
   -- A miss is listed while the list holds anyone or a pass runs, unless its
   -- group holds an entry from before the pass. A group that the running
-  -- pass has given an entry may still have waiters listed further on.
+  -- pass has given an entry may still have waiters listed further on. A miss
+  -- of a failed walk is listed as well, and walks again once that entry is
+  -- freed.
   waiters[waiter_count].kept := false;
   waiters[waiter_count].taken := false;
-  if entry[g] & !collecting[g] then
+  waiters[waiter_count].held := false;
+  if entry[g] & !collecting[g] & !failed[g] then
     assert !exists i : 0..REQUESTS-1 do
       i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g
     endexists "listed waiter of a group that holds an entry";
     waiters[waiter_count].listed := false;
     if walk_state[l] != WALK_SENDING | SENDER_LIST then counted[l] := true; endif;
-  elsif listed_count() = 0 & !pass_active & entries_used() < ENTRIES then
+  elsif !entry[g] & listed_count() = 0 & !pass_active & entries_used() < ENTRIES then
     give_entry(g);
     waiters[waiter_count].listed := false;
     counted[l] := true;
   else
     waiters[waiter_count].listed := true;
-    -- A listed line of a row, or an open line of a collecting entry, counts
-    -- as waiting when its marker arrives.
-    if row[g] | (entry[g] & walk_state[l] = WALK_AWAITING) then
+    -- A listed line of a row counts as waiting when its marker arrives, and
+    -- an open line of a collecting or failed entry is marked as listed, which
+    -- holds back the CLOSE as well.
+    if row[g] then
       counted[l] := true;
+    elsif entry[g] & (walk_state[l] != WALK_IDLE
+                      | (FULL_MARKS & failed[g] & joined_for(l))) then
+      marked[l] := true;
     endif;
   endif;
   waiter_count := waiter_count + 1;
@@ -756,9 +877,9 @@ begin
   l := miss_queue[0].line;
   assert entry[group_of(l)] | row[group_of(l)] "marker finds neither entry nor row";
   assert walk_state[l] = WALK_AWAITING "marker not expected";
-  assert counted[l] = waiting_for(l) "close decided against the waiters";
+  assert (counted[l] | marked[l]) = waiting_for(l) "close decided against the waiters";
   walk_state[l] := WALK_IDLE;
-  close_owed[l] := !counted[l];
+  close_owed[l] := !(counted[l] | marked[l]);
   settle_row(group_of(l));
   pop_miss();
 end;
@@ -771,7 +892,7 @@ end;
 -- after the last step finds no pass running. A group with a waiter kept
 -- earlier in the pass gets no entry. The walk marks kept groups in a hashed
 -- filter, so any other group may also be refused once a waiter is kept
--- (false_hit).
+-- (false_hit). A waiter of a group whose entry failed is kept.
 ruleset false_hit : boolean do
 rule "walk pass step"
   (pass_active | (listed_count() > 0 & entries_used() < ENTRIES))
@@ -783,22 +904,31 @@ begin
   pass_active := true;
   i := pass_next();
   g := group_of(waiters[i].line);
-  if entry[g] then
+  if entry[g] & !failed[g] then
     assert collecting[g] "listed waiter of a group that holds an entry";
     waiters[i].listed := false;
     counted[waiters[i].line] := true;
-  elsif !group_kept(g) & !(false_hit & pass_kept()) & entries_used() < ENTRIES then
+    if FULL_MARKS then marked[waiters[i].line] := false; endif;
+  elsif !entry[g] & !group_kept(g) & !(false_hit & pass_kept())
+        & entries_used() < ENTRIES then
     give_entry(g);
     collecting[g] := true;
     waiters[i].listed := false;
     counted[waiters[i].line] := true;
   else
     waiters[i].kept := true;
+    if FULL_MARKS & entry[g]
+       & (walk_state[waiters[i].line] != WALK_IDLE | joined_for(waiters[i].line)) then
+      marked[waiters[i].line] := true;
+    endif;
   endif;
 
   if pass_next() = REQUESTS then
     for k : 0..REQUESTS-1 do
       if k < waiter_count then waiters[k].kept := false; endif;
+    endfor;
+    for m : line_t do
+      if collecting[group_of(m)] & !failed[group_of(m)] then marked[m] := false; endif;
     endfor;
     for h : group_t do
       collecting[h] := false;
@@ -813,7 +943,7 @@ rule "walk retires entry"
     entry[g] & !collecting[g] & !reading[g]
     & forall l : line_t do
         group_of(l) != g
-        | (walk_state[l] = WALK_IDLE & !close_owed[l] & !waiting_for(l))
+        | (walk_state[l] = WALK_IDLE & !close_owed[l] & !joined_for(l))
       endforall
   endexists
 ==>
@@ -822,23 +952,16 @@ begin
     if entry[g] & !collecting[g] & !reading[g]
        & forall l : line_t do
            group_of(l) != g
-           | (walk_state[l] = WALK_IDLE & !close_owed[l] & !waiting_for(l))
+           | (walk_state[l] = WALK_IDLE & !close_owed[l] & !joined_for(l))
          endforall then
-      entry[g] := false;
-      for l : line_t do
-        if group_of(l) = g then
-          slot_valid[l] := false;
-          undefine slot_value[l];
-          dirty[l] := false;
-        endif;
-      endfor;
+      free_entry(g);
     endif;
   endfor;
 end;
 
 -- An entry left with only open sequences and owed closes hands them to a
 -- close row and is freed. With every row taken it keeps them until its last
--- close.
+-- close. The listed lines of a failed entry go to the row with it.
 ruleset g : group_t do
   rule "walk moves entry to a close row"
     entry[g] & !collecting[g] & !reading[g] & group_open(g) & rows_used() < ROWS
@@ -848,17 +971,19 @@ ruleset g : group_t do
       endforall
   ==>
   begin
-    assert !exists l : line_t do group_of(l) = g & counted[l] endexists
-      "row takes a counted line";
-    entry[g] := false;
-    row[g] := true;
+    assert !exists l : line_t do
+      group_of(l) = g & (counted[l] | marked[l])
+      & !exists i : 0..REQUESTS-1 do
+          i < waiter_count & waiters[i].line = l & waiters[i].listed
+        endexists
+    endexists "row takes a counted line";
+--rows     cover "failed entry moves a listed line to its row"
+--rows       failed[g] & exists l : line_t do group_of(l) = g & marked[l] endexists;
     for l : line_t do
-      if group_of(l) = g then
-        slot_valid[l] := false;
-        undefine slot_value[l];
-        dirty[l] := false;
-      endif;
+      if group_of(l) = g & marked[l] then counted[l] := true; endif;
     endfor;
+    free_entry(g);
+    row[g] := true;
   end;
 end;
 
@@ -867,22 +992,29 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- A leaf fetch waits until every write-through of its group has its response
--- (rule 5).
+-- (rule 5). Once the sequencer finds it held, the entry starts no sequence
+-- until it is sent, so that UPDATE replays of other lines cannot keep the
+-- count above zero.
 ruleset g : group_t do
   rule "walk fetches group"
-    entry[g] & !reading[g] & write_count[g] = 0
-    & exists l : line_t do
-        group_of(l) = g & mapped(l) & walk_state[l] = WALK_IDLE & !close_owed[l]
-        & waiting_for(l)
-        & !waiters[first_waiter(l)].listed & !waiters[first_waiter(l)].hit
-        & !slot_valid[l]
-      endexists
+    entry[g] & !reading[g] & !failed[g] & write_count[g] = 0 & fetch_wanted(g)
   ==>
   begin
     reading[g] := true;
+    fetch_held[g] := false;
+    held_replays[g] := 0;
     for l : line_t do
       if group_of(l) = g then dirty[l] := false; endif;
     endfor;
+  end;
+
+  rule "walk finds fetch held"
+    entry[g] & !reading[g] & !failed[g] & write_count[g] > 0 & !fetch_held[g]
+    & fetch_wanted(g)
+  ==>
+  begin
+    fetch_held[g] := true;
+    held_replays[g] := 0;
   end;
 
   -- A line whose UPDATE replay left after the fetch was issued stays invalid,
@@ -899,34 +1031,131 @@ ruleset g : group_t do
     endfor;
     reading[g] := false;
   end;
+
+  -- A failed fetch installs nothing, and every waiting line of the entry is
+  -- sent as NOLINE with WALK_ERROR. Requests accepted until then may end so.
+  rule "fabric fails group"
+    reading[g] & FETCH_ERRORS
+  ==>
+  begin
+    reading[g] := false;
+    failed[g] := true;
+    for l : line_t do
+      if group_of(l) = g then
+        slot_valid[l] := false;
+        undefine slot_value[l];
+      endif;
+    endfor;
+    for r : request_t do
+      if requests[r].valid & group_of(requests[r].line) = g then
+        requests[r].exposed := true;
+      endif;
+    endfor;
+  end;
+
+  -- The walk of an unmapped group finds an invalid pointer and fails.
+  rule "walk finds group unmapped"
+    entry[g] & !failed[g] & !group_mapped(g)
+  ==>
+  begin
+    failed[g] := true;
+  end;
+end;
+
+-- At the last beat, an entry whose only waiting line is fresh, needs the
+-- fetched line and has no open sequence or owed close hands that line's
+-- sequence, with the waiters of the entry's list, to the landed register.
+-- Its open and owed lines and the handed line go to a row, and it is freed.
+-- The hand-over waits while the sender holds the entry's list, because the
+-- sender puts the waiters of other lines back into that entry.
+ruleset l : line_t do
+  rule "fabric returns group and walk hands it over"
+    HANDOVER & reading[group_of(l)] & !collecting[group_of(l)]
+    & !landed() & rows_used() < ROWS & !holds_list(group_of(l))
+    & walk_state[l] = WALK_IDLE & !close_owed[l] & !dirty[l]
+    & untaken_for(l) & !waiters[first_waiter(l)].hit
+    & (exists i : 0..REQUESTS-1 do
+         i < waiter_count & waiters[i].line = l & !waiters[i].listed & !waiters[i].held
+       endexists)
+    & forall m : line_t do m = l | group_of(m) != group_of(l) | !untaken_for(m) endforall
+  ==>
+  var g : group_t;
+  begin
+    g := group_of(l);
+    reading[g] := false;
+    landed_value := dram[l];
+    for i : 0..REQUESTS-1 do
+      if i < waiter_count & waiters[i].line = l & !waiters[i].listed & !waiters[i].held then
+        waiters[i].taken := true;
+      endif;
+    endfor;
+    counted[l] := false;
+    walk_state[l] := WALK_LANDED;
+    free_entry(g);
+    row[g] := true;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Walk: sequences to the bank
 -- ----------------------------------------------------------------------------
 
--- A line whose close is owed starts nothing until the close is sent, and
--- an entry given by a running pass sends nothing until the pass ends.
+function first_held() : 0..REQUESTS;
+begin
+  for i : 0..REQUESTS-1 do
+    if i < waiter_count & waiters[i].held then return i; endif;
+  endfor;
+  return REQUESTS;
+end;
+
+-- The sender puts the waiters of other lines back into the entry that it
+-- took them from. An entry freed meanwhile has no list, so they are lost.
+procedure splice_kept(g : group_t);
+begin
+  list_held := false;
+  if entry[g] then
+    for i : 0..REQUESTS-1 do
+      if i < waiter_count then waiters[i].held := false; endif;
+    endfor;
+  else
+    for n : 0..REQUESTS-1 do
+      if first_held() < REQUESTS then remove_waiter(first_held()); endif;
+    endfor;
+  endif;
+end;
+
+-- A line whose close is owed starts nothing until the close is sent, an
+-- entry given by a running pass sends nothing until the pass ends, and a
+-- landed sequence starts before any other.
 ruleset l : line_t do
   rule "walk sends head"
     walk_state[l] = WALK_IDLE & !close_owed[l] & waiting_for(l)
     & !waiters[first_waiter(l)].listed & !collecting[group_of(l)]
-    & !sequence_open() & fill_count < FILL_DEPTH
-    & (!mapped(l) | waiters[first_waiter(l)].hit | slot_valid[l])
+    & !fetch_held[group_of(l)]
+    & !sequence_open() & !landed() & fill_count < FILL_DEPTH
+    & (failed[group_of(l)]
+       | (mapped(l) & (waiters[first_waiter(l)].hit | slot_valid[l])))
   ==>
+  var g : group_t;
   begin
-    assert entry[group_of(l)] "sequence of a group without an entry";
+    g := group_of(l);
+    assert entry[g] "sequence of a group without an entry";
     counted[l] := false;
     if SENDER_LIST then
+      list_held := true;
       for i : 0..REQUESTS-1 do
-        if i < waiter_count & waiters[i].line = l then
-          assert !waiters[i].listed "listed waiter taken by the sender";
-          waiters[i].taken := true;
+        if i < waiter_count & !waiters[i].listed & group_of(waiters[i].line) = g then
+          if waiters[i].line = l then
+            waiters[i].taken := true;
+          else
+            waiters[i].held := true;
+          endif;
         endif;
       endfor;
     endif;
-    if !mapped(l) then
+    if failed[g] then
       send_fill(NOLINE, l);
+      fill_queue[fill_count-1].fault := group_mapped(g);
     elsif waiters[first_waiter(l)].hit then
       send_fill(ADDR, l);
     else
@@ -936,36 +1165,51 @@ ruleset l : line_t do
     walk_state[l] := WALK_SENDING;
   end;
 
+  rule "walk sends landed head"
+    walk_state[l] = WALK_LANDED & !sequence_open() & fill_count < FILL_DEPTH
+  ==>
+  begin
+    send_fill(LINE, l);
+    fill_queue[fill_count-1].value := landed_value;
+    undefine landed_value;
+    walk_state[l] := WALK_SENDING;
+  end;
+
   -- The hazard slot payload is attached by the top on the way to the bank.
   rule "walk sends replay"
     walk_state[l] = WALK_SENDING & fill_count < FILL_DEPTH
   ==>
   var k : 0..REQUESTS-1;
       r : request_t;
+      g : group_t;
   begin
-    k := first_waiter(l);
+    g := group_of(l);
+    k := first_replay(l);
     r := waiters[k].request;
     assert requests[r].valid "replay of a finished request";
     send_fill(REPLAY, l);
     fill_queue[fill_count-1].request := r;
-    assert waiters[k].taken | !SENDER_LIST "replay of a waiter not taken";
     remove_waiter(k);
     fill_queue[fill_count-1].last := !taken_for(l);
 
     if requests[r].op = UPDATE then
       assert slots[requests[r].slot].valid "replayed UPDATE without a payload";
-      write_count[group_of(l)] := write_count[group_of(l)] + 1;
+      write_count[g] := write_count[g] + 1;
       dirty[l] := true;
       slot_valid[l] := false;
+      if fetch_held[g] & held_replays[g] < REQUESTS then
+        held_replays[g] := held_replays[g] + 1;
+      endif;
     endif;
 
     if !taken_for(l) then
       walk_state[l] := WALK_AWAITING;
+      if list_held then splice_kept(g); endif;
     endif;
   end;
 
   rule "walk sends close"
-    close_owed[l] & !sequence_open() & fill_count < FILL_DEPTH
+    close_owed[l] & !sequence_open() & !landed() & fill_count < FILL_DEPTH
   ==>
   begin
     send_fill(CLOSE, l);
@@ -1035,6 +1279,21 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
+-- Every accepted request is in a queue, in the walk or in a replay until
+-- it is answered.
+invariant "request lost"
+  forall r : request_t do
+    !requests[r].valid
+    | (exists i : 0..ACC_DEPTH-1 do i < acc_count & acc_queue[i] = r endexists)
+    | (exists i : 0..MISS_DEPTH-1 do
+         i < miss_count & !miss_queue[i].marker & miss_queue[i].request = r
+       endexists)
+    | (exists i : 0..REQUESTS-1 do i < waiter_count & waiters[i].request = r endexists)
+    | (exists i : 0..FILL_DEPTH-1 do
+         i < fill_count & fill_queue[i].kind = REPLAY & fill_queue[i].request = r
+       endexists)
+  endforall;
+
 invariant "one copy of a line"
   forall v : way_t do forall w : way_t do
     v = w | !ways[v].valid | !ways[w].valid | ways[v].line != ways[w].line
@@ -1070,7 +1329,12 @@ invariant "open line without an entry or a row"
   endforall;
 
 invariant "counted line without a waiter"
-  forall l : line_t do !counted[l] | waiting_for(l) endforall;
+  forall l : line_t do !(counted[l] | marked[l]) | waiting_for(l) endforall;
+
+-- Once its fetch is held, a group replays only UPDATEs that the sender had
+-- taken before, and one more waiter needs the fetch.
+invariant "held leaf fetch overtaken by later UPDATEs"
+  !SENDER_LIST | forall g : group_t do held_replays[g] < REQUESTS endforall;
 
 liveness "every request answered"
   forall r : request_t do !requests[r].valid endforall;
@@ -1084,6 +1348,14 @@ cover "hazard slots full" forall s : slot_t do slots[s].valid endforall;
 cover "line kept out of the cache" fill_active & fill_held;
 cover "close leaves line pending" exists l : line_t do late[l] endexists;
 cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)] endexists;
+cover "leaf fetch held by pending writes" exists g : group_t do fetch_held[g] endexists;
+cover "failed entry with a listed waiter"
+  exists g : group_t do
+    entry[g] & failed[g]
+    & exists i : 0..REQUESTS-1 do
+        i < waiter_count & waiters[i].listed & group_of(waiters[i].line) = g
+      endexists
+  endexists;
 
 -- Lines marked --rows belong to the rows configuration, the only one with
 -- a close row.
@@ -1102,12 +1374,17 @@ cover "stale slot refetched" exists l : line_t do dirty[l] & reading[group_of(l)
 -- entry moves to its row while its last sequence is being sent.
 --sender cover "row holds a line being sent"
 --sender   exists l : line_t do row[group_of(l)] & walk_state[l] = WALK_SENDING endexists;
+--sender cover "fetch lands while the sender holds the entry's list"
+--sender   exists g : group_t do reading[g] & holds_list(g) endexists;
+--sender cover "line handed over while the sender is busy" landed() & sequence_open();
+--sender cover "failed fetch with a waiter"
+--sender   exists g : group_t do entry[g] & failed[g] & group_mapped(g) endexists;
 
 -- Lines marked --collect belong to the collect configuration, in which a
 -- miss of an open line is listed behind a collecting entry.
 --collect cover "listed line of a collecting entry awaits its marker"
 --collect   exists l : line_t do
---collect     collecting[group_of(l)] & counted[l] & walk_state[l] = WALK_AWAITING
+--collect     collecting[group_of(l)] & marked[l] & walk_state[l] = WALK_AWAITING
 --collect     & exists i : 0..REQUESTS-1 do
 --collect         i < waiter_count & waiters[i].listed & waiters[i].line = l
 --collect       endexists

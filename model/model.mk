@@ -4,9 +4,11 @@
 
 MODEL_DIR     := build/model
 MODEL_NAMES   := l2c_messages l2c_messages_list l2c_messages_pass l2c_messages_rows \
-                 l2c_messages_sender l2c_messages_collect l2c_bank_pipeline l2c_walk_fetch
+                 l2c_messages_sender l2c_messages_handover l2c_messages_collect \
+                 l2c_bank_pipeline l2c_walk_fetch
 FAIL_NAMES    := l2c_messages_row_unlisted l2c_messages_collect_uncounted \
-                 l2c_messages_sender_uncounted \
+                 l2c_messages_sender_uncounted l2c_messages_handover_held \
+                 l2c_messages_sender_failed_join l2c_messages_sender_hold_ignored \
                  l2c_walk_fetch_s1 l2c_walk_fetch_s2 l2c_walk_fetch_s3 l2c_walk_fetch_s4 \
                  l2c_walk_fetch_copy
 MODEL_THREADS := 2
@@ -48,10 +50,11 @@ $(MODEL_DIR)/l2c_messages_pass.m: model/l2c_messages.m
 	mkdir -p $(MODEL_DIR)
 	sed $(LIST_EDITS) -e 's/^\(  MAPPED_LINES *:\).*/\1 0;/' \
 	    -e 's/^\(  LINES *:\).*/\1 4;/' \
-	    -e '/^cover "write queues full"/d' $< > $@.tmp
+	    -e '/^cover "write queues full"/d' \
+	    -e '/^cover "leaf fetch held by pending writes"/d' $< > $@.tmp
 	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c '^--list' $<) + 10 ))
 	! grep -q -e '^--list' -e 'line kept out of the cache' -e 'stale slot refetched' \
-	    -e 'write queues full' $@.tmp
+	    -e 'write queues full' -e 'leaf fetch held' $@.tmp
 	mv $@.tmp $@
 
 # Rows configuration
@@ -79,12 +82,15 @@ $(MODEL_DIR)/l2c_messages_rows.m: model/l2c_messages.m
 # Sender configuration
 # The main configuration's requests and lines with one close row, where the
 # sender takes a line's waiters at its head and an entry may move to its row
-# while that sequence is still being sent. It has one hazard slot, one value,
+# while that sequence is still being sent. A fetch's last beat may hand its
+# line over, and a leaf fetch may fail. It has one hazard slot, one value,
 # single-entry miss and fill queues and no core reset, to fit the time. Lines
 # marked --rows and --sender become live, except the cover of a listed line
 # of a row, which needs three requests.
 SENDER_EDITS := -e 's/^\(  ROWS *:\).*/\1 1;/' \
                 -e 's/^\(  SENDER_LIST *:\).*/\1 true;/' \
+                -e 's/^\(  HANDOVER *:\).*/\1 true;/' \
+                -e 's/^\(  FETCH_ERRORS *:\).*/\1 true;/' \
                 -e 's/^\(  SLOTS *:\).*/\1 1;/' \
                 -e 's/^\(  VALUES *:\).*/\1 1;/' \
                 -e 's/^\(  MISS_DEPTH *:\).*/\1 1;/' \
@@ -98,8 +104,26 @@ SENDER_EDITS := -e 's/^\(  ROWS *:\).*/\1 1;/' \
 $(MODEL_DIR)/l2c_messages_sender.m: model/l2c_messages.m
 	mkdir -p $(MODEL_DIR)
 	sed $(SENDER_EDITS) $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c -e '^--rows' -e '^--sender' $<) - 4 + 7 ))
+	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c -e '^--rows' -e '^--sender' $<) - 4 + 9 ))
 	! grep -q -e '^--rows' -e '^--sender' -e '^cover "listed line of a row' $@.tmp
+	mv $@.tmp $@
+
+# Hand-over configuration
+# The sender configuration with three requests and the two lines of group 0
+# only. A fetch then lands while the sender holds its entry's list with a
+# waiter of the other line, and a later miss of the fetched line has joined
+# the entry. With one group the close rows are never all taken.
+HANDOVER_EDITS := $(SENDER_EDITS) \
+                  -e 's/^\(  REQUESTS *:\).*/\1 3;/' \
+                  -e 's/^\(  LINES *:\).*/\1 2;/' \
+                  -e '/^cover "close rows full with an open entry"/,+2d'
+
+$(MODEL_DIR)/l2c_messages_handover.m: model/l2c_messages.m
+	mkdir -p $(MODEL_DIR)
+	sed $(HANDOVER_EDITS) $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c -e '^--rows' -e '^--sender' $<) - 7 + 11 ))
+	! grep -q -e '^--rows' -e '^--sender' -e '^cover "listed line of a row' \
+	    -e 'close rows full' $@.tmp
 	mv $@.tmp $@
 
 # Collect configuration
@@ -123,6 +147,7 @@ COLLECT_EDITS := -e 's/^\(  ROWS *:\).*/\1 2;/' \
                  -e '/^cover "stale slot refetched"/d' \
                  -e '/^cover "write queues full"/d' \
                  -e '/^cover "hazard slots full"/d' \
+                 -e '/^cover "leaf fetch held by pending writes"/d' \
                  -e '/^--rows cover "close rows full with an open entry"/,+2d' \
                  -e 's/^--rows //' \
                  -e 's/^--collect //'
@@ -131,40 +156,66 @@ $(MODEL_DIR)/l2c_messages_collect.m: model/l2c_messages.m
 	mkdir -p $(MODEL_DIR)
 	sed $(COLLECT_EDITS) $< > $@.tmp
 	test $$(diff $< $@.tmp | grep -c '^>') -eq $$(( $$(grep -c -e '^--rows' -e '^--collect' $<) - 3 + 9 ))
-	! grep -q -e '^--rows' -e '^--collect' -e 'close rows full' $@.tmp
+	! grep -q -e '^--rows' -e '^--collect' -e 'close rows full' -e 'leaf fetch held' $@.tmp
 	mv $@.tmp $@
 
 # Failing configurations
 # Each changes one rule and must fail with the message named. The message
-# model's trials also drop the direct check of the close decision, so that
-# the ordering checks find the fault.
-FAIL_EXPECT_l2c_messages_row_unlisted      := fill for a line that is not pending
-FAIL_EXPECT_l2c_messages_collect_uncounted := fill for a line that is not pending
-FAIL_EXPECT_l2c_messages_sender_uncounted  := fill for a line that is not pending
-FAIL_EXPECT_l2c_walk_fetch_s1              := deadlock
-FAIL_EXPECT_l2c_walk_fetch_s2              := walk reads a slot replaced after its probe
-FAIL_EXPECT_l2c_walk_fetch_s3              := group fetched twice while in flight
-FAIL_EXPECT_l2c_walk_fetch_s4              := read ID reused before the last beat of its burst
-FAIL_EXPECT_l2c_walk_fetch_copy            := sender copies a line overwritten by the next fetch
+# model's trials take the full listed marks, so that only the rule changed
+# is at fault, and the first three also drop the direct check of the close
+# decision, so that the ordering checks find the fault.
+FAIL_EXPECT_l2c_messages_row_unlisted        := fill for a line that is not pending
+FAIL_EXPECT_l2c_messages_collect_uncounted   := fill for a line that is not pending
+FAIL_EXPECT_l2c_messages_sender_uncounted    := fill for a line that is not pending
+FAIL_EXPECT_l2c_messages_handover_held       := request lost
+FAIL_EXPECT_l2c_messages_sender_failed_join  := access accepted after its walk failed ends in error
+FAIL_EXPECT_l2c_messages_sender_hold_ignored := held leaf fetch overtaken by later UPDATEs
+FAIL_EXPECT_l2c_walk_fetch_s1                := deadlock
+FAIL_EXPECT_l2c_walk_fetch_s2                := walk reads a slot replaced after its probe
+FAIL_EXPECT_l2c_walk_fetch_s3                := group fetched twice while in flight
+FAIL_EXPECT_l2c_walk_fetch_s4                := read ID reused before the last beat of its burst
+FAIL_EXPECT_l2c_walk_fetch_copy              := sender copies a line overwritten by the next fetch
 
-COUNTED_LINE := ^    if row\[g\] | (entry\[g\] & walk_state\[l\] = WALK_AWAITING) then$$
+MARK_EDIT := -e 's/^\(  FULL_MARKS *:\).*/\1 true;/'
 
+# A listed miss marks no line of a row, or no line of an entry.
 $(MODEL_DIR)/l2c_messages_row_unlisted.m: $(MODEL_DIR)/l2c_messages_rows.m
-	sed -e 's/$(COUNTED_LINE)/    if entry[g] \& walk_state[l] = WALK_AWAITING then/' \
+	sed $(MARK_EDIT) -e 's/^    if row\[g\] then$$/    if false then/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 5
 	mv $@.tmp $@
 
 $(MODEL_DIR)/l2c_messages_collect_uncounted.m: $(MODEL_DIR)/l2c_messages_collect.m
-	sed -e 's/$(COUNTED_LINE)/    if row[g] then/' \
+	sed $(MARK_EDIT) -e 's/^    elsif entry\[g\] & (walk_state/    elsif false \& (walk_state/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 5
 	mv $@.tmp $@
 
 # A waiter that joins while its line is being sent is not counted.
 $(MODEL_DIR)/l2c_messages_sender_uncounted.m: $(MODEL_DIR)/l2c_messages_sender.m
-	sed -e 's/^\(    if walk_state\[l\] != WALK_SENDING\) | SENDER_LIST then/\1 then/' \
+	sed $(MARK_EDIT) \
+	    -e 's/^\(    if walk_state\[l\] != WALK_SENDING\) | SENDER_LIST then/\1 then/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 5
+	mv $@.tmp $@
+
+# A fetch's last beat hands its line over while the sender holds the entry's
+# list.
+$(MODEL_DIR)/l2c_messages_handover_held.m: $(MODEL_DIR)/l2c_messages_handover.m
+	sed $(MARK_EDIT) -e 's/ & !holds_list(group_of(l))$$//' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 4
+	mv $@.tmp $@
+
+# A miss joins its group's entry after the walk has failed.
+$(MODEL_DIR)/l2c_messages_sender_failed_join.m: $(MODEL_DIR)/l2c_messages_sender.m
+	sed $(MARK_EDIT) \
+	    -e 's/^\(  if entry\[g\] & !collecting\[g\]\) & !failed\[g\] then$$/\1 then/' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 4
+	mv $@.tmp $@
+
+# An entry whose leaf fetch is held by pending writes still sends sequences.
+$(MODEL_DIR)/l2c_messages_sender_hold_ignored.m: $(MODEL_DIR)/l2c_messages_sender.m
+	sed $(MARK_EDIT) -e '/^    & !fetch_held\[group_of(l)\]$$/d' $< > $@.tmp
 	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
 	mv $@.tmp $@
 
