@@ -178,7 +178,7 @@ FAIL_EXPECT_l2c_walk_fetch_copy              := sender copies a line overwritten
 
 MARK_EDIT := -e 's/^\(  FULL_MARKS *:\).*/\1 true;/'
 
-# A listed miss marks no line of a row, or no line of an entry.
+# A listed miss marks no line of a row, or no line of a collecting entry.
 $(MODEL_DIR)/l2c_messages_row_unlisted.m: $(MODEL_DIR)/l2c_messages_rows.m
 	sed $(MARK_EDIT) -e 's/^    if row\[g\] then$$/    if false then/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
@@ -186,7 +186,7 @@ $(MODEL_DIR)/l2c_messages_row_unlisted.m: $(MODEL_DIR)/l2c_messages_rows.m
 	mv $@.tmp $@
 
 $(MODEL_DIR)/l2c_messages_collect_uncounted.m: $(MODEL_DIR)/l2c_messages_collect.m
-	sed $(MARK_EDIT) -e 's/^    elsif entry\[g\] & (walk_state/    elsif false \& (walk_state/' \
+	sed $(MARK_EDIT) -e 's/^    elsif entry\[g\] & (walk_state/    elsif entry[g] \& failed[g] \& (walk_state/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
 	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 5
 	mv $@.tmp $@
