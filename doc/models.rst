@@ -34,6 +34,16 @@ waiter of the group is still listed. It checks the walk's answer to each
 marker against the waiters that it holds when the marker arrives, and that a
 group never holds an entry and a close row at once.
 
+Three further checks of the message model follow the walk's fetch. Every
+accepted request must stay in a queue, in the walk or in a replay until it is
+answered, so a waiter that the walk drops is found at once. A response with
+WALK_ERROR is allowed only for a request that was accepted before a fetch of
+its group failed (*L2C Map Translator: Interface*, section 3.4). In the
+configurations in which the sender takes a line's waiters at its head, a
+group whose leaf fetch is held by pending writes must replay fewer UPDATEs
+before that fetch than there are waiter records, so the wait cannot grow
+with the UPDATEs of the group's other lines.
+
 2 Message model
 ---------------
 
@@ -50,18 +60,20 @@ the depths given in the table of sizes below.
 
 The allocation list follows *L2C Map Translator: Specification*, section 4.1,
 as restated at commit ``a1bd897``. A miss whose group holds an entry that is
-not collecting joins that entry. Any other miss takes a free entry only when
-the list is empty and no pass runs, and is otherwise listed at the tail. A
-pass starts when the list holds a waiter and an entry is free, and takes one
-listed waiter a step in arrival order. A waiter whose group has an entry
-joins it. A waiter of another group takes a free entry for its group unless a
-waiter of that group was kept earlier in the pass, and is otherwise kept. The
-walk marks kept groups in a hashed filter, so once any waiter is kept, a false
-match may keep a waiter of an unmarked group too, and the model leaves that
-choice free. The pass ends at its last listed waiter, including waiters listed
-while it runs. An entry given by the pass is collecting until the pass ends.
-It is fetched during the pass, but sends no line and does not retire (and so
-releases no leaf slot) until the pass ends.
+neither collecting nor failed joins that entry. Any other miss takes a free
+entry only when the list is empty, no pass runs and its group has no entry,
+and is otherwise listed at the tail. A pass starts when the list holds a
+waiter and an entry is free, and takes one listed waiter a step in arrival
+order. A waiter whose group has a collecting entry joins it, unless that
+entry's walk has failed. A waiter of a group without an entry takes a free
+entry for its group unless a waiter of that group was kept earlier in the
+pass. Every other waiter is kept. The walk marks kept groups in a hashed
+filter, so once any waiter is kept, a false match may keep a waiter of an
+unmarked group too, and the model leaves that choice free. The pass ends at
+its last listed waiter, including waiters listed while it runs. An entry
+given by the pass is collecting until the pass ends. It is fetched during the
+pass, but sends no line and does not retire (and so releases no leaf slot)
+until the pass ends.
 
 The close rows follow section 4.1 of the specification as committed at
 ``5b5a423``. An entry that is not collecting or fetching, whose lines have no
@@ -72,13 +84,57 @@ group that is listed marks its line in the row, and a row answers a marker
 with CLOSE unless the line is marked. A row is freed with its last open or
 owed line, and its marks go with it. An entry given to the group, directly or
 by a pass, takes back the row's lines and marks. As in the RTL, the answer to
-a marker is taken from one bit a line, the waiting bit of an entry
-(``line_waiting``) or the listed bit of a row (``row_listed``), which become
-one another when the lines move. An entry sets the bit when a waiter joins,
-when a pass moves a waiter to it, and when a miss of an open line is listed
-behind it while it collects, and clears it when the line's sequence starts.
+a marker is taken from the waiting bit of an entry (``line_waiting``) and its
+listed bit (``line_listed``), or from the listed bit of a row
+(``row_listed``). An entry sets the waiting bit when a waiter joins and when a
+pass moves a waiter to it, and clears it when the line's sequence starts. It
+sets the listed bit when a miss of an open line is listed behind it while it
+collects or after its walk has failed. A collecting entry clears its listed
+bits when its pass ends. A failed entry keeps them until it is freed, and
+takes them to its row when it moves there. A row's listed bits become the
+waiting bits of the group's next entry.
 
-The message model runs in six configurations, made from one file. The main
+A walk fails when it finds an invalid pointer, which for an unmapped group the
+model takes as a step of its own some time after the entry is given. In the
+sender and hand-over configurations a leaf fetch may also end in an error. A
+failed entry fetches nothing and sends every waiting line as NOLINE, with
+WALK_ERROR after a fetch error and UNMAPPED otherwise. A miss of a group whose
+entry has failed does not join it. It is listed, and the pass keeps it, as it
+keeps a waiter of a marked group, until the failed entry is freed or has moved
+to a close row. The group's next entry then walks again.
+
+The walk sets a failed entry's listed bit only for a line that is open when
+the miss arrives. With that rule every configuration fails (case 5.13),
+because a miss listed behind a failed entry whose line is still to be sent,
+or a listed waiter that the pass keeps for a failed entry, holds back no
+CLOSE. The constant ``FULL_MARKS`` gives the rule with which the checks hold.
+A failed entry then sets the listed bit for every miss that is listed or kept
+behind it while the line is open or still to be sent, and a waiter that a
+pass moves into an entry clears its line's listed bit, because its waiting
+bit takes over. ``make model`` runs the walk's rule, and section 4 gives the
+results of both.
+
+A leaf fetch waits while its group's pending-write count is above zero
+(*L2C Map Translator: Specification*, section 5.1, rule 5). Once the
+sequencer finds the fetch held, which is a step of its own in the model, the
+entry starts no sequence until the fetch is sent, and its closes are still
+sent. Entries that hold no fetch send as before.
+
+In the sender and hand-over configurations the last beat of a leaf fetch may
+also hand a line over (specification, section 4.1). The entry must not be
+collecting, its only waiting line must be fresh, need the fetched line and
+have no open sequence or owed close, the landed register must be empty, a
+close row must be free and the sender must not hold the entry's list. The
+line's sequence then takes the waiters of that line in the entry's list to
+the landed register, the entry's open and owed lines and the handed line go
+to a row, and the entry is freed. The landed sequence starts before any other
+sequence or close. The sender holds an entry's list from the head of a
+sequence that it took until that sequence's last replay, when it puts the
+waiters of the entry's other lines back. Waiters put back into an entry that
+has been freed are lost. The hand-over is a free choice whenever its
+conditions hold, so sending such a line later is explored as well.
+
+The message model runs in seven configurations, made from one file. The main
 configuration has the sizes below, the smallest at which every structure fills
 and requests collide. The list and pass configurations are made from it by
 ``make model`` and have two entries and three waiters, so that one pass gives
@@ -99,17 +155,23 @@ way, the miss that holds the only entry and the listed miss). One entry and
 one row for two groups reach both a row and the full case, in which one
 group's entry keeps its lines while the other group holds the row.
 
-In every configuration but one, a waiter that arrives while its line's
+In every configuration but two, a waiter that arrives while its line's
 sequence is being sent joins that sequence, and an entry moves to its row
-only once its sequences have been sent. In the sender configuration, as in
-the walk, the sender takes a line's waiters at its head, a later waiter sets
-the line's waiting bit and waits for the next sequence, and an entry may
-move to its row while its last sequence is still being sent, as the
-miss-interval change of section 4.4 does when the sender takes it. It has the
-requests and lines of the main configuration with one row, one hazard slot,
-one value of a line, single-entry miss and fill queues and no core reset. A
-copy with two values ran past the budget and passed (5,277,338 states in
-340 s with two verifier threads).
+only once its sequences have been sent. In the sender and hand-over
+configurations, as in the walk, the sender takes a line's waiters at its
+head, a later waiter sets the line's waiting bit and waits for the next
+sequence, and an entry may move to its row while its last sequence is still
+being sent, as the miss-interval change of section 4.4 does when the sender
+takes it. The sender configuration has the requests and lines of the main
+configuration with one row, one hazard slot, one value of a line,
+single-entry miss and fill queues and no core reset, and its fetches may fail
+and hand their line over.
+
+The hand-over configuration has the sender configuration's rules with three
+requests and only the two lines of group 0. That is the fewest with which a
+fetch lands while the sender holds its entry's list with a waiter of the
+other line, and a later miss of the fetched line has joined the entry's new
+list (case 5.14). With one group the close rows are never all taken.
 
 The collect configuration lists a miss of an open line behind a collecting
 entry. That needs four misses to pass the bank ahead of the line's marker:
@@ -120,27 +182,30 @@ configuration therefore has five requests, a miss queue of four and two
 rows, and only LOOKUPs of unmapped lines, to fit the time. A copy with a miss
 queue of two did not reach the case (898,604 states).
 
-The sizes of the six configurations are given below.
+The sizes of the seven configurations are given below.
 
-==================================  ====  ====  ====  ====  ======  =======
-Item                                Main  List  Pass  Rows  Sender  Collect
-==================================  ====  ====  ====  ====  ======  =======
-Lines in group 0                    2     1     1     2     2       2
-Lines in groups of their own        1     2     3     1     1       1
-Mapped lines                        2     1     0     2     2       0
-Ways in the set                     1     1     1     1     1       1
-Requests and waiter records         2     3     3     3     2       5
-UPDATEs                             yes   yes   yes   yes   yes     no
-Hazard slots                        2     1     1     1     1       1
-Miss-table entries                  1     2     2     1     1       1
-Close rows                          0     0     0     1     1       2
-Values of a line                    2     1     1     1     1       1
-Access queue depth                  1     1     1     1     1       1
-Miss queue depth                    2     1     1     1     1       4
-Fill queue depth                    2     1     1     1     1       1
-Write-through and AXI write depth   1     1     1     1     1       1
-Core resets in a trace              1     0     0     0     0       0
-==================================  ====  ====  ====  ====  ======  =======
+==================================  ====  ====  ====  ====  ======  =========  =======
+Item                                Main  List  Pass  Rows  Sender  Hand-over  Collect
+==================================  ====  ====  ====  ====  ======  =========  =======
+Lines in group 0                    2     1     1     2     2       2          2
+Lines in groups of their own        1     2     3     1     1       0          1
+Mapped lines                        2     1     0     2     2       2          0
+Ways in the set                     1     1     1     1     1       1          1
+Requests and waiter records         2     3     3     3     2       3          5
+UPDATEs                             yes   yes   yes   yes   yes     yes        no
+Hazard slots                        2     1     1     1     1       1          1
+Miss-table entries                  1     2     2     1     1       1          1
+Close rows                          0     0     0     1     1       1          2
+Values of a line                    2     1     1     1     1       1          1
+Access queue depth                  1     1     1     1     1       1          1
+Miss queue depth                    2     1     1     1     1       1          4
+Fill queue depth                    2     1     1     1     1       1          1
+Write-through and AXI write depth   1     1     1     1     1       1          1
+Core resets in a trace              1     0     0     0     0       0          0
+Waiters taken at the head           no    no    no    no    yes     yes        no
+Fetch errors                        no    no    no    no    yes     yes        no
+Hand-over at the last beat          no    no    no    no    yes     yes        no
+==================================  ====  ====  ====  ====  ======  =========  =======
 
 The two lines of group 0 stand in for two lines of one group in different
 banks, so they also share a set here. One reset is taken in each trace of the
@@ -170,62 +235,73 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured at commit ``5256257`` by the targets of
-``make model``, run one after the other with two verifier threads each, and
-those of the fetch model at commit ``b846375``, where its sender was revised. Time
-is the verifier's own figure, and the wall time with generation and
-compilation is given in brackets. The machine was shared with other work and
-had a load of about 22 on its 15 cores, so the pipeline model came within
-25 s of the five-minute budget.
+The results below were measured by the targets of ``make model``, run one
+after the other with two verifier threads each and one for the failing
+configurations, on the shared machine at a load of about 7 to 14 on its 15
+cores. Time is the verifier's own figure, and the wall time with generation
+and compilation is given in brackets. With the walk's listed marks
+(``FULL_MARKS`` false, commit ``75ec11e``) every message configuration fails
+on the close decision (case 5.13), and the pipeline and fetch models pass.
 
-====================  ==========  ===========  ===============  ======
-Model                 States      Rules fired  Time (s)         Errors
-====================  ==========  ===========  ===============  ======
-l2c_messages          4,245,746   16,017,426   223 (236)        0
-l2c_messages_list     1,633,518   5,719,241    123 (136)        0
-l2c_messages_pass     1,967,589   6,546,448    150 (163)        0
-l2c_messages_rows     2,651,774   9,146,825    185 (197)        0
-l2c_messages_sender   928,006     3,116,675    52 (65)          0
-l2c_messages_collect  2,094,546   7,267,802    236 (248)        0
-l2c_bank_pipeline     4,781,425   11,393,826   277 (290)        0
-l2c_walk_fetch        2,067,531   14,998,461   165 (179)        0
-====================  ==========  ===========  ===============  ======
+=====================  ==========  ===========  ===============  ==========================
+Model                  States      Rules fired  Time (s)         Result
+=====================  ==========  ===========  ===============  ==========================
+l2c_messages           2,737       7,210        0 (13)           close decided against the
+                                                                 waiters, 26 rules
+l2c_messages_list      10,586      24,099       1 (13)           same, 12 rules
+l2c_messages_pass      2,681       5,197        0 (12)           same, 12 rules
+l2c_messages_rows      6,335       12,937       0 (13)           same, 12 rules
+l2c_messages_sender    494         696          0 (12)           same, 13 rules
+l2c_messages_handover  1,386       2,322        0 (10)           same, 13 rules
+l2c_messages_collect   928         2,163        0 (10)           same, 13 rules
+l2c_bank_pipeline      4,781,425   11,393,826   166 (176)        no error
+l2c_walk_fetch         2,067,531   14,998,461   92 (97)          no error
+=====================  ==========  ===========  ===============  ==========================
 
-The failing configurations of the same run each failed on the check named in
-the table below, with one verifier thread, in 187 s of wall time for all
-eight.
+With two verifier threads the trace of a failing run is not the shortest, and
+its states differ from run to run. The shortest, with one thread, is the one
+of case 5.13.
 
-==============================  ==========================================  =====  =========
-Configuration                   First failing check                         Rules  States
-==============================  ==========================================  =====  =========
-l2c_messages_row_unlisted       fill for a line that is not pending         28     312,013
-l2c_messages_collect_uncounted  fill for a line that is not pending         33     1,073,967
-l2c_messages_sender_uncounted   fill for a line that is not pending         15     6,735
-l2c_walk_fetch_s1               deadlock                                    8      750
-l2c_walk_fetch_s2               walk reads a slot replaced after its probe  26     276,147
-l2c_walk_fetch_s3               group fetched twice while in flight         6      700
-l2c_walk_fetch_s4               read ID reused before the last beat of its  6      974
-                                burst
-l2c_walk_fetch_copy             sender copies a line overwritten by the     15     29,169
-                                next fetch
-==============================  ==========================================  =====  =========
+With ``FULL_MARKS`` set in ``model/l2c_messages.m`` at commit ``49b0650``,
+whose model is unchanged since, and the same targets run one after the
+other, every message configuration passes with every cover reached. The
+collect configuration took 842 s, past the five-minute budget, on a machine
+that ran the same configuration in 317 s an hour earlier.
 
-Without a close row the main configuration has the same states as at commit
-``d6564fa``. A copy of it with one close row
-(the model of commit ``6ff81b4`` with ``ROWS`` set to 1) ran past five
-minutes. With its core reset it explored 15,369,543 states in 520 s and found
-no error other than an unreached cover, and without the reset it was stopped
-in its liveness check after 7,670,000 states and about 300 s. Close rows are
-therefore checked in the rows configuration.
+=====================  ==========  ===========  ===============  ======
+Model                  States      Rules fired  Time (s)         Errors
+=====================  ==========  ===========  ===============  ======
+l2c_messages           4,901,487   18,510,557   237 (249)        0
+l2c_messages_list      2,884,660   11,077,658   230 (241)        0
+l2c_messages_pass      4,651,697   17,481,560   309 (316)        0
+l2c_messages_rows      3,857,926   13,892,525   245 (257)        0
+l2c_messages_sender    2,518,937   8,845,053    160 (173)        0
+l2c_messages_handover  3,267,430   11,260,920   174 (187)        0
+l2c_messages_collect   8,360,064   31,734,732   842 (853)        0
+=====================  ==========  ===========  ===============  ======
 
-At commit ``830492c`` the message model followed the earlier text of section
-4.1, under which a pass gives no entry at all after it has kept a waiter, and
-had no pass configuration. Its main and list configurations passed with
-4,245,746 states in 259 s and 1,633,518 states in 137 s. Before the checks of sections 1 and 2 and the pass
-were added, the same command at commit ``6d5859d`` gave 4,230,162 states in
-228 s for the message model and 4,781,425 states in 247 s for the pipeline
-model. The machine was shared with other work in every run, so the times are
-longer than those of an idle machine.
+Each failing configuration of the run at commit ``75ec11e`` failed on the
+check named in the table below. The message model's failing configurations
+take ``FULL_MARKS``, so that only the rule that each changes is at fault.
+
+================================  ==========================================  =====  =========
+Configuration                     First failing check                         Rules  States
+================================  ==========================================  =====  =========
+l2c_messages_row_unlisted         fill for a line that is not pending         29     426,254
+l2c_messages_collect_uncounted    fill for a line that is not pending         27     728,693
+l2c_messages_sender_uncounted     fill for a line that is not pending         17     25,386
+l2c_messages_handover_held        request lost                                24     290,100
+l2c_messages_sender_failed_join   access accepted after its walk failed       12     2,691
+                                  ends in error
+l2c_messages_sender_hold_ignored  held leaf fetch overtaken by later UPDATEs  33     676,528
+l2c_walk_fetch_s1                 deadlock                                    8      750
+l2c_walk_fetch_s2                 walk reads a slot replaced after its probe  26     276,147
+l2c_walk_fetch_s3                 group fetched twice while in flight         6      700
+l2c_walk_fetch_s4                 read ID reused before the last beat of its  6      974
+                                  burst
+l2c_walk_fetch_copy               sender copies a line overwritten by the     15     29,169
+                                  next fetch
+================================  ==========================================  =====  =========
 
 Cover points show that the following were reached: every waiter record in use,
 the allocation list in use, full miss, fill, write-through and AXI queues, both
@@ -238,11 +314,16 @@ listed. A copy of the pass configuration with a flag for the event showed that
 a pass gives an entry after it has kept a waiter (3,931,055 states, no error,
 drain check not run).
 
-In the rows configuration the covers also show a close row in use, a full row
-with an entry that keeps its open lines, a row's lines handed to an entry given
-by a pass, and a listed line of a row whose marker is still to come. In the
-sender configuration they show a row that holds a line whose sequence is still
-being sent. In the collect configuration they also show a listed line of a
+In the runs with ``FULL_MARKS`` set, the covers of the main configuration
+also show a leaf fetch held by pending writes and a failed entry with a listed waiter, which the list
+configuration reaches as well. In the rows configuration the covers also show
+a close row in use, a full row with an entry that keeps its open lines, a
+row's lines handed to an entry given by a pass, a listed line of a row whose
+marker is still to come and a failed entry that takes a listed line to its
+row. In the sender and hand-over configurations they show a row that holds a
+line whose sequence is still being sent, a fetch that lands while the sender
+holds its entry's list, a line handed over while the sender is busy, and a
+failed fetch with a waiter. In the collect configuration they also show a listed line of a
 collecting entry whose marker is still to come, and the trace of case 5.11
 holds two rows at once. In the fetch model they show an error burst in flight,
 a walk that waits on an interior fetch, a listed miss behind full entries, a
@@ -387,34 +468,93 @@ group of its own, and A is alone in its group.
    A's marker. If the row does not mark L3's line, it answers the marker with
    CLOSE, which ends A's pending state because L3 left the bank before the
    marker. C is served, its entry moves to the row, and the next pass gives A
-   an entry for L3, whose ADDR head finds A not pending (28 rules). With the
+   an entry for L3, whose ADDR head finds A not pending (29 rules). With the
    mark, the marker is answered without a CLOSE and L3 is served in a new
    sequence. This is case M4 of *L2C Map Translator: Design Review*, section
    2, and the failing configuration ``row_unlisted`` of ``make model``.
 
 5.11 Miss listed behind a collecting entry
-   In the collect configuration, A and B are the two lines of one group and C
-   has a group of its own. LOOKUPs L1 of A, L2 of C, L3 and L4 of B and L5 of
-   A pass the bank in that order. The walk takes L1, sends A's sequence, and
-   A's entry moves to a row. L2 takes the free entry, L3 and L4 are listed and
-   marked in A's row, and C's sequence is sent and its entry moves to the
-   second row. The pass gives the group the entry at L3, taking back A's open
-   line, and L5 arrives before the pass reaches L4. L5 is listed behind the
-   collecting entry, and A's marker then arrives. If L5 does not count as
-   waiting, the marker is answered with CLOSE, which ends A's pending state
-   because L5 left the bank before the marker, and L5's NOLINE head later
-   finds A not pending (33 rules). This is case M5 of *L2C Map Translator:
+   In the collect configuration, A and B are the two lines of one unmapped
+   group. LOOKUPs L1 of A, L2 and L3 of B and L4 of A pass the bank in that
+   order. L1 takes the only entry, whose walk fails, so L2 and L3 are listed.
+   A's NOLINE sequence is sent and the failed entry moves to a row with A's
+   open line. The pass gives the group the entry at L2, taking back A's open
+   line, and L4 arrives before the pass reaches L3. L4 is listed behind the
+   collecting entry, and A's marker then arrives. If L4 does not mark A as
+   listed, the marker is answered with CLOSE, which ends A's pending state
+   because L4 left the bank before the marker, and L4's NOLINE head later
+   finds A not pending (27 rules). This is case M5 of *L2C Map Translator:
    Design Review*, section 2, and the failing configuration
    ``collect_uncounted``.
 
 5.12 Waiter that joins after the head
-   In the sender configuration, LOOKUPs L1 and L2 of C pass the bank. The
-   walk takes L1 and sends C's head, which takes L1 alone, and L2 then joins
-   the entry. L1's replay and C's marker follow. If L2 does not set the
-   line's waiting bit, the marker is answered with CLOSE, which ends C's
-   pending state, and L2's head then finds C not pending (15 rules). This is
-   case M6 of *L2C Map Translator: Design Review*, section 2, and the failing
-   configuration ``sender_uncounted``.
+   In the sender configuration, LOOKUPs L1 and L2 of A pass the bank. The
+   walk takes L1, fetches the group and sends A's head, which takes L1 alone,
+   and L2 then joins the entry. L1's replay and A's marker follow. If L2 does
+   not set the line's waiting bit, the marker is answered with CLOSE, which
+   ends A's pending state, and L2's head then finds A not pending (17 rules).
+   This is case M6 of *L2C Map Translator: Design Review*, section 2, and the
+   failing configuration ``sender_uncounted``.
+
+5.13 Miss listed behind a failed walk
+   In the main configuration, LOOKUPs L1 and L2 of C pass the bank. L1 takes
+   the only entry, and the walk finds C's pointer invalid before L2 arrives,
+   so L2 is listed. C is not open then, so the walk's rule marks nothing.
+   C's NOLINE head takes L1, and its marker is answered with CLOSE, which
+   ends C's pending state because L2 left the bank before the marker. The
+   entry retires, the pass gives C an entry for L2, and L2's NOLINE head
+   finds C not pending (19 rules with the direct check of the close decision
+   dropped, and 12 rules to that check). For a mapped group whose fetch
+   fails while a waiter of a cached line is joined, the same CLOSE would let
+   a later LOOKUP hit the line ahead of a listed UPDATE. That follows from the
+   rule and was not run, because the configurations with fetch errors have
+   one value of a line.
+
+   Two copies of the model showed that a narrower repair is not enough.
+   With a line that is still to be sent also marked at the miss's arrival,
+   the sender configuration fails in the same way on a waiter that was
+   listed before its group had an entry, which the pass keeps after the
+   entry that it gave at an earlier waiter has failed. With kept waiters
+   marked as well, the collect configuration fails on a mark that outlives
+   its waiter. A miss listed behind a collecting entry marks its open line,
+   the pass moves the miss into the entry, and the entry fails during the
+   pass, so the mark stays after the miss's sequence. The line's next marker
+   is then answered without a CLOSE although no waiter is left, and the line
+   stays pending with nothing that could close it (32 rules, check that a
+   pending line can still close, with the direct checks of the marks
+   dropped). The rule of section 2 (``FULL_MARKS``) covers all three, and
+   with it every configuration passes (section 4).
+
+5.14 Hand-over while the sender holds the entry's list
+   In the hand-over configuration, LOOKUP L1 of A is handed over at its
+   fetch's last beat, A is installed, and LOOKUP L2 of A, which found A
+   pending and cached, joins the group's next entry. LOOKUP L3 of B joins the
+   same entry and its fetch is sent. A's ADDR head takes the entry's list,
+   which holds L2 and L3, and keeps L3. LOOKUP L4 of B then joins the entry's
+   new list, and the fetch lands with B the only waiting line. If the
+   hand-over does not wait for the sender, it hands B over with L4 and frees
+   the entry, and A's last replay puts L3 back into the freed entry, where it
+   is lost (24 rules, check ``request lost``). This is the case of the walk
+   that the hand-over's condition on the sender's list closes, and the
+   failing configuration ``handover_held``.
+
+5.15 Miss that joins a failed walk
+   In the sender configuration, LOOKUP L1 of A takes the entry and its fetch
+   ends in an error. LOOKUP L2 of B, accepted after that, reaches the walk. If
+   it joins the failed entry, B is sent as NOLINE and L2 ends with WALK_ERROR
+   (12 rules). Listed instead, L2 waits until the failed entry is freed and
+   walks again. This is the failing configuration ``sender_failed_join``.
+
+5.16 Leaf fetch held while UPDATEs of another line go on
+   In the sender configuration, UPDATE U1 of A is handed over at its fetch's
+   last beat and replayed, so its group has a pending write. LOOKUP L of B
+   takes the group's next entry, and UPDATE U2 of A joins it. The sequencer
+   finds B's fetch held by the count. If the entry still sends A's ADDR
+   sequences, U2 is replayed and raises the count before U1's write has its
+   response, and UPDATE U3 of A follows in the same way, so B's fetch waits as
+   long as such UPDATEs come (33 rules, check that a held fetch is overtaken
+   by fewer UPDATE replays than there are waiter records). This is the
+   failing configuration ``sender_hold_ignored``.
 
 6 Decisions
 -----------
@@ -473,6 +613,18 @@ the behaviour open, and the trials of other choices, are listed below.
   trial. No check failed, because an overlapping LOOKUP goes to the same bank
   queue behind the UPDATE and then finds its line pending. The rule is kept,
   and the bench must still cover it.
+* A fetch fails in the step that takes its last beat, and the requests valid
+  in that step are the ones that may end with WALK_ERROR. The model thus
+  takes the bound of *L2C Map Translator: Interface*, section 3.4 as zero
+  cycles and checks that every miss that reaches the walk after the failure
+  walks again.
+* Waiters that the sender puts back into a freed entry are dropped. In the
+  walk they may also reach the entry after it has been given to another
+  group, where they are replayed for that group's line. Either is a lost or
+  misdirected response, and the first is enough for the check.
+* The walk starts no sequence of an entry whose fetch is held, which is
+  stronger than needed for the bound. A rule that held only UPDATE replays
+  of the group's other lines was not tried.
 
 7 Limits of the models
 ----------------------
@@ -500,6 +652,17 @@ mapped line of the list configuration is never evicted, so its later
 sequences are ADDR, and every sequence of the pass configuration is NOLINE.
 Passes that give more than two entries or meet more than three waiters are not
 reached in any configuration.
+
+Fetch errors, the hand-over and the bound on a held fetch are checked only in
+the sender and hand-over configurations, which have one value of a line. A
+failed UPDATE is therefore checked for its status and its write count but not
+for its data, and the failed walk is checked for a leaf fetch only. An
+interior fetch error, the delay from the failing beat to the walk's failed
+state and the window of accesses that interface section 3.4 allows in that
+time are left to the bench. The sender's holding of a list, the hand-over and
+the fetch hold are each one atomic step. With one entry and one row in both
+configurations, a fetch never lands while the sender holds the list of
+another group, because that group's row then takes the only row.
 
 Close rows are left out of the main configuration (section 2). Two rows are
 held at once only in the collect configuration, which has no UPDATE, no data
@@ -649,6 +812,9 @@ address table and its misses, more than one interior level, the pending-write co
 finish. A resident group that a walk waits on is never taken, because it is
 in flight while the walk waits. The conditions of the handoff at the last
 beat other than an empty landed register (one waiting line, a fresh copy, a
-free close row, no message in the cycle) are a free choice, as is the beat
-that holds the line. Steps are atomic except the sequencer's probe, decision and pointer
+free close row, no message in the cycle, no list held by the sender) are a
+free choice, as is the beat that holds the line, so the model's results hold
+for any of them. Misses of a group that has a walk are not modelled, so the
+listing of misses behind a failed walk is checked only in the message model,
+and so are the hand-over's waiters and the held leaf fetch. Steps are atomic except the sequencer's probe, decision and pointer
 read, so races within one cycle are not modelled.

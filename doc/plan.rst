@@ -1460,8 +1460,12 @@ the walk's fetch path are model-checked in Murphi, in
 ``model/l2c_walk_fetch.m``, at the smallest size at which requests collide.
 They check ownership (one copy of a line, a pending line never evicted), data
 (every response equals the sequential result), order (rule 3) and freedom from
-deadlock with every structure full, and also the close rows of section 4.1
-and the slot and read-ID rules of section 4.3. ``make model`` runs them
-outside CI, together with failing configurations that must fail on their
-check. Their sizes, what they leave out and what they found are given in
-*Protocol models*. Every model passes, each in under five minutes.
+deadlock with every structure full, and also the close rows, the hand-over
+at the last beat and the failed walks of section 4.1, the held leaf fetch of
+rule 5 and the slot and read-ID rules of section 4.3. ``make model`` runs
+them outside CI, together with failing configurations that must fail on
+their check. Their sizes, what they leave out and what they found are given
+in *Protocol models*. The message model fails on the listed bit of a failed
+entry, which the walk sets only for a line that is open when the miss
+arrives (*Protocol models*, case 5.13). With the rule given there every model
+passes, each in about five minutes or less.
