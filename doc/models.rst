@@ -175,12 +175,13 @@ list (case 5.14). With one group the close rows are never all taken.
 
 The collect configuration lists a miss of an open line behind a collecting
 entry. That needs four misses to pass the bank ahead of the line's marker:
-one of the other group, which takes the only entry, two of the other line of
-the group, which are listed, and the miss itself, which arrives while the
-pass that gives its group an entry goes on to the second listed miss. The
-configuration therefore has five requests, a miss queue of four and two
-rows, and only LOOKUPs of unmapped lines, to fit the time. A copy with a miss
-queue of two did not reach the case (898,604 states).
+one that takes the only entry, whose walk fails, two of the other line of the
+group, which are listed behind the failed entry, and the miss itself, which
+arrives while the pass that gives the group its next entry goes on to the
+second listed miss (case 5.11). The configuration therefore has four
+requests, a miss queue of four and two rows, and only LOOKUPs of unmapped
+lines, to fit the time. With five requests it took 842 s with ``FULL_MARKS``
+set (8,360,064 states), past the budget.
 
 The sizes of the seven configurations are given below.
 
@@ -191,7 +192,7 @@ Lines in group 0                    2     1     1     2     2       2          2
 Lines in groups of their own        1     2     3     1     1       0          1
 Mapped lines                        2     1     0     2     2       2          0
 Ways in the set                     1     1     1     1     1       1          1
-Requests and waiter records         2     3     3     3     2       3          5
+Requests and waiter records         2     3     3     3     2       3          4
 UPDATEs                             yes   yes   yes   yes   yes     yes        no
 Hazard slots                        2     1     1     1     1       1          1
 Miss-table entries                  1     2     2     1     1       1          1
@@ -253,7 +254,7 @@ l2c_messages_pass      2,681       5,197        0 (12)           same, 12 rules
 l2c_messages_rows      6,335       12,937       0 (13)           same, 12 rules
 l2c_messages_sender    494         696          0 (12)           same, 13 rules
 l2c_messages_handover  1,386       2,322        0 (10)           same, 13 rules
-l2c_messages_collect   928         2,163        0 (10)           same, 13 rules
+l2c_messages_collect   517         979          0 (9)            same, 13 rules
 l2c_bank_pipeline      4,781,425   11,393,826   166 (176)        no error
 l2c_walk_fetch         2,067,531   14,998,461   92 (97)          no error
 =====================  ==========  ===========  ===============  ==========================
@@ -262,11 +263,11 @@ With two verifier threads the trace of a failing run is not the shortest, and
 its states differ from run to run. The shortest, with one thread, is the one
 of case 5.13.
 
-With ``FULL_MARKS`` set in ``model/l2c_messages.m`` at commit ``49b0650``,
-whose model is unchanged since, and the same targets run one after the
+With ``FULL_MARKS`` set in ``model/l2c_messages.m``, whose text is the same
+at commits ``49b0650`` and ``COMMIT``, and the same targets run one after the
 other, every message configuration passes with every cover reached. The
-collect configuration took 842 s, past the five-minute budget, on a machine
-that ran the same configuration in 317 s an hour earlier.
+collect configuration was run at ``COMMIT`` and the others at ``49b0650``,
+where the collect configuration had five requests.
 
 =====================  ==========  ===========  ===============  ======
 Model                  States      Rules fired  Time (s)         Errors
@@ -277,7 +278,7 @@ l2c_messages_pass      4,651,697   17,481,560   309 (316)        0
 l2c_messages_rows      3,857,926   13,892,525   245 (257)        0
 l2c_messages_sender    2,518,937   8,845,053    160 (173)        0
 l2c_messages_handover  3,267,430   11,260,920   174 (187)        0
-l2c_messages_collect   8,360,064   31,734,732   842 (853)        0
+l2c_messages_collect   1,320,378   4,761,438    87 (97)          0
 =====================  ==========  ===========  ===============  ======
 
 Each failing configuration of the run at commit ``75ec11e`` failed on the
@@ -288,7 +289,7 @@ take ``FULL_MARKS``, so that only the rule that each changes is at fault.
 Configuration                     First failing check                         Rules  States
 ================================  ==========================================  =====  =========
 l2c_messages_row_unlisted         fill for a line that is not pending         29     426,254
-l2c_messages_collect_uncounted    fill for a line that is not pending         27     728,693
+l2c_messages_collect_uncounted    fill for a line that is not pending         27     228,461
 l2c_messages_sender_uncounted     fill for a line that is not pending         17     25,386
 l2c_messages_handover_held        request lost                                24     290,100
 l2c_messages_sender_failed_join   access accepted after its walk failed       12     2,691

@@ -128,14 +128,14 @@ $(MODEL_DIR)/l2c_messages_handover.m: model/l2c_messages.m
 
 # Collect configuration
 # A miss of an open line is listed behind a collecting entry once the bank
-# has sent four misses ahead of the line's marker: the one whose group holds
-# the only entry, two listed misses of the other line, and the miss itself.
-# So it has five requests, a miss queue of four and two rows, and LOOKUPs of
-# unmapped lines only. Lines marked --rows and --collect become
-# live, except the full-row cover, which two rows for two groups never
-# reach.
+# has sent four misses ahead of the line's marker: the one that takes the
+# only entry, whose walk fails, two listed misses of the other line, and the
+# miss itself. So it has four requests, a miss queue of four and two rows,
+# and LOOKUPs of unmapped lines only. Lines marked --rows and --collect
+# become live, except the full-row cover, which two rows for two groups
+# never reach.
 COLLECT_EDITS := -e 's/^\(  ROWS *:\).*/\1 2;/' \
-                 -e 's/^\(  REQUESTS *:\).*/\1 5;/' \
+                 -e 's/^\(  REQUESTS *:\).*/\1 4;/' \
                  -e 's/^\(  MAPPED_LINES *:\).*/\1 0;/' \
                  -e 's/^\(  SLOTS *:\).*/\1 1;/' \
                  -e 's/^\(  VALUES *:\).*/\1 1;/' \
