@@ -238,25 +238,27 @@ values of a line.
 
 The results below were measured by the targets of ``make model``, run one
 after the other with two verifier threads each and one for the failing
-configurations, on the shared machine at a load of about 7 to 14 on its 15
-cores. Time is the verifier's own figure, and the wall time with generation
-and compilation is given in brackets. With the walk's listed marks
-(``FULL_MARKS`` false, commit ``75ec11e``) every message configuration fails
+configurations, on the shared machine at a load of about 7 on its 15 cores.
+Time is the verifier's own figure, and the wall time with generation and
+compilation is given in brackets. With the walk's listed marks
+(``FULL_MARKS`` false, commit ``ffac894``) every message configuration fails
 on the close decision (case 5.13), and the pipeline and fetch models pass.
+The whole run took about nine minutes, and ``make model`` without ``-k``
+stops at the first message configuration.
 
 =====================  ==========  ===========  ===============  ==========================
 Model                  States      Rules fired  Time (s)         Result
 =====================  ==========  ===========  ===============  ==========================
-l2c_messages           2,737       7,210        0 (13)           close decided against the
-                                                                 waiters, 26 rules
-l2c_messages_list      10,586      24,099       1 (13)           same, 12 rules
-l2c_messages_pass      2,681       5,197        0 (12)           same, 12 rules
-l2c_messages_rows      6,335       12,937       0 (13)           same, 12 rules
-l2c_messages_sender    494         696          0 (12)           same, 13 rules
-l2c_messages_handover  1,386       2,322        0 (10)           same, 13 rules
-l2c_messages_collect   517         979          0 (9)            same, 13 rules
-l2c_bank_pipeline      4,781,425   11,393,826   166 (176)        no error
-l2c_walk_fetch         2,067,531   14,998,461   92 (97)          no error
+l2c_messages           3,976       10,032       0 (11)           close decided against the
+                                                                 waiters, 12 rules
+l2c_messages_list      1,105       2,063        0 (11)           same, 16 rules
+l2c_messages_pass      2,403       4,658        0 (11)           same, 12 rules
+l2c_messages_rows      6,954       15,631       0 (11)           same, 12 rules
+l2c_messages_sender    5,507       11,428       0 (9)            same, 12 rules
+l2c_messages_handover  2,319       4,222        0 (12)           same, 16 rules
+l2c_messages_collect   1,074       2,121        0 (11)           same, 12 rules
+l2c_bank_pipeline      4,781,425   11,393,826   175 (184)        no error
+l2c_walk_fetch         2,067,531   14,998,461   95 (102)         no error
 =====================  ==========  ===========  ===============  ==========================
 
 With two verifier threads the trace of a failing run is not the shortest, and
@@ -264,9 +266,9 @@ its states differ from run to run. The shortest, with one thread, is the one
 of case 5.13.
 
 With ``FULL_MARKS`` set in ``model/l2c_messages.m``, whose text is the same
-at commits ``49b0650`` and ``COMMIT``, and the same targets run one after the
+at commits ``49b0650`` and ``ffac894``, and the same targets run one after the
 other, every message configuration passes with every cover reached. The
-collect configuration was run at ``COMMIT`` and the others at ``49b0650``,
+collect configuration was run at ``ffac894`` and the others at ``49b0650``,
 where the collect configuration had five requests.
 
 =====================  ==========  ===========  ===============  ======
@@ -281,7 +283,7 @@ l2c_messages_handover  3,267,430   11,260,920   174 (187)        0
 l2c_messages_collect   1,320,378   4,761,438    87 (97)          0
 =====================  ==========  ===========  ===============  ======
 
-Each failing configuration of the run at commit ``75ec11e`` failed on the
+Each failing configuration of the run at commit ``ffac894`` failed on the
 check named in the table below. The message model's failing configurations
 take ``FULL_MARKS``, so that only the rule that each changes is at fault.
 

@@ -150,7 +150,7 @@ measured so far.
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
 | Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
 | Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 27 of 30 (17 of 20 control) on the one-hot miss table with the bench of `606c6f1` | signoff --only mutants | met |
-| Protocol models | no error | the message model fails: a miss listed behind a failed walk holds back no CLOSE (doc/models.rst, case 5.13); with the listed marks given there every configuration passes | `make model` at `75ec11e` | open |
+| Protocol models | no error | the message model fails: a miss listed behind a failed walk holds back no CLOSE (doc/models.rst, case 5.13); with the listed marks given there every configuration passes | `make model` at `ffac894` | open |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2 | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2 | r07 onwards | met |
 | Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk's tree repair at -15.6 ps in the flow's view (r50), not routed; top placed against their views, floorplan check passed | r58 sign-off, r50, r57 | open |
@@ -168,7 +168,7 @@ check and mutant bar with its port bench.
 
 Open, each with its figure (tb/pending holds the sign-off misses):
 
-- Protocol models (`make model` at `75ec11e`): every configuration of the
+- Protocol models (`make model` at `ffac894`): every configuration of the
   message model fails on the close decision, because the walk marks a miss
   listed behind a failed walk only when its line is open at the miss's
   arrival (doc/models.rst, case 5.13). With the marks given there the
