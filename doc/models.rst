@@ -326,9 +326,11 @@ marker is still to come and a failed entry that takes a listed line to its
 row. In the sender and hand-over configurations they show a row that holds a
 line whose sequence is still being sent, a fetch that lands while the sender
 holds its entry's list, a line handed over while the sender is busy, and a
-failed fetch with a waiter. In the collect configuration they also show a listed line of a
-collecting entry whose marker is still to come, and the trace of case 5.11
-holds two rows at once. In the fetch model they show an error burst in flight,
+failed fetch with a waiter. In the collect configuration they also show a
+listed line of a collecting entry whose marker is still to come. A copy of
+the collect configuration at ``ffac894`` with ``FULL_MARKS`` set and a cover
+added for it showed two rows held at once (1,320,378 states, no error). In
+the fetch model they show an error burst in flight,
 a walk that waits on an interior fetch, a listed miss behind full entries, a
 resident group replaced while a walk needs it, a line copied from the macros
 after its entry was freed while another fetch is in flight, a line kept in its
