@@ -286,8 +286,8 @@ P7    Every close row is taken and a fetch      serious   A row's group register
 P8    A fetch lands its last beat while the     serious   An entry is handed over only while    Bench run handover (failed
       sender holds the entry's list for an                the sender does not hold its list     on the RTL of ``1df7ac3``,
       ADDR sequence of another line, and only             (section 4.1).                        passes with the fix);
-      the fetched line waits. The entry is                                                      message model
-      handed over and freed, and the sender
+      the fetched line waits. The entry is                                                      message model, failing
+      handed over and freed, and the sender                                                     configuration handover_held
       then splices its kept waiter into the
       freed entry (lost) or into the entry
       after it was given to another group
@@ -295,20 +295,22 @@ P8    A fetch lands its last beat while the     serious   An entry is handed ove
 P9    A walk fails while accesses to its        serious   A miss of a failed walk is listed     Bench run fail_retry
       group keep coming. Each joins the                   and walks again once the failed       (failed on the RTL of
       failed entry, which is never freed, so              entry is freed. Interface 3.4 bounds  ``1df7ac3``, passes with the
-      every later access ends with                        the accesses that may still end with  fix)
-      WALK_ERROR.                                         WALK_ERROR.
+      every later access ends with                        the accesses that may still end with  fix); message model, failing
+      WALK_ERROR.                                         WALK_ERROR.                           configurations
+                                                                                                sender_failed_join and
+                                                                                                marks_open (case 5.13)
 P10   UPDATEs of one line of a leaf group       serious   An entry whose leaf fetch the count   Bench run write_stall
       come faster than their write                        holds back sends no sequence until    (failed on the RTL of
       responses. Each replay raises the                   the fetch is sent (rule 5).           ``1df7ac3``, passes with the
-      group's pending-write count before it                                                     fix)
-      falls, and a miss on another line of
-      the group waits for its fetch without
+      group's pending-write count before it                                                     fix); message model, failing
+      falls, and a miss on another line of                                                      configuration
+      the group waits for its fetch without                                                     sender_hold_ignored
       bound.
-P11   The netlist starts with every register    moderate  The beat ID, each entry's slot and    Four-state check on the
-      unknown. A free miss-table entry's slot             its registered landing match are      netlist (failed on the RTL
-      and landing match have no reset, and                reset.                                of ``1df7ac3``, passes with
-      from the first read beat the netlist                                                      the fix)
-      carries them into req_ready and the
+P11   The netlist starts with every register    moderate  The beat ID, each entry's slot and    Four-state check on a
+      unknown. A free miss-table entry's slot             its registered landing match are      generic netlist, which passes
+      and landing match have no reset, and                reset.                                with and without the fix;
+      from the first read beat the netlist                                                      the unknown outputs were not
+      carries them into req_ready and the                                                       reproduced there
       AXI valids.
 ====  ========================================  ========  ====================================  ============================
 
