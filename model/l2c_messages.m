@@ -16,9 +16,10 @@
 --
 -- FULL_MARKS marks a line of a failed entry as listed for every miss listed
 -- or kept behind it while the line is open or still to be sent, and a waiter
--- that the pass moves into an entry takes the mark off its line. Without it
--- the mark follows the walk, which sets it only at a miss's arrival and only
--- for an open line, and clears it only with the entry.
+-- that the pass moves into an entry takes the mark off its line, as the walk
+-- does. Without it the mark is set only at a miss's arrival and only for an
+-- open line, and cleared only with the entry, which lets a CLOSE go ahead of
+-- a listed access (case 5.13).
 --
 -- HANDOVER lets a fetch's last beat hand its line's sequence to the
 -- sender's landed register and free the entry, and needs SENDER_LIST and a
@@ -45,7 +46,7 @@ const
   SENDER_LIST  : false;
   HANDOVER     : false;
   FETCH_ERRORS : false;
-  FULL_MARKS   : false;
+  FULL_MARKS   : true;
 
 type
   line_t    : 0..LINES-1;

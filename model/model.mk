@@ -9,6 +9,7 @@ MODEL_NAMES   := l2c_messages l2c_messages_list l2c_messages_pass l2c_messages_r
 FAIL_NAMES    := l2c_messages_row_unlisted l2c_messages_collect_uncounted \
                  l2c_messages_sender_uncounted l2c_messages_handover_held \
                  l2c_messages_sender_failed_join l2c_messages_sender_hold_ignored \
+                 l2c_messages_marks_open \
                  l2c_walk_fetch_s1 l2c_walk_fetch_s2 l2c_walk_fetch_s3 l2c_walk_fetch_s4 \
                  l2c_walk_fetch_copy
 MODEL_THREADS := 2
@@ -170,53 +171,58 @@ FAIL_EXPECT_l2c_messages_sender_uncounted    := fill for a line that is not pend
 FAIL_EXPECT_l2c_messages_handover_held       := request lost
 FAIL_EXPECT_l2c_messages_sender_failed_join  := access accepted after its walk failed ends in error
 FAIL_EXPECT_l2c_messages_sender_hold_ignored := held leaf fetch overtaken by later UPDATEs
+FAIL_EXPECT_l2c_messages_marks_open          := close decided against the waiters
 FAIL_EXPECT_l2c_walk_fetch_s1                := deadlock
 FAIL_EXPECT_l2c_walk_fetch_s2                := walk reads a slot replaced after its probe
 FAIL_EXPECT_l2c_walk_fetch_s3                := group fetched twice while in flight
 FAIL_EXPECT_l2c_walk_fetch_s4                := read ID reused before the last beat of its burst
 FAIL_EXPECT_l2c_walk_fetch_copy              := sender copies a line overwritten by the next fetch
 
-MARK_EDIT := -e 's/^\(  FULL_MARKS *:\).*/\1 true;/'
-
 # A listed miss marks no line of a row, or no line of a collecting entry.
 $(MODEL_DIR)/l2c_messages_row_unlisted.m: $(MODEL_DIR)/l2c_messages_rows.m
-	sed $(MARK_EDIT) -e 's/^    if row\[g\] then$$/    if false then/' \
+	sed -e 's/^    if row\[g\] then$$/    if false then/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 5
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
 	mv $@.tmp $@
 
 $(MODEL_DIR)/l2c_messages_collect_uncounted.m: $(MODEL_DIR)/l2c_messages_collect.m
-	sed $(MARK_EDIT) -e 's/^    elsif entry\[g\] & (walk_state/    elsif entry[g] \& failed[g] \& (walk_state/' \
+	sed -e 's/^    elsif entry\[g\] & (walk_state/    elsif entry[g] \& failed[g] \& (walk_state/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 5
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
 	mv $@.tmp $@
 
 # A waiter that joins while its line is being sent is not counted.
 $(MODEL_DIR)/l2c_messages_sender_uncounted.m: $(MODEL_DIR)/l2c_messages_sender.m
-	sed $(MARK_EDIT) \
-	    -e 's/^\(    if walk_state\[l\] != WALK_SENDING\) | SENDER_LIST then/\1 then/' \
+	sed -e 's/^\(    if walk_state\[l\] != WALK_SENDING\) | SENDER_LIST then/\1 then/' \
 	    -e '/close decided against the waiters/d' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 5
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
 	mv $@.tmp $@
 
 # A fetch's last beat hands its line over while the sender holds the entry's
 # list.
 $(MODEL_DIR)/l2c_messages_handover_held.m: $(MODEL_DIR)/l2c_messages_handover.m
-	sed $(MARK_EDIT) -e 's/ & !holds_list(group_of(l))$$//' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 4
+	sed -e 's/ & !holds_list(group_of(l))$$//' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 2
 	mv $@.tmp $@
 
 # A miss joins its group's entry after the walk has failed.
 $(MODEL_DIR)/l2c_messages_sender_failed_join.m: $(MODEL_DIR)/l2c_messages_sender.m
-	sed $(MARK_EDIT) \
-	    -e 's/^\(  if entry\[g\] & !collecting\[g\]\) & !failed\[g\] then$$/\1 then/' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 4
+	sed -e 's/^\(  if entry\[g\] & !collecting\[g\]\) & !failed\[g\] then$$/\1 then/' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 2
 	mv $@.tmp $@
 
 # An entry whose leaf fetch is held by pending writes still sends sequences.
 $(MODEL_DIR)/l2c_messages_sender_hold_ignored.m: $(MODEL_DIR)/l2c_messages_sender.m
-	sed $(MARK_EDIT) -e '/^    & !fetch_held\[group_of(l)\]$$/d' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 3
+	sed -e '/^    & !fetch_held\[group_of(l)\]$$/d' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 1
+	mv $@.tmp $@
+
+# A failed entry marks a listed miss's line only while it is open (case
+# 5.13).
+$(MODEL_DIR)/l2c_messages_marks_open.m: model/l2c_messages.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^\(  FULL_MARKS *:\).*/\1 false;/' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 2
 	mv $@.tmp $@
 
 # S1 needs more read IDs than slots, so it has one slot and two IDs, and
