@@ -103,16 +103,15 @@ entry has failed does not join it. It is listed, and the pass keeps it, as it
 keeps a waiter of a marked group, until the failed entry is freed or has moved
 to a close row. The group's next entry then walks again.
 
-The walk sets a failed entry's listed bit only for a line that is open when
-the miss arrives. With that rule every configuration fails (case 5.13),
-because a miss listed behind a failed entry whose line is still to be sent,
-or a listed waiter that the pass keeps for a failed entry, holds back no
-CLOSE. The constant ``FULL_MARKS`` gives the rule with which the checks hold.
-A failed entry then sets the listed bit for every miss that is listed or kept
+A failed entry marks a line as listed for every miss that is listed or kept
 behind it while the line is open or still to be sent, and a waiter that a
 pass moves into an entry clears its line's listed bit, because its waiting
-bit takes over. ``make model`` runs the walk's rule, and section 4 gives the
-results of both.
+bit takes over. This is the walk's rule, ``FULL_MARKS`` in the model. With
+the mark set only for a line that is open when a miss arrives, every
+configuration fails (case 5.13), because a miss listed behind a failed entry
+whose line is still to be sent, or a listed waiter that the pass keeps for a
+failed entry, holds back no CLOSE. The failing configuration ``marks_open``
+runs that rule.
 
 A leaf fetch waits while its group's pending-write count is above zero
 (*L2C Map Translator: Specification*, section 5.1, rule 5). Once the
@@ -180,8 +179,8 @@ group, which are listed behind the failed entry, and the miss itself, which
 arrives while the pass that gives the group its next entry goes on to the
 second listed miss (case 5.11). The configuration therefore has four
 requests, a miss queue of four and two rows, and only LOOKUPs of unmapped
-lines, to fit the time. With five requests it took 842 s with ``FULL_MARKS``
-set (8,360,064 states), past the budget.
+lines, to fit the time. With five requests it took 842 s (8,360,064 states),
+past the budget.
 
 The sizes of the seven configurations are given below.
 
@@ -236,75 +235,47 @@ values of a line.
 4 Results
 ---------
 
-The results below were measured by the targets of ``make model``, run one
-after the other with two verifier threads each and one for the failing
-configurations, on the shared machine at a load of about 7 on its 15 cores.
-Time is the verifier's own figure, and the wall time with generation and
-compilation is given in brackets. With the walk's listed marks
-(``FULL_MARKS`` false, commit ``ffac894``) every message configuration fails
-on the close decision (case 5.13), and the pipeline and fetch models pass.
-The whole run took about nine minutes, and ``make model`` without ``-k``
-stops at the first message configuration.
+The results below were measured by ``make model -j 3`` at commit
+``07a9bbc``, with two verifier threads for each passing configuration
+and one for each failing one, on the shared machine at a load of about 12
+on its 15 cores. Time is the verifier's own figure. Every passing
+configuration reached every cover.
 
-=====================  ==========  ===========  ===============  ==========================
-Model                  States      Rules fired  Time (s)         Result
-=====================  ==========  ===========  ===============  ==========================
-l2c_messages           3,976       10,032       0 (11)           close decided against the
-                                                                 waiters, 12 rules
-l2c_messages_list      1,105       2,063        0 (11)           same, 16 rules
-l2c_messages_pass      2,403       4,658        0 (11)           same, 12 rules
-l2c_messages_rows      6,954       15,631       0 (11)           same, 12 rules
-l2c_messages_sender    5,507       11,428       0 (9)            same, 12 rules
-l2c_messages_handover  2,319       4,222        0 (12)           same, 16 rules
-l2c_messages_collect   1,074       2,121        0 (11)           same, 12 rules
-l2c_bank_pipeline      4,781,425   11,393,826   175 (184)        no error
-l2c_walk_fetch         2,067,531   14,998,461   95 (102)         no error
-=====================  ==========  ===========  ===============  ==========================
+=====================  ==========  ===========  ========  ======
+Model                  States      Rules fired  Time (s)  Errors
+=====================  ==========  ===========  ========  ======
+l2c_messages           4,901,487   18,510,557   216       0
+l2c_messages_list      2,884,660   11,077,658   181       0
+l2c_messages_pass      4,651,697   17,481,560   290       0
+l2c_messages_rows      3,857,926   13,892,525   250       0
+l2c_messages_sender    2,518,937   8,845,053    121       0
+l2c_messages_handover  3,267,430   11,260,920   165       0
+l2c_messages_collect   1,320,378   4,761,438    90        0
+l2c_bank_pipeline      4,781,425   11,393,826   145       0
+l2c_walk_fetch         2,067,531   14,998,461   90        0
+=====================  ==========  ===========  ========  ======
 
-With two verifier threads the trace of a failing run is not the shortest, and
-its states differ from run to run. The shortest, with one thread, is the one
-of case 5.13.
+Each failing configuration failed on the check named in the table below.
 
-With ``FULL_MARKS`` set in ``model/l2c_messages.m``, whose text is the same
-at commits ``49b0650`` and ``ffac894``, and the same targets run one after the
-other, every message configuration passes with every cover reached. The
-collect configuration was run at ``ffac894`` and the others at ``49b0650``,
-where the collect configuration had five requests.
-
-=====================  ==========  ===========  ===============  ======
-Model                  States      Rules fired  Time (s)         Errors
-=====================  ==========  ===========  ===============  ======
-l2c_messages           4,901,487   18,510,557   237 (249)        0
-l2c_messages_list      2,884,660   11,077,658   230 (241)        0
-l2c_messages_pass      4,651,697   17,481,560   309 (316)        0
-l2c_messages_rows      3,857,926   13,892,525   245 (257)        0
-l2c_messages_sender    2,518,937   8,845,053    160 (173)        0
-l2c_messages_handover  3,267,430   11,260,920   174 (187)        0
-l2c_messages_collect   1,320,378   4,761,438    87 (97)          0
-=====================  ==========  ===========  ===============  ======
-
-Each failing configuration of the run at commit ``ffac894`` failed on the
-check named in the table below. The message model's failing configurations
-take ``FULL_MARKS``, so that only the rule that each changes is at fault.
-
-================================  ==========================================  =====  =========
-Configuration                     First failing check                         Rules  States
-================================  ==========================================  =====  =========
-l2c_messages_row_unlisted         fill for a line that is not pending         29     426,254
-l2c_messages_collect_uncounted    fill for a line that is not pending         27     228,461
-l2c_messages_sender_uncounted     fill for a line that is not pending         17     25,386
-l2c_messages_handover_held        request lost                                24     290,100
-l2c_messages_sender_failed_join   access accepted after its walk failed       12     2,691
+================================  ==========================================  =========
+Configuration                     First failing check                         States
+================================  ==========================================  =========
+l2c_messages_row_unlisted         fill for a line that is not pending         426,254
+l2c_messages_collect_uncounted    fill for a line that is not pending         228,461
+l2c_messages_sender_uncounted     fill for a line that is not pending         25,386
+l2c_messages_handover_held        request lost                                290,100
+l2c_messages_sender_failed_join   access accepted after its walk failed       2,691
                                   ends in error
-l2c_messages_sender_hold_ignored  held leaf fetch overtaken by later UPDATEs  33     676,528
-l2c_walk_fetch_s1                 deadlock                                    8      750
-l2c_walk_fetch_s2                 walk reads a slot replaced after its probe  26     276,147
-l2c_walk_fetch_s3                 group fetched twice while in flight         6      700
-l2c_walk_fetch_s4                 read ID reused before the last beat of its  6      974
+l2c_messages_sender_hold_ignored  held leaf fetch overtaken by later UPDATEs  676,528
+l2c_messages_marks_open           close decided against the waiters           2,355
+l2c_walk_fetch_s1                 deadlock                                    750
+l2c_walk_fetch_s2                 walk reads a slot replaced after its probe  276,147
+l2c_walk_fetch_s3                 group fetched twice while in flight         700
+l2c_walk_fetch_s4                 read ID reused before the last beat of its  974
                                   burst
-l2c_walk_fetch_copy               sender copies a line overwritten by the     15     29,169
+l2c_walk_fetch_copy               sender copies a line overwritten by the     29,169
                                   next fetch
-================================  ==========================================  =====  =========
+================================  ==========================================  =========
 
 Cover points show that the following were reached: every waiter record in use,
 the allocation list in use, full miss, fill, write-through and AXI queues, both
@@ -317,7 +288,7 @@ listed. A copy of the pass configuration with a flag for the event showed that
 a pass gives an entry after it has kept a waiter (3,931,055 states, no error,
 drain check not run).
 
-In the runs with ``FULL_MARKS`` set, the covers of the main configuration
+The covers of the main configuration
 also show a leaf fetch held by pending writes and a failed entry with a listed waiter, which the list
 configuration reaches as well. In the rows configuration the covers also show
 a close row in use, a full row with an entry that keeps its open lines, a
@@ -527,8 +498,9 @@ group of its own, and A is alone in its group.
    is then answered without a CLOSE although no waiter is left, and the line
    stays pending with nothing that could close it (32 rules, check that a
    pending line can still close, with the direct checks of the marks
-   dropped). The rule of section 2 (``FULL_MARKS``) covers all three, and
-   with it every configuration passes (section 4).
+   dropped). The rule of section 2 (``FULL_MARKS``), which the walk follows
+   from ``c1e2d05`` on, covers all three, and with it every configuration
+   passes (section 4).
 
 5.14 Hand-over while the sender holds the entry's list
    In the hand-over configuration, LOOKUP L1 of A is handed over at its
