@@ -61,6 +61,7 @@ module l2c_axi_dram (
   int           write_latency       = 24;
   int           write_jitter        = 0;
   bit           hold_b              = 1'b0;
+  bit           hold_ar             = 1'b0;
   int           stall_percent       = 0;
   int           wready_period       = 1;
   int           stray_beats         = 0;
@@ -73,6 +74,7 @@ module l2c_axi_dram (
   bit           first_error [logic [33:0]];   // SLVERR on the first beat only
   bit           next_error  [logic [33:0]];   // the same, on the group's next fetch alone
   int           beat_hold   [logic [33:0]];   // cycles between the first beat and the rest
+  bit           read_parked [logic [33:0]];   // no beat until release_parked()
   bit           write_error [logic [35:0]];   // by line, address[39:4]
 
   // --------------------------------------------------------------------------
@@ -145,6 +147,7 @@ module l2c_axi_dram (
   write_response_t   write_responses [$];
   read_beat_t        beat_plan       [longint];
   int                next_serial     = 0;
+  int                parked_serials  [$];
   int                current_serial  = -1;
   bit                stray_current   = 1'b0;
   longint            current_edge    = -1;
@@ -275,6 +278,15 @@ module l2c_axi_dram (
     end
   endfunction
 
+  // Parked reads take the latency from their release
+  function automatic void release_parked();
+    foreach (parked_serials[i]) begin
+      plan_read(parked_serials[i], reads[find_read(parked_serials[i])].length, cycle + read_latency, 0);
+    end
+    parked_serials.delete();
+    read_parked.delete();
+  endfunction
+
   function automatic int find_read(input int serial);
     for (int i = 0; i < reads.size(); i++) begin
       if (reads[i].serial == serial) begin
@@ -299,6 +311,7 @@ module l2c_axi_dram (
       line_write_log.delete();
       fetched_group.delete();
       beat_plan.delete();
+      parked_serials.delete();
       in_flight      = 0;
       writes_waiting = 0;
       current_serial = -1;
@@ -376,11 +389,15 @@ module l2c_axi_dram (
       request.error       = read_error.exists(axi_araddr[39:6]);
       request.first_error = first_error.exists(axi_araddr[39:6]) || next_error.exists(axi_araddr[39:6]);
       next_error.delete(axi_araddr[39:6]);
-      plan_read(next_serial, request.length,
-                cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0)
-                + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0),
-                beat_hold.exists(axi_araddr[39:6]) ? beat_hold[axi_araddr[39:6]] :
-                (random_hold > 0 ? int'(next_random() % (random_hold + 1)) : 0));
+      if (read_parked.exists(axi_araddr[39:6])) begin
+        parked_serials.push_back(next_serial);
+      end else begin
+        plan_read(next_serial, request.length,
+                  cycle + read_latency + (read_jitter > 0 ? next_random() % (read_jitter + 1) : 0)
+                  + (read_delay.exists(axi_araddr[39:6]) ? read_delay[axi_araddr[39:6]] : 0),
+                  beat_hold.exists(axi_araddr[39:6]) ? beat_hold[axi_araddr[39:6]] :
+                  (random_hold > 0 ? int'(next_random() % (random_hold + 1)) : 0));
+      end
       next_serial++;
       reads.push_back(request);
       fetch_count++;
@@ -392,7 +409,7 @@ module l2c_axi_dram (
         first_fetch_cycle = cycle;
       end
     end
-    axi_arready <= 1'b1;
+    axi_arready <= !hold_ar;
 
     // Read data taken
     if (axi_rvalid && axi_rready && stray_current) begin

@@ -4015,6 +4015,174 @@ module l2c_tb;
     check_dram_lines();
   endtask
 
+  // The same on every miss entry. Step k holds k entries with fetches that
+  // the DRAM parks until the end, so that a fresh group takes another entry
+  // at each step and the one left free at the last. Its line a takes 24
+  // UPDATEs, one every 10 cycles with writes answered after 100, and the
+  // LOOKUP of its cold line b follows the third. The read address channel
+  // is stalled from the start of the step with another fetch waiting on it,
+  // the parked fetch of the step or, in step 0, a cold line of a third leaf
+  // node, so the group's count falls to zero while its fetch cannot go. The
+  // channel is released once the group has had no line write outstanding
+  // for 100 cycles. Once the LOOKUP of b is in, the walk may send no
+  // further replay of the group until the fetch, so no line write of the
+  // group may leave more than STALL_REPLAY_CYCLES after that LOOKUP's
+  // acceptance and before the fetch's AR, and the AR must follow the
+  // release within STALL_FETCH_CYCLES.
+  localparam int STALL_ENTRIES       = 32;
+  localparam int STALL_REPLAY_CYCLES = 80;
+  localparam int STALL_QUIET_CYCLES  = 100;
+  localparam int STALL_FETCH_CYCLES  = 20;
+
+  int stall_latest_write = 0;
+  int stall_latest_fetch = 0;
+
+  function automatic logic [27:0] stall_line(input int level3, input int step, input int line);
+    return lbn_at(level3, 0, step / 16, 4 * (step % 16) + (step + line) % 4);
+  endfunction
+
+  function automatic logic [27:0] parked_line(input int level3, input int step);
+    return lbn_at(level3, 0, 2 + step / 16, 4 * (step % 16) + step % 4);
+  endfunction
+
+  task automatic wait_writes_done(input int timeout = 5000);
+    longint start;
+    int     quiet;
+    start = cycle;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      quiet = (dram.write_addresses.size() == 0 && dram.write_responses.size() == 0 && !axi_awvalid
+               && !axi_wvalid && !axi_bvalid) ? quiet + 1 : 0;
+      if (cycle - start > timeout) begin
+        abort("timeout: line writes still outstanding");
+      end
+    end
+  endtask
+
+  task automatic write_stall_step(input int level3, input int step);
+    logic [27:0] a;
+    logic [27:0] b_lbn;
+    logic [33:0] group;
+    logic [33:0] waiting;
+    longint      accepted;
+    longint      released;
+    longint      fetched;
+    longint      written;
+    longint      start;
+    int          late_writes;
+    string       name;
+
+    name  = $sformatf("write_stall, step %0d", step);
+    a     = stall_line(level3, step, 0);
+    b_lbn = stall_line(level3, step, 2) + 28'(pick(16));
+    group = group_of(a);
+
+    // The channel stalls with the next parked fetch on it
+    dram.hold_ar = 1'b1;
+    if (step > 0) begin
+      waiting = group_of(parked_line(level3, step - 1));
+      dram.read_parked[waiting] = 1'b1;
+      lookup(parked_line(level3, step - 1) + 28'(pick(16)));
+    end else begin
+      waiting = group_of(lbn_at(level3, 0, 4, 0));
+    end
+    start = cycle;
+    while (!(axi_arvalid && axi_araddr[39:6] == waiting) && step > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        abort($sformatf("%s: the parked fetch never reached the read address channel", name));
+      end
+    end
+
+    for (int i = 0; i < 24; i++) begin
+      update(a, 15, random_chunk(), random_flags(), i == 0 ? 0 : 9);
+      if (i == 2) begin
+        lookup(b_lbn, 0, 4);
+        if (step == 0) begin
+          lookup(lbn_at(level3, 0, 4, 0) + 28'(pick(16)), 0, 8);
+        end
+      end
+    end
+
+    accepted    = -1;
+    released    = -1;
+    fetched     = -1;
+    written     = cycle;
+    late_writes = 0;
+    start       = cycle;
+    while (fetched < 0) begin
+      @(posedge clk);
+      if (req_valid && req_ready && req_data[REQ_OP_BIT] == OP_LOOKUP && req_data[REQ_LBN_LSB +: LBN_W] == b_lbn) begin
+        accepted = cycle;
+      end
+      if (axi_awvalid && axi_awready && axi_awlen == 8'd0 && axi_awaddr[39:6] == group && accepted >= 0) begin
+        if (cycle - accepted > STALL_REPLAY_CYCLES) begin
+          late_writes++;
+        end
+        if (cycle - accepted > stall_latest_write) begin
+          stall_latest_write = int'(cycle - accepted);
+        end
+      end
+      if (dram.open_line_writes.exists(group) && dram.open_line_writes[group] > 0) begin
+        written = cycle;
+      end
+      if (axi_arvalid && axi_arready && axi_araddr[39:6] == group) begin
+        fetched = cycle;
+      end
+      if (dram.hold_ar && accepted >= 0 && cycle - accepted > STALL_REPLAY_CYCLES
+          && cycle - written >= STALL_QUIET_CYCLES) begin
+        dram.hold_ar = 1'b0;
+        released     = cycle;
+      end
+      if (cycle - start > 8000) begin
+        dram.hold_ar = 1'b0;
+        abort($sformatf("%s: no fetch of the group after 8000 cycles", name));
+      end
+    end
+    if (late_writes > 0) begin
+      fail($sformatf("%s: %0d line writes of the group left more than %0d cycles after the LOOKUP of b %s", name,
+                     late_writes, STALL_REPLAY_CYCLES, "and before its fetch"));
+    end
+    if (released < 0 || fetched - released > STALL_FETCH_CYCLES) begin
+      fail($sformatf("%s: fetch %0d cycles after the read address channel's release, more than %0d", name,
+                     fetched - released, STALL_FETCH_CYCLES));
+    end
+    if (fetched - released > stall_latest_fetch) begin
+      stall_latest_fetch = int'(fetched - released);
+    end
+    if (step == 0 || step == STALL_ENTRIES - 1) begin
+      $display("NOTE %s: LOOKUP of b accepted at cycle %0d, last write of the group answered at +%0d, %s", name,
+               accepted, written - accepted, $sformatf("channel released at +%0d, fetch at +%0d",
+               released - accepted, fetched - accepted));
+    end
+
+    wait_outstanding(step);
+    wait_writes_done();
+  endtask
+
+  task automatic write_stall_every_entry(input int level3);
+    for (int step = 0; step < STALL_ENTRIES; step++) begin
+      lookup(stall_line(level3, step, 0) + 28'(pick(16)));
+    end
+    lookup(lbn_at(level3, 0, 3, 63));
+    lookup(lbn_at(level3, 0, 4, 63));
+    wait_quiet();
+
+    dram.read_latency  = 60;
+    dram.write_latency = 100;
+    for (int step = 0; step < STALL_ENTRIES; step++) begin
+      write_stall_step(level3, step);
+    end
+    $display("NOTE write_stall, every entry: latest line write %0d cycles after the LOOKUP of b, %s",
+             stall_latest_write, $sformatf("latest fetch %0d cycles after the release", stall_latest_fetch));
+    dram.release_parked();
+    wait_quiet();
+    dram.read_latency  = 380;
+    dram.write_latency = 24;
+    check_dram_lines();
+  endtask
+
   task automatic run_write_stall();
     int bound;
     if (!$value$plusargs("stall_bound=%d", bound)) begin
@@ -4022,11 +4190,16 @@ module l2c_tb;
     end
     build_leaf(lbn_at(23, 0, 0, 0), 1'b1);
     build_leaf(lbn_at(24, 0, 0, 0), 1'b1);
+    for (int node = 0; node < 5; node++) begin
+      build_leaf(lbn_at(25, 0, node, 0), 1'b1);
+    end
 
     case_start("write_stall: a fetch behind 400 UPDATEs of line a, one every 150 cycles, writes answered after 300");
     write_stall(23, 400, 150, 300, bound, "write_stall");
     case_start("write_stall: the same with one UPDATE every 10 cycles, writes answered after 60");
     write_stall(24, 400, 10, 60, bound, "write_stall, fast");
+    case_start("write_stall: on every miss entry, the read address channel stalled as the count falls to zero");
+    write_stall_every_entry(25);
   endtask
 
   // --------------------------------------------------------------------------
