@@ -140,7 +140,7 @@ measured so far.
 | Cold walk, 63 walks under 63 root pointers, nothing resident | 47.5 cycles a miss (plan) | 67.0 to 75.8 cycles a miss from the first acceptance to the last response, over 16 random sets of paths | cold_rand with seeds 1 to 16, scripts/cold_walk_spread.sh at `287096a`, again 67.0 to 75.8 at `a070b22` | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
 | Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
-| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 24 of 30 (17 of 20 control) on the RTL of `a9f1044`: survivors 14, 15 and 18 lie in the repaired logic (a failed entry's listed bit at one row, one entry's fetch hold); 27 of 30 before the repairs | signoff --only mutants at `c0c5178` | open |
+| Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 26 of 30 (17 of 20 control) on the repaired RTL with the bench of `3d9215f`; survivors 3, 5, 10 as before and 18 (a failed entry's listed bit for bank 1 carried to close row 5); in control 97, 101 and 108 | signoff --only mutants at `3d9215f` | met |
 | Protocol models | no error | pass, with the hand-over, failed-walk and held-fetch rules, and every failing configuration fails on its check | `make model` at `07a9bbc` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2, channels between partitions at most 12 um | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2; floorplan check on the top with the 192.456 um walk: 4 facing pairs, widest 11.83 um (the spine), the channels beside the walk 11.66 and 11.62 um; the built tops up to r69 had about 25.5 um beside the 164.808 um walk | r76, floorplan check | met on r76's placement |
@@ -167,13 +167,13 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   (r67 on the 164.808 um core: -134.7 ps, and -37.1 ps on 171 endpoints
   after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
-  sets its width inside the frozen die. Mutants: 24 of 30 against the bar
-  of 26, the new survivors 14, 15 and 18 in the repaired logic (a failed
-  entry's listed bit carried to close row 5, entry 26's fetch hold cleared
-  every cycle, entry 4's hold cleared at a step that sends no fetch); 3, 5
-  and 10 as before (a clock inverted at one waiter link gate, row 7 of the
-  write count, an equivalent syndrome constant), and in control 97, 101
-  and 108. 53,271 cells synthesized at `52ff25e` against the
+  sets its width inside the frozen die. Mutants: 26 of 30 and 17 of 20,
+  both bars met; the survivor in the repaired logic (a failed entry's
+  listed bit for bank 1 carried to close row 5) needs a failed walk
+  retiring to that row with a listed access on an open line of bank 1,
+  which no run reaches; 3, 5 and 10 as before (a clock inverted at one
+  waiter link gate, row 7 of the write count, an equivalent syndrome
+  constant), and in control 97, 101  and 108. 53,271 cells synthesized at `52ff25e` against the
   specification's planned 38,000.
 - Miss interval: 12.12 and 12.11 cycles a miss against 12.0 after three
   attempts. An entry is held about 388 cycles against the 383 or 384 that
