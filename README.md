@@ -173,8 +173,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   retiring to that row with a listed access on an open line of bank 1,
   which no run reaches; 3, 5 and 10 as before (a clock inverted at one
   waiter link gate, row 7 of the write count, an equivalent syndrome
-  constant), and in control 97, 101  and 108. 53,271 cells synthesized at `52ff25e` against the
-  specification's planned 38,000.
+  constant), and in control 97, 101 and 108. 53,271 cells synthesized at
+  `52ff25e` against the specification's planned 38,000.
 - Miss interval: 12.12 and 12.11 cycles a miss against 12.0 after three
   attempts. An entry is held about 388 cycles against the 383 or 384 that
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
