@@ -73,9 +73,13 @@ placement against -13.8 ps without it, r73), so the walk places without it
 (`e520212`). r73 then met setup after the tree (+0.18 ps) and routed
 globally with no overflow, but read -433.0 ps on global-route parasitics
 (r67: -134.7 ps), and was stopped when `c1e2d05` changed the netlist.
-Run r74 builds the walk of `c1e2d05` with that flow; it read -34.4 ps after
-placement (runs section 2.58) and was in its clock tree stage at this
-commit. The walk is not signed off, and has not been judged on the repaired
+Run r74 built the walk of `c1e2d05` with that flow: -34.4 ps after
+placement, +0.40 ps after the tree with 176 hold buffers, and then a global
+route that did not remove its overflow in more than 60 iterations, so it
+was stopped (runs section 2.58). Without the routability mode the
+placement congests global routing, and with it the placement of this
+netlist times badly, so the walk's placement on the wider core is open.
+The walk is not signed off, and has not been judged on the repaired
 RTL. Its last judging is r65 (r63's database at `52ff25e`): SIGNOFF FAIL,
 setup -17.1 ps on 2 endpoints, port skew at two waiter link registers and
 clock slew at two scan lockup latches.
@@ -92,8 +96,9 @@ at the walk's pins): the floorplan check passed with the new walk, the
 banks' clock pins lay at 357 to 396 ps against the budget's 230 ps (r69:
 270 to 493 ps), the hold repair added 306 buffers (r69: 3,727, r68: 5,285),
 and global routing read -11.2 ps with 11 tracks of overflow on M4.
-The top has not been routed or judged on this RTL; its last side sign-off
-is r69's (runs section 2.55).
+Its detailed route ended with no marker, and it stops before its final
+stage, which needs a walk GDS, so it was not judged; the last side
+sign-off of the top is r69's (runs section 2.55).
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. The reduced revision's bank is signed off (r58, handoff/reduced);
@@ -117,7 +122,7 @@ measured so far.
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
-| SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | not measured: no final database of either on this RTL | | open |
+| SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 9.0% after the tree, before any ECO swap (no final database on this RTL); top not measured | r74, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core (r73, RTL of `e520212`): +0.18 ps after the tree's repair, -433.0 ps at global routing without repair; registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r73, r67, r63, r65 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
@@ -163,9 +168,11 @@ bar with its port bench.
 Open, each with its figure (tb/pending holds the sign-off misses):
 
 - `l2c_walk`: not signed off and not judged on the repaired RTL. On its
-  192.456 um core r73 read -433.0 ps at global routing without repair
-  (r67 on the 164.808 um core: -134.7 ps, and -37.1 ps on 171 endpoints
-  after its first ECO round). Its utilization is 46% after placement
+  192.456 um core the placement with the routability mode timed badly
+  (r71: -1,045.9 ps after placement), and without it r73 read -433.0 ps at
+  global routing and r74's global route did not converge (r67 on the
+  164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
+  endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
   sets its width inside the frozen die. Mutants: 26 of 30 and 17 of 20,
   both bars met; the survivor in the repaired logic (a failed entry's
@@ -180,9 +187,10 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away. Cold walk 67.0 to 75.8
   cycles a miss against the plan's 47.5.
-- `l2c`: not built past global routing on this RTL (r76, on placement
-  views of the walk): the banks' clock pins at 357 to 396 ps against the
-  budget's 230 ps, 11 tracks of overflow on M4. Its last side sign-off
+- `l2c`: routed with no marker on this RTL (r76, on views of the walk's
+  tree) but not finished or judged for want of a walk GDS: the banks'
+  clock pins at 357 to 396 ps against the budget's 230 ps, 11 tracks of
+  overflow on M4 at global routing. Its last side sign-off
   (r69, on r67's walk) failed output setup at `scan_out[1]`, port skew at
   one journal flop and clock slew on 20 journal flops, and the port
   check's tool row stands.
