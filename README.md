@@ -66,7 +66,7 @@ is an OR over the entries, for r67's worst routed paths.
 
 The walk is 192.456 um wide (`af41be7`), so that the channels to the
 southern banks are 11.66 and 11.62 um against the specification's 12 um;
-its cells then fill about 47% of its core after placement, under the
+its cells then fill about 46% of its core after placement, under the
 floorplan target of 48 to 52%. Global placement of the repaired netlist on
 that core went wrong with its routability mode (r71: -1,045.9 ps after
 placement against -13.8 ps without it, r73), so the walk places without it
