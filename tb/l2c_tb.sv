@@ -3805,16 +3805,90 @@ module l2c_tb;
   // waits on its write count from about the failing beat on.
   localparam int FAIL_STREAM_CYCLES = 3000;
 
-  task automatic failed_walk_stream(input int level3, input bit hold_writes, input int fail_window);
-    logic [27:0] group_line;
-    logic [33:0] group;
-    logic [27:0] line;
-    longint      start;
+  // Outcomes of a stream around a failing fetch of group, in acceptance
+  // order. A request of the group accepted up to fail_window cycles after
+  // the failing beat may end with WALK_ERROR and change nothing, and every
+  // other one must end with its normal response.
+  task automatic settle_failed_stream(input string name, input logic [33:0] group, input int fail_window);
     longint      failed_at;
     longint      last_error;
     int          walk_errors;
     int          late_successes;
     int          late_errors;
+
+    failed_at = error_beat.exists(group) ? error_beat[group] : -1;
+    if (failed_at < 0) begin
+      fail($sformatf("%s: no fetch of group %h returned SLVERR", name, {group, 6'b0}));
+      failed_at = cycle;
+    end
+    walk_errors    = 0;
+    late_successes = 0;
+    late_errors    = 0;
+    last_error     = -1000000;
+    settle_later   = 1'b0;
+    foreach (settle_request[i]) begin
+      logic [127:0] request;
+      logic [127:0] word;
+      logic [127:0] form;
+      expectation_t expectation;
+      request = settle_request[i];
+      word    = settle_response[i];
+      if (!settle_answered[i]) begin
+        continue;
+      end
+      form                                   = '0;
+      form[RSP_TAG_LSB +: REQ_TAG_W]          = request[REQ_TAG_LSB +: REQ_TAG_W];
+      form[RSP_OP_BIT]                       = request[REQ_OP_BIT];
+      form[RSP_LBN_LSB +: LBN_W]             = request[REQ_LBN_LSB +: LBN_W];
+      if (word[RSP_STATUS_LSB +: 3] == ST_WALK_ERROR && group_of(request[REQ_LBN_LSB +: LBN_W]) == group) begin
+        form[RSP_STATUS_LSB +: 3] = ST_WALK_ERROR;
+        walk_errors++;
+        if (word !== form) begin
+          fail($sformatf("%s: WALK_ERROR response %s, expected %s", name, show_response(word), show_response(form)));
+        end
+        if (settle_accepted[i] - failed_at > last_error) begin
+          last_error = settle_accepted[i] - failed_at;
+        end
+        if (settle_accepted[i] > failed_at + fail_window) begin
+          late_errors++;
+          if (late_errors <= 5) begin
+            fail($sformatf("%s: request accepted %0d cycles after the failing beat ended with WALK_ERROR %s",
+                           name, settle_accepted[i] - failed_at,
+                           $sformatf("(window %0d): %s", fail_window, show_response(word))));
+          end
+        end
+        continue;
+      end
+      expectation = model.apply(request);
+      if (((word ^ expectation.word) & expectation.mask) != '0) begin
+        fail($sformatf("%s: response %s, expected %s", name, show_response(word), show_response(expectation.word)));
+      end
+      if (expectation.wrote) begin
+        keep_line_image(request);
+      end
+      if (settle_accepted[i] > failed_at) begin
+        late_successes++;
+      end
+    end
+    $display("NOTE %s: %0d requests, failing beat at cycle %0d, %0d WALK_ERROR", name, settle_request.size(),
+             failed_at, walk_errors);
+    $display("NOTE %s: the latest WALK_ERROR accepted at %0d cycles from the beat, %0d accepted after it ended normally",
+             name, last_error, late_successes);
+    if (late_errors > 0) begin
+      $display("NOTE %s: %0d requests accepted more than %0d cycles after the failing beat ended with WALK_ERROR",
+               name, late_errors, fail_window);
+    end
+    settle_request.delete();
+    settle_accepted.delete();
+    settle_response.delete();
+    settle_answered.delete();
+  endtask
+
+  task automatic failed_walk_stream(input int level3, input bit hold_writes, input int fail_window);
+    logic [27:0] group_line;
+    logic [33:0] group;
+    logic [27:0] line;
+    longint      start;
     string       name;
 
     name       = hold_writes ? "fail_retry, writes held" : "fail_retry";
@@ -3858,76 +3932,86 @@ module l2c_tb;
     end
     wait_answered(20000, name);
 
-    failed_at = error_beat.exists(group) ? error_beat[group] : -1;
-    if (failed_at < 0) begin
-      fail($sformatf("%s: no fetch of group %h returned SLVERR", name, {group, 6'b0}));
-      failed_at = cycle;
-    end
-    walk_errors    = 0;
-    late_successes = 0;
-    late_errors    = 0;
-    last_error     = -1000000;
-    settle_later   = 1'b0;
-    foreach (settle_request[i]) begin
-      logic [127:0] request;
-      logic [127:0] word;
-      logic [127:0] form;
-      expectation_t expectation;
-      request = settle_request[i];
-      word    = settle_response[i];
-      if (!settle_answered[i]) begin
-        continue;
-      end
-      form                                   = '0;
-      form[RSP_TAG_LSB +: REQ_TAG_W]          = request[REQ_TAG_LSB +: REQ_TAG_W];
-      form[RSP_OP_BIT]                       = request[REQ_OP_BIT];
-      form[RSP_LBN_LSB +: LBN_W]             = request[REQ_LBN_LSB +: LBN_W];
-      if (word[RSP_STATUS_LSB +: 3] == ST_WALK_ERROR) begin
-        form[RSP_STATUS_LSB +: 3] = ST_WALK_ERROR;
-        walk_errors++;
-        if (word !== form) begin
-          fail($sformatf("%s: WALK_ERROR response %s, expected %s", name, show_response(word), show_response(form)));
-        end
-        if (settle_accepted[i] - failed_at > last_error) begin
-          last_error = settle_accepted[i] - failed_at;
-        end
-        if (settle_accepted[i] > failed_at + fail_window) begin
-          late_errors++;
-          if (late_errors <= 5) begin
-            fail($sformatf("%s: request accepted %0d cycles after the failing beat ended with WALK_ERROR %s",
-                           name, settle_accepted[i] - failed_at,
-                           $sformatf("(window %0d): %s", fail_window, show_response(word))));
-          end
-        end
-        continue;
-      end
-      expectation = model.apply(request);
-      if (((word ^ expectation.word) & expectation.mask) != '0) begin
-        fail($sformatf("%s: response %s, expected %s", name, show_response(word), show_response(expectation.word)));
-      end
-      if (expectation.wrote) begin
-        keep_line_image(request);
-      end
-      if (settle_accepted[i] > failed_at) begin
-        late_successes++;
-      end
-    end
-    $display("NOTE %s: %0d requests, failing beat at cycle %0d, %0d WALK_ERROR", name, settle_request.size(),
-             failed_at, walk_errors);
-    $display("NOTE %s: the latest WALK_ERROR accepted at %0d cycles from the beat, %0d accepted after it ended normally",
-             name, last_error, late_successes);
-    if (late_errors > 0) begin
-      $display("NOTE %s: %0d requests accepted more than %0d cycles after the failing beat ended with WALK_ERROR",
-               name, late_errors, fail_window);
-    end
-    settle_request.delete();
-    settle_accepted.delete();
-    settle_response.delete();
-    settle_answered.delete();
+    settle_failed_stream(name, group, fail_window);
 
     wait_quiet(60000);
     dram.read_latency  = 380;
     dram.write_latency = 24;
+    check_dram_lines();
+  endtask
+
+  // The walk fails while three lines of its group are cached. Each step
+  // takes a leaf group whose other three lines are cached and one cold, so
+  // that the LOOKUPs of the cold line fetch the group and the fetch returns
+  // SLVERR on its first beat. LOOKUPs and UPDATEs of the whole window go to
+  // the group's four lines at random for 1000 cycles, with UPDATEs of the
+  // cached lines of 16 other groups among them, so that the sender takes
+  // the failed entry's lines one at a time. A listed UPDATE of a cached line
+  // must be answered and seen by every later LOOKUP of the line, which
+  // would otherwise hit in its bank.
+  localparam int FAIL_CACHED_STEPS  = 12;
+  localparam int FAIL_CACHED_CYCLES = 1000;
+
+  function automatic logic [27:0] fail_cached_line(input int level3, input int step, input int line);
+    return lbn_at(level3, 0, 0, 4 * step + line);
+  endfunction
+
+  function automatic logic [27:0] fail_cached_other(input int level3, input int group, input int line);
+    return lbn_at(level3, 1, 0, 4 * group + line);
+  endfunction
+
+  task automatic failed_walk_cached(input int level3, input int step);
+    logic [33:0] group;
+    logic [27:0] line;
+    longint      start;
+    string       name;
+
+    name  = $sformatf("fail_retry, cached lines, step %0d", step);
+    group = group_of(fail_cached_line(level3, step, 0));
+
+    dram.read_latency      = 60;
+    dram.next_error[group] = 1'b1;
+    settle_later           = 1'b1;
+    start                  = cycle;
+    while (cycle - start < FAIL_CACHED_CYCLES) begin
+      if (pick(10) < 4) begin
+        random_update(fail_cached_other(level3, pick(16), pick(4)), pick(3));
+      end else begin
+        line = fail_cached_line(level3, step, pick(4));
+        if (pick(10) < 3) begin
+          update(line, 15, random_chunk(), random_flags(), pick(4));
+        end else begin
+          lookup(line + 28'(pick(16)), pick(16), pick(4));
+        end
+      end
+      while (send_queue.size() > 0) begin
+        @(posedge clk);
+      end
+    end
+    wait_answered(20000, name);
+    settle_failed_stream(name, group, 0);
+    wait_quiet(60000);
+  endtask
+
+  task automatic failed_walk_cached_steps(input int level3);
+    for (int step = 0; step < FAIL_CACHED_STEPS; step++) begin
+      for (int line = 0; line < 4; line++) begin
+        if (line != step % 4) begin
+          lookup(fail_cached_line(level3, step, line) + 28'(pick(16)));
+        end
+      end
+    end
+    for (int group = 0; group < 16; group++) begin
+      for (int line = 0; line < 4; line++) begin
+        lookup(fail_cached_other(level3, group, line) + 28'(pick(16)));
+      end
+    end
+    wait_quiet();
+
+    for (int step = 0; step < FAIL_CACHED_STEPS; step++) begin
+      failed_walk_cached(level3, step);
+    end
+    dram.read_latency = 380;
     check_dram_lines();
   endtask
 
@@ -3939,11 +4023,15 @@ module l2c_tb;
     build_leaf(lbn_at(18, 0, 0, 0), 1'b1);
     build_leaf(lbn_at(19, 0, 0, 0), 1'b1);
     build_leaf(lbn_at(19, 0, 1, 0), 1'b1);
+    build_leaf(lbn_at(26, 0, 0, 0), 1'b1);
+    build_leaf(lbn_at(26, 1, 0, 0), 1'b1);
 
     case_start("fail_retry: a stream to a leaf group whose first fetch fails");
     failed_walk_stream(18, 1'b0, fail_window);
     case_start("fail_retry: the same with the sender waiting on its write count");
     failed_walk_stream(19, 1'b1, fail_window);
+    case_start("fail_retry: a failing walk whose group has three lines cached");
+    failed_walk_cached_steps(26);
   endtask
 
   // --------------------------------------------------------------------------
