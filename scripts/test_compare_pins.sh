@@ -35,7 +35,7 @@ run_case pins_bad_layer.def              "req_ready changed layer (M6 to M4)"
 run_case pins_bad_south_moved.def        "axi_rdata[0] on the south edge is +0.048"
 run_case pins_bad_north_place.def        "reg_ack on the north edge is +0.048"
 run_case pins_bad_missing.def            "scan_out[0] is missing in the revision"
-run_case pins_bad_strip.def              "strip 2.079 um, wanted 10.395 um"
+run_case pins_bad_strip.def              "strip 2.464 um, wanted 12.318 um"
 run_case pins_no_such_file.def           "cannot read"
 
 if [ $failures -ne 0 ]; then
