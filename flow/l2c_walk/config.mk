@@ -53,9 +53,16 @@ export MAX_ROUTING_LAYER = M6
 # ----------------------------------------------------------------------------
 # One site of padding on each side keeps the M1 pins of neighbouring cells
 # apart. Without it the router left 4,422 spacing and short markers on M2 to
-# M5 after four passes (run r16). The padded cells fill about 58% of the
-# free core, so the density target leaves little room for clusters.
-export PLACE_DENSITY                      = 0.64
+# M5 after four passes (run r16). The padded cells fill 56% of the free core
+# of the 192.456 um walk, and the timing-driven placer raises the target by
+# about 0.03. At a target of 0.64 the cells left strips along the core's
+# east and south edges at half the density of the rest, and global routing
+# of the netlist of c1e2d05 still had 801 tracks of horizontal overflow in
+# the middle after 15 iterations and did not converge (run r74). At 0.58
+# they cover the core and the same netlist reads -19.0 ps after placement
+# (r74: -34.4 ps), and global routing ends with no overflow after 26
+# iterations (run r77).
+export PLACE_DENSITY                      = 0.58
 
 # Global placement runs without its routability mode. On the 192.456 um
 # core that mode inflated cells and went back to its snapshot 29 times, and
@@ -118,6 +125,14 @@ export LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.40 M5 0.25 M6 0.15
 # same tree with the rule on the trunk's 4 nets alone routed with none at
 # 53.7% use, in 3 minutes against 19.
 export KEEP_CLOCK_NDR = clk clknet_*_clk
+
+# Global routing assigns layers by resistance. Without it the netlist that
+# read -17.0 ps after the tree under the project's SDC read -458.4 ps (TNS
+# -745 ns, 4,630 endpoints) on global-route parasitics, its worst paths
+# through nets of the miss table of about 90 um between pins that carried 47
+# fF and up to 295 ps of wire delay behind x2 buffers (run r77). With it the
+# same tree reads -69.8 ps (TNS -6.9 ns) with no overflow (run r79).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # Repair after global routing is left to the ECO round on the routed
 # database. The setup repair after the tree took 111 minutes to reach

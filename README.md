@@ -70,19 +70,18 @@ its cells then fill about 46% of its core after placement, under the
 floorplan target of 48 to 52%. Global placement of the repaired netlist on
 that core went wrong with its routability mode (r71: -1,045.9 ps after
 placement against -13.8 ps without it, r73), so the walk places without it
-(`e520212`). r73 then met setup after the tree (+0.18 ps) and routed
-globally with no overflow, but read -433.0 ps on global-route parasitics
-(r67: -134.7 ps), and was stopped when `c1e2d05` changed the netlist.
-Run r74 built the walk of `c1e2d05` with that flow: -34.4 ps after
-placement, +0.40 ps after the tree with 176 hold buffers, and then a global
-route that did not remove its overflow in more than 60 iterations, so it
-was stopped (runs section 2.58). Without the routability mode the
-placement congests global routing, and with it the placement of this
-netlist times badly, so the walk's placement on the wider core is open.
-The walk is not signed off, and has not been judged on the repaired
-RTL. Its last judging is r65 (r63's database at `52ff25e`): SIGNOFF FAIL,
-setup -17.1 ps on 2 endpoints, port skew at two waiter link registers and
-clock slew at two scan lockup latches.
+(`e520212`). At the density target of 0.64 the placement left strips of
+the core half empty and global routing of the netlist of `c1e2d05` did
+not converge (r74); at 0.58 it reads -19.0 ps after placement and global
+routing ends with no overflow (r77). On global-route parasitics r77 read
+-458.4 ps, from long miss-table nets behind x2 buffers, and with global
+routing's resistance-aware layer assignment the same tree reads -69.8 ps
+(TNS -6.9 ns) with no overflow (r79, runs section 2.60). r79 is being
+routed and closed by the ECO rounds. The walk is not signed off, and has
+not been judged on the repaired RTL. Its last judging is r65 (r63's
+database at `52ff25e`): SIGNOFF FAIL, setup -17.1 ps on 2 endpoints, port
+skew at two waiter link registers and clock slew at two scan lockup
+latches.
 
 The bank is signed off. Run r70 rebuilt it on a new machine from a fresh
 clone of `1df7ac3` (its RTL and flow are those of r62) and sign-off judged
@@ -124,7 +123,7 @@ measured so far.
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
 | SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 9.0% after the tree, before any ECO swap (no final database on this RTL); top not measured | r74, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core (r73, RTL of `e520212`): +0.18 ps after the tree's repair, -433.0 ps at global routing without repair; registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r73, r67, r63, r65 | open |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79), -458.4 ps without (r77); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r67, r63, r65 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | global route with no overflow at 53.6% use; no marker after the detailed route (18,400, 2,656, 1,828, 48, 2, 2, 0) and after the ECO round's reroute | r56 | met |
@@ -168,9 +167,9 @@ bar with its port bench.
 Open, each with its figure (tb/pending holds the sign-off misses):
 
 - `l2c_walk`: not signed off and not judged on the repaired RTL. On its
-  192.456 um core the placement with the routability mode timed badly
-  (r71: -1,045.9 ps after placement), and without it r73 read -433.0 ps at
-  global routing and r74's global route did not converge (r67 on the
+  192.456 um core it places at a density target of 0.58 without the
+  routability mode and routes globally with no overflow and resistance-aware
+  layers at -69.8 ps (r79), which is being routed and closed (r67 on the
   164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
   endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
