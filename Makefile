@@ -319,6 +319,7 @@ eco-%:
 	  $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round \
 	    ECO_DRIVER=1 || exit 1; \
 	  log=build/logs/asap7/$*/$(ECO_VARIANT)/5_4_eco_route_$$round.log; \
+	  grep -q '^eco: after: setup' $$log || log=build/logs/asap7/$*/$(ECO_VARIANT)/5_4_eco_$$round.log; \
 	  if grep -q 'eco: after: setup [0-9.]* ps worst, 0 endpoints failing; hold [0-9.]* ps worst, 0 endpoints failing' $$log; then \
 	    echo "eco-$*: round $$round meets setup and hold once routed, the later rounds are left out"; break; \
 	  fi; \
