@@ -76,18 +76,20 @@ not converge (r74); at 0.58 it reads -19.0 ps after placement and global
 routing ends with no overflow (r77). On global-route parasitics r77 read
 -458.4 ps, from long miss-table nets behind x2 buffers, and with global
 routing's resistance-aware layer assignment the same tree reads -69.8 ps
-(TNS -6.9 ns) with no overflow (r79, runs section 2.60). r79 is being
-routed and closed by the ECO rounds. The walk is not signed off, and has
+(TNS -6.9 ns) with no overflow (r79, runs section 2.60). Its build was
+lost with the machine, and r81 repeats every figure up to global routing
+exactly on a new machine (section 2.61); r81 is being routed and closed
+by the ECO rounds. The walk is not signed off, and has
 not been judged on the repaired RTL. Its last judging is r65 (r63's
 database at `52ff25e`): SIGNOFF FAIL, setup -17.1 ps on 2 endpoints, port
 skew at two waiter link registers and clock slew at two scan lockup
 latches.
 
-The bank is signed off. Run r70 rebuilt it on a new machine from a fresh
-clone of `1df7ac3` (its RTL and flow are those of r62) and sign-off judged
+The bank is signed off. Run r82 rebuilt it on a new machine from a clean
+build at `045da42` (its RTL and flow are those of r62), and sign-off judged
 it SIGNOFF PASS with 28 checks passed, setup +0.028 ps at SS and hold
-+5.891 ps at FF, the figures of r44 to r62, with an SLVT share of 18.4%
-(runs section 2.56).
++5.891 ps at FF, the figures of r44 to r70, with an SLVT share of 18.4%
+(runs sections 2.56 and 2.61).
 
 The top is not signed off. Run r76 took the top of `e520212` through
 global routing against r70's bank and r73's walk after its tree (estimates
@@ -116,8 +118,8 @@ measured so far.
 | Setup at SS, `l2c_bank`, func mode | WNS at least 0 | +0.03 ps after 35 swaps (routed: -23.5 ps) | r44 sign-off | met |
 | Hold at FF, `l2c_bank` | 8 ps uncertainty | +5.9 ps | r44 sign-off | met |
 | Hold buffers, `l2c_bank` | hundreds (plan) | 1,714, 60 of them on SRAM pins (5,871 at r26) | r29 | open |
-| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock included; again in `make signoff` of r59 and r62 and on a new machine in r70, setup +0.028 ps, hold +5.891 ps | r44 sign-off at `3a3f045`, r62 at `97b1baf`, r70 at `1df7ac3` | met |
-| SLVT share, `l2c_bank` | at most 35% of cells | 18.4% (5,690 of 30,947) on the final database | r70, scripts/layout_report.tcl | met |
+| Whole sign-off, `l2c_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock included; again in `make signoff` of r59 and r62 and on new machines in r70 and r82, setup +0.028 ps, hold +5.891 ps | r44 sign-off at `3a3f045`, r62 at `97b1baf`, r70 at `1df7ac3`, r82 at `045da42` | met |
+| SLVT share, `l2c_bank` | at most 35% of cells | 18.4% (5,690 of 30,947) on the final database | r70 and r82, scripts/layout_report.tcl | met |
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
@@ -169,7 +171,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
 - `l2c_walk`: not signed off and not judged on the repaired RTL. On its
   192.456 um core it places at a density target of 0.58 without the
   routability mode and routes globally with no overflow and resistance-aware
-  layers at -69.8 ps (r79), which is being routed and closed (r67 on the
+  layers at -69.8 ps (r79, repeated by r81, which is being routed and
+  closed; r67 on the
   164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
   endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
