@@ -91,15 +91,16 @@ it SIGNOFF PASS with 28 checks passed, setup +0.028 ps at SS and hold
 +5.891 ps at FF, the figures of r44 to r70, with an SLVT share of 18.4%
 (runs sections 2.56 and 2.61).
 
-The top is not signed off. Run r76 took the top of `e520212` through
-global routing against r70's bank and r73's walk after its tree (estimates
-at the walk's pins): the floorplan check passed with the new walk, the
-banks' clock pins lay at 357 to 396 ps against the budget's 230 ps (r69:
-270 to 493 ps), the hold repair added 306 buffers (r69: 3,727, r68: 5,285),
-and global routing read -11.2 ps with 11 tracks of overflow on M4.
-Its detailed route ended with no marker, and it stops before its final
-stage, which needs a walk GDS, so it was not judged; the last side
-sign-off of the top is r69's (runs section 2.55).
+The top is not signed off. Run r83 took the top of `045da42` through
+global routing against r82's closed bank and r81's walk after its tree
+(estimates at the walk's pins): the banks' clock pins lay at 336 to 374 ps
+against the budget's 230 ps (r76: 357 to 396 ps), the tree's and global
+routing's hold repairs added 156 and 292 buffers (r76: 273 and 33, r68:
+5,285 in all), and global routing read -9.95 ps with no overflow (r76:
+11 tracks on M4). The floorplan check passed on r76's tree with the new
+walk. r76's detailed route ended with no marker, but neither run has a
+final database with a walk GDS, so the top was not judged on this RTL;
+its last side sign-off is r69's (runs section 2.55).
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. The reduced revision's bank is signed off (r58, handoff/reduced);
@@ -134,11 +135,11 @@ measured so far.
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
 | Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | -2.1 ps on 1 endpoint (u_hazard to u_ingress's spine) after the ECO round on r63's closed walk; output setup met (r66: -32.7 ps at `scan_out[3]`) | r68 side sign-off | open |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | +4.7 ps, met at every corner and mode (r66: -14.7 ps on 42 at the request port's inputs); hold buffers 5,285 against the plan's hundreds (r68), 306 through global routing on the 192.456 um walk (r76, placement views of the walk) | r68 side sign-off, r76 | met on r68, buffers open |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | +4.7 ps, met at every corner and mode (r66: -14.7 ps on 42 at the request port's inputs); hold buffers 5,285 against the plan's hundreds (r68), 448 through global routing on the 192.456 um walk (r83, views of the walk's tree; r76: 306) | r68 side sign-off, r83 | met on r68, buffers open |
 | Static IR drop, `l2c` | at most 2.5% from the bumps | 1.64% on VDD and 1.79% on VSS with the new grid, routed (r47: 4.62%) | r56 sign-off | met |
 | Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
-| Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 357 to 396 ps, flops aimed at 614 ps (r76); pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps (r35) | r76, r35 | open |
+| Clock budget, `l2c` (plan 9.1) | pins 200 to 260 ps, top flops 450 to 650 ps, skew 150 ps | pins 336 to 374 ps, flops aimed at 593 ps (r83; r76: 357 to 396 ps and 614 ps); pins 253 to 284 ps, flops 555 to 639 ps, skew 159 ps (r35) | r83, r35 | open |
 | Scan chains | at most 2,000 flops a chain | bank 4 chains of 1,600 flops (r29); walk 8 and top 7 chains set | r29 | met on the bank |
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload, at `a070b22` | met |
 | Hit latency | at most 14 cycles | 12 | bench, workload, at `a070b22` | met |
