@@ -14,13 +14,13 @@ The picture shows the cache bank after detailed routing (run r29, drawn by
 scripts/layout_picture.py): the five SRAMs along the north edge with their
 pin edges facing east into the escape channels, and the logic below them.
 
-![Walk engine after its ECO round](doc/images/l2c_walk_routed.png)
+![Walk engine after detailed routing](doc/images/l2c_walk_routed.png)
 
-The second picture shows the walk engine of run r63 on its earlier
-164.808 um core after its first ECO round and reroute (drawn by the same script from `6_final.def` of its eco1
-variant): the fill buffer's two SRAMs on the west edge facing east, the
-waiter store's two on the east edge, and the 40% density region under the
-south AXI pin band.
+The second picture shows the walk engine of run r81 on its 192.456 um core
+after detailed routing, before its ECO round (drawn by the same script from
+`6_final.def` of its base variant): the fill buffer's two SRAMs on the west
+edge facing east, the waiter store's two on the east edge, and the 40%
+density region under the south AXI pin band.
 
 ![Top after its ECO round](doc/images/l2c_routed_r68.png)
 
@@ -78,8 +78,10 @@ routing ends with no overflow (r77). On global-route parasitics r77 read
 routing's resistance-aware layer assignment the same tree reads -69.8 ps
 (TNS -6.9 ns) with no overflow (r79, runs section 2.60). Its build was
 lost with the machine, and r81 repeats every figure up to global routing
-exactly on a new machine (section 2.61); r81 is being routed and closed
-by the ECO rounds. The walk is not signed off, and has
+exactly on a new machine (section 2.61). r81's detailed route ended with
+no marker, and the flow's report on it reads -173.3 ps (TNS -74.2 ns)
+and a slew 463.6 ps over the 320 ps limit, on long miss-table nets that the
+flow leaves to the ECO round, which is running. The walk is not signed off, and has
 not been judged on the repaired RTL. Its last judging is r65 (r63's
 database at `52ff25e`): SIGNOFF FAIL, setup -17.1 ps on 2 endpoints, port
 skew at two waiter link registers and clock slew at two scan lockup
@@ -172,8 +174,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
 - `l2c_walk`: not signed off and not judged on the repaired RTL. On its
   192.456 um core it places at a density target of 0.58 without the
   routability mode and routes globally with no overflow and resistance-aware
-  layers at -69.8 ps (r79, repeated by r81, which is being routed and
-  closed; r67 on the
+  layers at -69.8 ps (r79, repeated by r81), and r81 routes with no
+  marker at -173.3 ps before its ECO round (r67 on the
   164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
   endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
