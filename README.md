@@ -100,9 +100,10 @@ against the budget's 230 ps (r76: 357 to 396 ps), the tree's and global
 routing's hold repairs added 156 and 292 buffers (r76: 273 and 33, r68:
 5,285 in all), and global routing read -9.95 ps with no overflow (r76:
 11 tracks on M4). The floorplan check passed on r76's tree with the new
-walk. r76's detailed route ended with no marker, but neither run has a
-final database with a walk GDS, so the top was not judged on this RTL;
-its last side sign-off is r69's (runs section 2.55).
+walk. r83's detailed route ended with no marker, and the flow's report
+reads -5.16 ps on the views of the walk's tree, but the top has no final
+database with a walk GDS, so it was not judged on this RTL; its last side
+sign-off is r69's (runs section 2.55).
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. The reduced revision's bank is signed off (r58, handoff/reduced);
