@@ -22,14 +22,12 @@ after detailed routing, before its ECO round (drawn by the same script from
 edge facing east, the waiter store's two on the east edge, and the 40%
 density region under the south AXI pin band.
 
-![Top after its ECO round](doc/images/l2c_routed_r68.png)
+![Top after detailed routing](doc/images/l2c_routed_r83.png)
 
-The third picture shows the top of run r68 after its ECO round and reroute
-(drawn by the same script from `6_final.def` of the eco variant), with the
-partitions drawn as their abstracts: the four banks in two rows, the walk at
-the bottom centre, the journal SRAMs and the spine between the rows, and the
-25.5 um channels beside the earlier, narrower walk holding the repeaters of
-the long nets.
+The third picture shows the top of run r83 after detailed routing (drawn by
+the same script from `6_final.def` of its base variant), with the
+partitions drawn as their abstracts (hatched), the top's own cells and
+wires between them, and the spine across the middle of the die.
 
 ## Status
 
