@@ -99,9 +99,15 @@ routing's hold repairs added 156 and 292 buffers (r76: 273 and 33, r68:
 5,285 in all), and global routing read -9.95 ps with no overflow (r76:
 11 tracks on M4). The floorplan check passed on r76's tree with the new
 walk. r83's detailed route ended with no marker, and the flow's report
-reads -5.16 ps on the views of the walk's tree, but the top has no final
-database with a walk GDS, so it was not judged on this RTL; its last side
-sign-off is r69's (runs section 2.55).
+reads -5.16 ps on the views of the walk's tree. With views written from
+r81's routed walk before its ECO round, `signoff run --only
+slack,clocks,electrical,crossings` on r83's routed top read setup met at
+every corner and mode (+5.5 ps, output setup included), the clocks check
+passed (16 of 16, the port skew at `u_merge/waiter_return` of r76's probe
+within its limit), crossings passed, electrical open only on the port
+check's tool row, and hold short by 13.2 ps on 6 endpoints at SS and 5.8
+ps on 12 at FF, ahead of the top's ECO round. The top has no final
+database with a walk GDS, so it was not judged whole on this RTL.
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. The reduced revision's bank is signed off (r58, handoff/reduced);
@@ -135,8 +141,8 @@ measured so far.
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,271 synthesized (53,495 before the one-hot selects) | `52ff25e`, r63 | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
-| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | -2.1 ps on 1 endpoint (u_hazard to u_ingress's spine) after the ECO round on r63's closed walk; output setup met (r66: -32.7 ps at `scan_out[3]`) | r68 side sign-off | open |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | +4.7 ps, met at every corner and mode (r66: -14.7 ps on 42 at the request port's inputs); hold buffers 5,285 against the plan's hundreds (r68), 448 through global routing on the 192.456 um walk (r83, views of the walk's tree; r76: 306) | r68 side sign-off, r83 | met on r68, buffers open |
+| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | +5.5 ps, output setup met, on the views of r81's routed walk before any ECO round of either level (r83); -2.1 ps on 1 endpoint (u_hazard to u_ingress's spine) after the ECO round on r63's closed walk (r68) | r83 and r68 side sign-off | met on r83's views, not on a closed walk |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | -13.2 ps on 6 at SS (`u_walk/fill_addr[33]` to `u_steer`) and -5.8 ps on 12 at FF (journal registers) before the top's ECO round, on r81's routed walk views (r83); +4.7 ps, met at every corner and mode after the ECO round (r68; r66: -14.7 ps on 42 at the request port's inputs); hold buffers 5,285 against the plan's hundreds (r68), 448 through global routing on the 192.456 um walk (r83, views of the walk's tree; r76: 306) | r83 and r68 side sign-off, r83 | met on r68, open on r83, buffers open |
 | Static IR drop, `l2c` | at most 2.5% from the bumps | 1.64% on VDD and 1.79% on VSS with the new grid, routed (r47: 4.62%) | r56 sign-off | met |
 | Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
