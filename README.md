@@ -79,7 +79,13 @@ lost with the machine, and r81 repeats every figure up to global routing
 exactly on a new machine (section 2.61). r81's detailed route ended with
 no marker, and the flow's report on it reads -173.3 ps (TNS -74.2 ns)
 and a slew 463.6 ps over the 320 ps limit, on long miss-table nets that the
-flow leaves to the ECO round, which is running. The walk is not signed off, and has
+flow leaves to the ECO round. Its first round's setup repair reached
++1.7 ps in its estimate before the session ended, without its reroute.
+Sign-off of r81's routed database before the ECO passed DRC, LVS, IR,
+bench, coverage, gate-level simulation, equiv and the rest that reported,
+failed slack and slew as expected before the ECO, and failed the rtl check
+on one difference at `fill_status[1]` in cycle 0 of one of 64 random runs,
+whose cause was not examined (runs section 2.61). The walk is not signed off, and has
 not been judged on the repaired RTL. Its last judging is r65 (r63's
 database at `52ff25e`): SIGNOFF FAIL, setup -17.1 ps on 2 endpoints, port
 skew at two waiter link registers and clock slew at two scan lockup
@@ -205,6 +211,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   one journal flop and clock slew on 20 journal flops, and the port
   check's tool row stands.
 - SLVT share of the walk and the top: no final database on this RTL.
+- The walk's rtl check on r81's routed database: `fill_status[1]` differs
+  from the RTL in cycle 0 of one of 64 random runs; not examined.
 - Weaknesses found by reasoning or probes and not settled: the four-state
   check on a generic netlist passes on the RTL of `1df7ac3` as well, so the
   unknown control outputs that motivated case P11 were not reproduced
