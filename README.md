@@ -79,13 +79,17 @@ lost with the machine, and r81 repeats every figure up to global routing
 exactly on a new machine (section 2.61). r81's detailed route ended with
 no marker, and the flow's report on it reads -173.3 ps (TNS -74.2 ns)
 and a slew 463.6 ps over the 320 ps limit, on long miss-table nets that the
-flow leaves to the ECO round. Its first round's setup repair reached
-+1.7 ps in its estimate before the session ended, without its reroute.
-Sign-off of r81's routed database before the ECO passed DRC, LVS, IR,
-bench, coverage, gate-level simulation, equiv and the rest that reported,
-failed slack and slew as expected before the ECO, and failed the rtl check
-on one difference at `fill_status[1]` in cycle 0 of one of 64 random runs,
-whose cause was not examined (runs section 2.61). The walk is not signed off, and has
+flow leaves to the ECO round. Its first ECO round, run again from the
+start, repaired the slew and ended its setup repair at -4.1 ps on 2
+endpoints in its estimate after resizing 2,211 cells, and added 160 hold
+buffers (runs section 2.62). Sign-off of r81's routed database before the
+ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
+the rest that reported, failed slack and slew as expected before the ECO,
+and failed the rtl check on one difference at `fill_status[1]` in cycle 0
+of one of 64 random runs; the rtl check run alone on the same database
+passed, with every output proved equal to the RTL and no difference in its
+random runs, and the cause of the first run's difference was not found
+(runs sections 2.61 and 2.62). The walk is not signed off, and has
 not been judged on the repaired RTL. Its last judging is r65 (r63's
 database at `52ff25e`): SIGNOFF FAIL, setup -17.1 ps on 2 endpoints, port
 skew at two waiter link registers and clock slew at two scan lockup
@@ -112,8 +116,15 @@ every corner and mode (+5.5 ps, output setup included), the clocks check
 passed (16 of 16, the port skew at `u_merge/waiter_return` of r76's probe
 within its limit), crossings passed, electrical open only on the port
 check's tool row, and hold short by 13.2 ps on 6 endpoints at SS and 5.8
-ps on 12 at FF, ahead of the top's ECO round. The top has no final
-database with a walk GDS, so it was not judged whole on this RTL.
+ps on 12 at FF, ahead of the top's ECO round. The top's ECO round on
+those views (r84) added 245 hold buffers and routed with no marker, and
+sign-off then passed slack (output setup +14.1 ps, hold +6.4 ps at FF),
+clocks and crossings, with electrical open only on the tool row. A run of
+every check but bench, coverage, mutants, DRC and record on r84 passed 21
+checks, LVS, IR, rtl and equiv among them, and failed gatesim only on the
+listed miss interval, levels (no partition run judged those GDS files)
+and goals (no bench run) (runs section 2.62). The top has no final
+database with a closed walk, so it was not judged whole on this RTL.
 
 No `make signoff` from a clean checkout has yet run to its end in one
 command. The reduced revision's bank is signed off (r58, handoff/reduced);
@@ -147,8 +158,8 @@ measured so far.
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,271 synthesized (53,495 before the one-hot selects) | `52ff25e`, r63 | under the bar, over the plan |
 | Cells, top's own | the specification's 28,000 | 17,156 synthesized | `08f58bf` | met at synthesis |
 | Top's own utilization | at most 60% | 21.1% at r23's placement | r23, floorplan check | met |
-| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | +5.5 ps, output setup met, on the views of r81's routed walk before any ECO round of either level (r83); -2.1 ps on 1 endpoint (u_hazard to u_ingress's spine) after the ECO round on r63's closed walk (r68) | r83 and r68 side sign-off | met on r83's views, not on a closed walk |
-| Hold at FF, `l2c`, routed | 8 ps uncertainty | -13.2 ps on 6 at SS (`u_walk/fill_addr[33]` to `u_steer`) and -5.8 ps on 12 at FF (journal registers) before the top's ECO round, on r81's routed walk views (r83); +4.7 ps, met at every corner and mode after the ECO round (r68; r66: -14.7 ps on 42 at the request port's inputs); hold buffers 5,285 against the plan's hundreds (r68), 448 through global routing on the 192.456 um walk (r83, views of the walk's tree; r76: 306) | r83 and r68 side sign-off, r83 | met on r68, open on r83, buffers open |
+| Setup at SS, `l2c`, routed on the closed partitions' views | WNS at least 0 | +14.1 ps (output setup) after the top's ECO round (r84), +5.5 ps before it (r83), on the views of r81's routed walk before its ECO round; -2.1 ps on 1 endpoint (u_hazard to u_ingress's spine) after the ECO round on r63's closed walk (r68) | r84, r83 and r68 side sign-off | met on r81's routed views, not on a closed walk |
+| Hold at FF, `l2c`, routed | 8 ps uncertainty | +6.4 ps at FF and +8.0 ps at SS after the top's ECO round (245 hold buffers) on r81's routed walk views (r84), -13.2 ps on 6 at SS (`u_walk/fill_addr[33]` to `u_steer`) and -5.8 ps on 12 at FF before it (r83); +4.7 ps, met at every corner and mode after the ECO round (r68; r66: -14.7 ps on 42 at the request port's inputs); hold buffers 5,285 against the plan's hundreds (r68), 448 through global routing on the 192.456 um walk (r83, views of the walk's tree; r76: 306) | r84, r83 and r68 side sign-off, r83 | met on r84's views, not on a closed walk; buffers open |
 | Static IR drop, `l2c` | at most 2.5% from the bumps | 1.64% on VDD and 1.79% on VSS with the new grid, routed (r47: 4.62%) | r56 sign-off | met |
 | Whole sign-off, `l2c` | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, DRC and LVS among them; failed: slack (hold, output setup, removal), electrical (463 slew misses; port_buffers, a tool row), ir, gatesim (miss-interval runs), levels (the walk), goals (miss interval), record (no row) | r51 sign-off, eco variant | open |
 | Routing, `l2c` | no marker | no global-route overflow; no marker after the detailed route and after the ECO round's reroute | r47, r51 | met |
@@ -211,8 +222,10 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   one journal flop and clock slew on 20 journal flops, and the port
   check's tool row stands.
 - SLVT share of the walk and the top: no final database on this RTL.
-- The walk's rtl check on r81's routed database: `fill_status[1]` differs
-  from the RTL in cycle 0 of one of 64 random runs; not examined.
+- The walk's rtl check on r81's routed database: `fill_status[1]` differed
+  from the RTL in cycle 0 of one of 64 random runs in the full sign-off
+  run, and the check run alone on the same database passed with every
+  output proved; the cause of the difference was not found.
 - Weaknesses found by reasoning or probes and not settled: the four-state
   check on a generic netlist passes on the RTL of `1df7ac3` as well, so the
   unknown control outputs that motivated case P11 were not reproduced
