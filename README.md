@@ -82,7 +82,8 @@ and a slew 463.6 ps over the 320 ps limit, on long miss-table nets that the
 flow leaves to the ECO round. Its first ECO round, run again from the
 start, repaired the slew and ended its setup repair at -4.1 ps on 2
 endpoints in its estimate after resizing 2,211 cells, and added 160 hold
-buffers (runs section 2.62). Sign-off of r81's routed database before the
+buffers; its reroute stopped twice with DRT-1231 at flops' scan enable
+pins and then routed every net again (runs section 2.62). Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
 the rest that reported, failed slack and slew as expected before the ECO,
 and failed the rtl check on one difference at `fill_status[1]` in cycle 0
@@ -123,7 +124,8 @@ clocks and crossings, with electrical open only on the tool row. A run of
 every check but bench, coverage, mutants, DRC and record on r84 passed 21
 checks, LVS, IR, rtl and equiv among them, and failed gatesim only on the
 listed miss interval, levels (no partition run judged those GDS files)
-and goals (no bench run) (runs section 2.62). The top has no final
+and goals (no bench run), and DRC, run alone, passed on 300 of the die's
+1,500 windows (runs section 2.62). The top has no final
 database with a closed walk, so it was not judged whole on this RTL.
 
 No `make signoff` from a clean checkout has yet run to its end in one
