@@ -199,7 +199,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   192.456 um core it places at a density target of 0.58 without the
   routability mode and routes globally with no overflow and resistance-aware
   layers at -69.8 ps (r79, repeated by r81), and r81 routes with no
-  marker at -173.3 ps before its ECO round (r67 on the
+  marker at -173.3 ps before its ECO round, whose first round's repair
+  ended at -4.1 ps in its estimate (runs section 2.62) (r67 on the
   164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
   endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
@@ -216,13 +217,13 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away. Cold walk 67.0 to 75.8
   cycles a miss against the plan's 47.5.
-- `l2c`: routed with no marker on this RTL (r76, on views of the walk's
-  tree) but not finished or judged for want of a walk GDS: the banks'
-  clock pins at 357 to 396 ps against the budget's 230 ps, 11 tracks of
-  overflow on M4 at global routing. Its last side sign-off
-  (r69, on r67's walk) failed output setup at `scan_out[1]`, port skew at
-  one journal flop and clock slew on 20 journal flops, and the port
-  check's tool row stands.
+- `l2c`: r83 routed with no marker on this RTL against r82's closed bank
+  and the walk's tree views, and its ECO round on views of r81's routed
+  walk before the walk's ECO (r84) passed slack, clocks, crossings, LVS,
+  IR, DRC and the rest of a trial sign-off but for gatesim on the listed
+  miss interval, levels and goals; the banks' clock pins lie at 336 to 374
+  ps against the budget's 230 ps, and the port check's tool row stands.
+  Its views, ECO round and sign-off must run again on the closed walk.
 - SLVT share of the walk and the top: no final database on this RTL.
 - The walk's rtl check on r81's routed database: `fill_status[1]` differed
   from the RTL in cycle 0 of one of 64 random runs in the full sign-off
