@@ -83,7 +83,14 @@ flow leaves to the ECO round. Its first ECO round, run again from the
 start, repaired the slew and ended its setup repair at -4.1 ps on 2
 endpoints in its estimate after resizing 2,211 cells, and added 160 hold
 buffers; its reroute stopped twice with DRT-1231 at flops' scan enable
-pins and then routed every net again (runs section 2.62). Sign-off of r81's routed database before the
+pins and then routed every net again with no marker, and the routed round
+reads -163.0 ps on 710 endpoints (TNS -28.1 ns) and hold -0.2 ps in its
+own extraction (r85). Its worst path loses 247 ps in one wire behind a
+buffer that the round's design repair added while it took new nets as
+free (wire-load parasitics, EST-0027), and the global routes already carry
+the routed parasitics within a few percent, so the slew misses are to be
+repaired at global routing, which the walk's flow skips (runs section
+2.62). The second round was stopped for time. Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
 the rest that reported, failed slack and slew as expected before the ECO,
 and failed the rtl check on one difference at `fill_status[1]` in cycle 0
@@ -152,8 +159,8 @@ measured so far.
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
 | SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 9.0% after the tree, before any ECO swap (no final database on this RTL); top not measured | r74, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r67, r63, r65 | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r67, r63, r65 | open |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | 192.456 um core: global route with no overflow at 55.4% use, no marker after the detailed route (23,520, 3,547, 2,476, 58, 7, 7, 0) (r81); 164.808 um core: no marker after the ECO round's reroute (r56) | r81, r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
@@ -199,8 +206,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   192.456 um core it places at a density target of 0.58 without the
   routability mode and routes globally with no overflow and resistance-aware
   layers at -69.8 ps (r79, repeated by r81), and r81 routes with no
-  marker at -173.3 ps before its ECO round, whose first round's repair
-  ended at -4.1 ps in its estimate (runs section 2.62) (r67 on the
+  marker at -173.3 ps before its ECO round, and its first ECO round,
+  estimated at -4.1 ps, reads -163.0 ps routed (r85, runs section 2.62),
+  with the slew misses that the flow leaves past global routing (r67 on the
   164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
   endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
