@@ -89,8 +89,12 @@ own extraction (r85). Its worst path loses 247 ps in one wire behind a
 buffer that the round's design repair added while it took new nets as
 free (wire-load parasitics, EST-0027), and the global routes already carry
 the routed parasitics within a few percent, so the slew misses are to be
-repaired at global routing, which the walk's flow skips (runs section
-2.62). The second round was stopped for time. Sign-off of r81's routed database before the
+repaired at global routing, which the walk's flow skipped (runs section
+2.62). The second round was stopped for time. At `d267c79` the walk's
+flow repairs slew and capacitance on its global routes
+(`flow/lib/grt_slew.tcl`; a probe on r81's global routes cleared all 253
+slew misses in about five minutes), and r86 routes the walk again from
+r81's tree with it. Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
 the rest that reported, failed slack and slew as expected before the ECO,
 and failed the rtl check on one difference at `fill_status[1]` in cycle 0
