@@ -142,11 +142,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # The slew and capacitance misses of the routed walk are already there on
 # the global routes (r81: 253 slew misses, 834.7 ps at the worst), where
-# the placement's estimate saw none, and an ECO round's design repair on
-# the routed database takes its new nets as free (r85: one of its buffers
-# drove a wire of 247 ps). The design repair alone therefore runs on the
-# global routes: a probe on r81's cleared all 253 and 2 capacitance misses
-# in about five minutes with 288 buffers (runs section 2.62).
+# the placement's estimate saw none, and the ECO round's design repair on
+# the routed database left them to its reroute (r85: one of its buffers
+# then drove a wire of 247 ps). The design repair alone therefore runs on
+# the global routes: a probe on r81's cleared all 253 and 2 capacitance
+# misses in about five minutes with 288 buffers (runs section 2.62).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/grt_slew.tcl
 
 # ----------------------------------------------------------------------------

@@ -85,11 +85,11 @@ endpoints in its estimate after resizing 2,211 cells, and added 160 hold
 buffers; its reroute stopped twice with DRT-1231 at flops' scan enable
 pins and then routed every net again with no marker, and the routed round
 reads -163.0 ps on 710 endpoints (TNS -28.1 ns) and hold -0.2 ps in its
-own extraction (r85). Its worst path loses 247 ps in one wire behind a
-buffer that the round's design repair added while it took new nets as
-free (wire-load parasitics, EST-0027), and the global routes already carry
-the routed parasitics within a few percent, so the slew misses are to be
-repaired at global routing, which the walk's flow skipped (runs section
+own extraction (r85). Its worst path loses 247 ps in one rerouted wire
+behind a buffer that the round's design repair added, and the global
+routes already carry the routed parasitics within a few percent and show
+the routed slew misses, so the slew misses are to be repaired at global
+routing, which the walk's flow skipped (runs section
 2.62). The second round was stopped for time. At `d267c79` the walk's
 flow repairs slew and capacitance on its global routes
 (`flow/lib/grt_slew.tcl`; a probe on r81's global routes cleared all 253
