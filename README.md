@@ -93,8 +93,11 @@ routing, which the walk's flow skipped (runs section
 2.62). The second round was stopped for time. At `d267c79` the walk's
 flow repairs slew and capacitance on its global routes
 (`flow/lib/grt_slew.tcl`; a probe on r81's global routes cleared all 253
-slew misses in about five minutes), and r86 routes the walk again from
-r81's tree with it. Sign-off of r81's routed database before the
+slew misses in about five minutes). r86 runs that flow from r81's tree:
+its global routing repeated r81's exactly, and its slew repair, which had
+not ended after 20 minutes (stalled at 56,000 of 65,696 nets for the last
+eight), was stopped with the session, so the walk has no route of this
+flow yet. Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
 the rest that reported, failed slack and slew as expected before the ECO,
 and failed the rtl check on one difference at `fill_status[1]` in cycle 0
