@@ -96,7 +96,7 @@ flow repairs slew and capacitance on its global routes
 slew misses in about five minutes). r86 runs that flow from r81's tree:
 its global routing repeated r81's exactly, and its slew repair, which had
 not ended after 20 minutes (stalled at 56,000 of 65,696 nets for the last
-eight), was stopped with the session, so the walk has no route of this
+eight), was stopped at 05:17, so the walk has no route of this
 flow yet. Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
 the rest that reported, failed slack and slew as expected before the ECO,
