@@ -250,17 +250,21 @@ views of each revision will follow their sign-off.
 9 Open items
 ============
 
-The design is not signed off. The RTL is frozen at commit ``9f14b10``, whose
-logic is that of ``a0f6d0e``, with a fix to the walk's close rows at
-``c2f6232`` and a timing restructure of the walk's miss table at ``52ff25e``
-(one-hot selects by the target entry, proved equal to the table before).
+The design is not signed off. The RTL built is that of commit ``c1e2d05``:
+the RTL frozen at ``9f14b10`` (the logic of ``a0f6d0e``) with later changes
+in the walk only, namely a fix to its close rows (``c2f6232``), timing
+restructures of its miss table (``52ff25e`` and ``52ef2cc``, proved equal
+to the table before them; ``a9f1044``, judged by the bench alone), and the
+repairs of the hand-over, failed walks, held leaf fetches and resets
+(``57247a4``, ``c1e2d05``).
 The open items are listed below with their latest figures.
 
 - The miss interval is 12.12 cycles a miss in both runs that measure it
   (review B1 and cold_rand) against 12.0. Runs of 63 cold walks, one under
-  each of 63 root pointers with nothing resident, take 67.0 to 75.8 cycles a
-  miss from the first acceptance to the last response against the plan's
-  47.5, over 16 random sets of paths (cold_rand with seeds 1 to 16,
+  each of 63 root pointers with nothing resident below them, sent back to
+  back in ascending order of root pointer after 320 misses under the 64th,
+  take 67.0 to 75.8 cycles a miss from the first acceptance to the last
+  response against the plan's 47.5, over 16 random sets of paths (cold_rand with seeds 1 to 16,
   ``scripts/cold_walk_spread.sh`` at ``287096a``).
 - ``l2c_bank`` is signed off (r44 at ``3a3f045``, SIGNOFF PASS, and again
   in r62). Its outline, pins and views are final.

@@ -540,9 +540,11 @@ later waiters of its group like an entry, and it is not built.
 A cold walk makes up to four dependent fetches, so its latency is at least
 4 x 380 = 1,520 cycles, and with nothing resident the rate would be
 4 x 380 / 32 = 47.5 cycles a miss. Runs of 63 cold walks, one under each of
-63 root pointers with nothing resident and the last beat of every fetch
-returned 380 cycles after its AR, take 67.0 to 75.8 cycles a miss from the
-first acceptance to the last response. These are the 16 random sets of paths
+63 root pointers with nothing resident below them, sent back to back in
+ascending order of root pointer after 320 misses under the 64th, with the
+last beat of every fetch returned 380 cycles after its AR, take 67.0 to 75.8
+cycles a miss from the first acceptance to the last response. Other orders
+were not measured. These are the 16 random sets of paths
 of ``+test=cold_rand`` with ``+seed=1`` to ``+seed=16``, run by
 ``scripts/cold_walk_spread.sh`` at commit ``287096a``, and the testbench's
 bound is 50. Runs with more fetches read the higher figures (198 fetches at
@@ -1332,18 +1334,16 @@ rails between stacks and by the current of each stack, not by the SRAMs.
 10.11 Frozen outline
 --------------------
 
-The RTL is frozen at commit ``9f14b10``, whose logic is that of ``a0f6d0e``
-(six declarations were moved ahead of their use so that the four-state
-check's Icarus build reads them). One change to the frozen RTL followed, at
-``c2f6232``: a close row's group register of the walk's miss table loads
-only while a row is free (design review case P7, found by bench run
-``+test=rows``). A timing restructure of the same table followed at
-``52ff25e``: its selects by the target entry take the entry's one-hot flag
-instead of its encoded index, which global routing showed to lie in the
-walk's worst cone (runs section 2.50). No register changed, and
-``tests/proofs/miss_table_onehot_equiv.sh`` proves the table equal to the
-one before. There the walk's last round passes
-every bench run but ``+test=review`` and ``+test=cold_rand``, whose miss
+The RTL built is that of commit ``c1e2d05``. It was frozen at ``9f14b10``
+(the logic of ``a0f6d0e``, with six declarations moved ahead of their use for
+the four-state check's Icarus build); every later change is in the walk: the
+close rows' group register (``c2f6232``, design review case P7), timing
+restructures of the miss table (one-hot selects at ``52ff25e`` and a
+registered landing match at ``52ef2cc``, each proved equal to the table
+before it by ``tests/proofs/``; one-hot landing selects at ``a9f1044``,
+judged by the bench alone), and the repairs of the hand-over, failed walks,
+held leaf fetches and resets (``57247a4``, ``c1e2d05``, cases P8 to P11).
+The bench passes every run but ``+test=review`` and ``+test=cold_rand``, whose miss
 interval (12.12 cycles a miss against 12.0) is listed with its cause in
 section 4.4. The walk placed on its own at ``a0f6d0e`` reads -53.0 ps in the
 func mode at SS with scan flops, clock gates, OCV and uncertainty (placement

@@ -184,7 +184,7 @@ measured so far.
 | Hit lookups per cycle | at least 0.9 | 1.000 | bench, workload, at `a070b22` | met |
 | Hit latency | at most 14 cycles | 12 | bench, workload, at `a070b22` | met |
 | Miss interval, leaf node address known | at most 12.0 cycles a miss | 12.12 (B1) and 12.11 (cold_rand) | bench at `a070b22` (12.12 and 12.12 at `736366a`) | open |
-| Cold walk, 63 walks under 63 root pointers, nothing resident | 47.5 cycles a miss (plan) | 67.0 to 75.8 cycles a miss from the first acceptance to the last response, over 16 random sets of paths | cold_rand with seeds 1 to 16, scripts/cold_walk_spread.sh at `287096a`, again 67.0 to 75.8 at `a070b22` | open |
+| Cold walk, 63 walks under 63 root pointers, nothing resident below them | 47.5 cycles a miss (plan) | 67.0 to 75.8 cycles a miss from the first acceptance to the last response, over 16 random sets of paths, the walks sent back to back in ascending order of root pointer after 320 misses under the 64th; other orders not measured | cold_rand with seeds 1 to 16, scripts/cold_walk_spread.sh at `287096a`, again 67.0 to 75.8 at `a070b22` | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
 | Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
 | Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 26 of 30 (17 of 20 control) on the repaired RTL with the bench of `3d9215f`; survivors 3, 5, 10 as before and 18 (a failed entry's listed bit for bank 1 carried to close row 5); in control 97, 101 and 108 | signoff --only mutants at `3d9215f` | met |
@@ -231,7 +231,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   attempts. An entry is held about 388 cycles against the 383 or 384 that
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
   average before the allocation pass gives it away. Cold walk 67.0 to 75.8
-  cycles a miss against the plan's 47.5.
+  cycles a miss against the plan's 47.5, with the walks in ascending order of
+  root pointer.
 - `l2c`: r83 routed with no marker on this RTL against r82's closed bank
   and the walk's tree views, and its ECO round on views of r81's routed
   walk before the walk's ECO (r84) passed slack, clocks, crossings, LVS,
