@@ -306,8 +306,10 @@ eco-%:
 	rm -f $(call eco_results,$*)/5_* $(call eco_results,$*)/6_*
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_route.sdc $(call eco_results,$*)/
 	round=0; slow=$(ECO_SPEF_SLOW); fast=$(ECO_SPEF_FAST); best=; \
-	for sequence in $(or $(ECO_ROUNDS),$(ECO_SEQUENCE),$(ECO_FULL)); do \
+	for spec in $(or $(ECO_ROUNDS),$(ECO_SEQUENCE),$(ECO_FULL)); do \
 	  round=$$((round + 1)); dir=$(call eco_results,$*); \
+	  sequence=$${spec%%:*}; margin=$(ECO_SETUP_MARGIN); \
+	  case $$spec in *:*) margin=$${spec#*:} ;; esac; \
 	  if [ $$round -gt 1 ]; then \
 	    mv $$dir/5_4_eco_after.spef $$dir/5_4_eco_round$$((round - 1)).spef; \
 	    cp $$dir/5_route.odb $$dir/5_route_round$$((round - 1)).odb; \
@@ -315,7 +317,7 @@ eco-%:
 	  fi; \
 	  rm -f $$dir/5_4_eco_placed.odb $$dir/5_4_eco_cleared.txt $$dir/5_4_eco_stops.txt; \
 	  $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	    ECO_SEQUENCE=$$sequence ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || exit 1; \
+	    ECO_SEQUENCE=$$sequence ECO_SETUP_MARGIN=$$margin ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || exit 1; \
 	  $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round \
 	    ECO_DRIVER=1 || exit 1; \
 	  log=build/logs/asap7/$*/$(ECO_VARIANT)/5_4_eco_route_$$round.log; \
@@ -325,7 +327,7 @@ eco-%:
 	  fi; \
 	  setup=$$(sed -n 's/^eco: after: setup \(-*[0-9.]*\) ps worst.*/\1/p' $$log | tail -1); \
 	  test -n "$$setup" || { echo "eco-$*: no routed setup figure in $$log" >&2; exit 1; }; \
-	  if [ -n "$$best" ] && awk "BEGIN { exit !($$setup < $$best) }"; then \
+	  if [ "$$sequence" != none ] && [ -n "$$best" ] && awk "BEGIN { exit !($$setup < $$best) }"; then \
 	    cp $$dir/5_route_round$$((round - 1)).odb $$dir/5_route.odb; \
 	    echo "eco-$*: round $$round reads $$setup ps routed against $$best ps before it, so the database of round $$((round - 1)) is kept"; break; \
 	  fi; \

@@ -140,21 +140,18 @@ export ENABLE_RESISTANCE_AWARE = 1
 # 1,443 endpoints at the same pace.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The slew and capacitance misses of the routed walk are already there on
-# the global routes (r81: 253 slew misses, 834.7 ps at the worst), where
-# the placement's estimate saw none, and the ECO round's design repair on
-# the routed database left them to its reroute (r85: one of its buffers
-# then drove a wire of 247 ps). The design repair alone therefore runs on
-# the global routes: a probe on r81's cleared all 253 and 2 capacitance
-# misses in about five minutes with 288 buffers (runs section 2.62).
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/grt_slew.tcl
-
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 # The router runs to its own end. Runs r16 and r19 capped it at three
 # passes, when it had not ended after four passes and two hours with M2
 # crowded; the layer reserves above now hold M2 back (run r36).
+#
+# An ECO round clears the wires of the scan-enable leaf nets before its
+# first route attempt (flow/lib/eco.tcl): r85's first round stopped twice
+# on DRT-1231 at flops' SE pins of such nets and then routed every net
+# again.
+export ECO_CLEAR_SCAN_ENABLE = 1
 
 # ----------------------------------------------------------------------------
 # Reduced revision

@@ -391,9 +391,12 @@ set_placement_padding -global \
 
 # ECO_SEQUENCE narrows the setup repair's moves. With vt_swap alone every
 # change keeps its cell's footprint, so no wire is touched, no hold buffer
-# is added and the round ends after the swaps.
+# is added and the round ends after the swaps. With none, the round repairs
+# slew, capacitance and hold only, and leaves setup to a round of swaps on
+# its routed result.
 set eco_sequence [expr {[env_var_exists_and_non_empty ECO_SEQUENCE] ? $::env(ECO_SEQUENCE) : "vt_swap,sizeup,swap,sizedown"}]
 set swaps_only [expr {$eco_sequence eq "vt_swap"}]
+set setup_repair [expr {$eco_sequence ne "none"}]
 
 # Slew and capacitance
 # The flow's repair read placement estimates, and the routed nets of the
@@ -427,9 +430,11 @@ if {!$swaps_only && $eco_repair_design} {
 set eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set eco_hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 4}]
 
-set setup_args [list -setup -sequence $eco_sequence -verbose -setup_margin $eco_setup_margin]
-append_env_var setup_args TNS_END_PERCENT -repair_tns 1
-repair_within_limit {*}$setup_args
+if {$setup_repair} {
+  set setup_args [list -setup -sequence $eco_sequence -verbose -setup_margin $eco_setup_margin]
+  append_env_var setup_args TNS_END_PERCENT -repair_tns 1
+  repair_within_limit {*}$setup_args
+}
 
 # Hold repair
 if {!$swaps_only} {
@@ -567,6 +572,32 @@ foreach net [$block getNets] {
     incr rerouted
     puts "eco: [$net getName] keeps its rule and is routed again whole"
   }
+}
+
+# Scan-enable leaf nets
+# In run r85 the walk's first round stopped twice on DRT-1231 (a pin
+# without access point), each time at a flop's SE pin on a leaf net of the
+# scan-enable tree that the round had not touched, and the third attempt
+# then routed every net again, which cost 150 ps of setup against the
+# round's estimate. With ECO_CLEAR_SCAN_ENABLE, every net that reaches a
+# scan flop's SE pin loses its wires before the first attempt. These nets
+# are held constant in every functional mode.
+if {[env_var_exists_and_non_empty ECO_CLEAR_SCAN_ENABLE] && $::env(ECO_CLEAR_SCAN_ENABLE)} {
+  set scan_enable_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+        incr scan_enable_nets
+        break
+      }
+    }
+  }
+  puts "eco: $scan_enable_nets scan-enable leaf nets lose their wires"
 }
 
 # Nets left to route
