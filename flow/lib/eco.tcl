@@ -452,6 +452,8 @@ if {$swaps_only} {
   set swaps_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
   set swaps [open $swaps_file w]
   set count 0
+  set twins 0
+  set resizes_left 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
@@ -459,16 +461,33 @@ if {$swaps_only} {
     }
     set before [lindex [dict get $cells_before $name] 0]
     set after [[$inst getMaster] getName]
-    if {$before ne $after} {
-      if {![same_footprint [$db findMaster $before] [$inst getMaster]]} {
-        error "eco: $name went from $before to $after, whose footprints differ"
-      }
-      puts $swaps [list $name $after]
-      incr count
+    if {$before eq $after} {
+      continue
     }
+    # The repair's threshold-voltage move may take another size as well
+    # (r87: a BUFx2 in LVT became a BUFx3 in SLVT), since the kit's Liberty
+    # gives no footprints. Such a cell takes its own size in the flavor
+    # that the repair chose, and a pure resize is left out. The timing
+    # after the round is read from the applied swaps' new extraction.
+    set master [$inst getMaster]
+    if {![same_footprint [$db findMaster $before] $master]} {
+      set twin {}
+      if {[regexp {_ASAP7_75t_([A-Z]+)$} $after -> flavor]} {
+        set twin [regsub {_ASAP7_75t_[A-Z]+$} $before "_ASAP7_75t_$flavor"]
+      }
+      set master [expr {$twin eq "" || $twin eq $before ? "NULL" : [$db findMaster $twin]}]
+      if {$master eq "NULL" || ![same_footprint [$db findMaster $before] $master]} {
+        incr resizes_left
+        continue
+      }
+      set after $twin
+      incr twins
+    }
+    puts $swaps [list $name $after]
+    incr count
   }
   close $swaps
-  puts "eco: $count cells swapped within their footprint"
+  puts "eco: $count cells swapped within their footprint, $twins of them in their own size where the repair also resized them; $resizes_left resizes left out"
   set ::env(ECO_SWAPS) $swaps_file
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_SWAPS)
