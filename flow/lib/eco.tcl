@@ -491,16 +491,14 @@ if {$swaps_only} {
   set ::env(ECO_SWAPS) $swaps_file
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_SWAPS)
+  # The result is timed in the extraction's own session, from the database
+  # as written: this session still holds the repair's pin swaps and the
+  # sizes that were left out, which read 5.0 ps and 441 endpoints better
+  # than the applied swaps on r85's routed walk (r88).
   set ::env(ECO_EXTRACTION) $::env(RESULTS_DIR)/5_4_eco_after.spef
+  set ::env(ECO_REPORT) 1
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
-  unset ::env(ECO_EXTRACTION)
-  set spef_files {}
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-    lappend spef_files $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-  }
-  read_mean_sdc $spef_files
-  report_eco_slack after
+  unset ::env(ECO_EXTRACTION) ::env(ECO_REPORT)
   exit
 }
 
