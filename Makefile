@@ -263,15 +263,19 @@ clean:
 # short of hold at FF (run r45), and its routed result read -13.2 ps of
 # setup, which a second round of swaps took to +15.2 ps (runs r55 and r58).
 # The walk's round read 57 ps worse once routed than its estimate (run r56),
-# so it repairs to a wider margin and takes a second round on its own
-# routed result. A round whose routed result meets setup and hold in its
-# own extraction ends the rounds. A round whose routed setup is worse than
-# the round before it also ends them, and the earlier round's database is
-# kept: r67's second round read -82.0 ps once routed against its first
-# round's -37.1 ps.
+# so it repairs to a wider margin. Its second round repairs slew,
+# capacitance and hold alone (none), and its third is threshold-voltage
+# swaps at 10 ps, which keep every wire, so that the last repair reads the
+# parasitics that its result keeps: a second full round on r67's routed
+# walk read -82.0 ps against its first round's -37.1 ps (run r67). Each entry is a round's
+# moves, with its own setup margin after a colon where it has one. A
+# round whose routed result meets setup and hold in its
+# own extraction ends the rounds. A round that repairs setup and reads
+# worse once routed than the round before it also ends them, and the
+# earlier round's database is kept.
 ECO_FULL            = vt_swap,sizeup,swap,sizedown
 ECO_ROUNDS_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL) vt_swap,vt_swap)
-ECO_ROUNDS_l2c_walk = $(ECO_FULL) $(ECO_FULL)
+ECO_ROUNDS_l2c_walk = $(ECO_FULL) none vt_swap:10
 ECO_ROUNDS_l2c      = $(ECO_FULL)
 ECO_MARGIN_l2c_bank =
 ECO_MARGIN_l2c_walk = 60
