@@ -169,8 +169,17 @@ export CORE_AREA = 1.08 1.08 182.736 108.86
 
 # The chains are stitched in the closed base's order, read from its final
 # database, so that the netlist differs from it only by sizing and
-# buffering. The base closes in its eco variant (make signoff).
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_order.tcl
+# buffering. The base closes in its eco variant (make signoff). They are
+# stitched after the first global placement, so that the main placement
+# pulls each flop to its neighbours in the chain. Stitched after the main
+# placement, the base's order took the nets to the scan inputs from 81,581
+# um of half-perimeter (the base) to 123,470 um, the placement read
+# -67.4 ps (TNS -1.43 ns), and global routing ended with 1,304 tracks of
+# overflow in the middle of the core (run r89). Stitched ahead of it, the
+# same nets take 84,644 um, all nets 434,168 um against 493,243 um, and the
+# placement reads -30.3 ps (TNS -0.08 ns, run r90).
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_order.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_LIB)/supplies.tcl
 export BASE_DATABASE        ?= build/results/asap7/l2c_walk/eco/6_final.odb
 
 # The gates may take 40 ps of their flops' hold, which the tree's hold
