@@ -85,19 +85,21 @@ endpoints in its estimate after resizing 2,211 cells, and added 160 hold
 buffers; its reroute stopped twice with DRT-1231 at flops' scan enable
 pins and then routed every net again with no marker, and the routed round
 reads -163.0 ps on 710 endpoints (TNS -28.1 ns) and hold -0.2 ps in its
-own extraction (r85). Its worst path loses 247 ps in one rerouted wire
-behind a buffer that the round's design repair added, and the global
-routes already carry the routed parasitics within a few percent and show
-the routed slew misses, so the slew misses are to be repaired at global
-routing, which the walk's flow skipped (runs section
-2.62). The second round was stopped for time. At `d267c79` the walk's
-flow repairs slew and capacitance on its global routes
-(`flow/lib/grt_slew.tcl`; a probe on r81's global routes cleared all 253
-slew misses in about five minutes). r86 runs that flow from r81's tree:
-its global routing repeated r81's exactly, and its slew repair, which had
-not ended after 20 minutes (stalled at 56,000 of 65,696 nets for the last
-eight), was stopped at 05:17, so the walk has no route of this
-flow yet. Sign-off of r81's routed database before the
+own extraction (r85). The same round with the scan-enable leaf nets
+cleared ahead of its route (r87, `71d16a2`) routed only the nets that it
+changed, with no stop and no marker, and reads -176.0 ps on 755 endpoints
+with hold met: the whole reroute was not what lost the estimate. Its worst
+path loses 261 ps in one net: the round's design repair put a BUFx4f
+beside the BUFx5 that drove 8 pins spread over 55 by 41 um of the miss
+table, and the new net, which the repair's estimate cannot see, routed
+longer (52.6 against 41.7 fF of wire). The global routes under-read the
+crowded miss table's nets by 20 to 35% on the worst path (-59.4 ps against
+-173.3 ps routed on the same netlist), and threshold-voltage swaps alone on
+r85's routed round held at -93 ps in their estimate on the miss table's
+group gate enables, -118.8 ps as written (r88). Those long miss-table nets
+are what the walk's closure has to reach (runs section 2.63). The slew
+repair on the global routes of `d267c79` stalled inside the flow (r86) and
+was taken out again at `71d16a2`. Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
 the rest that reported, failed slack and slew as expected before the ECO,
 and failed the rtl check on one difference at `fill_status[1]` in cycle 0
@@ -166,8 +168,8 @@ measured so far.
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
 | SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 9.0% after the tree, before any ECO swap (no final database on this RTL); top not measured | r74, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r67, r63, r65 | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r81, r85, r87, r88, r67, r63, r65 | open |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction), +2.0 ps with none failing after the same round routed incrementally (r87, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | 192.456 um core: global route with no overflow at 55.4% use, no marker after the detailed route (23,520, 3,547, 2,476, 58, 7, 7, 0) (r81); 164.808 um core: no marker after the ECO round's reroute (r56) | r81, r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
@@ -191,7 +193,7 @@ measured so far.
 | Protocol models | no error | pass, with the hand-over, failed-walk and held-fetch rules, and every failing configuration fails on its check | `make model` at `07a9bbc` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2, channels between partitions at most 12 um | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2; floorplan check on the top with the 192.456 um walk: 4 facing pairs, widest 11.83 um (the spine), the channels beside the walk 11.66 and 11.62 um; the built tops up to r69 had about 25.5 um beside the 164.808 um walk | r76, floorplan check | met on r76's placement |
-| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk's tree repair at -15.6 ps in the flow's view (r50), not routed; top placed against their views, floorplan check passed | r58 sign-off, r50, r57 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's (r90, `ea3ef85`), tree and global routing running; top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | the bank's of both revisions committed with their manifests (handoff/base, handoff/reduced); the walk's and the top's not written, as neither is signed off | r56, r58 | open |
 
 ## What is closed and what is open
@@ -214,8 +216,10 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   routability mode and routes globally with no overflow and resistance-aware
   layers at -69.8 ps (r79, repeated by r81), and r81 routes with no
   marker at -173.3 ps before its ECO round, and its first ECO round,
-  estimated at -4.1 ps, reads -163.0 ps routed (r85, runs section 2.62),
-  with the slew misses that the flow leaves past global routing (r67 on the
+  estimated at -4.1 ps, reads -163.0 ps routed (r85, runs section 2.62)
+  and -176.0 ps when only its changed nets are routed again (r87, runs
+  section 2.63), its worst path behind a buffer that its design repair put
+  beside the driver of a long miss-table net (r67 on the
   164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
   endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
@@ -257,8 +261,11 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   the fetch with its write-through still unanswered (not simulated); the
   decode bound of interface section 3.4 (512 cycles) is derived, not
   measured under the worst load.
-- Reduced revision: the bank signed off (r58); the walk and the top to be
-  built after the base walk closes.
+- Reduced revision: the bank signed off (r58). The walk's chains, stitched
+  in the base's order after placement, overflowed global routing (r89);
+  stitched ahead of the main placement they read -30.3 ps placed (r90), and
+  its tree and global route run at `ea3ef85`. Its route, ECO and sign-off,
+  and the top, follow the base walk's close.
 - Hand-off views of the walk and the top, `make signoff` from a clean
   checkout in one command within 6 hours, and release 1.0.
 
