@@ -134,11 +134,19 @@ export KEEP_CLOCK_NDR = clk clknet_*_clk
 # same tree reads -69.8 ps (TNS -6.9 ns) with no overflow (run r79).
 export ENABLE_RESISTANCE_AWARE = 1
 
-# Repair after global routing is left to the ECO round on the routed
-# database. The setup repair after the tree took 111 minutes to reach
-# -0.9 ps, and the one after global routing started again from -29 ps on
-# 1,443 endpoints at the same pace.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair after global routing runs on global-route parasitics
+# with the layers' capacitance 1.25 times the platform's (flow/lib/
+# pre_route.tcl), which gives r81's routed worst slack on its global routes
+# (-172.9 against -173.3 ps, runs section 2.63). Without the scale the
+# global routes read -59.4 ps on that netlist, and the ECO round's repair on
+# the routed database could not reach the miss table's long nets: its
+# buffers went in beside their drivers and its routed result read -176.0 ps
+# against an estimate of -4.1 ps (run r87). The repair is slow here: the
+# tree's setup repair took 111 minutes to reach -0.9 ps, and one after
+# global routing without the scale started again from -29 ps on 1,443
+# endpoints at the same pace (run r80).
+export SKIP_INCREMENTAL_REPAIR = 0
+export GRT_CAP_SCALE           = 1.25
 
 # ----------------------------------------------------------------------------
 # Detailed routing
