@@ -97,9 +97,12 @@ crowded miss table's nets by 20 to 35% on the worst path (-59.4 ps against
 -173.3 ps routed on the same netlist), and threshold-voltage swaps alone on
 r85's routed round held at -93 ps in their estimate on the miss table's
 group gate enables, -118.8 ps as written (r88). Those long miss-table nets
-are what the walk's closure has to reach (runs section 2.63). The slew
-repair on the global routes of `d267c79` stalled inside the flow (r86) and
-was taken out again at `71d16a2`. Sign-off of r81's routed database before the
+are what the walk's closure has to reach (runs section 2.63). With 25%
+more layer capacitance, r81's global routes read -172.9 ps, the routed
+worst slack, so from `38fea4e` the walk's flow repairs after global routing
+on global-route parasitics scaled so (r91 runs it from r81's tree). The
+slew repair on the global routes of `d267c79` stalled inside the flow (r86)
+and was taken out again at `71d16a2`. Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
 the rest that reported, failed slack and slew as expected before the ECO,
 and failed the rtl check on one difference at `fill_status[1]` in cycle 0
