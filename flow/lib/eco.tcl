@@ -432,6 +432,14 @@ set eco_hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::
 
 if {$setup_repair} {
   set setup_args [list -setup -sequence $eco_sequence -verbose -setup_margin $eco_setup_margin]
+  # In a round of swaps alone the repair's pin swaps and its other moves
+  # outside the sequence would change wires, so they are left out of the
+  # repair itself: r87's third round swapped pins on 14 cells besides its
+  # 473 threshold-voltage swaps, and read -95.2 ps in its estimate against
+  # -132.6 ps with the swaps alone applied.
+  if {$swaps_only} {
+    lappend setup_args -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+  }
   append_env_var setup_args TNS_END_PERCENT -repair_tns 1
   repair_within_limit {*}$setup_args
 }
