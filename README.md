@@ -88,7 +88,10 @@ reads -163.0 ps on 710 endpoints (TNS -28.1 ns) and hold -0.2 ps in its
 own extraction (r85). The same round with the scan-enable leaf nets
 cleared ahead of its route (r87, `71d16a2`) routed only the nets that it
 changed, with no stop and no marker, and reads -176.0 ps on 755 endpoints
-with hold met: the whole reroute was not what lost the estimate. Its worst
+with hold met: the whole reroute was not what lost the estimate. Its
+second round (slew and hold alone) reads -154.0 ps and its third (swaps
+alone) -132.6 ps on 415 endpoints, hold +4.3 ps and 92 slew violators,
+the walk's best routed figure on this RTL. Its worst
 path loses 261 ps in one net: the round's design repair put a BUFx4f
 beside the BUFx5 that drove 8 pins spread over 55 by 41 um of the miss
 table, and the new net, which the repair's estimate cannot see, routed
@@ -171,8 +174,8 @@ measured so far.
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
 | SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 9.0% after the tree, before any ECO swap (no final database on this RTL); top not measured | r74, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r81, r85, r87, r88, r67, r63, r65 | open |
-| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction), +2.0 ps with none failing after the same round routed incrementally (r87, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally, -154.0 ps on 527 after a round of slew and hold repair and -132.6 ps on 415 after a round of swaps, in its own extraction (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r81, r85, r87, r88, r67, r63, r65 | open |
+| Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction), +4.3 ps with none failing after three rounds routed incrementally (r87, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | 192.456 um core: global route with no overflow at 55.4% use, no marker after the detailed route (23,520, 3,547, 2,476, 58, 7, 7, 0) (r81); 164.808 um core: no marker after the ECO round's reroute (r56) | r81, r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
@@ -222,7 +225,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   estimated at -4.1 ps, reads -163.0 ps routed (r85, runs section 2.62)
   and -176.0 ps when only its changed nets are routed again (r87, runs
   section 2.63), its worst path behind a buffer that its design repair put
-  beside the driver of a long miss-table net (r67 on the
+  beside the driver of a long miss-table net; two more rounds (slew and
+  hold, then swaps) took r87 to -132.6 ps on 415 endpoints with hold met
+  and 92 slew violators (r67 on the
   164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
   endpoints after its first ECO round). Its utilization is 46% after placement
   against the target of 50% (48 to 52%), because the 12 um channel limit
