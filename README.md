@@ -16,9 +16,10 @@ pin edges facing east into the escape channels, and the logic below them.
 
 ![Walk engine after detailed routing](doc/images/l2c_walk_routed.png)
 
-The second picture shows the walk engine of run r81 on its 192.456 um core
-after detailed routing, before its ECO round (drawn by the same script from
-`6_final.def` of its base variant): the fill buffer's two SRAMs on the west
+The second picture shows the walk engine of run r87 on its 192.456 um core
+after its three ECO rounds (drawn by the same script from `6_final.def` of
+its variant r87_eco), at -132.6 ps of setup, not closed: the fill buffer's
+two SRAMs on the west
 edge facing east, the waiter store's two on the east edge, and the 40%
 density region under the south AXI pin band.
 
@@ -91,7 +92,10 @@ changed, with no stop and no marker, and reads -176.0 ps on 755 endpoints
 with hold met: the whole reroute was not what lost the estimate. Its
 second round (slew and hold alone) reads -154.0 ps and its third (swaps
 alone) -132.6 ps on 415 endpoints, hold +4.3 ps and 92 slew violators,
-the walk's best routed figure on this RTL. Its worst
+the walk's best routed figure on this RTL. Sign-off's slack and
+electrical checks on that database read the same setup, -132.64 ps on 415
+endpoints at SS in the func mode, every hold item met, and 92 pins over
+the 320 ps slew limit (runs section 2.63). Its worst
 path loses 261 ps in one net: the round's design repair put a BUFx4f
 beside the BUFx5 that drove 8 pins spread over 55 by 41 um of the miss
 table, and the new net, which the repair's estimate cannot see, routed
@@ -172,7 +176,7 @@ measured so far.
 | Static IR drop, `l2c_bank` | at most 0.5% | 0.29% | r29 sign-off | met |
 | Utilization, `l2c_bank` | 52% | 53.4% after routing | r29 sign-off | met |
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
-| SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 9.0% after the tree, before any ECO swap (no final database on this RTL); top not measured | r74, scripts/layout_report.tcl | open |
+| SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 12.1% (7,885 of 65,375) on r87's final database after its rounds, not closed (r74: 9.0% after the tree); top not measured | r87, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally, -154.0 ps on 527 after a round of slew and hold repair and -132.6 ps on 415 after a round of swaps, in its own extraction (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r81, r85, r87, r88, r67, r63, r65 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction), +4.3 ps with none failing after three rounds routed incrementally (r87, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
@@ -199,7 +203,7 @@ measured so far.
 | Protocol models | no error | pass, with the hand-over, failed-walk and held-fetch rules, and every failing configuration fails on its check | `make model` at `07a9bbc` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2, channels between partitions at most 12 um | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2; floorplan check on the top with the 192.456 um walk: 4 facing pairs, widest 11.83 um (the spine), the channels beside the walk 11.66 and 11.62 um; the built tops up to r69 had about 25.5 um beside the 164.808 um walk | r76, floorplan check | met on r76's placement |
-| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's (r90, `ea3ef85`), tree and global routing running; top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r57 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's, and global routing stopped with 13 tracks of overflow (r90, `ea3ef85`); top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | the bank's of both revisions committed with their manifests (handoff/base, handoff/reduced); the walk's and the top's not written, as neither is signed off | r56, r58 | open |
 
 ## What is closed and what is open
@@ -252,7 +256,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   miss interval, levels and goals; the banks' clock pins lie at 336 to 374
   ps against the budget's 230 ps, and the port check's tool row stands.
   Its views, ECO round and sign-off must run again on the closed walk.
-- SLVT share of the walk and the top: no final database on this RTL.
+- SLVT share of the walk and the top: 12.1% on r87's walk, which is not
+  closed; the top has no final database on this RTL.
 - The walk's rtl check on r81's routed database: `fill_status[1]` differed
   from the RTL in cycle 0 of one of 64 random runs in the full sign-off
   run, and the check run alone on the same database passed with every
@@ -271,9 +276,10 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   measured under the worst load.
 - Reduced revision: the bank signed off (r58). The walk's chains, stitched
   in the base's order after placement, overflowed global routing (r89);
-  stitched ahead of the main placement they read -30.3 ps placed (r90), and
-  its tree and global route run at `ea3ef85`. Its route, ECO and sign-off,
-  and the top, follow the base walk's close.
+  stitched ahead of the main placement they read -30.3 ps placed, and
+  global routing stopped with 13 tracks of overflow in the middle of the
+  core (r90, `ea3ef85`). Its route, ECO and sign-off, and the top, follow
+  the base walk's close.
 - Hand-off views of the walk and the top, `make signoff` from a clean
   checkout in one command within 6 hours, and release 1.0.
 
