@@ -134,19 +134,20 @@ export KEEP_CLOCK_NDR = clk clknet_*_clk
 # same tree reads -69.8 ps (TNS -6.9 ns) with no overflow (run r79).
 export ENABLE_RESISTANCE_AWARE = 1
 
-# The flow's repair after global routing runs on global-route parasitics
-# with the layers' capacitance 1.25 times the platform's (flow/lib/
-# pre_route.tcl), which gives r81's routed worst slack on its global routes
-# (-172.9 against -173.3 ps, runs section 2.63). Without the scale the
-# global routes read -59.4 ps on that netlist, and the ECO round's repair on
-# the routed database could not reach the miss table's long nets: its
-# buffers went in beside their drivers and its routed result read -176.0 ps
-# against an estimate of -4.1 ps (run r87). The repair is slow here: the
-# tree's setup repair took 111 minutes to reach -0.9 ps, and one after
-# global routing without the scale started again from -29 ps on 1,443
-# endpoints at the same pace (run r80).
-export SKIP_INCREMENTAL_REPAIR = 0
-export GRT_CAP_SCALE           = 1.25
+# Repair after global routing is left to the ECO round on the routed
+# database. This builds r81's base, on which run r87's ECO rounds ran.
+# That ECO cannot reach the miss table's long nets: its buffers went in
+# beside their drivers and its routed result read -176.0 ps against an
+# estimate of -4.1 ps (run r87). With the layers' capacitance 1.25 times
+# the platform's (GRT_CAP_SCALE, flow/lib/pre_route.tcl), r81's global
+# routes read its routed worst slack (-172.9 against -173.3 ps), so the
+# repair belongs there, on scaled parasitics. Inside the flow's global-route
+# step it ran at about 610 nets a minute (run r91, as r86's did), and in a
+# session of its own on the same routes it repaired every net in under a
+# minute (runs section 2.63), so it waits for a step of its own after
+# global routing. The setup repair is slow either way: the tree's took 111
+# minutes to reach -0.9 ps.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Detailed routing

@@ -106,12 +106,13 @@ r85's routed round held at -93 ps in their estimate on the miss table's
 group gate enables, -118.8 ps as written (r88). Those long miss-table nets
 are what the walk's closure has to reach (runs section 2.63). With 25%
 more layer capacitance, r81's global routes read -172.9 ps, the routed
-worst slack, so from `38fea4e` the walk's flow repairs after global routing
-on global-route parasitics scaled so. Inside the flow's global-route step
+worst slack, so the repair belongs after global routing, on parasitics
+scaled so (`GRT_CAP_SCALE`, `38fea4e`). Inside the flow's global-route step
 that repair ran at about 610 nets a minute (r91, not finished), while in a
 session of its own it repaired every net in under a minute and took setup
-from -163.9 to -111.5 ps in 8 minutes (probe), so it is to move to a
-session of its own. The
+from -163.9 to -111.5 ps in 8 minutes (probe), so the walk's flow leaves it
+out again (`SKIP_INCREMENTAL_REPAIR = 1`, as r81 was built) until it has a
+step of its own after global routing. The
 slew repair on the global routes of `d267c79` stalled inside the flow (r86)
 and was taken out again at `71d16a2`. Sign-off of r81's routed database before the
 ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
