@@ -95,7 +95,7 @@ alone) -132.6 ps on 415 endpoints, hold +4.3 ps and 92 slew violators,
 the walk's best routed figure on this RTL. Sign-off's slack and
 electrical checks on that database read the same setup, -132.64 ps on 415
 endpoints at SS in the func mode, every hold item met, and 92 pins over
-the 320 ps slew limit (runs section 2.63). Its worst
+the 320 ps slew limit, and its clocks check passed (runs section 2.63). Its worst
 path loses 261 ps in one net: the round's design repair put a BUFx4f
 beside the BUFx5 that drove 8 pins spread over 55 by 41 um of the miss
 table, and the new net, which the repair's estimate cannot see, routed
