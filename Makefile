@@ -49,6 +49,15 @@ include model/model.mk
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
+# A level in GRT_REPAIR_LEVELS repairs on its global routes in a step of
+# its own (flow/lib/grt_repair.tcl), which rewrites 5_1_grt.odb once and
+# leaves a database that it has written alone. The flow's own repair after
+# global routing ran the walk's slew repair at about 610 nets a minute
+# (runs r86 and r91), where the step took under a minute.
+GRT_REPAIR_LEVELS = l2c_walk
+grt_repair = $(if $(filter $(GRT_REPAIR_LEVELS),$(1)),$(call orfs,$(1)) run \
+               RUN_SCRIPT=$(CURDIR)/flow/lib/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair,@true)
+
 synth-%:
 	$(call orfs,$*) synth
 
@@ -63,8 +72,9 @@ cts-%:
 
 grt-%:
 	$(call orfs,$*) $(call results,$*)/5_1_grt.odb
+	$(call grt_repair,$*)
 
-route-%:
+route-%: grt-%
 	$(call orfs,$*) route
 
 final-%:
@@ -90,6 +100,7 @@ $(call results,l2c_bank)/6_final.odb:
 	$(call orfs,l2c_bank) finish
 
 $(call results,l2c_walk)/6_final.odb:
+	$(MAKE) grt-l2c_walk
 	$(call orfs,l2c_walk) finish
 
 $(call eco_results,l2c_bank)/6_final.odb: $(call results,l2c_bank)/6_final.odb

@@ -134,20 +134,21 @@ export KEEP_CLOCK_NDR = clk clknet_*_clk
 # same tree reads -69.8 ps (TNS -6.9 ns) with no overflow (run r79).
 export ENABLE_RESISTANCE_AWARE = 1
 
-# Repair after global routing is left to the ECO round on the routed
-# database. This builds r81's base, on which run r87's ECO rounds ran.
-# That ECO cannot reach the miss table's long nets: its buffers went in
-# beside their drivers and its routed result read -176.0 ps against an
-# estimate of -4.1 ps (run r87). With the layers' capacitance 1.25 times
-# the platform's (GRT_CAP_SCALE, flow/lib/pre_route.tcl), r81's global
-# routes read its routed worst slack (-172.9 against -173.3 ps), so the
-# repair belongs there, on scaled parasitics. Inside the flow's global-route
-# step it ran at about 610 nets a minute (run r91, as r86's did), and in a
-# session of its own on the same routes it repaired every net in under a
-# minute (runs section 2.63), so it waits for a step of its own after
-# global routing. The setup repair is slow either way: the tree's took 111
-# minutes to reach -0.9 ps.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing runs in a step of its own
+# (flow/lib/grt_repair.tcl, make grt-l2c_walk), not in the flow's
+# global-route step, where the slew repair ran at about 610 nets a minute
+# (runs r86 and r91). The ECO round on the routed database cannot reach the
+# miss table's long nets: its buffers went in beside their drivers and its
+# routed result read -176.0 ps against an estimate of -4.1 ps (run r87).
+# The global routes under-read those nets: r81's read -59.4 ps where the
+# same netlist read -173.3 ps routed, and with 1.25 times the layers'
+# capacitance they read -172.9 ps (runs section 2.63). The step repairs on
+# that scale. In a session of its own on r81's routes the setup repair took
+# -163.9 ps to -88.7 ps in 190 iterations and 37 minutes, each iteration
+# slower than the one before, so it stops at 250.
+export SKIP_INCREMENTAL_REPAIR   = 1
+export GRT_CAP_SCALE             = 1.25
+export GRT_REPAIR_MAX_ITERATIONS = 250
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -196,4 +197,10 @@ export BASE_DATABASE        ?= build/results/asap7/l2c_walk/eco/6_final.odb
 # gates could move 48 ps at most, and the tree's repair held at -125.3 ps
 # (run r46, with 40 ps: -112.8 ps in r49).
 export GATE_SKEW_HOLD_MARGIN = -40
+
+# Global routing gets 60 overflow iterations. After the stock 30 it ended
+# with 13 tracks of overflow, each one track over in one gcell of the miss
+# table at 61.1% use, and each report of the last 15 iterations listed
+# fewer congested gcells than the one before (run r90).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 endif

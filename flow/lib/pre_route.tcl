@@ -36,29 +36,3 @@ if {[info exists ::env(KEEP_CLOCK_NDR)]} {
   }
   puts "pre_route: spacing rule taken off $cleared clock nets"
 }
-
-# Capacitance read by the repair after global routing
-# GRT_CAP_SCALE multiplies the routing layers' capacitance of the
-# platform's setRC.tcl for the global-route estimate of the stage's own
-# repair. On r81's walk the global routes read -59.4 ps where the same
-# netlist reads -173.3 ps routed under sign-off's extraction, the miss
-# table's nets carrying 20 to 35% more capacitance routed; with 1.25 times
-# the capacitance they read -172.9 ps, with the same endpoints at their
-# head (runs section 2.63). Only the global-route stage scales: the ECO
-# sources this script too (global_route_helper is the stage's own
-# procedure), and detailed routing and extraction read the technology.
-if {[env_var_exists_and_non_empty GRT_CAP_SCALE] && [info procs ::global_route_helper] ne ""} {
-  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set scaled 0
-  foreach line [split [read $rc_file] "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
-      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $::env(GRT_CAP_SCALE)}]
-      incr scaled
-    }
-  }
-  close $rc_file
-  if {!$scaled} {
-    error "pre_route: no layer capacitance in $::env(PLATFORM_DIR)/setRC.tcl to scale"
-  }
-  puts "pre_route: capacitance of $scaled layers scaled by $::env(GRT_CAP_SCALE) for the global-route repair"
-}
