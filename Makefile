@@ -273,12 +273,13 @@ clean:
 # round repairs hold as well, since its swaps left one scan input 1.9 ps
 # short of hold at FF (run r45), and its routed result read -13.2 ps of
 # setup, which a second round of swaps took to +15.2 ps (runs r55 and r58).
-# The walk's round read 57 ps worse once routed than its estimate (run r56),
-# so it repairs to a wider margin. Its second round repairs slew,
-# capacitance and hold alone (none), and its third is threshold-voltage
-# swaps at 10 ps, which keep every wire, so that the last repair reads the
-# parasitics that its result keeps: a second full round on r67's routed
-# walk read -82.0 ps against its first round's -37.1 ps (run r67). Each entry is a round's
+# The walk repairs setup on its scaled global routes (grt_repair.tcl), and
+# its full rounds on the routed database read worse once routed than their
+# estimates: 57 ps worse in run r56, -163.0 ps against -4.1 ps in r85 and
+# -176.0 ps in r87. Its first round therefore repairs slew, capacitance and
+# hold alone (none), and its second is threshold-voltage swaps at 10 ps,
+# which keep every wire, so that the last repair reads the parasitics that
+# its result keeps. Each entry is a round's
 # moves, with its own setup margin after a colon where it has one. A
 # round whose routed result meets setup and hold in its
 # own extraction ends the rounds. A round that repairs setup and reads
@@ -286,7 +287,7 @@ clean:
 # earlier round's database is kept.
 ECO_FULL            = vt_swap,sizeup,swap,sizedown
 ECO_ROUNDS_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL) vt_swap,vt_swap)
-ECO_ROUNDS_l2c_walk = $(ECO_FULL) none vt_swap:10
+ECO_ROUNDS_l2c_walk = none vt_swap:10
 ECO_ROUNDS_l2c      = $(ECO_FULL)
 ECO_MARGIN_l2c_bank =
 ECO_MARGIN_l2c_walk = 60

@@ -198,9 +198,11 @@ export BASE_DATABASE        ?= build/results/asap7/l2c_walk/eco/6_final.odb
 # (run r46, with 40 ps: -112.8 ps in r49).
 export GATE_SKEW_HOLD_MARGIN = -40
 
-# Global routing gets 60 overflow iterations. After the stock 30 it ended
-# with 13 tracks of overflow, each one track over in one gcell of the miss
-# table at 61.1% use, and each report of the last 15 iterations listed
-# fewer congested gcells than the one before (run r90).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# Global routing holds back less of the horizontal layers M2 and M4. The
+# reduced core has 10% less area for the same cells, and with the base's
+# reserves global routing ended with 13 tracks of overflow at 61.1% use, all
+# of it one track over in single gcells of the miss table, 11 of the 13 on
+# the horizontal layers M2, M4 and M6 (run r90). With 60 overflow iterations
+# in place of 30 it ended with 61, 58 of them horizontal (run r93).
+export LAYER_ADJUSTMENTS = M2 0.60 M3 0.50 M4 0.35 M5 0.25 M6 0.15
 endif
