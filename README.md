@@ -66,66 +66,37 @@ is an OR over the entries, for r67's worst routed paths.
 The walk is 192.456 um wide (`af41be7`), so that the channels to the
 southern banks are 11.66 and 11.62 um against the specification's 12 um;
 its cells then fill about 46% of its core after placement, under the
-floorplan target of 48 to 52%. Global placement of the repaired netlist on
-that core went wrong with its routability mode (r71: -1,045.9 ps after
-placement against -13.8 ps without it, r73), so the walk places without it
-(`e520212`). At the density target of 0.64 the placement left strips of
-the core half empty and global routing of the netlist of `c1e2d05` did
-not converge (r74); at 0.58 it reads -19.0 ps after placement and global
-routing ends with no overflow (r77). On global-route parasitics r77 read
--458.4 ps, from long miss-table nets behind x2 buffers, and with global
-routing's resistance-aware layer assignment the same tree reads -69.8 ps
-(TNS -6.9 ns) with no overflow (r79, runs section 2.60). Its build was
-lost with the machine, and r81 repeats every figure up to global routing
-exactly on a new machine (section 2.61). r81's detailed route ended with
-no marker, and the flow's report on it reads -173.3 ps (TNS -74.2 ns)
-and a slew 463.6 ps over the 320 ps limit, on long miss-table nets that the
-flow leaves to the ECO round. Its first ECO round, run again from the
-start, repaired the slew and ended its setup repair at -4.1 ps on 2
-endpoints in its estimate after resizing 2,211 cells, and added 160 hold
-buffers; its reroute stopped twice with DRT-1231 at flops' scan enable
-pins and then routed every net again with no marker, and the routed round
-reads -163.0 ps on 710 endpoints (TNS -28.1 ns) and hold -0.2 ps in its
-own extraction (r85). The same round with the scan-enable leaf nets
-cleared ahead of its route (r87, `71d16a2`) routed only the nets that it
-changed, with no stop and no marker, and reads -176.0 ps on 755 endpoints
-with hold met: the whole reroute was not what lost the estimate. Its
-second round (slew and hold alone) reads -154.0 ps and its third (swaps
-alone) -132.6 ps on 415 endpoints, hold +4.3 ps and 92 slew violators,
-the walk's best routed figure on this RTL. Sign-off's slack and
-electrical checks on that database read the same setup, -132.64 ps on 415
-endpoints at SS in the func mode, every hold item met, and 92 pins over
-the 320 ps slew limit, and its clocks check passed (runs section 2.63). Its worst
-path loses 261 ps in one net: the round's design repair put a BUFx4f
-beside the BUFx5 that drove 8 pins spread over 55 by 41 um of the miss
-table, and the new net, which the repair's estimate cannot see, routed
-longer (52.6 against 41.7 fF of wire). The global routes under-read the
-crowded miss table's nets by 20 to 35% on the worst path (-59.4 ps against
--173.3 ps routed on the same netlist), and threshold-voltage swaps alone on
-r85's routed round held at -93 ps in their estimate on the miss table's
-group gate enables, -118.8 ps as written (r88). Those long miss-table nets
-are what the walk's closure has to reach (runs section 2.63). With 25%
-more layer capacitance, r81's global routes read -172.9 ps, the routed
-worst slack, so the repair belongs after global routing, on parasitics
-scaled so (`GRT_CAP_SCALE`, `38fea4e`). Inside the flow's global-route step
-that repair ran at about 610 nets a minute (r91, not finished), while in a
-session of its own it repaired every net in under a minute and took setup
-from -163.9 to -111.5 ps in 8 minutes (probe), so the walk's flow leaves it
-out again (`SKIP_INCREMENTAL_REPAIR = 1`, as r81 was built) until it has a
-step of its own after global routing. The
-slew repair on the global routes of `d267c79` stalled inside the flow (r86)
-and was taken out again at `71d16a2`. Sign-off of r81's routed database before the
-ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv and
-the rest that reported, failed slack and slew as expected before the ECO,
-and failed the rtl check on one difference at `fill_status[1]` in cycle 0
-of one of 64 random runs; the rtl check run alone on the same database
-passed, with every output proved equal to the RTL and no difference in its
-random runs, and the cause of the first run's difference was not found
-(runs sections 2.61 and 2.62). The walk is not signed off, and has
-not been judged on the repaired RTL. Its last judging is r65 (r63's
-database at `52ff25e`): SIGNOFF FAIL, setup -17.1 ps on 2 endpoints, port
-skew at two waiter link registers and clock slew at two scan lockup
-latches.
+floorplan target of 48 to 52%. It places at a density target of 0.58
+without the placer's routability mode (r73, r77) and routes globally with
+resistance-aware layers and no overflow (r79, repeated by r81 on a new
+machine). On its global routes the miss table's crowded nets read 20 to
+35% lighter than routed: r81 read -59.4 ps there and -173.3 ps routed on
+the same netlist, and with the layers' capacitance 1.25 times the
+platform's its global routes read -172.9 ps (runs section 2.63). Repair on
+the routed database could not reach those nets: three ECO attempts on r81
+read -163.0 ps (r85), -132.6 ps (r87, three rounds) and -118.8 ps (r88),
+each far worse than its estimate. Since `d5687c1` the walk repairs on its
+global routes in a step of its own (`flow/lib/grt_repair.tcl`, `make
+grt-l2c_walk`) with that scale: on r81's routes it took setup from -163.9
+to -88.5 ps and TNS from -105.0 to -16.3 ns, and the detailed route on its
+result ended with no marker at -85.1 ps (TNS -6.36 ns) and 6 slew
+violators in the flow's report, within 3.4 ps of the scaled estimate (r92,
+runs section 2.64). On sign-off's extraction, read by its first ECO round,
+r92 reads -85.1 ps on 370 endpoints and hold -12.2 ps on 26; its rounds are
+slew, capacitance and hold (`none`) and then threshold-voltage swaps (runs
+section 2.64). What limits the walk is the logic from the fill buffer's
+slot state through the miss table to its group gates' enables: the gates'
+registers launch paths with no slack to spare, so clocking the gates later
+does not help the worst path, and no threshold-voltage swap moved those
+enables past -93 ps in r88. The walk is not signed off and has not been
+judged whole on the repaired RTL. Sign-off of r81's routed database before
+its ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv
+and the rest that reported, and failed the rtl check once on
+`fill_status[1]` in cycle 0 of one of 64 random runs, which the check run
+alone on the same database did not repeat (runs sections 2.61 and 2.62).
+Its last whole judging is r65 (r63's database at `52ff25e`): SIGNOFF
+FAIL, setup -17.1 ps on 2 endpoints, port skew at two waiter link
+registers and clock slew at two scan lockup latches.
 
 The bank is signed off. Run r82 rebuilt it on a new machine from a clean
 build at `045da42` (its RTL and flow are those of r62), and sign-off judged
@@ -183,7 +154,7 @@ measured so far.
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
 | SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 12.1% (7,885 of 65,375) on r87's final database after its rounds, not closed (r74: 9.0% after the tree); top not measured | r87, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally, -154.0 ps on 527 after a round of slew and hold repair and -132.6 ps on 415 after a round of swaps, in its own extraction (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); registered landing match (r67): -134.7 ps at global routing, -125.1 ps on 1,084 endpoints under sign-off's extraction before the ECO rounds, -37.1 ps on 171 after the first round and -82.0 ps on 808 after the second, routed; one-hot miss table (r63): -28.0 ps on 4 after the first round (sign-off), -17.1 ps on 2 after the second (r65) | r77, r79, r81, r85, r87, r88, r67, r63, r65 | open |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -85.1 ps (TNS -6.36 ns) after the repair on scaled global routes (r92, flow's report; -88.5 ps estimated), -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally, -154.0 ps on 527 after a round of slew and hold repair and -132.6 ps on 415 after a round of swaps, in its own extraction (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); earlier RTL: -17.1 ps on 2 after two ECO rounds (r65, runs section 2.50) | r92, r77, r79, r81, r85, r87, r88, r65 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction), +4.3 ps with none failing after three rounds routed incrementally (r87, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | r87's database, slack, clocks and electrical only: clocks passed, slack failed (setup -132.64 ps on 415, hold met), electrical failed (92 slew pins); r65: SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r87 at `71d16a2` with later ECO fixes (runs 2.63); r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | 192.456 um core: global route with no overflow at 55.4% use, no marker after the detailed route (23,520, 3,547, 2,476, 58, 7, 7, 0) (r81); 164.808 um core: no marker after the ECO round's reroute (r56) | r81, r56 | met |
@@ -208,7 +179,7 @@ measured so far.
 | Protocol models | no error | pass, with the hand-over, failed-walk and held-fetch rules, and every failing configuration fails on its check | `make model` at `07a9bbc` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2, channels between partitions at most 12 um | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2; floorplan check on the top with the 192.456 um walk: 4 facing pairs, widest 11.83 um (the spine), the channels beside the walk 11.66 and 11.62 um; the built tops up to r69 had about 25.5 um beside the 164.808 um walk | r76, floorplan check | met on r76's placement |
-| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's, and global routing stopped with 13 tracks of overflow (r90, `ea3ef85`); top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r57 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's, and global routing stopped with 13 tracks of overflow (r90, `ea3ef85`); with M2 and M4 held back at 0.60 and 0.35 it ends with no overflow at 57.1% use, and the repair step reads -49.0 ps (r94); top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r94, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | the bank's of both revisions committed with their manifests (handoff/base, handoff/reduced); the walk's and the top's not written, as neither is signed off | r56, r58 | open |
 
 ## What is closed and what is open
@@ -226,28 +197,22 @@ bar with its port bench.
 
 Open, each with its figure (tb/pending holds the sign-off misses):
 
-- `l2c_walk`: not signed off and not judged on the repaired RTL. On its
-  192.456 um core it places at a density target of 0.58 without the
-  routability mode and routes globally with no overflow and resistance-aware
-  layers at -69.8 ps (r79, repeated by r81), and r81 routes with no
-  marker at -173.3 ps before its ECO round, and its first ECO round,
-  estimated at -4.1 ps, reads -163.0 ps routed (r85, runs section 2.62)
-  and -176.0 ps when only its changed nets are routed again (r87, runs
-  section 2.63), its worst path behind a buffer that its design repair put
-  beside the driver of a long miss-table net; two more rounds (slew and
-  hold, then swaps) took r87 to -132.6 ps on 415 endpoints with hold met
-  and 92 slew violators (r67 on the
-  164.808 um core: -134.7 ps at global routing, and -37.1 ps on 171
-  endpoints after its first ECO round). Its utilization is 46% after placement
-  against the target of 50% (48 to 52%), because the 12 um channel limit
-  sets its width inside the frozen die. Mutants: 26 of 30 and 17 of 20,
-  both bars met; the survivor in the repaired logic (a failed entry's
-  listed bit for bank 1 carried to close row 5) needs a failed walk
-  retiring to that row with a listed access on an open line of bank 1,
-  which no run reaches; 3, 5 and 10 as before (a clock inverted at one
-  waiter link gate, row 7 of the write count, an equivalent syndrome
-  constant), and in control 97, 101 and 108. 53,271 cells synthesized at
-  `52ff25e` against the specification's planned 38,000.
+- `l2c_walk`: not signed off and not judged whole on the repaired RTL.
+  The repair on its scaled global routes (`d5687c1`) routes with no
+  marker at -85.1 ps (TNS -6.36 ns, r92), against -173.3 ps for r81 and
+  -132.6 ps after r87's three ECO rounds; its ECO rounds and sign-off on
+  that database are in runs section 2.64. Its worst paths end at the miss
+  table's group gates' enables, whose registers launch paths with no slack
+  to spare. Its utilization is 46% after placement against the target of
+  50% (48 to 52%), because the 12 um channel limit sets its width inside
+  the frozen die. Mutants: 26 of 30 and 17 of 20, both bars met; the
+  survivor in the repaired logic (a failed entry's listed bit for bank 1
+  carried to close row 5) needs a failed walk retiring to that row with a
+  listed access on an open line of bank 1, which no run reaches; 3, 5 and
+  10 as before (a clock inverted at one waiter link gate, row 7 of the
+  write count, an equivalent syndrome constant), and in control 97, 101
+  and 108. 53,271 cells synthesized at `52ff25e` against the
+  specification's planned 38,000.
 - Miss interval: 12.12 and 12.11 cycles a miss against 12.0 after three
   attempts. An entry is held about 388 cycles against the 383 or 384 that
   plan section 4.4 budgets, because a freed entry waits 3.3 cycles on
@@ -279,12 +244,12 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   the fetch with its write-through still unanswered (not simulated); the
   decode bound of interface section 3.4 (512 cycles) is derived, not
   measured under the worst load.
-- Reduced revision: the bank signed off (r58). The walk's chains, stitched
-  in the base's order after placement, overflowed global routing (r89);
-  stitched ahead of the main placement they read -30.3 ps placed, and
-  global routing stopped with 13 tracks of overflow in the middle of the
-  core (r90, `ea3ef85`). Its route, ECO and sign-off, and the top, follow
-  the base walk's close.
+- Reduced revision: the bank signed off (r58). The walk's chains are
+  stitched in the base's order ahead of the main placement (r90,
+  `ea3ef85`), and with less held back on M2 and M4 its global route ends
+  with no overflow at 57.1% use; the repair step reads -49.0 ps there
+  (r94, runs section 2.64). Its detailed route, ECO and sign-off, and the
+  top, follow.
 - Hand-off views of the walk and the top, `make signoff` from a clean
   checkout in one command within 6 hours, and release 1.0.
 
