@@ -144,8 +144,10 @@ export ENABLE_RESISTANCE_AWARE = 1
 # same netlist read -173.3 ps routed, and with 1.25 times the layers'
 # capacitance they read -172.9 ps (runs section 2.63). The step repairs on
 # that scale. In a session of its own on r81's routes the setup repair took
-# -163.9 ps to -88.7 ps in 190 iterations and 37 minutes, each iteration
-# slower than the one before, so it stops at 250.
+# -163.9 ps to -88.7 ps in 190 iterations and 37 minutes. The repair's
+# iteration bound holds only its first phase: r92 reached -82.7 ps at
+# iteration 250 and went on through its later phases to -87.8 ps in 38
+# minutes, and routed at -85.1 ps (runs section 2.64).
 export SKIP_INCREMENTAL_REPAIR   = 1
 export GRT_CAP_SCALE             = 1.25
 export GRT_REPAIR_MAX_ITERATIONS = 250

@@ -25,7 +25,8 @@
 # Settings:
 #   GRT_CAP_SCALE               factor on each layer's capacitance of the
 #                               platform's setRC.tcl (required)
-#   GRT_REPAIR_MAX_ITERATIONS   bound on the setup repair's iterations
+#   GRT_REPAIR_MAX_ITERATIONS   the setup repair's -max_iterations, which
+#                               bounds its first phase only (run r92)
 #   TNS_END_PERCENT             share of failing endpoints that the setup
 #                               repair works on
 #   HOLD_SLACK_MARGIN           hold margin of the hold repair, in ps
@@ -133,7 +134,7 @@ proc grt_repair {} {
   }
 
   odb::dbStringProperty_create $block grt_repair \
-    "scale $::env(GRT_CAP_SCALE), at most $::env(GRT_REPAIR_MAX_ITERATIONS) setup iterations"
+    "scale $::env(GRT_CAP_SCALE), setup repair -max_iterations $::env(GRT_REPAIR_MAX_ITERATIONS)"
   write_guides $::env(RESULTS_DIR)/route.guide
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 }
