@@ -5,6 +5,12 @@
 include = "signoff/l2c_walk.limits.toml"
 design  = "designs/l2c_walk.json"
 
+# Every tool's time-out is doubled. The clocks check's session at SS took
+# 3,445 s of its 3,600 on r87's database (runs section 2.63) and had not
+# ended after 3,860 s on r92's, with a detailed route beside it (section
+# 2.64).
+patience = 2
+
 # The routed database comes from the base flow, or from its ECO round
 # with -D variant=eco.
 [vars]
