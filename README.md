@@ -157,7 +157,7 @@ measured so far.
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
 | Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: -79.2 ps on 135 endpoints after r92's two ECO rounds (slew and hold, then swaps), in their own extraction, -85.1 ps (TNS -6.36 ns) before them after the repair on scaled global routes (r92, flow's report; -88.5 ps estimated), -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally, -154.0 ps on 527 after a round of slew and hold repair and -132.6 ps on 415 after a round of swaps, in its own extraction (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); earlier RTL: -17.1 ps on 2 after two ECO rounds (r65, runs section 2.50) | r92, r77, r79, r81, r85, r87, r88, r65 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -0.9 ps on 2 endpoints after r92's round of swaps, +3.8 ps after its round of slew and hold repair, -12.2 ps on 26 before it (r92, own extraction); -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction), +4.3 ps with none failing after three rounds routed incrementally (r87, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
-| Whole sign-off, `l2c_walk` | SIGNOFF PASS | r92's database, slack, clocks and electrical only: electrical passed (13 of 13, no slew pin over), slack failed (setup -79.18 ps on 134 endpoints at SS func, hold -0.86 ps on 2 at FF), clocks not judged (its session timed out after 60 minutes on a loaded machine); r87's database, slack, clocks and electrical only: clocks passed, slack failed (setup -132.64 ps on 415, hold met), electrical failed (92 slew pins); r65: SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r92 at `3d424d4` (runs 2.64); r87 at `71d16a2` with later ECO fixes (runs 2.63); r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
+| Whole sign-off, `l2c_walk` | SIGNOFF PASS | r92's database, slack, clocks and electrical only: electrical passed (13 of 13, no slew pin over), slack failed (setup -79.18 ps on 134 endpoints at SS func, hold -0.86 ps on 2 at FF), clocks passed (10 of 10, run alone after a time-out on a loaded machine); r87's database, slack, clocks and electrical only: clocks passed, slack failed (setup -132.64 ps on 415, hold met), electrical failed (92 slew pins); r65: SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r92 at `3d424d4` (runs 2.64); r87 at `71d16a2` with later ECO fixes (runs 2.63); r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | 192.456 um core: no overflow after the repair step's incremental route and no marker after the detailed route and after the ECO round's reroute (r92); global route with no overflow at 55.4% use, no marker after the detailed route (23,520, 3,547, 2,476, 58, 7, 7, 0) (r81); 164.808 um core: no marker after the ECO round's reroute (r56) | r92, r81, r56 | met |
 | Static IR drop, `l2c_walk` | at most 0.5% | 0.37% with the new grid over the waiter store's SRAMs, routed (r47: 0.76%) | r56 sign-off | met |
 | Cells, `l2c_walk` | the specification's 38,000 (sign-off bar 57,000) | 53,271 synthesized (53,495 before the one-hot selects) | `52ff25e`, r63 | under the bar, over the plan |
