@@ -284,7 +284,8 @@ clean:
 # round whose routed result meets setup and hold in its
 # own extraction ends the rounds. A round that repairs setup and reads
 # worse once routed than the round before it also ends them, and the
-# earlier round's database is kept.
+# earlier round's database is kept; a round of none or skew, which
+# repairs hold, is kept whatever its setup.
 ECO_FULL            = vt_swap,sizeup,swap,sizedown
 ECO_ROUNDS_l2c_bank = $(if $(filter reduced,$(VARIANT)),$(ECO_FULL) vt_swap,vt_swap)
 ECO_ROUNDS_l2c_walk = none vt_swap:10
@@ -343,7 +344,7 @@ eco-%:
 	  fi; \
 	  setup=$$(sed -n 's/^eco: after: setup \(-*[0-9.]*\) ps worst.*/\1/p' $$log | tail -1); \
 	  test -n "$$setup" || { echo "eco-$*: no routed setup figure in $$log" >&2; exit 1; }; \
-	  if [ "$$sequence" != none ] && [ -n "$$best" ] && awk "BEGIN { exit !($$setup < $$best) }"; then \
+	  if [ "$$sequence" != none ] && [ "$$sequence" != skew ] && [ -n "$$best" ] && awk "BEGIN { exit !($$setup < $$best) }"; then \
 	    cp $$dir/5_route_round$$((round - 1)).odb $$dir/5_route.odb; \
 	    echo "eco-$*: round $$round reads $$setup ps routed against $$best ps before it, so the database of round $$((round - 1)) is kept"; break; \
 	  fi; \
