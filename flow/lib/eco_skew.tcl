@@ -96,6 +96,28 @@ proc eco_skew_by_x {a b} {
   return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
 }
 
+# A register with a path from an input port or to an output port: sign-off
+# holds these within its port skew limit of the mean arrival.
+proc eco_skew_port_register {inst} {
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set mterm [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || $mterm eq "CLK"} {
+      continue
+    }
+    set pin [eco_skew_pin $inst $mterm]
+    if {[$iterm isInputSignal]} {
+      set paths [find_timing_paths -from [all_inputs -no_clocks] -to $pin -path_delay max -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -from $pin -to [all_outputs] -path_delay max -group_path_count 1]
+    }
+    if {[llength $paths]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Registers that launch failing setup paths, with the worst slack of each
 proc eco_skew_launches {} {
   set worst [dict create]
@@ -116,7 +138,8 @@ proc eco_skew_launches {} {
 # Earlier clocks. BUFFER is the new clock buffer's master and DELAY its
 # delay in ps as the choice counts it; MARGIN is kept at each register's
 # data inputs; FLOOR bounds the new arrival below the free flops' mean, so
-# that a port register stays inside the port skew limit; PASSES bounds the
+# that a port register stays inside the port skew limit, and twice FLOOR
+# bounds it for other registers; PASSES bounds the
 # searches for launching registers, and GROUP the registers on one new
 # buffer.
 proc eco_skew_clocks {buffer delay margin floor passes group} {
@@ -164,7 +187,8 @@ proc eco_skew_clocks {buffer delay margin floor passes group} {
       # margin allows, and no earlier than the floor; within that, the level
       # whose estimate comes nearest the arrival that the worst path wants
       set arrival [get_property [eco_skew_pin $inst CLK] arrival_max_rise]
-      set earliest [expr {max($arrival - ($room - $margin), $mean - $floor)}]
+      set bound [expr {[eco_skew_port_register $inst] ? $floor : 2 * $floor}]
+      set earliest [expr {max($arrival - ($room - $margin), $mean - $bound)}]
       set target [expr {max($arrival - $need, $earliest)}]
       if {$arrival - $earliest < 5} {
         puts [format "eco skew: %s needs %.1f ps, room %.1f ps, left alone" $cell $need $room]
@@ -172,10 +196,11 @@ proc eco_skew_clocks {buffer delay margin floor passes group} {
       }
       set best {}
       set best_cost 1e9
-      # One new buffer, or two in a row where one would come too early
+      # One new buffer, or two or three in a row where one would come too
+      # early
       foreach level [eco_skew_upstream $inst] {
         lassign $level net level_arrival
-        foreach stages {1 2} {
+        foreach stages {1 2 3} {
           set estimate [expr {$level_arrival + $stages * $delay}]
           if {$estimate < $earliest || $estimate > $arrival - 5} {
             continue
