@@ -99,23 +99,13 @@ proc eco_skew_by_x {a b} {
 # A register with a path from an input port or to an output port: sign-off
 # holds these within its port skew limit of the mean arrival.
 proc eco_skew_port_register {inst} {
-  set name [$inst getName]
-  foreach iterm [$inst getITerms] {
-    set mterm [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL" || $mterm eq "CLK"} {
-      continue
-    }
-    set pin [eco_skew_pin $inst $mterm]
-    if {[$iterm isInputSignal]} {
-      set paths [find_timing_paths -from [all_inputs -no_clocks] -to $pin -path_delay max -group_path_count 1]
-    } else {
-      set paths [find_timing_paths -from $pin -to [all_outputs] -path_delay max -group_path_count 1]
-    }
-    if {[llength $paths]} {
+  # The data input only: the scan enable port reaches every scan flop.
+  if {[$inst findITerm D] ne "NULL" && [[$inst findITerm D] getNet] ne "NULL"} {
+    if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to [eco_skew_pin $inst D] -path_delay max -group_path_count 1]]} {
       return 1
     }
   }
-  return 0
+  return [expr {[llength [find_timing_paths -from [get_cells [$inst getName]] -to [all_outputs] -path_delay max -group_path_count 1]] > 0}]
 }
 
 # Registers that launch failing setup paths, with the worst slack of each
