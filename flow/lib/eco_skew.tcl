@@ -108,10 +108,12 @@ proc eco_skew_port_register {inst} {
   return [expr {[llength [find_timing_paths -from [get_cells [$inst getName]] -to [all_outputs] -path_delay max -group_path_count 1]] > 0}]
 }
 
-# Registers that launch failing setup paths, with the worst slack of each
+# Registers that launch failing setup paths, with the worst slack of each.
+# With 20 paths an endpoint, r97's eighth pass still found 21 registers
+# to move, since the 96 slot-state registers reach the same enables.
 proc eco_skew_launches {} {
   set worst [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 20 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 100 -slack_max 0] {
     set pin [get_property $path startpoint]
     if {[get_property $pin is_port]} {
       continue
