@@ -394,8 +394,8 @@ set_placement_padding -global \
 # is added and the round ends after the swaps. With none, the round repairs
 # slew, capacitance and hold only, and leaves setup to a round of swaps on
 # its routed result. With skew, the registers that launch failing paths
-# take earlier clocks and long failing clock-gate enables take repeaters
-# (flow/lib/eco_skew.tcl), and the round then repairs as with none.
+# take earlier clocks (flow/lib/eco_skew.tcl), and the round then repairs
+# as with none.
 set eco_sequence [expr {[env_var_exists_and_non_empty ECO_SEQUENCE] ? $::env(ECO_SEQUENCE) : "vt_swap,sizeup,swap,sizedown"}]
 set swaps_only [expr {$eco_sequence eq "vt_swap"}]
 set skew_round [expr {$eco_sequence eq "skew"}]
@@ -403,9 +403,11 @@ set setup_repair [expr {$eco_sequence ni {none skew}}]
 
 if {$skew_round} {
   source $::env(FLOW_LIB)/eco_skew.tcl
-  eco_skew_clocks BUFx12_ASAP7_75t_SL 22 10 45 8 8
-  eco_skew_enables BUFx6f_ASAP7_75t_SL 50
-  report_eco_slack "after earlier clocks and enable repeaters"
+  eco_skew_clocks BUFx12_ASAP7_75t_SL 22 10 45 8 8 2 0.3
+  # The enable repeaters are left out: once routed in r97, the path from
+  # place9303 to g_entry[1]'s gate took 100 ps through its repeater,
+  # against 31 ps of last net before (runs section 2.65).
+  report_eco_slack "after earlier clocks, new nets without wire"
   eco_skew_worst 12
 }
 

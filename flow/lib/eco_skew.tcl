@@ -86,7 +86,7 @@ proc eco_skew_upstream {inst} {
       break
     }
     set arrival [get_property [eco_skew_pin $up [[$input_driver getMTerm] getName]] arrival_max_rise]
-    lappend levels [list $input $arrival]
+    lappend levels [list $input $arrival [$input_driver getAvgXY]]
     set net $input
   }
   return $levels
@@ -133,8 +133,13 @@ proc eco_skew_launches {} {
 # that a port register stays inside the port skew limit, and twice FLOOR
 # bounds it for other registers; PASSES bounds the
 # searches for launching registers, and GROUP the registers on one new
-# buffer.
-proc eco_skew_clocks {buffer delay margin floor passes group} {
+# buffer. MAX_LOADS new buffers at most hang on one net of the tree, and
+# the estimate counts WIRE ps a um from that net's driver to the register:
+# in r97, 20 new buffers on clknet_5_1_0_clk_regs took its load from 46.7
+# to 71.5 fF and the edge at its far buffers to 237 ps once routed, which
+# the estimate, with no wire for the new pins, had not seen (-31.7 ps
+# estimated, -223.4 ps routed).
+proc eco_skew_clocks {buffer delay margin floor passes group max_loads wire} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set master [$db findMaster $buffer]
@@ -149,6 +154,7 @@ proc eco_skew_clocks {buffer delay margin floor passes group} {
   }
   set moved 0
   set buffers 0
+  set loads [dict create]
   set seen [dict create]
   # Each pass finds the launches anew: the paths that the timer lists for
   # an endpoint can all start at one register, and the next register shows
@@ -190,10 +196,18 @@ proc eco_skew_clocks {buffer delay margin floor passes group} {
       set best_cost 1e9
       # One new buffer, or two or three in a row where one would come too
       # early
+      lassign [$inst getLocation] rx ry
       foreach level [eco_skew_upstream $inst] {
-        lassign $level net level_arrival
+        lassign $level net level_arrival driver_xy
+        # A source net takes at most LOADS new buffers, and the wire from
+        # its driver to the register counts at WIRE ps a um
+        if {[dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= $max_loads} {
+          continue
+        }
+        lassign $driver_xy ok dx dy
+        set reach [expr {$wire * (abs($dx - $rx) + abs($dy - $ry)) / double([$block getDbUnitsPerMicron])}]
         foreach stages {1 2 3} {
-          set estimate [expr {$level_arrival + $stages * $delay}]
+          set estimate [expr {$level_arrival + $reach + $stages * $delay}]
           if {$estimate < $earliest || $estimate > $arrival - 5} {
             continue
           }
@@ -221,6 +235,14 @@ proc eco_skew_clocks {buffer delay margin floor passes group} {
       set registers [lsort -command eco_skew_by_x $wanted($key)]
       for {set first 0} {$first < [llength $registers]} {incr first $group} {
         set chunk [lrange $registers $first [expr {$first + $group - 1}]]
+        # A net that has taken its new buffers in this pass leaves the
+        # rest to look again in the next
+        if {[dict exists $loads $net_name] && [dict get $loads $net_name] >= $max_loads} {
+          foreach inst $chunk {
+            dict unset seen [string map {\\ {}} [$inst getName]]
+          }
+          continue
+        }
         set sx 0
         set sy 0
         foreach inst $chunk {
@@ -229,6 +251,7 @@ proc eco_skew_clocks {buffer delay margin floor passes group} {
           set sy [expr {$sy + $y}]
         }
         set from $net
+        dict incr loads [$net getName]
         for {set stage 1} {$stage <= $stages} {incr stage} {
           incr buffers
           set new_inst [odb::dbInst_create $block $master "eco_skew_buf_$buffers"]
