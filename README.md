@@ -89,7 +89,16 @@ came after the hold repair (runs section 2.64). What limits the walk is the logi
 slot state through the miss table to its group gates' enables: the gates'
 registers launch paths with no slack to spare, so clocking the gates later
 does not help the worst path, and no threshold-voltage swap moved those
-enables past -93 ps in r88. The walk is not signed off and has not been
+enables past -93 ps in r88. The launch side has room instead: on r92's
+final database 2,270 of the 2,711 failing paths start at two slot-state
+registers that their leaf clocks 33 ps after the free registers' mean,
+with 73 and 119 ps of setup slack at their inputs (r96). The ECO round
+`skew` (`flow/lib/eco_skew.tcl`, since `8d8681e`) clocks such registers
+earlier from new buffers on higher nets of their own branch. Estimated at
+-31.7 ps, it read -223.4 ps once routed (r97), because 20 new buffers on
+one net of the tree slowed its whole branch and the estimate had no wire
+for the new pins; since `bfcc3f2` a net takes two new buffers at most and
+the estimate counts the wire to the register (runs section 2.65). The walk is not signed off and has not been
 judged whole on the repaired RTL. Sign-off of r81's routed database before
 its ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv
 and the rest that reported, and failed the rtl check once on
