@@ -403,7 +403,7 @@ set setup_repair [expr {$eco_sequence ni {none skew}}]
 
 if {$skew_round} {
   source $::env(FLOW_LIB)/eco_skew.tcl
-  eco_skew_clocks BUFx12_ASAP7_75t_SL 22 10 45 8 8 2 0.3
+  eco_skew_clocks BUFx12_ASAP7_75t_SL 28 10 45 8 16 2 0.3
   # The enable repeaters are left out: once routed in r97, the path from
   # place9303 to g_entry[1]'s gate took 100 ps through its repeater,
   # against 31 ps of last net before (runs section 2.65).

@@ -223,12 +223,13 @@ proc eco_skew_clocks {buffer delay margin floor passes group max_loads wire} {
         continue
       }
       lassign $best net stages estimate
-      lappend wanted([$net getName]|$stages|[[[$inst findITerm CLK] getNet] getName]) $inst
+      lappend wanted([$net getName]|$stages) $inst
       puts [format "eco skew: %s (worst %.1f ps, data inputs %.1f ps) from %.1f ps to about %.1f ps, %d buffers from %s" \
         $cell [dict get $launches $cell] $room $arrival $estimate $stages [$net getName]]
     }
-    # The registers that take one net and share a leaf take buffers of
-    # their own, each for up to GROUP of them, at their centre.
+    # The registers that take one net through as many buffers share them,
+    # up to GROUP to a buffer, nearest in x together, each buffer at its
+    # registers' centre.
     foreach key [lsort [array names wanted]] {
       lassign [split $key |] net_name stages
       set net [$block findNet $net_name]
