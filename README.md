@@ -193,7 +193,7 @@ measured so far.
 | Protocol models | no error | pass, with the hand-over, failed-walk and held-fetch rules, and every failing configuration fails on its check | `make model` at `07a9bbc` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2, channels between partitions at most 12 um | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2; floorplan check on the top with the 192.456 um walk: 4 facing pairs, widest 11.83 um (the spine), the channels beside the walk 11.66 and 11.62 um; the built tops up to r69 had about 25.5 um beside the 164.808 um walk | r76, floorplan check | met on r76's placement |
-| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's, and global routing stopped with 13 tracks of overflow (r90, `ea3ef85`); with M2 and M4 held back at 0.60 and 0.35 it ends with no overflow at 57.1% use, the repair step reads -49.0 ps, and the detailed route ends with no marker at -45.1 ps and 58 slew violators (r94); its ECO rounds none and swaps (r98): sign-off passes electrical (13 of 13) and fails slack, setup -22.9 ps on 40 endpoints at SS func with hold +5.6 ps at FF, SLVT share 11.3%; a skew round on that database routed at -22.7 ps on 38 with hold -0.6 ps on 1 in its own extraction (r99); top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r94, r98 sign-off, r99, r57 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's, and global routing stopped with 13 tracks of overflow (r90, `ea3ef85`); with M2 and M4 held back at 0.60 and 0.35 it ends with no overflow at 57.1% use, the repair step reads -49.0 ps, and the detailed route ends with no marker at -45.1 ps and 58 slew violators (r94); its ECO rounds none and swaps (r98): sign-off passes electrical (13 of 13) and fails slack, setup -22.9 ps on 40 endpoints at SS func with hold +5.6 ps at FF, SLVT share 11.3%; a skew round and swaps on that database: sign-off passes electrical and reads setup -22.7 ps on 30 endpoints and hold -0.6 ps at one scan input at FF (r99); top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r94, r98 sign-off, r99, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | the bank's of both revisions committed with their manifests (handoff/base, handoff/reduced); the walk's and the top's not written, as neither is signed off | r56, r58 | open |
 
 ## What is closed and what is open
@@ -272,9 +272,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   and the detailed route ends with no marker at -45.1 ps and 58 slew
   violators in the flow's report (r94, runs section 2.64). Its ECO
   rounds none and swaps (r98) leave setup -22.9 ps on 40 endpoints at SS
-  in sign-off, with hold +5.6 ps and electrical passed, and a skew round
-  on that database routed at -22.7 ps with hold -0.6 ps on 1 (r99, runs
-  section 2.65). Its close and the top follow.
+  in sign-off, with hold +5.6 ps and electrical passed, and after a skew
+  round and swaps on that database sign-off reads -22.7 ps on 30 with
+  hold -0.6 ps at one scan input (r99, runs section 2.65). Its close and the top follow.
 - Hand-off views of the walk and the top, `make signoff` from a clean
   checkout in one command within 6 hours, and release 1.0.
 
