@@ -126,7 +126,7 @@ R2    Line 1 has a write-through without a      serious   The pending-write coun
       copy from that fetch, which later                   before an UPDATE to it (rule 5).
       UPDATEs write back over the good one.
 R3    All four ways of a set hold lines with    serious   A pending line is never evicted.      Pipeline model (passed),
-      parked UPDATEs when a fill for a fifth              With no victim, the fill's replays    bench run review
+      parked UPDATEs when a fill for a fifth              With no victim, the fill's replays    bench run full
       line arrives. The fill either evicts a              run on the held fill data without an
       pending line, leaving its UPDATE nothing            install (rule 4).
       to merge, or has no victim and blocks

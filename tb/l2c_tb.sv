@@ -2127,8 +2127,10 @@ module l2c_tb;
     lookup(extra + 28'h200);
     wait_responses();
 
-    // A cold sibling in each group keeps the group's walk open, so the
-    // updates wait behind the fill of line E.
+    // A cold sibling in each group is fetched with line E, but the UPDATEs
+    // of the four cached lines need no fetch and end before E's fill lands,
+    // so E is installed. Run full holds E behind four pending ways
+    // (update_held_line).
     dram.read_jitter = 0;
     lookup(extra + 28'd5);
     for (int k = 0; k < 4; k++) begin
@@ -2809,11 +2811,27 @@ module l2c_tb;
   // --------------------------------------------------------------------------
   // Run: full
   // --------------------------------------------------------------------------
-  // Four lines of one set go pending while a fifth line of that set is
-  // filled and updated
+  // Four lines of one set go pending while a fifth line E of that set is
+  // filled and updated, so that E is not installed and its replays merge
+  // into the held copy (plan rule 4). Each of the four lines is cached, and
+  // an UPDATE of its whole window leaves a line write whose response the
+  // DRAM holds back, so that its leaf group's count stays above zero. A cold
+  // line of each group then waits for the group's fetch, and 40 cycles later
+  // an UPDATE of blocks 12 to 15 of each of the four lines waits in that
+  // group's entry with its line pending in its way. E's fetch is not held,
+  // so its LINE head meets four pending ways. An UPDATE of E's whole window
+  // merges into the held copy, and the LOOKUP behind it reads the merge.
+  // Once the write responses are released, the four lines replay their
+  // UPDATEs against their own cached lines, which E's merge must not have
+  // touched, and a later LOOKUP of E must fetch E again, since E was never
+  // installed. Whole-window UPDATEs never overflow, and blocks 12 to 15 of
+  // a line that holds one extent split it in two, so every UPDATE here
+  // writes its line.
   task automatic update_held_line(input int level3);
     logic [27:0] lines [4];
     logic [27:0] extra;
+    logic [33:0] extra_group;
+    int          extra_fetches;
     for (int k = 0; k < 4; k++) begin
       lines[k] = same_set(level3, k, 16);
       lookup(lines[k]);
@@ -2823,21 +2841,37 @@ module l2c_tb;
     wait_responses();
 
     dram.read_jitter = 0;
-    lookup(extra + 28'd5);
-    update(extra + 28'd2, 3, 40'h1A_0000, 8'h01);
+    dram.hold_b      = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      update(lines[k], 15, 40'h1B_0000 + 40'(k * 256), 8'h01);
+    end
+    wait_responses();
     for (int k = 0; k < 4; k++) begin
       lookup(lines[k] + 28'h10);
-      update(lines[k] + 28'd1, 2, 40'h1B_0000 + 40'(k * 256), 8'h01);
     end
+    for (int k = 0; k < 4; k++) begin
+      update(lines[k] + 28'd12, 3, 40'h1D_0000 + 40'(k * 256), 8'h01, k == 0 ? 40 : 0);
+    end
+    lookup(extra + 28'd5);
+    update(extra, 15, 40'h1A_0000, 8'h01);
     lookup(extra + 28'd3);
+    wait_outstanding(8, 3000);
+    dram.hold_b = 1'b0;
     wait_quiet();
+
+    extra_group   = group_of(extra);
+    extra_fetches = fetches_of(extra_group);
     for (int k = 0; k < 4; k++) begin
       lookup(lines[k] + 28'd2);
+      lookup(lines[k] + 28'd13);
     end
     lookup(extra + 28'd4);
     update(extra + 28'd9, 1, 40'h1C_0000, 8'h01);
     lookup(extra + 28'd9);
     wait_quiet();
+    if (fetches_of(extra_group) == extra_fetches) begin
+      fail("the fifth line of a set whose four ways were pending was installed: a later LOOKUP of it fetched nothing");
+    end
     dram.read_jitter = 8;
     check_dram_lines();
   endtask
