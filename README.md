@@ -189,7 +189,7 @@ measured so far.
 | Miss interval, leaf node address known | at most 12.0 cycles a miss | 12.12 (B1) and 12.11 (cold_rand) | bench at `a070b22` (12.12 and 12.12 at `736366a`) | open |
 | Cold walk, 63 walks under 63 root pointers, nothing resident below them | 47.5 cycles a miss (plan) | 67.0 to 75.8 cycles a miss from the first acceptance to the last response, over 16 random sets of paths, the walks sent back to back in ascending order of root pointer after 320 misses under the 64th; other orders not measured | cold_rand with seeds 1 to 16, scripts/cold_walk_spread.sh at `287096a`, again 67.0 to 75.8 at `a070b22` | open |
 | Line and branch coverage, top | 90% | not counted while two runs fail; 99.46% and 99.27% with them left out | bench at `76cdbdb` | open |
-| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 93.3% and 90% with the bank's port bench; 25 of 30 and 18 of 20 by the top bench alone, which a release counts | r29 sign-off at `7472443` | met with the port bench |
+| Mutants, `l2c_bank` | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 with the bank's port bench; 24 of 30 and 18 of 20 by the top bench alone, which a release counts; survivors 0 (a reopened pending entry's valid), 8 (the sweep's busy flag) and 9 (a clock inverted at one access queue gate), and in control 92 and 99 (a pending entry's way load); r29 at `7472443`: 28 of 30 and 18 of 20, 25 of 30 by the top bench alone | `signoff run signoff/l2c_bank.toml --only mutants` at `6bc23f8`, the same verdicts at `f63178a` | met with the port bench, short of the bar by the top bench alone at a release |
 | Mutants, `l2c_walk` | 26 of 30, 14 of 20 control | 26 of 30 (17 of 20 control) on the repaired RTL with the bench of `3d9215f`; survivors 3, 5, 10 as before and 18 (a failed entry's listed bit for bank 1 carried to close row 5); in control 97, 101 and 108 | signoff --only mutants at `3d9215f` | met |
 | Protocol models | no error | pass, with the hand-over, failed-walk and held-fetch rules, and every failing configuration fails on its check | `make model` at `07a9bbc` | met |
 | SRAM macros | 26 | 26 | every run | met |
