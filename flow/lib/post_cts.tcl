@@ -6,6 +6,9 @@ source $::env(FLOW_LIB)/macro_clocks.tcl
 source $::env(FLOW_LIB)/balance_gates.tcl
 source $::env(FLOW_LIB)/repair.tcl
 source $::env(FLOW_LIB)/clock_sinks.tcl
+source $::env(FLOW_LIB)/gate_trees.tcl
+source $::env(FLOW_LIB)/launch_skew.tcl
+source $::env(FLOW_LIB)/tree_drivers.tcl
 attach_macro_clocks
 
 # The port delays count from the mean clock arrival, which exists only
@@ -14,6 +17,19 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# Clock gates that drive their registers without a subtree, where the
+# level asks (flow/lib/gate_trees.tcl)
+if {[env_var_exists_and_non_empty GATE_TREE_MAX_SINKS]} {
+  collapse_gate_trees $::env(GATE_TREE_MAX_SINKS) $::env(GATE_TREE_MAX_UM) $::env(GATE_TREE_CELL) \
+    $::env(GATE_TREE_BUFFER)
+}
+
+# Clock gates that drive their subtrees' leaves without the root buffer,
+# where the level asks (flow/lib/gate_trees.tcl)
+if {[env_var_exists_and_non_empty GATE_ROOT_CELL]} {
+  remove_gate_roots $::env(GATE_ROOT_CELL)
+}
+
 balance_clock_gates clk
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -21,6 +37,21 @@ set_propagated_clock [all_clocks]
 # Useful skew at the clock gates whose enables bind, where the level asks
 if {[env_var_exists_and_non_empty GATE_SKEW_HOLD_MARGIN]} {
   skew_clock_gates clk $::env(GATE_SKEW_HOLD_MARGIN)
+  source $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Stronger tree buffers where the moved gates slow an edge, where the level
+# asks (flow/lib/tree_drivers.tcl)
+if {[env_var_exists_and_non_empty TREE_DRIVER_SLEW]} {
+  size_tree_drivers clk $::env(TREE_DRIVER_SLEW)
+}
+
+# Earlier clocks for registers that launch failing paths, where the level
+# asks (flow/lib/launch_skew.tcl)
+if {[env_var_exists_and_non_empty LAUNCH_SKEW_FLOOR]} {
+  skew_launch_registers clk $::env(LAUNCH_SKEW_SETUP_MARGIN) $::env(LAUNCH_SKEW_HOLD_MARGIN) \
+    $::env(LAUNCH_SKEW_FLOOR) $::env(LAUNCH_SKEW_MAX_LOADS) $::env(LAUNCH_SKEW_MAX_UM) 2
   source $::env(CONSTRAINTS_SDC)
   set_propagated_clock [all_clocks]
 }

@@ -1,0 +1,19 @@
+# Probe of run r105, read on the tree before its repair (4_1_cts_tree.odb); not part of the flow.
+# Run with the flow's environment: make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/l2c_walk/config.mk FLOW_VARIANT=<variant> run RUN_SCRIPT=<this file>
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts_tree.odb 3_place.sdc
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_LIB)/balance_gates.tcl
+source $::env(FLOW_LIB)/launch_skew.tcl
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+set t0 [clock seconds]
+skew_launch_registers clk 20 -10 45 4 30 2
+puts "took [expr {[clock seconds]-$t0}] s"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 -group_path_count 1
