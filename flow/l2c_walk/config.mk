@@ -94,6 +94,15 @@ export TNS_END_PERCENT = 10
 # keeping 10 ps of hold at the gated flops.
 export GATE_SKEW_HOLD_MARGIN = 10
 
+# Tree buffers whose edge exceeds 45 ps once the gates are moved take a
+# stronger master (flow/lib/tree_drivers.tcl). The gates moved onto the
+# fifth level of the register branch left its BUFx8 drivers at 60 to 83 ps
+# of edge, and the fill buffer's slot-state registers below them 49 ps
+# after the free registers' mean (run r103). Sized, the tree read -137.0
+# ps (TNS -32.0 ns) before its repair against -160.4 ps (TNS -59.0 ns)
+# (run r107).
+export TREE_DRIVER_SLEW = 45
+
 # A register or latch clock pin that its leaf reaches with more than 55 ps
 # of estimated slew, or from more than 50 um, gets a buffer of its own
 # beside it (flow/lib/clock_sinks.tcl). In run r63 a scan lockup latch and
@@ -115,8 +124,11 @@ export HOLD_SLACK_MARGIN = 8
 # grid, so global routing holds back more of them and sends the longer wires
 # to M5 and M6. With 40% held back on M2 and 20% on M4, global routing found
 # no overflow while the router left 18,000 markers on M2 after its first pass
-# (run r22).
-export LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.40 M5 0.25 M6 0.15
+# (run r22). M4 holds back 35%: at 40% the netlist of the sized tree
+# (run r107) ended global routing with one track of overflow on M4 after 30
+# iterations, where run r103's converged after 26, and at 35% it ended with
+# none at 55.3% use, as the reduced walk does (run r94).
+export LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.35 M5 0.25 M6 0.15
 
 # Only the trunk of clk keeps the tree's double spacing. The tree gave the
 # rule to 1,039 nets, most of them the roots below the miss table's and the

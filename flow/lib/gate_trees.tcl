@@ -172,7 +172,9 @@ proc collapse_gate_trees {max_sinks max_um cell_name buffer_name} {
 # its net go. The leaf clusters stay as the tree builder made them. An
 # ICGx5, with the clock pin of an ICGx1, drives two BUFx12 leaves with
 # about 25 ps where the ICGx1 and its root took about 60 ps (run r92's
-# subtrees, runs/r92/l2c_walk_gate_trees.txt).
+# subtrees, runs/r92/l2c_walk_gate_trees.txt). Ahead of the gates' balance
+# on the walk's sized tree it read -145.1 ps before the repair, against
+# -137.0 ps without it (run r108), and the walk does not set it.
 
 proc remove_gate_roots {cell_name} {
   set block  [ord::get_db_block]

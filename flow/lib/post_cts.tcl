@@ -45,6 +45,22 @@ if {[env_var_exists_and_non_empty GATE_SKEW_HOLD_MARGIN]} {
 # asks (flow/lib/tree_drivers.tcl)
 if {[env_var_exists_and_non_empty TREE_DRIVER_SLEW]} {
   size_tree_drivers clk $::env(TREE_DRIVER_SLEW)
+  # The sizing brings the free registers earlier, so the gates are levelled
+  # to their new mean, and the drivers that the new moves slow are sized
+  # again, where the level asks. On the walk this read -130.7 ps before the
+  # repair against -137.0 ps without it, but -64.9 ps at global routing
+  # against -52.8 ps (run r110), and the walk does not set it.
+  if {[env_var_exists_and_non_empty TREE_DRIVER_REBALANCE]} {
+    balance_clock_gates clk
+    source $::env(CONSTRAINTS_SDC)
+    set_propagated_clock [all_clocks]
+    if {[env_var_exists_and_non_empty GATE_SKEW_HOLD_MARGIN]} {
+      skew_clock_gates clk $::env(GATE_SKEW_HOLD_MARGIN)
+      source $::env(CONSTRAINTS_SDC)
+      set_propagated_clock [all_clocks]
+    }
+    size_tree_drivers clk $::env(TREE_DRIVER_SLEW)
+  }
 }
 
 # Earlier clocks for registers that launch failing paths, where the level
