@@ -234,3 +234,127 @@ proc remove_gate_roots {cell_name} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# A gate for each leaf of its subtree
+# ----------------------------------------------------------------------------
+# A gate whose output drives its subtree's root buffer alone, and whose
+# root drives only leaf buffers (and the tree builder's dummy loads), is
+# cloned once for each leaf: each copy, as CELL, takes the leaf buffer's
+# place and drives the leaf's registers, from the gate's own clock, enable
+# and test enable. The first leaf takes the gate itself, which keeps its
+# name; the root and leaf buffers go. The gate's delay to its registers is
+# then one gate, where on the walk it was a gate and two or three buffers,
+# about 100 to 145 ps at SS (runs r92 and r107), and the gates are levelled
+# after this as before. On the walk's sized tree the copies took each
+# enable and each gate's clock net out to the leaves' places, and the tree
+# read -173.3 ps (TNS -56.2 ns) after levelling and sizing, against -137.0
+# ps (TNS -31.9 ns) without them (run r111, a probe); the walk does not
+# set it.
+
+proc clone_gates {cell_name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    error "gate clones: no master $cell_name"
+  }
+  set gates  0
+  set cloned 0
+  set copies 0
+  set index  0
+  # The gates as they stand, not the copies that the loop adds
+  set originals {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend originals $inst
+    }
+  }
+  foreach inst $originals {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    incr gates
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$root getMaster] getName]]} {
+      continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+    if {$root_net eq "NULL"} {
+      continue
+    }
+    set leaves  {}
+    set dummies {}
+    set other   0
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set out  [$load findITerm Y]
+      if {![regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        set other 1
+      } elseif {[$out getNet] eq "NULL"} {
+        lappend dummies $load
+      } elseif {[regexp {^BUF} [[$load getMaster] getName]]} {
+        lappend leaves $load
+      } else {
+        set other 1
+      }
+    }
+    if {$other || [llength $leaves] < 2} {
+      continue
+    }
+
+    set clock  [[$inst findITerm CLK] getNet]
+    set enable [[$inst findITerm ENA] getNet]
+    set test   [[$inst findITerm SE] getNet]
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    if {![$inst swapMaster $master]} {
+      error "gate clones: [$inst getName] does not take $cell_name"
+    }
+    set first 1
+    foreach leaf $leaves {
+      set leaf_net [[$leaf findITerm Y] getNet]
+      set location [$leaf getLocation]
+      [$leaf findITerm Y] disconnect
+      odb::dbInst_destroy $leaf
+      if {$first} {
+        set gate $inst
+        [$gate findITerm GCLK] disconnect
+        odb::dbNet_destroy $gated
+        set first 0
+      } else {
+        incr index
+        set gate [odb::dbInst_create $block $master "gate_clone_$index"]
+        [$gate findITerm CLK] connect $clock
+        [$gate findITerm ENA] connect $enable
+        if {$test ne "NULL"} {
+          [$gate findITerm SE] connect $test
+        }
+        incr copies
+      }
+      [$gate findITerm GCLK] connect $leaf_net
+      $gate setLocation [lindex $location 0] [lindex $location 1]
+      $gate setPlacementStatus PLACED
+    }
+    incr cloned
+  }
+  puts "gate clones: $cloned of $gates clock gates cloned for their leaves as $cell_name, $copies copies added"
+  source $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}

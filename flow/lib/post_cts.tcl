@@ -30,6 +30,12 @@ if {[env_var_exists_and_non_empty GATE_ROOT_CELL]} {
   remove_gate_roots $::env(GATE_ROOT_CELL)
 }
 
+# A copy of each clock gate for each leaf of its subtree, where the level
+# asks (flow/lib/gate_trees.tcl)
+if {[env_var_exists_and_non_empty GATE_CLONE_CELL]} {
+  clone_gates $::env(GATE_CLONE_CELL)
+}
+
 balance_clock_gates clk
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
