@@ -214,7 +214,7 @@ measured so far.
 | Protocol models | no error | pass, with the hand-over, failed-walk and held-fetch rules, and every failing configuration fails on its check | `make model` at `07a9bbc` | met |
 | SRAM macros | 26 | 26 | every run | met |
 | Outline | about 2.4 to 1, die area at most 145,700 um2, channels between partitions at most 12 um | 591.2 x 246.4 um, 2.40 to 1, 145,652 um2; floorplan check on the top with the 192.456 um walk: 4 facing pairs, widest 11.83 um (the spine), the channels beside the walk 11.66 and 11.62 um; the built tops up to r69 had about 25.5 um beside the 164.808 um walk | r76, floorplan check | met on r76's placement |
-| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 28 checks, setup +15.2 ps, hold +4.1 ps, frozen check passed, after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's, and global routing stopped with 13 tracks of overflow (r90, `ea3ef85`); with M2 and M4 held back at 0.60 and 0.35 it ends with no overflow at 57.1% use, the repair step reads -49.0 ps, and the detailed route ends with no marker at -45.1 ps and 58 slew violators (r94); its ECO rounds none and swaps (r98): sign-off passes electrical (13 of 13) and fails slack, setup -22.9 ps on 40 endpoints at SS func with hold +5.6 ps at FF, SLVT share 11.3%; a skew round and swaps on that database: sign-off passes electrical and reads setup -22.7 ps on 30 endpoints and hold -0.6 ps at one scan input at FF (r99); top placed against older views, floorplan check passed | r58 sign-off, r89, r90, r94, r98 sign-off, r99, r57 | open |
+| Reduced revision | re-closed at the same targets | bank SIGNOFF PASS, 29 checks, setup +0.77 ps, hold +4.451 ps, frozen check passed, rebuilt on r102's base (r112); 28 checks, setup +15.2 ps, hold +4.1 ps after two ECO rounds (r55, r58); walk on this RTL: with the chains stitched in the base's order after placement, global routing overflowed by 1,304 tracks (r89); stitched ahead of the main placement, placement reads -30.3 ps and the scan-input nets are as short as the base's, and global routing stopped with 13 tracks of overflow (r90, `ea3ef85`); with M2 and M4 held back at 0.60 and 0.35 it ends with no overflow at 57.1% use, the repair step reads -49.0 ps, and the detailed route ends with no marker at -45.1 ps and 58 slew violators (r94); its ECO rounds none and swaps (r98): sign-off passes electrical (13 of 13) and fails slack, setup -22.9 ps on 40 endpoints at SS func with hold +5.6 ps at FF, SLVT share 11.3%; a skew round and swaps on that database: sign-off passes electrical and reads setup -22.7 ps on 30 endpoints and hold -0.6 ps at one scan input at FF (r99); top placed against older views, floorplan check passed | r112 and r58 sign-off, r89, r90, r94, r98 sign-off, r99, r57 | open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | the bank's of both revisions committed with their manifests (handoff/base, handoff/reduced); the walk's and the top's not written, as neither is signed off | r56, r58 | open |
 
 ## What is closed and what is open
@@ -227,7 +227,7 @@ check (which holds the channels beside the walk to 12 um again, with a
 failing case), the pin comparison of the two revisions and the four-state
 check on RTL and on a generic netlist with their failing cases, the scan
 stitch and shift check, and the bank: signed off (r44, repeated by r47,
-r56, r59, r62 and r70), with its rtl check, electrical check and mutant
+r56, r59, r62, r70, r82 and r102), with its rtl check, electrical check and mutant
 bar with its port bench.
 
 Open, each with its figure (tb/pending holds the sign-off misses):
@@ -289,7 +289,8 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   the fetch with its write-through still unanswered (not simulated); the
   decode bound of interface section 3.4 (512 cycles) is derived, not
   measured under the worst load.
-- Reduced revision: the bank signed off (r58). The walk's chains are
+- Reduced revision: the bank signed off (r58, rebuilt on r102's base as
+  r112, SIGNOFF PASS). The walk's chains are
   stitched in the base's order ahead of the main placement (r90,
   `ea3ef85`), and with less held back on M2 and M4 its global route ends
   with no overflow at 57.1% use; the repair step reads -49.0 ps there,
