@@ -117,12 +117,14 @@ its repair against -160.4 ps (TNS -59.0 ns), the repair meets setup in 61
 minutes against 101, and with 35% of M4 held back at global routing (at
 40% the new netlist kept one track of overflow) the repair step on the
 scaled global routes ends at -64.9 ps (TNS -9.8 ns, 623 endpoints)
-against r103's -88.5 ps (TNS -16.3 ns, 887) (r107, runs section 2.66).
+against r103's -88.5 ps (TNS -16.3 ns, 887), and routed with no marker it
+reads -73.4 ps (TNS -2.57 ns) in the flow's report against r92's -85.1 ps
+(TNS -6.36 ns) (r107, runs section 2.66).
 Clocking the launching registers earlier at the tree stage, or the gates
 driving their registers with one level or none below them, gained less or
 lost before the tree's repair (r104 to r106, r108), and levelling the
-gates again after the sizing read worse at global routing (r110). r107
-is not yet routed. The walk is not signed off and has not been
+gates again after the sizing read worse at global routing (r110). r107's
+ECO rounds and sign-off have not run. The walk is not signed off and has not been
 judged whole on the repaired RTL. Sign-off of r81's routed database before
 its ECO passed DRC, LVS, IR, bench, coverage, gate-level simulation, equiv
 and the rest that reported, and failed the rtl check once on
@@ -189,7 +191,7 @@ measured so far.
 | Utilization, `l2c_walk` | 50% (floorplan target 48 to 52%) | 46% after the placement repair on the 192.456 um core (the flow's figure), which the channel limit sets; about 54% on the 164.808 um core | r73, r74, r72 | open |
 | SLVT share, `l2c_walk` and `l2c` | at most 35% of cells | walk 11.7% (7,721 of 65,803) on r92's final database after its rounds, not closed (r87: 12.1%); reduced walk 11.3% (7,428 of 65,804) on r98's final database, not closed; top not measured | r92, r98, scripts/layout_report.tcl | open |
 | Setup at SS, `l2c_walk`, placed on its own | at least -59 ps (5% of the period) before freeze | -53.0 ps in the func mode (r27: -461.3 ps) | r37 | met |
-| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: with the tree's drivers sized (`d2b5eb0`, r107), -64.9 ps on 623 endpoints (TNS -9.8 ns) after the repair step on the scaled global routes, against -88.5 ps (TNS -16.3 ns) for the tree as built (r103 and r92), not yet routed; -79.2 ps on 135 endpoints after r92's two ECO rounds (slew and hold, then swaps), in their own extraction, -85.1 ps (TNS -6.36 ns) before them after the repair on scaled global routes (r92, flow's report; -88.5 ps estimated), -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally, -154.0 ps on 527 after a round of slew and hold repair and -132.6 ps on 415 after a round of swaps, in its own extraction (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); on r92's final database the skew round (earlier clocks for the registers that launch failing paths) estimated -31.7 ps and read -223.4 ps routed (r97), and bounded to two new buffers a tree net estimated -65.1 ps and read -108.9 ps routed (r101); earlier RTL: -17.1 ps on 2 after two ECO rounds (r65, runs section 2.50) | r107, r92, r77, r79, r81, r85, r87, r88, r97, r101, r65 | open |
+| Setup at SS, `l2c_walk`, routed | WNS at least 0 | 192.456 um core, RTL of `c1e2d05`: with the tree's drivers sized (`d2b5eb0`, r107), -64.9 ps on 623 endpoints (TNS -9.8 ns) after the repair step on the scaled global routes, against -88.5 ps (TNS -16.3 ns) for the tree as built (r103 and r92), and -73.4 ps (TNS -2.57 ns) routed in the flow's report against r92's -85.1 ps, before its ECO rounds; -79.2 ps on 135 endpoints after r92's two ECO rounds (slew and hold, then swaps), in their own extraction, -85.1 ps (TNS -6.36 ns) before them after the repair on scaled global routes (r92, flow's report; -88.5 ps estimated), -17.0 ps after the tree (OpenSTA under the project's SDC), -69.8 ps at global routing with resistance-aware layers (r79 and r81), -458.4 ps without (r77), -173.3 ps on 1,647 endpoints routed, before the ECO round, under sign-off's extraction (r81), -163.0 ps on 710 after the first ECO round's whole reroute, in its own extraction (r85), -176.0 ps on 755 after the same round routed incrementally, -154.0 ps on 527 after a round of slew and hold repair and -132.6 ps on 415 after a round of swaps, in its own extraction (r87), -118.8 ps on 581 after swaps alone on r85's round (r88); on r92's final database the skew round (earlier clocks for the registers that launch failing paths) estimated -31.7 ps and read -223.4 ps routed (r97), and bounded to two new buffers a tree net estimated -65.1 ps and read -108.9 ps routed (r101); earlier RTL: -17.1 ps on 2 after two ECO rounds (r65, runs section 2.50) | r107, r92, r77, r79, r81, r85, r87, r88, r97, r101, r65 | open |
 | Hold at FF, `l2c_walk`, routed | 8 ps uncertainty | 192.456 um core: -0.9 ps on 2 endpoints after r92's round of swaps, +3.8 ps after its round of slew and hold repair, -12.2 ps on 26 before it (r92, own extraction); -34.3 ps on 213 routed, before the ECO round (r81), -0.2 ps on 1 after the first ECO round (r85, own extraction), +4.3 ps with none failing after three rounds routed incrementally (r87, own extraction); 164.808 um core: -10.3 ps on 67 before the ECO rounds, met at every corner after the first round (sign-off), +4.1 ps after the second (r63); +3.6 ps after the ECO round on the RTL before (r56) | r63, r56 sign-off | open on r63 |
 | Whole sign-off, `l2c_walk` | SIGNOFF PASS | r92's database, slack, clocks and electrical only: electrical passed (13 of 13, no slew pin over), slack failed (setup -79.18 ps on 134 endpoints at SS func, hold -0.86 ps on 2 at FF), clocks passed (10 of 10, run alone after a time-out on a loaded machine); r87's database, slack, clocks and electrical only: clocks passed, slack failed (setup -132.64 ps on 415, hold met), electrical failed (92 slew pins); r65: SIGNOFF FAIL, 25 checks passed, slew, hold, DRC, LVS, IR, bench, coverage, mutants and gate-level simulation among them; failed: slack (setup -17.1 ps on 2), clocks (port skew 90.8 ps against 58.8 ps at two waiter link registers, clock slew 82.8 ps at two scan lockup latches) | r92 at `3d424d4` (runs 2.64); r87 at `71d16a2` with later ECO fixes (runs 2.63); r65, r63's two ECO rounds at `52ff25e` (the first round's database: -28.0 ps, and record) | open |
 | Routing, `l2c_walk` | no marker | 192.456 um core: no overflow after the repair step's incremental route and no marker after the detailed route and after the ECO round's reroute (r92); global route with no overflow at 55.4% use, no marker after the detailed route (23,520, 3,547, 2,476, 58, 7, 7, 0) (r81); 164.808 um core: no marker after the ECO round's reroute (r56) | r92, r81, r56 | met |
@@ -246,8 +248,9 @@ Open, each with its figure (tb/pending holds the sign-off misses):
   against -65.1 ps estimated; runs section 2.65). Their branch came late
   because moved gates slowed its drivers; with those drivers sized at the
   tree stage (r107, runs section 2.66) the repair step on the scaled
-  global routes reads -64.9 ps against r92's -88.5 ps, and r107's detailed
-  route and ECO rounds follow. Its utilization is 46% after placement against the target of
+  global routes reads -64.9 ps against r92's -88.5 ps, and routed -73.4
+  ps against r92's -85.1 ps in the flow's report; its ECO rounds and
+  sign-off follow. Its utilization is 46% after placement against the target of
   50% (48 to 52%), because the 12 um channel limit sets its width inside
   the frozen die. Mutants: 26 of 30 and 17 of 20, both bars met; the
   survivor in the repaired logic (a failed entry's listed bit for bank 1
